@@ -646,33 +646,60 @@ all be alike.
      - Holds
    * - slot 0, 1, 2
      - 0–41, 42–83, 84–125
-     - 59–85
-     - AES-GCM engines, with the EBR of rows 70 and 82
+     - 59–85, without row 82
+     - AES-GCM engines in both SKUs, with the EBR of row 70
    * - slot 3, 4
      - 0–62, 63–125
      - 28–58
      - ChaCha20-Poly1305 in SKU B, AES-GCM in SKU A; DSP rows 34 and 58 and EBR row 46
    * - shell
      - 0–125
-     - 0–27 and 86–94
+     - 0–27 and 59–95
      - link units, SRAM ports, egress crossbar, flow context, scheduler, register file
 
 This departs from the plan's slots 3 and 4 (five DSP groups, 45 columns,
 over rows 34 to 58) and from its three shell regions. Synthesis of the
 first complete design (see ``runs/``) gave a ChaCha20-Poly1305 slot of
 about 10,700 flip-flops, while a 45-column slot over 22 logic rows holds
-7,920, and a flow context of about 12,300 LUTs and 1,180 carry cells,
-while the band below row 82 holds about 12,000 LUTs. An AES-GCM slot is
-about 6,500 LUT sites, 88 % of a 42-column slot over rows 59 to 81, where
-the placer did not converge (see ``runs/``). Each region is therefore sized
-for about 77 % use: slots 3 and 4 take half the device width each from row
-28, slots 0 to 2 run down to row 85, and the shell is one region made of
-the bands above and below the slots, so that no shell cell can enter a
-slot in either SKU.
+7,920. Slots 3 and 4 therefore take half the device width each from row 28,
+and each slot is sized for about 75 % use. The shell may use the sites that
+slots 0 to 2 leave free, because those slots hold the same netlist at the
+same place in both SKUs. It never enters slots 3 and 4, whose contents
+differ.
 
-``flow/floorplan.py`` applies these regions before placement. The shell
-is meant to be placed once and locked in both SKUs, which is not done
-yet (see the README's known issues).
+Partitions and placement locks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The shell is one netlist for both SKUs. It is synthesized once with the
+engine slot as an empty module, so the engines are black boxes in it, and
+nothing in it depends on the SKU: each slot reports its class on the
+``slot_class`` port, and the flow context, key unit and register file take
+the engine classes from there. Each engine class is synthesized once on its
+own, and the netlists are joined per SKU by Yosys ``hierarchy`` and
+``flatten`` with no optimization across the boundary, so every shell cell
+keeps the same name in both SKUs.
+
+Each engine netlist is placed and routed alone inside every fence it may
+occupy (the AES-GCM netlist in slots 0 to 4, the ChaCha20-Poly1305 netlist
+in slots 3 and 4), against the out-of-context target of 208 MHz. Its block
+RAMs and multipliers are bound inside the fence first, because the static
+placer legalises each cell by a search centred where spreading left it, and
+a cell spread outside a small fence is then not found a place in it
+(``flow/slot_fence.py``). The whole-device runs lock every engine cell where
+its own run placed it and place only the shell:
+
+#. SKU A with the shell free (the shell may still fill sites in slots 3 and 4);
+#. SKU B with each shell cell locked where the first run placed it, except
+   those that sat in slot 3 or 4, which are placed again inside the shell
+   region;
+#. SKU A again with the whole shell locked where SKU B placed it.
+
+The last two runs then have the same shell placement, which
+``scripts/compare_shell.py`` checks cell by cell together with the rule that
+no shell cell lies in slot 3 or 4. Cells are matched by name, except the
+carry cells that nextpnr's packer creates and names by a counter, which are
+matched by their distance along the carry chain from its nearest named
+cell. A chain is locked whole or not at all.
 
 I/O timing
 ----------

@@ -31,10 +31,21 @@ def port_net(cell, name):
     return None
 
 
+# Cells the packer makes are named by a counter, so the placement lock in
+# flow/floorplan.py finds them again through the carry chains they sit in.
+def signature(cell):
+    pins = []
+    for key, port in ports_of(cell):
+        if port.net is not None:
+            pins.append(f"{key}={port.net.name}")
+    return ",".join(sorted(pins))
+
+
 with open(os.path.join(out_dir, "placement.tsv"), "w") as handle:
     for name, cell in ctx.cells:
         loc = ctx.getBelLocation(cell.bel)
-        handle.write(f"{name}\t{cell.type}\t{loc.x}\t{loc.y}\t{loc.z}\n")
+        extra = signature(cell) if name.startswith("$nextpnr") or "$CCU2_" in name else ""
+        handle.write(f"{name}\t{cell.type}\t{loc.x}\t{loc.y}\t{loc.z}\t{cell.bel}\t{extra}\n")
 
 rows = []
 for name, cell in ctx.cells:

@@ -53,11 +53,13 @@ ci:
 	test $$failed -eq 0
 
 # Full-size runs outside CI: both SKUs, the committed seed and three others,
-# with timing failure not allowed
+# with timing failure not allowed. Each seed runs SKU A's first placement,
+# SKU B and SKU A again, in that order (see mk/flow.mk).
 FULL_SEEDS ?= 1 2 3 4
 fullsize:
-	$(MAKE) synth SKU=A & $(MAKE) synth SKU=B & wait
-	for sku in A B; do for seed in $(FULL_SEEDS); do \
-	  $(MAKE) pack SKU=$$sku SEED=$$seed PNR_ARGS= > $(BUILD)/full-$$sku-$$seed.log 2>&1 & \
-	done; done; wait
+	$(MAKE) synth SKU=A && $(MAKE) synth SKU=B
+	for seed in $(FULL_SEEDS); do \
+	  { $(MAKE) pack SKU=A SEED=$$seed PNR_ARGS= && $(MAKE) pack SKU=B SEED=$$seed PNR_ARGS= \
+	    && $(MAKE) compare-shell SEED=$$seed; } > $(BUILD)/full-$$seed.log 2>&1 & \
+	done; wait
 	python3 scripts/report_runs.py $(BUILD)/flow

@@ -1,20 +1,20 @@
 # Flow context, key unit and scheduler: lint and out-of-context closure
-# (CTRL_SKU=0 or 1, CTRL_FLOWS=512 or 560, SEED=n)
+# (CTRL_FLOWS=512 or 560, SEED=n); the unit takes the engine classes as
+# inputs, so it is the same in both SKUs
 
 CTRL_RTL   := rtl/common/tlsr_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/ctrl_ram.sv rtl/ctrl/ctrl_fifo.sv \
               rtl/ctrl/ctrl_pick.sv rtl/ctrl/ctrl_key.sv rtl/ctrl/ctrl_sched.sv \
               rtl/ctrl/qspi_slave.sv rtl/ctrl/reg_file.sv rtl/ctrl/flow_ctrl.sv
-CTRL_SKU   ?= 0
 CTRL_FLOWS ?= 512
 SEED       ?= 1
-CTRL_OOC    = $(BUILD)/ctrl/ooc_sku$(CTRL_SKU)_$(CTRL_FLOWS)_seed$(SEED)
+CTRL_OOC    = $(BUILD)/ctrl/ooc_$(CTRL_FLOWS)_seed$(SEED)
 
 .PHONY: ooc-ctrl lint-ctrl
 
 lint-ctrl:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module flow_ctrl $(CTRL_RTL)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module flow_ctrl \
-	  -GSKU=1 -GFLOWS=560 $(CTRL_RTL)
+	  -GFLOWS=560 $(CTRL_RTL)
 
 # qspi_sclk runs at 50 MHz at most; core_clk gets the 208 MHz target. The
 # clocks are set by a pre-pack script rather than an LPF, because with an
@@ -27,4 +27,4 @@ ooc-ctrl: $(CTRL_OOC)/clocks.py
 	python3 scripts/run_stage.py $(CTRL_OOC)/ooc.stamp --in $(CTRL_RTL) scripts/ooc.sh $(CTRL_OOC)/clocks.py \
 	  --out $(CTRL_OOC)/report.json -- \
 	  env SEED=$(SEED) NEXTPNR_ARGS="--pre-pack $(CTRL_OOC)/clocks.py" \
-	  bash scripts/ooc.sh flow_ctrl 208 $(CTRL_OOC) -G SKU=$(CTRL_SKU) -G FLOWS=$(CTRL_FLOWS) $(CTRL_RTL)
+	  bash scripts/ooc.sh flow_ctrl 208 $(CTRL_OOC) -G FLOWS=$(CTRL_FLOWS) $(CTRL_RTL)

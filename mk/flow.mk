@@ -1,31 +1,101 @@
 # Synthesis, place and route, and packing of one SKU (SKU=A or B)
+#
+# The shell is synthesized once with the engine slots as black boxes, so both
+# SKUs get the same shell netlist, cell names included. Each engine netlist is
+# synthesized alone, placed out of context inside each fence it may occupy,
+# and the two are linked per SKU. With FENCES=1 the whole-device run locks the
+# engines where their own runs put them, and SKU B also locks the shell where
+# SKU A's run put it.
 
-RTL_PKG   := rtl/common/tlsr_pkg.sv $(filter-out rtl/common/tlsr_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
-RTL_SYNTH := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv rtl/*/*/*.sv)))
-SKU_NUM    = $(if $(filter B,$(SKU)),1,0)
+RTL_PKG    := rtl/common/tlsr_pkg.sv $(filter-out rtl/common/tlsr_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
+RTL_SYNTH  := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv rtl/*/*/*.sv)))
+SHELL_RTL  := $(filter-out rtl/engine/%,$(RTL_SYNTH)) rtl/engine/egress_xbar.sv
+ENGINE_RTL   := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/common/*.sv))) \
+              $(filter-out rtl/engine/egress_xbar.sv,$(sort $(wildcard rtl/engine/*.sv)))
 SEED      ?= 1
-FLOW_DIR   = $(BUILD)/flow/$(SKU)-$(FLOWS)
 FENCES    ?= 1
-PNR_DIR    = $(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence)
+FLOW_DIR   = $(BUILD)/flow/$(SKU)-$(FLOWS)
+SHELL_DIR  = $(BUILD)/flow/shell-$(FLOWS)
+SLOT_DIR   = $(BUILD)/flow/slot
 PNR_ARGS  ?= --timing-allow-fail
 STAGE      = python3 scripts/run_stage.py
+DEVICE     = --85k --package CABGA381 --speed 8
+YOSYS_LIB  = read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 
-.PHONY: synth pnr pack pins-check
+.PHONY: synth pnr pack pins-check slot-place compare-shell FORCE
 
 pins-check:
 	python3 scripts/gen_pins.py --check
 
-synth:
-	@mkdir -p $(FLOW_DIR)
-	$(STAGE) $(FLOW_DIR)/synth.stamp --in $(RTL_SYNTH) rtl/top/ecp5/pll_main.v mk/flow.mk --out $(FLOW_DIR)/tlsr.json -- \
-	  yosys -q -l $(FLOW_DIR)/synth.log -p "read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v; read_verilog rtl/top/ecp5/pll_main.v; read_slang -D SYNTHESIS -G SKU=$(SKU_NUM) -G FLOWS=$(FLOWS) $(RTL_SYNTH) --top tlsr_top; \
-	    synth_ecp5 -top tlsr_top -nowidelut -json $(FLOW_DIR)/tlsr.json; tee -q -o $(FLOW_DIR)/synth_stat.txt stat"
+# shell, with the engine slot's port list as an empty module
+$(SHELL_DIR)/shell.json: $(SHELL_RTL) rtl/engine/engine_slot.sv rtl/top/ecp5/pll_main.v
+	@mkdir -p $(@D)
+	{ sed -n '/^module engine_slot/,/^);/p' rtl/engine/engine_slot.sv; echo endmodule; } > $(@D)/engine_slot_box.sv
+	$(STAGE) $(@D)/shell.stamp --in $^ --out $@ -- \
+	  yosys -q -l $(@D)/synth.log -p "$(YOSYS_LIB); read_verilog rtl/top/ecp5/pll_main.v; \
+	    read_slang -D SYNTHESIS -G FLOWS=$(FLOWS) --empty-blackboxes $(SHELL_RTL) $(@D)/engine_slot_box.sv --top tlsr_top; \
+	    setparam -unset CLASS t:engine_slot; synth_ecp5 -top tlsr_top -nowidelut -json $@; tee -q -o $(@D)/stat.txt stat"
 
-pnr: synth
+# engine netlists, one per class
+$(SLOT_DIR)/%.json: $(ENGINE_RTL)
+	@mkdir -p $(@D)
+	$(STAGE) $(@D)/$*.stamp --in $^ --out $@ -- \
+	  yosys -q -l $(@D)/$*.log -p "$(YOSYS_LIB); \
+	    read_slang -D SYNTHESIS -G CLASS=tlsr_pkg::CLASS_$(if $(filter chacha,$*),CHACHA,AES_GCM) $(ENGINE_RTL) --top engine_slot; \
+	    synth_ecp5 -top engine_slot -nowidelut; rename engine_slot engine_slot_$*; tee -q -o $(@D)/$*_stat.txt stat; \
+	    select engine_slot_$*; write_json -selected $@"
+
+# slot n of each SKU
+SLOT_CLASS = $(if $(and $(filter B,$(SKU)),$(filter 3 4,$(1))),chacha,aes)
+
+synth: $(SHELL_DIR)/shell.json $(SLOT_DIR)/aes.json $(if $(filter B,$(SKU)),$(SLOT_DIR)/chacha.json)
+	@mkdir -p $(FLOW_DIR)
+	$(STAGE) $(FLOW_DIR)/synth.stamp --in $^ --out $(FLOW_DIR)/tlsr.json -- \
+	  yosys -q -l $(FLOW_DIR)/synth.log -p "read_json $(SHELL_DIR)/shell.json; \
+	    $(foreach c,$(sort $(foreach n,0 1 2 3 4,$(call SLOT_CLASS,$(n)))),read_json $(SLOT_DIR)/$(c).json;) \
+	    $(foreach n,0 1 2 3 4,chtype -set engine_slot_$(call SLOT_CLASS,$(n)) tlsr_top/g_slot?$(n)?.u_slot;) \
+	    hierarchy -top tlsr_top; flatten; write_json $(FLOW_DIR)/tlsr.json; tee -q -o $(FLOW_DIR)/synth_stat.txt stat"
+
+# Each engine netlist placed and routed alone in a fence, at the 208 MHz
+# out-of-context target. Slots 0 to 2 hold the same netlist in both SKUs,
+# so both SKUs lock the same placement there.
+define slot_place
+$(SLOT_DIR)/$(1)-slot$(2)/placement.tsv: $(SLOT_DIR)/$(1).json flow/regions.py flow/slot_fence.py flow/post_route.py
+	@mkdir -p $$(@D)
+	$(STAGE) $$(@D)/place.stamp --in $$^ --out $$@ $$(@D)/report.json -- \
+	  env TLSR_PNR_DIR=$$(@D) TLSR_OOC_SLOT=$(2) nextpnr-ecp5 $(DEVICE) --json $(SLOT_DIR)/$(1).json \
+	    --out-of-context --freq 208 --pre-place flow/slot_fence.py --post-route flow/post_route.py \
+	    --placer static --seed 1 --timing-allow-fail --report $$(@D)/report.json --log $$(@D)/pnr.log -q
+endef
+$(foreach n,0 1 2 3 4,$(eval $(call slot_place,aes,$(n))))
+$(foreach n,3 4,$(eval $(call slot_place,chacha,$(n))))
+
+SLOT_PLACED = $(foreach n,0 1 2 3 4,$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)
+slot-place: $(SLOT_PLACED)
+
+# The shell is placed three times, so that it ends the same in both SKUs and
+# outside slots 3 and 4: SKU A with the shell free (STEP=first), SKU B with
+# the shell locked where that run put it outside slots 3 and 4 and the rest
+# kept out of them, and SKU A again with the whole shell locked as in SKU B.
+FIRST_DIR  = $(BUILD)/flow/A-$(FLOWS)/seed$(SEED)-first
+SHELL_FROM = $(if $(STEP),,$(if $(filter B,$(SKU)),$(FIRST_DIR),$(BUILD)/flow/B-$(FLOWS)/seed$(SEED))/placement.tsv)
+PNR_DIR    = $(if $(STEP),$(FIRST_DIR),$(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence))
+LOCKS      = TLSR_LOCK_SLOTS="$(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)" \
+             $(if $(SHELL_FROM),TLSR_SHELL=1 TLSR_LOCK_SHELL=$(SHELL_FROM))
+
+$(FIRST_DIR)/placement.tsv: FORCE
+	$(MAKE) pnr SKU=A STEP=first SEED=$(SEED) FLOWS=$(FLOWS)
+
+$(BUILD)/flow/B-$(FLOWS)/seed$(SEED)/placement.tsv: FORCE
+	$(MAKE) pnr SKU=B SEED=$(SEED) FLOWS=$(FLOWS)
+
+pnr: synth $(if $(filter 1,$(FENCES)),$(SLOT_PLACED) $(SHELL_FROM))
 	@mkdir -p $(PNR_DIR)
-	$(STAGE) $(PNR_DIR)/pnr.stamp --in $(FLOW_DIR)/tlsr.json flow/pins.lpf flow/clocks.lpf flow/floorplan.py flow/post_route.py mk/flow.mk \
-	  --out $(PNR_DIR)/tlsr.config $(PNR_DIR)/report.json $(PNR_DIR)/crossings.tsv -- \
-	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(FLOW_DIR)/tlsr.json \
+	$(STAGE) $(PNR_DIR)/pnr.stamp --in $(FLOW_DIR)/tlsr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/post_route.py \
+	  $(if $(filter 1,$(FENCES)),$(SLOT_PLACED) $(SHELL_FROM)) \
+	  --out $(PNR_DIR)/tlsr.config $(PNR_DIR)/report.json $(PNR_DIR)/crossings.tsv $(PNR_DIR)/placement.tsv -- \
+	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) $(if $(filter 1,$(FENCES)),$(LOCKS)) \
+	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr.json \
 	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py \
 	    --placer static --seed $(SEED) $(PNR_ARGS) \
 	    --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/tlsr.config \
@@ -34,3 +104,8 @@ pnr: synth
 pack: pnr
 	$(STAGE) $(PNR_DIR)/pack.stamp --in $(PNR_DIR)/tlsr.config --out $(PNR_DIR)/tlsr.bit -- \
 	  ecppack --compress $(PNR_DIR)/tlsr.config $(PNR_DIR)/tlsr.bit
+
+# hand-off check that the shell is placed alike in both SKUs
+compare-shell:
+	python3 scripts/compare_shell.py $(BUILD)/flow/A-$(FLOWS)/seed$(SEED)/placement.tsv \
+	  $(BUILD)/flow/B-$(FLOWS)/seed$(SEED)/placement.tsv

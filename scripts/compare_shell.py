@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
 """Hand-off placement comparison: every shell cell must sit at the same
-place in both SKUs, and no shell cell may sit inside an engine slot.
+place in both SKUs, and no shell cell may sit inside slot 3 or 4.
 
 usage: compare_shell.py A/placement.tsv B/placement.tsv
 """
+import os
 import re
 import sys
 
-# engine slot fences, as in flow/floorplan.py
-SLOTS = [(0, 59, 41, 81), (0, 83, 41, 85), (42, 59, 83, 81), (42, 83, 83, 85), (84, 59, 125, 81),
-         (84, 83, 125, 85), (0, 28, 62, 58), (63, 28, 125, 58)]
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from regions import SKU_SLOTS, SLOTS  # noqa: E402
+
+# Slots 0 to 2 hold the same placement in both SKUs, so shell cells may
+# share them; slots 3 and 4 differ.
+FENCES = [rect for slot in SKU_SLOTS for rect in SLOTS[slot]]
 SLOT_CELL = re.compile(r"^\\?g_slot\[\d\]\.")
 PLACED = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
 
@@ -18,7 +22,7 @@ def load(path):
     cells = {}
     with open(path) as handle:
         for line in handle:
-            name, kind, x, y, z = line.rstrip("\n").split("\t")
+            name, kind, x, y, z = line.rstrip("\n").split("\t")[:5]
             # cells the packer made carry no unit name, so they are left out
             if kind in PLACED and not SLOT_CELL.match(name) and not name.startswith("$nextpnr"):
                 cells[name] = (int(x), int(y), int(z))
@@ -28,7 +32,7 @@ def load(path):
 
 
 def in_slot(x, y):
-    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in SLOTS)
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in FENCES)
 
 
 def main():

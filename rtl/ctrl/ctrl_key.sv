@@ -8,11 +8,11 @@ module ctrl_key
   import tlsr_pkg::*;
   import ctrl_pkg::*;
 #(
-  parameter int SKU   = 0,
   parameter int FLOWS = 512
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic chacha_present,
 
   // installs from the register file
   input  logic          inst_valid,
@@ -315,7 +315,7 @@ module ctrl_key
             if (32'(inst.flow) >= FLOWS) begin
               code <= INST_BAD_FLOW;
               state <= K_DONE;
-            end else if (inst.suite == SUITE_CHACHA20 && SKU == 0 || inst.suite == 2'd3) begin
+            end else if (inst.suite == SUITE_CHACHA20 && !chacha_present || inst.suite == 2'd3) begin
               code <= INST_SUITE_UNSUPPORTED;
               state <= K_DONE;
             end else begin

@@ -8,7 +8,6 @@ module flow_ctrl
   import tlsr_pkg::*;
   import ctrl_pkg::*;
 #(
-  parameter int SKU   = 0,
   parameter int FLOWS = 512
 ) (
   input  logic core_clk,
@@ -44,6 +43,7 @@ module flow_ctrl
   output logic [LINKS-1:0][12:0] resv_bytes,
 
   // engines
+  input  engine_class_e [ENGINES-1:0] engine_class,
   output logic    [ENGINES-1:0] job_valid,
   input  logic    [ENGINES-1:0] job_ready,
   output job_t    [ENGINES-1:0] job,
@@ -71,13 +71,18 @@ module flow_ctrl
 );
 
   localparam int FW = $clog2(FLOWS);
-  localparam logic [ENGINES-1:0] CHACHA_ENGINES = (SKU == 1) ? 5'b11000 : 5'b00000;
   localparam int RESULT_DEPTH = 8;
   localparam int ARRIVAL_DEPTH = 32;
 
   logic clk, rst;
   assign clk = core_clk;
   assign rst = core_rst;
+
+  // The engine classes come from the slots, so that the shell is the same
+  // netlist in both SKUs.
+  logic [ENGINES-1:0] chacha_engines;
+  always_comb
+    for (int e = 0; e < ENGINES; e++) chacha_engines[e] = engine_class[e] == CLASS_CHACHA;
 
   logic [TIME_W-1:0] now;
   always_ff @(posedge clk)
@@ -99,8 +104,9 @@ module flow_ctrl
   logic [31:0] frd_data;
   logic [LINKS-1:0][31:0] cnt_late, cnt_halts;
 
-  reg_file #(.SKU(SKU), .FLOWS(FLOWS)) u_reg_file (
+  reg_file #(.FLOWS(FLOWS)) u_reg_file (
     .core_clk       (core_clk),
+    .engine_class   (engine_class),
     .core_rst       (core_rst),
     .qspi_sclk      (qspi_sclk),
     .qspi_cs_n      (qspi_cs_n),
@@ -758,7 +764,7 @@ module flow_ctrl
                   cut4.avail <= eg_room[st_req[4].link];
 
     // engine for a dispatch or a prep, rotating over the class's free engines
-    class_mask = chacha4 ? CHACHA_ENGINES : ~CHACHA_ENGINES;
+    class_mask = chacha4 ? chacha_engines : ~chacha_engines;
     candidates = {engine_ready_mask & class_mask, engine_ready_mask & class_mask} & start_mask;
     first = candidates & ~(candidates - 1'b1);
     chosen_engine = first[ENGINES-1:0] | first[2*ENGINES-1:ENGINES];
@@ -1154,8 +1160,9 @@ module flow_ctrl
   always_ff @(posedge clk)
     engines_free <= |(job_ready & ~claimed);
 
-  ctrl_key #(.SKU(SKU), .FLOWS(FLOWS)) u_key (
+  ctrl_key #(.FLOWS(FLOWS)) u_key (
     .clk           (clk),
+    .chacha_present(|chacha_engines),
     .rst           (rst),
     .inst_valid    (inst_valid),
     .inst_ready    (inst_ready),

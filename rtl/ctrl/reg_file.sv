@@ -5,10 +5,10 @@
 module reg_file
   import tlsr_pkg::*;
 #(
-  parameter int SKU   = 0,
   parameter int FLOWS = 512
 ) (
   input  logic        core_clk,
+  input  engine_class_e [ENGINES-1:0] engine_class,
   input  logic        core_rst,
 
   // QSPI pins, qspi_sclk domain
@@ -58,13 +58,16 @@ module reg_file
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
   localparam logic [9:0]  STATUS_BITS   = 10'b11_0111_0011;
 
-  function automatic logic [31:0] engine_classes();
-    logic [31:0] value;
-    value = {16'(FLOWS), 16'd0};
-    for (int e = 0; e < ENGINES; e++)
-      if (SKU == 1 && e >= 3) value[2*e +: 2] = CLASS_CHACHA;
-    return value;
-  endfunction
+  // SKU B is the build with ChaCha20-Poly1305 engines
+  logic [31:0] engine_classes, sku;
+  always_comb begin
+    engine_classes = {16'(FLOWS), 16'd0};
+    sku = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_classes[2*e +: 2] = engine_class[e];
+      if (engine_class[e] == CLASS_CHACHA) sku = 32'd1;
+    end
+  end
 
   // slave
   logic        acc_valid, acc_write, acc_done;
@@ -208,8 +211,8 @@ module reg_file
       key_hit    <= is_key;
       global_low <= ({32{word_hot[0]}} & ID_VALUE)
                   | ({32{word_hot[1]}} & VERSION_VALUE)
-                  | ({32{word_hot[2]}} & 32'(SKU))
-                  | ({32{word_hot[3]}} & engine_classes())
+                  | ({32{word_hot[2]}} & sku)
+                  | ({32{word_hot[3]}} & engine_classes)
                   | ({32{word_hot[4]}} & {22'd0, status})
                   | ({32{word_hot[5]}} & {22'd0, irq_enable})
                   | ({32{word_hot[6]}} & {16'd0, t_flush})

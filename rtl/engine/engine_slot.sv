@@ -29,8 +29,12 @@ module engine_slot
   output ering_wr_t            eg,
 
   output logic                 res_valid,
-  output result_t              res
+  output result_t              res,
+
+  output engine_class_e        slot_class
 );
+
+  assign slot_class = CLASS;
 
   localparam int CREDITS = 16;
   localparam int DW_W    = LEN_W - 2;        // double words of one record, up to 513

@@ -208,6 +208,7 @@ module tlsr_top
   // flow context, registers and scheduler
   logic [ENGINES-1:0] job_valid, job_ready;
   job_t [ENGINES-1:0] job;
+  engine_class_e [ENGINES-1:0] slot_class;
   logic [3:0] qspi_io_o;
   logic qspi_io_oe;
 
@@ -218,7 +219,7 @@ module tlsr_top
   logic [LINKS-1:0] flows_down;
   assign flows_down = link_down | ~link_up;
 
-  flow_ctrl #(.SKU(SKU), .FLOWS(FLOWS)) u_flow_ctrl (
+  flow_ctrl #(.FLOWS(FLOWS)) u_flow_ctrl (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
     .qspi_sclk      (QSPI_SCLK),
@@ -242,6 +243,7 @@ module tlsr_top
     .eg_unsent      (eg_unsent),
     .resv_valid     (resv_valid),
     .resv_bytes     (resv_bytes),
+    .engine_class   (slot_class),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job            (job),
@@ -288,7 +290,8 @@ module tlsr_top
       .eg_ready     (eg_ready[e]),
       .eg           (eg[e]),
       .res_valid    (res_valid[e]),
-      .res          (res[e])
+      .res          (res[e]),
+      .slot_class   (slot_class[e])
     );
   end
 

@@ -114,7 +114,8 @@ module slot_tb_top
       .eg_ready     (eg_ready[e]),
       .eg           (eg[e]),
       .res_valid    (res_valid[e]),
-      .res          (res[e])
+      .res          (res[e]),
+      .slot_class   ()
     );
   end
 
