@@ -12,8 +12,9 @@ QSPI slave inside ``reg_file``.
 Tables
 ^^^^^^
 
-Each flow has one row in the flow table. The row is read and written only
-by the update pipeline below, so it never needs a second port.
+Each flow has one row in the flow table and one word in the summary table.
+Both are read and written only by the update pipeline below, so neither
+needs a second port.
 
 .. list-table:: Flow row
    :header-rows: 1
@@ -33,9 +34,6 @@ by the update pipeline below, so it never needs a second port.
    * - ``epoch``
      - 4
      - the link epoch at the flow's last RESUME, carried by each of its jobs
-   * - ``queued``, ``switch_queued``
-     - 1, 1
-     - the flow has an entry in its link's due order, or in the switch queue
    * - ``head``, ``wr_off``
      - 14, 14
      - ring offset of the first unsent byte, and of the next granted byte
@@ -57,18 +55,35 @@ by the update pipeline below, so it never needs a second port.
    * - ``t_old``, ``t_new``, ``split``
      - 24, 24, 15
      - arrival times of the oldest staged bytes and of the bytes from ``split`` on
-   * - ``contrib``
-     - 15
-     - the flow's share of its link's backlog
    * - ``records``, ``bytes``, ``late``
      - 32, 32, 32
      - FLOW_RECORDS, FLOW_BYTES, FLOW_LATE
 
-That is 618 bits. The sequence number lives in the row rather than in the
+That is 601 bits. The sequence number lives in the row rather than in the
 key table because it changes with every record and must go through the
 same read-modify-write as the ring pointers. A key switch and a type change
 at the same position share one boundary entry, which carries both charges,
 so a queue of eight entries always suffices.
+
+The three fields that the summaries after the update produce are kept in
+the summary table, 17 bits a flow:
+
+.. list-table:: Summary word
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``queued``, ``switch_queued``
+     - 1, 1
+     - the flow has an entry in its link's due order, or in the switch queue
+   * - ``contrib``
+     - 15
+     - the flow's share of its link's backlog
+
+Keeping them apart lets the row be written straight after the update, so
+the row is not carried through the four summary stages. The summary word is
+read when its summaries start and written when they end.
 
 The active key table holds key and static IV in two rows per flow and H in
 a third, 176 bits wide and ``3 * FLOWS`` deep. It has its own write port for
@@ -86,10 +101,15 @@ flow numbers. A flow is in each at most once, which its row records.
      - Shape at 560 flows
      - EBR at 560
    * - Flow table
-     - 512 x 618
-     - 18 (512 x 36)
-     - 1,024 x 618
-     - 35 (1K x 18)
+     - 512 x 601
+     - 17 (512 x 36)
+     - 1,024 x 601
+     - 34 (1K x 18)
+   * - Summary table
+     - 512 x 17
+     - 1 (1K x 18)
+     - 1,024 x 17
+     - 1 (1K x 18)
    * - Active key table
      - 1,536 x 176
      - 15 (512 x 36)
@@ -102,22 +122,26 @@ flow numbers. A flow is in each at most once, which its row records.
      - 6
    * - Switch queue
      - 512 x 10
-     - 1
+     - 1 (1K x 18)
      - 1,024 x 10
-     - 1
+     - 1 (1K x 18)
    * - Total
      -
      - 37
      -
      - 62
 
-The shapes are those of the synthesized netlists in the run record of the
-unit. The flow table is the only table whose cost doubles at 560 flows. It
-is read and written whole by every request, and the pipeline takes a
-request every cycle. A block deeper than 512 words gives at most 18 bits
-per port, so a 618-bit row needs 35 blocks at 1,024 words. Laying the row
-out as three words per flow in 2K x 9 mode, as the active key table does,
-would take 23 blocks, but each request would then need three cycles on the
+Every table is built by ``ctrl_ram``, which places the DP16KD cells itself
+with the output register on, because Yosys maps block RAM without it and
+the 4.1 ns clock to output of a block leaves no time for logic at 208 MHz.
+It takes the shape with the fewest blocks, the deeper one on a tie, and
+splits a deeper table into banks of 512 x 36 (the active key table at 512
+flows, three banks chosen after the output registers). The flow table is
+the only table whose cost doubles at 560 flows. It is read and written
+whole by every request, and the pipeline takes a request every cycle. A
+block deeper than 512 words gives at most 18 bits per port, so a 601-bit
+row needs 34 blocks at 1,024 words. Laying the row out as three words per
+flow in 2K x 9 mode, as the active key table does, would take 23 blocks, but each request would then need three cycles on the
 read port. That gives one request per three cycles, while 1-byte records
 at line rate need four requests per record (span begin, span end, dispatch
 and result), 0.34 per cycle at 13.4 M records/s. The row therefore stays
@@ -140,41 +164,68 @@ never read while a newer value is on its way back. The stages are:
    * - Stage
      - Work
    * - offer
-     - one register for the result queues (lowest engine first) and one for the three links (lowest event rank, then lowest link)
+     - one register for the result queues (lowest engine first) and one for the three links (lowest event rank, then lowest link, chosen a cycle ahead)
    * - select
      - one-hot grant among walk, result, event, key unit and dispatch, registered
    * - hold
-     - three-place queue, then its head, which waits until the flow is in no later stage
+     - a ring of four slots, the head and up to three requests behind it; the head waits until its flow is in no later stage
    * - 0, 1
-     - read the flow table (the block, then a register after it)
+     - read the flow table (the address, then the block's output register)
    * - 2
      - ring distances, window room, key switch scan (first half of the cut)
    * - 3
-     - staged bytes before the boundary, window bytes, bytes before a waiting key switch, and the compares of the request with the row
+     - staged bytes before the boundary, window bytes, bytes before a waiting key switch, the compares that need only the first half of the cut, the compares of the request with the row, the egress room of the request's link, and the ready engines of the flow's class
    * - 4
-     - record length and the compares built on it (full, closes the segment, fits the egress ring), ring room, engine search, one flag per update condition, the sums the update may need
+     - record length and the compares built on it (full, closes the segment, fits the egress ring), ring room, engine search, one flag per update condition
    * - 5
-     - new row, span grant, egress reservation, job to the key unit, answers to the key unit
-   * - 6 to 8
-     - the same cut for the new row: can it cut now, and is that record full
-   * - 9
+     - span grant, egress reservation, job to the key unit, answers to the key unit, and one register per event of the update
+   * - 6
+     - one select per field group, copied per group, the narrow fields, and the sums the update may need
+   * - 7
+     - new row, an AND-OR merge of the values under their selects
+   * - 8
+     - write the row, first half of its cut, read the summary word
+   * - 9, 10
+     - the rest of the cut for the new row: can it cut now, and is that record full
+   * - 11
      - its backlog share, its due order and switch queue entries
-   * - 10
-     - write the row and update the scheduler
+   * - 12
+     - write the summary word and update the scheduler
 
 The grant is worked out from registered valid bits and registered as a
 one-hot select, and the request is taken in the next cycle through an
 AND-OR multiplexer. A source granted in one cycle is masked in the next,
 so an offer register can refill in the cycle it is taken. A grant is given
 only when the holding queue will have room for it, counting the request
-that the select is taking now. The head's hazards are kept as a vector over
-the eleven stages that shifts with the pipeline. A request that becomes the
-head is compared with the stages a cycle ahead, from its own register, so
-the decision to move on is a wide OR of registered bits.
+that the select is taking now. The slot that a grant fills is known a
+cycle ahead and registered as a one-hot write enable, and the head is read
+from its slot through a registered one-hot pointer, so neither the grant
+nor the head's move drives the whole request. Only the flow numbers of the
+waiting requests shift, in a small queue of their own. The head's hazards
+are kept as a vector over the thirteen stages that shifts with the
+pipeline. A request that becomes the head is compared with the stages a
+cycle ahead, from its own register, so the decision to move on is a wide
+OR of registered bits.
+
+The update is split over three stages so that no decision drives the whole
+row. Stage 5 registers each event of the update, such as "a span begin that
+is granted and adds a boundary" or "a dispatch that commits and pops the
+oldest boundary". Stage 6 turns the events into a select for each group of
+fields (keep the old value, take a sum, take the request's value, shift the
+boundary queue) and registers each group's selects in its own copy, so a
+select drives a few dozen cells at most. Stage 6 also works out the narrow
+fields whole, such as the state, the key flags and the boundary count.
+Stage 7 merges the values under their selects. A field whose selects are
+all off becomes zero, which is how a step of the table clear empties the
+row.
 
 The key unit (installs, switch commits, preps and the ready step of a
 ChaCha20-Poly1305 key) is one more source, after RESUME and before
-dispatch, and prep results come in with the record results. A per-flow
+dispatch, and prep results come in with the record results. Its request is
+registered before it competes, so it is granted a cycle after it is
+raised, and it is masked for two cycles after its select because the
+registered copy lags the key unit's state. The key unit gets its answers
+as one registered strobe per request kind. A per-flow
 register read bypasses the holding queue and writes nothing:
 ``frd_valid`` is registered, the read enters stage 0 in the next cycle and
 the answer is registered after stage 2, five cycles in all, even when a
@@ -185,7 +236,7 @@ Results have no ready, so each engine has its own queue of eight results.
 The arrival time of the oldest byte of each job queues beside it and is
 carried with the result, and stage 4 judges the record late. Every result
 is queued, and stage 4 compares its epoch with its link's current epoch. A
-record result whose epoch is stale changes nothing in stage 5, because its
+record result whose epoch is stale changes nothing in the update, because its
 record was dropped at the egress ring. The compare is made this late on
 purpose. A result can be queued just before a loss and reach the pipeline
 after its flow has been released and resumed in the new epoch, and if it
@@ -223,7 +274,7 @@ A KEY_SWITCH that would break the ring rule halts the flow as well.
 A record never crosses the oldest boundary. When a record ends at a type
 change, the change is applied and its charge dropped in the same update.
 When the head reaches a key switch, the flow stops there until its switch
-is done. If the pending entry already holds the named generation, stage 9
+is done. If the pending entry already holds the named generation, stage 11
 puts the flow in the switch queue. Otherwise the flow waits, and the
 install of that generation, which updates the same row, queues it.
 
@@ -279,7 +330,7 @@ pipeline and change nothing.
 Scheduler
 ^^^^^^^^^
 
-Stage 10 tells the scheduler, for the flow just written, whether it has a
+Stage 12 tells the scheduler, for the flow just written, whether it has a
 full record and whether it joins its link's due order. A flow joins when
 it can cut at least one byte and is not in the order already. Its entry
 carries the push time. Since entries are pushed in time order, each FIFO
@@ -310,9 +361,9 @@ the same way when it reaches the head.
 A link's next dispatch can be issued when its last one has been written
 back. A due flow that still has bytes at the head may go again at once,
 while a popped head needs four cycles for the FIFO to show the next one,
-and the full pick needs eleven to see the bitmap after the write. The loop
-of one link is about 22 cycles, so the three links together can dispatch a
-record every 7.3 cycles, against one every 11.7 cycles that 1-byte records
+and the full pick needs fifteen to see the bitmap after the write. The loop
+of one link is about 24 cycles, so the three links together can dispatch a
+record every 8 cycles, against one every 11.7 cycles that 1-byte records
 need on three links.
 
 Each committed dispatch reserves ``length + 26`` bytes on its link in the
@@ -334,8 +385,8 @@ Ingress pacing keeps, per link, the sum of every flow's share: the bytes
 it could seal now (before a key switch that waits for its key, and within
 the window after the 22-byte overhead) plus 27 when there are any.
 ``withhold`` is asserted while that sum plus ``eg_unsent`` exceeds
-``E_MAX``. The shares are updated with every row write, and ``withhold``
-follows five cycles after each write.
+``E_MAX``. The shares are updated with every summary write, and
+``withhold`` follows five cycles after each write.
 
 Record policy arithmetic
 ^^^^^^^^^^^^^^^^^^^^^^^^

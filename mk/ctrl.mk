@@ -2,8 +2,9 @@
 # (CTRL_FLOWS=512 or 560, SEED=n); the unit takes the engine classes as
 # inputs, so it is the same in both SKUs
 
-CTRL_RTL   := rtl/common/tlsr_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/ctrl_ram.sv rtl/ctrl/ctrl_fifo.sv \
-              rtl/ctrl/ctrl_pick.sv rtl/ctrl/ctrl_key.sv rtl/ctrl/ctrl_sched.sv \
+# rtl/common/ecp5_cells.sv declares DP16KD for read_slang and is empty otherwise
+CTRL_RTL   := rtl/common/tlsr_pkg.sv rtl/common/ecp5_cells.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/ctrl_ram.sv \
+              rtl/ctrl/ctrl_dup.sv rtl/ctrl/ctrl_fifo.sv rtl/ctrl/ctrl_pick.sv rtl/ctrl/ctrl_key.sv rtl/ctrl/ctrl_sched.sv \
               rtl/ctrl/qspi_slave.sv rtl/ctrl/reg_file.sv rtl/ctrl/flow_ctrl.sv
 CTRL_FLOWS ?= 512
 SEED       ?= 1
@@ -23,8 +24,12 @@ $(CTRL_OOC)/clocks.py: mk/ctrl.mk
 	@mkdir -p $(@D)
 	printf '%s\n' 'ctx.addClock("core_clk", 208)' 'ctx.addClock("qspi_sclk", 50)' > $@
 
+# CTRL_DETAIL=1 adds nextpnr's per-net timing to report.json, from which
+# every endpoint's arrival can be ranked, not only the worst path.
+CTRL_DETAIL ?= 0
+
 ooc-ctrl: $(CTRL_OOC)/clocks.py
 	python3 scripts/run_stage.py $(CTRL_OOC)/ooc.stamp --in $(CTRL_RTL) scripts/ooc.sh $(CTRL_OOC)/clocks.py \
 	  --out $(CTRL_OOC)/report.json -- \
-	  env SEED=$(SEED) NEXTPNR_ARGS="--pre-pack $(CTRL_OOC)/clocks.py" \
+	  env SEED=$(SEED) NEXTPNR_ARGS="--pre-pack $(CTRL_OOC)/clocks.py$(if $(filter 1,$(CTRL_DETAIL)), --detailed-timing-report)" \
 	  bash scripts/ooc.sh flow_ctrl 208 $(CTRL_OOC) -G FLOWS=$(CTRL_FLOWS) $(CTRL_RTL)

@@ -14,20 +14,24 @@ module ctrl_fifo #(
 
   localparam int AW = $clog2(DEPTH);
 
-  // the pointers wrap at a power of two, so the memory is rounded up to one
-  logic [WIDTH-1:0] mem [2**AW];
   logic [AW:0] wr_ptr, rd_ptr;
   logic fetch, fetched;
-  logic [WIDTH-1:0] q;
 
   // One read in flight feeds the head register. The pointers carry a wrap
   // bit, so a full memory is not taken for an empty one.
   assign fetch = wr_ptr != rd_ptr && !fetched && (!head_valid || pop);
 
-  always_ff @(posedge clk) begin
-    if (push) mem[wr_ptr[AW-1:0]] <= push_data;
-    if (fetch) q <= mem[rd_ptr[AW-1:0]];
-  end
+  // the pointers wrap at a power of two, so the memory is rounded up to one
+  ctrl_ram #(.WIDTH(WIDTH), .DEPTH(2 ** AW)) u_mem (
+    .clk   (clk),
+    .we    (push),
+    .waddr (wr_ptr[AW-1:0]),
+    .wdata (push_data),
+    .re    (fetch),
+    .raddr (rd_ptr[AW-1:0]),
+    .load  (fetched),
+    .rdata (head)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -39,12 +43,10 @@ module ctrl_fifo #(
       if (push) wr_ptr <= wr_ptr + 1'b1;
       if (fetch) rd_ptr <= rd_ptr + 1'b1;
       fetched <= fetch;
-      if (fetched) begin
+      if (fetched)
         head_valid <= 1'b1;
-        head <= q;
-      end else if (pop) begin
+      else if (pop)
         head_valid <= 1'b0;
-      end
     end
   end
 

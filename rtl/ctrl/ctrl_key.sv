@@ -25,8 +25,11 @@ module ctrl_key
   output logic          req_valid,
   input  logic          req_ready,
   output req_t          req,
-  input  logic          ack_valid,
-  input  req_kind_e     ack_kind,
+  input  logic          ack_install,     // an answer, one strobe per request kind
+  input  logic          ack_commit,
+  input  logic          ack_prep,
+  input  logic          ack_ready,
+  input  logic          ack_result,      // a prep result
   input  logic          ack_ok,
   input  install_code_e ack_code,
   input  logic [3:0]    ack_tag,
@@ -83,6 +86,7 @@ module ctrl_key
     .wdata (kt_wdata_q),
     .re    (kt_re),
     .raddr (kt_raddr),
+    .load  (1'b1),
     .rdata (kt_rdata)
   );
 
@@ -151,12 +155,14 @@ module ctrl_key
       if (job_taken)
         job_q_valid <= 1'b0;
 
-      if (queue_pop) begin
-        asm_busy <= 1'b1;
+      // The next job is loaded while the assembly is idle, whether or not
+      // it is there, so the load does not wait for the queue's state.
+      if (!asm_busy) begin
         asm_head <= queue[queue_rd];
         asm_step <= '0;
         for (int r = 0; r < 3; r++) asm_addr[r] <= key_row(queue[queue_rd].flow, r);
       end
+      if (queue_pop) asm_busy <= 1'b1;
       if (asm_busy) begin
         if (asm_step != 3'd4) asm_step <= asm_step + 1'b1;
         if (asm_step == 3'd2) row0 <= kt_rdata;
@@ -334,7 +340,7 @@ module ctrl_key
           if (req_ready) state <= K_INSTALL_ACK;
 
         K_INSTALL_ACK:
-          if (ack_valid && ack_kind == REQ_INSTALL) begin
+          if (ack_install) begin
             code <= ack_code;
             tag <= ack_tag;
             row_step <= 1'b0;
@@ -358,17 +364,17 @@ module ctrl_key
 
         // without a free AES engine the prep is asked for again
         K_PREP_ACK:
-          if (ack_valid && ack_kind == REQ_PREP) state <= ack_ok ? K_PREP_WAIT : K_PREP;
+          if (ack_prep) state <= ack_ok ? K_PREP_WAIT : K_PREP;
 
         K_PREP_WAIT:
-          if (ack_valid && ack_kind == REQ_RESULT)
+          if (ack_result)
             state <= switching ? K_IDLE : K_DONE;
 
         K_READY:
           if (req_ready) state <= K_READY_ACK;
 
         K_READY_ACK:
-          if (ack_valid && ack_kind == REQ_READY) state <= switching ? K_IDLE : K_DONE;
+          if (ack_ready) state <= switching ? K_IDLE : K_DONE;
 
         K_ENTRY_WRITE:
           if (key_ready && key_valid) begin
@@ -380,16 +386,19 @@ module ctrl_key
           if (key_ready && key_valid) word_sent <= word_sent + 1'b1;
           if (key_rsp_valid) begin
             word_got <= word_got + 1'b1;
-            for (int b = 0; b < 8; b++) begin
-              int index;
-              index = 8 * int'(word_got) + b;
-              if (index < 32) key[8 * (31 - index) +: 8] <= key_rsp_data[8*b +: 8];
-              else if (index < 44) iv[8 * (43 - index) +: 8] <= key_rsp_data[8*b +: 8];
-              else if (index == 44) begin
-                suite <= suite_e'(key_rsp_data[8*b +: 2]);
-                gen <= key_rsp_data[8*b + 4];
-              end
-            end
+            // each byte of the entry has its own place, chosen by the word
+            for (int w = 0; w < ENTRY_WORDS; w++)
+              if (word_got == 3'(w))
+                for (int b = 0; b < 8; b++) begin
+                  int index;
+                  index = 8 * w + b;
+                  if (index < 32) key[8 * (31 - index % 32) +: 8] <= key_rsp_data[8*b +: 8];
+                  else if (index < 44) iv[8 * (11 - (index + 4) % 12) +: 8] <= key_rsp_data[8*b +: 8];
+                  else if (index == 44) begin
+                    suite <= suite_e'(key_rsp_data[8*b +: 2]);
+                    gen <= key_rsp_data[8*b + 4];
+                  end
+                end
             if (word_got == 3'(ENTRY_WORDS - 1)) state <= K_COMMIT;
           end
         end
@@ -398,7 +407,7 @@ module ctrl_key
           if (req_ready) state <= K_COMMIT_ACK;
 
         K_COMMIT_ACK:
-          if (ack_valid && ack_kind == REQ_COMMIT) begin
+          if (ack_commit) begin
             tag <= ack_tag;
             row_step <= 1'b0;
             state <= ack_ok ? K_KEY_ROWS : K_IDLE;

@@ -1,10 +1,12 @@
-// Round-robin pick over a wide request vector, seven register stages deep.
+// Round-robin pick over a wide request vector, eight register stages deep.
 // The vector is cut into groups of 16 and the groups into blocks of 8.
-// Stage 0 turns the pointer into masks, stage 1 flags the groups with a
-// request (all of them, and those at or after the pointer), stage 2 flags
-// the blocks, stages 3 and 4 find the first block and the first group in it,
-// and stages 5 and 6 the first bit in that group. The pick lags the vector,
-// so its user checks it again before acting on it.
+// Stage 0 turns the pointer into masks (over two registers, which only
+// delays a new pointer), stage 1 flags the groups with a request (all of
+// them, and those at or after the pointer), stage 2 flags the blocks,
+// stages 3 and 4 find the first block and the first group in it, stages 5
+// and 6 fetch that group's bits, the place in every block first and then
+// the block, and stage 7 finds the first bit. The pick lags the vector, so
+// its user checks it again before acting on it.
 module ctrl_pick #(
   parameter int N = 512
 ) (
@@ -30,29 +32,40 @@ module ctrl_pick #(
     return index;
   endfunction
 
+  // the first nibble with a bit, and the first bit in it, side by side
   function automatic logic [3:0] first16(input logic [15:0] bits);
-    logic [3:0] index;
-    index = '0;
-    for (int i = 15; i >= 0; i--)
-      if (bits[i]) index = 4'(i);
-    return index;
+    logic [3:0] any;
+    logic [3:0][1:0] place;
+    logic [1:0] nibble;
+    for (int n = 0; n < 4; n++) begin
+      any[n] = bits[4*n +: 4] != 0;
+      place[n] = bits[4*n +: 2] != 0 ? {1'b0, !bits[4*n]} :
+                 {bits[4*n+2 +: 2] != 0, !bits[4*n+2] && bits[4*n+3]};
+    end
+    nibble = any[1:0] != 0 ? {1'b0, !any[0]} : {any[3:2] != 0, !any[2] && any[3]};
+    return {nibble, place[nibble]};
   endfunction
 
   logic [GROUPS*16-1:0] vector;
   assign vector = (GROUPS*16)'(request);
 
-  // stage 0: pointer masks
+  // Stage 0: pointer masks. The pointer is registered first, and a group is
+  // after it when its block is, or when it is later in the pointer's block,
+  // so every mask bit is two small compares with constants.
   logic [GROUPS-1:0] group_after0, group_at0;
+  logic [IW-1:0] pointer_q;
   logic [15:0] low_mask0;
   logic [IW-5:0] pointer0;
 
   always_ff @(posedge clk) begin
+    pointer_q <= pointer;
     for (int g = 0; g < GROUPS; g++) begin
-      group_after0[g] <= g > int'(pointer[IW-1:4]);
-      group_at0[g] <= g == int'(pointer[IW-1:4]);
+      group_after0[g] <= int'(pointer_q[IW-1:7]) < g / 8 ||
+                         (int'(pointer_q[IW-1:7]) == g / 8 && int'(pointer_q[6:4]) < g % 8);
+      group_at0[g] <= int'(pointer_q[IW-1:4]) == g;
     end
-    low_mask0 <= ~((16'd1 << pointer[3:0]) - 16'd1);
-    pointer0 <= pointer[IW-1:4];
+    low_mask0 <= ~((16'd1 << pointer_q[3:0]) - 16'd1);
+    pointer0 <= pointer_q[IW-1:4];
   end
 
   // stage 1: group flags
@@ -71,19 +84,23 @@ module ctrl_pick #(
     low_mask1 <= low_mask0;
   end
 
-  // stage 2: block flags
-  logic [BLOCKS-1:0] block_after2, block_all2;
-  logic [GROUPS-1:0] after2, all2;
+  // Stage 2: block flags. Whether any group is at or after the pointer is
+  // decided here, so each block's flags are chosen a stage ahead.
+  logic [BLOCKS-1:0] block_flags2;
+  logic [BLOCKS-1:0][7:0] group_flags2;
+  logic found2, use_after2;
   logic [IW-5:0] pointer2;
   logic [15:0] low_mask2;
 
   always_ff @(posedge clk) begin
+    logic use_after;
+    use_after = after1 != 0;
     for (int b = 0; b < BLOCKS; b++) begin
-      block_after2[b] <= |after1[8*b +: 8];
-      block_all2[b] <= |all1[8*b +: 8];
+      block_flags2[b] <= use_after ? |after1[8*b +: 8] : |all1[8*b +: 8];
+      group_flags2[b] <= use_after ? after1[8*b +: 8] : all1[8*b +: 8];
     end
-    after2 <= after1;
-    all2 <= all1;
+    found2 <= all1 != 0;
+    use_after2 <= use_after;
     pointer2 <= pointer1;
     low_mask2 <= low_mask1;
   end
@@ -97,23 +114,36 @@ module ctrl_pick #(
 
   always_ff @(posedge clk) begin
     logic [BW-1:0] block;
-    logic use_after;
-    use_after = |block_after2;
+    logic [7:0] group_flags;
+    logic earlier;
     block = '0;
-    for (int b = BLOCKS - 1; b >= 0; b--)
-      if (use_after ? block_after2[b] : block_all2[b]) block = BW'(b);
-    found3 <= |block_all2;
-    use_after3 <= use_after;
+    group_flags = '0;
+    earlier = 1'b0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (block_flags2[b] && !earlier) begin
+        block = block | BW'(b);
+        group_flags = group_flags | group_flags2[b];
+      end
+      earlier = earlier || block_flags2[b];
+    end
+    found3 <= found2;
+    use_after3 <= use_after2;
     block3 <= block;
-    flags3 <= use_after ? after2[8*block +: 8] : all2[8*block +: 8];
+    flags3 <= group_flags;
     pointer3 <= pointer2;
     low_mask3 <= low_mask2;
   end
 
-  // stage 4: first group in that block
+  // Stage 4: first group in that block. Each block gets its own copy of the
+  // group's place, to keep the fanout of the fetch below down.
   logic found4, same4;
   logic [GW-1:0] group4;
   logic [15:0] low_mask4;
+  logic [BLOCKS-1:0][2:0] place4;
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_place
+    ctrl_dup #(.WIDTH(3)) u_place (.clk(clk), .d(first8(flags3)), .q(place4[b]));
+  end
 
   always_ff @(posedge clk) begin
     logic [GW-1:0] group;
@@ -124,25 +154,39 @@ module ctrl_pick #(
     low_mask4 <= low_mask3;
   end
 
-  // stage 5: that group's bits, from the vector as it is now
-  logic found5;
+  // stages 5 and 6: that group's bits, from the vector as it is now
+  logic found5, same5;
   logic [GW-1:0] group5;
-  logic [15:0] bits5;
+  logic [15:0] low_mask5;
+  logic [BLOCKS-1:0][15:0] block_bits5;
 
   always_ff @(posedge clk) begin
     found5 <= found4;
+    same5 <= same4;
     group5 <= group4;
-    bits5 <= vector[16*group4 +: 16] & (same4 ? low_mask4 : 16'hFFFF);
+    low_mask5 <= low_mask4;
+    for (int b = 0; b < BLOCKS; b++)
+      block_bits5[b] <= vector[16 * (8 * b + int'(place4[b])) +: 16];
   end
 
-  // stage 6: first bit
+  logic found6;
+  logic [GW-1:0] group6;
+  logic [15:0] bits6;
+
+  always_ff @(posedge clk) begin
+    found6 <= found5;
+    group6 <= group5;
+    bits6 <= block_bits5[group5[GW-1:3]] & (same5 ? low_mask5 : 16'hFFFF);
+  end
+
+  // stage 7: first bit
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
       pick <= '0;
     end else begin
-      pick_valid <= found5 && bits5 != 0;
-      pick <= IW'({group5, first16(bits5)});
+      pick_valid <= found6 && bits6 != 0;
+      pick <= IW'({group6, first16(bits6)});
     end
   end
 

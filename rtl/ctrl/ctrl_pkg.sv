@@ -34,8 +34,6 @@ package ctrl_pkg;
     logic                    pend_used;  // pending entry holds an untaken generation
     logic                    pend_gen;
     logic                    key_wait;   // active key not usable yet (H or key rows)
-    logic                    queued;     // in its link's due order
-    logic                    switch_queued;
     logic [3:0]              tag;        // install tag, bumped at every active-slot write
     logic [EPOCH_W-1:0]      epoch;      // link epoch at RESUME, carried by every job
     logic [RING_W-1:0]       head;       // ring offset of the first unsent byte
@@ -56,11 +54,17 @@ package ctrl_pkg;
     logic [TIME_W-1:0]       t_new;      // arrival of the first byte at split
     logic [RING_W-1:0]       split;
     logic                    split_valid;
-    logic [RING_W:0]         contrib;    // this flow's share of the link backlog
     logic [31:0]             records;
     logic [31:0]             bytes;
     logic [31:0]             late;
   } flow_row_t;
+
+  // Kept in a table of their own, written after the summaries of the row
+  typedef struct packed {
+    logic                    queued;     // in its link's due order
+    logic                    switch_queued;
+    logic [RING_W:0]         contrib;    // this flow's share of the link backlog
+  } flow_summary_t;
 
   typedef enum logic [3:0] {
     REQ_INIT,
@@ -114,11 +118,15 @@ package ctrl_pkg;
     return to - from;
   endfunction
 
-  // serial number comparison, RFC 1982
+  // Serial number comparison, RFC 1982. The inequality is tested beside
+  // the subtraction rather than on its result, to keep one carry chain on
+  // the path.
   function automatic logic serial_gt(input logic [31:0] a, input logic [31:0] b);
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] diff;
+    /* verilator lint_on UNUSEDSIGNAL */
     diff = a - b;
-    return diff != 0 && !diff[31];
+    return a != b && !diff[31];
   endfunction
 
   // The record a flow could cut now, ignoring why it would be cut: bytes
@@ -137,6 +145,15 @@ package ctrl_pkg;
     logic [LEN_W-1:0] wbytes;      // content bytes the window allows in one record
     logic [RING_W:0]  spare;       // window room less the record overhead, saturated
     logic [LEN_W-1:0] rec_max;
+    // compares that need only the first half, made beside the second
+    logic             has_window;  // wbytes != 0
+    logic             has_avail;   // avail != 0
+    logic             avail_all;   // avail == staged
+    logic             max_in_avail;
+    logic             max_in_staged;
+    logic             split_in_avail;
+    logic             split_in_max;
+    logic             bound_closes; // the boundary closes the segment, window aside
   } cut_a_t;
 
   typedef struct packed {
@@ -165,7 +182,7 @@ package ctrl_pkg;
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic cut_p_t cut_pre(input flow_row_t row);
     cut_p_t p;
-    logic earlier;
+    logic [BOUND_MAX-1:0] is_switch, pending;
 
     p.usable = row.state == FLOW_RUNNING && !row.key_wait;
     p.bounded = row.nbound != 0;
@@ -177,17 +194,25 @@ package ctrl_pkg;
 
     // Sealable bytes stop at the first key switch whose key is not pending.
     // Only one generation can be pending, so at most one switch is passed
-    // and every later one stops them.
-    earlier = 1'b0;
+    // and every later one stops them: the stop is the first switch, or the
+    // second one when the first has its key pending. Each entry is tested
+    // on its own against the switches before it.
     for (int i = 0; i < BOUND_MAX; i++) begin
-      logic is_switch;
-      is_switch = i < int'(row.nbound) && row.bounds[i].key_switch;
-      p.stop[i] = is_switch && (earlier || !(row.pend_used && row.pend_gen == row.bounds[i].gen));
-      earlier = earlier || is_switch;
+      is_switch[i] = i < int'(row.nbound) && row.bounds[i].key_switch;
+      pending[i] = row.pend_used && row.pend_gen == row.bounds[i].gen;
     end
-    for (int i = BOUND_MAX - 1; i > 0; i--)
-      for (int j = 0; j < i; j++)
-        if (p.stop[j]) p.stop[i] = 1'b0;
+    for (int i = 0; i < BOUND_MAX; i++) begin
+      logic none_before, one_before, first_pending;
+      none_before = 1'b1;
+      one_before = 1'b0;
+      first_pending = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        if (is_switch[j] && none_before) first_pending = pending[j];
+        one_before = is_switch[j] ? none_before : one_before;
+        none_before = none_before && !is_switch[j];
+      end
+      p.stop[i] = is_switch[i] && (none_before ? !pending[i] : one_before && first_pending);
+    end
     return p;
   endfunction
 
@@ -197,18 +222,30 @@ package ctrl_pkg;
     logic [RING_W-1:0] stop_pos;
     logic none, over_record, over_ring;
 
+    logic bound_first;
+
     a.usable = p.usable;
     a.bounded = p.bounded;
     a.staged = p.staged;
     a.to_bound = p.to_bound;
-    a.avail = (p.bounded && p.to_bound < p.staged) ? p.to_bound : p.staged;
+    bound_first = p.bounded && p.to_bound < p.staged;
+    a.avail = bound_first ? p.to_bound : p.staged;
     a.to_split = p.to_split;
     a.rec_max = p.rec_max;
+    a.has_avail = bound_first ? p.to_bound != 0 : p.staged != 0;
+    a.avail_all = !bound_first;
+    a.max_in_avail = bound_first ? {2'b0, p.rec_max} <= p.to_bound : {2'b0, p.rec_max} <= p.staged;
+    a.max_in_staged = {2'b0, p.rec_max} >= p.staged;
+    a.split_in_avail = bound_first ? p.to_split <= p.to_bound : p.to_split <= p.staged;
+    a.split_in_max = p.to_split <= {2'b0, p.rec_max};
+    a.bound_closes = p.bounded && p.to_bound != 0 && p.to_bound <= p.staged &&
+                     p.to_bound <= {2'b0, p.rec_max};
 
     // The room is compared with constants beside a short subtraction of its
     // low bits, so only one carry chain lies on the path.
     low = p.room[RING_W:0] - (RING_W+1)'(OVERHEAD);
     none = p.room[31] || p.room <= 32'(OVERHEAD);
+    a.has_window = !none;
     over_record = p.room >= 32'(REC_MAX + OVERHEAD);
     over_ring = p.room >= 32'(2 ** (RING_W + 1) - 1 + OVERHEAD);
     if (none)
@@ -236,6 +273,8 @@ package ctrl_pkg;
     return cut_mid(row, cut_pre(row));
   endfunction
 
+  // the flags that cut_b does not need serve the stage after the cut
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic cut_b_t cut_b(input cut_a_t a);
     cut_b_t b;
     logic max_fits, closes, window_cuts, spare_first, switch_first;
@@ -246,24 +285,22 @@ package ctrl_pkg;
       b.len = '0;
     else if (window_cuts)
       b.len = a.wbytes;
-    else if ({2'b0, a.rec_max} <= a.avail)
+    else if (a.max_in_avail)
       b.len = a.rec_max;
     else
       b.len = LEN_W'(a.avail);
 
-    max_fits = a.rec_max <= a.wbytes && {2'b0, a.rec_max} <= a.avail;
-    closes = a.bounded && a.to_bound != 0 && a.to_bound <= a.staged &&
-             a.to_bound <= {2'b0, a.wbytes} && a.to_bound <= {2'b0, a.rec_max};
+    max_fits = a.rec_max <= a.wbytes && a.max_in_avail;
+    closes = a.bound_closes && a.to_bound <= {2'b0, a.wbytes};
     b.closes = closes;
     b.full = a.usable && (max_fits || closes);
     b.at_bound = a.bounded && a.to_bound == 0;
-    b.split_passed = a.to_split <= {2'b0, a.wbytes} && a.to_split <= {2'b0, a.rec_max} &&
-                     a.to_split <= a.avail;
+    b.split_passed = a.to_split <= {2'b0, a.wbytes} && a.split_in_max && a.split_in_avail;
 
     // sealable = min(spare, to_switch, staged), from three parallel compares
     spare_first = a.spare <= a.to_switch && a.spare <= a.staged;
     switch_first = a.to_switch <= a.staged;
-    if (!a.usable || a.wbytes == 0)
+    if (!a.usable || !a.has_window)
       b.sealable = '0;
     else if (spare_first)
       b.sealable = a.spare;
@@ -273,5 +310,6 @@ package ctrl_pkg;
       b.sealable = a.staged;
     return b;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

@@ -57,9 +57,9 @@ module ctrl_sched
   localparam int ENTRY_W = FLOW_W + TIME_W;
 
   // The pick lags the full bitmap by this many cycles: the registered row
-  // summary, the request vector, seven stages of ctrl_pick and two of the
-  // link look-up.
-  localparam logic [3:0] FULL_LAG = 4'd11;
+  // summary, the decoded write, the request vector, seven stages of
+  // ctrl_pick and five of the link look-up.
+  localparam logic [3:0] FULL_LAG = 4'd15;
 
   // row summaries, registered once more on their way in
   logic              row_valid, row_full, row_push;
@@ -77,21 +77,36 @@ module ctrl_sched
     row_old <= upd_old;
   end
 
-  // full records and the link of every flow
-  logic [FLOWS-1:0] full, link_bit0, link_bit1;
-  logic [FW-1:0] upd_index;
+  // Full records and the link of every flow. The write is decoded a cycle
+  // ahead into a group of sixteen flows and a place in the group, and each
+  // group gets its own copy of the data, to keep the fanout down.
+  localparam int GROUPS = (FLOWS + 15) / 16;
 
-  assign upd_index = FW'(row_flow);
+  logic [FLOWS-1:0] full, link_bit0, link_bit1;
+  logic [GROUPS-1:0] write_group;
+  logic [15:0] write_place;
+  logic [GROUPS-1:0][2:0] write_data;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      full <= '0;
-    end else if (row_valid) begin
-      full[upd_index] <= row_full;
-      link_bit0[upd_index] <= row_link[0];
-      link_bit1[upd_index] <= row_link[1];
-    end
+    for (int g = 0; g < GROUPS; g++)
+      write_group[g] <= row_valid && int'(row_flow[FLOW_W-1:4]) == g;
+    for (int i = 0; i < 16; i++)
+      write_place[i] <= row_flow[3:0] == 4'(i);
   end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_write
+    ctrl_dup #(.WIDTH(3)) u_data (.clk(clk), .d({row_full, row_link}), .q(write_data[g]));
+  end
+
+  always_ff @(posedge clk)
+    for (int f = 0; f < FLOWS; f++)
+      if (rst) begin
+        full[f] <= 1'b0;
+      end else if (write_group[f / 16] && write_place[f % 16]) begin
+        full[f] <= write_data[f / 16][2];
+        link_bit1[f] <= write_data[f / 16][1];
+        link_bit0[f] <= write_data[f / 16][0];
+      end
 
   // backlog and ingress pacing, one cycle behind the row updates
   logic signed [23:0] backlog [LINKS];
@@ -198,14 +213,15 @@ module ctrl_sched
   logic [FLOWS-1:0] full_request;
   logic [FW-1:0] pointer, full_pick;
   logic full_pick_valid;
-  logic [LINKS-1:0] link_open;
+  logic [GROUPS-1:0][LINKS-1:0] link_open;
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LINKS; l++)
-      link_open[l] <= link_ok[l] && !busy[l];
-    for (int f = 0; f < FLOWS; f++)
-      full_request[f] <= full[f] && link_open[{link_bit1[f], link_bit0[f]}];
+  for (genvar g = 0; g < GROUPS; g++) begin : g_open
+    ctrl_dup #(.WIDTH(LINKS)) u_open (.clk(clk), .d(link_ok & ~busy), .q(link_open[g]));
   end
+
+  always_ff @(posedge clk)
+    for (int f = 0; f < FLOWS; f++)
+      full_request[f] <= full[f] && link_open[f / 16][{link_bit1[f], link_bit0[f]}];
 
   ctrl_pick #(.N(FLOWS)) u_full_pick (
     .clk        (clk),
@@ -216,27 +232,46 @@ module ctrl_sched
     .pick       (full_pick)
   );
 
-  // The pick's link is looked up in two steps, its group of sixteen flows
-  // and then the flow.
-  logic group_valid, pick_ok;
-  logic [FW-1:0] pick, group_pick;
-  logic [1:0] pick_link;
+  // The pick's link is looked up in three steps, the group of sixteen flows
+  // in every block of eight groups, then the block and then the flow, and
+  // the link is registered before its busy bit is checked. Each block first
+  // gets its own copy of the group's place, to keep the fanout down.
+  localparam int BLOCKS = (GROUPS + 7) / 8;
+
+  logic place_valid, block_valid, group_valid, link_valid, pick_ok;
+  logic [FW-1:0] pick, place_pick, block_pick, group_pick, link_pick;
+  logic [1:0] pick_link, found_link;
+  logic [BLOCKS-1:0][2:0] place;
+  logic [BLOCKS-1:0][15:0] block_bit0, block_bit1;
   logic [15:0] group_bit0, group_bit1;
-  logic [16*((FLOWS+15)/16)-1:0] bits0, bits1;
+  logic [128*BLOCKS-1:0] bits0, bits1;
 
   assign bits0 = $bits(bits0)'(link_bit0);
   assign bits1 = $bits(bits1)'(link_bit1);
 
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_place
+    ctrl_dup #(.WIDTH(3)) u_place (.clk(clk), .d(full_pick[6:4]), .q(place[b]));
+  end
+
   always_ff @(posedge clk) begin
-    logic [1:0] link;
-    group_valid <= !rst && full_pick_valid;
-    group_pick <= full_pick;
-    group_bit0 <= bits0[16*full_pick[FW-1:4] +: 16];
-    group_bit1 <= bits1[16*full_pick[FW-1:4] +: 16];
-    pick <= group_pick;
-    link = {group_bit1[group_pick[3:0]], group_bit0[group_pick[3:0]]};
-    pick_link <= link;
-    pick_ok <= !rst && group_valid && !busy[link] && full_done[link];
+    place_valid <= !rst && full_pick_valid;
+    place_pick <= full_pick;
+    block_valid <= !rst && place_valid;
+    block_pick <= place_pick;
+    for (int b = 0; b < BLOCKS; b++) begin
+      block_bit0[b] <= bits0[16 * (8 * b + int'(place[b])) +: 16];
+      block_bit1[b] <= bits1[16 * (8 * b + int'(place[b])) +: 16];
+    end
+    group_valid <= !rst && block_valid;
+    group_pick <= block_pick;
+    group_bit0 <= block_bit0[block_pick[FW-1:7]];
+    group_bit1 <= block_bit1[block_pick[FW-1:7]];
+    link_valid <= !rst && group_valid;
+    link_pick <= group_pick;
+    found_link <= {group_bit1[group_pick[3:0]], group_bit0[group_pick[3:0]]};
+    pick <= link_pick;
+    pick_link <= found_link;
+    pick_ok <= !rst && link_valid && !busy[found_link] && full_done[found_link];
   end
 
   // The byte quantum of a turn is counted a cycle after the outcome.
@@ -249,7 +284,7 @@ module ctrl_sched
     turn_commit <= done_commit;
     turn_refused <= !done_commit && !done_egress;
     turn_done_flow <= done_flow;
-    turn_sum <= (done_flow == turn_flow ? turn_bytes : 14'd0) + 14'(done_bytes);
+    turn_sum <= (done_flow == turn_flow) ? turn_bytes + 14'(done_bytes) : 14'(done_bytes);
   end
 
   always_ff @(posedge clk) begin

@@ -234,7 +234,9 @@ module flow_ctrl
         if (res_in_valid[e]) queue_wr <= queue_wr + 1'b1;
         if (rq_take[e]) queue_rd <= queue_rd + 1'b1;
         queue_count <= count_next;
-        rq_valid[e] <= count_next != 0;
+        // the same as count_next != 0, without waiting for the sum
+        rq_valid[e] <= res_in_valid[e] || queue_count > ($clog2(RESULT_DEPTH)+1)'(1) ||
+                       (queue_count == ($clog2(RESULT_DEPTH)+1)'(1) && !rq_take[e]);
       end
     end
 
@@ -316,7 +318,9 @@ module flow_ctrl
   // Results and events first meet in two offer registers, one for the five
   // result queues (lowest engine first) and one for the three links (lowest
   // event rank, then lowest link). An offer register is refilled in the
-  // cycle its request is taken.
+  // cycle its request is taken. The link is chosen a cycle ahead, among the
+  // events that are not being taken, so an event that has just arrived
+  // competes from the next cycle on.
   logic res_offer_valid, ev_offer_valid, res_load, ev_load;
   req_t res_offer, ev_offer;
   logic [ENGINES-1:0] res_pick;
@@ -329,13 +333,19 @@ module flow_ctrl
       res_pick[e] = rq_valid[e] && !seen;
       seen = seen || rq_valid[e];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [LINKS-1:0] waiting, pick;
+    waiting = held_valid & ~held_take;
     for (int l = 0; l < LINKS; l++) begin
-      ev_pick[l] = held_valid[l];
+      pick[l] = waiting[l];
       for (int m = 0; m < LINKS; m++)
-        if (m != l && held_valid[m] &&
+        if (m != l && waiting[m] &&
             (held_rank[m] < held_rank[l] || (held_rank[m] == held_rank[l] && m < l)))
-          ev_pick[l] = 1'b0;
+          pick[l] = 1'b0;
     end
+    ev_pick <= rst ? '0 : pick;
   end
 
   assign rq_take = res_load ? res_pick : '0;
@@ -376,7 +386,7 @@ module flow_ctrl
       ev_offer_valid <= 1'b0;
     end else begin
       if (res_load) res_offer_valid <= |rq_valid;
-      if (ev_load) ev_offer_valid <= |held_valid;
+      if (ev_load) ev_offer_valid <= |ev_pick;
     end
   end
 
@@ -393,34 +403,51 @@ module flow_ctrl
   localparam int HOLD_DEPTH = 3;
 
   logic [SOURCES-1:0] select, grant_next;
+  logic [1:0] load_select;
   logic select_any, hold_room;
   logic [1:0] hold_count;
 
+  // The offer registers reload from a copy of their two select bits. With
+  // the same bits, synthesis shares the reload with the grant logic and
+  // places it beside the wide offer registers, far from the grant.
   assign select_any = |select;
   assign hold_room = 3'(hold_count) + 3'(select_any) <= 3'(HOLD_DEPTH - 1);
-  assign res_load = !res_offer_valid || select[SRC_RESULT];
-  assign ev_load = !ev_offer_valid || select[SRC_EVENT];
+  assign res_load = !res_offer_valid || load_select[0];
+  assign ev_load = !ev_offer_valid || load_select[1];
+
+  ctrl_dup #(.WIDTH(2)) u_load_select (.clk(clk), .q(load_select),
+    .d({grant_next[SRC_EVENT], grant_next[SRC_RESULT]} & {2{!rst}}));
+
+  // The key unit's request is registered before it competes, so the grant
+  // does not wait for the key unit's state decode. The registered request
+  // stays up for two cycles after the select, and both are masked.
+  logic key_valid_q, key_select_q;
+
+  always_ff @(posedge clk) begin
+    key_valid_q <= !rst && key_req_valid;
+    key_select_q <= !rst && select[SRC_KEY];
+  end
 
   always_comb begin
     logic [SOURCES-1:0] offer;
+    logic walk_first, others;
     offer[SRC_WALK] = (init_busy || release_busy) && !(select[SRC_WALK] && walk_last);
     offer[SRC_RESULT] = res_offer_valid && !select[SRC_RESULT];
     offer[SRC_EVENT] = ev_offer_valid && !select[SRC_EVENT];
-    offer[SRC_KEY] = key_req_valid && !select[SRC_KEY];
+    offer[SRC_KEY] = key_valid_q && !select[SRC_KEY] && !key_select_q;
     offer[SRC_DISPATCH] = slot_valid && !select[SRC_DISPATCH];
 
     // While the tables are cleared nothing else goes in. A release walk
     // lets a waiting result through after each step, because results have
     // no ready and the walk lasts FLOWS cycles or more.
-    grant_next = '0;
-    if (offer[SRC_WALK] && !(release_busy && select[SRC_WALK] && offer[SRC_RESULT]))
-      grant_next[SRC_WALK] = 1'b1;
-    else if (init_busy) grant_next = '0;
-    else if (offer[SRC_RESULT]) grant_next[SRC_RESULT] = 1'b1;
-    else if (offer[SRC_EVENT]) grant_next[SRC_EVENT] = 1'b1;
-    else if (offer[SRC_KEY]) grant_next[SRC_KEY] = 1'b1;
-    else if (offer[SRC_DISPATCH]) grant_next[SRC_DISPATCH] = 1'b1;
-    if (!hold_room) grant_next = '0;
+    walk_first = offer[SRC_WALK] && !(release_busy && select[SRC_WALK] && offer[SRC_RESULT]);
+    others = hold_room && !walk_first && !init_busy;
+    grant_next[SRC_WALK] = hold_room && walk_first;
+    grant_next[SRC_RESULT] = others && offer[SRC_RESULT];
+    grant_next[SRC_EVENT] = others && !offer[SRC_RESULT] && offer[SRC_EVENT];
+    grant_next[SRC_KEY] = others && !offer[SRC_RESULT] && !offer[SRC_EVENT] && offer[SRC_KEY];
+    grant_next[SRC_DISPATCH] = others && !offer[SRC_RESULT] && !offer[SRC_EVENT] &&
+                               !offer[SRC_KEY] && offer[SRC_DISPATCH];
   end
 
   always_ff @(posedge clk)
@@ -473,16 +500,15 @@ module flow_ctrl
 
   // Pipeline: a request waits in the holding queue and then at its head
   // until no stage holds its flow, then stages 0 address, 1 EBR, 2 to 4 row
-  // compute, 5 update, 6 to 9 summaries, 10 write.
-  localparam int STAGES = 11;
+  // compute, 5 decide, 6 select, 7 update, 8 write the row, 8 to 11
+  // summaries, 12 write the summaries.
+  localparam int STAGES = 13;
 
   logic [STAGES-1:0] st_valid;
   req_t [STAGES-1:0] st_req;
+  // Every request but a register read writes. Reads enter only through
+  // frd_pending, so the writes are the head's moves, shifted along.
   logic [STAGES-1:0] st_writes;
-
-  always_comb
-    for (int s = 0; s < STAGES; s++)
-      st_writes[s] = st_valid[s] && st_req[s].kind != REQ_READ;
 
   req_t read_req;
   always_comb begin
@@ -492,55 +518,114 @@ module flow_ctrl
     read_req.ctype = {6'b0, frd_pending_index};
   end
 
-  // Holding queue. The head's hazards against every stage are kept as a
-  // vector that shifts with the pipeline. A request that becomes the head is
-  // compared with the stages one cycle ahead, from registers only, so the
-  // decision to move on is a wide OR and nothing more. A flow register read
-  // goes straight into stage 0 and holds the head for that cycle, so it is
-  // answered within eight cycles even behind a stalled request. It writes
-  // nothing.
-  logic pre_valid, pre_move, promote;
-  req_t pre;
-  req_t [HOLD_DEPTH-1:0] hold;
-  logic [STAGES-1:0] hazard;
+  // Holding queue. The requests sit in a ring of four slots, the head and
+  // up to three behind it, written and read through registered one-hot
+  // pointers, so neither the grant nor the head's move fans out to the whole
+  // request. Only the flow numbers shift, in a queue of their own. The
+  // head's hazards against every stage are kept as a vector that shifts
+  // with the pipeline. A request that becomes the head is compared with the
+  // stages one cycle ahead, from registers only, so the decision to move on
+  // is a wide OR and nothing more. A flow register read goes straight into
+  // stage 0 and holds the head for that cycle, so it is answered within
+  // eight cycles even behind a stalled request. It writes nothing.
+  localparam int SLOTS = HOLD_DEPTH + 1;
 
-  assign pre_move = pre_valid && hazard == 0 && !frd_pending;
-  assign promote = !pre_valid || pre_move;
+  logic pre_valid, pre_move, promote;
+  logic [FLOW_W-1:0] pre_flow;
+  logic [HOLD_DEPTH-1:0][FLOW_W-1:0] hold_flow;
+  req_t slot [SLOTS];
+  logic [SLOTS-1:0] head_at, write_at, take_at, taking;
+  logic [STAGES-1:0] hazard;
+  req_t head;
+
+  // the compares of a new head with every stage, which the move only selects
+  logic [STAGES-1:0] hazard_hit;
+  logic head_clear;
+
+  assign head_clear = hazard == 0 && !frd_pending;
+  assign pre_move = pre_valid && head_clear;
+  assign promote = !pre_valid || head_clear;
+
+  always_comb begin
+    hazard_hit[0] = pre_move && pre_flow == hold_flow[0];
+    for (int s = 0; s < STAGES - 1; s++)
+      hazard_hit[s+1] = st_writes[s] && st_req[s].flow == hold_flow[0];
+  end
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < SLOTS; i++)
+      if (head_at[i]) head = head | slot[i];
+  end
+
+  // The flow queue takes the new flow number through its own copy of the
+  // select, apart from the wide multiplexer of the whole request.
+  logic [SOURCES-1:0] flow_select;
+  logic [FLOW_W-1:0] chosen_flow;
+
+  ctrl_dup #(.WIDTH(SOURCES)) u_flow_select (.clk(clk), .d(grant_next & {SOURCES{!rst}}),
+    .q(flow_select));
+
+  always_comb begin
+    chosen_flow = '0;
+    if (flow_select[SRC_WALK]) chosen_flow = chosen_flow | walk_flow;
+    if (flow_select[SRC_RESULT]) chosen_flow = chosen_flow | res_offer.flow;
+    if (flow_select[SRC_EVENT]) chosen_flow = chosen_flow | ev_offer.flow;
+    if (flow_select[SRC_KEY]) chosen_flow = chosen_flow | key_req_entry.flow;
+    if (flow_select[SRC_DISPATCH]) chosen_flow = chosen_flow | slot_flow;
+  end
+
+  // whether a grant is taken, one copy per slot
+  ctrl_dup #(.WIDTH(SLOTS)) u_take (.clk(clk), .d({SLOTS{grant_next != 0 && !rst}}), .q(taking));
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < SLOTS; i++)
+      if (taking[i] && take_at[i]) slot[i] <= chosen;
 
   always_ff @(posedge clk) begin
     logic pop;
     logic [1:0] count;
-    req_t [HOLD_DEPTH-1:0] next;
+    logic [HOLD_DEPTH-1:0][FLOW_W-1:0] next;
+    logic [SLOTS-1:0] write_next;
 
     pop = promote && hold_count != 0;
     if (promote) begin
-      pre <= hold[0];
-      hazard[0] <= pre_move && pre.flow == hold[0].flow;
-      for (int s = 0; s < STAGES - 1; s++)
-        hazard[s+1] <= st_writes[s] && st_req[s].flow == hold[0].flow;
+      pre_flow <= hold_flow[0];
+      hazard <= hazard_hit;
     end else begin
       hazard <= {hazard[STAGES-2:0], 1'b0};
     end
 
-    // the new request is placed first and the queue shifted after, so the
+    // the new flow is placed first and the queue shifted after, so the
     // place does not wait for the pop
-    next = hold;
-    if (select_any) next[hold_count] = chosen;
+    next = hold_flow;
+    if (flow_select != 0) next[hold_count] = chosen_flow;
     if (pop)
       for (int i = 0; i < HOLD_DEPTH - 1; i++) next[i] = next[i+1];
-    hold <= next;
+    hold_flow <= next;
     count = hold_count - 2'(pop);
+
+    // a grant now is taken next cycle, into the slot after this cycle's
+    write_next = select_any ? {write_at[SLOTS-2:0], write_at[SLOTS-1]} : write_at;
 
     if (rst) begin
       pre_valid <= 1'b0;
       hold_count <= '0;
+      head_at <= SLOTS'(1);
+      write_at <= SLOTS'(1);
+      take_at <= '0;
       st_valid <= '0;
+      st_writes <= '0;
     end else begin
       if (promote) pre_valid <= hold_count != 0;
       hold_count <= count + 2'(select_any);
+      if (pre_move) head_at <= {head_at[SLOTS-2:0], head_at[SLOTS-1]};
+      write_at <= write_next;
+      take_at <= write_next;
       st_valid <= {st_valid[STAGES-2:0], pre_move || frd_pending};
+      st_writes <= {st_writes[STAGES-2:0], pre_move};
     end
-    st_req <= {st_req[STAGES-2:0], frd_pending ? read_req : pre};
+    st_req <= {st_req[STAGES-2:0], frd_pending ? read_req : head};
   end
 
   // flow table
@@ -555,6 +640,7 @@ module flow_ctrl
     .wdata (row_wdata),
     .re    (st_valid[0]),
     .raddr (FW'(st_req[0].flow)),
+    .load  (1'b1),
     .rdata (row_rdata)
   );
 
@@ -589,10 +675,31 @@ module flow_ctrl
 
   // stage 3: the rest of the cut, and the compares of the request with the row
   logic [RING_W+2:0] fill4;
+  logic [LINKS-1:0][14:0] eg_room;
+  logic [14:0] eg_room4;
+
+  // The egress test of stage 4 has its own copy of the three numbers whose
+  // minimum is the record length, so it is placed apart from the cut.
+  cut_a_t cut3;
+  logic [LEN_W-1:0] egress_wbytes4, egress_rec_max4;
+  logic [RING_W:0] egress_avail4;
+
+  assign cut3 = cut_mid(row3, pre3);
+
+  ctrl_dup #(.WIDTH(2 * LEN_W + RING_W + 1)) u_egress_cut (.clk(clk),
+    .d({cut3.wbytes, cut3.rec_max, cut3.avail}),
+    .q({egress_wbytes4, egress_rec_max4, egress_avail4}));
+
+  // Egress room for the content of one record. The link's room is chosen in
+  // stage 3, two cycles after eg_free. That is safe because each link has
+  // at most one dispatch in the pipeline.
+  always_ff @(posedge clk)
+    for (int l = 0; l < LINKS; l++)
+      eg_room[l] <= (eg_free[l] > 15'(CHUNK_OVERHEAD)) ? eg_free[l] - 15'(CHUNK_OVERHEAD) : '0;
   logic [RING_W+2:0] span_limit4, switch_limit4;
   logic span_bounds_ok4, switch_bounds_ok4;
   logic [TIME_W-1:0] age4;
-  logic chacha4;
+  logic [ENGINES-1:0] ready_class4;
 
   always_ff @(posedge clk) begin
     logic [BOUND_MAX-1:0] merge_at;
@@ -601,12 +708,14 @@ module flow_ctrl
                     row3.bounds[i].key_switch && !row3.bounds[i].ctype_change;
     row4 <= row3;
     known4 <= known3;
-    cut4 <= cut_mid(row3, pre3);
+    cut4 <= cut3;
     bound4 <= row3.spanned && st_req[3].ctype != row3.last_ctype;
     fill4 <= (RING_W+3)'(row3.level) + (RING_W+3)'(st_req[3].length);
-    span_limit4 <= ring_limit(row3.charges + 4'(row3.spanned && st_req[3].ctype != row3.last_ctype));
-    span_bounds_ok4 <= row3.charges + 4'(row3.spanned && st_req[3].ctype != row3.last_ctype) <=
-                       4'(BOUND_MAX);
+    // both limits are worked out beside the type compare that chooses one
+    span_limit4 <= (row3.spanned && st_req[3].ctype != row3.last_ctype) ?
+                   ring_limit(row3.charges + 4'd1) : ring_limit(row3.charges);
+    span_bounds_ok4 <= (row3.spanned && st_req[3].ctype != row3.last_ctype) ?
+                       row3.charges < 4'(BOUND_MAX) : row3.charges <= 4'(BOUND_MAX);
     switch_limit4 <= ring_limit(row3.charges + 4'd1);
     switch_bounds_ok4 <= row3.charges < 4'(BOUND_MAX);
     win_gt4 <= serial_gt(st_req[3].value, row3.win_edge);
@@ -615,7 +724,8 @@ module flow_ctrl
     idle_span4 <= row3.nbound == 0 && row3.staged == 0 && row3.head == row3.wr_off;
     for (int i = 0; i < BOUND_MAX; i++) tail4[i] <= int'(row3.nbound) == i;
     age4 <= now - st_req[3].value[TIME_W-1:0];
-    chacha4 <= row3.suite == SUITE_CHACHA20;
+    eg_room4 <= eg_room[st_req[3].link];
+    ready_class4 <= job_ready & (row3.suite == SUITE_CHACHA20 ? chacha_engines : ~chacha_engines);
   end
 
   // per-flow register answer
@@ -632,7 +742,10 @@ module flow_ctrl
 
   // stage 4: record length and the other compares
   flow_row_t row5;
-  req_kind_e kind5;
+  // one-hot request kind; the read and the unused code select nothing
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] kind5;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic known5;
   logic [LEN_W-1:0] len5;
   logic full5, closes5, split_passed5, egress_ok5, engine_found5;
@@ -642,8 +755,9 @@ module flow_ctrl
   logic [BOUND_MAX-1:0] merge_at5, new_at5, tail5;
   logic merge5, used5;
   logic [LEN_W-1:0] limit5;
+  logic [3:0] charges_pop5;
   logic [2:0] engine5;
-  logic [LINKS-1:0][14:0] eg_room;
+  logic [ENGINES-1:0] chosen5;
   logic [ENGINES-1:0] engine_ready_mask, claimed, claim6, claim5;
   logic [2:0] engine_start;
   logic [2*ENGINES-1:0] start_mask;
@@ -652,24 +766,12 @@ module flow_ctrl
   always_ff @(posedge clk)
     for (int i = 0; i < 2 * ENGINES; i++)
       start_mask[i] <= i >= int'(engine_start);
-  logic [63:0] seq_next5;
-  logic [31:0] records_next5, bytes_next5, late_next5, win_next5;
-  logic [RING_W:0] level_less5, level_more5, level_resume5, staged_more5;
-  logic [RING_W-1:0] wr_next5, split_next5;
-
-  // egress room for the content of one record
-  always_ff @(posedge clk)
-    for (int l = 0; l < LINKS; l++)
-      eg_room[l] <= (eg_free[l] > 15'(CHUNK_OVERHEAD)) ? eg_free[l] - 15'(CHUNK_OVERHEAD) : '0;
+  logic [31:0] win_next5;
 
   // An engine is free for a dispatch while it is ready and no job is on its
-  // way to it, including the one that stage 5 may be committing now.
-  logic [ENGINES-1:0] ready_q;
-
-  always_ff @(posedge clk)
-    ready_q <= job_ready;
-
-  assign engine_ready_mask = ready_q & ~claimed & ~claim6 & ~claim5;
+  // way to it, including the one that stage 5 may be committing now. The
+  // ready bits are registered in stage 3 with the flow's class applied.
+  assign engine_ready_mask = ready_class4 & ~claimed & ~claim6 & ~claim5;
 
   always_ff @(posedge clk)
     claimed <= rst ? '0 : (claimed | claim6) & ~job_taken;
@@ -680,10 +782,9 @@ module flow_ctrl
     cut_b_t b;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [RING_W:0] length;
-    logic [ENGINES-1:0] class_mask, chosen_engine;
+    logic [ENGINES-1:0] chosen_engine;
     logic [2*ENGINES-1:0] candidates, first;
     logic room_ok, switch_ok, found, here, engine_user;
-    logic [2:0] engine;
     req_kind_e kind;
 
     b = cut_b(cut4);
@@ -698,17 +799,17 @@ module flow_ctrl
     split_passed5 <= b.split_passed;
 
     // An empty stage and a request for a flow beyond FLOWS act as a read,
-    // which changes nothing. Only a span of such a flow is answered.
+    // which changes nothing. Only a span of such a flow is answered. The
+    // kind goes on one-hot, so each condition of stage 5 is one gate.
     if (!st_valid[4] || (!known4 && kind != REQ_SPAN_BEGIN && kind != REQ_INIT))
-      kind5 <= REQ_READ;
+      kind5 <= 16'(1) << REQ_READ;
     else
-      kind5 <= kind;
+      kind5 <= 16'(1) << kind;
 
     // Whether a record can be cut, and whether it takes every staged byte,
     // come from the three numbers whose minimum is the length, in parallel.
-    cuts5 <= cut4.usable && cut4.wbytes != 0 && cut4.rec_max != 0 && cut4.avail != 0;
-    empties5 <= {2'b0, cut4.wbytes} >= cut4.staged && {2'b0, cut4.rec_max} >= cut4.staged &&
-                cut4.avail == cut4.staged;
+    cuts5 <= cut4.usable && cut4.has_window && cut4.rec_max != 0 && cut4.has_avail;
+    empties5 <= {2'b0, cut4.wbytes} >= cut4.staged && cut4.max_in_staged && cut4.avail_all;
     running5 <= row4.state == FLOW_RUNNING && here;
 
     // Ring room: level + length + 2,048 per boundary, new one included. The
@@ -741,39 +842,23 @@ module flow_ctrl
     if (st_req[4].length < 16'd2) limit5 <= LEN_W'(1);
     else if (st_req[4].length > 16'(REC_MAX + 1)) limit5 <= LEN_W'(REC_MAX);
     else limit5 <= LEN_W'(st_req[4].length - 16'd1);
-
-    // sums the update may need
+    charges_pop5 <= row4.charges - 4'(row4.bounds[0].key_switch) - 4'(row4.bounds[0].ctype_change);
     late5 <= age4 > TIME_W'(LATE_AGE);
-    seq_next5 <= row4.seq + 1'b1;
-    records_next5 <= row4.records + 1'b1;
-    bytes_next5 <= row4.bytes + 32'(st_req[4].length);
-    late_next5 <= row4.late + 32'(st_req[4].length);
-    win_next5 <= row4.win_pos + 32'(OVERHEAD);
     level_over5 <= row4.level > length;
-    level_less5 <= row4.level - length;
-    level_more5 <= row4.level + length;
-    level_resume5 <= row4.level - row4.staged;
-    staged_more5 <= row4.staged + length;
-    wr_next5 <= row4.wr_off + RING_W'(length);
-    split_next5 <= row4.head + RING_W'(row4.staged);
+    win_next5 <= row4.win_pos + 32'(OVERHEAD);
 
     // The record fits the egress ring when any of the three numbers whose
     // minimum is its length fits, so the test does not wait for the length.
-    egress_ok5 <= {2'b0, cut4.wbytes} <= eg_room[st_req[4].link] ||
-                  {2'b0, cut4.rec_max} <= eg_room[st_req[4].link] ||
-                  cut4.avail <= eg_room[st_req[4].link];
+    egress_ok5 <= {2'b0, egress_wbytes4} <= eg_room4 || {2'b0, egress_rec_max4} <= eg_room4 ||
+                  egress_avail4 <= eg_room4;
 
     // engine for a dispatch or a prep, rotating over the class's free engines
-    class_mask = chacha4 ? chacha_engines : ~chacha_engines;
-    candidates = {engine_ready_mask & class_mask, engine_ready_mask & class_mask} & start_mask;
+    candidates = {engine_ready_mask, engine_ready_mask} & start_mask;
     first = candidates & ~(candidates - 1'b1);
     chosen_engine = first[ENGINES-1:0] | first[2*ENGINES-1:ENGINES];
-    engine = '0;
-    for (int e = 0; e < ENGINES; e++)
-      if (chosen_engine[e]) engine = engine | 3'(e);
     found = candidates != 0;
     engine_found5 <= found;
-    engine5 <= engine;
+    chosen5 <= chosen_engine;
     engine_user = st_valid[4] && (kind == REQ_DISPATCH || kind == REQ_PREP);
     claim5 <= engine_user ? chosen_engine : '0;
 
@@ -782,367 +867,586 @@ module flow_ctrl
     used5 <= row4.state != FLOW_UNUSED;
   end
 
-  // stage 5: update
+  // Stage 5 decides. It answers the sources and commits dispatches, and it
+  // registers each event of the update (this kind, under these conditions).
+  // Stage 6 turns the events into one select per field group, registered
+  // and copied so that no select drives more than a few dozen cells, and
+  // stage 7 only merges the values under their selects.
+  typedef struct packed {
+    logic init, release_running, active, active_unused, pending, resume, clear, wipe;
+    logic result, result_less, result_late, key_clear, send, send_first, split;
+    logic halt, grant, grant_type, window, switch_add, limit, commit;
+    logic dispatch, dispatch_old, split_clear, pop, pop_type, bound, bound_count;
+    logic [BOUND_MAX-1:0] bound_at, merge_at, switch_at;
+  } row_event_t;
 
-  function automatic flow_row_t pop_bound(input flow_row_t row);
-    flow_row_t n;
-    n = row;
-    if (row.bounds[0].ctype_change) n.ctype = row.bounds[0].ctype;
-    n.charges = row.charges - 4'(row.bounds[0].key_switch) - 4'(row.bounds[0].ctype_change);
-    for (int i = 0; i < BOUND_MAX - 1; i++) n.bounds[i] = row.bounds[i+1];
-    n.bounds[BOUND_MAX-1] = '0;
-    n.nbound = row.nbound - 1'b1;
-    return n;
-  endfunction
+  logic e_init, e_release, e_active, e_pending, e_resume, e_clear, e_result, e_key_clear;
+  logic e_send, e_halt, e_grant, e_window, e_switch, e_limit, e_commit, e_prep;
+  logic e_try, e_dispatch, e_pop, e_bound;
+  row_event_t event5;
 
-  function automatic flow_row_t clear_ring(input flow_row_t row);
-    flow_row_t n;
-    n = row;
-    n.head = '0;
-    n.wr_off = '0;
-    n.staged = '0;
-    n.nbound = '0;
-    n.charges = '0;
-    n.bounds = '0;
-    n.spanned = 1'b0;
-    n.split_valid = 1'b0;
-    return n;
-  endfunction
+  // the chosen engine is registered one-hot and numbered here
+  always_comb begin
+    engine5 = '0;
+    for (int e = 0; e < ENGINES; e++)
+      if (chosen5[e]) engine5 = engine5 | 3'(e);
+  end
 
+  // each stage from here on uses a few fields of the request and the row
+  /* verilator lint_off UNUSEDSIGNAL */
+  req_t req5;
+
+  assign req5 = st_req[5];
+
+  always_comb begin
+    row_event_t v;
+
+    e_init = kind5[REQ_INIT];
+    e_release = kind5[REQ_RELEASE] && release_hit5;
+    e_active = kind5[REQ_INSTALL] && row5.state != FLOW_RUNNING;
+    e_pending = kind5[REQ_INSTALL] && row5.state == FLOW_RUNNING && !row5.pend_used;
+    e_resume = kind5[REQ_RESUME] && resume_hit5;
+    e_clear = e_release || e_resume || e_active;
+    e_result = kind5[REQ_RESULT] && !req5.flag && running5 && epoch_hit5;
+    e_key_clear = kind5[REQ_RESULT] && req5.flag && prep_clear5 || kind5[REQ_READY] && tag_hit5;
+    e_send = kind5[REQ_SPAN_END] && running5;
+    e_halt = kind5[REQ_SPAN_BEGIN] && span_halt5 || kind5[REQ_KEY_SWITCH] && switch_halt5;
+    e_grant = kind5[REQ_SPAN_BEGIN] && span_grant5;
+    e_window = kind5[REQ_WINDOW] && window_hit5;
+    e_switch = kind5[REQ_KEY_SWITCH] && switch_add5;
+    e_limit = kind5[REQ_LIMIT] && used5;
+    e_commit = kind5[REQ_COMMIT] && commit_hit5;
+    e_prep = kind5[REQ_PREP] && engine_found5;
+    e_try = kind5[REQ_DISPATCH] && running5 && cuts5 && (req5.flag || full5) && engine_found5;
+    e_dispatch = e_try && egress_ok5;
+    e_pop = e_commit || e_dispatch && closes5 && !row5.bounds[0].key_switch;
+    e_bound = e_grant && bound_new5;
+
+    v.init = e_init;
+    v.release_running = e_release && row5.state == FLOW_RUNNING;
+    v.active = e_active;
+    v.active_unused = e_active && row5.state == FLOW_UNUSED;
+    v.pending = e_pending;
+    v.resume = e_resume;
+    v.clear = e_clear;
+    v.wipe = e_init || e_clear;
+    v.result = e_result;
+    v.result_less = e_result && level_over5;
+    v.result_late = e_result && late5;
+    v.key_clear = e_key_clear;
+    v.send = e_send;
+    v.send_first = e_send && staged_zero5;
+    v.split = e_send && !staged_zero5 && !row5.split_valid;
+    v.halt = e_halt;
+    v.grant = e_grant;
+    v.grant_type = e_grant && (bound_idle5 || !row5.spanned);
+    v.window = e_window;
+    v.switch_add = e_switch;
+    v.limit = e_limit;
+    v.commit = e_commit;
+    v.dispatch = e_dispatch;
+    v.dispatch_old = e_dispatch && !empties5 && row5.split_valid && split_passed5;
+    v.split_clear = e_dispatch && (empties5 || row5.split_valid && split_passed5);
+    v.pop = e_pop;
+    v.pop_type = e_pop && row5.bounds[0].ctype_change;
+    v.bound = e_bound;
+    v.bound_count = e_bound && !merge5 || e_switch;
+    for (int i = 0; i < BOUND_MAX; i++) begin
+      v.bound_at[i] = e_bound && new_at5[i];
+      v.merge_at[i] = e_bound && merge_at5[i];
+      v.switch_at[i] = e_switch && tail5[i];
+    end
+    event5 = v;
+  end
+
+  // stage 5: answers, job and egress reservation
   flow_row_t row6;
+  /* verilator lint_on UNUSEDSIGNAL */
+  row_event_t event6;
   logic known6;
   logic [LINKS-1:0] halt6;
   logic [LINKS-1:0][31:0] late6;
-  logic ack6_valid, ack6_ok, hkey6_we;
+  logic ack6_install, ack6_commit, ack6_prep, ack6_ready, ack6_result, ack6_ok, hkey6_we;
+  logic [3:0] ack6_tag;
   install_code_e ack6_code;
   logic jh6_valid;
   job_head_t jh6;
   logic done6_valid, done6_commit, done6_egress;
   logic [12:0] done6_bytes;
+  logic [LEN_W-1:0] len6, limit6;
+  logic [3:0] charges_pop6;
+  logic [31:0] win_next6;
+  logic [TIME_W-1:0] now6;
+  logic [EPOCH_W-1:0] epoch6;
 
   always_ff @(posedge clk) begin
-    // the tag was compared in stage 4
     /* verilator lint_off UNUSEDSIGNAL */
-    req_t r;
+    flow_row_t o;
     /* verilator lint_on UNUSEDSIGNAL */
-    flow_row_t o, n;
-    logic ok, running_here;
-    bound_t b;
-    install_code_e code;
+    logic prep;
     logic [12:0] chunk;
 
-    r = st_req[5];
-    r.kind = kind5;
     o = row5;
-    n = row5;
-    ok = 1'b0;
-    code = INST_ACTIVE;
-    running_here = running5;
+    prep = kind5[REQ_PREP];
     chunk = len5 + 13'(CHUNK_OVERHEAD);
+
+    row6 <= row5;
+    event6 <= event5;
+    known6 <= known5;
+    len6 <= len5;
+    limit6 <= limit5;
+    charges_pop6 <= charges_pop5;
+    win_next6 <= win_next5;
+    now6 <= now;
+    epoch6 <= link_epoch[req5.link];
 
     grant_valid <= '0;
     resv_valid <= '0;
     halt6 <= '0;
     late6 <= '0;
-    ack6_valid <= 1'b0;
-    hkey6_we <= 1'b0;
-    jh6_valid <= 1'b0;
-    claim6 <= '0;
-    done6_valid <= 1'b0;
+    hkey6_we <= e_key_clear && kind5[REQ_RESULT];
+    jh6_valid <= e_prep || e_dispatch;
+    claim6 <= (e_prep || e_dispatch) ? chosen5 : '0;
 
-    unique case (r.kind)
-      REQ_INIT:
-        n = '0;
+    if (kind5[REQ_SPAN_BEGIN]) begin
+      grant_valid[req5.link] <= 1'b1;
+      grant[req5.link].offset <= o.wr_off;
+      grant[req5.link].ok <= e_grant;
+    end
+    if (e_halt) halt6[req5.link] <= 1'b1;
+    if (e_result && late5) late6[req5.link] <= 32'(req5.length);
 
-      REQ_RELEASE:
-        if (release_hit5) begin
-          n = clear_ring(o);
-          if (o.state == FLOW_RUNNING) n.state = FLOW_IDLE;
-          n.level = '0;
-          n.pend_used = 1'b0;
-        end
+    // answers to the key unit
+    ack6_install <= kind5[REQ_INSTALL];
+    ack6_commit <= kind5[REQ_COMMIT];
+    ack6_prep <= kind5[REQ_PREP];
+    ack6_ready <= kind5[REQ_READY];
+    ack6_result <= kind5[REQ_RESULT] && req5.flag;
+    ack6_ok <= e_commit || e_prep;
+    ack6_tag <= (e_active || e_commit) ? o.tag + 1'b1 : o.tag;
+    if (kind5[REQ_INSTALL] && o.state == FLOW_RUNNING)
+      ack6_code <= o.pend_used ? INST_PENDING_BUSY : INST_PENDING;
+    else
+      ack6_code <= INST_ACTIVE;
 
-      REQ_RESULT:
-        if (r.flag) begin
-          if (prep_clear5) begin
-            n.key_wait = 1'b0;
-            hkey6_we <= 1'b1;
-          end
-          ack6_valid <= 1'b1;
-        end else if (running_here && epoch_hit5) begin
-          n.level = level_over5 ? level_less5 : '0;
-          n.records = records_next5;
-          n.bytes = bytes_next5;
-          if (late5) begin
-            n.late = late_next5;
-            late6[r.link] <= 32'(r.length);
-          end
-        end
+    // The job is loaded whatever the outcome, and only its valid waits for
+    // the decision, which keeps the decision's fanout small.
+    jh6.prep <= prep;
+    jh6.engine <= engine5;
+    jh6.suite <= o.suite;
+    jh6.seq <= prep ? '0 : o.seq;
+    jh6.ctype <= prep ? '0 : o.ctype;
+    jh6.length <= prep ? '0 : len5;
+    jh6.flow <= req5.flow;
+    jh6.link <= prep ? o.link : req5.link;
+    jh6.epoch <= prep ? o.tag : o.epoch;
+    jh6.src <= prep ? '0 : o.head;
+    jh6.dst <= prep ? '0 : eg_alloc[req5.link];
+    jh6.arrival <= prep ? '0 : o.t_old;
 
-      REQ_SPAN_END:
-        if (running_here) begin
-          if (staged_zero5) begin
-            n.t_old = now;
-            n.split_valid = 1'b0;
-          end else if (!o.split_valid) begin
-            n.split = split_next5;
-            n.t_new = now;
-            n.split_valid = 1'b1;
-          end
-          n.staged = staged_more5;
-        end
-
-      REQ_SPAN_BEGIN: begin
-        grant_valid[r.link] <= 1'b1;
-        grant[r.link].offset <= o.wr_off;
-        if (span_halt5) begin
-          n.state = FLOW_HALTED;
-          halt6[r.link] <= 1'b1;
-        end else if (span_grant5) begin
-          ok = 1'b1;
-          if (bound_idle5) begin
-            n.ctype = r.ctype;
-          end else if (bound_new5) begin
-            b = '0;
-            b.pos = o.wr_off;
-            b.ctype_change = 1'b1;
-            b.ctype = r.ctype;
-            for (int i = 0; i < BOUND_MAX; i++) begin
-              if (merge_at5[i]) begin
-                n.bounds[i].ctype_change = 1'b1;
-                n.bounds[i].ctype = r.ctype;
-              end
-              if (new_at5[i]) n.bounds[i] = b;
-            end
-            if (!merge5) n.nbound = o.nbound + 1'b1;
-            n.charges = o.charges + 1'b1;
-          end
-          if (!o.spanned) n.ctype = r.ctype;
-          n.spanned = 1'b1;
-          n.last_ctype = r.ctype;
-          n.wr_off = wr_next5;
-          n.level = level_more5;
-        end
-        grant[r.link].ok <= ok;
-      end
-
-      REQ_WINDOW:
-        if (window_hit5) n.win_edge = r.value;
-
-      REQ_KEY_SWITCH:
-        if (switch_halt5) begin
-          n.state = FLOW_HALTED;
-          halt6[r.link] <= 1'b1;
-        end else if (switch_add5) begin
-          b = '0;
-          b.pos = o.wr_off;
-          b.key_switch = 1'b1;
-          b.gen = r.ctype[0];
-          for (int i = 0; i < BOUND_MAX; i++)
-            if (tail5[i]) n.bounds[i] = b;
-          n.nbound = o.nbound + 1'b1;
-          n.charges = o.charges + 1'b1;
-        end
-
-      REQ_LIMIT:
-        if (used5) n.rec_max = limit5;
-
-      REQ_RESUME:
-        if (resume_hit5) begin
-          n = clear_ring(o);
-          n.state = FLOW_RUNNING;
-          n.seq = r.seq;
-          n.epoch = link_epoch[r.link];
-          n.win_pos = r.value;
-          n.win_edge = r.value;
-          // records still in engines keep their bytes counted until their results
-          n.level = level_resume5;
-        end
-
-      REQ_INSTALL: begin
-        if (o.state == FLOW_RUNNING) begin
-          if (o.pend_used) begin
-            code = INST_PENDING_BUSY;
-          end else begin
-            code = INST_PENDING;
-            n.pend_used = 1'b1;
-            n.pend_gen = r.ctype[2];
-          end
-        end else begin
-          n = clear_ring(o);
-          n.level = '0;
-          n.state = FLOW_IDLE;
-          n.link = r.link;
-          n.suite = suite_e'(r.ctype[1:0]);
-          n.gen = r.ctype[2];
-          n.tag = o.tag + 1'b1;
-          n.key_wait = 1'b1;
-          n.pend_used = 1'b0;
-          if (o.state == FLOW_UNUSED) n.rec_max = LEN_W'(REC_MAX);
-        end
-        ack6_valid <= 1'b1;
-      end
-
-      REQ_COMMIT: begin
-        if (commit_hit5) begin
-          ok = 1'b1;
-          n = pop_bound(o);
-          n.gen = r.ctype[2];
-          n.suite = suite_e'(r.ctype[1:0]);
-          n.seq = '0;
-          n.pend_used = 1'b0;
-          n.tag = o.tag + 1'b1;
-          n.key_wait = 1'b1;
-        end
-        n.switch_queued = 1'b0;
-        ack6_valid <= 1'b1;
-      end
-
-      REQ_READY: begin
-        if (tag_hit5) n.key_wait = 1'b0;
-        ack6_valid <= 1'b1;
-      end
-
-      REQ_PREP: begin
-        if (engine_found5) begin
-          ok = 1'b1;
-          jh6_valid <= 1'b1;
-          jh6 <= '0;
-          jh6.prep <= 1'b1;
-          jh6.engine <= engine5;
-          jh6.suite <= o.suite;
-          jh6.flow <= r.flow;
-          jh6.link <= o.link;
-          jh6.epoch <= o.tag;
-          claim6 <= ENGINES'(1) << engine5;
-        end
-        ack6_valid <= 1'b1;
-      end
-
-      REQ_DISPATCH: begin
-        done6_valid <= 1'b1;
-        done6_egress <= 1'b0;
-        done6_bytes <= chunk;
-        if (running_here && cuts5 && (r.flag || full5) && engine_found5) begin
-          if (!egress_ok5) begin
-            done6_egress <= 1'b1;
-          end else begin
-            ok = 1'b1;
-            resv_valid[r.link] <= 1'b1;
-            resv_bytes[r.link] <= chunk;
-            jh6_valid <= 1'b1;
-            claim6 <= ENGINES'(1) << engine5;
-            jh6.prep <= 1'b0;
-            jh6.engine <= engine5;
-            jh6.suite <= o.suite;
-            jh6.seq <= o.seq;
-            jh6.ctype <= o.ctype;
-            jh6.length <= len5;
-            jh6.flow <= r.flow;
-            jh6.link <= r.link;
-            jh6.epoch <= o.epoch;
-            jh6.src <= o.head;
-            jh6.dst <= eg_alloc[r.link];
-            jh6.arrival <= o.t_old;
-            engine_start <= (engine5 == 3'(ENGINES - 1)) ? 3'd0 : engine5 + 1'b1;
-
-            if (closes5 && !o.bounds[0].key_switch) n = pop_bound(o);
-            n.head = o.head + RING_W'(len5);
-            n.staged = o.staged - (RING_W+1)'(len5);
-            n.win_pos = win_next5 + 32'(len5);
-            n.seq = seq_next5;
-            if (empties5) begin
-              n.split_valid = 1'b0;
-            end else if (o.split_valid && split_passed5) begin
-              n.t_old = o.t_new;
-              n.split_valid = 1'b0;
-            end
-          end
-        end
-        done6_commit <= ok;
-      end
-
-      default: ;
-    endcase
-
-    row6 <= n;
-    known6 <= known5;
-    ack6_ok <= ok;
-    ack6_code <= code;
+    done6_valid <= kind5[REQ_DISPATCH];
+    if (kind5[REQ_DISPATCH]) begin
+      done6_egress <= e_try && !egress_ok5;
+      done6_bytes <= chunk;
+      done6_commit <= e_dispatch;
+      resv_bytes[req5.link] <= chunk;
+    end
+    if (e_dispatch) begin
+      resv_valid[req5.link] <= 1'b1;
+      engine_start <= (engine5 == 3'(ENGINES - 1)) ? 3'd0 : engine5 + 1'b1;
+    end
     if (rst) engine_start <= '0;
   end
 
-  // stages 6 to 9: summaries of the new row
-  flow_row_t row7, row8, row9, row10;
-  logic known7, known8, known9, known10;
-  cut_p_t pre7;
-  cut_a_t cut8;
-  // the dispatch compares of the new row are not needed
-  /* verilator lint_off UNUSEDSIGNAL */
-  cut_b_t cut9;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic full10, switch10, push10, leave10;
-  logic [RING_W:0] contrib10, old_contrib10;
-  logic [9:7] done_valid_at, done_commit_at, done_egress_at;
-  logic [9:7][12:0] done_bytes_at;
-  logic done10_valid, done10_commit, done10_egress;
-  logic [12:0] done10_bytes;
+  // stage 6: selects of the wide fields, values they choose from, and the
+  // narrow fields worked out whole
+  typedef struct packed {
+    logic head_keep, head_sum;
+    logic wr_keep, wr_next;
+    logic staged_keep, staged_more, staged_less;
+    logic level_keep, level_less, level_more, level_resume;
+    logic pos_keep, pos_value, pos_sum;
+    logic edge_keep, edge_value;
+    logic seq_keep, seq_value, seq_next;
+    logic old_keep, old_now, old_new;
+    logic new_keep, new_now;
+    logic count_keep, count_next;
+    logic late_keep, late_next;
+    logic [BOUND_MAX-1:0] bound_keep, bound_shift, bound_write;
+    logic [BOUND_MAX-1:0] type_keep, type_shift, type_set;
+  } row_select_t;
+
+  row_select_t select6;
+  flow_row_t narrow6;
+
+  // no select at all gives zero
+  always_comb begin
+    row_select_t s;
+    /* verilator lint_off UNUSEDSIGNAL */
+    row_event_t v;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    v = event6;
+    s.head_sum = v.dispatch;
+    s.head_keep = !(v.wipe || v.dispatch);
+    s.wr_next = v.grant;
+    s.wr_keep = !(v.wipe || v.grant);
+    s.staged_more = v.send;
+    s.staged_less = v.dispatch;
+    s.staged_keep = !(v.wipe || v.send || v.dispatch);
+    s.level_less = v.result_less;
+    s.level_more = v.grant;
+    s.level_resume = v.resume;
+    s.level_keep = !(v.init || v.clear || v.result || v.grant);
+    s.pos_value = v.resume;
+    s.pos_sum = v.dispatch;
+    s.pos_keep = !(v.init || v.resume || v.dispatch);
+    s.edge_value = v.window || v.resume;
+    s.edge_keep = !(v.init || v.window || v.resume);
+    s.seq_value = v.resume;
+    s.seq_next = v.dispatch;
+    s.seq_keep = !(v.init || v.resume || v.commit || v.dispatch);
+    s.old_now = v.send_first;
+    s.old_new = v.dispatch_old;
+    s.old_keep = !(v.init || v.send_first || v.dispatch_old);
+    s.new_now = v.split;
+    s.new_keep = !(v.init || v.split);
+    s.count_next = v.result;
+    s.count_keep = !(v.init || v.result);
+    s.late_next = v.result_late;
+    s.late_keep = !(v.init || v.result_late);
+    for (int i = 0; i < BOUND_MAX; i++) begin
+      s.bound_write[i] = v.bound_at[i] || v.switch_at[i];
+      s.bound_shift[i] = v.pop && i < BOUND_MAX - 1;
+      s.bound_keep[i] = !(v.wipe || v.pop || v.bound_at[i] || v.switch_at[i]);
+      s.type_set[i] = v.bound_at[i] || v.merge_at[i];
+      s.type_shift[i] = v.pop && i < BOUND_MAX - 1;
+      s.type_keep[i] = !(v.wipe || v.pop || v.bound_at[i] || v.merge_at[i] || v.switch_at[i]);
+    end
+    select6 = s;
+  end
+
+  // narrow fields; the events are exclusive, so their order does not matter
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    flow_row_t o;
+    req_t r;
+    row_event_t v;
+    /* verilator lint_on UNUSEDSIGNAL */
+    flow_row_t n;
+
+    o = row6;
+    r = st_req[6];
+    v = event6;
+    n = row6;
+    if (v.init) n = '0;
+
+    if (v.release_running || v.active) n.state = FLOW_IDLE;
+    if (v.halt) n.state = FLOW_HALTED;
+    if (v.resume) n.state = FLOW_RUNNING;
+    if (v.active) n.link = r.link;
+    if (v.active || v.commit) begin
+      n.suite = suite_e'(r.ctype[1:0]);
+      n.gen = r.ctype[2];
+      n.tag = o.tag + 1'b1;
+      n.key_wait = 1'b1;
+    end
+    if (v.clear && !v.resume || v.commit) n.pend_used = 1'b0;
+    if (v.pending) begin
+      n.pend_used = 1'b1;
+      n.pend_gen = r.ctype[2];
+    end
+    if (v.key_clear) n.key_wait = 1'b0;
+    if (v.resume) n.epoch = epoch6;
+
+    if (v.clear) n.spanned = 1'b0;
+    if (v.grant) begin
+      n.spanned = 1'b1;
+      n.last_ctype = r.ctype;
+    end
+    if (v.grant_type) n.ctype = r.ctype;
+    if (v.pop_type) n.ctype = o.bounds[0].ctype;
+
+    if (v.limit) n.rec_max = limit6;
+    if (v.active_unused) n.rec_max = LEN_W'(REC_MAX);
+
+    // boundary queue: count, charges and the flags of each entry
+    if (v.clear) begin
+      n.nbound = '0;
+      n.charges = '0;
+    end
+    if (v.pop) begin
+      n.nbound = o.nbound - 1'b1;
+      n.charges = charges_pop6;
+    end
+    if (v.bound_count) n.nbound = o.nbound + 1'b1;
+    if (v.bound || v.switch_add) n.charges = o.charges + 1'b1;
+    for (int i = 0; i < BOUND_MAX; i++) begin
+      if (v.clear) begin
+        n.bounds[i].key_switch = 1'b0;
+        n.bounds[i].gen = 1'b0;
+        n.bounds[i].ctype_change = 1'b0;
+      end
+      if (v.pop) begin
+        n.bounds[i].key_switch = i < BOUND_MAX - 1 && o.bounds[(i + 1) % BOUND_MAX].key_switch;
+        n.bounds[i].gen = i < BOUND_MAX - 1 && o.bounds[(i + 1) % BOUND_MAX].gen;
+        n.bounds[i].ctype_change = i < BOUND_MAX - 1 && o.bounds[(i + 1) % BOUND_MAX].ctype_change;
+      end
+      if (v.bound_at[i]) begin
+        n.bounds[i].key_switch = 1'b0;
+        n.bounds[i].gen = 1'b0;
+      end
+      if (v.bound_at[i] || v.merge_at[i]) n.bounds[i].ctype_change = 1'b1;
+      if (v.switch_at[i]) begin
+        n.bounds[i].key_switch = 1'b1;
+        n.bounds[i].gen = r.ctype[0];
+        n.bounds[i].ctype_change = 1'b0;
+      end
+    end
+
+    if (v.clear || v.send_first || v.split_clear) n.split_valid = 1'b0;
+    if (v.split) n.split_valid = 1'b1;
+    narrow6 = n;
+  end
+
+  flow_row_t row7, narrow7;
+  logic known7;
+  logic [RING_W-1:0] head_sum7, wr_next7, split_next7;
+  logic [RING_W:0] staged_more7, staged_less7, level_less7, level_more7, level_resume7;
+  logic [31:0] pos_sum7, records_next7, bytes_next7, late_next7;
+  logic [63:0] seq_next7;
+  logic [TIME_W-1:0] now7;
 
   always_ff @(posedge clk) begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    flow_row_t o;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [RING_W:0] length;
+
+    o = row6;
+    length = (RING_W+1)'(st_req[6].length);
     row7 <= row6;
+    narrow7 <= narrow6;
     known7 <= known6;
-    pre7 <= cut_pre(row6);
-    row8 <= row7;
+    now7 <= now6;
+
+    head_sum7 <= o.head + RING_W'(len6);
+    wr_next7 <= o.wr_off + RING_W'(length);
+    split_next7 <= o.head + RING_W'(o.staged);
+    staged_more7 <= o.staged + length;
+    staged_less7 <= o.staged - (RING_W+1)'(len6);
+    level_less7 <= o.level - length;
+    level_more7 <= o.level + length;
+    level_resume7 <= o.level - o.staged;
+    pos_sum7 <= win_next6 + 32'(len6);
+    seq_next7 <= o.seq + 1'b1;
+    records_next7 <= o.records + 1'b1;
+    bytes_next7 <= o.bytes + 32'(st_req[6].length);
+    late_next7 <= o.late + 32'(st_req[6].length);
+  end
+
+  // select copies, one per field group
+  logic [2:0] seq_low7, seq_high7, pos7;
+  logic [1:0] edge7, records7, bytes7, late7;
+  logic [2:0] old7;
+  logic [1:0] new7;
+  logic [3:0] ring7;
+  logic [6:0] count7;
+  logic [BOUND_MAX-1:0][5:0] bound7;
+
+  ctrl_dup #(.WIDTH(3)) u_select_seq_low (.clk(clk), .q(seq_low7),
+    .d({select6.seq_keep, select6.seq_value, select6.seq_next}));
+  ctrl_dup #(.WIDTH(3)) u_select_seq_high (.clk(clk), .q(seq_high7),
+    .d({select6.seq_keep, select6.seq_value, select6.seq_next}));
+  ctrl_dup #(.WIDTH(3)) u_select_pos (.clk(clk), .q(pos7),
+    .d({select6.pos_keep, select6.pos_value, select6.pos_sum}));
+  ctrl_dup #(.WIDTH(2)) u_select_edge (.clk(clk), .q(edge7),
+    .d({select6.edge_keep, select6.edge_value}));
+  ctrl_dup #(.WIDTH(2)) u_select_records (.clk(clk), .q(records7),
+    .d({select6.count_keep, select6.count_next}));
+  ctrl_dup #(.WIDTH(2)) u_select_bytes (.clk(clk), .q(bytes7),
+    .d({select6.count_keep, select6.count_next}));
+  ctrl_dup #(.WIDTH(2)) u_select_late (.clk(clk), .q(late7),
+    .d({select6.late_keep, select6.late_next}));
+  ctrl_dup #(.WIDTH(3)) u_select_old (.clk(clk), .q(old7),
+    .d({select6.old_keep, select6.old_now, select6.old_new}));
+  ctrl_dup #(.WIDTH(2)) u_select_new (.clk(clk), .q(new7),
+    .d({select6.new_keep, select6.new_now}));
+  ctrl_dup #(.WIDTH(4)) u_select_ring (.clk(clk), .q(ring7),
+    .d({select6.head_keep, select6.head_sum, select6.wr_keep, select6.wr_next}));
+  ctrl_dup #(.WIDTH(7)) u_select_count (.clk(clk), .q(count7),
+    .d({select6.staged_keep, select6.staged_more, select6.staged_less, select6.level_keep,
+        select6.level_less, select6.level_more, select6.level_resume}));
+
+  for (genvar i = 0; i < BOUND_MAX; i++) begin : g_bound_select
+    ctrl_dup #(.WIDTH(6)) u_select (.clk(clk), .q(bound7[i]),
+      .d({select6.bound_keep[i], select6.bound_shift[i], select6.bound_write[i],
+          select6.type_keep[i], select6.type_shift[i], select6.type_set[i]}));
+  end
+
+  // stage 7: update, an AND-OR merge of the values under their selects
+  flow_row_t row8;
+  logic known8;
+
+  function automatic logic [63:0] merge2(input logic keep, input logic [63:0] old_value,
+                                         input logic take, input logic [63:0] value);
+    return ({64{keep}} & old_value) | ({64{take}} & value);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    flow_row_t o;
+    req_t r;
+    /* verilator lint_on UNUSEDSIGNAL */
+    flow_row_t n;
+
+    o = row7;
+    r = st_req[7];
+    n = narrow7;
+
+    n.head = RING_W'(merge2(ring7[3], 64'(o.head), ring7[2], 64'(head_sum7)));
+    n.wr_off = RING_W'(merge2(ring7[1], 64'(o.wr_off), ring7[0], 64'(wr_next7)));
+    n.staged = (RING_W+1)'(merge2(count7[6], 64'(o.staged), count7[5], 64'(staged_more7))) |
+               ({(RING_W+1){count7[4]}} & staged_less7);
+    n.level = (RING_W+1)'(merge2(count7[3], 64'(o.level), count7[2], 64'(level_less7))) |
+              (RING_W+1)'(merge2(count7[1], 64'(level_more7), count7[0], 64'(level_resume7)));
+    n.win_pos = 32'(merge2(pos7[2], 64'(o.win_pos), pos7[1], 64'(r.value))) |
+                ({32{pos7[0]}} & pos_sum7);
+    n.win_edge = 32'(merge2(edge7[1], 64'(o.win_edge), edge7[0], 64'(r.value)));
+    n.seq[31:0] = 32'(merge2(seq_low7[2], 64'(o.seq[31:0]), seq_low7[1], 64'(r.seq[31:0]))) |
+                  ({32{seq_low7[0]}} & seq_next7[31:0]);
+    n.seq[63:32] = 32'(merge2(seq_high7[2], 64'(o.seq[63:32]), seq_high7[1], 64'(r.seq[63:32]))) |
+                   ({32{seq_high7[0]}} & seq_next7[63:32]);
+    n.t_old = TIME_W'(merge2(old7[2], 64'(o.t_old), old7[1], 64'(now7))) |
+              ({TIME_W{old7[0]}} & o.t_new);
+    n.t_new = TIME_W'(merge2(new7[1], 64'(o.t_new), new7[0], 64'(now7)));
+    n.split = RING_W'(merge2(new7[1], 64'(o.split), new7[0], 64'(split_next7)));
+    n.records = 32'(merge2(records7[1], 64'(o.records), records7[0], 64'(records_next7)));
+    n.bytes = 32'(merge2(bytes7[1], 64'(o.bytes), bytes7[0], 64'(bytes_next7)));
+    n.late = 32'(merge2(late7[1], 64'(o.late), late7[0], 64'(late_next7)));
+
+    for (int i = 0; i < BOUND_MAX; i++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      bound_t next;
+      /* verilator lint_on UNUSEDSIGNAL */
+      next = o.bounds[(i + 1) % BOUND_MAX];
+      n.bounds[i].pos = RING_W'(merge2(bound7[i][5], 64'(o.bounds[i].pos),
+                                       bound7[i][4], 64'(next.pos))) |
+                        ({RING_W{bound7[i][3]}} & o.wr_off);
+      n.bounds[i].ctype = 8'(merge2(bound7[i][2], 64'(o.bounds[i].ctype),
+                                    bound7[i][1], 64'(next.ctype))) |
+                          ({8{bound7[i][0]}} & r.ctype);
+    end
+
+    row8 <= n;
     known8 <= known7;
-    cut8 <= cut_mid(row7, pre7);
+  end
+
+  // stage 8: write the row
+  assign row_we = st_valid[8] && st_req[8].kind != REQ_READ && known8;
+  assign row_waddr = FW'(st_req[8].flow);
+  assign row_wdata = row8;
+
+  // stages 8 to 11: summaries of the new row
+  flow_row_t row9, row10;
+  /* verilator lint_off UNUSEDSIGNAL */
+  flow_row_t row11;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic known9, known10, known11, known12;
+  cut_p_t pre9;
+  cut_a_t cut10;
+  // the dispatch compares of the new row are not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  cut_b_t cut11;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic full12, switch12, push12, leave12, sendable11;
+  logic [1:0] link12;
+  logic [RING_W:0] contrib12, old_contrib12;
+  flow_summary_t summary12, summary11;
+  logic [11:7] done_valid_at, done_commit_at, done_egress_at;
+  logic [11:7][12:0] done_bytes_at;
+  logic done12_valid, done12_commit, done12_egress;
+  logic [12:0] done12_bytes;
+
+  always_ff @(posedge clk) begin
+    pre9 <= cut_pre(row8);
     row9 <= row8;
     known9 <= known8;
-    cut9 <= cut_b(cut8);
-    done_valid_at <= {done_valid_at[8:7], done6_valid};
-    done_commit_at <= {done_commit_at[8:7], done6_commit};
-    done_egress_at <= {done_egress_at[8:7], done6_egress};
-    done_bytes_at <= {done_bytes_at[8:7], done6_bytes};
+    cut10 <= cut_mid(row9, pre9);
+    row10 <= row9;
+    known10 <= known9;
+    cut11 <= cut_b(cut10);
+    sendable11 <= cut10.usable && cut10.has_window && cut10.rec_max != 0 && cut10.has_avail;
+    row11 <= row10;
+    known11 <= known10;
+    done_valid_at <= {done_valid_at[10:7], done6_valid};
+    done_commit_at <= {done_commit_at[10:7], done6_commit};
+    done_egress_at <= {done_egress_at[10:7], done6_egress};
+    done_bytes_at <= {done_bytes_at[10:7], done6_bytes};
+  end
+
+  // The summary table is read in stage 8, and its word is registered once
+  // more on the way to stage 11. The hazard rule covers it like the row.
+  logic summary_we;
+  flow_summary_t summary_read, summary_q;
+
+  ctrl_ram #(.WIDTH($bits(flow_summary_t)), .DEPTH(FLOWS)) u_summaries (
+    .clk   (clk),
+    .we    (summary_we),
+    .waddr (FW'(st_req[12].flow)),
+    .wdata (summary12),
+    .re    (st_valid[8]),
+    .raddr (FW'(st_req[8].flow)),
+    .load  (1'b1),
+    .rdata (summary_read)
+  );
+
+  always_ff @(posedge clk)
+    summary_q <= summary_read;
+
+  always_comb begin
+    summary11 = summary_q;
+    if (st_req[11].kind == REQ_INIT) summary11 = '0;
+    if (st_req[11].kind == REQ_COMMIT) summary11.switch_queued = 1'b0;
   end
 
   always_ff @(posedge clk) begin
     logic [RING_W:0] contrib;
     logic sendable, leave, push, at_switch, switch_push;
-    contrib = (cut9.sealable != 0) ? cut9.sealable + (RING_W+1)'(PACE_OVERHEAD) : '0;
-    sendable = cut9.len != 0;
+    contrib = (cut11.sealable != 0) ? cut11.sealable + (RING_W+1)'(PACE_OVERHEAD) : '0;
+    sendable = sendable11;
 
     // A due dispatch takes its flow out of the due order once it has
     // nothing left to send on that link; a flow with sendable bytes and no
     // place in the order joins its link's order.
-    leave = st_valid[9] && st_req[9].kind == REQ_DISPATCH && st_req[9].flag &&
-            (!sendable || row9.link != st_req[9].link);
-    push = sendable && (!row9.queued || leave);
-    at_switch = row9.state == FLOW_RUNNING && cut9.at_bound && row9.bounds[0].key_switch &&
-                row9.pend_used && row9.pend_gen == row9.bounds[0].gen;
-    switch_push = at_switch && !row9.switch_queued;
+    leave = st_valid[11] && st_req[11].kind == REQ_DISPATCH && st_req[11].flag &&
+            (!sendable || row11.link != st_req[11].link);
+    push = sendable && (!summary11.queued || leave);
+    at_switch = row11.state == FLOW_RUNNING && cut11.at_bound && row11.bounds[0].key_switch &&
+                row11.pend_used && row11.pend_gen == row11.bounds[0].gen;
+    switch_push = at_switch && !summary11.switch_queued;
 
-    row10 <= row9;
-    row10.contrib <= contrib;
-    row10.queued <= push || (row9.queued && !leave);
-    row10.switch_queued <= row9.switch_queued || switch_push;
-    known10 <= known9;
-    contrib10 <= contrib;
-    old_contrib10 <= row9.contrib;
-    full10 <= cut9.full;
-    push10 <= push;
-    switch10 <= switch_push;
-    leave10 <= leave;
-    done10_valid <= done_valid_at[9];
-    done10_commit <= done_commit_at[9];
-    done10_egress <= done_egress_at[9];
-    done10_bytes <= done_bytes_at[9];
+    summary12.contrib <= contrib;
+    summary12.queued <= push || (summary11.queued && !leave);
+    summary12.switch_queued <= summary11.switch_queued || switch_push;
+    link12 <= row11.link;
+    known12 <= known11;
+    contrib12 <= contrib;
+    old_contrib12 <= summary11.contrib;
+    full12 <= cut11.full;
+    push12 <= push;
+    switch12 <= switch_push;
+    leave12 <= leave;
+    done12_valid <= done_valid_at[11];
+    done12_commit <= done_commit_at[11];
+    done12_egress <= done_egress_at[11];
+    done12_bytes <= done_bytes_at[11];
   end
 
-  // stage 10: write
+  // stage 12: write the summaries and update the scheduler
   logic upd_valid;
-  assign upd_valid = st_valid[10] && st_req[10].kind != REQ_READ && known10;
-  assign row_we = upd_valid;
-  assign row_waddr = FW'(st_req[10].flow);
-  assign row_wdata = row10;
+  assign upd_valid = st_valid[12] && st_req[12].kind != REQ_READ && known12;
+  assign summary_we = upd_valid;
 
   // link counters
   always_ff @(posedge clk)
@@ -1172,14 +1476,17 @@ module flow_ctrl
     .req_valid     (key_req_valid),
     .req_ready     (key_req_ready),
     .req           (key_req_entry),
-    .ack_valid     (ack6_valid),
-    .ack_kind      (st_req[6].kind),
+    .ack_install   (ack6_install),
+    .ack_commit    (ack6_commit),
+    .ack_prep      (ack6_prep),
+    .ack_ready     (ack6_ready),
+    .ack_result    (ack6_result),
     .ack_ok        (ack6_ok),
     .ack_code      (ack6_code),
-    .ack_tag       (row6.tag),
+    .ack_tag       (ack6_tag),
     .upd_valid     (upd_valid),
-    .upd_flow      (st_req[10].flow),
-    .upd_switch    (switch10),
+    .upd_flow      (st_req[12].flow),
+    .upd_switch    (switch12),
     .res_valid     (res_valid),
     .res           (res),
     .hkey_we       (hkey6_we),
@@ -1202,12 +1509,12 @@ module flow_ctrl
     .rst          (rst),
     .now          (now),
     .upd_valid    (upd_valid),
-    .upd_flow     (st_req[10].flow),
-    .upd_link     (row10.link),
-    .upd_full     (full10),
-    .upd_push     (push10),
-    .upd_contrib  (contrib10),
-    .upd_old      (old_contrib10),
+    .upd_flow     (st_req[12].flow),
+    .upd_link     (link12),
+    .upd_full     (full12),
+    .upd_push     (push12),
+    .upd_contrib  (contrib12),
+    .upd_old      (old_contrib12),
     .t_flush      (t_flush),
     .e_max        (e_max),
     .cut_low      (cut_low),
@@ -1220,14 +1527,14 @@ module flow_ctrl
     .disp_flow    (disp_flow),
     .disp_link    (disp_link),
     .disp_due     (disp_due),
-    .done_valid   (done10_valid),
-    .done_flow    (st_req[10].flow),
-    .done_link    (st_req[10].link),
-    .done_due     (st_req[10].flag),
-    .done_commit  (done10_commit),
-    .done_egress  (done10_egress),
-    .done_leave   (leave10),
-    .done_bytes   (done10_bytes)
+    .done_valid   (done12_valid),
+    .done_flow    (st_req[12].flow),
+    .done_link    (st_req[12].link),
+    .done_due     (st_req[12].flag),
+    .done_commit  (done12_commit),
+    .done_egress  (done12_egress),
+    .done_leave   (leave12),
+    .done_bytes   (done12_bytes)
   );
 
 endmodule

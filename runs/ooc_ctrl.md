@@ -35,14 +35,51 @@ frequency" line. Out of context, only register-to-register paths are timed.
 | 12, seed 2 | A, 512 | 16,506 | 17,990 | 37 | 123.23 MHz | 172.68 MHz |
 | 12 | B, 560 | 16,772 | 18,235 | 62 | 121.73 MHz | 195.01 MHz |
 | 12, seed 2 | B, 560 | 16,772 | 18,235 | 62 | 123.40 MHz | 175.10 MHz |
+| 13 | A, 512 | 15,928 | 13,927 | 37 | 121.92 MHz | 164.72 MHz |
+| 13 | B, 560 | 16,229 | 14,167 | 62 | 134.01 MHz | 175.53 MHz |
+| 14 | A, 512 | 15,938 | 14,817 | 37 | 122.71 MHz | 188.36 MHz |
+| 14 | B, 560 | 16,213 | 15,057 | 62 | 137.72 MHz | 195.89 MHz |
+| 15 | A, 512 | 15,917 | 15,106 | 37 | 139.10 MHz | 179.15 MHz |
+| 15 | B, 560 | 16,216 | 15,367 | 62 | 144.53 MHz | 184.20 MHz |
+| 16 | A, 512 | 15,381 | 15,452 | 37 | 134.72 MHz | 162.36 MHz |
+| 16 | B, 560 | 15,468 | 15,774 | 62 | 122.35 MHz | 158.76 MHz |
+| 17 | A, 512 | 15,405 | 15,423 | 37 | 150.81 MHz | 168.98 MHz |
+| 17 | B, 560 | 15,545 | 15,742 | 62 | 147.36 MHz | 168.78 MHz |
+| 18 | A, 512 | 15,415 | 15,460 | 37 | 158.60 MHz | 180.21 MHz |
+| 18 | B, 560 | 15,524 | 15,779 | 62 | 156.84 MHz | 173.82 MHz |
+| 19 | A, 512 | 15,329 | 15,459 | 37 | 143.60 MHz | 159.85 MHz |
+| 19 | B, 560 | 15,505 | 15,778 | 62 | 146.48 MHz | 175.56 MHz |
+| 20 | A, 512 | 15,356 | 15,459 | 37 | 147.80 MHz | 169.03 MHz |
+| 20, seed 2 | A, 512 | 15,356 | 15,459 | 37 | 149.25 MHz | 177.40 MHz |
+| 20 | B, 560 | 15,501 | 15,778 | 62 | 148.10 MHz | 168.18 MHz |
+| 20, seed 2 | B, 560 | 15,501 | 15,778 | 62 | 154.75 MHz | 177.75 MHz |
+| 21 | A, 512 | 15,381 | 15,427 | 37 | 165.26 MHz | 197.75 MHz |
+| 21, seed 2 | A, 512 | 15,381 | 15,427 | 37 | 163.08 MHz | 177.30 MHz |
+| 21 | B, 560 | 15,537 | 15,742 | 62 | 161.00 MHz | 188.50 MHz |
+| 21, seed 2 | B, 560 | 15,537 | 15,742 | 62 | 162.89 MHz | 179.69 MHz |
+| 22 | A, 512 | 15,393 | 15,427 | 37 | 160.69 MHz | 169.92 MHz |
+| 22, seed 2 | A, 512 | 15,393 | 15,427 | 37 | 150.35 MHz | 159.72 MHz |
+| 22 | B, 560 | 15,493 | 15,742 | 62 | 155.57 MHz | 188.18 MHz |
+| 22, seed 2 | B, 560 | 15,493 | 15,742 | 62 | 146.65 MHz | 181.13 MHz |
+| 23 | A, 512 | 15,402 | 15,432 | 37 | 161.34 MHz | 187.02 MHz |
+| 23, seed 2 | A, 512 | 15,402 | 15,432 | 37 | 141.90 MHz | 177.09 MHz |
+| 23 | B, 560 | 15,558 | 15,747 | 62 | 143.00 MHz | 182.75 MHz |
+| 23, seed 2 | B, 560 | 15,558 | 15,747 | 62 | 155.59 MHz | 143.35 MHz |
+| 24 | A, 512 | 15,381 | 15,427 | 37 | 165.26 MHz | 197.75 MHz |
+| 24, seed 2 | A, 512 | 15,381 | 15,427 | 37 | 163.08 MHz | 177.30 MHz |
+| 24 | B, 560 | 15,537 | 15,742 | 62 | 161.00 MHz | 188.50 MHz |
+| 24, seed 2 | B, 560 | 15,537 | 15,742 | 62 | 162.89 MHz | 179.69 MHz |
 
 The unit's budget is the sum of its rows in the unit table of the
 requirements: 3,500 LUTs for the flow context, key install, register bus
 and counters, 3 x 2,500 for the resegmenters and 3,500 for the scheduler,
 14,500 LUTs in all, with 20 + 12 + 8 = 40 EBR. Run 10 is 1,870 LUTs over
 at 512 flows and within the EBR. At 560 flows the EBR count is 62, because the
-614-bit flow row doubles from 18 to 35 blocks (see "Flow context and
-scheduler" in the specification).
+flow row doubles from 18 to 35 blocks (614 bits up to run 12; from run 13 it
+is 601 bits in 17 and 34 blocks, beside a summary table of one block; see
+"Flow context and scheduler" in the specification). From run 15 on, the
+runs add `CTRL_DETAIL=1`, which only adds nextpnr's per-net timing to
+`report.json`.
 
 ## Run 1
 
@@ -308,24 +345,416 @@ all were staged. The committed RTL dispatched 288 records in 4,608 cycles
 | B, 560 | 86.83 MHz | 121.73 MHz, 123.40 MHz |
 | dispatch, 1-byte records | 0.062 per cycle | 0.136 per cycle |
 
+## Run 13
+
+```
+ERROR: Max frequency for clock  'core_clk': 121.92 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 134.01 MHz (FAIL at 208.03 MHz)
+```
+
+Four changes went into this run. Stage 5 now only decides, and a new stage
+6 merges the row under selects that stage 5 registers per field group,
+each group with its own copy (`ctrl_dup`, which instantiates the
+flip-flops so that Yosys does not merge the copies back). The row is
+written straight after the update, and `queued`, `switch_queued` and
+`contrib` moved to a summary table of their own, read and written around
+the summary stages, so the row is no longer carried through them.
+`ctrl_ram` places the DP16KD cells itself with the output register on, and
+the due order FIFOs and the key table use it too. The scheduler registers
+the pick's link before it checks the link's busy bit.
+
+The flip-flops fell by 4,063 at 512 flows and the LUTs by about 580, but
+the worst path only moved. It is now the decision of stage 5 itself: the
+dispatch condition, built from seven flags, then the boundary pop, then
+the selects of the boundary queue, 8.2 ns with 6.6 ns of routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source cuts5_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.20 Source g_bound_select[5].u_select.g_bit[2].u_ff.DI
+Info: 1.65 ns logic, 6.55 ns routing
+```
+
+Fix: stage 5 registers the events of the update (a span begin that is
+granted and adds a boundary, a dispatch that commits and pops one, and so
+on), and a new stage 6 turns them into the selects. The update is stage 7,
+the row write stage 8, and the pipeline has thirteen stages. The job for
+the key unit is loaded whatever the outcome, so only its valid bit waits
+for the dispatch decision.
+
+## Run 14
+
+```
+ERROR: Max frequency for clock  'core_clk': 122.71 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 137.72 MHz (FAIL at 208.03 MHz)
+```
+
+The update is off the worst path. At 512 flows the worst path runs from
+the source select into the holding queue, whose three places each take the
+whole 141-bit request under the select, the queue count and the pop. At
+560 flows it is the scheduler's write of the full and link bitmaps: the
+flow number is decoded into 560 enables in the cycle of the write.
+
+```
+Info:   clk-to-q  0.40  0.40 Source select_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  8.15 Source hold_TRELLIS_FF_Q_191.DI
+Info: 1.29 ns logic, 6.85 ns routing
+Info:   clk-to-q  0.40  0.40 Source u_sched.turn_done_flow_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.26 Source u_sched.link_bit1_TRELLIS_FF_Q_316.CE
+Info: 1.29 ns logic, 5.97 ns routing
+```
+
+Fix: the holding queue became a ring of four slots (the head and three
+behind it). The slot a grant fills is registered as a one-hot write enable
+a cycle ahead, the head is read through a registered one-hot pointer, and
+only the flow numbers shift, in a queue of their own. The scheduler decodes
+the write a cycle ahead into a group of sixteen flows and a place in it,
+gives each group its own copy of the written bits and of the free-link
+bits, and its full pick lags the bitmap by one more cycle.
+
+## Run 15
+
+```
+ERROR: Max frequency for clock  'core_clk': 139.10 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 144.53 MHz (FAIL at 208.03 MHz)
+```
+
+From this run on, `make ooc-ctrl CTRL_DETAIL=1` adds nextpnr's per-net
+timing to `report.json`, and the endpoints were ranked by their arrival
+with a small script outside the repository, so that one run shows every
+path over the period and not only the worst. The worst endpoints were now
+spread over the unit, all of them 5.5 to 7.2 ns: the round-robin pointer's
+masks in `ctrl_pick` (a 5-bit compare per group, which synthesis built as
+a chain), the event offer behind the three-way rank compare, the key
+unit's job load (enabled through an 8-to-1 look-up of the queue), the pick's
+group of link bits and of request bits (a 35-to-1 multiplexer of 16-bit
+groups, whose select reaches several hundred cells), the egress test, the
+scheduler's byte count and the summaries.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_sched.pointer_TRELLIS_FF_Q_5.Q
+Info:      setup  0.00  7.19 Source u_sched.u_full_pick.group_after0_TRELLIS_FF_Q_16.DI
+Info: 2.21 ns logic, 4.97 ns routing
+Info:   clk-to-q  0.40  0.40 Source u_sched.u_full_pick.pick_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  6.92 Source u_sched.group_bit1_TRELLIS_FF_Q_6.DI
+Info: 1.48 ns logic, 5.44 ns routing
+```
+
+Fix: the event offer's link is chosen a cycle ahead among the events that
+are not being taken; the key unit loads its next job whenever it is idle
+and places the bytes of a pending entry by word rather than by a computed
+index;
+the 16-bit groups are fetched in two steps, the place in every block of
+eight groups and then the block, with a copy of the place per block, both
+in `ctrl_pick` and in the scheduler's link look-up; the pointer masks come
+from a one-hot group; the hazard vector takes its write bits from a shift
+register rather than from each stage's kind; the egress room of the
+request's link is chosen in stage 3; the ring limits are worked out beside
+the compare that chooses one; the summary word is registered once more;
+the byte count adds beside the flow compare.
+
+## Run 16
+
+```
+ERROR: Max frequency for clock  'core_clk': 134.72 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 122.35 MHz (FAIL at 208.03 MHz)
+```
+
+The one-hot pointer group made the masks worse: each mask bit became an OR
+over all earlier groups, up to 34 of them, 8.2 ns at 560 flows. At 512
+flows the worst path was the source grant into the holding queue's write
+enables, which synthesis had routed through the offer registers' reload
+term, a LUT shared with the grant logic and placed beside the 141-bit offer
+register 16 columns away.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_sched.u_full_pick.pointer_at_TRELLIS_FF_Q_18.Q
+Info:      setup  0.00  8.17 Source u_sched.u_full_pick.group_after0_TRELLIS_FF_Q_30.M
+Info: 2.38 ns logic, 5.80 ns routing
+Info:   clk-to-q  0.40  0.40 Source select_TRELLIS_FF_Q_1.Q
+Info:      setup  0.29  7.42 Source take_at_TRELLIS_FF_Q_3.LSR
+Info: 2.12 ns logic, 5.30 ns routing
+```
+
+Fix: a group is after the pointer when its block is, or when it is later
+in the pointer's block, two small compares with constants. The offer
+registers reload from a copy of their two select bits, and the grant is
+written as five parallel terms. The key switch scan of the cut tests each
+boundary on its own against the switches before it, and the serial
+compare of the window edge tests the inequality beside the subtraction.
+
+## Run 17
+
+```
+ERROR: Max frequency for clock  'core_clk': 150.81 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 147.36 MHz (FAIL at 208.03 MHz)
+```
+
+Every endpoint over 6 ns was now one of: the first half of the cut for the
+new row in the summaries (from the row register, which also drives the
+block RAM inputs), the egress and full-record tests of stage 4, the grant
+into the holding queue's write enables (now through a LUT reset that
+synthesis built from the grant), the engine search and the key unit's
+sequencer.
+
+```
+Info:   clk-to-q  0.40  0.40 Source row8_TRELLIS_FF_Q_256.Q
+Info:      setup  0.00  6.63 Source pre9_TRELLIS_FF_Q_44.DI
+Info: 1.65 ns logic, 4.98 ns routing
+Info:   clk-to-q  0.40  0.40 Source res_offer_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.29  6.79 Source take_at_TRELLIS_FF_Q.LSR
+Info: 1.94 ns logic, 4.84 ns routing
+```
+
+Fix: whether a grant is taken is registered in a copy per slot, apart from
+the write position. The flow queue takes its flow number through its own
+copy of the select. The chosen engine is registered one-hot and numbered
+in stage 5. The egress test has its own copy of the three numbers it
+compares. The compares of the cut that need only its first half (the
+record limit against the bytes before the boundary, the split against
+them, whether the boundary closes the segment, and so on) are made in the
+second half, so stage 4 and the summaries keep only the compares with the
+window's bytes. The summaries take whether anything can be cut from those
+flags rather than from the record length. The result queues' valid bits
+no longer wait for the count's sum, and `ctrl_pick` chooses its block
+one-hot.
+
+## Run 18
+
+```
+ERROR: Max frequency for clock  'core_clk': 158.60 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 156.84 MHz (FAIL at 208.03 MHz)
+```
+
+Both builds pass the 156.25 MHz of the full device out of context for the
+first time, without the third that the full device takes back. The
+endpoints over 6 ns are the record length of stage 4 (the compares with
+the window's bytes choose it), the engine search, the second half of the
+cut in the summaries and the key unit's sequencer, whose answer decodes
+(`ack_valid` and a 4-bit kind compare) synthesis merged into a chain of
+six LUTs.
+
+```
+Info:   clk-to-q  0.40  0.40 Source cut4_TRELLIS_FF_Q_74.Q
+Info:      setup  0.00  6.30 Source len5_TRELLIS_FF_Q_1.DI
+Info: 1.65 ns logic, 4.65 ns routing
+Info:   clk-to-q  0.40  0.40 Source pre9_TRELLIS_FF_Q_39.Q
+Info:      setup  0.00  6.38 Source cut10_TRELLIS_FF_Q_45.DI
+Info: 1.82 ns logic, 4.56 ns routing
+```
+
+Fix: the key unit gets one registered answer strobe per request kind, and
+the engines' ready bits are registered in stage 3 with the flow's class
+applied.
+
+## Run 19
+
+```
+ERROR: Max frequency for clock  'core_clk': 143.60 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 146.48 MHz (FAIL at 208.03 MHz)
+```
+
+Both builds lost about 10 MHz against run 18 although no path of run 18
+got longer by design. The worst path is now the head's hazard update:
+synthesis built the OR of the thirteen hazard bits as a chain of four LUTs
+and put the flow compares behind the move, eight LUTs from hazard to
+hazard.
+
+```
+Info:   clk-to-q  0.40  0.40 Source hazard_TRELLIS_FF_Q_9.Q
+Info:      logic  0.18  3.79 Source pre_move_LUT4_Z.F
+Info:      setup  0.00  6.96 Source hazard_TRELLIS_FF_Q_11.DI
+Info: 2.02 ns logic, 4.95 ns routing
+```
+
+That is how the LUT mapping works. `synth_ecp5` maps with `abc9`, which
+finds the smallest depth the netlist allows and then recovers area on
+every path that is not the deepest, so any cone may grow to the depth of
+the deepest one. A mapping of this netlist for depth alone (ABC's `if`
+with no area recovery, outside the flow) puts the deepest cones at six
+LUT levels: the source grant, the last two stages of `ctrl_pick`, the
+ring room and full-record tests of stage 4, the two halves of the cut
+(in stage 3 and in the summaries), the flow queue of the holding stage,
+and the QSPI slave, whose depth counts though it runs on `qspi_sclk`.
+Marking the hazard compares `keep` made it worse, because a kept net
+starts a new cone whose depth is counted from zero. The keep marks were
+dropped again, and the hazard compares were written as a vector of their
+own, which the move only selects.
+
+## Run 20
+
+```
+ERROR: Max frequency for clock  'core_clk': 147.80 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 149.25 MHz (FAIL at 208.03 MHz)   (A, seed 2)
+ERROR: Max frequency for clock  'core_clk': 148.10 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 154.75 MHz (FAIL at 208.03 MHz)   (B, seed 2)
+```
+
+Seeds 1 and 2 of both builds, to see how far placement alone moves the
+unit now: 1.5 MHz at 512 flows and 6.7 MHz at 560. The hazard update is
+still the worst path at 512 flows (6.8 ns), and the second half of the cut
+in the summaries at 560 (6.5 ns). Next came the source grant into the
+copies of its select, the ring limits, the full-record test, the first
+block of `ctrl_pick` and the key unit.
+
+Fix: the key unit's request is registered before it competes for the
+pipeline and is masked for two cycles after its select, so the grant no
+longer waits for the key unit's state decode. The first bit of a group is
+found from the first nibble with a bit and the first bit in each nibble,
+side by side. `ctrl_pick` decides in stage 2 whether any group is at or
+after the pointer and chooses each block's flags there.
+
+## Run 21
+
+```
+ERROR: Max frequency for clock  'core_clk': 165.26 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 163.08 MHz (FAIL at 208.03 MHz)   (A, seed 2)
+ERROR: Max frequency for clock  'core_clk': 161.00 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 162.89 MHz (FAIL at 208.03 MHz)   (B, seed 2)
+```
+
+All four builds gain 8 to 17 MHz. The worst paths are the hazard update
+(6.1 ns), the source grant into the copies of whether it is taken (6.2 ns)
+and the cut's compares in stage 3 and in the summaries (5.9 to 6.1 ns).
+
+```
+Info:   clk-to-q  0.40  0.40 Source hazard_TRELLIS_FF_Q_6.Q
+Info:      setup  0.00  6.05 Source hazard_TRELLIS_FF_Q_12.DI
+Info: 1.65 ns logic, 4.40 ns routing
+Info:   clk-to-q  0.40  0.40 Source select_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.21 Source u_take.g_bit[0].u_ff.M
+Info: 1.65 ns logic, 4.56 ns routing
+```
+
+Fix: whether the next hazard vector is all zero is registered beside it,
+so the head's move is one gate on registers. The last stage's hazard bit
+is then needed only in that register.
+
+## Run 22
+
+```
+ERROR: Max frequency for clock  'core_clk': 160.69 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 150.35 MHz (FAIL at 208.03 MHz)   (A, seed 2)
+ERROR: Max frequency for clock  'core_clk': 155.57 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 146.65 MHz (FAIL at 208.03 MHz)   (B, seed 2)
+```
+
+All four builds lost 5 to 16 MHz. The register for an all-zero hazard
+vector only moved the wide OR into its own input, behind the compares and
+the move (6.7 ns at 512 flows, seed 2), and the key unit's job load and
+the source grant were as long.
+
+Fix: the change was taken back. Instead, the grant logic got its own copy
+of the select, apart from the one that drives the 141-bit request
+multiplexer, and whether a grant is taken was written as one term.
+
+## Run 23
+
+```
+ERROR: Max frequency for clock  'core_clk': 161.34 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 141.90 MHz (FAIL at 208.03 MHz)   (A, seed 2)
+ERROR: Max frequency for clock  'core_clk': 143.00 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 155.59 MHz (FAIL at 208.03 MHz)   (B, seed 2)
+```
+
+Worse again. With a copy of the select of its own, the grant logic was
+placed beside neither the offers nor the holding queue, and the grant into
+the copies became the worst path at 512 flows (7.1 ns, seed 2); at 560
+flows the hazard update was back at 7.0 ns.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_grant_select.g_bit[3].u_ff.Q
+Info:      setup  0.00  7.05 Source u_flow_select.g_bit[2].u_ff.M
+Info: 1.65 ns logic, 5.39 ns routing
+```
+
+The change was taken back, so the RTL that stands is that of run 21, and
+run 24 repeats run 21 on it.
+
+## Run 24
+
+```
+ERROR: Max frequency for clock  'core_clk': 165.26 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 163.08 MHz (FAIL at 208.03 MHz)   (A, seed 2)
+ERROR: Max frequency for clock  'core_clk': 161.00 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 162.89 MHz (FAIL at 208.03 MHz)   (B, seed 2)
+```
+
+Run 21 again on the RTL that stands, with the same figures to the last
+digit, which also shows that the runs repeat exactly. The endpoints over 5.8 ns:
+
+| Endpoint | Arrival | Cause |
+|---|---|---|
+| `hazard` | 5.9 to 6.2 ns | the head's move (an OR of thirteen hazard bits) selecting the new head's compares |
+| `u_take`, `u_flow_select` | 5.9 to 6.2 ns | the source grant, from the select that also drives the request multiplexer |
+| `cut4`, `u_egress_cut` | 5.9 to 6.0 ns | the compares of stage 3 on the first half of the cut |
+| `cut10`, `pre9` | 5.8 to 6.1 ns | the same cut for the new row in the summaries |
+| `full5`, `len5` | 6.0 to 6.1 ns | the compares with the window's bytes in stage 4 |
+| `hold_flow` | 5.9 ns | the flow queue of the holding stage, under the move |
+| `u_sched.due_flow`, `u_sched.turn_sum` | 5.8 to 6.0 ns | the oldest due head from the pairwise age order; the turn's byte count |
+| `res_offer` | 5.9 ns | the result queues' distributed RAM read into the offer register |
+
+Every one of them is four to six LUTs with 4.4 to 4.6 ns of routing.
+
+The pipeline is two stages longer and the holding stage, the event offer
+and the key unit's requests changed, so `make tb-rate` was run on this RTL
+and, for comparison, on the parent commit's RTL from a clean export, both
+at seed 1 (new stream in % of 120.6 MB/s and late bytes per link; worst
+wait to sealing):
+
+| Suite | SKU | Parent commit | This RTL |
+|---|---|---|---|
+| `rate_aes256_1` | A | 99.8, 99.8, 99.8; 4, 13, 0; 235.2 µs; fail | 99.8, 99.8, 99.8; 0, 0, 0; 220.8 µs; fail |
+| `rate_aes256_1` | B | 99.5, 99.5, 99.7; 1,162, 1,855, 1,440; 355.3 µs; fail | 99.0, 100.1, 99.8; 833, 1,188, 554; 330.8 µs; fail |
+| `rate_chacha_1` | B | 98.7, 99.9, 98.9; 3,068, 3,042, 3,604; 405.5 µs; fail | 99.8, 96.4, 101.1; 1,020, 4,274, 1,591; 399.9 µs; fail |
+| `rate_aes256_64` | A, B | 99.8 on every link; 38.1 µs, 41.7 µs; pass | 99.8 on every link; 38.2 µs, 39.1 µs; pass |
+| `rate_chacha_64` | B | 101.2, 101.2, 99.6; 48.9 µs; pass | 99.7, 99.7, 101.1; 44.7 µs; pass |
+| `rate_mixed_full` | A, B | 98.3 to 99.9; 25.7 µs, 20.8 µs; pass | 98.1 to 100.1; 23.6 µs, 24.5 µs; pass |
+| `rate_light` | A, B | 98.9 to 100.2; 70.7 µs, 78.5 µs; pass | 98.4 to 100.2; 78.5 µs, 76.6 µs; pass |
+
+The 1-byte suites fail on both, as they did before (the known issue on
+1-byte records). The late bytes fall from 9,714 to 6,885 with
+ChaCha20-Poly1305 and from 4,457 to 2,575 with AES-256 on SKU B, and to
+none on SKU A, but no worst wait comes under 100 µs, and one link of
+`rate_chacha_1` carries 96.4 % of the stream instead of 99.9 %. The other
+suites pass on both within a few tenths of a percent.
+
+| Build | Before (run 12, seeds 1 and 2) | After (run 24, seeds 1 and 2) |
+|---|---|---|
+| A, 512 | 119.62 MHz, 123.23 MHz | 165.26 MHz, 163.08 MHz |
+| B, 560 | 121.73 MHz, 123.40 MHz | 161.00 MHz, 162.89 MHz |
+| A, 512, LUT4 and FF | 16,506 and 17,990 | 15,381 and 15,427 |
+| B, 560, LUT4 and FF | 16,772 and 18,235 | 15,537 and 15,742 |
+| pipeline stages, dispatch loop of one link | 11, about 22 cycles | 13, about 24 cycles |
+
+The loop of one link grows by the two stages, so the three links can
+dispatch a record every 8 cycles instead of 7.3, against the 11.7 that
+1-byte records need.
+
 ## Where it stands
 
-`core_clk` misses both 156.25 MHz and the 208 MHz target; the best figures
-are 123.23 MHz (A, 512 flows, run 12, seed 2) and 123.40 MHz (B, 560 flows,
-run 12, seed 2). The next step is the stage 5 update: a registered select
-per field, worked out in stage 4, so that each field's multiplexer has its
-own few select nets instead of sharing the kind and the flags, and writing
-the row back right after the update, with the three summary fields
-(`queued`, `switch_queued`, `contrib`) in a table of their own, which would
-also remove about 2,400 flip-flops. Beyond that, 208 MHz needs the block
-RAMs' output registers. Yosys maps `ctrl_ram` without them, so every table
-read leaves its block 4.1 ns after the clock (see the ChaCha20-Poly1305
-engine in the specification), and `ctrl_ram` would have to place DP16KD
-cells itself, as `chacha_ram` does. `qspi_sclk` passes its 50 MHz in
-every run.
+`core_clk` reaches 161.00 to 165.26 MHz out of context on the present RTL
+(run 24, two seeds of each build). That is above the 156.25 MHz of the
+full device, but short of the 208 MHz that leaves room for the third that
+the full device takes back. The worst endpoints, listed under run 24, are
+spread over the holding stage, the source grant, the cut and the
+scheduler, each four to six LUTs with about 4.5 ns of routing, so no single
+change moves the unit much further. Because `abc9` lets every cone grow to
+the depth of the deepest one (run 19), the next step has to bring the
+deepest cones down to four levels together: the cut's compares split over
+one more stage, both in the main pipeline and in the summaries; the source
+grant worked out from registered offers; the new head's hazards found a
+cycle ahead; and the QSPI slave, which counts in that depth although it
+runs on `qspi_sclk`. `qspi_sclk` passes its 50 MHz in every run.
 
-The LUT count stays about 2,000 over the unit's budget (16,506 at 512
-flows). At 560 flows the unit takes 62 EBR against 40 in the budget. The
-flow table alone takes 35, and "Flow context and scheduler" in the
-specification gives the arithmetic for why a three-words-per-flow layout
-does not suit a table that every request reads and writes.
+The scheduler's pick path that was worst on the full device (`group_pick`
+to `pick_ok`) now looks the link up in registered steps and checks the busy
+bit from a registered link. The full device has not been rebuilt with this
+RTL.
+
+The unit takes 15,381 LUTs at 512 flows (run 24), still 881 over its
+budget of 14,500, and 15,427 flip-flops, 2,563 fewer than run 12. It takes
+37 EBR at 512 flows and 62 at 560 against 40 in the budget. The flow table
+is 17 and 34 blocks of them, the summary table one, and "Flow context and
+scheduler" in the specification gives the arithmetic for why a
+three-words-per-flow layout does not suit a table that every request reads
+and writes.
