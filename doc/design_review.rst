@@ -61,12 +61,12 @@ runs are ``make model`` and ``make model-mutants``, described in
      - serious
      - Five equal column slots get at most 24 MULT18 each, and a ChaCha engine needs 40, so SKU B cannot be placed.
      - Slots 3 and 4 are five DSP groups wide over rows 34 to 58. Slots 0 to 2 sit side by side above them.
-     - SKU B with its ChaCha20-Poly1305 engines fenced in slots 3 and 4: tried, the static placer did not finish legalisation in 50 minutes (``runs/pnr_first.md``). Open.
+     - Slot regions with the static placer did not finish legalisation in three tries (``runs/pnr_first.md``, ``runs/pnr_locked.md``). Each engine is now placed and routed alone in its fence (AES-GCM 190.44 to 208.20 MHz, ChaCha20-Poly1305 193.42 and 194.33 MHz at a 208 MHz target) and locked there in the whole device (``runs/pnr_locked.md``).
    * - DR-9
      - moderate
      - A fence keeps cells in but not others out, so the locked shell lands inside the other SKU's slots.
      - The shell gets its own regions and its lock comes from a run with all fences. The hand-off checks that no shell cell lies in a slot.
-     - ``scripts/compare_shell.py`` compares the shell cells of two placements and checks that none lies in a slot. On the unfenced SKU A run of commit 1dc1254 against itself it fails, as it must, with 32,106 shell cells inside slot areas, and a copy with one flow-context flop moved by one column is reported as placed differently. It has not been run on a fenced pair, because the shell is not yet locked.
+     - The shell is one netlist for both SKUs, placed once with the free sites of slots 3 and 4 blocked, and locked in both SKUs (specification, "Partitions and placement locks"). ``make compare-shell`` compares the shell cells of the two placements and checks that none lies in slot 3 or 4. On the unfenced SKU A run of commit 1dc1254 against itself it failed, as it must, with shell cells inside slot areas, and a copy with one flow-context flop moved by one column was reported as placed differently. The locked pair is in ``runs/pnr_locked.md``.
    * - DR-10
      - moderate
      - A 16 KiB egress ring holds three 4,096-byte records (4,122 bytes of stream each), not four.
@@ -147,3 +147,33 @@ runs are ``make model`` and ``make model-mutants``, described in
      - All bytes before a KEY_SWITCH have come back sealed when the processor sends the switch, so by the interface's wording its boundary is passed at once. The install is late, the engine keeps the boundary, and eight 1-byte spans of alternating content types then leave nine boundaries outstanding.
      - A KEY_SWITCH boundary counts until a record after it has been received. The message model counts it that way. The case was found while writing the model and is too large for it to show.
      - Suite ``switch_late`` (a switch with nothing outstanding, its install 100 µs late).
+   * - DR-26
+     - serious
+     - The placement lock binds a LUT and the flip-flop it drives where another run put them. The packer gives DI to one flip-flop per LUT output and picks it from the whole netlist, so the engine alone puts ``half_TRELLIS_FF_Q_37`` on DI beside ``pack_out_LUT4_Z_31``, the whole device puts ``pt_data_TRELLIS_FF_Q_99`` there, and the locked pair sits in two slices, which cannot be routed (521 such pairs in SKU B's second run).
+     - After the locks, each flip-flop on DI is moved to its LUT's own site, displacing what is there. A pair that crosses a partition or does not fit is freed whole, and a carry chain whose flip-flop cannot join frees the chain and its flip-flops.
+     - SKU B's second run: 183 flip-flops joined, 1,356 cells freed (8 carry chains); see ``runs/pnr_locked.md`` for the route.
+   * - DR-27
+     - moderate
+     - The blocking cells of SKU A's first run fail nextpnr's validity check after placement (``$blocker_0`` at X2/Y28/SLICEA.K0). nextpnr 0.11 prints the error and exits with 0, so the check of that run's shell stops at the first blocker, and any run with such an error would pass.
+     - ``make pack`` fails when the log has an ``ERROR`` line. The first run is never packed, and its shell placement is checked again, cell by cell, by the validity check of SKU B's run, which has no blockers.
+     - ``make pack`` on a log with an error line (see ``runs/pnr_locked.md``). Blockers that pass the check are not built.
+   * - DR-28
+     - moderate
+     - The engine slot's ports are not registered on both sides. 1,186 flip-flop endpoints of SKU A are reached through logic that crosses the slot boundary, the deepest through eight levels from ``u_key.job_q`` into each slot's ``fetch_in``, and ``job_ready`` is combinational. An engine's own run does not time these paths, and its locked cells cannot move to help. The slot reset is one shell flip-flop with 1,559 loads in SKU A.
+     - Register the slot's ports on both sides with a skid buffer on each handshake, and give each slot its own reset register. Not built.
+     - None yet. The whole-device runs report these paths with the rest of core_clk.
+   * - DR-29
+     - moderate
+     - ``make fullsize`` starts four seeds at once, and each runs the same engine placements in the same folders.
+     - ``fullsize`` places the engines once before the seeds start.
+     - None run (``fullsize`` has not been run from a clean build folder).
+   * - DR-30
+     - minor
+     - The lock check is in no make target, and the counts of freed cells in the documents did not match the netlists.
+     - ``scripts/check_locks.py`` reports every engine cell that is not where its own run put it, by kind, and fails if any moved. It is run by hand on each whole-device run; the freed cells are what the lock prints.
+     - On SKU A's first run it fails on ``g_slot[3].u_slot.fetch_start_TRELLIS_FF_Q`` (freed with its shell partner).
+   * - DR-31
+     - minor
+     - The floorplan gave 40 MULT18 per ChaCha20-Poly1305 engine as the reason for its slot shapes; the engine uses 16.
+     - The specification's "Floorplan" gives both figures.
+     - Synthesis statistics of the engine netlist.

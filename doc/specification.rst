@@ -458,10 +458,11 @@ Block RAM
      - 130 of 208
      - 155
 
-The flow table's 618-bit row is read and written whole by every request,
+The flow table's 601-bit row is read and written whole by every request,
 so above 512 flows it needs 1,024-deep blocks, which give 18 bits a port,
-and the table doubles from 18 to 35 EBR. The active key table (three rows a
-flow) grows from 15 to 20 EBR and the due order from 3 to 6. The flow
+and the table doubles from 17 to 34 EBR, beside one for the summary table.
+The active key table (three rows a flow) grows from 15 to 20 EBR and the
+due order from 3 to 6. The flow
 context section below has the per-table arithmetic. The 560-flow figures are from out-of-context
 builds of the flow context; the whole device has not been built at 560.
 
@@ -633,9 +634,10 @@ Floorplan
 
 The device has EBR rows at 22, 46, 70 and 82 and DSP rows at 10, 34 and 58,
 each row with 52 EBR or 52 MULT18. The MULT18 come in 13 groups of four at
-columns 4, 13 and on in steps of nine. A ChaCha20-Poly1305 engine needs 40
-MULT18, which is five groups in each of two DSP rows, so the slots cannot
-all be alike.
+columns 4, 13 and on in steps of nine. The plan budgets 40 MULT18 for a
+ChaCha20-Poly1305 engine, five groups in each of two DSP rows, so the slots
+cannot all be alike. The engine as built uses 16 (see the ChaCha20-Poly1305
+section), and a slot 3 or 4 fence holds 50 to 54.
 
 .. list-table:: Engine slots and shell region (nextpnr columns x, rows y)
    :header-rows: 1
@@ -688,18 +690,25 @@ a cell spread outside a small fence is then not found a place in it
 (``flow/slot_fence.py``). The whole-device runs lock every engine cell where
 its own run placed it and place only the shell:
 
-#. SKU A with the shell free (the shell may still fill sites in slots 3 and 4);
-#. SKU B with each shell cell locked where the first run placed it, except
-   those that sat in slot 3 or 4, which are placed again inside the shell
-   region;
-#. SKU A again with the whole shell locked where SKU B placed it.
+#. SKU A, placed but not routed, with every free site of slots 3 and 4
+   taken by an empty blocking cell, so that the shell stays out of them;
+#. SKU B with each shell cell locked where the first run placed it;
+#. SKU A again with the whole shell locked where SKU B has it.
 
 The last two runs then have the same shell placement, which
 ``scripts/compare_shell.py`` checks cell by cell together with the rule that
 no shell cell lies in slot 3 or 4. Cells are matched by name, except the
 carry cells that nextpnr's packer creates and names by a counter, which are
 matched by their distance along the carry chain from its nearest named
-cell. A chain is locked whole or not at all.
+cell. A chain is locked whole or not at all. A shell cell that is not found
+is placed again inside the shell region. The blocking cells exist only in
+the first run, which writes no bitstream.
+
+A flip-flop and the LUT that drives it are placed as one cluster by nextpnr.
+Where such a pair crosses a partition boundary (for example each slot's
+combinational ``job_ready`` into the flow context's register), the locked
+half is freed so that the placer can keep the pair together. Six cells of
+SKU A are freed this way.
 
 I/O timing
 ----------

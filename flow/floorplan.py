@@ -6,6 +6,7 @@
 #   TLSR_LOCK_SHELL    placement.tsv of another run: the shell placed as there,
 #                      except cells that sat in slot 3 or 4, and the rest of the
 #                      shell kept out of slots 3 and 4
+#   TLSR_BLOCK_SKU_SLOTS=1  free sites of slots 3 and 4 taken by empty cells
 import os
 import re
 import sys
@@ -15,6 +16,7 @@ from regions import SHELL, SKU_SLOTS, SLOTS, inside  # noqa: E402
 
 LOCK_SLOTS = dict(item.split("=", 1) for item in os.environ.get("TLSR_LOCK_SLOTS", "").split())
 LOCK_SHELL = os.environ.get("TLSR_LOCK_SHELL", "")
+BLOCK_SKU_SLOTS = os.environ.get("TLSR_BLOCK_SKU_SLOTS", "0") == "1"
 if os.environ.get("TLSR_FENCES", "1") == "0":
     SLOTS, LOCK_SLOTS, LOCK_SHELL = {}, {}, ""
 SHELL_REGION = bool(LOCK_SHELL)
@@ -223,6 +225,116 @@ if LOCK_SHELL:
     print(f"floorplan: shell: {len(done)} cells locked from {LOCK_SHELL}")
     locked |= done
 
+# LUT and flip-flop pairs
+#
+# The packer gives the DI input to one flip-flop per LUT output, which must
+# then sit on that LUT's own flip-flop site. Which flip-flop it picks
+# depends on the whole netlist, so a pair locked from another run can end in
+# two slices, which cannot be routed. Such a flip-flop is moved to its LUT's
+# site and whatever sat there is placed again. A pair that crosses a
+# partition boundary (a slot's combinational job_ready into the shell's
+# register) or cannot be joined is freed whole for the placer.
+def pair_site(bel):
+    head, _, tail = str(bel).rpartition(".")
+    return f"{head}.FF{tail[1:]}" if tail.startswith("K") else None
+
+
+def partition(name):
+    region = owner[name] or ""
+    return region if region.startswith("slot") else "shell"
+
+
+def release(name):
+    if name in locked:
+        ctx.unbindBel(cell_of[name].bel)
+        locked.discard(name)
+
+
+in_chain = {name for members in chains.values() if len(members) > 1 for name in members}
+joined = freed = 0
+unjoined = []
+driver_of = {}
+for name, cell in cells:
+    if cell.type != "TRELLIS_FF" or not locked:
+        continue
+    data = dict(ports_of(cell)).get("DI")
+    if data is None or data.net is None or data.net.driver.cell is None:
+        continue
+    driver = data.net.driver.cell.name
+    if cell_of[driver].type != "TRELLIS_COMB" or (name not in locked and driver not in locked):
+        continue
+    driver_of[name] = driver
+    site = pair_site(cell_of[driver].bel) if driver in locked else None
+    if site is not None and name in locked and str(cell.bel) == site:
+        continue
+    if site is not None and partition(name) == partition(driver):
+        occupant = ctx.getBoundBelCell(site)
+        release(name)
+        if occupant is not None:
+            release(occupant.name)
+            freed += 1
+        ctx.bindBel(site, cell, STRENGTH_LOCKED)
+        if not ctx.isBelLocationValid(site, False):
+            # the tile's flip-flops share clock and set/reset, so those not
+            # fed by a LUT of the tile make way
+            tile = site.rsplit("/", 1)[0]
+            for letter in "ABCD":
+                for index in "01":
+                    other = ctx.getBoundBelCell(f"{tile}/SLICE{letter}.FF{index}")
+                    if other is None or other.name == name:
+                        continue
+                    feed = dict(ports_of(other)).get("DI")
+                    source = feed.net.driver.cell if feed is not None and feed.net is not None else None
+                    if source is None or str(source.bel) != f"{tile}/SLICE{letter}.K{index}":
+                        release(other.name)
+                        freed += 1
+        if ctx.isBelLocationValid(site, False):
+            locked.add(name)
+            joined += 1
+            continue
+        ctx.unbindBel(site)
+    if driver in in_chain and driver in locked:
+        unjoined.append(driver)
+        continue
+    for member in (name, driver):
+        release(member)
+        if partition(member) != partition(name) or partition(member) != partition(driver):
+            owner[member] = "free"
+        freed += 1
+
+# A flip-flop that cannot join its carry LUT (its tile holds flip-flops of
+# another reset or clock) frees the whole chain and every flip-flop paired
+# with it.
+loose = {member for driver in unjoined for member in chains[find(driver)]}
+for member in loose:
+    release(member)
+for name, driver in driver_of.items():
+    if driver in loose:
+        release(name)
+        loose.add(name)
+freed += len(loose)
+if joined or freed:
+    print(f"floorplan: {joined} flip-flops joined to their LUTs, {freed} cells freed for the placer "
+          f"({len({find(driver) for driver in unjoined})} carry chains)")
+# Placement blockers
+#
+# In SKU A's first run every free site in slots 3 and 4 is taken by an empty
+# cell, so no shell cell lands where SKU B's engines will be. That run is
+# only placed, never routed or packed, so the blockers stay out of every
+# bitstream.
+blocked = 0
+if BLOCK_SKU_SLOTS:
+    keep_out = [rect for slot in SKU_SLOTS for rect in SLOTS[slot]]
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD") or not ctx.checkBelAvail(bel):
+            continue
+        loc = ctx.getBelLocation(bel)
+        if inside(loc.x, loc.y, keep_out):
+            blocker = ctx.createCell(f"$blocker_{blocked}", kind)
+            ctx.bindBel(bel, blocker, STRENGTH_LOCKED)
+            blocked += 1
+    print(f"floorplan: {blocked} free sites in slots 3 and 4 blocked")
 
 counts = {}
 for name, cell in cells:

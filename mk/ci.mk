@@ -58,6 +58,7 @@ ci:
 FULL_SEEDS ?= 1 2 3 4
 fullsize:
 	$(MAKE) synth SKU=A && $(MAKE) synth SKU=B
+	$(MAKE) -j5 slot-place SKU=A && $(MAKE) -j2 slot-place SKU=B
 	for seed in $(FULL_SEEDS); do \
 	  { $(MAKE) pack SKU=A SEED=$$seed PNR_ARGS= && $(MAKE) pack SKU=B SEED=$$seed PNR_ARGS= \
 	    && $(MAKE) compare-shell SEED=$$seed; } > $(BUILD)/full-$$seed.log 2>&1 & \

@@ -73,15 +73,15 @@ $(foreach n,3 4,$(eval $(call slot_place,chacha,$(n))))
 SLOT_PLACED = $(foreach n,0 1 2 3 4,$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)
 slot-place: $(SLOT_PLACED)
 
-# The shell is placed three times, so that it ends the same in both SKUs and
-# outside slots 3 and 4: SKU A with the shell free (STEP=first), SKU B with
-# the shell locked where that run put it outside slots 3 and 4 and the rest
-# kept out of them, and SKU A again with the whole shell locked as in SKU B.
+# The shell is placed once and locked in both SKUs. SKU A's first run
+# (STEP=first, placed only) blocks the free sites of slots 3 and 4, so the
+# shell stays out of them; SKU B then locks the shell where that run put it,
+# and SKU A's second run locks it where SKU B has it.
 FIRST_DIR  = $(BUILD)/flow/A-$(FLOWS)/seed$(SEED)-first
 SHELL_FROM = $(if $(STEP),,$(if $(filter B,$(SKU)),$(FIRST_DIR),$(BUILD)/flow/B-$(FLOWS)/seed$(SEED))/placement.tsv)
 PNR_DIR    = $(if $(STEP),$(FIRST_DIR),$(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence))
 LOCKS      = TLSR_LOCK_SLOTS="$(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)" \
-             $(if $(SHELL_FROM),TLSR_SHELL=1 TLSR_LOCK_SHELL=$(SHELL_FROM))
+             $(if $(SHELL_FROM),TLSR_LOCK_SHELL=$(SHELL_FROM)) $(if $(STEP),TLSR_BLOCK_SKU_SLOTS=1)
 
 $(FIRST_DIR)/placement.tsv: FORCE
 	$(MAKE) pnr SKU=A STEP=first SEED=$(SEED) FLOWS=$(FLOWS)
@@ -89,19 +89,26 @@ $(FIRST_DIR)/placement.tsv: FORCE
 $(BUILD)/flow/B-$(FLOWS)/seed$(SEED)/placement.tsv: FORCE
 	$(MAKE) pnr SKU=B SEED=$(SEED) FLOWS=$(FLOWS)
 
+# The first placement is not routed; its placement is all that the next run needs.
+ROUTE_OUT  = $(if $(STEP),$(PNR_DIR)/placed.json,$(PNR_DIR)/tlsr.config $(PNR_DIR)/crossings.tsv)
+ROUTE_ARGS = $(if $(STEP),--no-route --write $(PNR_DIR)/placed.json,--textcfg $(PNR_DIR)/tlsr.config --post-route flow/post_route.py)
+
 pnr: synth $(if $(filter 1,$(FENCES)),$(SLOT_PLACED) $(SHELL_FROM))
 	@mkdir -p $(PNR_DIR)
 	$(STAGE) $(PNR_DIR)/pnr.stamp --in $(FLOW_DIR)/tlsr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/post_route.py \
-	  $(if $(filter 1,$(FENCES)),$(SLOT_PLACED) $(SHELL_FROM)) \
-	  --out $(PNR_DIR)/tlsr.config $(PNR_DIR)/report.json $(PNR_DIR)/crossings.tsv $(PNR_DIR)/placement.tsv -- \
+	  scripts/placed_tsv.py $(if $(filter 1,$(FENCES)),$(SLOT_PLACED) $(SHELL_FROM)) \
+	  --out $(ROUTE_OUT) $(PNR_DIR)/report.json $(PNR_DIR)/placement.tsv -- sh -c '\
 	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) $(if $(filter 1,$(FENCES)),$(LOCKS)) \
 	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr.json \
 	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py \
-	    --placer static --seed $(SEED) $(PNR_ARGS) \
-	    --report $(PNR_DIR)/report.json --textcfg $(PNR_DIR)/tlsr.config \
-	    --post-route flow/post_route.py --log $(PNR_DIR)/pnr.log -q
+	    --placer static --seed $(SEED) $(PNR_ARGS) $(ROUTE_ARGS) \
+	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log -q \
+	  $(if $(STEP),&& python3 scripts/placed_tsv.py $(PNR_DIR)/placed.json $(PNR_DIR)/placement.tsv)'
 
+# nextpnr 0.11 can print an error, for a failed validity check after
+# placement among others, and still exit with 0
 pack: pnr
+	@if grep -q '^ERROR' $(PNR_DIR)/pnr.log; then grep -m 5 '^ERROR' $(PNR_DIR)/pnr.log; exit 1; fi
 	$(STAGE) $(PNR_DIR)/pack.stamp --in $(PNR_DIR)/tlsr.config --out $(PNR_DIR)/tlsr.bit -- \
 	  ecppack --compress $(PNR_DIR)/tlsr.config $(PNR_DIR)/tlsr.bit
 

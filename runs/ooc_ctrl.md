@@ -1,9 +1,12 @@
 # flow_ctrl out of context
 
-Each run is `make ooc-ctrl` (SKU A at 512 flows is `CTRL_SKU=0 CTRL_FLOWS=512`,
-SKU B at 560 flows is `CTRL_SKU=1 CTRL_FLOWS=560`), seed 1 unless the table
-says otherwise, with `core_clk` constrained to 208 MHz and `qspi_sclk` to
-50 MHz (run 1 had every clock at 208 MHz). Runs 2 to 5 set the clocks with
+Each run is `make ooc-ctrl` (SKU A at 512 flows was `CTRL_SKU=0 CTRL_FLOWS=512`,
+SKU B at 560 flows `CTRL_SKU=1 CTRL_FLOWS=560`), seed 1 unless the table
+says otherwise. Since commit b4b1748 the unit takes the engine classes as
+inputs, so it is the same netlist for both SKUs and only `CTRL_FLOWS`
+remains. Runs 1 to 24 were made with the SKU parameter. Every run
+constrains `core_clk` to 208 MHz and `qspi_sclk` to 50 MHz (run 1 had every
+clock at 208 MHz). Runs 2 to 5 set the clocks with
 an LPF, later runs with a pre-pack script. The unit includes `reg_file` and
 its QSPI slave. Figures are nextpnr's device utilisation and its final "Max
 frequency" line. Out of context, only register-to-register paths are timed.
