@@ -373,6 +373,14 @@ Running it
      - the race-prone directed suites (``stale_job``, ``dispatch_epoch``, ``restart_leave``, ``oneway``, ``loss_keyswitch``, ``install_tag``, ``result_queue``, ``update_lands_idle``, ``partials``, ``keyupdate_twice``) on seeds 2 to 9, both SKUs, about four minutes
    * - ``make tb-self``
      - the model's own checks below
+   * - ``make tb-gate``
+     - ``smoke`` on the synthesized netlist of each SKU (see "Netlist run")
+   * - ``make engine-gate``
+     - the cipher-core testbench on netlists of the ChaCha20-Poly1305 and AES-GCM cores
+   * - ``make tb-fourstate``
+     - the four-state run in Icarus on each SKU
+   * - ``make tb-cover``
+     - every short suite on both SKUs with line coverage, and the per-file summary
 
 The two testbench binaries are built in ``build/tb/skuA`` and
 ``build/tb/skuB`` and rebuilt from an empty directory when the content of
@@ -446,6 +454,211 @@ the read check must fail.
 The QSPI master runs against a small slave of our own
 (``tb/top/self/qspi_test.sv``) through writes, bursts and reads back. With
 ``+bad`` the slave answers from the wrong address and the test must fail.
+
+Netlist run
+^^^^^^^^^^^
+
+``make tb-gate`` runs the ``smoke`` suite on the netlist that ``make synth``
+writes for each SKU (``build/flow/SKU-FLOWS/tlsr.json``). Yosys writes the
+netlist out again with ``write_verilog -noattr``, and ``tb_top.sv`` is built
+around it with ``GATE`` defined. The testbench is the same, apart from
+three points:
+
+* the netlist has SKU and FLOWS built in, so ``tlsr_top`` is instantiated
+  without parameters,
+* the probes on ``ring_wr``, ``job``, ``res``, ``link_epoch`` and
+  ``eg_free`` are left out, because synthesis flattens the structs into
+  plain vectors and merges ``ring_valid`` and ``job_valid`` away, so a
+  netlist run has no seal times, no job epoch check, no check of
+  INSTALL_STATUS against preparations in flight and no ring figures
+  (the reset ends still come from ``core_rst``, ``io_rst`` and ``rx_rst``,
+  which keep their names),
+* the 4.7 ns read return delay of the SRAM DQ stand-in moves out of the
+  FPGA into ``tb/gate/sram_board.sv``, which needs the DQ tristate
+  registers of the netlist (``tb/gate/sram_enables.svh``).
+
+Yosys models most cells, but its ``cells_sim.v`` holds DP16KD only as an
+empty black box, and MULT18X18D, IDDRX1F, ODDRX1F and EHXPLLL are only in
+``cells_bb.v``. Those cells come from ``tb/gate/ecp5_prims.sv``.
+
+.. list-table:: Cell models of the netlist run
+   :header-rows: 1
+
+   * - Cells
+     - Model
+   * - LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4, PFUMX, L6MUX21
+     - Yosys's ``common_sim.vh`` and ``ccu2c_sim.vh``, read from ``yosys-config --datdir`` at build time
+   * - DP16KD
+     - port widths of 1 to 36 bits, byte enables of the 18 and 36-bit modes, NOREG and OUTREG, the three write modes, INITVAL in Yosys's layout (sixteen 20-bit slots of 18 data bits a row)
+   * - MULT18X18D
+     - input, pipeline and output registers on any of the four clocks, enables and synchronous resets
+   * - IDDRX1F, ODDRX1F, EHXPLLL
+     - the timing of the ``ddr_in``, ``sram_pin_out`` and ``pll_main`` stand-ins in ``tb/models``
+   * - TRELLIS_IO, ``$_TBUF_``
+     - ours, because Yosys's TRELLIS_IO tests T against z, which Verilator does not take on the open T of an output buffer
+
+The DP16KD model also looks for a read of a word in the same clock edge as
+a write of that word on the other port. It returns the old word, as the
+RTL's arrays do, but silicon leaves that read undefined, so the model
+counts each one and names the instance at the end of the run. With
+``+dp16kd_collision_garbage`` (or the define ``DP16KD_COLLISION_GARBAGE``
+for the cipher-core testbench, which takes no plusargs) it returns the
+inverted word instead, so a run that still passes shows that the design
+never uses such a read. Inverting every read of port B instead makes the
+ChaCha20-Poly1305 core fail all 10 checks, so the inversion does reach the
+data path.
+
+The early wrong output of the ChaCha20-Poly1305 core netlist came from
+those black boxes and not from the RTL. With Yosys's ``cells_sim.v`` and
+``cells_bb.v`` as they are, the outputs of every DP16KD and MULT18X18D
+are left undriven, and the core netlist fails all 10 checks of the core
+testbench (the first is ``out_bytes 19 outside 1 to 16`` at cycle 104).
+With the models above the same netlist passes all 10. ``make
+engine-gate`` keeps this as a check. It synthesizes each core inside
+``engine_tb_top`` with the ``synth_ecp5`` command of the flow and runs
+``tb/engine/engine_tb.cpp`` on the netlist.
+
+A build of the full netlist takes 17 to 35 minutes per SKU with two jobs,
+because the netlist is flat (100,073 cells on SKU A), and ``smoke`` then
+runs at 4 to 7 µs of simulated time per second, 26 to 52 s in all, on a
+shared machine. The build
+uses the C++ flags of ``mk/tb.mk`` (``-O1``, Verilator's default
+``--x-assign``). The suite time limit is 1,000 µs (``GATE_ARGS``), so
+that a broken netlist fails in minutes rather than at the default limit.
+
+``GATE_FAULT=CELL`` inverts the truth table of one LUT4 after the netlist
+is written (``tb/gate/invert_lut.py``), to see a check fail. Move
+``GATE_DIR`` with it, so that the good netlist stays.
+
+.. list-table:: Netlist runs on commit 1794759 with the files of this section
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make tb-gate``
+     - pass on both SKUs, 51 records and 36,000 content bytes bit-exact on each (the ChaCha20-Poly1305 install is refused on SKU A, as the suite expects). Same-edge accesses: 328 to 331 in each link's egress completion table (``u_table``), 10 to 12 in each slice of each link's framing buffer (``u_buffer``) and 15 to 19 in each due table of the scheduler (``u_due``)
+   * - ``smoke`` with ``+suites=4`` on SKU B, so that every flow uses ChaCha20-Poly1305 (the suite's own flows use AES-GCM only)
+     - pass, 55 records and 36,000 content bytes. The four blocks of ``u_context`` in slot 4 see 4 same-edge accesses each
+   * - the three runs above with ``+dp16kd_collision_garbage``
+     - pass, with the same records
+   * - ``make engine-gate``
+     - ChaCha20-Poly1305 core 10 of 10 checks, AES-GCM core 13 of 13. The four blocks of ``u_context`` in the ChaCha20-Poly1305 core see 4 same-edge accesses each, and the core still passes all 10 checks with ``DP16KD_COLLISION_GARBAGE``
+   * - the ChaCha20-Poly1305 core netlist under ``tb/engine/engine_tb.cpp`` with Yosys's ``cells_sim.v`` and ``cells_bb.v`` in place of ``tb/gate/ecp5_prims.sv``
+     - fails 10 of 10
+   * - ``make engine-gate GATE_CORES=chacha GATE_FAULT=u_core.ct_masked_LUT4_Z``
+     - fails 10 of 10 (INIT 0ff0 inverted, ciphertext differs from byte 5 of each record)
+   * - ``make tb-gate GATE_SKUS=A GATE_FAULT=g_slot[0].u_slot.g_aes.u_core.text_push_data_LUT4_Z`` (built with ``-O0`` to save time)
+     - fails (INIT f028 inverted, the first record of flow 1 differs at byte 24, 40 errors by the end)
+
+The netlist run checks the synthesized logic against the RTL's
+behaviour, not the cells against silicon. Our DP16KD model follows
+Yosys's mapping and the RTL's own reading of the cell (for example that
+the low half of a 36-bit word leaves through port A's output register),
+so a misreading shared by both would go unseen. The run has no delays, so
+it says nothing about timing, and it runs ``smoke`` only.
+
+Four-state run
+^^^^^^^^^^^^^^
+
+``make tb-fourstate`` runs ``tb/fourstate/tb_fourstate.sv`` in Icarus
+(``iverilog -g2012``). It releases RESET_N after 1 µs, keeps the three
+receive clocks running with the links idle, reads ID over QSPI 3 µs after
+the core and io resets end, and runs on until 2 µs after the receive-domain
+resets end (about 14 µs in all, 40 µs at most). From the end of each
+domain's reset it fails on any X or Z on that domain's control outputs:
+
+* RGMII_TX_CTL (receive-domain resets), RGMII_TXC, IRQ_N and the QSPI
+  output enable ``qspi_io_oe`` (core and io resets),
+* SRAM_CLK, CE_N, WE_N and BW_N of both SRAMs and the 72 DQ tristate
+  registers (io reset), and the SRAM address while CE_N is low.
+
+The read must return 0x544C5352 with no unknown nibble. A reset counts as
+ended on a fall that follows a rise, because the reset outputs read 0 for
+a moment at start-up while their requests are still unknown.
+
+Icarus does not take the RTL as it is. It has no assignment patterns with
+member names (``chacha_engine.sv``, ``engine_slot.sv``,
+``link_parser.sv``, ``link_unit.sv``), no unpacked array parameters
+(``flow_ctrl.sv``) and no part-select of a function result
+(``chacha_engine.sv``). So read_slang elaborates the RTL, without
+SYNTHESIS, and Yosys writes it out after ``proc`` alone in plain Verilog.
+Registers keep no value but the ones the RTL gives them, memories are the
+RTL's arrays, and the pin cells and PLL are left as black boxes
+(``tb/fourstate/io_cells_bb.sv``) that the stand-ins of ``tb/models`` fill
+in. The ``ifndef SYNTHESIS`` block of ``flow_ctrl.sv`` (the message on a
+full result queue) is cut from the copy, because read_slang cannot
+elaborate ``$error`` in a clocked block.
+
+The run fails on the RTL of commit 1794759. The QSPI slave's flops on
+SCLK (``qspi_slave.sv``) are reset only by a rising edge of CS_N, and
+CS_N is high from power-up, so they stay unknown until the first
+transaction has ended. ``qspi_io_oe`` is X from the end of the core reset
+on, the first read returns ``xxxxxxxx``, and the unknown command and
+address of that read reach the register file, which leaves IRQ_N unknown
+from 5.16 µs on. On the FPGA those flops take 0 at configuration, so the
+silicon is not at fault, but the RTL leans on a value it never states.
+With power-up values on those flops, equal to their CS_N reset values, the
+run passes on both SKUs.
+
+.. list-table:: Four-state runs on commit 1794759
+   :header-rows: 1
+
+   * - RTL
+     - SKU
+     - Resets end (core, io, receive)
+     - ID read
+     - Result
+   * - as committed
+     - A, B
+     - 2.07, 2.08, 12.10 µs
+     - ``xxxxxxxx``
+     - fail: ``qspi_io_oe`` unknown from 2.07 µs, QSPI_IO unknown in the read data, IRQ_N unknown from 5.16 µs
+   * - ``qspi_slave.sv`` with power-up values
+     - A, B
+     - 2.07, 2.08, 12.10 µs
+     - 0x544C5352
+     - pass, no unknown control output
+
+Line coverage
+^^^^^^^^^^^^^
+
+``make tb-cover`` builds both testbench binaries again with
+``--coverage-line``, runs every short suite on both SKUs with each run
+writing its own coverage file, merges them with ``verilator_coverage``
+and prints hit and total lines per RTL file
+(``tb/cover/summarize.py``). A line counts as hit when every coverage
+point over it (a block, or one arm of a branch) was hit in some instance
+of its module, as ``verilator_coverage --annotate`` marks it. The target
+fails below 90 % (``COVER_TARGET``) and on any failing suite. With
+``TB_SUITES=smoke`` alone it reaches 88.2 % and fails.
+
+The 56 suites on commit 1794759 reach 97.5 % (3,291 of 3,377 lines), and
+every file is at 100 % except the ones below. Without ``tb/cover``'s
+merging, ``verilator_coverage --annotate`` gives 95.0 % of its 3,618
+points, because it keeps each parameter set of a module apart and counts
+the testbench's own files.
+
+.. list-table:: RTL files below 100 % in ``make tb-cover`` on commit 1794759
+   :header-rows: 1
+
+   * - File
+     - Lines hit
+     - What is not reached
+   * - ``link_rx_mac.sv``
+     - 55 of 72 (76.4 %)
+     - the held frame end (``end_pending``), which is needed only when the output FIFO is full as a frame ends
+   * - ``aes_cipher.sv``
+     - 84 of 97 (86.6 %)
+     - two helper functions (``byte_index`` and the round constants) that no suite calls while it runs
+   * - ``link_parser.sv``
+     - 142 of 156 (91.0 %)
+     - the halt on a malformed message, and a message length function
+   * - ``reg_file.sv``
+     - 136 of 144 (94.4 %)
+     - writes of IRQ_ENABLE, T_FLUSH, E_MAX, CUT_LOW, ACK_INTERVAL and RETX_TIMEOUT, which no short suite makes
+   * - ``ctrl_key.sv``, ``flow_ctrl.sv``, ``link_egress.sv``, ``link_framing.sv``, ``egress_xbar.sv``, ``poly1305_mac.sv``, ``qspi_slave.sv``, ``ctrl_sched.sv``
+     - 96.8 to 99.2 %
+     - a few arms each
 
 Last run
 ^^^^^^^^

@@ -8,8 +8,10 @@ module qspi_slave (
   input  logic        qspi_sclk,
   input  logic        qspi_cs_n,
   input  logic [3:0]  qspi_io_i,
-  output logic [3:0]  qspi_io_o,
-  output logic        qspi_io_oe,
+  /* verilator lint_off PROCASSINIT */
+  output logic [3:0]  qspi_io_o = 4'd0,
+  output logic        qspi_io_oe = 1'b0,
+  /* verilator lint_on PROCASSINIT */
 
   // register access, core_clk
   input  logic        core_clk,
@@ -26,13 +28,19 @@ module qspi_slave (
   localparam logic [7:0] CMD_READ  = 8'hEB;
 
   // sclk side
-  logic [4:0]  edge_count;
-  logic [2:0]  nibble;
-  logic [7:0]  command;
-  logic [19:0] address_high;
-  logic [21:0] word_addr;
-  logic [31:0] shift;
-  logic        driving;
+  // These flops are reset by a rising edge of CS_N only, and CS_N is high
+  // from power-up, so they also take their reset values at configuration.
+  // Without that the output enable is unknown until the first transaction
+  // has ended.
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0]  edge_count = '0;
+  logic [2:0]  nibble = '0;
+  logic [7:0]  command = '0;
+  logic [19:0] address_high = '0;
+  logic [21:0] word_addr = '0;
+  logic [31:0] shift = '0;
+  logic        driving = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // request to the core, held until the next toggle
   // The toggle has only its power-up value, because no reset can reach it

@@ -51,7 +51,9 @@ module sram_nobl #(
     void'($value$plusargs("sram_toh_ps=%d", toh_ps));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed * 2 + INDEX));
+    // Icarus seeds only from a variable
+    seed = seed * 2 + INDEX;
+    void'($urandom(seed));
     for (int i = 0; i < 2**21; i++) mem[i] = random_word();
     stage1 = '0;
     stage2 = '0;

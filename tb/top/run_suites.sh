@@ -1,8 +1,9 @@
 #!/bin/bash
 # Runs testbench suites on each SKU: run_suites.sh BUILD_DIR "SKUS" "SUITES" JOBS
-# TB_ARGS holds extra plusargs for every run.
+# TB_ARGS holds extra plusargs for every run. With TB_COVER_DIR set, each run
+# writes its coverage there.
 set -u
-export TB_ARGS=${TB_ARGS:-}
+export TB_ARGS=${TB_ARGS:-} TB_COVER_DIR=${TB_COVER_DIR:-}
 dir=$1; skus=$2; suites=$3; jobs=${4:-4}
 mkdir -p "$dir/logs"
 
@@ -21,7 +22,8 @@ run_one() {
   fi
   local start=$SECONDS
   # shellcheck disable=SC2086
-  timeout 1800 "$binary" +suite="$suite" ${seed:++seed=$seed} $TB_ARGS > "$log" 2>&1
+  timeout 1800 "$binary" +suite="$suite" ${seed:++seed=$seed} $TB_ARGS \
+    ${TB_COVER_DIR:++verilator+coverage+file+$TB_COVER_DIR/$sku-$suite${seed:+-s$seed}.dat} > "$log" 2>&1
   local code=$?
   if [ $code -eq 0 ] && grep -q "^suite $suite, SKU $sku: PASS" "$log"; then
     echo "PASS $sku $suite${seed:+/$seed} ($((SECONDS - start)) s)"

@@ -47,7 +47,20 @@ module tb_top #(
   wire  [35:0] sram0_dq, sram1_dq;
   /* verilator lint_on SYNCASYNCNET */
 
+  // A netlist has its SKU and flow count built in, and its DQ pins reach
+  // the SRAM models through the board delay.
+`ifdef GATE
+  wire  [35:0] sram0_pin, sram1_pin, sram0_oe_n, sram1_oe_n;
+
+  `include "sram_enables.svh"
+
+  sram_board u_board0 (.oe_n(sram0_oe_n), .pin(sram0_pin), .dq(sram0_dq));
+  sram_board u_board1 (.oe_n(sram1_oe_n), .pin(sram1_pin), .dq(sram1_dq));
+
+  tlsr_top u_dut (
+`else
   tlsr_top #(.SKU(SKU), .FLOWS(FLOWS)) u_dut (
+`endif
     .OSC_25M      (osc),
     .RESET_N      (reset_n),
     .RGMII_RXC    (rxc),
@@ -62,13 +75,21 @@ module tb_top #(
     .IRQ_N        (irq_n),
     .SRAM0_CLK    (sram0_clk),
     .SRAM0_A      (sram0_a),
+`ifdef GATE
+    .SRAM0_DQ     (sram0_pin),
+`else
     .SRAM0_DQ     (sram0_dq),
+`endif
     .SRAM0_WE_N   (sram0_we_n),
     .SRAM0_BW_N   (sram0_bw_n),
     .SRAM0_CE_N   (sram0_ce_n),
     .SRAM1_CLK    (sram1_clk),
     .SRAM1_A      (sram1_a),
+`ifdef GATE
+    .SRAM1_DQ     (sram1_pin),
+`else
     .SRAM1_DQ     (sram1_dq),
+`endif
     .SRAM1_WE_N   (sram1_we_n),
     .SRAM1_BW_N   (sram1_bw_n),
     .SRAM1_CE_N   (sram1_ce_n)
@@ -147,6 +168,11 @@ module tb_top #(
   end
   always @(irq_n) tb_irq({31'd0, irq_n}, $time);
 
+  logic measuring = 0;
+
+  // The probes below read buses of tlsr_top that synthesis merges or renames,
+  // so a netlist run has no seal times, job checks or ring figures.
+`ifndef GATE
   // Writes into the egress rings time each seal, for the flush bound. A
   // write of an old epoch is dropped by the link, so it is left out here.
   always @(posedge u_dut.core_clk)
@@ -178,18 +204,16 @@ module tb_top #(
   end
 
   // lowest free egress ring space while traffic runs
-  logic measuring;
   int ring_low [3];
 
-  initial begin
-    measuring = 0;
+  initial
     for (int l = 0; l < 3; l++) ring_low[l] = 32768;
-  end
 
   always @(posedge u_dut.core_clk)
     if (measuring)
       for (int l = 0; l < 3; l++)
         if (int'(u_dut.eg_free[l]) < ring_low[l]) ring_low[l] <= int'(u_dut.eg_free[l]);
+`endif
 
   initial begin
     int result;
@@ -198,7 +222,9 @@ module tb_top #(
       result = tb_poll($time);
       measuring = (result & 4) != 0;
       if ((result & 3) != 0) begin
+`ifndef GATE
         for (int l = 0; l < 3; l++) tb_ring_low(l, ring_low[l]);
+`endif
         u_sram0.report();
         u_sram1.report();
         if ((result & 3) == 2) $fatal(1, "testbench: FAIL");
