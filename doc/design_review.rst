@@ -151,7 +151,7 @@ runs are ``make model`` and ``make model-mutants``, described in
      - serious
      - The placement lock binds a LUT and the flip-flop it drives where another run put them. The packer gives DI to one flip-flop per LUT output and picks it from the whole netlist, so the engine alone puts ``half_TRELLIS_FF_Q_37`` on DI beside ``pack_out_LUT4_Z_31``, the whole device puts ``pt_data_TRELLIS_FF_Q_99`` there, and the locked pair sits in two slices, which cannot be routed (521 such pairs in SKU B's second run).
      - After the locks, each flip-flop on DI is moved to its LUT's own site, displacing what is there. A pair that crosses a partition or does not fit is freed whole, and a carry chain whose flip-flop cannot join frees the chain and its flip-flops.
-     - SKU B's second run: 183 flip-flops joined, 1,356 cells freed (8 carry chains); see ``runs/pnr_locked.md`` for the route.
+     - SKU B's second run (commit 51ad1c7): 513 flip-flops joined, 822 cells freed, no carry chain freed, and the placement legalised; see ``runs/pnr_locked.md`` for the route.
    * - DR-27
      - moderate
      - The blocking cells of SKU A's first run fail nextpnr's validity check after placement (``$blocker_0`` at X2/Y28/SLICEA.K0). nextpnr 0.11 prints the error and exits with 0, so the check of that run's shell stops at the first blocker, and any run with such an error would pass.

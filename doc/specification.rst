@@ -704,11 +704,17 @@ cell. A chain is locked whole or not at all. A shell cell that is not found
 is placed again inside the shell region. The blocking cells exist only in
 the first run, which writes no bitstream.
 
-A flip-flop and the LUT that drives it are placed as one cluster by nextpnr.
-Where such a pair crosses a partition boundary (for example each slot's
-combinational ``job_ready`` into the flow context's register), the locked
-half is freed so that the placer can keep the pair together. Six cells of
-SKU A are freed this way.
+A flip-flop on a LUT's DI path is placed as one cluster with that LUT, on
+the LUT's own flip-flop site. The packer chooses which flip-flop of a LUT
+output gets DI from the whole netlist, so a pair taken from another run can
+be split over two slices, which cannot be routed. After the locks each such
+flip-flop is moved to its LUT's site, and the other flip-flops of the tile
+make way when their clock or set/reset differ, since a tile's flip-flops
+share them. A pair that crosses a partition boundary (a slot's
+combinational ``job_ready`` into the flow context, for example) is freed
+whole for the placer, and so is a carry chain whose flip-flop cannot join
+it. In SKU B's second run this joins 513 flip-flops and frees 822 cells,
+which the placer puts back inside their own slot or the shell region.
 
 I/O timing
 ----------

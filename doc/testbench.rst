@@ -598,7 +598,9 @@ address of that read reach the register file, which leaves IRQ_N unknown
 from 5.16 µs on. On the FPGA those flops take 0 at configuration, so the
 silicon is not at fault, but the RTL leans on a value it never states.
 With power-up values on those flops, equal to their CS_N reset values, the
-run passes on both SKUs.
+run passes on both SKUs. Commit 1b514fe gives them those values, and
+``make tb-fourstate`` on it passes on SKU A and SKU B (ID reads 544c5352 at
+5.64 µs).
 
 .. list-table:: Four-state runs on commit 1794759
    :header-rows: 1

@@ -51,7 +51,7 @@ def main():
     tiles = defaultdict(Counter)
     with open(sys.argv[1]) as handle:
         for line in handle:
-            name, kind, x, y, _ = line.rstrip("\n").split("\t")
+            name, kind, x, y = line.rstrip("\n").split("\t")[:4]
             if kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"):
                 tiles[(int(x), int(y))][owner(name)] += 1
     pixels = []

@@ -46,14 +46,23 @@ It lints both SKUs, checks the pin plan against the Trellis database and the
 clock constraints against the clock plan, runs the reference model's
 known-answer tests, the cipher-core, engine-slot and SRAM-unit testbenches and
 the short top-level suites on both SKUs, synthesizes both SKUs, places,
-routes and packs SKU A (without regions and with timing failure allowed;
-the fenced placement is `make pnr`), and runs the planted-fault
-check. Top-level suites that fail are listed with their reason in
-`tests/known_failures.txt`; CI fails on any other failure and on a listed
-suite that passes. `build/` may be a link to a folder outside the checkout,
-and every stage is redone when the content of its inputs changes.
+routes and packs SKU A (without regions and with timing failure allowed),
+and runs the planted-fault check. Top-level suites that fail are listed
+with their reason in `tests/known_failures.txt`; CI fails on any other
+failure and on a listed suite that passes. `build/` may be a link to a
+folder outside the checkout, and every stage is redone when the content of
+its inputs changes.
 
-Other targets: `make synth|pnr|pack SKU=A|B SEED=n FLOWS=512|560`,
+Synthesis is partitioned: the shell is synthesized once for both SKUs with
+the engine slot as a black box, each engine class once, and the two are
+linked per SKU. `make pack SKU=A` places each engine netlist alone in its
+fences, then runs SKU A's first placement, SKU B and SKU A again with the
+engines and the shell locked (specification, "Partitions and placement
+locks"); `make compare-shell` then checks that the shell is placed alike in
+both SKUs.
+
+Other targets: `make synth|pnr|pack SKU=A|B SEED=n FLOWS=512|560 FENCES=0|1`,
+`make slot-place`, `make compare-shell`,
 `make engine-rate`, `make tb-long`, `make tb-rate`, `make model` (Murphi,
 outside CI), `make fullsize` (both SKUs on four seeds with timing failure not
 allowed, outside CI) and the out-of-context targets `make ooc-aes`,
@@ -61,26 +70,27 @@ allowed, outside CI) and the out-of-context targets `make ooc-aes`,
 
 ## Status
 
-Figures below come from commit 1dc1254 unless a line names another run.
-The CI command was run on that commit in a fresh worktree with an empty
-HOME (23:00 UTC): lint, pin and clock checks, known-answer tests, core,
-slot and SRAM testbenches and 56 of 56 top-level suites passed, and SKU A
-was placed, routed and packed, while SKU B was still routing when this
-was written (`runs/pnr_first.md`). The commit after
-it registers the oscillator-domain reset requests before their
-synchronizer and was checked with lint, synthesis and `make tb-top` only.
+Each figure names the commit or run that made it. The RTL of commit
+5fe83b4 onwards has the restructured flow context; the whole-device runs
+below were made from earlier netlists, as each line says.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
-| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 56 of 56 suites pass (28 per SKU), including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases DR-3 to DR-25 that have suites | CI run on 1dc1254 |
-| SKU A placed, routed and packed on the LFE5U-85F-8 CABGA381 | io_clk, the three receive clocks and QSPI_SCLK meet their targets; core_clk does not (see Open) | `runs/pnr_first.md` |
+| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 56 of 56 suites pass (28 per SKU), including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases DR-3 to DR-25 that have suites | 5fe83b4 and the commit after it; CI command on 51ad1c7 |
+| SKU A placed, routed and packed on the LFE5U-85F-8 CABGA381 | io_clk 154.44 MHz, the three receive clocks and QSPI_SCLK meet their targets; core_clk 120.92 MHz does not (see Open); 57,344 logic cells, 51,980 flip-flops, 126 EBR; every direct crossing inside its bound | 51ad1c7 without regions, `runs/pnr_first.md` |
+| SKU B placed, routed and packed | io_clk 128.02 MHz, RXC[0] and RXC[1], QSPI_SCLK meet their targets; core_clk 94.04 MHz and RXC[2] 99.40 MHz do not; 64,046 logic cells, 64,010 flip-flops, 130 EBR, 32 MULT18; every direct crossing inside its bound | 1794759 (RTL of 0488ef6), `runs/pnr_first.md` |
+| Shell the same in both SKUs | the shell is one netlist, synthesized once with the engines as black boxes; 45,856 shell cells alike in name, type and parameters in both SKUs, connectivity alike except six LUT inputs tied to the engine classes | b4b1748; netlists compared in the review of the flow (DR-26 to DR-31) |
+| Engines closing inside their fences | each engine placed and routed alone in every fence it may take: AES-GCM 190.44 to 208.20 MHz, ChaCha20-Poly1305 193.42 and 194.33 MHz (target 208, device clock 156.25) | b4b1748, `runs/pnr_locked.md` |
+| Flow context out of context | 161.00 to 165.26 MHz on core_clk, above the 156.25 MHz device clock (208 MHz target not met) | 5fe83b4, `runs/ooc_ctrl.md` run 24 |
+| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized netlist of both SKUs, 51 records bit-exact each; cipher cores as netlists 13 of 13 and 10 of 10 (`make engine-gate`) | 1794759 netlists, `doc/testbench.rst` |
+| Line coverage | 97.5 % of RTL lines (3,291 of 3,377) over `make tb-top` | `make tb-cover` on 1794759 |
+| Four-state run | no unknown control output at the pins after reset, either SKU, after the QSPI slave got power-up values (it failed without them) | `make tb-fourstate` on 1b514fe |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | AES-GCM core rates | 29.99 cycles per 1-byte AES-256 record (limit 35.0), 15.12 per 16-byte block of 4,096-byte records (limit 20.8) | `make engine-rate`, `runs/ooc_aes_gcm.md` |
 | ChaCha20-Poly1305 core rates | 20.80 cycles per 1-byte record (limit 23.3), 13.08 per block (limit 13.8) | `make engine-rate` |
 | Line rate with 64-byte-limit records, mixed full-size records and light flows | 98.3 to 100.2 % of the 120.6 MB/s full-frame stream on every link, both SKUs, no late byte; worst wait 20.8 to 77.6 µs | `make tb-rate` on 2a0799a |
-| Line rate with 1-byte AES-256 records | 99.5 to 99.8 % on every link, SKU A and B | `make tb-rate` on 2a0799a |
 | SRAM bandwidth | 118.0 to 119.1 M double-word accesses/s with every port busy (90 M needed) | `make sram-test` |
 | Link protocol | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M, `pipeline` 1.06 M, no error; nine broken rules each caught | `make model`, `runs/model_*.md` |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database; top 45 of 60, left 64 of 65, right 64 of 67 | `make pins-check` |
@@ -90,73 +100,81 @@ synchronizer and was checked with lint, synthesis and `make tb-top` only.
 
 Each of these is a known issue, with its reason.
 
-1. **Full-device timing is not met.** The flow context reaches only 119.62
-   to 123.40 MHz out of context (`runs/ooc_ctrl.md`, run 12) against 208
-   MHz, below even the 156.25 MHz core clock. Its worst path is the
-   pipeline's update stage into the 618-bit flow row, mostly routing. The
-   full-device runs (`runs/pnr_first.md`, commit 1dc1254, no regions,
-   `--timing-allow-fail`) give core_clk 112.33 MHz on SKU A against 156.25 MHz (SKU B was still
-   routing when this was written), the worst path in the scheduler's pick.
-2. **Other units short of 208 MHz out of context:** the ChaCha20-Poly1305
-   core meets it on three of six runs (199.88 to 216.03 MHz; the Poly1305
-   column-window adder loop), the engine slot with the AES-GCM core on three
-   of four seeds (206.57 MHz on seed 3), the SRAM unit's core side at
-   196.50 MHz (read arbiter).
-3. **Fenced placement does not finish.** With the slot fences in force the
-   static placer stays in strict legalisation for over half an hour on both
-   SKUs, and the heap placer finds no legal place for some carry cells in a
-   fence. The shell has no region of its own yet (its region would be 93 %
-   full), so it is not locked and the hand-off placement comparison
-   (`scripts/compare_shell.py`, DR-9) has not been run on a matching pair.
-   The plan's slot sizes were too small for the units as built; the
-   specification's "Floorplan" gives the present regions and why.
-4. **1-byte records:** both SKUs reach line rate with 1-byte records
-   (SKU B all ChaCha20-Poly1305: 98.7 to 99.9 % after the slot change of
-   this commit, from 78.5 to 78.9 % on 2a0799a), but both seal some bytes
-   after 100 µs at full 1-byte load (ChaCha20-Poly1305 after the change:
-   3,042 to 3,604 late bytes per link, worst wait 405.5 µs; before it,
-   and the other runs, on 2a0799a (SKU A 17 bytes and a worst wait of 235.2 µs, SKU B up
-   to 1,855 per link and 355.3 µs with AES-256, 4,184 and 554.2 µs with
-   ChaCha20-Poly1305), so DR-1 and the flush bound are
-   not met in those runs (`make tb-rate` on 2a0799a). They are listed in
-   `doc/testbench.rst`; `tb-rate` is outside CI.
-5. **DR-15 is not built:** bytes released by a window update beyond
+1. **Full-device timing is not met.** Without regions, core_clk reaches
+   120.92 MHz on SKU A (51ad1c7) and 94.04 MHz on SKU B (1794759, before
+   the flow context was restructured) against 156.25 MHz, and RGMII_RXC[2]
+   99.40 MHz on SKU B (`runs/pnr_first.md`). SKU B's failing paths are long
+   wires between parts of one unit spread across the device. SKU A's worst
+   path is now a core-domain reset into an engine slot, which fits DR-28.
+   The flow context alone reaches 161.00 to 165.26 MHz, short of its 208 MHz
+   out-of-context target, with its remaining paths spread over the unit
+   (`runs/ooc_ctrl.md`, "Where it stands").
+2. **The locked whole-device flow has not finished a run.** The engines are
+   placed in their fences and locked, and the shell is placed once with
+   slots 3 and 4 blocked (`runs/pnr_locked.md`). SKU B's locked run on
+   commit 51ad1c7 placed in about four minutes, but its placement-time
+   estimate (50.03 MHz on core_clk, 72.04 MHz on io_clk) is worse than
+   without regions, and router1 was a quarter of the way through after 27
+   minutes when this was written. SKU A's second run was not started.
+   So the fenced SKU pair, its timing and the shell comparison
+   (`make compare-shell`, DR-9) are still open. Slot regions alone cannot be
+   used, because nextpnr's static placer does not finish legalisation with
+   them (three tries).
+3. **Slot ports are not registered on both sides** (DR-28): 1,186
+   flip-flop endpoints of SKU A are reached through logic that crosses the
+   slot boundary, `job_ready` is combinational, and the slot reset is one
+   flip-flop with 1,559 loads. The engines' own runs do not time these paths.
+4. **Other units short of 208 MHz out of context:** the engines in their
+   fences (190.44 to 208.20 MHz), the ChaCha20-Poly1305 core alone on three
+   of six runs (199.88 to 216.03 MHz), the engine slot with the AES-GCM core
+   on three of four seeds (206.57 MHz on seed 3), the SRAM unit's core side
+   at 196.50 MHz (read arbiter).
+5. **1-byte records:** both SKUs reach line rate with 1-byte records but
+   seal some bytes after 100 µs at full 1-byte load, so DR-1 and the flush
+   bound are not met in those runs. On 1794759, the parent of 5fe83b4,
+   SKU B had up to 4,457 late bytes with AES-256 and 9,714 with
+   ChaCha20-Poly1305 (SKU A had 17 on 2a0799a). With the flow context of
+   5fe83b4 the late bytes fall (SKU A none, SKU B 2,575 and 6,885) but no
+   worst wait is under 100 µs, and one link of `rate_chacha_1` carries
+   96.4 % of the stream (`runs/ooc_ctrl.md`). `tb-rate` is outside CI.
+6. **DR-15 is not built:** bytes released by a window update beyond
    E_MAX are not yet ranked behind other due bytes, and it has no test.
-6. **560 flows:** the flow table doubles from 18 to 35 EBR, so the flow
-   context takes 62 EBR at 560 flows against a budget of 40; the 560-flow
-   build has not been placed.
-7. **Budgets:** AES-GCM slot about 6,200 LUTs (core 4,611 plus shell
-   1,787) and ChaCha20-Poly1305 core about 7,300 logic cells and 8,851
-   flip-flops, against 4,800 LUTs per engine; flow context 16,506 LUT4
-   against 14,500; link unit 3,029 LUTs and 13 EBR against 2,800 and 12.
-8. **Flow context details:** results now pass between the steps of a
+7. **560 flows:** the flow table doubles from 17 to 34 EBR (plus one for
+   the summary table), so the flow context takes 62 EBR at 560 flows against
+   a budget of 40; the 560-flow build has not been placed.
+8. **Budgets:** the requirements give about 51,000 LUTs in all. SKU A's
+   netlist of 51ad1c7 has 39,892 LUT4, 3,238 carry cells and 1,522
+   distributed RAMs (57,344 logic cells placed); SKU B 64,046 logic cells
+   (1794759). AES-GCM engine about 6,200 LUTs and ChaCha20-Poly1305 about
+   7,300 logic cells and 10,587 flip-flops against 4,800 LUTs per engine;
+   flow context 15,381 LUTs against 14,500; link unit 3,029 LUTs and 13 EBR
+   against 2,800 and 12.
+9. **Flow context details:** results pass between the steps of a
    link-release walk and their epoch is judged at the modify stage, but no
    test drives either path (an assertion fires on a result that meets a
    full queue, seen once on a flood of 15); RESUME of a running flow
    restarts ring offsets while its records may still be in engines;
    LATE_BYTES judges a record by its oldest byte, so it can overcount but
    never miss.
-9. **Not run:** line coverage of the top-level testbench, the smoke test on
-   the synthesized netlist (an early ChaCha netlist simulation with Yosys
-   cell models gave wrong output and was not explained), a four-state
-   Icarus run, seeds other than 1 on the full device, hold checks beyond
-   nextpnr's own, and the routed crossing check on the commit that
-   registers the reset requests (on 1dc1254 every direct crossing was
-   inside its bound, the longest 1.685 ns).
-10. **Assumed figures:** the processor's reaction time, the RGMII and QSPI
+10. **Verification limits:** the netlist smoke test takes 17 to 35 minutes
+    to build per SKU and is outside CI; on SKU B its smoke flows use AES
+    only (a four-suite smoke run covers ChaCha20-Poly1305). The netlist run
+    uses behavioural models of DP16KD and MULT18X18D, since Yosys ships
+    them as black boxes. Icarus does not take the RTL as written, so the
+    four-state run simulates the RTL as read_slang elaborates it.
+    Seeds other than 1 on the full device and hold
+    checks beyond nextpnr's own were not run.
+11. **Assumed figures:** the processor's reaction time, the RGMII and QSPI
     timing of the processor, the SRAM part's timing and board delays are
     assumed and marked (A) in the specification's "I/O timing" and the
     SRAM unit section.
-11. **Smaller points:** an AES-GCM record can wait up to one GHASH multiply
+12. **Smaller points:** an AES-GCM record can wait up to one GHASH multiply
     (8 cycles) per block behind a younger one; the QSPI falling-edge output
-    path is not shown in nextpnr's report; SRAM DQ contention is only fully
-    visible in a four-state simulator; the parser keeps line rate down to
-    11-byte spans; CI takes about an hour, most of it placing and
-    routing SKU A, against the twenty minutes it aims at.
-12. **CI packs SKU A only.** SKU B's route with router1 had 51,132 arcs
-    left after 72 minutes on commit 1dc1254 (router2 did not converge on
-    SKU A, oscillating between 999 and 4,370 overused wires), so a CI run
-    that packs both SKUs would not fit its three hours. SKU B is
-    synthesized in CI and packed with `make pack SKU=B` outside it.
-
-
+    path is not shown in nextpnr's report; the parser keeps line rate down
+    to 11-byte spans; `make fullsize` has not been run from a clean build
+    folder (DR-29); nextpnr flags the blocking cells of SKU A's first run
+    in its validity check (DR-27).
+13. **CI time and SKU B in CI.** CI takes about 80 minutes (4,813 s on the
+    last landing), most of it placing and routing SKU A, against the twenty
+    minutes it aims at. SKU B's unfenced route takes about two hours, so CI
+    synthesizes SKU B and packs SKU A only.

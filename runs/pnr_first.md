@@ -71,26 +71,33 @@ a clean worktree (`make ci-pack`, which is `make pack FENCES=0`): static
 placer, router1, no regions, seed 1, `--timing-allow-fail`. SKU A was placed,
 routed and packed with ecppack (the bitstream is not committed). SKU B was
 placed and was still routing when this record was written: router1 had
-102,019 arcs left after 31 minutes and 51,132 after 72 minutes, so its
-column is open. SKU A with router2 on four and then six threads did not
-converge (overused wires went from 999 at iteration 43 back to 4,370 at
-iteration 58), so CI now packs SKU A only and synthesizes SKU B.
+102,019 arcs left after 31 minutes and 51,132 after 72 minutes, and the run
+was stopped when the session ended with 22,768 left after 127 minutes.
+SKU A with router2 on four and then six threads did not converge (overused
+wires went from 999 at iteration 43 back to 4,370 at iteration 58), so CI
+now packs SKU A only and synthesizes SKU B.
+
+SKU B's column comes from a later run of the same command on commit
+1794759, whose RTL is that of commit 0488ef6 (1dc1254 with the reset
+requests registered). It placed in about 25 minutes and router1 finished
+after 7,450 seconds, so the whole run took about two and a half hours; the
+bitstream packed.
 
 | | SKU A | SKU B |
 |---|---|---|
-| core_clk (156.25 MHz) | 112.33 MHz, FAIL | routing |
-| io_clk (125 MHz) | 154.04 MHz | routing |
-| RGMII_RXC[0..2] (125.0125 MHz) | 193.05, 209.07, 191.09 MHz | routing |
-| QSPI_SCLK (50 MHz) | 194.06 MHz | routing |
-| TRELLIS_COMB | 58,375 of 83,640 (70 %) | routing |
-| TRELLIS_FF | 53,812 (64 %) | routing |
-| DP16KD | 126 of 208 | routing |
-| MULT18X18D | 0 | routing |
+| core_clk (156.25 MHz) | 112.33 MHz, FAIL | 94.04 MHz, FAIL |
+| io_clk (125 MHz) | 154.04 MHz | 128.02 MHz |
+| RGMII_RXC[0..2] (125.0125 MHz) | 193.05, 209.07, 191.09 MHz | 139.04, 200.56, 99.40 MHz (RXC[2] FAIL) |
+| QSPI_SCLK (50 MHz) | 194.06 MHz | 164.83 MHz |
+| TRELLIS_COMB | 58,375 of 83,640 (70 %) | 64,046 (76 %) |
+| TRELLIS_FF | 53,812 (64 %) | 64,010 (76 %) |
+| DP16KD | 126 of 208 | 130 of 208 |
+| MULT18X18D | 0 | 32 of 156 |
 | I/O | 173 of 365 | 173 of 365 |
-| Place and route time | about 31 minutes | routing |
-| Picture | `placement_A.png` | none yet |
+| Place and route time | about 31 minutes | about 150 minutes |
+| Picture | `placement_A.png` | `placement_B.png` |
 
-Timing fails on core_clk in SKU A. The worst path of SKU A is in the
+Timing fails on core_clk in both SKUs, and on RGMII_RXC[2] in SKU B. The worst path of SKU A is in the
 scheduler of the flow context, as the unit's own out-of-context runs
 predicted:
 
@@ -101,13 +108,56 @@ Info:      setup  0.00  8.90 Source u_flow_ctrl.u_sched.pick_ok_TRELLIS_FF_Q.DI
 Warning: Max frequency for clock '$glbnet$core_clk': 112.33 MHz (FAIL at 156.25 MHz)
 ```
 
+In SKU B both failing paths are long wires of a unit spread across the
+device, which the fences are meant to prevent. On core_clk the key unit's
+install handshake crosses the flow context (9.23 ns of 10.63 ns is
+routing); on RGMII_RXC[2] a flop of link 2's receive MAC sits 77 columns
+from the logic around it:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_flow_ctrl.inst_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.29  10.63 Source u_flow_ctrl.u_key.code_TRELLIS_FF_Q.LSR
+Info: 1.40 ns logic, 9.23 ns routing
+Info:    routing  4.60  4.99 Net g_link[2].u_link.u_rx_mac.end_pending (32,26) -> (109,4)
+Info:    routing  4.39  9.77 Net g_link[2].u_link.u_rx_mac.end_pending_TRELLIS_FF_Q_LSR (109,4) -> (32,26)
+```
+
 Clock-domain crossings (`scripts/report_runs.py` on `crossings.tsv`, SKU
 A): 381 arcs; every direct arc is inside its bound, the longest routed
 delay being 1.685 ns. 32 arcs passed through logic. 28 are the QSPI
 slave's read word, which the handshake holds stable and which is waived in
 `flow/crossings_waived.tsv`. The other 4 were the oscillator-domain reset
 requests, which reached their synchronizer through a LUT; the commit after
-1dc1254 registers them first, and no routed run has checked that yet.
+1dc1254 registers them first. SKU B's run on commit 1794759 has them
+registered: 381 arcs, 353 direct and all inside their bound (longest
+2.121 ns), and only the 28 waived QSPI arcs through logic.
+
+## SKU A on commit 51ad1c7
+
+The same command (`make pack SKU=A FENCES=0`) on the partitioned netlist
+of commit 51ad1c7, with the restructured flow context, placed, routed and
+packed SKU A in about 40 minutes. `placement_A.png` is now this run.
+
+| | 1dc1254 | 51ad1c7 |
+|---|---|---|
+| core_clk (156.25 MHz) | 112.33 MHz, FAIL | 120.92 MHz, FAIL |
+| io_clk (125 MHz) | 154.04 MHz | 154.44 MHz |
+| RGMII_RXC[0..2] | 193.05, 209.07, 191.09 MHz | 207.25, 193.61, 198.89 MHz |
+| QSPI_SCLK | 194.06 MHz | 177.18 MHz |
+| TRELLIS_COMB, TRELLIS_FF | 58,375, 53,812 | 57,344, 51,980 |
+| crossings | 381 arcs, longest direct 1.685 ns | 381 arcs, longest direct 1.269 ns, 28 waived through logic |
+
+The worst path is no longer in the flow context. It runs from a
+core-domain reset flip-flop, which carries the name of a link's
+synchronizer, into a register of engine slot 2 (6.33 ns of 8.27 ns is
+routing). That fits the slot reset fanout that the review lists as DR-28;
+the path was not traced further:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_link[0].u_link.u_snap_ack_sync.rst_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.27 Source g_slot[2].u_slot.has_credit_TRELLIS_FF_Q.DI
+Info: 1.94 ns logic, 6.33 ns routing
+```
 
 In the pictures, red, orange and olive are slots 0 to 2, green and cyan
 slots 3 and 4, blue the link units and crossbar, purple the SRAM unit and
