@@ -160,7 +160,7 @@ runs are ``make model`` and ``make model-mutants``, described in
    * - DR-28
      - moderate
      - The engine slot's ports are not registered on both sides. 1,186 flip-flop endpoints of SKU A are reached through logic that crosses the slot boundary, the deepest through eight levels from ``u_key.job_q`` into each slot's ``fetch_in``, and ``job_ready`` is combinational. An engine's own run does not time these paths, and its locked cells cannot move to help. The slot reset is one shell flip-flop with 1,559 loads in SKU A.
-     - Register the slot's ports on both sides with a skid buffer on each handshake, and give each slot its own reset register. Not built.
+     - Each slot has its own reset register (``ctrl_dup``, which synthesis does not merge). Registering the slot's ports on both sides with a skid buffer on each handshake is not built.
      - None yet. The whole-device runs report these paths with the rest of core_clk.
    * - DR-29
      - moderate

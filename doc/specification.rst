@@ -541,6 +541,14 @@ No port accepts a transfer while the logic behind it is in reset. Every
 ready output is low during its unit's reset, and every asynchronous FIFO
 and handshake pair is reset on both sides together.
 
+Each engine slot takes its reset through a register of its own, so the
+reset net of one slot stays inside it. A slot therefore enters and leaves
+reset one ``core_clk`` cycle after the shell. A job offered in the cycle
+after the shell's reset waits as it would for a busy slot, because the
+slot's ``job_ready`` is low while the slot is in reset. In the cycle after
+the shell enters reset, whatever the slot sends is refused or dropped by
+shell logic that is already in reset.
+
 A monitor on ``core_clk`` declares a link lost when its receive clock has
 not toggled for 2 µs (313 cycles). The toggle flop in the receive domain has
 no reset, so the monitor sees the clock return while that domain is held

@@ -270,6 +270,15 @@ module tlsr_top
   logic [ENGINES-1:0] eg_valid, eg_ready;
   ering_wr_t [ENGINES-1:0] eg;
 
+  // One reset register per slot, placed near its slot, instead of one net
+  // across all five; a slot leaves reset a cycle after the shell.
+  logic [ENGINES-1:0] slot_rst;
+  ctrl_dup #(.WIDTH(ENGINES)) u_slot_rst (
+    .clk (core_clk),
+    .d   ({ENGINES{xrst_core}}),
+    .q   (slot_rst)
+  );
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_slot
     localparam engine_class_e CLASS = (SKU == 1 && e >= 3) ? CLASS_CHACHA : CLASS_AES_GCM;
 
@@ -277,7 +286,7 @@ module tlsr_top
     // are lost when the SRAM crossing resets.
     engine_slot #(.CLASS(CLASS)) u_slot (
       .clk          (core_clk),
-      .rst          (xrst_core),
+      .rst          (slot_rst[e]),
       .job_valid    (job_valid[e]),
       .job_ready    (job_ready[e]),
       .job          (job[e]),
