@@ -71,20 +71,21 @@ allowed, outside CI) and the out-of-context targets `make ooc-aes`,
 ## Status
 
 Each figure names the commit or run that made it. The RTL of commit
-5fe83b4 onwards has the restructured flow context; the whole-device runs
-below were made from earlier netlists, as each line says.
+5fe83b4 onwards has the restructured flow context, and 15bfcc8 gives each
+engine slot its own reset register; the whole-device runs were made from
+the netlists that each line names.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
-| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 56 of 56 suites pass (28 per SKU), including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases DR-3 to DR-25 that have suites | 5fe83b4 and 1b514fe; the CI command on 51ad1c7 in a fresh worktree with an empty HOME passed all ten stages in about 44 minutes |
+| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 56 of 56 suites pass (28 per SKU), including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases DR-3 to DR-25 that have suites | 5fe83b4, 1b514fe and 15bfcc8; the CI command in a fresh worktree with an empty HOME passed all ten stages on 51ad1c7 and on b71aee5 |
 | SKU A placed, routed and packed on the LFE5U-85F-8 CABGA381 | io_clk 154.44 MHz, the three receive clocks and QSPI_SCLK meet their targets; core_clk 120.92 MHz does not (see Open); 57,344 logic cells, 51,980 flip-flops, 126 EBR; every direct crossing inside its bound | 51ad1c7 without regions, `runs/pnr_first.md` |
 | SKU B placed, routed and packed | io_clk 128.02 MHz, RXC[0] and RXC[1], QSPI_SCLK meet their targets; core_clk 94.04 MHz and RXC[2] 99.40 MHz do not; 64,046 logic cells, 64,010 flip-flops, 130 EBR, 32 MULT18; every direct crossing inside its bound | 1794759 (RTL of 0488ef6), `runs/pnr_first.md` |
 | Shell the same in both SKUs | the shell is one netlist, synthesized once with the engines as black boxes; 45,856 shell cells alike in name, type and parameters in both SKUs, connectivity alike except six LUT inputs tied to the engine classes | b4b1748; netlists compared in the review of the flow (DR-26 to DR-31) |
 | Engines closing inside their fences | each engine placed and routed alone in every fence it may take: AES-GCM 190.44 to 208.20 MHz, ChaCha20-Poly1305 193.42 and 194.33 MHz (target 208, device clock 156.25) | b4b1748, `runs/pnr_locked.md` |
 | Flow context out of context | 161.00 to 165.26 MHz on core_clk, above the 156.25 MHz device clock (208 MHz target not met) | 5fe83b4, `runs/ooc_ctrl.md` run 24 |
-| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized netlist of both SKUs, 51 records bit-exact each; cipher cores as netlists 13 of 13 and 10 of 10 (`make engine-gate`) | 1794759 netlists, `doc/testbench.rst`; SKU A's partitioned netlist of 1b514fe passes too |
+| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized netlist of both SKUs, 51 records bit-exact each; cipher cores as netlists 13 of 13 and 10 of 10 (`make engine-gate`) | 1794759 netlists, `doc/testbench.rst`; the partitioned netlists of both SKUs on 1b514fe pass too |
 | Line coverage | 97.5 % of RTL lines (3,291 of 3,377) over `make tb-top` | `make tb-cover` on 1794759 |
 | Four-state run | no unknown control output at the pins after reset, either SKU, after the QSPI slave got power-up values (it failed without them) | `make tb-fourstate` on 1b514fe |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
@@ -174,7 +175,7 @@ Each of these is a known issue, with its reason.
     to 11-byte spans; `make fullsize` has not been run from a clean build
     folder (DR-29); nextpnr flags the blocking cells of SKU A's first run
     in its validity check (DR-27).
-13. **CI time and SKU B in CI.** CI took about 44 minutes on 51ad1c7,
-    most of it placing and routing SKU A, against the twenty minutes it
-    aims at. SKU B's unfenced route takes about two hours, so CI
+13. **CI time and SKU B in CI.** CI took about 44 minutes on 51ad1c7 and
+    41 on b71aee5, most of it placing and routing SKU A, against the twenty
+    minutes it aims at. SKU B's unfenced route takes about two hours, so CI
     synthesizes SKU B and packs SKU A only.
