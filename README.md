@@ -107,6 +107,10 @@ Each of these is a known issue, with its reason.
    99.40 MHz on SKU B (`runs/pnr_first.md`). SKU B's failing paths are long
    wires between parts of one unit spread across the device. SKU A's worst
    path is now a core-domain reset into an engine slot, which fits DR-28.
+   On 15bfcc8, with a reset register per slot, the same run gave 99.96 MHz
+   on core_clk and 121.30 MHz on io_clk (failing), its worst paths again
+   reset nets of wide fanout (the core reset into a link parser, a transmit
+   FIFO's read reset); one unfenced seed varies more than the change.
    The flow context alone reaches 161.00 to 165.26 MHz, short of its 208 MHz
    out-of-context target, with its remaining paths spread over the unit
    (`runs/ooc_ctrl.md`, "Where it stands").
@@ -115,8 +119,9 @@ Each of these is a known issue, with its reason.
    slots 3 and 4 blocked (`runs/pnr_locked.md`). SKU B's locked run on
    commit 51ad1c7 placed in about four minutes, but its placement-time
    estimate (50.03 MHz on core_clk, 72.04 MHz on io_clk) is worse than
-   without regions, and router1 was a quarter of the way through after 27
-   minutes when this was written. SKU A's second run was not started.
+   without regions, and router1 still had 181,925 of 306,909 arcs left
+   after 105 minutes when this was written. SKU A's second run was not
+   started.
    So the fenced SKU pair, its timing and the shell comparison
    (`make compare-shell`, DR-9) are still open. Slot regions alone cannot be
    used, because nextpnr's static placer does not finish legalisation with

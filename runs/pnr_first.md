@@ -159,6 +159,26 @@ Info:      setup  0.00  8.27 Source g_slot[2].u_slot.has_credit_TRELLIS_FF_Q.DI
 Info: 1.94 ns logic, 6.33 ns routing
 ```
 
+The next commit, 15bfcc8, gives each engine slot its own reset register.
+The same command on it gave a worse placement (estimate 64.57 MHz on
+core_clk against 79.18 MHz) and a worse route, about 45 minutes in all:
+core_clk 99.96 MHz and io_clk 121.30 MHz, both failing, the receive clocks
+182.92 to 209.51 MHz and QSPI_SCLK 169.49 MHz. The slot reset is off the
+worst path, but the worst paths are again reset nets with wide fanout,
+now the core reset into link 2's parser and a transmit FIFO's read reset:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core_rst_TRELLIS_FF_Q.Q
+Info:      setup  0.29  10.00 Source g_link[2].u_link.u_parser.state_TRELLIS_FF_Q_5.LSR
+Info: 1.04 ns logic, 8.96 ns routing
+Info:   clk-to-q  0.40  0.40 Source g_link[0].u_link.u_tx_fifo.rd_rst_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.24 Source g_link[0].u_link.u_tx_mac.ring_addr_TRELLIS_FF_Q_4.CE
+```
+
+One seed of an unfenced placement varies more between two netlists than
+this change can show, so the change is judged by its paths, not by the
+Fmax. The picture is still the run of 51ad1c7.
+
 In the pictures, red, orange and olive are slots 0 to 2, green and cyan
 slots 3 and 4, blue the link units and crossbar, purple the SRAM unit and
 brown the flow context. Without regions each slot is placed as one

@@ -109,8 +109,9 @@ pass), against 73.41 MHz and 88.76 MHz for the unfenced SKU B placement
 of commit 1dc1254.
 
 Its route had not finished when this record was written: router1 had
-254,916 of 306,909 arcs left after 1,625 seconds and was slowing, about
-four times slower than the unfenced SKU B run at the same point. So SKU
+254,916 of 306,909 arcs left after 1,625 seconds and 181,925 after 6,327
+seconds, about four times slower than the unfenced SKU B run at the same
+point. So SKU
 A's second run, the packed pair and `make compare-shell` on it were not
 run in this session.
 
