@@ -63,7 +63,9 @@ both SKUs.
 
 Other targets: `make synth|pnr|pack SKU=A|B SEED=n FLOWS=512|560 FENCES=0|1`,
 `make slot-place`, `make compare-shell`,
-`make engine-rate`, `make tb-long`, `make tb-rate`, `make model` (Murphi,
+`make engine-rate`, `make tb-long`, `make tb-rate`, `make tb-gate` and
+`make engine-gate` (netlist runs), `make tb-fourstate` (Icarus), `make
+tb-cover` (line coverage), `make model` (Murphi,
 outside CI), `make fullsize` (both SKUs on four seeds with timing failure not
 allowed, outside CI) and the out-of-context targets `make ooc-aes`,
 `ooc-chacha`, `ooc-link`, `ooc-sram`, `ooc-ctrl`.
