@@ -4,7 +4,7 @@ RTL_SIM_MODELS = tb/models/io_cells_sim.sv $(wildcard tb/models/sram_io_sim.sv)
 RTL_SIM = $(RTL_PKG) $(filter-out $(RTL_PKG) rtl/top/ecp5/%,$(sort $(wildcard rtl/*/*.sv))) $(RTL_SIM_MODELS)
 LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --timing --timescale 1ps/1ps
 
-.PHONY: lint constraints-check faults ci ci-pack fullsize tb-top-ci
+.PHONY: lint constraints-check faults ci ci-pack pack-only fullsize tb-top-ci
 
 lint:
 	verilator $(LINT_FLAGS) -GSKU=0 --top-module tlsr_top $(RTL_SIM)
@@ -17,15 +17,28 @@ constraints-check:
 faults:
 	python3 scripts/faults.py run
 
-# Both SKUs synthesized; SKU A placed, routed and packed beside the tests.
-# SKU B's route takes over an hour and a half with router1 on this machine,
-# too long for CI, so its pack is left to make pack SKU=B and make fullsize.
+# Both SKUs synthesized and put through nextpnr's packer on the whole
+# netlist, with the pin and clock constraints. Placement and routing take
+# 40 minutes to two hours per SKU, so they are left to make pack and make
+# fullsize. The shell and the engine classes are synthesized side by side
+# first, because both SKUs link the same shell netlist.
 ci-pack:
-	$(MAKE) pack SKU=A FENCES=0 > $(BUILD)/ci-pack-A.log 2>&1 & a=$$!; \
+	$(MAKE) -j3 $(SHELL_DIR)/shell.json $(SLOT_DIR)/aes.json $(SLOT_DIR)/chacha.json
+	$(MAKE) synth SKU=A > $(BUILD)/ci-synth-A.log 2>&1 & a=$$!; \
 	$(MAKE) synth SKU=B > $(BUILD)/ci-synth-B.log 2>&1 & b=$$!; \
 	wait $$a; ra=$$?; wait $$b; rb=$$?; \
-	tail -n 3 $(BUILD)/ci-pack-A.log $(BUILD)/ci-synth-B.log; \
-	test $$ra -eq 0 -a $$rb -eq 0
+	test $$ra -eq 0 -a $$rb -eq 0 || { tail -n 20 $(BUILD)/ci-synth-A.log $(BUILD)/ci-synth-B.log; exit 1; }
+	$(MAKE) pack-only SKU=A & a=$$!; $(MAKE) pack-only SKU=B & b=$$!; \
+	wait $$a; ra=$$?; wait $$b; rb=$$?; test $$ra -eq 0 -a $$rb -eq 0
+
+# nextpnr 0.11 can print an error and still exit with 0, so the log is
+# searched as well, and the utilization table must be there.
+pack-only: synth
+	nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr.json --lpf flow/pins.lpf --lpf flow/clocks.lpf \
+	  --pack-only --log $(FLOW_DIR)/pack-only.log -q
+	@if grep -q '^ERROR' $(FLOW_DIR)/pack-only.log; then grep -m 5 '^ERROR' $(FLOW_DIR)/pack-only.log; exit 1; fi
+	@grep -q 'Device utilisation' $(FLOW_DIR)/pack-only.log || { echo "pack-only: no utilisation table in $(FLOW_DIR)/pack-only.log"; exit 1; }
+	@sed -n '/Device utilisation/,/^$$/p' $(FLOW_DIR)/pack-only.log | grep -E 'TRELLIS_(COMB|FF|IO)|DP16KD|MULT18X18D|EHXPLLL' | sed 's/^Info: */SKU $(SKU): /'
 
 CI_TESTS := lint pins-check constraints-check ref-test engine-test slot-test sram-test tb-top-ci
 
@@ -41,15 +54,18 @@ ci:
 	$(MAKE) ci-pack > $(BUILD)/ci-pack.log 2>&1 & pack=$$!; \
 	passed=0; failed=0; \
 	for target in $(CI_TESTS); do \
-	  echo "== $$target"; \
+	  echo "== $$target"; start=$$SECONDS; \
 	  if $(MAKE) $$target; then passed=$$((passed + 1)); else echo "ci: $$target failed"; failed=$$((failed + 1)); fi; \
+	  echo "ci: $$target took $$((SECONDS - start)) s"; \
 	done; \
-	echo "== ci-pack"; \
-	if wait $$pack; then passed=$$((passed + 1)); tail -n 3 $(BUILD)/ci-pack.log; \
+	echo "== ci-pack"; start=$$SECONDS; \
+	if wait $$pack; then passed=$$((passed + 1)); tail -n 12 $(BUILD)/ci-pack.log; \
 	else echo "ci: ci-pack failed"; tail -n 20 $(BUILD)/ci-pack.log; failed=$$((failed + 1)); fi; \
-	echo "== faults"; \
+	echo "ci: ci-pack waited $$((SECONDS - start)) s more"; \
+	echo "== faults"; start=$$SECONDS; \
 	if $(MAKE) faults; then passed=$$((passed + 1)); else echo "ci: faults failed"; failed=$$((failed + 1)); fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: faults took $$((SECONDS - start)) s"; \
+	echo "ci: $$passed passed, $$failed failed in $$SECONDS s"; \
 	test $$failed -eq 0
 
 # Full-size runs outside CI: both SKUs, the committed seed and three others,

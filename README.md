@@ -45,9 +45,10 @@ The test command, which CI runs through `.ci/run`:
 It lints both SKUs, checks the pin plan against the Trellis database and the
 clock constraints against the clock plan, runs the reference model's
 known-answer tests, the cipher-core, engine-slot and SRAM-unit testbenches and
-the short top-level suites on both SKUs, synthesizes both SKUs, places,
-routes and packs SKU A (without regions and with timing failure allowed),
-and runs the planted-fault check. Top-level suites that fail are listed
+the short top-level suites on both SKUs, synthesizes both SKUs and runs
+nextpnr's packer on each whole netlist with the pin and clock constraints
+(`make pack-only`, failing on any error line), and runs the planted-fault
+check. Placement and routing are left to `make pack` and `make fullsize`. Top-level suites that fail are listed
 with their reason in `tests/known_failures.txt`; CI fails on any other
 failure and on a listed suite that passes. `build/` may be a link to a
 folder outside the checkout, and every stage is redone when the content of
@@ -182,7 +183,7 @@ Each of these is a known issue, with its reason.
     to 11-byte spans; `make fullsize` has not been run from a clean build
     folder (DR-29); nextpnr flags the blocking cells of SKU A's first run
     in its validity check (DR-27).
-13. **CI time and SKU B in CI.** CI took about 44 minutes on 51ad1c7 and
-    41 on b71aee5, most of it placing and routing SKU A, against the twenty
-    minutes it aims at. SKU B's unfenced route takes about two hours, so CI
-    synthesizes SKU B and packs SKU A only.
+13. **CI leaves placement and routing out.** CI packs both SKUs with
+    nextpnr but neither places nor routes them, since SKU A takes about 40
+    minutes and SKU B about two hours; those runs are `make pack` and
+    `make fullsize`.
