@@ -30,6 +30,7 @@ ci-pack:
 	test $$ra -eq 0 -a $$rb -eq 0 || { tail -n 20 $(BUILD)/ci-synth-A.log $(BUILD)/ci-synth-B.log; exit 1; }
 	$(MAKE) pack-only SKU=A & a=$$!; $(MAKE) pack-only SKU=B & b=$$!; \
 	wait $$a; ra=$$?; wait $$b; rb=$$?; test $$ra -eq 0 -a $$rb -eq 0
+	$(MAKE) unit-stats SKU=A && $(MAKE) unit-stats SKU=B
 
 # nextpnr 0.11 can print an error and still exit with 0, so the log is
 # searched as well, and the utilization table must be there.

@@ -1,0 +1,7 @@
+# Cell counts by unit of one SKU's linked netlist, beside the requirements' estimates
+
+.PHONY: unit-stats
+
+unit-stats: synth
+	python3 scripts/unit_stats.py $(FLOW_DIR)/tlsr.json > $(FLOW_DIR)/unit_stats.md
+	@cat $(FLOW_DIR)/unit_stats.md
