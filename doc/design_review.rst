@@ -86,7 +86,7 @@ runs are ``make model`` and ``make model-mutants``, described in
      - serious
      - The restart handshake deadlocks when only one direction of a link is lost, and a plain flag cannot tell a late copy of a restart from a new one.
      - Restart frames carry the sender's epoch and echo the peer's.
-     - Model ``one_flow``, and its mutant that takes a repeated epoch as new. Suites ``rxc`` and ``oneway`` (only the processor's receive side lost, then a late restart copy). ``oneway`` fails: LOSSES also counts a restart the processor began (see the README's known issues).
+     - Model ``one_flow``, and its mutant that takes a repeated epoch as new. Suites ``rxc`` and ``oneway`` (only the processor's receive side lost, then a late restart copy), both passing on both SKUs in ``make tb-top`` since commit 2a0799a, where LOSSES counts only receive-clock losses.
    * - DR-14
      - serious
      - A 4,096-byte AES-256 record needs 23 µs, and a restarted link reserves again after about 15 µs, so a job started before the loss writes into the new egress ring. A stale key preparation can overwrite H of a newly installed key.
@@ -140,8 +140,8 @@ runs are ``make model`` and ``make model-mutants``, described in
    * - DR-24
      - moderate
      - LINK_STATUS has the epoch in bits 11:8, but ``reg_file`` gets only 8 bits of ``link_status``, so the epoch always reads zero.
-     - Widen ``link_status`` to 12 bits per link at the port of ``reg_file``, or add ``link_epoch``. Until then the bits read zero.
-     - ``reg_file`` testbench with a QSPI master (run record ``ooc_regs``) once the port exists. Every top-level suite checks bits 11:8.
+     - Each link reports its epoch in the upper four bits of its 8-bit ``link_status``, and ``reg_file`` places them in bits 11:8.
+     - Every top-level suite reads LINK_STATUS at its end and compares bits 11:8 with the epoch in the link header (``make tb-top``, all suites passing on both SKUs).
    * - DR-25
      - moderate
      - All bytes before a KEY_SWITCH have come back sealed when the processor sends the switch, so by the interface's wording its boundary is passed at once. The install is late, the engine keeps the boundary, and eight 1-byte spans of alternating content types then leave nine boundaries outstanding.

@@ -393,6 +393,22 @@ due first. Full records are served byte-fairly among flows, so a heavy flow
 cannot starve the others. The 4,096-byte cap keeps three chunks of 4,122
 bytes inside a 16 KiB egress ring, which covers the acknowledgement loop.
 
+The scheduler keeps every engine busy that has work. A record is eligible
+when it is full or due, its window and key are ready and its chunk fits
+``eg_free`` of its link. While an engine of a class can take a job and a
+record of that class is eligible, some engine of that class must take a
+job within 128 ``core_clk`` cycles. The bound is the dispatch path of the
+flow context. A row write reaches the full pick in 19 cycles (stages 9 to
+12 and the pick's 15), the link may have one dispatch in flight (24), the
+dispatch enters the holding queue in 2, waits up to 16 there (three
+requests ahead and a head that waits 13 for its row), passes stages 0 to 5
+in 6 and spends up to 31 in the key unit, which reads the key rows of one
+job at a time in 6 cycles with up to four jobs ahead. That is 98 cycles,
+and the rest of the 128 covers results and link events granted ahead of
+the dispatch. A link release walk goes ahead of every dispatch, so the
+bound does not run during a walk (up to ``2 x FLOWS`` cycles after a link
+goes down) or a reset.
+
 The flush is work-conserving. When a link's completed but unsent bytes
 (``eg_unsent``) fall below ``CUT_LOW`` (3,072 bytes), the scheduler cuts the
 open-window flow whose bytes have waited longest at once, so the

@@ -199,6 +199,49 @@ have come back and every register operation must have finished. Bytes that
 were pending across a restart are sent again by the model, so they must
 come back too.
 
+Work conservation
+^^^^^^^^^^^^^^^^^
+
+An assertion in ``tb_top.sv`` watches the engines in every suite. A class
+of engines (AES-GCM or ChaCha20-Poly1305) counts cycles in which one of its
+engines has ``job_ready`` high, none of them takes a job, and a record of
+that class is eligible. The suite fails when the count passes 128, the
+bound that the specification derives from the pipeline depths (see
+"Record policy and the flush bound"). ``+idle_bound=N`` changes it.
+
+What is eligible cannot be seen at the pins, so this check reads the flow
+context through hierarchical references, the only ones into the design
+below ``tlsr_top``:
+
+.. list-table:: Signals the work conservation check reads
+   :header-rows: 1
+
+   * - Signal
+     - Use
+   * - ``u_flow_ctrl.u_sched.full``
+     - the flows with a full record, as the last row write left them (window and key ready)
+   * - ``u_flow_ctrl.u_sched.head_due``, ``u_flow_ctrl.u_sched.head``
+     - the due head of each link and its flow
+   * - ``u_flow_ctrl.engines_free``
+     - forced low by ``+break_dispatch_us=T`` for 5 µs from T, to see the check fail
+   * - ``u_flow_ctrl.g_result[e].queue_count``, ``u_flow_ctrl.res_in_valid``
+     - depth of each result queue, for ``result_full``
+
+A full record counts when its flow's chunk fits ``eg_free`` of its link.
+The testbench takes the flow's largest chunk from its own settings: the
+record limit plus 26, or the longest span plus 26 when every span changes
+the content type. A due head counts only while it stays the same flow,
+because a head that can no longer be cut is popped by its first dispatch.
+The class of a flow is the suite of the key the model installed. Each rise
+of ``flows_down`` adds ``2 x FLOWS`` cycles in which nothing is counted,
+since a link release walk goes ahead of every dispatch, and a core or io
+reset does the same. Every suite prints the longest stretch it saw for
+each class and for each link's due head.
+
+The same block counts, for each engine, the cycles in which it holds a
+job whose result has not come back, which gives the busy share that the
+rate runs report.
+
 Suites
 ^^^^^^
 
@@ -312,6 +355,18 @@ times the model restarted each link and by how much LOSSES grew on each
    * - ``switch_late``
      - 3 flows of 200 one-byte spans, every span a new content type. Once every byte of flow 0 is back, it sends KEY_SWITCH, and its install follows 100 µs later, while 12 more one-byte spans wait for ring room.
      - The switch keeps its 2,048 bytes of ring room until a record after it is seen, so the flow never has more boundaries outstanding than the engine holds and never halts. The suite prints how many boundaries were outstanding when the install went in.
+   * - ``release_walk``
+     - 60 flows of 1,200 bytes in spans of 1 to 40 bytes, half of them changing the content type. RXC 1 stops for 2.1 µs three times, 80 µs apart.
+     - At each loss a record job of link 1 is in an engine, and results of links 0 and 2 come in within ``2 x FLOWS`` cycles of it, while the walk may run. FLOW_RECORDS and FLOW_BYTES of links 0 and 2 match the scoreboard.
+   * - ``result_full``
+     - 60 AES-128-GCM flows of 900 bytes in spans of 1 to 24 bytes, half of them changing the content type. Every 15 µs, twelve times, a frame of link 0 carries 200 WINDOW messages for flow 0, so the pipeline works on one row after another.
+     - A result arrives at a full result queue of its engine, or while five or more results wait in all (one entry per engine slot), and no result is lost: FLOW_RECORDS and FLOW_BYTES match for every flow. The suite prints the deepest queue of each engine.
+   * - ``dr15``
+     - Flows 0, 3, 6 and 9 of link 0 stage 16,384 bytes each behind shut windows, which open in one step. 3 µs later flow 12 sends one byte.
+     - The byte of flow 12 is sealed within 100 µs and its FLOW_LATE stays 0. FLOW_LATE of each staged flow is at least what the model saw sealed more than 102 µs after arrival (the engine stamps a byte at its span end, a little after our frame), and LATE_BYTES of link 0 is the sum of its flows' FLOW_LATE.
+   * - ``resume_running``
+     - 9 AES-256-GCM flows in spans of 512 to 4,096 bytes. When a record job of flow 0 of 512 bytes or more enters an engine, flow 0 gets RESUME at new numbers. It is installed again once it reads halted, and started at new numbers 150 µs after the install answers. Flow 1 gets RESUME at new numbers once all its bytes are back.
+     - The rule of the interface's "Flow binding and resume": flow 0 reads halted within 200 µs and LINK_HALTS of link 0 grows by 1, its records cut before the RESUME come back under the old numbers ahead of the new ones, every byte is sealed once, and INSTALL reads not busy only when no record of flow 0 is in an engine. Flow 1's next record carries its new sequence number.
 
 Every suite also fails when a record job carries the link's new epoch for a
 flow that has had no RESUME since its link's epoch moved, which is the
@@ -319,10 +374,12 @@ rule of the flow-state pipeline in the specification. Only
 ``dispatch_epoch`` aims at it.
 
 The reset suites find the end of each reset from ``core_rst``, ``io_rst``
-and ``rx_rst`` of ``tlsr_top``. Besides these the testbench reads only
-``eg_free``, ``ring_valid``, ``ring_ready``, ``ring_wr``, ``link_epoch``,
-``link_down`` (for the log only), ``job_valid``, ``job_ready``, ``job``,
-``res_valid`` and ``res``, all nets of ``tlsr_top`` itself. Every suite reports the
+and ``rx_rst`` of ``tlsr_top``. Besides these and the signals of the work
+conservation check the testbench reads only ``eg_free``, ``ring_valid``,
+``ring_ready``, ``ring_wr``, ``link_epoch``, ``link_down``,
+``flows_down``, ``slot_class``, ``slot_rst``, ``job_valid``,
+``job_ready``, ``job``, ``res_valid`` and ``res``, all nets of
+``tlsr_top`` itself. Every suite reports the
 worst wait of a byte to sealing and to its return, as described under
 "Rate runs", but only the rate runs check the flush bound, because the
 short suites close windows and cut links on purpose.
@@ -330,32 +387,60 @@ short suites close windows and cut links on purpose.
 Rate runs
 ^^^^^^^^^
 
-A suite named ``rate_MIX_RECORDS`` runs all 512 flows at full load for 1 ms
-after a 100 µs start, then drains. MIX is ``aes128``, ``aes256``,
-``chacha`` or ``mixed`` (the SKU's own set). RECORDS is ``1`` (spans of one
+A rate run drives all 512 flows at full load for 1 ms and then drains.
+The figures are taken from 100 µs after the traffic starts to 1 ms after
+it, 900 µs in all. In a suite named ``rate_MIX_RECORDS``, MIX is
+``aes128``, ``aes256``, ``chacha`` (SKU B only) or ``mixed``, the SKU's
+own suites assigned per flow in turn, and RECORDS is ``1`` (spans of one
 byte, each a new content type, so every record holds one byte), ``64``
-(LIMIT 64) or ``full``. ``rate_light`` is the flush case: flows 0 to 2,
-one on each link, send spans of 1,024 to 4,096 bytes at line rate, the
-other 509 flows send a span of 1 to 16 bytes on 2 % of their turns, and the
-processor reacts in 20 µs. For each link the run reports two figures over the
-measured millisecond: the wire busy time (bytes in frames plus the 12-byte
-gap after each, over all byte times) and the new stream, which counts only
-stream bytes taken in order for the first time, as a share of the 120.6
-MB/s that full frames carry (1,484 stream bytes in 1,538 byte times).
-Retransmissions raise the first figure but not the second, so only the
-second shows that the link is full of sealed records. Stream bytes count
-when their frame ends, so the second figure can pass 100 % by one frame,
-1.2 % of the millisecond. The run also reports
-LATE_BYTES of each link, the lowest ``eg_free`` of each link and two
-waits. A byte's wait to sealing runs from the end of the frame that first
-carried it to the engine's write of the last byte of its chunk into the
-egress ring, which the testbench sees on ``ring_valid`` and ``ring_wr`` of
-``tlsr_top`` (writes of an old epoch are left out). Its wait to return runs
-on to the end of the frame that brought the record back, so it also holds
-the egress queueing. A rate run fails when a link's new stream is below 95
-%, when LATE_BYTES is not zero, when a byte waits more than 100 µs to be
-sealed, or when no seal time was seen at all. Bytes that were pending
-across a restart have no bound and are left out.
+(LIMIT 64) or ``full`` (spans of 1 to 1,500 bytes, one content type). The
+other rate runs use the SKU's own suites:
+
+.. list-table:: Other rate runs
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Checks beyond the common ones
+   * - ``rate_random``
+     - Spans of 1 to 16,384 bytes, drawn log-uniform so that short and long ones both occur and sent in SPAN messages of at most 4,096 bytes. A new span changes the content type with a chance of 0.2. Each flow gets a LIMIT from 64 to 16,385. 400 µs in, every flow whose number is 5 modulo 32 (16 flows) takes a key update.
+     - Every switched flow seals a record under its new key.
+   * - ``rate_rxc_stop``
+     - RXC 0 stops for 50 µs 550 µs after the start.
+     - Links 1 and 2 are checked as usual over the whole window, and link 0 is not. Link 0 restarts once, LOSSES grows by 1 on link 0 only, and every byte of its flows comes back once.
+   * - ``rate_light``
+     - Flows 0 to 2, one on each link, send spans of 1,024 to 4,096 bytes at line rate. The other 509 flows send a span of 1 to 16 bytes on 2 % of their turns, and the processor reacts in 20 µs.
+     - The flush case of DR-2.
+   * - ``rate_fairness``
+     - Flows 0 to 2, one on each link, have open windows and always have bytes staged (spans of 1,024 to 4,096 bytes whenever their ring room allows). The other flows send a span of 1 to 16 bytes on 10 % of their turns.
+     - Every light byte is sealed within 100 µs, and each heavy flow takes the rest of its link, at least 50 % of the full-frame stream. The run prints the heavy and light shares of each link.
+   * - ``rate_keyupdate``
+     - The traffic of ``rate_mixed_full``. Every 150 µs, five times, four flows of each link install a new key and switch to it, 60 flows in all.
+     - Every switched flow seals a record under its new key. The run prints the worst wait of the other flows and of the switched ones, to compare with ``rate_mixed_full``.
+
+For each link a run reports two figures over the window: the wire busy
+time (bytes in frames plus the 12-byte gap after each, over all byte
+times) and the new stream, which counts only stream bytes taken in order
+for the first time, as a share of the 120.6 MB/s that full frames carry
+(1,484 stream bytes in 1,538 byte times). Retransmissions raise the first
+figure but not the second, so only the second shows that the link is full
+of sealed records. Stream bytes count when their frame ends, so the
+second figure can pass 100 % by one frame, 1.4 % of the window.
+
+The run also reports per link LATE_BYTES, the lowest ``eg_free`` and the
+worst wait of a byte to sealing, and per engine the share of the window's
+cycles in which it held a job. A byte's wait to sealing runs from the end
+of the frame that first carried it to the engine's write of the last byte
+of its chunk into the egress ring, which the testbench sees on
+``ring_valid`` and ``ring_wr`` of ``tlsr_top`` (writes of an old epoch are
+left out). Its wait to return runs on to the end of the frame that brought
+the record back, so it also holds the egress queueing.
+
+A rate run fails when a link's new stream is below 98 %, when LATE_BYTES
+of a link is not zero, when a byte waits more than 100 µs to be sealed,
+or when no seal time was seen at all. Bytes that were pending across a
+restart have no bound and are left out. The work conservation check runs
+as in every suite.
 
 Running it
 ^^^^^^^^^^
@@ -366,9 +451,9 @@ Running it
    * - Target
      - Runs
    * - ``make tb-top``
-     - every short suite on both SKUs, four at a time, and prints ``N passed, N failed``
+     - every short suite on both SKUs, ``TB_JOBS`` at a time (four by default), and prints ``N passed, N failed``
    * - ``make tb-rate``
-     - the rate runs, two at a time (``rate_chacha_1`` and ``rate_chacha_64`` on SKU B only)
+     - the rate runs, two at a time (the ``rate_chacha`` runs on SKU B only)
    * - ``make tb-long``
      - the race-prone directed suites (``stale_job``, ``dispatch_epoch``, ``restart_leave``, ``oneway``, ``loss_keyswitch``, ``install_tag``, ``result_queue``, ``update_lands_idle``, ``partials``, ``keyupdate_twice``) on seeds 2 to 9, both SKUs, about four minutes
    * - ``make tb-self``
@@ -418,6 +503,14 @@ its settings.
      - simulated time after which the suite fails
    * - ``+limit_resend=0``
      - leave out the LIMIT after RESUME, only to see ``limit_resend`` fail
+   * - ``+t_flush=N``
+     - T_FLUSH written before the traffic starts (the register's default otherwise)
+   * - ``+idle_bound=N``
+     - cycles the work conservation check allows, 128 by default
+   * - ``+break_dispatch_us=T``
+     - tell the scheduler for 5 µs from T that no engine is free, only to see the work conservation check fail
+   * - ``+tb_fault=NAME``
+     - a planted fault in one of the testbench's own checks, only to see it fail: ``late`` adds to the late bytes that ``dr15`` expects, ``rxc`` checks the stopped link of ``rate_rxc_stop`` like the others
    * - ``+verbose=1``
      - log steps, restarts, installs, engine epochs, go-backs and dropped frames
 
@@ -665,77 +758,395 @@ the testbench's own files.
 Last run
 ^^^^^^^^
 
-The last runs were made on 2026-12-25 at about 22:26 UTC from a clean
-worktree of commit 2a0799a: ``make tb-top`` as part of the CI command, and
-``make tb-rate`` beside it. ``make tb-long`` and ``make tb-self`` were last
-run at 21:22 UTC on commit 0eaf48a with uncommitted unit changes in the
-tree (72 passed on each SKU, ``oneway`` failing on all 8 seeds; 29 of 29
-self checks as expected).
+The runs below were made on 2026-12-26 between 09:58 and 10:10 UTC on the
+RTL of commit 590db67, with the testbench of this section (the work
+conservation check, the four directed suites ``release_walk``,
+``result_full``, ``dr15`` and ``resume_running``, and the rate runs) not
+yet committed. They ran two at a time on a shared machine, and two earlier
+runs of both targets on the same RTL gave the same figures. ``make
+tb-self`` then passed its 29 checks as expected on the same tree. ``make
+tb-long``, ``make tb-cover`` and the netlist run were not run.
 
-``make tb-top``: 56 of 56 suites passed, 28 on each SKU. ``oneway`` passes
-since the register file counts only receive-clock losses in LOSSES.
+``make tb-top``: 54 of 64 suites passed, 28 on SKU A and 26 on SKU B. The
+ten failures are listed in ``tests/known_failures.txt``.
 
-.. list-table:: ``make tb-rate`` on commit 2a0799a
+.. list-table:: Short suites that fail
    :header-rows: 1
 
    * - Suite
      - SKU
-     - New stream, % of 120.6 MB/s per link
-     - Late bytes per link
-     - Worst wait to sealing
+     - Cause
+   * - ``keyupdate_closed``
+     - A, B
+     - work conservation: no job for 134 cycles on SKU A and up to 1,177 on SKU B while the 100 closed-window flows take their switches
+   * - ``dispatch_epoch``, ``release_walk``
+     - B
+     - work conservation: a ChaCha20-Poly1305 full record waits 151 and 160 cycles behind AES-GCM records of its link
+   * - ``result_full``
+     - A, B
+     - case not reached: the deepest result queue holds 2 (SKU A) and 1 (SKU B) of 8, and at most 3 results wait in all
+   * - ``resume_running``
+     - A, B
+     - flow 0 does not read halted after a RESUME with a record in an engine
+   * - ``dr15``
+     - A, B
+     - DR-15 is not built: the byte of flow 12 waits 443.7 and 443.8 µs, and FLOW_LATE of flow 12 reads 1
+
+In the suites that pass, the longest idle stretch of the work conservation
+check is 20 to 100 cycles (``switch_late`` on SKU A). Three patterns
+exceed the bound. On SKU B a link has one dispatch in flight, and its full
+records are served in round robin whatever the engine class, so a
+ChaCha20-Poly1305 record can wait behind several AES-GCM records of the
+same link while both ChaCha20-Poly1305 engines could take a job. In
+``release_walk``, flow 35 of link 2 waited while flows 5, 11 and 14 of
+link 2 went to AES-GCM engines. The same fails ``rate_mixed_64`` (959
+cycles), ``rate_mixed_1`` (199) and ``rate_random`` (148) on SKU B. When
+many flows take their key switches at once, as in ``keyupdate_closed``, no
+job goes out for over 128 cycles on either SKU. In ``rate_light`` on SKU B
+a due head of link 1 waited 2,248 cycles with an AES-GCM engine free. Its
+log (``+verbose=1``) shows no job at all from 2,459.5 to 2,484.1 µs, while
+slots 1, 3 and 4 were idle. Slot 2 took a 4,096-byte record of flow 0 at
+the start of the gap, and the first job after the gap goes to slot 2
+again, followed within 0.4 µs by jobs for every other slot. We think a job
+chosen for slot 2 waited at the head of the key unit's job queue until
+slot 2 could take another job, and held every job behind it for 24.6 µs.
+The due head of link 2 in ``rate_fairness`` on SKU B, which waited 872
+cycles, belongs to a heavy flow with records of the same size and may have
+the same cause.
+
+.. list-table:: ``make tb-rate`` on 590db67 with the testbench of this section
+   :header-rows: 1
+
+   * - Run
+     - SKU
+     - New stream, % of 120.6 MB/s, links 0 to 2
+     - LATE_BYTES, links 0 to 2
+     - Worst wait to sealing, µs, links 0 to 2
+     - Lowest ``eg_free``, bytes, links 0 to 2
+     - Busy share of engines 0 to 4, %
+     - Longest idle stretch, cycles
      - Result
+   * - ``rate_aes128_1``
+     - A
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 232.3, 224.7, 216.4
+     - 9, 7, 10
+     - 78.0, 78.0, 78.1, 78.0, 78.0
+     - 43
+     - fail (wait over 100 µs)
+   * - ``rate_aes128_1``
+     - B
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 215.6, 217.8, 215.7
+     - 17, 17, 16
+     - 77.2, 77.3, 77.3, 0.0, 0.0
+     - 46
+     - fail (wait over 100 µs)
+   * - ``rate_aes128_64``
+     - A
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 38.1, 38.1, 38.1
+     - 4, 0, 6
+     - 62.4, 62.3, 62.3, 62.0, 62.6
+     - 80
+     - pass
+   * - ``rate_aes128_64``
+     - B
+     - 101.2, 99.8, 99.8
+     - 0, 0, 0
+     - 38.0, 39.5, 38.3
+     - 13, 0, 8
+     - 75.8, 76.0, 75.9, 0.0, 0.0
+     - 60
+     - pass
+   * - ``rate_aes128_full``
+     - A
+     - 99.7, 98.1, 99.4
+     - 0, 0, 0
+     - 19.8, 22.9, 23.8
+     - 6,742, 6,163, 5,892
+     - 48.4, 46.8, 46.4, 49.9, 51.4
+     - 21
+     - pass
+   * - ``rate_aes128_full``
+     - B
+     - 100.2, 99.5, 99.3
+     - 0, 0, 0
+     - 20.3, 22.0, 22.2
+     - 6,836, 6,055, 5,702
+     - 79.0, 77.4, 77.8, 0.0, 0.0
+     - 33
+     - pass
    * - ``rate_aes256_1``
      - A
      - 99.8, 99.8, 99.8
-     - 4, 13, 0
-     - 235.2 µs
-     - fail (late bytes)
+     - 0, 0, 0
+     - 220.8, 218.0, 199.4
+     - 11, 10, 9
+     - 78.5, 78.4, 78.3, 78.4, 78.4
+     - 43
+     - fail (wait over 100 µs)
    * - ``rate_aes256_1``
      - B
-     - 99.5, 99.5, 99.7
-     - 1,162, 1,855, 1,440
-     - 355.3 µs
-     - fail (late bytes)
+     - 99.0, 100.1, 99.8
+     - 833, 1,188, 554
+     - 320.9, 330.8, 313.7
+     - 2,138, 1,143, 2,499
+     - 96.0, 96.0, 96.0, 0.0, 0.0
+     - 57
+     - fail (LATE_BYTES, wait over 100 µs)
+   * - ``rate_aes256_64``
+     - A
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 38.2, 38.0, 38.1
+     - 4, 0, 12
+     - 63.3, 63.4, 63.5, 63.6, 63.4
+     - 62
+     - pass
+   * - ``rate_aes256_64``
+     - B
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 39.1, 37.0, 38.0
+     - 4, 16, 2
+     - 81.2, 81.4, 81.4, 0.0, 0.0
+     - 63
+     - pass
+   * - ``rate_aes256_full``
+     - A
+     - 99.7, 98.1, 99.4
+     - 0, 0, 0
+     - 19.8, 22.9, 23.6
+     - 6,742, 6,163, 5,892
+     - 50.2, 47.0, 49.5, 48.5, 48.1
+     - 21
+     - pass
+   * - ``rate_aes256_full``
+     - B
+     - 99.7, 98.4, 98.2
+     - 0, 0, 0
+     - 20.0, 19.4, 23.2
+     - 6,742, 6,417, 5,997
+     - 77.0, 79.7, 76.9, 0.0, 0.0
+     - 33
+     - pass
    * - ``rate_chacha_1``
      - B
-     - 78.6, 78.5, 78.9
-     - 4,184, 4,174, 4,175
-     - 554.2 µs
-     - fail (rate and late bytes)
-   * - ``rate_aes256_64``
-     - A, B
-     - 99.8 on every link
-     - 0
-     - 38.1 µs, 41.7 µs
-     - pass
+     - 99.3, 98.1, 99.5
+     - 3,558, 3,697, 1,565
+     - 408.4, 418.0, 331.6
+     - 477, 753, 2,818
+     - 0.0, 0.0, 0.0, 98.9, 98.9
+     - 57
+     - fail (LATE_BYTES, wait over 100 µs)
    * - ``rate_chacha_64``
      - B
-     - 99.8 on every link
-     - 0
-     - 47.4 µs
+     - 99.8, 99.8, 99.6
+     - 0, 0, 0
+     - 48.8, 43.2, 42.8
+     - 2, 15, 19
+     - 0.0, 0.0, 0.0, 83.8, 84.0
+     - 49
+     - pass
+   * - ``rate_chacha_full``
+     - B
+     - 99.1, 99.1, 98.4
+     - 0, 0, 0
+     - 32.6, 32.9, 33.1
+     - 6,125, 5,987, 5,476
+     - 0.0, 0.0, 0.0, 97.0, 96.3
+     - 21
+     - pass
+   * - ``rate_mixed_1``
+     - A
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 232.8, 232.6, 224.6
+     - 10, 9, 12
+     - 77.7, 77.7, 77.7, 77.7, 77.7
+     - 44
+     - fail (wait over 100 µs)
+   * - ``rate_mixed_1``
+     - B
+     - 99.8, 99.8, 101.2
+     - 0, 0, 0
+     - 220.2, 221.2, 221.4
+     - 12, 5, 16
+     - 89.0, 86.2, 75.3, 90.6, 77.7
+     - 199
+     - fail (work conservation, wait)
+   * - ``rate_mixed_64``
+     - A
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 38.2, 38.0, 38.7
+     - 4, 15, 8
+     - 62.0, 62.3, 62.4, 62.2, 62.1
+     - 66
+     - pass
+   * - ``rate_mixed_64``
+     - B
+     - 101.2, 99.8, 99.8
+     - 0, 0, 0
+     - 40.2, 39.6, 38.5
+     - 4, 2, 1
+     - 63.1, 59.8, 53.5, 49.4, 28.6
+     - 959
+     - fail (work conservation)
+   * - ``rate_mixed_full``
+     - A
+     - 99.7, 98.1, 99.4
+     - 0, 0, 0
+     - 19.8, 22.9, 23.6
+     - 6,742, 6,163, 5,892
+     - 47.8, 46.6, 48.0, 48.2, 52.4
+     - 21
      - pass
    * - ``rate_mixed_full``
-     - A, B
-     - 98.3 to 99.9
-     - 0
-     - 25.7 µs, 20.8 µs
+     - B
+     - 98.6, 98.7, 99.6
+     - 0, 0, 0
+     - 20.8, 20.1, 19.3
+     - 6,399, 6,183, 6,543
+     - 64.1, 53.9, 45.0, 52.1, 23.9
+     - 30
+     - pass
+   * - ``rate_random``
+     - A
+     - 99.5, 98.8, 99.7
+     - 0, 0, 0
+     - 53.2, 43.9, 38.9
+     - 2,508, 1,749, 2,037
+     - 48.9, 46.7, 53.5, 52.4, 44.9
+     - 57
+     - pass
+   * - ``rate_random``
+     - B
+     - 99.7, 100.6, 99.6
+     - 0, 0, 0
+     - 44.4, 46.5, 44.7
+     - 2,784, 2,258, 3,106
+     - 60.6, 47.4, 47.3, 53.5, 19.3
+     - 148
+     - fail (work conservation)
+   * - ``rate_rxc_stop``
+     - A
+     - 88.4, 98.1, 99.4
+     - 0, 0, 0
+     - 19.3, 22.9, 23.5
+     - 0, 6,163, 5,892
+     - 45.9, 47.7, 49.0, 43.1, 49.5
+     - 25
+     - pass
+   * - ``rate_rxc_stop``
+     - B
+     - 88.1, 98.7, 99.6
+     - 0, 0, 0
+     - 20.8, 20.1, 19.4
+     - 0, 6,183, 6,543
+     - 64.0, 53.1, 43.4, 49.9, 20.5
+     - 33
      - pass
    * - ``rate_light``
-     - A, B
-     - 98.9 to 100.2
-     - 0
-     - 70.7 µs, 77.6 µs
+     - A
+     - 98.4, 99.4, 99.4
+     - 0, 0, 0
+     - 78.5, 72.1, 75.7
+     - 12, 1, 18
+     - 60.2, 62.4, 64.7, 56.6, 63.6
+     - 34
+     - pass
+   * - ``rate_light``
+     - B
+     - 99.7, 100.2, 98.9
+     - 0, 0, 0
+     - 71.0, 82.3, 79.1
+     - 746, 4, 730
+     - 83.9, 70.8, 73.2, 41.8, 17.4
+     - 2248
+     - fail (work conservation)
+   * - ``rate_fairness``
+     - A
+     - 99.4, 98.6, 100.5
+     - 0, 0, 0
+     - 74.7, 60.0, 68.6
+     - 13, 5, 6
+     - 57.4, 63.7, 57.5, 56.0, 54.9
+     - 27
+     - pass
+   * - ``rate_fairness``
+     - B
+     - 98.6, 101.0, 99.6
+     - 0, 0, 0
+     - 71.4, 88.4, 73.2
+     - 4, 0, 21
+     - 80.8, 74.5, 67.7, 47.0, 21.3
+     - 872
+     - fail (work conservation)
+   * - ``rate_keyupdate``
+     - A
+     - 99.7, 98.1, 99.4
+     - 0, 0, 0
+     - 29.2, 23.6, 39.7
+     - 6,742, 6,163, 5,830
+     - 49.4, 49.1, 46.3, 50.1, 48.3
+     - 30
+     - pass
+   * - ``rate_keyupdate``
+     - B
+     - 98.6, 98.7, 99.6
+     - 0, 0, 0
+     - 22.5, 27.0, 38.2
+     - 6,053, 6,183, 6,543
+     - 65.1, 53.1, 44.8, 52.7, 23.5
+     - 31
      - pass
 
-After commit 2a0799a the ChaCha20-Poly1305 slots stopped passing their
-core's job ready straight to the flow context. ``rate_chacha_1`` on SKU B
-then reached 98.7, 99.9 and 98.9 % with 3,068, 3,042 and 3,604 late bytes
-and a worst wait of 405.5 µs, and ``rate_aes256_1`` on SKU B gave the same
-figures as above. Both still fail on late bytes.
+The 1-byte runs fail on the flush bound on both SKUs, as the README's
+known issues say. On SKU A, and in ``rate_aes128_1`` and ``rate_mixed_1``
+on SKU B, LATE_BYTES reads 0 on every link while bytes wait up to 232.8 µs
+from their frame to sealing. The engine stamps a byte when its span ends,
+and we think the bytes spend that time in the link's 8 KiB stream buffer,
+which holds about 1,170 one-byte spans, or 262 µs of records at line rate,
+before they are staged. The counter then never sees the wait, so it can
+miss late bytes, and the testbench's own wait check is what fails these
+runs. No run fell below 98 % on a link it checks. The lowest free egress
+ring space is 0 to 21 bytes in the 64-byte runs, in ``rate_fairness`` and
+in the 1-byte runs other than ``rate_aes256_1`` and ``rate_chacha_1`` on
+SKU B (477 to 2,818 bytes, where the engines are 96 to 99 % busy), so the
+rings bound those runs (DR-10).
 
-The lowest free egress ring space was 0 to 41 bytes on every link in these
-runs, so the rings, not the engines, bound the 64-byte and 1-byte runs
-(DR-10). The three failures stay listed as misses in the README.
+.. list-table:: Key switches under load and fairness, from the same runs
+   :header-rows: 1
+
+   * - Figure
+     - SKU A
+     - SKU B
+   * - ``rate_keyupdate``: new stream of links 0 to 2, %
+     - 99.7, 98.1, 99.4
+     - 98.6, 98.7, 99.6
+   * - ``rate_mixed_full`` (the same traffic without switches): new stream, %
+     - 99.7, 98.1, 99.4
+     - 98.6, 98.7, 99.6
+   * - ``rate_keyupdate``: worst wait of the other flows, of the 60 switched flows
+     - 23.6 µs, 39.7 µs
+     - 20.8 µs, 38.2 µs
+   * - ``rate_mixed_full``: worst wait
+     - 23.6 µs
+     - 20.8 µs
+   * - ``rate_fairness``: heavy flow of links 0 to 2, % of the full-frame stream
+     - 67.5, 73.2, 69.3
+     - 71.9, 72.6, 67.4
+   * - ``rate_fairness``: light flows of links 0 to 2, %
+     - 31.2, 25.3, 32.4
+     - 27.9, 31.1, 32.2
+   * - ``rate_fairness``: worst wait of a light byte
+     - 74.7 µs
+     - 70.2 µs
 
 .. list-table:: Figures of the directed suites in the last run
    :header-rows: 1
@@ -746,8 +1157,8 @@ runs, so the rings, not the engines, bound the 64-byte and 1-byte runs
      - SKU B
    * - ``keyupdate_closed``
      - worst wait of a flow 0 byte to sealing
-     - 12.4 µs
-     - 12.3 µs
+     - 12.9 µs
+     - 12.5 µs
    * - ``partials``
      - partials on the busiest slot, worst wait from the window update
      - 2, 50.8 µs
@@ -758,8 +1169,8 @@ runs, so the rings, not the engines, bound the 64-byte and 1-byte runs
      - 6.6 µs
    * - ``result_queue``
      - cycles with more than one result (most in one cycle)
-     - 23 (2)
-     - 24 (2)
+     - 20 (2)
+     - 16 (2)
    * - ``install_tag``
      - key preparations of flow 0
      - 19
@@ -767,7 +1178,7 @@ runs, so the rings, not the engines, bound the 64-byte and 1-byte runs
    * - ``loss_keyswitch``
      - records sealed again, switches sent again
      - 10, 3
-     - 11, 3
+     - 10, 3
    * - ``keyupdate_twice``
      - PENDING_BUSY answers
      - 14
@@ -778,12 +1189,24 @@ runs, so the rings, not the engines, bound the 64-byte and 1-byte runs
      - 1
    * - ``dispatch_epoch``
      - jobs of an old epoch at dispatch, results of an old epoch
-     - 1, 7
-     - 1, 11
+     - 0, 7
+     - 2, 9
    * - ``switch_late``
      - boundaries outstanding when the install went in
      - 7
      - 7
+   * - ``release_walk``
+     - record jobs of link 1 in engines at the three losses, results during the walks (of other links)
+     - 2, 3, 3; 70 (60)
+     - 3, 3, 2; 80 (71)
+   * - ``result_full``
+     - deepest result queue of any engine (of 8), most results waiting in all
+     - 2, 3
+     - 1, 3
+   * - ``dr15``
+     - wait of flow 12's byte, LATE_BYTES of link 0, bytes we saw late, bytes released beyond E_MAX
+     - 443.7 µs, 65,537, 62,705, 57,344
+     - 443.8 µs, 65,537, 62,705, 57,344
 
 Earlier runs the same evening against older snapshots of the RTL found two
 faults that the snapshot above no longer has. At 20:50 UTC (commit
@@ -810,6 +1233,37 @@ check of ``install_tag``, the flush bounds of ``keyupdate_closed`` and
 ``partials``, the window check of ``window_hang`` and the boundary count of
 ``switch_late`` have not been seen to fail.
 
+The checks added with this section were seen to fail as follows, on SKU A
+unless a SKU is named.
+
+.. list-table:: New checks and how they were seen to fail
+   :header-rows: 1
+
+   * - Check
+     - Run that fails it
+   * - work conservation, due head
+     - ``smoke`` with ``+break_dispatch_us=70``: the due heads of links 0 and 2 waited 129 cycles (739 at most), then the suite passed its other checks
+   * - work conservation, full record
+     - ``rate_aes256_64`` with ``+break_dispatch_us=2100``: AES-GCM engines took no job for 129 cycles beside a full record of flow 119. The failures on the RTL in the tables above fail it too.
+   * - new stream at 98 %
+     - ``rate_rxc_stop`` with ``+tb_fault=rxc``, which checks the stopped link too (88.4 %). No run on the RTL fell below 98 %.
+   * - LATE_BYTES and the flush bound of the rate runs
+     - the 1-byte runs on the RTL, and ``rate_fairness`` with ``+t_flush=31250`` (200 µs): 3,438 and 1,103 late bytes, waits up to 138.8 µs
+   * - heavy flow takes the rest (``rate_fairness``)
+     - ``+span_max=1500``, which makes the light flows take 81 to 85 % of each link, leaving the heavy flows 12.6 to 20.0 %
+   * - switched flow shows its new key (``rate_keyupdate``, ``rate_random``)
+     - the first version of both runs, in which a flow stopped sending right after its switch, so no record after it came back (60 and 16 flows)
+   * - ``release_walk``, case reached
+     - ``+flows=3 +bytes=300``: no record of link 1 in an engine at any loss and no result during a walk
+   * - ``result_full``, case reached
+     - fails on the RTL
+   * - ``dr15``, flush bound and FLOW_LATE of flow 12
+     - fail on the RTL
+   * - ``dr15``, FLOW_LATE never below what we saw late
+     - ``+tb_fault=late``, which adds to the bytes we saw late
+   * - ``resume_running``, flow halted
+     - fails on the RTL. Its checks of INSTALL busy, of LINK_HALTS and of the order of old and new records have not run, because the flow never halts.
+
 Design review coverage
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -819,7 +1273,7 @@ Design review coverage
    * - Row
      - Suite or run
    * - DR-1
-     - ``rate_chacha_1`` and ``rate_aes256_1`` (``make tb-rate``)
+     - the ``rate_*_1`` runs (``make tb-rate``)
    * - DR-2
      - ``rate_light`` (``make tb-rate``)
    * - DR-3
@@ -843,11 +1297,11 @@ Design review coverage
    * - DR-14
      - ``stale_job``
    * - DR-15
-     - none yet
+     - ``dr15``
    * - DR-16
      - ``keyswitch`` (flow 1) and ``keyupdate_twice``
    * - DR-17
-     - ``rate_aes256_1`` and ``rate_chacha_1``
+     - the ``rate_*_1`` runs
    * - DR-18
      - ``restart_leave``
    * - DR-19
@@ -857,7 +1311,7 @@ Design review coverage
    * - DR-21
      - ``install_tag``
    * - DR-22
-     - ``result_queue``
+     - ``result_queue``, and ``result_full``, which does not reach a full queue
    * - DR-23
      - ``dispatch_epoch``, and the job epoch check in every suite
    * - DR-24
@@ -884,8 +1338,17 @@ Limits
 
 The drift suite is only checked against the RTL, because the stand-in runs
 every link at the same rate. Pin timing is not checked, since the I/O
-cells are behavioural. DR-15 has no suite yet, and DR-11 is
-covered only by a directed case, not under the load of ``rate_light``.
-``span_pairs`` sends 2,000 one-byte spans per flow rather than the 16,384
-of its model case, so a lost grant would show as bytes never returned
-rather than as a halt. The rate runs were not run for this revision.
+cells are behavioural. DR-11 is covered only by a directed case, not
+under the load of ``rate_light``. ``span_pairs`` sends 2,000 one-byte
+spans per flow rather than the 16,384 of its model case, so a lost grant
+would show as bytes never returned rather than as a halt.
+
+The work conservation check depends on names inside ``flow_ctrl`` and
+``ctrl_sched``, so a change there can stop the testbench from building. It
+sees eligibility through the scheduler's own bitmap and due heads, so a
+flow that the scheduler wrongly leaves out of both goes unseen, and its
+egress test uses the largest chunk a flow can need, so a smaller record
+that would fit is not counted. ``result_full`` has not reached a full
+result queue, so the path of a result that meets one is still untested,
+and the INSTALL and ordering checks of ``resume_running`` wait for an RTL
+that halts the flow.

@@ -49,6 +49,8 @@ void tb_init(int sku, int flow_count) {
   s.time_limit_ps = int64_t(number("limit_us", double(s.time_limit_ps) / tb::kUs) * tb::kUs);
   s.limit_resend = number("limit_resend", 1) != 0;
   s.retx_cycles = int(number("retx_cycles", 0));
+  s.t_flush = int(number("t_flush", s.t_flush));
+  s.fault = plusarg("tb_fault", "");
   std::printf("suite %s, SKU %c, %d flows of %d, seed %llu\n", suite.c_str(), sku ? 'B' : 'A',
               s.flows, flow_count, (unsigned long long)seed);
   world = new tb::World(s);
@@ -93,7 +95,7 @@ void tb_qspi_done(long long now) {
 
 int tb_poll(long long now) {
   int result = script->poll(now);
-  return result | (script->measuring() ? 4 : 0);
+  return result | (script->measuring() ? 4 : 0) | (world->links[0].in_window(now) ? 8 : 0);
 }
 
 void tb_reset_ended(int domain, long long now) {
@@ -133,7 +135,47 @@ void tb_epoch(int link, int epoch, long long now) {
 
 void tb_link_down(int link, int level, long long now) {
   world->run_pending(now);
-  world->note("link %d: link_down %s", link, level ? "raised" : "released");
+  world->link_down_changed(link, level);
+}
+
+int tb_flow_class(int flow) { return world->flow_class(flow); }
+
+int tb_chunk_bound(int flow) { return world->chunk_bound(flow); }
+
+void tb_idle(int kind, int index, int flow, int cycles, long long now) {
+  world->run_pending(now);
+  if (kind == 0)
+    world->error("%s engines took no job for %d cycles while able to and flow %d had a full "
+                 "record", index ? "ChaCha20-Poly1305" : "AES-GCM", cycles, flow);
+  else
+    world->error("link %d: due flow %d waited %d cycles while an engine of its class could "
+                 "take it", index, flow, cycles);
+}
+
+void tb_idle_worst(int index, int cycles) {
+  static const char* names[5] = {"AES-GCM full", "ChaCha20-Poly1305 full", "link 0 due",
+                                 "link 1 due", "link 2 due"};
+  std::printf("work conservation: %s, longest idle stretch %d cycles\n", names[index], cycles);
+}
+
+void tb_engine_busy(int slot, long long busy, long long cycles) {
+  std::printf("engine %d: busy %.1f %% of %lld cycles\n", slot,
+              cycles ? 100.0 * double(busy) / double(cycles) : 0.0, cycles);
+}
+
+// slot 5 stands for the five queues together
+void tb_result_queue(int slot, int deepest, int depth, int full_meets) {
+  if (slot == 5) {
+    world->queue_total_deepest = deepest;
+    world->queue_total_meets = full_meets;
+    return;
+  }
+  world->queue_deepest[slot] = deepest;
+  world->queue_depth = depth;
+  world->queue_full_meets = 0;
+  static int meets[5];
+  meets[slot] = full_meets;
+  for (int e = 0; e < 5; e++) world->queue_full_meets += meets[e];
 }
 
 void tb_ring_low(int link, int bytes) {

@@ -458,7 +458,7 @@ bool Link::generate_for(Flow& f) {
     f.state = Flow::State::Running;
     f.resend_run = 0;
     f.resend_offset = 0;
-    f.boundaries.push_back({f.returned, f.seen_records});
+    if (f.resume_boundary) f.boundaries.push_back({f.returned, f.seen_records});
     message(m);
     return true;
   }
@@ -529,15 +529,28 @@ bool Link::generate_for(Flow& f) {
   if (f.budget == 0) return false;
   bool heavy = f.id < s.heavy_flows;
   if (s.heavy_flows && !heavy && !rng_.chance(s.light_chance)) return false;
+  // A big span is drawn log-uniform and goes out in messages of at most
+  // 4,096 bytes, all of its content type.
+  if (s.big_spans && f.span_left == 0)
+    f.span_left = uint64_t(std::lround(std::exp(double(rng_.next() >> 11) * 0x1.0p-53 *
+                                                std::log(16384.0))));
   int ctype = f.ctype;
-  if (rng_.chance(s.ctype_change)) ctype = ctype == 0x17 ? 0x16 : 0x17;
+  bool fresh = !s.big_spans || f.last_ctype < 0 || f.span_fresh;
+  if (fresh && rng_.chance(s.ctype_change)) ctype = ctype == 0x17 ? 0x16 : 0x17;
   bool boundary = f.last_ctype >= 0 && ctype != f.last_ctype;
   int limit = room - (boundary ? kBoundaryCharge : 0);
-  int length = heavy ? rng_.range(1024, 4096) : rng_.range(s.span_min, s.span_max);
+  int length = s.big_spans ? int(std::min<uint64_t>(f.span_left, 4096))
+               : heavy     ? rng_.range(1024, 4096)
+                           : rng_.range(s.span_min, s.span_max);
   length = int(std::min<uint64_t>({uint64_t(length), 4096, f.budget}));
+  int whole = length;
   if (length > limit) length = limit;
-  int least = heavy ? 1024 : s.span_min;
+  int least = heavy ? 1024 : s.big_spans ? std::min(whole, 1024) : s.span_min;
   if (length < 1 || (length < least && uint64_t(length) < f.budget)) return false;
+  if (s.big_spans) {
+    f.span_left -= uint64_t(length);
+    f.span_fresh = f.span_left == 0;
+  }
 
   if (boundary) f.boundaries.push_back({f.generated, f.seen_records});
   m = {0x01};
@@ -606,7 +619,7 @@ void World::run_pending(int64_t time) {
   }
 }
 
-tlsr::Suite World::pick_suite(int flow) {
+tlsr::Suite World::pick_suite(int flow) const {
   int mask = settings.suites_mask ? settings.suites_mask : (settings.sku ? 7 : 3);
   std::vector<tlsr::Suite> list;
   if (mask & 1) list.push_back(tlsr::Suite::Aes128Gcm);
@@ -924,8 +937,14 @@ void World::check_chunk(int link, const std::vector<uint8_t>& chunk, int64_t sea
       f.worst_wait_ps = std::max(f.worst_wait_ps, now - r.arrived_ps);
       worst_wait_ps = std::max(worst_wait_ps, now - r.arrived_ps);
       if (sealed_ps >= 0) {
-        worst_seal_wait_ps = std::max(worst_seal_wait_ps, sealed_ps - r.arrived_ps);
-        f.worst_seal_ps = std::max(f.worst_seal_ps, sealed_ps - r.arrived_ps);
+        int64_t wait = sealed_ps - r.arrived_ps;
+        worst_seal_wait_ps = std::max(worst_seal_wait_ps, wait);
+        f.worst_seal_ps = std::max(f.worst_seal_ps, wait);
+        Link& l = links[size_t(link)];
+        l.worst_seal_ps = std::max(l.worst_seal_ps, wait);
+        // The engine stamps a byte when its span ends, a little after our
+        // frame, so only a byte late by more than that margin must count.
+        if (wait > 102 * kUs) f.late_bytes += take;
       }
     }
     r.length -= take;
@@ -946,6 +965,13 @@ void World::check_chunk(int link, const std::vector<uint8_t>& chunk, int64_t sea
   f.returned += length;
   f.records++;
   bytes_checked += length;
+  Link& carrier = links[size_t(link)];
+  if (carrier.in_window(now)) {
+    if (f.id < settings.heavy_flows)
+      carrier.heavy_bytes += chunk.size();
+    else
+      carrier.light_bytes += chunk.size();
+  }
 
   uint64_t returned = f.returned;
   later(settings.reaction_ps, [this, id, returned, end]() {
@@ -968,6 +994,10 @@ void World::job(int slot, int flow, int link, bool prep, int epoch, int link_epo
   Flow& f = flows[size_t(flow)];
   note("slot %d: %s job for flow %d, %d bytes, epoch %d", slot, prep ? "key preparation" : "record",
        flow, length, epoch);
+  if (!prep) {
+    jobs_out[link]++;
+    f.records_out++;
+  }
   if (prep) {
     preps++;
     f.preps++;
@@ -992,13 +1022,51 @@ void World::result(int slot, int flow, bool prep, int epoch) {
   if (flow < 0 || flow >= settings.flow_count) return;
   note("slot %d: %s result for flow %d, epoch %d", slot, prep ? "key preparation" : "record", flow,
        epoch);
+  // a walk takes up to two cycles of 6.4 ns a flow
+  int64_t walk_ps = 2 * int64_t(settings.flow_count) * 6400;
+  for (int l = 0; l < kLinks; l++)
+    if (down_rise_ps[l] >= 0 && now - down_rise_ps[l] <= walk_ps) {
+      results_in_walk++;
+      if (flows[size_t(flow)].link != l) walk_results_other++;
+    }
   if (!prep) {
+    int& out = jobs_out[flows[size_t(flow)].link];
+    if (out > 0) out--;
+    if (flows[size_t(flow)].records_out > 0) flows[size_t(flow)].records_out--;
     if (epoch != engine_epoch[flows[size_t(flow)].link]) stale_results++;
     return;
   }
   Flow& f = flows[size_t(flow)];
   if (f.preps_out > 0 && --f.preps_out == 0) f.prep_out_since = -1;
   f.prep_returned_ps = now;
+}
+
+void World::link_down_changed(int link, int level) {
+  note("link %d: link_down %s, %d record jobs in engines", link, level ? "raised" : "released",
+       jobs_out[link]);
+  // the rises while the links first come up are left out
+  if (level && jobs > 0) {
+    down_rise_ps[link] = now;
+    jobs_at_loss.push_back(jobs_out[link]);
+    jobs_out[link] = 0;
+  }
+}
+
+int World::flow_class(int flow) const {
+  const Flow& f = flows[size_t(flow)];
+  if (!f.used) return -1;
+  tlsr::Suite suite = f.active_valid ? f.active.suite : pick_suite(flow);
+  return suite == tlsr::Suite::Chacha20Poly1305 ? 1 : 0;
+}
+
+// Largest chunk the flow's next record can need. When every span changes
+// the content type, a record is no longer than a span.
+int World::chunk_bound(int flow) const {
+  const Flow& f = flows[size_t(flow)];
+  int content = f.record_max();
+  if (settings.ctype_change >= 1.0 && !settings.big_spans && f.id >= settings.heavy_flows)
+    content = std::min(content, settings.span_max);
+  return content + 26;
 }
 
 void World::epoch_moved(int link, int epoch) {

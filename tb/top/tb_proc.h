@@ -72,6 +72,9 @@ struct Settings {
   int heavy_flows = 0;         // flows 0 to n-1 send spans of 1,024 to 4,096 bytes
   double light_chance = 1.0;   // chance that any other flow sends when its turn comes
   bool limit_resend = true;    // LIMIT after every RESUME, off only to see its check fail
+  bool big_spans = false;      // spans of 1 to 16,384 bytes, log-uniform, sent in messages of 4,096
+  int t_flush = 0;             // T_FLUSH written before the traffic starts, 0 keeps the default
+  std::string fault;           // a planted fault of the testbench's own checks
   int verbose = 0;
 };
 
@@ -111,7 +114,9 @@ struct Flow {
     seq = 0;
     active = written_valid[generation] ? written[generation] : keys[generation];
     active_valid = written_valid[generation] || key_valid[generation];
+    switches_taken++;
   }
+  int switches_taken = 0;
   int key_serial = 0;
 
   // what the engine must do next
@@ -152,6 +157,10 @@ struct Flow {
   bool switch_sent = false;
   int64_t worst_wait_ps = 0;
   int64_t worst_seal_ps = 0;
+  uint64_t late_bytes = 0;     // bytes we saw sealed more than 100 us after arrival
+  uint64_t span_left = 0;      // rest of a big span not yet sent
+  bool span_fresh = false;     // the last big span is complete
+  bool resume_boundary = true; // count a boundary at the first span after RESUME
   int64_t resume_sent_ps = -1;
   int ctype = 0x17;
 
@@ -160,6 +169,7 @@ struct Flow {
   int preps_out = 0;
   int64_t prep_out_since = -1;
   int64_t prep_returned_ps = -1;
+  int records_out = 0;         // record jobs in engines
 };
 
 enum class QspiKind { Write, Read, Install };
@@ -220,6 +230,9 @@ class Link {
            gobacks = 0, restarts = 0, chunks = 0, tx_busy = 0, rx_busy = 0, rx_cycles = 0,
            tx_cycles = 0, rx_stream = 0, peer_epochs = 0, ups = 0, rx_blocked = 0;
   int64_t worst_shut_ps = 0;   // longest time with stream queued and no window
+  int64_t worst_seal_ps = 0;   // worst wait of a byte of this link to sealing
+  uint64_t heavy_bytes = 0, light_bytes = 0;   // chunk bytes received in the window
+  bool in_window(int64_t t) const { return measure_from > 0 && t >= measure_from && t < measure_until; }
   int64_t measure_from = 0, measure_until = INT64_MAX;
 
  private:
@@ -318,7 +331,7 @@ class World {
 
   // keys
   tlsr::Key make_key(int flow, int serial, tlsr::Suite suite);
-  tlsr::Suite pick_suite(int flow);
+  tlsr::Suite pick_suite(int flow) const;
   void install(int flow, int gen, int expect, std::function<void(int)> done = nullptr,
                bool new_key = false, bool front = false);
   void install_update(int flow, int gen, int expect, std::function<void(int)> done = nullptr,
@@ -358,6 +371,20 @@ class World {
   int epoch_moves[kLinks] = {};
   int engine_epoch[kLinks] = {};
   uint64_t stale_results = 0;   // record results of an epoch older than the link's
+
+  // release walks: jobs in engines when a link went down, and results that
+  // came in while its walk could still run
+  void link_down_changed(int link, int level);
+  int64_t down_rise_ps[kLinks] = {-1, -1, -1};
+  int jobs_out[kLinks] = {};
+  std::vector<int> jobs_at_loss;
+  uint64_t results_in_walk = 0, walk_results_other = 0;
+
+  // work conservation and the result queues, from tb_top
+  int flow_class(int flow) const;
+  int chunk_bound(int flow) const;
+  int queue_deepest[5] = {}, queue_depth = 0, queue_full_meets = 0;
+  int queue_total_deepest = 0, queue_total_meets = 0;
   std::function<void(int, int, bool, int)> on_job;   // slot, flow, prep, length
   bool drained() const;
   void final_check();

@@ -6,6 +6,7 @@
 #include <cstring>
 #include <array>
 #include <map>
+#include <set>
 
 namespace tb {
 
@@ -88,12 +89,12 @@ struct Script::Impl {
     add("registers read", [this] { return w.qspi.empty(); });
   }
 
-  // FLOW_RECORDS and FLOW_BYTES against the scoreboard, for suites without
-  // a restart
-  void check_flow_counters() {
-    add("flow counters", [this] {
+  // FLOW_RECORDS and FLOW_BYTES against the scoreboard, for the links of
+  // the mask that had no restart
+  void check_flow_counters(int link_mask = 7) {
+    add("flow counters", [this, link_mask] {
       for (const Flow& f : w.flows) {
-        if (!f.used) continue;
+        if (!f.used || !(link_mask >> f.link & 1)) continue;
         int id = f.id;
         w.qspi_read(0x10000 + 0x10 * uint32_t(id), 4, [this, id](const std::vector<uint32_t>& v) {
           const Flow& g = w.flows[size_t(id)];
@@ -109,6 +110,46 @@ struct Script::Impl {
       return true;
     });
     add("flow counters read", [this] { return w.qspi.empty(); });
+  }
+
+  // A key update under traffic: the pending key, then its switch.
+  std::set<int> updated;
+  void key_update(int id) {
+    int next = 1 - w.flows[size_t(id)].gen;
+    updated.insert(id);
+    w.install_update(id, next, 1, [this, id, next](int code) {
+      if (code == 1) w.flows[size_t(id)].switch_request = next;
+    });
+  }
+
+  // three losses of a link, a link release walk each
+  void three_losses(int link, int64_t apart) {
+    for (int k = 0; k < 3; k++) {
+      wait(apart);
+      mark_links();
+      add("stop RXC", [this, link] {
+        w.grace_until = w.now + 40 * kUs;
+        w.links[size_t(link)].stop_clock(w.now, 2100 * kNs);
+        return true;
+      });
+      wait_up(link);
+    }
+  }
+
+  std::map<int, uint32_t> flow_late;
+  bool give_up = false;
+  int64_t install_answered = -1, polled = -1;
+
+  // RESUME and LIMIT for a new start of a running flow at new numbers
+  void new_start(int id, uint64_t seq, uint32_t position) {
+    Flow& f = w.flows[size_t(id)];
+    std::vector<uint8_t> m = {0x05, uint8_t(id >> 8), uint8_t(id)};
+    for (int i = 7; i >= 0; i--) m.push_back(uint8_t(seq >> (8 * i)));
+    for (int i = 3; i >= 0; i--) m.push_back(uint8_t(position >> (8 * i)));
+    m.insert(m.end(), {0x03, uint8_t(id >> 8), uint8_t(id), uint8_t(f.limit >> 8),
+                       uint8_t(f.limit)});
+    w.links[size_t(f.link)].send_message(m);
+    f.resume_sent_ps = w.now;
   }
 
   void mark_links() {
@@ -258,6 +299,30 @@ Settings Script::settings_for(const std::string& suite, int sku, int flow_count,
              suite == "update_lands_idle") {
     s.flows = 9;
     s.bytes_per_flow = 12000;
+  } else if (suite == "release_walk" || suite == "result_full") {
+    // many short records of every length on all links, so that results
+    // keep arriving while the walk runs
+    s.flows = 60;
+    s.bytes_per_flow = suite == "release_walk" ? 1200 : 900;
+    s.span_min = 1;
+    s.span_max = suite == "release_walk" ? 40 : 24;
+    s.ctype_change = 0.5;
+    if (suite == "result_full") s.suites_mask = 1;
+  } else if (suite == "resume_running") {
+    s.flows = 9;
+    s.bytes_per_flow = 12000;
+    s.suites_mask = 2;
+    s.span_min = 512;
+    s.span_max = 4096;
+    s.ctype_change = 0;
+  } else if (suite == "dr15") {
+    // flows 0, 3, 6 and 9 stage 16,384 bytes each on link 0, flow 12 sends
+    // one byte once their windows open
+    s.flows = 13;
+    s.bytes_per_flow = 0;
+    s.span_min = 1024;
+    s.span_max = 4096;
+    s.ctype_change = 0;
   } else if (suite.rfind("rate", 0) == 0) {
     // rate_MIX_RECORDS: MIX is aes128, aes256, chacha or mixed, RECORDS is
     // 1 (one byte each), 64 (LIMIT 64) or full
@@ -283,6 +348,17 @@ Settings Script::settings_for(const std::string& suite, int sku, int flow_count,
       s.ctype_change = 0;
     } else {
       s.ctype_change = 0;
+    }
+    if (suite == "rate_random") {
+      s.big_spans = true;
+      s.ctype_change = 0.2;
+    }
+    if (suite == "rate_fairness") {
+      // one heavy flow per link, the others light
+      s.heavy_flows = kLinks;
+      s.light_chance = 0.1;
+      s.span_min = 1;
+      s.span_max = 16;
     }
   }
   s.time_limit_ps = std::max<int64_t>(s.time_limit_ps, 3000 * kUs);
@@ -316,6 +392,13 @@ void Script::build() {
     });
   }
 
+  if (cfg.t_flush) {
+    s.add("T_FLUSH", [&w] {
+      w.qspi_write(0x18, {uint32_t(w.settings.t_flush)});
+      return true;
+    });
+  }
+
   if (cfg.retx_cycles) {
     s.add("RETX_TIMEOUT", [&w] {
       w.qspi_write(0x28, {uint32_t(w.settings.retx_cycles)});
@@ -335,6 +418,14 @@ void Script::build() {
         f.window_capped = true;
         f.window_cap = f.position;
       }
+      // The engine counts no boundary at the first span after RESUME, so
+      // these flows may stage a whole ring.
+      if (suite == "dr15" && f.link == 0 && f.id < 12) {
+        f.window_capped = true;
+        f.window_cap = f.position;
+        f.resume_boundary = false;
+      }
+      if (suite == "rate_random" && f.used) f.limit = w.rng.range(64, 16385);
     }
 
     for (int l = 0; l < kLinks; l++) {
@@ -357,6 +448,7 @@ void Script::build() {
   s.add("traffic", [&s, &w] {
     for (Flow& f : w.flows)
       if (f.used) f.budget = w.settings.bytes_per_flow;
+    if (w.settings.suite == "result_full") w.flows[0].budget = 0;
     s.traffic_start = w.now;
     s.measuring = true;
     int64_t warm = w.settings.suite.rfind("rate", 0) == 0 ? 100 * kUs : 20 * kUs;
@@ -891,11 +983,171 @@ void Script::build() {
     });
   }
 
+  if (suite == "resume_running") {
+    // Flow 0 gets a RESUME while a record of it is in an engine, which must
+    // halt it. Its older records still come back under the old numbers,
+    // and a new install and RESUME start it again. Flow 1 gets a RESUME
+    // once it has drained, which is a plain new start.
+    s.wait(20 * kUs);
+    s.add("arm", [&s, &w] {
+      w.on_job = [&s, &w](int slot, int flow, bool prep, int length) {
+        Flow& f = w.flows[0];
+        if (s.hook_fired || flow != 0 || prep || length < 512) return;
+        s.hook_fired = true;
+        w.note("record job of flow 0 in slot %d, RESUME follows", slot);
+        s.new_start(0, f.seq + 5000, f.position + 100000);
+        f.budget = 0;
+        f.state = Flow::State::Installing;
+        s.mark = w.now;
+      };
+      return true;
+    });
+    s.add("RESUME sent", [&s] { return s.hook_fired; });
+    s.add("flow 0 halted", [&s, &w] {
+      if (s.status == 3) return true;
+      if (w.now - s.mark > 200 * kUs) {
+        w.error("flow 0 does not read halted 200 us after a RESUME with a record in an engine");
+        s.give_up = true;
+        return true;
+      }
+      if (!w.qspi_busy() && w.now - s.polled >= 5 * kUs) {
+        s.polled = w.now;
+        w.qspi_read(0x10000, 1, [&s](const std::vector<uint32_t>& v) { s.status = v[0] & 3; });
+      }
+      return false;
+    });
+    s.add("install again", [&s, &w] {
+      Flow& f = w.flows[0];
+      w.install(0, f.gen, 0, [&s, &w](int code) {
+        if (code != 0) w.error("flow 0: install after the halt answered %d, expected ACTIVE", code);
+        if (w.flows[0].records_out > 0)
+          w.error("flow 0: INSTALL not busy while %d of its records are in engines",
+                  w.flows[0].records_out);
+        s.install_answered = w.now;
+      });
+      return true;
+    });
+    // Chunks under the old numbers are ahead of the new ones in our
+    // stream, but we cannot count them, so we let the egress ring drain.
+    s.add("ring drained", [&s, &w] {
+      return s.install_answered >= 0 && w.now - s.install_answered > 150 * kUs;
+    });
+    s.add("new start", [&w] {
+      Flow& f = w.flows[0];
+      for (Run& r : f.runs) r.resent = true;
+      f.seq += 7000;
+      f.position += 200000;
+      f.resend_run = 0;
+      f.resend_offset = 0;
+      f.budget = 3000;
+      f.state = Flow::State::Ready;
+      return true;
+    });
+    s.add("flow 1 drained", [&w] {
+      const Flow& f = w.flows[1];
+      return f.budget == 0 && f.bytes.empty() && f.seen_returned == f.generated;
+    });
+    s.add("flow 1 new start", [&s, &w] {
+      Flow& f = w.flows[1];
+      f.seq += 9000;
+      f.position += 300000;
+      f.edge = f.position;
+      f.seen_position = f.position;
+      s.new_start(1, f.seq, f.position);
+      f.budget = 3000;
+      return true;
+    });
+  }
+
+  if (suite == "release_walk") s.three_losses(1, 80 * kUs);
+  if (suite == "result_full") {
+    // Bursts of WINDOW messages for one idle flow of link 0 keep the
+    // flow-state pipeline on that flow's row, one message per pass, while
+    // the engines finish the records of the other flows.
+    for (int k = 0; k < 12; k++) {
+      s.wait(15 * kUs);
+      s.add("window burst", [&w] {
+        Flow& f = w.flows[0];
+        std::vector<uint8_t> m;
+        for (int i = 0; i < 200; i++) {
+          f.edge += 1;
+          uint8_t bytes[7] = {0x02, 0x00, 0x00, uint8_t(f.edge >> 24), uint8_t(f.edge >> 16),
+                              uint8_t(f.edge >> 8), uint8_t(f.edge)};
+          m.insert(m.end(), bytes, bytes + 7);
+        }
+        w.links[0].send_message(m);
+        return true;
+      });
+    }
+  }
+
+  if (suite == "dr15") {
+    s.add("stage", [&w] {
+      for (int id : {0, 3, 6, 9}) w.flows[size_t(id)].budget = 16384;
+      return true;
+    });
+    s.add("staged", [&s, &w] { return s.link_sent(0); });
+    s.wait(10 * kUs);
+    s.add("open windows", [&s, &w] {
+      for (int id : {0, 3, 6, 9}) w.flows[size_t(id)].window_capped = false;
+      s.mark = w.now;
+      return true;
+    });
+    s.wait(3 * kUs);
+    s.add("one byte", [&w] {
+      w.flows[12].budget = 1;
+      return true;
+    });
+    s.add("byte sealed", [&w] { return w.flows[12].returned == 1; });
+    s.add("flush bound", [&s, &w] {
+      const Flow& f = w.flows[12];
+      std::printf("dr15: the byte of flow 12 waited %.1f us to sealing, %.1f us after the "
+                  "windows opened\n", double(f.worst_seal_ps) / kUs, double(w.now - s.mark) / kUs);
+      if (f.worst_seal_ps > 100 * kUs)
+        w.error("flow 12: its byte waited %.1f us to be sealed behind the released windows",
+                double(f.worst_seal_ps) / kUs);
+      return true;
+    });
+  }
+
   if (suite.rfind("rate", 0) == 0) {
-    s.wait(1000 * kUs);
-    s.add("stop traffic", [&w] {
+    // events inside the measured millisecond
+    if (suite == "rate_rxc_stop") {
+      s.wait(550 * kUs);
+      s.mark_links();
+      s.add("stop RXC 0", [&w] {
+        w.grace_until = w.now + 70 * kUs;
+        w.links[0].stop_clock(w.now, 50 * kUs);
+        return true;
+      });
+      s.wait(450 * kUs);
+    } else if (suite == "rate_keyupdate") {
+      // four flows of every link switch keys in each of five rounds
+      for (int round = 0; round < 5; round++) {
+        s.wait(150 * kUs);
+        s.add("key updates", [&s, round] {
+          for (int k = 0; k < 12; k++) s.key_update(36 * round + 3 * k + k % 3);
+          return true;
+        });
+      }
+      s.wait(250 * kUs);
+    } else if (suite == "rate_random") {
+      s.wait(400 * kUs);
+      s.add("key updates", [&s, &w] {
+        for (const Flow& f : w.flows)
+          if (f.used && f.id % 32 == 5) s.key_update(f.id);
+        return true;
+      });
+      s.wait(600 * kUs);
+    } else {
+      s.wait(1000 * kUs);
+    }
+    s.add("stop traffic", [&s, &w] {
       for (Flow& f : w.flows) f.budget = 0;
       for (Link& l : w.links) l.measure_until = w.now;
+      // A flow that switched keys sends a few bytes more, so that a record
+      // after its switch shows the new key.
+      for (int id : s.updated) w.flows[size_t(id)].budget = 100;
       return true;
     });
   }
@@ -904,6 +1156,17 @@ void Script::build() {
   s.wait(5 * kUs);
   if (suite == "result_queue" || suite == "span_pairs" || suite == "keyupdate_twice")
     s.check_flow_counters();
+  if (suite == "release_walk") s.check_flow_counters(5);
+  if (suite == "result_full") s.check_flow_counters();
+  if (suite == "dr15") {
+    s.add("FLOW_LATE", [&s, &w] {
+      for (int id : {0, 3, 6, 9, 12})
+        w.qspi_read(0x1000C + 0x10 * uint32_t(id), 1,
+                    [&s, id](const std::vector<uint32_t>& v) { s.flow_late[id] = v[0]; });
+      return true;
+    });
+    s.add("FLOW_LATE read", [&w] { return w.qspi.empty(); });
+  }
   s.read_link_registers();
   s.add("counters", [&s, &w] {
     s.measuring = false;
@@ -913,7 +1176,9 @@ void Script::build() {
       std::printf("link %d registers:", l);
       for (int i = 0; i < 8; i++) std::printf(" %s=%u", names[i], s.link_regs[l][i]);
       std::printf("\n");
-      if (s.link_regs[l][6]) w.error("link %d: %u flows halted", l, s.link_regs[l][6]);
+      uint32_t halts = w.settings.suite == "resume_running" && l == 0 ? 1 : 0;
+      if (s.link_regs[l][6] != halts)
+        w.error("link %d: %u flows halted, expected %u", l, s.link_regs[l][6], halts);
       uint32_t status = s.link_regs[l][0];
       if ((status & 0xF) != 0x3 || (status & 0xFFFFF0F0u))
         w.error("link %d: LINK_STATUS %08x, expected clock present, up, no restart or error "
@@ -968,10 +1233,44 @@ void Script::build() {
         double full = double(link.rx_cycles) * kStreamPerFrame / (kStreamPerFrame + 54);
         double good = link.rx_cycles ? 100.0 * double(link.rx_stream) / full : 0;
         std::printf("rate: link %d wire busy %.1f %%, new stream %.1f %% of 120.6 MB/s, "
-                    "LATE_BYTES %u\n", l, use, good, s.link_regs[l][5]);
-        if (good < 95.0)
-          w.error("link %d: new stream at %.1f %% of the full-frame rate, below 95 %%", l, good);
+                    "LATE_BYTES %u, worst wait %.1f us to sealing\n", l, use, good,
+                    s.link_regs[l][5], double(link.worst_seal_ps) / kUs);
+        // The stopped link of rate_rxc_stop has no rate to keep.
+        if (suite == "rate_rxc_stop" && l == 0 && w.settings.fault != "rxc") continue;
+        if (good < 98.0)
+          w.error("link %d: new stream at %.1f %% of the full-frame rate, below 98 %%", l, good);
         if (s.link_regs[l][5]) w.error("link %d: %u bytes sealed late", l, s.link_regs[l][5]);
+        if (suite == "rate_fairness") {
+          double heavy = full > 0 ? 100.0 * double(link.heavy_bytes) / full : 0;
+          double light = full > 0 ? 100.0 * double(link.light_bytes) / full : 0;
+          std::printf("rate_fairness: link %d heavy flow %.1f %%, light flows %.1f %% of the "
+                      "full-frame stream\n", l, heavy, light);
+          if (heavy < 50.0)
+            w.error("link %d: the heavy flow took %.1f %% of the link, not the rest beside "
+                    "%.1f %% of light flows", l, heavy, light);
+        }
+      }
+      if (suite == "rate_fairness") {
+        int64_t light = 0;
+        for (const Flow& f : w.flows)
+          if (f.used && f.id >= kLinks) light = std::max(light, f.worst_seal_ps);
+        std::printf("rate_fairness: worst light byte wait %.1f us to sealing\n",
+                    double(light) / kUs);
+      }
+      if (!s.updated.empty()) {
+        int64_t others = 0, switched = 0;
+        for (const Flow& f : w.flows) {
+          if (!f.used) continue;
+          if (s.updated.count(f.id)) {
+            switched = std::max(switched, f.worst_seal_ps);
+            if (f.switches_taken == 0) w.error("flow %d: its key switch was never taken", f.id);
+          } else {
+            others = std::max(others, f.worst_seal_ps);
+          }
+        }
+        std::printf("%s: %zu flows switched keys, worst wait %.1f us on the others and %.1f us "
+                    "on them\n", suite.c_str(), s.updated.size(), double(others) / kUs,
+                    double(switched) / kUs);
       }
       std::printf("rate: worst byte wait %.1f us to sealing, %.1f us to its return\n",
                   double(w.worst_seal_wait_ps) / kUs, double(w.worst_wait_ps) / kUs);
@@ -988,7 +1287,9 @@ void Script::build() {
         {"keyupdate_closed", {0, 0, 0, 0, 0, 0}},  {"keyupdate_twice", {0, 0, 0, 0, 0, 0}},
         {"partials", {0, 0, 0, 0, 0, 0}},          {"window_hang", {0, 0, 0, 0, 0, 0}},
         {"result_queue", {0, 0, 0, 0, 0, 0}},      {"span_pairs", {0, 0, 0, 0, 0, 0}},
-        {"switch_late", {0, 0, 0, 0, 0, 0}}};
+        {"switch_late", {0, 0, 0, 0, 0, 0}},       {"release_walk", {0, 3, 0, 0, 3, 0}},
+        {"result_full", {0, 0, 0, 0, 0, 0}},       {"dr15", {0, 0, 0, 0, 0, 0}},
+        {"rate_rxc_stop", {1, 0, 0, 1, 0, 0}},     {"resume_running", {0, 0, 0, 0, 0, 0}}};
     auto want = expected.find(suite);
     if (want != expected.end()) {
       for (int l = 0; l < kLinks; l++) {
@@ -1032,6 +1333,51 @@ void Script::build() {
                   (unsigned long long)w.stale_results);
     if (suite == "stale_job" && !w.stale_results)
       w.error("no record finished after its link was lost, so the case was not reached");
+    if (suite == "release_walk") {
+      std::printf("release_walk: record jobs in engines at each loss");
+      int least = INT32_MAX;
+      for (int n : w.jobs_at_loss) {
+        std::printf(" %d", n);
+        least = std::min(least, n);
+      }
+      std::printf(", %llu results during the walks, %llu of them for other links\n",
+                  (unsigned long long)w.results_in_walk, (unsigned long long)w.walk_results_other);
+      if (w.jobs_at_loss.size() != 3 || least < 1)
+        w.error("a loss found no record of its link in an engine, so the case was not reached");
+      if (!w.walk_results_other)
+        w.error("no result of another link came in during a walk, so the case was not reached");
+    }
+    if (suite == "result_full") {
+      std::printf("result_full: deepest result queue per engine");
+      for (int e = 0; e < 5; e++) std::printf(" %d", w.queue_deepest[e]);
+      std::printf(" of %d, %d results met a full queue; most results waiting in all queues "
+                  "%d, %d results arrived with 5 or more waiting\n", w.queue_depth,
+                  w.queue_full_meets, w.queue_total_deepest, w.queue_total_meets);
+      if (!w.queue_full_meets && !w.queue_total_meets)
+        w.error("no result met a full queue, so the case was not reached");
+    }
+    if (suite == "dr15") {
+      uint32_t sum = 0;
+      uint64_t late = 0;
+      for (auto& [id, count] : s.flow_late) {
+        const Flow& f = w.flows[size_t(id)];
+        uint64_t seen = f.late_bytes + (w.settings.fault == "late" ? count + 1 : 0);
+        std::printf("dr15: flow %d FLOW_LATE %u, %llu bytes seen late\n", id, count,
+                    (unsigned long long)seen);
+        sum += count;
+        late += seen;
+        if (count < seen)
+          w.error("flow %d: FLOW_LATE %u misses some of the %llu bytes sealed late", id, count,
+                  (unsigned long long)seen);
+      }
+      std::printf("dr15: LATE_BYTES %u on link 0, %llu bytes seen late, %d released beyond "
+                  "E_MAX\n", s.link_regs[0][5], (unsigned long long)late, 4 * 16384 - 8192);
+      if (s.flow_late[12]) w.error("flow 12: FLOW_LATE %u, but its byte was in an open window", s.flow_late[12]);
+      if (s.link_regs[0][5] != sum)
+        w.error("link 0: LATE_BYTES %u, its flows' FLOW_LATE sum to %u", s.link_regs[0][5], sum);
+      for (int l = 1; l < kLinks; l++)
+        if (s.link_regs[l][5]) w.error("link %d: LATE_BYTES %u with no traffic", l, s.link_regs[l][5]);
+    }
     if (suite == "keyswitch") {
       if (w.flows[0].gen != 1 || w.flows[1].gen != 1 || w.flows[2].gen != 0)
         w.error("key switches not all taken: generations %d %d %d", w.flows[0].gen,
@@ -1051,7 +1397,7 @@ int Script::poll(int64_t now) {
             s.at < s.steps.size() ? s.steps[s.at].name : "end");
     return finish();
   }
-  while (s.at < s.steps.size()) {
+  while (s.at < s.steps.size() && !s.give_up) {
     if (!s.steps[s.at].run()) return 0;
     w.note("step '%s' done", s.steps[s.at].name);
     s.at++;
@@ -1062,7 +1408,8 @@ int Script::poll(int64_t now) {
 
 int Script::finish() {
   World& w = impl_->w;
-  w.final_check();
+  // A suite that gave up has traffic in flight, which says nothing more.
+  if (!impl_->give_up) w.final_check();
   w.report();
   std::printf("suite %s, SKU %c: %s, %d errors\n", w.settings.suite.c_str(), w.settings.sku ? 'B' : 'A',
               w.errors ? "FAIL" : "PASS", w.errors);

@@ -27,6 +27,15 @@ module tb_top #(
                                          input int epoch, input longint now);
   import "DPI-C" function void tb_epoch(input int link, input int epoch, input longint now);
   import "DPI-C" function void tb_link_down(input int link, input int level, input longint now);
+  import "DPI-C" function int tb_flow_class(input int flow);
+  import "DPI-C" function int tb_chunk_bound(input int flow);
+  import "DPI-C" function void tb_idle(input int kind, input int index, input int flow,
+                                       input int cycles, input longint now);
+  import "DPI-C" function void tb_engine_busy(input int slot, input longint busy,
+                                              input longint cycles);
+  import "DPI-C" function void tb_idle_worst(input int index, input int cycles);
+  import "DPI-C" function void tb_result_queue(input int slot, input int deepest, input int depth,
+                                               input int full_meets);
 
   logic        osc;
   logic        reset_n;
@@ -213,6 +222,146 @@ module tb_top #(
     if (measuring)
       for (int l = 0; l < 3; l++)
         if (int'(u_dut.eg_free[l]) < ring_low[l]) ring_low[l] <= int'(u_dut.eg_free[l]);
+
+  // Work conservation. Eligible records are read from the scheduler through
+  // hierarchical references, the only ones below tlsr_top's own nets. A
+  // release walk goes ahead of every dispatch, so each rise of flows_down
+  // and every reset pause the check for two walks' worth of cycles.
+  int idle_bound = 128;
+  int flow_class [FLOWS];
+  int chunk_bound [FLOWS];
+  int idle_full [2], idle_due [3], idle_worst [5], pause;
+  int due_flow_last [3];
+  logic [2:0] down_last;
+  longint busy_cycles [5], window_cycles;
+  int outstanding [5];
+  logic in_window = 0;
+
+  initial begin
+    void'($value$plusargs("idle_bound=%d", idle_bound));
+    for (int f = 0; f < FLOWS; f++) begin
+      flow_class[f] = -1;
+      chunk_bound[f] = 4122;
+    end
+    for (int i = 0; i < 5; i++) idle_worst[i] = 0;
+    forever begin
+      #1000000;
+      for (int f = 0; f < FLOWS; f++) begin
+        flow_class[f] = tb_flow_class(f);
+        chunk_bound[f] = tb_chunk_bound(f);
+      end
+    end
+  end
+
+  always @(posedge u_dut.core_clk) begin
+    logic [1:0] ready, took, full_hit;
+    int full_flow [2];
+    full_flow[0] = -1;
+    full_flow[1] = -1;
+    ready = '0;
+    took = '0;
+    full_hit = '0;
+    for (int e = 0; e < 5; e++) begin
+      int c;
+      c = u_dut.slot_class[e] == tlsr_pkg::CLASS_CHACHA ? 1 : 0;
+      if (u_dut.job_ready[e]) ready[c] = 1'b1;
+      if (u_dut.job_valid[e] && u_dut.job_ready[e]) took[c] = 1'b1;
+    end
+    for (int f = 0; f < FLOWS; f++)
+      if (u_dut.u_flow_ctrl.u_sched.full[f] && flow_class[f] >= 0 &&
+          int'(u_dut.eg_free[f % 3]) >= chunk_bound[f]) begin
+        full_hit[flow_class[f]] = 1'b1;
+        full_flow[flow_class[f]] = f;
+      end
+
+    down_last <= u_dut.flows_down;
+    if (u_dut.core_rst || u_dut.io_rst)
+      pause = 2 * FLOWS + idle_bound;
+    else if ((u_dut.flows_down & ~down_last) != 0)
+      pause = pause + 2 * FLOWS;
+    else if (pause > 0)
+      pause = pause - 1;
+
+    for (int c = 0; c < 2; c++) begin
+      if (pause == 0 && ready[c] && !took[c] && full_hit[c]) idle_full[c]++;
+      else idle_full[c] = 0;
+      if (idle_full[c] > idle_worst[c]) idle_worst[c] = idle_full[c];
+      if (idle_full[c] == idle_bound + 1) tb_idle(0, c, full_flow[c], idle_full[c], $time);
+    end
+
+    // A due head that cannot be cut is popped by its first dispatch, so
+    // only a head that stays the same counts.
+    for (int l = 0; l < 3; l++) begin
+      int flow, c;
+      flow = int'(u_dut.u_flow_ctrl.u_sched.head[l][tlsr_pkg::FLOW_W + ctrl_pkg::TIME_W - 1 -:
+                                                      tlsr_pkg::FLOW_W]);
+      c = flow < FLOWS ? flow_class[flow] : -1;
+      if (pause == 0 && u_dut.u_flow_ctrl.u_sched.head_due[l] && c >= 0 && ready[c] &&
+          !took[c] && int'(u_dut.eg_free[l]) >= chunk_bound[flow] && flow == due_flow_last[l])
+        idle_due[l]++;
+      else
+        idle_due[l] = 0;
+      due_flow_last[l] = flow;
+      if (idle_due[l] > idle_worst[2 + l]) idle_worst[2 + l] = idle_due[l];
+      if (idle_due[l] == idle_bound + 1) tb_idle(1, l, flow, idle_due[l], $time);
+    end
+
+    // busy share of each engine: a job taken and its result not yet back
+    for (int e = 0; e < 5; e++) begin
+      if (u_dut.slot_rst[e])
+        outstanding[e] = 0;
+      else
+        outstanding[e] = outstanding[e] + int'(u_dut.job_valid[e] && u_dut.job_ready[e])
+                         - int'(u_dut.res_valid[e]);
+      if (in_window && outstanding[e] > 0) busy_cycles[e]++;
+    end
+    if (in_window) window_cycles++;
+  end
+
+  // dispatch broken on purpose
+  initial begin
+    int at_us;
+    if ($value$plusargs("break_dispatch_us=%d", at_us)) begin
+      #(longint'(at_us) * 1000000);
+      force u_dut.u_flow_ctrl.engines_free = 1'b0;
+      #5000000;
+      release u_dut.u_flow_ctrl.engines_free;
+    end
+  end
+
+  // Deepest result queues, and results that met a full one. The sum over
+  // the engines is held against one entry per engine slot.
+  int queue_deepest [5], queue_full_meets [5], total_deepest, total_meets;
+  int result_depth;
+
+  initial result_depth = $size(u_dut.u_flow_ctrl.g_result[0].queue);
+
+  always @(posedge u_dut.core_clk) begin
+    int total;
+    total = int'(u_dut.u_flow_ctrl.g_result[0].queue_count) +
+            int'(u_dut.u_flow_ctrl.g_result[1].queue_count) +
+            int'(u_dut.u_flow_ctrl.g_result[2].queue_count) +
+            int'(u_dut.u_flow_ctrl.g_result[3].queue_count) +
+            int'(u_dut.u_flow_ctrl.g_result[4].queue_count);
+    if (total > total_deepest || (u_dut.u_flow_ctrl.res_in_valid != 0 && total >= 5)) begin
+      if (total > total_deepest) total_deepest = total;
+      if (u_dut.u_flow_ctrl.res_in_valid != 0 && total >= 5) total_meets++;
+      tb_result_queue(5, total_deepest, 5, total_meets);
+    end
+  end
+
+  for (genvar e = 0; e < 5; e++) begin : g_queue
+    always @(posedge u_dut.core_clk) begin
+      int count;
+      count = int'(u_dut.u_flow_ctrl.g_result[e].queue_count);
+      if (count > queue_deepest[e] ||
+          (u_dut.u_flow_ctrl.res_in_valid[e] && count >= result_depth)) begin
+        if (count > queue_deepest[e]) queue_deepest[e] = count;
+        if (u_dut.u_flow_ctrl.res_in_valid[e] && count >= result_depth) queue_full_meets[e]++;
+        tb_result_queue(e, queue_deepest[e], result_depth, queue_full_meets[e]);
+      end
+    end
+  end
 `endif
 
   initial begin
@@ -221,9 +370,14 @@ module tb_top #(
       #100000;
       result = tb_poll($time);
       measuring = (result & 4) != 0;
+`ifndef GATE
+      in_window = (result & 8) != 0;
+`endif
       if ((result & 3) != 0) begin
 `ifndef GATE
         for (int l = 0; l < 3; l++) tb_ring_low(l, ring_low[l]);
+        for (int e = 0; e < 5; e++) tb_engine_busy(e, busy_cycles[e], window_cycles);
+        for (int i = 0; i < 5; i++) tb_idle_worst(i, idle_worst[i]);
 `endif
         u_sram0.report();
         u_sram1.report();
