@@ -694,7 +694,7 @@ same place in both SKUs. It never enters slots 3 and 4, whose contents
 differ.
 
 Partitions and placement locks
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The shell is one netlist for both SKUs. It is synthesized once with the
 engine slot as an empty module, so the engines are black boxes in it, and
