@@ -263,6 +263,11 @@ the four IO lines, most significant nibble first.
      - 8 clocks per 32-bit word
      - 8 clocks per 32-bit word
 
+During a read the master must release the IO lines from the first dummy
+clock on. The engine drives them from the falling edge of the seventh dummy
+clock, one clock ahead of the first data nibble, and releases them when
+CS_N rises.
+
 Addresses are byte addresses of 32-bit registers and must be multiples of
 4. Further words in one transaction go to the next addresses. A write
 takes effect when its last nibble is clocked in. CS_N must stay high for at

@@ -744,35 +744,139 @@ I/O timing
 ----------
 
 Assumed figures are marked (A). They are not measured and must be
-confirmed against the board and the parts before release.
+confirmed against the board and the parts before release. The I/O cells'
+own delays are the speed grade 8 figures of the Project Trellis timing
+database (``PIO`` buffers, ``IOLOGIC`` registers and ``SLOGICB``, smallest
+and largest corner). The routed delays come from the I/O report that the
+post-route script writes for every run (``io.tsv``). nextpnr-ecp5 has no
+delay for the I/O buffers or from an ODDRX1F to its pad, and it gives the
+primary clock network none either (0.000 ns from every DCCA to every load),
+so the insertion delay of an input clock stays assumed.
+``scripts/check_io_timing.py`` joins the three and fails when a margin is
+negative or a figure is missing. The routed figures below are from SKU A,
+seed 1, without regions, on commit 590db67, in the run record "External
+interfaces against the routed I/O delays". That run's placement and
+bitstream are the same as those of commit 15bfcc8.
+
+.. list-table:: Figures of the I/O budgets, in ns
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - LVCMOS25 input buffer, output buffer, tristate enable
+     - 0.826 to 0.876, 1.736 to 1.766, 1.747 to 1.940
+     - Trellis
+   * - IDDRX1F setup, hold
+     - 0.305, 0.197
+     - Trellis
+   * - ODDRX1F clock to output
+     - 0.739 to 0.743
+     - Trellis
+   * - flip-flop clock to output, LUT
+     - 0.395, 0.180 (largest)
+     - Trellis
+   * - pad to IDDRX1F or input register, ODDRX1F to pad, tristate register to pad
+     - 0.050, 0.100, 0.050 on every RGMII and SRAM pin
+     - routed
+   * - RGMII_RXC[0..2] pin to its DCCA, QSPI_SCLK pin to its DCCA
+     - 0.250 each, 1.043
+     - routed
+   * - PLL to the DCCA of ``io_clk``, ``io_clk_90`` and ``sram_cap_clk``
+     - 0.150 each
+     - routed
+   * - insertion of an input clock, pin to register
+     - 3.0
+     - A
+   * - skew between two PLL outputs at their loads
+     - ±0.2
+     - A
 
 RGMII receive. The processor sends with its transmit clock delayed to the
 middle of the data eye, as RGMII version 2.0 (section 3.3) allows for
 "internal delay" transmitters (A). At 125 MHz DDR each bit is valid for 4
-ns; the processor guarantees 1.2 ns of setup and 1.2 ns of hold at its pins
-(A), and board skew between RXC and RXD is at most 0.1 ns (A). The IDDRX1F
-samples with RXC through a primary clock pin. With the ECP5 generic DDR
-input requirement of about 0.5 ns setup and 0.5 ns hold (A, ECP5 and
-ECP5-5G Family Data Sheet, "Generic DDR" input timing), the margin is 0.6
-ns on each side.
+ns. The processor guarantees 1.2 ns of setup and 1.2 ns of hold at its pins
+(A), and board skew between RXC and RXD is at most 0.1 ns (A). Each IDDRX1F
+samples with RXC, which enters on a primary clock pin and reaches the
+IOLOGIC through a DCCA and the primary network. Data reach the IDDRX1F
+0.876 to 0.926 ns after the pin. The clock arrives no earlier than 1.076 ns
+(input buffer and 0.250 routed) and no later than the assumed 3.0 ns. Setup
+keeps 1.2 − 0.1 − (0.926 − 1.076) = 1.250 ns against 0.305, a margin of
+0.945 ns. Hold keeps 1.2 − 0.1 − (3.0 − 0.876) = −1.024 ns against 0.197,
+so it misses by 1.221 ns, and it would only close with an insertion below
+1.78 ns. This is a known issue. The budget used to rest on the data sheet's
+generic DDR input figure of about 0.5 ns each side (A, ECP5 and ECP5-5G
+Family Data Sheet, "Generic DDR" input timing). The technical note ECP5
+and ECP5-5G High-Speed I/O Interface builds that centred receive interface
+(GDDRX1_RX.SCLK.Centered) with a DELAYG (``DEL_MODE`` SCLK_CENTERED) in
+front of each IDDRX1F to cancel the clock network's delay. ``ddr_in`` has
+none, so the figure does not apply to the design as built.
 
 RGMII transmit. TXD and TX_CTL leave through ODDRX1F on ``io_clk`` and TXC
 through ODDRX1F on ``io_clk_90``, so each TXC edge sits 2 ns after a data
-transition. Skew between the two ODDR outputs is at most 0.3 ns (A) and
-board skew 0.1 ns (A), so the processor sees at least 1.6 ns of setup and
-1.6 ns of hold, above the 1.0 ns that RGMII version 2.0 asks of a receiver
-without internal delay. The processor must not add a receive delay (A).
+transition. A data pin changes 2.725 to 2.759 ns after its ``io_clk``
+edge, and TXC follows through the same cells 2 ns later, ±0.2 ns for the
+two PLL outputs (A). With board skew of 0.1 ns (A) the processor sees
+1.666 ns of setup and 1.666 ns of hold, a margin of 0.666 ns over the 1.0
+ns that RGMII version 2.0 asks of a receiver without internal delay. The
+processor must not add a receive delay (A).
 
 QSPI. We sample IO on the rising edge of SCLK and change it after the
-falling edge. At 50 MHz the master sees our data 10 ns after the falling
-edge. Our falling edge to pad delay is clock insertion (3 ns, A), register
-clock-to-out (1 ns, A) and output buffer (3 ns, A), 7 ns in all, which leaves
-3 ns for the master's setup (2 ns, A) and the board (0.5 ns, A).
+falling edge. At 50 MHz the master samples our data 10 ns after the falling
+edge. Its setup (2 ns, A) and the board (0.5 ns, A) leave 7.5 ns from the
+falling edge at our pin to valid data at our pad. The output registers are
+flip-flops of the QSPI slave in the fabric, placed between the pins of
+QSPI_IO[0..1] and QSPI_IO[2..3], which lie 96 columns apart on the top
+edge. nextpnr's detailed timing report gives their arrival at the pad
+cells: data 4.201 ns after the falling edge at the flip-flop (0.395 clock
+to output and 3.806 of routing, QSPI_IO[1]), and the enable 5.004 ns
+(0.395, 4.429 of routing and the LUT that inverts the enable for the
+buffer, 0.180). With the output buffer (1.766, enable 1.940) and the
+insertion of SCLK (3.0, A), the pad has its data 8.967 ns and its enable
+9.944 ns after the falling edge, 1.467 and 2.444 ns over the budget. Even with the least insertion the run allows
+(1.869 ns, input buffer and 1.043 routed) both miss, at 7.836 and 8.813
+ns. This is a known issue. At 50 MHz the output and enable registers must
+sit in the pins' IOLOGIC, or the data must be launched earlier. As routed,
+and with the assumed insertion, the enable path allows SCLK up to about
+40 MHz.
 
 Processor reaction time r (A): at most 20 µs from receiving our frame to
 sending its first span frame. The pacing loop above covers r up to 22 µs.
 
-SRAM. See the SRAM port below.
+SRAM. The budget is derived in the SRAM unit's section ("SRAM I/O timing
+budget"). Every SRAM pin has its register in the IOLOGIC, so the routed
+part is the 0.100, 0.050 and 0.150 ns of the figures above, and the margins
+move by at most 0.15 ns. The two fabric transfers between ``io_clk`` and
+``sram_cap_clk`` are the worst reported paths between the two clocks.
+SKU B's run misses the second of them by 0.522 ns, which is a known issue.
+
+.. list-table:: SRAM margins at φ = 4.0, in ns
+   :header-rows: 1
+
+   * - Check
+     - Budget
+     - With routed delays
+   * - address and control setup, hold
+     - 2.32, 3.22
+     - 2.322, 3.222
+   * - write data setup, hold
+     - 2.12, 3.02
+     - 2.122, 3.022
+   * - read capture setup, hold, after the register's own
+     - 3.88, 0.92
+     - 3.727, 1.071
+   * - SRAM release to our drive after a read
+     - 1.04
+     - 0.990
+   * - our release to SRAM drive, write then idle then read
+     - 3.95
+     - 4.003
+   * - ``io_clk`` flop to DQ cell (at most 3.65)
+     - from the run
+     - 1.726 routed, margin 1.919
+   * - DQ input register to ``io_clk`` flop (at most 3.80)
+     - from the run
+     - 2.657 routed, margin 1.143; SKU B on commit 1794759, seed 1, without regions: 4.322, over by 0.522
 
 Protocol models
 ---------------

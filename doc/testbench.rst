@@ -602,14 +602,22 @@ ChaCha20-Poly1305 core fail all 10 checks, so the inversion does reach the
 data path.
 
 The early wrong output of the ChaCha20-Poly1305 core netlist came from
-those black boxes and not from the RTL. With Yosys's ``cells_sim.v`` and
-``cells_bb.v`` as they are, the outputs of every DP16KD and MULT18X18D
-are left undriven, and the core netlist fails all 10 checks of the core
-testbench (the first is ``out_bytes 19 outside 1 to 16`` at cycle 104).
-With the models above the same netlist passes all 10. ``make
-engine-gate`` keeps this as a check. It synthesizes each core inside
-``engine_tb_top`` with the ``synth_ecp5`` command of the flow and runs
-``tb/engine/engine_tb.cpp`` on the netlist.
+Yosys's empty DP16KD and not from the RTL. Verilator never drives the
+outputs of an empty declaration, so they keep their random initial value,
+and every word read from such a block RAM is one constant. The ciphertext
+queue holds each beat's byte count, so ``out_bytes`` fails first
+(``out_bytes 19 outside 1 to 16`` at cycle 104 with seed 1). An empty
+MULT18X18D leaves lengths and ciphertext right and breaks only the tag,
+and the early run had a behavioural multiplier, so its wrong byte counts
+point at the block RAM alone. ``GATE_BLACKBOX=DP16KD`` (or
+``MULT18X18D``, or both) puts Yosys's declaration in place of our model,
+with ``GATE_DIR`` moved, to see the check fail. The run record
+"ChaCha20-Poly1305 core as a netlist" has the runs, with a netlist of
+inferred block RAM that stands in for the early one.
+
+``make engine-gate`` synthesizes each core inside ``engine_tb_top`` with the
+``synth_ecp5`` command of the flow and runs ``tb/engine/engine_tb.cpp`` on
+the netlist.
 
 A build of the full netlist takes 17 to 35 minutes per SKU with two jobs,
 because the netlist is flat (100,073 cells on SKU A), and ``smoke`` then
@@ -623,7 +631,7 @@ that a broken netlist fails in minutes rather than at the default limit.
 is written (``tb/gate/invert_lut.py``), to see a check fail. Move
 ``GATE_DIR`` with it, so that the good netlist stays.
 
-.. list-table:: Netlist runs on commit 1794759 with the files of this section
+.. list-table:: Netlist runs with the files of this section, on commit 1794759 unless a row names another
    :header-rows: 1
 
    * - Run
@@ -638,6 +646,12 @@ is written (``tb/gate/invert_lut.py``), to see a check fail. Move
      - ChaCha20-Poly1305 core 10 of 10 checks, AES-GCM core 13 of 13. The four blocks of ``u_context`` in the ChaCha20-Poly1305 core see 4 same-edge accesses each, and the core still passes all 10 checks with ``DP16KD_COLLISION_GARBAGE``
    * - the ChaCha20-Poly1305 core netlist under ``tb/engine/engine_tb.cpp`` with Yosys's ``cells_sim.v`` and ``cells_bb.v`` in place of ``tb/gate/ecp5_prims.sv``
      - fails 10 of 10
+   * - ``make engine-gate`` on commit 590db67
+     - ChaCha20-Poly1305 core 10 of 10, AES-GCM core 13 of 13, same-edge accesses as above
+   * - ``make tb-gate GATE_SKUS=B`` on commit 590db67, then again with ``GATE_ARGS="+limit_us=1000 +suites=4"``
+     - pass, 51 and 60 records, 36,000 content bytes each; same-edge accesses only in the links' framing buffers (10 to 12) and egress tables
+   * - ``make engine-gate GATE_CORES=chacha`` on commit 590db67 with ``GATE_BLACKBOX=DP16KD``, ``MULT18X18D`` and both
+     - fails 10 of 10 each: ``out_bytes 19`` at cycle 104 with DP16KD empty, alone or with the multiplier; with MULT18X18D alone every record differs from its first tag byte on
    * - ``make engine-gate GATE_CORES=chacha GATE_FAULT=u_core.ct_masked_LUT4_Z``
      - fails 10 of 10 (INIT 0ff0 inverted, ciphertext differs from byte 5 of each record)
    * - ``make tb-gate GATE_SKUS=A GATE_FAULT=g_slot[0].u_slot.g_aes.u_core.text_push_data_LUT4_Z`` (built with ``-O0`` to save time)

@@ -1,5 +1,6 @@
-# nextpnr post-route script: writes the placement of every cell and the
-# routed delay of every clock-domain crossing into $TLSR_PNR_DIR.
+# nextpnr post-route script: writes the placement of every cell, the routed
+# delay of every clock-domain crossing and the routed I/O paths into
+# $TLSR_PNR_DIR.
 import os
 
 out_dir = os.environ.get("TLSR_PNR_DIR", ".")
@@ -89,3 +90,115 @@ with open(os.path.join(out_dir, "crossings.tsv"), "w") as handle:
     for row in sorted(rows):
         handle.write("\t".join(str(v) if not isinstance(v, float) else f"{v:.3f}" for v in row) + "\n")
 print(f"post_route: {len(rows)} crossing arcs written")
+
+# I/O report: for every pin, the routed delay between its pad and the
+# register that launches or captures it, and the clock path of that register.
+# nextpnr-ecp5 has no delay for the I/O buffers, from an ODDRX1F to its pad
+# or in the primary clock network, so scripts/check_io_timing.py takes those
+# from the Trellis timing database or uses assumed figures.
+def route_ns(net, cell_name, port_name):
+    for user in net.users:
+        if user.cell.name == cell_name and user.port == port_name:
+            return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+    return float("nan")
+
+
+def param(cell, key):
+    for table in (cell.params, cell.attrs):
+        if key in table:
+            return str(table[key]).strip()
+    return ""
+
+
+def clock_path(cell):
+    net = port_net(cell, "CLK")
+    if net is None or net.driver.cell is None:
+        return ["", "", "", ""]
+    # a flip-flop packed into IOLOGIC keeps its clock polarity in CLKOMUX or CLKIMUX
+    edge = "fall" if "INV" in (param(cell, "CLKMUX"), param(cell, "CLKOMUX"), param(cell, "CLKIMUX")) else "rise"
+    branch = route_ns(net, cell.name, "CLK")
+    buffer = net.driver.cell
+    source, feed = buffer.name, 0.0
+    if buffer.type == "DCCA":
+        feed_net = port_net(buffer, "CLKI")
+        feed = route_ns(feed_net, buffer.name, "CLKI")
+        source = feed_net.name
+    return [source, edge, f"{feed:.3f}", f"{branch:.3f}"]
+
+
+def iologic_mode(cell, role):
+    used = {key for key, port in ports_of(cell) if port.net is not None}
+    if role == "in":
+        return "IDDRX1F" if "RXDATA0" in used else "IREG"
+    if role == "oe":
+        return "TSREG"
+    return "ODDRX1F" if "TXDATA1" in used else "OREG"
+
+
+# walk back from a pad input through LUTs to the launching register
+def launch_path(net, sink_name, sink_port):
+    delay, luts = route_ns(net, sink_name, sink_port), 0
+    source = net.driver.cell
+    while source is not None and source.type == "TRELLIS_COMB":
+        luts += 1
+        worst, worst_net = None, None
+        for key, port in ports_of(source):
+            if key in ("A", "B", "C", "D") and port.net is not None and port.net.driver.cell is not None:
+                hop = route_ns(port.net, source.name, key)
+                if worst is None or hop > worst:
+                    worst, worst_net = hop, port.net
+        if worst_net is None:
+            break
+        delay += worst
+        source = worst_net.driver.cell
+    return source, delay, luts
+
+
+def write_io_report():
+    io_rows = []
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_IO":
+            continue
+        pad = port_net(cell, "B")
+        port = pad.name if pad is not None else name
+        common = [port, str(cell.bel), param(cell, "IO_TYPE"), param(cell, "DIR")]
+
+        # pad to capturing registers
+        net_in = port_net(cell, "O")
+        if net_in is not None:
+            for user in net_in.users:
+                delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net_in, user))
+                kind = iologic_mode(user.cell, "in") if user.cell.type in ("IOLOGIC", "SIOLOGIC") else user.cell.type
+                io_rows.append(common + ["in", user.cell.name, kind, str(user.port), f"{delay:.3f}", "0"]
+                               + clock_path(user.cell))
+
+        # launching registers to pad, data and enable
+        for pin, role in (("I", "out"), ("IOLDO", "out"), ("T", "oe"), ("IOLTO", "oe")):
+            net = port_net(cell, pin)
+            if net is None or net.driver.cell is None:
+                continue
+            source, delay, luts = launch_path(net, name, pin)
+            if source is None:
+                continue
+            kind = source.type
+            if source.type in ("IOLOGIC", "SIOLOGIC"):
+                kind = iologic_mode(source, role)
+            io_rows.append(common + [role, source.name, kind, pin, f"{delay:.3f}", str(luts)] + clock_path(source))
+
+    with open(os.path.join(out_dir, "io.tsv"), "w") as handle:
+        handle.write("port\tbel\tio_type\tdir\trole\tcell\tcell_type\tpin\troute_ns\tluts"
+                     "\tclock_source\tclock_edge\tclock_feed_ns\tclock_branch_ns\n")
+        for row in sorted(io_rows):
+            handle.write("\t".join(row) + "\n")
+    print(f"post_route: {len(io_rows)} I/O arcs written")
+
+
+# A fault in the I/O report must not cost the routed result, so it is
+# written out in place of the table and the checker fails on it.
+try:
+    write_io_report()
+except Exception as error:
+    with open(os.path.join(out_dir, "io.tsv"), "w") as handle:
+        handle.write(f"error\t{error!r}\n")
+    print(f"post_route: I/O report failed: {error!r}")
+

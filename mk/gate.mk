@@ -4,7 +4,9 @@
 
 GATE_DIR     = $(BUILD)/gate
 GATE_CELLS   = $(shell yosys-config --datdir)/ecp5
-GATE_LIB     = $(GATE_DIR)/common_sim.vh $(GATE_CELLS)/ccu2c_sim.vh tb/gate/ecp5_prims.sv
+GATE_BLACKBOX ?=
+GATE_PRIMS   = $(if $(GATE_BLACKBOX),$(GATE_DIR)/ecp5_prims.sv,tb/gate/ecp5_prims.sv)
+GATE_LIB     = $(GATE_DIR)/common_sim.vh $(GATE_CELLS)/ccu2c_sim.vh $(GATE_PRIMS)
 GATE_SKUS   ?= A B
 GATE_SUITES ?= smoke
 GATE_JOBS   ?= 2
@@ -32,6 +34,19 @@ $(GATE_DIR)/common_sim.vh: $(GATE_CELLS)/common_sim.vh mk/gate.mk
 	@mkdir -p $(@D)
 	sed '/^module TRELLIS_IO(/,/^endmodule/d' $< > $@
 	! grep -q TRELLIS_IO $@ || { echo "tb-gate: TRELLIS_IO is still in $@"; exit 1; }
+
+# GATE_BLACKBOX=DP16KD (or MULT18X18D, or both) puts Yosys's empty
+# declaration of that cell in place of our model, as the first netlist run of
+# the ChaCha20-Poly1305 core had it. Nothing drives the cell's outputs then,
+# and the run must fail (move GATE_DIR with it).
+$(GATE_DIR)/ecp5_prims.sv: tb/gate/ecp5_prims.sv $(GATE_CELLS)/cells_sim.v $(GATE_CELLS)/cells_bb.v mk/gate.mk
+	@mkdir -p $(@D)
+	cp $< $@
+	for cell in $(GATE_BLACKBOX); do \
+	  sed -i "/^module $$cell #(/,/^endmodule/d" $@; \
+	  sed -n "/^module $$cell(/,/^endmodule/p" $(GATE_CELLS)/cells_sim.v $(GATE_CELLS)/cells_bb.v >> $@; \
+	  test $$(grep -c "^module $$cell\b" $@) -eq 1 || { echo "tb-gate: no Yosys declaration of $$cell"; exit 1; }; \
+	done
 
 # GATE_FAULT=CELL inverts the truth table of that LUT4, to see the check
 # fail (with GATE_DIR moved, so the good netlist stays).

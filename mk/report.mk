@@ -5,3 +5,8 @@
 unit-stats: synth
 	python3 scripts/unit_stats.py $(FLOW_DIR)/tlsr.json > $(FLOW_DIR)/unit_stats.md
 	@cat $(FLOW_DIR)/unit_stats.md
+
+# External interfaces against the routed I/O delays of one run (after make pnr)
+.PHONY: io-check
+io-check:
+	python3 scripts/check_io_timing.py $(PNR_DIR)

@@ -9,7 +9,7 @@ module qspi_slave (
   input  logic        qspi_cs_n,
   input  logic [3:0]  qspi_io_i,
   /* verilator lint_off PROCASSINIT */
-  output logic [3:0]  qspi_io_o = 4'd0,
+  output logic [3:0]  qspi_io_o,
   output logic        qspi_io_oe = 1'b0,
   /* verilator lint_on PROCASSINIT */
 
@@ -98,7 +98,9 @@ module qspi_slave (
 
       // read data: the first word is fetched during the dummy clocks, and
       // each later one while the word before it is shifted out
-      if (is_read && edge_count == 5'd15) driving <= 1'b1;
+      // The enable turns on a clock ahead of the first nibble, because it
+      // has no register in the pin cell and needs the extra clock from SCLK.
+      if (is_read && edge_count == 5'd14) driving <= 1'b1;
       if (is_read && (edge_count == 5'd15 || (edge_count == 5'd16 && nibble == 3'd7))) begin
         shift     <= read_ready ? answer : 32'd0;
         word_addr <= next_word;
@@ -130,16 +132,24 @@ module qspi_slave (
     end
   end
 
-  // output on the falling edge
+  // Output on the falling edge. The data registers go into the pins'
+  // IOLOGIC, since the four pins are too far apart for one fabric spot to
+  // reach all of them in half a 50 MHz clock.
+  /* verilator lint_off PROCASSINIT */
+  (* syn_useioff *) logic [3:0] io_out = 4'd0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(negedge qspi_sclk or posedge qspi_cs_n) begin
     if (qspi_cs_n) begin
       qspi_io_oe <= 1'b0;
-      qspi_io_o  <= 4'd0;
+      io_out     <= 4'd0;
     end else begin
       qspi_io_oe <= driving;
-      qspi_io_o  <= shift[31:28];
+      io_out     <= shift[31:28];
     end
   end
+
+  assign qspi_io_o = io_out;
 
   // core side
   (* async_reg = "true" *) logic req_meta, req_sync;
