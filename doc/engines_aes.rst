@@ -24,13 +24,14 @@ entry of an eight-entry reorder buffer when it is issued, so results that
 come back out of order (an AES-128 block can overtake an AES-256 block) are
 read out in issue order.
 
-The head of the reorder buffer is moved into a hold register. A keystream
-block waits there for its plaintext beat, and the ciphertext, masked to the
-record's bytes in its last block, goes to two queues: the text queue for the
-output and the auth queue for GHASH. The encrypted J0 goes only to the auth
-queue, behind the record's last ciphertext block, where the GHASH length
-step picks it up as the tag mask. The encrypted zero block of a prep job goes
-only to the text queue.
+The head of the reorder buffer is moved into a hold register. The head
+pointer is kept in binary for the buffer's read address and one-hot for the
+lookup of the head's done flag. A keystream block waits there for its
+plaintext beat, and the ciphertext, masked to the record's bytes in its last
+block, goes to two queues: the text queue for the output and the auth queue
+for GHASH. The encrypted J0 goes only to the auth queue, behind the record's
+last ciphertext block, where the GHASH length step picks it up as the tag
+mask. The encrypted zero block of a prep job goes only to the text queue.
 
 Each record runs its GHASH as header block, ciphertext blocks, then length
 block. The header block is ``record_header(length)`` padded with zeros, and
@@ -47,32 +48,44 @@ The AES state lives in the S-box EBRs. Each of the eight data EBRs is a
 DP16KD in 1K x 18 mode with two read ports, and every port looks up one state
 byte and returns ``{2 * S(x), S(x)}``. The EBR address register holds the
 state at the start of a round and the EBR output register holds its
-lookups. The logic between the output register and the address register
-does ShiftRows (wiring), MixColumns and AddRoundKey in two LUT levels, so a
-DP16KD read never sits in a fabric path. A round therefore takes two cycles,
-and two blocks (slot 0 and slot 1) alternate in the loop, giving one round
-step per cycle.
+lookups. The logic after the output register does ShiftRows (wiring),
+MixColumns and AddRoundKey in two LUT levels, so a DP16KD read never sits
+in a fabric path, and its result waits a cycle in a fabric register before
+it reaches the address register. A round therefore takes three cycles, and
+three blocks (three slots) follow each other round the loop, giving one
+round step per cycle.
+
+The fabric register is there for placement. Every output byte of a round
+depends on S-box lookups of all four columns, so the loop reaches every
+data EBR, and in a slot fence the EBRs are bound to sites spread over the
+fence's whole width. With the loop closed in two cycles, the EBR output,
+both LUT levels and two routes across the fence had to fit in one cycle,
+and that path limited the engine to 201.6 to 205.3 MHz in four of the five
+fences (run 24 in the core's run record). The register splits it into two
+paths with one long route each.
 
 A block takes ``Nr + 1`` steps in its slot. The load step forms
 ``block XOR K0`` through the same two-level path. It is followed by rounds 1
 to ``Nr``, the last of which skips MixColumns. A slot claims its next block
 in the cycle before its last round, so blocks follow each other without a
-gap. One slot thus finishes a block every ``2 (Nr + 1)`` cycles, and the pair
-finishes one every 11 cycles for AES-128 and every 15 cycles for AES-256
-when the issuer keeps both slots fed.
+gap. One slot thus finishes a block every ``3 (Nr + 1)`` cycles, and the
+three finish one every 11 cycles for AES-128 and every 15 cycles for
+AES-256 when the issuer keeps them fed. The third slot adds ``Nr + 1``
+cycles to each block's latency and nothing to the rates, because four
+resident records keep enough blocks waiting.
 
 The key schedule is computed on the fly and travels with the block. Each
-slot carries its current and previous round keys in the same two-cycle loop
-as the state, with two more EBRs for the four SubWord lookups. We chose this
-over storing expanded keys per resident record for two reasons. The first is
-size: 15 round keys of 128 bits for each of four records would take four more
-EBR (14 in all, over the budget of 12) or about 128 distributed-RAM
-primitives. The second is time: a stored schedule has to be expanded before
-the record's first block, which for 1-byte records would be a second loop
-running at the same rate as the cipher. The first two round
-keys are loaded from the job's key (``key[255:128]``, then ``key[127:0]`` for
-AES-256), and later ones come from the usual recurrence. AES-128 uses only
-``key[255:128]``.
+slot carries its current and previous round keys in the same three-cycle
+loop as the state, with two more EBRs for the four SubWord lookups. We chose
+this over storing expanded keys per resident record for two reasons. The
+first is size: 15 round keys of 128 bits for each of four records would take
+four more EBR (14 in all, over the budget of 12) or about 128
+distributed-RAM primitives. The second is time: a stored schedule has to be
+expanded before the record's first block, which for 1-byte records would be
+a second loop running at the same rate as the cipher. The first two round
+keys are loaded from the job's key (``key[255:128]``, then ``key[127:0]``
+for AES-256), and later ones come from the usual recurrence. AES-128 uses
+only ``key[255:128]``.
 
 GHASH
 ^^^^^
@@ -84,10 +97,16 @@ of the accumulator, so the only loop is ``Z = Z * x^16 + product``, two LUT
 levels deep. A new multiply can start every 8 cycles. Its result appears 10
 cycles after it starts, and the record's state moves on one cycle earlier.
 
-Every resident record has its own GHASH state (header, text, length or done),
-its own accumulator and its own H. A pick stage takes the oldest record whose
-next block is ready, a select stage reads its operands, and the multiply
-starts when the multiplier is free. From the result of one block to the start
+Every resident record has its own GHASH state (header, text, length or
+done), its own accumulator and its own H. A pick stage takes the oldest
+record whose next block is ready, a select stage reads its operands, and the
+multiply starts when the multiplier is free. The select stage loads the
+accumulator and the auth queue head whatever the step, and two flags tell
+the multiplier whether to add the accumulator to the block (not for the
+header block) and whether to add the queue head at the end (the tag mask,
+only for the length block). Clearing the operand registers instead put the
+state decode on the set/reset of 256 flip-flops, and that was the worst path
+of the engine in every slot fence. From the result of one block to the start
 of the same record's next block takes 5 cycles, so a record on its own
 advances one GHASH block every 15 cycles. While it waits, other records can
 use the multiplier, which is why 1-byte records do not run into the GHASH
@@ -140,7 +159,7 @@ accepts one every 8 cycles.
      - Limit
      - Run
    * - AES-256, 1-byte records
-     - 29.99 per record (2,000 records)
+     - 30.00 per record (2,000 records)
      - 35.0
      - ``make engine-rate-aes``
    * - AES-256, 4,096-byte records
@@ -150,21 +169,21 @@ accepts one every 8 cycles.
    * - AES-256, 1-byte records
      - 29.90 per record (400 records)
      - 35.0
-     - development harness
+     - development harness, two-slot cipher of run 20
    * - AES-256, 4,096-byte records
      - 15.06 per block (40 records)
      - 20.8
-     - development harness
+     - development harness, two-slot cipher of run 20
    * - AES-128, 1-byte records
      - 27.43 per record (400 records)
      - none
-     - development harness
+     - development harness, two-slot cipher of run 20
    * - AES-128, 4,096-byte records
      - 15.05 per block (40 records)
      - none
-     - development harness
+     - development harness, two-slot cipher of run 20
 
-At 156.25 MHz, 29.99 cycles per record is 5.21 M records/s per engine against
+At 156.25 MHz, 30.00 cycles per record is 5.21 M records/s per engine against
 the 4.47 M needed, and 15.12 cycles per block is 165 MB/s against 120 MB/s.
 A 1-byte AES-256 record needs two blocks, 30 cycles of the cipher, so the
 cipher is the limit there. With 4,096-byte records the cipher and the GHASH
@@ -174,9 +193,9 @@ the four record entries set the pace, not the cipher. The rate table has no
 AES-128 row, because AES-256 is the harder case.
 
 The unit testbench also checks the oldest-first rule. A 4,096-byte record
-took 3,914 cycles alone and 3,919 cycles with 40 short records queued behind
-it (``make engine-test-aes``, test ``oldest-first``). The 5 extra cycles come
-from the multiply exception above. That is 0.13% of the record's time, and
+took 3,929 cycles alone and 3,935 cycles with 40 short records queued behind
+it (``make engine-test-aes``, test ``oldest-first``). The 6 extra cycles come
+from the multiply exception above. That is 0.15% of the record's time, and
 it is the only way a record is sealed slower than it would be alone.
 
 Port behaviour
@@ -204,31 +223,30 @@ engine slot and to the testbench.
 Resources
 ^^^^^^^^^
 
-The figures below come from ``make -j2 ooc-aes``, which places and routes
-the core alone at 208 MHz on four seeds. All four met timing, at 214.78 MHz
-to 235.40 MHz (run record "AES-GCM core, out-of-context closure at
-208 MHz"). The counts are the same on every seed.
+The core alone was placed and routed at 208 MHz by the seed 1 and 2
+targets of ``make ooc-aes`` (run 29 of the core's run record) and met
+timing at 252.40 and 217.96 MHz. The counts are the same on both seeds.
 
-.. list-table:: Out-of-context utilization
+.. list-table:: Out-of-context utilization of the core
    :header-rows: 1
 
    * - Resource
      - Used
      - Budget
-   * - LUT4, total
-     - 4,611
-     - 4,800
-   * - LUT4, logic
-     - 3,435
+   * - LUT4 (Yosys)
+     - 3,988
      -
-   * - LUT4, carry
-     - 72
+   * - CCU2C
+     - 36
      -
-   * - LUT4, distributed RAM and its write ports
-     - 1,104 (736 RAM, 368 write port)
+   * - Logic cells (nextpnr ``TRELLIS_COMB``, LUT RAM and carry included)
+     - 5,194
+     - 4,800 LUTs per engine
+   * - Distributed RAM (``TRELLIS_DPR16X4``)
+     - 184
      -
    * - Flip-flops
-     - 4,184
+     - 4,348
      -
    * - DP16KD
      - 10
@@ -238,10 +256,47 @@ to 235.40 MHz (run record "AES-GCM core, out-of-context closure at
      - 0
 
 Eight DP16KD hold the data S-boxes and two hold the key schedule S-boxes.
-Synthesized on their own, ``ghash_mul`` takes 1,719 LUT4 and ``aes_cipher``
-1,041 LUT4. Most of the multiplier is the digit product of 16 x 128 partial
+Synthesized on their own, ``ghash_mul`` takes 1,848 LUT4 and ``aes_cipher``
+1,168 LUT4. Most of the multiplier is the digit product of 16 x 128 partial
 products. The distributed RAM holds the reorder buffer, the two queues and
 each record's H and accumulator.
+
+Placement in the slot fences
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The engine netlist (slot shell and core) is placed and routed alone in
+every fence it may take by ``make slot-place SKU=A``. With the run 29 RTL
+it closes at 208 MHz in four of the five fences.
+
+.. list-table:: Fenced runs of the engine netlist, run 29
+   :header-rows: 1
+
+   * - Fence
+     - Fmax
+     - Worst path
+   * - slot 0
+     - 218.29 MHz
+     - text queue LUT RAM into the output beat
+   * - slot 1
+     - 221.93 MHz
+     - slot shell, read credit
+   * - slot 2
+     - 202.39 MHz
+     - slot shell, the chunk writer's pick (misses by 0.13 ns)
+   * - slot 3
+     - 226.35 MHz
+     - slot shell, read credit
+   * - slot 4
+     - 222.52 MHz
+     - text queue LUT RAM into the output beat
+
+The netlist has 4,655 LUT4, 120 CCU2C, 232 ``TRELLIS_DPR16X4``, 5,654
+flip-flops and 10 DP16KD, and nextpnr counts 6,405 logic cells. Slot 0, the
+smallest fence, has 8,000 logic cells and as many flip-flop sites, so the
+engine fills about 80% of its logic cells. With the flip-flops of the
+first three-slot version (runs 26 to 28, about 380 more than run 29) the
+static placer's legalisation in slot 0 did not finish on two of three
+netlists, so that margin matters.
 
 Verification
 ^^^^^^^^^^^^

@@ -74,13 +74,15 @@ it is injected. A free-running position counter comes back to the same value
 every eight cycles, which is when the block is in stage 7, so the exit reads
 the tag there without carrying it round the ring.
 
-The exit loads the finished state into a 512-bit register, adding the block
-counter to word 12 on the way in, and shifts it down a row each cycle for
-four cycles. Each row is added to its input row from the context RAM and the
-16 keystream bytes go into the keystream queue. Rows past the record's last
-plaintext byte are dropped. Block 0 leaves two beats, r and s. The context
-RAM is read from a registered address, set up while the block is still in
-stage 5, so row 0 is in the RAM's output register when the exit needs it.
+The exit adds row 0 of the finished state to its input row as the block
+leaves stage 7. Rows 1 to 3 go into a 384-bit register, with the block
+counter added to word 12 on the way in, which shifts down a row each cycle
+for the next three cycles. Each row is added to its input row from the
+context RAM and the 16 keystream bytes go into the keystream queue. Rows
+past the record's last plaintext byte are dropped. Block 0 leaves two
+beats, r and s. The context RAM is read from a registered address, set up
+while the block is still in stage 4, so row 0 is in the RAM's output
+register when the block leaves the ring.
 
 Plaintext path
 ^^^^^^^^^^^^^^
@@ -115,16 +117,22 @@ bit 136. Each pair of limbs is multiplied by the eight limbs of r on 16
 MULT18, each taking one 17 by 17 bit unsigned product. The pair is
 registered in the fabric and again in the DSP input registers, r is taken
 into the DSP input registers once per window, and the DSP output register
-holds the product. The multiplier alone takes 3.07 ns, and the routing
-between the fabric and the DSP row takes up to 3.3 ns, so neither can share
-a cycle with logic. The products go into a window of nine column sums that
-completes the two lowest columns every cycle and shifts by two, so the 17
-columns of the product come out over five cycles. Columns 8 to 16 are folded
-back onto columns 0 to 8 with 2^136 = 320 (mod 2^130 - 5), and the carry
-propagation is left to the next window's adder. The columns never exceed
-2^37 and h stays below 2^158, so no further reduction is needed in the loop.
-The two low columns wait four cycles for the lane's next window in a LUT
-RAM, read four entries behind its write pointer.
+holds the product. The multiplier alone takes 3.07 ns, so it cannot share a
+cycle with logic. Column w of a step gets the low limb's product with r
+limb w and the high limb's product with r limb w - 1, and these two are
+added as they leave the DSP output registers, in the cycle that also
+carries the routing from the DSP row. The column pairs then go into a
+window of nine column sums that completes the two lowest columns every
+cycle and shifts by two, so the 17 columns of the product come out over
+five cycles. Adding the pairs ahead of the window keeps the window's
+one-cycle loop to an adder of two numbers. With three, a full-adder LUT sat
+in front of each 37-bit carry chain, and that loop was the worst path of
+most placements. Columns 8 to 16 are folded back onto columns 0 to 8 with
+2^136 = 320 (mod 2^130 - 5), and the carry propagation is left to the next
+window's adder. The columns never exceed 2^37 and h stays below 2^158, so
+no further reduction is needed in the loop. The two low columns wait four
+cycles for the lane's next window in a LUT RAM, read four entries behind
+its write pointer.
 
 .. list-table:: Window of one lane, in cycles from its first adder step
    :header-rows: 1
@@ -144,9 +152,9 @@ RAM, read four entries behind its write pointer.
    * - Limb register, DSP input, DSP product
      - 0 to 4, 1 to 5, 2 to 6
      - 16 products a cycle
-   * - Product hold, column window
+   * - Column pair, column window
      - 3 to 7, 4 to 8
-     - products registered off the DSP row, then two into each of nine column sums
+     - the two products of each column added off the DSP row, then each pair into one of nine column sums
 
 The chain from one window's adder step to the same step of the lane's next
 window is exactly 13 cycles, which is what sets the period. Every stage keeps
@@ -162,15 +170,16 @@ header block alone. Records are finished in the order they were admitted,
 and a lane waits with idle windows until its record is the oldest. The r of
 a window is read from the slot's table entry in the idle step before it.
 
-The finisher works 34 bits a cycle. It first folds h into
-v = (h mod 2^130) + 5 (h >> 130), which is below 2^130 + 2^31. Beside it
-runs the carry chain of g = v + 5, which reaches 2^130 exactly when v is at
-least p. The tag is v + s modulo 2^128, or (v - p) + s when v is at least
-p. In that case v - p = g - 2^130 is below 2^31 + 5, so it is exactly the
-low 32 bits of g, and those 32 bits and the bit g[130] are all the finisher
-keeps of g. The tag pass then adds s from the slot's table entry, 32 bits a
-cycle. Both passes take five cycles, and the next record may start
-finishing as soon as the tag pass has begun.
+The finisher works 34 bits a cycle. It first folds h into v = (h mod 2^130)
++ 5 (h >> 130), which is below 2^130 + 2^31. Beside it runs the carry chain
+of g = v + 5, which reaches 2^130 exactly when v is at least p. The tag is
+v + s modulo 2^128, or (v - p) + s when v is at least p. In that case v - p
+= g - 2^130 is below 2^31 + 5, so it is exactly the low 32 bits of g, and
+those 32 bits and the bit g[130] are all the finisher keeps of g. The tag
+pass then adds s, 32 bits a cycle. It reads s whole from the slot's table
+entry in its first step and shifts it down from there, so the table read
+feeds a single LUT. Both passes take five cycles, and the next record may
+start finishing as soon as the tag pass has begun.
 
 Oldest first
 ^^^^^^^^^^^^
@@ -190,7 +199,9 @@ ciphertext in beats of 16 bytes with the remainder in the last, and the
 16-byte tag as one beat with ``out_last``. ``out_valid`` and the data come
 from registers, and the bytes of a beat past ``out_bytes`` are not defined.
 The output state is one-hot and alone selects the data, so a single enable
-loads the output register.
+loads the output register. A record's slot is counted free in the cycle
+after its tag beat is loaded, and no header beat starts in that cycle, so
+``out_ready`` reaches neither the slot count nor ``job_ready``.
 
 Departures from the plan
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -249,9 +260,9 @@ by the Poly1305 window period of 13 cycles. From reset, the first tag of a
 Resources
 ^^^^^^^^^
 
-The figures come from ``make ooc-chacha`` on the final RTL (run 28 of the
+The figures come from ``make ooc-chacha`` on the final RTL (run 34 of the
 run record, Yosys statistics and nextpnr utilisation, which agree between
-seeds and with the slot 3 fence).
+seeds).
 
 .. list-table:: Resources
    :header-rows: 1
@@ -259,11 +270,11 @@ seeds and with the slot 3 fence).
    * - Resource
      - Used
      - Budget
-   * - Logic cells (nextpnr ``TRELLIS_COMB``: 4,049 LUT4, 1,191 CCU2C at two each, LUT RAM)
-     - 7,309
+   * - Logic cells (nextpnr ``TRELLIS_COMB``: 3,639 LUT4, 1,298 CCU2C at two each, LUT RAM)
+     - 7,137
      - about 4,800
    * - Flip-flops
-     - 8,851
+     - 8,582
      - none given
    * - LUT RAM (``TRELLIS_DPR16X4``, 16 by 4 bits)
      - 90
@@ -275,49 +286,50 @@ seeds and with the slot 3 fence).
      - 16
      - 40
 
-.. list-table:: Flip-flops by part (synthesized netlist, grouped by register name)
+.. list-table:: Flip-flops by part (run 34 netlist, grouped by register name)
    :header-rows: 1
 
    * - Part
      - Flip-flops
      - Main contents
    * - Round ring
-     - 4,142
+     - 4,138
      - eight 512-bit stage registers, pass counts
    * - Poly1305
-     - 2,699
-     - sum stages, products held off the DSP row, column window, finisher
+     - 2,689
+     - sum stages, column pairs, column window, finisher, tag
    * - Injector and context write
-     - 802
+     - 779
      - key, nonce, rows a and d of the injected state, context row
    * - Exit
-     - 648
-     - finished block, keystream beat
-   * - Output
-     - 274
-     - output beat, ciphertext push register
+     - 521
+     - rows 1 to 3 of the finished block, keystream beat
    * - Plaintext path
-     - 228
-     - reader state, masks, admission fields
+     - 218
+     - ciphertext push register, tail mask, lengths, reader state
+   * - Output
+     - 151
+     - output beat and its state
    * - Queues and record slots
-     - 58
-     - pointers and counts
+     - 86
+     - pointers, counts, handshake flags
 
 Eight blocks of 512 bits in flight need 4,096 flip-flops in the round ring,
 and the ring has 32 adders and 32 XOR words of 32 bits. The Poly1305 pipeline
-is the other large part.
+is the other large part. Its column pairs took the place of the product
+hold registers, 313 flip-flops for 544 and about 410 LUT4 fewer, and the
+exit holds three rows of a finished block instead of four. The work that
+takes the logic cells is additions, which a MULT18X18D cannot do.
 
 Slot 3 of the floorplan (columns 0 to 62, rows 28 to 58) has logic tiles in
 columns 2 to 62 and in 28 of its rows, 1,708 tiles or 13,664 LUT and
-flip-flop sites (counted over the nextpnr chip database). The core fills
-65% of the flip-flops and 53% of the logic cells, and the fenced runs
-placed and routed it there.
+flip-flop sites (counted over the nextpnr chip database). The engine
+netlist, slot shell included, fills 76% of the flip-flops and 63% of the
+logic cells there.
 
-Out of context the core closes at 208 MHz on three of six runs (212.22 and
-216.03 MHz on seeds 2 and 3 without the fence, 208.55 MHz on seed 1 in the
-slot 3 fence) and misses on the other three (200.00, 199.88 and
-207.34 MHz). Each of those three fails on the Poly1305 column window, a
-full-adder LUT and a 37-bit carry chain in a one-cycle loop into
-``window``, with about 3 ns of its 5 ns in routing. Another stage there
-would push the Poly1305 period past the 13.8 cycles per block that
-4,096-byte records allow.
+The core closes at 208 MHz out of context on both seeds of run 34 (210.75
+and 208.99 MHz), and the engine netlist closes in both of its fences
+(213.95 MHz in slot 3 and 208.16 MHz in slot 4, ``make slot-place SKU=B``).
+Slot 4's worst path is in the slot shell, and the core's own worst paths
+are the routes from the DSP row into the column pair adders and the
+plaintext handshake into the ciphertext register.

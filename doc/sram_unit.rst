@@ -37,6 +37,8 @@ write to the same address therefore returns the written data. Reads on a
 port return in that port's request order with no backpressure. A span
 port only writes, and its ``write`` bit is ignored. Slot reads enable all
 eight lanes. A key-area request carries its own ``write`` and ``be``.
+For arbitration the key-area port counts as a writer, reads included
+(see below).
 
 .. list-table:: Request ports (``core_clk``)
    :header-rows: 1
@@ -65,11 +67,24 @@ valid. The port taken in a cycle sits out the next decision, because it may
 drop its request once taken. Each port can therefore be taken at most every
 other cycle, which is far more than any of them needs.
 
-Grants are round robin within each direction. The arbiter keeps to one
-direction for ``RUN_MAX`` (8) grants while the other direction waits, and
-then turns. It turns at once when the current direction has nothing to
-send. The run state is updated a cycle after a grant is used, so a run may
-be two grants longer than ``RUN_MAX``.
+Grants are round robin within each direction. The writers are the three
+span ports and the key-area port, and the readers are the five slots. The
+arbiter keeps to one direction for ``RUN_MAX`` (8) grants while the other
+direction waits, and then turns. It turns at once when the current
+direction has nothing to send. The run state is updated a cycle after a
+grant is used, so a run may be two grants longer than ``RUN_MAX``.
+
+The key-area port joins the writers even for a read, so that the grant of
+each port comes from one round robin only. When it was in both, its grant
+was the longest path of the unit on ``core_clk``. A key read inside a run
+of writes costs one turnaround. The flow context reads a pending key entry
+a few times per key install, so the cost does not show outside a bench
+that keeps the key port busy.
+
+For the same reason each direction keeps the ports after its last used
+grant as a mask register, set when the grant is used, instead of the last
+grant itself, and the preference for writes (the run direction, or the
+other one when the run is full) is a register as well.
 
 Every double word holds lane ``i`` of the ``sram_req_t`` in byte ``i mod 4``
 of SRAM ``i / 4``, with its odd parity in ``DQ[32 + i mod 4]``. A write
@@ -90,7 +105,7 @@ Crossings and reset
    * - ``core_clk``
      - ``io_clk``
      - requests, 97 bits with the response tag
-     - ``async_fifo``, 16 entries
+     - ``sram_req_fifo``, 16 entries
    * - ``io_clk``
      - ``sram_cap_clk``
      - write data and output enables into the DQ cells
@@ -105,10 +120,15 @@ Crossings and reset
      - ``async_fifo``, 16 entries
 
 The core side writes the request queue only while a registered room flag,
-one entry early, says there is room. The controller issues a read only
-while the reads in flight plus the return queue's level are below 14 of
-its 16 entries. The core side empties the return queue faster than it
-fills, so this limit is a guard and not a throttle.
+one entry early, says there is room. ``sram_req_fifo`` is a copy of the
+shared dual-clock FIFO with that flag built in. It takes the synchronized
+Gray read pointer through one more register, as a binary count, before the
+level is worked out, because the Gray decode, the subtraction and the
+compare did not fit one ``core_clk`` cycle at the out-of-context target.
+The older read pointer only makes the room flag stricter. The controller
+issues a read only while the reads in flight plus the return queue's level
+are below 14 of its 16 entries. The core side empties the return queue
+faster than it fills, so this limit is a guard and not a throttle.
 
 Both queues and the controller reset on ``xrst_core`` and ``xrst_io``,
 which a reset of either domain raises on both sides at once. Requests in
@@ -150,7 +170,7 @@ register. The cycle numbers below count ``io_clk`` edges from that one.
    * - 6
      - read data moves to ``io_clk`` next to its pins
    * - 7
-     - parity is checked per lane, and the word crosses the die
+     - parity is checked per lane and reduced to one flag per SRAM on its own side, and the word crosses the die
    * - 8
      - the word, its tag and the parity flag enter the return queue
 
@@ -173,8 +193,11 @@ The queue and both crossings move one entry per cycle, so they add latency
 and cost no rate. The one cost is the idle cycle between a write and a
 following read. When all ports are busy, the arbiter's runs of at least 8
 writes and 8 reads put one idle cycle in every 17 or more, so the pair
-carries at least 125 × 16 / 17 = 117.6 M accesses/s. Below saturation the
-queue is short, and a turnaround only costs a cycle that was idle anyway.
+carries at least 125 × 16 / 17 = 117.6 M accesses/s. Each key read inside a
+run of writes adds one more idle cycle, so ``make sram-test``, whose key
+port is as busy as the others, carries 113.4 to 114.1 M accesses/s (run
+13 in the unit's run record). Below saturation the queue is short, and a
+turnaround only costs a cycle that was idle anyway.
 
 In a Verilator run of the unit alone against two models of the NoBL part,
 a read took 18 ``core_clk`` cycles from grant to response with the queue

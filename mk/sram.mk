@@ -5,7 +5,7 @@ SRAM_STAGE    = python3 scripts/run_stage.py
 ECP5_CELLS    = $(shell yosys-config --datdir)/ecp5
 
 SRAM_UNIT_RTL = rtl/common/tlsr_pkg.sv rtl/common/cdc_sync.sv rtl/common/async_fifo.sv \
-                rtl/top/ecp5/sram_io.sv rtl/sram/sram_ctrl.sv rtl/sram/sram_unit.sv
+                rtl/top/ecp5/sram_io.sv rtl/sram/sram_ctrl.sv rtl/sram/sram_req_fifo.sv rtl/sram/sram_unit.sv
 SLOT_RTL      = rtl/common/tlsr_pkg.sv rtl/common/ecp5_cells.sv rtl/engine/slot_fifo.sv rtl/engine/engine_slot.sv
 SLOT_AES_RTL  = $(SLOT_RTL) $(sort $(wildcard rtl/engine/aes_*.sv)) rtl/engine/ghash_mul.sv
 SLOT_CHA_RTL  = $(SLOT_RTL) $(sort $(wildcard rtl/engine/chacha_*.sv)) rtl/engine/poly1305_mac.sv
@@ -32,10 +32,13 @@ $(SRAM_OOC)/sram_unit.lpf: flow/pins.lpf mk/sram.mk
 	  echo 'FREQUENCY PORT "cap_clk" 167 MHz;'; \
 	  grep -E '"SRAM[01]_' flow/pins.lpf; } > $@
 
+# SEED=n other than 1 places into a folder of its own
+SRAM_UNIT_DIR = $(SRAM_OOC)/sram_unit$(if $(filter-out 1,$(SEED)),_seed$(SEED))
+
 ooc-sram-unit: $(SRAM_OOC)/ecp5_io_cells.v $(SRAM_OOC)/sram_unit.lpf
-	$(SRAM_STAGE) $(SRAM_OOC)/sram_unit.stamp --in $(SRAM_UNIT_RTL) $^ scripts/ooc.sh mk/sram.mk -- \
-	  env LPF=$(SRAM_OOC)/sram_unit.lpf NEXTPNR_ARGS=--lpf-allow-unconstrained \
-	  scripts/ooc.sh sram_unit 208 $(SRAM_OOC)/sram_unit -v $(ECP5_CELLS)/cells_bb.v \
+	$(SRAM_STAGE) $(SRAM_UNIT_DIR).stamp --in $(SRAM_UNIT_RTL) $^ scripts/ooc.sh mk/sram.mk -- \
+	  env SEED=$(SEED) LPF=$(SRAM_OOC)/sram_unit.lpf NEXTPNR_ARGS=--lpf-allow-unconstrained \
+	  scripts/ooc.sh sram_unit 208 $(SRAM_UNIT_DIR) -v $(ECP5_CELLS)/cells_bb.v \
 	  --empty-blackboxes $(SRAM_OOC)/ecp5_io_cells.v $(SRAM_UNIT_RTL)
 
 ooc-egress-xbar:

@@ -1,9 +1,10 @@
-// AES-128/256 block encryption, two blocks in flight, one round step per cycle.
-// The state lives in the S-box EBRs: the address register holds the state at
-// the start of a round and the output register its S-box lookups, so each
-// block takes one round every two cycles and the two slots alternate. The key
-// schedule runs beside the rounds in the same two-cycle loop with its own
-// S-box EBRs, so every block carries its own round keys and needs no storage.
+// AES-128/256 block encryption, three blocks in flight, one round step per
+// cycle. A round goes round a three-cycle loop: the round logic into a fabric
+// register (B), the S-box EBR address register (A) and the EBR output
+// register (O), so each block takes one round every three cycles and the
+// three slots follow each other. The key schedule runs beside the rounds in
+// the same loop with its own S-box EBRs, so every block carries its own round
+// keys and needs no storage.
 module aes_cipher #(
   parameter int TAG_W = 4
 ) (
@@ -42,23 +43,26 @@ module aes_cipher #(
     endcase
   endfunction
 
-  // slot context entering the round step (A) and in the round step (O)
+  // slot context behind the round step (B), entering it (A) and in it (O)
+  logic             b_run, b_first, b_final, b_base_prev, b_ready;
   logic             a_run, o_run, a_first, a_final, a_base_prev;
-  logic [3:0]       a_step, o_step;
-  logic             a_aes256, o_aes256;
-  logic [TAG_W-1:0] a_tag, o_tag;
-  logic             a_slot, o_slot;
+  logic [3:0]       b_step, a_step, o_step;
+  logic             b_aes256, a_aes256, o_aes256;
+  logic [TAG_W-1:0] b_tag, a_tag, o_tag;
+  logic [127:0]     b_state, b_cur, b_prev;
   logic [127:0]     a_cur, a_prev;
   logic [127:0]     o_cur, o_base_xor;
   logic             o_claim, o_key_load, o_data_load, o_data_sel, o_last, o_rot;
   logic [7:0]       o_rcon;
   logic [127:0]     key_load, pt_load;
 
-  // a claimed block reaches its load step exactly two cycles later
-  logic [127:0]     delay_block [2];
-  logic [127:0]     delay_key_low [2];
-  logic             delay_aes256 [2];
-  logic [TAG_W-1:0] delay_tag [2];
+  // A claimed block reaches its load step exactly three cycles later. The
+  // low half of an AES-256 key rides there in the slot's previous-key
+  // register, which the slot's last step before the load does not need.
+  logic [127:0]     delay_block [3];
+  logic [127:0]     claim_key_low;
+  logic             delay_aes256 [3];
+  logic [TAG_W-1:0] delay_tag [3];
 
   logic [127:0]     state_next, key_next;
   logic [7:0]       sbox_p [16];
@@ -71,8 +75,8 @@ module aes_cipher #(
 
     aes_sbox_rom u_rom (
       .clk    (clk),
-      .addr_a (state_next[127 - 16 * i -: 8]),
-      .addr_b (state_next[119 - 16 * i -: 8]),
+      .addr_a (b_state[127 - 16 * i -: 8]),
+      .addr_b (b_state[119 - 16 * i -: 8]),
       .data_a (data_a),
       .data_b (data_b)
     );
@@ -91,8 +95,8 @@ module aes_cipher #(
 
     aes_sbox_rom u_rom (
       .clk    (clk),
-      .addr_a (key_next[31 - 16 * i -: 8]),
-      .addr_b (key_next[23 - 16 * i -: 8]),
+      .addr_a (b_cur[31 - 16 * i -: 8]),
+      .addr_b (b_cur[23 - 16 * i -: 8]),
       .data_a (data_a),
       .data_b (data_b)
     );
@@ -111,33 +115,33 @@ module aes_cipher #(
   logic [127:0] base;
   logic [3:0]   key_index;
 
-  assign step_aes256 = a_first ? delay_aes256[1] : a_aes256;
+  assign step_aes256 = a_first ? delay_aes256[2] : a_aes256;
   assign base        = a_base_prev ? a_prev : a_cur;
   assign key_index   = a_step + 4'd1;
 
   always_ff @(posedge clk) begin
     delay_block[0]   <= in_block;
-    delay_key_low[0] <= in_key[127:0];
+    claim_key_low    <= in_key[127:0];
     delay_aes256[0]  <= in_aes256;
     delay_tag[0]     <= in_tag;
-    delay_block[1]   <= delay_block[0];
-    delay_key_low[1] <= delay_key_low[0];
-    delay_aes256[1]  <= delay_aes256[0];
-    delay_tag[1]     <= delay_tag[0];
+    for (int i = 1; i < 3; i++) begin
+      delay_block[i]   <= delay_block[i-1];
+      delay_aes256[i]  <= delay_aes256[i-1];
+      delay_tag[i]     <= delay_tag[i-1];
+    end
 
     o_run       <= a_run;
     o_step      <= a_step;
-    o_slot      <= a_slot;
     o_claim     <= claim;
     o_cur       <= a_cur;
     o_aes256    <= step_aes256;
-    o_tag       <= a_first ? delay_tag[1] : a_tag;
+    o_tag       <= a_first ? delay_tag[2] : a_tag;
     o_data_load <= a_first;
     o_last      <= a_final;
     o_data_sel  <= a_first || a_final;
-    o_key_load  <= claim || (a_first && delay_aes256[1]);
-    key_load    <= claim ? in_key[255:128] : delay_key_low[1];
-    pt_load     <= delay_block[1];
+    o_key_load  <= claim || (a_first && delay_aes256[2]);
+    key_load    <= claim ? in_key[255:128] : a_prev;
+    pt_load     <= delay_block[2];
 
     o_base_xor[127:96] <= base[127:96];
     o_base_xor[95:64]  <= base[127:96] ^ base[95:64];
@@ -152,10 +156,8 @@ module aes_cipher #(
       o_rcon <= rcon(key_index);
     end
 
-    // the second slot starts in the O stage
     if (rst) begin
       o_run   <= 1'b0;
-      o_slot  <= 1'b1;
       o_claim <= 1'b0;
     end
   end
@@ -197,8 +199,9 @@ module aes_cipher #(
     end
   end
 
-  // round step: slot context for its next step. The step flags and in_ready
-  // are worked out here, a cycle ahead, to keep them off the A to O paths.
+  // round step: slot context for its next step. The step flags and the
+  // slot's readiness are worked out here, two cycles ahead, to keep them off
+  // the A to O paths.
   logic       next_run, next_first, next_final;
   logic [3:0] next_step;
 
@@ -217,28 +220,46 @@ module aes_cipher #(
     ready_next = !next_run || next_final;
   end
 
+  // O to B, and B to A. The round state and the round key wait in B for a
+  // cycle on their way to the EBR address registers, which puts a register
+  // between the round logic and the EBRs, whose sites are spread over the
+  // width of the slot's fence.
   always_ff @(posedge clk) begin
-    a_cur       <= key_next;
-    a_prev      <= o_cur;
-    a_slot      <= o_slot;
-    a_aes256    <= o_aes256;
-    a_tag       <= o_tag;
-    a_run       <= next_run;
-    a_step      <= next_step;
-    a_first     <= next_first;
-    a_final     <= next_final;
-    a_base_prev <= next_first ? delay_aes256[0] : o_aes256;
-    in_ready    <= ready_next;
+    b_state     <= state_next;
+    b_cur       <= key_next;
+    b_prev      <= o_claim ? claim_key_low : o_cur;
+    b_aes256    <= o_aes256;
+    b_tag       <= o_tag;
+    b_run       <= next_run;
+    b_step      <= next_step;
+    b_first     <= next_first;
+    b_final     <= next_final;
+    b_base_prev <= next_first ? delay_aes256[0] : o_aes256;
+    b_ready     <= ready_next;
+
+    a_cur       <= b_cur;
+    a_prev      <= b_prev;
+    a_aes256    <= b_aes256;
+    a_tag       <= b_tag;
+    a_run       <= b_run;
+    a_step      <= b_step;
+    a_first     <= b_first;
+    a_final     <= b_final;
+    a_base_prev <= b_base_prev;
+    in_ready    <= b_ready;
 
     out_valid <= o_run && o_last;
     out_block <= state_next;
     out_tag   <= o_tag;
 
     if (rst) begin
+      b_run     <= 1'b0;
+      b_first   <= 1'b0;
+      b_final   <= 1'b0;
+      b_ready   <= 1'b1;
       a_run     <= 1'b0;
       a_first   <= 1'b0;
       a_final   <= 1'b0;
-      a_slot    <= 1'b0;
       in_ready  <= 1'b1;
       out_valid <= 1'b0;
     end

@@ -72,9 +72,10 @@ module aes_gcm_engine
   logic [127:0]     rec_hkey [RECS];
   logic [127:0]     rec_hash [RECS];
   logic [REC_W-1:0] rec_tail, rec_head;
-  logic             job_take;
+  logic             retire;
+  logic             job_take, job_open;
 
-  assign job_take = job_valid && job_ready;
+  assign job_take = job_valid && job_open;
 
   // issuer: counter blocks 2 to n + 1, then J0
   logic             issue_valid, issue_fire, issue_mask, issue_prep, issue_last;
@@ -83,7 +84,8 @@ module aes_gcm_engine
   logic [95:0]      issue_nonce;
   logic [8:0]       issue_counter, issue_left;
   logic             issue_aes256;
-  logic [3:0]       issue_tail;
+  logic [4:0]       issue_tail_bytes;
+  logic [15:0]      issue_tail_keep;
   logic [127:0]     issue_hkey;
   logic [39:0]      issue_header;
   logic [15:0]      issue_inner;
@@ -98,20 +100,21 @@ module aes_gcm_engine
   // table is written from these copies in the cycle after the take.
   always_ff @(posedge clk) begin
     if (!issue_valid) begin
-      issue_valid   <= job_take;
-      issue_rec     <= rec_tail;
-      issue_key     <= job.key;
-      issue_nonce   <= job.iv ^ {32'b0, job.seq};
-      issue_counter <= 9'd2;
-      issue_left    <= 9'((job.length + LEN_W'(16)) >> 4);
-      issue_last    <= job.length < LEN_W'(16);
-      issue_tail    <= job.length[3:0];
-      issue_aes256  <= job.suite == SUITE_AES256_GCM;
-      issue_prep    <= job.prep;
-      issue_mask    <= 1'b0;
-      issue_hkey    <= job.hkey;
-      issue_header  <= record_header(job.length);
-      issue_inner   <= 16'(job.length) + 16'd1;
+      issue_valid      <= job_take;
+      issue_rec        <= rec_tail;
+      issue_key        <= job.key;
+      issue_nonce      <= job.iv ^ {32'b0, job.seq};
+      issue_counter    <= 9'd2;
+      issue_left       <= 9'((job.length + LEN_W'(16)) >> 4);
+      issue_last       <= job.length < LEN_W'(16);
+      issue_tail_bytes <= {1'b0, job.length[3:0]} + 5'd1;
+      issue_tail_keep  <= byte_keep(job.length[3:0]);
+      issue_aes256     <= job.suite == SUITE_AES256_GCM;
+      issue_prep       <= job.prep;
+      issue_mask       <= 1'b0;
+      issue_hkey       <= job.hkey;
+      issue_header     <= record_header(job.length);
+      issue_inner      <= 16'(job.length) + 16'd1;
     end else if (issue_fire) begin
       issue_counter <= issue_last ? 9'd1 : issue_counter + 9'd1;
       issue_left    <= issue_left - 9'd1;
@@ -154,43 +157,51 @@ module aes_gcm_engine
   logic             rob_last [ROB];
   logic [ROB-1:0]   rob_done;
   logic [ROB_W-1:0] rob_head;
-  logic [ROB_W:0]   rob_count, rob_count_next;
+  logic [ROB-1:0]   rob_fill;
   logic             rob_pop, head_done, popped;
 
   always_ff @(posedge clk) begin
     if (issue_fire) begin
       rob_kind[rob_alloc]  <= issue_prep ? KIND_PREP : (issue_mask ? KIND_MASK : KIND_DATA);
       rob_rec[rob_alloc]   <= issue_rec;
-      rob_bytes[rob_alloc] <= issue_last ? {1'b0, issue_tail} + 5'd1 : 5'd16;
-      rob_keep[rob_alloc]  <= issue_last ? byte_keep(issue_tail) : 16'hffff;
+      rob_bytes[rob_alloc] <= issue_last ? issue_tail_bytes : 5'd16;
+      rob_keep[rob_alloc]  <= issue_last ? issue_tail_keep : 16'hffff;
       rob_last[rob_alloc]  <= issue_last;
     end
     if (aes_out_valid) rob_data[aes_out_tag] <= aes_out_block;
   end
 
   // The head's done flag is looked up a cycle ahead and ignored in the cycle
-  // after a pop, which cuts the 8-to-1 select out of the refill path.
-  assign rob_count_next = rob_count + (ROB_W+1)'(issue_fire) - (ROB_W+1)'(rob_pop);
+  // after a pop, which cuts the 8-to-1 select out of the refill path. The
+  // head is kept one-hot as well for that lookup, so it is an AND-OR.
+  logic [ROB-1:0] head_onehot;
 
   always_ff @(posedge clk) begin
     if (issue_fire) rob_alloc <= rob_alloc + 1'b1;
-    if (rob_pop)    rob_head  <= rob_head + 1'b1;
-    rob_count <= rob_count_next;
-    rob_space <= rob_count_next != (ROB_W+1)'(ROB);
-    head_done <= rob_done[rob_head];
+    if (rob_pop) begin
+      rob_head    <= rob_head + 1'b1;
+      head_onehot <= {head_onehot[ROB-2:0], head_onehot[ROB-1]};
+    end
+    // fill level as a thermometer, so the space flag is one LUT behind the
+    // push and the pop
+    if (issue_fire && !rob_pop)      rob_fill <= {rob_fill[ROB-2:0], 1'b1};
+    else if (rob_pop && !issue_fire) rob_fill <= {1'b0, rob_fill[ROB-1:1]};
+    rob_space <= (issue_fire && !rob_pop) ? !rob_fill[ROB-2] : (rob_pop || !rob_fill[ROB-1]);
+    head_done <= |(rob_done & head_onehot);
     popped    <= rob_pop;
     for (int i = 0; i < ROB; i++) begin
       if (aes_out_valid && aes_out_tag == ROB_W'(i)) rob_done[i] <= 1'b1;
-      else if (rob_pop && rob_head == ROB_W'(i))     rob_done[i] <= 1'b0;
+      else if (rob_pop && head_onehot[i])            rob_done[i] <= 1'b0;
     end
     if (rst) begin
-      rob_alloc <= '0;
-      rob_head  <= '0;
-      rob_count <= '0;
-      rob_space <= 1'b1;
-      rob_done  <= '0;
-      head_done <= 1'b0;
-      popped    <= 1'b0;
+      rob_alloc   <= '0;
+      rob_head    <= '0;
+      head_onehot <= ROB'(1);
+      rob_fill    <= '0;
+      rob_space   <= 1'b1;
+      rob_done    <= '0;
+      head_done   <= 1'b0;
+      popped      <= 1'b0;
     end
   end
 
@@ -290,7 +301,7 @@ module aes_gcm_engine
   logic             sel_valid, sel_load, mul_ready, mul_fire;
   logic [REC_W-1:0] sel_rec, hash_addr;
   auth_e            sel_next;
-  logic [127:0]     sel_hash, sel_block, sel_hkey, sel_addend, hash_read;
+  logic [127:0]     sel_hash, sel_block, sel_addend, hash_read;
   logic [RECS-1:0]  ready;
   logic             pick_valid, pick_ripe, pick_new, pick_any;
   logic [REC_W-1:0] pick_rec, pick_next_rec;
@@ -317,17 +328,30 @@ module aes_gcm_engine
     end
   end
 
+  // The age order of the records is kept as a register, older[r] marking
+  // the records older than r, which moves on with the output's head. The
+  // pick then needs neither the head nor an adder.
+  logic [RECS-1:0]  older [RECS];
+  logic [RECS-1:0]  wins;
+  logic [REC_W-1:0] head_next;
+
+  assign head_next = rec_head + REC_W'(retire);
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RECS; r++)
+      for (int q = 0; q < RECS; q++)
+        older[r][q] <= REC_W'(REC_W'(q) - head_next) < REC_W'(REC_W'(r) - head_next);
+    if (rst)
+      for (int r = 0; r < RECS; r++)
+        for (int q = 0; q < RECS; q++) older[r][q] <= q < r;
+  end
+
   always_comb begin
-    pick_any      = 1'b0;
-    pick_next_rec = rec_head;
-    for (int age = RECS - 1; age >= 0; age--) begin
-      logic [REC_W-1:0] r;
-      r = rec_head + REC_W'(age);
-      if (ready[r]) begin
-        pick_any      = 1'b1;
-        pick_next_rec = r;
-      end
-    end
+    for (int r = 0; r < RECS; r++) wins[r] = ready[r] && (ready & older[r]) == 0;
+    pick_any      = |ready;
+    pick_next_rec = '0;
+    for (int r = 0; r < RECS; r++)
+      if (wins[r]) pick_next_rec |= REC_W'(r);
   end
 
   // the picked record's state is read a cycle after the pick
@@ -363,30 +387,34 @@ module aes_gcm_engine
     hash_for_pick <= pick_valid;
   end
 
-  // the operand registers follow the pick until sel_valid is set
+  // The operand registers follow the pick until sel_valid is set. The hash
+  // and the addend are loaded whatever the state and dropped in the
+  // multiplier by two flags, because clearing them here put the state
+  // decode on the set/reset of 256 flip-flops. H goes to the multiplier
+  // straight from the record table, since a picked record's entry cannot
+  // change before its multiply starts.
+  logic sel_chain, sel_add;
+
   always_ff @(posedge clk) begin
     if (!sel_valid) begin
-      sel_valid <= pick_ripe;
-      sel_rec   <= pick_rec;
-      sel_hkey  <= rec_hkey[pick_rec];
+      sel_valid  <= pick_ripe;
+      sel_rec    <= pick_rec;
+      sel_hash   <= hash_read;
+      sel_addend <= auth_data;
+      sel_chain  <= pick_state != AUTH_HEADER;
+      sel_add    <= pick_state == AUTH_LENGTH;
       case (pick_state)
         AUTH_HEADER: begin
-          sel_hash   <= '0;
-          sel_block  <= {rec_header[pick_rec], 88'b0};
-          sel_addend <= '0;
-          sel_next   <= AUTH_TEXT;
+          sel_block <= {rec_header[pick_rec], 88'b0};
+          sel_next  <= AUTH_TEXT;
         end
         AUTH_TEXT: begin
-          sel_hash   <= hash_read;
-          sel_block  <= auth_data;
-          sel_addend <= '0;
-          sel_next   <= auth_last ? AUTH_LENGTH : AUTH_TEXT;
+          sel_block <= auth_data;
+          sel_next  <= auth_last ? AUTH_LENGTH : AUTH_TEXT;
         end
         default: begin
-          sel_hash   <= hash_read;
-          sel_block  <= {64'd40, 45'b0, rec_inner[pick_rec], 3'b0};
-          sel_addend <= auth_data;
-          sel_next   <= AUTH_DONE;
+          sel_block <= {64'd40, 45'b0, rec_inner[pick_rec], 3'b0};
+          sel_next  <= AUTH_DONE;
         end
       endcase
     end else if (mul_fire) begin
@@ -409,9 +437,12 @@ module aes_gcm_engine
     .rst         (rst),
     .load_valid  (sel_valid),
     .load_ready  (mul_ready),
-    .load_x      (sel_hash ^ sel_block),
-    .load_h      (sel_hkey),
+    .load_x      (sel_block),
+    .load_hash   (sel_hash),
+    .load_chain  (sel_chain),
+    .load_h      (rec_hkey[sel_rec]),
     .load_addend (sel_addend),
+    .load_add    (sel_add),
     .load_tag    ({sel_rec, sel_next}),
     .done_valid  (mul_done_valid),
     .done_tag    ({mul_done_rec, mul_done_next}),
@@ -428,7 +459,7 @@ module aes_gcm_engine
   } send_e;
 
   send_e        send_state;
-  logic         tag_valid, head_valid, head_prep, head_sealed, out_load, finish, retire, settle;
+  logic         tag_valid, head_valid, head_prep, head_sealed, out_load, finish, settle;
   logic [39:0]  head_header;
   logic [127:0] tag_data;
 
@@ -535,10 +566,19 @@ module aes_gcm_engine
   end
 
   // job_ready is registered from the current state, so it rises a cycle
-  // after the issuer and the next ring slot have become free
+  // after the issuer and the next ring slot have become free. The port and
+  // the core's own handshake get separate copies, kept apart, so that the
+  // port's flop can sit beside the slot logic it drives.
+  (* keep *)
   always_ff @(posedge clk) begin
     job_ready <= !job_take && !issue_valid && !rec_valid[rec_tail];
     if (rst) job_ready <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    job_open <= !job_take && !issue_valid && !rec_valid[rec_tail];
+    if (rst) job_open <= 1'b0;
   end
 
   always_ff @(posedge clk) begin

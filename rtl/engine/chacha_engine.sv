@@ -59,7 +59,7 @@ module chacha_engine
   logic [SLOT_W-1:0] tail_slot;
   logic [12:0]       slot_length [SLOTS];
   logic [15:0]       slot_wire_length [SLOTS];
-  logic              job_take, slot_release, job_ready_reg;
+  logic              job_take, slot_release, slot_released, job_ready_reg;
 
   // injector
   logic              inject_valid;
@@ -79,10 +79,12 @@ module chacha_engine
 
   assign nonce     = job.iv ^ {32'b0, job.seq};
   // job_ready comes from a register, because job_take loads some 700 flops.
-  // It looks at the state of the cycle before, which only delays a job.
+  // It looks at the state of the cycle before, which only delays a job. A
+  // record's slot is counted free a cycle after its tag is loaded, which
+  // keeps out_ready off the count.
   logic ready_next, last_block;
 
-  assign in_flight_next = in_flight + (SLOT_W+1)'(job_take) - (SLOT_W+1)'(slot_release);
+  assign in_flight_next = in_flight + (SLOT_W+1)'(job_take) - (SLOT_W+1)'(slot_released);
   assign ready_next = !job_take && !inject_valid && !context_write && in_flight != (SLOT_W+1)'(SLOTS);
   assign job_ready  = !rst && job_ready_reg;
   assign job_take   = job_valid && job_ready_reg && !rst;
@@ -141,6 +143,7 @@ module chacha_engine
       in_flight     <= '0;
       any_in_flight <= 1'b0;
       job_ready_reg <= 1'b0;
+      slot_released <= 1'b0;
       ks_reserved   <= '0;
       ks_popped     <= 1'b0;
     end else begin
@@ -160,6 +163,7 @@ module chacha_engine
         if (context_step == 2'd3) context_write <= 1'b0;
       end
       job_ready_reg <= ready_next;
+      slot_released <= slot_release;
       tail_slot   <= tail_slot + SLOT_W'(job_take);
       in_flight     <= in_flight_next;
       any_in_flight <= in_flight_next != '0;
@@ -216,7 +220,7 @@ module chacha_engine
   /* verilator lint_off UNUSEDSIGNAL */
   block_tag_t        done_tag, early_tag;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic              done_valid, done_early;
+  logic              done_valid, done_early, done_ahead;
 
   always_ff @(posedge clk) begin
     inject_row_d <= {rotl16(inject_nonce[2] ^ inject_row_a[3]), rotl16(inject_nonce[1] ^ inject_row_a[2]),
@@ -238,16 +242,20 @@ module chacha_engine
     .inject_tag   (inject_tag),
     .done_early   (done_early),
     .early_tag    (early_tag),
+    .done_ahead   (done_ahead),
     .done_valid   (done_valid),
     .done_state   (done_state),
     .done_tag     (done_tag)
   );
 
-  // Exit: add the input state a row at a time and queue the beats. Blocks
-  // leave at least INJECT_GAP cycles apart, so one state register is enough.
-  // It shifts down a row a cycle, and the counter word is added on the way
-  // in, since its place in the context row holds zero.
-  logic [15:0][31:0] exit_state;
+  // Exit: add the input state a row at a time and queue the beats. Row 0
+  // is added as the block leaves the ring, and rows 1 to 3 wait in a
+  // register that shifts down a row a cycle. Blocks leave at least
+  // INJECT_GAP cycles apart, so one such register is enough. The counter
+  // word is added on the way in, since its place in the context row holds
+  // zero.
+  logic [15:4][31:0] exit_state;
+  logic [3:0][31:0]  exit_row_state;
   logic [2:0]        exit_beats;
   logic [2:0]        exit_row;
   logic              exit_busy;
@@ -258,9 +266,8 @@ module chacha_engine
   logic [127:0]      ks_push_data;
   logic              ks_push;
 
-  // Row 0 is read a cycle before the exit, with the address set up while
-  // stage 5 holds the block, so each row is in the output register when it
-  // is added.
+  // The address of row 0 is set up while stage 4 holds the block, so each
+  // row is in the output register when it is added.
   chacha_ram #(.WIDTH(128)) u_context (
     .clk        (clk),
     .write      (context_store),
@@ -285,17 +292,25 @@ module chacha_engine
     if (done_valid) begin
       exit_state[15:13] <= done_state[15:13];
       exit_state[12]    <= done_state[12] + 32'(done_tag.counter);
-      exit_state[11:0]  <= done_state[11:0];
+      exit_state[11:4]  <= done_state[11:4];
       exit_beats        <= done_tag.beats;
     end else begin
-      exit_state[11:0]  <= exit_state[15:4];
+      exit_state[11:4]  <= exit_state[15:8];
     end
   end
+
+  // The row select has a flag of its own beside the exit adders, because
+  // done_valid also loads the 384-bit register and reaches into the ring.
+  logic exit_first;
+
+  always_ff @(posedge clk) exit_first <= done_ahead;
+
+  assign exit_row_state = exit_first ? done_state[3:0] : exit_state[7:4];
 
   assign row_init = {row_context[31:0], row_context[63:32], row_context[95:64], row_context[127:96]};
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) ks_push_data[32*(3-j) +: 32] <= bswap32(exit_state[j] + row_init[j]);
+    for (int j = 0; j < 4; j++) ks_push_data[32*(3-j) +: 32] <= bswap32(exit_row_state[j] + row_init[j]);
   end
 
   always_ff @(posedge clk) begin
@@ -306,12 +321,12 @@ module chacha_engine
     end else begin
       if (done_valid) begin
         exit_busy <= 1'b1;
-        exit_row  <= '0;
+        exit_row  <= 3'd1;
       end else if (exit_busy) begin
         exit_row <= exit_row + 3'd1;
         if (exit_row == 3'd3) exit_busy <= 1'b0;
       end
-      ks_push <= exit_busy && exit_row < exit_beats;
+      ks_push <= done_valid || (exit_busy && exit_row < exit_beats);
     end
   end
 
@@ -504,14 +519,15 @@ module chacha_engine
 
   // The state alone selects the output data, and one enable loads it. The
   // bytes below the 5-byte header are left as they come, since out_bytes
-  // marks them unused.
+  // marks them unused. In the cycle after a tag the count still holds that
+  // record, so no header starts then.
   logic out_take;
 
   assign out_load     = !out_valid || out_ready;
   assign ctq_pop      = out_state[1] && ctq_valid && out_load;
   assign tag_ready    = out_state[2] && tag_valid && out_load;
   assign slot_release = tag_ready;
-  assign out_take     = out_load && ((out_state[0] && any_in_flight) || (out_state[1] && ctq_valid)
+  assign out_take     = out_load && ((out_state[0] && any_in_flight && !slot_released) || (out_state[1] && ctq_valid)
                                      || (out_state[2] && tag_valid));
 
   always_ff @(posedge clk) begin

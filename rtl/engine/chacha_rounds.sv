@@ -18,6 +18,7 @@ module chacha_rounds #(
 
   output logic             done_early,
   output logic [TAG_W-1:0] early_tag,
+  output logic             done_ahead,
   output logic             done_valid,
   output logic [511:0]     done_state,
   output logic [TAG_W-1:0] done_tag
@@ -56,7 +57,7 @@ module chacha_rounds #(
 
   // Tags stay in a LUT RAM by ring position. A block injected at position p
   // is in stage 7 whenever the position counter reads p again, and in
-  // stage 5 when it reads p - 2.
+  // stage 4 when it reads p - 3.
   logic [TAG_W-1:0] tag_table [8];
   logic [2:0]       position, position_ahead;
 
@@ -64,7 +65,7 @@ module chacha_rounds #(
     if (inject) tag_table[position] <= inject_tag;
     if (rst) begin
       position       <= 3'd0;
-      position_ahead <= 3'd2;
+      position_ahead <= 3'd3;
     end else begin
       position       <= position + 3'd1;
       position_ahead <= position_ahead + 3'd1;
@@ -76,7 +77,8 @@ module chacha_rounds #(
   logic done_next;
 
   assign done_next  = stage_valid[6] && stage_pass[6] == 4'd9;
-  assign done_early = stage_valid[5] && stage_pass[5] == 4'd9;
+  assign done_early = stage_valid[4] && stage_pass[4] == 4'd9;
+  assign done_ahead = done_next;
   assign early_tag  = tag_table[position_ahead];
   assign done_state = stage_state[7];
   assign done_tag   = tag_table[position];

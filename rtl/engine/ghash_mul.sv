@@ -1,4 +1,4 @@
-// GHASH multiplier X * H + A in GF(2^128), 16 bits of X a cycle, most
+// GHASH multiplier (X + Y) * H + A in GF(2^128), 16 bits a cycle, most
 // significant digit first. The digit product and its reduction are two
 // pipeline stages ahead of the accumulator, so the only feedback loop is
 // Z * x^16 + product, and a new multiply can start every eight cycles.
@@ -13,8 +13,11 @@ module ghash_mul #(
   input  logic             load_valid,
   output logic             load_ready,
   input  logic [127:0]     load_x,
+  input  logic [127:0]     load_hash,
+  input  logic             load_chain,
   input  logic [127:0]     load_h,
   input  logic [127:0]     load_addend,
+  input  logic             load_add,
   input  logic [TAG_W-1:0] load_tag,
 
   output logic             done_valid,
@@ -31,16 +34,18 @@ module ghash_mul #(
   endfunction
 
   // digit shifter
+  // Y is left out without load_chain and A without load_add.
   logic [127:0]     x_shift, h_poly, addend;
   logic [2:0]       digit;
-  logic             active;
+  logic             active, add;
   logic [TAG_W-1:0] tag;
 
   always_ff @(posedge clk) begin
     if (load_valid && load_ready) begin
-      x_shift <= reflect(load_x);
+      x_shift <= reflect(load_x ^ (load_hash & {128{load_chain}}));
       h_poly  <= reflect(load_h);
       addend  <= reflect(load_addend);
+      add     <= load_add;
       tag     <= load_tag;
       digit   <= 3'd0;
       active  <= 1'b1;
@@ -61,7 +66,7 @@ module ghash_mul #(
 
   // digit product, split in two halves of eight partial products
   logic [142:0]     low_sum, high_sum;
-  logic             p1_valid, p1_first, p1_last;
+  logic             p1_valid, p1_first, p1_last, p1_add;
   logic [TAG_W-1:0] p1_tag;
   logic [127:0]     p1_addend;
 
@@ -82,6 +87,7 @@ module ghash_mul #(
     p1_valid <= active;
     p1_first <= digit == 3'd0;
     p1_last  <= digit == 3'd7;
+    p1_add   <= digit == 3'd7 && add;
     p1_tag   <= tag;
     p1_addend <= addend;
     if (rst) p1_valid <= 1'b0;
@@ -97,7 +103,7 @@ module ghash_mul #(
 
   always_comb begin
     sum     = low_sum ^ high_sum;
-    reduced = sum[127:0] ^ (p1_last ? p1_addend : 128'b0);
+    reduced = sum[127:0] ^ (p1_add ? p1_addend : 128'b0);
     for (int k = 0; k < 15; k++) begin
       reduced[k]     ^= sum[128 + k];
       reduced[k + 1] ^= sum[128 + k];

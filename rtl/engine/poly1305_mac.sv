@@ -350,24 +350,23 @@ module poly1305_mac #(
     );
   end
 
-  // The products are registered as they come from the DSP row, whose
-  // routing takes most of a cycle, and the window adds both.
-  logic [7:0][33:0] low_hold, high_hold;
+  // Column w of a step takes the low product of r limb w and the high
+  // product of limb w - 1. The two are added as they leave the DSP row,
+  // in place of a plain register there, so that the window loop adds two
+  // numbers and not three.
+  logic [8:0][34:0] column_pair;
 
-  always_ff @(posedge clk) begin
-    low_hold  <= product_low;
-    high_hold <= product_high;
-  end
+  always_ff @(posedge clk)
+    for (int w = 0; w < 9; w++)
+      column_pair[w] <= ((w < 8) ? 35'(product_low[w % 8]) : 35'd0)
+                      + ((w > 0) ? 35'(product_high[(w + 7) % 8]) : 35'd0);
 
   // Column window: each step completes the two lowest columns and shifts
   // by two. After step 4 the remaining columns 10 to 16 are set aside.
   logic [8:0][36:0] window, window_next;
 
-  always_comb begin
-    for (int w = 0; w < 9; w++)
-      window_next[w] = window[w] + ((w < 8) ? 37'(low_hold[w % 8]) : 37'd0)
-                                 + ((w > 0) ? 37'(high_hold[(w + 7) % 8]) : 37'd0);
-  end
+  always_comb
+    for (int w = 0; w < 9; w++) window_next[w] = window[w] + 37'(column_pair[w]);
 
   always_ff @(posedge clk) begin
     if (acc_clear) window <= '0;
@@ -414,9 +413,9 @@ module poly1305_mac #(
   logic [33:0]      fold_in;
   logic [34:0]      fold_v;
   logic             fold_first, v_carry, g_carry, v_large, tag_carry;
-  logic [31:0]      g_low, tag_r, tag_s;
+  logic [31:0]      g_low, tag_r;
   logic [32:0]      tag_sum;
-  logic [127:0]     tag_s_row;
+  logic [127:0]     tag_s_row, s_rest;
 
   assign h_full      = fin_h;
 
@@ -434,7 +433,7 @@ module poly1305_mac #(
   end
   assign fold_v      = 35'(fold_in) + (fold_first ? 35'(top_5)  : 35'(v_carry));
   assign fold_g      = 35'(fold_in) + (fold_first ? 35'(top_10) : 35'(g_carry));
-  assign tag_sum     = 33'(tag_r) + 33'(tag_s) + 33'(tag_carry);
+  assign tag_sum     = 33'(tag_r) + 33'(s_rest[31:0]) + 33'(tag_carry);
   assign tag_s_row   = s_table[tag_slot];
 
   always_ff @(posedge clk) begin
@@ -462,11 +461,13 @@ module poly1305_mac #(
 
     tag_shift <= |tag_phase[3:0];
     case (1'b1)
-      tag_phase[0]: begin tag_r <= v_large ? g_low : v[31:0];   tag_s <= tag_s_row[31:0];   end
-      tag_phase[1]: begin tag_r <= v_large ? '0 : v[63:32];     tag_s <= tag_s_row[63:32];  end
-      tag_phase[2]: begin tag_r <= v_large ? '0 : v[95:64];     tag_s <= tag_s_row[95:64];  end
-      default:      begin tag_r <= v_large ? '0 : v[127:96];    tag_s <= tag_s_row[127:96]; end
+      tag_phase[0]: tag_r <= v_large ? g_low : v[31:0];
+      tag_phase[1]: tag_r <= v_large ? '0 : v[63:32];
+      tag_phase[2]: tag_r <= v_large ? '0 : v[95:64];
+      default:      tag_r <= v_large ? '0 : v[127:96];
     endcase
+    // s is taken whole and shifted, so the table read feeds one LUT
+    s_rest <= tag_phase[0] ? tag_s_row : {32'b0, s_rest[127:32]};
     tag_carry <= tag_shift && tag_sum[32];
     if (tag_shift) tag <= {tag_sum[31:0], tag[127:32]};
   end

@@ -222,18 +222,26 @@ module sram_ctrl
     rd_word <= rd_near[63:0];
   end
 
-  // parity check, odd per byte, while the word is still near its pins
+  // Parity is checked, odd per byte, while the word is still near its
+  // pins. Each SRAM's lanes are reduced to one flag on its own side, so
+  // only that flag crosses the die.
   logic [7:0] lane_bad;
+  logic [1:0] side_bad;
 
-  always_ff @(posedge io_clk)
-    for (int i = 0; i < 8; i++) lane_bad[i] <= ~^{rd_near[64+i], rd_near[8*i +: 8]};
+  always_comb
+    for (int i = 0; i < 8; i++) lane_bad[i] = ~^{rd_near[64+i], rd_near[8*i +: 8]};
+
+  always_ff @(posedge io_clk) begin
+    side_bad[0] <= |(lane_bad[3:0] & rd_stage[CAPTURE_STAGES-1].be[3:0]);
+    side_bad[1] <= |(lane_bad[7:4] & rd_stage[CAPTURE_STAGES-1].be[7:4]);
+  end
 
   always_ff @(posedge io_clk) begin
     if (rst) ret_valid <= 1'b0;
     else     ret_valid <= rd_stage[CAPTURE_STAGES].valid;
     ret_data <= rd_word[63:0];
     ret_tag  <= rd_stage[CAPTURE_STAGES].tag;
-    ret_perr <= |(lane_bad & rd_stage[CAPTURE_STAGES].be);
+    ret_perr <= |side_bad;
   end
 
 endmodule

@@ -90,8 +90,11 @@ module sram_unit
       port_req[LINKS+i].addr  = rd_addr[i];
       port_req[LINKS+i].be    = 8'hFF;
     end
+    // The key area port always joins the writers, reads included. Its reads
+    // are rare, and each costs at most one turnaround, while serving it in
+    // both directions would put a second pick on the grant's path.
     port_valid[KEY_PORT] = key_valid;
-    port_write[KEY_PORT] = key_req.write;
+    port_write[KEY_PORT] = 1'b1;
     port_req[KEY_PORT]   = key_req;
   end
 
@@ -107,8 +110,7 @@ module sram_unit
   logic [3:0]           run;
   logic [REQ_W-1:0]     stage;
   logic [PORTS-1:0]     grant, grant_next, taken, used_grant, open_write, open_read;
-  logic [PORTS-1:0]     last_write, last_read, pick_write, pick_read;
-  logic [REQ_LOG2:0]    req_level;
+  logic [PORTS-1:0]     after_write, after_read, pick_write, pick_read;
 
   assign take  = !xrst_core && (!stage_valid || fifo_room);
   assign taken = grant & port_valid & {PORTS{take}};
@@ -124,65 +126,73 @@ module sram_unit
       open_read[i]  = port_valid[i] && !grant[i] && !port_write[i];
     end
 
+  // Each direction keeps the ports after its last grant as a mask, set
+  // when the grant is used, so the pick does not decode the last grant.
   function automatic logic [PORTS-1:0] round_robin(input logic [PORTS-1:0] request,
-                                                   input logic [PORTS-1:0] last);
-    logic [PORTS-1:0] after;
-    logic seen, found;
-    seen = 1'b0;
-    for (int i = 0; i < PORTS; i++) begin
-      after[i] = seen;
-      seen = seen | last[i];
-    end
-    round_robin = '0;
-    found = 1'b0;
+                                                   input logic [PORTS-1:0] after);
+    logic [PORTS-1:0] late;
+    late = request & after;
     for (int i = 0; i < PORTS; i++)
-      if (!found && request[i] && after[i]) begin
-        round_robin[i] = 1'b1;
-        found = 1'b1;
-      end
-    for (int i = 0; i < PORTS; i++)
-      if (!found && request[i]) begin
-        round_robin[i] = 1'b1;
-        found = 1'b1;
-      end
+      round_robin[i] = (late[i] && (late & PORTS'((1 << i) - 1)) == 0)
+                    || (request[i] && late == 0 && (request & PORTS'((1 << i) - 1)) == 0);
   endfunction
 
-  assign pick_write = round_robin(open_write, last_write);
-  assign pick_read  = round_robin(open_read, last_read);
+  function automatic logic [PORTS-1:0] ports_after(input logic [PORTS-1:0] grant_used);
+    for (int i = 0; i < PORTS; i++)
+      ports_after[i] = (grant_used & PORTS'((1 << i) - 1)) != 0;
+  endfunction
 
-  // stay with the current direction for up to RUN_MAX grants
-  assign run_full = run >= 4'(RUN_MAX);
+  assign pick_write = round_robin(open_write, after_write);
+  assign pick_read  = round_robin(open_read, after_read);
+
+  // Stay with the current direction for up to RUN_MAX grants. A port's
+  // pick already implies a request in its own direction, so its grant
+  // only needs to know whether the other direction has one and wins, and
+  // the two request-detect trees stay off each other's path.
+  logic       any_write, any_read, prefer_write, dir_write_next;
+  logic [3:0] run_next;
+
+  assign any_write  = open_write != 0;
+  assign any_read   = open_read != 0;
+  assign next_write = any_write && (!any_read || prefer_write);
+  assign grant_next = (pick_write & {PORTS{!any_read || prefer_write}})
+                    | (pick_read & {PORTS{!(any_write && prefer_write)}});
+  assign run_full   = run >= 4'(RUN_MAX);
 
   always_comb begin
-    if (open_write == 0)     next_write = 1'b0;
-    else if (open_read == 0) next_write = 1'b1;
-    else                     next_write = dir_write ^ run_full;
-    grant_next = next_write ? pick_write : pick_read;
+    dir_write_next = dir_write;
+    run_next       = run;
+    if (used_grant != 0) begin
+      dir_write_next = used_write;
+      if (used_write != dir_write) run_next = 4'd1;
+      else if (!run_full)          run_next = run + 1'b1;
+    end
   end
 
   always_ff @(posedge core_clk) begin
     if (xrst_core) begin
-      grant       <= '0;
-      grant_write <= 1'b0;
-      used_grant  <= '0;
-      used_write  <= 1'b0;
-      stage_valid <= 1'b0;
-      dir_write   <= 1'b1;
-      run         <= '0;
-      last_write  <= '0;
-      last_read   <= '0;
+      grant        <= '0;
+      grant_write  <= 1'b0;
+      used_grant   <= '0;
+      used_write   <= 1'b0;
+      stage_valid  <= 1'b0;
+      dir_write    <= 1'b1;
+      prefer_write <= 1'b1;
+      run          <= '0;
+      after_write  <= '0;
+      after_read   <= '0;
     end else begin
-      grant       <= grant_next;
-      grant_write <= next_write;
+      grant        <= grant_next;
+      grant_write  <= next_write;
       if (take) stage_valid <= used;
-      used_grant  <= used ? grant : '0;
-      used_write  <= grant_write;
+      used_grant   <= taken;
+      used_write   <= grant_write;
+      dir_write    <= dir_write_next;
+      run          <= run_next;
+      prefer_write <= dir_write_next ^ (run_next >= 4'(RUN_MAX));
       if (used_grant != 0) begin
-        dir_write <= used_write;
-        if (used_write != dir_write) run <= 4'd1;
-        else if (!run_full)          run <= run + 1'b1;
-        if (used_write) last_write <= used_grant;
-        else            last_read  <= used_grant;
+        if (used_write) after_write <= ports_after(used_grant);
+        else            after_read  <= ports_after(used_grant);
       end
     end
   end
@@ -198,32 +208,21 @@ module sram_unit
   always_ff @(posedge core_clk)
     if (take) stage <= grant_entry;
 
-  // The queue's own level is behind by one write, so room is judged one
-  // entry early and the check can be a register.
-  always_ff @(posedge core_clk) begin
-    if (xrst_core) fifo_room <= 1'b0;
-    else           fifo_room <= req_level <= (REQ_LOG2+1)'((1 << REQ_LOG2) - 2);
-  end
-
   // request queue, core_clk to io_clk
   logic             head_valid, head_ready;
   logic [REQ_W-1:0] head;
 
-  async_fifo #(.WIDTH(REQ_W), .DEPTH_LOG2(REQ_LOG2)) u_req_fifo (
+  sram_req_fifo #(.WIDTH(REQ_W), .DEPTH_LOG2(REQ_LOG2)) u_req_fifo (
     .wr_clk   (core_clk),
     .wr_rst   (xrst_core),
     .wr_valid (stage_valid && fifo_room),
-    // fifo_room already implies room
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wr_ready (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .wr_room  (fifo_room),
     .wr_data  (stage),
     .rd_clk   (io_clk),
     .rd_rst   (xrst_io),
     .rd_valid (head_valid),
     .rd_ready (head_ready),
-    .rd_data  (head),
-    .wr_level (req_level)
+    .rd_data  (head)
   );
 
   // controller

@@ -268,3 +268,127 @@ files, built into a scratch directory, with the same `make engine-rate`.
   ciphertext so that the sum lands on 2^130 - 5 to 2^130 - 1, against
   OpenSSL. It passed 52 records, and failed 5 of them with v >= p ignored
   and again with the low 32 bits of g off by one.
+
+# Fences and Poly1305 column pairs, runs 30 to 34
+
+Runs 30 to 34 start from the run 28 RTL. The core runs are
+`make ooc-chacha SEED=n` on seeds 1 and 2 side by side. The fenced runs
+are the engine netlist (slot shell and core, `engine_slot` with
+`CLASS_CHACHA`) placed and routed alone in each fence it may take, by
+`make slot-place SKU=B` (`flow/slot_fence.py`, seed 1), which is the
+placement that the whole-device runs lock.
+
+## Runs
+
+| Run | Change before the run | Seed 1 | Seed 2 | Slot 3 fence | Slot 4 fence | Worst path |
+|---|---|---|---|---|---|---|
+| 28 | (starting point, fences placed again) | 200.00 MHz | 212.22 MHz | 193.42 MHz | 194.33 MHz | column window: `high_hold`, full-adder LUT, 37-bit carry chain into `window` (both fences) |
+| 30 | the two products of a column added as they leave the DSP row, in place of the product hold registers | 214.45 MHz | 217.20 MHz | 200.56 MHz | 208.86 MHz | slot's `held_valid`, `out_take`, `slot_release`, `in_flight_next` into `any_in_flight` (slot 3) |
+| 31 | a slot counted free a cycle after its tag beat, and no header beat in that cycle | not run | not run | 201.86 MHz | 208.55 MHz | `tag_slot`, s table LUT RAM, 4-to-1 chunk select into `tag_s` (slot 3) |
+| 32 | s read whole at the tag pass's first step and shifted down | not run | not run | 212.40 MHz | 206.48 MHz | slot shell: `held_first`, `pick_sum`, `pick` into the `word_at` enables (slot 4) |
+| 33 | row 0 of a finished block added as it leaves stage 7, rows 1 to 3 held (384 bits in place of 512) | 208.33 MHz | 218.01 MHz | not run | not run | `done_valid`, 1.83 ns of routing, row select into the exit adders (seed 1) |
+| 34 | a flag of its own for the exit's row select (final RTL) | 210.75 MHz | 208.99 MHz | 213.95 MHz | 208.16 MHz | DSP product, 2.58 ns of routing, column pair adder (seed 1); `pt_open`, `pt_ready`, `pt_take` into the set/reset of `ct_push_data` (seed 2); ring tag read into the exit's counter add (slot 3); slot shell, `room`, `job_ready`, `accept` into `push_record` (slot 4) |
+| 35 | bytes past the record's end zeroed on the way into Poly1305 instead of in the push register (taken out again) | 204.25 MHz | 201.09 MHz | 199.76 MHz | stopped | exit row select, 2.02 ns of routing (seed 1); `tag_valid`, `out_take` into the set/reset of `out_data` (seed 2); slot shell, writer's pick (slot 3) |
+
+Run 28's fenced runs both ended in the Poly1305 column window, the path
+that the run 28 notes left alone. Each window column added its running sum,
+a low product and a high product, so a full-adder LUT sat in front of each
+37-bit carry chain in a one-cycle loop. Another stage inside the loop was
+out of the question, because the chain from one window step to the same
+step of the lane's next window is exactly the 13-cycle period. The product
+hold registers are outside that chain, though, and a 35-bit adder fits
+between the DSP output registers and a register in the fabric:
+
+```
+Run 30, seed 1, worst path (4.66 ns)
+Info:   clk-to-q  0.58  0.58 Source u_poly.g_mul[4].u_high.u_mult.P11
+Info:    routing  2.67  3.25 Net u_poly.product_high[147] (58,58) -> (22,59)
+Info:      logic  0.33  4.55 Source u_poly.column_pair_TRELLIS_FF_Q_9_DI_CCU2C_S0$CCU2_COMB0.F
+Info:      setup  0.00  4.66 Source u_poly.column_pair_TRELLIS_FF_Q_130.DI
+```
+
+So each column's two products are now added there, and the window adds
+two numbers. That took 544 hold flip-flops out for 313 column-pair
+flip-flops, and the full-adder LUTs with them (about 410 LUT4).
+
+The fences then showed three paths in the core, each fixed by taking a
+decision off the path. The slot count included the release of a slot in
+the same cycle, so the slot shell's `out_ready` ran through `out_take` and
+the count adder into `any_in_flight`; a slot is now counted free a cycle
+later, and `out_take` holds back a header in that cycle, since the count
+still includes the finished record. The tag pass selected one 32-bit chunk
+of s from a LUT RAM read each cycle; it now loads the whole 128 bits once
+and shifts them (96 flip-flops more). Run 33 took 128 flip-flops out of the
+exit by adding row 0 as the block leaves the ring, with the context
+address set up a cycle earlier (from stage 4). That made `done_valid` the
+select of the row multiplexer as well as the load enable of the 384-bit
+register, and run 34 gives the select a flop of its own.
+
+Run 32 on slot 4 ended in the slot shell, on the writer's pick that the
+`engine_slot` run record already names as its marginal path (D12, seed 3).
+`engine_slot.sv` was not changed here.
+
+Run 35 went after the last core path of run 34, seed 2: `pt_take` reaches
+the set/reset of the ciphertext push register, because the tail mask zeroes
+its bytes and Yosys maps that to the flops' reset. The push register kept
+the bytes as they are, and a 16-bit keep mask zeroed them on the way into
+Poly1305. All three runs got worse, none of them on that path (the exit's
+row select, the output register's set/reset for the constant header bytes,
+and the slot shell's writer pick), and slot 4 was stopped. The change was
+taken out again, so the final RTL is run 34's. `make slot-place SKU=B`
+was run again on it, and `make ooc-chacha` finds its run 34 results up to
+date.
+
+## Resources
+
+Core alone, Yosys `stat` and nextpnr utilisation of `make ooc-chacha`
+(the same on both seeds):
+
+| Resource | Run 28 | Run 34 | Specification, per ChaCha20-Poly1305 engine |
+|---|---|---|---|
+| LUT4 | 4,049 | 3,639 | |
+| CCU2C | 1,191 | 1,298 | |
+| Logic cells (nextpnr `TRELLIS_COMB`) | 7,309 | 7,137 | 4,800 LUTs |
+| Flip-flops | 8,851 | 8,582 | |
+| Distributed RAM (`TRELLIS_DPR16X4`) | 90 | 90 | |
+| EBR (DP16KD) | 12 | 12 | 12 |
+| MULT18X18D | 16 | 16 | 40 |
+
+Engine netlist (slot shell and core), `make synth SKU=B` and the slot 3
+fence run:
+
+| Resource | Run 28 | Run 34 |
+|---|---|---|
+| LUT4 / CCU2C | 5,019 / 1,279 | 4,607 / 1,386 |
+| Logic cells (`TRELLIS_COMB`) | 8,835 | 8,661 |
+| Flip-flops | 10,587 | 10,318 |
+| `TRELLIS_DPR16X4` / DP16KD / MULT18X18D | 138 / 12 / 16 | 138 / 12 / 16 |
+
+The multipliers still do only the 16 products. The work that takes the
+logic cells is additions: the 32 adders of the round ring, and in
+Poly1305 the pair, fold, carry and column adders. A MULT18X18D has no
+adder, and the ECP5 DSP slice's ALU54B, which adds the two products of its
+pair of multipliers, is what would take the column pairs. It was not
+tried, because `flow/slot_fence.py` binds every MULT18X18D to a site
+before placement, and nextpnr then requires the ALU54B of each pair to be
+bound as well.
+
+## Rates
+
+`make engine-rate` on the run 34 RTL: 20.80 cycles per 1-byte record
+(limit 23.3) and 13.08 per 16-byte block of 4,096-byte records (limit
+13.8), the same as run 28. `make engine-test-chacha` passes its 10 tests
+on every run from 30 on. The first version of run 31 freed the slot a
+cycle late without holding back the header, and the testbench failed 8 of
+10 tests with "output beat with no job outstanding".
+
+## Not met and not run
+
+- Every run 34 figure meets 208 MHz, but with little to spare: slot 4 by
+  0.01 ns on a path of the slot shell, and seed 2 by 0.02 ns on
+  `pt_take` into the set/reset of the ciphertext register (run 35 above).
+  `out_data` has the same kind of set/reset for the constant bytes of the
+  record header.
+- Seeds other than 1 in the fences; `make slot-place` has seed 1 fixed.
+- The netlist simulation (`make engine-gate`) of the run 34 RTL.
+- The 4,800-LUT figure is not met (7,137 logic cells).

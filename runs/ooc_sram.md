@@ -359,3 +359,79 @@ write ports, 1,165 flip-flops and 128 I/O cells. The other targets of
 `make ooc-sram` (crossbar and both slots) were not run through make. The
 slots were placed with `scripts/ooc.sh` directly, as recorded above, and
 the crossbar was not placed again because its RTL did not change.
+
+## sram_unit at 208 MHz on core_clk
+
+Runs 9 to 13 are `make ooc-sram-unit SEED=n` on seeds 1 and 2 side by side
+(run 11 on seed 1 only). `SEED` other than 1 now places into a folder of
+its own. Run 8, which missed by 0.3 ns in the read round robin, is the
+starting point.
+
+| Run | Change before the run | core_clk MHz, seed 1 / 2 | io_clk MHz, seed 1 / 2 | io to cap ns | cap to io ns |
+|---|---|---|---|---|---|
+| 9 | round-robin masks as registers, set when a grant is used | 187.58 / 183.28 | 174.58 / 178.86 | 1.44 / 1.43 | 2.33 / 2.45 |
+| 10 | a pick implies a request in its own direction, so each grant only checks the other direction; write preference registered; request FIFO of the unit's own (`sram_req_fifo`) | 196.31 / 204.00 | 163.93 / 180.47 | 1.44 / 1.44 | 2.92 / 2.67 |
+| 11 | parity reduced to one flag per SRAM on its own side; pick written per bit | 184.67 / not run | 181.29 / not run | 1.45 | 2.66 |
+| 12 | key-area port always with the writers | 217.39 / 205.47 | 187.02 / 189.25 | 1.45 / 1.44 | 2.66 / 3.21 |
+| 13 | `used_grant` loaded from `taken` | 218.63 / 215.75 (pass) | 174.79 / 189.43 (pass) | 1.46 / 1.44 | 3.07 / 2.91 |
+
+Run 9 moved the worst path of seed 1 into the shared FIFO's write side,
+where the synchronized Gray read pointer is decoded, subtracted from the
+write pointer and compared, all in one cycle (5.33 ns), and left seed 2 in
+the arbiter, from `grant` through the request detects and `next_write`
+into the set/reset of the grant flops (5.46 ns). `rtl/common/async_fifo.sv`
+belongs to the shell, so the unit now has its own copy of the crossing,
+`sram_req_fifo`, which takes the read pointer through one more register as
+a binary count before the level is formed. The older pointer only makes the
+room flag stricter, and the flag stays one entry early. Run 10 then lost
+`io_clk` on seed 1 to the parity flag, which combined the lane flags of
+both SRAMs after a 4.62 ns route across the die:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_ctrl.lane_bad_TRELLIS_FF_Q_5.Q
+Info:      logic  0.18  1.18 Source u_ctrl.ret_perr_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z.F
+Info:    routing  4.62  5.80 Net u_ctrl.ret_perr_TRELLIS_FF_Q_DI_LUT4_Z_D[0] (121,44) -> (13,44)
+Info:      setup  0.00  6.10 Source u_ctrl.ret_perr_TRELLIS_FF_Q.DI
+```
+
+Each SRAM's four lane checks are now ANDed with their enables and ORed next
+to its pins, a stage earlier, and only one flag per side crosses. Run 11
+showed that writing the pick per bit did not shorten the grant path (still
+six LUT levels from `grant`). The key-area port was the one port in both
+round robins, so its grant ORed the two picks. It now counts as a writer
+for reads too. A key read inside a run of writes costs one turnaround,
+which only shows when the key port is kept busy. Run 12 passed on seed 1
+and left seed 2 on `used`, a reduction over all ports, into the set/reset
+of `used_grant`. `used_grant` is the taken port, so run 13 loads it from
+`taken`, one LUT per bit.
+
+Run 13, seed 2, worst `core_clk` path (5 LUT levels, 4.64 ns):
+
+```
+Info:   clk-to-q  0.40  0.40 Source used_grant_TRELLIS_FF_Q_3.Q
+Info:      logic  0.18  1.45 Source after_read_TRELLIS_FF_Q_DI_LUT4_Z.F
+Info:      logic  0.18  3.49 Source run_full_LUT4_C_D_LUT4_Z.F
+Info:      logic  0.18  4.52 Source prefer_write_TRELLIS_FF_Q_DI_LUT4_Z.F
+Info:      setup  0.00  4.64 Source prefer_write_TRELLIS_FF_Q.DI
+```
+
+| sram_unit | Run 8 (before) | Run 13 (after) | Budget per SRAM controller |
+|---|---|---|---|
+| core_clk, seed 1 / 2 | 196.50 MHz / not run | 218.63 / 215.75 MHz | 208 MHz out of context |
+| io_clk, seed 1 / 2 | 169.32 MHz / not run | 174.79 / 189.43 MHz | 167 MHz out of context |
+| io to cap, cap to io (seed 1) | 1.44, 2.59 ns | 1.46, 3.07 ns | 3.65, 3.80 ns |
+| logic cells (nextpnr `TRELLIS_COMB`) | 934 | 927 | |
+| LUT4 / CCU2C (Yosys) | not recorded | 593 / 24 | 2,200 LUTs |
+| flip-flops | 1,165 | 1,149 (nextpnr), 1,293 (Yosys, I/O registers included) | |
+| distributed RAM (`TRELLIS_DPR16X4`) | 42 | 42 | |
+| EBR / MULT18 | 0 / 0 | 0 / 0 | 6 / 0 |
+
+The budget column is the specification's per-controller figure; the unit
+drives both SRAMs. `make sram-test` passes all 11 checks on the run 13 RTL
+and catches its eight planted faults, but its saturated rate fell from
+118.0 to 119.1 M accesses/s to 113.4 to 114.1 M/s, because the bench keeps
+the key port as busy as the others and its reads now fall into runs of
+writes. It stays above the 90 M/s that the links need. The egress crossbar
+and the two slot targets of `make ooc-sram` were not run again: the
+crossbar did not change, and the slots are covered by the fenced runs of
+the engine netlists (`make slot-place`, run records of the two cores).
