@@ -210,10 +210,11 @@ bound that the specification derives from the pipeline depths (see
 "Record policy and the flush bound"). ``+idle_bound=N`` changes it.
 
 What is eligible cannot be seen at the pins, so this check reads the flow
-context through hierarchical references, the only ones into the design
-below ``tlsr_top``:
+context through hierarchical references. These, and those of the pipeline
+stall and of ``release_walk``, are the only ones into the design below
+``tlsr_top``:
 
-.. list-table:: Signals the work conservation check reads
+.. list-table:: Signals read below tlsr_top
    :header-rows: 1
 
    * - Signal
@@ -226,6 +227,12 @@ below ``tlsr_top``:
      - forced low by ``+break_dispatch_us=T`` for 5 µs from T, to see the check fail
    * - ``u_flow_ctrl.g_result[e].queue_count``, ``u_flow_ctrl.res_in_valid``
      - depth of each result queue, for ``result_full``
+   * - ``u_flow_ctrl.hold_room``
+     - forced low during a pipeline stall (see "Pipeline stalls")
+   * - ``u_flow_ctrl.select``, ``res_offer``, ``release_busy``, ``release_link``, ``walk_flow``
+     - results taken during a link release walk, for ``release_walk``
+   * - ``u_flow_ctrl.st_valid``, ``st_req``, ``running5``, ``e_result``
+     - the epoch verdict on each record result in stages 4 and 5, for ``release_walk``
 
 A full record counts when its flow's chunk fits ``eg_free`` of its link.
 The testbench takes the flow's largest chunk from its own settings: the
@@ -235,12 +242,52 @@ because a head that can no longer be cut is popped by its first dispatch.
 The class of a flow is the suite of the key the model installed. Each rise
 of ``flows_down`` adds ``2 x FLOWS`` cycles in which nothing is counted,
 since a link release walk goes ahead of every dispatch, and a core or io
-reset does the same. Every suite prints the longest stretch it saw for
-each class and for each link's due head.
+reset does the same. A pipeline stall made by the testbench holds the
+pause at ``2 x FLOWS`` cycles until the stall ends. Every suite prints the
+longest stretch it saw for each class and for each link's due head.
 
 The same block counts, for each engine, the cycles in which it holds a
 job whose result has not come back, which gives the busy share that the
 rate runs report.
+
+Pipeline stalls
+^^^^^^^^^^^^^^^
+
+Results have no ready, so the flow context keeps a queue of eight per
+engine in front of the flow-state pipeline. We could not fill one from the
+pins. The pipeline grants a waiting result ahead of every source but a walk
+step, a release walk lets one in after each of its steps, and the holding
+queue refuses grants only while its head waits behind a request for the
+same flow, which lasts the 13 stages of the pipeline at most. The result
+offer takes the lowest engine first, though, so engine 4 waits while the
+others keep results coming, and we have not shown how long that can last
+at the pins. An earlier ``result_full`` flooded the pipeline with WINDOW
+messages for one flow, and its deepest queue held 2 of 8 on SKU A and 1
+on SKU B.
+
+The testbench therefore stalls the pipeline itself. When a suite asks for
+a stall, ``tb_top.sv`` forces ``u_flow_ctrl.hold_room`` low for
+``+stall_cycles=N`` core cycles (3,000 in ``result_full``, 19.2 µs), so no
+source is granted at all: no result, event, key request, walk step or
+dispatch. The links hold their events through their own ready, and the
+engines go on with the jobs they hold. Because no dispatch gets in either,
+a queue can only grow during a stall by the jobs its engine held when the
+stall began. A long stall therefore shows the most that an engine can put
+into its queue at once, and a queue can overflow only if its engine can
+hold more jobs than the queue has entries. The stall is not a state the
+design reaches, and it says nothing of a hold-up that lets dispatches in
+while a queue waits.
+
+A ChaCha20-Poly1305 slot holds up to ten jobs: eight records in the core,
+one waiting in the slot while the core injects the blocks of the one
+before, and one whose tag has left the core while the slot still closes
+its chunk. The queue has eight entries, so on SKU B a stall longer than
+the time a full engine takes to finish nine records loses results, and
+the queue is safe only because the pipeline takes results often enough.
+An AES-GCM slot holds its four records, the one being issued and the one
+being closed, six at most by our reading of the RTL, so on SKU A no stall
+of any length should fill a queue. The figures are in "Result queue and
+walk runs".
 
 Suites
 ^^^^^^
@@ -356,11 +403,11 @@ times the model restarted each link and by how much LOSSES grew on each
      - 3 flows of 200 one-byte spans, every span a new content type. Once every byte of flow 0 is back, it sends KEY_SWITCH, and its install follows 100 µs later, while 12 more one-byte spans wait for ring room.
      - The switch keeps its 2,048 bytes of ring room until a record after it is seen, so the flow never has more boundaries outstanding than the engine holds and never halts. The suite prints how many boundaries were outstanding when the install went in.
    * - ``release_walk``
-     - 60 flows of 1,200 bytes in spans of 1 to 40 bytes, half of them changing the content type. RXC 1 stops for 2.1 µs three times, 80 µs apart.
-     - At each loss a record job of link 1 is in an engine, and results of links 0 and 2 come in within ``2 x FLOWS`` cycles of it, while the walk may run. FLOW_RECORDS and FLOW_BYTES of links 0 and 2 match the scoreboard.
+     - 240 flows of 2,000 bytes in spans of 1 to 40 bytes, half of them changing the content type, so that the rows of link 1 run up to flow 238. RXC 1 stops for 2.1 µs three times, first 80 µs into the traffic and then 80 µs after every flow of link 1 has had RESUME again.
+     - At each loss a record job of link 1 is in an engine. Over the three walks, results of link 1 are taken between walk steps, and at least one reaches stage 5 while its row still reads running, so that only the epoch compare keeps it out. No old-epoch result is applied and every current result of a running flow is. Results of links 0 and 2 come in during the walks, and FLOW_RECORDS and FLOW_BYTES of links 0 and 2 match the scoreboard.
    * - ``result_full``
-     - 60 AES-128-GCM flows of 900 bytes in spans of 1 to 24 bytes, half of them changing the content type. Every 15 µs, twelve times, a frame of link 0 carries 200 WINDOW messages for flow 0, so the pipeline works on one row after another.
-     - A result arrives at a full result queue of its engine, or while five or more results wait in all (one entry per engine slot), and no result is lost: FLOW_RECORDS and FLOW_BYTES match for every flow. The suite prints the deepest queue of each engine.
+     - 60 flows of 3,000 bytes in spans of 1 to 200 bytes and LIMIT 64, AES-128-GCM on SKU A and ChaCha20-Poly1305 on SKU B. Every flow stages its bytes behind a shut window, and the windows open together, so the engines fill up. Four pipeline stalls of 3,000 cycles follow, the first 3 µs after the windows open and each next one 2 µs after the last.
+     - Some engine puts every job it held into its queue during a stall, no result arrives at a full queue and the queue's assertion stays silent, and FLOW_RECORDS and FLOW_BYTES match for every flow. The suite prints, per engine, the most jobs held as a stall began and the deepest queue.
    * - ``dr15``
      - Flows 0, 3, 6 and 9 of link 0 stage 16,384 bytes each behind shut windows, which open in one step. 3 µs later flow 12 sends one byte.
      - The byte of flow 12 is sealed within 100 µs and its FLOW_LATE stays 0. FLOW_LATE of each staged flow is at least what the model saw sealed more than 102 µs after arrival (the engine stamps a byte at its span end, a little after our frame), and LATE_BYTES of link 0 is the sum of its flows' FLOW_LATE.
@@ -510,7 +557,11 @@ its settings.
    * - ``+break_dispatch_us=T``
      - tell the scheduler for 5 µs from T that no engine is free, only to see the work conservation check fail
    * - ``+tb_fault=NAME``
-     - a planted fault in one of the testbench's own checks, only to see it fail: ``late`` adds to the late bytes that ``dr15`` expects, ``rxc`` checks the stopped link of ``rate_rxc_stop`` like the others
+     - a planted fault in one of the testbench's own checks, only to see it fail: ``late`` adds to the late bytes that ``dr15`` expects, ``rxc`` checks the stopped link of ``rate_rxc_stop`` like the others, ``walk_epoch`` inverts the testbench's epoch verdict in ``release_walk``
+   * - ``+stall_cycles=N``
+     - length of each pipeline stall that a suite asks for (3,000 cycles in ``result_full``)
+   * - ``+result_depth=N``
+     - judge the result queues as if they held N entries, only to see ``result_full`` fail
    * - ``+verbose=1``
      - log steps, restarts, installs, engine epochs, go-backs and dropped frames
 
@@ -798,7 +849,7 @@ ten failures are listed in ``tests/known_failures.txt``.
      - work conservation: a ChaCha20-Poly1305 full record waits 151 and 160 cycles behind AES-GCM records of its link
    * - ``result_full``
      - A, B
-     - case not reached: the deepest result queue holds 2 (SKU A) and 1 (SKU B) of 8, and at most 3 results wait in all
+     - case not reached: the deepest result queue holds 2 (SKU A) and 1 (SKU B) of 8, and at most 3 results wait in all (the WINDOW-flood version, replaced since, see "Result queue and walk runs")
    * - ``resume_running``
      - A, B
      - flow 0 does not read halted after a RESUME with a record in an engine
@@ -1209,11 +1260,11 @@ rings bound those runs (DR-10).
      - boundaries outstanding when the install went in
      - 7
      - 7
-   * - ``release_walk``
+   * - ``release_walk`` (60 flows, since changed)
      - record jobs of link 1 in engines at the three losses, results during the walks (of other links)
      - 2, 3, 3; 70 (60)
      - 3, 3, 2; 80 (71)
-   * - ``result_full``
+   * - ``result_full`` (WINDOW floods, since replaced)
      - deepest result queue of any engine (of 8), most results waiting in all
      - 2, 3
      - 1, 3
@@ -1268,15 +1319,119 @@ unless a SKU is named.
    * - switched flow shows its new key (``rate_keyupdate``, ``rate_random``)
      - the first version of both runs, in which a flow stopped sending right after its switch, so no record after it came back (60 and 16 flows)
    * - ``release_walk``, case reached
-     - ``+flows=3 +bytes=300``: no record of link 1 in an engine at any loss and no result during a walk
-   * - ``result_full``, case reached
-     - fails on the RTL
+     - ``+flows=3 +bytes=300``: no record of link 1 in an engine at any loss and no result during a walk. The 60-flow version on SKU A saw no old-epoch result meet a running row (see "Result queue and walk runs").
+   * - ``release_walk``, epoch verdict
+     - ``+tb_fault=walk_epoch`` on SKU A: 20 errors, old-epoch results of links 0 and 2 reported applied and results of link 1 reported dropped
+   * - ``result_full``, no result at a full queue
+     - ``+result_depth=2`` on SKU A, one entry below the deepest queue seen: 3 results met a full queue. On SKU B it fails on the RTL.
    * - ``dr15``, flush bound and FLOW_LATE of flow 12
      - fail on the RTL
    * - ``dr15``, FLOW_LATE never below what we saw late
      - ``+tb_fault=late``, which adds to the bytes we saw late
    * - ``resume_running``, flow halted
      - fails on the RTL. Its checks of INSTALL busy, of LINK_HALTS and of the order of old and new records have not run, because the flow never halts.
+
+Result queue and walk runs
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These runs were made on 2026-12-26 between 10:25 and 11:03 UTC on the RTL
+of commit bd6291f, with the pipeline stall, the new ``result_full`` and the
+stronger ``release_walk`` of this section not yet committed, one or two at
+a time. The last ``make tb-top BUILD=build TB_JOBS=2`` passed 55 of 64
+suites, 29 on SKU A and 26 on SKU B, and the nine failures are the ones
+listed in ``tests/known_failures.txt``, which ``expect_failures.py``
+confirmed. ``result_full`` now passes on SKU A. ``release_walk`` still
+fails on SKU B on work conservation alone, with 36 stretches over the
+bound and up to 177 cycles for ChaCha20-Poly1305 among its 240 flows.
+Seeds 2 to 4 of ``release_walk`` and seeds 2 and 3 of ``result_full`` did
+the same: they passed on SKU A, and on SKU B ``release_walk`` failed on
+work conservation alone and ``result_full`` lost results.
+
+.. list-table:: ``result_full``, seed 1, per engine 0 to 4
+   :header-rows: 1
+
+   * - Run
+     - Most jobs held as a stall began
+     - Deepest queue during a stall
+     - Results at a full queue
+     - Result
+   * - SKU A, 3,000-cycle stalls
+     - 2, 2, 2, 2, 3
+     - 3, 3, 3, 2, 2
+     - 0
+     - pass, 46 results during the stalls, 2,832 records checked
+   * - SKU A, ``+result_depth=2``
+     - 2, 2, 2, 2, 3
+     - 3, 3, 3, 2, 2
+     - 3
+     - fail, as intended
+   * - SKU B, 3,000-cycle stalls
+     - 0, 0, 0, 9, 9
+     - 0, 0, 0, 10, 9
+     - 5
+     - fail: the queue's assertion fired 4 times, and FLOW_RECORDS and FLOW_BYTES of flows 37 and 44 differ from the scoreboard
+   * - SKU B, ``+stall_cycles=600``
+     - 0, 0, 0, 9, 9
+     - 0, 0, 0, 10, 9
+     - 5
+     - fail, as above
+   * - SKU B, ``+stall_cycles=400``
+     - 0, 0, 0, 9, 9
+     - 0, 0, 0, 7, 7
+     - 0
+     - fail: no engine emptied into its queue, but nothing was lost
+
+The SKU B runs were made with ``+verilator+error+limit+1000`` so that they
+run on past the first assertion. A lost result does not lose its record,
+which the egress ring still sends and the scoreboard still checks once.
+It leaves the flow context short of a result, and because a write into a
+full queue lands on its oldest entry, one flow's result is counted twice
+and another's never (flow 37 shows 49 records against 48 received, flow
+44 shows 47 against 48). The queue counter runs past eight for the same
+reason, which is why a depth of 10 is reported. The queue's assertion
+fires only when a result meets exactly eight waiting, so a result that
+arrives at an overflowed queue goes unreported, and the testbench counts
+five results at a full queue where the assertion fired four times.
+
+An earlier version of the suite, with pairs of stalls under running
+traffic and open windows, saw a ChaCha20-Poly1305 slot hold ten jobs, and
+there 250-cycle stalls lost nothing while 400-cycle ones did. How long a
+stall must be to lose a result therefore depends on the records in the
+engines, and lies between 400 and 600 cycles in the runs above.
+
+The AES-GCM engines never held more than three jobs as a stall began,
+even with the windows opened at once, so the bound of six jobs for an
+AES-GCM slot comes from reading the RTL, not from a run. The two
+ChaCha20-Poly1305 engines of SKU B seal 63-byte records more slowly than
+the scheduler dispatches them and fill up.
+
+``release_walk`` with 240 flows found results of link 1 between the walk's
+steps at every loss on SKU A, and each of them met a row the walk had not
+yet released. The 60-flow version, in a run on the same RTL before the
+suite waited for every flow to resume, took 3, 3 and 4 results of link 1
+between steps, all for rows already released, so it never tested the
+epoch compare alone. With 240 flows the model's installs after a restart
+take longer than the 80 µs between losses, so the suite now waits for
+every flow of link 1 to have had RESUME before it counts the 80 µs.
+
+.. list-table:: ``release_walk``, seed 1, per walk
+   :header-rows: 1
+
+   * - SKU
+     - Link 1 jobs in engines at the loss
+     - Link 1 results taken between steps (rows not yet walked)
+     - Old-epoch results dropped at running rows, at released rows
+     - Current results applied
+   * - A
+     - 2, 3, 3
+     - 2 (2), 3 (3), 4 (4)
+     - 2, 0; 3, 0; 4, 0
+     - 5, 0, 5
+   * - B
+     - 3, 1, 1
+     - 3 (1), 1 (1), 1 (0)
+     - 1, 2; 1, 0; 0, 1
+     - 6, 0, 0
 
 Design review coverage
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1325,7 +1480,7 @@ Design review coverage
    * - DR-21
      - ``install_tag``
    * - DR-22
-     - ``result_queue``, and ``result_full``, which does not reach a full queue
+     - ``result_queue``, and ``result_full``, which stalls the pipeline: the queues hold on SKU A and lose results of the ChaCha20-Poly1305 engines on SKU B
    * - DR-23
      - ``dispatch_epoch``, and the job epoch check in every suite
    * - DR-24
@@ -1362,7 +1517,12 @@ The work conservation check depends on names inside ``flow_ctrl`` and
 sees eligibility through the scheduler's own bitmap and due heads, so a
 flow that the scheduler wrongly leaves out of both goes unseen, and its
 egress test uses the largest chunk a flow can need, so a smaller record
-that would fit is not counted. ``result_full`` has not reached a full
-result queue, so the path of a result that meets one is still untested,
-and the INSTALL and ordering checks of ``resume_running`` wait for an RTL
-that halts the flow.
+that would fit is not counted. ``result_full`` reaches a full queue only
+through a stall the design never makes, so it bounds the queues but does
+not show whether the pipeline's own grants can hold a ChaCha20-Poly1305
+queue back for the 400 cycles or more that lose a result. ``release_walk``
+judges the epoch verdict inside the flow context and checks the flow
+counters of links 0 and 2 only, because FLOW_RECORDS of a link 1 flow also
+counts records whose results were applied before the loss and whose chunks
+were lost with the egress ring. The INSTALL and ordering checks of
+``resume_running`` wait for an RTL that halts the flow.

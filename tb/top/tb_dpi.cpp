@@ -51,6 +51,7 @@ void tb_init(int sku, int flow_count) {
   s.retx_cycles = int(number("retx_cycles", 0));
   s.t_flush = int(number("t_flush", s.t_flush));
   s.fault = plusarg("tb_fault", "");
+  s.stall_cycles = int(number("stall_cycles", s.stall_cycles));
   std::printf("suite %s, SKU %c, %d flows of %d, seed %llu\n", suite.c_str(), sku ? 'B' : 'A',
               s.flows, flow_count, (unsigned long long)seed);
   world = new tb::World(s);
@@ -93,9 +94,33 @@ void tb_qspi_done(long long now) {
   world->qspi_finished(read_words);
 }
 
+// bit 4 asks tb_top for a stall of the flow-state pipeline
 int tb_poll(long long now) {
   int result = script->poll(now);
-  return result | (script->measuring() ? 4 : 0) | (world->links[0].in_window(now) ? 8 : 0);
+  int stall = world->stall_request ? 16 : 0;
+  world->stall_request = false;
+  return result | (script->measuring() ? 4 : 0) | (world->links[0].in_window(now) ? 8 : 0) | stall;
+}
+
+int tb_stall_cycles() { return world->settings.stall_cycles; }
+
+void tb_stall(int on, long long now) {
+  world->run_pending(now);
+  world->stall_changed(on != 0);
+}
+
+void tb_stall_engine(int slot, int held, int deepest) { world->stall_engine(slot, held, deepest); }
+
+void tb_walk_take(int flow, int link, int walk_link, int walk_flow, int between_steps,
+                  long long now) {
+  world->run_pending(now);
+  world->walk_take(flow, link, walk_link, walk_flow, between_steps != 0);
+}
+
+void tb_walk_judge(int flow, int link, int walk_link, int stale, int running, int applied,
+                   long long now) {
+  world->run_pending(now);
+  world->walk_judge(flow, link, walk_link, stale != 0, running != 0, applied != 0);
 }
 
 void tb_reset_ended(int domain, long long now) {
@@ -167,7 +192,6 @@ void tb_engine_busy(int slot, long long busy, long long cycles) {
 void tb_result_queue(int slot, int deepest, int depth, int full_meets) {
   if (slot == 5) {
     world->queue_total_deepest = deepest;
-    world->queue_total_meets = full_meets;
     return;
   }
   world->queue_deepest[slot] = deepest;

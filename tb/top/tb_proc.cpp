@@ -1020,6 +1020,7 @@ void World::results(int count) {
 
 void World::result(int slot, int flow, bool prep, int epoch) {
   if (flow < 0 || flow >= settings.flow_count) return;
+  if (stalling) stall_results++;
   note("slot %d: %s result for flow %d, epoch %d", slot, prep ? "key preparation" : "record", flow,
        epoch);
   // a walk takes up to two cycles of 6.4 ns a flow
@@ -1041,6 +1042,47 @@ void World::result(int slot, int flow, bool prep, int epoch) {
   f.prep_returned_ps = now;
 }
 
+void World::stall_changed(bool on) {
+  note("flow-state pipeline %s", on ? "stalled" : "released");
+  stalling = on;
+  if (on) stalls++;
+}
+
+void World::stall_engine(int slot, int held, int deepest) {
+  stall_held_most[slot] = std::max(stall_held_most[slot], held);
+  stall_queue_most[slot] = std::max(stall_queue_most[slot], deepest);
+}
+
+// A result taken while the walk runs may be of a flow the walk has not
+// reached yet, whose row still shows it running in the old epoch.
+void World::walk_take(int flow, int link, int walk_link, int walk_flow, bool between_steps) {
+  if (walk_counts.empty() || flow < 0 || flow >= settings.flow_count) return;
+  WalkCounts& c = walk_counts.back();
+  if (link == walk_link) {
+    if (between_steps) c.own_between++;
+    if (flow >= walk_flow) c.own_ahead++;
+  } else if (between_steps) {
+    c.other_between++;
+  }
+}
+
+void World::walk_judge(int flow, int link, int walk_link, bool stale, bool running, bool applied) {
+  if (walk_counts.empty() || flow < 0 || flow >= settings.flow_count) return;
+  WalkCounts& c = walk_counts.back();
+  if (settings.fault == "walk_epoch") stale = !stale;
+  if (stale) {
+    if (applied)
+      error("flow %d: a record result of an old epoch of link %d was applied during the release "
+            "walk of link %d", flow, link, walk_link);
+    if (link == walk_link) (running ? c.stale_running : c.stale_idle)++;
+  } else if (running) {
+    if (!applied)
+      error("flow %d: a record result of the current epoch of link %d was dropped during the "
+            "release walk of link %d", flow, link, walk_link);
+    c.current++;
+  }
+}
+
 void World::link_down_changed(int link, int level) {
   note("link %d: link_down %s, %d record jobs in engines", link, level ? "raised" : "released",
        jobs_out[link]);
@@ -1048,6 +1090,7 @@ void World::link_down_changed(int link, int level) {
   if (level && jobs > 0) {
     down_rise_ps[link] = now;
     jobs_at_loss.push_back(jobs_out[link]);
+    walk_counts.emplace_back();
     jobs_out[link] = 0;
   }
 }

@@ -75,6 +75,7 @@ struct Settings {
   bool big_spans = false;      // spans of 1 to 16,384 bytes, log-uniform, sent in messages of 4,096
   int t_flush = 0;             // T_FLUSH written before the traffic starts, 0 keeps the default
   std::string fault;           // a planted fault of the testbench's own checks
+  int stall_cycles = 0;        // core cycles the flow-state pipeline takes nothing, at each stall
   int verbose = 0;
 };
 
@@ -384,7 +385,26 @@ class World {
   int flow_class(int flow) const;
   int chunk_bound(int flow) const;
   int queue_deepest[5] = {}, queue_depth = 0, queue_full_meets = 0;
-  int queue_total_deepest = 0, queue_total_meets = 0;
+  int queue_total_deepest = 0;
+
+  // stalls of the flow-state pipeline that tb_top makes on request: the
+  // jobs each engine held as one began, its deepest queue meanwhile, and
+  // the results that came in
+  void stall_changed(bool on);
+  void stall_engine(int slot, int held, int deepest);
+  bool stall_request = false, stalling = false;
+  int stalls = 0, stall_held_most[5] = {}, stall_queue_most[5] = {};
+  uint64_t stall_results = 0;
+
+  // results the pipeline takes while a link release walk runs, and how
+  // stage 5 judges their epoch
+  void walk_take(int flow, int link, int walk_link, int walk_flow, bool between_steps);
+  void walk_judge(int flow, int link, int walk_link, bool stale, bool running, bool applied);
+  struct WalkCounts {
+    int own_between = 0, own_ahead = 0, other_between = 0;
+    int stale_running = 0, stale_idle = 0, current = 0;
+  };
+  std::vector<WalkCounts> walk_counts;   // one per link loss
   std::function<void(int, int, bool, int)> on_job;   // slot, flow, prep, length
   bool drained() const;
   void final_check();

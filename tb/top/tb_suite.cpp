@@ -133,6 +133,13 @@ struct Script::Impl {
         return true;
       });
       wait_up(link);
+      // The next loss must not come while keys of this one are still being
+      // installed again, or the model would install into resumed flows.
+      add("flows resumed", [this, link] {
+        for (const Flow& f : w.flows)
+          if (f.used && f.link == link && f.state != Flow::State::Running) return false;
+        return true;
+      });
     }
   }
 
@@ -299,15 +306,27 @@ Settings Script::settings_for(const std::string& suite, int sku, int flow_count,
              suite == "update_lands_idle") {
     s.flows = 9;
     s.bytes_per_flow = 12000;
-  } else if (suite == "release_walk" || suite == "result_full") {
-    // many short records of every length on all links, so that results
-    // keep arriving while the walk runs
-    s.flows = 60;
-    s.bytes_per_flow = suite == "release_walk" ? 1200 : 900;
+  } else if (suite == "release_walk") {
+    // Many short records of every length on all links, so that results
+    // keep arriving while the walk runs. With 240 flows the walk reaches
+    // the last rows of link 1 some 500 cycles in, so results of that link
+    // meet rows that still show the old epoch.
+    s.flows = 240;
+    s.bytes_per_flow = 2000;
     s.span_min = 1;
-    s.span_max = suite == "release_walk" ? 40 : 24;
+    s.span_max = 40;
     s.ctype_change = 0.5;
-    if (suite == "result_full") s.suites_mask = 1;
+  } else if (suite == "result_full") {
+    // Full records of 63 bytes keep several jobs in every engine. SKU B
+    // seals only ChaCha20-Poly1305, whose slots hold the most jobs.
+    s.flows = 60;
+    s.bytes_per_flow = 3000;
+    s.span_min = 1;
+    s.span_max = 200;
+    s.ctype_change = 0;
+    s.limit = 64;
+    s.suites_mask = sku ? 4 : 1;
+    s.stall_cycles = 3000;
   } else if (suite == "resume_running") {
     s.flows = 9;
     s.bytes_per_flow = 12000;
@@ -413,7 +432,8 @@ void Script::build() {
     // closed windows, set before RESUME
     for (Flow& f : w.flows) {
       bool closed = (suite == "keyupdate_closed" && f.id >= 1 && f.id <= 100) ||
-                    suite == "partials" || (suite == "window_hang" && f.id == 0);
+                    suite == "partials" || suite == "result_full" ||
+                    (suite == "window_hang" && f.id == 0);
       if (f.used && closed) {
         f.window_capped = true;
         f.window_cap = f.position;
@@ -1061,23 +1081,31 @@ void Script::build() {
 
   if (suite == "release_walk") s.three_losses(1, 80 * kUs);
   if (suite == "result_full") {
-    // Bursts of WINDOW messages for one idle flow of link 0 keep the
-    // flow-state pipeline on that flow's row, one message per pass, while
-    // the engines finish the records of the other flows.
-    for (int k = 0; k < 12; k++) {
-      s.wait(15 * kUs);
-      s.add("window burst", [&w] {
-        Flow& f = w.flows[0];
-        std::vector<uint8_t> m;
-        for (int i = 0; i < 200; i++) {
-          f.edge += 1;
-          uint8_t bytes[7] = {0x02, 0x00, 0x00, uint8_t(f.edge >> 24), uint8_t(f.edge >> 16),
-                              uint8_t(f.edge >> 8), uint8_t(f.edge)};
-          m.insert(m.end(), bytes, bytes + 7);
-        }
-        w.links[0].send_message(m);
+    // Every flow stages its bytes behind a shut window and the windows open
+    // together, so the scheduler dispatches faster than the engines seal
+    // until the egress rings fill, and the engines fill up. Each stall then
+    // holds every source out of the flow-state pipeline while the engines
+    // finish what they hold.
+    s.add("spans staged", [&s] {
+      for (int l = 0; l < kLinks; l++)
+        if (!s.link_sent(l)) return false;
+      return true;
+    });
+    s.wait(10 * kUs);
+    s.add("open windows", [&w] {
+      for (Flow& f : w.flows) {
+        f.window_capped = false;
+        for (Run& r : f.runs) r.arrived_ps = w.now;
+      }
+      return true;
+    });
+    for (int k = 0; k < 4; k++) {
+      s.wait(k ? 2 * kUs : 3 * kUs);
+      s.add("stall", [&w] {
+        w.stall_request = true;
         return true;
       });
+      s.add("stall over", [&w, k] { return w.stalls > k && !w.stalling; });
     }
   }
 
@@ -1346,15 +1374,48 @@ void Script::build() {
         w.error("a loss found no record of its link in an engine, so the case was not reached");
       if (!w.walk_results_other)
         w.error("no result of another link came in during a walk, so the case was not reached");
+      // The walks that matter are the three of link 1, after the links
+      // first came up.
+      int own = 0, stale_running = 0, current = 0;
+      for (size_t k = 0; k < w.walk_counts.size(); k++) {
+        const World::WalkCounts& c = w.walk_counts[k];
+        std::printf("release_walk: walk %zu took %d results of its link between steps (%d of "
+                    "flows not yet walked) and %d of other links; stage 5 dropped %d old-epoch "
+                    "results of running rows and %d of released rows, and applied %d current "
+                    "ones\n", k, c.own_between, c.own_ahead, c.other_between, c.stale_running,
+                    c.stale_idle, c.current);
+        own += c.own_between;
+        stale_running += c.stale_running;
+        current += c.current;
+      }
+      if (!own)
+        w.error("no result of the released link came in between the steps of a walk");
+      if (!stale_running)
+        w.error("no old-epoch result met a row that the walk had not yet released, so the "
+                "epoch compare alone was never tested");
+      if (!current) w.error("no current result came in during a walk");
     }
     if (suite == "result_full") {
-      std::printf("result_full: deepest result queue per engine");
+      std::printf("result_full: %d stalls of %d cycles, %llu results during them\n", w.stalls,
+                  w.settings.stall_cycles, (unsigned long long)w.stall_results);
+      std::printf("result_full: per engine, most jobs held as a stall began");
+      for (int e = 0; e < 5; e++) std::printf(" %d", w.stall_held_most[e]);
+      std::printf(", deepest queue during a stall");
+      for (int e = 0; e < 5; e++) std::printf(" %d", w.stall_queue_most[e]);
+      std::printf(", deepest queue in the run");
       for (int e = 0; e < 5; e++) std::printf(" %d", w.queue_deepest[e]);
-      std::printf(" of %d, %d results met a full queue; most results waiting in all queues "
-                  "%d, %d results arrived with 5 or more waiting\n", w.queue_depth,
-                  w.queue_full_meets, w.queue_total_deepest, w.queue_total_meets);
-      if (!w.queue_full_meets && !w.queue_total_meets)
-        w.error("no result met a full queue, so the case was not reached");
+      std::printf(" of %d; %d results met a full queue, most results waiting in all queues %d\n",
+                  w.queue_depth, w.queue_full_meets, w.queue_total_deepest);
+      if (w.queue_full_meets)
+        w.error("%d results arrived at a full result queue of %d entries", w.queue_full_meets,
+                w.queue_depth);
+      // A stall is long enough when some engine put every job it held into
+      // its queue.
+      bool emptied = false;
+      for (int e = 0; e < 5; e++)
+        if (w.stall_held_most[e] > 0 && w.stall_queue_most[e] >= w.stall_held_most[e]) emptied = true;
+      if (!w.stall_results || !emptied)
+        w.error("no engine emptied into its queue during a stall, so the case was not reached");
     }
     if (suite == "dr15") {
       uint32_t sum = 0;

@@ -36,6 +36,15 @@ module tb_top #(
   import "DPI-C" function void tb_idle_worst(input int index, input int cycles);
   import "DPI-C" function void tb_result_queue(input int slot, input int deepest, input int depth,
                                                input int full_meets);
+  import "DPI-C" function int tb_stall_cycles();
+  import "DPI-C" function void tb_stall(input int on, input longint now);
+  import "DPI-C" function void tb_stall_engine(input int slot, input int held, input int deepest);
+  import "DPI-C" function void tb_walk_take(input int flow, input int link, input int walk_link,
+                                            input int walk_flow, input int between_steps,
+                                            input longint now);
+  import "DPI-C" function void tb_walk_judge(input int flow, input int link, input int walk_link,
+                                             input int stale, input int running,
+                                             input int applied, input longint now);
 
   logic        osc;
   logic        reset_n;
@@ -228,6 +237,7 @@ module tb_top #(
   // release walk goes ahead of every dispatch, so each rise of flows_down
   // and every reset pause the check for two walks' worth of cycles.
   int idle_bound = 128;
+  logic stall_request = 0, stalled = 0;
   int flow_class [FLOWS];
   int chunk_bound [FLOWS];
   int idle_full [2], idle_due [3], idle_worst [5], pause;
@@ -279,6 +289,8 @@ module tb_top #(
       pause = 2 * FLOWS + idle_bound;
     else if ((u_dut.flows_down & ~down_last) != 0)
       pause = pause + 2 * FLOWS;
+    else if (stalled)
+      pause = 2 * FLOWS;
     else if (pause > 0)
       pause = pause - 1;
 
@@ -329,12 +341,16 @@ module tb_top #(
     end
   end
 
-  // Deepest result queues, and results that met a full one. The sum over
-  // the engines is held against one entry per engine slot.
-  int queue_deepest [5], queue_full_meets [5], total_deepest, total_meets;
+  // Deepest result queues, their sum, and results that met a full queue.
+  // +result_depth=N judges the queues as if they held N entries, only to
+  // see the check fail.
+  int queue_deepest [5], queue_full_meets [5], total_deepest;
   int result_depth;
 
-  initial result_depth = $size(u_dut.u_flow_ctrl.g_result[0].queue);
+  initial begin
+    result_depth = $size(u_dut.u_flow_ctrl.g_result[0].queue);
+    void'($value$plusargs("result_depth=%d", result_depth));
+  end
 
   always @(posedge u_dut.core_clk) begin
     int total;
@@ -343,24 +359,87 @@ module tb_top #(
             int'(u_dut.u_flow_ctrl.g_result[2].queue_count) +
             int'(u_dut.u_flow_ctrl.g_result[3].queue_count) +
             int'(u_dut.u_flow_ctrl.g_result[4].queue_count);
-    if (total > total_deepest || (u_dut.u_flow_ctrl.res_in_valid != 0 && total >= 5)) begin
-      if (total > total_deepest) total_deepest = total;
-      if (u_dut.u_flow_ctrl.res_in_valid != 0 && total >= 5) total_meets++;
-      tb_result_queue(5, total_deepest, 5, total_meets);
+    if (total > total_deepest) begin
+      total_deepest = total;
+      tb_result_queue(5, total_deepest, 0, 0);
     end
   end
 
   for (genvar e = 0; e < 5; e++) begin : g_queue
     always @(posedge u_dut.core_clk) begin
       int count;
+      logic meets;
+      // a result that arrives as the head leaves is not lost
       count = int'(u_dut.u_flow_ctrl.g_result[e].queue_count);
-      if (count > queue_deepest[e] ||
-          (u_dut.u_flow_ctrl.res_in_valid[e] && count >= result_depth)) begin
+      meets = u_dut.u_flow_ctrl.res_in_valid[e] && !u_dut.u_flow_ctrl.rq_take[e] &&
+              count >= result_depth;
+      if (count > queue_deepest[e] || meets) begin
         if (count > queue_deepest[e]) queue_deepest[e] = count;
-        if (u_dut.u_flow_ctrl.res_in_valid[e] && count >= result_depth) queue_full_meets[e]++;
+        if (meets) queue_full_meets[e]++;
         tb_result_queue(e, queue_deepest[e], result_depth, queue_full_meets[e]);
       end
     end
+  end
+
+  // Pipeline stall on request. The holding queue is forced to show no room,
+  // so no request of any source enters the flow-state pipeline while the
+  // engines finish the jobs they hold and their results queue up.
+  int stall_held [5], stall_deepest [5];
+
+  initial begin
+    int cycles;
+    forever begin
+      wait (stall_request);
+      cycles = tb_stall_cycles();
+      @(posedge u_dut.core_clk);
+      force u_dut.u_flow_ctrl.hold_room = 1'b0;
+      for (int e = 0; e < 5; e++) begin
+        stall_held[e] = outstanding[e];
+        stall_deepest[e] = 0;
+      end
+      stalled = 1;
+      tb_stall(1, $time);
+      repeat (cycles) @(posedge u_dut.core_clk);
+      release u_dut.u_flow_ctrl.hold_room;
+      stalled = 0;
+      for (int e = 0; e < 5; e++) tb_stall_engine(e, stall_held[e], stall_deepest[e]);
+      tb_stall(0, $time);
+      stall_request = 0;
+    end
+  end
+
+  for (genvar e = 0; e < 5; e++) begin : g_stall_queue
+    always @(posedge u_dut.core_clk)
+      if (stalled && int'(u_dut.u_flow_ctrl.g_result[e].queue_count) > stall_deepest[e])
+        stall_deepest[e] = int'(u_dut.u_flow_ctrl.g_result[e].queue_count);
+  end
+
+  // Results taken during a link release walk, and stage 5's verdict on each
+  // record result. The epoch is compared with link_epoch as it stood when
+  // the result was in stage 4, where the pipeline makes its own compare.
+  logic walk_select_last = 0;
+  logic judge_valid = 0, judge_stale, judge_walk;
+  int judge_flow, judge_link, judge_walk_link;
+
+  always @(posedge u_dut.core_clk) begin
+    ctrl_pkg::req_t offer, stage4;
+    offer = u_dut.u_flow_ctrl.res_offer;
+    stage4 = u_dut.u_flow_ctrl.st_req[4];
+
+    if (u_dut.u_flow_ctrl.select[1] && u_dut.u_flow_ctrl.release_busy && !offer.flag)
+      tb_walk_take(int'(offer.flow), int'(offer.link), int'(u_dut.u_flow_ctrl.release_link),
+                   int'(u_dut.u_flow_ctrl.walk_flow), int'(walk_select_last), $time);
+    walk_select_last <= u_dut.u_flow_ctrl.select[0];
+
+    if (judge_valid && judge_walk)
+      tb_walk_judge(judge_flow, judge_link, judge_walk_link, int'(judge_stale),
+                    int'(u_dut.u_flow_ctrl.running5), int'(u_dut.u_flow_ctrl.e_result), $time);
+    judge_valid <= u_dut.u_flow_ctrl.st_valid[4] && stage4.kind == ctrl_pkg::REQ_RESULT && !stage4.flag;
+    judge_stale <= stage4.link > 2 || stage4.tag != u_dut.link_epoch[stage4.link];
+    judge_walk <= u_dut.u_flow_ctrl.release_busy;
+    judge_flow <= int'(stage4.flow);
+    judge_link <= int'(stage4.link);
+    judge_walk_link <= int'(u_dut.u_flow_ctrl.release_link);
   end
 `endif
 
@@ -372,6 +451,7 @@ module tb_top #(
       measuring = (result & 4) != 0;
 `ifndef GATE
       in_window = (result & 8) != 0;
+      if ((result & 16) != 0) stall_request = 1;
 `endif
       if ((result & 3) != 0) begin
 `ifndef GATE
