@@ -55,15 +55,19 @@ needs a second port.
    * - ``t_old``, ``t_new``, ``split``
      - 24, 24, 15
      - arrival times of the oldest staged bytes and of the bytes from ``split`` on
+   * - ``defer``
+     - 1
+     - a window update released more than the link's slack, so full records wait (see "Record policy arithmetic")
    * - ``records``, ``bytes``, ``late``
      - 32, 32, 32
      - FLOW_RECORDS, FLOW_BYTES, FLOW_LATE
 
-That is 601 bits. The sequence number lives in the row rather than in the
-key table because it changes with every record and must go through the
-same read-modify-write as the ring pointers. A key switch and a type change
-at the same position share one boundary entry, which carries both charges,
-so a queue of eight entries always suffices.
+That is 602 bits, which leaves 10 of the 612 that the blocks hold. The
+sequence number lives in the row rather than in the key table because it
+changes with every record and must go through the same read-modify-write as
+the ring pointers. A key switch and a type change at the same position
+share one boundary entry, which carries both charges, so a queue of eight
+entries always suffices.
 
 The three fields that the summaries after the update produce are kept in
 the summary table, 17 bits a flow:
@@ -82,7 +86,7 @@ the summary table, 17 bits a flow:
      - the flow's share of its link's backlog
 
 Keeping them apart lets the row be written straight after the update, so
-the row is not carried through the four summary stages. The summary word is
+the row is not carried through the seven summary stages. The summary word is
 read when its summaries start and written when they end.
 
 The active key table holds key and static IV in two rows per flow and H in
@@ -101,9 +105,9 @@ flow numbers. A flow is in each at most once, which its row records.
      - Shape at 560 flows
      - EBR at 560
    * - Flow table
-     - 512 x 601
+     - 512 x 602
      - 17 (512 x 36)
-     - 1,024 x 601
+     - 1,024 x 602
      - 34 (1K x 18)
    * - Summary table
      - 512 x 17
@@ -139,14 +143,15 @@ splits a deeper table into banks of 512 x 36 (the active key table at 512
 flows, three banks chosen after the output registers). The flow table is
 the only table whose cost doubles at 560 flows. It is read and written
 whole by every request, and the pipeline takes a request every cycle. A
-block deeper than 512 words gives at most 18 bits per port, so a 601-bit
+block deeper than 512 words gives at most 18 bits per port, so a 602-bit
 row needs 34 blocks at 1,024 words. Laying the row out as three words per
-flow in 2K x 9 mode, as the active key table does, would take 23 blocks, but each request would then need three cycles on the
-read port. That gives one request per three cycles, while 1-byte records
-at line rate need four requests per record (span begin, span end, dispatch
-and result), 0.34 per cycle at 13.4 M records/s. The row therefore stays
-whole, and the 560-flow build is over the unit's EBR budget (see the run
-record). The active key table reaches 682 flows before it grows.
+flow in 2K x 9 mode, as the active key table does, would take 23 blocks,
+but each request would then need three cycles on the read port. That gives
+one request per three cycles, while 1-byte records at line rate need four
+requests per record (span begin, span end, dispatch and result), 0.34 per
+cycle at 13.4 M records/s. The row therefore stays whole, and the 560-flow
+build is over the unit's EBR budget (see the run record). The active key
+table reaches 682 flows before it grows.
 
 Flow-state pipeline
 ^^^^^^^^^^^^^^^^^^^
@@ -186,11 +191,13 @@ never read while a newer value is on its way back. The stages are:
    * - 8
      - write the row, first half of its cut, read the summary word
    * - 9, 10
-     - the rest of the cut for the new row: can it cut now, and is that record full
+     - the rest of the cut for the new row: can it cut now, and is that record full; the distance to each boundary and the shift for ``record_max``
    * - 11
-     - its backlog share, its due order and switch queue entries
-   * - 12
-     - write the summary word and update the scheduler
+     - its due order and switch queue entries, and the boundaries that lie inside its sealable bytes
+   * - 12 to 14
+     - its backlog share in stream bytes: the records it will cut, times 26, plus the sealable bytes
+   * - 15
+     - write the summary word and update the scheduler and the key unit
 
 The grant is worked out from registered valid bits and registered as a
 one-hot select, and the request is taken in the next cycle through an
@@ -205,7 +212,10 @@ waiting requests shift, in a small queue of their own. The head's hazards
 are kept as a vector over the thirteen stages that shifts with the
 pipeline. A request that becomes the head is compared with the stages a
 cycle ahead, from its own register, so the decision to move on is a wide
-OR of registered bits.
+OR of registered bits. The summary write in stage 15 lies outside the
+vector, which is safe because a request can enter stage 0 only after the
+last one for its flow has left stage 12, and it reads the summary word in
+stage 8, at least five cycles after that write.
 
 The update is split over three stages so that no decision drives the whole
 row. Stage 5 registers each event of the update, such as "a span begin that
@@ -235,7 +245,11 @@ to replace.
 Results have no ready, so each engine has its own queue of eight results.
 The arrival time of the oldest byte of each job queues beside it and is
 carried with the result, and stage 4 judges the record late. Every result
-is queued, and stage 4 compares its epoch with its link's current epoch. A
+is queued, and stage 4 compares its epoch with its link's current epoch.
+A result of the current epoch releases its bytes from ``level`` whether
+the flow is running or halted, and a SPAN_END of a halted flow still adds
+its bytes to ``staged``, so ``level - staged`` is always the bytes of the
+flow's records in engines. A
 record result whose epoch is stale changes nothing in the update, because its
 record was dropped at the egress ring. The compare is made this late on
 purpose. A result can be queued just before a loss and reach the pipeline
@@ -312,6 +326,9 @@ new job of the flow can be cut while its key is being written.
    * - flow unused, idle or halted
      - ACTIVE
      - flow idle on the given link, key rows written, then H prepared (AES)
+   * - flow halted with a record in an engine
+     - none yet
+     - refused in stage 5 and asked again by the key unit until ``level`` equals ``staged``, then as above
    * - flow running, pending entry free
      - PENDING
      - entry written at 0xF00000 + 64 x flow, pending bit set
@@ -320,18 +337,28 @@ new job of the flow can be cut while its key is being written.
      - none
 
 A link release walks all ``FLOWS`` rows, one per cycle while no result
-waits. It goes ahead of every other source but the reset clear, except
-that a waiting result is let in after each step. Each row of the lost link drops its ring, staged
-bytes, boundaries and pending entry, and a running flow becomes idle. A
-halted flow stays halted, as the interface requires a new install before
-it produces again. Results of the old epoch still pass through the
-pipeline and change nothing.
+waits. It goes ahead of every other source but the reset clear, except that
+a waiting result is let in after each step. Each row of the lost link drops
+its ring, staged bytes, boundaries and pending entry, and a running flow
+becomes idle. A halted flow stays halted, as the interface requires a new
+install before it produces again. Results of the old epoch still pass
+through the pipeline and change nothing.
+
+RESUME takes an idle flow, and a running flow whose ``level`` is zero, and
+restarts its ring at offset zero. A running flow with bytes granted,
+staged or in an engine is halted instead, as the interface requires. Its
+install then waits for ``level`` to come down to ``staged``, the bytes
+that can no longer be cut, so no engine still reads the ring when the new
+start writes it from offset zero, and no result of the old numbers can
+take bytes from the new start's ``level``.
 
 Scheduler
 ^^^^^^^^^
 
-Stage 12 tells the scheduler, for the flow just written, whether it has a
-full record and whether it joins its link's due order. A flow joins when
+Stage 15 tells the scheduler, for the flow just written, whether it has a
+full record and whether it joins its link's due order, and stage 12 tells
+it the outcome of a dispatch, so the dispatch loop does not wait for the
+backlog share. A flow joins when
 it can cut at least one byte and is not in the order already. Its entry
 carries the push time. Since entries are pushed in time order, each FIFO
 is sorted, and only the head can be due.
@@ -341,30 +368,47 @@ up to three are in flight. With one per link, a dispatch always finds its
 link's ``eg_alloc`` and ``eg_free`` moved by the one before, and a due
 head is popped before it can be picked again. It picks, in this order:
 
+#. a parked full record (below) of a link whose last dispatch was due;
 #. the due head with the oldest push time, among the links whose head is
    due (pushed ``T_FLUSH`` ago or more) or whose ``eg_unsent`` is below
    ``CUT_LOW`` (the work-conserving cut);
-#. otherwise the next flow with a full record at or after the round-robin
-   pointer, skipping links that have a dispatch in flight and links whose
-   last refused chunk still does not fit in ``eg_free``.
+#. otherwise a parked full record, or the next flow with a full record at
+   or after the round-robin pointer, skipping links whose last refused
+   chunk still does not fit in ``eg_free``.
 
-A due dispatch cuts all that fits. A full dispatch needs a full record.
-The pointer stays on a flow until it has been given 4,096 chunk bytes in
-its turn, which makes the service of full records fair in bytes rather
-than records. The pipeline checks every pick against the row and a ready
-engine of the flow's class, so a stale pick is refused and costs one slot,
-and a refused full pick moves the pointer past its flow.
-When a due dispatch leaves its flow with nothing to send on that link, the
-entry is popped. An entry whose flow closed its window meanwhile is popped
-the same way when it reaches the head.
+A full pick whose link has a dispatch in flight, or is still cooling after
+a full dispatch, waits in that link's parked register, one a link, and the
+pointer moves past it. Without that, a pick on a busy link came back
+every cycle from the same pointer and held up the full records of the
+other links. A due head waits only for the room of a refused due chunk,
+so a 27-byte due chunk never waits behind a refused 4,122-byte full one.
+
+A due dispatch cuts all that fits. A full dispatch needs a full record. The
+pointer stays on a flow until it has been given 4,096 chunk bytes in its
+turn, which makes the service of full records fair in bytes rather than
+records. In SKU B a turn also ends after one record while an engine of the
+other class is free (stage 4 tells the scheduler with the outcome), because
+the pointer does not know a flow's class, and a turn of 64-byte AES-GCM
+records could otherwise keep a ChaCha20-Poly1305 flow's full records
+waiting for thousands of cycles while its engines idle. The pipeline checks
+every pick against the row and a ready engine of the flow's class, so a
+stale pick is refused and costs one slot, and a refused full pick moves the
+pointer past its flow. The scheduler itself knows only whether some engine
+is free, not of which class, so in SKU B a due head or full pick of the
+busy class is refused and costs its link a dispatch loop while the other
+class may be idle. When a due dispatch leaves its flow with nothing to send
+on that link, the entry is popped. An entry whose flow closed its window
+meanwhile is popped the same way when it reaches the head.
 
 A link's next dispatch can be issued when its last one has been written
 back. A due flow that still has bytes at the head may go again at once,
-while a popped head needs four cycles for the FIFO to show the next one,
-and the full pick needs fifteen to see the bitmap after the write. The loop
-of one link is about 24 cycles, so the three links together can dispatch a
-record every 8 cycles, against one every 11.7 cycles that 1-byte records
-need on three links.
+while a popped head needs four cycles for the FIFO to show the next one.
+After a full dispatch the full pick of that link needs eighteen cycles to
+see the bitmap after the write, three of them for the backlog share. After
+a due dispatch it does not wait, and a pick that went stale is refused.
+The loop of one link is about 24 cycles, so the three links together can
+dispatch a record every 8 cycles, against one every 11.7 cycles that
+1-byte records need on three links.
 
 Each committed dispatch reserves ``length + 26`` bytes on its link in the
 same cycle, takes ``dst`` from ``eg_alloc`` and the epoch from the row, and
@@ -381,12 +425,21 @@ engine, and the claim lasts until the engine takes the job, so the job
 queue never holds more than one job per engine and two dispatches in
 stages 4 and 5 never choose the same engine.
 
-Ingress pacing keeps, per link, the sum of every flow's share: the bytes
-it could seal now (before a key switch that waits for its key, and within
-the window after the 22-byte overhead) plus 27 when there are any.
-``withhold`` is asserted while that sum plus ``eg_unsent`` exceeds
+Ingress pacing keeps, per link, the sum of every flow's share. The share
+is the stream that the flow could send now: its sealable bytes (before a
+key switch that waits for its key, and within the window after the 22-byte
+overhead) plus 26 for each record they will become. The records are one
+per boundary inside the sealable bytes, one more, and
+``(sealable - 1) >> ceil(log2 record_max)`` for the cuts at
+``record_max``. Stage 11 compares each boundary's distance with the three
+numbers whose minimum is the sealable count, so no compare waits for that
+minimum, and stages 12 to 14 add the parts, one adder a stage. A share is
+at most 16,384 + 9 x 26 + 255 x 26 = 23,248 bytes, so it fits its 15 bits.
+``withhold`` is asserted while the sum plus ``eg_unsent`` exceeds
 ``E_MAX``. The shares are updated with every summary write, and
-``withhold`` follows five cycles after each write.
+``withhold`` follows five cycles after each write. The scheduler also
+gives each link's slack (``E_MAX`` less the sum and ``eg_unsent``) to stage
+3 for the deferral below.
 
 Record policy arithmetic
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -410,9 +463,22 @@ a byte late that was not, but never miss one. Times are 24-bit cycle
 counts, so a byte staged for more than 107 ms is judged modulo that.
 
 A window update that opens a flow beyond ``E_MAX`` worth of bytes cannot
-meet the bound for all of them. The intended ranking puts the excess
-behind every other due byte: the flow is pushed once with the update time
-for the first ``E_MAX`` bytes and its remaining bytes are pushed again when
-those have gone, so only the excess can be late. This ranking is not built
-yet. Today the whole flow is due at the update time plus ``T_FLUSH``, and
-its excess can delay other flows' due bytes.
+meet the bound for all of them, so we rank its full records behind every
+due byte. Stage 4 compares the flow's staged bytes with its link's slack
+when a WINDOW raises the edge, and sets ``defer`` when they are larger.
+While ``defer`` is set and the flow has a full record, stage 11 keeps it
+out of the due order, and pops it when a due dispatch leaves it so. Its
+full records still go by the round robin, so the link and the engines stay
+busy. We first let a deferred flow's full records go only while its
+link's egress ring held less than ``E_MAX``. That left the AES-GCM
+engines idle for up to 5,783 cycles beside eligible full records (run 6 of
+the 1-byte rate runs' record), so the gate was dropped. A due
+chunk waits only for the room of a refused due chunk (see "Scheduler"),
+which is what keeps a due byte from queueing behind the deferred flows'
+chunks. A deferred flow whose bytes no longer make a full record joins the
+due order at that time, and a dispatch that empties it clears
+``defer``, as do a release, an install and RESUME. A later WINDOW sets or
+clears it again. The slack that stage 4 sees lags the summaries of the
+requests ahead by about 20 cycles, and WINDOW messages of one link arrive
+at least 9 cycles apart at line rate, so a burst of small updates can slip
+past one at a time. Each that does ranks by its update time.

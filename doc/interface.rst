@@ -207,10 +207,30 @@ ring empty. ``record_max`` is kept across a restart and RESUME. A LIMIT sent
 just before a restart is lost with the stream, so the processor sends LIMIT
 again after every RESUME, before the flow's next SPAN.
 
-RESUME for a running flow is taken as a new start: staged bytes are
-dropped and the flow restarts from the given numbers. RESUME for a halted
-flow is ignored. A halted flow stays halted across a link loss, until it is
-installed again.
+A running flow is started again with a new RESUME once it has drained,
+which the processor knows when every span byte it sent for the flow has
+come back in a record. The RESUME then acts as it does on an idle flow. The
+ring is empty, and the next record of the flow carries the given sequence
+number and begins with the first byte sent after the RESUME. The drain is
+what makes this safe. A record's result reaches the flow context before its
+chunk can leave the link, so once the processor has received the last
+record under the old numbers, no byte of the flow is staged or in an
+engine.
+
+A RESUME that finds the flow running with bytes staged or in an engine is
+refused, and the flow halts. The halt counts in ``LINK_HALTS`` of the
+receiving link and shows in ``FLOW_STATUS``, as for an overflowing SPAN.
+Records cut before the RESUME are still sealed under the old numbers and
+returned in order. Bytes staged and not yet cut are dropped, and so are the
+flow's later spans. To start the flow again the processor installs its key,
+which answers ACTIVE, and then sends RESUME. An install to a halted flow
+waits until no record of the flow is in an engine, and INSTALL reads busy
+meanwhile. Every chunk under the old numbers is therefore in our stream
+ahead of the first chunk under the new ones, and the new spans never
+overwrite ring bytes that an engine is still reading.
+
+RESUME for a halted flow is ignored. A halted flow stays halted across a
+link loss, until it is installed again.
 
 Order of meeting requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,12 +248,18 @@ Order of meeting requests
      - Goes to the active slot at once, sequence set by the next RESUME.
    * - WINDOW and a dispatch for the same flow in one cycle
      - The dispatch uses the old edge. The new edge is seen by the next decision.
+   * - WINDOW that opens a flow with more staged bytes than its link can send within the flush bound
+     - The flow's full records are sent behind every due byte of the link (specification, "Record policy and the flush bound"). Its bytes that are sealed more than 100 µs after they arrived count in ``LATE_BYTES`` and ``FLOW_LATE``.
    * - Register write to a flow that is sealing
      - Installs go to the pending entry. Records in engines are not affected.
    * - SPAN for a flow of another link
      - The flow is halted and counted on the receiving link.
-   * - RESUME for a flow that is not idle
-     - Taken as a new start, as above.
+   * - RESUME for a running flow that has drained
+     - Taken as a new start, as for an idle flow.
+   * - RESUME for a running flow with bytes staged or in an engine
+     - Refused. The flow halts and counts in ``LINK_HALTS``. Records already cut are returned under the old numbers.
+   * - Install to a halted flow with a record in an engine
+     - INSTALL stays busy until the record's result is back, then answers ACTIVE.
    * - ChaCha20-Poly1305 install on SKU A
      - Refused with status SUITE_UNSUPPORTED.
 
@@ -359,7 +385,7 @@ Register map
      - bytes sealed more than 100 µs after arrival
    * - 0x18
      - LINK_HALTS
-     - flows halted by an overflow or a wrong link
+     - flows halted by an overflow, a wrong link or a refused RESUME
    * - 0x1C
      - LOSSES
      - receive clock losses

@@ -390,8 +390,10 @@ covered it. A due flow sends a partial record of all that fits its window
 and record limit. Records are also cut at every boundary (a change of
 content type or a KEY_SWITCH). Due records go ahead of full ones, earliest
 due first. Full records are served byte-fairly among flows, so a heavy flow
-cannot starve the others. The 4,096-byte cap keeps three chunks of 4,122
-bytes inside a 16 KiB egress ring, which covers the acknowledgement loop.
+cannot starve the others. In SKU B a turn ends after one record while the
+other engine class has a free engine. The 4,096-byte cap keeps three chunks
+of 4,122 bytes inside a 16 KiB egress ring, which covers the acknowledgement
+loop.
 
 The scheduler keeps every engine busy that has work. A record is eligible
 when it is full or due, its window and key are ready and its chunk fits
@@ -414,28 +416,83 @@ The flush is work-conserving. When a link's completed but unsent bytes
 open-window flow whose bytes have waited longest at once, so the
 transmitter never idles for ``T_FLUSH`` while the pacing loop refills.
 
-Ingress is paced by the link window. A link's **backlog** counts, for every
-running flow on it, the bytes that could be sealed now, plus 27 bytes for
-each flow that has any, plus ``eg_unsent``. Bytes that could be sealed now
-fit the flow's window after the 22-byte overhead of their record and lie
-before any KEY_SWITCH that still waits for its key. Bytes behind a closed
-window, behind such a switch, or of a halted or idle flow are not counted,
-so they can never hold the link's window shut while the message that would
-release them waits in the same stream. While the backlog exceeds ``E_MAX``
-(8 KiB) the link's advertised window edge stops advancing.
+Ingress is paced by the link window. A link's **backlog** is the stream
+that its running flows could send now, plus ``eg_unsent``. A flow's share
+is its sealable bytes plus the 26 chunk bytes of every record that they
+will become. Sealable bytes fit the flow's window after the 22-byte
+overhead of a record and lie before any KEY_SWITCH that still waits for its
+key. Bytes behind a closed window, behind such a switch, or of a halted or
+idle flow are not counted, so they can never hold the link's window shut
+while the message that would release them waits in the same stream. While
+the backlog exceeds ``E_MAX`` (8 KiB) the link's advertised window edge
+stops advancing.
+
+The records are counted, not the flows, because short records make the
+overhead the larger part of the stream. A flow whose spans change content
+type every time holds up to nine 1-byte records (eight boundaries), which
+is 9 + 9 x 26 = 243 bytes of stream. Counted as its 9 bytes plus one
+overhead, it would look like 36, and the 170 flows of a link would show
+6.1 KB of backlog for 41.3 KB of stream. The share counts one record per
+segment between the boundaries inside the sealable bytes, plus the records
+that ``record_max`` cuts, taken as ``(sealable - 1) >> ceil(log2
+record_max)`` with a shift of at least 6. Rounding ``record_max`` up to a
+power of two can miss up to half of those cuts. The worst case is
+``record_max`` = 65, where the stream is 1.40 bytes per sealable byte and
+the count gives 1.20, so the real backlog can be up to 17 % over ``E_MAX``.
+Such records are at most 64 bytes, so their seal time is negligible.
 
 Everything ahead of a new byte is then sent within ``E_MAX`` divided by the
 stream rate, 8,192 / 120.6 MB/s = 67.9 µs. A byte is sealed within the larger
 of ``T_FLUSH`` (25 µs) and that drain time, plus the seal time of the largest
 partial record, 4,095 bytes on AES-256 at 14 cycles a block (23.1 µs). That
-gives 91 µs, inside the 100 µs bound.
+gives 91 µs, inside the 100 µs bound. With ``record_max`` = 65 the drain
+takes at most 1.17 x 67.9 = 79.3 µs, and the seal well under 1 µs.
+
+This holds only when the window that the processor already has brings
+little more. ``withhold`` stops the edge, but the link advertises 8,190
+bytes past its parse offset (see "Link unit"), and those can still arrive.
+A SPAN of ``L`` bytes costs ``L + 6`` bytes of our ingress and becomes at
+least ``L + 26`` bytes of stream, so the open window is worth about 8 KB of
+stream with 4,096-byte spans but 1,170 spans and 31.6 KB of stream (262 µs)
+with 1-byte spans. With 1-byte spans and the boundary limit the processor
+can keep about 1,530 records outstanding on a link, and they pile up in our
+ingress buffer and staged rows instead of at the processor. The 1-byte rate
+runs miss the bound for that reason (runs 2 to 4 in the run record of the
+1-byte rate runs). The bound needs a link window that follows the stream
+its bytes will become, which is not built. In a trial with a fixed window
+of 2,048 bytes (run 7), ``rate_aes128_1`` and ``rate_aes256_1`` met the
+bound on both SKUs at full rate, but full-size records fell to 82 to 85 %
+of the stream. A window of the slack under ``E_MAX`` divided by the span
+sizes seen (run 8) did the same, because the slack alone does not cover
+the pacing loop below, so such a window also needs a floor for it.
 
 The bound needs a precondition. When the processor opens windows on more
 staged data than ``E_MAX``, no design can send it all within the bound.
-Bytes released by a window update beyond ``E_MAX`` therefore rank behind
-all other due bytes, so only that excess can be late, and a per-link and
+Bytes released by a window update beyond ``E_MAX`` therefore rank behind all
+other due bytes, so no other byte waits for that excess, and a per-link and
 per-flow counter records every byte sealed more than 100 µs after it
-arrived.
+arrived. The counters count from arrival, so bytes that waited behind a
+closed window count as well.
+
+We rank the excess per flow. A WINDOW that finds more staged bytes in its
+flow than the link's slack (``E_MAX`` less its backlog and ``eg_unsent``)
+defers the flow. A deferred flow's full records stay out of the due order,
+so no due byte queues behind them there. They are still served by the round
+robin of full records, which keeps the link busy when nothing is due. Once
+the flow has no full record left it joins the due order like any other, and
+its last dispatch clears the deferral. A due byte of another flow then waits
+for its due time, for room for its own chunk in the egress ring (a due chunk
+does not wait for the room of a refused full one), and in its engine behind
+the records that share it. The 16 KiB ring holds at most three chunks of
+4,122 bytes, and the engines of a class are chosen in rotation, so that is
+one 4,096-byte AES-256 record (23.1 µs) with three AES-GCM engines, or two
+ChaCha20-Poly1305 records (2 x 21.4 µs at 13.08 cycles a block) with two.
+
+For example, four flows with 16,384 bytes staged on one link get their
+windows opened at once, and a 1-byte span of another flow follows 3 µs
+later. All four flows are deferred, and the byte is sealed 1.1 µs (SKU A)
+and 22.8 µs (SKU B) after it arrives, while every staged byte of the four
+flows counts late (run 6 in the run record of the 1-byte rate runs).
 
 The pacing loop must refill the backlog before the link drains. It is the
 rest of our frame in progress (12.3 µs), the frame that carries the new
@@ -443,6 +500,9 @@ window (12.3 µs), the processor's reaction time r, its first span frame
 (12.3 µs) and the seal of that frame's bytes (1,484 bytes, 8.4 µs on
 AES-256), 45.3 µs plus r. 8 KiB of backlog lasts 67.9 µs, so the link stays
 busy while r is below 22 µs. r is an assumed figure (see "I/O timing").
+The loop is counted in stream bytes too. One frame of 1-byte spans is 212
+spans and 5.7 KB of stream, so the loop does not bind there. The
+processor's ring room does.
 
 ``T_FLUSH``, ``E_MAX`` and ``CUT_LOW`` are registers with these defaults.
 
@@ -474,7 +534,7 @@ Block RAM
      - 130 of 208
      - 155
 
-The flow table's 601-bit row is read and written whole by every request,
+The flow table's 602-bit row is read and written whole by every request,
 so above 512 flows it needs 1,024-deep blocks, which give 18 bits a port,
 and the table doubles from 17 to 34 EBR, beside one for the summary table.
 The active key table (three rows a flow) grows from 15 to 20 EBR and the

@@ -12,10 +12,13 @@ const
   SPANS: 2;         -- spans the parser may still send
   WINDOWS: 2;       -- window updates still to come
   DISPATCHES: 3;    -- scheduler requests still to come
+  RESTARTS: 1;      -- RESUMEs the processor may send to a running flow
 
   -- Rule switches, as fixed. Each run record names the one it flipped.
   STALL_ON_WRITE: true;        -- stall a read while the flow is in the write stage
   JOB_EPOCH_FROM_ROW: true;    -- a job carries the epoch stored at RESUME
+  RESUME_DRAINED: true;        -- RESUME of a running flow with bytes out halts it
+  INSTALL_WAITS: true;         -- an install of a halted flow waits for its jobs
 
 type
   Flow: 0..NF-1;
@@ -26,10 +29,11 @@ type
   Engine: 0..NENG-1;
 
   -- sources in priority order
-  Kind: enum { RELEASE, RESULT, SPAN_END, SPAN_BEGIN, WINDOW, RESUME, DISPATCH };
+  Kind: enum { RELEASE, RESULT, SPAN_END, SPAN_BEGIN, WINDOW, RESUME, INSTALL, DISPATCH };
 
   Row: record
     running: boolean;
+    halted: boolean;
     epoch: Epoch;       -- link epoch at RESUME
     staged: Bytes;      -- written and not yet dispatched
     granted: Bytes;     -- granted to spans not yet ended
@@ -45,7 +49,7 @@ type
     flow: Flow;
     len: Bytes;         -- SPAN_BEGIN, SPAN_END, RESULT
     edge: Win;          -- WINDOW
-    epoch: Epoch;       -- RESULT
+    epoch: Epoch;       -- RESULT; RESUME: the link epoch, taken on entry
     current: boolean;   -- RESULT of the link's present epoch, judged on entry
   end;
 
@@ -78,6 +82,7 @@ var
   window_req: Req;
   dispatch_req: Req;
   resume_req: Req;
+  install_req: Req;
   results: array [0..RQ-1] of Req;
   result_count: 0..RQ;
   engines: array [Engine] of Job;
@@ -87,6 +92,7 @@ var
   spans_left: 0..SPANS;
   windows_left: 0..WINDOWS;
   dispatches_left: 0..DISPATCHES;
+  restarts_left: 0..RESTARTS;
 
 function apply(r: Req; row: Row): Row;
 var n: Bytes; out: Row;
@@ -119,14 +125,29 @@ begin
   case WINDOW:
     if out.running & r.edge > out.edge then out.edge := r.edge; endif;
   case RESUME:
-    out.running := true;
-    out.epoch := link_epoch;
-    out.staged := 0;
-    out.granted := 0;
-    out.inflight := 0;
-    out.edge := 0;
-    out.pos := 0;
-    out.seq := 0;
+    if out.halted then
+      -- ignored
+    elsif RESUME_DRAINED & out.running & out.staged + out.granted + out.inflight > 0 then
+      out.running := false;
+      out.halted := true;
+    else
+      out.running := true;
+      out.epoch := r.epoch;
+      out.staged := 0;
+      out.granted := 0;
+      out.inflight := 0;
+      out.edge := 0;
+      out.pos := 0;
+      out.seq := 0;
+    endif;
+  case INSTALL:
+    -- a halted flow becomes idle, once none of its jobs is out
+    if out.halted & (!INSTALL_WAITS | out.inflight = 0) then
+      out.halted := false;
+      out.staged := 0;
+      out.granted := 0;
+      out.inflight := 0;
+    endif;
   case DISPATCH:
     if out.running & out.staged > 0 & out.pos + 1 + OVH <= out.edge then
       n := out.staged;
@@ -194,6 +215,7 @@ begin
   if rd.valid & !blocked then
     md.req := rd;
     if rd.kind = RESULT then md.req.current := rd.epoch = link_epoch; endif;
+    if rd.kind = RESUME then md.req.epoch := link_epoch; endif;
     md.row := read_row;
     if md.row != golden[rd.flow] then error "row read while a newer value was in flight"; endif;
     golden[rd.flow] := apply(md.req, golden[rd.flow]);
@@ -233,6 +255,10 @@ begin
       rd := resume_req;
       undefine resume_req;
       resume_req.valid := false;
+    elsif install_req.valid then
+      rd := install_req;
+      undefine install_req;
+      install_req.valid := false;
     elsif dispatch_req.valid then
       rd := dispatch_req;
       undefine dispatch_req;
@@ -250,6 +276,7 @@ startstate
 begin
   for f: Flow do
     table[f].running := true;
+    table[f].halted := false;
     table[f].epoch := 0;
     table[f].staged := 0;
     table[f].granted := 0;
@@ -277,6 +304,9 @@ begin
   dispatch_req.valid := false;
   undefine resume_req;
   resume_req.valid := false;
+  undefine install_req;
+  install_req.valid := false;
+  restarts_left := RESTARTS;
   undefine results;
   result_count := 0;
   for i: Engine do
@@ -338,7 +368,39 @@ ruleset f: Flow do
   end;
 
   rule "parser sends RESUME"
-    lost & release_next = 0 & !resume_req.valid & !golden[f].running
+    lost & release_next = 0 & !resume_req.valid & !golden[f].running & !golden[f].halted
+    & !(rd.valid & rd.flow = f) & !(md.req.valid & md.req.flow = f)
+  ==>
+  begin
+    resume_req.valid := true;
+    resume_req.kind := RESUME;
+    resume_req.flow := f;
+  end;
+
+  -- a new start of a running flow, whether or not it has drained
+  rule "parser sends RESUME to a running flow"
+    restarts_left > 0 & !resume_req.valid & golden[f].running
+  ==>
+  begin
+    resume_req.valid := true;
+    resume_req.kind := RESUME;
+    resume_req.flow := f;
+    restarts_left := restarts_left - 1;
+  end;
+
+  -- the processor installs a halted flow again, and asks again while refused
+  rule "processor installs a halted flow"
+    !install_req.valid & golden[f].halted
+    & !(rd.valid & rd.flow = f) & !(md.req.valid & md.req.flow = f)
+  ==>
+  begin
+    install_req.valid := true;
+    install_req.kind := INSTALL;
+    install_req.flow := f;
+  end;
+
+  rule "processor resumes an installed flow"
+    !lost & !resume_req.valid & !golden[f].running & !golden[f].halted
     & !(rd.valid & rd.flow = f) & !(md.req.valid & md.req.flow = f)
   ==>
   begin
@@ -391,4 +453,5 @@ invariant "drained pipeline matches the one-at-a-time rows"
 liveness "pipeline drains"
   !rd.valid & !md.req.valid & !wr.req.valid & result_count = 0
   & !span_pending.valid & !window_req.valid & !dispatch_req.valid & !resume_req.valid
+  & !install_req.valid
   & forall i: Engine do !engines[i].valid endforall;

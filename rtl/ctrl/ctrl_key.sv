@@ -339,8 +339,11 @@ module ctrl_key
         K_INSTALL:
           if (req_ready) state <= K_INSTALL_ACK;
 
+        // an install to a halted flow is asked again until its records are out
         K_INSTALL_ACK:
-          if (ack_install) begin
+          if (ack_install && !ack_ok) begin
+            state <= K_INSTALL;
+          end else if (ack_install) begin
             code <= ack_code;
             tag <= ack_tag;
             row_step <= 1'b0;

@@ -6,7 +6,6 @@ package ctrl_pkg;
   localparam int LATE_AGE  = 15625;      // 100 us
   localparam int OVERHEAD  = 22;         // record bytes beyond the content
   localparam int CHUNK_OVERHEAD = 26;    // egress chunk bytes beyond the content
-  localparam int PACE_OVERHEAD  = 27;    // backlog charge per flow with sealable bytes
   localparam int TURN_BYTES = 4096;      // full-record quantum of one scheduler turn
 
   typedef enum logic [1:0] {
@@ -54,6 +53,7 @@ package ctrl_pkg;
     logic [TIME_W-1:0]       t_new;      // arrival of the first byte at split
     logic [RING_W-1:0]       split;
     logic                    split_valid;
+    logic                    defer;      // full records released beyond E_MAX wait
     logic [31:0]             records;
     logic [31:0]             bytes;
     logic [31:0]             late;

@@ -33,6 +33,7 @@ module ctrl_sched
   input  logic [LINKS-1:0][14:0]     eg_free,
   input  logic [LINKS-1:0][14:0]     eg_unsent,
   output logic [LINKS-1:0]           withhold,
+  output logic signed [LINKS-1:0][24:0] slack,     // E_MAX less unsent bytes and backlog
 
   // an engine can take a job
   input  logic engines_free,
@@ -49,6 +50,7 @@ module ctrl_sched
   input  logic              done_due,
   input  logic              done_commit,
   input  logic              done_egress,      // refused for egress ring room
+  input  logic              done_yield,       // the other engine class had a free engine
   input  logic              done_leave,       // the due flow left its link's due order
   input  logic [12:0]       done_bytes        // chunk bytes, taken or wanted
 );
@@ -56,10 +58,11 @@ module ctrl_sched
   localparam int FW = $clog2(FLOWS);
   localparam int ENTRY_W = FLOW_W + TIME_W;
 
-  // The pick lags the full bitmap by this many cycles: the registered row
-  // summary, the decoded write, the request vector, seven stages of
-  // ctrl_pick and five of the link look-up.
-  localparam logic [3:0] FULL_LAG = 4'd15;
+  // The pick lags the full bitmap by this many cycles after a dispatch's
+  // outcome: the three stages by which the row summary follows it, the
+  // registered summary, the decoded write, the request vector, seven
+  // stages of ctrl_pick and five of the link look-up.
+  localparam logic [4:0] FULL_LAG = 5'd18;
 
   // row summaries, registered once more on their way in
   logic              row_valid, row_full, row_push;
@@ -118,7 +121,6 @@ module ctrl_sched
   // out a cycle earlier, and the compare is the sign of a difference taken
   // in the cycle after.
   logic signed [23:0] room [LINKS];
-  logic signed [24:0] slack [LINKS];
 
   always_ff @(posedge clk) begin
     delta_valid <= row_valid;
@@ -135,13 +137,17 @@ module ctrl_sched
     end
   end
 
-  // egress room the last refused record wanted
-  logic [LINKS-1:0][12:0] need;
-  logic [LINKS-1:0] link_ok;
+  // Egress room the last refused record wanted. A due head waits only for
+  // the room of a refused due record, so a small due chunk never waits
+  // behind a full record that does not fit yet.
+  logic [LINKS-1:0][12:0] need, need_due;
+  logic [LINKS-1:0] link_ok, due_ok;
 
   always_ff @(posedge clk)
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < LINKS; l++) begin
       link_ok[l] <= {2'b0, need[l]} <= eg_free[l];
+      due_ok[l] <= {2'b0, need_due[l]} <= eg_free[l];
+    end
 
   // due order
   logic [LINKS-1:0] head_valid, pop, push, head_due, age_due, unsent_low;
@@ -170,16 +176,16 @@ module ctrl_sched
       head_age[l] <= now - head[l][TIME_W-1:0];
       age_due[l] <= head_age[l] >= TIME_W'(t_flush);
       unsent_low[l] <= {1'b0, eg_unsent[l]} < cut_low;
-      head_due[l] <= head_valid[l] && !pop[l] && held_for == 2'b11 && link_ok[l] &&
+      head_due[l] <= head_valid[l] && !pop[l] && held_for == 2'b11 && due_ok[l] &&
                      (age_due[l] || unsent_low[l]);
     end
   end
 
   // earliest due head of a link with no dispatch in flight. The ages are
   // ordered pairwise a cycle ahead.
-  logic [LINKS-1:0] busy, cool_done, full_done;
+  logic [LINKS-1:0] busy, cool_done, full_done, took_due;
   logic [LINKS-1:0][2:0] cool;
-  logic [LINKS-1:0][3:0] full_cool;
+  logic [LINKS-1:0][4:0] full_cool;
   logic [LINKS-1:0][LINKS-1:0] older;
   logic due_valid;
   logic [1:0] due_link;
@@ -238,7 +244,8 @@ module ctrl_sched
   // gets its own copy of the group's place, to keep the fanout down.
   localparam int BLOCKS = (GROUPS + 7) / 8;
 
-  logic place_valid, block_valid, group_valid, link_valid, pick_ok;
+  logic place_valid, block_valid, group_valid, link_valid, pick_ok, pick_skip;
+  logic [LINKS-1:0] parked;
   logic [FW-1:0] pick, place_pick, block_pick, group_pick, link_pick;
   logic [1:0] pick_link, found_link;
   logic [BLOCKS-1:0][2:0] place;
@@ -272,16 +279,39 @@ module ctrl_sched
     pick <= link_pick;
     pick_link <= found_link;
     pick_ok <= !rst && link_valid && !busy[found_link] && full_done[found_link];
+    pick_skip <= !rst && link_valid && (busy[found_link] || !full_done[found_link]);
+  end
+
+  // A full pick whose link is busy or cooling waits in that link's parked
+  // register, and the pointer moves past it, so one busy link cannot hold
+  // up the full records of the others. The parked pick that may go is
+  // chosen a cycle ahead, like the other two.
+  logic [LINKS-1:0][FLOW_W-1:0] parked_flow;
+  logic park_any, park_after_due;
+  logic [1:0] park_link;
+
+  always_ff @(posedge clk) begin
+    logic [LINKS-1:0] ready;
+    ready = parked & ~busy & full_done;
+    park_any <= !rst && ready != 0;
+    park_link <= '0;
+    park_after_due <= 1'b0;
+    for (int l = LINKS - 1; l >= 0; l--)
+      if (ready[l]) begin
+        park_link <= 2'(l);
+        park_after_due <= took_due[l];
+      end
   end
 
   // The byte quantum of a turn is counted a cycle after the outcome.
-  logic turn_valid, turn_commit, turn_refused;
+  logic turn_valid, turn_commit, turn_refused, turn_yield;
   logic [FLOW_W-1:0] turn_flow, turn_done_flow;
   logic [13:0] turn_bytes, turn_sum;
 
   always_ff @(posedge clk) begin
     turn_valid <= !rst && done_valid && !done_due;
     turn_commit <= done_commit;
+    turn_yield <= done_yield;
     turn_refused <= !done_commit && !done_egress;
     turn_done_flow <= done_flow;
     turn_sum <= (done_flow == turn_flow) ? turn_bytes + 14'(done_bytes) : 14'(done_bytes);
@@ -299,29 +329,49 @@ module ctrl_sched
       turn_bytes <= '0;
       turn_flow <= '0;
       need <= '0;
+      need_due <= '0;
+      took_due <= '0;
+      parked <= '0;
     end else begin
       for (int l = 0; l < LINKS; l++) begin
         if (cool[l] != 0) cool[l] <= cool[l] - 1'b1;
         if (full_cool[l] != 0) full_cool[l] <= full_cool[l] - 1'b1;
         cool_done[l] <= cool[l] <= 3'd1;
-        full_done[l] <= full_cool[l] <= 4'd1;
+        full_done[l] <= full_cool[l] <= 5'd1;
       end
 
       if (disp_valid && disp_ready)
         disp_valid <= 1'b0;
 
-      // The due choice and the full pick see the busy bits a cycle late.
-      // That is enough, because an issue holds disp_valid for at least one
-      // cycle, in which nothing else is issued.
+      if (pick_skip && !parked[pick_link]) begin
+        parked[pick_link] <= 1'b1;
+        parked_flow[pick_link] <= FLOW_W'(pick);
+      end
+
+      // Due records go first, but a link whose last dispatch was due lets
+      // its parked full record go next, so a run of small due records
+      // cannot keep the other engine class idle. The choices see the busy
+      // bits a cycle late. That is enough, because an issue holds
+      // disp_valid for at least one cycle, in which nothing else is issued.
       if (!disp_valid && engines_free) begin
-        if (due_valid) begin
+        if (park_any && (park_after_due || !due_valid)) begin
+          busy[park_link] <= 1'b1;
+          took_due[park_link] <= 1'b0;
+          parked[park_link] <= 1'b0;
+          disp_valid <= 1'b1;
+          disp_flow <= parked_flow[park_link];
+          disp_link <= park_link;
+          disp_due <= 1'b0;
+        end else if (due_valid) begin
           busy[due_link] <= 1'b1;
+          took_due[due_link] <= 1'b1;
           disp_valid <= 1'b1;
           disp_flow <= due_flow;
           disp_link <= due_link;
           disp_due <= 1'b1;
         end else if (pick_ok) begin
           busy[pick_link] <= 1'b1;
+          took_due[pick_link] <= 1'b0;
           disp_valid <= 1'b1;
           disp_flow <= FLOW_W'(pick);
           disp_link <= pick_link;
@@ -330,12 +380,15 @@ module ctrl_sched
       end
 
       // After a dispatch of a link, its due head lags the FIFO by up to
-      // four cycles once popped, and its full picks lag the bitmap by
-      // FULL_LAG.
+      // four cycles once popped, and after a full dispatch its full picks
+      // lag the bitmap by FULL_LAG. A full pick that went stale behind a
+      // due dispatch is refused in the pipeline.
       if (done_valid) begin
         busy[done_link] <= 1'b0;
-        full_cool[done_link] <= FULL_LAG;
-        full_done[done_link] <= 1'b0;
+        if (!done_due) begin
+          full_cool[done_link] <= FULL_LAG;
+          full_done[done_link] <= 1'b0;
+        end
         // A due flow that stays at the head may go again at once.
         if (done_leave || !done_commit) begin
           cool[done_link] <= 3'd4;
@@ -343,12 +396,22 @@ module ctrl_sched
         end
         if (done_commit) need[done_link] <= '0;
         else if (done_egress) need[done_link] <= done_bytes;
+        if (done_due && done_commit) need_due[done_link] <= '0;
+        else if (done_due && done_egress) need_due[done_link] <= done_bytes;
       end
+
+      // A skipped pick moves the pointer on. A flow in its turn gets it
+      // back from its own dispatch below.
+      if (pick_skip)
+        pointer <= FW'(pick) + 1'b1;
 
       if (turn_valid) begin
         if (turn_commit) begin
           turn_flow <= turn_done_flow;
-          if (turn_sum >= 14'(TURN_BYTES)) begin
+          // A turn also ends after one record while the other engine class
+          // has a free engine, so a long turn of one class cannot leave the
+          // other idle beside its full records.
+          if (turn_sum >= 14'(TURN_BYTES) || turn_yield) begin
             turn_bytes <= '0;
             pointer <= FW'(turn_done_flow) + 1'b1;
           end else begin

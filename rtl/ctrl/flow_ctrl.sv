@@ -678,6 +678,11 @@ module flow_ctrl
   logic [LINKS-1:0][14:0] eg_room;
   logic [14:0] eg_room4;
 
+  // A window update that releases more than the link's slack keeps the
+  // flow's full records out of the due order.
+  logic signed [LINKS-1:0][24:0] link_slack;
+  logic signed [24:0] slack4;
+
   // The egress test of stage 4 has its own copy of the three numbers whose
   // minimum is the record length, so it is placed apart from the cut.
   cut_a_t cut3;
@@ -699,7 +704,7 @@ module flow_ctrl
   logic [RING_W+2:0] span_limit4, switch_limit4;
   logic span_bounds_ok4, switch_bounds_ok4;
   logic [TIME_W-1:0] age4;
-  logic [ENGINES-1:0] ready_class4;
+  logic [ENGINES-1:0] ready_class4, ready_other4;
 
   always_ff @(posedge clk) begin
     logic [BOUND_MAX-1:0] merge_at;
@@ -725,7 +730,9 @@ module flow_ctrl
     for (int i = 0; i < BOUND_MAX; i++) tail4[i] <= int'(row3.nbound) == i;
     age4 <= now - st_req[3].value[TIME_W-1:0];
     eg_room4 <= eg_room[st_req[3].link];
+    slack4 <= link_slack[st_req[3].link];
     ready_class4 <= job_ready & (row3.suite == SUITE_CHACHA20 ? chacha_engines : ~chacha_engines);
+    ready_other4 <= job_ready & (row3.suite == SUITE_CHACHA20 ? ~chacha_engines : chacha_engines);
   end
 
   // per-flow register answer
@@ -752,6 +759,7 @@ module flow_ctrl
   logic running5, cuts5, empties5, late5, level_over5, staged_zero5, epoch_hit5;
   logic release_hit5, prep_clear5, span_grant5, span_halt5, bound_new5, bound_idle5;
   logic window_hit5, switch_add5, switch_halt5, resume_hit5, commit_hit5, tag_hit5;
+  logic live5, resume_halt5, install_wait5, defer5, other_free5;
   logic [BOUND_MAX-1:0] merge_at5, new_at5, tail5;
   logic merge5, used5;
   logic [LEN_W-1:0] limit5;
@@ -811,6 +819,7 @@ module flow_ctrl
     cuts5 <= cut4.usable && cut4.has_window && cut4.rec_max != 0 && cut4.has_avail;
     empties5 <= {2'b0, cut4.wbytes} >= cut4.staged && cut4.max_in_staged && cut4.avail_all;
     running5 <= row4.state == FLOW_RUNNING && here;
+    live5 <= (row4.state == FLOW_RUNNING || row4.state == FLOW_HALTED) && here;
 
     // Ring room: level + length + 2,048 per boundary, new one included. The
     // charges only set the limit the sum is compared with.
@@ -823,6 +832,7 @@ module flow_ctrl
     tag_hit5 <= row4.tag == st_req[4].tag;
     epoch_hit5 <= st_req[4].tag == link_epoch[st_req[4].link];
     staged_zero5 <= row4.staged == 0;
+    defer5 <= $signed({10'b0, row4.staged}) > slack4;
     span_halt5 <= known4 && (row4.state == FLOW_RUNNING || row4.state == FLOW_IDLE) &&
                   (!here || (row4.state == FLOW_RUNNING && !room_ok));
     span_grant5 <= known4 && row4.state == FLOW_RUNNING && here && room_ok;
@@ -835,7 +845,12 @@ module flow_ctrl
     window_hit5 <= row4.state != FLOW_UNUSED && win_gt4;
     switch_add5 <= row4.state == FLOW_RUNNING && here && switch_ok;
     switch_halt5 <= row4.state == FLOW_RUNNING && here && !switch_ok;
-    resume_hit5 <= (row4.state == FLOW_IDLE || row4.state == FLOW_RUNNING) && here;
+    // A running flow takes RESUME only once drained; otherwise it halts.
+    // A halted flow's install waits until none of its records is in an engine.
+    resume_hit5 <= (row4.state == FLOW_IDLE || row4.state == FLOW_RUNNING && row4.level == 0) &&
+                   here;
+    resume_halt5 <= row4.state == FLOW_RUNNING && row4.level != 0 && here;
+    install_wait5 <= row4.state == FLOW_HALTED && row4.level != row4.staged;
     commit_hit5 <= row4.state == FLOW_RUNNING && b.at_bound && row4.bounds[0].key_switch &&
                    row4.bounds[0].gen == st_req[4].ctype[2] && row4.pend_used &&
                    row4.pend_gen == st_req[4].ctype[2];
@@ -858,6 +873,7 @@ module flow_ctrl
     chosen_engine = first[ENGINES-1:0] | first[2*ENGINES-1:ENGINES];
     found = candidates != 0;
     engine_found5 <= found;
+    other_free5 <= (ready_other4 & ~claimed & ~claim6 & ~claim5) != 0;
     chosen5 <= chosen_engine;
     engine_user = st_valid[4] && (kind == REQ_DISPATCH || kind == REQ_PREP);
     claim5 <= engine_user ? chosen_engine : '0;
@@ -903,14 +919,15 @@ module flow_ctrl
 
     e_init = kind5[REQ_INIT];
     e_release = kind5[REQ_RELEASE] && release_hit5;
-    e_active = kind5[REQ_INSTALL] && row5.state != FLOW_RUNNING;
+    e_active = kind5[REQ_INSTALL] && row5.state != FLOW_RUNNING && !install_wait5;
     e_pending = kind5[REQ_INSTALL] && row5.state == FLOW_RUNNING && !row5.pend_used;
     e_resume = kind5[REQ_RESUME] && resume_hit5;
     e_clear = e_release || e_resume || e_active;
-    e_result = kind5[REQ_RESULT] && !req5.flag && running5 && epoch_hit5;
+    e_result = kind5[REQ_RESULT] && !req5.flag && live5 && epoch_hit5;
     e_key_clear = kind5[REQ_RESULT] && req5.flag && prep_clear5 || kind5[REQ_READY] && tag_hit5;
-    e_send = kind5[REQ_SPAN_END] && running5;
-    e_halt = kind5[REQ_SPAN_BEGIN] && span_halt5 || kind5[REQ_KEY_SWITCH] && switch_halt5;
+    e_send = kind5[REQ_SPAN_END] && live5;
+    e_halt = kind5[REQ_SPAN_BEGIN] && span_halt5 || kind5[REQ_KEY_SWITCH] && switch_halt5 ||
+             kind5[REQ_RESUME] && resume_halt5;
     e_grant = kind5[REQ_SPAN_BEGIN] && span_grant5;
     e_window = kind5[REQ_WINDOW] && window_hit5;
     e_switch = kind5[REQ_KEY_SWITCH] && switch_add5;
@@ -963,7 +980,7 @@ module flow_ctrl
   flow_row_t row6;
   /* verilator lint_on UNUSEDSIGNAL */
   row_event_t event6;
-  logic known6;
+  logic known6, empties6, defer6;
   logic [LINKS-1:0] halt6;
   logic [LINKS-1:0][31:0] late6;
   logic ack6_install, ack6_commit, ack6_prep, ack6_ready, ack6_result, ack6_ok, hkey6_we;
@@ -971,7 +988,7 @@ module flow_ctrl
   install_code_e ack6_code;
   logic jh6_valid;
   job_head_t jh6;
-  logic done6_valid, done6_commit, done6_egress;
+  logic done6_valid, done6_commit, done6_egress, done6_yield;
   logic [12:0] done6_bytes;
   logic [LEN_W-1:0] len6, limit6;
   logic [3:0] charges_pop6;
@@ -993,6 +1010,8 @@ module flow_ctrl
     row6 <= row5;
     event6 <= event5;
     known6 <= known5;
+    empties6 <= empties5;
+    defer6 <= defer5;
     len6 <= len5;
     limit6 <= limit5;
     charges_pop6 <= charges_pop5;
@@ -1022,7 +1041,7 @@ module flow_ctrl
     ack6_prep <= kind5[REQ_PREP];
     ack6_ready <= kind5[REQ_READY];
     ack6_result <= kind5[REQ_RESULT] && req5.flag;
-    ack6_ok <= e_commit || e_prep;
+    ack6_ok <= e_commit || e_prep || kind5[REQ_INSTALL] && !install_wait5;
     ack6_tag <= (e_active || e_commit) ? o.tag + 1'b1 : o.tag;
     if (kind5[REQ_INSTALL] && o.state == FLOW_RUNNING)
       ack6_code <= o.pend_used ? INST_PENDING_BUSY : INST_PENDING;
@@ -1047,6 +1066,7 @@ module flow_ctrl
     done6_valid <= kind5[REQ_DISPATCH];
     if (kind5[REQ_DISPATCH]) begin
       done6_egress <= e_try && !egress_ok5;
+      done6_yield <= other_free5;
       done6_bytes <= chunk;
       done6_commit <= e_dispatch;
       resv_bytes[req5.link] <= chunk;
@@ -1205,6 +1225,8 @@ module flow_ctrl
     end
 
     if (v.clear || v.send_first || v.split_clear) n.split_valid = 1'b0;
+    if (v.clear || v.dispatch && empties6) n.defer = 1'b0;
+    if (v.window) n.defer = defer6;
     if (v.split) n.split_valid = 1'b1;
     narrow6 = n;
   end
@@ -1361,40 +1383,72 @@ module flow_ctrl
   /* verilator lint_on UNUSEDSIGNAL */
   logic full12, switch12, push12, leave12, sendable11;
   logic [1:0] link12;
-  logic [RING_W:0] contrib12, old_contrib12;
   flow_summary_t summary12, summary11;
-  logic [11:7] done_valid_at, done_commit_at, done_egress_at;
+  logic [11:7] done_valid_at, done_commit_at, done_egress_at, done_yield_at;
   logic [11:7][12:0] done_bytes_at;
-  logic done12_valid, done12_commit, done12_egress;
+  logic done12_valid, done12_commit, done12_egress, done12_yield;
   logic [12:0] done12_bytes;
+
+  // Stream bytes of the sealable bytes: the bytes plus 26 for every record
+  // that the boundaries and record_max will cut from them. Boundaries inside
+  // the sealable bytes are found beside the cut. The record_max splits are
+  // counted as (sealable - 1) >> ceil(log2 record_max), with the shift held
+  // to 6 or more, so at most 255 of them.
+  logic [BOUND_MAX-1:0][RING_W-1:0] dist9, dist10;
+  logic [BOUND_MAX-1:0] used9, cross10, inside11;
+  logic [LEN_W-1:0] max_less9;
+  logic [3:0] shift10, shift11, shift12;
 
   always_ff @(posedge clk) begin
     pre9 <= cut_pre(row8);
     row9 <= row8;
     known9 <= known8;
+    for (int i = 0; i < BOUND_MAX; i++) begin
+      dist9[i] <= ring_dist(row8.head, row8.bounds[i].pos);
+      used9[i] <= i < int'(row8.nbound);
+    end
+    max_less9 <= row8.rec_max - 1'b1;
+
     cut10 <= cut_mid(row9, pre9);
     row10 <= row9;
     known10 <= known9;
+    dist10 <= dist9;
+    for (int i = 0; i < BOUND_MAX; i++)
+      cross10[i] <= used9[i] && dist9[i] != 0;
+    shift10 <= 4'd6;
+    for (int b = 6; b < LEN_W; b++)
+      if (max_less9[b]) shift10 <= 4'(b + 1);
+
     cut11 <= cut_b(cut10);
+    for (int i = 0; i < BOUND_MAX; i++)
+      inside11[i] <= cross10[i] && {1'b0, dist10[i]} < cut10.spare &&
+                     {1'b0, dist10[i]} < cut10.to_switch && {1'b0, dist10[i]} < cut10.staged;
+    shift11 <= shift10;
     sendable11 <= cut10.usable && cut10.has_window && cut10.rec_max != 0 && cut10.has_avail;
     row11 <= row10;
     known11 <= known10;
     done_valid_at <= {done_valid_at[10:7], done6_valid};
     done_commit_at <= {done_commit_at[10:7], done6_commit};
     done_egress_at <= {done_egress_at[10:7], done6_egress};
+    done_yield_at <= {done_yield_at[10:7], done6_yield};
     done_bytes_at <= {done_bytes_at[10:7], done6_bytes};
   end
 
   // The summary table is read in stage 8, and its word is registered once
-  // more on the way to stage 11. The hazard rule covers it like the row.
+  // more on the way to stage 11. It is written in stage 15, outside the
+  // hazard rule, which is safe because the next request for the flow can
+  // enter stage 0 only once this one has left stage 12.
+  localparam int LAST = 15;
+
   logic summary_we;
-  flow_summary_t summary_read, summary_q;
+  flow_summary_t summary_read, summary_q, summary15;
+  logic [LAST:13][FLOW_W-1:0] sum_flow;
 
   ctrl_ram #(.WIDTH($bits(flow_summary_t)), .DEPTH(FLOWS)) u_summaries (
     .clk   (clk),
     .we    (summary_we),
-    .waddr (FW'(st_req[12].flow)),
-    .wdata (summary12),
+    .waddr (FW'(sum_flow[LAST])),
+    .wdata (summary15),
     .re    (st_valid[8]),
     .raddr (FW'(st_req[8].flow)),
     .load  (1'b1),
@@ -1411,28 +1465,26 @@ module flow_ctrl
   end
 
   always_ff @(posedge clk) begin
-    logic [RING_W:0] contrib;
-    logic sendable, leave, push, at_switch, switch_push;
-    contrib = (cut11.sealable != 0) ? cut11.sealable + (RING_W+1)'(PACE_OVERHEAD) : '0;
+    logic sendable, deferred, leave, push, at_switch, switch_push;
     sendable = sendable11;
 
     // A due dispatch takes its flow out of the due order once it has
     // nothing left to send on that link; a flow with sendable bytes and no
-    // place in the order joins its link's order.
+    // place in the order joins its link's order. A deferred flow with a
+    // full record waits outside the order.
+    deferred = row11.defer && cut11.full;
     leave = st_valid[11] && st_req[11].kind == REQ_DISPATCH && st_req[11].flag &&
-            (!sendable || row11.link != st_req[11].link);
-    push = sendable && (!summary11.queued || leave);
+            (!sendable || deferred || row11.link != st_req[11].link);
+    push = sendable && !deferred && (!summary11.queued || leave);
     at_switch = row11.state == FLOW_RUNNING && cut11.at_bound && row11.bounds[0].key_switch &&
                 row11.pend_used && row11.pend_gen == row11.bounds[0].gen;
     switch_push = at_switch && !summary11.switch_queued;
 
-    summary12.contrib <= contrib;
+    summary12.contrib <= summary11.contrib;
     summary12.queued <= push || (summary11.queued && !leave);
     summary12.switch_queued <= summary11.switch_queued || switch_push;
     link12 <= row11.link;
     known12 <= known11;
-    contrib12 <= contrib;
-    old_contrib12 <= summary11.contrib;
     full12 <= cut11.full;
     push12 <= push;
     switch12 <= switch_push;
@@ -1440,13 +1492,75 @@ module flow_ctrl
     done12_valid <= done_valid_at[11];
     done12_commit <= done_commit_at[11];
     done12_egress <= done_egress_at[11];
+    done12_yield <= done_yield_at[11];
     done12_bytes <= done_bytes_at[11];
   end
 
-  // stage 12: write the summaries and update the scheduler
+  // Stages 12 to 14: the backlog share in stream bytes. The products with
+  // 26 are written as shifts and sums, one adder a stage, because synthesis
+  // would otherwise put them in multipliers.
+  logic [RING_W:0] sealable12, less12, base13, base14;
+  logic [3:0] records12;
+  logic [7:0] splits13;
+  logic [12:0] splits24_14;
+  logic any12, any13, any14;
+
+  always_ff @(posedge clk) begin
+    logic [3:0] count;
+    logic [7:0] records26;
+    count = 4'd1;
+    for (int i = 0; i < BOUND_MAX; i++) count = count + 4'(inside11[i]);
+    sealable12 <= cut11.sealable;
+    less12 <= cut11.sealable - 1'b1;
+    any12 <= cut11.sealable != 0;
+    records12 <= count;
+    shift12 <= shift11;
+
+    // 26 per record, from a table of the nine counts
+    records26 = '0;
+    for (int n = 1; n <= BOUND_MAX + 1; n++)
+      if (records12 == 4'(n)) records26 = 8'(n * CHUNK_OVERHEAD);
+    base13 <= sealable12 + (RING_W+1)'(records26);
+    splits13 <= 8'(less12 >> shift12);
+    any13 <= any12;
+
+    base14 <= base13 + (RING_W+1)'({splits13, 1'b0});
+    splits24_14 <= 13'({splits13, 4'b0}) + 13'({splits13, 3'b0});
+    any14 <= any13;
+  end
+
+  // The summary word and the row summaries for the scheduler and key unit
+  // wait for the share. The dispatch outcome does not, so the dispatch loop
+  // of a link stays short. The summary of the next request for the flow is
+  // read at stage 8, well after this write.
+  logic [LAST:13] sum_valid;
+  logic [LAST:13][1:0] sum_link;
+  logic [LAST:13] sum_full, sum_push, sum_switch;
+  logic [LAST:13] sum_queued, sum_switch_queued;
+  logic [LAST:13][RING_W:0] sum_old;
+  logic [RING_W:0] contrib15;
+
+  always_ff @(posedge clk) begin
+    sum_valid <= {sum_valid[LAST-1:13],
+                  !rst && st_valid[12] && st_req[12].kind != REQ_READ && known12};
+    sum_flow <= {sum_flow[LAST-1:13], st_req[12].flow};
+    sum_link <= {sum_link[LAST-1:13], link12};
+    sum_full <= {sum_full[LAST-1:13], full12};
+    sum_push <= {sum_push[LAST-1:13], push12};
+    sum_switch <= {sum_switch[LAST-1:13], switch12};
+    sum_queued <= {sum_queued[LAST-1:13], summary12.queued};
+    sum_switch_queued <= {sum_switch_queued[LAST-1:13], summary12.switch_queued};
+    sum_old <= {sum_old[LAST-1:13], summary12.contrib};
+    contrib15 <= any14 ? base14 + (RING_W+1)'(splits24_14) : '0;
+  end
+
+  // stage 15: write the summaries and update the scheduler
   logic upd_valid;
-  assign upd_valid = st_valid[12] && st_req[12].kind != REQ_READ && known12;
+  assign upd_valid = sum_valid[LAST];
   assign summary_we = upd_valid;
+
+  assign summary15 = '{queued: sum_queued[LAST], switch_queued: sum_switch_queued[LAST],
+                       contrib: contrib15};
 
   // link counters
   always_ff @(posedge clk)
@@ -1485,8 +1599,8 @@ module flow_ctrl
     .ack_code      (ack6_code),
     .ack_tag       (ack6_tag),
     .upd_valid     (upd_valid),
-    .upd_flow      (st_req[12].flow),
-    .upd_switch    (switch12),
+    .upd_flow      (sum_flow[LAST]),
+    .upd_switch    (sum_switch[LAST]),
     .res_valid     (res_valid),
     .res           (res),
     .hkey_we       (hkey6_we),
@@ -1509,18 +1623,19 @@ module flow_ctrl
     .rst          (rst),
     .now          (now),
     .upd_valid    (upd_valid),
-    .upd_flow     (st_req[12].flow),
-    .upd_link     (link12),
-    .upd_full     (full12),
-    .upd_push     (push12),
-    .upd_contrib  (contrib12),
-    .upd_old      (old_contrib12),
+    .upd_flow     (sum_flow[LAST]),
+    .upd_link     (sum_link[LAST]),
+    .upd_full     (sum_full[LAST]),
+    .upd_push     (sum_push[LAST]),
+    .upd_contrib  (contrib15),
+    .upd_old      (sum_old[LAST]),
     .t_flush      (t_flush),
     .e_max        (e_max),
     .cut_low      (cut_low),
     .eg_free      (eg_free),
     .eg_unsent    (eg_unsent),
     .withhold     (withhold),
+    .slack        (link_slack),
     .engines_free (engines_free),
     .disp_valid   (disp_valid),
     .disp_ready   (disp_ready),
@@ -1533,6 +1648,7 @@ module flow_ctrl
     .done_due     (st_req[12].flag),
     .done_commit  (done12_commit),
     .done_egress  (done12_egress),
+    .done_yield   (done12_yield),
     .done_leave   (leave12),
     .done_bytes   (done12_bytes)
   );

@@ -72,6 +72,19 @@ frequency" line. Out of context, only register-to-register paths are timed.
 | 24, seed 2 | A, 512 | 15,381 | 15,427 | 37 | 163.08 MHz | 177.30 MHz |
 | 24 | B, 560 | 15,537 | 15,742 | 62 | 161.00 MHz | 188.50 MHz |
 | 24, seed 2 | B, 560 | 15,537 | 15,742 | 62 | 162.89 MHz | 179.69 MHz |
+| 25 | A, 512 | | | 37 | 125.57 MHz | 175.56 MHz |
+| 25, seed 2 | A, 512 | | | 37 | 117.19 MHz | 194.10 MHz |
+| 26 | A, 512 | 15,886 | 16,044 | 37 | 152.16 MHz | 159.72 MHz |
+| 26, seed 2 | A, 512 | 15,886 | 16,044 | 37 | 148.88 MHz | 161.19 MHz |
+| 27 | A, 512 | 15,873 | 16,045 | 37 | 164.72 MHz | 187.37 MHz |
+| 27, seed 2 | A, 512 | 15,873 | 16,045 | 37 | 153.61 MHz | 152.81 MHz |
+| 28 | A, 512 | 15,866 | 16,059 | 37 | 159.57 MHz | 179.15 MHz |
+| 28, seed 2 | A, 512 | 15,866 | 16,059 | 37 | 158.10 MHz | 168.83 MHz |
+| 28 | B, 560 | 15,982 | 16,377 | 62 | 161.00 MHz | 183.49 MHz |
+| 28, seed 2 | B, 560 | 15,982 | 16,377 | 62 | 147.32 MHz | 177.46 MHz |
+| 29 | A, 512 | 15,863 | 16,059 | 37 | 164.12 MHz | 179.82 MHz |
+| 29, seed 2 | A, 512 | 15,863 | 16,059 | 37 | 150.22 MHz | 178.54 MHz |
+| 29 | B, 560 | 15,980 | 16,377 | 62 | 141.04 MHz | 186.99 MHz |
 
 The unit's budget is the sum of its rows in the unit table of the
 requirements: 3,500 LUTs for the flow context, key install, register bus
@@ -733,11 +746,106 @@ The loop of one link grows by the two stages, so the three links can
 dispatch a record every 8 cycles instead of 7.3, against the 11.7 that
 1-byte records need.
 
+## Run 25
+
+The working changes on 590db67 for the 1-byte rate runs, DR-15, RESUME of
+a running flow and the scheduler's parked picks (run record of the 1-byte
+rate runs): the backlog share counts 26 bytes per record, in three more
+summary stages; a `defer` bit in the row; and per link a parked full pick
+and a due chunk's own egress need in the scheduler. Runs 25 to 27 were made
+without `CTRL_DETAIL`, at 512 flows only.
+
+```
+ERROR: Max frequency for clock  'core_clk': 125.57 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 117.19 MHz (FAIL at 208.03 MHz)   (seed 2)
+```
+
+Synthesis put the two products with 26 of the backlog share into
+MULT18X18D cells (2 in `stat.txt`), and the worst path ran from the
+boundary flags through a multiplier, 3.07 ns of it inside the cell:
+
+```
+Info:      logic  3.07  7.70 Source records26_12_TRELLIS_FF_Q_DI_MULT18X18D_P6.P1
+```
+
+Fix: the products are shifts and sums, one adder a stage, and the count of
+records goes through a table of its nine values.
+
+## Run 26
+
+```
+ERROR: Max frequency for clock  'core_clk': 152.16 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 148.88 MHz (FAIL at 208.03 MHz)   (seed 2)
+```
+
+No multiplier is left. Seed 1's worst path is the source grant (6.57 ns,
+eight LUTs from `select` to `u_take`), as in run 24. Seed 2's is new: the
+scheduler's choice of a parked pick, from `parked_ready` through the link
+priority and `took_due` into `disp_due` (6.72 ns). Fix: the parked pick
+that may go, its link and whether that link's last dispatch was due are
+registered a cycle ahead, like the due choice and the full pick.
+
+## Run 27
+
+```
+ERROR: Max frequency for clock  'core_clk': 164.72 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 153.61 MHz (FAIL at 208.03 MHz)   (seed 2)
+```
+
+Seed 1 is back at run 24's figure (165.26 MHz), with the key unit's
+`job_q_valid` loop (through `job_taken`) worst at 6.07 ns. Seed 2 loses
+9.5 MHz against run 24; its worst path is the head's move into `hazard`
+(6.51 ns, eight LUTs), which did not change. The unit is 492 LUT4 and 618
+flip-flops larger than in run 24, which we take to be the cause, but
+without `CTRL_DETAIL` we have not ranked the endpoints to show it. Seed 2
+is below the 156.25 MHz device clock.
+
+## Run 28
+
+```
+ERROR: Max frequency for clock  'core_clk': 159.57 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 158.10 MHz (FAIL at 208.03 MHz)   (seed 2)
+```
+
+Run 27 plus the end of a full-record turn after one record while the other
+engine class has a free engine (one more flag from stage 4 to the
+scheduler). The worst paths are again ones that did not change: the
+head's move into `hazard` (6.27 ns) on seed 1 and the event offer into
+`ev_pick` (6.32 ns) on seed 2. Both seeds are above the device clock and
+5.7 and 5.0 MHz below run 24, seed for seed.
+
+At 560 flows seed 1 gives run 24's 161.00 MHz, its worst path the switch
+queue's read pointer in the key unit (6.21 ns). Seed 2 gives 147.32 MHz,
+15.6 MHz below run 24, again through the head's move into `hazard` (6.79
+ns). That seed is below the device clock.
+
+## Run 29
+
+Run 28 with `hazard == 0` registered beside the vector (`hazard_none`, taken
+from the vector the head is about to get), so that the head's move waits
+for one flag instead of a 13-input OR. It is the same cycle by cycle, and
+`make tb-top` passed 56 of 56 with it.
+
+```
+ERROR: Max frequency for clock  'core_clk': 164.12 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 150.22 MHz (FAIL at 208.03 MHz)   (seed 2)
+ERROR: Max frequency for clock  'core_clk': 141.04 MHz (FAIL at 208.03 MHz)   (560 flows)
+```
+
+Seed 1 gains 4.6 MHz, its worst path now the key switch scan of the
+summaries (`pre9`, 6.09 ns). Seed 2 loses 7.9 MHz to the new flag itself,
+which now takes the stage compares and their OR in one cycle
+(`hold_flow` to `hazard_none`, 6.66 ns), and at 560 flows seed 1 loses
+20 MHz to the event offer (`ev_load` to `ev_pick`, 7.09 ns), which did not
+change. The seeds vary by more than the change, so it was taken out again,
+and the RTL stands as in run 28. The 560-flow build of seed 2 was not run.
+
 ## Where it stands
 
-`core_clk` reaches 161.00 to 165.26 MHz out of context on the present RTL
-(run 24, two seeds of each build). That is above the 156.25 MHz of the
-full device, but short of the 208 MHz that leaves room for the third that
+`core_clk` reaches 161.00 to 165.26 MHz out of context on the RTL of run
+24, two seeds of each build, and 147.32 to 161.00 MHz with the changes of
+run 28, whose second seed falls below the 156.25 MHz device clock at 560
+flows. Both are short of the 208 MHz that leaves room for the third that
 the full device takes back. The worst endpoints, listed under run 24, are
 spread over the holding stage, the source grant, the cut and the
 scheduler, each four to six LUTs with about 4.5 ns of routing, so no single
@@ -755,7 +863,8 @@ bit from a registered link. The full device has not been rebuilt with this
 RTL.
 
 The unit takes 15,381 LUTs at 512 flows (run 24), still 881 over its
-budget of 14,500, and 15,427 flip-flops, 2,563 fewer than run 12. It takes
+budget of 14,500, and 15,427 flip-flops, 2,563 fewer than run 12. Run 28
+takes 15,866 LUTs and 16,059 flip-flops. It takes
 37 EBR at 512 flows and 62 at 560 against 40 in the budget. The flow table
 is 17 and 34 blocks of them, the summary table one, and "Flow context and
 scheduler" in the specification gives the arithmetic for why a
