@@ -242,7 +242,10 @@ the answer is registered after stage 2, five cycles in all, even when a
 request is stalled. A read may see a row that a request in flight is about
 to replace.
 
-Results have no ready, so each engine has its own queue of eight results.
+Results have no ready, so each engine has its own queue of 16 results,
+more than the ten jobs a ChaCha20-Poly1305 slot can hold. With eight
+entries, a long stall of the pipeline lost results on SKU B (see the
+testbench document, "Pipeline stalls").
 The arrival time of the oldest byte of each job queues beside it and is
 carried with the result, and stage 4 judges the record late. Every result
 is queued, and stage 4 compares its epoch with its link's current epoch.

@@ -260,7 +260,9 @@ stage stalls at the read stage until that write is done. There is no
 bypass, so a row is never read while a newer value is in flight.
 
 Results have no ready, and several engines can finish in one cycle, so the
-pipeline takes them from a queue with one entry per engine slot. A
+pipeline takes them from a queue per engine slot. Each queue has 16
+entries, more than the jobs a slot can hold (ten in a ChaCha20-Poly1305
+slot), so no stall of the pipeline can overflow it. A
 result's epoch is compared with the link's once, when it enters the modify
 stage. A job takes the link epoch stored in its flow's row at RESUME, not
 the link's current one, so a dispatch that reads a row after a loss but

@@ -253,8 +253,9 @@ rate runs report.
 Pipeline stalls
 ^^^^^^^^^^^^^^^
 
-Results have no ready, so the flow context keeps a queue of eight per
-engine in front of the flow-state pipeline. We could not fill one from the
+Results have no ready, so the flow context keeps a queue per engine in
+front of the flow-state pipeline (eight entries up to commit 185a930, 16
+since). We could not fill one from the
 pins. The pipeline grants a waiting result ahead of every source but a walk
 step, a release walk lets one in after each of its steps, and the holding
 queue refuses grants only while its head waits behind a request for the
@@ -281,9 +282,10 @@ while a queue waits.
 A ChaCha20-Poly1305 slot holds up to ten jobs: eight records in the core,
 one waiting in the slot while the core injects the blocks of the one
 before, and one whose tag has left the core while the slot still closes
-its chunk. The queue has eight entries, so on SKU B a stall longer than
-the time a full engine takes to finish nine records loses results, and
-the queue is safe only because the pipeline takes results often enough.
+its chunk. With eight entries, on SKU B a stall longer than the time a
+full engine takes to finish nine records lost results, and the queue was
+safe only because the pipeline takes results often enough. The queue now
+has 16 entries.
 An AES-GCM slot holds its four records, the one being issued and the one
 being closed, six at most by our reading of the RTL, so on SKU A no stall
 of any length should fill a queue. The figures are in "Result queue and

@@ -71,7 +71,7 @@ module flow_ctrl
 );
 
   localparam int FW = $clog2(FLOWS);
-  localparam int RESULT_DEPTH = 8;
+  localparam int RESULT_DEPTH = 16;   // above the 10 jobs a ChaCha20-Poly1305 slot can hold
   localparam int ARRIVAL_DEPTH = 32;
 
   logic clk, rst;
@@ -245,7 +245,7 @@ module flow_ctrl
 `ifndef SYNTHESIS
     // result queue overflow
     always_ff @(posedge clk)
-      if (!rst && res_in_valid[e] && !rq_take[e] && 32'(queue_count) == RESULT_DEPTH)
+      if (!rst && res_in_valid[e] && !rq_take[e] && 32'(queue_count) >= RESULT_DEPTH)
         $error("flow_ctrl: result of engine %0d lost, its queue is full", e);
 `endif
   end
