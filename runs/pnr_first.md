@@ -186,6 +186,42 @@ cluster, but the shell fills the gaps between them, which the slot fences
 and a locked shell are meant to prevent (DR-9).
 
 
+## SKU A on commit c7e74e0
+
+The same command (`make pack SKU=A FENCES=0`, with `--detailed-timing-report`
+added) on commit c7e74e0, which has the SRAM unit and cipher engines of
+their 208 MHz runs and the QSPI data registers in the pins' IOLOGIC, in a
+clean worktree: synthesis a few minutes, placement about 11 minutes,
+router1 1,271 s, about 42 minutes in all. 58,541 logic cells, 52,785
+flip-flops, 126 EBR, 37 SIOLOGIC (33 before: the four QSPI data
+registers).
+
+| Clock | 15bfcc8 | c7e74e0 | Target |
+|---|---|---|---|
+| core_clk | 99.96 MHz | 107.67 MHz | 156.25 MHz |
+| io_clk | 121.30 MHz | 137.68 MHz | 125 MHz |
+| RGMII_RXC[0..2] | 182.92 to 209.51 MHz | 172.12 to 189.86 MHz | 125.0125 MHz |
+| QSPI_SCLK | 169.49 MHz | 148.41 MHz | 50 MHz |
+
+The reset nets are no longer the worst paths. The worst core_clk path is
+now inside link 1's parser, whose cells were spread over the whole width
+of the device, 8.53 of its 9.29 ns in routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_link[1].u_link.u_parser.left_none_TRELLIS_FF_Q.Q
+Info:    routing  2.99  3.39 Net g_link[1].u_link.u_parser.left_none (122,20) -> (56,20)
+Info:    routing  1.55  5.11 Net g_link[1].u_link.u_parser.fetch_LUT4_Z_D[3] (56,20) -> (28,18)
+Info:    routing  4.00  9.29 Net g_link[1].u_link.u_parser.fetch (28,18) -> (121,19)
+Info: 0.75 ns logic, 8.53 ns routing
+```
+
+385 crossing arcs, the 353 direct ones within their bounds (longest 1.522
+ns), and the 32 through logic are the waived QSPI read data. `make
+io-check` on this run: SRAM, RGMII transmit and both QSPI outputs pass
+(data 1.616 ns, enable 17.187 ns of margin; they missed by 1.467 and 2.444
+ns on 590db67), and RGMII receive hold still misses by 1.221 ns on each
+link with the assumed 3.0 ns clock insertion (`runs/io_timing.md`).
+
 ## Not run
 
 Seeds other than 1, runs without `--timing-allow-fail`, the 560-flow build,
