@@ -415,19 +415,19 @@ Crossings
    * - ``rx_clk``, ``core_clk``
      - receive entries
      - ``async_fifo``, 16 x 10 bits, Gray pointers
-     - ``rx_rst``, ``link_down``
+     - ``rx_rst``, ``u_rxq_rst``
    * - ``core_clk``, ``io_clk``
      - frame descriptors
      - ``async_fifo``, 2 x 48 bits, Gray pointers
-     - ``xrst_core``, ``xrst_io``
+     - ``u_txq_core_rst``, ``u_txq_io_rst``
    * - ``io_clk``, ``core_clk``
      - frames started
      - 3-bit Gray count, ``cdc_sync``
-     - ``xrst_io``, ``xrst_core``
+     - ``u_tx_mac_rst``, ``u_txq_core_rst``
    * - ``core_clk``, ``io_clk``
      - ack, window, echo (69 bits)
      - request and acknowledge toggles, each through ``cdc_sync``; data held while the request is open
-     - ``xrst_core``, ``xrst_io``
+     - ``u_txq_core_rst``, ``u_tx_mac_rst``
    * - ``core_clk``, ``io_clk``
      - egress ring
      - DP16KD with one port per clock; bytes are read only after their chunk completed and the descriptor crossed
@@ -463,6 +463,49 @@ Status and resets
 peer then drops that frame by its FCS. ``clock_reset`` raises ``link_down``
 for every reset of ``core_clk``, ``io_clk`` or the receive domain, so each
 of them ends in a restart with a new epoch.
+
+None of these nets reaches the link's logic directly. The unit registers
+each of them first, once for every region it resets and once for every
+side of a crossing, and these copies (``reset_copy``) are the resets in
+the table below. Every copy is one cycle of its own clock behind its
+source, and the two sides of each crossing still overlap in reset because
+a reset lasts 1 µs. The receive MAC keeps ``rx_rst`` itself, because its
+clock may be stopped when the reset starts.
+
+.. list-table:: Reset registers of the link unit
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Copy of
+     - Resets
+   * - ``u_core_rst`` (3 copies)
+     - ``core_clk``
+     - ``core_rst``
+     - ``link_framing``, ``link_parser``, ``link_egress``
+   * - ``u_rxq_rst``
+     - ``core_clk``
+     - ``link_down``
+     - read side of the receive FIFO, skid buffer
+   * - ``u_txq_core_rst``
+     - ``core_clk``
+     - ``xrst_core``
+     - write side of the descriptor FIFO, frames-started synchronizer and count, snapshot request
+   * - ``u_txq_io_rst``
+     - ``io_clk``
+     - ``xrst_io``
+     - read side of the descriptor FIFO
+   * - ``u_tx_mac_rst``
+     - ``io_clk``
+     - ``io_rst`` or ``xrst_io``
+     - ``link_tx_mac``
+
+The transmitter resets only its sequencer state, valid flags and counts.
+Its descriptor fields, frame sizes, ring address, byte stages and CRC load
+without a reset, so the reset stays out of their enables, and the CRC
+restarts whenever no frame byte is staged. The receive-state snapshot on
+the core side has no reset either, because it is read only after its
+request toggles.
 
 Settings
 ^^^^^^^^

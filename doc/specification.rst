@@ -130,30 +130,95 @@ the rates each core must reach.
 Engine slot
 ~~~~~~~~~~~
 
+Each engine slot is placed in a fence of its own from its own run, so the
+shell cannot move toward it, and its ports are registers on both sides of
+the fence. Inside ``engine_slot`` every input goes straight into a
+flip-flop and every output comes from one. In the shell, ``slot_boundary``
+does the same for each slot, and it turns the slot's credit handshakes into
+the valid and ready pairs that the flow context, the SRAM unit and the
+egress crossbar expect. The only path across a fence is thus a wire from
+one flip-flop to another, which ``make slot-boundary`` checks on the
+synthesized netlists.
+
 .. list-table:: Engine slot ports
    :header-rows: 1
 
    * - Port
      - Dir
      - Meaning
-   * - ``job_valid``, ``job_ready``, ``job``
-     - in, out, in
-     - from the scheduler
-   * - ``rd_valid``, ``rd_ready``, ``rd_addr[20:0]``
-     - out, in, out
-     - SRAM double-word read request
+   * - ``job_valid``, ``job``
+     - in
+     - a job, one cycle per job, sent only against a credit
+   * - ``job_credit``
+     - out
+     - one-cycle pulse, the slot can take one more job
+   * - ``rd_valid``, ``rd_addr[20:0]``
+     - out
+     - SRAM double-word read request, one cycle per request
+   * - ``rd_credit``
+     - in
+     - one-cycle pulse, a request has left the shell's queue for the SRAM unit
    * - ``rd_rsp_valid``, ``rd_rsp_data[63:0]``
-     - in, in
+     - in
      - read data in request order, no backpressure; the slot only asks for what it has room for
-   * - ``eg_valid``, ``eg_ready``, ``eg``
-     - out, in, out
-     - ``ering_wr_t`` egress ring write
+   * - ``eg_valid``, ``eg``
+     - out
+     - ``ering_wr_t`` egress ring write, one cycle per write
+   * - ``eg_credit``
+     - in
+     - one-cycle pulse, a write has left the shell's queue into a ring
    * - ``res_valid``, ``res``
-     - out, out
+     - out
      - ``result_t``
 
 Lane ``i`` of a double word (bits ``8i+7:8i``) is the byte at byte address
 ``8 * addr + i``, in SRAM reads and in egress ring writes alike.
+
+A valid signal in either direction is a transfer, and the receiver must
+take it. Neither side can see the other's ready in the same cycle, so the
+sender counts credits instead.
+
+.. list-table:: Credits across the slot boundary
+   :header-rows: 1
+
+   * - Transfer
+     - Credits
+     - Receiver
+   * - job
+     - 1
+     - the slot's job register, ``job_in``
+   * - read request
+     - ``SLOT_RD_CREDITS`` (12)
+     - a queue in ``slot_boundary``, 16 entries and a head register
+   * - ring write
+     - ``SLOT_EG_CREDITS`` (12)
+     - a queue in ``slot_boundary``, 16 entries and a head register
+
+A credit takes about eight cycles to come back (a register on each side
+both ways, the queue and its head register), so twelve credits let a slot
+issue a read or a write every cycle. The head register keeps the queue's
+distributed RAM out of the SRAM arbiter and the crossbar, which decide on
+flip-flops. The crossbar takes a write from one slot at most every other
+cycle anyway.
+
+The flow context hands jobs over with ``job_valid`` and ``job_ready``.
+``slot_boundary`` raises ``job_ready`` when the slot's credit arrives and
+lowers it when the job is taken, so a job is taken in the cycle it is
+offered and reaches the slot two cycles later. An AES-GCM slot gives its credit while its core could take a
+job at once, so ``job_ready`` says that the engine is free. A
+ChaCha20-Poly1305 slot moves each job on to a second register, where it
+waits for the core, and gives the credit whenever its job register is
+free. One job then waits for the core while the next is on its way. The
+core takes no job while it injects the blocks of the one before (about 11
+cycles of every 1-byte record), and the hand-over, four cycles from the
+credit to the job register when the flow context has a job ready, is
+hidden behind that.
+
+The slot sends a result only after the credits of all the chunk's writes
+have come back, that is, after the crossbar has written the last one into
+the link's ring. The result then passes the shell's result register, so
+it reaches the link unit five or more cycles after its last write. A
+prep job writes nothing, and its result goes out when H is ready.
 
 SRAM request ports
 ~~~~~~~~~~~~~~~~~~
@@ -619,13 +684,71 @@ No port accepts a transfer while the logic behind it is in reset. Every
 ready output is low during its unit's reset, and every asynchronous FIFO
 and handshake pair is reset on both sides together.
 
-Each engine slot takes its reset through a register of its own, so the
-reset net of one slot stays inside it. A slot therefore enters and leaves
-reset one ``core_clk`` cycle after the shell. A job offered in the cycle
-after the shell's reset waits as it would for a busy slot, because the
-slot's ``job_ready`` is low while the slot is in reset. In the cycle after
-the shell enters reset, whatever the slot sends is refused or dropped by
-shell logic that is already in reset.
+The synchronizers in ``clock_reset`` make one reset per domain. The link
+units, the engine slots and the egress crossbar take registered copies of
+them (``reset_copy``, whose flip-flops synthesis never merges and which
+come out of configuration asserted), one for each region and for each side
+of a crossing, so a reset net stays inside the region it resets and the
+placer can put each copy beside its loads.
+
+.. list-table:: Reset registers
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Copy of
+     - Resets
+   * - ``u_core_rst`` in each link unit, 3 copies
+     - ``core_clk``
+     - ``core_rst``
+     - framing, parser, egress bookkeeping
+   * - ``u_rxq_rst`` in each link unit
+     - ``core_clk``
+     - ``link_down[i]``
+     - read side of the receive FIFO, skid buffer
+   * - ``u_txq_core_rst`` in each link unit
+     - ``core_clk``
+     - ``xrst_core``
+     - write side of the descriptor FIFO, started count, snapshot request
+   * - ``u_txq_io_rst`` in each link unit
+     - ``io_clk``
+     - ``xrst_io``
+     - read side of the descriptor FIFO
+   * - ``u_tx_mac_rst`` in each link unit
+     - ``io_clk``
+     - ``io_rst`` or ``xrst_io``
+     - transmit MAC, snapshot acknowledge
+   * - ``u_pool_rst`` in ``tlsr_top``, 6 copies
+     - ``core_clk``
+     - ``xrst_core``
+     - each engine slot with its port registers, and the egress crossbar
+   * - ``u_rst`` in each engine slot, 3 copies
+     - ``core_clk``
+     - the slot's ``rst``
+     - cipher core, fetch side, chunk writer
+
+A copy follows its source one cycle of its own clock later. Requests last
+1 µs, so both sides of every crossing are still in reset together, and a
+copy in the domain of its source needs no further synchronizer. The SRAM
+unit, the flow context and the lost-clock monitors use the domain resets
+directly.
+
+In these units only control state is reset: state machines, valid flags,
+counters, pointers and credits. Registers that hold data behind a valid
+flag or a handshake have no reset, so no reset reaches their enables. Examples are
+the slot's job register and port registers, the transmit MAC's frame
+fields, ring address, byte stages and CRC (which restarts whenever no frame
+byte is staged), and the receive-state snapshot that goes to the
+transmitter.
+
+A slot is two registers behind ``xrst_core``: its port registers in the
+shell take ``u_pool_rst``, and the slot registers that once more inside its
+fence. So in the first two cycles of a reset the slot still sends what its
+state before the reset asked for, and ``slot_boundary`` drops everything
+the slot sends in those cycles. It lowers ``job_ready`` from the first
+cycle. When the reset ends, the slot stays in reset one cycle longer than
+its port registers, and a job offered then waits for the slot's first
+credit, as it would for a busy slot.
 
 A monitor on ``core_clk`` declares a link lost when its receive clock has
 not toggled for 2 µs (313 cycles). The toggle flop in the receive domain has
@@ -648,7 +771,7 @@ Clock-domain crossings
      - ``core_clk``
      - received frames of link i
      - async FIFO, Gray pointers, two flops
-     - ``rx_rst[i]`` and ``link_down[i]``
+     - ``rx_rst[i]`` and a copy of ``link_down[i]``
    * - ``rx_clk[i]``
      - ``core_clk``
      - lost-clock toggle
@@ -658,17 +781,17 @@ Clock-domain crossings
      - ``io_clk``
      - frame descriptors to each transmitter (2 x 48 bits)
      - async FIFO, Gray pointers, two flops
-     - ``xrst_core`` and ``xrst_io``
+     - copies of ``xrst_core`` and ``xrst_io``
    * - ``io_clk``
      - ``core_clk``
      - frames started by each transmitter
      - 3-bit Gray count, two flops
-     - ``xrst_core`` and ``xrst_io``
+     - copies of ``xrst_core`` and ``xrst_io``
    * - ``core_clk``
      - ``io_clk``
      - ack, window and echo fields of each link header
      - request and acknowledge handshake, data held stable
-     - ``xrst_core`` and ``xrst_io``
+     - copies of ``xrst_core`` and ``xrst_io``
    * - ``core_clk``
      - ``io_clk``
      - egress ring bytes read by the transmitter
@@ -796,10 +919,12 @@ output gets DI from the whole netlist, so a pair taken from another run can
 be split over two slices, which cannot be routed. After the locks each such
 flip-flop is moved to its LUT's site, and the other flip-flops of the tile
 make way when their clock or set/reset differ, since a tile's flip-flops
-share them. A pair that crosses a partition boundary (a slot's
-combinational ``job_ready`` into the flow context, for example) is freed
-whole for the placer, and so is a carry chain whose flip-flop cannot join
-it. In SKU B's second run this joins 513 flip-flops and frees 822 cells,
+share them. A pair that crosses a partition boundary is freed whole
+for the placer, and so is a carry chain whose flip-flop cannot join it.
+Such pairs came from the slot's ports (a combinational ``job_ready`` into
+the flow context, for example). With the ports registered on both sides
+(see "Engine slot") no LUT drives a flip-flop across a fence, and
+``make slot-boundary`` fails if one does. In SKU B's second run this joins 513 flip-flops and frees 822 cells,
 which the placer puts back inside their own slot or the shell region.
 
 I/O timing

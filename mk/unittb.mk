@@ -1,17 +1,18 @@
-# Unit testbenches: slot-test (engine_slot and egress_xbar), sram-test (sram_unit)
+# Unit testbenches: slot-test (engine_slot and egress_xbar), sram-test (sram_unit);
+# slot-boundary and ooc-slot check the slot's port registers and its timing
 
 UNITTB_DIR             = $(BUILD)/unittb
 UNITTB_COMMON          = rtl/common/tlsr_pkg.sv rtl/common/cdc_sync.sv rtl/common/async_fifo.sv
 UNITTB_JOBS           ?= 4
 UNITTB_BUILD_JOBS     ?= 2
 
-UNITTB_SLOT_RTL        = $(UNITTB_COMMON) $(sort $(wildcard rtl/engine/*.sv))
+UNITTB_SLOT_RTL        = $(UNITTB_COMMON) rtl/common/slot_fifo.sv $(sort $(wildcard rtl/engine/*.sv)) rtl/top/slot_boundary.sv
 UNITTB_SLOT_TB         = tb/slot/slot_tb_top.sv tb/slot/slot_tb.cpp ref/tlsr_ref.cpp ref/tlsr_ref.h
 UNITTB_SLOT_SKUS      ?= A B
 UNITTB_SLOT_SCENARIOS ?= ready mixed edges wrap onelink stalls reset reset_steady reset_steady@2 reset_steady@3
 UNITTB_SLOT_FAULTS    ?= data epoch addr link rd_addr rsp_data hkey result early reset_ready hold:mixed
 
-.PHONY: slot-test sram-test unittb-always
+.PHONY: slot-test sram-test unittb-always slot-boundary ooc-slot
 
 # A signature is rewritten only when the names or contents of its inputs
 # change, so the builds below follow content and not time stamps.
@@ -59,3 +60,24 @@ $(UNITTB_DIR)/sram/Vsram_tb: $(UNITTB_DIR)/sram.sig
 
 sram-test: $(UNITTB_DIR)/sram/Vsram_tb
 	tb/sram/run_sram.sh $(UNITTB_DIR) "$(UNITTB_SRAM_FAULTS)"
+
+# Every slot port must be a flip-flop on both sides of the fence. The check
+# reads the partitioned netlists of make synth.
+slot-boundary: $(SHELL_DIR)/shell.json $(SLOT_DIR)/aes.json $(SLOT_DIR)/chacha.json
+	python3 scripts/slot_boundary.py $^
+
+# The slot with its AES-GCM core out of context at 208 MHz, one folder per
+# seed, so make -j2 ooc-slot places two seeds side by side.
+SLOT_OOC_DIR    = $(BUILD)/slot/ooc
+SLOT_OOC_SEEDS ?= 1 2
+
+ooc-slot:
+	@$(MAKE) --no-print-directory -k $(addprefix ooc-slot-seed,$(SLOT_OOC_SEEDS)); status=$$?; \
+	for s in $(SLOT_OOC_SEEDS); do \
+	  printf 'seed %s: ' $$s; grep 'Max frequency' $(SLOT_OOC_DIR)/seed$$s/pnr.log | tail -1 | sed 's/^Info: //'; \
+	done; exit $$status
+
+ooc-slot-seed%:
+	python3 scripts/run_stage.py $(SLOT_OOC_DIR)/seed$*/ooc.stamp --in $(SLOT_AES_RTL) scripts/ooc.sh mk/unittb.mk \
+	  --out $(SLOT_OOC_DIR)/seed$*/pnr.log $(SLOT_OOC_DIR)/seed$*/stat.txt -- \
+	  env SEED=$* scripts/ooc.sh engine_slot 208 $(SLOT_OOC_DIR)/seed$* $(SLOT_AES_RTL)

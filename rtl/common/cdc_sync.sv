@@ -69,3 +69,33 @@ module cdc_pulse (
   assign dst_pulse = toggle_sync ^ toggle_seen;
 
 endmodule
+
+// Registered copies of a reset, one per region. Synthesis keeps them apart.
+module reset_copy #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_in,
+  output logic [COPIES-1:0] rst_out
+);
+
+  // Each copy comes out of configuration asserted, as the synchronizer it
+  // copies does, so its region is never out of reset before the first edge.
+`ifdef SYNTHESIS
+  // Yosys merges equal flip-flops that it infers, but never two placed
+  // cells. Unused inputs stay open, because nextpnr refuses a constant there.
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy
+    TRELLIS_FF #(.REGSET("SET")) u_ff (.CLK(clk), .DI(rst_in), .Q(rst_out[i]));
+  end
+`else
+  /* verilator lint_off PROCASSINIT */
+  logic [COPIES-1:0] copies = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    copies <= {COPIES{rst_in}};
+
+  assign rst_out = copies;
+`endif
+
+endmodule

@@ -1,5 +1,5 @@
-// ECP5 block RAM and multiplier declared for read_slang, which drops the
-// parameters of library cells; synth_ecp5 supplies the cells themselves
+// ECP5 block RAM, multiplier and flip-flop declared for read_slang, which
+// drops the parameters of library cells; synth_ecp5 supplies the cells
 `ifdef SYNTHESIS
 (* blackbox *)
 module DP16KD #(
@@ -88,6 +88,19 @@ module MULT18X18D #(
   output logic P0, P1, P2, P3, P4, P5, P6, P7, P8, P9, P10, P11,
   output logic P12, P13, P14, P15, P16, P17, P18, P19, P20, P21, P22, P23,
   output logic P24, P25, P26, P27, P28, P29, P30, P31, P32, P33, P34, P35
+);
+endmodule
+`endif
+
+`ifdef SYNTHESIS
+(* blackbox *)
+module TRELLIS_FF #(
+  parameter GSR = "ENABLED", parameter CEMUX = "1", parameter CLKMUX = "CLK",
+  parameter LSRMUX = "LSR", parameter SRMODE = "LSR_OVER_CE", parameter REGSET = "RESET",
+  parameter LSRMODE = "LSR"
+) (
+  input  logic CLK, LSR, CE, DI, M,
+  output logic Q
 );
 endmodule
 `endif

@@ -13,6 +13,8 @@ package tlsr_pkg;
   localparam int DW_ADDR_W  = 21;          // SRAM double-word address (8 bytes)
   localparam int BOUND_MAX  = 8;           // boundaries a flow may have outstanding
   localparam int BOUND_CHARGE = 2048;      // ring room charged for each boundary
+  localparam int SLOT_RD_CREDITS = 12;     // read requests a slot may have in the shell's queue
+  localparam int SLOT_EG_CREDITS = 12;     // ring writes a slot may have in the shell's queue
 
   // SRAM map, in double words
   localparam logic [DW_ADDR_W-1:0] KEY_AREA_DW = 21'h1E_0000;   // byte 0xF0_0000

@@ -1,10 +1,10 @@
-// Egress ring writes from the engine slots to the link that each one names.
-// Every link has its own round robin, decided a cycle ahead and registered.
-// A grant holds while its write waits for the ring, so the ring never sees
-// a write withdrawn, and the slot taken now waits out the next decision
-// because it may drop its request. Writes pass straight through to the
-// ring, so a slot sees its write taken only once the ring has it, and its
-// result can never overtake its last write.
+// Egress ring writes from the slots' port queues to the link that each one
+// names. Every link has its own round robin, decided a cycle ahead and
+// registered. A grant holds while its write waits for the ring, so the ring
+// never sees a write withdrawn, and the queue taken now waits out the next
+// decision because it may run empty. Writes pass straight through to the
+// ring, so a slot gets the credit of a write back only once the ring has
+// it, and its result can never overtake its last write.
 module egress_xbar
   import tlsr_pkg::*;
 (

@@ -1,11 +1,15 @@
-// Shell around one cipher core. Accepted jobs go to the core and, in job
-// order, to three small queues. The fetcher reads each record's content from
-// the flow's ring as double words, the aligner rotates them to the record's
-// first byte and packs them into 16-byte beats with the content type
-// appended, and the chunk writer rotates the core's output to the chunk's
-// lane and packs it into egress ring double words. Both rotations work on
-// eight bytes and take two register stages, and a result goes out once the
-// chunk's last write has been taken.
+// Shell around one cipher core. Every port is a register on this side, and
+// the shell registers it again on its side, so no path crosses the slot's
+// fence through logic. Transfers across it run on credits: the shell gives
+// one credit for a job, and the slot spends a credit of the shell's queue
+// on each read request and ring write. Accepted jobs go to the core and, in
+// job order, to three small queues. The fetcher reads each record's content
+// from the flow's ring as double words, the aligner rotates them to the
+// record's first byte and packs them into 16-byte beats with the content
+// type appended, and the chunk writer rotates the core's output to the
+// chunk's lane and packs it into egress ring double words. Both rotations
+// work on eight bytes and take two register stages, and a result goes out
+// once the chunk's last write is in the ring.
 module engine_slot
   import tlsr_pkg::*;
 #(
@@ -15,17 +19,17 @@ module engine_slot
   input  logic                 rst,
 
   input  logic                 job_valid,
-  output logic                 job_ready,
+  output logic                 job_credit,
   input  job_t                 job,
 
   output logic                 rd_valid,
-  input  logic                 rd_ready,
+  input  logic                 rd_credit,
   output logic [DW_ADDR_W-1:0] rd_addr,
   input  logic                 rd_rsp_valid,
   input  logic [63:0]          rd_rsp_data,
 
   output logic                 eg_valid,
-  input  logic                 eg_ready,
+  input  logic                 eg_credit,
   output ering_wr_t            eg,
 
   output logic                 res_valid,
@@ -35,6 +39,11 @@ module engine_slot
 );
 
   assign slot_class = CLASS;
+
+  // reset copies for the core, the fetch side and the writer
+  logic rst_core, rst_fetch, rst_write;
+
+  reset_copy #(.COPIES(3)) u_rst (.clk, .rst_in(rst), .rst_out({rst_core, rst_fetch, rst_write}));
 
   localparam int CREDITS = 16;
   localparam int DW_W    = LEN_W - 2;        // double words of one record, up to 513
@@ -92,12 +101,39 @@ module engine_slot
     logic [15:0]        seq;
   } chunk_t;
 
+  // job port
+  // The shell sends a job only against the one credit we give, so job_in
+  // is free whenever job_valid arrives. An AES-GCM slot gives the credit
+  // while its core could take a job at once. A ChaCha20-Poly1305 slot moves
+  // each job on to job_next, where it waits for the core, and gives the
+  // credit whenever job_in is free, busy core or not. The hand-over takes
+  // four cycles or more, and without a job waiting the core would sit idle
+  // for part of it after each take.
+  logic job_arrive, job_held, job_pending, job_granted, grant, release_job;
+  job_t job_in;
+
+  assign job_pending = job_arrive || job_held;
+
+  always_ff @(posedge clk) begin
+    if (rst_fetch) begin
+      job_arrive  <= 1'b0;
+      job_held    <= 1'b0;
+      job_granted <= 1'b0;
+      job_credit  <= 1'b0;
+    end else begin
+      job_arrive  <= job_valid;
+      job_held    <= job_pending && !release_job;
+      job_granted <= (job_granted || grant) && !job_arrive;
+      job_credit  <= grant;
+    end
+    if (job_valid) job_in <= job;
+  end
+
   // A job is written into the queues a cycle after it is accepted, and the
-  // slot takes at most one job every other cycle, so job_ready comes from
-  // a flop. A record leaves the fetch and align queues before its chunk
-  // entry, so counting the jobs held is enough to keep all three from
-  // overflowing.
-  logic   core_job_ready, room, accept, push_job, push_record, job_space;
+  // slot takes at most one job every other cycle. A record leaves the fetch
+  // and align queues before its chunk entry, so counting the jobs held is
+  // enough to keep all three from overflowing.
+  logic   core_job_ready, core_job_valid, core_take, room, accept, push_job, push_record;
   logic   fetch_valid, align_valid, chunk_valid, fetch_pop, align_pop, chunk_pop;
   fetch_t fetch_head, fetch_in;
   align_t align_head, align_in;
@@ -107,33 +143,31 @@ module engine_slot
   logic [3:0]      first_tail;
   logic [DW_W-1:0] job_count;
 
-  assign first_tail = 4'(job.src[2:0]) + 4'(job.length[2:0]);
-  assign job_count  = DW_W'(job.length[LEN_W-1:3])
+  assign first_tail = 4'(job_in.src[2:0]) + 4'(job_in.length[2:0]);
+  assign job_count  = DW_W'(job_in.length[LEN_W-1:3])
                     + (first_tail == 0 ? DW_W'(0) : first_tail > 8 ? DW_W'(2) : DW_W'(1));
-  assign job_ready  = room && (core_job_ready || CLASS == CLASS_CHACHA) && !rst;
-  assign accept     = job_valid && job_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_fetch) begin
       room        <= 1'b0;
       jobs_held   <= '0;
       push_job    <= 1'b0;
       push_record <= 1'b0;
     end else begin
-      room        <= !accept && !jobs_held[4] && job_space;
+      room        <= !accept && !jobs_held[4];
       jobs_held   <= jobs_held + 5'(accept) - 5'(chunk_pop);
       push_job    <= accept;
-      push_record <= accept && !job.prep;
+      push_record <= accept && !job_in.prep;
     end
-    fetch_in <= {job.flow, job.src[RING_W-1:3], job_count, job.src[2:0], first_tail <= 8};
-    align_in <= {job.length[LEN_W-1:3], job.length[LEN_W-1:3] == 0, job.length[LEN_W-1:3] == 1,
-                 job.length[2:0], job.ctype, first_tail != 0};
-    chunk_in <= {job.prep, job.flow, job.link, job.epoch, job.dst, job.prep ? LEN_W'(0) : job.length,
-                 job.seq[15:0]};
+    fetch_in <= {job_in.flow, job_in.src[RING_W-1:3], job_count, job_in.src[2:0], first_tail <= 8};
+    align_in <= {job_in.length[LEN_W-1:3], job_in.length[LEN_W-1:3] == 0, job_in.length[LEN_W-1:3] == 1,
+                 job_in.length[2:0], job_in.ctype, first_tail != 0};
+    chunk_in <= {job_in.prep, job_in.flow, job_in.link, job_in.epoch, job_in.dst,
+                 job_in.prep ? LEN_W'(0) : job_in.length, job_in.seq[15:0]};
   end
 
   slot_fifo #(.WIDTH($bits(fetch_t))) u_fetch_q (
-    .clk, .rst,
+    .clk, .rst (rst_fetch),
     .push      (push_record),
     .push_data (fetch_in),
     .pop       (fetch_pop),
@@ -142,7 +176,7 @@ module engine_slot
   );
 
   slot_fifo #(.WIDTH($bits(align_t))) u_align_q (
-    .clk, .rst,
+    .clk, .rst (rst_fetch),
     .push      (push_record),
     .push_data (align_in),
     .pop       (align_pop),
@@ -151,7 +185,7 @@ module engine_slot
   );
 
   slot_fifo #(.WIDTH($bits(chunk_t))) u_chunk_q (
-    .clk, .rst,
+    .clk, .rst (rst_write),
     .push      (push_job),
     .push_data (chunk_in),
     .pop       (chunk_pop),
@@ -168,27 +202,29 @@ module engine_slot
 
   if (CLASS == CLASS_CHACHA) begin : g_chacha
     // The core takes no job while it injects the blocks of the one before,
-    // about 11 cycles of every 1-byte record, and the flow context fails a
-    // dispatch that finds job_ready low. We hold the next job here instead,
-    // so job_ready stays up while the core is busy.
-    logic wait_valid, core_take;
-    job_t wait_job;
+    // about 11 cycles of every 1-byte record. A job is queued as it moves
+    // to job_next, so its plaintext is fetched meanwhile, and it stays
+    // there until the core takes it.
+    logic next_valid;
+    job_t job_next;
 
-    assign core_take = wait_valid && core_job_ready;
-    assign job_space = !wait_valid || core_take;
+    assign accept         = job_pending && room && (!next_valid || core_take);
+    assign release_job    = accept;
+    assign core_job_valid = next_valid;
+    assign core_take      = next_valid && core_job_ready;
+    assign grant          = !job_granted && !job_pending;
 
     always_ff @(posedge clk) begin
-      if (rst)            wait_valid <= 1'b0;
-      else if (accept)    wait_valid <= 1'b1;
-      else if (core_take) wait_valid <= 1'b0;
-      if (accept) wait_job <= job;
+      if (rst_fetch) next_valid <= 1'b0;
+      else           next_valid <= accept || (next_valid && !core_take);
+      if (accept) job_next <= job_in;
     end
 
     chacha_engine u_core (
-      .clk, .rst,
-      .job_valid (wait_valid),
+      .clk, .rst (rst_core),
+      .job_valid (core_job_valid),
       .job_ready (core_job_ready),
-      .job       (wait_job),
+      .job       (job_next),
       .pt_valid, .pt_ready, .pt_data, .pt_last,
       .out_valid, .out_ready, .out_data, .out_bytes, .out_last,
       /* verilator lint_off PINCONNECTEMPTY */
@@ -196,13 +232,17 @@ module engine_slot
       /* verilator lint_on PINCONNECTEMPTY */
     );
   end else begin : g_aes
-    assign job_space = 1'b1;
+    assign core_job_valid = job_pending && room;
+    assign core_take      = core_job_valid && core_job_ready;
+    assign accept         = core_take;
+    assign release_job    = core_take;
+    assign grant          = !job_granted && !job_pending && room && core_job_ready;
 
     aes_gcm_engine u_core (
-      .clk, .rst,
-      .job_valid (job_valid && room),
+      .clk, .rst (rst_core),
+      .job_valid (core_job_valid),
       .job_ready (core_job_ready),
-      .job       (job),
+      .job       (job_in),
       .pt_valid, .pt_ready, .pt_data, .pt_last,
       .out_valid, .out_ready, .out_data, .out_bytes, .out_last,
       /* verilator lint_off PINCONNECTEMPTY */
@@ -214,7 +254,9 @@ module engine_slot
   // plaintext fetch
   // Every read holds a credit until its word has left the unit queue, because
   // responses cannot be held off. The credit comes back a cycle after the
-  // pop, so the packer's step does not reach the credit adder.
+  // pop, so the packer's step does not reach the credit adder. A read also
+  // takes a credit of the shell's request queue, which comes back when the
+  // SRAM port has taken the request.
   typedef struct packed {
     logic [2:0] first;
     logic       start;
@@ -230,18 +272,34 @@ module engine_slot
   logic [4:0]         credit, credit_next;
   logic               has_credit;
   logic               unit_pop, unit_popped, credit_back;
+  logic [3:0]         rd_credits, rd_credits_next;
+  logic               rd_has_credit, rd_credit_back, rsp_valid;
   tag_t               tag_head;
 
-  assign fetch_pop   = !fetching && fetch_valid;
-  assign rd_valid    = fetching && has_credit;
-  assign rd_addr     = {fetch_flow, fetch_dw};
-  assign issue       = rd_valid && rd_ready;
-  assign fetch_stop  = fetch_left == 1;
-  assign credit_next = credit - 5'(issue) + 5'(unit_popped) + 5'(credit_back);
+  assign fetch_pop       = !fetching && fetch_valid;
+  assign issue           = fetching && has_credit && rd_has_credit;
+  assign fetch_stop      = fetch_left == 1;
+  assign credit_next     = credit - 5'(issue) + 5'(unit_popped) + 5'(credit_back);
+  assign rd_credits_next = rd_credits - 4'(issue) + 4'(rd_credit_back);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fetching   <= 1'b0;
+    if (rst_fetch) begin
+      rd_valid       <= 1'b0;
+      rd_credit_back <= 1'b0;
+      rd_credits     <= 4'(SLOT_RD_CREDITS);
+      rd_has_credit  <= 1'b1;
+    end else begin
+      rd_valid       <= issue;
+      rd_credit_back <= rd_credit;
+      rd_credits     <= rd_credits_next;
+      rd_has_credit  <= rd_credits_next != 0;
+    end
+    if (issue) rd_addr <= {fetch_flow, fetch_dw};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_fetch) begin
+      fetching    <= 1'b0;
       credit      <= 5'(CREDITS);
       has_credit  <= 1'b1;
       unit_popped <= 1'b0;
@@ -268,10 +326,10 @@ module engine_slot
 
   /* verilator lint_off PINCONNECTEMPTY */
   slot_fifo #(.WIDTH($bits(tag_t))) u_tag_q (
-    .clk, .rst,
+    .clk, .rst (rst_fetch),
     .push      (issue),
     .push_data ({fetch_first, fetch_start, fetch_stop, fetch_keep}),
-    .pop       (rd_rsp_valid),
+    .pop       (rsp_valid),
     .valid     (),
     .data      (tag_head)
   );
@@ -284,27 +342,30 @@ module engine_slot
   // tag registered with the word, and the merge mask is registered a stage
   // ahead.
   logic        in_valid, rot_valid, flush, rot_start, rot_stop, rot_keep;
-  logic [63:0] in_word, rot, prev, unit_in;
+  logic [63:0] rsp_data, in_word, rot, prev, unit_in;
   tag_t        in_tag;
   logic [7:0]  take_prev;
   logic        unit_push, unit_valid;
   logic [63:0] unit_head;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_fetch) begin
+      rsp_valid   <= 1'b0;
       in_valid    <= 1'b0;
       rot_valid   <= 1'b0;
       flush       <= 1'b0;
       credit_back <= 1'b0;
     end else begin
-      in_valid    <= rd_rsp_valid;
+      rsp_valid   <= rd_rsp_valid;
+      in_valid    <= rsp_valid;
       rot_valid   <= in_valid;
       flush       <= rot_valid && rot_stop && rot_keep;
       credit_back <= rot_valid && rot_stop && !rot_keep;
     end
 
     // lane i is byte 8 * addr + i, and byte 0 goes first from here on
-    for (int i = 0; i < 8; i++) in_word[63 - 8*i -: 8] <= rd_rsp_data[8*i +: 8];
+    rsp_data <= rd_rsp_data;
+    for (int i = 0; i < 8; i++) in_word[63 - 8*i -: 8] <= rsp_data[8*i +: 8];
     in_tag <= tag_head;
 
     rot       <= rotate_bytes(in_word, in_tag.first);
@@ -322,7 +383,7 @@ module engine_slot
   assign unit_push = flush || (rot_valid && !rot_start);
 
   slot_fifo #(.WIDTH(64)) u_unit_q (
-    .clk, .rst,
+    .clk, .rst (rst_fetch),
     .push      (unit_push),
     .push_data (unit_in),
     .pop       (unit_pop),
@@ -359,7 +420,7 @@ module engine_slot
       pack_out[63 - 8*j -: 8] = sel_data[j] ? unit_head[63 - 8*j -: 8] : sel_ctype[j] ? ctype : 8'h00;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_fetch) begin
       next_valid <= 1'b0;
       packing    <= 1'b0;
       pt_valid   <= 1'b0;
@@ -435,10 +496,10 @@ module engine_slot
   logic [127:0] held_data;
   logic [3:0]   held_first, held_second;
 
-  assign out_ready = !held_valid && !rst;
+  assign out_ready = !held_valid && !rst_write;
 
   always_ff @(posedge clk) begin
-    if (rst)                         held_valid <= 1'b0;
+    if (rst_write)                   held_valid <= 1'b0;
     else if (out_valid && out_ready) held_valid <= 1'b1;
     else if (held_release)           held_valid <= 1'b0;
     if (out_valid && out_ready) begin
@@ -465,11 +526,11 @@ module engine_slot
   logic [3:0]         pick_bytes, pick_sum;
   logic [63:0]        pick_data;
 
-  logic               u_valid, u_close;
+  logic               u_valid, u_close, u_carry, carry;
   logic [63:0]        u_data;
   logic [2:0]         u_lane;
   logic [3:0]         u_sum;
-  logic [RING_DW-1:0] u_addr;
+  logic [RING_DW-1:0] u_addr, u_addr_after;
   logic [1:0]         u_link;
   logic [EPOCH_W-1:0] u_epoch;
 
@@ -494,12 +555,14 @@ module engine_slot
   assign prep_done    = wstate == W_PREP && held_valid && !res_pending;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_write) begin
       wstate    <= W_START;
       u_valid   <= 1'b0;
       chunk_pop <= 1'b0;
+      carry     <= 1'b0;
     end else begin
       chunk_pop <= (pick && wstate == W_CLOSE) || prep_done;
+      carry     <= pick && pick_sum[3];
       case (wstate)
         W_START:
           if (chunk_valid) wstate <= chunk_head.prep ? W_PREP : W_SETUP;
@@ -519,30 +582,34 @@ module engine_slot
       if (advance) u_valid <= pick;
     end
 
-    // word_after is kept ready, so a unit that fills its word needs no adder
+    // A unit that fills its word moves word_at on a cycle later, from the
+    // carry flop, which keeps the adder out of the address enables. A unit
+    // picked in that cycle takes word_after instead, in the rotate stage.
     if (wstate == W_START) begin
       lane    <= chunk_head.dst[2:0];
       word_at <= chunk_head.dst[RING_W-1:3];
       lo_half <= 1'b0;
     end else if (wstate == W_SETUP) begin
       word_after <= word_at + 1'b1;
-    end else if (pick) begin
-      lane <= pick_sum[2:0];
-      if (pick_sum[3]) begin
+    end else begin
+      if (pick) lane <= pick_sum[2:0];
+      if (pick && wstate == W_BEAT) lo_half <= !lo_half && held_long;
+      if (carry) begin
         word_at    <= word_after;
         word_after <= word_after + 1'b1;
       end
-      if (wstate == W_BEAT) lo_half <= !lo_half && held_long;
     end
 
     if (advance) begin
-      u_data  <= pick_data;
-      u_lane  <= lane;
-      u_sum   <= pick_sum;
-      u_close <= wstate == W_CLOSE;
-      u_addr  <= word_at;
-      u_link  <= chunk_head.link;
-      u_epoch <= chunk_head.epoch;
+      u_data       <= pick_data;
+      u_lane       <= lane;
+      u_sum        <= pick_sum;
+      u_close      <= wstate == W_CLOSE;
+      u_addr       <= word_at;
+      u_addr_after <= word_after;
+      u_carry      <= carry;
+      u_link       <= chunk_head.link;
+      u_epoch      <= chunk_head.epoch;
     end
   end
 
@@ -560,7 +627,7 @@ module engine_slot
     for (int i = 0; i < 8; i++) u_lanes[8*i +: 8] = u_data[63 - 8*i -: 8];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_write) begin
       r_emit  <= 1'b0;
       r_close <= 1'b0;
       r_take  <= '0;
@@ -575,49 +642,74 @@ module engine_slot
     if (advance) begin
       r_data  <= rotate_bytes(u_lanes, u_lane);
       r_next  <= u_sum[3] ? bytes_below(4'(u_sum[2:0])) : 8'h00;
-      r_addr  <= u_addr;
+      r_addr  <= u_carry ? u_addr_after : u_addr;
       r_link  <= u_link;
       r_epoch <= u_epoch;
     end
   end
 
   // chunk writer, merge and write
-  // acc holds the bytes of the word being filled. eg loads whenever it is
-  // empty, and eg_valid says whether what it loaded is a write. A closing
-  // unit with nothing left in acc writes nothing, and its result waits only
-  // for the chunk's last write to be taken.
+  // acc holds the bytes of the word being filled. A write goes out only
+  // against a credit of the shell's queue, and the rotate stage waits for
+  // one. A closing unit with nothing left in acc writes nothing.
   logic [7:0][7:0] acc;
   logic [7:0]      acc_be;
-  logic            acc_empty, fire, eg_last, close_now;
+  logic            acc_empty, fire, eg_has_credit, eg_credit_back;
+  logic [3:0]      eg_credits, eg_credits_next;
 
-  assign advance   = !(r_emit && eg_valid);
-  assign acc_empty = acc_be == 0;
-  assign fire      = r_emit && !eg_valid && !(r_close && acc_empty);
-  assign close_now = r_close && acc_empty && !eg_valid;
+  assign advance         = !(r_emit && !eg_has_credit);
+  assign acc_empty       = acc_be == 0;
+  assign fire            = r_emit && eg_has_credit && !(r_close && acc_empty);
+  assign eg_credits_next = eg_credits - 4'(fire) + 4'(eg_credit_back);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      eg_valid <= 1'b0;
-      acc_be   <= '0;
+    if (rst_write) begin
+      eg_valid       <= 1'b0;
+      eg_credit_back <= 1'b0;
+      eg_credits     <= 4'(SLOT_EG_CREDITS);
+      eg_has_credit  <= 1'b1;
+      acc_be         <= '0;
     end else begin
-      if (eg_ready) eg_valid <= 1'b0;
-      if (fire)     eg_valid <= 1'b1;
+      eg_valid       <= fire;
+      eg_credit_back <= eg_credit;
+      eg_credits     <= eg_credits_next;
+      eg_has_credit  <= eg_credits_next != 0;
       if (advance) acc_be <= r_emit ? r_next : acc_be | r_cur;
     end
 
     for (int i = 0; i < 8; i++)
       if (advance && r_take[i]) acc[i] <= r_data[8*i +: 8];
 
-    if (!eg_valid) begin
-      for (int i = 0; i < 8; i++) begin
-        eg.data[8*i +: 8] <= r_cur[i] ? r_data[8*i +: 8] : acc[i];
-        eg.be[i]          <= r_cur[i] | acc_be[i];
-      end
-      eg.addr  <= r_addr;
-      eg.link  <= r_link;
-      eg.epoch <= r_epoch;
-      eg_last  <= r_close;
+    for (int i = 0; i < 8; i++) begin
+      eg.data[8*i +: 8] <= r_cur[i] ? r_data[8*i +: 8] : acc[i];
+      eg.be[i]          <= r_cur[i] | acc_be[i];
     end
+    eg.addr  <= r_addr;
+    eg.link  <= r_link;
+    eg.epoch <= r_epoch;
+  end
+
+  // A result must not reach the link before the chunk's last write is in
+  // the ring, and the shell returns a credit only when its crossbar has
+  // written the entry. So the close counts the writes still out, a cycle
+  // later from the credit count, and the result waits until their credits
+  // are back.
+  logic       close_wait, close_load, close_done;
+  logic [3:0] close_left;
+
+  assign close_done = close_wait && !close_load && close_left == 0;
+
+  always_ff @(posedge clk) begin
+    if (rst_write) begin
+      close_wait <= 1'b0;
+      close_load <= 1'b0;
+    end else begin
+      close_load <= r_emit && r_close && eg_has_credit;
+      if (r_emit && r_close && eg_has_credit) close_wait <= 1'b1;
+      else if (close_done)                    close_wait <= 1'b0;
+    end
+    if (close_load) close_left <= 4'(SLOT_EG_CREDITS) - eg_credits - 4'(eg_credit_back);
+    else            close_left <= close_left - 4'(eg_credit_back);
   end
 
   // result
@@ -631,11 +723,11 @@ module engine_slot
   logic [LEN_W-1:0]   res_length;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_write) begin
       res_valid   <= 1'b0;
       res_pending <= 1'b0;
     end else begin
-      res_valid <= (eg_valid && eg_ready && eg_last) || close_now || prep_done;
+      res_valid <= close_done || prep_done;
       if (pick && wstate == W_CLOSE) res_pending <= 1'b1;
       else if (res_valid)            res_pending <= 1'b0;
     end

@@ -99,21 +99,23 @@ module link_parser
       left_none <= commit == offset[BUF_LOG2:0];
       left_one  <= commit == offset_next;
       fetched   <= fetch;
-      // the buffer's data is registered once more before it is classified
       in_flight    <= {in_flight[1:0], fetch};
       pending      <= level + 4'(in_flight[0]) + 4'(in_flight[1]) + 4'(in_flight[2]);
-      fetched_byte  <= buf_rd_data;
-      fetched_small <= buf_rd_data[7:3] == 5'd0;
       if (in_flight[2]) begin
         tail <= tail + 1'b1;
       end
       if (take) byte_valid <= 1'b0;
       if (refill) begin
-        {byte_nop, byte_bad, byte_need, byte_kind, byte_in} <= queue[head[2:0]];
         byte_valid <= 1'b1;
         head       <= head + 1'b1;
       end
     end
+
+    // The buffer's data is registered once more before it is classified.
+    // Data registers sit behind byte_valid and need no reset.
+    fetched_byte  <= buf_rd_data;
+    fetched_small <= buf_rd_data[7:3] == 5'd0;
+    if (refill) {byte_nop, byte_bad, byte_need, byte_kind, byte_in} <= queue[head[2:0]];
   end
 
   always_ff @(posedge clk)

@@ -110,24 +110,28 @@ module link_tx_mac
       raw_valid  <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      if (desc_valid && desc_ready) begin
-        raw       <= desc;
-        raw_valid <= 1'b1;
-      end
+      if (desc_valid && desc_ready) raw_valid <= 1'b1;
       if (next_take) next_valid <= 1'b0;
       if (raw_valid && !next_valid && !header_phase) begin
-        logic [4:0] pad;
-        pad = raw.length < 11'(PAD_TO) ? 5'(11'(PAD_TO) - raw.length) : 5'd0;
-        next_restart     <= raw.restart;
-        next_epoch       <= raw.epoch;
-        next_offset      <= raw.offset;
-        next_pad         <= 8'(pad);
-        next_payload_last <= 11'd37 + raw.length;
-        next_payload_any  <= raw.length != 11'd0;
-        next_body_last   <= raw.length < 11'(PAD_TO) ? 11'(37 + PAD_TO) : 11'd37 + raw.length;
-        next_valid       <= 1'b1;
-        raw_valid        <= 1'b0;
+        next_valid <= 1'b1;
+        raw_valid  <= 1'b0;
       end
+    end
+  end
+
+  // descriptor fields, loaded behind the valid flags without a reset
+  always_ff @(posedge clk) begin
+    if (desc_valid && desc_ready) raw <= desc;
+    if (raw_valid && !next_valid && !header_phase) begin
+      logic [4:0] pad;
+      pad = raw.length < 11'(PAD_TO) ? 5'(11'(PAD_TO) - raw.length) : 5'd0;
+      next_restart      <= raw.restart;
+      next_epoch        <= raw.epoch;
+      next_offset       <= raw.offset;
+      next_pad          <= 8'(pad);
+      next_payload_last <= 11'd37 + raw.length;
+      next_payload_any  <= raw.length != 11'd0;
+      next_body_last    <= raw.length < 11'(PAD_TO) ? 11'(37 + PAD_TO) : 11'd37 + raw.length;
     end
   end
 
@@ -175,6 +179,7 @@ module link_tx_mac
     endcase
   end
 
+  // sequencer state
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= IDLE;
@@ -185,41 +190,14 @@ module link_tx_mac
       case (state)
         IDLE:
           if (next_valid) begin
-            payload_last <= next_payload_last;
-            payload_any  <= next_payload_any;
-            body_last    <= next_body_last;
-            ring_addr    <= next_offset[13:0];
             pos          <= '0;
-            in_preamble  <= 1'b1;
-            in_mac       <= 1'b0;
-            in_header    <= 1'b0;
-            in_payload   <= 1'b0;
-            ring_run     <= 1'b0;
             header_phase <= 1'b1;
-            header_index <= '0;
             state        <= BODY;
           end
 
         BODY: begin
           pos <= pos + 1'b1;
-          if (pos == 11'd7) begin
-            in_preamble <= 1'b0;
-            in_mac      <= 1'b1;
-          end
-          if (pos == 11'd21) begin
-            in_mac    <= 1'b0;
-            in_header <= 1'b1;
-          end
-          if (pos == 11'd21 || in_header) header_index <= header_index + 1'b1;
-          if (pos == 11'd37) begin
-            in_header    <= 1'b0;
-            in_payload   <= payload_any;
-            header_phase <= 1'b0;
-          end
-          if (pos == payload_last) in_payload <= 1'b0;
-          // ring data arrives two cycles after its address
-          if (pos == 11'd35) ring_run <= 1'b1;
-          if (ring_run) ring_addr <= ring_addr + 1'b1;
+          if (pos == 11'd37) header_phase <= 1'b0;
           if (pos == body_last) begin
             state <= FCS;
             count <= '0;
@@ -242,6 +220,41 @@ module link_tx_mac
     end
   end
 
+  // Frame fields and byte phase. They follow the state without a reset of
+  // their own, so the reset stays out of the ring address enables.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && next_valid) begin
+      payload_last <= next_payload_last;
+      payload_any  <= next_payload_any;
+      body_last    <= next_body_last;
+      ring_addr    <= next_offset[13:0];
+      in_preamble  <= 1'b1;
+      in_mac       <= 1'b0;
+      in_header    <= 1'b0;
+      in_payload   <= 1'b0;
+      ring_run     <= 1'b0;
+      header_index <= '0;
+    end else if (state == BODY) begin
+      if (pos == 11'd7) begin
+        in_preamble <= 1'b0;
+        in_mac      <= 1'b1;
+      end
+      if (pos == 11'd21) begin
+        in_mac    <= 1'b0;
+        in_header <= 1'b1;
+      end
+      if (pos == 11'd21 || in_header) header_index <= header_index + 1'b1;
+      if (pos == 11'd37) begin
+        in_header  <= 1'b0;
+        in_payload <= payload_any;
+      end
+      if (pos == payload_last) in_payload <= 1'b0;
+      // ring data arrives two cycles after its address
+      if (pos == 11'd35) ring_run <= 1'b1;
+      if (ring_run) ring_addr <= ring_addr + 1'b1;
+    end
+  end
+
   // The CRC stage runs one byte behind the sequencer, so the FCS bytes can
   // follow the last body byte without a bubble.
   logic [7:0]  stage_byte;
@@ -256,22 +269,23 @@ module link_tx_mac
       stage_crc <= 1'b0;
       stage_fcs <= 1'b0;
       out_en    <= 1'b0;
-      crc       <= '1;
     end else begin
-      stage_byte <= next_byte;
-      stage_crc  <= next_crc;
-      stage_fcs  <= next_fcs;
-      stage_en   <= next_en;
+      stage_crc <= next_crc;
+      stage_fcs <= next_fcs;
+      stage_en  <= next_en;
+      out_en    <= stage_en;
+    end
 
-      out_en <= stage_en;
-      if (stage_fcs) begin
-        out_byte <= ~crc[7:0];
-        crc      <= {8'hFF, crc[31:8]};
-      end else begin
-        out_byte <= stage_byte;
-        if (stage_crc) crc <= crc32_byte(crc, stage_byte);
-        else           crc <= '1;
-      end
+    // The CRC restarts whenever no frame byte is staged, which a reset
+    // ensures within a cycle, so it needs no reset itself.
+    stage_byte <= next_byte;
+    if (stage_fcs) begin
+      out_byte <= ~crc[7:0];
+      crc      <= {8'hFF, crc[31:8]};
+    end else begin
+      out_byte <= stage_byte;
+      if (stage_crc) crc <= crc32_byte(crc, stage_byte);
+      else           crc <= '1;
     end
   end
 

@@ -66,6 +66,18 @@ module link_unit
 
   localparam int BUF_LOG2 = 13;
 
+  // Reset copies, one per region and per side of each crossing, so no reset
+  // net leaves the link. Each is a cycle of its own clock behind the net it
+  // copies, which the reset plan allows because a reset lasts 1 us.
+  logic framing_rst, parser_rst, egress_rst, rxq_rst, txq_core_rst, txq_io_rst, tx_mac_rst;
+
+  reset_copy #(.COPIES(3)) u_core_rst (
+    .clk(core_clk), .rst_in(core_rst), .rst_out({framing_rst, parser_rst, egress_rst}));
+  reset_copy u_rxq_rst (.clk(core_clk), .rst_in(link_down), .rst_out(rxq_rst));
+  reset_copy u_txq_core_rst (.clk(core_clk), .rst_in(xrst_core), .rst_out(txq_core_rst));
+  reset_copy u_txq_io_rst (.clk(io_clk), .rst_in(xrst_io), .rst_out(txq_io_rst));
+  reset_copy u_tx_mac_rst (.clk(io_clk), .rst_in(io_rst || xrst_io), .rst_out(tx_mac_rst));
+
   // receive MAC and its crossing
   logic       mac_valid, mac_room;
   logic [9:0] mac_data;
@@ -94,8 +106,8 @@ module link_unit
     mac_room   <= !rx_rst && rx_level_q <= 5'd12;
   end
 
-  // The core side is reset by link_down, which clock_reset raises whenever
-  // it holds rx_rst, so both sides are in reset together.
+  // The core side is reset by a copy of link_down, which clock_reset raises
+  // whenever it holds rx_rst, so both sides are in reset together.
   async_fifo #(.WIDTH(10), .DEPTH_LOG2(4)) u_rx_fifo (
     .wr_clk   (rx_clk),
     .wr_rst   (rx_rst),
@@ -105,7 +117,7 @@ module link_unit
     /* verilator lint_on PINCONNECTEMPTY */
     .wr_data  (mac_data),
     .rd_clk   (core_clk),
-    .rd_rst   (link_down),
+    .rd_rst   (rxq_rst),
     .rd_valid (fifo_valid),
     .rd_ready (fifo_ready),
     .rd_data  (fifo_data),
@@ -125,7 +137,7 @@ module link_unit
   assign rx_shift = rx_pop || !rxq_valid;
 
   always_ff @(posedge core_clk) begin
-    if (link_down) begin
+    if (rxq_rst) begin
       rxq_valid   <= 1'b0;
       spare_valid <= 1'b0;
       fifo_ready  <= 1'b0;
@@ -154,7 +166,7 @@ module link_unit
 
   link_framing #(.BUF_LOG2(BUF_LOG2)) u_framing (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (framing_rst),
     .link_down     (link_down),
     .in_valid      (rxq_valid),
     .in_ready      (rxq_ready),
@@ -181,7 +193,7 @@ module link_unit
 
   link_parser #(.BUF_LOG2(BUF_LOG2)) u_parser (
     .clk         (core_clk),
-    .rst         (core_rst),
+    .rst         (parser_rst),
     .restart     (restart_enter),
     .commit      (commit[BUF_LOG2:0]),
     .offset      (parse_offset),
@@ -209,7 +221,7 @@ module link_unit
 
   link_egress #(.LINK(LINK)) u_egress (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (egress_rst),
     .epoch          (epoch),
     .in_restart     (in_restart),
     .restart_enter  (restart_enter),
@@ -243,12 +255,12 @@ module link_unit
   // frame descriptors to io_clk
   async_fifo #(.WIDTH($bits(tx_desc_t)), .DEPTH_LOG2(1)) u_tx_fifo (
     .wr_clk   (core_clk),
-    .wr_rst   (xrst_core),
+    .wr_rst   (txq_core_rst),
     .wr_valid (desc_valid),
     .wr_ready (desc_ready),
     .wr_data  (desc),
     .rd_clk   (io_clk),
-    .rd_rst   (xrst_io),
+    .rd_rst   (txq_io_rst),
     .rd_valid (txq_valid),
     .rd_ready (txq_ready),
     .rd_data  (txq_desc),
@@ -264,7 +276,7 @@ module link_unit
   logic [2:0] tx_issued, tx_started_gray, tx_started_core, tx_started_bin;
 
   cdc_sync #(.WIDTH(3)) u_started_sync (
-    .clk(core_clk), .rst(xrst_core), .d(tx_started_gray), .q(tx_started_core));
+    .clk(core_clk), .rst(txq_core_rst), .d(tx_started_gray), .q(tx_started_core));
 
   always_comb begin
     tx_started_bin[2] = tx_started_core[2];
@@ -273,9 +285,9 @@ module link_unit
   end
 
   always_ff @(posedge core_clk) begin
-    if (xrst_core)                     tx_issued <= '0;
+    if (txq_core_rst)                  tx_issued <= '0;
     else if (desc_valid && desc_ready) tx_issued <= tx_issued + 1'b1;
-    tx_waiting <= xrst_core || (tx_issued + 3'(desc_valid && desc_ready)) != tx_started_bin;
+    tx_waiting <= txq_core_rst || (tx_issued + 3'(desc_valid && desc_ready)) != tx_started_bin;
   end
 
   // receive state to io_clk: a new snapshot is offered as soon as the last
@@ -283,16 +295,14 @@ module link_unit
   logic     snap_req, snap_ack, snap_ack_core;
   tx_snap_t snap;
 
-  cdc_sync u_snap_ack_sync (.clk(core_clk), .rst(xrst_core), .d(snap_ack), .q(snap_ack_core));
+  cdc_sync u_snap_ack_sync (.clk(core_clk), .rst(txq_core_rst), .d(snap_ack), .q(snap_ack_core));
 
+  // The snapshot is read only after a request toggles, so it has no reset.
   always_ff @(posedge core_clk) begin
-    if (xrst_core) begin
-      snap_req <= 1'b0;
-      snap     <= '0;
-    end else if (snap_ack_core == snap_req) begin
-      snap     <= '{echo_valid: echo_valid, echo: echo, ack: commit, window: window};
-      snap_req <= !snap_req;
-    end
+    if (txq_core_rst)                  snap_req <= 1'b0;
+    else if (snap_ack_core == snap_req) snap_req <= !snap_req;
+    if (snap_ack_core == snap_req)
+      snap <= '{echo_valid: echo_valid, echo: echo, ack: commit, window: window};
   end
 
   // ring and transmitter
@@ -312,7 +322,7 @@ module link_unit
 
   link_tx_mac #(.LINK(LINK)) u_tx_mac (
     .clk        (io_clk),
-    .rst        (io_rst || xrst_io),
+    .rst        (tx_mac_rst),
     .desc_valid (txq_valid),
     .desc_ready (txq_ready),
     .desc       (txq_desc),

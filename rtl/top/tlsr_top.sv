@@ -267,46 +267,91 @@ module tlsr_top
   );
 
   // engine pool
+  // Each slot and its port registers in the shell share a reset register of
+  // their own, and so does the crossbar. The slot registers the reset once
+  // more inside its fence. Slots are reset with io_clk too, because their
+  // SRAM reads in flight are lost when the SRAM crossing resets.
+  logic [ENGINES-1:0] slot_rst;
+  logic xbar_rst;
+
+  reset_copy #(.COPIES(ENGINES + 1)) u_pool_rst (
+    .clk     (core_clk),
+    .rst_in  (xrst_core),
+    .rst_out ({xbar_rst, slot_rst})
+  );
+
   logic [ENGINES-1:0] eg_valid, eg_ready;
   ering_wr_t [ENGINES-1:0] eg;
 
-  // One reset register per slot, placed near its slot, instead of one net
-  // across all five; a slot leaves reset a cycle after the shell.
-  logic [ENGINES-1:0] slot_rst;
-  ctrl_dup #(.WIDTH(ENGINES)) u_slot_rst (
-    .clk (core_clk),
-    .d   ({ENGINES{xrst_core}}),
-    .q   (slot_rst)
-  );
+  logic [ENGINES-1:0] slot_job_valid, slot_job_credit, slot_rd_valid, slot_rd_credit;
+  logic [ENGINES-1:0] slot_rsp_valid, slot_eg_valid, slot_eg_credit, slot_res_valid;
+  logic [ENGINES-1:0][DW_ADDR_W-1:0] slot_rd_addr;
+  logic [ENGINES-1:0][63:0] slot_rsp_data;
+  job_t [ENGINES-1:0] slot_job;
+  ering_wr_t [ENGINES-1:0] slot_eg;
+  result_t [ENGINES-1:0] slot_res;
+
+  // The port registers are shell cells, so they sit outside the g_slot
+  // names, which the floorplan and the shell comparison take for engines.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_edge
+    slot_boundary u_edge (
+      .clk             (core_clk),
+      .rst             (slot_rst[e]),
+      .job_valid       (job_valid[e]),
+      .job_ready       (job_ready[e]),
+      .job             (job[e]),
+      .rd_valid        (rd_valid[e]),
+      .rd_ready        (rd_ready[e]),
+      .rd_addr         (rd_addr[e]),
+      .rd_rsp_valid    (rd_rsp_valid[e]),
+      .rd_rsp_data     (rd_rsp_data[e]),
+      .eg_valid        (eg_valid[e]),
+      .eg_ready        (eg_ready[e]),
+      .eg              (eg[e]),
+      .res_valid       (res_valid[e]),
+      .res             (res[e]),
+      .slot_job_valid  (slot_job_valid[e]),
+      .slot_job_credit (slot_job_credit[e]),
+      .slot_job        (slot_job[e]),
+      .slot_rd_valid   (slot_rd_valid[e]),
+      .slot_rd_credit  (slot_rd_credit[e]),
+      .slot_rd_addr    (slot_rd_addr[e]),
+      .slot_rsp_valid  (slot_rsp_valid[e]),
+      .slot_rsp_data   (slot_rsp_data[e]),
+      .slot_eg_valid   (slot_eg_valid[e]),
+      .slot_eg_credit  (slot_eg_credit[e]),
+      .slot_eg         (slot_eg[e]),
+      .slot_res_valid  (slot_res_valid[e]),
+      .slot_res        (slot_res[e])
+    );
+  end
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_slot
     localparam engine_class_e CLASS = (SKU == 1 && e >= 3) ? CLASS_CHACHA : CLASS_AES_GCM;
 
-    // Slots are reset with io_clk too, because their SRAM reads in flight
-    // are lost when the SRAM crossing resets.
     engine_slot #(.CLASS(CLASS)) u_slot (
       .clk          (core_clk),
       .rst          (slot_rst[e]),
-      .job_valid    (job_valid[e]),
-      .job_ready    (job_ready[e]),
-      .job          (job[e]),
-      .rd_valid     (rd_valid[e]),
-      .rd_ready     (rd_ready[e]),
-      .rd_addr      (rd_addr[e]),
-      .rd_rsp_valid (rd_rsp_valid[e]),
-      .rd_rsp_data  (rd_rsp_data[e]),
-      .eg_valid     (eg_valid[e]),
-      .eg_ready     (eg_ready[e]),
-      .eg           (eg[e]),
-      .res_valid    (res_valid[e]),
-      .res          (res[e]),
+      .job_valid    (slot_job_valid[e]),
+      .job_credit   (slot_job_credit[e]),
+      .job          (slot_job[e]),
+      .rd_valid     (slot_rd_valid[e]),
+      .rd_credit    (slot_rd_credit[e]),
+      .rd_addr      (slot_rd_addr[e]),
+      .rd_rsp_valid (slot_rsp_valid[e]),
+      .rd_rsp_data  (slot_rsp_data[e]),
+      .eg_valid     (slot_eg_valid[e]),
+      .eg_credit    (slot_eg_credit[e]),
+      .eg           (slot_eg[e]),
+      .res_valid    (slot_res_valid[e]),
+      .res          (slot_res[e]),
       .slot_class   (slot_class[e])
     );
   end
 
   egress_xbar u_egress_xbar (
     .clk        (core_clk),
-    .rst        (xrst_core),
+    .rst        (xbar_rst),
     .eg_valid   (eg_valid),
     .eg_ready   (eg_ready),
     .eg         (eg),

@@ -1,4 +1,4 @@
-// Engine slots and egress crossbar under test, wired as in tlsr_top
+// Engine slots with their port registers and the egress crossbar, wired as in tlsr_top
 module slot_tb_top
   import tlsr_pkg::*;
 #(
@@ -42,7 +42,7 @@ module slot_tb_top
   output logic [ENGINES-1:0][LEN_W-1:0]    res_length,
   output logic [ENGINES-1:0][127:0]        res_hkey,
 
-  // slot to crossbar handshakes, observed only
+  // port queue to crossbar handshakes, observed only
   output logic [ENGINES-1:0]               eg_valid,
   output logic [ENGINES-1:0]               eg_ready,
 
@@ -99,22 +99,61 @@ module slot_tb_top
   for (genvar e = 0; e < ENGINES; e++) begin : g_slot
     localparam engine_class_e CLASS = (SKU == 1 && e >= 3) ? CLASS_CHACHA : CLASS_AES_GCM;
 
+    logic                 slot_job_valid, slot_job_credit, slot_rd_valid, slot_rd_credit;
+    logic                 slot_rsp_valid, slot_eg_valid, slot_eg_credit, slot_res_valid;
+    logic [DW_ADDR_W-1:0] slot_rd_addr;
+    logic [63:0]          slot_rsp_data;
+    job_t                 slot_job;
+    ering_wr_t            slot_eg;
+    result_t              slot_res;
+
+    slot_boundary u_edge (
+      .clk             (clk),
+      .rst             (rst),
+      .job_valid       (job_valid[e]),
+      .job_ready       (job_ready[e]),
+      .job             (job[e]),
+      .rd_valid        (rd_valid[e]),
+      .rd_ready        (rd_ready[e]),
+      .rd_addr         (rd_addr[e]),
+      .rd_rsp_valid    (rd_rsp_valid[e]),
+      .rd_rsp_data     (rd_rsp_data[e]),
+      .eg_valid        (eg_valid[e]),
+      .eg_ready        (eg_ready[e]),
+      .eg              (eg[e]),
+      .res_valid       (res_valid[e]),
+      .res             (res[e]),
+      .slot_job_valid  (slot_job_valid),
+      .slot_job_credit (slot_job_credit),
+      .slot_job        (slot_job),
+      .slot_rd_valid   (slot_rd_valid),
+      .slot_rd_credit  (slot_rd_credit),
+      .slot_rd_addr    (slot_rd_addr),
+      .slot_rsp_valid  (slot_rsp_valid),
+      .slot_rsp_data   (slot_rsp_data),
+      .slot_eg_valid   (slot_eg_valid),
+      .slot_eg_credit  (slot_eg_credit),
+      .slot_eg         (slot_eg),
+      .slot_res_valid  (slot_res_valid),
+      .slot_res        (slot_res)
+    );
+
     engine_slot #(.CLASS(CLASS)) u_slot (
       .clk          (clk),
       .rst          (rst),
-      .job_valid    (job_valid[e]),
-      .job_ready    (job_ready[e]),
-      .job          (job[e]),
-      .rd_valid     (rd_valid[e]),
-      .rd_ready     (rd_ready[e]),
-      .rd_addr      (rd_addr[e]),
-      .rd_rsp_valid (rd_rsp_valid[e]),
-      .rd_rsp_data  (rd_rsp_data[e]),
-      .eg_valid     (eg_valid[e]),
-      .eg_ready     (eg_ready[e]),
-      .eg           (eg[e]),
-      .res_valid    (res_valid[e]),
-      .res          (res[e]),
+      .job_valid    (slot_job_valid),
+      .job_credit   (slot_job_credit),
+      .job          (slot_job),
+      .rd_valid     (slot_rd_valid),
+      .rd_credit    (slot_rd_credit),
+      .rd_addr      (slot_rd_addr),
+      .rd_rsp_valid (slot_rsp_valid),
+      .rd_rsp_data  (slot_rsp_data),
+      .eg_valid     (slot_eg_valid),
+      .eg_credit    (slot_eg_credit),
+      .eg           (slot_eg),
+      .res_valid    (slot_res_valid),
+      .res          (slot_res),
       .slot_class   ()
     );
   end

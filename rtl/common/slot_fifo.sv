@@ -1,4 +1,4 @@
-// Synchronous FIFO in distributed RAM for the engine slot, head shown ahead
+// Synchronous FIFO in distributed RAM for the engine slot and its port queues, head shown ahead
 module slot_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_LOG2 = 4

@@ -1,0 +1,172 @@
+// Shell side of one engine slot's ports. Every signal to or from the slot
+// is a register here, as it is inside the slot, so the only path across the
+// slot's fence is a wire between two flip-flops. The flow context sees a
+// job handshake whose ready is the slot's one job credit. Read requests
+// and ring writes wait in queues here, and each entry the SRAM port or the
+// crossbar takes returns a credit to the slot.
+module slot_boundary
+  import tlsr_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // shell side
+  input  logic                 job_valid,
+  output logic                 job_ready,
+  input  job_t                 job,
+
+  output logic                 rd_valid,
+  input  logic                 rd_ready,
+  output logic [DW_ADDR_W-1:0] rd_addr,
+  input  logic                 rd_rsp_valid,
+  input  logic [63:0]          rd_rsp_data,
+
+  output logic                 eg_valid,
+  input  logic                 eg_ready,
+  output ering_wr_t            eg,
+
+  output logic                 res_valid,
+  output result_t              res,
+
+  // slot side
+  output logic                 slot_job_valid,
+  input  logic                 slot_job_credit,
+  output job_t                 slot_job,
+
+  input  logic                 slot_rd_valid,
+  output logic                 slot_rd_credit,
+  input  logic [DW_ADDR_W-1:0] slot_rd_addr,
+  output logic                 slot_rsp_valid,
+  output logic [63:0]          slot_rsp_data,
+
+  input  logic                 slot_eg_valid,
+  output logic                 slot_eg_credit,
+  input  ering_wr_t            slot_eg,
+
+  input  logic                 slot_res_valid,
+  input  result_t              slot_res
+);
+
+  // The slot registers rst once more, so what it sends in the first two
+  // cycles of a reset still comes from before it. Those cycles are dropped.
+  logic rst_last, quiet;
+
+  always_ff @(posedge clk) rst_last <= rst;
+  assign quiet = rst || rst_last;
+
+  // jobs, one credit at a time
+  logic credit_seen, credit_held;
+
+  assign job_ready = (credit_seen || credit_held) && !rst;
+
+  always_ff @(posedge clk) begin
+    if (quiet) credit_seen <= 1'b0;
+    else       credit_seen <= slot_job_credit;
+
+    if (rst) begin
+      credit_held    <= 1'b0;
+      slot_job_valid <= 1'b0;
+    end else begin
+      credit_held    <= job_ready && !job_valid;
+      slot_job_valid <= job_valid && job_ready;
+    end
+
+    // the sender holds the job until it is taken, so no enable is needed
+    slot_job <= job;
+  end
+
+  // read requests and responses
+  logic                 req_valid;
+  logic [DW_ADDR_W-1:0] req_addr;
+
+  always_ff @(posedge clk) begin
+    if (quiet) req_valid <= 1'b0;
+    else       req_valid <= slot_rd_valid;
+    req_addr <= slot_rd_addr;
+
+    if (rst) begin
+      slot_rd_credit <= 1'b0;
+      slot_rsp_valid <= 1'b0;
+    end else begin
+      slot_rd_credit <= rd_valid && rd_ready;
+      slot_rsp_valid <= rd_rsp_valid;
+    end
+    slot_rsp_data <= rd_rsp_data;
+  end
+
+  port_queue #(.WIDTH(DW_ADDR_W)) u_rd_q (
+    .clk, .rst,
+    .push      (req_valid),
+    .push_data (req_addr),
+    .pop       (rd_valid && rd_ready),
+    .valid     (rd_valid),
+    .data      (rd_addr)
+  );
+
+  // ring writes
+  logic      write_valid;
+  ering_wr_t write;
+
+  always_ff @(posedge clk) begin
+    if (quiet) write_valid <= 1'b0;
+    else       write_valid <= slot_eg_valid;
+    write <= slot_eg;
+
+    if (rst) slot_eg_credit <= 1'b0;
+    else     slot_eg_credit <= eg_valid && eg_ready;
+  end
+
+  port_queue #(.WIDTH($bits(ering_wr_t))) u_eg_q (
+    .clk, .rst,
+    .push      (write_valid),
+    .push_data (write),
+    .pop       (eg_valid && eg_ready),
+    .valid     (eg_valid),
+    .data      (eg)
+  );
+
+  // results
+  always_ff @(posedge clk) begin
+    if (quiet) res_valid <= 1'b0;
+    else       res_valid <= slot_res_valid;
+    res <= slot_res;
+  end
+
+endmodule
+
+// Port queue with its head in flip-flops, so the SRAM arbiter and the
+// crossbar decide on registers and not on a distributed RAM read
+module port_queue #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             valid,
+  output logic [WIDTH-1:0] data
+);
+
+  logic             stored, load;
+  logic [WIDTH-1:0] stored_data;
+
+  assign load = stored && (!valid || pop);
+
+  slot_fifo #(.WIDTH(WIDTH)) u_fifo (
+    .clk, .rst,
+    .push,
+    .push_data,
+    .pop       (load),
+    .valid     (stored),
+    .data      (stored_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)       valid <= 1'b0;
+    else if (load) valid <= 1'b1;
+    else if (pop)  valid <= 1'b0;
+    if (load) data <= stored_data;
+  end
+
+endmodule

@@ -1,0 +1,159 @@
+# Reset registers per region
+
+The last two whole-device runs of SKU A (`runs/pnr_first.md`) ended on
+reset nets of wide fanout. On commit 51ad1c7 the worst `core_clk` path ran
+from the `xrst_core` synchronizer into a register of slot 2 (6.33 ns of
+8.27 ns routing). Commit 15bfcc8 gave each slot a reset register, and the
+worst paths moved to the core reset into link 2's parser and to link 0's
+descriptor FIFO read reset into the transmitter's ring address enables:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core_rst_TRELLIS_FF_Q.Q
+Info:      setup  0.29  10.00 Source g_link[2].u_link.u_parser.state_TRELLIS_FF_Q_5.LSR
+Info:   clk-to-q  0.40  0.40 Source g_link[0].u_link.u_tx_fifo.rd_rst_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.24 Source g_link[0].u_link.u_tx_mac.ring_addr_TRELLIS_FF_Q_4.CE
+```
+
+Each domain reset was one synchronizer flip-flop whose net crossed the
+device, and a synchronous reset around data registers also put the reset
+into their enables.
+
+## Fix
+
+The link units, the engine slots and the egress crossbar now take
+registered copies of the domain resets, one for each region and each side
+of a crossing (`reset_copy`, built from placed
+`TRELLIS_FF` cells so that Yosys does not merge them, and set at
+configuration like the synchronizers). The specification's "Resets" lists
+them: three per link on `core_rst`, one per link for each side of the
+descriptor FIFO and the snapshot handshake, one per link for the receive
+FIFO's read side, one for the transmitter, six in `tlsr_top` for the five
+slots with their port registers and the egress crossbar, and three inside
+each slot. A copy is one cycle of its own clock behind its source, and
+every crossing still has both sides in reset together because a reset
+lasts 1 µs. The SRAM unit and the flow context keep the domain resets.
+
+The transmitter's frame fields, ring address, byte stages and CRC, the
+parser's byte queue outputs and the core side's receive-state snapshot no
+longer have a reset. They sit behind valid flags, and the reset had put
+itself into their enables.
+
+Loads of each reset net in the synthesized shell of the final sources
+(engines as black boxes), and of the slot's reset inside the AES-GCM
+engine netlist:
+
+| Net | 590db67 | This change |
+|---|---|---|
+| `core_rst` | 3,354 | 2,362 (flow context, SRAM unit, monitors, link copies) |
+| `xrst_core` | 389 | 85 |
+| `xrst_io` | 79 | 61 |
+| largest copy in a link (`egress_rst`) | none | 155 |
+| slot port registers and their slot (`slot_rst[n]`) | 1 in the shell, 235 in the slot | 33 in the shell, 3 in the slot |
+| largest copy in a slot (`rst_core`) | none | 103 |
+
+## Out of context
+
+The link unit, with `make ooc-link`'s LPF and `scripts/ooc.sh`, two seeds
+placed side by side (MHz). The final sources, with the copies set at
+configuration, gave the same figures again on both seeds, seed 1 through
+`make ooc-link` itself, which wrote its pass stamp.
+
+| Netlist | Seed | core_clk (208) | io_clk (167) | rx_clk (167) |
+|---|---|---|---|---|
+| run 55 of the link record | 1 | 219.73 | 207.73 | 216.45 |
+| run 55 of the link record | 2 | 224.01 | 193.16 | 221.19 |
+| this change | 1 | 220.12 | 208.12 | 236.52 |
+| this change | 2 | 216.83 | 202.76 | 223.86 |
+
+No worst path is a reset net. On `core_clk` they are the framing's finish
+state into the clear of its window register (seed 1) and the receive
+FIFO's read pointer into the skid buffer's enable (seed 2), on `io_clk`
+the ring's block RAM into the transmitter's byte stage, and on `rx_clk`
+the receive MAC's byte count into its output register. The engine slot is in `runs/slot_boundary.md`; none of its runs
+ends on a reset net either.
+
+## Whole device, SKU A without regions
+
+`make pack SKU=A FENCES=0` (static placer, router1, `--timing-allow-fail`,
+as in `runs/pnr_first.md`). The first run took the working tree with the
+slot ports registered and the reset copies in place, before the copies
+were set at configuration and before the port queues got their head
+register. The final sources (`BUILD=build/final`) then ran on seeds 1
+and 2, partly at the same time. Each run placed, routed and packed in 54
+to 72 minutes.
+
+| | 51ad1c7 | 15bfcc8 | first run, seed 1 | final, seed 1 | final, seed 2 |
+|---|---|---|---|---|---|
+| core_clk (156.25 MHz) | 120.92, FAIL | 99.96, FAIL | 133.42, FAIL | 127.42, FAIL | 96.67, FAIL |
+| io_clk (125 MHz) | 154.44 | 121.30, FAIL | 142.90 | 131.79 | 128.85 |
+| RGMII_RXC[0..2] (125.0125 MHz) | 207.25, 193.61, 198.89 | 182.92 to 209.51 | 180.90, 206.23, 202.14 | 158.58, 196.58, 218.58 | 192.86, 196.27, 214.41 |
+| QSPI_SCLK (50 MHz) | 177.18 | 169.49 | 187.93 | 173.97 | 167.00 |
+| core_clk estimate after placement | 79.18 | 64.57 | 91.03 | 82.22 | 61.29 |
+| TRELLIS_COMB, TRELLIS_FF | 57,344, 51,980 | | 58,826, 58,024 | 58,826, 58,544 | the same |
+| crossings | 381 arcs, longest direct 1.269 ns | | 381 arcs, none outside its bound | 383 arcs, none outside its bound, 30 waived QSPI arcs through logic | the same |
+
+No reset net is on a worst path of any of the three runs. In the first run the worst
+`core_clk` path was one that the change itself brought in: the crossbar
+decided on the head of a port queue read straight from distributed RAM
+(5.84 ns of 7.49 ns routing). The port queues now show their head from a
+register. In both final runs the worst `core_clk` path is a parser's
+fetch enable, from `left_one` to the byte offset, whose registers were
+placed far apart (link 2 on seed 1, 70 columns and 7.09 ns of routing;
+link 1 on seed 2, 9.59 ns of routing). The worst `io_clk` path lies in the SRAM controller on the first
+run and the final seed 1, and on seed 2 runs from link 1's ring into its
+transmitter's byte stage (6.29 ns of routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_edge[2].u_edge.u_eg_q.pop_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.Q
+Info:    routing  1.76  3.48 Net g_edge[2].u_edge.u_eg_q.store.0.21_DO[1] (59,36) -> (75,32)
+Info:      setup  0.00  7.49 Source u_egress_xbar.g_link[1].grant_TRELLIS_FF_Q_3.DI
+
+Info:   clk-to-q  0.40  0.40 Source g_link[2].u_link.u_parser.left_one_TRELLIS_FF_Q.Q
+Info:    routing  3.14  3.54 Net g_link[2].u_link.u_parser.left_one (124,8) -> (54,8)
+Info:    routing  3.21  7.85 Net g_link[2].u_link.u_parser.fetch (54,12) -> (123,8)
+Info:      setup  0.00  7.85 Source g_link[2].u_link.u_parser.offset_next_TRELLIS_FF_Q.CE
+Info: 0.75 ns logic, 7.09 ns routing
+
+Info:   clk-to-q  0.40  0.40 Source u_sram.u_ctrl.cmd_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.29  7.00 Source u_sram.u_ctrl.pins1_now_TRELLIS_FF_Q_15.LSR
+```
+
+Among the other clock pairs in `report.json` the only reset paths are
+the asynchronous assertions into the receive-domain and oscillator-domain
+reset synchronizers (at most 5.13 ns in the first run), which carry no
+timing requirement of their own.
+
+`io_clk` now meets 125 MHz in all three runs. `core_clk` reached 133.42
+and 127.42 MHz on seed 1, above both runs before, but 96.67 MHz on seed 2
+of the same netlist, so the seeds of an unfenced placement spread more
+than the change can show (as `runs/pnr_first.md` found), and `core_clk`
+misses 156.25 MHz by 15 to 38 %. What is left on the worst paths is wire
+length in unfenced placement, not reset fanout.
+
+## Tests
+
+| Check | Result |
+|---|---|
+| `make lint` | both SKUs clean |
+| `make tb-top BUILD=build TB_JOBS=2` | 56 of 56 suites pass, `reset_core`, `reset_io` and `reset_rx0` to `reset_rx2` on both SKUs among them |
+| `make tb-fourstate` (Icarus) | PASS on SKU A and SKU B, no unknown control output after reset |
+| `make slot-test` | 42 of 42 |
+
+The first `tb-top` run failed every suite at 3.2 ns: in two-state
+simulation a reset copy started at 0, so the parser saw no reset in the
+first cycle and its one-hot state tripped the `unique case` check. The
+copies now come out of configuration asserted, in simulation by an
+initial value and in the netlist by `REGSET "SET"`.
+
+## Not run
+
+- The SRAM unit's and the flow context's own reset trees, which belong to
+  those units.
+- The parser's event, write and message fields, which still load inside
+  its reset branch.
+- The netlist smoke test (`make tb-gate`) on the new netlists, SKU B on the
+  whole device, the locked flow with fences, and `core_clk` seeds beyond
+  the two above.
+- The parser's fetch enable, now the worst `core_clk` path of both final
+  runs, was left as it is. Its logic is two LUT levels, and the time goes
+  into wires between registers that the placer put far apart.
