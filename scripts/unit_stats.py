@@ -21,8 +21,9 @@ UNITS = [
     ("link unit", r"g_link\[\d\]$", (2800, 6, 0)),
     ("SRAM unit (two controllers)", r"u_sram$", (4400, 12, 0)),
     ("engine slot", r"g_slot\[\d\]$", None),
+    ("slot boundary", r"g_edge\[\d\]$", None),
     ("egress crossbar", r"u_egress_xbar$", None),
-    ("clocks and resets", r"u_clock_reset$|u_slot_rst$", None),
+    ("clocks and resets", r"u_clock_reset$|u_slot_rst$|u_pool_rst$", None),
     ("top level", r"\(top\)$", None),
 ]
 
