@@ -26,12 +26,12 @@ runs are ``make model`` and ``make model-mutants``, described in
      - serious
      - SKU B sealing 1-byte records with ChaCha20-Poly1305 on three links. A record has three Poly1305 blocks in series, so one accumulator with a 13-cycle loop gives 39 cycles a record against the 23.3 available (60% of line rate). GHASH on AES has the same gap.
      - Eight record slots per ChaCha engine. Poly1305 takes a block every 7.8 cycles and GHASH every 11.7 from whichever resident record is ready.
-     - ``rate_chacha_1`` and ``rate_aes256_1`` on SKU B, full length, not run yet.
+     - ``rate_chacha_1`` and ``rate_aes256_1`` on SKU B, full length (``runs/rate_1byte.md``). The engines keep up: on commit 185a930's RTL every link carries 97.6 to 99.9 % of the stream. Both runs still fail the flush bound (late bytes and waits of 352 and 390 µs), for the cause of DR-33.
    * - DR-2
      - moderate
      - The flush sum assumed a 5 µs seal. A 4,095-byte partial seals in 23.1 µs and 8 KiB drains in 67.9 µs, so the bound is 91 µs. With light flows the transmitter idled while the pacing loop refilled.
      - Work-conserving cut below ``CUT_LOW`` unsent bytes. Bound stated as 91 µs and the loop as 45.3 µs plus the processor's reaction, which must stay under 22 µs.
-     - ``rate_light`` with a 20 µs reaction, reporting worst wait and link use. Not run yet.
+     - ``rate_light`` with a 20 µs reaction: 99.1 to 100.5 % of the stream on every link, no late byte, worst wait 87.0 µs on SKU A and 79.3 µs on SKU B (``runs/rate_1byte.md`` run 5).
    * - DR-3
      - serious
      - Records on both sides of a key switch are lost with the link. RESUME then seals the resent bytes under the new key with the old sequence number, the resent KEY_SWITCH finds no pending key, and the window position still counts the lost bytes.
@@ -71,7 +71,7 @@ runs are ``make model`` and ``make model-mutants``, described in
      - moderate
      - A 16 KiB egress ring holds three 4,096-byte records (4,122 bytes of stream each), not four.
      - Wording corrected. Three records cover the acknowledgement loop.
-     - The DR-1 runs report the lowest ``eg_free`` of each link.
+     - Every rate run reports the lowest ``eg_free`` of each link (``doc/testbench.rst``, ``runs/rate_1byte.md``); the 64-byte runs come within 0 to 16 bytes of a full ring and lose no byte.
    * - DR-11
      - moderate
      - Two 4,095-byte partials sharing one engine each seal at half rate (46 µs), which breaks the flush bound.
@@ -95,8 +95,8 @@ runs are ``make model`` and ``make model-mutants``, described in
    * - DR-15
      - moderate
      - Four flows with 16,384 bytes staged each get their windows opened at once, which puts 547 µs of link time ahead of a 1-byte span of an open flow.
-     - Bytes released by a window update beyond ``E_MAX`` rank behind every other due byte.
-     - No test yet. A ``rate_light`` variant that opens four staged windows at once will cover it.
+     - Bytes released by a window update beyond ``E_MAX`` rank behind every other due byte. A WINDOW that releases more staged bytes than the link's slack sets the flow's ``defer`` bit, which keeps its full records out of the due order while they are still served round robin.
+     - Suite ``dr15`` (four 16,384-byte windows opened at once, then a 1-byte span): the byte is sealed 1.1 µs (SKU A) and 22.8 µs (SKU B) after its frame, against 443.7 µs before the deferral. The excess shows in LATE_BYTES and FLOW_LATE, which count from arrival (65,536 bytes against 57,344 released beyond ``E_MAX``).
    * - DR-16
      - serious
      - With one pending entry and a one-bit generation, a second install overwrites a pending key that is still needed, so the flow waits forever or seals under the wrong key.
@@ -106,7 +106,7 @@ runs are ``make model`` and ``make model-mutants``, described in
      - moderate
      - Record boundaries had no storage and no credit. Alternating 1-byte spans of two content types can leave 16,383 boundaries in one ring.
      - At most 8 boundaries outstanding per flow, each charged 2,048 bytes of the ring room the processor keeps.
-     - ``rate_*_1`` runs, where every span is a new content type.
+     - ``rate_*_1`` runs, where every span is a new content type, and suite ``switch_late``. The rate runs lose no boundary and never exceed eight outstanding, but miss the flush bound for the cause of DR-32 and DR-33.
    * - DR-18
      - serious
      - The processor loses its receive clock and restarts, and the engine follows. Before the processor hears the engine again, the engine's receive clock stops, so the engine restarts with a new epoch and no accepted peer epoch. The processor, still in restart, accepts that epoch without entering restart again and leaves on the echo of its own epoch. The engine now waits for a new processor epoch that never comes.
@@ -130,8 +130,8 @@ runs are ``make model`` and ``make model-mutants``, described in
    * - DR-22
      - serious
      - Results have no ready. Two engines finish in the same cycle, or one finishes while the flow-state pipeline is stalled, and a one-deep result register loses one.
-     - The flow context keeps a result queue with one entry per engine slot.
-     - Model ``pipeline`` and its mutant with a one-entry queue, case ``model_result_queue``. Suite ``result_queue`` (two results in one cycle).
+     - The flow context keeps a result queue per engine slot, of 16 entries since commit 4762326 (see DR-35).
+     - Model ``pipeline`` and its mutant with a one-entry queue, case ``model_result_queue``. Suite ``result_queue`` (two results in one cycle) and ``result_full`` (results into queues during forced pipeline stalls), both passing on both SKUs.
    * - DR-23
      - serious
      - The link is lost while a dispatch for one of its flows waits in the pipeline behind the releases. The dispatch reads a row that is still running, takes the link's new epoch, and its chunk lands in the restarted ring.
@@ -160,8 +160,8 @@ runs are ``make model`` and ``make model-mutants``, described in
    * - DR-28
      - moderate
      - The engine slot's ports are not registered on both sides. 1,186 flip-flop endpoints of SKU A are reached through logic that crosses the slot boundary, the deepest through eight levels from ``u_key.job_q`` into each slot's ``fetch_in``, and ``job_ready`` is combinational. An engine's own run does not time these paths, and its locked cells cannot move to help. The slot reset is one shell flip-flop with 1,559 loads in SKU A.
-     - Each slot has its own reset register (``ctrl_dup``, which synthesis does not merge). Registering the slot's ports on both sides with a skid buffer on each handshake is not built.
-     - None yet. The whole-device runs report these paths with the rest of core_clk.
+     - Every ``engine_slot`` port is a flip-flop on both sides, inside the slot and in ``slot_boundary`` in the shell. Transfers across the fence run on credits (one job, twelve read requests, twelve ring writes) with 16-entry queues and a registered head in the shell, and a result waits until its chunk's write credits are back. Each slot and its port registers have reset registers of their own.
+     - ``make slot-boundary`` finds 0 of 100 slot ports unregistered on commit d92849f, against 64 of 100 on 590db67, where it fails. ``make slot-test`` 42 of 42, ``tb-top`` as listed in the README. The slot with its AES-GCM core reaches 218.34 and 216.87 MHz on two seeds out of context; misses on other seeds end inside the AES-GCM core (``runs/slot_boundary.md``).
    * - DR-29
      - moderate
      - ``make fullsize`` starts four seeds at once, and each runs the same engine placements in the same folders.
@@ -177,3 +177,38 @@ runs are ``make model`` and ``make model-mutants``, described in
      - The floorplan gave 40 MULT18 per ChaCha20-Poly1305 engine as the reason for its slot shapes; the engine uses 16.
      - The specification's "Floorplan" gives both figures.
      - Synthesis statistics of the engine netlist.
+   * - DR-32
+     - serious
+     - The backlog that paces ingress counted the record overhead once per flow. With every 1-byte span a new content type, a flow holds up to nine records of 27 to 28 bytes of stream each, so the counted backlog stayed near 12.6 KB while the stream it stood for was 22.4 KB, and the flush bound could not hold.
+     - A flow's share of the backlog counts 26 bytes of stream for every record that its boundaries and ``record_max`` will cut, in three more summary stages of the flow context.
+     - A probe in ``rate_aes256_1`` on SKU B compared the count with the stream (``runs/rate_1byte.md`` run 2). The 1-byte rate runs still miss the bound after the change (run 5), for the cause of DR-33.
+   * - DR-33
+     - serious
+     - The link advertises its ingress window 8,190 bytes past its parse offset, and ``withhold`` only stops that edge from moving. With 1-byte spans of 7 bytes that is 1,170 spans, 31.6 KB of stream once sealed, and the parser takes about 40 cycles a span, so up to 7.4 KB of received stream waits unparsed per link for some 270 µs.
+     - Not built on the committed RTL. The window must follow the stream the received bytes will become, with a floor for the pacing loop; a fixed 2,048-byte window fixes the AES-GCM 1-byte runs but cuts full-size records to 82 to 85 % of the stream (``runs/rate_1byte.md`` runs 7 and 8).
+     - ``rate_aes128_1``, ``rate_aes256_1`` and ``rate_chacha_1``, which fail (``runs/rate_1byte.md``).
+   * - DR-34
+     - serious
+     - RESUME of a running flow restarts its ring offsets while records of the flow may still be in engines, so their results release bytes of the new ring.
+     - RESUME is taken only when the flow has drained. Otherwise the flow halts (LINK_HALTS, FLOW_STATUS), and the records already cut return under the old numbers. An install to a halted flow stays busy while its records are in engines (interface, "Flow binding and resume").
+     - Suite ``resume_running``, passing on both SKUs. Model ``pipeline`` with the rule: 7.1 M states, no error; each new rule flipped alone is caught (``runs/rate_1byte.md``, ``model/README.rst``).
+   * - DR-35
+     - serious
+     - A ChaCha20-Poly1305 slot can hold ten jobs (eight records in the core, one waiting, one whose chunk is being closed), and its result queue had eight entries. A pipeline stall of 600 cycles or more lost results of engines 3 and 4, and the overflow assertion fired only on the first result over.
+     - Result queues of 16 entries, and an assertion on every result that meets a full or overrun queue.
+     - Suite ``result_full`` (testbench-forced stalls of 3,000 cycles): lost results on SKU B with eight entries, passes on both SKUs with 16; with a testbench queue of two it fails as intended.
+   * - DR-36
+     - serious
+     - The scheduler knew only that some engine was free, not of which class, and a link had one dispatch in flight. On SKU B a ChaCha20-Poly1305 record waited behind a run of AES-GCM records of its link while both ChaCha20-Poly1305 engines were idle, and during many key switches a job was chosen for a slot that had just filled.
+     - Not settled on the committed RTL, where a link's busy pick is parked and a turn ends while the other class has a free engine. The class-lane scheduler (one dispatch in flight per link and class, claims that last a cycle past the take) is described in ``runs/work_conservation.md``.
+     - The work-conservation check in every suite (an engine class able to take a job idle for over 128 cycles beside an eligible record of its class), seen to fail with ``+break_dispatch_us``; the suites that still fail it are in ``tests/known_failures.txt``.
+   * - DR-37
+     - moderate
+     - The worst core_clk paths of SKU A on 51ad1c7 and 15bfcc8 were reset nets of wide fanout: one synchronizer flip-flop per domain drove up to 3,354 loads, and synchronous resets around data registers reached their enables.
+     - Registered reset copies per region and per crossing side (``reset_copy``, never merged, asserted at configuration) in the link units, slots and crossbar. Data registers behind valid flags have no reset. The flow context and the SRAM unit still take the domain resets.
+     - ``runs/resets.md``: the link unit out of context at 220.12 and 216.83 MHz on core_clk with no reset on a worst path; SKU A without regions on commit c7e74e0 and d92849f with no reset net leading its report (``runs/pnr_first.md``); ``tb-top`` reset suites and ``tb-fourstate`` pass on both SKUs.
+   * - DR-38
+     - moderate
+     - External interfaces against the routed I/O delays: the QSPI data and enable registers sat in the fabric, 3.8 to 4.4 ns of routing from pins 96 columns apart, and missed the 50 MHz falling-edge budget by 1.467 and 2.444 ns. RGMII receive hold misses by 1.221 ns on every link with the assumed 3.0 ns clock insertion, because the data reach the IDDRX1F without a delay element.
+     - The QSPI data registers are packed into the pins' IOLOGIC, and the enable turns on a clock ahead of the first nibble. RGMII receive: not built (a DELAYG on each data input, as for a centered interface, is the candidate).
+     - ``make io-check`` on a routed run (``runs/io_timing.md``): on SKU A of commit c7e74e0 the QSPI data and enable pass with 1.616 and 17.187 ns of margin, and RGMII receive hold still fails.
