@@ -861,22 +861,51 @@ section), and a slot 3 or 4 fence holds 50 to 54.
      - AES-GCM engines in both SKUs, with the EBR of row 70
    * - slot 3, 4
      - 0–62, 63–125
-     - 28–58
+     - 30–58
      - ChaCha20-Poly1305 in SKU B, AES-GCM in SKU A; DSP rows 34 and 58 and EBR row 46
    * - shell
      - 0–125
-     - 0–27 and 59–95
+     - 0–29 and 59–95
      - link units, SRAM ports, egress crossbar, flow context, scheduler, register file
 
 This departs from the plan's slots 3 and 4 (five DSP groups, 45 columns,
 over rows 34 to 58) and from its three shell regions. Synthesis of the
 first complete design (see ``runs/``) gave a ChaCha20-Poly1305 slot of
 about 10,700 flip-flops, while a 45-column slot over 22 logic rows holds
-7,920. Slots 3 and 4 therefore take half the device width each from row 28,
-and each slot is sized for about 75 % use. The shell may use the sites that
-slots 0 to 2 leave free, because those slots hold the same netlist at the
-same place in both SKUs. It never enters slots 3 and 4, whose contents
-differ.
+7,920. Slots 3 and 4 therefore take half the device width each.
+
+Every logic row holds 984 logic cells (nextpnr ``TRELLIS_COMB``) and as many
+flip-flops across the device, and the slot sizes follow from the engines'
+netlists:
+
+.. list-table:: Slot fill
+   :header-rows: 1
+
+   * - Slot
+     - Logic rows
+     - Logic cell sites
+     - Engine
+     - Fill
+   * - 0, 1, 2
+     - 25
+     - 8,000, 8,400, 8,200
+     - AES-GCM, 6,167 logic cells and 5,490 flip-flops
+     - 73 to 77 % of logic cells
+   * - 3, 4
+     - 26
+     - 12,688, 12,896
+     - ChaCha20-Poly1305, 8,835 logic cells and 10,587 flip-flops
+     - 82 and 83 % of flip-flops
+
+Slots 3 and 4 start at row 30, so that the shell keeps rows 28 and 29.
+Slots 0 to 2 stay at 25 rows, because the AES-GCM netlist with its 232
+distributed RAMs did not legalise in a 23-row fence (82 % of logic cells)
+with any of nextpnr's placers (run 3 of the run record "Fenced engines and
+a locked shell on the full device", where the runs named below are too). Outside the slots the shell has 34 logic
+rows, 33,456 logic cell sites, for about 26,500 logic cells. The shell may
+also use the sites that slots 0 to 2 leave free, because those slots hold
+the same netlist at the same place in both SKUs. It never enters slots 3
+and 4, whose contents differ.
 
 Partitions and placement locks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -893,25 +922,43 @@ keeps the same name in both SKUs.
 Each engine netlist is placed and routed alone inside every fence it may
 occupy (the AES-GCM netlist in slots 0 to 4, the ChaCha20-Poly1305 netlist
 in slots 3 and 4), against the out-of-context target of 208 MHz. Its block
-RAMs and multipliers are bound inside the fence first, because the static
-placer legalises each cell by a search centred where spreading left it, and
-a cell spread outside a small fence is then not found a place in it
-(``flow/slot_fence.py``). The whole-device runs lock every engine cell where
-its own run placed it and place only the shell:
+RAMs and multipliers are bound inside the fence first (``flow/slot_fence.py``).
+The AES-GCM netlist is placed by the static placer, which spreads the cells
+as if the fence were not there and then legalises each one by a search
+centred where spreading left it, so the anchored block RAMs are what pulls
+the logic towards the fence. The ChaCha20-Poly1305 netlist is placed by
+HeAP, which keeps every cell inside its region while it spreads and packs
+the engine into its fence (204.21 and 210.44 MHz alone, against 182.02 MHz
+with the static placer, runs 1 and 2). HeAP stalls in its first iteration
+on the AES-GCM netlist.
 
-#. SKU A, placed but not routed, with every free site of slots 3 and 4
-   taken by an empty blocking cell, so that the shell stays out of them;
-#. SKU B with each shell cell locked where the first run placed it;
-#. SKU A again with the whole shell locked where SKU B has it.
+The whole-device runs lock every engine cell where its own run placed it:
 
-The last two runs then have the same shell placement, which
-``scripts/compare_shell.py`` checks cell by cell together with the rule that
+#. SKU B is placed with the engines locked and slots 3 and 4 open to the
+   shell. Before routing, ``flow/shell_move.py`` moves every shell cell
+   that landed in slot 3 or 4 to the nearest free bel outside them that
+   passes nextpnr's validity check, and the run is routed.
+#. SKU A is placed with every shell cell locked where SKU B has it, and
+   routed.
+
+The shell is placed in SKU B, because its ChaCha20-Poly1305 engines fill
+slots 3 and 4 to 83 % of their flip-flops, so that only 1,494 shell cells
+land there and move (run 13), against 11,870 when the shell is placed
+around SKU A's smaller AES-GCM engines (run 11). It is not kept out of
+slots 3 and 4 while it is placed: blocking their free sites leaves the
+static placer 88 % of the device's logic cells, and its strict legaliser
+then rips up locked engine cells and blocking cells to make room and does
+not finish (run 4). The move keeps the shape of whatever must stay
+together: a LUT and the flip-flop on its DI input move as a pair, and a
+carry chain or a tile of distributed RAM moves whole.
+
+SKU A's placement then repeats SKU B's shell, which
+``scripts/compare_shell.py`` checks bel by bel together with the rule that
 no shell cell lies in slot 3 or 4. Cells are matched by name, except the
 carry cells that nextpnr's packer creates and names by a counter, which are
 matched by their distance along the carry chain from its nearest named
 cell. A chain is locked whole or not at all. A shell cell that is not found
-is placed again inside the shell region. The blocking cells exist only in
-the first run, which writes no bitstream.
+is placed again inside the shell region.
 
 A flip-flop on a LUT's DI path is placed as one cluster with that LUT, on
 the LUT's own flip-flop site. The packer chooses which flip-flop of a LUT
@@ -919,13 +966,16 @@ output gets DI from the whole netlist, so a pair taken from another run can
 be split over two slices, which cannot be routed. After the locks each such
 flip-flop is moved to its LUT's site, and the other flip-flops of the tile
 make way when their clock or set/reset differ, since a tile's flip-flops
-share them. A pair that crosses a partition boundary is freed whole
-for the placer, and so is a carry chain whose flip-flop cannot join it.
-Such pairs came from the slot's ports (a combinational ``job_ready`` into
-the flow context, for example). With the ports registered on both sides
-(see "Engine slot") no LUT drives a flip-flop across a fence, and
-``make slot-boundary`` fails if one does. In SKU B's second run this joins 513 flip-flops and frees 822 cells,
-which the placer puts back inside their own slot or the shell region.
+share them. A pair that crosses a partition boundary is freed whole for
+the placer, and so is a carry chain whose flip-flop cannot join it. Such
+pairs came from the slot's ports (a combinational ``job_ready`` into the
+flow context, for example). With the ports registered on both sides (see
+"Engine slot") no LUT drives a flip-flop across a fence, and ``make
+slot-boundary`` fails if one does. The lock lists every cell it moved or
+freed in ``freed.txt``, and ``make check-locks`` fails the placement when
+any other engine cell is not where its own run put it. Where the packer
+pairs a shell flip-flop with a different LUT in the two SKUs, this step
+moves it in SKU A, and the shell comparison fails on it.
 
 I/O timing
 ----------

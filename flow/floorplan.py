@@ -6,7 +6,6 @@
 #   TLSR_LOCK_SHELL    placement.tsv of another run: the shell placed as there,
 #                      except cells that sat in slot 3 or 4, and the rest of the
 #                      shell kept out of slots 3 and 4
-#   TLSR_BLOCK_SKU_SLOTS=1  free sites of slots 3 and 4 taken by empty cells
 import os
 import re
 import sys
@@ -16,7 +15,6 @@ from regions import SHELL, SKU_SLOTS, SLOTS, inside  # noqa: E402
 
 LOCK_SLOTS = dict(item.split("=", 1) for item in os.environ.get("TLSR_LOCK_SLOTS", "").split())
 LOCK_SHELL = os.environ.get("TLSR_LOCK_SHELL", "")
-BLOCK_SKU_SLOTS = os.environ.get("TLSR_BLOCK_SKU_SLOTS", "0") == "1"
 if os.environ.get("TLSR_FENCES", "1") == "0":
     SLOTS, LOCK_SLOTS, LOCK_SHELL = {}, {}, ""
 SHELL_REGION = bool(LOCK_SHELL)
@@ -224,6 +222,7 @@ if LOCK_SHELL:
                 keep_out)
     print(f"floorplan: shell: {len(done)} cells locked from {LOCK_SHELL}")
     locked |= done
+lock_site = {name: str(cell_of[name].bel) for name in locked}
 
 # LUT and flip-flop pairs
 #
@@ -316,26 +315,8 @@ freed += len(loose)
 if joined or freed:
     print(f"floorplan: {joined} flip-flops joined to their LUTs, {freed} cells freed for the placer "
           f"({len({find(driver) for driver in unjoined})} carry chains)")
-# Placement blockers
-#
-# In SKU A's first run every free site in slots 3 and 4 is taken by an empty
-# cell, so no shell cell lands where SKU B's engines will be. That run is
-# only placed, never routed or packed, so the blockers stay out of every
-# bitstream.
-blocked = 0
-if BLOCK_SKU_SLOTS:
-    keep_out = [rect for slot in SKU_SLOTS for rect in SLOTS[slot]]
-    for bel in ctx.getBels():
-        kind = ctx.getBelType(bel)
-        if kind not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD") or not ctx.checkBelAvail(bel):
-            continue
-        loc = ctx.getBelLocation(bel)
-        if inside(loc.x, loc.y, keep_out):
-            blocker = ctx.createCell(f"$blocker_{blocked}", kind)
-            ctx.bindBel(bel, blocker, STRENGTH_LOCKED)
-            blocked += 1
-    print(f"floorplan: {blocked} free sites in slots 3 and 4 blocked")
 
+# regions of the cells left to the placer
 counts = {}
 for name, cell in cells:
     region = owner[name]
@@ -348,3 +329,9 @@ unplaced = sum(1 for name, cell in cells if owner[name] in (None, "free") and ce
 for region in sorted(counts):
     print(f"floorplan: {counts[region]} cells in {region}")
 print(f"floorplan: {len(locked)} cells locked, {unplaced} cells left free")
+
+# cells the pair step moved or freed on purpose, for scripts/check_locks.py
+with open(os.path.join(os.environ.get("TLSR_PNR_DIR", "."), "freed.txt"), "w") as handle:
+    for name in sorted(lock_site):
+        if name not in locked or str(cell_of[name].bel) != lock_site[name]:
+            handle.write(name + "\n")

@@ -69,15 +69,23 @@ ci:
 	echo "ci: $$passed passed, $$failed failed in $$SECONDS s"; \
 	test $$failed -eq 0
 
-# Full-size runs outside CI: both SKUs, the committed seed and three others,
-# with timing failure not allowed. Each seed runs SKU A's first placement,
-# SKU B and SKU A again, in that order (see mk/flow.mk).
+# Full-size runs outside CI: both SKUs on the committed seed and three
+# others, with timing failure not allowed. The engines are placed once,
+# then the seeds run side by side, one nextpnr run each at a time: SKU B
+# placed and routed, SKU A placed and routed with the shell locked from
+# SKU B, and the shell comparison. A seed that misses timing still runs to
+# the end, so that all four are reported.
 FULL_SEEDS ?= 1 2 3 4
 fullsize:
 	$(MAKE) synth SKU=A && $(MAKE) synth SKU=B
-	$(MAKE) -j5 slot-place SKU=A && $(MAKE) -j2 slot-place SKU=B
+	$(MAKE) -j4 slot-place-all
 	for seed in $(FULL_SEEDS); do \
-	  { $(MAKE) pack SKU=A SEED=$$seed PNR_ARGS= && $(MAKE) pack SKU=B SEED=$$seed PNR_ARGS= \
-	    && $(MAKE) compare-shell SEED=$$seed; } > $(BUILD)/full-$$seed.log 2>&1 & \
-	done; wait
-	python3 scripts/report_runs.py $(BUILD)/flow
+	  { $(MAKE) pack SKU=B SEED=$$seed PNR_ARGS=; b=$$?; \
+	    $(MAKE) pack SKU=A SEED=$$seed PNR_ARGS= B_PLACED=1; a=$$?; \
+	    $(MAKE) compare-shell SEED=$$seed; c=$$?; \
+	    echo "fullsize: seed $$seed: pack B $$b, pack A $$a, compare-shell $$c"; \
+	    test $$c -eq 0; } > $(BUILD)/full-$$seed.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	grep -h '^fullsize:' $(foreach seed,$(FULL_SEEDS),$(BUILD)/full-$(seed).log); \
+	python3 scripts/report_runs.py $(BUILD)/flow --release $(FULL_SEEDS) && test $$failed -eq 0

@@ -4,8 +4,8 @@
 # SKUs get the same shell netlist, cell names included. Each engine netlist is
 # synthesized alone, placed out of context inside each fence it may occupy,
 # and the two are linked per SKU. With FENCES=1 the whole-device run locks the
-# engines where their own runs put them, and SKU B also locks the shell where
-# SKU A's run put it.
+# engines where their own runs put them, and SKU A also locks the shell where
+# SKU B's run put it.
 
 RTL_PKG    := rtl/common/tlsr_pkg.sv $(filter-out rtl/common/tlsr_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
 RTL_SYNTH  := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv rtl/*/*/*.sv)))
@@ -22,7 +22,7 @@ STAGE      = python3 scripts/run_stage.py
 DEVICE     = --85k --package CABGA381 --speed 8
 YOSYS_LIB  = read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 
-.PHONY: synth pnr pack pins-check slot-place compare-shell FORCE
+.PHONY: synth pnr pack pins-check slot-place slot-place-all check-locks compare-shell FORCE
 
 pins-check:
 	python3 scripts/gen_pins.py --check
@@ -58,61 +58,73 @@ synth: $(SHELL_DIR)/shell.json $(SLOT_DIR)/aes.json $(if $(filter B,$(SKU)),$(SL
 
 # Each engine netlist placed and routed alone in a fence, at the 208 MHz
 # out-of-context target. Slots 0 to 2 hold the same netlist in both SKUs,
-# so both SKUs lock the same placement there.
+# so both SKUs lock the same placement there. The ChaCha20-Poly1305 engine
+# is placed by HeAP, which keeps it inside its fence while spreading. HeAP
+# stalls in its first iteration on the AES-GCM netlist, so that one keeps
+# the static placer.
+SLOT_PLACER = $(if $(filter chacha,$(1)),heap,static)
+
 define slot_place
 $(SLOT_DIR)/$(1)-slot$(2)/placement.tsv: $(SLOT_DIR)/$(1).json flow/regions.py flow/slot_fence.py flow/post_route.py
 	@mkdir -p $$(@D)
 	$(STAGE) $$(@D)/place.stamp --in $$^ --out $$@ $$(@D)/report.json -- \
 	  env TLSR_PNR_DIR=$$(@D) TLSR_OOC_SLOT=$(2) nextpnr-ecp5 $(DEVICE) --json $(SLOT_DIR)/$(1).json \
 	    --out-of-context --freq 208 --pre-place flow/slot_fence.py --post-route flow/post_route.py \
-	    --placer static --seed 1 --timing-allow-fail --report $$(@D)/report.json --log $$(@D)/pnr.log -q
+	    --placer $(call SLOT_PLACER,$(1)) --seed 1 --timing-allow-fail --report $$(@D)/report.json --log $$(@D)/pnr.log -q
 endef
 $(foreach n,0 1 2 3 4,$(eval $(call slot_place,aes,$(n))))
 $(foreach n,3 4,$(eval $(call slot_place,chacha,$(n))))
 
 SLOT_PLACED = $(foreach n,0 1 2 3 4,$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)
+SLOT_ALL    = $(foreach n,0 1 2 3 4,$(SLOT_DIR)/aes-slot$(n)/placement.tsv) \
+              $(foreach n,3 4,$(SLOT_DIR)/chacha-slot$(n)/placement.tsv)
 slot-place: $(SLOT_PLACED)
+slot-place-all: $(SLOT_ALL)
 
-# The shell is placed once and locked in both SKUs. SKU A's first run
-# (STEP=first, placed only) blocks the free sites of slots 3 and 4, so the
-# shell stays out of them; SKU B then locks the shell where that run put it,
-# and SKU A's second run locks it where SKU B has it.
-FIRST_DIR  = $(BUILD)/flow/A-$(FLOWS)/seed$(SEED)-first
-SHELL_FROM = $(if $(STEP),,$(if $(filter B,$(SKU)),$(FIRST_DIR),$(BUILD)/flow/B-$(FLOWS)/seed$(SEED))/placement.tsv)
-PNR_DIR    = $(if $(STEP),$(FIRST_DIR),$(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence))
+# The shell is placed once, in SKU B's run, and locked in SKU A. SKU B's run
+# places the shell with the engines locked and then moves it out of slots 3
+# and 4 before routing (flow/shell_move.py); SKU A locks every shell cell
+# where SKU B has it.
+B_DIR      = $(BUILD)/flow/B-$(FLOWS)/seed$(SEED)
+SHELL_FROM = $(if $(filter A,$(SKU)),$(B_DIR)/placement.tsv)
+PNR_DIR    = $(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence)
 LOCKS      = TLSR_LOCK_SLOTS="$(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)" \
-             $(if $(SHELL_FROM),TLSR_LOCK_SHELL=$(SHELL_FROM)) $(if $(STEP),TLSR_BLOCK_SKU_SLOTS=1)
+             $(if $(SHELL_FROM),TLSR_LOCK_SHELL=$(SHELL_FROM))
+FENCED     = $(filter 1,$(FENCES))
+MOVE       = $(if $(and $(FENCED),$(filter B,$(SKU))),--pre-route flow/shell_move.py)
+PNR_IN     = $(FLOW_DIR)/tlsr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/shell_move.py \
+             flow/post_route.py $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM))
 
-$(FIRST_DIR)/placement.tsv: FORCE
-	$(MAKE) pnr SKU=A STEP=first SEED=$(SEED) FLOWS=$(FLOWS)
-
-$(BUILD)/flow/B-$(FLOWS)/seed$(SEED)/placement.tsv: FORCE
+# B_PLACED=1 takes SKU B's placement as it is, for a SKU B run that placed
+# and routed but missed timing without --timing-allow-fail, so left no stamp.
+$(B_DIR)/placement.tsv: $(if $(B_PLACED),,FORCE)
 	$(MAKE) pnr SKU=B SEED=$(SEED) FLOWS=$(FLOWS)
-
-# The first placement is not routed; its placement is all that the next run needs.
-ROUTE_OUT  = $(if $(STEP),$(PNR_DIR)/placed.json,$(PNR_DIR)/tlsr.config $(PNR_DIR)/crossings.tsv)
-ROUTE_ARGS = $(if $(STEP),--no-route --write $(PNR_DIR)/placed.json,--textcfg $(PNR_DIR)/tlsr.config --post-route flow/post_route.py)
-
-pnr: synth $(if $(filter 1,$(FENCES)),$(SLOT_PLACED) $(SHELL_FROM))
-	@mkdir -p $(PNR_DIR)
-	$(STAGE) $(PNR_DIR)/pnr.stamp --in $(FLOW_DIR)/tlsr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/post_route.py \
-	  scripts/placed_tsv.py $(if $(filter 1,$(FENCES)),$(SLOT_PLACED) $(SHELL_FROM)) \
-	  --out $(ROUTE_OUT) $(PNR_DIR)/report.json $(PNR_DIR)/placement.tsv -- sh -c '\
-	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) $(if $(filter 1,$(FENCES)),$(LOCKS)) \
-	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr.json \
-	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py \
-	    --placer static --seed $(SEED) $(PNR_ARGS) $(ROUTE_ARGS) \
-	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log -q \
-	  $(if $(STEP),&& python3 scripts/placed_tsv.py $(PNR_DIR)/placed.json $(PNR_DIR)/placement.tsv)'
 
 # nextpnr 0.11 can print an error, for a failed validity check after
 # placement among others, and still exit with 0
+LOG_ERRORS = if grep -q '^ERROR' $(1); then grep -m 5 '^ERROR' $(1); exit 1; fi
+
+pnr: synth $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM))
+	@mkdir -p $(PNR_DIR)
+	$(STAGE) $(PNR_DIR)/pnr.stamp --in $(PNR_IN) \
+	  --out $(PNR_DIR)/tlsr.config $(PNR_DIR)/crossings.tsv $(PNR_DIR)/report.json $(PNR_DIR)/placement.tsv -- \
+	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) $(if $(FENCED),$(LOCKS)) \
+	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr.json \
+	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py $(MOVE) \
+	    --placer static --seed $(SEED) $(PNR_ARGS) --textcfg $(PNR_DIR)/tlsr.config --post-route flow/post_route.py \
+	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log -q
+	@$(call LOG_ERRORS,$(PNR_DIR)/pnr.log)
+	$(if $(FENCED),$(MAKE) check-locks)
+
+# every engine cell where its own run put it, except those the lock freed
+check-locks:
+	python3 scripts/check_locks.py $(PNR_DIR)/placement.tsv --freed $(PNR_DIR)/freed.txt \
+	  $(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)
+
 pack: pnr
-	@if grep -q '^ERROR' $(PNR_DIR)/pnr.log; then grep -m 5 '^ERROR' $(PNR_DIR)/pnr.log; exit 1; fi
 	$(STAGE) $(PNR_DIR)/pack.stamp --in $(PNR_DIR)/tlsr.config --out $(PNR_DIR)/tlsr.bit -- \
 	  ecppack --compress $(PNR_DIR)/tlsr.config $(PNR_DIR)/tlsr.bit
 
 # hand-off check that the shell is placed alike in both SKUs
 compare-shell:
-	python3 scripts/compare_shell.py $(BUILD)/flow/A-$(FLOWS)/seed$(SEED)/placement.tsv \
-	  $(BUILD)/flow/B-$(FLOWS)/seed$(SEED)/placement.tsv
+	python3 scripts/compare_shell.py $(BUILD)/flow/A-$(FLOWS)/seed$(SEED)/placement.tsv $(B_DIR)/placement.tsv

@@ -22,10 +22,10 @@ def load(path):
     cells = {}
     with open(path) as handle:
         for line in handle:
-            name, kind, x, y, z = line.rstrip("\n").split("\t")[:5]
-            # cells the packer made carry no unit name, so they are left out
-            if kind in PLACED and not SLOT_CELL.match(name) and not name.startswith("$nextpnr"):
-                cells[name] = (int(x), int(y), int(z))
+            name, kind, x, y, _, bel = line.rstrip("\n").split("\t")[:6]
+            # cells the packer or the flow made carry no unit name, so they are left out
+            if kind in PLACED and not SLOT_CELL.match(name) and not name.startswith("$"):
+                cells[name] = (int(x), int(y), bel)
     if not cells:
         sys.exit(f"compare_shell: no shell cells in {path}")
     return cells
