@@ -124,20 +124,87 @@ frames put their pad count there (see "Transmitter").
      - every other frame that ended in the FIFO (FCS, length, EtherType, offset, overflow, wrong epoch, in restart)
 
 The stream buffer is 8 KiB, four DP16KD in 8K x 2 mode, so a read needs no
-bank multiplexer. We advertise ``window = ack + room``, and since the room
-is the buffer less what has not been read yet, this is simply the parser's
-read offset plus 8,190. Two bytes are held back so that the full check can
-run a cycle behind the writes. The edge is held while ``withhold`` is
-high. It never moves back within an epoch, because the parser's offset
-only grows, so the new edge is taken without a compare. A frame that would
-overwrite unread bytes is dropped whole.
+bank multiplexer. The full check runs a cycle behind the writes, and a
+frame that would overwrite unread bytes is dropped whole.
 
-The size covers the time from a byte leaving the processor to our ack
-reaching it while the link is full both ways: the processor's frame
-(12.3 µs for 1,538 byte times), the rest of our frame in progress
+Window
+^^^^^^
+
+We advertise the parser's read offset plus an allowance, so the window
+covers the bytes waiting in the stream buffer as well as those the
+processor may still send. The allowance follows the egress stream that
+recent messages became, not their bytes. A SPAN of ``L`` bytes costs
+``L + 6`` bytes of our ingress and becomes up to ``L + 26`` bytes of
+stream, so a fixed window of 8,190 bytes is worth 8.2 KB of stream with
+4,096-byte spans but 1,170 spans and 31.6 KB of stream (262 µs) with 1-byte
+spans, far more than the flush bound allows.
+
+The framing charges every 512-byte block of the parser's offset its bytes
+plus 40 for each message whose event the flow context took in that block
+(any event but SPAN_END). A message can cost a record of its own (a SPAN
+at a boundary, or a WINDOW or RESUME that releases staged bytes), and a
+record's overhead exceeds a SPAN header by 20 bytes. The charge is twice
+that because with 20 the 1-byte runs still waited up to 170 µs (runs 10
+to 12 in the run record of the 1-byte rate runs). The charges of the last 16 blocks are kept in a distributed RAM.
+Every 16 cycles a walk from the newest block counts the blocks whose
+charges add up to less than ``STREAM_BUDGET`` (12,288), at most 15, and
+the allowance is 512 bytes per block counted. Blocks not seen since the
+last restart are charged as blocks of 16-byte spans, so a link starts
+with 3,072 bytes (the restart sets the tight charge) and opens to 7,680 as
+large spans arrive. A start from 1-byte blocks, 1,024 bytes, held back the
+RESUME of suite resume_running behind the record it was meant to meet
+(run 13 in the run record of the 1-byte rate runs).
+
+The charge per message rises to 60 (the tight charge) while ``withhold``
+is high or the parser lags its commit point by more than half the
+allowance, and for 2^15 cycles (210 µs) after either. Both mean that the
+bytes we let in will wait behind others, in the flow context's backlog at
+``E_MAX`` or in our own buffer. The tight charge cuts the window for short
+spans and hardly changes it for large ones.
+
+.. list-table:: Allowance by span size
+   :header-rows: 1
+
+   * - Span bytes
+     - Messages per block
+     - Allowance
+     - Tight allowance
+   * - 1
+     - 73
+     - 1,536
+     - 1,024
+   * - 16
+     - 23
+     - 4,096
+     - 3,072
+   * - 64
+     - 7.3
+     - 7,680
+     - 6,144
+   * - 1,024 and more
+     - 0.5 or fewer
+     - 7,680
+     - 7,680
+
+The large allowance covers the time from a byte leaving the processor to
+our ack reaching it while the link is full both ways: the processor's
+frame (12.3 µs for 1,538 byte times), the rest of our frame in progress
 (12.3 µs) and our next frame up to its FCS (12.3 µs), 36.9 µs in all, or
-4.6 KB at 125 MB/s. The remaining 3.5 KB absorb parser stalls on grants
-and SRAM writes.
+4.6 KB at 125 MB/s. The remaining 3 KB absorb parser stalls on grants and
+SRAM writes. With 1-byte spans the link is limited by its egress, not its
+ingress, and the flow context's backlog at ``E_MAX`` (67.9 µs of stream)
+covers the loop, so the window only has to refill it. The tight allowance
+of 1,024 bytes is 146 spans, 3.9 KB of stream or 33 µs, on top of that
+backlog.
+
+The allowance follows the recent mix, so a processor that changes from
+large spans to 1-byte spans can still send one allowance of them (7,680
+bytes, 29.6 KB of stream) before the new blocks shrink it.
+
+The edge is held while ``withhold`` is high and never moves back within an
+epoch. Since the allowance can shrink, a new edge is taken only when it is
+later than the old one. Both lie within one buffer of the parser's offset,
+so the compare uses their low 15 bits.
 
 Restart handshake
 ^^^^^^^^^^^^^^^^^
@@ -260,8 +327,19 @@ The smallest span that runs at the full link rate is therefore 11 bytes.
 Shorter spans are limited by the wait, most of which is the flow
 context's answer. Going further would need span bytes taken before their
 grant arrives, which needs a rotation of the gathered double word by the
-grant's offset, and we have not done that. The rate with the real flow
-context was not measured here.
+grant's offset, and we have not done that.
+
+With the real flow context (run 9 of the run record of the 1-byte rate
+runs), a 1-byte span takes 23 to 33 cycles while bytes are waiting: 9 of
+the parser's own (type byte, five field bytes, decode, event and data
+byte) and 14 to 24 waiting for the grant, which passes the flow context's
+event register, offer register, arbitration, holding queue and stages 0
+to 6. That is 4.7 to 6.8 M spans/s. One link sends at most 4.47 M 1-byte
+records/s, so the parser keeps up with the egress but not with the 17.9 M
+spans/s that a full ingress link could carry. That rate would need several
+SPAN_BEGIN events in flight, which the event rule of the flow context does
+not allow. The window therefore keeps the unparsed bytes small (see
+"Window").
 
 .. list-table:: Events
    :header-rows: 1
@@ -577,12 +655,16 @@ described in the run record. Suite oneway fails in both: a restart that
 the processor starts, without ``link_down``, moves our epoch and drops
 ``link_up``, but the flow context releases a link's flows only on
 ``link_down``, so the flows of that link are not idle when the processor
-installs and resumes them. The full-length rate suites (``make tb-rate``)
-were not run.
+installs and resumes them. With the window of this section, ``make
+tb-top`` passes 60 of its 64 suites, and the four that fail, one of them
+new, fail the scheduler's work-conservation check. Those runs and the
+full-length rate suites (``make tb-rate``) are in the run record of the
+1-byte rate runs (run 13).
 
 Out of context (the run record of the link unit), the unit meets
 208 MHz on ``core_clk`` and 167 MHz on ``io_clk`` and ``rx_clk`` on placer
-seeds 1 to 6.
+seeds 1 to 3 with the window of this section (runs 59 and 60), and on
+seeds 1 to 6 before it.
 
 .. list-table:: Resources out of context
    :header-rows: 1
@@ -591,24 +673,26 @@ seeds 1 to 6.
      - LUTs
      - Budget
    * - receive MAC, framing, parser, transmit MAC, FIFOs
-     - about 1,480
+     - about 1,690
      - 2,000
    * - egress bookkeeping and ring
      - about 1,150
      - 800
    * - whole unit, as placed
-     - 3,029
+     - 3,295
      - 2,800
 
 The split comes from a synthesis that keeps the hierarchy, counting two
 LUTs for each carry and distributed RAM cell, and nextpnr's count of the
-flattened unit is about 15 % higher than the sum of the parts. The unit
-also has 2,666 flip-flops and 13 DP16KD: four for the stream buffer, eight
-for the egress ring and one for the completion table, against twelve in
-the plan. The egress side stays above its line because the link protocol
-keeps 32-bit serial offsets. Its ack and window distances, the descriptor
-offset and two 32-bit counters each need a 32-bit carry chain, and the
-five result queues, with their round-robin grant and a 23-bit five-way
-read multiplexer, are logic that the budget did not foresee. The
-completion table needs a block RAM of its own because the ring's RAMs have
-their read port on ``io_clk``.
+flattened unit is about 15 % higher than the sum of the parts. The window
+allowance accounts for about 210 of the first line, the difference of two
+flattened syntheses (88 LUT4, 56 carry cells and 3 distributed RAM cells).
+The unit also has 2,781 flip-flops and 13 DP16KD: four for the stream
+buffer, eight for the egress ring and one for the completion table,
+against twelve in the plan. The egress side stays above its line because
+the link protocol keeps 32-bit serial offsets. Its ack and window
+distances, the descriptor offset and two 32-bit counters each need a
+32-bit carry chain, and the five result queues, with their round-robin
+grant and a 23-bit five-way read multiplexer, are logic that the budget
+did not foresee. The completion table needs a block RAM of its own because
+the ring's RAMs have their read port on ``io_clk``.

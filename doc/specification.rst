@@ -516,22 +516,32 @@ gives 91 µs, inside the 100 µs bound. With ``record_max`` = 65 the drain
 takes at most 1.17 x 67.9 = 79.3 µs, and the seal well under 1 µs.
 
 This holds only when the window that the processor already has brings
-little more. ``withhold`` stops the edge, but the link advertises 8,190
-bytes past its parse offset (see "Link unit"), and those can still arrive.
-A SPAN of ``L`` bytes costs ``L + 6`` bytes of our ingress and becomes at
-least ``L + 26`` bytes of stream, so the open window is worth about 8 KB of
-stream with 4,096-byte spans but 1,170 spans and 31.6 KB of stream (262 µs)
-with 1-byte spans. With 1-byte spans and the boundary limit the processor
-can keep about 1,530 records outstanding on a link, and they pile up in our
-ingress buffer and staged rows instead of at the processor. The 1-byte rate
-runs miss the bound for that reason (runs 2 to 4 in the run record of the
-1-byte rate runs). The bound needs a link window that follows the stream
-its bytes will become, which is not built. In a trial with a fixed window
-of 2,048 bytes (run 7), ``rate_aes128_1`` and ``rate_aes256_1`` met the
-bound on both SKUs at full rate, but full-size records fell to 82 to 85 %
-of the stream. A window of the slack under ``E_MAX`` divided by the span
-sizes seen (run 8) did the same, because the slack alone does not cover
-the pacing loop below, so such a window also needs a floor for it.
+little more. ``withhold`` stops the link's edge, but whatever the window
+already allows can still arrive, and a SPAN of ``L`` bytes costs ``L + 6``
+bytes of our ingress and becomes at least ``L + 26`` bytes of stream. A
+fixed window of 8,190 bytes is worth 8.2 KB of stream with 4,096-byte spans
+but 1,170 spans and 31.6 KB of stream (262 µs) with 1-byte spans, and the
+1-byte rate runs missed the bound by that much (runs 1 to 8 in the run
+record of the 1-byte rate runs). The link unit therefore sizes its window
+by the stream that recent messages became ("Window" in the link unit
+section). Large spans get 7,680 bytes, which covers the pacing loop below,
+and 1-byte spans 1,536 bytes. While the backlog is withheld or the parser
+lags, 1-byte spans get 1,024 bytes, which is 146 spans and 3.9 KB (33 µs)
+of stream on top of ``E_MAX``, so a byte waits at most 67.9 + 33 µs behind
+records of negligible seal time.
+
+That sum is just over the bound, and in the runs the margin comes from
+``eg_unsent``, which counts in the backlog but is already sealed. On SKU A
+the 1-byte runs wait 42.0 to 44.2 µs, and on SKU B 53.5 µs with AES-128-GCM
+and 71.9 µs with all three suites mixed (run 13 in the run record of the
+1-byte rate runs). With 1-byte AES-256-GCM and ChaCha20-Poly1305 records
+the engines of SKU B are busy for the whole run, the backlog is all
+unsealed, and the runs wait 137.2 and 155.2 µs. With ``E_MAX`` at 4,096 the
+same RTL waited 54.0 to 68.6 µs with AES-256-GCM and 61.2 to 76.2 µs with
+ChaCha20-Poly1305, but one link then carried 97.8 % of the stream. At 6,144
+AES-256-GCM waited 73.6 to 92.8 µs and ChaCha20-Poly1305 100.0 to 109.0 µs
+(run 14). The bound on SKU B therefore needs more sealing rate or a backlog
+that counts sealing time, which the link window cannot give.
 
 The bound needs a precondition. When the processor opens windows on more
 staged data than ``E_MAX``, no design can send it all within the bound.
@@ -567,9 +577,9 @@ window (12.3 µs), the processor's reaction time r, its first span frame
 (12.3 µs) and the seal of that frame's bytes (1,484 bytes, 8.4 µs on
 AES-256), 45.3 µs plus r. 8 KiB of backlog lasts 67.9 µs, so the link stays
 busy while r is below 22 µs. r is an assumed figure (see "I/O timing").
-The loop is counted in stream bytes too. One frame of 1-byte spans is 212
-spans and 5.7 KB of stream, so the loop does not bind there. The
-processor's ring room does.
+When the backlog is low the link window covers the loop instead. Its
+7,680 bytes for large spans last 63.7 µs at the stream rate, enough while
+r is below 18 µs.
 
 ``T_FLUSH``, ``E_MAX`` and ``CUT_LOW`` are registers with these defaults.
 

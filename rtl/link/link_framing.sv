@@ -3,11 +3,13 @@
 // link header is held while the stream bytes are written ahead into the
 // stream buffer, and the end entry decides whether they are committed.
 // The same decision runs the restart state machine and takes the peer's
-// ack and window for the egress side.
+// ack and window for the egress side. The window we advertise is sized by
+// the egress stream that the recently parsed bytes became.
 module link_framing
   import link_defs::*;
 #(
-  parameter int BUF_LOG2 = 13
+  parameter int BUF_LOG2 = 13,
+  parameter int STREAM_BUDGET = 12288
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -24,6 +26,7 @@ module link_framing
   output logic [31:0]         commit,
 
   input  logic                withhold,
+  input  logic                message,
   output logic [31:0]         window,
 
   output logic                restart_enter,
@@ -37,10 +40,6 @@ module link_framing
   output logic [31:0]         cnt_rx_frames,
   output logic [31:0]         cnt_rx_drops
 );
-
-  // Two bytes of the buffer are never offered, which lets the full check
-  // run a cycle behind the writes.
-  localparam logic [31:0] WINDOW_BYTES = 32'((1 << BUF_LOG2) - 2);
 
   // The epoch has no reset, so a core reset still shows the peer a new
   // epoch. Configuration clears it.
@@ -281,19 +280,114 @@ module link_framing
     end
   end
 
+  // Window allowance. Every 512-byte block of the parser's offset is
+  // charged its bytes plus 40 for each message that began in it, twice the
+  // 20 bytes by which a record's overhead exceeds a SPAN header, because a
+  // short record also waits for its own turn in the flow context. The
+  // allowance is the run of newest blocks whose charge stays below
+  // STREAM_BUDGET, at most 15 blocks, so large spans get 7,680 bytes and
+  // 1-byte spans 1,536.
+  //
+  // While the backlog is withheld, or the parser lags by half the
+  // allowance, the bytes we let in wait behind others anyway, and each
+  // message is charged 60 for 2^15 cycles. That cuts the window to 1,024
+  // bytes for 1-byte spans and leaves it for large ones, which need it to
+  // cover the pacing loop. The walk over the 16 blocks repeats every 16
+  // cycles through four stages.
+  localparam int BLOCK_LOG2 = 9;
+  localparam int BLOCKS     = 16;
+  // a block of 16-byte spans, which stands for every block not yet seen
+  localparam logic [11:0] FIRST_OVERHEAD = 12'(20 * 23);
+
+  logic              message_seen, block_bit, block_end, restart_settle;
+  logic [11:0]       block_overhead;
+  logic [11:0]       history [BLOCKS];
+  logic [3:0]        newest, walk;
+  logic [4:0]        filled;
+  logic [3:0]        walk_address;
+  logic [11:0]       walk_overhead;
+  logic [13:0]       scaled;
+  logic              walk_first, scaled_first, sum_first;
+  logic [17:0]       sum, limit;
+  logic [4:0]        fitting;
+  logic [BUF_LOG2-1:0] allowance;
+
+  // The history is a distributed RAM and is not cleared. After a restart,
+  // blocks not yet filled read as FIRST_OVERHEAD instead.
+  assign walk_address = newest + ~walk;
+
+  always_ff @(posedge clk)
+    if (block_end) history[newest] <= block_overhead;
+
+  always_ff @(posedge clk) begin
+    message_seen <= message;
+    block_bit    <= parse_offset[BLOCK_LOG2];
+    block_end    <= parse_offset[BLOCK_LOG2] != block_bit && !restart_settle;
+    if (rst || restart_enter) begin
+      block_overhead <= '0;
+      newest         <= '0;
+      filled         <= '0;
+    end else if (block_end) begin
+      block_overhead <= message_seen ? 12'd20 : 12'd0;
+      newest         <= newest + 1'b1;
+      if (!filled[4]) filled <= filled + 1'b1;
+    end else if (message_seen && !block_overhead[11]) begin
+      block_overhead <= block_overhead + 12'd20;
+    end
+  end
+
+  // tight charge, for 2^15 cycles (210 us) after the last trigger
+  logic [BUF_LOG2-BLOCK_LOG2+1:0] lag;      // unparsed bytes in half blocks
+  logic                           lagging, tight;
+  logic [14:0]                    tight_left;
+
+  always_ff @(posedge clk) begin
+    lag     <= commit[BUF_LOG2:BLOCK_LOG2-1] - parse_offset[BUF_LOG2:BLOCK_LOG2-1];
+    lagging <= lag > (BUF_LOG2-BLOCK_LOG2+2)'(allowance[BUF_LOG2-1:BLOCK_LOG2]);
+    if (rst || restart_enter || withhold || lagging) tight_left <= '1;
+    else if (tight_left != '0)                       tight_left <= tight_left - 1'b1;
+    tight <= tight_left != '0;
+  end
+
+  // Walk, newest block first. The sum leaves out the 512 bytes of each
+  // block, which the limit takes off instead, so each stage has one adder.
+  always_ff @(posedge clk) begin
+    walk          <= walk + 1'b1;
+    walk_overhead <= 5'(walk) < filled ? history[walk_address] : FIRST_OVERHEAD;
+    walk_first    <= walk == '0;
+    scaled        <= (14'(walk_overhead) << 1) + (tight ? 14'(walk_overhead) : 14'd0);
+    scaled_first  <= walk_first;
+    sum           <= (scaled_first ? '0 : sum) + 18'(scaled);
+    limit         <= (scaled_first ? 18'(STREAM_BUDGET) : limit) - 18'(1 << BLOCK_LOG2);
+    sum_first     <= scaled_first;
+    if (sum_first) begin
+      allowance <= BUF_LOG2'(fitting) << BLOCK_LOG2;
+      fitting   <= '0;
+    end
+    if (!limit[17] && sum < limit && (sum_first || fitting != 5'(BLOCKS - 1)))
+      fitting <= (sum_first ? '0 : fitting) + 1'b1;
+    if (rst) begin
+      walk      <= '0;
+      allowance <= BUF_LOG2'(1 << BLOCK_LOG2);
+    end
+  end
+
   // Advertised edge. It is held at zero for three cycles from the entry,
   // until the parser has restarted at offset zero and edge_next follows.
-  // The parser's offset only grows within an epoch, so edge_next is never
-  // behind the edge and is taken without a compare.
-  logic [31:0] edge_next;
-  logic        restart_settle;
+  // The allowance can shrink, so the edge moves only when edge_next is
+  // later. Both lie within one buffer of the parser's offset, so the low
+  // bits decide.
+  logic [31:0]         edge_next;
+  logic [BUF_LOG2+1:0] edge_ahead;
+
+  assign edge_ahead = edge_next[BUF_LOG2+1:0] - window[BUF_LOG2+1:0];
 
   always_ff @(posedge clk) begin
     restart_settle <= restart_enter;
-    edge_next      <= parse_offset + WINDOW_BYTES;
+    edge_next      <= parse_offset + 32'(allowance);
     if (rst || enter || restart_enter || restart_settle)
       window <= '0;
-    else if (!withhold)
+    else if (!withhold && !edge_ahead[BUF_LOG2+1])
       window <= edge_next;
   end
 

@@ -176,6 +176,7 @@ module link_unit
     .parse_offset  (parse_offset),
     .commit        (commit),
     .withhold      (withhold),
+    .message       (ev_valid && ev_ready && ev.kind != EV_SPAN_END),
     .window        (window),
     .restart_enter (restart_enter),
     .in_restart    (in_restart),

@@ -8,9 +8,11 @@ fails whenever a clock misses its figure. Out-of-context timing covers
 register-to-register paths only, and the crossings between the three clocks
 are not timed here.
 
-All three clocks meet their figures on placer seeds 1 to 6 with the
-netlist of runs 55 and 56, `core_clk` at 209.64 to 224.01 MHz. The netlist
-of runs 34 and 35 reached 192.53 to 196.16 MHz on `core_clk`.
+All three clocks meet their figures on placer seeds 1 to 3 with the
+window allowance of runs 59 and 60, `core_clk` at 215.33 to 223.21 MHz,
+and on seeds 1 to 6 with the netlist of runs 55 and 56 before it,
+`core_clk` at 209.64 to 224.01 MHz. The netlist of runs 34 and 35 reached
+192.53 to 196.16 MHz on `core_clk`.
 
 ## Runs
 
@@ -73,6 +75,34 @@ directory that synthesizes once for three seeds.
 | 54 | 4, 5, 6 | one declaration moved in `link_egress`, which gave a different netlist | 221.04, 207.81, 217.34 | 191.75, 197.63, 214.68 | 228.94, 230.31, 205.25 |
 | 55 | 1, 2, 3 | one-hot result grant found apart from the slot number | 219.73, 224.01, 209.64 | 207.73, 193.16, 202.92 | 216.45, 221.19, 225.43 |
 | 56 | 4, 5, 6 | same netlist | 212.09, 221.98, 216.87 | 176.65, 201.29, 207.64 | 213.81, 239.81, 240.10 |
+| 57 | 1 | window allowance from the span charge of recent blocks, charge multiplied by 20 or 40 in the walk | 168.44 | 209.25 | 224.82 |
+| 58 | 1, 2 | charges stored already multiplied, doubled by a shift | 215.42, 222.92 | 208.33, 203.87 | 237.53, 215.61 |
+| 59 | 1, 2, 3 | charge history in distributed RAM, budget of 12,288 with the limit taken off per block, at most 15 blocks | 215.33, 216.08, 223.21 | 203.46, 202.96, 188.57 | 207.56, 217.30, 210.35 |
+| 60 | 1, 2, 3 | blocks not seen since a restart charged as 16-byte blocks instead of 1-byte ones | 215.33, 216.08, 223.21 | 203.46, 202.96, 188.57 | 207.56, 217.30, 210.35 |
+
+Runs 57 to 59 size the advertised window by the egress stream that recent
+messages became (the link unit's "Window" section, and the run record of
+the 1-byte rate runs for why). In run 57 Yosys mapped the multiply of a
+7-bit message count by 20 or 40 to a MULT18X18D, whose 3.07 ns put the
+walk at 5.94 ns:
+
+```
+clk-to-q 0.40 0.40 Source u_framing.tight_TRELLIS_FF_Q.Q
+logic    3.07 4.78 Source u_framing.tight_LUT4_D_Z_MULT18X18D_B4.P9
+setup    0.00 5.94 Source u_framing.walk_charge_TRELLIS_FF_Q_11.DI
+```
+
+Run 58 stores each block's charge already multiplied and doubles it with
+a shift. It kept the 16 charges in flip-flops, which cost 350 LUTs over
+run 55, mostly the 16-way read multiplexer and the restart value of each
+bit. Run 59 keeps them in three TRELLIS_DPR16X4 cells that are never
+cleared, reads blocks not filled since the restart as 1-byte blocks, and
+adds the 512 bytes of each block by lowering the limit instead of adding
+them to the sum. Its worst `core_clk` path on seed 1 is in the egress
+result grant, not in the window (4.64 ns, `q_nonempty` to `grant_slot`).
+Run 60 changes one constant of the walk and gave the same figures and
+cell counts on all three seeds. `make ooc-link` wrote its pass stamp on
+each of them.
 
 The first version lost most of its time in the egress frame decision,
 which chained two serial comparisons, a subtraction, a clamp and the update
@@ -233,11 +263,24 @@ Info: 	          TRELLIS_FF:    2666/  83640     3%
 Info: 	        TRELLIS_COMB:    3029/  83640     3%
 ```
 
-| | Run 34 | Run 55 | Budget |
-|---|---|---|---|
-| LUTs (TRELLIS_COMB) | 3,630 | 3,029 | 2,800 |
-| flip-flops | 2,790 | 2,666 | |
-| DP16KD | 13 | 13 | 12 (plan) |
+Run 59, seed 1:
+
+```
+Info:          RAMW LUTs:    106/20910     0%
+Info: 	              DP16KD:      13/    208     6%
+Info: 	          TRELLIS_FF:    2781/  83640     3%
+Info: 	        TRELLIS_COMB:    3295/  83640     3%
+```
+
+| | Run 34 | Run 55 | Run 59 | Budget |
+|---|---|---|---|---|
+| LUTs (TRELLIS_COMB) | 3,630 | 3,029 | 3,295 | 2,800 |
+| flip-flops | 2,790 | 2,666 | 2,781 | |
+| DP16KD | 13 | 13 | 13 | 12 (plan) |
+
+The window allowance of run 59 adds 266 LUTs and 115 flip-flops: the
+adders of the walk (charge, sum, limit), the unparsed-byte compare, the
+210 µs timer and the 15-bit edge compare.
 
 The unit table allows 2,000 LUTs and 4 block RAMs for the MAC and framing
 and 800 LUTs and 2 block RAMs for the egress assembler. The plan gives the

@@ -7,7 +7,8 @@ worst wait from a byte's arrival at our pins to the end of its seal. The
 pass bar is no late byte, a worst wait under 100 µs and at least 98 % on
 every link. Runs 1 and 2 are commit 590db67, runs 3 to 8 590db67 with the
 changes of `rtl/ctrl` that this record describes, and runs 5 to 8 have
-them as they stand.
+them as they stand. Runs 9 to 14 are commit 4762326 with the changes of
+`rtl/link` that they describe.
 
 ## Run 1: before
 
@@ -256,3 +257,260 @@ large spans), which is not built.
   still inside the bound.
 * Not run: `make tb-long`, `tb-gate`, `tb-fourstate`, `tb-cover`, the CI
   command, seeds other than 1 for any suite, and the whole device.
+
+## Run 9: where a span's cycles go
+
+4762326 with a probe in `link_parser` (simulation only, removed after)
+that counts, every 20 µs, the cycles the parser spends in each state per
+span and the bytes received and not yet parsed. SKU A `rate_aes256_1`
+link 0 and SKU B `rate_chacha_1` link 1, in intervals in which the parser
+always had bytes:
+
+```
+A t=296874 cyc/span 23.50 type 1.01 fields 5.04 decode 1.01 event 1.26 grant 14.17 data 1.01 | end_wr_wait 3.09 unparsed 7127
+A t=434374 cyc/span 32.22 type 1.00 fields 5.00 decode 1.00 event 1.00 grant 23.21 data 1.00 | end_wr_wait 3.00 unparsed 5445
+B t=249999 cyc/span 29.21 type 1.00 fields 5.00 decode 1.00 event 1.58 grant 19.62 data 1.00 | end_wr_wait 3.04 unparsed 7545
+```
+
+A busy parser takes 23 to 33 cycles per 7-byte span. Nine are its own
+(type byte, five field bytes, decode, event, data byte), and they are what
+the link unit section means by a byte a cycle. The other 14 to 24 are the
+wait for the grant, which passes the flow context's event register, offer,
+arbitration, holding queue and stages 0 to 6 and grows with the load of
+that pipeline. The SPAN_END write overlaps the next header. So the grant,
+not the parser, sets the rate: 4.7 to 6.8 M spans/s, above the 4.47 M
+1-byte records/s one link sends and far below the 17.9 M spans/s a full
+ingress link carries. Run 4's 40 cycles a span include the intervals in
+which the parser had nothing to read. Once, on SKU A, span writes waited
+237 cycles a span for 12 spans on the SRAM port, which we did not follow
+up.
+
+Since the parser outruns the egress link, the queue of run 4 is not a
+parser limit. The processor fills whatever window it has, at the ingress
+line rate, and with 1-byte spans 8,190 bytes of window are 31.6 KB of
+stream. A parser at the ingress line rate would only move that queue into
+the flow context. It would need several SPAN_BEGIN events in flight, which
+the event rule between the link and the flow context does not allow, so we
+sized the window instead.
+
+## Run 10: window by stream charge (trial)
+
+The link advertises its parse offset plus an allowance. The framing
+charges each 256-byte block of the parse offset its bytes plus 20 for each
+SPAN that began in it, and the allowance is the newest blocks whose charge
+stays below 4,096: 1,024 bytes of 1-byte spans and about 3,840 bytes of
+large ones. The edge moves only forward and stops while `withhold` is
+high, as before.
+
+| Suite | SKU | New stream % | LATE_BYTES | Worst wait |
+|---|---|---|---|---|
+| `rate_aes128_1` | A | 99.8, 99.8, 99.8 | 0, 0, 0 | 76.0 µs |
+| `rate_aes256_1` | A | 99.8, 99.8, 99.8 | 0, 0, 0 | 77.0 µs |
+| `rate_aes128_1` | B | 99.8, 99.8, 99.8 | 0, 0, 0 | 88.5 µs |
+| `rate_aes256_1` | B | 99.2, 100.2, 99.7 | 0, 6, 0 | 113.8 µs |
+| `rate_chacha_1` | B | 99.8, 99.4, 99.2 | 47, 91, 16 | 155.2 µs |
+| `rate_light` | A | 94.9, 95.5, 95.3 | 0, 0, 0 | 40.9 µs |
+| `rate_light` | B | 94.2, 95.2, 93.8 | 0, 0, 0 | 35.8 µs |
+| `rate_aes256_full` | A | 97.8, 97.5, 98.3 | 0, 0, 0 | 19.4 µs |
+| `rate_aes256_full` | B | 97.7, 98.4, 97.3 | 0, 0, 0 | 20.1 µs |
+
+A testbench copy that prints every byte sealed more than 90 µs after
+arrival showed where SKU B lost. In `rate_chacha_1` 315 of the first 400
+such bytes came in one frame at 1,511.7 µs, 13 µs after the traffic
+started, and in `rate_aes256_1` 226 of 314 came in one frame at
+1,787.4 µs. Both frames followed
+a run of messages that are not spans (RESUME and LIMIT of 170 flows at the
+start, WINDOW updates of many flows at once later). Their blocks looked
+cheap, the window opened to about 3,840 bytes, and the next frame brought
+over 200 1-byte spans.
+
+## Run 11: every message charged, budget halved after a withhold (trial)
+
+Every event but SPAN_END now adds 20, because a WINDOW or RESUME can
+release a record as much as a SPAN cuts one. Blocks are 512 bytes, the
+budget 8,192, halved for 2^15 cycles after `withhold`, and the history
+starts as 1-byte blocks after a restart.
+
+| Suite | SKU | New stream % | LATE_BYTES | Worst wait |
+|---|---|---|---|---|
+| `rate_aes128_1` | A | 99.8, 99.8, 99.8 | 0, 0, 0 | 56.3 µs |
+| `rate_aes256_1` | A | 99.8, 99.8, 99.8 | 0, 0, 0 | 57.4 µs |
+| `rate_aes128_1` | B | 99.8, 99.8, 99.8 | 0, 0, 0 | 110.3 µs |
+| `rate_aes256_1` | B | 99.2, 100.2, 99.7 | 3, 9, 17 | 149.3 µs |
+| `rate_chacha_1` | B | 99.5, 98.7, 99.7 | 20, 17, 71 | 170.2 µs |
+| `rate_light` | A | 96.3, 97.9, 98.7 | 0, 0, 0 | 57.0 µs |
+| `rate_light` | B | 97.9, 99.2, 99.6 | 0, 0, 0 | 69.3 µs |
+
+`rate_aes256_full` and `rate_aes256_64` passed on both SKUs. A probe of
+the framing on SKU B `rate_aes256_1` showed that `withhold` did not rise
+in the first 75,000 cycles of traffic. The parser, at 23 to 33 cycles a
+span with grant waits of 14 to 24, was only just faster than the egress,
+and 1.3 to 1.9 KB of 1-byte spans waited in the stream buffer, unseen by
+the flow context's backlog. The budget was never halved, because the
+queue was ours.
+
+## Run 12: tight charge on a withhold or a lagging parser (trial)
+
+Each message is charged 40 instead of 20 for 2^15 cycles after `withhold`
+or after the unparsed bytes exceed half the allowance. That gives 1-byte
+spans 1,024 bytes and leaves large spans almost unchanged. The whole list
+of `make tb-rate` ran: 24 of 31 passed. All 1-byte suites of SKU A passed
+(42.0 to 44.2 µs), `rate_aes128_1` and `rate_mixed_1` of SKU B passed
+(53.5 and 43.3 µs), `rate_aes256_1` of SKU B waited 111.6 µs with 2 late
+bytes and `rate_chacha_1` 155.2 µs with 154. `rate_fairness` lost rate,
+97.9 % on one link of SKU A and 97.5 % on SKU B. A probe of the framing
+showed its mix of large and 1- to 16-byte spans held to 3.6 to 7.2 KB of
+window by the 8,192-byte budget, against 8,190 bytes before. The others
+that failed did so on the work-conservation check (`rate_light`,
+`rate_mixed_64` and `rate_random` of SKU B).
+
+## Run 13: after
+
+The RTL of this change. The budget is 12,288, each message is charged 40
+and 60 in the tight state, and the allowance is at most 15 blocks (7,680
+bytes), inside the 8 KiB buffer. The charges of the last 16 blocks sit in
+distributed RAM, and blocks not filled since a restart read as blocks of
+16-byte spans. 1-byte spans get 1,536 bytes and 1,024 in the tight state,
+and a mix with a quarter of its bytes in 1- to 16-byte spans and the rest
+in large ones, as in `rate_fairness`, gets 7,168 and 5,632. `make tb-rate
+BUILD=build` on both SKUs, before on 4762326 as committed:
+
+```
+rate: worst byte wait 42.8 us to sealing, 107.7 us to its return    (A, rate_aes256_1)
+rate: worst byte wait 137.2 us to sealing, 180.9 us to its return   (B, rate_aes256_1)
+rate: worst byte wait 155.2 us to sealing, 188.8 us to its return   (B, rate_chacha_1)
+```
+
+| Suite | SKU | Before: new stream % | Before: worst wait | Before | After: new stream % | After: LATE_BYTES | After: worst wait | After |
+|---|---|---|---|---|---|---|---|---|
+| `rate_aes128_1` | A | 99.8, 99.8, 99.8 | 239.6 µs | fail (wait) | 99.8, 99.8, 99.8 | 0, 0, 0 | 44.2 µs | pass |
+| `rate_aes128_1` | B | 99.8, 99.8, 99.8 | 310.2 µs | fail (wait, late bytes) | 99.8, 99.8, 99.8 | 0, 0, 0 | 53.5 µs | pass |
+| `rate_aes256_1` | A | 99.8, 99.8, 99.8 | 231.9 µs | fail (wait) | 99.8, 99.8, 99.8 | 0, 0, 0 | 42.8 µs | pass |
+| `rate_aes256_1` | B | 99.1, 100.0, 99.7 | 444.8 µs | fail (wait, late bytes) | 99.2, 100.2, 99.7 | 18, 0, 3 | 137.2 µs | fail (wait, late bytes) |
+| `rate_chacha_1` | B | 99.3, 99.6, 99.2 | 390.9 µs | fail (wait, late bytes) | 99.8, 99.4, 99.2 | 47, 91, 16 | 155.2 µs | fail (wait, late bytes) |
+| `rate_mixed_1` | A | 99.8, 99.8, 99.8 | 248.2 µs | fail (wait) | 99.8, 99.8, 99.8 | 0, 0, 0 | 42.0 µs | pass |
+| `rate_mixed_1` | B | 99.8, 99.8, 99.8 | 251.7 µs | fail (wait, work conservation) | 99.8, 99.8, 99.8 | 0, 0, 0 | 71.9 µs | pass |
+| `rate_aes128_64` | A | 99.8, 99.8, 99.8 | 38.3 µs | pass | 99.8, 100.9, 99.7 | 0, 0, 0 | 38.2 µs | pass |
+| `rate_aes128_64` | B | 99.8, 99.8, 99.8 | 39.2 µs | pass | 99.8, 99.7, 99.5 | 0, 0, 0 | 38.2 µs | pass |
+| `rate_aes256_64` | A | 99.8, 99.8, 99.8 | 38.2 µs | pass | 99.8, 99.7, 99.7 | 0, 0, 0 | 38.3 µs | pass |
+| `rate_aes256_64` | B | 99.8, 99.8, 99.8 | 39.5 µs | pass | 99.8, 100.7, 99.8 | 0, 0, 0 | 38.1 µs | pass |
+| `rate_chacha_64` | B | 99.8, 99.4, 99.8 | 42.5 µs | pass | 99.7, 99.6, 99.8 | 0, 0, 0 | 44.2 µs | pass |
+| `rate_mixed_64` | A | 99.8, 99.8, 99.8 | 38.5 µs | pass | 99.8, 100.9, 99.8 | 0, 0, 0 | 38.3 µs | pass |
+| `rate_mixed_64` | B | 99.8, 99.8, 99.8 | 39.1 µs | fail (work conservation) | 99.8, 99.8, 99.8 | 0, 0, 0 | 38.5 µs | fail (work conservation) |
+| `rate_aes128_full` | A | 99.7, 98.1, 98.2 | 23.0 µs | pass | 99.8, 98.5, 99.2 | 0, 0, 0 | 22.2 µs | pass |
+| `rate_aes128_full` | B | 100.2, 99.6, 99.3 | 24.0 µs | pass | 99.8, 98.6, 99.0 | 0, 0, 0 | 21.8 µs | fail (work conservation) |
+| `rate_aes256_full` | A | 99.7, 98.1, 98.2 | 23.2 µs | pass | 99.8, 98.8, 99.5 | 0, 0, 0 | 22.2 µs | pass |
+| `rate_aes256_full` | B | 99.9, 99.3, 98.2 | 23.0 µs | pass | 99.8, 99.8, 100.0 | 0, 0, 0 | 23.4 µs | fail (work conservation) |
+| `rate_chacha_full` | B | 99.1, 99.1, 98.9 | 33.1 µs | pass | 98.8, 99.1, 98.7 | 0, 0, 0 | 28.6 µs | pass |
+| `rate_mixed_full` | A | 99.7, 98.1, 98.2 | 23.1 µs | pass | 99.8, 98.5, 99.2 | 0, 0, 0 | 19.4 µs | pass |
+| `rate_mixed_full` | B | 99.6, 98.7, 99.6 | 20.9 µs | pass | 99.9, 98.5, 98.9 | 0, 0, 0 | 25.1 µs | pass |
+| `rate_random` | A | 99.8, 98.6, 99.2 | 47.0 µs | pass | 99.7, 98.6, 99.1 | 0, 0, 0 | 48.0 µs | pass |
+| `rate_random` | B | 99.7, 100.6, 99.6 | 45.3 µs | pass | 100.4, 98.9, 98.8 | 0, 0, 0 | 44.8 µs | pass |
+| `rate_rxc_stop` | A | 88.2, 98.1, 98.2 | 23.1 µs | pass | 89.8, 98.5, 99.2 | 0, 0, 0 | 21.0 µs | pass |
+| `rate_rxc_stop` | B | 88.8, 98.7, 99.6 | 21.7 µs | pass | 87.5, 98.5, 98.9 | 0, 0, 0 | 19.6 µs | pass |
+| `rate_light` | A | 98.6, 99.4, 99.5 | 69.1 µs | pass | 98.5, 99.9, 99.8 | 0, 0, 0 | 72.0 µs | pass |
+| `rate_light` | B | 99.6, 100.2, 98.7 | 79.5 µs | pass | 98.4, 99.6, 98.6 | 0, 0, 0 | 72.9 µs | pass |
+| `rate_fairness` | A | 99.4, 99.1, 99.6 | 80.6 µs | pass | 98.6, 98.2, 99.7 | 0, 0, 0 | 71.1 µs | pass |
+| `rate_fairness` | B | 98.6, 100.0, 99.6 | 92.0 µs | fail (work conservation) | 98.8, 100.1, 99.5 | 0, 0, 0 | 67.5 µs | pass |
+| `rate_keyupdate` | A | 99.7, 98.1, 98.2 | 43.2 µs | pass | 99.8, 98.5, 99.2 | 0, 0, 0 | 42.7 µs | pass |
+| `rate_keyupdate` | B | 99.6, 98.7, 99.6 | 44.9 µs | pass | 99.9, 99.3, 98.9 | 0, 0, 0 | 38.8 µs | pass |
+
+Before, 22 of 31 passed, after 26. A first version of this RTL charged
+blocks not seen since a restart as 1-byte blocks. It gave the same figures
+except in `rate_rxc_stop` of SKU B (87.2 % on link 0, 26.1 µs), the only
+suite with a restart in the measured time, but `make tb-top` failed
+`resume_running` on both SKUs:
+
+```
+ERROR: flow 0 does not read halted 200 us after a RESUME with a record in an engine
+```
+
+The suite sends RESUME when a record of flow 0 enters an engine. A link
+that starts at 1,024 bytes of window held that RESUME back until the
+record had left, so the flow context rightly started the flow afresh
+instead of halting it. Starting from 16-byte blocks (3,072 bytes) passes
+it.
+
+Link 0 of `rate_rxc_stop` loses its receive clock for 50 µs, and the
+suite allows for it. The large-span suites keep their rate, the lowest
+link at 98.5 % against 98.1 % before. `rate_fairness` has one link at
+98.2 % on SKU A, the smallest margin of the list.
+
+The work-conservation failures are the scheduler's, with one stretch of
+129 cycles each in `rate_aes128_full` and `rate_aes256_full` of SKU B:
+
+```
+[  2467.069 us] ERROR: link 2: due flow 323 waited 129 cycles while an engine of its class could take it   (rate_aes128_full)
+[  2114.934 us] ERROR: link 1: due flow 166 waited 129 cycles while an engine of its class could take it   (rate_aes256_full)
+```
+
+Those two suites passed on the RTL of run 12, whose window differs only
+for short spans, and the check fails or passes on small changes of
+timing. `rate_mixed_64` of SKU B fails it before and after.
+
+On SKU B the engines are busy for the whole of `rate_aes256_1` and
+`rate_chacha_1` (engine busy 100.0 % on the three AES-GCM and on the two
+ChaCha20-Poly1305 engines, against 88.9 to 89.0 % in `rate_aes128_1`,
+which passes, and 82.0 to 82.3 % on SKU A). The link then has 1,024 bytes
+of window, and the rest of the wait is the flow context's backlog, which
+is all unsealed.
+
+`make tb-top BUILD=build TB_JOBS=2` on this RTL passes 60 of 64 suites.
+`keyupdate_closed` on both SKUs and `release_walk` on SKU B fail as the
+known failures list them. `dispatch_epoch` on SKU B fails the
+work-conservation check on seed 1:
+
+```
+[  1572.061 us] ERROR: ChaCha20-Poly1305 engines took no job for 129 cycles while able to and flow 24 had a full record
+```
+
+4762326 passes that suite on seed 1 but fails the same check on seeds 2,
+4, 6 and 7, where this RTL passes seeds 2 to 7, so we count it with the
+scheduler's failures. `release_walk` on SKU A, listed because a loss found
+no record of its link in an engine, now reaches its case (record jobs in
+engines at each loss 3 3 1) and passes. With the first version of this
+RTL, `reset_rx0` on SKU B failed the same check once instead, and passes
+on seeds 1 to 3 of the final one.
+
+## Run 14: E_MAX on SKU B (trial)
+
+Run 13's RTL with a copy of the testbench that writes `E_MAX` through the
+QSPI port before the traffic starts. Not a design change, only a check of
+where the remaining wait of SKU B lies.
+
+| `E_MAX` | Suite | New stream % | LATE_BYTES | Worst wait |
+|---|---|---|---|---|
+| 8,192 (run 13) | `rate_aes256_1` | 99.2, 100.2, 99.7 | 18, 0, 3 | 137.2 µs |
+| 6,144 | `rate_aes256_1` | 99.2, 100.2, 99.7 | 0, 0, 0 | 92.8 µs |
+| 4,096 | `rate_aes256_1` | 99.0, 99.2, 99.8 | 0, 0, 0 | 68.6 µs |
+| 8,192 (run 13) | `rate_chacha_1` | 99.8, 99.4, 99.2 | 47, 91, 16 | 155.2 µs |
+| 6,144 | `rate_chacha_1` | 99.7, 98.8, 99.1 | 0, 0, 0 | 109.0 µs |
+| 4,096 | `rate_chacha_1` | 99.4, 99.0, 97.8 | 0, 0, 0 | 76.2 µs |
+
+With the link window at its 1,024 bytes, the wait on SKU B follows
+`E_MAX`. `rate_aes256_1` meets the bound at 6,144 and below.
+`rate_chacha_1` meets the wait at 4,096 but one link falls to 97.8 % of
+the stream, and at 6,144 it keeps the rate but waits 109.0 µs. The link
+unit cannot close that gap, because the bytes wait in the flow context's
+backlog behind engines that are full, and its own part is already down
+to 1,024 bytes of window. The remedy lies in the flow context or the
+engines: an `E_MAX` for SKU B of about 6 KiB covers AES-256-GCM,
+and ChaCha20-Poly1305 needs a backlog that counts sealing time or more
+sealing rate.
+
+## Runs 9 to 14: what failed and what was not run
+
+* `rate_aes256_1` (137.2 µs, 21 late bytes) and `rate_chacha_1` (155.2 µs,
+  154 late bytes) of SKU B still miss the flush bound (run 13), for the
+  reason of run 14.
+* `rate_aes128_full`, `rate_aes256_full` and `rate_mixed_64` of SKU B, and
+  `dispatch_epoch` of SKU B in `make tb-top`, fail the scheduler's
+  work-conservation check (run 13). The known failures still list
+  `release_walk` of SKU A, which now passes.
+* The window was tried only in the rate suites and `make tb-top`. A switch
+  of one flow from large spans to 1-byte spans lets in up to 7,680 bytes
+  of 1-byte spans once, about 29.6 KB of stream, before the charges of the
+  new blocks shrink the window, and no suite makes that switch.
+* Not run: the development testbench of the link unit, `make tb-long`,
+  `tb-gate`, `tb-fourstate`, `tb-cover`, the CI command, seeds other than
+  1 for any suite, and the whole device.
