@@ -5,9 +5,9 @@ Flow context and scheduler
 keys, cuts records and hands them to the engines. It is built from four
 modules: ``flow_ctrl`` itself (the flow table and its update pipeline),
 ``ctrl_key`` (installs, key switches, the active key table, the job queue
-and the job register), ``ctrl_sched`` (due order, full-record round robin
-per engine class, ingress pacing) and ``reg_file``. Everything runs on
-``core_clk`` except the QSPI slave inside ``reg_file``.
+and the job register), ``ctrl_sched`` (due order, full-record round robin,
+ingress pacing) and ``reg_file``. Everything runs on ``core_clk`` except the
+QSPI slave inside ``reg_file``.
 
 Tables
 ^^^^^^
@@ -359,70 +359,59 @@ Scheduler
 ^^^^^^^^^
 
 Stage 15 tells the scheduler, for the flow just written, whether it has a
-full record, whether it joins its link's due order and whether its key is
-ChaCha20-Poly1305. Stage 12 tells it the outcome of a dispatch, so the
-dispatch loop does not wait for the backlog share. A flow joins when it can
-cut at least one byte and is not in the order already. Its entry carries
-the push time and the class. Since entries are pushed in time order, each
-FIFO is sorted, and only the head can be due.
+full record and whether it joins its link's due order, and stage 12 tells
+it the outcome of a dispatch, so the dispatch loop does not wait for the
+backlog share. A flow joins when
+it can cut at least one byte and is not in the order already. Its entry
+carries the push time. Since entries are pushed in time order, each FIFO
+is sorted, and only the head can be due.
 
-Each link has two lanes, one per engine class, and each lane keeps at most
-one dispatch in the pipeline, so up to six are in flight. All records of a
-flow go to one class, so a due head is popped before its lane can pick it
-again. The two lanes of a link share its egress ring. Stage 3 reads the
-link's room from ``eg_free`` of stage 2, and a reservation made in stage 5
-shows there from stage 7 on, so the scheduler sends a link's next dispatch
-only once the last one has entered stage 1. Two dispatches of a link then
-enter stage 0 at least eight cycles apart, and a simulation assertion in
-``flow_ctrl`` reports any pair less than five cycles apart. The scheduler
-picks, in this order:
+The scheduler keeps at most one dispatch of each link in the pipeline, so
+up to three are in flight. With one per link, a dispatch always finds its
+link's ``eg_alloc`` and ``eg_free`` moved by the one before, and a due
+head is popped before it can be picked again. It picks, in this order:
 
+#. a parked full record (below) of a link whose last dispatch was due;
 #. the due head with the oldest push time, among the links whose head is
    due (pushed ``T_FLUSH`` ago or more) or whose ``eg_unsent`` is below
-   ``CUT_LOW`` (the work-conserving cut), whose lane is free and whose
-   class has a free engine;
-#. otherwise the next flow of a class with a free engine that has a full
-   record at or after the class's round-robin pointer, skipping lanes that
-   have a dispatch in flight and links whose last refused chunk still does
-   not fit in ``eg_free``. When both classes have a pick, they take turns.
+   ``CUT_LOW`` (the work-conserving cut);
+#. otherwise a parked full record, or the next flow with a full record at
+   or after the round-robin pointer, skipping links whose last refused
+   chunk still does not fit in ``eg_free``.
 
-Due records go first only within a class, because the classes do not share
-engines. With one dispatch per link and one round robin for both classes, a
-full ChaCha20-Poly1305 record waited behind the due AES-GCM records of its
-link while both ChaCha20-Poly1305 engines were idle. In ``dispatch_epoch``
-on SKU B, link 1 sent the due records of flows 28 and 1 (AES-GCM) one after
-the other while flow 7 waited 151 cycles with a full record. A due head
-waits only for the room of a refused due chunk, so a 27-byte due chunk
-never waits behind a refused 4,122-byte full one.
+A full pick whose link has a dispatch in flight, or is still cooling after
+a full dispatch, waits in that link's parked register, one a link, and the
+pointer moves past it. Without that, a pick on a busy link came back
+every cycle from the same pointer and held up the full records of the
+other links. A due head waits only for the room of a refused due chunk,
+so a 27-byte due chunk never waits behind a refused 4,122-byte full one.
 
-A due dispatch cuts all that fits. A full dispatch needs a full record.
-Each class has its own round-robin pointer, and the two classes share one
-pick, which works for them in alternate cycles. The request vector and the
-pointer of one class go in on even cycles and those of the other on odd
-ones, and ``ctrl_pick`` reads its vector in stages 1 and 5 and its pointer
-two cycles before stage 1, so each pick comes from one class alone. A
-second pick would cost about 3,700 LUT4 (see the run record of work
-conservation). The pointer stays on a flow until it has been given 4,096
-chunk bytes in its turn, which makes the service of full records fair in
-bytes rather than records. The pipeline keeps the order of a link's
-dispatches, so a finished dispatch belongs to the older of its link's two
-lanes. The pipeline checks every pick against the row and a ready engine of
-the flow's class, so a stale pick is refused and costs one slot, and a
-refused full pick moves the pointer past its flow. When a due dispatch
-leaves its flow with nothing to send on that link, the entry is popped. An
-entry whose flow closed its window meanwhile is popped the same way when it
-reaches the head.
+A due dispatch cuts all that fits. A full dispatch needs a full record. The
+pointer stays on a flow until it has been given 4,096 chunk bytes in its
+turn, which makes the service of full records fair in bytes rather than
+records. In SKU B a turn also ends after one record while an engine of the
+other class is free (stage 4 tells the scheduler with the outcome), because
+the pointer does not know a flow's class, and a turn of 64-byte AES-GCM
+records could otherwise keep a ChaCha20-Poly1305 flow's full records
+waiting for thousands of cycles while its engines idle. The pipeline checks
+every pick against the row and a ready engine of the flow's class, so a
+stale pick is refused and costs one slot, and a refused full pick moves the
+pointer past its flow. The scheduler itself knows only whether some engine
+is free, not of which class, so in SKU B a due head or full pick of the
+busy class is refused and costs its link a dispatch loop while the other
+class may be idle. When a due dispatch leaves its flow with nothing to send
+on that link, the entry is popped. An entry whose flow closed its window
+meanwhile is popped the same way when it reaches the head.
 
-A lane's next dispatch can be issued when its last one has been written
+A link's next dispatch can be issued when its last one has been written
 back. A due flow that still has bytes at the head may go again at once,
 while a popped head needs four cycles for the FIFO to show the next one.
-After a full dispatch the full pick of that lane needs up to nineteen
-cycles to see the bitmap after the write, three of them for the backlog
-share and one until the vector holds the flow's class, and the lane waits
-twenty. After a due dispatch it does not wait, and a pick that went stale
-is refused. The loop of one lane is about 24 cycles, so the three links
-together can dispatch a record of one class every 8 cycles, against one
-every 11.7 cycles that 1-byte records need on three links.
+After a full dispatch the full pick of that link needs eighteen cycles to
+see the bitmap after the write, three of them for the backlog share. After
+a due dispatch it does not wait, and a pick that went stale is refused.
+The loop of one link is about 24 cycles, so the three links together can
+dispatch a record every 8 cycles, against one every 11.7 cycles that
+1-byte records need on three links.
 
 Each committed dispatch reserves ``length + 26`` bytes on its link in the
 same cycle, takes ``dst`` from ``eg_alloc`` and the epoch from the row, and
@@ -435,18 +424,9 @@ job at a time (six cycles) and offers the job to the chosen engine.
 Stage 4 chooses the engine among the free engines of the flow's class, in
 rotation. An engine is free while its ``job_ready`` is high and no job is
 on its way to it. A dispatch or prep that commits in stage 5 claims its
-engine, so the job queue never holds more than one job per engine and two
-dispatches in stages 4 and 5 never choose the same engine. The claim lasts
-until the cycle after the engine takes the job. A slot drops ``job_ready``
-in that cycle, but stage 4 sees the ready bits a cycle late, so a claim
-that ended at the take let stage 4 choose a slot that had just filled. The
-job then waited in the key unit's job register until the slot could take
-another record, and every job queued behind it waited too. In
-``keyupdate_closed`` on SKU A, slot 1 took a job of flow 76 and the next
-dispatch (flow 8) chose slot 1 a cycle later. Slot 1 stayed full for over
-140 cycles, while the jobs for slots 0 and 4 waited behind flow 8's. With
-the longer claim, an engine that is chosen takes its job as soon as the
-key unit offers it, so one job register is enough.
+engine, and the claim lasts until the engine takes the job, so the job
+queue never holds more than one job per engine and two dispatches in
+stages 4 and 5 never choose the same engine.
 
 Ingress pacing keeps, per link, the sum of every flow's share. The share
 is the stream that the flow could send now: its sealable bytes (before a

@@ -455,30 +455,26 @@ record plus 22 bytes. A byte that lies inside the window is **due**
 ``T_FLUSH`` after the later of its arrival and the window update that
 covered it. A due flow sends a partial record of all that fits its window
 and record limit. Records are also cut at every boundary (a change of
-content type or a KEY_SWITCH). Due records go ahead of full ones of the
-same engine class, earliest due first. The classes do not share engines, so
-a full record of one class never waits for due records of the other. Full
-records are served byte-fairly among the flows of a class, so a heavy flow
-cannot starve the others. The 4,096-byte cap keeps three chunks of 4,122
-bytes inside a 16 KiB egress ring, which covers the acknowledgement loop.
+content type or a KEY_SWITCH). Due records go ahead of full ones, earliest
+due first. Full records are served byte-fairly among flows, so a heavy flow
+cannot starve the others. In SKU B a turn ends after one record while the
+other engine class has a free engine. The 4,096-byte cap keeps three chunks
+of 4,122 bytes inside a 16 KiB egress ring, which covers the acknowledgement
+loop.
 
 The scheduler keeps every engine busy that has work. A record is eligible
 when it is full or due, its window and key are ready and its chunk fits
 ``eg_free`` of its link. While an engine of a class can take a job and a
 record of that class is eligible, some engine of that class must take a
 job within 128 ``core_clk`` cycles. The bound is the dispatch path of the
-flow context. A row write reaches the full pick of its class in 23 cycles
-(stages 9 to 15 and the pick's 16). The record's lane, its link and class,
-may have one dispatch in flight (24), and the other lane of the link may
-have sent one just before, which holds the link until it reaches stage 1
-(20). The dispatch enters the holding queue in 2, waits up to 16 there
-(three requests ahead and a head that waits 13 for its row), passes stages
-0 to 5 in 6 and spends up to 31 in the key unit, which reads the key rows
-of one job at a time in 6 cycles with up to four jobs ahead. No job in that
-queue waits for its engine, because stage 4 chooses only an engine that is
-ready and not claimed (see "Flow context and scheduler"). That is 122
-cycles, and the rest of the 128 covers results and link events granted
-ahead of the dispatch. A link release walk goes ahead of every dispatch, so the
+flow context. A row write reaches the full pick in 19 cycles (stages 9 to
+12 and the pick's 15), the link may have one dispatch in flight (24), the
+dispatch enters the holding queue in 2, waits up to 16 there (three
+requests ahead and a head that waits 13 for its row), passes stages 0 to 5
+in 6 and spends up to 31 in the key unit, which reads the key rows of one
+job at a time in 6 cycles with up to four jobs ahead. That is 98 cycles,
+and the rest of the 128 covers results and link events granted ahead of
+the dispatch. A link release walk goes ahead of every dispatch, so the
 bound does not run during a walk (up to ``2 x FLOWS`` cycles after a link
 goes down) or a reset.
 

@@ -696,26 +696,15 @@ module flow_ctrl
     .q({egress_wbytes4, egress_rec_max4, egress_avail4}));
 
   // Egress room for the content of one record. The link's room is chosen in
-  // stage 3 from eg_free of stage 2, which shows a reservation from stage 7
-  // on. That is safe because the scheduler sends a link's next dispatch only
-  // once the last one is in stage 1, so they enter stage 0 at least eight
-  // cycles apart.
+  // stage 3, two cycles after eg_free. That is safe because each link has
+  // at most one dispatch in the pipeline.
   always_ff @(posedge clk)
     for (int l = 0; l < LINKS; l++)
       eg_room[l] <= (eg_free[l] > 15'(CHUNK_OVERHEAD)) ? eg_free[l] - 15'(CHUNK_OVERHEAD) : '0;
-
-`ifndef SYNTHESIS
-  // two dispatches of a link too close for the egress room
-  always_ff @(posedge clk)
-    for (int s = 3; s <= 6; s++)
-      if (!rst && st_valid[2] && st_req[2].kind == REQ_DISPATCH && st_valid[s] &&
-          st_req[s].kind == REQ_DISPATCH && st_req[s].link == st_req[2].link)
-        $error("flow_ctrl: dispatches of link %0d in stages 2 and %0d", st_req[2].link, s);
-`endif
   logic [RING_W+2:0] span_limit4, switch_limit4;
   logic span_bounds_ok4, switch_bounds_ok4;
   logic [TIME_W-1:0] age4;
-  logic [ENGINES-1:0] ready_class4;
+  logic [ENGINES-1:0] ready_class4, ready_other4;
 
   always_ff @(posedge clk) begin
     logic [BOUND_MAX-1:0] merge_at;
@@ -743,6 +732,7 @@ module flow_ctrl
     eg_room4 <= eg_room[st_req[3].link];
     slack4 <= link_slack[st_req[3].link];
     ready_class4 <= job_ready & (row3.suite == SUITE_CHACHA20 ? chacha_engines : ~chacha_engines);
+    ready_other4 <= job_ready & (row3.suite == SUITE_CHACHA20 ? ~chacha_engines : chacha_engines);
   end
 
   // per-flow register answer
@@ -769,7 +759,7 @@ module flow_ctrl
   logic running5, cuts5, empties5, late5, level_over5, staged_zero5, epoch_hit5;
   logic release_hit5, prep_clear5, span_grant5, span_halt5, bound_new5, bound_idle5;
   logic window_hit5, switch_add5, switch_halt5, resume_hit5, commit_hit5, tag_hit5;
-  logic live5, resume_halt5, install_wait5, defer5;
+  logic live5, resume_halt5, install_wait5, defer5, other_free5;
   logic [BOUND_MAX-1:0] merge_at5, new_at5, tail5;
   logic merge5, used5;
   logic [LEN_W-1:0] limit5;
@@ -791,16 +781,8 @@ module flow_ctrl
   // ready bits are registered in stage 3 with the flow's class applied.
   assign engine_ready_mask = ready_class4 & ~claimed & ~claim6 & ~claim5;
 
-  // A slot drops job_ready in the cycle after it takes a job, while the
-  // ready bits of stage 4 are a cycle old, so a claim ends a cycle after the
-  // take. Otherwise stage 4 could send a job to a slot that has just filled,
-  // and it would wait in the key unit for as long as that slot stays full.
-  logic [ENGINES-1:0] taken_q;
-
-  always_ff @(posedge clk) begin
-    taken_q <= rst ? '0 : job_taken;
-    claimed <= rst ? '0 : (claimed | claim6) & ~taken_q;
-  end
+  always_ff @(posedge clk)
+    claimed <= rst ? '0 : (claimed | claim6) & ~job_taken;
 
   always_ff @(posedge clk) begin
     // sealable bytes are only needed after the update
@@ -891,6 +873,7 @@ module flow_ctrl
     chosen_engine = first[ENGINES-1:0] | first[2*ENGINES-1:ENGINES];
     found = candidates != 0;
     engine_found5 <= found;
+    other_free5 <= (ready_other4 & ~claimed & ~claim6 & ~claim5) != 0;
     chosen5 <= chosen_engine;
     engine_user = st_valid[4] && (kind == REQ_DISPATCH || kind == REQ_PREP);
     claim5 <= engine_user ? chosen_engine : '0;
@@ -1005,7 +988,7 @@ module flow_ctrl
   install_code_e ack6_code;
   logic jh6_valid;
   job_head_t jh6;
-  logic done6_valid, done6_commit, done6_egress;
+  logic done6_valid, done6_commit, done6_egress, done6_yield;
   logic [12:0] done6_bytes;
   logic [LEN_W-1:0] len6, limit6;
   logic [3:0] charges_pop6;
@@ -1083,6 +1066,7 @@ module flow_ctrl
     done6_valid <= kind5[REQ_DISPATCH];
     if (kind5[REQ_DISPATCH]) begin
       done6_egress <= e_try && !egress_ok5;
+      done6_yield <= other_free5;
       done6_bytes <= chunk;
       done6_commit <= e_dispatch;
       resv_bytes[req5.link] <= chunk;
@@ -1397,12 +1381,12 @@ module flow_ctrl
   /* verilator lint_off UNUSEDSIGNAL */
   cut_b_t cut11;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic full12, switch12, push12, leave12, sendable11, chacha12;
+  logic full12, switch12, push12, leave12, sendable11;
   logic [1:0] link12;
   flow_summary_t summary12, summary11;
-  logic [11:7] done_valid_at, done_commit_at, done_egress_at;
+  logic [11:7] done_valid_at, done_commit_at, done_egress_at, done_yield_at;
   logic [11:7][12:0] done_bytes_at;
-  logic done12_valid, done12_commit, done12_egress;
+  logic done12_valid, done12_commit, done12_egress, done12_yield;
   logic [12:0] done12_bytes;
 
   // Stream bytes of the sealable bytes: the bytes plus 26 for every record
@@ -1446,6 +1430,7 @@ module flow_ctrl
     done_valid_at <= {done_valid_at[10:7], done6_valid};
     done_commit_at <= {done_commit_at[10:7], done6_commit};
     done_egress_at <= {done_egress_at[10:7], done6_egress};
+    done_yield_at <= {done_yield_at[10:7], done6_yield};
     done_bytes_at <= {done_bytes_at[10:7], done6_bytes};
   end
 
@@ -1499,7 +1484,6 @@ module flow_ctrl
     summary12.queued <= push || (summary11.queued && !leave);
     summary12.switch_queued <= summary11.switch_queued || switch_push;
     link12 <= row11.link;
-    chacha12 <= row11.suite == SUITE_CHACHA20;
     known12 <= known11;
     full12 <= cut11.full;
     push12 <= push;
@@ -1508,6 +1492,7 @@ module flow_ctrl
     done12_valid <= done_valid_at[11];
     done12_commit <= done_commit_at[11];
     done12_egress <= done_egress_at[11];
+    done12_yield <= done_yield_at[11];
     done12_bytes <= done_bytes_at[11];
   end
 
@@ -1550,7 +1535,7 @@ module flow_ctrl
   // read at stage 8, well after this write.
   logic [LAST:13] sum_valid;
   logic [LAST:13][1:0] sum_link;
-  logic [LAST:13] sum_full, sum_push, sum_switch, sum_chacha;
+  logic [LAST:13] sum_full, sum_push, sum_switch;
   logic [LAST:13] sum_queued, sum_switch_queued;
   logic [LAST:13][RING_W:0] sum_old;
   logic [RING_W:0] contrib15;
@@ -1561,7 +1546,6 @@ module flow_ctrl
     sum_flow <= {sum_flow[LAST-1:13], st_req[12].flow};
     sum_link <= {sum_link[LAST-1:13], link12};
     sum_full <= {sum_full[LAST-1:13], full12};
-    sum_chacha <= {sum_chacha[LAST-1:13], chacha12};
     sum_push <= {sum_push[LAST-1:13], push12};
     sum_switch <= {sum_switch[LAST-1:13], switch12};
     sum_queued <= {sum_queued[LAST-1:13], summary12.queued};
@@ -1589,11 +1573,10 @@ module flow_ctrl
         cnt_halts[l] <= cnt_halts[l] + 32'(halt6[l]);
       end
 
-  // engines of each class that can take a job
-  logic [1:0] engines_free;
+  // engines that can take a job
+  logic engines_free;
   always_ff @(posedge clk)
-    engines_free <= {|(job_ready & ~claimed & chacha_engines),
-                     |(job_ready & ~claimed & ~chacha_engines)};
+    engines_free <= |(job_ready & ~claimed);
 
   ctrl_key #(.FLOWS(FLOWS)) u_key (
     .clk           (clk),
@@ -1642,7 +1625,6 @@ module flow_ctrl
     .upd_valid    (upd_valid),
     .upd_flow     (sum_flow[LAST]),
     .upd_link     (sum_link[LAST]),
-    .upd_chacha   (sum_chacha[LAST]),
     .upd_full     (sum_full[LAST]),
     .upd_push     (sum_push[LAST]),
     .upd_contrib  (contrib15),
@@ -1655,8 +1637,6 @@ module flow_ctrl
     .withhold     (withhold),
     .slack        (link_slack),
     .engines_free (engines_free),
-    .pass_valid   (st_valid[1] && st_req[1].kind == REQ_DISPATCH),
-    .pass_link    (st_req[1].link),
     .disp_valid   (disp_valid),
     .disp_ready   (disp_ready),
     .disp_flow    (disp_flow),
@@ -1668,6 +1648,7 @@ module flow_ctrl
     .done_due     (st_req[12].flag),
     .done_commit  (done12_commit),
     .done_egress  (done12_egress),
+    .done_yield   (done12_yield),
     .done_leave   (leave12),
     .done_bytes   (done12_bytes)
   );

@@ -271,3 +271,29 @@ Yosys counts 12,692 LUT4, 16,692 flip-flops and 37 DP16KD for `flow_ctrl`
 in run 4, against 12,051, 16,079 and 37 on c26d2b8, so the merge adds 641
 LUT4 and 613 flip-flops. There is no placed figure for either. `make tb-long`, `make tb-cover`, the netlist run, the 560-flow
 build, the other 1-byte rate runs and `make ci` were not run.
+
+## Run 5: the lanes against the whole rate list, and why they were taken out
+
+The lanes of run 4 went in as commit 3815add, with the link window of
+0a53b9e beneath them. `make tb-rate` on that commit passed 27 of 31 runs,
+but the 1-byte runs of SKU B lost line rate, which they had before:
+
+| Run, SKU B | 0a53b9e (no lanes) | 3815add (lanes) |
+|---|---|---|
+| `rate_chacha_1` | 98.3, 98.0, 99.6 %; 91, 18, 15 late; 145.3 µs | 89.3, 86.2, 84.9 %; 1,042, 1,180, 1,603 late; 235.1 µs |
+| `rate_aes256_1` | 100.0, 99.8, 98.6 %; 304, 412, 599 late; 168.8 µs | 95.6, 95.8, 92.8 %; 1,016, 1,000, 1,266 late; 173.7 µs |
+| `rate_chacha_full` | pass | link 2 at 98.0 %, under the bar by a rounding |
+
+Each cell gives the new stream per link, LATE_BYTES per link and the worst
+wait to sealing. With the claim ending at the take again (a private copy
+of 3815add), `rate_chacha_1` was no better (78.6 to 90.8 %), so the loss
+is not the claim. Our reading, not checked with a trace, is that one lane
+per link and class cannot issue a 1-byte record every 35 cycles, which a
+link needs at line rate: a full dispatch goes round the pipeline and then
+waits out `FULL_LAG`, now 20 cycles, before the lane's next pick counts.
+Line rate in every mix is a requirement of the product and the
+work-conservation misses of the earlier scheduler are on directed suites,
+so the lanes were taken out again (the commit after 3815add) and the four
+suites are listed as before. The next attempt needs lanes that can have
+more than one dispatch in flight, or a cooling that does not apply to a
+lane whose last dispatch is already past the row write.
