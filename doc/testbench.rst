@@ -825,6 +825,283 @@ the testbench's own files.
 Last run
 ^^^^^^^^
 
+The runs below were made on 2026-12-26 at about 13:25 UTC on commit
+1e262e7, two at a time on a shared machine. ``make tb-top``: 60 of 64
+suites pass. The four that fail are listed in ``tests/known_failures.txt``:
+``keyupdate_closed`` on both SKUs and ``release_walk`` on SKU B miss the
+work-conservation bound (longest idle stretches 342, 1,184 and 233
+cycles), and ``release_walk`` on SKU A does not reach its case. ``make
+tb-rate``: 27 of 31 runs pass. SKU B's ``rate_aes256_1`` and
+``rate_chacha_1`` miss the flush bound (168.8 and 145.3 µs) with late
+bytes while every engine of the class is busy all the time, and SKU B's
+``rate_mixed_64`` and ``rate_fairness`` miss only the work-conservation
+bound. The other runs keep 98 % of the full-frame stream on every link
+with no late byte. In ``rate_rxc_stop`` the stopped link is below 98 % by
+design; the other two keep it.
+
+.. list-table:: ``make tb-rate`` on commit 1e262e7, 2026-12-26
+   :header-rows: 1
+
+   * - SKU
+     - Run
+     - Result
+     - New stream per link (%)
+     - Late bytes per link
+     - Worst wait to sealing (µs)
+     - Lowest ``eg_free`` per link
+     - Busy share of engines 0 to 4 (%)
+   * - A
+     - ``rate_aes128_1``
+     - pass
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 54.1
+     - 6,975, 6,975, 6,975
+     - 79.9, 79.9, 80.2, 80.0, 80.0
+   * - A
+     - ``rate_aes128_64``
+     - pass
+     - 99.8, 100.5, 99.8
+     - 0, 0, 0
+     - 38.5
+     - 3, 1, 0
+     - 64.0, 64.3, 64.0, 64.0, 64.1
+   * - A
+     - ``rate_aes128_full``
+     - pass
+     - 99.2, 99.8, 99.2
+     - 0, 0, 0
+     - 23.0
+     - 6,442, 7,094, 6,602
+     - 47.6, 54.9, 48.0, 49.0, 46.9
+   * - A
+     - ``rate_aes256_1``
+     - pass
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 76.3
+     - 6,453, 6,562, 6,975
+     - 78.6, 78.8, 78.6, 78.5, 78.5
+   * - A
+     - ``rate_aes256_64``
+     - pass
+     - 99.8, 100.6, 99.8
+     - 0, 0, 0
+     - 38.3
+     - 4, 2, 0
+     - 70.3, 70.2, 70.0, 70.2, 70.2
+   * - A
+     - ``rate_aes256_full``
+     - pass
+     - 99.2, 99.3, 99.3
+     - 0, 0, 0
+     - 20.3
+     - 6,442, 7,008, 6,473
+     - 51.2, 47.6, 54.1, 50.2, 46.5
+   * - A
+     - ``rate_mixed_1``
+     - pass
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 53.5
+     - 6,975, 6,975, 6,975
+     - 84.0, 84.0, 84.0, 84.0, 84.0
+   * - A
+     - ``rate_mixed_64``
+     - pass
+     - 99.8, 99.5, 99.8
+     - 0, 0, 0
+     - 38.5
+     - 13, 1, 3
+     - 65.8, 65.2, 65.8, 65.7, 65.5
+   * - A
+     - ``rate_mixed_full``
+     - pass
+     - 99.8, 98.8, 99.2
+     - 0, 0, 0
+     - 23.0
+     - 7,154, 6,049, 6,525
+     - 45.5, 49.9, 49.3, 51.3, 51.7
+   * - A
+     - ``rate_random``
+     - pass
+     - 99.6, 99.4, 98.5
+     - 0, 0, 0
+     - 49.8
+     - 2,393, 1,581, 2,592
+     - 48.8, 55.0, 45.7, 53.9, 52.0
+   * - A
+     - ``rate_rxc_stop``
+     - pass
+     - 88.7, 98.8, 99.2
+     - 0, 0, 0
+     - 23.0
+     - 0, 6,049, 6,525
+     - 44.5, 47.2, 49.0, 49.1, 51.0
+   * - A
+     - ``rate_light``
+     - pass
+     - 98.9, 98.8, 99.3
+     - 0, 0, 0
+     - 71.7
+     - 1,490, 12, 702
+     - 62.2, 59.5, 59.2, 66.0, 63.0
+   * - A
+     - ``rate_fairness``
+     - pass
+     - 98.9, 98.5, 99.7
+     - 0, 0, 0
+     - 64.0
+     - 17, 10, 5
+     - 62.8, 63.0, 62.6, 62.6, 56.4
+   * - A
+     - ``rate_keyupdate``
+     - pass
+     - 99.8, 98.8, 99.2
+     - 0, 0, 0
+     - 39.6
+     - 7,154, 6,049, 6,525
+     - 45.6, 49.8, 49.3, 51.4, 51.7
+   * - B
+     - ``rate_aes128_1``
+     - pass
+     - 99.6, 99.6, 99.7
+     - 0, 0, 0
+     - 51.2
+     - 6,981, 6,975, 6,979
+     - 92.9, 92.8, 92.8, 0.0, 0.0
+   * - B
+     - ``rate_aes128_64``
+     - pass
+     - 99.8, 99.7, 99.8
+     - 0, 0, 0
+     - 38.6
+     - 2, 10, 13
+     - 76.4, 76.0, 76.3, 0.0, 0.0
+   * - B
+     - ``rate_aes128_full``
+     - pass
+     - 99.3, 99.8, 98.8
+     - 0, 0, 0
+     - 21.7
+     - 6,872, 7,094, 5,950
+     - 77.1, 79.0, 78.7, 0.0, 0.0
+   * - B
+     - ``rate_aes256_1``
+     - fail (late bytes, flush bound)
+     - 100.0, 99.8, 98.6
+     - 304, 412, 599
+     - 168.8
+     - 9,878, 9,576, 10,438
+     - 100.0, 100.0, 100.0, 0.0, 0.0
+   * - B
+     - ``rate_aes256_64``
+     - pass
+     - 99.8, 99.4, 99.8
+     - 0, 0, 0
+     - 39.4
+     - 7, 18, 0
+     - 82.4, 82.5, 82.4, 0.0, 0.0
+   * - B
+     - ``rate_aes256_full``
+     - pass
+     - 98.6, 99.8, 98.4
+     - 0, 0, 0
+     - 21.7
+     - 5,874, 7,141, 7,104
+     - 78.1, 79.8, 81.0, 0.0, 0.0
+   * - B
+     - ``rate_chacha_1``
+     - fail (late bytes, flush bound, stream)
+     - 98.3, 98.0, 99.6
+     - 91, 18, 15
+     - 145.3
+     - 6,874, 6,902, 6,873
+     - 0.0, 0.0, 0.0, 100.0, 100.0
+   * - B
+     - ``rate_chacha_64``
+     - pass
+     - 99.8, 99.7, 99.8
+     - 0, 0, 0
+     - 42.7
+     - 0, 9, 13
+     - 0.0, 0.0, 0.0, 85.2, 85.2
+   * - B
+     - ``rate_chacha_full``
+     - pass
+     - 99.2, 99.4, 99.4
+     - 0, 0, 0
+     - 29.7
+     - 5,244, 6,306, 6,108
+     - 0.0, 0.0, 0.0, 96.1, 98.9
+   * - B
+     - ``rate_mixed_1``
+     - pass
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 48.5
+     - 6,919, 6,804, 6,897
+     - 98.1, 97.3, 66.4, 99.7, 66.6
+   * - B
+     - ``rate_mixed_64``
+     - fail (work conservation)
+     - 99.8, 99.8, 99.8
+     - 0, 0, 0
+     - 39.5
+     - 2, 6, 6
+     - 67.5, 63.3, 52.8, 53.4, 30.7
+   * - B
+     - ``rate_mixed_full``
+     - pass
+     - 99.7, 98.6, 99.0
+     - 0, 0, 0
+     - 21.3
+     - 5,836, 6,462, 6,720
+     - 65.3, 60.0, 39.5, 53.1, 20.6
+   * - B
+     - ``rate_random``
+     - pass
+     - 99.5, 99.4, 98.3
+     - 0, 0, 0
+     - 53.8
+     - 2,537, 2,499, 3,102
+     - 52.8, 48.1, 44.8, 57.7, 24.5
+   * - B
+     - ``rate_rxc_stop``
+     - pass
+     - 87.7, 98.6, 99.0
+     - 0, 0, 0
+     - 20.2
+     - 0, 6,462, 6,720
+     - 66.1, 54.6, 40.7, 51.0, 19.8
+   * - B
+     - ``rate_light``
+     - pass
+     - 99.3, 99.6, 98.1
+     - 0, 0, 0
+     - 69.7
+     - 1,909, 847, 61
+     - 85.3, 79.3, 68.6, 39.4, 17.2
+   * - B
+     - ``rate_fairness``
+     - fail (work conservation)
+     - 98.8, 100.1, 99.3
+     - 0, 0, 0
+     - 74.1
+     - 88, 706, 4
+     - 75.8, 79.8, 74.7, 46.8, 17.4
+   * - B
+     - ``rate_keyupdate``
+     - pass
+     - 99.7, 98.6, 99.0
+     - 0, 0, 0
+     - 42.7
+     - 5,836, 6,462, 6,720
+     - 65.8, 60.0, 38.9, 53.4, 19.9
+
+Runs of 590db67
+^^^^^^^^^^^^^^^
+
 The runs below were made on 2026-12-26 between 09:58 and 10:10 UTC on the
 RTL of commit 590db67, with the testbench of this section (the work
 conservation check, the four directed suites ``release_walk``,

@@ -56,134 +56,134 @@ its inputs changes.
 
 Synthesis is partitioned: the shell is synthesized once for both SKUs with
 the engine slot as a black box, each engine class once, and the two are
-linked per SKU. `make pack SKU=A` places each engine netlist alone in its
-fences, then runs SKU A's first placement, SKU B and SKU A again with the
-engines and the shell locked (specification, "Partitions and placement
-locks"); `make compare-shell` then checks that the shell is placed alike in
-both SKUs.
+linked per SKU. With `FENCES=1`, `make pack` places each engine netlist
+alone in its fences, places SKU B with the engines locked and slots 3 and 4
+open, moves the shell cells that land in those slots out
+(`flow/shell_move.py`), and places SKU A with the engines and SKU B's shell
+locked (specification, "Partitions and placement locks"). `make
+check-locks` fails a run where a locked engine cell moved, and `make
+compare-shell` checks that the shell is placed alike in both SKUs.
+`FENCES=0` places the whole netlist without regions.
 
 Other targets: `make synth|pnr|pack SKU=A|B SEED=n FLOWS=512|560 FENCES=0|1`,
-`make slot-place`, `make compare-shell`,
-`make engine-rate`, `make tb-long`, `make tb-rate`, `make tb-gate` and
-`make engine-gate` (netlist runs), `make tb-fourstate` (Icarus), `make
-tb-cover` (line coverage), `make model` (Murphi,
-outside CI), `make fullsize` (both SKUs on four seeds with timing failure not
-allowed, outside CI) and the out-of-context targets `make ooc-aes`,
-`ooc-chacha`, `ooc-link`, `ooc-sram`, `ooc-ctrl`.
+`make slot-place`, `make check-locks`, `make compare-shell`, `make
+slot-boundary` (every slot port registered on both sides), `make
+unit-stats` (cells by unit beside the requirements' estimates), `make
+io-check` (external interfaces against the routed I/O delays), `make
+engine-rate`, `make tb-long`, `make tb-rate`, `make tb-gate` and `make
+engine-gate` (netlist runs), `make tb-fourstate` (Icarus), `make tb-cover`
+(line coverage), `make model` (Murphi), `make fullsize` (the engines placed
+once, then both SKUs on four seeds side by side without
+`--timing-allow-fail`) and the out-of-context targets `make ooc-aes`,
+`ooc-chacha`, `ooc-link`, `ooc-sram`, `ooc-ctrl`, `ooc-slot`. All of these
+are outside CI.
 
 ## Status
 
-Each figure names the commit or run that made it. The RTL of commit
-5fe83b4 onwards has the restructured flow context, and 15bfcc8 gives each
-engine slot its own reset register; the whole-device runs were made from
-the netlists that each line names.
+Each figure names the commit or run that made it. The figures below are
+from commit 1e262e7 unless a line names another.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
-| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 56 of 56 suites pass (28 per SKU), including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases DR-3 to DR-25 that have suites | 5fe83b4, 1b514fe and 15bfcc8; the CI command in a fresh worktree with an empty HOME passed all ten stages on 51ad1c7 and on b71aee5 |
-| SKU A placed, routed and packed on the LFE5U-85F-8 CABGA381 | io_clk 154.44 MHz, the three receive clocks and QSPI_SCLK meet their targets; core_clk 120.92 MHz does not (see Open); 57,344 logic cells, 51,980 flip-flops, 126 EBR; every direct crossing inside its bound | 51ad1c7 without regions, `runs/pnr_first.md` |
-| SKU B placed, routed and packed | io_clk 128.02 MHz, RXC[0] and RXC[1], QSPI_SCLK meet their targets; core_clk 94.04 MHz and RXC[2] 99.40 MHz do not; 64,046 logic cells, 64,010 flip-flops, 130 EBR, 32 MULT18; every direct crossing inside its bound | 1794759 (RTL of 0488ef6), `runs/pnr_first.md` |
-| Shell the same in both SKUs | the shell is one netlist, synthesized once with the engines as black boxes; 45,856 shell cells alike in name, type and parameters in both SKUs, connectivity alike except six LUT inputs tied to the engine classes | b4b1748; netlists compared in the review of the flow (DR-26 to DR-31) |
-| Engines closing inside their fences | each engine placed and routed alone in every fence it may take: AES-GCM 190.44 to 208.20 MHz, ChaCha20-Poly1305 193.42 and 194.33 MHz (target 208, device clock 156.25) | b4b1748, `runs/pnr_locked.md` |
-| Flow context out of context | 161.00 to 165.26 MHz on core_clk, above the 156.25 MHz device clock (208 MHz target not met) | 5fe83b4, `runs/ooc_ctrl.md` run 24 |
-| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized netlist of both SKUs, 51 records bit-exact each; cipher cores as netlists 13 of 13 and 10 of 10 (`make engine-gate`) | 1794759 netlists, `doc/testbench.rst`; the partitioned netlists of both SKUs on 1b514fe pass too |
-| Line coverage | 97.5 % of RTL lines (3,291 of 3,377) over `make tb-top` | `make tb-cover` on 1794759 |
-| Four-state run | no unknown control output at the pins after reset, either SKU, after the QSPI slave got power-up values (it failed without them) | `make tb-fourstate` on 1b514fe |
+| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 60 of 64 suites pass (32 per SKU), including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked, and the four listed misses are in Open | 1e262e7 |
+| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class (bound derived in the specification's record policy); seen to fail with `+break_dispatch_us` | 1e262e7, `doc/testbench.rst`; the suites that miss it are in Open |
+| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 27 of 31 runs pass. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte; 1-byte records sealed within 48.5 to 76.3 µs on SKU A and on SKU B's AES-128 and mixed runs; worst waits of the other runs 20.2 to 74.1 µs. SKU B's 1-byte AES-256 and ChaCha20-Poly1305 runs and two work-conservation misses are in Open | 1e262e7, `doc/testbench.rst` (table), `runs/rate_1byte.md` |
+| DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326 |
+| Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
+| Units out of context at 208 MHz | SRAM unit 218.63/215.75 MHz; ChaCha20-Poly1305 core 210.75/208.99 MHz and in its fences 213.95 and 208.16 MHz (run 34), and 204.21/210.44 MHz with the fences of 0d71d31; AES-GCM in four of five fences 218.29 to 226.35 MHz; link unit 215.33 to 223.21 MHz on core_clk (three seeds); slot with AES-GCM 218.34 and 216.87 MHz (two of four seeds) | unit run records |
+| SKU A placed, routed and packed without regions | core_clk 107.67 MHz (fails, see Open), io_clk 137.68 MHz, receive clocks 172.12 to 189.86 MHz, QSPI_SCLK 148.41 MHz; 58,541 logic cells, 52,785 flip-flops, 126 EBR; the 353 direct crossings within their bounds, the 32 through logic waived (QSPI read data) | c7e74e0, `runs/pnr_first.md` |
+| External interfaces against routed delays | SRAM, RGMII transmit and QSPI outputs within budget (QSPI data 1.616 ns, enable 17.187 ns of margin after the data registers moved into the pins' IOLOGIC) | `make io-check` on c7e74e0, `runs/io_timing.md` |
+| Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
+| Line coverage | 97.8 % of RTL lines (3,677 of 3,758) over `make tb-top`; the target of 90 % is met, the make target reports failure because the listed suites fail | `make tb-cover` on 0a53b9e (the RTL and testbench of 1e262e7) |
+| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 1e262e7 |
+| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 53 records bit-exact each | 0a53b9e (the RTL of 1e262e7) |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
-| AES-GCM core rates | 29.99 cycles per 1-byte AES-256 record (limit 35.0), 15.12 per 16-byte block of 4,096-byte records (limit 20.8) | `make engine-rate`, `runs/ooc_aes_gcm.md` |
-| ChaCha20-Poly1305 core rates | 20.80 cycles per 1-byte record (limit 23.3), 13.08 per block (limit 13.8) | `make engine-rate` |
-| Line rate with 64-byte-limit records, mixed full-size records and light flows | 98.3 to 100.2 % of the 120.6 MB/s full-frame stream on every link, both SKUs, no late byte; worst wait 20.8 to 77.6 µs | `make tb-rate` on 2a0799a |
-| SRAM bandwidth | 118.0 to 119.1 M double-word accesses/s with every port busy (90 M needed) | `make sram-test` |
-| Link protocol | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M, `pipeline` 1.06 M, no error; nine broken rules each caught | `make model`, `runs/model_*.md` |
-| Pins | 173 ports, each with a site and an I/O standard from the Trellis database; top 45 of 60, left 64 of 65, right 64 of 67 | `make pins-check` |
-| Out-of-context timing at 208 MHz | AES-GCM core 214.78 to 235.40 MHz (four seeds); link unit 209.64 to 224.01 MHz on core_clk (six seeds), io_clk and rx_clk above 167 MHz; register file 225 MHz; egress crossbar 240.73 MHz | unit run records |
+| Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on c7e74e0 |
+| SRAM bandwidth | 113.4 to 114.1 M double-word accesses/s with every port busy (90 M needed) | `make sram-test` on c7e74e0 |
+| Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the RESUME rule 7.1 M, no error; every broken rule caught | `make model`, `runs/model_*.md`, `runs/rate_1byte.md` |
+| Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
+| CI | @@CI@@ | `.ci/run` |
 
 ### Open
 
 Each of these is a known issue, with its reason.
 
-1. **Full-device timing is not met.** Without regions, core_clk reaches
-   120.92 MHz on SKU A (51ad1c7) and 94.04 MHz on SKU B (1794759, before
-   the flow context was restructured) against 156.25 MHz, and RGMII_RXC[2]
-   99.40 MHz on SKU B (`runs/pnr_first.md`). SKU B's failing paths are long
-   wires between parts of one unit spread across the device. SKU A's worst
-   path is now a core-domain reset into an engine slot, which fits DR-28.
-   On 15bfcc8, with a reset register per slot, the same run gave 99.96 MHz
-   on core_clk and 121.30 MHz on io_clk (failing), its worst paths again
-   reset nets of wide fanout (the core reset into a link parser, a transmit
-   FIFO's read reset); one unfenced seed varies more than the change.
-   The flow context alone reaches 161.00 to 165.26 MHz, short of its 208 MHz
-   out-of-context target, with its remaining paths spread over the unit
-   (`runs/ooc_ctrl.md`, "Where it stands").
-2. **The locked whole-device flow has not finished a run.** The engines are
-   placed in their fences and locked, and the shell is placed once with
-   slots 3 and 4 blocked (`runs/pnr_locked.md`). SKU B's locked run on
-   commit 51ad1c7 placed in about four minutes, but its placement-time
-   estimate (50.03 MHz on core_clk, 72.04 MHz on io_clk) is worse than
-   without regions, and router1 still had 181,925 of 306,909 arcs left
-   after 105 minutes when this was written. SKU A's second run was not
-   started.
-   So the fenced SKU pair, its timing and the shell comparison
-   (`make compare-shell`, DR-9) are still open. Slot regions alone cannot be
-   used, because nextpnr's static placer does not finish legalisation with
-   them (three tries).
-3. **Slot ports are not registered on both sides** (DR-28): 1,186
-   flip-flop endpoints of SKU A are reached through logic that crosses the
-   slot boundary, `job_ready` is combinational, and the slot reset is one
-   flip-flop with 1,559 loads. The engines' own runs do not time these paths.
-4. **Other units short of 208 MHz out of context:** the engines in their
-   fences (190.44 to 208.20 MHz), the ChaCha20-Poly1305 core alone on three
-   of six runs (199.88 to 216.03 MHz), the engine slot with the AES-GCM core
-   on three of four seeds (206.57 MHz on seed 3), the SRAM unit's core side
-   at 196.50 MHz (read arbiter).
-5. **1-byte records:** both SKUs reach line rate with 1-byte records but
-   seal some bytes after 100 µs at full 1-byte load, so DR-1 and the flush
-   bound are not met in those runs. On 1794759, the parent of 5fe83b4,
-   SKU B had up to 4,457 late bytes with AES-256 and 9,714 with
-   ChaCha20-Poly1305 (SKU A had 17 on 2a0799a). With the flow context of
-   5fe83b4 the late bytes fall (SKU A none, SKU B 2,575 and 6,885) but no
-   worst wait is under 100 µs, and one link of `rate_chacha_1` carries
-   96.4 % of the stream (`runs/ooc_ctrl.md`). `tb-rate` is outside CI.
-6. **DR-15 is not built:** bytes released by a window update beyond
-   E_MAX are not yet ranked behind other due bytes, and it has no test.
-7. **560 flows:** the flow table doubles from 17 to 34 EBR (plus one for
-   the summary table), so the flow context takes 62 EBR at 560 flows against
-   a budget of 40; the 560-flow build has not been placed.
-8. **Budgets:** the requirements give about 51,000 LUTs in all. SKU A's
-   netlist of 51ad1c7 has 39,892 LUT4, 3,238 carry cells and 1,522
-   distributed RAMs (57,344 logic cells placed); SKU B 64,046 logic cells
-   (1794759). AES-GCM engine about 6,200 LUTs and ChaCha20-Poly1305 about
-   7,300 logic cells and 10,587 flip-flops against 4,800 LUTs per engine;
-   flow context 15,381 LUTs against 14,500; link unit 3,029 LUTs and 13 EBR
-   against 2,800 and 12.
-9. **Flow context details:** results pass between the steps of a
-   link-release walk and their epoch is judged at the modify stage, but no
-   test drives either path (an assertion fires on a result that meets a
-   full queue, seen once on a flood of 15); RESUME of a running flow
-   restarts ring offsets while its records may still be in engines;
-   LATE_BYTES judges a record by its oldest byte, so it can overcount but
-   never miss.
-10. **Verification limits:** the netlist smoke test takes 17 to 35 minutes
-    to build per SKU and is outside CI; on SKU B its smoke flows use AES
-    only (a four-suite smoke run covers ChaCha20-Poly1305). The netlist run
-    uses behavioural models of DP16KD and MULT18X18D, since Yosys ships
-    them as black boxes. Icarus does not take the RTL as written, so the
-    four-state run simulates the RTL as read_slang elaborates it.
-    Seeds other than 1 on the full device and hold
-    checks beyond nextpnr's own were not run.
-11. **Assumed figures:** the processor's reaction time, the RGMII and QSPI
-    timing of the processor, the SRAM part's timing and board delays are
-    assumed and marked (A) in the specification's "I/O timing" and the
-    SRAM unit section.
-12. **Smaller points:** an AES-GCM record can wait up to one GHASH multiply
-    (8 cycles) per block behind a younger one; the QSPI falling-edge output
-    path is not shown in nextpnr's report; the parser keeps line rate down
-    to 11-byte spans; `make fullsize` has not been run from a clean build
-    folder (DR-29); nextpnr flags the blocking cells of SKU A's first run
-    in its validity check (DR-27).
-13. **CI leaves placement and routing out.** CI packs both SKUs with
-    nextpnr but neither places nor routes them, since SKU A takes about 40
-    minutes and SKU B about two hours; those runs are `make pack` and
-    `make fullsize`.
+1. **Full-device timing is not met.** Without regions, SKU A reaches
+   core_clk 107.67 MHz on c7e74e0 against 156.25 MHz. On d92849f
+   (registered slot boundary, reset copies) SKU A placed with an estimate
+   of 79.42 MHz on core_clk and was still routing (24,024 arcs left after
+   3,378 s) when this was written, and SKU B did not finish the static
+   placer's legalisation in 27 minutes (`runs/pnr_first.md`).
+   The worst core_clk paths are now long wires inside one unit whose cells
+   the placer spread across the device (a link parser's fetch enable, 8.5
+   of 9.3 ns routing); the reset nets no longer lead (DR-37). Seeds vary by
+   up to 31 MHz on one netlist (`runs/resets.md`). No run has met core_clk,
+   and no run was made without `--timing-allow-fail`.
+2. **The fenced, locked flow does not finish.** The shell is now placed
+   with the slots open and moved out of slots 3 and 4, and the engines are
+   locked (checked by `make check-locks`), but neither SKU routed within
+   the time tried: SKU B had 152,296 of 307,019 arcs left after 2,222 s and
+   SKU A 127,738 of 289,480 after 2,702 s. The shell straddles slots 3 and
+   4 (2,508 nets over 60 tiles against 770 without regions), and
+   `make compare-shell` fails on 46 shell flip-flops that the packer pairs
+   differently in the two SKUs (`runs/pnr_locked.md`). So the fenced pair,
+   its timing and the shell comparison (DR-8, DR-9) are open.
+3. **SKU B is full.** SKU B's netlist on d92849f has 69,212 flip-flops
+   (83 % of the device) and about 60,000 LUT equivalents (`make
+   unit-stats`); the static placer's legaliser did not finish SKU B in 27
+   minutes on that commit. The ChaCha20-Poly1305 slot is 10,924 flip-flops
+   and 7,970 LUT equivalents against 4,800 LUTs, and uses 16 MULT18 of the
+   40 estimated.
+4. **Work conservation and 1-byte records on SKU B.** SKU B's
+   `rate_aes256_1` and `rate_chacha_1` keep line rate (98.0 to 100.0 % of
+   the stream) but miss the flush bound: 304 to 599 and 15 to 91 late bytes
+   per link, worst waits 168.8 and 145.3 µs, with every engine of the class
+   busy all the time. The link window now follows the stream its messages
+   will become (DR-33), which closed the bound on SKU A and on SKU B's
+   AES-128 and mixed runs; what is left needs a smaller `E_MAX` on SKU B
+   for AES-256 or a backlog that counts sealing time for ChaCha20-Poly1305
+   (`runs/rate_1byte.md` runs 9 to 14). The scheduler is not
+   work-conserving in four suites: `keyupdate_closed` on both SKUs (idle up
+   to 342 and 1,184 cycles while jobs wait behind a slot that has just
+   filled), `release_walk` and `rate_mixed_64` and `rate_fairness` on SKU B
+   (one engine class idle behind the other's records of a link). A
+   scheduler with one lane per link and engine class fixed those (commit
+   3815add) but cost SKU B's 1-byte runs 10 to 15 points of line rate, so
+   it was taken out (`runs/work_conservation.md` run 5; DR-36).
+5. **Flow context below target out of context:** 158.10 and 159.57 MHz
+   at 512 flows, 147.32 and 161.00 MHz at 560 (`runs/ooc_ctrl.md` run 28)
+   against 208, one seed below the 156.25 MHz device clock. The 560-flow
+   build takes 62 EBR against a budget of 40 and has not been placed.
+6. **RGMII receive hold** misses by 1.221 ns on each link with the assumed
+   3.0 ns clock insertion, because the data reach the IDDRX1F without a
+   delay element (DR-38); a DELAYG as for a centered interface is the
+   candidate fix and is not built.
+7. **Budgets:** about 51,000 LUTs in the requirements against 59,942 LUT
+   equivalents in SKU B on d92849f; flow
+   context 14,340 against 14,500, link unit about 3,100 against 2,800,
+   AES-GCM slot 5,871 and ChaCha20-Poly1305 slot 7,970 against 4,800
+   (`make unit-stats`).
+8. **Verification limits:** the netlist smoke test builds for 17 to 35
+   minutes per SKU and is outside CI; it uses behavioural DP16KD and
+   MULT18X18D models, because Yosys ships them as empty boxes (which is what
+   made the early ChaCha20-Poly1305 netlist mismatch, `runs/gate_chacha.md`).
+   `release_walk` on SKU A does not always reach its case (a record of the
+   walked link in an engine at the loss), so it is listed when it misses.
+   `result_full` reaches full queues only through a testbench-forced stall.
+   The work-conservation bound of 128 cycles is derived with 9 cycles to
+   spare, so it is an estimate rather than a proof.
+9. **Assumed figures:** the processor's reaction time, the RGMII and QSPI
+   timing of the processor, the SRAM part's timing, board delays and the
+   clock insertion of RXC and SCLK are assumed and marked (A) in the
+   specification's "I/O timing".
+10. **Smaller points:** the link window's charges (40 and 60 bytes a
+    message, a 12,288-byte budget) were set from runs, not derived, and a
+    processor that switches from large spans to 1-byte spans can still send
+    one 7,680-byte allowance before the window shrinks; an AES-GCM record
+    can wait up to one GHASH multiply per block behind a younger one;
+    `make fullsize` has not been run end to end.
+11. **CI leaves placement and routing out.** CI packs both SKUs with
+    nextpnr but neither places nor routes them; those runs are `make pack`
+    and `make fullsize`.

@@ -222,6 +222,17 @@ io-check` on this run: SRAM, RGMII transmit and both QSPI outputs pass
 ns on 590db67), and RGMII receive hold still misses by 1.221 ns on each
 link with the assumed 3.0 ns clock insertion (`runs/io_timing.md`).
 
+## Both SKUs on commit d92849f
+
+The same command on commit d92849f, which adds the registered slot
+boundary and the reset copies, in a clean worktree. SKU A placed with an
+estimate of 79.42 MHz on core_clk and 114.40 MHz on io_clk (c7e74e0: 66.60
+and 96.65) and routed slowly: router1 still had 24,024 of 311,945 arcs
+left after 3,378 s, against 1,271 s for the whole route of c7e74e0. SKU B,
+with 69,212 flip-flops (83 % of the device), did not finish the static
+placer's strict legalisation of 80,291 cells in 27 minutes and was
+stopped; a HeAP placement of the same netlist was started beside it.
+
 ## Not run
 
 Seeds other than 1, runs without `--timing-allow-fail`, the 560-flow build,
