@@ -104,7 +104,7 @@ from commit 1e262e7 unless a line names another.
 | SRAM bandwidth | 113.4 to 114.1 M double-word accesses/s with every port busy (90 M needed) | `make sram-test` on c7e74e0 |
 | Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the RESUME rule 7.1 M, no error; every broken rule caught | `make model`, `runs/model_*.md`, `runs/rate_1byte.md` |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | @@CI@@ | `.ci/run` |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 294 s (tb-top-ci 164 s, slot-test 57 s, the pack check of both SKUs beside them), against the 20-minute aim | 6663ec7 |
 
 ### Open
 
