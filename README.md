@@ -183,7 +183,10 @@ Each of these is a known issue, with its reason.
     processor that switches from large spans to 1-byte spans can still send
     one 7,680-byte allowance before the window shrinks; an AES-GCM record
     can wait up to one GHASH multiply per block behind a younger one;
-    `make fullsize` has not been run end to end.
+    `make fullsize` has not been run end to end; `rtl/sram/sram_req_fifo.sv`
+    repeats most of `rtl/common/async_fifo.sv` with one more register on
+    the read pointer (`duplicates`), which the shared FIFO could take
+    instead.
 11. **CI leaves placement and routing out.** CI packs both SKUs with
     nextpnr but neither places nor routes them; those runs are `make pack`
     and `make fullsize`.

@@ -177,7 +177,7 @@ Info:      setup  0.00  8.24 Source g_link[0].u_link.u_tx_mac.ring_addr_TRELLIS_
 
 One seed of an unfenced placement varies more between two netlists than
 this change can show, so the change is judged by its paths, not by the
-Fmax. The picture is still the run of 51ad1c7.
+Fmax. `placement_A.png` now shows the run of c7e74e0 below.
 
 In the pictures, red, orange and olive are slots 0 to 2, green and cyan
 slots 3 and 4, blue the link units and crossbar, purple the SRAM unit and
@@ -194,7 +194,7 @@ their 208 MHz runs and the QSPI data registers in the pins' IOLOGIC, in a
 clean worktree: synthesis a few minutes, placement about 11 minutes,
 router1 1,271 s, about 42 minutes in all. 58,541 logic cells, 52,785
 flip-flops, 126 EBR, 37 SIOLOGIC (33 before: the four QSPI data
-registers).
+registers). `placement_A.png` is this run.
 
 | Clock | 15bfcc8 | c7e74e0 | Target |
 |---|---|---|---|
