@@ -136,7 +136,7 @@ registered: 381 arcs, 353 direct and all inside their bound (longest
 
 The same command (`make pack SKU=A FENCES=0`) on the partitioned netlist
 of commit 51ad1c7, with the restructured flow context, placed, routed and
-packed SKU A in about 40 minutes. `placement_A.png` is now this run.
+packed SKU A in about 40 minutes. `placement_A.png` showed this run until the run of c7e74e0 replaced it.
 
 | | 1dc1254 | 51ad1c7 |
 |---|---|---|
