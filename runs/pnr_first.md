@@ -95,7 +95,7 @@ bitstream packed.
 | MULT18X18D | 0 | 32 of 156 |
 | I/O | 173 of 365 | 173 of 365 |
 | Place and route time | about 31 minutes | about 150 minutes |
-| Picture | `placement_A.png` | `placement_B.png` |
+| Picture | `placement_A.png` (since replaced by later runs) | `placement_B.png` |
 
 Timing fails on core_clk in both SKUs, and on RGMII_RXC[2] in SKU B. The worst path of SKU A is in the
 scheduler of the flow context, as the unit's own out-of-context runs
