@@ -93,8 +93,8 @@ from commit 1e262e7 unless a line names another.
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326 |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
 | Units out of context at 208 MHz | SRAM unit 218.63/215.75 MHz; ChaCha20-Poly1305 core 210.75/208.99 MHz and in its fences 213.95 and 208.16 MHz (run 34), and 204.21/210.44 MHz with the fences of 0d71d31; AES-GCM in four of five fences 218.29 to 226.35 MHz; link unit 215.33 to 223.21 MHz on core_clk (three seeds); slot with AES-GCM 218.34 and 216.87 MHz (two of four seeds) | unit run records |
-| SKU A placed, routed and packed without regions | core_clk 107.67 MHz (fails, see Open), io_clk 137.68 MHz, receive clocks 172.12 to 189.86 MHz, QSPI_SCLK 148.41 MHz; 58,541 logic cells, 52,785 flip-flops, 126 EBR; the 353 direct crossings within their bounds, the 32 through logic waived (QSPI read data) | c7e74e0, `runs/pnr_first.md` |
-| External interfaces against routed delays | SRAM, RGMII transmit and QSPI outputs within budget (QSPI data 1.616 ns, enable 17.187 ns of margin after the data registers moved into the pins' IOLOGIC) | `make io-check` on c7e74e0, `runs/io_timing.md` |
+| SKU A placed, routed and packed without regions | core_clk 117.80 MHz (fails, see Open), io_clk 148.41 MHz, receive clocks 177.87 to 214.22 MHz, QSPI_SCLK 167.14 MHz; 61,278 logic cells, 59,996 flip-flops, 126 EBR; the 353 direct crossings within their bounds (longest 1.703 ns), the 32 through logic waived (QSPI read data) | d92849f, `runs/pnr_first.md` |
+| External interfaces against routed delays | RGMII transmit and QSPI outputs within budget (QSPI data 1.616 ns, enable 17.187 and 17.459 ns of margin after the data registers moved into the pins' IOLOGIC), SRAM within budget on c7e74e0 | `make io-check` on c7e74e0 and d92849f, `runs/io_timing.md` |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
 | Line coverage | 97.8 % of RTL lines (3,677 of 3,758) over `make tb-top`; the target of 90 % is met, the make target reports failure because the listed suites fail | `make tb-cover` on 0a53b9e (the RTL and testbench of 1e262e7) |
 | Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 1e262e7 |
@@ -111,11 +111,12 @@ from commit 1e262e7 unless a line names another.
 Each of these is a known issue, with its reason.
 
 1. **Full-device timing is not met.** Without regions, SKU A reaches
-   core_clk 107.67 MHz on c7e74e0 against 156.25 MHz. On d92849f
-   (registered slot boundary, reset copies) SKU A placed with an estimate
-   of 79.42 MHz on core_clk and was still routing (24,024 arcs left after
-   3,378 s) when this was written, and SKU B did not finish the static
-   placer's legalisation in 27 minutes (`runs/pnr_first.md`).
+   core_clk 117.80 MHz on d92849f (107.67 MHz on c7e74e0) against
+   156.25 MHz, with io_clk 148.41 MHz, the receive clocks and QSPI_SCLK
+   met; its route took 5,026 s. SKU B on d92849f did not finish the static
+   placer's legalisation in 27 minutes (`runs/pnr_first.md`). On that
+   run the SRAM DQ input register to io_clk transfer misses its budget by
+   0.094 ns (`make io-check`).
    The worst core_clk paths are now long wires inside one unit whose cells
    the placer spread across the device (a link parser's fetch enable, 8.5
    of 9.3 ns routing); the reset nets no longer lead (DR-37). Seeds vary by

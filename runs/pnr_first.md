@@ -177,7 +177,7 @@ Info:      setup  0.00  8.24 Source g_link[0].u_link.u_tx_mac.ring_addr_TRELLIS_
 
 One seed of an unfenced placement varies more between two netlists than
 this change can show, so the change is judged by its paths, not by the
-Fmax. `placement_A.png` now shows the run of c7e74e0 below.
+Fmax. `placement_A.png` now shows a later run, below.
 
 In the pictures, red, orange and olive are slots 0 to 2, green and cyan
 slots 3 and 4, blue the link units and crossbar, purple the SRAM unit and
@@ -194,7 +194,7 @@ their 208 MHz runs and the QSPI data registers in the pins' IOLOGIC, in a
 clean worktree: synthesis a few minutes, placement about 11 minutes,
 router1 1,271 s, about 42 minutes in all. 58,541 logic cells, 52,785
 flip-flops, 126 EBR, 37 SIOLOGIC (33 before: the four QSPI data
-registers). `placement_A.png` is this run.
+registers). `placement_A.png` showed this run until the run of d92849f below replaced it.
 
 | Clock | 15bfcc8 | c7e74e0 | Target |
 |---|---|---|---|
@@ -227,8 +227,34 @@ link with the assumed 3.0 ns clock insertion (`runs/io_timing.md`).
 The same command on commit d92849f, which adds the registered slot
 boundary and the reset copies, in a clean worktree. SKU A placed with an
 estimate of 79.42 MHz on core_clk and 114.40 MHz on io_clk (c7e74e0: 66.60
-and 96.65) and routed slowly: router1 still had 24,024 of 311,945 arcs
-left after 3,378 s, against 1,271 s for the whole route of c7e74e0. SKU B,
+and 96.65) and routed slowly, router1 taking 5,026 s against 1,271 s for
+c7e74e0, about 1 hour 45 minutes in all. It packed. 61,278 logic cells,
+59,996 flip-flops (52,785 on c7e74e0, the port registers and queues of
+the slot boundary), 126 EBR.
+
+| Clock | c7e74e0 | d92849f | Target |
+|---|---|---|---|
+| core_clk | 107.67 MHz | 117.80 MHz | 156.25 MHz |
+| io_clk | 137.68 MHz | 148.41 MHz | 125 MHz |
+| RGMII_RXC[0..2] | 172.12 to 189.86 MHz | 177.87 to 214.22 MHz | 125.0125 MHz |
+| QSPI_SCLK | 148.41 MHz | 167.14 MHz | 50 MHz |
+
+The worst core_clk path runs from the register file into the key unit's
+status code, through a reset input, with 6.73 of 8.49 ns in routing; the
+flow context still takes the domain reset (DR-37):
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_flow_ctrl.u_reg_file.inst_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.29  8.49 Source u_flow_ctrl.u_key.code_TRELLIS_FF_Q.LSR
+Info: 1.76 ns logic, 6.73 ns routing
+```
+
+385 crossing arcs, the 353 direct ones within their bounds (longest 1.703
+ns), the 32 through logic the waived QSPI read data. `make io-check`:
+QSPI passes (1.616 and 17.459 ns), RGMII receive hold misses by 1.221 ns
+as before, and the transfer from the SRAM DQ input register to an io_clk
+flip-flop now misses by 0.094 ns (3.894 ns against 3.80). `placement_A.png`
+is this run. SKU B,
 with 69,212 flip-flops (83 % of the device), did not finish the static
 placer's strict legalisation of 80,291 cells in 27 minutes and was
 stopped; a HeAP placement of the same netlist was started beside it.
