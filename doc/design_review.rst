@@ -26,7 +26,7 @@ runs are ``make model`` and ``make model-mutants``, described in
      - serious
      - SKU B sealing 1-byte records with ChaCha20-Poly1305 on three links. A record has three Poly1305 blocks in series, so one accumulator with a 13-cycle loop gives 39 cycles a record against the 23.3 available (60% of line rate). GHASH on AES has the same gap.
      - Eight record slots per ChaCha engine. Poly1305 takes a block every 7.8 cycles and GHASH every 11.7 from whichever resident record is ready.
-     - ``rate_chacha_1`` and ``rate_aes256_1`` on SKU B, full length (``runs/rate_1byte.md``). The engines keep up: on commit 185a930's RTL every link carries 97.6 to 99.9 % of the stream. ``rate_aes256_1`` meets the flush bound since DR-39, and ``rate_chacha_1`` misses it for the cause of DR-40.
+     - ``rate_chacha_1`` and ``rate_aes256_1`` on SKU B, full length (``runs/rate_1byte.md``). The engines keep up: on commit 185a930's RTL every link carries 97.6 to 99.9 % of the stream. ``rate_aes256_1`` meets the flush bound since DR-39, and ``rate_chacha_1`` since DR-40.
    * - DR-2
      - moderate
      - The flush sum assumed a 5 µs seal. A 4,095-byte partial seals in 23.1 µs and 8 KiB drains in 67.9 µs, so the bound is 91 µs. With light flows the transmitter idled while the pacing loop refilled.
@@ -219,11 +219,11 @@ runs are ``make model`` and ``make model-mutants``, described in
      - ``rate_aes256_1`` on SKU B passes with 57.7 µs (``runs/rate_1byte.md`` runs 15 to 17). Without a claim that lasts a cycle past the take (DR-36), ``rate_aes256_full`` and ``rate_light`` on SKU B fail the work-conservation check on seed 1, as they do on other seeds before the change.
    * - DR-40
      - serious
-     - SKU B sealing 1-byte ChaCha20-Poly1305 records on three links. The two engines take a record every 20.8 cycles, their own rate, and seal 15.0 M records/s against the 13.4 M that the links carry, but the class is shared in an order that does not follow age. Most records are full and go by round robin, each link's due order moves one record per 34-cycle loop, and half of both kinds of dispatch are refused while other dispatches hold both engines. Due heads grow 114 µs old, and bytes wait up to 124.5 µs on commit 78bbf51.
-     - Not settled. A second job credit in the slot (121.0 µs) and full records held back behind late due heads (45.2 µs on one link, 121.3 µs on another) fall short, because a due order cannot carry its link's 1-byte records alone. A smaller ``E_MAX`` costs line rate when the engines keep up. The path that would close it, a due lane that sends its head flow again before the first dispatch reaches stage 12, needs the due order to tell a stale leave from a real one.
-     - ``rate_chacha_1`` on SKU B, which fails (``runs/rate_1byte.md`` runs 18 to 22).
+     - SKU B sealing 1-byte ChaCha20-Poly1305 records on three links. The two engines take a record every 20.8 cycles, their own rate, and seal 15.0 M records/s against the 13.4 M that the links carry, but the class is shared in an order that does not follow age. More than half of the dispatches find both engines claimed, and a round-robin turn that is refused is lost. A flow at the head of a due order stays there until it is empty, so the spans that reach the flows ahead of a new one are all sealed first. A flow that joined its order 8 µs after its byte arrived reached the head 115 µs later, and bytes waited up to 124.5 µs on commit 30560d4.
+     - Each link's due order is two FIFOs, split by the flow number's lowest bit, with a due dispatch of each in flight. While a class is saturated (a dispatch of it found no free engine in the last 63 cycles), its full picks wait while one of its due heads is due, and a due dispatch takes its flow out of the FIFO after one record, so the flow joins it again at the back. The due order takes six EBR at 512 flows instead of three. A second job credit in the slot (121.0 µs) and full records held back behind late due heads alone (121.3 µs) fell short, and so does each of the three parts without the others (107.1 to 138.3 µs).
+     - ``rate_chacha_1`` on SKU B passes with 99.1, 100.5 and 99.3 % of the stream, no late byte and 77.5 µs (``runs/rate_1byte.md`` runs 24 to 26). ``make tb-rate`` 31 of 31 (60 of 62 on seeds 2 and 3, run 28), ``make tb-top`` 64 of 64 with the longest idle stretch at 89 cycles, ``make tb-long`` 160 of 160 on the same tree.
    * - DR-41
      - moderate
      - A link whose unsent bytes run low gets a large span of a heavy flow. The work-conserving cut makes it one 4,095-byte record, which seals for up to 23.1 µs while the unsent bytes last less, so the transmitter idles. In ``rate_fairness`` on SKU B a 3,660-byte record left link 0 idle for 9 µs, and the link kept 97.7 % of the stream with its wire busy 98.8 %, with or without the read cycle of ``rd_hold``.
      - A due cut made while the link has fewer than ``CUT_LOW`` unsent bytes is at most 1,024 bytes (5.7 µs on AES-256). The flow stays due, and its next records seal beside the first on the other engines. ``partials`` and ``stale_job`` write ``CUT_LOW`` = 0 to keep their whole 4,095- and 4,096-byte records. The extra records cost ``rate_chacha_full`` on SKU B, whose two engines run at 95 % of their rate, a point on link 1 (98.2 %), and on seed 2 it fails with 97.3 %. Leaving those records whole cost ``rate_random`` more.
-     - ``rate_fairness`` on SKU B: 99.8, 100.3 and 98.8 %, wire busy 99.9 % on every link (``runs/rate_1byte.md`` run 23). ``make tb-rate`` (30 of 31, ``rate_chacha_1`` for DR-40), ``make tb-top`` (64 of 64) and ``make tb-long`` (160 of 160) on the same tree.
+     - ``rate_fairness`` on SKU B: 99.8, 100.3 and 98.8 %, wire busy 99.9 % on every link (``runs/rate_1byte.md`` run 23). ``make tb-rate`` (30 of 31, ``rate_chacha_1`` for DR-40), ``make tb-top`` (64 of 64) and ``make tb-long`` (160 of 160) on the same tree. After DR-40, ``rate_chacha_full`` still fails on seed 2 (97.4 %), SKU B's ``rate_random`` passes seeds 2 and 3 (98.2 and 99.6 %) and SKU A's fails seed 2 (98.0 %, run 28). No short cut while the class is saturated, ChaCha20-Poly1305 records left whole and a 2,048-byte cut for them each fail one of the two runs on seeds 1 to 3 (run 27).

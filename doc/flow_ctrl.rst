@@ -92,9 +92,10 @@ read when its summaries start and written when they end.
 The active key table holds key and static IV in two rows per flow and H in
 a third, 176 bits wide and ``3 * FLOWS`` deep. It has its own write port for
 the key unit and its own read port for the job register, and it is never
-read by the update pipeline. The due order is one FIFO per link of
-``FLOWS`` entries (flow and push time), and the switch queue one FIFO of
-flow numbers. A flow is in each at most once, which its row records.
+read by the update pipeline. The due order of a link is two FIFOs, one for
+the even and one for the odd flow numbers, of ``FLOWS / 2`` entries each
+(flow, class and push time), and the switch queue one FIFO of flow
+numbers. A flow is in each at most once, which its row records.
 
 .. list-table:: EBR per table (DP16KD)
    :header-rows: 1
@@ -119,10 +120,10 @@ flow numbers. A flow is in each at most once, which its row records.
      - 15 (512 x 36)
      - 1,680 x 176
      - 20 (2K x 9)
-   * - Due order, three links
-     - 3 x 512 x 34
-     - 3
-     - 3 x 1,024 x 34
+   * - Due order, two FIFOs a link
+     - 6 x 256 x 34
+     - 6
+     - 6 x 512 x 34
      - 6
    * - Switch queue
      - 512 x 10
@@ -131,7 +132,7 @@ flow numbers. A flow is in each at most once, which its row records.
      - 1 (1K x 18)
    * - Total
      -
-     - 37
+     - 40
      -
      - 62
 
@@ -363,14 +364,16 @@ full record, whether it joins its link's due order and whether its key is
 ChaCha20-Poly1305. Stage 6 tells it when a full dispatch has its outcome,
 which frees the lane, and stage 12 gives the outcome of every dispatch, so
 the dispatch loop does not wait for the backlog share. A flow joins when it can cut at least one byte and is not
-in the order already. Its entry carries the push time and the class.
-Since entries are pushed in time order, each FIFO is sorted, and only the
-head can be due.
+in the order already. It goes into one of its link's two FIFOs by the
+lowest bit of its flow number, and its entry carries the push time and
+the class. Since entries are pushed in time order, each FIFO is sorted,
+and only a head can be due.
 
 Each link has a lane per engine class (SKU A uses only the AES-GCM one),
-and a lane may have one due and one full dispatch in the pipeline, of two
-different flows. An idle class thus never waits behind the other class's
-records of its link, and a full record never waits behind a due one. The
+and a lane may have a full dispatch and a due dispatch from each of the
+link's two FIFOs in the pipeline, all of different flows. An idle class
+thus never waits behind the other class's records of its link, and a full
+record never waits behind a due one. The
 lanes of a link share its egress ring. Stage 3 reads the link's room from
 ``eg_free`` of stage 2, and a reservation made in stage 5 shows there from
 stage 7 on, so the scheduler sends a link's next dispatch only once the
@@ -379,16 +382,18 @@ then reach the dispatch slot at least nine cycles apart, and a simulation
 assertion in ``flow_ctrl`` reports any pair less than five stages apart.
 The scheduler picks, in this order:
 
-#. the due head with the oldest push time, among the links whose head is
-   due (pushed ``T_FLUSH`` ago or more) or whose ``eg_unsent`` is below
-   ``CUT_LOW`` (the work-conserving cut), and whose lane has no due
-   dispatch in flight;
+#. the due head with the oldest push time, among the six FIFOs whose head
+   is due (pushed ``T_FLUSH`` ago or more, or its link's ``eg_unsent`` is
+   below ``CUT_LOW``, the work-conserving cut) and has no due dispatch of
+   its FIFO in flight;
 #. a parked full record (below) whose lane has no full dispatch in
    flight;
 #. the next flow of a class with a full record at or after that class's
    round-robin pointer, on a lane with no full dispatch in flight and
    skipping links whose last refused chunk still does not fit in
-   ``eg_free``. When both classes have a pick, they take turns.
+   ``eg_free``. When both classes have a pick, they take turns. A
+   saturated class (below) takes no full pick, new or parked, while one of
+   its due heads is due.
 
 A due record cut while its link's ``eg_unsent`` is below ``CUT_LOW`` is at
 most 1,024 bytes (``SHORT_CUT``), so that it is sealed before the link
@@ -450,6 +455,24 @@ half of them are refused, and the time from ``job_ready`` to the claim is
 6.0 cycles, against 8.4 with one dispatch per lane (runs 6 to 8 of the run
 record of work conservation).
 
+Which of the refused dispatches come back first decides which bytes wait,
+so a class whose engines are all taken is served differently. Stage 5 tells
+the scheduler of every dispatch that had a record but found no free engine
+of its class, and the class counts as saturated for 63 cycles after each
+such refusal. While it is saturated, its full picks wait as long as one of
+its due heads is due, and stage 11 takes the flow of each committed due
+dispatch of the class out of its FIFO, even when it has more to send. The
+flow then joins the back of the FIFO again with a new push time, so every
+flow gets one record per turn, oldest first. Without this, a refused
+round-robin turn was lost, and a due head stayed until its flow was empty,
+so every span that reached it went ahead of the flows behind
+(specification, "Record policy and the flush bound"). A flow that goes
+round again outside the work-conserving cut waits ``T_FLUSH`` for its next
+turn. The second FIFO of each link is what lets the due orders alone carry
+the class. With one FIFO a link had one due dispatch in flight, and with
+more than half of them refused that link kept only 95.1 % of the stream
+(run 25 of the run record of the 1-byte rate runs).
+
 Dispatch rate
 ^^^^^^^^^^^^^
 
@@ -478,8 +501,11 @@ class on one link:
    * - One dispatch per lane, cooling per flow
      - 20 cycles
      - 20 cycles
-   * - A due and a full dispatch per lane, full freed at stage 6, cooling per flow (this design)
+   * - A due and a full dispatch per lane, full freed at stage 6, cooling per flow (commit 78bbf51)
      - 20 cycles
+     - 14 cycles
+   * - As above, with two due orders a link and a due dispatch of each in flight (this design)
+     - 10 cycles
      - 14 cycles
 
 The first two cannot send a full 1-byte record every 35 cycles on a link
@@ -487,9 +513,9 @@ by themselves. The first kept line rate only because due records, which
 do not cool, came in between, and the runs showed it with 98.0 % of the
 stream on one link of ``rate_chacha_1``. In the second the pointer also
 stayed on the cooling lane's flow, so the other links got no full picks
-meanwhile, and SKU B's 1-byte runs fell to 84.9 to 95.8 %. With a due and
-a full dispatch in flight, a lane that has both kinds of record can
-dispatch every 8.2 cycles (1 / (1/14 + 1/20)), and settling holds a link
+meanwhile, and SKU B's 1-byte runs fell to 84.9 to 95.8 %. With two due
+and a full dispatch in flight, a lane that has both kinds of record could
+dispatch every 5.8 cycles (1 / (1/14 + 2/20)), and settling holds a link
 to one dispatch in 9 at most. Over 768 µs of SKU B's ``rate_aes256_1`` we
 measured 12.0 cycles on average from the dispatch slot to stage 6 (11 at
 least), 18.0 to stage 12 (17 at least) and 14.3 between two dispatches of
@@ -547,9 +573,10 @@ new byte on a paced link fits in ``E_MAX``, so it leaves within 8,192 /
 (4,095 bytes) seals in 23.1 µs on an AES-256 engine. The worst wait is
 therefore the larger of 25 µs and 67.9 µs plus 23.1 µs, which is 91 µs,
 within the customer's 100 µs. This holds while the engines of a class seal
-a link's records, oldest first, as fast as the link sends them. 1-byte
-ChaCha20-Poly1305 records on SKU B are sealed fast enough but not in that
-order (specification, "Record policy and the flush bound"). The defaults in cycles are ``T_FLUSH`` =
+a link's records, oldest first, as fast as the link sends them. For 1-byte
+ChaCha20-Poly1305 records on SKU B the order holds only through the
+saturated rule of "Scheduler" (specification, "Record policy and the
+flush bound"). The defaults in cycles are ``T_FLUSH`` =
 3,906, ``E_MAX`` = 8,192 bytes and ``CUT_LOW`` = 3,072 bytes. A byte counts
 as late when its record's result arrives more than 15,625 cycles after the
 byte arrived.

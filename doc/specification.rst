@@ -484,11 +484,14 @@ record plus 22 bytes. A byte that lies inside the window is **due**
 covered it. A due flow sends a partial record of all that fits its window
 and record limit. Records are also cut at every boundary (a change of
 content type or a KEY_SWITCH). Each link has a lane per engine class, and a
-lane may have a due and a full record in flight at once. Due records go
-ahead of full ones, earliest due first. Full records are served byte-fairly
-among the flows of a class, so a heavy flow cannot starve the others. The
-4,096-byte cap keeps three chunks of 4,122 bytes inside a 16 KiB egress
-ring, which covers the acknowledgement loop.
+lane may have a full record and two due records in flight at once. Due
+records go ahead of full ones, earliest due first. Full records are served
+byte-fairly among the flows of a class, so a heavy flow cannot starve the
+others. While the engines of a class are saturated, its full records wait
+as long as one of its due heads is due, and a due flow takes one record
+per turn (see "Scheduler" in the flow context section). The 4,096-byte
+cap keeps three chunks of 4,122 bytes inside a 16 KiB egress ring, which
+covers the acknowledgement loop.
 
 The scheduler keeps every engine busy that has work. A record is eligible
 when it is full or due, its window and key are ready and its chunk fits
@@ -510,28 +513,31 @@ gives 91 with its cycle of readiness. With a few flows of 1-byte spans,
 each request in the holding queue waits for its own flow's last one, and
 the queue can hold a dispatch for 3 x 14 cycles instead of 16. The suite
 that builds that case (``span_pairs``) stays at 64 cycles, so the bound is
-an estimate rather than a proof. A link release walk goes ahead of every
-dispatch, so the bound does not run during a walk (up to ``2 x FLOWS``
-cycles after a link goes down) or a reset.
+an estimate rather than a proof. A saturated class holds its full records
+back only while one of its due heads is due, which is an eligible record
+of the class itself, and the hold ends soon after the class's last
+refused dispatch ("Scheduler" in the flow context section). A link release
+walk goes ahead of every dispatch, so the bound does not run during a walk
+(up to ``2 x FLOWS`` cycles after a link goes down) or a reset.
 
 The flush is work-conserving. When a link's completed but unsent bytes
-(``eg_unsent``) fall below ``CUT_LOW`` (3,072 bytes), the scheduler cuts the
-open-window flow whose bytes have waited longest at once, so the
-transmitter never idles for ``T_FLUSH`` while the pacing loop refills.
-Such a cut takes at most 1,024 bytes. A whole 4,095-byte record seals for
-23.1 µs on AES-256, longer than a link short of unsent bytes can keep
-sending, while 1,024 bytes seal in 5.7 µs (5.4 µs on ChaCha20-Poly1305)
-and take 8.7 µs on the wire. The flow stays due, so its next records
-follow at once and seal beside the first on the other engines of the
-class. For example, a 3,660-byte span of ``rate_fairness``'s heavy flow
-that arrived with 1,131 bytes unsent was cut whole and left the
-transmitter idle for 9 µs, and link 0 kept 97.7 % of the stream. Cut at
-1,024 bytes it keeps 99.8 % (run 23 in the run record of the 1-byte rate
-runs). The extra records cost a class that is nearly full. Two
-ChaCha20-Poly1305 engines carry three links of full records at 95 % of
-their rate, and ``rate_chacha_full`` on SKU B keeps 98.2 % on one link
-instead of 99.4 %, and 97.3 % on seed 2, which misses the rate. This is a
-known issue.
+(``eg_unsent``) fall below ``CUT_LOW`` (3,072 bytes), the scheduler cuts
+the open-window flow whose bytes have waited longest at once, so the
+transmitter never idles for ``T_FLUSH`` while the pacing loop refills. Such
+a cut takes at most 1,024 bytes. A whole 4,095-byte record seals for 23.1
+µs on AES-256, longer than a link short of unsent bytes can keep sending,
+while 1,024 bytes seal in 5.7 µs (5.4 µs on ChaCha20-Poly1305) and take 8.7
+µs on the wire. The flow stays due, so its next records follow at once and
+seal beside the first on the other engines of the class, unless the class
+is saturated and the flow waits for its next turn. For example, a
+3,660-byte span of ``rate_fairness``'s heavy flow that arrived with 1,131
+bytes unsent was cut whole and left the transmitter idle for 9 µs, and link
+0 kept 97.7 % of the stream. Cut at 1,024 bytes it keeps 99.8 % (run 23 in
+the run record of the 1-byte rate runs). The extra records cost a class
+that is nearly full. Two ChaCha20-Poly1305 engines carry three links of
+full records at 95 % of their rate, and ``rate_chacha_full`` on SKU B keeps
+98.2 % on one link instead of 99.4 %, and 97.4 % on seed 2 (run 27 of
+that record), which misses the rate. This is a known issue.
 
 Ingress is paced by the link window. A link's **backlog** is the stream
 that its running flows could send now, plus ``eg_unsent``. A flow's share
@@ -583,29 +589,29 @@ records of negligible seal time.
 That sum is just over the bound, and in the runs the margin comes from
 ``eg_unsent``, which counts in the backlog but is already sealed. The sum
 also assumes that the engines seal a link's records as fast as the link
-sends them. On SKU A the 1-byte runs wait 53.5 to 76.3 µs, and on SKU B
-53.6 µs with AES-128-GCM, 57.7 µs with AES-256-GCM and 50.7 µs with all
-three suites mixed (run 17 in the run record of the 1-byte rate runs).
+sends them, and about oldest first. On SKU A the 1-byte runs wait 45.7
+to 52.2 µs, and on SKU B 51.3 µs with AES-128-GCM, 56.6 µs with
+AES-256-GCM, 77.5 µs with ChaCha20-Poly1305 and 41.2 µs with all three
+suites mixed (run 26 in the run record of the 1-byte rate runs).
 
-ChaCha20-Poly1305 on SKU B misses the bound with 1-byte records (124.5 µs
-on commit 78bbf51). Its two engines are not short of jobs. Once the
-backlog has built up they take a record every 20.8 cycles each, the
-core's own rate, which is 15.0 M records/s against the 13.4 M that three
-links carry. The wait comes from the order in which the busy class is
-shared. Every span changes the content type, so every record but a
-flow's last is full, and the round robin of full records, which does not
-follow age, takes about half of them. A due order sends one record per
-loop of about 34 cycles, barely its link's one record per 35.0 cycles,
-and half of the loops of both kinds are refused because the other
-dispatches hold both engines. The heads of the due orders then grow up to
-114 µs old. The peak backlog of about 700 records would take 47 µs at the
-class's rate if it were sealed oldest first. Neither a second job credit
-in the slot nor holding back full records behind late due heads closes
-the bound, because a due order cannot carry its link's 1-byte records
-alone (runs 19 to 22 in the run record of the 1-byte rate runs). A
-smaller ``E_MAX`` for SKU B is no remedy either, because a backlog that
-lasts less than the pacing loop below costs line rate whenever the
-engines keep up (run 18 of that record). This is a known issue.
+ChaCha20-Poly1305 on SKU B is the tight case. Its two engines take a
+record every 20.8 cycles each, the core's own rate, which is 15.0 M
+records/s against the 13.4 M that three links carry, so the class is
+saturated whenever a burst of spans has built a backlog, and more than
+half of its dispatches then find both engines claimed. Every span changes
+the content type, so every record but a flow's last is full. Shared by
+the round robin of full records, whose refused turns are lost, and by due
+orders whose head flow stays until it is empty, the class sealed records
+in an order far from their age. A byte then waited up to 124.5 µs while
+the three links' backlogs together held about 35 µs of the class's work
+(run 24 of that record). A saturated class therefore holds back its full
+picks while one of its due heads is due, and a due flow goes to the back
+of its order after each record, so every flow gets one record per turn.
+Each link has two due orders, so two of its oldest flows are in the
+pipeline at once, which is what lets the due orders alone carry the
+link's records. A smaller ``E_MAX`` for SKU B is no remedy, because a
+backlog that lasts less than the pacing loop below costs line rate
+whenever the engines keep up (run 18 of that record).
 
 The bound needs a precondition. When the processor opens windows on more
 staged data than ``E_MAX``, no design can send it all within the bound.
@@ -652,14 +658,14 @@ r is below 18 µs.
 Block RAM
 ---------
 
-.. list-table:: EBR by unit, from synthesis of commit 6cfee6c
+.. list-table:: EBR by unit, from synthesis of commit 6cfee6c, the flow context at 512 flows from a synthesis of the unit after the due orders were split (DR-40)
    :header-rows: 1
 
    * - Unit
      - 512 flows
      - 560 flows
    * - flow context (flow table, key table, due order, switch queue)
-     - 37
+     - 40
      - 62
    * - link unit (stream buffer 4, egress ring 8, completion table 1), three
      - 39
@@ -671,17 +677,18 @@ Block RAM
      - 12
      - 12
    * - SKU A total
-     - 126 of 208
+     - 129 of 208
      - 151
    * - SKU B total
-     - 130 of 208
+     - 133 of 208
      - 155
 
 The flow table's 602-bit row is read and written whole by every request,
 so above 512 flows it needs 1,024-deep blocks, which give 18 bits a port,
 and the table doubles from 17 to 34 EBR, beside one for the summary table.
-The active key table (three rows a flow) grows from 15 to 20 EBR and the
-due order from 3 to 6. The flow
+The active key table (three rows a flow) grows from 15 to 20 EBR. The due
+order takes 6 EBR at both sizes, two 256-deep FIFOs a link at 512 flows
+and two 512-deep ones at 560. The flow
 context section below has the per-table arithmetic. The 560-flow figures are from out-of-context
 builds of the flow context; the whole device has not been built at 560.
 

@@ -222,7 +222,7 @@ stall and of ``release_walk``, are the only ones into the design below
    * - ``u_flow_ctrl.u_sched.full``
      - the flows with a full record, as the last row write left them (window and key ready)
    * - ``u_flow_ctrl.u_sched.head_due``, ``u_flow_ctrl.u_sched.head``
-     - the due head of each link and its flow
+     - the heads of the six due orders (two a link, order ``2 x link + flow[0]``) and their flows
    * - ``u_flow_ctrl.disp_ready``
      - forced low by ``+break_dispatch_us=T`` for 5 µs from T, so the dispatch slot takes nothing and the check can be seen to fail
    * - ``u_flow_ctrl.g_result[e].queue_count``, ``u_flow_ctrl.res_in_valid``
@@ -244,7 +244,7 @@ of ``flows_down`` adds ``2 x FLOWS`` cycles in which nothing is counted,
 since a link release walk goes ahead of every dispatch, and a core or io
 reset does the same. A pipeline stall made by the testbench holds the
 pause at ``2 x FLOWS`` cycles until the stall ends. Every suite prints the
-longest stretch it saw for each class and for each link's due head.
+longest stretch it saw for each class and for each link's due heads.
 
 The same block counts, for each engine, the cycles in which it holds a
 job whose result has not come back, which gives the busy share that the
@@ -826,23 +826,21 @@ the testbench's own files.
 Last run
 ^^^^^^^^
 
-The runs below were made on 2026-12-26 between about 18:10 and 18:20 UTC
-on commit ab42d80, two at a time on a machine shared with place-and-route
-runs. ``make tb-top``: 64 of 64 suites pass and ``tests/known_failures.txt``
+The runs below were made on 2026-12-26 between about 20:35 and 20:52 UTC
+on the working tree of the due-order change of DR-40 after commit 30560d4,
+two or three at a time on a machine shared with place-and-route runs.
+``make tb-top``: 64 of 64 suites pass and ``tests/known_failures.txt``
 lists none; the longest idle stretch of the work-conservation check is 89
-cycles (``release_walk`` and ``dispatch_epoch`` on SKU B). ``make tb-long``
-on commit 78bbf51, whose flow context differs only by the short due cut:
-160 of 160. ``make tb-rate``: 30 of 31 runs pass. SKU B's
-``rate_chacha_1`` keeps 99.3 % of the stream or more on every link but
-misses the flush bound (124.5 µs, 30 late bytes), for the cause of DR-40.
-Every other run keeps 98 % of the full-frame stream on every link with no
-late byte and a worst wait under 100 µs. In ``rate_rxc_stop`` the stopped
-link is below 98 % by design; the other two keep it. Seeds other than 1
-were not run here; ``runs/rate_1byte.md`` run 23 found SKU B's
-``rate_chacha_full`` under 98 % on seed 2 and ``rate_random`` under it on
-seeds 2 and 3 (DR-41).
+cycles (``release_walk`` and ``dispatch_epoch`` on SKU B). ``make
+tb-long``: 160 of 160. ``make tb-rate``: 31 of 31 runs pass, and every run
+keeps 98 % of the full-frame stream on every link with no late byte and a
+worst wait under 100 µs. In ``rate_rxc_stop`` the stopped link is below
+98 % by design; the other two keep it. On seeds 2 and 3 the 31 runs pass
+60 of 62 times. SKU B's ``rate_chacha_full`` fails seed 2 with 97.4 and
+97.6 % on links 0 and 2 (DR-41), and SKU A's ``rate_random`` fails seed 2
+with 98.0 % on link 1 (runs 27 and 28 of ``runs/rate_1byte.md``).
 
-.. list-table:: ``make tb-rate`` on commit ab42d80, 2026-12-26
+.. list-table:: ``make tb-rate`` on the working tree after commit 30560d4, 2026-12-26
    :header-rows: 1
 
    * - SKU
@@ -859,64 +857,64 @@ seeds 2 and 3 (DR-41).
      - pass
      - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 54.1
+     - 52.2
      - 6,975, 6,975, 6,975
-     - 79.9, 79.9, 80.2, 80.0, 80.0
-     - 24
+     - 87.3, 87.3, 87.3, 87.2, 87.2
+     - 29
    * - A
      - ``rate_aes128_64``
      - pass
      - 99.8, 99.5, 99.8
      - 0, 0, 0
-     - 38.5
+     - 38.3
      - 6, 1, 3
-     - 64.8, 64.9, 64.9, 64.7, 64.6
-     - 77
+     - 64.7, 64.7, 64.9, 64.2, 64.4
+     - 79
    * - A
      - ``rate_aes128_full``
      - pass
      - 100.1, 99.0, 99.6
      - 0, 0, 0
-     - 27.3
+     - 23.9
      - 5,548, 5,446, 5,529
-     - 50.5, 52.7, 49.8, 52.8, 47.7
-     - 25
+     - 52.4, 50.7, 49.7, 53.7, 47.1
+     - 22
    * - A
      - ``rate_aes256_1``
      - pass
-     - 99.8, 99.8, 99.8
+     - 101.2, 99.8, 99.8
      - 0, 0, 0
-     - 58.8
-     - 4,726, 6,347, 6,975
-     - 78.5, 78.6, 78.5, 78.5, 78.5
-     - 25
+     - 48.9
+     - 5,672, 6,950, 6,948
+     - 96.1, 96.1, 96.1, 96.1, 96.1
+     - 23
    * - A
      - ``rate_aes256_64``
      - pass
      - 99.8, 100.5, 99.8
      - 0, 0, 0
      - 38.1
-     - 5, 0, 4
-     - 67.1, 67.0, 66.8, 66.7, 67.0
-     - 97
+     - 9, 3, 4
+     - 66.0, 65.7, 66.0, 65.9, 65.9
+     - 87
    * - A
      - ``rate_aes256_full``
      - pass
      - 99.2, 99.7, 99.6
      - 0, 0, 0
-     - 29.7
+     - 28.5
      - 5,849, 6,473, 5,567
-     - 50.6, 51.1, 56.4, 49.4, 51.0
-     - 27
+     - 51.2, 50.8, 56.7, 49.2, 50.7
+     - 33
    * - A
      - ``rate_mixed_1``
      - pass
      - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 53.5
-     - 6,975, 6,975, 6,975
-     - 83.9, 84.0, 84.1, 84.1, 83.9
-     - 27
+     - 45.7
+     - 6,940, 6,950, 6,951
+     - 95.7, 95.7, 95.7, 95.6, 95.7
+     - 25
    * - A
      - ``rate_mixed_64``
      - pass
@@ -924,134 +922,134 @@ seeds 2 and 3 (DR-41).
      - 0, 0, 0
      - 38.3
      - 1, 1, 3
-     - 65.9, 66.4, 65.9, 65.8, 66.3
-     - 75
+     - 66.0, 66.1, 66.0, 66.2, 66.3
+     - 69
    * - A
      - ``rate_mixed_full``
      - pass
      - 99.5, 99.6, 98.7
      - 0, 0, 0
-     - 30.3
+     - 30.7
      - 6,622, 5,833, 5,920
-     - 51.4, 51.0, 50.5, 53.6, 50.3
+     - 52.5, 51.2, 51.8, 51.9, 49.6
      - 33
    * - A
      - ``rate_random``
      - pass
-     - 100.7, 100.0, 99.2
+     - 100.5, 100.0, 100.2
      - 0, 0, 0
-     - 42.3
-     - 2,702, 2,476, 3,248
-     - 56.7, 60.4, 54.7, 55.8, 54.5
-     - 47
+     - 43.8
+     - 2,583, 3,155, 3,552
+     - 51.8, 58.8, 57.9, 56.7, 58.0
+     - 41
    * - A
      - ``rate_rxc_stop``
      - pass
-     - 88.2, 99.6, 98.7
+     - 87.6, 99.6, 98.7
      - 0, 0, 0
-     - 27.3
+     - 27.6
      - 0, 5,833, 5,920
-     - 51.4, 51.7, 50.9, 51.4, 45.3
-     - 28
+     - 52.7, 50.1, 50.2, 51.6, 46.5
+     - 33
    * - A
      - ``rate_light``
      - pass
-     - 99.6, 99.4, 100.4
+     - 99.6, 99.2, 99.8
      - 0, 0, 0
-     - 73.2
-     - 568, 568, 227
-     - 55.4, 56.9, 59.4, 56.5, 58.6
-     - 34
+     - 65.0
+     - 2,655, 818, 1,760
+     - 62.0, 57.5, 57.9, 56.4, 53.6
+     - 53
    * - A
      - ``rate_fairness``
      - pass
-     - 98.9, 99.7, 100.5
+     - 98.9, 100.7, 100.5
      - 0, 0, 0
-     - 67.0
-     - 17, 554, 35
-     - 64.2, 64.0, 62.7, 58.8, 61.6
-     - 56
+     - 76.4
+     - 177, 8, 8
+     - 59.7, 59.4, 61.3, 58.2, 56.8
+     - 93
    * - A
      - ``rate_keyupdate``
      - pass
      - 99.5, 99.6, 98.7
      - 0, 0, 0
-     - 41.6
+     - 42.8
      - 6,622, 5,833, 5,920
-     - 53.7, 50.4, 50.7, 50.8, 51.2
+     - 51.9, 49.3, 52.1, 51.0, 52.6
      - 33
    * - B
      - ``rate_aes128_1``
      - pass
-     - 99.8, 99.8, 99.8
+     - 99.7, 99.8, 99.8
      - 0, 0, 0
-     - 53.8
-     - 6,975, 6,976, 6,981
-     - 81.7, 81.6, 81.4, 0.0, 0.0
-     - 30
+     - 51.3
+     - 6,941, 6,831, 6,916
+     - 99.2, 99.2, 99.2, 0.0, 0.0
+     - 27
    * - B
      - ``rate_aes128_64``
      - pass
-     - 99.8, 99.3, 99.8
+     - 101.2, 99.5, 99.7
      - 0, 0, 0
-     - 38.9
-     - 14, 1, 0
-     - 80.0, 80.0, 79.9, 0.0, 0.0
-     - 66
+     - 40.6
+     - 0, 3, 3
+     - 79.4, 79.3, 79.5, 0.0, 0.0
+     - 71
    * - B
      - ``rate_aes128_full``
      - pass
-     - 99.1, 99.6, 99.6
+     - 99.1, 99.0, 99.6
      - 0, 0, 0
-     - 28.8
-     - 5,740, 5,567, 5,412
-     - 79.1, 80.8, 79.7, 0.0, 0.0
+     - 27.0
+     - 5,740, 5,446, 5,412
+     - 81.6, 78.2, 78.7, 0.0, 0.0
      - 33
    * - B
      - ``rate_aes256_1``
      - pass
-     - 100.0, 99.4, 99.6
+     - 99.3, 99.3, 99.7
      - 0, 0, 0
-     - 71.7
-     - 5,760, 6,950, 6,924
+     - 56.6
+     - 6,892, 6,912, 6,880
      - 100.0, 100.0, 100.0, 0.0, 0.0
-     - 27
+     - 29
    * - B
      - ``rate_aes256_64``
      - pass
-     - 99.8, 99.3, 99.8
+     - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 38.4
-     - 5, 1, 3
-     - 77.4, 77.4, 77.7, 0.0, 0.0
-     - 82
+     - 41.2
+     - 4, 0, 3
+     - 79.3, 79.1, 79.2, 0.0, 0.0
+     - 101
    * - B
      - ``rate_aes256_full``
      - pass
-     - 99.9, 99.2, 99.0
+     - 99.9, 99.2, 98.8
      - 0, 0, 0
-     - 29.5
-     - 5,274, 5,305, 6,529
-     - 82.2, 79.5, 80.0, 0.0, 0.0
+     - 27.4
+     - 5,578, 5,049, 5,773
+     - 81.0, 81.4, 79.6, 0.0, 0.0
      - 33
    * - B
      - ``rate_chacha_1``
-     - fail
-     - 99.3, 100.6, 99.5
-     - 21, 8, 1
-     - 124.5
-     - 5,490, 5,970, 6,697
+     - pass
+     - 99.1, 100.5, 99.3
+     - 0, 0, 0
+     - 77.5
+     - 6,849, 6,839, 6,829
      - 0.0, 0.0, 0.0, 100.0, 100.0
-     - 32
+     - 35
    * - B
      - ``rate_chacha_64``
      - pass
-     - 99.8, 101.0, 99.6
+     - 99.8, 99.5, 99.8
      - 0, 0, 0
-     - 50.9
-     - 9, 18, 11
-     - 0.0, 0.0, 0.0, 85.9, 85.9
-     - 55
+     - 63.5
+     - 14, 18, 499
+     - 0.0, 0.0, 0.0, 83.4, 83.4
+     - 57
    * - B
      - ``rate_chacha_full``
      - pass
@@ -1059,79 +1057,79 @@ seeds 2 and 3 (DR-41).
      - 0, 0, 0
      - 53.3
      - 4,405, 4,472, 5,107
-     - 0.0, 0.0, 0.0, 94.1, 99.7
-     - 22
+     - 0.0, 0.0, 0.0, 94.2, 99.7
+     - 29
    * - B
      - ``rate_mixed_1``
      - pass
-     - 99.8, 99.8, 99.8
+     - 101.2, 99.8, 99.8
      - 0, 0, 0
-     - 51.0
-     - 6,897, 6,805, 6,399
-     - 99.9, 99.8, 68.5, 99.9, 65.1
-     - 51
+     - 41.2
+     - 6,877, 6,871, 6,889
+     - 90.1, 90.1, 63.3, 93.6, 62.1
+     - 45
    * - B
      - ``rate_mixed_64``
      - pass
      - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 38.7
-     - 1, 4, 5
-     - 68.3, 57.7, 46.4, 54.1, 28.5
-     - 69
+     - 39.9
+     - 3, 3, 1
+     - 67.5, 59.2, 48.1, 51.8, 28.5
+     - 65
    * - B
      - ``rate_mixed_full``
      - pass
-     - 99.4, 99.2, 98.9
+     - 100.1, 99.5, 99.7
      - 0, 0, 0
-     - 30.6
-     - 5,901, 6,154, 5,460
-     - 69.0, 54.7, 47.6, 53.6, 21.9
+     - 31.7
+     - 5,654, 6,512, 6,250
+     - 66.3, 58.7, 48.8, 56.5, 17.6
      - 33
    * - B
      - ``rate_random``
      - pass
-     - 100.6, 98.1, 99.8
+     - 98.7, 100.4, 99.8
      - 0, 0, 0
-     - 54.5
-     - 1,168, 2,333, 3,643
-     - 55.2, 45.1, 47.3, 56.6, 33.1
-     - 50
+     - 58.4
+     - 2,056, 3,727, 3,643
+     - 57.9, 54.6, 49.3, 48.7, 29.8
+     - 47
    * - B
      - ``rate_rxc_stop``
      - pass
-     - 89.4, 99.2, 98.9
+     - 88.3, 99.5, 99.7
      - 0, 0, 0
-     - 29.1
-     - 0, 6,180, 5,460
-     - 66.1, 54.7, 47.3, 52.4, 19.8
+     - 30.9
+     - 0, 6,067, 6,250
+     - 63.7, 58.1, 49.5, 51.3, 18.2
      - 33
    * - B
      - ``rate_light``
      - pass
-     - 99.4, 99.7, 98.3
+     - 99.0, 99.7, 98.3
      - 0, 0, 0
-     - 61.0
-     - 1,074, 1,789, 2,591
-     - 81.2, 79.3, 74.3, 23.9, 8.6
-     - 47
+     - 68.7
+     - 469, 526, 1,208
+     - 78.9, 78.0, 74.9, 25.3, 8.0
+     - 34
    * - B
      - ``rate_fairness``
      - pass
-     - 99.8, 100.3, 98.8
+     - 99.5, 100.3, 98.6
      - 0, 0, 0
-     - 66.8
-     - 1, 150, 564
-     - 81.9, 78.5, 72.3, 45.6, 18.5
-     - 33
+     - 77.9
+     - 84, 2, 61
+     - 79.4, 75.2, 74.2, 43.0, 17.6
+     - 67
    * - B
      - ``rate_keyupdate``
      - pass
-     - 99.4, 99.2, 98.9
+     - 100.1, 99.5, 99.7
      - 0, 0, 0
-     - 45.2
-     - 5,901, 5,835, 5,196
-     - 69.0, 54.9, 47.4, 53.3, 22.4
+     - 40.1
+     - 5,646, 6,429, 6,250
+     - 66.4, 58.1, 49.3, 56.5, 17.6
      - 33
 
 Runs of 590db67

@@ -1,12 +1,13 @@
-// Credit scheduler. Due order is one FIFO per link of flows in the order
-// their bytes became sealable; the head is due T_FLUSH after it was pushed,
-// or at once while the link runs low on unsent bytes. Full records are
-// served round robin per engine class from a bitmap, with a byte quantum per
-// turn. Each link has a lane per engine class, which may have a due and a
-// full dispatch of two flows in the flow-state pipeline, so an idle class
-// never waits behind the other class's records. The pipeline checks each
-// dispatch against the row and the engines, so a stale pick only costs its
-// lane a loop, and it decides when a due flow leaves its FIFO.
+// Credit scheduler. The due order of a link is two FIFOs of flows, split by
+// the flow number's lowest bit, each in the order its flows' bytes became
+// sealable; a head is due T_FLUSH after it was pushed, or at once while the
+// link runs low on unsent bytes. Full records are served round robin per
+// engine class from a bitmap, with a byte quantum per turn. Each link has a
+// lane per engine class, which may have a full dispatch and a due dispatch
+// from each FIFO in the flow-state pipeline, so an idle class never waits
+// behind the other class's records. The pipeline checks each dispatch
+// against the row and the engines, so a stale pick only costs its lane a
+// loop, and it decides when a due flow leaves its FIFO.
 module ctrl_sched
   import tlsr_pkg::*;
   import ctrl_pkg::*;
@@ -35,6 +36,7 @@ module ctrl_sched
   input  logic [LINKS-1:0][14:0]     eg_unsent,
   output logic [LINKS-1:0]           withhold,
   output logic signed [LINKS-1:0][24:0] slack,     // E_MAX less unsent bytes and backlog
+  output logic [1:0]                 rotate,    // per class, a due flow leaves after a record
 
   // a dispatch has entered stage 1 of the pipeline
   input  logic              pass_valid,
@@ -50,6 +52,8 @@ module ctrl_sched
   input  logic              early_valid,      // a full dispatch's outcome at stage 6
   input  logic [1:0]        early_link,
   input  logic              early_chacha,
+  input  logic              refuse_valid,     // a dispatch with a record found no engine
+  input  logic              refuse_chacha,
   input  logic              done_valid,
   input  logic [FLOW_W-1:0] done_flow,
   input  logic [1:0]        done_link,
@@ -174,24 +178,38 @@ module ctrl_sched
       due_ok[l] <= {2'b0, need_due[l]} <= eg_free[l];
     end
 
-  // due order
-  logic [LINKS-1:0] head_valid, pop, push, head_due, age_due, unsent_low, head_chacha;
-  logic [LINKS-1:0][FLOW_W-1:0] head_flow;
-  logic [LINKS-1:0][ENTRY_W-1:0] head;
-  logic [LINKS-1:0][TIME_W-1:0] head_age;
+  // Due orders, two per link, split by the lowest bit of the flow number.
+  // Each has its own due dispatch in flight, so a link keeps two of its
+  // oldest flows in the pipeline at once.
+  localparam int HALVES = 2;
+  localparam int ORDERS = LINKS * HALVES;
 
-  for (genvar l = 0; l < LINKS; l++) begin : g_due
-    assign push[l] = row_valid && row_push && row_link == 2'(l);
-    assign pop[l] = done_valid && done_leave && done_due && done_link == 2'(l);
+  logic [ORDERS-1:0] head_valid, pop, push, head_due, age_due, head_chacha;
+  logic [ORDERS-1:0][FLOW_W-1:0] head_flow;
+  logic [ORDERS-1:0][ENTRY_W-1:0] head;
+  logic [ORDERS-1:0][TIME_W-1:0] head_age;
+  logic [LINKS-1:0] unsent_low;
 
-    ctrl_fifo #(.WIDTH(ENTRY_W), .DEPTH(FLOWS)) u_due (
+  always_ff @(posedge clk)
+    for (int l = 0; l < LINKS; l++)
+      unsent_low[l] <= {1'b0, eg_unsent[l]} < cut_low;
+
+  for (genvar o = 0; o < ORDERS; o++) begin : g_due
+    localparam int L = o / HALVES;
+    localparam logic H = 1'(o % HALVES);
+
+    assign push[o] = row_valid && row_push && row_link == 2'(L) && row_flow[0] == H;
+    assign pop[o] = done_valid && done_leave && done_due && done_link == 2'(L) &&
+                    done_flow[0] == H;
+
+    ctrl_fifo #(.WIDTH(ENTRY_W), .DEPTH((FLOWS + 1) / 2)) u_due (
       .clk        (clk),
       .rst        (rst),
-      .push       (push[l]),
+      .push       (push[o]),
       .push_data  ({row_chacha, row_flow, now}),
-      .pop        (pop[l]),
-      .head_valid (head_valid[l]),
-      .head       (head[l])
+      .pop        (pop[o]),
+      .head_valid (head_valid[o]),
+      .head       (head[o])
     );
 
     // The age, the class and the flow are registered first, so a head
@@ -199,26 +217,28 @@ module ctrl_sched
     // gone through.
     logic [1:0] held_for;
     always_ff @(posedge clk) begin
-      held_for <= {held_for[0], head_valid[l] && !pop[l]};
-      head_chacha[l] <= head[l][ENTRY_W-1];
-      head_flow[l] <= head[l][FLOW_W+TIME_W-1 -: FLOW_W];
-      head_age[l] <= now - head[l][TIME_W-1:0];
-      age_due[l] <= head_age[l] >= TIME_W'(t_flush);
-      unsent_low[l] <= {1'b0, eg_unsent[l]} < cut_low;
-      head_due[l] <= head_valid[l] && !pop[l] && held_for == 2'b11 && due_ok[l] &&
-                     (age_due[l] || unsent_low[l]);
+      held_for <= {held_for[0], head_valid[o] && !pop[o]};
+      head_chacha[o] <= head[o][ENTRY_W-1];
+      head_flow[o] <= head[o][FLOW_W+TIME_W-1 -: FLOW_W];
+      head_age[o] <= now - head[o][TIME_W-1:0];
+      age_due[o] <= head_age[o] >= TIME_W'(t_flush);
+      head_due[o] <= head_valid[o] && !pop[o] && held_for == 2'b11 && due_ok[L] &&
+                     (age_due[o] || unsent_low[L]);
     end
   end
 
-  // Lanes, one per link and engine class. A lane has at most one due and
-  // one full dispatch in the pipeline, of different flows. A link takes no
-  // new dispatch until its last one has entered stage 1, so every dispatch
-  // reads the link's egress room and ring offset after the reservation of
-  // the one before.
-  logic [LINKS-1:0][CLASSES-1:0] due_busy, full_busy;
-  logic [LINKS-1:0][CLASSES-1:0][FLOW_W-1:0] due_flight, full_flight;
-  logic [LINKS-1:0] settle, cool_done;
-  logic [LINKS-1:0][2:0] cool;
+  // Lanes, one per link and engine class. A lane has at most one full
+  // dispatch and one due dispatch of each due order in the pipeline, all of
+  // different flows. A link takes no new dispatch until its last one has
+  // entered stage 1, so every dispatch reads the link's egress room and
+  // ring offset after the reservation of the one before.
+  logic [ORDERS-1:0][CLASSES-1:0] due_busy;
+  logic [LINKS-1:0][CLASSES-1:0] full_busy;
+  logic [ORDERS-1:0][CLASSES-1:0][FLOW_W-1:0] due_flight;
+  logic [LINKS-1:0][CLASSES-1:0][FLOW_W-1:0] full_flight;
+  logic [LINKS-1:0] settle;
+  logic [ORDERS-1:0] cool_done;
+  logic [ORDERS-1:0][2:0] cool;
 
   // The full bitmap shows a full dispatch's outcome FULL_LAG cycles after
   // stage 12, so until then a pick of that flow may be stale. A lane keeps
@@ -226,7 +246,7 @@ module ctrl_sched
   // cooling. The other flows of the lane may go at once. After a due
   // dispatch a stale pick is refused in the pipeline.
   localparam int HISTORY = 3;
-  localparam int TRACKED = HISTORY + 2;
+  localparam int TRACKED = HISTORY + HALVES + 1;
   localparam logic [4:0] FULL_COOL = FULL_LAG + 5'd6;
 
   logic [LINKS-1:0][CLASSES-1:0][HISTORY-1:0][FLOW_W-1:0] recent_flow;
@@ -236,8 +256,10 @@ module ctrl_sched
   function automatic logic cooling(input logic [FLOW_W-1:0] flow, input logic [1:0] link,
                                    input logic class_bit);
     logic hit;
-    hit = (full_busy[link][class_bit] && flow == full_flight[link][class_bit]) ||
-          (due_busy[link][class_bit] && flow == due_flight[link][class_bit]);
+    hit = full_busy[link][class_bit] && flow == full_flight[link][class_bit];
+    for (int h = 0; h < HALVES; h++)
+      hit = hit || (due_busy[HALVES * link + h][class_bit] &&
+                    flow == due_flight[HALVES * link + h][class_bit]);
     for (int h = 0; h < HISTORY; h++)
       hit = hit || (recent_hot[link][class_bit][h] && flow == recent_flow[link][class_bit][h]);
     return hit;
@@ -249,46 +271,86 @@ module ctrl_sched
   // ahead, and so is that compare with the lane's flows. A flow that enters
   // a full dispatch meanwhile does so on the head's own link, which then
   // settles for longer than that.
-  logic [LINKS-1:0][LINKS-1:0] older;
-  logic [LINKS-1:0] in_pipe;
+  logic [ORDERS-1:0][ORDERS-1:0] older;
+  logic [ORDERS-1:0] in_pipe;
   logic due_valid, due_chacha;
   logic [1:0] due_link;
+  logic [2:0] due_order;
   logic [FLOW_W-1:0] due_flow;
 
   always_ff @(posedge clk)
-    for (int l = 0; l < LINKS; l++) begin
+    for (int o = 0; o < ORDERS; o++) begin
       logic class_bit, hit;
       logic [FLOW_W-1:0] flow;
-      class_bit = head_chacha[l];
-      flow = head_flow[l];
+      int l;
+      l = o / HALVES;
+      class_bit = head_chacha[o];
+      flow = head_flow[o];
       hit = (full_busy[l][class_bit] && flow == full_flight[l][class_bit]) ||
             (recent_cool[l][class_bit][0] > FULL_LAG && flow == recent_flow[l][class_bit][0]);
-      for (int m = 0; m < LINKS; m++)
-        older[l][m] <= head_age[l] > head_age[m] || (head_age[l] == head_age[m] && l < m);
-      in_pipe[l] <= hit;
+      in_pipe[o] <= hit;
     end
 
+  // Each pair of heads is compared once, and a tie goes to the lower order.
+  always_ff @(posedge clk)
+    for (int o = 0; o < ORDERS; o++)
+      for (int m = o + 1; m < ORDERS; m++) begin
+        older[o][m] <= head_age[o] >= head_age[m];
+        older[m][o] <= head_age[o] < head_age[m];
+      end
+
   always_ff @(posedge clk) begin
-    logic [LINKS-1:0] ready, best;
-    for (int l = 0; l < LINKS; l++)
-      ready[l] = head_due[l] && !due_busy[l][head_chacha[l]] && cool_done[l] && !in_pipe[l] &&
-                 !settle[l];
-    for (int l = 0; l < LINKS; l++) begin
-      best[l] = ready[l];
-      for (int m = 0; m < LINKS; m++)
-        if (m != l && ready[m] && !older[l][m]) best[l] = 1'b0;
+    logic [ORDERS-1:0] ready, best;
+    for (int o = 0; o < ORDERS; o++)
+      ready[o] = head_due[o] && !due_busy[o][head_chacha[o]] && cool_done[o] && !in_pipe[o] &&
+                 !settle[o / HALVES];
+    for (int o = 0; o < ORDERS; o++) begin
+      best[o] = ready[o];
+      for (int m = 0; m < ORDERS; m++)
+        if (m != o && ready[m] && !older[o][m]) best[o] = 1'b0;
     end
     due_valid <= |ready;
     due_link <= '0;
+    due_order <= '0;
     due_flow <= '0;
     due_chacha <= 1'b0;
-    for (int l = 0; l < LINKS; l++)
-      if (best[l]) begin
-        due_link <= 2'(l);
-        due_flow <= head[l][FLOW_W+TIME_W-1 -: FLOW_W];
-        due_chacha <= head_chacha[l];
+    for (int o = 0; o < ORDERS; o++)
+      if (best[o]) begin
+        due_link <= 2'(o / HALVES);
+        due_order <= 3'(o);
+        due_flow <= head[o][FLOW_W+TIME_W-1 -: FLOW_W];
+        due_chacha <= head_chacha[o];
       end
   end
+
+  // A class is saturated while its dispatches have lately found no free
+  // engine. Its full picks then wait while one of its due heads is due, and
+  // a due flow leaves its FIFO after each record and joins it again at the
+  // back. Its engines then seal the records of every link about oldest
+  // first, which the round robin and a head that stays until it is empty do
+  // not. Any refusal restarts the count, and an idle class ends it within
+  // 63 cycles.
+  localparam logic [5:0] SATURATED = 6'd63;
+
+  logic [CLASSES-1:0][5:0] saturated;
+  logic [CLASSES-1:0] due_waiting, hold_full;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < CLASSES; c++) begin
+      logic waiting;
+      waiting = 1'b0;
+      for (int o = 0; o < ORDERS; o++)
+        waiting = waiting || head_due[o] && head_chacha[o] == 1'(c);
+      due_waiting[c] <= waiting;
+      if (rst)
+        saturated[c] <= '0;
+      else if (refuse_valid && refuse_chacha == 1'(c))
+        saturated[c] <= SATURATED;
+      else if (saturated[c] != 0)
+        saturated[c] <= saturated[c] - 1'b1;
+      hold_full[c] <= !rst && saturated[c] != 0 && due_waiting[c];
+      rotate[c] <= !rst && saturated[c] != 0;
+    end
 
   // Full records, round robin per class, on lanes that are free. One pick
   // serves both classes in turn: the request vector and the pointer belong
@@ -308,7 +370,8 @@ module ctrl_sched
 
   // lanes of the class that the vector holds two cycles on
   always_comb
-    for (int l = 0; l < LINKS; l++) open_now[l] = link_ok[l] && !full_busy[l][phase];
+    for (int l = 0; l < LINKS; l++)
+      open_now[l] = link_ok[l] && !full_busy[l][phase] && !hold_full[phase];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_open
     ctrl_dup #(.WIDTH(LINKS)) u_open (.clk(clk), .d(open_now), .q(link_open[g]));
@@ -372,8 +435,10 @@ module ctrl_sched
       for (int c = 0; c < CLASSES; c++) begin
         logic [TRACKED-1:0][FLOW_W-1:0] flows;
         logic [TRACKED-1:0] live;
-        flows = {recent_flow[l][c], due_flight[l][c], full_flight[l][c]};
-        live = {recent_hot[l][c], due_busy[l][c], full_busy[l][c]};
+        flows = {recent_flow[l][c], due_flight[HALVES * l + 1][c], due_flight[HALVES * l][c],
+                 full_flight[l][c]};
+        live = {recent_hot[l][c], due_busy[HALVES * l + 1][c], due_busy[HALVES * l][c],
+                full_busy[l][c]};
         for (int e = 0; e < TRACKED; e++) begin
           block_low[l][c][e] <= live[e] && flows[e][4:0] == place_copy[l][4:0];
           block_high[l][c][e] <= FLOW_W'(place_copy[l]) >> 5 == flows[e] >> 5;
@@ -422,7 +487,8 @@ module ctrl_sched
     pick_link[link_chacha] <= found_link;
     for (int c = 0; c < CLASSES; c++) begin
       logic lane_free;
-      lane_free = !full_busy[found_link][c] && !settle[found_link] && !link_hit[found_link][c];
+      lane_free = !full_busy[found_link][c] && !settle[found_link] && !link_hit[found_link][c] &&
+                  !hold_full[c];
       if (rst) begin
         pick_ok[c] <= 1'b0;
         pick_skip[c] <= 1'b0;
@@ -465,7 +531,7 @@ module ctrl_sched
     for (int l = 0; l < LINKS; l++)
       for (int c = 0; c < CLASSES; c++)
         if (!rst && !found && parked[l][c] && !full_busy[l][c] && !settle[l] &&
-            !park_hit[l][c]) begin
+            !park_hit[l][c] && !hold_full[c]) begin
           found = 1'b1;
           park_any <= 1'b1;
           park_link <= 2'(l);
@@ -513,9 +579,11 @@ module ctrl_sched
       need_due <= '0;
       prefer_chacha <= 1'b0;
     end else begin
+      for (int o = 0; o < ORDERS; o++) begin
+        if (cool[o] != 0) cool[o] <= cool[o] - 1'b1;
+        cool_done[o] <= cool[o] <= 3'd1;
+      end
       for (int l = 0; l < LINKS; l++) begin
-        if (cool[l] != 0) cool[l] <= cool[l] - 1'b1;
-        cool_done[l] <= cool[l] <= 3'd1;
         for (int c = 0; c < CLASSES; c++)
           for (int h = 0; h < HISTORY; h++)
             if (recent_hot[l][c][h]) begin
@@ -537,8 +605,8 @@ module ctrl_sched
       if (!disp_valid) begin
         if (due_valid) begin
           settle[due_link] <= 1'b1;
-          due_busy[due_link][due_chacha] <= 1'b1;
-          due_flight[due_link][due_chacha] <= due_flow;
+          due_busy[due_order][due_chacha] <= 1'b1;
+          due_flight[due_order][due_chacha] <= due_flow;
         end else if (park_any) begin
           settle[park_link] <= 1'b1;
           full_busy[park_link][park_chacha] <= 1'b1;
@@ -589,15 +657,15 @@ module ctrl_sched
         recent_hot[early_link][early_chacha][0] <= 1'b1;
       end
 
-      // After a due dispatch, the link's due head lags the FIFO by up to
-      // four cycles once popped.
+      // After a due dispatch, the order's head lags the FIFO by up to four
+      // cycles once popped.
       if (done_valid) begin
         if (done_due)
-          due_busy[done_link][done_chacha] <= 1'b0;
+          due_busy[{done_link, done_flow[0]}][done_chacha] <= 1'b0;
         // A due flow that stays at the head may go again at once.
         if (done_due && (done_leave || !done_commit)) begin
-          cool[done_link] <= 3'd4;
-          cool_done[done_link] <= 1'b0;
+          cool[{done_link, done_flow[0]}] <= 3'd4;
+          cool_done[{done_link, done_flow[0]}] <= 1'b0;
         end
         if (done_commit) need[done_link] <= '0;
         else if (done_egress) need[done_link] <= done_bytes;

@@ -1057,7 +1057,8 @@ module flow_ctrl
   install_code_e ack6_code;
   logic jh6_valid;
   job_head_t jh6;
-  logic done6_valid, done6_commit, done6_egress;
+  logic done6_valid, done6_commit, done6_egress, refuse6;
+  logic [1:0] rotate;
   logic [12:0] done6_bytes;
   logic [LEN_W-1:0] len6, limit6;
   logic [3:0] charges_pop6;
@@ -1133,6 +1134,7 @@ module flow_ctrl
     jh6.arrival <= prep ? '0 : o.t_old;
 
     done6_valid <= kind5[REQ_DISPATCH];
+    refuse6 <= kind5[REQ_DISPATCH] && running5 && cuts5 && (req5.flag || full5) && !engine_found5;
     if (kind5[REQ_DISPATCH]) begin
       done6_egress <= e_try && !egress_ok5;
       done6_bytes <= chunk;
@@ -1551,12 +1553,14 @@ module flow_ctrl
     sendable = sendable11;
 
     // A due dispatch takes its flow out of the due order once it has
-    // nothing left to send on that link; a flow with sendable bytes and no
-    // place in the order joins its link's order. A deferred flow with a
-    // full record waits outside the order.
+    // nothing left to send on that link, or after any record while the
+    // scheduler rotates its class. A flow with sendable bytes and no place
+    // in the order joins its link's order at the back. A deferred flow with
+    // a full record waits outside the order.
     deferred = row11.defer && cut11.full;
     leave = st_valid[11] && st_req[11].kind == REQ_DISPATCH && st_req[11].flag &&
-            (!sendable || deferred || row11.link != st_req[11].link);
+            (!sendable || deferred || row11.link != st_req[11].link ||
+             done_commit_at[11] && rotate[st_req[11].tag[0]]);
     push = sendable && !deferred && (!summary11.queued || leave);
     at_switch = row11.state == FLOW_RUNNING && cut11.at_bound && row11.bounds[0].key_switch &&
                 row11.pend_used && row11.pend_gen == row11.bounds[0].gen;
@@ -1726,6 +1730,9 @@ module flow_ctrl
     .early_valid  (done6_valid && !st_req[6].flag),
     .early_link   (st_req[6].link),
     .early_chacha (st_req[6].tag[0]),
+    .refuse_valid (refuse6),
+    .refuse_chacha(st_req[6].tag[0]),
+    .rotate       (rotate),
     .done_valid   (done12_valid),
     .done_flow    (st_req[12].flow),
     .done_link    (st_req[12].link),

@@ -240,8 +240,8 @@ module tb_top #(
   logic stall_request = 0, stalled = 0;
   int flow_class [FLOWS];
   int chunk_bound [FLOWS];
-  int idle_full [2], idle_due [3], idle_worst [5], pause;
-  int due_flow_last [3];
+  int idle_full [2], idle_due [6], idle_worst [5], pause;
+  int due_flow_last [6];
   logic [2:0] down_last;
   longint busy_cycles [5], window_cycles;
   int outstanding [5];
@@ -302,20 +302,21 @@ module tb_top #(
     end
 
     // A due head that cannot be cut is popped by its first dispatch, so
-    // only a head that stays the same counts.
-    for (int l = 0; l < 3; l++) begin
-      int flow, c;
-      flow = int'(u_dut.u_flow_ctrl.u_sched.head[l][tlsr_pkg::FLOW_W + ctrl_pkg::TIME_W - 1 -:
+    // only a head that stays the same counts. Each link has two due orders.
+    for (int o = 0; o < 6; o++) begin
+      int flow, c, l;
+      l = o / 2;
+      flow = int'(u_dut.u_flow_ctrl.u_sched.head[o][tlsr_pkg::FLOW_W + ctrl_pkg::TIME_W - 1 -:
                                                       tlsr_pkg::FLOW_W]);
       c = flow < FLOWS ? flow_class[flow] : -1;
-      if (pause == 0 && u_dut.u_flow_ctrl.u_sched.head_due[l] && c >= 0 && ready[c] &&
-          !took[c] && int'(u_dut.eg_free[l]) >= chunk_bound[flow] && flow == due_flow_last[l])
-        idle_due[l]++;
+      if (pause == 0 && u_dut.u_flow_ctrl.u_sched.head_due[o] && c >= 0 && ready[c] &&
+          !took[c] && int'(u_dut.eg_free[l]) >= chunk_bound[flow] && flow == due_flow_last[o])
+        idle_due[o]++;
       else
-        idle_due[l] = 0;
-      due_flow_last[l] = flow;
-      if (idle_due[l] > idle_worst[2 + l]) idle_worst[2 + l] = idle_due[l];
-      if (idle_due[l] == idle_bound + 1) tb_idle(1, l, flow, idle_due[l], $time);
+        idle_due[o] = 0;
+      due_flow_last[o] = flow;
+      if (idle_due[o] > idle_worst[2 + l]) idle_worst[2 + l] = idle_due[o];
+      if (idle_due[o] == idle_bound + 1) tb_idle(1, l, flow, idle_due[o], $time);
     end
 
     // busy share of each engine: a job taken and its result not yet back

@@ -93,7 +93,7 @@ from commit ab42d80 unless a line names another.
 |---|---|---|
 | Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 64 of 64 suites pass (32 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | ab42d80; `make tb-long` (the race suites on seeds 2 to 9): 160 of 160 on 78bbf51 |
 | Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us` | ab42d80, `runs/work_conservation.md` runs 6 to 11 |
-| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 30 of 31 runs pass. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs; SKU B's `rate_aes256_1` now passes (71.7 µs, was 168.8). SKU B's `rate_chacha_1` is in Open | ab42d80, `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` |
+| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | RTL of 1c0ffee, `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
 | SKU A placed, routed and packed without regions, block RAMs anchored per unit | io_clk 172.00 MHz, sram_cap_clk 141.04 MHz, receive clocks 161.89 to 193.72 MHz, QSPI_SCLK 168.95 MHz; core_clk 116.66 MHz fails (Open 1); 64,289 logic cells, 61,215 flip-flops, 126 EBR; 455 crossing arcs within their bounds | 78bbf51 with `ANCHOR=1`, seed 1, `runs/pnr_first.md`, `placement_A.png` |
@@ -156,14 +156,14 @@ Each of these is a known issue, with its reason.
    9,865 flip-flops against 4,577 LUT4 (`runs/ooc_chacha.md`). A leaner
    slot port and job register, or fewer sync resets on lone flip-flops,
    are the candidates.
-4. **SKU B's `rate_chacha_1` misses the flush bound**: 99.3, 100.6 and
-   99.5 % of the stream but 124.5 µs and 30 late bytes. Both engines take
-   a record every 20.8 cycles; the wait comes from the order in which due
-   and full records share them, and five trials did not close it (DR-40,
-   `runs/rate_1byte.md` runs 19 to 22). The rate runs sit within about a
-   point of the 98 % bar: on seed 2 SKU B's `rate_chacha_full` and on
-   seeds 2 and 3 its `rate_random` fall below it (DR-41); `make tb-rate`
-   runs seed 1 only.
+4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
+   31 runs pass. On seeds 2 and 3, 60 of 62 pass: SKU B's
+   `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two
+   ChaCha20-Poly1305 engines carry three links of full records at 95 % of
+   their rate and the short cut below `CUT_LOW` adds records (DR-41), and
+   SKU A's `rate_random` to 98.0 % on seed 2, below the bar by under 0.05
+   points. Three narrower cuts each failed another run (`runs/rate_1byte.md`
+   runs 27 and 28).
 5. **Units below 208 MHz out of context.** The flow context reaches
    157.43 MHz with the class lanes (its seed 1; main's RTL of the same day
    140.65 MHz), 13,962 LUT4 (`runs/work_conservation.md`). The engines do
@@ -177,6 +177,9 @@ Each of these is a known issue, with its reason.
    62,700 LUT equivalents in SKU B on 78bbf51; the flow context is about
    1,900 LUT4 over its 14,500, the ChaCha20-Poly1305 slot 9,021 and the
    AES-GCM slot 5,873 LUT equivalents against 4,800 (`make unit-stats`).
+   The two due orders per link of DR-40 add 440 LUT4, 308 flip-flops and
+   3 EBR to the flow context synthesized alone (13,929 LUT4 and 40 EBR,
+   its budget), and SKU B then takes 133 EBR against about 130.
 7. **I/O margins:** the SRAM DQ register to `rd_hold` half cycle is
    placement-dependent: 0.173 ns on the run of `runs/io_timing.md`,
    −1.095 ns on f73b3a7 seed 2, met on the anchored run. The io_clk to DQ cell

@@ -923,3 +923,234 @@ The tree has run 23's cut and the two suites' `CUT_LOW` writes.
   `make slot-test` and `make engine-rate` (the slot and the cores are
   unchanged), `make ooc-ctrl` for the new compare in stage 2, `tb-gate`,
   `tb-fourstate`, `tb-cover`, the CI command and the whole device.
+
+## Runs 24 to 28: SKU B's `rate_chacha_1` meets the flush bound
+
+Runs 24 to 28 are on the working tree of this change after commit
+30560d4. The counters and traces come from probe modules bound into
+`ctrl_sched` and `flow_ctrl` and from a copy of the testbench's scoreboard
+that prints every byte sealed more than 95 µs after it arrived. All of
+them lived in the build folder and none is in the tree, and neither are
+the trials of runs 25, 27 and 28. Verilator 5.046, seed 1 unless a line names
+another.
+
+## Run 24: the cause on 30560d4
+
+30560d4 fails `rate_chacha_1` as run 19 found on 78bbf51: 99.3, 100.6 and
+99.5 % of the stream, 21, 8 and 1 late bytes, 124.5 µs. The probe counted
+every ChaCha20-Poly1305 dispatch at stage 5 between 1,590 and 1,770 µs:
+
+| Dispatches, 1,590 to 1,770 µs | Record taken | No free engine | No full record |
+|---|---|---|---|
+| due | 1,464 | 1,612 | 0 |
+| full | 1,238 | 1,357 | 411 |
+
+The class took 150 records per 10 µs, the two cores' rate, and more than
+half of the dispatches found both engines claimed. The due heads reached
+18,276 cycles (117 µs), while the backlog of a link never passed 7.6 KB
+and the three links together held at most about 14.3 KB, some 530 records
+or 35 µs at the class's rate. The byte that waited longest shows where
+the time went:
+
+```
+PRW link 0 flow 6 arrived 1639.4 sealed 1764.0 wait 124.5
+PRT 1645.155 l0 f6 due     ok
+PRT 1647.491 l0 f6 span_end
+PRT 1689.200 l0 f6 full  NOENG
+PRT 1757.091 l0 f6 full  NOENG
+PRT 1762.608 l0 f6 due     ok
+```
+
+Flow 6 had just been emptied and left its due order when its span ended,
+8.1 µs after the byte reached our pins, so it joined the back of link 0's
+order. Its turns of the round robin at 1,689.2 and 1,757.1 µs found no
+free engine, and the pointer moved on each time. It reached the head of
+the due order 115 µs after it joined and then sealed four records in a
+row, of spans that ended at 1,647, 1,680, 1,716 and 1,755 µs. That is
+the cause: a flow at the head of a due order stays there until it is
+empty, so the spans that arrive at the flows ahead of a new one are all
+sealed before it, and at the class's full rate that order never catches
+up. The round robin helps little, because a turn that finds no engine is
+lost.
+
+## Run 25: the parts of the fix alone (trials)
+
+Three changes of `ctrl_sched` and `flow_ctrl`, in the combinations below.
+Two due orders per link, split by the lowest bit of the flow number, each
+with its own due dispatch in flight. A hold on the full picks of a class
+while it is saturated (a dispatch of the class found no free engine in the
+last 63 cycles) and one of its due heads is due. A rotation, in which a
+due dispatch of a saturated class takes its flow out of the order after
+one record, and the flow joins it again at the back.
+
+| Trial | New stream % | LATE_BYTES | Worst wait |
+|---|---|---|---|
+| two orders | 99.4, 100.5, 99.2 | 15, 19, 6 | 138.3 µs |
+| two orders and hold | 99.4, 100.6, 99.2 | 0, 0, 0 | 107.1 µs |
+| two orders and rotation | 99.0, 100.0, 99.8 | 11, 12, 22 | 120.3 µs |
+| one order, hold and rotation | 99.3, 98.7, 95.1 | 0, 0, 298 | 116.2 µs |
+| all three (run 26) | 99.1, 100.5, 99.3 | 0, 0, 0 | 77.5 µs |
+
+With two orders and the hold every record went through the due orders,
+150 per 10 µs, and the heads still reached 14,906 cycles, because each flow was
+emptied before the next one was served. The trace of run 24's kind showed
+a byte that arrived at 1,678.1 µs, joined its order at 1,688.3 µs and
+waited there 92.5 µs behind flows that sealed spans younger than it. With
+the rotation but one order per link, a link has one due dispatch in
+flight, and with more than half of them refused that carries less than
+its link's record every 35.0 cycles. Without the hold, the round robin
+takes engines from the oldest heads as in run 24.
+
+## Run 26: after
+
+The tree has all three parts. In `rate_chacha_1` the class takes every
+record through the due orders while it is saturated:
+
+| Dispatches, 1,590 to 1,770 µs | Record taken | No free engine |
+|---|---|---|
+| due | 2,704 | 3,634 |
+| full | 0 | 0 |
+
+Once the traffic runs, the due heads are never older than 7,011 cycles
+(44.9 µs), and no byte waits more than 95 µs. Seeds 2 and 3 give the
+same figures as seed 1 for this suite.
+
+```
+rate: link 1 wire busy 99.9 %, new stream 100.5 % of 120.6 MB/s, LATE_BYTES 0, worst wait 77.5 us to sealing
+rate: worst byte wait 77.5 us to sealing, 119.8 us to its return
+work conservation: ChaCha20-Poly1305 full, longest idle stretch 35 cycles
+```
+
+`make tb-rate BUILD=build-own`, before on 30560d4 as committed. The
+columns give the lowest stream of the three links, late bytes where there
+are any, the worst wait and the longest idle stretch of the
+work-conservation check in cycles.
+
+| Run | SKU | Before | After | Before: wait, idle | After: wait, idle |
+|---|---|---|---|---|---|
+| `rate_aes128_1` | A | pass, 99.8 % | pass, 99.8 % | 54.1 µs, 24 | 52.2 µs, 29 |
+| `rate_aes128_64` | A | pass, 99.5 % | pass, 99.5 % | 38.5 µs, 77 | 38.3 µs, 79 |
+| `rate_aes128_full` | A | pass, 99.0 % | pass, 99.0 % | 27.3 µs, 25 | 23.9 µs, 22 |
+| `rate_aes256_1` | A | pass, 99.8 % | pass, 99.8 % | 58.8 µs, 25 | 48.9 µs, 23 |
+| `rate_aes256_64` | A | pass, 99.8 % | pass, 99.8 % | 38.1 µs, 97 | 38.1 µs, 87 |
+| `rate_aes256_full` | A | pass, 99.2 % | pass, 99.2 % | 29.7 µs, 27 | 28.5 µs, 33 |
+| `rate_mixed_1` | A | pass, 99.8 % | pass, 99.8 % | 53.5 µs, 27 | 45.7 µs, 25 |
+| `rate_mixed_64` | A | pass, 99.6 % | pass, 99.6 % | 38.3 µs, 75 | 38.3 µs, 69 |
+| `rate_mixed_full` | A | pass, 98.7 % | pass, 98.7 % | 30.3 µs, 33 | 30.7 µs, 33 |
+| `rate_random` | A | pass, 99.2 % | pass, 100.0 % | 42.3 µs, 47 | 43.8 µs, 41 |
+| `rate_rxc_stop` | A | pass, 98.7 % | pass, 98.7 % | 27.3 µs, 28 | 27.6 µs, 33 |
+| `rate_light` | A | pass, 99.4 % | pass, 99.2 % | 73.2 µs, 34 | 65.0 µs, 53 |
+| `rate_fairness` | A | pass, 98.9 % | pass, 98.9 % | 67.0 µs, 56 | 76.4 µs, 93 |
+| `rate_keyupdate` | A | pass, 98.7 % | pass, 98.7 % | 41.6 µs, 33 | 42.8 µs, 33 |
+| `rate_aes128_1` | B | pass, 99.8 % | pass, 99.7 % | 53.8 µs, 30 | 51.3 µs, 27 |
+| `rate_aes128_64` | B | pass, 99.3 % | pass, 99.5 % | 38.9 µs, 66 | 40.6 µs, 71 |
+| `rate_aes128_full` | B | pass, 99.1 % | pass, 99.0 % | 28.8 µs, 33 | 27.0 µs, 33 |
+| `rate_aes256_1` | B | pass, 99.4 % | pass, 99.3 % | 71.7 µs, 27 | 56.6 µs, 29 |
+| `rate_aes256_64` | B | pass, 99.3 % | pass, 99.8 % | 38.4 µs, 82 | 41.2 µs, 101 |
+| `rate_aes256_full` | B | pass, 99.0 % | pass, 98.8 % | 29.5 µs, 33 | 27.4 µs, 33 |
+| `rate_chacha_1` | B | fail, 99.3 %, 30 late bytes | pass, 99.1 % | 124.5 µs, 32 | 77.5 µs, 35 |
+| `rate_chacha_64` | B | pass, 99.6 % | pass, 99.5 % | 50.9 µs, 55 | 63.5 µs, 57 |
+| `rate_chacha_full` | B | pass, 98.2 % | pass, 98.2 % | 53.3 µs, 22 | 53.3 µs, 29 |
+| `rate_mixed_1` | B | pass, 99.8 % | pass, 99.8 % | 51.0 µs, 51 | 41.2 µs, 45 |
+| `rate_mixed_64` | B | pass, 99.8 % | pass, 99.8 % | 38.7 µs, 69 | 39.9 µs, 65 |
+| `rate_mixed_full` | B | pass, 98.9 % | pass, 99.5 % | 30.6 µs, 33 | 31.7 µs, 33 |
+| `rate_random` | B | pass, 98.1 % | pass, 98.7 % | 54.5 µs, 50 | 58.4 µs, 47 |
+| `rate_rxc_stop` | B | pass, 98.9 % | pass, 99.5 % | 29.1 µs, 33 | 30.9 µs, 33 |
+| `rate_light` | B | pass, 98.3 % | pass, 98.3 % | 61.0 µs, 47 | 68.7 µs, 34 |
+| `rate_fairness` | B | pass, 98.8 % | pass, 98.6 % | 66.8 µs, 33 | 77.9 µs, 67 |
+| `rate_keyupdate` | B | pass, 98.9 % | pass, 99.5 % | 45.2 µs, 33 | 40.1 µs, 33 |
+
+In `rate_rxc_stop` the stopped link 0 is left out of the lowest stream.
+Before, 30 of 31 pass, after, 31 of 31. The 1-byte runs wait less on both
+SKUs. `rate_fairness` waits about 10 µs more on both SKUs and its longest
+idle stretch rises to 93 cycles on SKU A, and SKU B's `rate_aes256_64`
+has one of 101 cycles, both inside the check's 128. SKU B's
+`rate_chacha_64` and `rate_light` wait 12.6 and 7.7 µs more. The hold
+keeps full records back for up to 63 cycles after the last refusal, which
+may explain the longer stretches, but we did not trace them. In
+`rate_fairness` the light flows' share of the links moved from 24.6, 24.2
+and 24.1 % to 20.9, 24.5 and 22.9 % on SKU B (the heavy flow's from 74.3,
+73.1 and 75.1 % to 75.1, 74.8 and 75.6 %), and their worst wait fell from
+63.4 to 54.3 µs.
+
+Yosys on the flow context alone (`synth_ecp5 -nowidelut`, 512 flows, as
+`scripts/ooc.sh` runs it) gives 13,929 LUT4, 18,274 flip-flops, 1,756
+CCU2C and 40 DP16KD, against 13,489, 17,966, 1,504 and 37 on 30560d4. The
+three blocks are the second due FIFO of each link. The extra carry cells
+should be mostly the ages and the pairwise order of six due heads instead
+of three, which we did not check cell by cell. Placed and
+routed out of context by `scripts/ooc.sh` as `make ooc-ctrl` runs it (seed
+1, 208 MHz asked), the unit reaches 140.75 MHz on core_clk against 140.79
+MHz on 30560d4, and the worst path of both is the same one into the key
+unit (`res_in_valid` to the enable of `u_key.hkey_q`), not the scheduler.
+
+On the same tree `make tb-top BUILD=build-own TB_JOBS=3` passes 64 of 64
+suites with the longest idle stretch at 89 cycles (`release_walk` and
+`dispatch_epoch` on SKU B, as before), `make tb-long BUILD=build-own
+TB_JOBS=3` passes 160 of 160, `make slot-test BUILD=build-own` 42 of 42,
+`make tb-fourstate BUILD=build-own` passes on both SKUs, and `make lint`
+and `make lint-ctrl` are clean. The testbench's work-conservation check
+now watches the six due heads, and `smoke` with `+break_dispatch_us=70`
+still fails it on SKU A (due flows 5, 0 and 3 waited 129 cycles, heads of
+both orders of a link).
+
+## Run 27: seeds 2 and 3 of DR-41
+
+| Run, SKU B | 30560d4 | This change |
+|---|---|---|
+| `rate_chacha_full`, seed 2 | fail, 97.3 (link 0) and 97.6 (link 2) | fail, 97.4 (link 0) and 97.6 (link 2) |
+| `rate_chacha_full`, seed 3 | pass, 99.0 | pass, 99.0 |
+| `rate_random`, seed 2 | pass, 98.0 | pass, 98.2 |
+| `rate_random`, seed 3 | fail, 97.3 (link 1) | pass, 99.6 |
+
+`rate_chacha_full` hardly moves. The first trial below, which gates the
+short cut on the saturation of run 25, changed none of its figures, so
+its class never counted as saturated. We tried three narrower cuts for
+ChaCha20-Poly1305 on this tree, seeds 1 to 3 of each run (lowest stream):
+
+| Trial | `rate_chacha_full` | `rate_random` |
+|---|---|---|
+| no short cut while the class is saturated | 98.2, 97.4, 99.0 | 98.7, 97.5, 99.0 |
+| ChaCha20-Poly1305 records left whole | 99.2, 98.2, 98.4 | 97.3, 94.3, 97.1 |
+| ChaCha20-Poly1305 cut at 2,048 bytes | 99.2, 98.2, 98.4 | 98.7, 97.8, 98.1 |
+
+None passes both runs on all three seeds, so the cut stays as it was.
+
+## Run 28: seeds 2 and 3 of every rate run
+
+The 31 runs of `make tb-rate` on seeds 2 and 3, before on 30560d4:
+
+| | Pass | Fail |
+|---|---|---|
+| 30560d4 | 57 of 62 | SKU A `rate_light` seed 2 (98.0 %), SKU B `rate_chacha_1` seeds 2 and 3 (124.5 µs), `rate_chacha_full` seed 2 (97.3 %), `rate_random` seed 3 (97.3 %) |
+| this change | 60 of 62 | SKU A `rate_random` seed 2 (98.0 % on link 1, 98.1 % before), SKU B `rate_chacha_full` seed 2 (97.4 %) |
+
+The lowest stream of a run moves by 0.05 points on average, better in 11
+runs and worse in 11. SKU A's `rate_random` on seed 2 is a new miss, by
+less than 0.05 points, while `rate_light` on the same seed now passes
+with 98.1 %. The largest rises of the worst wait are SKU B's
+`rate_chacha_64`, from 47.3 and 43.3 µs to 63.2 and 81.0 µs on seeds 2
+and 3, and its `rate_aes256_full` on seed 3, from 31.8 to 45.6 µs.
+
+A flow that goes round its due order again waits `T_FLUSH` for its next
+turn unless its link is below `CUT_LOW`, which is where we looked for
+the longer waits of `rate_chacha_64`. A trial pushed such a flow with a
+time `T_FLUSH` back, so that it was due at once. On SKU B
+`rate_chacha_64` then waited 72.3, 96.9 and 71.4 µs on seeds 1 to 3 and
+`rate_chacha_1` failed with 98 late bytes on link 1 (90.5 µs at the
+pins), so the flow keeps its new push time.
+
+## Runs 24 to 28: what failed and what was not run
+
+* SKU B's `rate_chacha_full` fails on seed 2 (97.4 and 97.6 %), as on
+  30560d4 (DR-41), and SKU A's `rate_random` fails on seed 2 with 98.0 %
+  on link 1 (run 28). `make tb-rate` runs seed 1 only.
+* SKU B's `rate_chacha_64` waits up to 81.0 µs on seed 3, against 43.3
+  µs before, which leaves less margin to the bound.
+* The flow context grows by 440 LUT4, 308 flip-flops and three EBR, on a
+  unit that is already over its LUT budget.
+* The out-of-context run is seed 1 only, and core_clk stays at about
+  141 MHz against the 208 MHz that every unit must reach, a known issue.
+* Not run: `make synth` of either SKU, `tb-gate`, `tb-cover`, `make
+  model` (the flow-pipeline model has no due order), the CI command,
+  seeds other than 1 to 3 of any rate run, and the whole device.
