@@ -93,7 +93,7 @@ from commit ab42d80 unless a line names another.
 |---|---|---|
 | Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 64 of 64 suites pass (32 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | ab42d80; `make tb-long` (the race suites on seeds 2 to 9): 160 of 160 on 78bbf51 |
 | Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us` | ab42d80, `runs/work_conservation.md` runs 6 to 11 |
-| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | RTL of 1c0ffee, `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
+| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | RTL of 4c4123a, `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
 | SKU A placed, routed and packed without regions, block RAMs anchored per unit | io_clk 172.00 MHz, sram_cap_clk 141.04 MHz, receive clocks 161.89 to 193.72 MHz, QSPI_SCLK 168.95 MHz; core_clk 116.66 MHz fails (Open 1); 64,289 logic cells, 61,215 flip-flops, 126 EBR; 455 crossing arcs within their bounds | 78bbf51 with `ANCHOR=1`, seed 1, `runs/pnr_first.md`, `placement_A.png` |
