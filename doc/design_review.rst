@@ -131,7 +131,7 @@ runs are ``make model`` and ``make model-mutants``, described in
      - serious
      - Results have no ready. Two engines finish in the same cycle, or one finishes while the flow-state pipeline is stalled, and a one-deep result register loses one.
      - The flow context keeps a result queue per engine slot, of 16 entries since commit 4762326 (see DR-35).
-     - Model ``pipeline`` and its mutant with a one-entry queue, case ``model_result_queue``. Suite ``result_queue`` (two results in one cycle) and ``result_full`` (results into queues during forced pipeline stalls), both passing on both SKUs.
+     - Model ``pipeline`` and its mutant with one entry per engine, cases ``model_result_queue`` and ``model_release_stalls_results`` (a queue needs one entry more than its slot holds jobs). Suite ``result_queue`` (two results in one cycle) and ``result_full`` (results into queues during forced pipeline stalls), both passing on both SKUs.
    * - DR-23
      - serious
      - The link is lost while a dispatch for one of its flows waits in the pipeline behind the releases. The dispatch reads a row that is still running, takes the link's new epoch, and its chunk lands in the restarted ring.
@@ -191,7 +191,7 @@ runs are ``make model`` and ``make model-mutants``, described in
      - serious
      - RESUME of a running flow restarts its ring offsets while records of the flow may still be in engines, so their results release bytes of the new ring.
      - RESUME is taken only when the flow has drained. Otherwise the flow halts (LINK_HALTS, FLOW_STATUS), and the records already cut return under the old numbers. An install to a halted flow stays busy while its records are in engines (interface, "Flow binding and resume").
-     - Suite ``resume_running``, passing on both SKUs. Model ``pipeline`` with the rule: 7.1 M states, no error; each new rule flipped alone is caught (``runs/rate_1byte.md``, ``model/README.rst``).
+     - Suite ``resume_running``, passing on both SKUs. Model ``pipeline`` with the rule, no error; each new rule flipped alone is caught by ``make model-mutants`` (``runs/model_flow_pipeline.md``).
    * - DR-35
      - serious
      - A ChaCha20-Poly1305 slot can hold ten jobs (eight records in the core, one waiting, one whose chunk is being closed), and its result queue had eight entries. A pipeline stall of 600 cycles or more lost results of engines 3 and 4, and the overflow assertion fired only on the first result over.
@@ -201,7 +201,7 @@ runs are ``make model`` and ``make model-mutants``, described in
      - serious
      - The scheduler knew only that some engine was free, not of which class, and a link had one dispatch in flight. On SKU B a ChaCha20-Poly1305 record waited behind a run of AES-GCM records of its link while both ChaCha20-Poly1305 engines were idle, and during many key switches a job was chosen for a slot that had just filled.
      - Each link has a lane per engine class, and a lane may have one due and one full dispatch in flight, of two different flows. A full dispatch frees its lane at stage 6, and only its own flow cools until the bitmap shows the outcome. A pick that cannot go is parked per lane. After a job of more than 64 bytes an engine's claim lasts a cycle past the take, and a dispatch that has waited 8 cycles for its grant goes ahead of link events. The dispatch rate of each design we weighed is in the specification ("Dispatch rate").
-     - The work-conservation check in every suite, seen to fail with ``+break_dispatch_us``. On the working tree of this change after commit 835a80b every suite of ``make tb-top`` passes, the longest idle stretch being 91 cycles (``release_walk``, SKU B), with ``keyupdate_closed`` at 51 and 67 cycles (SKU A, B) and ``span_pairs`` at 64. ``make tb-rate`` keeps SKU B's ``rate_mixed_64`` and ``rate_fairness`` within the bound and every 1-byte run at 98 % of the stream or more (run record of work conservation, runs 6 to 11).
+     - The work-conservation check in every suite, seen to fail with ``+break_dispatch_us``. On the working tree of this change after commit 835a80b every suite of ``make tb-top`` passes, the longest idle stretch being 91 cycles (``release_walk``, SKU B), with ``keyupdate_closed`` at 51 and 67 cycles (SKU A, B) and ``span_pairs`` at 64. ``make tb-rate`` keeps SKU B's ``rate_mixed_64`` and ``rate_fairness`` within the bound and every 1-byte run at 98 % of the stream or more (run record of work conservation, runs 6 to 11). Model ``pipeline`` with one lane, refusals, claims and the patience of 8 cycles finds no error, and fails with the dispatch last or with every claim ending at the take (``runs/model_flow_pipeline.md``).
    * - DR-37
      - moderate
      - The worst core_clk paths of SKU A on 51ad1c7 and 15bfcc8 were reset nets of wide fanout: one synchronizer flip-flop per domain drove up to 3,354 loads, and synchronous resets around data registers reached their enables.

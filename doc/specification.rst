@@ -341,21 +341,28 @@ prep, ChaCha key ready), dispatch. A dispatch that has waited 8 cycles for
 its grant goes ahead of the link events and the key unit, which both wait
 for their grant anyway. Without that, the events of a few flows with 1-byte
 spans kept every place in the holding queue taken for about a hundred
-cycles while an engine idled. The flow-pipeline model still takes the
-dispatch last. Its events arrive at any time, so a dispatch that goes ahead
-of a waiting event is the same there as one that came before the event
-arrived, and the model was not run again. A link-release walk, which takes
-one flow a cycle, lets a waiting result in after each step, so results are
-never held back long enough to overflow their queue. A per-flow register
+cycles while an engine idled. The flow-pipeline model takes the same
+order and patience, and with the dispatch last it fails because events
+then pass a dispatch that has waited 8 cycles. A link-release walk, which
+takes one flow a cycle, lets a waiting result in after each step, so
+results are never held back long enough to overflow their queue. A per-flow register
 read bypasses the queue and writes nothing. It answers in 5 cycles and may
 see a row one update old. A request for a flow that is in the modify or
 write stage stalls at the read stage until that write is done. There is no
 bypass, so a row is never read while a newer value is in flight.
 
 Results have no ready, and several engines can finish in one cycle, so the
-pipeline takes them from a queue per engine slot. Each queue has 16
-entries, more than the jobs a slot can hold (ten in a ChaCha20-Poly1305
-slot), so no stall of the pipeline can overflow it. A
+pipeline takes them from a queue per engine slot. A queue must hold one
+result more than its slot holds jobs, because a job that was claimed
+before a stall still reaches the slot once the slot has room, and its
+result joins the ones that wait. Each queue has 16 entries, against the
+ten jobs of a ChaCha20-Poly1305 slot and the one on its way, so no stall
+of the pipeline can overflow it. The flow-pipeline model showed the rule
+with a single queue of two entries for its two engines of one job each. A
+link release waited at the read stage behind its flow's dispatch, one
+engine finished, took the job that the dispatch had claimed and finished
+again, and the other engine finished too (case
+``model_release_stalls_results``). A
 result's epoch is compared with the link's once, when it enters the modify
 stage. A job takes the link epoch stored in its flow's row at RESUME, not
 the link's current one, so a dispatch that reads a row after a loss but
@@ -1266,8 +1273,10 @@ Protocol models
 The link framing and the flow-state pipeline were model-checked in Murphi
 (``make model``). The models, their sizes, what they leave out and their
 results are described in ``model/README.rst``. The rules they settled are
-written into this document and the interface, and their counterexamples
-are rows DR-18 to DR-23 of the design review.
+written into this document and the interface. Their counterexamples are
+rows DR-18 to DR-23 and DR-34 of the design review, and the pipeline
+model's lost result set the rule for the size of the result queues (see
+"Flow-state pipeline").
 
 Units
 -----

@@ -1805,6 +1805,7 @@ The cases written from the protocol models map to suites as follows:
 ``install_tag``, ``model_limit_resend`` to ``limit_resend``,
 ``model_pending_at_loss`` to ``loss_keyswitch``, ``model_pending_busy``
 to ``keyupdate_twice``, ``model_repeat_epoch`` to ``oneway``,
+``model_release_stalls_results`` to ``result_full`` and ``release_walk``,
 ``model_restart_leave`` to ``restart_leave``, ``model_result_queue`` to
 ``result_queue``, ``model_stale_job`` to ``stale_job``,
 ``model_stall_on_write`` to ``span_pairs`` and

@@ -1,6 +1,6 @@
 # Murphi protocol models, run outside CI
 MODEL_OUT := $(BUILD)/model/murphi
-MODEL_RUNS := one_flow two_flows pipeline
+MODEL_RUNS := one_flow two_flows pipeline pipeline_drain
 MODEL_LIMIT ?= 300
 MODEL_THREADS ?= 4
 
@@ -25,8 +25,14 @@ $(MODEL_OUT)/one_flow.m: FORCE
 $(MODEL_OUT)/two_flows.m: FORCE
 	$(call model_source,sed -e 's/^  NF: 1;/  NF: 2;/; s/^  QCAP: 2;/  QCAP: 1;/; s/^  LOSSES: 2;/  LOSSES: 1;/; s/^  WSTEP: 2;/  WSTEP: 4;/' -e '/^liveness/$(COMMA)/;$$/d' model/link_framing.m,stuck)
 
+# The pipeline with its full budgets is checked for safety alone. Whether
+# it drains is checked with two spans and two dispatches, because the
+# liveness pass of the full model takes far longer than five minutes.
 $(MODEL_OUT)/pipeline.m: FORCE
-	$(call model_source,cat model/flow_pipeline.m,off)
+	$(call model_source,sed -e '/^liveness/$(COMMA)$$d' model/flow_pipeline.m,off)
+
+$(MODEL_OUT)/pipeline_drain.m: FORCE
+	$(call model_source,sed -e 's/^  SPANS: 3;/  SPANS: 2;/; s/^  DISPATCHES: 3;/  DISPATCHES: 2;/' model/flow_pipeline.m,off)
 
 COMMA := ,
 
@@ -59,6 +65,10 @@ MODEL_MUTANTS := \
   link_framing:HOLD_INSTALL_FOR_PREP:true:false \
   flow_pipeline:STALL_ON_WRITE:true:false \
   flow_pipeline:JOB_EPOCH_FROM_ROW:true:false \
+  flow_pipeline:RESUME_DRAINED:true:false \
+  flow_pipeline:INSTALL_WAITS:true:false \
+  flow_pipeline:LATE_DISPATCH_FIRST:true:false \
+  flow_pipeline:CLAIM_PAST_LONG_TAKE:true:false \
   flow_pipeline:RQ:2:1
 
 model-mutants:

@@ -5,12 +5,16 @@ const
   RING: 2;          -- ring bytes per flow
   OVH: 1;           -- window cost of a record beyond its content
   WMAX: 4;
+  EDGE0: 2;         -- window edge at the start, room for a 1-byte record
   SEQMAX: 3;
-  NENG: 2;          -- engines, each holding one job
-  RQ: 2;            -- result queue
+  NENG: 2;          -- engines of one class, each holding one job
+  RQ: 2;            -- result queue of each engine
+  REC_MAX: 2;       -- record_max, so a full record is the whole ring
+  SHORT_JOB: 1;     -- longest job whose claim ends at the take
+  PATIENCE: 8;      -- cycles a dispatch waits before it goes ahead of the events
   NE: 4;            -- link epochs
-  SPANS: 2;         -- spans the parser may still send
-  WINDOWS: 2;       -- window updates still to come
+  SPANS: 3;         -- spans the parser may still send
+  WINDOWS: 1;       -- window updates still to come, each to WMAX
   DISPATCHES: 3;    -- scheduler requests still to come
   RESTARTS: 1;      -- RESUMEs the processor may send to a running flow
 
@@ -19,6 +23,8 @@ const
   JOB_EPOCH_FROM_ROW: true;    -- a job carries the epoch stored at RESUME
   RESUME_DRAINED: true;        -- RESUME of a running flow with bytes out halts it
   INSTALL_WAITS: true;         -- an install of a halted flow waits for its jobs
+  LATE_DISPATCH_FIRST: true;   -- a dispatch that has waited PATIENCE goes ahead of the events
+  CLAIM_PAST_LONG_TAKE: true;  -- a claim lasts a cycle past the take unless both jobs are short
 
 type
   Flow: 0..NF-1;
@@ -27,9 +33,11 @@ type
   Seq: 0..SEQMAX;
   Epoch: 0..NE-1;
   Engine: 0..NENG-1;
+  Wait: 0..PATIENCE;
 
   -- sources in priority order
   Kind: enum { RELEASE, RESULT, SPAN_END, SPAN_BEGIN, WINDOW, RESUME, INSTALL, DISPATCH };
+  Grant: enum { GRANT_OTHER, GRANT_RELEASE, GRANT_RESULT };
 
   Row: record
     running: boolean;
@@ -51,6 +59,9 @@ type
     edge: Win;          -- WINDOW
     epoch: Epoch;       -- RESULT; RESUME: the link epoch, taken on entry
     current: boolean;   -- RESULT of the link's present epoch, judged on entry
+    due: boolean;       -- DISPATCH: due, or else full
+    commit: boolean;    -- DISPATCH: cuts a record and has claimed an engine
+    engine: Engine;     -- DISPATCH: the engine it claimed
   end;
 
   Stage: record
@@ -61,9 +72,11 @@ type
   Job: record
     valid: boolean;
     flow: Flow;
+    engine: Engine;
     len: Bytes;
     epoch: Epoch;
     old: boolean;       -- cut from a flow's life before the last loss
+    long_claim: boolean;  -- the claim ends a cycle after the take
     age: 0..1;
   end;
 
@@ -80,19 +93,31 @@ var
   span_pending: Req;                -- one span in the parser, begin then end
   span_begun: boolean;
   window_req: Req;
-  dispatch_req: Req;
   resume_req: Req;
   install_req: Req;
-  results: array [0..RQ-1] of Req;
-  result_count: 0..RQ;
+  slot: Req;                        -- the scheduler's dispatch waiting for its grant
+  slot_wait: Wait;                  -- cycles it has waited
+  last_grant: Grant;
+  results: array [Engine] of array [0..RQ-1] of Req;
+  result_count: array [Engine] of 0..RQ;
+  jobs: array [0..NENG-1] of Job;   -- the key unit's job queue, oldest first
+  job_count: 0..NENG;
   engines: array [Engine] of Job;
-  reserved: 0..NENG;                -- engines promised to dispatches in flight
+  last_short: array [Engine] of boolean;  -- the engine's last job was short
   ring_wrong: boolean;              -- a stale job landed in the new egress ring
 
   spans_left: 0..SPANS;
   windows_left: 0..WINDOWS;
   dispatches_left: 0..DISPATCHES;
   restarts_left: 0..RESTARTS;
+
+-- whether a dispatch finds a record in the row: a due one any bytes that
+-- fit the window, a full one REC_MAX bytes
+function cuts(r: Req; row: Row): boolean;
+begin
+  if !row.running | row.staged = 0 | row.pos + 1 + OVH > row.edge then return false; endif;
+  return r.due | (row.staged >= REC_MAX & row.pos + REC_MAX + OVH <= row.edge);
+end;
 
 function apply(r: Req; row: Row): Row;
 var n: Bytes; out: Row;
@@ -149,8 +174,10 @@ begin
       out.inflight := 0;
     endif;
   case DISPATCH:
-    if out.running & out.staged > 0 & out.pos + 1 + OVH <= out.edge then
-      n := out.staged;
+    -- a stale pick, or one refused for want of an engine, changes nothing
+    if r.commit then
+      n := REC_MAX;
+      if out.staged < n then n := out.staged; endif;
       if out.edge - out.pos - OVH < n then n := out.edge - out.pos - OVH; endif;
       out.staged := out.staged - n;
       out.inflight := out.inflight + n;
@@ -162,25 +189,66 @@ begin
   return out;
 end;
 
-function busy_engines(): 0..NENG;
-var n: 0..NENG;
+-- A claim starts when a dispatch commits in the modify stage. It ends at
+-- the take when the job and the one before it on the engine are both
+-- short, and otherwise a cycle later.
+function claimed(e: Engine): boolean;
 begin
-  n := 0;
-  for i: Engine do if engines[i].valid then n := n + 1; endif; endfor;
-  return n;
+  if md.req.valid & md.req.kind = DISPATCH & md.req.commit & md.req.engine = e then
+    return true;
+  endif;
+  for i: 0..NENG-1 do
+    if i < job_count & jobs[i].engine = e then return true; endif;
+  endfor;
+  return engines[e].valid & engines[e].age = 0 & engines[e].long_claim;
+end;
+
+function dispatch_of(r: Req; f: Flow): boolean;
+begin
+  return r.valid & r.kind = DISPATCH & r.flow = f;
+end;
+
+-- A due dispatch holds its lane until its outcome, a full one only until
+-- the modify stage has decided.
+function lane_busy(due: boolean): boolean;
+begin
+  return (rd.valid & rd.kind = DISPATCH & rd.due = due)
+       | (md.req.valid & md.req.kind = DISPATCH & md.req.due = due)
+       | (due & wr.req.valid & wr.req.kind = DISPATCH & wr.req.due);
 end;
 
 -- The write stage writes its row at the clock edge, and a read presented in
 -- the same cycle sees the old row, as in the EBR. The read stage enters
 -- only when its flow is in neither later stage.
 procedure clock();
-var free: boolean; placed: boolean; read_row: Row; blocked: boolean;
+var free: boolean; read_row: Row; blocked: boolean; ready: array [Engine] of boolean;
+    found: boolean; len: Bytes; passed: boolean; late: boolean; result_first: boolean;
+    walk_first: boolean; queue: Engine;
 begin
+  -- engines as the modify stage sees them, with ready bits a cycle old
+  for e: Engine do
+    ready[e] := (!engines[e].valid | engines[e].age = 0) & !claimed(e);
+  endfor;
+
   if rd.valid then read_row := table[rd.flow]; endif;
   blocked := rd.valid & ((md.req.valid & md.req.flow = rd.flow)
              | (STALL_ON_WRITE & wr.req.valid & wr.req.flow = rd.flow));
 
   if wr.req.valid then table[wr.req.flow] := wr.row; endif;
+
+  -- a job may finish from its second cycle on
+  for e: Engine do
+    if engines[e].valid then engines[e].age := 1; endif;
+  endfor;
+
+  -- the key unit offers its oldest job, which waits until its engine is empty
+  if job_count > 0 & !engines[jobs[0].engine].valid then
+    engines[jobs[0].engine] := jobs[0];
+    for i: 0..NENG-2 do jobs[i] := jobs[i + 1]; endfor;
+    undefine jobs[NENG - 1];
+    jobs[NENG - 1].valid := false;
+    job_count := job_count - 1;
+  endif;
 
   undefine wr;
   wr.req.valid := false;
@@ -188,24 +256,25 @@ begin
     wr.req := md.req;
     wr.row := apply(md.req, md.row);
 
-    -- a dispatch that cut a record starts a job on the engine it reserved
-    if md.req.kind = DISPATCH then
-      if wr.row.inflight > md.row.inflight then
-        placed := false;
-        for i: Engine do
-          if !placed & !engines[i].valid then
-            engines[i].valid := true;
-            engines[i].flow := md.req.flow;
-            engines[i].len := wr.row.inflight - md.row.inflight;
-            engines[i].epoch := JOB_EPOCH_FROM_ROW ? md.row.epoch : link_epoch;
-            engines[i].old := md.row.epoch != link_epoch;
-            engines[i].age := 0;
-            placed := true;
-          endif;
-        endfor;
-        assert placed "dispatch without a free engine";
-      endif;
-      reserved := reserved - 1;
+    -- a committed dispatch passes its job to the key unit
+    if md.req.kind = DISPATCH & md.req.commit then
+      for i: 0..NENG-1 do
+        if i < job_count & jobs[i].engine = md.req.engine then
+          error "two jobs on their way to one engine";
+        endif;
+      endfor;
+      len := wr.row.inflight - md.row.inflight;
+      jobs[job_count].valid := true;
+      jobs[job_count].flow := md.req.flow;
+      jobs[job_count].engine := md.req.engine;
+      jobs[job_count].len := len;
+      jobs[job_count].epoch := JOB_EPOCH_FROM_ROW ? md.row.epoch : link_epoch;
+      jobs[job_count].old := md.row.epoch != link_epoch;
+      jobs[job_count].long_claim := CLAIM_PAST_LONG_TAKE
+                                    & !(len <= SHORT_JOB & last_short[md.req.engine]);
+      jobs[job_count].age := 0;
+      job_count := job_count + 1;
+      last_short[md.req.engine] := len <= SHORT_JOB;
     endif;
   endif;
 
@@ -216,60 +285,112 @@ begin
     md.req := rd;
     if rd.kind = RESULT then md.req.current := rd.epoch = link_epoch; endif;
     if rd.kind = RESUME then md.req.epoch := link_epoch; endif;
+
+    -- a dispatch that finds a record claims the first free engine, or is refused
+    if rd.kind = DISPATCH then
+      md.req.commit := false;
+      if cuts(rd, read_row) then
+        found := false;
+        for e: Engine do
+          if !found & ready[e] then
+            found := true;
+            md.req.commit := true;
+            md.req.engine := e;
+            if engines[e].valid & engines[e].len > SHORT_JOB then
+              error "job sent to an engine that has just taken a long record";
+            endif;
+          endif;
+        endfor;
+      endif;
+    endif;
+
     md.row := read_row;
     if md.row != golden[rd.flow] then error "row read while a newer value was in flight"; endif;
     golden[rd.flow] := apply(md.req, golden[rd.flow]);
     free := true;
   endif;
 
+  passed := false;
   if free then
     undefine rd;
     rd.valid := false;
-    -- fixed priority
-    if release_next > 0 then
+    -- The result queues are offered lowest engine first. A release walk
+    -- lets a waiting result in after each step, and a result is taken at
+    -- most every second cycle. A dispatch that has waited
+    -- PATIENCE cycles goes ahead of the link events and the install.
+    result_first := false;
+    for e: Engine do
+      if !result_first & result_count[e] > 0 then
+        result_first := true;
+        queue := e;
+      endif;
+    endfor;
+    result_first := result_first & last_grant != GRANT_RESULT;
+    walk_first := release_next > 0 & !(last_grant = GRANT_RELEASE & result_first);
+    late := LATE_DISPATCH_FIRST & slot.valid & slot_wait = PATIENCE;
+    last_grant := GRANT_OTHER;
+    if walk_first then
       rd.valid := true;
       rd.kind := RELEASE;
       rd.flow := NF - release_next;
       release_next := release_next - 1;
-    elsif result_count > 0 then
-      rd := results[0];
+      last_grant := GRANT_RELEASE;
+    elsif result_first then
+      rd := results[queue][0];
       for i: 0..RQ-1 do
-        if i + 1 < RQ then results[i] := results[i + 1]; endif;
+        if i + 1 < RQ then results[queue][i] := results[queue][i + 1]; endif;
       endfor;
-      undefine results[RQ - 1];
-      result_count := result_count - 1;
+      undefine results[queue][RQ - 1];
+      result_count[queue] := result_count[queue] - 1;
+      last_grant := GRANT_RESULT;
+    elsif late then
+      rd := slot;
+      undefine slot;
+      slot.valid := false;
     elsif span_pending.valid & span_begun then
       rd := span_pending;
       rd.kind := SPAN_END;
       undefine span_pending;
       span_pending.valid := false;
       span_begun := false;
+      passed := true;
     elsif span_pending.valid then
       rd := span_pending;
       span_begun := true;
+      passed := true;
     elsif window_req.valid then
       rd := window_req;
       undefine window_req;
       window_req.valid := false;
+      passed := true;
     elsif resume_req.valid then
       rd := resume_req;
       undefine resume_req;
       resume_req.valid := false;
+      passed := true;
     elsif install_req.valid then
       rd := install_req;
       undefine install_req;
       install_req.valid := false;
-    elsif dispatch_req.valid then
-      rd := dispatch_req;
-      undefine dispatch_req;
-      dispatch_req.valid := false;
+      passed := true;
+    elsif slot.valid then
+      rd := slot;
+      undefine slot;
+      slot.valid := false;
     endif;
+  else
+    last_grant := GRANT_OTHER;
   endif;
 
-  -- a job may finish from its second cycle on
-  for i: Engine do
-    if engines[i].valid then engines[i].age := 1; endif;
-  endfor;
+  -- the dispatch that is still waiting counts the cycle
+  if slot.valid then
+    if passed & slot_wait = PATIENCE then
+      error "link event went ahead of a dispatch past its patience";
+    endif;
+    if slot_wait < PATIENCE then slot_wait := slot_wait + 1; endif;
+  else
+    undefine slot_wait;
+  endif;
 end;
 
 startstate
@@ -281,7 +402,7 @@ begin
     table[f].staged := 0;
     table[f].granted := 0;
     table[f].inflight := 0;
-    table[f].edge := 0;
+    table[f].edge := EDGE0;
     table[f].pos := 0;
     table[f].seq := 0;
   endfor;
@@ -300,21 +421,26 @@ begin
   span_begun := false;
   undefine window_req;
   window_req.valid := false;
-  undefine dispatch_req;
-  dispatch_req.valid := false;
   undefine resume_req;
   resume_req.valid := false;
   undefine install_req;
   install_req.valid := false;
+  undefine slot;
+  slot.valid := false;
+  undefine slot_wait;
+  last_grant := GRANT_OTHER;
   restarts_left := RESTARTS;
   undefine results;
-  result_count := 0;
-  for i: Engine do
-    undefine engines[i];
-    engines[i].valid := false;
+  for e: Engine do result_count[e] := 0; endfor;
+  undefine jobs;
+  for i: 0..NENG-1 do jobs[i].valid := false; endfor;
+  job_count := 0;
+  for e: Engine do
+    undefine engines[e];
+    engines[e].valid := false;
+    last_short[e] := true;
   endfor;
   ring_wrong := false;
-  reserved := 0;
   spans_left := SPANS;
   windows_left := WINDOWS;
   dispatches_left := DISPATCHES;
@@ -355,17 +481,24 @@ ruleset f: Flow do
     windows_left := windows_left - 1;
   end;
 
-  -- the scheduler's view of eligibility can be old, so it may ask for any flow
-  rule "scheduler asks to dispatch"
-    !dispatch_req.valid & dispatches_left > 0 & reserved + busy_engines() < NENG
-  ==>
-  begin
-    reserved := reserved + 1;
-    dispatch_req.valid := true;
-    dispatch_req.kind := DISPATCH;
-    dispatch_req.flow := f;
-    dispatches_left := dispatches_left - 1;
-  end;
+  -- The scheduler's view of the rows can be old, so it may pick either
+  -- flow. The link takes no new dispatch until the last one has left the
+  -- read stage, and a flow has at most one dispatch in flight.
+  ruleset due: boolean do
+    rule "scheduler sends a dispatch"
+      !slot.valid & dispatches_left > 0 & !(rd.valid & rd.kind = DISPATCH)
+      & !lane_busy(due)
+      & !dispatch_of(rd, f) & !dispatch_of(md.req, f) & !dispatch_of(wr.req, f)
+    ==>
+    begin
+      slot.valid := true;
+      slot.kind := DISPATCH;
+      slot.flow := f;
+      slot.due := due;
+      slot_wait := 0;
+      dispatches_left := dispatches_left - 1;
+    end;
+  endruleset;
 
   rule "parser sends RESUME"
     lost & release_next = 0 & !resume_req.valid & !golden[f].running & !golden[f].halted
@@ -419,22 +552,22 @@ begin
   release_next := NF;
 end;
 
-ruleset i: Engine do
+ruleset e: Engine do
   rule "engine finishes"
-    engines[i].valid & engines[i].age = 1
+    engines[e].valid & engines[e].age = 1
   ==>
   begin
-    if result_count = RQ then error "result lost, results have no ready"; endif;
+    if result_count[e] = RQ then error "result lost, results have no ready"; endif;
     -- the egress assembler keeps a chunk only from the current epoch
-    if engines[i].epoch = link_epoch & engines[i].old then ring_wrong := true; endif;
-    results[result_count].valid := true;
-    results[result_count].kind := RESULT;
-    results[result_count].flow := engines[i].flow;
-    results[result_count].len := engines[i].len;
-    results[result_count].epoch := engines[i].epoch;
-    result_count := result_count + 1;
-    undefine engines[i];
-    engines[i].valid := false;
+    if engines[e].epoch = link_epoch & engines[e].old then ring_wrong := true; endif;
+    results[e][result_count[e]].valid := true;
+    results[e][result_count[e]].kind := RESULT;
+    results[e][result_count[e]].flow := engines[e].flow;
+    results[e][result_count[e]].len := engines[e].len;
+    results[e][result_count[e]].epoch := engines[e].epoch;
+    result_count[e] := result_count[e] + 1;
+    undefine engines[e];
+    engines[e].valid := false;
   end;
 endruleset;
 
@@ -451,7 +584,7 @@ invariant "drained pipeline matches the one-at-a-time rows"
   | (forall f: Flow do table[f] = golden[f] endforall);
 
 liveness "pipeline drains"
-  !rd.valid & !md.req.valid & !wr.req.valid & result_count = 0
-  & !span_pending.valid & !window_req.valid & !dispatch_req.valid & !resume_req.valid
-  & !install_req.valid
-  & forall i: Engine do !engines[i].valid endforall;
+  !rd.valid & !md.req.valid & !wr.req.valid
+  & !span_pending.valid & !window_req.valid & !slot.valid & !resume_req.valid
+  & !install_req.valid & job_count = 0
+  & forall e: Engine do !engines[e].valid & result_count[e] = 0 endforall;

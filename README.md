@@ -106,7 +106,7 @@ from commit ab42d80 unless a line names another.
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51 |
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7 |
-| Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the RESUME rule 7.1 M, no error; every broken rule caught | `make model`, `runs/model_*.md`, `runs/rate_1byte.md`; not re-run for the dispatch priority of 78bbf51 (Open 8) |
+| Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness), no error; all 13 broken rules caught | `make model` and `make model-mutants` on the model change after 30560d4, `runs/model_*.md` |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
 | CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 349 s (tb-top-ci and the pack check of both SKUs beside each other), on a machine that ran three place-and-route jobs at the same time, against the 20-minute aim | 1095cca |
 
@@ -187,10 +187,11 @@ Each of these is a known issue, with its reason.
 8. **Verification limits:** the netlist smoke test of the whole device
    (`make tb-gate`) was last run on the RTL of 1e262e7, and line coverage
    and the four-state run on a9e56f1, before the scheduler's bitmap reset
-   of 7ae5fa8. The flow-pipeline Murphi model still puts a
-   dispatch last among the sources, while the RTL since 78bbf51 lets a
-   dispatch that has waited 8 cycles go ahead of link events; the model
-   was not re-run. The work-conservation bound of 128 cycles is worked out
+   of 7ae5fa8. The flow-pipeline Murphi model has one engine class,
+   no holding queue, no egress room and no due order (so the two due
+   orders and the rotation of 4c4123a are not in it), and its full budgets are checked
+   for safety alone, liveness only with two spans and two dispatches
+   (`model/README.rst`). The work-conservation bound of 128 cycles is worked out
    as 104 cycles for full records and 91 for due heads in the
    specification, which is an estimate rather than a proof.
    `result_full` reaches full queues only through a testbench-forced
