@@ -561,10 +561,10 @@ clock may be stopped when the reset starts.
      - ``core_clk``
      - ``core_rst``
      - ``link_framing``, ``link_parser``, ``link_egress``
-   * - ``u_rxq_rst``
+   * - ``u_rxq_rst`` (2 copies)
      - ``core_clk``
      - ``link_down``
-     - read side of the receive FIFO, skid buffer
+     - read side of the receive FIFO, skid buffer, and the ``link_down`` input of ``link_framing``
    * - ``u_txq_core_rst``
      - ``core_clk``
      - ``xrst_core``

@@ -40,7 +40,7 @@ module ctrl_key
   input  logic              upd_switch,      // queue this flow for its switch
 
   // prep results
-  input  logic [ENGINES-1:0] res_valid,
+  input  logic [ENGINES-1:0] res_prep,       // res holds a prep result
   input  result_t [ENGINES-1:0] res,
   input  logic               hkey_we,
   input  logic [FLOW_W-1:0]  hkey_flow,
@@ -216,12 +216,15 @@ module ctrl_key
   // captured H of the one prep in flight
   // The results come from the flow context's input registers, a cycle after
   // the slots', because the slots sit far from here. The pipeline writes H
-  // many cycles after the result arrives, so the cycle costs nothing.
+  // many cycles after the result arrives, so the cycle costs nothing. The
+  // capture strobes are registers of their own beside the result registers,
+  // so that the result valid, which also runs the result queues, does not
+  // drive all 128 enables.
   logic [127:0] hkey_q;
 
   always_ff @(posedge clk)
     for (int e = 0; e < ENGINES; e++)
-      if (res_valid[e] && res[e].prep) hkey_q <= res[e].hkey;
+      if (res_prep[e]) hkey_q <= res[e].hkey;
 
   // sequencer
   typedef enum logic [3:0] {

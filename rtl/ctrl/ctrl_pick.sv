@@ -57,7 +57,6 @@ module ctrl_pick #(
   logic [GROUPS-1:0] group_after0, group_at0;
   logic [IW-1:0] pointer_q;
   logic [15:0] low_mask0;
-  logic [IW-5:0] pointer0;
 
   always_ff @(posedge clk) begin
     pointer_q <= pointer;
@@ -67,12 +66,10 @@ module ctrl_pick #(
       group_at0[g] <= int'(pointer_q[IW-1:4]) == g;
     end
     low_mask0 <= ~((16'd1 << pointer_q[3:0]) - 16'd1);
-    pointer0 <= pointer_q[IW-1:4];
   end
 
   // stage 1: group flags
-  logic [GROUPS-1:0] after1, all1;
-  logic [IW-5:0] pointer1;
+  logic [GROUPS-1:0] after1, all1, at1;
   logic [15:0] low_mask1;
 
   always_ff @(posedge clk) begin
@@ -82,16 +79,18 @@ module ctrl_pick #(
       all1[g] <= |bits;
       after1[g] <= group_after0[g] ? |bits : group_at0[g] && |(bits & low_mask0);
     end
-    pointer1 <= pointer0;
+    at1 <= group_at0;
     low_mask1 <= low_mask0;
   end
 
   // Stage 2: block flags. Whether any group is at or after the pointer is
-  // decided here, so each block's flags are chosen a stage ahead.
-  logic [BLOCKS-1:0] block_flags2;
+  // decided here, so each block's flags are chosen a stage ahead. No group
+  // before the pointer's own has a flag in after1, so the group found later
+  // is the pointer's exactly when that group has its flag. We flag this per
+  // block here, to keep a compare out of the first-group search of stage 4.
+  logic [BLOCKS-1:0] block_flags2, same2;
   logic [BLOCKS-1:0][7:0] group_flags2;
-  logic found2, use_after2;
-  logic [IW-5:0] pointer2;
+  logic found2;
   logic [15:0] low_mask2;
 
   always_ff @(posedge clk) begin
@@ -100,18 +99,16 @@ module ctrl_pick #(
     for (int b = 0; b < BLOCKS; b++) begin
       block_flags2[b] <= use_after ? |after1[8*b +: 8] : |all1[8*b +: 8];
       group_flags2[b] <= use_after ? after1[8*b +: 8] : all1[8*b +: 8];
+      same2[b] <= |(after1[8*b +: 8] & at1[8*b +: 8]);
     end
     found2 <= all1 != 0;
-    use_after2 <= use_after;
-    pointer2 <= pointer1;
     low_mask2 <= low_mask1;
   end
 
   // stage 3: first block, after the pointer if any
-  logic found3, use_after3;
+  logic found3, same3;
   logic [BW-1:0] block3;
   logic [7:0] flags3;
-  logic [IW-5:0] pointer3;
   logic [15:0] low_mask3;
 
   always_ff @(posedge clk) begin
@@ -129,10 +126,9 @@ module ctrl_pick #(
       earlier = earlier || block_flags2[b];
     end
     found3 <= found2;
-    use_after3 <= use_after2;
+    same3 <= same2 != 0;
     block3 <= block;
     flags3 <= group_flags;
-    pointer3 <= pointer2;
     low_mask3 <= low_mask2;
   end
 
@@ -148,11 +144,9 @@ module ctrl_pick #(
   end
 
   always_ff @(posedge clk) begin
-    logic [GW-1:0] group;
-    group = {block3, first8(flags3)};
     found4 <= found3;
-    group4 <= group;
-    same4 <= use_after3 && 32'(group) == 32'(pointer3);
+    group4 <= {block3, first8(flags3)};
+    same4 <= same3;
     low_mask4 <= low_mask3;
   end
 

@@ -544,6 +544,30 @@ module ctrl_sched
     sent_link <= due_valid ? due_link : park_any ? park_link : pick_link[go_chacha];
   end
 
+  // Flows of the lanes, written under the conditions of the lane bits below
+  // but without the reset, which would otherwise reach some 360 enables. A
+  // flow only counts while its bit is set, and the reset clears the bits.
+  always_ff @(posedge clk) begin
+    if (!disp_valid) begin
+      if (due_valid)
+        due_flight[due_order][due_chacha] <= due_flow;
+      else if (park_any)
+        full_flight[park_link][park_chacha] <= parked_flow[park_link][park_chacha];
+      else if (pick_ok != 0)
+        full_flight[pick_link[go_chacha]][go_chacha] <= FLOW_W'(pick[go_chacha]);
+    end
+
+    for (int c = 0; c < CLASSES; c++)
+      if (pick_skip[c] && !parked[pick_link[c]][c])
+        parked_flow[pick_link[c]][c] <= FLOW_W'(pick[c]);
+
+    if (early_valid) begin
+      for (int h = HISTORY - 1; h > 0; h--)
+        recent_flow[early_link][early_chacha][h] <= recent_flow[early_link][early_chacha][h-1];
+      recent_flow[early_link][early_chacha][0] <= full_flight[early_link][early_chacha];
+    end
+  end
+
   // The byte quantum of a turn is counted a cycle after the outcome.
   logic turn_valid, turn_commit, turn_refused, turn_chacha;
   logic [FLOW_W-1:0] turn_done_flow;
@@ -606,16 +630,13 @@ module ctrl_sched
         if (due_valid) begin
           settle[due_link] <= 1'b1;
           due_busy[due_order][due_chacha] <= 1'b1;
-          due_flight[due_order][due_chacha] <= due_flow;
         end else if (park_any) begin
           settle[park_link] <= 1'b1;
           full_busy[park_link][park_chacha] <= 1'b1;
-          full_flight[park_link][park_chacha] <= parked_flow[park_link][park_chacha];
           parked[park_link][park_chacha] <= 1'b0;
         end else if (pick_ok != 0) begin
           settle[pick_link[go_chacha]] <= 1'b1;
           full_busy[pick_link[go_chacha]][go_chacha] <= 1'b1;
-          full_flight[pick_link[go_chacha]][go_chacha] <= FLOW_W'(pick[go_chacha]);
           prefer_chacha <= !go_chacha;
         end
         disp_valid <= due_valid || park_any || pick_ok != 0;
@@ -636,10 +657,8 @@ module ctrl_sched
       end
 
       for (int c = 0; c < CLASSES; c++)
-        if (pick_skip[c] && !parked[pick_link[c]][c]) begin
+        if (pick_skip[c] && !parked[pick_link[c]][c])
           parked[pick_link[c]][c] <= 1'b1;
-          parked_flow[pick_link[c]][c] <= FLOW_W'(pick[c]);
-        end
 
       // A full dispatch frees its lane at stage 6, where its outcome is
       // known, and its flow starts cooling. The older flows move down
@@ -648,11 +667,9 @@ module ctrl_sched
       if (early_valid) begin
         full_busy[early_link][early_chacha] <= 1'b0;
         for (int h = HISTORY - 1; h > 0; h--) begin
-          recent_flow[early_link][early_chacha][h] <= recent_flow[early_link][early_chacha][h-1];
           recent_cool[early_link][early_chacha][h] <= recent_cool[early_link][early_chacha][h-1];
           recent_hot[early_link][early_chacha][h] <= recent_hot[early_link][early_chacha][h-1];
         end
-        recent_flow[early_link][early_chacha][0] <= full_flight[early_link][early_chacha];
         recent_cool[early_link][early_chacha][0] <= FULL_COOL;
         recent_hot[early_link][early_chacha][0] <= 1'b1;
       end

@@ -167,7 +167,10 @@ module flow_ctrl
         held_valid[l] <= ev[l].kind <= EV_RESUME;   // other codes are never sent
       else if (held_take[l])
         held_valid[l] <= 1'b0;
-      if (ev_valid[l] && ev_ready[l]) begin
+
+      // The event loads without the reset, which holds back ev_ready and
+      // held_valid alone, so that the reset stays off the 400 enables here.
+      if (ev_valid[l] && !held_valid[l]) begin
         held[l] <= ev[l];
         held_rank[l] <= 3'd5;
         held_kind[l] <= REQ_RESUME;
@@ -181,7 +184,10 @@ module flow_ctrl
 
   // Results have no ready, so each engine's results queue here. The arrival
   // time of the oldest byte of every job queues per engine as well and goes
-  // with the result, which is judged late in the pipeline.
+  // with the result, which is judged late in the pipeline. The arrival is
+  // written a cycle after the take, from registers, because the take waits
+  // for the slot's ready from the port registers far away. The job's result
+  // comes back many cycles later.
   typedef struct packed {
     logic              prep;
     logic [TIME_W-1:0] arrival;
@@ -193,20 +199,28 @@ module flow_ctrl
 
   logic [ENGINES-1:0] job_taken;
   logic [TIME_W-1:0] job_arrival;
-  logic [ENGINES-1:0] rq_valid, rq_take, res_in_valid;
+  logic [ENGINES-1:0] rq_valid, rq_take, res_in_valid, res_in_prep;
   result_entry_t [ENGINES-1:0] rq_head;
   result_t [ENGINES-1:0] res_in;
 
   assign job_taken = job_valid & job_ready;
 
+  logic [TIME_W-1:0] arrival_in;
+
+  always_ff @(posedge clk)
+    arrival_in <= job_arrival;
+
   always_ff @(posedge clk) begin
     res_in_valid <= rst ? '0 : res_valid;
+    for (int e = 0; e < ENGINES; e++)
+      res_in_prep[e] <= !rst && res_valid[e] && res[e].prep;
     res_in <= res;
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_result
     logic [TIME_W-1:0] arrival [ARRIVAL_DEPTH];
     logic [$clog2(ARRIVAL_DEPTH)-1:0] arrival_wr, arrival_rd;
+    logic arrival_we;
     result_entry_t queue [RESULT_DEPTH];
     logic [$clog2(RESULT_DEPTH)-1:0] queue_wr, queue_rd;
     logic [$clog2(RESULT_DEPTH):0] queue_count, count_next;
@@ -224,7 +238,8 @@ module flow_ctrl
     end
 
     always_ff @(posedge clk) begin
-      if (job_taken[e]) arrival[arrival_wr] <= job_arrival;
+      arrival_we <= !rst && job_taken[e];
+      if (arrival_we) arrival[arrival_wr] <= arrival_in;
       if (res_in_valid[e]) queue[queue_wr] <= entry;
       if (rst) begin
         arrival_wr <= '0;
@@ -234,7 +249,7 @@ module flow_ctrl
         queue_count <= '0;
         rq_valid[e] <= 1'b0;
       end else begin
-        if (job_taken[e]) arrival_wr <= arrival_wr + 1'b1;
+        if (arrival_we) arrival_wr <= arrival_wr + 1'b1;
         if (res_in_valid[e]) arrival_rd <= arrival_rd + 1'b1;
         if (res_in_valid[e]) queue_wr <= queue_wr + 1'b1;
         if (rq_take[e]) queue_rd <= queue_rd + 1'b1;
@@ -1683,7 +1698,7 @@ module flow_ctrl
     .upd_valid     (upd_valid),
     .upd_flow      (sum_flow[LAST]),
     .upd_switch    (sum_switch[LAST]),
-    .res_valid     (res_in_valid),
+    .res_prep      (res_in_prep),
     .res           (res_in),
     .hkey_we       (hkey6_we),
     .hkey_flow     (st_req[6].flow),

@@ -255,6 +255,25 @@ module reg_file
   logic write_now;
   assign write_now = access_start && acc_write;
 
+  // KEY and IV words are written a cycle after their access, and the
+  // install is copied out of them, without the domain reset, which would
+  // otherwise reach some 700 enables. INSTALL is always a later access.
+  logic        key_we;
+  logic [3:0]  key_at;
+  logic [31:0] key_word;
+
+  always_ff @(posedge core_clk) begin
+    key_we <= !core_rst && write_now && is_key && key_reg < 4'd11;
+    key_at <= key_reg;
+    key_word <= acc_wdata;
+    if (key_we && key_at < 4'd8) keys[key_at[2:0]] <= key_word;
+    if (key_we && key_at >= 4'd8) ivs[key_at[1:0]] <= key_word;
+    if (install_take) begin
+      inst_key <= {keys[0], keys[1], keys[2], keys[3], keys[4], keys[5], keys[6], keys[7]};
+      inst_iv <= {ivs[0], ivs[1], ivs[2]};
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       status         <= '0;
@@ -291,20 +310,12 @@ module reg_file
       end
 
       // key install
-      if (write_now && is_key && key_reg < 4'd8)
-        keys[key_reg[2:0]] <= acc_wdata;
-      if (write_now && is_key && key_reg >= 4'd8 && key_reg < 4'd11)
-        ivs[key_reg[1:0]] <= acc_wdata;
       install_take <= write_now && is_key && key_reg == 4'd12 && !install_busy;
       if (write_now && is_key && key_reg == 4'd12 && !install_busy) begin
         install_word <= acc_wdata;
         install_busy <= 1'b1;
       end
-      if (install_take) begin
-        inst_valid <= 1'b1;
-        inst_key   <= {keys[0], keys[1], keys[2], keys[3], keys[4], keys[5], keys[6], keys[7]};
-        inst_iv    <= {ivs[0], ivs[1], ivs[2]};
-      end
+      if (install_take) inst_valid <= 1'b1;
       if (inst_valid && inst_ready) inst_valid <= 1'b0;
       if (inst_done && install_busy) begin
         install_busy   <= 1'b0;

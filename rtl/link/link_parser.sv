@@ -196,6 +196,13 @@ module link_parser
 
   assign take = (state[I_TYPE] || state[I_FIELDS]) && byte_valid || data_take;
 
+  // The write register loads without the reset and the restart, which
+  // only hold back wr_valid, so that neither reaches its enables. It never
+  // changes while wr_valid is high.
+  always_ff @(posedge clk)
+    if (gathered && !wr_valid)
+      wr <= '{write: 1'b1, addr: gathered_addr, data: acc_data, be: acc_be};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state       <= S_TYPE;
@@ -214,7 +221,6 @@ module link_parser
       if (wr_ready) wr_valid <= 1'b0;
       if (move) begin
         wr_valid <= 1'b1;
-        wr       <= '{write: 1'b1, addr: gathered_addr, data: acc_data, be: acc_be};
         gathered <= 1'b0;
       end
       // A lane may load a byte that is not yet valid, or one of a dropped

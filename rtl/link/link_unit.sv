@@ -68,12 +68,17 @@ module link_unit
 
   // Reset copies, one per region and per side of each crossing, so no reset
   // net leaves the link. Each is a cycle of its own clock behind the net it
-  // copies, which the reset plan allows because a reset lasts 1 us.
+  // copies, which the reset plan allows because a reset lasts 1 us. The
+  // framing takes link_down from a copy as well, in the same cycle as the
+  // receive FIFO's core side, because the clock unit's net also runs to the
+  // flow context.
   logic framing_rst, parser_rst, egress_rst, rxq_rst, txq_core_rst, txq_io_rst, tx_mac_rst;
+  logic framing_down;
 
   reset_copy #(.COPIES(3)) u_core_rst (
     .clk(core_clk), .rst_in(core_rst), .rst_out({framing_rst, parser_rst, egress_rst}));
-  reset_copy u_rxq_rst (.clk(core_clk), .rst_in(link_down), .rst_out(rxq_rst));
+  reset_copy #(.COPIES(2)) u_rxq_rst (
+    .clk(core_clk), .rst_in(link_down), .rst_out({framing_down, rxq_rst}));
   reset_copy u_txq_core_rst (.clk(core_clk), .rst_in(xrst_core), .rst_out(txq_core_rst));
   reset_copy u_txq_io_rst (.clk(io_clk), .rst_in(xrst_io), .rst_out(txq_io_rst));
   reset_copy u_tx_mac_rst (.clk(io_clk), .rst_in(io_rst || xrst_io), .rst_out(tx_mac_rst));
@@ -167,7 +172,7 @@ module link_unit
   link_framing #(.BUF_LOG2(BUF_LOG2)) u_framing (
     .clk           (core_clk),
     .rst           (framing_rst),
-    .link_down     (link_down),
+    .link_down     (framing_down),
     .in_valid      (rxq_valid),
     .in_ready      (rxq_ready),
     .in_data       (rxq_data),
@@ -341,6 +346,6 @@ module link_unit
   );
 
   assign link_up = !in_restart;
-  assign status  = {epoch, proto_error, in_restart, !in_restart, !link_down};
+  assign status  = {epoch, proto_error, in_restart, !in_restart, !framing_down};
 
 endmodule

@@ -129,14 +129,22 @@ Each of these is a known issue, with its reason.
    endpoints), then the slots' port-register reset copies into the arrival
    queues and link 2's parser. Commit 7ae5fa8 gives the scheduler's flow
    bitmap reset copies of its own and takes the reset off its class and
-   link bits; its anchored run had not finished routing (33,314 arcs left
-   after 3,150 s) when these figures were written, so it has no figure.
-   Registered arrival-queue enables are not built. Seeds
+   link bits. Its anchored runs reached 110.77 and 111.84 MHz on seeds 1
+   and 2: the scheduler's group is gone, and H capture, the event holding
+   registers and the register file's install took its place. With these
+   groups cut at their cause as well (`runs/pnr_first.md`, "Path fixes on
+   7ae5fa8"), the anchored seed 1 run reached 125.39 MHz with 476 failing
+   core_clk endpoints against 1,844, its figure set by the domain reset in
+   the enables of the register file's KEY words. With that group cut as
+   well, the same seed gave 107.74 MHz, limited by link 2's egress reset
+   into `retx_timer` (−2.882 ns), with every other clock met.
+   sram_cap_clk fails on three of the four anchored runs of 7ae5fa8's
+   RTL (113.95 to 120.77 MHz, Open 7). Seeds
    move core_clk by up to 31 MHz on one netlist, and a seed can strand a
    lone flip-flop with its own set/reset far from its logic (f73b3a7 seed
    2: io_clk 97.65 MHz, RGMII_RXC[0] 123.56 MHz). No run has been made
-   without `--timing-allow-fail`, and no seed other than 1 on the anchored
-   flow. The registered ring ready of c92740a was taken out again, because
+   without `--timing-allow-fail`, and the anchored flow has been run on
+   seeds 1 and 2 only. The registered ring ready of c92740a was taken out again, because
    the crossbar's handshake must allow a ring that refuses a write.
 2. **The fenced, locked flow does not finish.** The shell is placed with
    the slots open and moved out of slots 3 and 4, and the engines are
@@ -165,8 +173,9 @@ Each of these is a known issue, with its reason.
    points. Three narrower cuts each failed another run (`runs/rate_1byte.md`
    runs 27 and 28).
 5. **Units below 208 MHz out of context.** The flow context reaches
-   157.43 MHz with the class lanes (its seed 1; main's RTL of the same day
-   140.65 MHz), 13,962 LUT4 (`runs/work_conservation.md`). The engines do
+   147.08 and 152.60 MHz on seeds 1 and 2 with the path fixes
+   (`runs/ooc_ctrl.md` run 31; 140.79 and 152.95 MHz on 30560d4), and the
+   seed moves it by up to 20 MHz on one netlist. The engines do
    not close in their fences: ChaCha20-Poly1305 180.05 and 184.88 MHz in
    slots 3 and 4, the AES-GCM netlist does not legalise in slot 0, and the
    ChaCha20-Poly1305 core misses on seed 2 (205.09 MHz). The SRAM unit
@@ -182,7 +191,8 @@ Each of these is a known issue, with its reason.
    its budget), and SKU B then takes 133 EBR against about 130.
 7. **I/O margins:** the SRAM DQ register to `rd_hold` half cycle is
    placement-dependent: 0.173 ns on the run of `runs/io_timing.md`,
-   −1.095 ns on f73b3a7 seed 2, met on the anchored run. The io_clk to DQ cell
+   −1.095 ns on f73b3a7 seed 2, met on the anchored run of 78bbf51 and
+   −0.388 ns on that of the path fixes on 7ae5fa8. The io_clk to DQ cell
    transfer is not timed by nextpnr and is budgeted from routed delays.
 8. **Verification limits:** the netlist smoke test of the whole device
    (`make tb-gate`) was last run on the RTL of 1e262e7, and line coverage

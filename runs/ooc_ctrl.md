@@ -85,6 +85,15 @@ frequency" line. Out of context, only register-to-register paths are timed.
 | 29 | A, 512 | 15,863 | 16,059 | 37 | 164.12 MHz | 179.82 MHz |
 | 29, seed 2 | A, 512 | 15,863 | 16,059 | 37 | 150.22 MHz | 178.54 MHz |
 | 29 | B, 560 | 15,980 | 16,377 | 62 | 141.04 MHz | 186.99 MHz |
+| 30, main | A, 512 | 18,311 | 17,966 | 37 | 140.79 MHz | 180.60 MHz |
+| 30, main, seed 2 | A, 512 | 18,311 | 17,966 | 37 | 152.95 MHz | 188.93 MHz |
+| 30 | A, 512 | 18,301 | 18,015 | 37 | 164.04 MHz | 165.43 MHz |
+| 30, seed 2 | A, 512 | 18,301 | 18,015 | 37 | 159.49 MHz | 181.26 MHz |
+| 30, main | B, 560 | 18,436 | 18,340 | 62 | 149.86 MHz | 172.92 MHz |
+| 30 | B, 560 | 18,324 | 18,389 | 62 | 143.60 MHz | 165.65 MHz |
+| 31 | A, 512 | 18,126 | 18,052 | 37 | 147.08 MHz | 181.42 MHz |
+| 31, seed 2 | A, 512 | 18,126 | 18,052 | 37 | 152.60 MHz | 168.95 MHz |
+| 31 | B, 560 | 18,301 | 18,426 | 62 | 129.75 MHz | 172.62 MHz |
 
 The unit's budget is the sum of its rows in the unit table of the
 requirements: 3,500 LUTs for the flow context, key install, register bus
@@ -840,6 +849,108 @@ which now takes the stage compares and their OR in one cycle
 change. The seeds vary by more than the change, so it was taken out again,
 and the RTL stands as in run 28. The 560-flow build of seed 2 was not run.
 
+## Run 30
+
+The anchored SKU A run of 78bbf51 (full-device run record) limits
+core_clk with paths inside this unit. We cut four of them at their cause,
+on main at 30560d4 (the flow context of 7ae5fa8), without a change at the
+unit's ports:
+
+- Full pick. Stage 4 of `ctrl_pick` compared the first group it had just
+  found with the pointer's group (`block3` to `same4`, the device run's
+  worst path at −2.172 ns). No group before the pointer's own can have a
+  flag in `after1`, so the group found is the pointer's exactly when that
+  group has its flag. Stage 2 now takes that flag per block from `after1`
+  and a registered copy of `group_at0`, and stages 3 and 4 only carry it.
+- H capture. `hkey_q` took its enable and its data select from
+  `res_in_valid` and the result's prep bit, so one register per engine
+  drove the result queue and 256 pins of `hkey_q` through up to five LUTs
+  (244 failing endpoints on the device). A capture strobe per engine
+  (`res_in_prep`) is now registered beside `res_in` from the same inputs.
+- Arrival queues. The write of a job's arrival time waited for
+  `job_ready`, which comes from the slot's port registers and their reset
+  copy. The enable and the time are now registered, so the write lands a
+  cycle after the take. A result reaches `res_in` at least five cycles
+  after its job was taken, so the read still finds it.
+- Scheduler lanes. The lanes' flows (`due_flight`, `full_flight`,
+  `parked_flow`, `recent_flow`) were written in the reset block, so
+  `rst_sched` reached 357 of their enables, although only the lane bits
+  that qualify them need a reset. They now have a block of their own. In
+  the synthesized netlist, copy 2 of `u_rst` drives 547 flip-flop pins
+  against 904 on main.
+
+The old and new `ctrl_pick` ran side by side in Verilator on 200,000
+cycles of random vectors and pointers at 512 and 560 flows, and the old
+and new `ctrl_sched` on 400,000 random cycles with resets (90,000
+dispatches at each flow count), with no difference at their outputs. Each
+test caught a planted change of one line.
+
+```
+ERROR: Max frequency for clock  'core_clk': 164.04 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 159.49 MHz (FAIL at 208.03 MHz)   (seed 2)
+ERROR: Max frequency for clock  'core_clk': 140.79 MHz (FAIL at 208.03 MHz)   (main)
+ERROR: Max frequency for clock  'core_clk': 152.95 MHz (FAIL at 208.03 MHz)   (main, seed 2)
+```
+
+To count endpoints, seed 1 of both was run again by hand with `--sdf`
+added to the same nextpnr command. The core_clk figures came out the same
+to the digit, and `scripts/path_stats.py --period 4.8` (QSPI paths left
+out) gives:
+
+| Seed 1, at 4.8 ns | main | Run 30 |
+|---|---|---|
+| failing endpoints | 1,737 | 680 |
+| worst slack | −2.303 ns | −1.296 ns |
+| total negative slack | −904.2 ns | −211.1 ns |
+| `res_in_valid` to `hkey_q` | 256 | 0 |
+| the take (`job_valid`, `job_ready`) into the arrival queues' write enables | 212 | 0 |
+
+The worst paths are now outside these changes: the engine choice of
+stage 5 (`claim6` through a carry chain to `chosen5`, 6.10 ns) on seed 1
+and the event offer into `ev_pick` (6.27 ns) on seed 2. The key unit's
+own paths lead the count (288 of 680): its sequencer state into the
+enables of `key`, `iv` and `kt_wdata_q`, and `asm_step` into the clear of
+the job register. The unit takes 49 flip-flops more than main, and `make
+tb-top` passed 64 of 64 with the longest idle stretch at 89 cycles.
+
+## Run 31
+
+The anchored runs of 7ae5fa8 and of run 30 (full-device run record) put
+two more reset nets into datapath enables at the top of the list. The
+flow context's copy `rst` gated the 400 enables of the event holding
+registers through `ev_ready`, and the domain reset `core_rst` gated those
+of the register file's KEY and IV words and of the install copy taken
+from them, because both were written in a reset block. The event now
+loads whenever `held_valid` is clear, and the reset holds back only
+`ev_ready` and `held_valid`, as before. KEY and IV words are written a
+cycle after their access from a registered strobe, address and word, and
+the install copy has no reset. INSTALL is always a later access, so the
+cycle is never seen. In the netlist, copy 0 of `u_rst` drives 517
+flip-flop pins against 921.
+
+```
+ERROR: Max frequency for clock  'core_clk': 147.08 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 152.60 MHz (FAIL at 208.03 MHz)   (seed 2)
+```
+
+The event holding change alone gave 167.34 and 151.61 MHz. Run 31 loses
+20 MHz of that on seed 1 to the event offer into `ev_pick` (6.80 ns),
+which did not change, and its seed 2 path is the parked picks' compare
+into `park_hit` (6.55 ns). The endpoint counts show the changes better
+than the worst path does:
+
+| At 4.8 ns, failing endpoints and total negative slack | Seed 1 | Seed 2 |
+|---|---|---|
+| main | 1,737, −904.2 ns | 894, −422.0 ns |
+| run 30 | 680, −211.1 ns | not counted |
+| run 30 and the event holding registers | 488, −157.6 ns | 862, −332.6 ns |
+| run 31 | 954, −375.5 ns | 550, −216.5 ns |
+
+On seed 1 of run 31 the key unit leads again: the register file's
+`inst_valid` into the enables of `key` and `iv` (173 endpoints, −0.69 ns)
+and `asm_step` into the job register (163, −1.04 ns). `make tb-top`
+passed 64 of 64 on this RTL, the longest idle stretch again 89 cycles.
+
 ## Where it stands
 
 `core_clk` reaches 161.00 to 165.26 MHz out of context on the RTL of run
@@ -856,6 +967,17 @@ one more stage, both in the main pipeline and in the summaries; the source
 grant worked out from registered offers; the new head's hazards found a
 cycle ahead; and the QSPI slave, which counts in that depth although it
 runs on `qspi_sclk`. `qspi_sclk` passes its 50 MHz in every run.
+
+Runs 30 and 31 reach 147.08 to 167.34 MHz on seed 1 and 151.61 to
+159.49 MHz on seed 2 at 512 flows, against 140.79 and 152.95 MHz for
+main's RTL, and have fewer failing endpoints at 4.8 ns on both seeds. The
+seed moves the figure more than any of these changes. What is left is
+spread as before over the pipeline's stages 4 and 5, the event offer, the
+scheduler's parked picks and the key unit. At 560 flows, seed 1 gave
+149.86 MHz on main's RTL, 143.60 MHz on run 30 through the head's move
+into `hazard` (6.96 ns) and 129.75 MHz on run 31 through the event offer
+into `ev_pick` (7.71 ns). Neither path changed, and that seed falls below
+the 156.25 MHz device clock on all three.
 
 The scheduler's pick path that was worst on the full device (`group_pick`
 to `pick_ok`) now looks the link up in registered steps and checks the busy

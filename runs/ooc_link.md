@@ -9,7 +9,9 @@ register-to-register paths only, and the crossings between the three clocks
 are not timed here.
 
 All three clocks meet their figures on placer seeds 1 to 3 with the
-window allowance of runs 59 and 60, `core_clk` at 215.33 to 223.21 MHz,
+write register and `link_down` copy of run 62, `core_clk` at 208.86 to
+231.75 MHz, and with the window allowance of runs 59 and 60 at 215.33 to
+223.21 MHz,
 and on seeds 1 to 6 with the netlist of runs 55 and 56 before it,
 `core_clk` at 209.64 to 224.01 MHz. The netlist of runs 34 and 35 reached
 192.53 to 196.16 MHz on `core_clk`.
@@ -79,6 +81,8 @@ directory that synthesizes once for three seeds.
 | 58 | 1, 2 | charges stored already multiplied, doubled by a shift | 215.42, 222.92 | 208.33, 203.87 | 237.53, 215.61 |
 | 59 | 1, 2, 3 | charge history in distributed RAM, budget of 12,288 with the limit taken off per block, at most 15 blocks | 215.33, 216.08, 223.21 | 203.46, 202.96, 188.57 | 207.56, 217.30, 210.35 |
 | 60 | 1, 2, 3 | blocks not seen since a restart charged as 16-byte blocks instead of 1-byte ones | 215.33, 216.08, 223.21 | 203.46, 202.96, 188.57 | 207.56, 217.30, 210.35 |
+| 61 | 1, 2, 3 | none, main at 30560d4 for comparison with run 62 | 214.04, 213.22, 213.49 | 216.08, 233.21, 197.75 | 228.36, 219.30, 219.39 |
+| 62 | 1, 2, 3 | parser's write register loaded without the reset and the restart, framing's `link_down` from a copy | 208.86, 221.58, 231.75 | 206.27, 219.68, 219.97 | 205.76, 222.07, 236.41 |
 
 Runs 57 to 59 size the advertised window by the egress stream that recent
 messages became (the link unit's "Window" section, and the run record of
@@ -205,6 +209,16 @@ before each of runs 37 to 56. `make ooc-link LINK_SEED=1`, run through the
 target itself on the final sources, reported the figures of run 55 on
 seed 1 (219.73, 207.73 and 216.45 MHz) and wrote its pass stamp. The
 crossings between the three clocks were not timed, as before.
+
+Runs 61 and 62 come from the whole-device runs of 7ae5fa8, where the
+parser's copy of the restart, through `move`, gated the enables of the
+whole write register and link 2's framing waited for `link_down` from the
+clock unit across the device (the full-device run record). Out of context
+neither path fails, so the two runs only show that the changes cost
+nothing here: every clock passes on all three seeds. Run 62's seed 1 was
+made by `make ooc-link`, which wrote its pass stamp. The other five were
+made by the same `scripts/ooc.sh` command with `--sdf` added, from a clean
+export of 30560d4 for run 61.
 
 ## What failed
 

@@ -442,9 +442,117 @@ these fills, so the remedy lies in the netlist: a leaner slot port and job
 register (2,478 flip-flops a ChaCha20-Poly1305 slot), narrower
 Poly1305 pipeline stages, or keeping the flow context's lanes smaller.
 
-### Commit 7ae5fa8, anchored, seed 1 (not finished)
+### Commit 7ae5fa8, anchored, seeds 1 and 2
 
-The scheduler's bitmap reset of 7ae5fa8 was placed with the anchors
-(estimate core_clk 72.72 MHz, io_clk 123.30 MHz) and was still routing,
-33,314 arcs left after 3,150 s of router1, when this record was written.
-It has no routed figure.
+The first anchored run of 7ae5fa8 had not finished routing after 3,150 s
+of router1 (33,314 arcs left). The same command was then started again on
+seeds 1 and 2 side by side, and both routed. `path_stats.py` ran on their
+SDF as on 78bbf51.
+
+| | 78bbf51, seed 1 | 7ae5fa8, seed 1 | 7ae5fa8, seed 2 |
+|---|---|---|---|
+| core_clk | 116.66 MHz | 110.77 MHz | 111.84 MHz |
+| io_clk | 172.00 MHz | 168.86 MHz | 138.01 MHz |
+| sram_cap_clk | 141.04 MHz | 116.99 MHz (fail) | 120.77 MHz (fail) |
+| RGMII_RXC[0..2] | 161.89 to 193.72 MHz | 179.76 to 197.01 MHz | 145.99 to 191.06 MHz |
+| QSPI_SCLK | 168.95 MHz | 152.88 MHz | 161.03 MHz |
+| placement, router1 | 909 s, 3,259 s | 881 s, 3,764 s | 699 s, 4,094 s |
+| failing core_clk endpoints, worst slack | 1,599, −2.172 ns | 1,844, −2.628 ns | 2,735, −2.541 ns |
+
+Failing core_clk endpoints by group, start to end:
+
+| Group | 78bbf51, seed 1 | 7ae5fa8, seed 1 | 7ae5fa8, seed 2 |
+|---|---|---|---|
+| scheduler's reset copy into the scheduler | 772, −1.461 | 2, −0.438 | 4, −0.624 |
+| `res_in_valid` into `hkey_q` | 243, −1.942 | 256, −2.628 | 249, −1.657 |
+| full pick, `block3` to `same4` | 1, −2.172 | 0 | 0 |
+| slots' port-register reset copies into the arrival queues | 129, −1.164 | 114, −1.465 | 172, −1.095 |
+| `link_down` into the framing | 6, −1.546 | 2, −0.011 | 12, −1.611 |
+| the parser's restart copy into the parser | 99, −0.664 | 174, −1.583 | 114, −1.194 |
+| flow context's reset copy into the event holding registers | 0 | 117, −0.885 | 410, −2.541 |
+| register file into the key unit | 1, −0.498 | 283, −1.342 | 383, −2.102 |
+| a link's reset copy through the crossbar into the port queues | 0 | 223, −0.737 | 94, −0.761 |
+| a link's egress reset and restart into `retx_timer` | 16, −0.761 | 21, −2.130 | 19, −2.246 |
+
+The scheduler's group is gone, so 7ae5fa8 fixed what it aimed at, but
+core_clk fell by 5 MHz. Other single registers far from their loads took
+its place: `res_in_valid`, which drives the result queue and all 128
+enables of the key unit's H, the flow context's reset copy in the enables
+of the event holding registers, and the register file's `inst_valid` in
+the key unit's capture of an install. sram_cap_clk misses on both seeds
+(116.99 and 120.77 MHz against 125 MHz), which the anchored run of 78bbf51
+met.
+
+### Path fixes on 7ae5fa8, anchored, seed 1
+
+We cut the groups of these runs at their cause, on main at 30560d4 (the
+RTL of 7ae5fa8), and placed the result with the same command and seed,
+`--sdf` added. Run 30 of the flow context's out-of-context record gives
+the flow context's changes in full: the full pick's compare with the
+pointer a stage earlier, a capture strobe for H registered beside the
+result registers, the arrival queues written from registers a cycle after
+the take, and the lanes' flows of the scheduler written without the
+reset. In the link, the parser's write register loads without the reset
+and the restart, which now hold back only `wr_valid`, and the framing
+takes `link_down` from a copy of its own in `u_rxq_rst`. The framing so
+enters restart a cycle after the net rises, in the same cycle as the
+receive FIFO's core side. `make tb-top` passes 64 of 64, and `make
+tb-rate` gives each of its 31 runs the same stream per link and worst wait
+as the testbench document's last run on ab42d80, SKU B's `rate_chacha_1`
+still failing on the flush bound alone (124.5 µs, 30 late bytes).
+
+```
+Warning: Max frequency for clock                   '$glbnet$core_clk': 125.39 MHz (FAIL at 156.25 MHz)
+endpoints checked: 146079, failing at 6.4 ns: 476
+worst slack -1.575 ns, total negative slack -240.3 ns
+```
+
+| | 7ae5fa8, seed 1 | with the fixes, seed 1 |
+|---|---|---|
+| placement estimate, core_clk and io_clk | 72.72, 123.30 MHz | 90.57, 112.94 MHz |
+| core_clk | 110.77 MHz | 125.39 MHz |
+| io_clk | 168.86 MHz | 166.61 MHz |
+| sram_cap_clk | 116.99 MHz (fail) | 113.95 MHz (fail) |
+| RGMII_RXC[0..2] | 179.76 to 197.01 MHz | 127.99 to 177.90 MHz |
+| QSPI_SCLK | 152.88 MHz | 173.55 MHz |
+| placement, router1 | 881 s, 3,764 s | 580 s, 3,607 s |
+| failing core_clk endpoints, worst slack | 1,844, −2.628 ns | 476, −1.575 ns |
+| total negative slack | −981.0 ns | −240.3 ns |
+| `res_in_valid` into `hkey_q` | 256 | 0 |
+| slots' port-register reset copies into the arrival queues | 114 | 0 |
+| the parser's restart copy into the parser | 174 | 0 |
+| `link_down` into the framing | 2 | 0 |
+| register file into the key unit | 283 | 0 |
+| a link's reset copy through the crossbar into the port queues | 223 | 0 |
+| flow context's reset copy into the event holding registers | 117 | 0 |
+| a link's egress reset and restart into `retx_timer` | 21 | 3, −0.300 ns |
+| scheduler's reset copy into the scheduler | 2 | 12, −0.445 ns |
+| domain reset into the register file's KEY and IV words | 183, −0.881 ns | 256, −1.575 ns |
+
+The register file's install into the key unit, the crossbar's group and
+the event holding registers were not touched by this run's changes and
+left the list with the placement alone, so another seed can bring them
+back. The last row is now the worst group, and it alone sets core_clk: the
+domain reset `core_rst` reaches the enables of the eight KEY words through
+three LUTs with 7.0 ns of routing, because the words were written in the
+register file's reset block. Without it the run would reach about
+140 MHz, where slot 2's job register (`job_in` to `align_in`, −0.756 ns),
+the stage 12 outcome into the scheduler's `need_due` (29 endpoints,
+−0.567 ns) and link 2's parser offset (−0.534 ns) come next.
+`scripts/report_runs.py` finds the 457 crossing arcs within their bounds.
+`make io-check` passes 33 of 34: the DQ input register to `rd_hold`
+misses its half cycle by 0.388 ns, with `rd_hold` placed 53 rows from its
+pin, which also sets the failing sram_cap_clk, as on both runs of 7ae5fa8
+(the README's open item 7).
+
+Run 31 of the flow context's record then took the reset off the enables
+of the KEY and IV words and of the event holding registers. The same
+command on that RTL (placement 768 s, router1 3,664 s) reached only
+107.74 MHz on core_clk, with 1,057 failing endpoints (worst −2.882 ns,
+total −493.5 ns). Every other clock passed, sram_cap_clk at 139.70 MHz.
+The KEY words left the list, but this placement spread link 2's egress:
+its reset copy into `retx_timer`'s set/reset (−2.882 ns) and the links'
+own paths (180, 155 and 74 endpoints) lead. That group, a sync clear made
+of the reset, `restart_enter`, `outstanding_tx` and `retx_clear`, was
+left alone here and is the next to cut. The groups were counted by
+`path_stats.py` only, not split as in the tables above.
