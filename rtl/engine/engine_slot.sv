@@ -113,7 +113,11 @@ module engine_slot
   // core is issuing is shorter than 256 bytes, and the job then waits in
   // job_in.
   logic job_arrive, job_held, job_pending, job_granted, grant, release_job;
+
+  // a ChaCha20-Poly1305 slot reads neither suite nor hkey
+  /* verilator lint_off UNUSEDSIGNAL */
   job_t job_in;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign job_pending = job_arrive || job_held;
 
@@ -207,9 +211,25 @@ module engine_slot
     // The core takes no job while it injects the blocks of the one before,
     // about 11 cycles of every 1-byte record. A job is queued as it moves
     // to job_next, so its plaintext is fetched meanwhile, and it stays
-    // there until the core takes it.
-    logic next_valid;
-    job_t job_next;
+    // there until the core takes it. job_next keeps only the fields that the
+    // core reads, with the nonce already formed, so the core sees a zero
+    // sequence number.
+    typedef struct packed {
+      logic [255:0]     key;
+      logic [95:0]      nonce;
+      logic [LEN_W-1:0] length;
+    } next_t;
+
+    logic  next_valid;
+    next_t job_next;
+    job_t  core_job;
+
+    always_comb begin
+      core_job        = '0;
+      core_job.key    = job_next.key;
+      core_job.iv     = job_next.nonce;
+      core_job.length = job_next.length;
+    end
 
     assign accept         = job_pending && room && (!next_valid || core_take);
     assign release_job    = accept;
@@ -220,14 +240,14 @@ module engine_slot
     always_ff @(posedge clk) begin
       if (rst_fetch) next_valid <= 1'b0;
       else           next_valid <= accept || (next_valid && !core_take);
-      if (accept) job_next <= job_in;
+      if (accept) job_next <= '{key: job_in.key, nonce: job_in.iv ^ {32'b0, job_in.seq}, length: job_in.length};
     end
 
     chacha_engine u_core (
       .clk, .rst (rst_core),
       .job_valid (core_job_valid),
       .job_ready (core_job_ready),
-      .job       (job_next),
+      .job       (core_job),
       .pt_valid, .pt_ready, .pt_data, .pt_last,
       .out_valid, .out_ready, .out_data, .out_bytes, .out_last,
       /* verilator lint_off PINCONNECTEMPTY */
