@@ -1079,7 +1079,10 @@ scheduler 60 rows from the rest of the flow context, and their own paths
 set core_clk. ``ANCHOR=1`` binds every block RAM of SKU A to a site chosen
 for its unit before placement (``flow/anchor.py``), which the legaliser
 pays nothing for, and the logic gathers around its RAMs. The table gives
-the sites, by EBR row and column range.
+the sites, by EBR row and column range. The flow context's 40 block RAMs,
+with the scheduler's six due FIFOs since 4c4123a, take every site of
+rows 22 and 46 left of column 60, where slot 3 (12 block RAMs in SKU B)
+begins.
 
 .. list-table:: Block RAM anchors
    :header-rows: 1
@@ -1092,10 +1095,10 @@ the sites, by EBR row and column range.
      - 37 to 64, 69 to 96, 98 to 120
    * - flow context: scheduler and summaries, flow rows, the rest
      - 22; 22 and 46; 46
-     - 4 to 10; 13 to 35 and 4 to 15; 17 to 53
+     - 4 to 17; 19 to 35 and 4 to 22; 24 to 58
    * - slots 3 and 4
      - 46
-     - 55 to 84, 87 to 116
+     - 60 to 87, 89 to 116
    * - slots 0, 1 and 2
      - 70
      - 4 to 40, 44 to 84, 87 to 120
@@ -1232,6 +1235,15 @@ crossing list. Before the ``rd_hold`` stage the DQ input registers fed
 ``io_clk`` flip-flops directly, with 3.80 ns that nextpnr did not time, and
 the routed delay was 3.894 ns on SKU A (commit d92849f) and 4.322 ns on
 SKU B (commit 1794759).
+
+The half cycle into ``rd_hold`` then depends on where the placer puts the
+72 bits, which it does where they meet, between the two SRAMs' sides. On
+the anchored runs of 7ae5fa8 one bit of the right SRAM sat 63 rows from
+its pad, with 3.77 ns of routing against 4.0 ns. So every flow binds, for
+each DQ pad, its ``rd_hold`` and ``rd_near`` bits, its write data bit and
+its release bit to slices in the three logic columns beside the pad's
+side, two bits of one kind to a slice, before placement
+(``flow/pin_regs.py``).
 
 .. list-table:: SRAM margins at φ = 4.0, in ns
    :header-rows: 1

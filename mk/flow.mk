@@ -88,15 +88,17 @@ slot-place-all: $(SLOT_ALL)
 B_DIR      = $(BUILD)/flow/B-$(FLOWS)/seed$(SEED)
 SHELL_FROM = $(if $(filter A,$(SKU)),$(B_DIR)/placement.tsv)
 PLACER    ?= static
-# ANCHOR=1 binds each unit's block RAMs to sites chosen for it (flow/anchor.py)
+# ANCHOR=1 binds each unit's block RAMs to sites chosen for it (flow/anchor.py),
+# and PIN_REGS=0 leaves the SRAM data pins' registers to the placer
 ANCHOR    ?= 0
 ANCHORED   = $(filter 1,$(ANCHOR))
-PNR_DIR    = $(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence)$(if $(filter-out static,$(PLACER)),-$(PLACER))$(if $(ANCHORED),-anchor)
+PIN_REGS  ?= 1
+PNR_DIR    = $(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence)$(if $(filter-out static,$(PLACER)),-$(PLACER))$(if $(ANCHORED),-anchor)$(if $(filter 0,$(PIN_REGS)),-nopin)
 LOCKS      = TLSR_LOCK_SLOTS="$(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)" \
              $(if $(SHELL_FROM),TLSR_LOCK_SHELL=$(SHELL_FROM))
 FENCED     = $(filter 1,$(FENCES))
 MOVE       = $(if $(and $(FENCED),$(filter B,$(SKU))),--pre-route flow/shell_move.py)
-PNR_IN     = $(FLOW_DIR)/tlsr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/shell_move.py \
+PNR_IN     = $(FLOW_DIR)/tlsr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/pin_regs.py flow/shell_move.py \
              flow/post_route.py $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM)) $(if $(ANCHORED),flow/anchor.py)
 
 # B_PLACED=1 takes SKU B's placement as it is, for a SKU B run that placed
@@ -114,7 +116,7 @@ pnr: synth $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM))
 	  --out $(PNR_DIR)/tlsr.config $(PNR_DIR)/crossings.tsv $(PNR_DIR)/report.json $(PNR_DIR)/placement.tsv -- \
 	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) $(if $(FENCED),$(LOCKS)) \
 	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr.json \
-	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py $(if $(ANCHORED),--pre-place flow/anchor.py) $(MOVE) \
+	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py $(if $(ANCHORED),--pre-place flow/anchor.py) $(if $(filter 1,$(PIN_REGS)),--pre-place flow/pin_regs.py) $(MOVE) \
 	    --placer $(PLACER) --seed $(SEED) $(PNR_ARGS) --textcfg $(PNR_DIR)/tlsr.config --post-route flow/post_route.py \
 	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log -q
 	@$(call LOG_ERRORS,$(PNR_DIR)/pnr.log)
