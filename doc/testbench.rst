@@ -826,21 +826,24 @@ the testbench's own files.
 Last run
 ^^^^^^^^
 
-The runs below were made on 2026-12-26 between about 20:35 and 20:52 UTC
-on the working tree of the due-order change of DR-40 after commit 30560d4,
-two or three at a time on a machine shared with place-and-route runs.
-``make tb-top``: 64 of 64 suites pass and ``tests/known_failures.txt``
-lists none; the longest idle stretch of the work-conservation check is 89
-cycles (``release_walk`` and ``dispatch_epoch`` on SKU B). ``make
-tb-long``: 160 of 160. ``make tb-rate``: 31 of 31 runs pass, and every run
-keeps 98 % of the full-frame stream on every link with no late byte and a
-worst wait under 100 µs. In ``rate_rxc_stop`` the stopped link is below
-98 % by design; the other two keep it. On seeds 2 and 3 the 31 runs pass
-60 of 62 times. SKU B's ``rate_chacha_full`` fails seed 2 with 97.4 and
-97.6 % on links 0 and 2 (DR-41), and SKU A's ``rate_random`` fails seed 2
-with 98.0 % on link 1 (runs 27 and 28 of ``runs/rate_1byte.md``).
+The runs below were made on 2026-12-26 between about 23:30 and 23:52 UTC
+on commit 8aeed2b, which has the due orders of DR-40 and the path fixes
+of 66138f3, two or three at a time on a machine shared with
+place-and-route runs. ``make tb-top``: 64 of 64 suites pass and
+``tests/known_failures.txt`` lists none; the longest idle stretch of the
+work-conservation check is 89 cycles (``release_walk`` and
+``dispatch_epoch`` on SKU B). ``make tb-long``: 160 of 160. ``make
+tb-rate``: 31 of 31 runs pass, and every run keeps 98 % of the full-frame
+stream on every link with no late byte and a worst wait under 100 µs. In
+``rate_rxc_stop`` the stopped link is below 98 % by design; the other two
+keep it. Every figure of the table is the same as on the working tree of
+the due-order change before the path fixes. On that tree, seeds 2 and 3
+of the 31 runs pass 60 of 62 times. SKU B's ``rate_chacha_full`` fails
+seed 2 with 97.4 and 97.6 % on links 0 and 2 (DR-41), and SKU A's
+``rate_random`` fails seed 2 with 98.0 % on link 1 (runs 27 and 28 of
+``runs/rate_1byte.md``). Seeds 2 and 3 were not run on 8aeed2b.
 
-.. list-table:: ``make tb-rate`` on the working tree after commit 30560d4, 2026-12-26
+.. list-table:: ``make tb-rate`` on commit 8aeed2b, 2026-12-26
    :header-rows: 1
 
    * - SKU

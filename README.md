@@ -65,6 +65,8 @@ check-locks` fails a run where a locked engine cell moved, and `make
 compare-shell` checks that the shell is placed alike in both SKUs.
 `FENCES=0` places the whole netlist without regions, and `ANCHOR=1` then
 binds each unit's block RAMs to sites chosen for it (`flow/anchor.py`).
+Every flow binds the SRAM data pins' fabric registers beside their pads
+(`flow/pin_regs.py`).
 `PLACER=heap` picks nextpnr's HeAP placer. `scripts/path_stats.py` counts
 the failing endpoints of a routed run by unit, from the SDF that nextpnr
 writes with `--sdf` and the clock map of `flow/post_route.py`.
@@ -85,28 +87,28 @@ are outside CI.
 ## Status
 
 Each figure names the commit or run that made it. The figures below are
-from commit ab42d80 unless a line names another.
+from commit 8aeed2b unless a line names another.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
-| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 64 of 64 suites pass (32 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | ab42d80; `make tb-long` (the race suites on seeds 2 to 9): 160 of 160 on 78bbf51 |
-| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us` | ab42d80, `runs/work_conservation.md` runs 6 to 11 |
-| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | RTL of 4c4123a, `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
+| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 64 of 64 suites pass (32 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | 8aeed2b; `make tb-long` (the race suites on seeds 2 to 9): 160 of 160 on 8aeed2b |
+| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 101 cycles (`rate_aes256_64` on SKU B) | 8aeed2b, `runs/work_conservation.md` runs 6 to 11 |
+| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 8aeed2b, the same figures on the RTL of 4c4123a, `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
 | SKU A placed, routed and packed without regions, block RAMs anchored per unit | io_clk 172.00 MHz, sram_cap_clk 141.04 MHz, receive clocks 161.89 to 193.72 MHz, QSPI_SCLK 168.95 MHz; core_clk 116.66 MHz fails (Open 1); 64,289 logic cells, 61,215 flip-flops, 126 EBR; 455 crossing arcs within their bounds | 78bbf51 with `ANCHOR=1`, seed 1, `runs/pnr_first.md`, `placement_A.png` |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on the anchored run: RGMII receive 0.580 ns setup and hold through a centred DELAYG (was −1.221 ns on hold), RGMII transmit, SRAM with the DQ register to `rd_hold` and `rd_hold` to io_clk, QSPI data 1.616 ns and enable 15.590 ns | 78bbf51 anchored, `runs/io_timing.md` |
-| Units out of context | link unit 215.33 to 223.21 MHz on core_clk (three seeds); ChaCha20-Poly1305 core 225.53 MHz (seed 1) and 223.31 MHz in the slot 3 fence; AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); SRAM unit 221.39 and 221.39 MHz on seeds 1 and 3 (the misses are in Open 5) | `runs/ooc_link.md`, `runs/ooc_chacha.md` run 45, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `runs/ooc_sram.md` run 14 |
+| Units out of context | link unit 208.86 to 231.75 MHz on core_clk (three seeds, 66138f3); ChaCha20-Poly1305 core 225.53 MHz (seed 1) and 223.31 MHz in the slot 3 fence; AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); SRAM unit 221.39 and 221.39 MHz on seeds 1 and 3 (the misses are in Open 5) | `runs/ooc_link.md`, `runs/ooc_chacha.md` run 45, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `runs/ooc_sram.md` run 14 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
-| Line coverage | 98.0 % of RTL lines (3,816 of 3,895) over `make tb-top` (64 of 64 suites) against the 90 % target | `make tb-cover` on a9e56f1 |
+| Line coverage | 98.0 % of RTL lines (3,868 of 3,947) over `make tb-top` (64 of 64 suites) against the 90 % target | `make tb-cover` on 8aeed2b |
 | Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on a9e56f1 |
 | Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 53 records bit-exact each; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the engine netlists of 78bbf51 | 0a53b9e (the RTL of 1e262e7); engines `runs/ooc_chacha.md`, `runs/ooc_aes_gcm.md` |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51 |
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7 |
-| Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness), no error; all 13 broken rules caught | `make model` and `make model-mutants` on the model change after 30560d4, `runs/model_*.md` |
+| Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness), no error; all 13 broken rules caught | `make model` and `make model-mutants` on the model of 4d1ffbf, `runs/model_*.md` |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
 | CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 349 s (tb-top-ci and the pack check of both SKUs beside each other), on a machine that ran three place-and-route jobs at the same time, against the 20-minute aim | 1095cca |
 
@@ -154,16 +156,23 @@ Each of these is a known issue, with its reason.
    differently in the two SKUs (`runs/pnr_locked.md`). So the fenced pair,
    its timing, the shell comparison (DR-8, DR-9) and `make fullsize` end
    to end are open; no fenced run was made on the RTL of 78bbf51.
-3. **SKU B does not place.** SKU B's netlist on 78bbf51 has 68,821
-   flip-flops (82 % of the device). The static placer's spreading stops
-   with 10 % overlap and its strict legalisation of 80,000 cells did not
-   end in over 100 minutes on 835a80b or on 78bbf51; HeAP fails or
-   stalls in its legaliser on both SKUs (`runs/pnr_first.md`). The
-   engine work of 78bbf51 took 2,880 flip-flops out of SKU B, against the
-   3,000 aimed at in the ChaCha20-Poly1305 slot alone, which still holds
-   9,865 flip-flops against 4,577 LUT4 (`runs/ooc_chacha.md`). A leaner
-   slot port and job register, or fewer sync resets on lone flip-flops,
-   are the candidates.
+3. **SKU B does not place.** SKU B packs to 71,572 logic cells (86 %)
+   and 68,700 flip-flops (82 %) on 30560d4. The static placer's spreading
+   stops with 10 % overlap and its strict legalisation did not end within
+   95 to 105 minutes on 835a80b, 78bbf51 and 7ae5fa8, anchored or not;
+   HeAP, also with no legalisation timeout, stalls in its first analytical
+   iteration, and the annealing placer's random initial placement slowed
+   to about 50 cells a minute at 108,000 of 143,384 cells
+   (`runs/pnr_first.md`). The count by candidate (`runs/area_b.md`) finds
+   the 2,048 distributed RAMs worth 12,288 logic cells and the flow context
+   at 17,953 flip-flops. Putting the ChaCha20-Poly1305 ring's copies back
+   in registers gives 68,774 logic cells and 70,252 flip-flops, which did
+   not legalise in 65 minutes either and cost the core its fenced timing,
+   so it is not in the tree; only the shorter `job_next` (64 flip-flops a
+   slot) is. About 4,800 logic cells and 6,300 flip-flops must come out
+   together, most of them from the flow context's pipeline rows (about
+   4,100 flip-flops), its second copy of the result registers (790) and
+   the shell's job register (612).
 4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
    31 runs pass. On seeds 2 and 3, 60 of 62 pass: SKU B's
    `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two
@@ -217,7 +226,24 @@ Each of these is a known issue, with its reason.
     one 7,680-byte allowance before the window shrinks; an AES-GCM record
     can wait up to one GHASH multiply per block behind a younger one; the
     ChaCha20-Poly1305 core and its slot each keep a copy of the key,
-    because the core's job port is not held after the take.
+    because the core's job port is not held after the take, and the slot
+    now forms the nonce itself, so its core is handed a zero sequence
+    number.
 11. **CI leaves placement and routing out.** CI packs both SKUs with
     nextpnr but neither places nor routes them; those runs are `make pack`
     and `make fullsize`.
+12. **Found in this round and left alone:** with the due orders of DR-40
+    some worst waits rose, all under 100 µs (SKU B `rate_chacha_64` on
+    seed 3 81.0 µs, was 43.3; `rate_fairness` about 10 µs on both SKUs),
+    the rate runs' longest idle stretch reached 101 cycles against the
+    bound of 128, a rotated flow waits `T_FLUSH` again unless its link is
+    below `CUT_LOW`, and a deferred flow's full records go only by the round
+    robin while its class is saturated. A release walk can go ahead of a
+    waiting result after every cycle without a grant, which the slots'
+    16-entry result queues absorb. The `pipeline_drain` model run is
+    derived from the model by `sed` and would silently check the full
+    budgets if its constants were renamed. On the device, link 2's egress
+    reset and restart into `retx_timer` (a sync clear, −2.882 ns), the
+    AES-GCM round constant's set/reset in slot 0, `in_restart` straight
+    into the flow context, the key unit's install enables and the
+    crossbar's combinational ring ready are the next paths.

@@ -556,3 +556,26 @@ own paths (180, 155 and 74 endpoints) lead. That group, a sync clear made
 of the reset, `restart_enter`, `outstanding_tx` and `retx_clear`, was
 left alone here and is the next to cut. The groups were counted by
 `path_stats.py` only, not split as in the tables above.
+
+### router2 on the same placement
+
+Seed 1 of 7ae5fa8 was run again with `--router router2`, to see whether
+the second router shortens the hour of router1. It did not converge:
+overused wires fell from 103,904 in its first iteration to 15,203 in the
+twelfth and rose again to 24,263 in the eighteenth, about 55 minutes in,
+when it was stopped.
+
+### SKU B on commit 7ae5fa8, anchored
+
+With the block RAMs anchored, the static placer's spreading of SKU B again
+stopped at 10 % overlap (COMB 86 %, FF 82 % before spacers), and its strict
+legalisation of 82,026 cells had not finished after 95 minutes, when it
+was stopped. HeAP with `--placer-heap-cell-placement-timeout 0` printed
+nothing after "Running main analytical placer" for 42 minutes and was
+stopped. nextpnr's simulated-annealing placer (`PLACER=sa`, anchored, on
+the netlist of 4c4123a) placed 106,000 of 143,384 cells in its random
+initial placement within eight minutes and then slowed to about 500 cells
+in ten minutes, which would take some twelve hours, so it was stopped at
+108,000. Anchoring the block RAMs does not make SKU B placeable, and
+neither does another placer, so it needs a smaller netlist (Open 3 of
+the README).
