@@ -11,7 +11,10 @@ when it degrades a figure or needs an unusual sequence.
 
 Suite names are those of the top-level testbench (``+suite=NAME``). Model
 runs are ``make model`` and ``make model-mutants``, described in
-``model/README.rst``.
+``model/README.rst``. Every suite named below passes on commit 8aeed2b
+(``make tb-top`` 64 of 64, ``make tb-long`` 160 of 160, ``make tb-rate``
+31 of 31), and the model runs pass on the models of 4d1ffbf. A figure in a
+row names the commit it was measured on.
 
 .. list-table::
    :header-rows: 1
@@ -26,12 +29,12 @@ runs are ``make model`` and ``make model-mutants``, described in
      - serious
      - SKU B sealing 1-byte records with ChaCha20-Poly1305 on three links. A record has three Poly1305 blocks in series, so one accumulator with a 13-cycle loop gives 39 cycles a record against the 23.3 available (60% of line rate). GHASH on AES has the same gap.
      - Eight record slots per ChaCha engine. Poly1305 takes a block every 7.8 cycles and GHASH every 11.7 from whichever resident record is ready.
-     - ``rate_chacha_1`` and ``rate_aes256_1`` on SKU B, full length (``runs/rate_1byte.md``). The engines keep up: on commit 185a930's RTL every link carries 97.6 to 99.9 % of the stream. ``rate_aes256_1`` meets the flush bound since DR-39, and ``rate_chacha_1`` since DR-40.
+     - ``rate_chacha_1`` and ``rate_aes256_1`` on SKU B, full length (``runs/rate_1byte.md``). The engines keep up: on commit 185a930's RTL every link carries 97.6 to 99.9 % of the stream. ``rate_aes256_1`` meets the flush bound since DR-39, and ``rate_chacha_1`` since DR-40. On commit 8aeed2b both pass, with 99.3 to 99.7 % and 56.6 µs, and 99.1 to 100.5 % and 77.5 µs.
    * - DR-2
      - moderate
      - The flush sum assumed a 5 µs seal. A 4,095-byte partial seals in 23.1 µs and 8 KiB drains in 67.9 µs, so the bound is 91 µs. With light flows the transmitter idled while the pacing loop refilled.
      - Work-conserving cut below ``CUT_LOW`` unsent bytes. Bound stated as 91 µs and the loop as 45.3 µs plus the processor's reaction, which must stay under 22 µs.
-     - ``rate_light`` with a 20 µs reaction: 99.1 to 100.5 % of the stream on every link, no late byte, worst wait 87.0 µs on SKU A and 79.3 µs on SKU B (``runs/rate_1byte.md`` run 5).
+     - ``rate_light`` with a 20 µs reaction: 99.1 to 100.5 % of the stream on every link, no late byte, worst wait 87.0 µs on SKU A and 79.3 µs on SKU B (``runs/rate_1byte.md`` run 5). On commit 8aeed2b 98.3 to 99.8 %, 65.0 µs (A) and 68.7 µs (B).
    * - DR-3
      - serious
      - Records on both sides of a key switch are lost with the link. RESUME then seals the resent bytes under the new key with the old sequence number, the resent KEY_SWITCH finds no pending key, and the window position still counts the lost bytes.
@@ -106,7 +109,7 @@ runs are ``make model`` and ``make model-mutants``, described in
      - moderate
      - Record boundaries had no storage and no credit. Alternating 1-byte spans of two content types can leave 16,383 boundaries in one ring.
      - At most 8 boundaries outstanding per flow, each charged 2,048 bytes of the ring room the processor keeps.
-     - ``rate_*_1`` runs, where every span is a new content type, and suite ``switch_late``. The rate runs lose no boundary and never exceed eight outstanding, but miss the flush bound for the cause of DR-32 and DR-33.
+     - ``rate_*_1`` runs, where every span is a new content type, and suite ``switch_late``. The rate runs lose no boundary and never exceed eight outstanding. They missed the flush bound for the causes of DR-32, DR-33, DR-39 and DR-40, and on commit 8aeed2b every ``rate_*_1`` run of both SKUs passes with no late byte.
    * - DR-18
      - serious
      - The processor loses its receive clock and restarts, and the engine follows. Before the processor hears the engine again, the engine's receive clock stops, so the engine restarts with a new epoch and no accepted peer epoch. The processor, still in restart, accepts that epoch without entering restart again and leaves on the echo of its own epoch. The engine now waits for a new processor epoch that never comes.
@@ -181,12 +184,12 @@ runs are ``make model`` and ``make model-mutants``, described in
      - serious
      - The backlog that paces ingress counted the record overhead once per flow. With every 1-byte span a new content type, a flow holds up to nine records of 27 to 28 bytes of stream each, so the counted backlog stayed near 12.6 KB while the stream it stood for was 22.4 KB, and the flush bound could not hold.
      - A flow's share of the backlog counts 26 bytes of stream for every record that its boundaries and ``record_max`` will cut, in three more summary stages of the flow context.
-     - A probe in ``rate_aes256_1`` on SKU B compared the count with the stream (``runs/rate_1byte.md`` run 2). The 1-byte rate runs still miss the bound after the change (run 5), for the cause of DR-33.
+     - A probe in ``rate_aes256_1`` on SKU B compared the count with the stream (``runs/rate_1byte.md`` run 2). The 1-byte rate runs still missed the bound after the change (run 5), for the cause of DR-33, and pass since DR-40.
    * - DR-33
      - serious
      - The link advertises its ingress window 8,190 bytes past its parse offset, and ``withhold`` only stops that edge from moving. With 1-byte spans of 7 bytes that is 1,170 spans, 31.6 KB of stream once sealed, and the parser takes about 40 cycles a span, so up to 7.4 KB of received stream waits unparsed per link for some 270 µs.
      - Not built on the committed RTL. The window must follow the stream the received bytes will become, with a floor for the pacing loop; a fixed 2,048-byte window fixes the AES-GCM 1-byte runs but cuts full-size records to 82 to 85 % of the stream (``runs/rate_1byte.md`` runs 7 and 8).
-     - ``rate_aes128_1``, ``rate_aes256_1`` and ``rate_chacha_1``, which fail (``runs/rate_1byte.md``).
+     - ``rate_aes128_1``, ``rate_aes256_1`` and ``rate_chacha_1`` (``runs/rate_1byte.md``), which failed when this row was written and pass on commit 8aeed2b after DR-39 and DR-40.
    * - DR-34
      - serious
      - RESUME of a running flow restarts its ring offsets while records of the flow may still be in engines, so their results release bytes of the new ring.
@@ -226,4 +229,4 @@ runs are ``make model`` and ``make model-mutants``, described in
      - moderate
      - A link whose unsent bytes run low gets a large span of a heavy flow. The work-conserving cut makes it one 4,095-byte record, which seals for up to 23.1 µs while the unsent bytes last less, so the transmitter idles. In ``rate_fairness`` on SKU B a 3,660-byte record left link 0 idle for 9 µs, and the link kept 97.7 % of the stream with its wire busy 98.8 %, with or without the read cycle of ``rd_hold``.
      - A due cut made while the link has fewer than ``CUT_LOW`` unsent bytes is at most 1,024 bytes (5.7 µs on AES-256). The flow stays due, and its next records seal beside the first on the other engines. ``partials`` and ``stale_job`` write ``CUT_LOW`` = 0 to keep their whole 4,095- and 4,096-byte records. The extra records cost ``rate_chacha_full`` on SKU B, whose two engines run at 95 % of their rate, a point on link 1 (98.2 %), and on seed 2 it fails with 97.3 %. Leaving those records whole cost ``rate_random`` more.
-     - ``rate_fairness`` on SKU B: 99.8, 100.3 and 98.8 %, wire busy 99.9 % on every link (``runs/rate_1byte.md`` run 23). ``make tb-rate`` (30 of 31, ``rate_chacha_1`` for DR-40), ``make tb-top`` (64 of 64) and ``make tb-long`` (160 of 160) on the same tree. After DR-40, ``rate_chacha_full`` still fails on seed 2 (97.4 %), SKU B's ``rate_random`` passes seeds 2 and 3 (98.2 and 99.6 %) and SKU A's fails seed 2 (98.0 %, run 28). No short cut while the class is saturated, ChaCha20-Poly1305 records left whole and a 2,048-byte cut for them each fail one of the two runs on seeds 1 to 3 (run 27).
+     - ``rate_fairness`` on SKU B: 99.8, 100.3 and 98.8 %, wire busy 99.9 % on every link (``runs/rate_1byte.md`` run 23). ``make tb-rate`` (30 of 31, ``rate_chacha_1`` for DR-40), ``make tb-top`` (64 of 64) and ``make tb-long`` (160 of 160) on the same tree. On commit 8aeed2b ``rate_fairness`` keeps 99.5, 100.3 and 98.6 % on SKU B and ``make tb-rate`` passes 31 of 31. After DR-40, ``rate_chacha_full`` still fails on seed 2 (97.4 %), SKU B's ``rate_random`` passes seeds 2 and 3 (98.2 and 99.6 %) and SKU A's fails seed 2 (98.0 %, run 28). No short cut while the class is saturated, ChaCha20-Poly1305 records left whole and a 2,048-byte cut for them each fail one of the two runs on seeds 1 to 3 (run 27).

@@ -103,14 +103,14 @@ from commit 8aeed2b unless a line names another.
 | Units out of context | link unit 208.86 to 231.75 MHz on core_clk (three seeds, 66138f3); ChaCha20-Poly1305 core 225.53 MHz (seed 1) and 223.31 MHz in the slot 3 fence; AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); SRAM unit 221.39 and 221.39 MHz on seeds 1 and 3 (the misses are in Open 5) | `runs/ooc_link.md`, `runs/ooc_chacha.md` run 45, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `runs/ooc_sram.md` run 14 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
 | Line coverage | 98.0 % of RTL lines (3,868 of 3,947) over `make tb-top` (64 of 64 suites) against the 90 % target | `make tb-cover` on 8aeed2b |
-| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on a9e56f1 |
+| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 8aeed2b |
 | Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 53 records bit-exact each; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the engine netlists of 78bbf51 | 0a53b9e (the RTL of 1e262e7); engines `runs/ooc_chacha.md`, `runs/ooc_aes_gcm.md` |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51 |
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7 |
 | Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness), no error; all 13 broken rules caught | `make model` and `make model-mutants` on the model of 4d1ffbf, `runs/model_*.md` |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 349 s (tb-top-ci and the pack check of both SKUs beside each other), on a machine that ran three place-and-route jobs at the same time, against the 20-minute aim | 1095cca |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 410 s (tb-top-ci 235 s, the pack check of both SKUs beside it), on a machine that ran eight place-and-route jobs and a netlist build at the same time, against the 20-minute aim | 57cdd86 |
 
 ### Open
 
@@ -204,9 +204,8 @@ Each of these is a known issue, with its reason.
    −0.388 ns on that of the path fixes on 7ae5fa8. The io_clk to DQ cell
    transfer is not timed by nextpnr and is budgeted from routed delays.
 8. **Verification limits:** the netlist smoke test of the whole device
-   (`make tb-gate`) was last run on the RTL of 1e262e7, and line coverage
-   and the four-state run on a9e56f1, before the scheduler's bitmap reset
-   of 7ae5fa8. The flow-pipeline Murphi model has one engine class,
+   (`make tb-gate`) was last run on the RTL of 1e262e7 (GATE_PENDING).
+   Line coverage and the four-state run are from 8aeed2b. The flow-pipeline Murphi model has one engine class,
    no holding queue, no egress room and no due order (so the two due
    orders and the rotation of 4c4123a are not in it), and its full budgets are checked
    for safety alone, liveness only with two spans and two dispatches

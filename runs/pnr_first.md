@@ -579,3 +579,29 @@ in ten minutes, which would take some twelve hours, so it was stopped at
 108,000. Anchoring the block RAMs does not make SKU B placeable, and
 neither does another placer, so it needs a smaller netlist (Open 3 of
 the README).
+
+### SRAM data pin registers beside their pads: commit 4c4123a, seeds 1 and 2
+
+`flow/pin_regs.py` (commit cd9116a) binds the 288 fabric flip-flops of the
+72 DQ pads beside their pads before placement. It was first placed on the
+netlist of 4c4123a (the two due orders, before the path fixes), anchored,
+seeds 1 and 2; the anchor plan of that run left three of the scheduler's
+new block RAMs to the placer. Both routes were slow: router1 took
+6,941 and 6,562 s, against 3,764 and 4,094 s on 7ae5fa8.
+
+| | 7ae5fa8, seed 1 | 7ae5fa8, seed 2 | with pin registers, seed 1 | with pin registers, seed 2 |
+|---|---|---|---|---|
+| sram_cap_clk | 116.99 MHz (fail) | 120.77 MHz (fail) | 330.91 MHz | 329.60 MHz |
+| DQ input register to `rd_hold`, of 4.000 ns | 4.274 (−0.274) | 4.140 (−0.140) | 1.511 (2.489) | 1.517 (2.483) |
+| io_clk flop to DQ cell, of 3.645 ns | 2.997 (0.648) | not recorded | 1.726 (1.919) | 1.726 (1.919) |
+| `rd_hold` to io_clk flop, of 7.800 ns | 4.078 (3.722) | not recorded | 1.155 (6.645) | 1.155 (6.645) |
+| `make io-check` | 33 of 34 | 33 of 34 | 34 of 34 | 34 of 34 |
+| io_clk | 168.86 MHz | 138.01 MHz | 142.05 MHz | 93.46 MHz (fail) |
+| core_clk | 110.77 MHz | 111.84 MHz | 112.66 MHz | 99.47 MHz |
+
+The pin registers close the SRAM half cycle with 2.5 ns to spare, and on
+seed 1 every clock but core_clk is met. io_clk on seed 2
+fails for another reason, the lone flip-flop of f73b3a7 seed 2 again:
+`tx_mac.raw_valid` of link 2, whose set/reset is a LUT of its own, was
+placed at (19,38) and its logic at (109,13), 9.66 ns of routing there and
+back. The 453 crossing arcs are within their bounds.
