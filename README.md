@@ -98,13 +98,13 @@ from commit 8aeed2b unless a line names another.
 | Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 8aeed2b, the same figures on the RTL of 4c4123a, `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
-| SKU A placed, routed and packed without regions, block RAMs anchored per unit | io_clk 172.00 MHz, sram_cap_clk 141.04 MHz, receive clocks 161.89 to 193.72 MHz, QSPI_SCLK 168.95 MHz; core_clk 116.66 MHz fails (Open 1); 64,289 logic cells, 61,215 flip-flops, 126 EBR; 455 crossing arcs within their bounds | 78bbf51 with `ANCHOR=1`, seed 1, `runs/pnr_first.md`, `placement_A.png` |
-| External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on the anchored run: RGMII receive 0.580 ns setup and hold through a centred DELAYG (was −1.221 ns on hold), RGMII transmit, SRAM with the DQ register to `rd_hold` and `rd_hold` to io_clk, QSPI data 1.616 ns and enable 15.590 ns | 78bbf51 anchored, `runs/io_timing.md` |
+| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met: io_clk 142.05 MHz, sram_cap_clk 330.91 MHz, receive clocks 176.96 to 182.02 MHz, QSPI_SCLK 147.56 MHz; core_clk 112.66 MHz fails (Open 1); 64,868 logic cells, 61,550 flip-flops, 129 EBR; 453 crossing arcs within their bounds. The earlier anchored run of 78bbf51 (116.66 MHz, `placement_A.png`) was packed with ecppack | 4c4123a's netlist with the flow of cd9116a, seed 1, `runs/pnr_first.md` |
+| External interfaces against routed delays | `make io-check`: 34 of 34 checks pass: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
 | Units out of context | link unit 208.86 to 231.75 MHz on core_clk (three seeds, 66138f3); ChaCha20-Poly1305 core 225.53 MHz (seed 1) and 223.31 MHz in the slot 3 fence; AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); SRAM unit 221.39 and 221.39 MHz on seeds 1 and 3 (the misses are in Open 5) | `runs/ooc_link.md`, `runs/ooc_chacha.md` run 45, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `runs/ooc_sram.md` run 14 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
 | Line coverage | 98.0 % of RTL lines (3,868 of 3,947) over `make tb-top` (64 of 64 suites) against the 90 % target | `make tb-cover` on 8aeed2b |
 | Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 8aeed2b |
-| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 53 records bit-exact each; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the engine netlists of 78bbf51 | 0a53b9e (the RTL of 1e262e7); engines `runs/ooc_chacha.md`, `runs/ooc_aes_gcm.md` |
+| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the engine netlists of 78bbf51 | 8aeed2b; engines `runs/ooc_chacha.md`, `runs/ooc_aes_gcm.md` |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51 |
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7 |
@@ -198,14 +198,17 @@ Each of these is a known issue, with its reason.
    The two due orders per link of DR-40 add 440 LUT4, 308 flip-flops and
    3 EBR to the flow context synthesized alone (13,929 LUT4 and 40 EBR,
    its budget), and SKU B then takes 133 EBR against about 130.
-7. **I/O margins:** the SRAM DQ register to `rd_hold` half cycle is
-   placement-dependent: 0.173 ns on the run of `runs/io_timing.md`,
-   −1.095 ns on f73b3a7 seed 2, met on the anchored run of 78bbf51 and
-   −0.388 ns on that of the path fixes on 7ae5fa8. The io_clk to DQ cell
-   transfer is not timed by nextpnr and is budgeted from routed delays.
-8. **Verification limits:** the netlist smoke test of the whole device
-   (`make tb-gate`) was last run on the RTL of 1e262e7 (GATE_PENDING).
-   Line coverage and the four-state run are from 8aeed2b. The flow-pipeline Murphi model has one engine class,
+7. **I/O margins:** the SRAM DQ register to `rd_hold` half cycle depended
+   on the placement (−0.388 to 0.173 ns, −1.095 ns on f73b3a7 seed 2)
+   until `flow/pin_regs.py` bound the pin registers beside their pads
+   (2.483 and 2.489 ns on two seeds). The io_clk to DQ cell transfer is
+   not timed by nextpnr and is budgeted from routed delays. With the pin
+   registers router1 took 6,562 to 6,941 s against 3,764 to 4,094 s
+   before; whether they or the netlist of 4c4123a cost the time is not
+   settled.
+8. **Verification limits:** the netlist smoke test, line coverage and the
+   four-state run are from 8aeed2b, but `make engine-gate` was last run on
+   the engine netlists of 78bbf51. The flow-pipeline Murphi model has one engine class,
    no holding queue, no egress room and no due order (so the two due
    orders and the rotation of 4c4123a are not in it), and its full budgets are checked
    for safety alone, liveness only with two spans and two dispatches
