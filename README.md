@@ -98,7 +98,7 @@ from commit 8aeed2b unless a line names another.
 | Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 8aeed2b, the same figures on the RTL of 4c4123a, `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
-| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met: io_clk 142.05 MHz, sram_cap_clk 330.91 MHz, receive clocks 176.96 to 182.02 MHz, QSPI_SCLK 147.56 MHz; core_clk 112.66 MHz fails (Open 1); 64,868 logic cells, 61,550 flip-flops, 129 EBR; 453 crossing arcs within their bounds. The earlier anchored run of 78bbf51 (116.66 MHz, `placement_A.png`) was packed with ecppack | 4c4123a's netlist with the flow of cd9116a, seed 1, `runs/pnr_first.md` |
+| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met: io_clk 142.05 MHz, sram_cap_clk 330.91 MHz, receive clocks 176.96 to 182.02 MHz, QSPI_SCLK 147.56 MHz; core_clk 112.66 MHz fails (Open 1); 64,868 logic cells, 61,550 flip-flops, 129 EBR; 453 crossing arcs within their bounds. The bitstream packs with ecppack (not committed) | 4c4123a's netlist with the flow of cd9116a, seed 1, `runs/pnr_first.md`, `placement_A.png` |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
 | Units out of context | link unit 208.86 to 231.75 MHz on core_clk (three seeds, 66138f3); ChaCha20-Poly1305 core 225.53 MHz (seed 1) and 223.31 MHz in the slot 3 fence; AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); SRAM unit 221.39 and 221.39 MHz on seeds 1 and 3 (the misses are in Open 5) | `runs/ooc_link.md`, `runs/ooc_chacha.md` run 45, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `runs/ooc_sram.md` run 14 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
@@ -117,37 +117,28 @@ from commit 8aeed2b unless a line names another.
 Each of these is a known issue, with its reason.
 
 1. **core_clk is not met on the device.** Three different attempts have
-   left it unmet. Without regions, SKU A reached 99.96 to 120.92 MHz over
-   eight runs from 1dc1254 to f73b3a7 (best 120.92 MHz on 51ad1c7, 119.39
-   on 835a80b), while the cross-unit paths that the path statistics of
-   835a80b found were cut at their cause (`runs/pnr_first.md`). The fenced
-   flow with the shell locked never finished routing (`runs/pnr_locked.md`,
-   item 2). With each unit's block RAMs anchored, SKU A reached 116.66 MHz
-   on 78bbf51 (115.96 MHz without anchors on the same netlist and seed,
-   whose route took twice as long and whose sram_cap_clk failed at 117.37
-   MHz). The limiting paths of that run lie inside the flow context:
-   the scheduler's full pick (−2.172 ns at 6.4 ns), the pipeline into the
-   key unit (244 endpoints) and the scheduler's reset copy (772
-   endpoints), then the slots' port-register reset copies into the arrival
-   queues and link 2's parser. Commit 7ae5fa8 gives the scheduler's flow
-   bitmap reset copies of its own and takes the reset off its class and
-   link bits. Its anchored runs reached 110.77 and 111.84 MHz on seeds 1
-   and 2: the scheduler's group is gone, and H capture, the event holding
-   registers and the register file's install took its place. With these
-   groups cut at their cause as well (`runs/pnr_first.md`, "Path fixes on
-   7ae5fa8"), the anchored seed 1 run reached 125.39 MHz with 476 failing
-   core_clk endpoints against 1,844, its figure set by the domain reset in
-   the enables of the register file's KEY words. With that group cut as
-   well, the same seed gave 107.74 MHz, limited by link 2's egress reset
-   into `retx_timer` (−2.882 ns), with every other clock met.
-   sram_cap_clk fails on three of the four anchored runs of 7ae5fa8's
-   RTL (113.95 to 120.77 MHz, Open 7). Seeds
-   move core_clk by up to 31 MHz on one netlist, and a seed can strand a
-   lone flip-flop with its own set/reset far from its logic (f73b3a7 seed
-   2: io_clk 97.65 MHz, RGMII_RXC[0] 123.56 MHz). No run has been made
-   without `--timing-allow-fail`, and the anchored flow has been run on
-   seeds 1 and 2 only. The registered ring ready of c92740a was taken out again, because
-   the crossbar's handshake must allow a ring that refuses a write.
+   left it unmet: without regions (99.96 to 120.92 MHz over eight runs
+   from 1dc1254 to f73b3a7), the fenced flow with the shell locked (never
+   finished routing, item 2), and each unit's block RAMs anchored
+   (`runs/pnr_first.md`). With the anchors SKU A reached 116.66 MHz on
+   78bbf51, and 110.77 and 111.84 MHz on seeds 1 and 2 of 7ae5fa8, where
+   the scheduler's reset group of 78bbf51 was gone and single registers
+   far from their loads took its place (`res_in_valid` into the 128 H
+   enables, the register file into the key unit, the event holding
+   registers' reset). Cut at their cause (66138f3), the same seed reached
+   125.39 MHz with 476 failing endpoints against 1,844, the best figure so
+   far, limited by the domain reset into the register file's KEY words;
+   with that group cut too it placed worse, 107.74 MHz, limited by link
+   2's egress reset and restart into `retx_timer`, a sync clear. The
+   netlist of 4c4123a with the SRAM pin registers met every other clock
+   at 112.66 MHz on seed 1. Seeds move core_clk by up to 31 MHz on one
+   netlist, and a seed can strand a lone flip-flop whose set/reset is a
+   LUT of its own far from its logic (`tx_mac.raw_valid` on f73b3a7 seed
+   2 and on 4c4123a seed 2, io_clk 97.65 and 93.46 MHz). The RTL of 8aeed2b was
+   placed on four seeds but had not finished routing at this writing. No run has
+   been made without `--timing-allow-fail`. The registered ring ready of
+   c92740a was taken out again, because the crossbar's handshake must
+   allow a ring that refuses a write.
 2. **The fenced, locked flow does not finish.** The shell is placed with
    the slots open and moved out of slots 3 and 4, and the engines are
    locked (checked by `make check-locks`), but neither SKU routed within

@@ -600,8 +600,30 @@ new block RAMs to the placer. Both routes were slow: router1 took
 | core_clk | 110.77 MHz | 111.84 MHz | 112.66 MHz | 99.47 MHz |
 
 The pin registers close the SRAM half cycle with 2.5 ns to spare, and on
-seed 1 every clock but core_clk is met. io_clk on seed 2
+seed 1 every clock but core_clk is met. Seed 1 packs with ecppack, and
+`placement_A.png` now shows it. io_clk on seed 2
 fails for another reason, the lone flip-flop of f73b3a7 seed 2 again:
 `tx_mac.raw_valid` of link 2, whose set/reset is a LUT of its own, was
 placed at (19,38) and its logic at (109,13), 9.66 ns of routing there and
 back. The 453 crossing arcs are within their bounds.
+
+### Commit 8aeed2b, anchored, seeds 1 to 4 (not finished)
+
+The RTL of 8aeed2b (the due orders, the path fixes of 66138f3 and the
+shorter ChaCha20-Poly1305 `job_next`) was placed with the anchors and the
+pin registers on seeds 1 to 4, and without the pin registers
+(`PIN_REGS=0`) on seeds 1 and 2, all six side by side with the
+netlist runs and CI. Placement took about 15 minutes each. When this
+record was written all six were still in router1, with 35,000 to 59,000
+arcs left after 3,600 to 4,300 s, so they have no routed figure. Their
+placement estimates, which the routed figures have always exceeded by
+30 to 50 MHz on core_clk:
+
+| Run | core_clk | io_clk | sram_cap_clk |
+|---|---|---|---|
+| seed 1 | 66.88 MHz | 104.19 MHz | 335.12 MHz |
+| seed 2 | 66.60 MHz | 103.47 MHz | 335.12 MHz |
+| seed 3 | 66.05 MHz | 105.55 MHz | 335.12 MHz |
+| seed 4 | 71.95 MHz | 105.55 MHz | 335.12 MHz |
+| seed 1, no pin registers | 61.99 MHz | 102.81 MHz | 90.55 MHz |
+| seed 2, no pin registers | 62.96 MHz | 97.23 MHz | 85.73 MHz |
