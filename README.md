@@ -165,7 +165,7 @@ Each of these is a known issue, with its reason.
    4,100 flip-flops), its second copy of the result registers (790) and
    the shell's job register (612).
 4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
-   31 runs pass. On seeds 2 and 3, 60 of 62 pass: SKU B's
+   31 runs pass. On seeds 2 and 3, 60 of 62 pass on 8aeed2b: SKU B's
    `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two
    ChaCha20-Poly1305 engines carry three links of full records at 95 % of
    their rate and the short cut below `CUT_LOW` adds records (DR-41), and
