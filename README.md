@@ -135,7 +135,8 @@ Each of these is a known issue, with its reason.
    netlist, and a seed can strand a lone flip-flop whose set/reset is a
    LUT of its own far from its logic (`tx_mac.raw_valid` on f73b3a7 seed
    2 and on 4c4123a seed 2, io_clk 97.65 and 93.46 MHz). The RTL of 8aeed2b was
-   placed on four seeds but had not finished routing at this writing. No run has
+   placed on four seeds; seed 2 routed with core_clk at 103.40 MHz and
+   every other clock met, and the others were still routing at the landing. No run has
    been made without `--timing-allow-fail`. The registered ring ready of
    c92740a was taken out again, because the crossbar's handshake must
    allow a ring that refuses a write.

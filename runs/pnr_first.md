@@ -607,7 +607,7 @@ fails for another reason, the lone flip-flop of f73b3a7 seed 2 again:
 placed at (19,38) and its logic at (109,13), 9.66 ns of routing there and
 back. The 453 crossing arcs are within their bounds.
 
-### Commit 8aeed2b, anchored, seeds 1 to 4 (not finished)
+### Commit 8aeed2b, anchored, seeds 1 to 4 (seed 2 routed)
 
 The RTL of 8aeed2b (the due orders, the path fixes of 66138f3 and the
 shorter ChaCha20-Poly1305 `job_next`) was placed with the anchors and the
@@ -627,3 +627,8 @@ placement estimates, which the routed figures have always exceeded by
 | seed 4 | 71.95 MHz | 105.55 MHz | 335.12 MHz |
 | seed 1, no pin registers | 61.99 MHz | 102.81 MHz | 90.55 MHz |
 | seed 2, no pin registers | 62.96 MHz | 97.23 MHz | 85.73 MHz |
+
+Seed 2 finished routing after 6,344 s of router1, shortly after the rest
+of this record: core_clk 103.40 MHz (fail); io_clk 159.95 MHz,
+sram_cap_clk 330.91 MHz, RGMII_RXC[0..2] 167.25 to 175.04 MHz and
+QSPI_SCLK 154.01 MHz, all met. Its failing paths were not counted.
