@@ -134,9 +134,11 @@ Each of these is a known issue, with its reason.
    at 112.66 MHz on seed 1. Seeds move core_clk by up to 31 MHz on one
    netlist, and a seed can strand a lone flip-flop whose set/reset is a
    LUT of its own far from its logic (`tx_mac.raw_valid` on f73b3a7 seed
-   2 and on 4c4123a seed 2, io_clk 97.65 and 93.46 MHz). The RTL of 8aeed2b was
-   placed on four seeds; seed 2 routed with core_clk at 103.40 MHz and
-   every other clock met, and the others were still routing at the landing. No run has
+   2 and on 4c4123a seed 2, io_clk 97.65 and 93.46 MHz). The RTL of 8aeed2b
+   routed on seeds 1 and 2 with core_clk at 103.76 and 103.40 MHz and
+   every other clock met, both led by the link parser's `fetch` into the
+   enables of its offset counter, 8.88 ns of routing between cells that
+   the placer put 75 columns apart. No run has
    been made without `--timing-allow-fail`. The registered ring ready of
    c92740a was taken out again, because the crossbar's handshake must
    allow a ring that refuses a write.

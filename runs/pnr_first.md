@@ -607,7 +607,7 @@ fails for another reason, the lone flip-flop of f73b3a7 seed 2 again:
 placed at (19,38) and its logic at (109,13), 9.66 ns of routing there and
 back. The 453 crossing arcs are within their bounds.
 
-### Commit 8aeed2b, anchored, seeds 1 to 4 (seed 2 routed)
+### Commit 8aeed2b, anchored, seeds 1 to 4 (seeds 1 and 2 routed)
 
 The RTL of 8aeed2b (the due orders, the path fixes of 66138f3 and the
 shorter ChaCha20-Poly1305 `job_next`) was placed with the anchors and the
@@ -631,4 +631,38 @@ placement estimates, which the routed figures have always exceeded by
 Seed 2 finished routing after 6,344 s of router1, shortly after the rest
 of this record: core_clk 103.40 MHz (fail); io_clk 159.95 MHz,
 sram_cap_clk 330.91 MHz, RGMII_RXC[0..2] 167.25 to 175.04 MHz and
-QSPI_SCLK 154.01 MHz, all met. Its failing paths were not counted.
+QSPI_SCLK 154.01 MHz, all met. Seed 1 finished after 6,589 s of router1
+with core_clk at 103.76 MHz and every other clock met (io_clk 156.99,
+sram_cap_clk 330.91, RGMII_RXC[0..2] 183.86 to 202.84, QSPI_SCLK 163.00
+MHz). Both pass `make io-check` (34 of 34) and the crossing check (453
+arcs, none outside its bound). The other four runs were stopped with the
+session before they finished routing.
+
+| | seed 1 | seed 2 |
+|---|---|---|
+| core_clk | 103.76 MHz | 103.40 MHz |
+| failing core_clk endpoints at 6.4 ns | 1,457 | 1,481 |
+| total negative slack | −908.2 ns | −832.0 ns |
+| router1 | 6,589 s | 6,344 s |
+
+`scripts/path_stats.py` on both SDFs puts the same path first on both
+seeds, inside the link parser: `left_one` or `left_none` into the
+`fetch` LUTs and on to the clock enables of the 32-bit `offset` counter
+and `offset_next`, −3.24 ns on seed 1 and −3.27 ns on seed 2 (128 and 141
+endpoints on link 2, 121 and 88 on link 1). It is 0.75 ns of logic and
+8.88 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_link[2].u_link.u_parser.left_none_TRELLIS_FF_Q.Q
+Info:    routing  3.05  3.45 Net g_link[2].u_link.u_parser.left_none (117,27) -> (72,42)
+Info:    routing  1.44  5.07 Net g_link[2].u_link.u_parser.fetch_LUT4_Z_D[3] (72,42) -> (43,42)
+Info:    routing  4.39  9.64 Net g_link[2].u_link.u_parser.fetch (43,42) -> (119,21)
+```
+
+The next groups are an AES-GCM slot's `out_bytes` into the set/reset of
+`held_first` (−3.03 ns, seed 1 only), the key unit and a link's reset
+into the key request slice (−1.94 and −1.87 ns), the flow context's reset
+copy into the key unit's `key` enables (163 endpoints, −1.71 ns, seed 2),
+the flow context's reset into the parsers' `await_grant` (−2.01 ns), the
+slots' `job_in` into their issue registers (−1.30 to −1.70 ns) and the
+scheduler's `due_busy` into `due_flow` (−1.48 ns).
