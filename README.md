@@ -166,7 +166,10 @@ Each of these is a known issue, with its reason.
    slot) is. About 4,800 logic cells and 6,300 flip-flops must come out
    together, most of them from the flow context's pipeline rows (about
    4,100 flip-flops), its second copy of the result registers (790) and
-   the shell's job register (612).
+   the shell's job register (612). The flip-flops decide: a tile's eight
+   share one clock and one set/reset net, so SKU B's need at least 9,106
+   of the device's 10,455 logic tiles (87 %) against SKU A's 8,177 (78 %)
+   (`scripts/tile_demand.py`, printed by `make unit-stats`).
 4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
    31 runs pass. On seeds 2 and 3, 60 of 62 pass on 8aeed2b: SKU B's
    `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two

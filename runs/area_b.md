@@ -182,3 +182,33 @@ yet, and whether 82 % of each is few enough for the legaliser is open.
 30560d4), the netlist runs (`make tb-gate`, `make engine-gate`), `make
 tb-long`, `make tb-cover`, `make tb-fourstate`, the other `make tb-rate`
 runs, seeds other than 1 for the rate runs, and SKU A's place and route.
+
+## Why the flip-flops decide: tiles
+
+nextpnr's ECP5 validity check (`Arch::slices_compatible` in nextpnr's
+`ecp5/arch_place.cc`, read in the public source, not pinned to 0.11.1)
+lets a tile's eight flip-flops share one clock and one set/reset net, and
+a slice's two flip-flops one clock enable. The routed SKU A run of 8aeed2b
+(seed 1) bears that out: no slice holds two clock enables, and the 236
+tiles with two set/reset entries mix a constant `0` with an unconnected
+one, which are the same. So every set/reset net, and every clock enable
+within it, rounds up to whole tiles and slices.
+
+`scripts/tile_demand.py` counts the flip-flops of a linked netlist by
+clock and set/reset net, and within that by clock enable, and gives the
+tiles that they need at least, against the 10,455 logic tiles of the
+device:
+
+| Netlist (8aeed2b) | Flip-flops | Clock and set/reset groups | Slices needed | Tiles needed | Share of the device |
+|---|---|---|---|---|---|
+| SKU A | 61,787 | 442 | 31,816 | 8,177 | 78 % |
+| SKU B | 69,117 | 464 | 35,484 | 9,106 | 87 % |
+
+The grouping costs about 5 % over a perfect pack (7,724 and 8,640 tiles).
+The largest single loss is the scheduler's `full` bits: each has its own
+clock enable and the four resets of `full_rst` take 128 of them each, so
+they take a slice apiece, 64 tiles more than a pack of two. SKU A places
+in about 15 minutes at 78 %, and SKU B does not legalise at 87 %. To reach
+SKU A's share SKU B needs about 930 tiles less, some 7,400 flip-flops, or
+fewer set/reset groups with the flip-flops, which agrees with the 6,252
+flip-flops counted above from the legaliser's side.
