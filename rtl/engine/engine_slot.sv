@@ -536,11 +536,15 @@ module engine_slot
     if (rst_write)                   held_valid <= 1'b0;
     else if (out_valid && out_ready) held_valid <= 1'b1;
     else if (held_release)           held_valid <= 1'b0;
-    if (out_valid && out_ready) begin
+    // The holding registers load while empty, valid beat or not, so the
+    // core's out_valid reaches none of their enables. The first unit's
+    // size is written as gates, because a pick of 8 became a set/reset
+    // of its own on those flip-flops.
+    if (!held_valid) begin
       held_data   <= out_data;
       held_last   <= out_last;
-      held_long   <= out_bytes > 8;
-      held_first  <= out_bytes > 8 ? 4'd8 : out_bytes[3:0];
+      held_long   <= out_bytes[4] || (out_bytes[3] && out_bytes[2:0] != 3'd0);
+      held_first  <= {out_bytes[4] | out_bytes[3], out_bytes[2:0] & {3{!(out_bytes[4] | out_bytes[3])}}};
       held_second <= 4'(out_bytes - 5'd8);
     end
   end

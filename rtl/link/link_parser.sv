@@ -69,11 +69,12 @@ module link_parser
 
   assign has_data    = !(left_none || (left_one && fetched));
   assign buf_rd_addr = offset[BUF_LOG2-1:0];
-  // Bytes queued or on their way, a cycle old, so one more may have been
-  // fetched meanwhile.
-  logic [3:0] pending;
+  // Room for bytes queued or on their way, a cycle old, so one more may
+  // have been fetched meanwhile. It is kept as a flag, so that fetch sees
+  // no adder of the queue, which is placed toward the flow context.
+  logic room;
 
-  assign fetch       = has_data && pending < 4'd7;
+  assign fetch       = has_data && room;
   // The byte being parsed sits in its own register, refilled from the
   // queue, so the decode starts from a flip-flop.
   logic refill;
@@ -92,7 +93,7 @@ module link_parser
       left_one  <= 1'b0;
       fetched   <= 1'b0;
       in_flight <= '0;
-      pending   <= '0;
+      room      <= 1'b1;
     end else begin
       if (fetch) offset <= offset + 1'b1;
       if (fetch) offset_next <= offset_next + 1'b1;
@@ -100,7 +101,7 @@ module link_parser
       left_one  <= commit == offset_next;
       fetched   <= fetch;
       in_flight    <= {in_flight[1:0], fetch};
-      pending      <= level + 4'(in_flight[0]) + 4'(in_flight[1]) + 4'(in_flight[2]);
+      room         <= 4'(level + 4'(in_flight[0]) + 4'(in_flight[1]) + 4'(in_flight[2])) < 4'd7;
       if (in_flight[2]) begin
         tail <= tail + 1'b1;
       end
@@ -143,7 +144,7 @@ module link_parser
 
   logic [7:0]      state;
   logic [3:0]      need, index;
-  logic            await_grant;
+  logic            await_grant, span_taken;
 
   // span in progress
   logic [FLOW_W-1:0]  span_flow;
@@ -210,14 +211,19 @@ module link_parser
       wr_valid    <= 1'b0;
       gathered    <= 1'b0;
       await_grant <= 1'b0;
+      span_taken  <= 1'b0;
       proto_error <= 1'b0;
       acc_be      <= '0;
       end_pending <= 1'b0;
     end else begin
-      if (ev_valid && ev_ready) begin
-        ev_valid <= 1'b0;
-        if (ev.kind == EV_SPAN_BEGIN) await_grant <= 1'b1;
-      end
+      // The take of a SPAN sets await_grant through a register, because
+      // ev_ready comes from the flow context with its reset in it. Its
+      // grant comes at least five cycles after the take. The flag is
+      // written as gates, so that the grant does not become a set/reset
+      // of its own.
+      if (ev_valid && ev_ready) ev_valid <= 1'b0;
+      span_taken  <= ev_valid && ev_ready && ev.kind == EV_SPAN_BEGIN;
+      await_grant <= (await_grant || span_taken) && !grant_valid;
       if (wr_ready) wr_valid <= 1'b0;
       if (move) begin
         wr_valid <= 1'b1;
@@ -238,7 +244,6 @@ module link_parser
           gathered_addr <= {span_flow, ring_addr[RING_W-1:3]};
         end
       end
-      if (grant_valid) await_grant <= 1'b0;
 
       // SPAN_END goes out once the last write has been accepted, while the
       // next message is read.
@@ -325,7 +330,7 @@ module link_parser
           end
 
         state[I_FLUSH]:
-          if (!ev_valid && !wr_valid && !await_grant) state <= S_TYPE;
+          if (!ev_valid && !wr_valid && !await_grant && !span_taken) state <= S_TYPE;
 
         state[I_HALT]: ;
       endcase

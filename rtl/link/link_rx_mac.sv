@@ -82,13 +82,11 @@ module link_rx_mac (
       end
 
       // The core side drains faster than a link can fill, so a held end
-      // entry is only a guard and never delays a frame in practice.
-      if (end_pending && out_free)
-        end_pending <= 1'b0;
-      else if (state == FRAME && !rx_dv && !out_free) begin
-        end_pending <= 1'b1;
-        end_good    <= frame_good;
-      end
+      // entry is only a guard and never delays a frame in practice. The
+      // flag is written as gates, so that its clear is no set/reset of its own.
+      end_pending <= !out_free && (end_pending || (state == FRAME && !rx_dv));
+      if (state == FRAME && !rx_dv && !out_free)
+        end_good <= frame_good;
     end
   end
 

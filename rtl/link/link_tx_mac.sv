@@ -105,17 +105,16 @@ module link_tx_mac
 
   always_ff @(posedge clk) started <= started_count ^ (started_count >> 1);
 
+  // The flags are written as gates, with the reset as their only set/reset.
+  // A clear as a set/reset LUT of its own once left raw_valid 60 rows from
+  // its logic.
   always_ff @(posedge clk) begin
     if (rst) begin
       raw_valid  <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      if (desc_valid && desc_ready) raw_valid <= 1'b1;
-      if (next_take) next_valid <= 1'b0;
-      if (raw_valid && !next_valid && !header_phase) begin
-        next_valid <= 1'b1;
-        raw_valid  <= 1'b0;
-      end
+      raw_valid  <= raw_valid ? next_valid || header_phase : desc_valid;
+      next_valid <= next_valid ? !next_take : raw_valid && !header_phase;
     end
   end
 

@@ -666,3 +666,111 @@ copy into the key unit's `key` enables (163 endpoints, −1.71 ns, seed 2),
 the flow context's reset into the parsers' `await_grant` (−2.01 ns), the
 slots' `job_in` into their issue registers (−1.30 to −1.70 ns) and the
 scheduler's `due_busy` into `due_flow` (−1.48 ns).
+
+### Path fixes after 8aeed2b
+
+The groups above were taken at their cause on the RTL, outside the flow
+context (whose own groups are in the record of SKU B's area).
+
+The worst group is the link parser's byte fetch on links 1 and 2
+(−3.24 and −3.27 ns on the two seeds, −1.48 ns on link 0). On seed 1
+`left_none` sits at (117,27), the two LUTs of `fetch` at (72,42) and
+(43,42), and the `offset` flip-flops that `fetch` enables at (119,21),
+0.75 ns of logic and 8.88 ns of routing. In the SDF the LUTs lie 0.7 to
+1.5 ns from the queue count `pending` and 2.5 to 2.8 ns from `left_none`
+and `left_one`. `fetch` compared the count itself, and the queue with its
+count is pulled toward the flow context by the parser's events, while
+`offset` stays with the stream buffer and the framing. The count is now
+compared before it is registered, as a `room` flag, so `fetch` is one LUT
+of four flip-flops and the adder and compare sit on the queue's side of
+a register. The decision is the same in every cycle.
+
+Slot 2's beat holding registers (147 endpoints, −3.03 ns) had two causes.
+Yosys made the pick of 8 in `held_first` a set/reset from a LUT of
+`out_bytes`, and the 128-bit `held_data` was enabled by the core's
+`out_valid`. The registers now load whenever they are empty, and
+`held_first` and `held_long` are written as gates, which leaves them no
+set/reset at all.
+
+The key request slice's 96 enables (−1.94 ns from `word_sent`, −1.87 ns
+from `u_txq_core_rst.rst_in`) were not fed by a link's reset. That
+flip-flop is the last stage of `xrst_core`'s synchronizer, named after
+one of its loads, and the SDF shows it driving the SRAM unit's `take`, its
+FIFOs and the pool's reset copies. `xrst_core` holds every ready of the
+SRAM unit low, as the SRAM unit's description requires, through the
+request FIFO's `wr_ready` and the arbiter's `take`, and `key_ready` then
+enabled the slice's output register. The slice is now a
+two-entry queue whose entries load on the write side only, so
+`key_ready` moves a pointer and no data enable. The same ready into the
+parsers' `wr_valid` (−1.08 ns) is a single flip-flop per link and was left
+alone. The parser's `await_grant` took the flow context's `ev_ready`, with
+that unit's reset copy in it, into its enable (−2.01 ns on seed 2). The
+take of a SPAN now sets it through a register, `span_taken`, which the
+flush also reads, so the restart waits in exactly the same cycles. The
+first netlist with that register showed Yosys turning the grant's clear
+into a set/reset LUT of `await_grant`'s own, so the flag is written as
+gates as well.
+
+The transmitter's `raw_valid` and `next_valid` and the receiver's
+`end_pending` are written as gates with the domain reset as their only
+set/reset. Each had a set/reset LUT of its own, which stranded
+`raw_valid` far from its logic on f73b3a7 and 4c4123a, seed 2.
+
+Out-of-context figures in MHz, before on the RTL of 8aeed2b and after.
+The link's before figures are run 62 of its record, whose link RTL is
+that of 8aeed2b. The slot's were made on a clean copy of 8aeed2b's files
+with the same `scripts/ooc.sh` command as `make ooc-slot`.
+
+| Target, seed | Before | After | Worst path after |
+|---|---|---|---|
+| `ooc-link` core_clk, seed 1 | 208.86 | 215.61 | a reset copy, `u_core_rst`, into the framing's `plen` enables |
+| `ooc-link` core_clk, seed 2 | 221.58 | 223.51 | the same |
+| `ooc-link` io_clk, seeds 1 and 2 | 206.27, 219.68 | 188.89, 210.93 | |
+| `ooc-link` rx_clk, seeds 1 and 2 | 205.76, 222.07 | 236.07, 217.86 | |
+| `ooc-slot`, seed 1 | 206.40 | 222.57 | `eg_has_credit` into the `held_valid` enable |
+| `ooc-slot`, seed 2 | 218.87 | 222.52 | `unit_popped` into `has_credit` |
+| link unit, LUTs and flip-flops | 3,295 and 2,781 (run 59) | 3,310 and 2,788 | |
+| slot, LUTs and flip-flops | 6,453 and 6,136 | 6,458 and 6,136 | |
+
+The parser's fetch paths are no longer among the longest out of context.
+Its longest paths after the change are the commit compare into
+`left_none` (3.84 and 4.10 ns on seeds 1 and 2) and the queue count into
+`room` (3.25 and 3.26 ns). Two earlier netlists were placed on the same
+seeds: the parser's `room` and `span_taken` alone reached 207.60 and
+205.85 MHz on core_clk, limited by the receive skid buffer and the egress
+window clamp, and with the MAC flags added 219.68 and 219.35 MHz. No
+change here touched those paths, so we read the differences as the spread
+between netlists and seeds that the link's own record describes. The
+`make ooc-link` target on the final sources reported seed 1's figures
+and wrote its pass stamp.
+
+Checks on the final sources, all with `BUILD=build-own`:
+
+| Check | Result |
+|---|---|
+| `make lint` | both SKUs clean |
+| `make tb-top` | 64 of 64, longest idle stretch of the work-conservation check 89 cycles, as on 8aeed2b |
+| `make slot-test` | 42 of 42, and every scenario's summary line, cycle count included, equal to that of a clean copy of 8aeed2b |
+| `make sram-test` | 11 of 11 |
+| `make engine-test` | 13 of 13 (AES-GCM), 10 of 10 (ChaCha20-Poly1305) |
+| `make tb-fourstate` | both SKUs pass |
+| `make slot-boundary` | 0 of 100 slot ports unregistered |
+
+`make tb-rate`, the netlist runs and a whole-device place and route were
+not run. No change moves a transfer by a cycle, and the slot's cycle
+counts bear that out, but the rate figures are unchecked.
+
+Some groups were left alone:
+
+- The AES-GCM slots' `job_in` into the core's issue registers and the
+  fetch and align queue entries (35 to 95 endpoints a slot, −1.30 to
+  −1.70 ns). The job port register must feed flip-flops only, and an
+  extra stage would make every job a cycle later.
+- `fetching` into the fetch enables of slot 4, whose logic is one LUT.
+- The pool reset copies into the edge registers' clears, and a link's
+  reset copy through the ring ready into the edge's write queue.
+- The scheduler's due pick from `due_busy` to `due_flow` (−1.48 ns). A
+  registered ready would move the pick by a cycle and needs the rate runs.
+
+The device was not placed again, so none of these fixes has a routed
+whole-device figure yet.
