@@ -15,10 +15,11 @@ CHACHA_PNR    = $(if $(filter 1,$(CHACHA_FENCE)),--pre-place $(CHACHA_BUILD)/fen
 lint-chacha:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module chacha_engine $(CHACHA_RTL)
 
-# The fence is the rectangle of slot 3 in flow/floorplan.py.
-$(CHACHA_BUILD)/fence.py: mk/chacha.mk
+# The fence is the rectangle of slot 3 in flow/regions.py.
+$(CHACHA_BUILD)/fence.py: mk/chacha.mk flow/regions.py
 	@mkdir -p $(@D)
-	printf '%s\n' 'ctx.createRectangularRegion("slot3", 0, 28, 62, 58)' \
+	printf '%s\n' 'import sys' 'sys.path.insert(0, "flow")' 'from regions import SLOTS' \
+	  'ctx.createRectangularRegion("slot3", *SLOTS[3][0])' \
 	  'for name, cell in ctx.cells:' '    ctx.constrainCellToRegion(name, "slot3")' > $@
 
 ooc-chacha: $(CHACHA_BUILD)/fence.py

@@ -100,7 +100,7 @@ from commit 8aeed2b unless a line names another.
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
 | SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met: io_clk 142.05 MHz, sram_cap_clk 330.91 MHz, receive clocks 176.96 to 182.02 MHz, QSPI_SCLK 147.56 MHz; core_clk 112.66 MHz fails (Open 1); 64,868 logic cells, 61,550 flip-flops, 129 EBR; 453 crossing arcs within their bounds. The bitstream packs with ecppack (not committed) | 4c4123a's netlist with the flow of cd9116a, seed 1, `runs/pnr_first.md`, `placement_A.png` |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
-| Units out of context | link unit 208.86 to 231.75 MHz on core_clk (three seeds, 66138f3); ChaCha20-Poly1305 core 225.53 MHz (seed 1) and 223.31 MHz in the slot 3 fence; AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); SRAM unit 221.39 and 221.39 MHz on seeds 1 and 3 (the misses are in Open 5) | `runs/ooc_link.md`, `runs/ooc_chacha.md` run 45, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `runs/ooc_sram.md` run 14 |
+| Units out of context | link unit 208.86 to 231.75 MHz on core_clk (three seeds, 66138f3); ChaCha20-Poly1305 core 225.53 MHz (seed 1) and 223.31 MHz in a fence of rows 28 to 58, two rows more than slot 3 (the target now takes the fence from `flow/regions.py`, not run since); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); SRAM unit 221.39 and 221.39 MHz on seeds 1 and 3 (the misses are in Open 5) | `runs/ooc_link.md`, `runs/ooc_chacha.md` run 45, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `runs/ooc_sram.md` run 14 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
 | Line coverage | 98.0 % of RTL lines (3,868 of 3,947) over `make tb-top` (64 of 64 suites) against the 90 % target | `make tb-cover` on 8aeed2b |
 | Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 8aeed2b |
