@@ -230,3 +230,8 @@ row names the commit it was measured on.
      - A link whose unsent bytes run low gets a large span of a heavy flow. The work-conserving cut makes it one 4,095-byte record, which seals for up to 23.1 µs while the unsent bytes last less, so the transmitter idles. In ``rate_fairness`` on SKU B a 3,660-byte record left link 0 idle for 9 µs, and the link kept 97.7 % of the stream with its wire busy 98.8 %, with or without the read cycle of ``rd_hold``.
      - A due cut made while the link has fewer than ``CUT_LOW`` unsent bytes is at most 1,024 bytes (5.7 µs on AES-256). The flow stays due, and its next records seal beside the first on the other engines. ``partials`` and ``stale_job`` write ``CUT_LOW`` = 0 to keep their whole 4,095- and 4,096-byte records. The extra records cost ``rate_chacha_full`` on SKU B, whose two engines run at 95 % of their rate, a point on link 1 (98.2 %), and on seed 2 it fails with 97.3 %. Leaving those records whole cost ``rate_random`` more.
      - ``rate_fairness`` on SKU B: 99.8, 100.3 and 98.8 %, wire busy 99.9 % on every link (``runs/rate_1byte.md`` run 23). ``make tb-rate`` (30 of 31, ``rate_chacha_1`` for DR-40), ``make tb-top`` (64 of 64) and ``make tb-long`` (160 of 160) on the same tree. On commit 8aeed2b ``rate_fairness`` keeps 99.5, 100.3 and 98.6 % on SKU B and ``make tb-rate`` passes 31 of 31. After DR-40, ``rate_chacha_full`` still fails on seed 2 (97.4 %), SKU B's ``rate_random`` passes seeds 2 and 3 (98.2 and 99.6 %) and SKU A's fails seed 2 (98.0 %, run 28). No short cut while the class is saturated, ChaCha20-Poly1305 records left whole and a 2,048-byte cut for them each fail one of the two runs on seeds 1 to 3 (run 27).
+   * - DR-42
+     - serious
+     - The shell and three AES-GCM engines need 51,969 of the 58,056 logic cell sites outside slots 3 and 4 (89.5 %), since the shell may not enter those slots. On the netlists of 8aeed2b the AES-GCM engine did not legalise in slot 0's fence (8,000 sites), and with slots 0 to 2 grown to rows 59 to 95 the engines legalised (217.39 to 229.25 MHz alone) but SKU B's shell did not finish legalising around them. Counted by tiles of one clock and set/reset net, the shell's flip-flops are short of about 2,194 slices with the larger fences and 26 with the old ones.
+     - None in the floorplan: the fences stay as they are and the shell or the engines must shrink first (README, SKU B's area). ``scripts/tile_demand.py`` gives the tiles that a netlist's flip-flops need.
+     - ``runs/pnr_locked.md``, "Larger fences for slots 0 to 2": the seven engine runs and the SKU B locked run stopped in strict legalisation after 35 minutes.

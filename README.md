@@ -149,7 +149,13 @@ Each of these is a known issue, with its reason.
    compare-shell` fails on 46 shell flip-flops that the packer pairs
    differently in the two SKUs (`runs/pnr_locked.md`). So the fenced pair,
    its timing, the shell comparison (DR-8, DR-9) and `make fullsize` end
-   to end are open; no fenced run was made on the RTL of 78bbf51.
+   to end are open. On the netlists of 8aeed2b the AES-GCM engine no
+   longer legalises in slot 0; in larger fences (rows 59 to 95) all five
+   AES-GCM runs met 208 MHz (216.36 to 229.25 MHz), but SKU B's shell then
+   did not legalise around the locked engines, and a review showed that
+   the shell and three AES-GCM engines need 89.5 % of the logic sites
+   outside slots 3 and 4 (DR-42, `runs/pnr_locked.md`). The fences were
+   left as they are; the fenced flow waits for a smaller netlist.
 3. **SKU B does not place.** SKU B packs to 71,572 logic cells (86 %)
    and 68,700 flip-flops (82 %) on 30560d4. The static placer's spreading
    stops with 10 % overlap and its strict legalisation did not end within

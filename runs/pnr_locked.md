@@ -303,3 +303,52 @@ after its fifth iteration on both SKUs.
   settled: the unfenced SKU A stalled in it (run 17), while SKU B's route
   matched the one-run form to 200,000 iterations (run 18).
 - Seeds other than 1, for the engines and the whole device.
+
+## Larger fences for slots 0 to 2, on the netlists of 8aeed2b (trial, not taken)
+
+The AES-GCM engine netlist of 8aeed2b (6,453 logic cells, 6,136
+flip-flops, 232 distributed RAMs, 10 EBR) no longer finishes the static
+placer's strict legalisation in slot 0 (8,000 logic cell sites, 28 minutes
+on run 31 of the AES-GCM record). As a trial, slots 0 to 2 were given rows
+59 to 95 (still without EBR row 82) and columns 5 to 41, 42 to 83 and 84
+to 120, so that the edge columns by the SRAM pads stay with the shell.
+The fences then hold 9,768, 11,088 and 9,768 logic cell sites (a script
+over nextpnr's bels, `--run`) and the seven engine runs of `make
+slot-place-all SKU=B` gave:
+
+| Engine | Fence | Fmax (`clk`, 208 MHz target) |
+|---|---|---|
+| AES-GCM | slot 0 | 217.39 MHz |
+| AES-GCM | slot 1 | 227.07 MHz |
+| AES-GCM | slot 2 | 219.44 MHz |
+| AES-GCM | slot 3 (unchanged) | 216.36 MHz |
+| AES-GCM | slot 4 (unchanged) | 229.25 MHz |
+| ChaCha20-Poly1305 | slot 3 (unchanged) | 159.52 MHz |
+| ChaCha20-Poly1305 | slot 4 (unchanged) | 190.01 MHz |
+
+Every AES-GCM fence meets the engine's own target for the first time. The
+ChaCha20-Poly1305 runs were made again only because their stamps include
+the regions; their fences did not change, and the spread from 180.05 and
+184.88 MHz of the last record is HeAP's on one netlist.
+
+SKU B's whole-device run with these engines locked (`make pnr SKU=B
+SEED=1`, static placer) locked 79,002 cells, bound the 288 SRAM pin
+registers and spread the other 64,176 from 86.8 % of the logic cells and
+82.5 % of the flip-flops (target 70 %) down to 9.9 % and 4.4 % overlap. Its
+strict legalisation of 41,090 cells had not ended after 35 minutes and was
+stopped.
+
+A design review of the change (requirements, plan and the flow scripts
+only) found why. Outside slots 3 and 4, which the shell may not enter, the
+device has 58,056 logic cell sites for the shell (about 32,600 logic cells
+in SKU B) and three AES-GCM engines (19,359), 89.5 % of them. With the
+larger fences the shell keeps 27,432 sites of its own, and the engines
+touch 1,199, 1,242 and 1,200 of the 1,221, 1,386 and 1,221 tiles of their
+fences, so the gaps they leave take only flip-flops on core_clk with no
+set/reset (a tile shares one clock and one set/reset net). Counting tiles
+that way, the shell's flip-flops are short of about 2,194 slices, against
+26 with the old fences. The change is therefore not taken: it moves the
+shortage from the engines to the shell. The review's other points were
+that EBR row 82 and slot 1 would be left with no shell band beside them,
+and that `flow/pin_regs.py` binds registers by the row-35 pads inside
+slots 3 and 4, where `flow/shell_move.py` then moves them away.
