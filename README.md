@@ -251,4 +251,10 @@ Each of these is a known issue, with its reason.
     reset and restart into `retx_timer` (a sync clear, −2.882 ns), the
     AES-GCM round constant's set/reset in slot 0, `in_restart` straight
     into the flow context, the key unit's install enables and the
-    crossbar's combinational ring ready are the next paths.
+    crossbar's combinational ring ready are the next paths. When the SRAM
+    unit's io_clk reset is applied alone, a key request that its arbiter
+    takes in the first reset cycle, while the arbiter's own reset copy
+    still lags, is lost, and the key unit may then wait for an answer that
+    never comes (found by reading `rtl/sram/sram_unit.sv`, not tested). The
+    parser's `fetched` is still the flip-flop of `in_flight[0]`, so it keeps
+    loads on the queue side that can pull the `fetch` LUT on the device.
