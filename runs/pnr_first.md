@@ -756,9 +756,11 @@ Checks on the final sources, all with `BUILD=build-own`:
 | `make tb-fourstate` | both SKUs pass |
 | `make slot-boundary` | 0 of 100 slot ports unregistered |
 
-`make tb-rate`, the netlist runs and a whole-device place and route were
-not run. No change moves a transfer by a cycle, and the slot's cycle
-counts bear that out, but the rate figures are unchecked.
+No change moves a transfer by a cycle, and the slot's cycle counts bear
+that out. `make tb-rate` on the merged tree (commit 693c9f6) passes 31 of
+31 runs on seed 1, and every figure of its table (stream shares, late
+bytes, worst waits, records) equals that of 8aeed2b in the testbench
+document's "Last run". The netlist runs were not made.
 
 Some groups were left alone:
 
