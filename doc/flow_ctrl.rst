@@ -62,12 +62,19 @@ needs a second port.
      - 32, 32, 32
      - FLOW_RECORDS, FLOW_BYTES, FLOW_LATE
 
-That is 602 bits, which leaves 10 of the 612 that the blocks hold. The
-sequence number lives in the row rather than in the key table because it
-changes with every record and must go through the same read-modify-write as
-the ring pointers. A key switch and a type change at the same position
-share one boundary entry, which carries both charges, so a queue of eight
-entries always suffices.
+That is 602 bits. The row is kept in two tables with the same address and
+write port. The head table (318 bits in 9 blocks) holds every field that
+stages 2 to 4 read, and it is read in stage 0. The tail table (284 bits in
+8 blocks) holds ``epoch``, ``ctype``, ``seq``, the type of each boundary,
+``t_old``, ``t_new`` and the three counters, which only the job and the
+update need. It is read in stage 3, so those fields do not ride through
+stages 3 and 4, and in stage 5 they come straight from the block's output
+register. The two take the same 17 blocks as one table at 512 flows (612
+bits, 10 spare) and the same 34 at 560. The sequence number lives in the
+row rather than in the key table because it changes with every record and
+must go through the same read-modify-write as the ring pointers. A key
+switch and a type change at the same position share one boundary entry,
+which carries both charges, so a queue of eight entries always suffices.
 
 The three fields that the summaries after the update produce are kept in
 the summary table, 17 bits a flow:
@@ -90,12 +97,19 @@ the row is not carried through the seven summary stages. The summary word is
 read when its summaries start and written when they end.
 
 The active key table holds key and static IV in two rows per flow and H in
-a third, 176 bits wide and ``3 * FLOWS`` deep. It has its own write port for
-the key unit and its own read port for the job register, and it is never
-read by the update pipeline. The due order of a link is two FIFOs, one for
-the even and one for the odd flow numbers, of ``FLOWS / 2`` entries each
-(flow, class and push time), and the switch queue one FIFO of flow
-numbers. A flow is in each at most once, which its row records.
+a third, 176 bits wide. It has its own write port for the key unit and its
+own read port for the job register, and it is never read by the update
+pipeline. At 512 flows each row has a table of its own, and each keeps the
+row of the job being assembled on its output register until the job
+register takes it, so no copy of the key rows is needed beside the job
+register. The three take 14 blocks, one fewer than a single table, because
+the low 48 bits of row 2 are never read. At 560 flows one table
+``3 * FLOWS`` deep in 2K x 9 mode takes 20 blocks, where three tables would
+take 30, and rows 0 and 1 are copied out as they pass. The due order of a
+link is two FIFOs, one for the even and one for the odd flow numbers, of
+``FLOWS / 2`` entries each (flow, class and push time), and the switch
+queue one FIFO of flow numbers. A flow is in each at most once, which its
+row records.
 
 .. list-table:: EBR per table (DP16KD)
    :header-rows: 1
@@ -105,19 +119,19 @@ numbers. A flow is in each at most once, which its row records.
      - EBR at 512
      - Shape at 560 flows
      - EBR at 560
-   * - Flow table
-     - 512 x 602
-     - 17 (512 x 36)
-     - 1,024 x 602
-     - 34 (1K x 18)
+   * - Flow table, head and tail
+     - 512 x 318, 512 x 284
+     - 9 + 8 (512 x 36)
+     - 1,024 x 318, 1,024 x 284
+     - 18 + 16 (1K x 18)
    * - Summary table
      - 512 x 17
      - 1 (1K x 18)
      - 1,024 x 17
      - 1 (1K x 18)
    * - Active key table
-     - 1,536 x 176
-     - 15 (512 x 36)
+     - 3 x 512 x 176
+     - 14 (512 x 36)
      - 1,680 x 176
      - 20 (2K x 9)
    * - Due order, two FIFOs a link
@@ -132,7 +146,7 @@ numbers. A flow is in each at most once, which its row records.
      - 1 (1K x 18)
    * - Total
      -
-     - 40
+     - 39
      -
      - 62
 
@@ -140,19 +154,19 @@ Every table is built by ``ctrl_ram``, which places the DP16KD cells itself
 with the output register on, because Yosys maps block RAM without it and
 the 4.1 ns clock to output of a block leaves no time for logic at 208 MHz.
 It takes the shape with the fewest blocks, the deeper one on a tie, and
-splits a deeper table into banks of 512 x 36 (the active key table at 512
-flows, three banks chosen after the output registers). The flow table is
-the only table whose cost doubles at 560 flows. It is read and written
-whole by every request, and the pipeline takes a request every cycle. A
-block deeper than 512 words gives at most 18 bits per port, so a 602-bit
-row needs 34 blocks at 1,024 words. Laying the row out as three words per
-flow in 2K x 9 mode, as the active key table does, would take 23 blocks,
-but each request would then need three cycles on the read port. That gives
-one request per three cycles, while 1-byte records at line rate need four
-requests per record (span begin, span end, dispatch and result), 0.34 per
-cycle at 13.4 M records/s. The row therefore stays whole, and the 560-flow
-build is over the unit's EBR budget (see the run record). The active key
-table reaches 682 flows before it grows.
+splits a deeper table into banks of 512 x 36, chosen after the output
+registers. The flow table is the only table whose cost doubles at 560
+flows. It is read and written whole by every request, and the pipeline
+takes a request every cycle. A block deeper than 512 words gives at most 18
+bits per port, so a 602-bit row needs 34 blocks at 1,024 words, split as it
+is or not. Laying the row out as three words per flow in 2K x 9 mode, as
+the active key table does, would take 23 blocks, but each request would
+then need three cycles on the read port. That gives one request per three
+cycles, while 1-byte records at line rate need four requests per record
+(span begin, span end, dispatch and result), 0.34 per cycle at 13.4 M
+records/s. The row therefore stays whole, and the 560-flow build is over
+the unit's EBR budget (see the run record). The active key table reaches
+682 flows before it grows.
 
 Flow-state pipeline
 ^^^^^^^^^^^^^^^^^^^
@@ -176,11 +190,11 @@ never read while a newer value is on its way back. The stages are:
    * - hold
      - a ring of four slots, the head and up to three requests behind it; the head waits until its flow is in no later stage
    * - 0, 1
-     - read the flow table (the address, then the block's output register)
+     - read the head table (the address, then the block's output register)
    * - 2
      - ring distances, window room, key switch scan (first half of the cut)
    * - 3
-     - staged bytes before the boundary, window bytes, bytes before a waiting key switch, the compares that need only the first half of the cut, the compares of the request with the row, the egress room of the request's link, and the ready engines of the flow's class
+     - staged bytes before the boundary, window bytes, bytes before a waiting key switch, the compares that need only the first half of the cut, the compares of the request with the row, the egress room of the request's link, and the ready engines of the flow's class; read the tail table
    * - 4
      - record length and the compares built on it (full, closes the segment, fits the egress ring), ring room, engine search, one flag per update condition
    * - 5
@@ -202,21 +216,24 @@ never read while a newer value is on its way back. The stages are:
 
 The grant is worked out from registered valid bits and registered as a
 one-hot select, and the request is taken in the next cycle through an
-AND-OR multiplexer. A source granted in one cycle is masked in the next,
-so an offer register can refill in the cycle it is taken. A grant is given
+AND-OR multiplexer. A source granted in one cycle is masked in the next, so
+an offer register can refill in the cycle it is taken. A grant is given
 only when the holding queue will have room for it, counting the request
-that the select is taking now. The slot that a grant fills is known a
-cycle ahead and registered as a one-hot write enable, and the head is read
-from its slot through a registered one-hot pointer, so neither the grant
-nor the head's move drives the whole request. Only the flow numbers of the
-waiting requests shift, in a small queue of their own. The head's hazards
-are kept as a vector over the thirteen stages that shifts with the
-pipeline. A request that becomes the head is compared with the stages a
-cycle ahead, from its own register, so the decision to move on is a wide
-OR of registered bits. The summary write in stage 15 lies outside the
-vector, which is safe because a request can enter stage 0 only after the
-last one for its flow has left stage 12, and it reads the summary word in
-stage 8, at least five cycles after that write.
+that the select is taking now. The slot that a grant fills is known a cycle
+ahead and registered as a one-hot write enable, and the head is read from
+its slot through a registered one-hot pointer, so neither the grant nor the
+head's move drives the whole request. Only the flow numbers of the waiting
+requests shift, in a small queue of their own. RESUME's sequence number
+does not travel with its request. It joins a 16-entry queue when the
+request enters the holding queue and leaves it in stage 7, which is safe
+because requests keep their order between the two and at most 12 lie
+between. The head's hazards are kept as a vector over the thirteen stages
+that shifts with the pipeline. A request that becomes the head is compared
+with the stages a cycle ahead, from its own register, so the decision to
+move on is a wide OR of registered bits. The summary write in stage 15 lies
+outside the vector, which is safe because a request can enter stage 0 only
+after the last one for its flow has left stage 12, and it reads the summary
+word in stage 8, at least five cycles after that write.
 
 The update is split over three stages so that no decision drives the whole
 row. Stage 5 registers each event of the update, such as "a span begin that
@@ -236,12 +253,12 @@ dispatch, and prep results come in with the record results. Its request is
 registered before it competes, so it is granted a cycle after it is
 raised, and it is masked for two cycles after its select because the
 registered copy lags the key unit's state. The key unit gets its answers
-as one registered strobe per request kind. A per-flow
-register read bypasses the holding queue and writes nothing:
-``frd_valid`` is registered, the read enters stage 0 in the next cycle and
-the answer is registered after stage 2, five cycles in all, even when a
-request is stalled. A read may see a row that a request in flight is about
-to replace.
+as one registered strobe per request kind. A per-flow register read
+bypasses the holding queue and writes nothing: ``frd_valid`` is registered,
+the read enters stage 0 in the next cycle and the answer is registered
+after stage 5, where the counters arrive from the tail table, eight cycles
+in all, even when a request is stalled. A read may see a row that a request
+in flight is about to replace.
 
 Results have no ready, so each engine has its own queue of 16 results,
 more than the ten jobs a ChaCha20-Poly1305 slot can hold. With eight

@@ -346,7 +346,7 @@ order and patience, and with the dispatch last it fails because events
 then pass a dispatch that has waited 8 cycles. A link-release walk, which
 takes one flow a cycle, lets a waiting result in after each step, so
 results are never held back long enough to overflow their queue. A per-flow register
-read bypasses the queue and writes nothing. It answers in 5 cycles and may
+read bypasses the queue and writes nothing. It answers in 8 cycles and may
 see a row one update old. A request for a flow that is in the modify or
 write stage stalls at the read stage until that write is done. There is no
 bypass, so a row is never read while a newer value is in flight.

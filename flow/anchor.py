@@ -25,7 +25,7 @@ PLAN = [
     (r"^g_link\[1\]\.", sites(22, 69, 96)),
     (r"^g_link\[2\]\.", sites(22, 98, 120) + sites(46, 118, 120)),
     (r"^u_flow_ctrl\.u_(sched|summaries)", sites(22, 4, 17)),
-    (r"^u_flow_ctrl\.u_rows", sites(22, 19, 35) + sites(46, 4, 22)),
+    (r"^u_flow_ctrl\.u_(rows|tails)", sites(22, 19, 35) + sites(46, 4, 22)),
     (r"^u_flow_ctrl\.", sites(46, 24, 58)),
     (r"^g_slot\[3\]\.", sites(46, 60, 87)),
     (r"^g_slot\[4\]\.", sites(46, 89, 116)),

@@ -40,14 +40,15 @@ module ctrl_key
   input  logic              upd_switch,      // queue this flow for its switch
 
   // prep results
-  input  logic [ENGINES-1:0] res_prep,       // res holds a prep result
-  input  result_t [ENGINES-1:0] res,
+  input  logic [ENGINES-1:0] res_prep,       // res_hkey holds a prep result's H
+  input  logic [127:0]       res_hkey,
   input  logic               hkey_we,
   input  logic [FLOW_W-1:0]  hkey_flow,
 
   // record and prep jobs from the pipeline
-  input  logic               head_valid,
-  input  job_head_t          head,
+  input  job_head_t          head_next,      // a job that may follow
+  input  logic               head_valid,     // head_next of the last cycle is a job
+  input  logic [FLOW_W-1:0]  head_flow,
 
   // engines
   output logic [ENGINES-1:0] job_valid,
@@ -67,9 +68,9 @@ module ctrl_key
   localparam int ENTRY_WORDS = 6;
 
   // active key table: rows 0 and 1 key and IV, row 2 H
-  logic          kt_we, kt_re, kt_we_q;
-  logic [AW-1:0] kt_waddr, kt_raddr, kt_waddr_q;
-  logic [175:0]  kt_wdata, kt_rdata, kt_wdata_q;
+  logic          kt_we, kt_we_q;
+  logic [AW-1:0] kt_waddr, kt_waddr_q;
+  logic [175:0]  kt_wdata, kt_wdata_q;
 
   // Writes are registered on their way in. A job reads the rows of its
   // flow many cycles after they were written, so the cycle is never missed.
@@ -78,17 +79,6 @@ module ctrl_key
     kt_waddr_q <= kt_waddr;
     kt_wdata_q <= kt_wdata;
   end
-
-  ctrl_ram #(.WIDTH(176), .DEPTH(3 * FLOWS)) u_key_table (
-    .clk   (clk),
-    .we    (kt_we_q),
-    .waddr (kt_waddr_q),
-    .wdata (kt_wdata_q),
-    .re    (kt_re),
-    .raddr (kt_raddr),
-    .load  (1'b1),
-    .rdata (kt_rdata)
-  );
 
   function automatic logic [AW-1:0] key_row(input logic [FLOW_W-1:0] flow, input int row);
     return AW'(flow) + AW'(row * FLOWS);
@@ -108,7 +98,10 @@ module ctrl_key
 
   // Jobs wait here for their key rows. The pipeline claims an engine for
   // every job it sends, and a claim lasts until the engine takes the job, so
-  // the queue never holds more than one job per engine.
+  // the queue never holds more than one job per engine. head_next is
+  // written every cycle into the first free entry, or into the one after
+  // it while head_valid keeps the last cycle's, so the pipeline needs no
+  // job register of its own.
   localparam int QUEUE_DEPTH = 8;
   localparam int QW = $clog2(QUEUE_DEPTH);
 
@@ -119,10 +112,8 @@ module ctrl_key
   logic queue_pop;
 
   always_ff @(posedge clk) begin
-    if (head_valid) begin
-      queue[queue_wr] <= head;
-      queue_flow[queue_wr] <= head.flow;
-    end
+    queue[queue_wr + QW'(head_valid)] <= head_next;
+    if (head_valid) queue_flow[queue_wr] <= head_flow;
     if (rst) begin
       queue_wr <= '0;
       queue_rd <= '0;
@@ -138,12 +129,78 @@ module ctrl_key
 
   // job assembly
   job_head_t asm_head;
+  logic [QW-1:0] asm_index;
+  // Address 0 is the job's flow, which the row tables and the rows' guard
+  // use alone.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0][AW-1:0] asm_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic asm_busy, job_taken;
   logic [2:0] asm_step;
-  logic [175:0] row0, row1;
+  logic [2:0][175:0] job_rows;   // the job's three rows, from step 4 on
+
+  // When FLOWS is a power of two and a whole number of 512-word blocks,
+  // each row has a table of its own in the same blocks, and each table
+  // keeps its row on its output register until the job register takes it.
+  // Otherwise one table holds the three rows, and rows 0 and 1 are copied
+  // out as they pass.
+  localparam int FW = $clog2(FLOWS);
+  localparam bit ROW_TABLES = FLOWS == 2 ** FW && FLOWS % 512 == 0;
+
+  if (ROW_TABLES) begin : g_row_tables
+    for (genvar r = 0; r < 3; r++) begin : g_row
+      ctrl_ram #(.WIDTH(176), .DEPTH(FLOWS)) u_key_table (
+        .clk   (clk),
+        .we    (kt_we_q && kt_waddr_q >> FW == AW'(r)),
+        .waddr (FW'(kt_waddr_q)),
+        .wdata (kt_wdata_q),
+        .re    (asm_busy && int'(asm_step) == r),
+        .raddr (FW'(asm_addr[0])),
+        .load  (1'b1),
+        .rdata (job_rows[r])
+      );
+    end
+  end else begin : g_one_table
+    logic [175:0] rdata, row0, row1;
+
+    ctrl_ram #(.WIDTH(176), .DEPTH(3 * FLOWS)) u_key_table (
+      .clk   (clk),
+      .we    (kt_we_q),
+      .waddr (kt_waddr_q),
+      .wdata (kt_wdata_q),
+      .re    (asm_busy && asm_step <= 3'd2),
+      .raddr (asm_addr[asm_step[1:0]]),
+      .load  (1'b1),
+      .rdata (rdata)
+    );
+
+    always_ff @(posedge clk) begin
+      if (asm_busy && asm_step == 3'd2) row0 <= rdata;
+      if (asm_busy && asm_step == 3'd3) row1 <= rdata;
+    end
+
+    assign job_rows = {rdata, row1, row0};
+  end
+
+  // The job is read from its queue entry while it is assembled, rather
+  // than copied out. The entry cannot be written again meanwhile, because
+  // the queue holds at most one job per engine and has more entries than
+  // there are engines. The key rows are read one a cycle in steps 0 to 2.
 
   assign queue_pop = !asm_busy && queue_used[queue_rd];
+
+`ifndef SYNTHESIS
+  // the write of every cycle must miss waiting jobs and the one in assembly
+  logic [QW-1:0] queue_target;
+
+  assign queue_target = queue_wr + QW'(head_valid);
+
+  always_ff @(posedge clk)
+    if (!rst && (queue_used[queue_target] || (asm_busy && queue_target == asm_index)))
+      $error("ctrl_key: job queue entry %0d written while it holds a job", queue_target);
+`endif
+
+  assign asm_head = queue[asm_index];
   assign job_taken = job_q_valid && job_ready[job_engine];
 
   always_ff @(posedge clk) begin
@@ -158,15 +215,13 @@ module ctrl_key
       // The next job is loaded while the assembly is idle, whether or not
       // it is there, so the load does not wait for the queue's state.
       if (!asm_busy) begin
-        asm_head <= queue[queue_rd];
+        asm_index <= queue_rd;
         asm_step <= '0;
-        for (int r = 0; r < 3; r++) asm_addr[r] <= key_row(queue[queue_rd].flow, r);
+        for (int r = 0; r < 3; r++) asm_addr[r] <= key_row(queue_flow[queue_rd], r);
       end
       if (queue_pop) asm_busy <= 1'b1;
       if (asm_busy) begin
         if (asm_step != 3'd4) asm_step <= asm_step + 1'b1;
-        if (asm_step == 3'd2) row0 <= kt_rdata;
-        if (asm_step == 3'd3) row1 <= kt_rdata;
         // The last row stays on the table's output while the job register
         // is still full, because no other read starts meanwhile.
         if (asm_step == 3'd4 && !job_q_valid) begin
@@ -176,9 +231,9 @@ module ctrl_key
           job_q_arrival <= asm_head.arrival;
           job_q.prep <= asm_head.prep;
           job_q.suite <= asm_head.suite;
-          job_q.key <= {row0, row1[175:96]};
-          job_q.iv <= row1[95:0];
-          job_q.hkey <= asm_head.prep ? '0 : kt_rdata[175:48];
+          job_q.key <= {job_rows[0], job_rows[1][175:96]};
+          job_q.iv <= job_rows[1][95:0];
+          job_q.hkey <= asm_head.prep ? '0 : job_rows[2][175:48];
           job_q.seq <= asm_head.seq;
           job_q.ctype <= asm_head.ctype;
           job_q.length <= asm_head.length;
@@ -214,17 +269,16 @@ module ctrl_key
   );
 
   // captured H of the one prep in flight
-  // The results come from the flow context's input registers, a cycle after
-  // the slots', because the slots sit far from here. The pipeline writes H
-  // many cycles after the result arrives, so the cycle costs nothing. The
-  // capture strobes are registers of their own beside the result registers,
-  // so that the result valid, which also runs the result queues, does not
-  // drive all 128 enables.
+  // H and the strobes come from the flow context's input registers, a cycle
+  // after the slots', because the slots sit far from here. The pipeline
+  // writes H many cycles after the result arrives, so the cycle costs
+  // nothing. The strobes are registers of their own, so that the result
+  // valid, which also runs the result queues, does not drive all 128
+  // enables.
   logic [127:0] hkey_q;
 
   always_ff @(posedge clk)
-    for (int e = 0; e < ENGINES; e++)
-      if (res_prep[e]) hkey_q <= res[e].hkey;
+    if (res_prep != 0) hkey_q <= res_hkey;
 
   // sequencer
   typedef enum logic [3:0] {
@@ -259,8 +313,8 @@ module ctrl_key
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++)
       queue_hit[i] <= queue_flow[i] == flow;
-    push_hit <= head_valid && head.flow == flow;
-    rows_safe <= !(asm_busy && asm_head.flow == flow) && !(head_valid && head.flow == flow) &&
+    push_hit <= head_valid && head_flow == flow;
+    rows_safe <= !(asm_busy && FLOW_W'(asm_addr[0]) == flow) && !(head_valid && head_flow == flow) &&
                  !push_hit && (queue_hit & queue_used) == 0;
   end
 
@@ -293,8 +347,6 @@ module ctrl_key
       kt_wdata = row_step ? {key[79:0], iv} : key[255:80];
     end
 
-    kt_re = asm_busy && asm_step <= 3'd2;
-    kt_raddr = asm_addr[asm_step[1:0]];
   end
 
   always_comb begin
@@ -306,6 +358,9 @@ module ctrl_key
       key_req.data[8*b +: 8] = entry[47 - (8 * int'(word_sent) + b)];
   end
 
+  // The sequencer's state is reset, but the fields it loads are not,
+  // because the reset then reached some 400 enables. Every field is loaded
+  // on the way into the states that use it.
   always_ff @(posedge clk) begin
     inst_ready <= 1'b0;
     inst_done <= 1'b0;
@@ -314,59 +369,35 @@ module ctrl_key
       inst_code <= INST_ACTIVE;
     end else begin
       case (state)
-        K_IDLE: begin
-          switching <= 1'b0;
+        K_IDLE:
           if (inst_valid && !inst_ready) begin
             inst_ready <= 1'b1;
-            flow <= inst.flow;
-            link <= inst.link;
-            suite <= inst.suite;
-            gen <= inst.gen;
-            key <= inst.key;
-            iv <= inst.iv;
-            if (32'(inst.flow) >= FLOWS) begin
-              code <= INST_BAD_FLOW;
+            if (32'(inst.flow) >= FLOWS ||
+                inst.suite == SUITE_CHACHA20 && !chacha_present || inst.suite == 2'd3)
               state <= K_DONE;
-            end else if (inst.suite == SUITE_CHACHA20 && !chacha_present || inst.suite == 2'd3) begin
-              code <= INST_SUITE_UNSUPPORTED;
-              state <= K_DONE;
-            end else begin
+            else
               state <= K_INSTALL;
-            end
           end else if (switch_valid) begin
-            switching <= 1'b1;
-            flow <= switch_flow;
-            word_sent <= '0;
-            word_got <= '0;
             state <= K_ENTRY_READ;
           end
-        end
 
         K_INSTALL:
           if (req_ready) state <= K_INSTALL_ACK;
 
         // an install to a halted flow is asked again until its records are out
         K_INSTALL_ACK:
-          if (ack_install && !ack_ok) begin
+          if (ack_install && !ack_ok)
             state <= K_INSTALL;
-          end else if (ack_install) begin
-            code <= ack_code;
-            tag <= ack_tag;
-            row_step <= 1'b0;
-            word_sent <= '0;
+          else if (ack_install)
             case (ack_code)
               INST_ACTIVE:  state <= K_KEY_ROWS;
               INST_PENDING: state <= K_ENTRY_WRITE;
               default:      state <= K_DONE;
             endcase
-          end
 
         K_KEY_ROWS:
-          if (!hkey_we && rows_safe) begin
-            row_step <= 1'b1;
-            if (row_step)
-              state <= suite == SUITE_CHACHA20 ? K_READY : K_PREP;
-          end
+          if (!hkey_we && rows_safe && row_step)
+            state <= suite == SUITE_CHACHA20 ? K_READY : K_PREP;
 
         K_PREP:
           if (req_ready) state <= K_PREP_ACK;
@@ -386,41 +417,16 @@ module ctrl_key
           if (ack_ready) state <= switching ? K_IDLE : K_DONE;
 
         K_ENTRY_WRITE:
-          if (key_ready && key_valid) begin
-            word_sent <= word_sent + 1'b1;
-            if (word_sent == 3'(ENTRY_WORDS - 1)) state <= K_DONE;
-          end
+          if (key_ready && key_valid && word_sent == 3'(ENTRY_WORDS - 1)) state <= K_DONE;
 
-        K_ENTRY_READ: begin
-          if (key_ready && key_valid) word_sent <= word_sent + 1'b1;
-          if (key_rsp_valid) begin
-            word_got <= word_got + 1'b1;
-            // each byte of the entry has its own place, chosen by the word
-            for (int w = 0; w < ENTRY_WORDS; w++)
-              if (word_got == 3'(w))
-                for (int b = 0; b < 8; b++) begin
-                  int index;
-                  index = 8 * w + b;
-                  if (index < 32) key[8 * (31 - index % 32) +: 8] <= key_rsp_data[8*b +: 8];
-                  else if (index < 44) iv[8 * (11 - (index + 4) % 12) +: 8] <= key_rsp_data[8*b +: 8];
-                  else if (index == 44) begin
-                    suite <= suite_e'(key_rsp_data[8*b +: 2]);
-                    gen <= key_rsp_data[8*b + 4];
-                  end
-                end
-            if (word_got == 3'(ENTRY_WORDS - 1)) state <= K_COMMIT;
-          end
-        end
+        K_ENTRY_READ:
+          if (key_rsp_valid && word_got == 3'(ENTRY_WORDS - 1)) state <= K_COMMIT;
 
         K_COMMIT:
           if (req_ready) state <= K_COMMIT_ACK;
 
         K_COMMIT_ACK:
-          if (ack_commit) begin
-            tag <= ack_tag;
-            row_step <= 1'b0;
-            state <= ack_ok ? K_KEY_ROWS : K_IDLE;
-          end
+          if (ack_commit) state <= ack_ok ? K_KEY_ROWS : K_IDLE;
 
         K_DONE: begin
           inst_done <= 1'b1;
@@ -432,5 +438,70 @@ module ctrl_key
       endcase
     end
   end
+
+  // fields of the install or switch under way
+  always_ff @(posedge clk)
+    case (state)
+      K_IDLE: begin
+        switching <= 1'b0;
+        if (inst_valid && !inst_ready) begin
+          flow <= inst.flow;
+          link <= inst.link;
+          suite <= inst.suite;
+          gen <= inst.gen;
+          key <= inst.key;
+          iv <= inst.iv;
+          // a valid install gets its code from the pipeline's answer
+          code <= 32'(inst.flow) >= FLOWS ? INST_BAD_FLOW : INST_SUITE_UNSUPPORTED;
+        end else if (switch_valid) begin
+          switching <= 1'b1;
+          flow <= switch_flow;
+          word_sent <= '0;
+          word_got <= '0;
+        end
+      end
+
+      K_INSTALL_ACK:
+        if (ack_install && ack_ok) begin
+          code <= ack_code;
+          tag <= ack_tag;
+          row_step <= 1'b0;
+          word_sent <= '0;
+        end
+
+      K_KEY_ROWS:
+        if (!hkey_we && rows_safe) row_step <= 1'b1;
+
+      K_ENTRY_WRITE:
+        if (key_ready && key_valid) word_sent <= word_sent + 1'b1;
+
+      K_ENTRY_READ: begin
+        if (key_ready && key_valid) word_sent <= word_sent + 1'b1;
+        if (key_rsp_valid) begin
+          word_got <= word_got + 1'b1;
+          // each byte of the entry has its own place, chosen by the word
+          for (int w = 0; w < ENTRY_WORDS; w++)
+            if (word_got == 3'(w))
+              for (int b = 0; b < 8; b++) begin
+                int index;
+                index = 8 * w + b;
+                if (index < 32) key[8 * (31 - index % 32) +: 8] <= key_rsp_data[8*b +: 8];
+                else if (index < 44) iv[8 * (11 - (index + 4) % 12) +: 8] <= key_rsp_data[8*b +: 8];
+                else if (index == 44) begin
+                  suite <= suite_e'(key_rsp_data[8*b +: 2]);
+                  gen <= key_rsp_data[8*b + 4];
+                end
+              end
+        end
+      end
+
+      K_COMMIT_ACK:
+        if (ack_commit) begin
+          tag <= ack_tag;
+          row_step <= 1'b0;
+        end
+
+      default: ;
+    endcase
 
 endmodule

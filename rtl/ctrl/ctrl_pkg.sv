@@ -59,6 +59,147 @@ package ctrl_pkg;
     logic [31:0]             late;
   } flow_row_t;
 
+  // The row is kept in two tables. The fields that stages 2 to 4 read are
+  // in the head table, read in stage 0. The rest, which only the job and
+  // the update need, are in the tail table, read in stage 3, so they do not
+  // ride through the first stages.
+  typedef struct packed {
+    logic [RING_W-1:0] pos;
+    logic              key_switch;
+    logic              gen;
+    logic              ctype_change;
+  } bound_mark_t;
+
+  typedef struct packed {
+    flow_state_e                state;
+    logic [1:0]                 link;
+    suite_e                     suite;
+    logic                       gen;
+    logic                       pend_used;
+    logic                       pend_gen;
+    logic                       key_wait;
+    logic [3:0]                 tag;
+    logic [RING_W-1:0]          head;
+    logic [RING_W-1:0]          wr_off;
+    logic [RING_W:0]            staged;
+    logic [RING_W:0]            level;
+    logic [31:0]                win_pos;
+    logic [31:0]                win_edge;
+    logic [LEN_W-1:0]           rec_max;
+    logic [7:0]                 last_ctype;
+    logic                       spanned;
+    logic [3:0]                 nbound;
+    logic [3:0]                 charges;
+    bound_mark_t [BOUND_MAX-1:0] bounds;
+    logic [RING_W-1:0]          split;
+    logic                       split_valid;
+    logic                       defer;
+  } flow_head_t;
+
+  typedef struct packed {
+    logic [EPOCH_W-1:0]           epoch;
+    logic [7:0]                   ctype;
+    logic [63:0]                  seq;
+    logic [BOUND_MAX-1:0][7:0]    bound_ctype;
+    logic [TIME_W-1:0]            t_old;
+    logic [TIME_W-1:0]            t_new;
+    logic [31:0]                  records;
+    logic [31:0]                  bytes;
+    logic [31:0]                  late;
+  } flow_tail_t;
+
+  // each half takes some of the row's fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic flow_head_t row_head(input flow_row_t row);
+    flow_head_t h;
+    h.state = row.state;
+    h.link = row.link;
+    h.suite = row.suite;
+    h.gen = row.gen;
+    h.pend_used = row.pend_used;
+    h.pend_gen = row.pend_gen;
+    h.key_wait = row.key_wait;
+    h.tag = row.tag;
+    h.head = row.head;
+    h.wr_off = row.wr_off;
+    h.staged = row.staged;
+    h.level = row.level;
+    h.win_pos = row.win_pos;
+    h.win_edge = row.win_edge;
+    h.rec_max = row.rec_max;
+    h.last_ctype = row.last_ctype;
+    h.spanned = row.spanned;
+    h.nbound = row.nbound;
+    h.charges = row.charges;
+    for (int i = 0; i < BOUND_MAX; i++) begin
+      h.bounds[i].pos = row.bounds[i].pos;
+      h.bounds[i].key_switch = row.bounds[i].key_switch;
+      h.bounds[i].gen = row.bounds[i].gen;
+      h.bounds[i].ctype_change = row.bounds[i].ctype_change;
+    end
+    h.split = row.split;
+    h.split_valid = row.split_valid;
+    h.defer = row.defer;
+    return h;
+  endfunction
+
+  function automatic flow_tail_t row_tail(input flow_row_t row);
+    flow_tail_t t;
+    t.epoch = row.epoch;
+    t.ctype = row.ctype;
+    t.seq = row.seq;
+    for (int i = 0; i < BOUND_MAX; i++) t.bound_ctype[i] = row.bounds[i].ctype;
+    t.t_old = row.t_old;
+    t.t_new = row.t_new;
+    t.records = row.records;
+    t.bytes = row.bytes;
+    t.late = row.late;
+    return t;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic flow_row_t row_join(input flow_head_t h, input flow_tail_t t);
+    flow_row_t row;
+    row.state = h.state;
+    row.link = h.link;
+    row.suite = h.suite;
+    row.gen = h.gen;
+    row.pend_used = h.pend_used;
+    row.pend_gen = h.pend_gen;
+    row.key_wait = h.key_wait;
+    row.tag = h.tag;
+    row.epoch = t.epoch;
+    row.head = h.head;
+    row.wr_off = h.wr_off;
+    row.staged = h.staged;
+    row.level = h.level;
+    row.win_pos = h.win_pos;
+    row.win_edge = h.win_edge;
+    row.rec_max = h.rec_max;
+    row.ctype = t.ctype;
+    row.last_ctype = h.last_ctype;
+    row.spanned = h.spanned;
+    row.seq = t.seq;
+    row.nbound = h.nbound;
+    row.charges = h.charges;
+    for (int i = 0; i < BOUND_MAX; i++) begin
+      row.bounds[i].pos = h.bounds[i].pos;
+      row.bounds[i].key_switch = h.bounds[i].key_switch;
+      row.bounds[i].gen = h.bounds[i].gen;
+      row.bounds[i].ctype_change = h.bounds[i].ctype_change;
+      row.bounds[i].ctype = t.bound_ctype[i];
+    end
+    row.t_old = t.t_old;
+    row.t_new = t.t_new;
+    row.split = h.split;
+    row.split_valid = h.split_valid;
+    row.defer = h.defer;
+    row.records = t.records;
+    row.bytes = t.bytes;
+    row.late = t.late;
+    return row;
+  endfunction
+
   // Kept in a table of their own, written after the summaries of the row
   typedef struct packed {
     logic                    queued;     // in its link's due order
@@ -91,7 +232,6 @@ package ctrl_pkg;
     logic [7:0]         ctype;     // span type, key generation, frd index, suite
     logic [15:0]        length;    // span or record length, limit, dispatch mode
     logic [31:0]        value;     // window edge or position, result arrival time
-    logic [63:0]        seq;
     logic [3:0]         tag;       // result epoch or install tag
     logic               flag;      // result: prep; dispatch: due
   } req_t;

@@ -343,6 +343,7 @@ module flow_ctrl
   // competes from the next cycle on.
   logic res_offer_valid, ev_offer_valid, res_load, ev_load;
   req_t res_offer, ev_offer;
+  logic [63:0] ev_offer_seq;
   logic [ENGINES-1:0] res_pick;
   logic [LINKS-1:0] ev_pick;
 
@@ -373,6 +374,7 @@ module flow_ctrl
 
   always_ff @(posedge clk) begin
     req_t r;
+    logic [63:0] seq;
     if (res_load) begin
       r = '0;
       r.kind = REQ_RESULT;
@@ -389,6 +391,7 @@ module flow_ctrl
     end
     if (ev_load) begin
       r = '0;
+      seq = '0;
       for (int l = 0; l < LINKS; l++)
         if (ev_pick[l]) begin
           r.kind = req_kind_e'(r.kind | held_kind[l]);
@@ -397,9 +400,10 @@ module flow_ctrl
           r.ctype = r.ctype | held[l].ctype;
           r.length = r.length | held[l].length;
           r.value = r.value | held[l].value;
-          r.seq = r.seq | held[l].seq;
+          seq = seq | held[l].seq;
         end
       ev_offer <= r;
+      ev_offer_seq <= seq;
     end
     if (rst) begin
       res_offer_valid <= 1'b0;
@@ -674,37 +678,92 @@ module flow_ctrl
     st_req <= {st_req[STAGES-2:0], frd_pending ? read_req : head};
   end
 
-  // flow table
+  // RESUME's sequence number waits in a queue of its own, which it joins
+  // as the request enters the holding queue and leaves in stage 7, so the
+  // other requests do not carry it. Requests keep their order from the
+  // holding queue to stage 7, and at most 12 lie between.
+  localparam int SEQ_DEPTH = 16;
+
+  logic [63:0] resume_seq [SEQ_DEPTH];
+  logic [$clog2(SEQ_DEPTH)-1:0] seq_wr, seq_rd;
+  logic seq_push, seq_pop;
+  logic [63:0] seq7;
+
+  assign seq_push = select[SRC_EVENT] && ev_offer.kind == REQ_RESUME;
+  assign seq_pop = st_valid[7] && st_req[7].kind == REQ_RESUME;
+  assign seq7 = resume_seq[seq_rd];
+
+  always_ff @(posedge clk) begin
+    if (seq_push) resume_seq[seq_wr] <= ev_offer_seq;
+    if (rst) begin
+      seq_wr <= '0;
+      seq_rd <= '0;
+    end else begin
+      if (seq_push) seq_wr <= seq_wr + 1'b1;
+      if (seq_pop) seq_rd <= seq_rd + 1'b1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // sequence queue order and depth, checked with the flow of each entry
+  logic [FLOW_W-1:0] resume_flow [SEQ_DEPTH];
+  int seq_level;
+
+  always_ff @(posedge clk) begin
+    if (seq_push) resume_flow[seq_wr] <= ev_offer.flow;
+    if (rst) begin
+      seq_level <= 0;
+    end else begin
+      seq_level <= seq_level + int'(seq_push) - int'(seq_pop);
+      if (seq_pop && (seq_level == 0 || resume_flow[seq_rd] != st_req[7].flow))
+        $error("flow_ctrl: RESUME of flow %0d in stage 7 does not match its sequence entry", st_req[7].flow);
+      if (seq_push && !seq_pop && seq_level >= SEQ_DEPTH)
+        $error("flow_ctrl: RESUME sequence queue overflows");
+    end
+  end
+`endif
+
+  // flow table, head and tail
   logic row_we;
   logic [FW-1:0] row_waddr;
-  flow_row_t row_wdata, row_rdata;
+  flow_head_t head_rdata, head_wdata;
+  flow_tail_t tail_rdata, tail_wdata;
 
-  ctrl_ram #(.WIDTH($bits(flow_row_t)), .DEPTH(FLOWS)) u_rows (
+  ctrl_ram #(.WIDTH($bits(flow_head_t)), .DEPTH(FLOWS)) u_rows (
     .clk   (clk),
     .we    (row_we),
     .waddr (row_waddr),
-    .wdata (row_wdata),
+    .wdata (head_wdata),
     .re    (st_valid[0]),
     .raddr (FW'(st_req[0].flow)),
     .load  (1'b1),
-    .rdata (row_rdata)
+    .rdata (head_rdata)
   );
 
-  // stage 2: row in hand
-  flow_row_t row2, row3, row4;
+  ctrl_ram #(.WIDTH($bits(flow_tail_t)), .DEPTH(FLOWS)) u_tails (
+    .clk   (clk),
+    .we    (row_we),
+    .waddr (row_waddr),
+    .wdata (tail_wdata),
+    .re    (st_valid[3]),
+    .raddr (FW'(st_req[3].flow)),
+    .load  (1'b1),
+    .rdata (tail_rdata)
+  );
+
+  // stage 2: row head in hand
+  flow_head_t row2, row3, row4;
   logic known2, known3, known4;
   cut_p_t pre3;
   cut_a_t cut4;
-  logic bound4, win_gt4, tail_merge4, idle_span4;
+  logic bound4, win_gt4, idle_span4;
   logic [BOUND_MAX-1:0] tail4;
 
   // A flow number beyond FLOWS reads some other row. Stage 5 answers its
   // span with a refusal and ignores everything else, so the row is not
   // gated here.
   assign known2 = 32'(st_req[2].flow) < FLOWS;
-  assign row2 = row_rdata;
-
-  logic [BOUND_MAX-1:0] at_wr3;
+  assign row2 = head_rdata;
 
   // A due record cut while its link has fewer than cut_low unsent bytes is
   // cut at SHORT_CUT bytes at most. A 4,095-byte record seals for 23 us,
@@ -722,12 +781,10 @@ module flow_ctrl
   always_ff @(posedge clk) begin
     row3 <= row2;
     known3 <= known2;
-    pre3 <= cut_pre(row2);
+    pre3 <= cut_pre(row_join(row2, '0));
     if (st_req[2].kind == REQ_DISPATCH && st_req[2].flag && unsent_low[st_req[2].link] &&
         row2.rec_max > LEN_W'(SHORT_CUT))
       pre3.rec_max <= LEN_W'(SHORT_CUT);
-    for (int i = 0; i < BOUND_MAX; i++)
-      at_wr3[i] <= row2.bounds[i].pos == row2.wr_off;
   end
 
   // bytes a ring may hold beside this many boundary charges
@@ -751,7 +808,7 @@ module flow_ctrl
   logic [LEN_W-1:0] egress_wbytes4, egress_rec_max4;
   logic [RING_W:0] egress_avail4;
 
-  assign cut3 = cut_mid(row3, pre3);
+  assign cut3 = cut_mid(row_join(row3, '0), pre3);
 
   ctrl_dup #(.WIDTH(2 * LEN_W + RING_W + 1)) u_egress_cut (.clk(clk),
     .d({cut3.wbytes, cut3.rec_max, cut3.avail}),
@@ -779,11 +836,15 @@ module flow_ctrl
   logic [TIME_W-1:0] age4;
   logic [ENGINES-1:0] ready_class4;
 
+  // A type change at the write offset merges into a key switch that ends
+  // the boundary queue. The position compare is made from the stage 3
+  // registers, because straight after the table's output it missed timing.
+  logic [BOUND_MAX-1:0] merge_at4;
+
   always_ff @(posedge clk) begin
-    logic [BOUND_MAX-1:0] merge_at;
     for (int i = 0; i < BOUND_MAX; i++)
-      merge_at[i] = int'(row3.nbound) == i + 1 && at_wr3[i] &&
-                    row3.bounds[i].key_switch && !row3.bounds[i].ctype_change;
+      merge_at4[i] <= int'(row3.nbound) == i + 1 && row3.bounds[i].pos == row3.wr_off &&
+                      row3.bounds[i].key_switch && !row3.bounds[i].ctype_change;
     row4 <= row3;
     known4 <= known3;
     cut4 <= cut3;
@@ -797,7 +858,6 @@ module flow_ctrl
     switch_limit4 <= ring_limit(row3.charges + 4'd1);
     switch_bounds_ok4 <= row3.charges < 4'(BOUND_MAX);
     win_gt4 <= serial_gt(st_req[3].value, row3.win_edge);
-    tail_merge4 <= |merge_at;
     // a type change at an empty head needs no boundary
     idle_span4 <= row3.nbound == 0 && row3.staged == 0 && row3.head == row3.wr_off;
     for (int i = 0; i < BOUND_MAX; i++) tail4[i] <= int'(row3.nbound) == i;
@@ -807,19 +867,8 @@ module flow_ctrl
     ready_class4 <= job_ready & (row3.suite == SUITE_CHACHA20 ? chacha_engines : ~chacha_engines);
   end
 
-  // per-flow register answer
-  always_ff @(posedge clk) begin
-    frd_done <= st_valid[2] && st_req[2].kind == REQ_READ;
-    case (st_req[2].ctype[1:0])
-      2'd0: frd_data <= {18'b0, row2.suite, 2'b0, row2.link, 2'b0, row2.gen,
-                         row2.pend_used, 2'b0, row2.state};
-      2'd1: frd_data <= row2.records;
-      2'd2: frd_data <= row2.bytes;
-      default: frd_data <= row2.late;
-    endcase
-  end
-
   // stage 4: record length and the other compares
+  flow_head_t row5_head;
   flow_row_t row5;
   // one-hot request kind; the read and the unused code select nothing
   /* verilator lint_off UNUSEDSIGNAL */
@@ -840,12 +889,16 @@ module flow_ctrl
   logic [ENGINES-1:0] chosen5;
   logic [ENGINES-1:0] engine_ready_mask, claimed, claim6, claim5;
   logic [2:0] engine_start;
-  logic [2*ENGINES-1:0] start_mask;
+  logic [ENGINES-1:0][ENGINES-1:0] ahead;
 
-  // the rotation's start as a mask over two rounds of the engines
+  // The rotation's start as the engines that come before each one, from
+  // the start on, so that the choice is a few gates and no carry chain on
+  // the loop through claim5.
   always_ff @(posedge clk)
-    for (int i = 0; i < 2 * ENGINES; i++)
-      start_mask[i] <= i >= int'(engine_start);
+    for (int e = 0; e < ENGINES; e++)
+      for (int j = 0; j < ENGINES; j++)
+        ahead[e][j] <= j != e && (int'(engine_start) <= e ? j >= int'(engine_start) && j < e
+                                                         : j >= int'(engine_start) || j < e);
   logic [31:0] win_next5;
 
   // An engine is free for a dispatch while it is ready and no job is on its
@@ -876,7 +929,6 @@ module flow_ctrl
     /* verilator lint_on UNUSEDSIGNAL */
     logic [RING_W:0] length;
     logic [ENGINES-1:0] chosen_engine;
-    logic [2*ENGINES-1:0] candidates, first;
     logic room_ok, switch_ok, found, here, engine_user;
     req_kind_e kind;
 
@@ -884,7 +936,7 @@ module flow_ctrl
     length = (RING_W+1)'(st_req[4].length);
     kind = st_req[4].kind;
     here = row4.link == st_req[4].link;
-    row5 <= row4;
+    row5_head <= row4;
     known5 <= known4;
     len5 <= b.len;
     full5 <= b.full;
@@ -924,8 +976,8 @@ module flow_ctrl
     bound_new5 <= bound4 && !idle_span4;
     bound_idle5 <= bound4 && idle_span4;
     for (int i = 0; i < BOUND_MAX; i++) begin
-      merge_at5[i] <= tail_merge4 && i + 1 < BOUND_MAX && tail4[(i + 1) % BOUND_MAX];
-      new_at5[i] <= !tail_merge4 && tail4[i];
+      merge_at5[i] <= i + 1 < BOUND_MAX && merge_at4[i];
+      new_at5[i] <= merge_at4 == 0 && tail4[i];
     end
     window_hit5 <= row4.state != FLOW_UNUSED && win_gt4;
     switch_add5 <= row4.state == FLOW_RUNNING && here && switch_ok;
@@ -953,16 +1005,15 @@ module flow_ctrl
                   egress_avail4 <= eg_room4;
 
     // engine for a dispatch or a prep, rotating over the class's free engines
-    candidates = {engine_ready_mask, engine_ready_mask} & start_mask;
-    first = candidates & ~(candidates - 1'b1);
-    chosen_engine = first[ENGINES-1:0] | first[2*ENGINES-1:ENGINES];
-    found = candidates != 0;
+    for (int e = 0; e < ENGINES; e++)
+      chosen_engine[e] = engine_ready_mask[e] && (engine_ready_mask & ahead[e]) == 0;
+    found = engine_ready_mask != 0;
     engine_found5 <= found;
     chosen5 <= chosen_engine;
     engine_user = st_valid[4] && (kind == REQ_DISPATCH || kind == REQ_PREP);
     claim5 <= engine_user ? chosen_engine : '0;
 
-    merge5 <= tail_merge4;
+    merge5 <= |merge_at4;
     tail5 <= tail4;
     used5 <= row4.state != FLOW_UNUSED;
   end
@@ -997,6 +1048,19 @@ module flow_ctrl
   req_t req5;
 
   assign req5 = st_req[5];
+  assign row5 = row_join(row5_head, tail_rdata);
+
+  // per-flow register answer, eight cycles after frd_valid
+  always_ff @(posedge clk) begin
+    frd_done <= st_valid[5] && st_req[5].kind == REQ_READ;
+    case (st_req[5].ctype[1:0])
+      2'd0: frd_data <= {18'b0, row5.suite, 2'b0, row5.link, 2'b0, row5.gen,
+                         row5.pend_used, 2'b0, row5.state};
+      2'd1: frd_data <= row5.records;
+      2'd2: frd_data <= row5.bytes;
+      default: frd_data <= row5.late;
+    endcase
+  end
 
   always_comb begin
     row_event_t v;
@@ -1070,8 +1134,30 @@ module flow_ctrl
   logic ack6_install, ack6_commit, ack6_prep, ack6_ready, ack6_result, ack6_ok, hkey6_we;
   logic [3:0] ack6_tag;
   install_code_e ack6_code;
-  logic jh6_valid;
-  job_head_t jh6;
+  logic jh6_valid, jh6_prep;
+  logic [FLOW_W-1:0] jh6_flow;
+  logic [LEN_W-1:0] jh6_length;
+  job_head_t jh5;
+
+  // The job is formed in stage 5 whatever the outcome and written into the
+  // key unit's queue there, and only its valid waits a cycle for the
+  // decision, which keeps the decision's fanout small.
+  always_comb begin
+    logic prep;
+    prep = kind5[REQ_PREP];
+    jh5.prep = prep;
+    jh5.engine = engine5;
+    jh5.suite = row5.suite;
+    jh5.seq = prep ? '0 : row5.seq;
+    jh5.ctype = prep ? '0 : row5.ctype;
+    jh5.length = prep ? '0 : len5;
+    jh5.flow = req5.flow;
+    jh5.link = prep ? row5.link : req5.link;
+    jh5.epoch = prep ? row5.tag : row5.epoch;
+    jh5.src = prep ? '0 : row5.head;
+    jh5.dst = prep ? '0 : eg_alloc[req5.link];
+    jh5.arrival = prep ? '0 : row5.t_old;
+  end
   logic done6_valid, done6_commit, done6_egress, refuse6;
   logic [1:0] rotate;
   logic [12:0] done6_bytes;
@@ -1085,11 +1171,9 @@ module flow_ctrl
     /* verilator lint_off UNUSEDSIGNAL */
     flow_row_t o;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic prep;
     logic [12:0] chunk;
 
     o = row5;
-    prep = kind5[REQ_PREP];
     chunk = len5 + 13'(CHUNK_OVERHEAD);
 
     row6 <= row5;
@@ -1133,20 +1217,9 @@ module flow_ctrl
     else
       ack6_code <= INST_ACTIVE;
 
-    // The job is loaded whatever the outcome, and only its valid waits for
-    // the decision, which keeps the decision's fanout small.
-    jh6.prep <= prep;
-    jh6.engine <= engine5;
-    jh6.suite <= o.suite;
-    jh6.seq <= prep ? '0 : o.seq;
-    jh6.ctype <= prep ? '0 : o.ctype;
-    jh6.length <= prep ? '0 : len5;
-    jh6.flow <= req5.flow;
-    jh6.link <= prep ? o.link : req5.link;
-    jh6.epoch <= prep ? o.tag : o.epoch;
-    jh6.src <= prep ? '0 : o.head;
-    jh6.dst <= prep ? '0 : eg_alloc[req5.link];
-    jh6.arrival <= prep ? '0 : o.t_old;
+    jh6_prep <= jh5.prep;
+    jh6_flow <= jh5.flow;
+    jh6_length <= jh5.length;
 
     done6_valid <= kind5[REQ_DISPATCH];
     refuse6 <= kind5[REQ_DISPATCH] && running5 && cuts5 && (req5.flag || full5) && !engine_found5;
@@ -1163,6 +1236,28 @@ module flow_ctrl
     if (rst) engine_start <= '0;
   end
 
+  // H of a prep result is taken from the one engine that holds the prep,
+  // known from its claim, so that the result registers are not copied for
+  // every engine. Only one prep is ever in flight. The selects are copied
+  // per quarter of H.
+  logic prep_load;
+  logic [3:0][ENGINES-1:0] prep_engine;
+  logic [127:0] hkey_in;
+
+  assign prep_load = jh6_valid && jh6_prep;
+
+  ctrl_dup #(.WIDTH(4 * ENGINES)) u_prep_engine (.clk(clk), .q(prep_engine),
+    .d(prep_load ? {4{claim6}} : prep_engine));
+
+  always_ff @(posedge clk)
+    for (int q = 0; q < 4; q++) begin
+      logic [31:0] part;
+      part = '0;
+      for (int e = 0; e < ENGINES; e++)
+        if (prep_engine[q][e]) part = part | res[e].hkey[32*q +: 32];
+      hkey_in[32*q +: 32] <= part;
+    end
+
   // Length class of the job each engine has claimed. An AES-GCM slot may
   // take a job while its core still issues the one before, which then
   // decides how soon the slot takes again, so both must be short.
@@ -1174,8 +1269,8 @@ module flow_ctrl
         short_job[e]  <= 1'b1;
         last_short[e] <= 1'b1;
       end else if (claim6[e]) begin
-        short_job[e]  <= jh6.length <= LEN_W'(SHORT_JOB) && last_short[e];
-        last_short[e] <= jh6.length <= LEN_W'(SHORT_JOB);
+        short_job[e]  <= jh6_length <= LEN_W'(SHORT_JOB) && last_short[e];
+        last_short[e] <= jh6_length <= LEN_W'(SHORT_JOB);
       end
 
   // stage 6: selects of the wide fields, values they choose from, and the
@@ -1435,9 +1530,9 @@ module flow_ctrl
     n.win_pos = 32'(merge2(pos7[2], 64'(o.win_pos), pos7[1], 64'(r.value))) |
                 ({32{pos7[0]}} & pos_sum7);
     n.win_edge = 32'(merge2(edge7[1], 64'(o.win_edge), edge7[0], 64'(r.value)));
-    n.seq[31:0] = 32'(merge2(seq_low7[2], 64'(o.seq[31:0]), seq_low7[1], 64'(r.seq[31:0]))) |
+    n.seq[31:0] = 32'(merge2(seq_low7[2], 64'(o.seq[31:0]), seq_low7[1], 64'(seq7[31:0]))) |
                   ({32{seq_low7[0]}} & seq_next7[31:0]);
-    n.seq[63:32] = 32'(merge2(seq_high7[2], 64'(o.seq[63:32]), seq_high7[1], 64'(r.seq[63:32]))) |
+    n.seq[63:32] = 32'(merge2(seq_high7[2], 64'(o.seq[63:32]), seq_high7[1], 64'(seq7[63:32]))) |
                    ({32{seq_high7[0]}} & seq_next7[63:32]);
     n.t_old = TIME_W'(merge2(old7[2], 64'(o.t_old), old7[1], 64'(now7))) |
               ({TIME_W{old7[0]}} & o.t_new);
@@ -1467,7 +1562,8 @@ module flow_ctrl
   // stage 8: write the row
   assign row_we = st_valid[8] && st_req[8].kind != REQ_READ && known8;
   assign row_waddr = FW'(st_req[8].flow);
-  assign row_wdata = row8;
+  assign head_wdata = row_head(row8);
+  assign tail_wdata = row_tail(row8);
 
   // stages 8 to 11: summaries of the new row
   flow_row_t row9, row10;
@@ -1500,6 +1596,8 @@ module flow_ctrl
   logic [3:0] shift10, shift11, shift12;
 
   always_ff @(posedge clk) begin
+    logic [RING_W-1:0] stop_dist;
+
     pre9 <= cut_pre(row8);
     row9 <= row8;
     known9 <= known8;
@@ -1509,7 +1607,14 @@ module flow_ctrl
     end
     max_less9 <= row8.rec_max - 1'b1;
 
+    // The bytes before a waiting key switch come from the registered
+    // distances rather than a subtraction after the switch is chosen. At
+    // most one entry stops the sealable bytes.
+    stop_dist = '0;
+    for (int i = 0; i < BOUND_MAX; i++)
+      if (pre9.stop[i]) stop_dist = stop_dist | dist9[i];
     cut10 <= cut_mid(row9, pre9);
+    cut10.to_switch <= (pre9.stop != 0) ? {1'b0, stop_dist} : pre9.staged;
     row10 <= row9;
     known10 <= known9;
     dist10 <= dist9;
@@ -1699,11 +1804,12 @@ module flow_ctrl
     .upd_flow      (sum_flow[LAST]),
     .upd_switch    (sum_switch[LAST]),
     .res_prep      (res_in_prep),
-    .res           (res_in),
+    .res_hkey      (hkey_in),
     .hkey_we       (hkey6_we),
     .hkey_flow     (st_req[6].flow),
+    .head_next     (jh5),
     .head_valid    (jh6_valid),
-    .head          (jh6),
+    .head_flow     (jh6_flow),
     .job_valid     (job_valid),
     .job_ready     (job_ready),
     .job           (job),

@@ -176,6 +176,9 @@ Each of these is a known issue, with its reason.
    share one clock and one set/reset net, so SKU B's need at least 9,106
    of the device's 10,455 logic tiles (87 %) against SKU A's 8,177 (78 %)
    (`scripts/tile_demand.py`, printed by `make unit-stats`).
+   The flow context's area changes take 459 logic cells and
+   2,850 flip-flops out of each SKU, to 72,132 and 66,119 in SKU B
+   (`runs/area_b.md`, "Flow context").
 4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
    31 runs pass. On seeds 2 and 3, 60 of 62 pass on 8aeed2b: SKU B's
    `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two
@@ -185,9 +188,11 @@ Each of these is a known issue, with its reason.
    points. Three narrower cuts each failed another run (`runs/rate_1byte.md`
    runs 27 and 28).
 5. **Units below 208 MHz out of context.** The flow context reaches
-   147.08 and 152.60 MHz on seeds 1 and 2 with the path fixes
-   (`runs/ooc_ctrl.md` run 31; 140.79 and 152.95 MHz on 30560d4), and the
-   seed moves it by up to 20 MHz on one netlist. The engines do
+   142.98 and 147.02 MHz on seeds 1 and 2 with the area changes, where
+   both seeds end in the scheduler and the failing endpoints at 4.8 ns
+   are about half those of 346b573 (`runs/ooc_ctrl.md` run 32; 147.08 and
+   152.60 MHz in run 31), and the seed moves it by up to 20 MHz on one
+   netlist. The engines do
    not close in their fences: ChaCha20-Poly1305 180.05 and 184.88 MHz in
    slots 3 and 4, the AES-GCM netlist does not legalise in slot 0, and the
    ChaCha20-Poly1305 core misses on seed 2 (205.09 MHz). The SRAM unit

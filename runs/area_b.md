@@ -212,3 +212,124 @@ in about 15 minutes at 78 %, and SKU B does not legalise at 87 %. To reach
 SKU A's share SKU B needs about 930 tiles less, some 7,400 flip-flops, or
 fewer set/reset groups with the flip-flops, which agrees with the 6,252
 flip-flops counted above from the legaliser's side.
+
+## Flow context
+
+The flow context (`flow_ctrl` with the key unit, register file and
+scheduler) held 18,346 flip-flops and 17,624 LUT equivalents in SKU B on
+346b573. Most of its registers carried data through stages that never read
+it. We took out the row fields that stages 3 and 4 do not read, the
+sequence number that only RESUME uses but every request carried, the
+second copy of the result registers, and the key unit's copies of data
+that can wait where it already is. Every port keeps its behaviour cycle
+for cycle, except that a read of FLOW_STATUS, FLOW_RECORDS, FLOW_BYTES or
+FLOW_LATE now answers 8 cycles after `frd_valid` instead of 5, which is the
+specification's limit for it. No block RAM is added, and one comes free.
+
+### What came out
+
+Flip-flops by the register that drives them, on the netlists of `make
+synth SKU=B`:
+
+| Change | Flip-flops out | Groups, 346b573 to now | Cost |
+|---|---|---|---|
+| Row kept as a head table (318 bits, read in stage 0) and a tail table (284 bits: `epoch`, `ctype`, `seq`, the boundaries' types, `t_old`, `t_new`, the counters), read in stage 3 and written with the head | 852 | `row3`, `row4` 587 to 303, `row5` 601 to 317 | no logic cells; 9 + 8 blocks against 17 (34 at 560 flows either way); the register read answers from stage 5 |
+| RESUME's sequence number in a 16-entry queue from the holding queue to stage 7 | 756 | `st_req` 1,180 to 668, `slot` 564 to 308, `ev_offer` 135 to 71 + 64, pointers 12 | 16 DPR16X4 (96 logic cells), about what the narrower head multiplexer gives back |
+| H of a prep result taken only from the engine that holds the prep (`hkey_in`), not from a copy of all five result registers | 492 | `res_in` 790 to 150, `hkey_in` 128, `u_prep_engine` 20 | a 5:1 AND-OR between the slot boundary's result registers and `hkey_in`, which out of context is not timed |
+| Key table as three tables of 512 x 176, one per row, each holding the job's row on its output register | 356 | `u_key.row0`, `u_key.row1` 176 each, bank registers 4 | none: the bank multiplexer (352 LUT4) goes too, and row 2's unread low 48 bits free a block (14 instead of 15); at 560 flows the one table stays, because three would take 30 blocks against 20 |
+| Job head written into the key unit's queue in stage 5, made valid a cycle later | 135 | `jh6` 158 to 23 | the queue entry after the last job is written every cycle |
+| Job assembled from its queue entry rather than from a copy | 144 | `u_key.asm_head` 149 to 5 | the job register's data now comes from the queue's LUT RAM |
+| Summaries take the bytes before a waiting key switch from `dist9` | 126 | `row9` 137 to 11 | none, and a 14-bit subtractor fewer |
+| Engine choice without a carry chain | 13 more | `start_mask` 7, `ahead` 20 | |
+
+The logic cells are known only for the three steps in which the changes
+were built and measured (`make pack-only SKU=B`):
+
+| Step | `TRELLIS_COMB` | `TRELLIS_FF` |
+|---|---|---|
+| 346b573 | 72,591 | 68,969 |
+| row split, H capture, key unit fields out of the reset, merge compare | 72,477 | 67,624 |
+| sequence queue, job head, assembly, engine choice, switch distance | 72,489 | 66,476 |
+| key row tables, rows' guard from the job's address | 72,132 | 66,119 |
+
+### Before and after
+
+`make unit-stats` and `make pack-only` of both SKUs. SKU A's first column
+is the pack log of 8aeed2b's netlist, whose RTL is that of 346b573:
+
+| | 346b573 | This change |
+|---|---|---|
+| Flow context LUT4 / CCU2C / FF / DPR16X4 / EBR | 13,438 / 1,753 / 18,346 / 170 / 40 | 12,950 / 1,744 / 15,497 / 186 / 39 |
+| Flow context, LUT equivalents | 17,624 | 17,182 |
+| SKU B `TRELLIS_COMB` / `TRELLIS_FF` / DP16KD | 72,591 / 68,969 / 133 | 72,132 / 66,119 / 132 |
+| SKU A `TRELLIS_COMB` / `TRELLIS_FF` | 64,875 / 61,639 | 64,416 / 58,789 |
+
+Both SKUs shed 459 logic cells and 2,850 flip-flops. For SKU B that is
+about a tenth of the logic cells and nearly half of the flip-flops that the
+legaliser was judged to need (4,774 and 6,252 above). Logic cells remain
+the larger count, at 86 % of the device, and the flow context is still
+2,682 LUT equivalents over its estimate.
+
+### Paths of the device runs
+
+Five of the flow context's paths on the routed runs of 8aeed2b are cut:
+
+- `u_rst.g_copy[1]` into the enables of `u_key.key` and `iv` (−1.71 ns).
+  The sequencer's fields are loaded in a block without the reset, and only
+  its state and the install strobes keep it. Every field is loaded on the
+  way into the states that use it.
+- `res_in_prep` into `hkey_q` (−1.18 ns). `hkey_q` now loads `hkey_in`
+  whole under one enable, with no data select.
+- The flow table's output into `at_wr3` (−1.32 ns). Each boundary is
+  compared with `wr_off` from the stage 3 registers into `merge_at4`, and
+  stage 4 only ORs the result.
+- `claim6` into `chosen5` (−1.21 ns). The rotation's start is registered
+  as the set of engines ahead of each engine, so the choice is two gates
+  and no carry chain.
+- `pre9` into `cut10` (−1.07 ns), through the subtraction for the bytes
+  before a waiting key switch, now taken from `dist9`.
+
+The result queues' read into `res_offer` (−1.77 ns) stays, because a
+registered head per queue would add 270 flip-flops. `u_pool_rst` into
+`job_q_valid` (−1.53 ns) runs through `job_ready` of the slot boundary,
+which gates it with the pool reset.
+
+Out of context (run 32 of the flow context's run record) the unit reaches
+142.98 and 147.02 MHz on seeds 1 and 2. The same commands on 346b573 gave
+145.20 and 141.84 MHz, and run 31 reported 147.08 and 152.60 MHz. Both
+seeds now end in the scheduler (`in_pipe` and `parked_flow` into
+`due_flow` and `park_hit`). The failing endpoints at 4.8 ns, counted by
+`scripts/path_stats.py` on the SDF of the same nextpnr commands with
+`--sdf` added (QSPI slave left out), fall by about half on both seeds:
+
+| At 4.8 ns | 346b573 | This change |
+|---|---|---|
+| Seed 1: failing endpoints, worst slack, total negative slack | 909, −2.087 ns, −389.3 ns | 494, −2.194 ns, −215.1 ns |
+| Seed 2 | 1,777, −2.250 ns, −928.7 ns | 888, −2.002 ns, −328.9 ns |
+| Seed 2, `u_rst` into the enables of `u_key.key` and `iv` | 289 | 0 |
+| Seed 1, `claim6` into `chosen5` | 5, −1.779 ns | 0 |
+
+The 5:1 select in front of `hkey_in` starts at the slot boundary, outside
+the unit, so only a device run can time it.
+
+### Checks
+
+All with `BUILD=build-own` on the final RTL:
+
+| Check | Result |
+|---|---|
+| `make lint`, `make lint-ctrl` | both SKUs clean; 512 and 560 flows clean |
+| `make tb-top` | 64 of 64; longest idle stretch 89 cycles (`release_walk`, `dispatch_epoch`, SKU B), as on 8aeed2b |
+| `make tb-rate`, SKU A `rate_random` and `rate_fairness`, SKU B `rate_chacha_1` | pass, with every figure of the testbench document's "Last run" table to the digit (`rate_chacha_1`: 99.1, 100.5 and 99.3 %, 77.5 µs, 15,621 records, idle stretch 35 cycles) |
+| `make tb-fourstate` | no unknown control output, either SKU |
+| `make ooc-ctrl`, seeds 1 and 2 | 142.98 and 147.02 MHz (run 32) |
+| `make slot-boundary` | 0 of 100 slot ports unregistered |
+
+### Not run
+
+The place and route of either SKU, so the legaliser has not seen these
+netlists; `make tb-long`, `make tb-cover`, `make tb-gate`, the other 28
+rate runs and other seeds; `make model`; the 560-flow build beyond a
+synthesis of the unit alone (with `scripts/ooc.sh`'s Yosys command), which
+takes 62 EBR as before, 13,766 LUT4 and 16,247 flip-flops. The shell's
+`slot_job` (612 flip-flops in `slot_boundary`) is unchanged.

@@ -951,6 +951,39 @@ On seed 1 of run 31 the key unit leads again: the register file's
 and `asm_step` into the job register (163, −1.04 ns). `make tb-top`
 passed 64 of 64 on this RTL, the longest idle stretch again 89 cycles.
 
+## Run 32
+
+The unit was cut down for SKU B's area (SKU B area record, "Flow
+context"): the flow row in a head and a tail table, RESUME's sequence
+number in a queue of its own, H taken from the prep's engine alone, the
+key table as one table per row, and the key unit's job head and assembly
+without copies. The same changes cut five of the device runs' paths (the
+key unit's fields out of the reset, `hkey_q` under one enable, the merge
+compare from stage 3 registers, the engine choice without a carry chain,
+the summaries' switch distance from `dist9`).
+
+```
+ERROR: Max frequency for clock  'core_clk': 142.98 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 147.02 MHz (FAIL at 208.03 MHz)   (seed 2)
+ERROR: Max frequency for clock  'core_clk': 145.20 MHz (FAIL at 208.03 MHz)   (346b573)
+ERROR: Max frequency for clock  'core_clk': 141.84 MHz (FAIL at 208.03 MHz)   (346b573, seed 2)
+```
+
+The 346b573 lines are the same commands on that commit's RTL, which did not
+give run 31's 147.08 and 152.60 MHz. Both seeds of run 32 end in the
+scheduler (`in_pipe` into `due_flow`, `parked_flow` into `park_hit`). With
+`--sdf` added and `scripts/path_stats.py --period 4.8` (QSPI slave left
+out):
+
+| At 4.8 ns, failing endpoints and total negative slack | Seed 1 | Seed 2 |
+|---|---|---|
+| 346b573 | 909, −389.3 ns | 1,777, −928.7 ns |
+| run 32 | 494, −215.1 ns | 888, −328.9 ns |
+
+In nextpnr's count the unit takes 17,997 LUT4, 15,510 flip-flops and 39
+EBR, against 18,291, 18,360 and 40 on 346b573. `make tb-top` passed 64 of 64 with the longest idle stretch
+at 89 cycles.
+
 ## Where it stands
 
 `core_clk` reaches 161.00 to 165.26 MHz out of context on the RTL of run
