@@ -665,14 +665,14 @@ r is below 18 µs.
 Block RAM
 ---------
 
-.. list-table:: EBR by unit, from synthesis of commit 6cfee6c, the flow context at 512 flows from a synthesis of the unit after the due orders were split (DR-40)
+.. list-table:: EBR by unit, at 512 flows from the linked netlists of commit 3da0c7e, at 560 flows from synthesis of commit 6cfee6c and of the flow context alone
    :header-rows: 1
 
    * - Unit
      - 512 flows
      - 560 flows
    * - flow context (flow table, key table, due order, switch queue)
-     - 40
+     - 39
      - 62
    * - link unit (stream buffer 4, egress ring 8, completion table 1), three
      - 39
@@ -684,16 +684,17 @@ Block RAM
      - 12
      - 12
    * - SKU A total
-     - 129 of 208
+     - 128 of 208
      - 151
    * - SKU B total
-     - 133 of 208
+     - 132 of 208
      - 155
 
-The flow table's 602-bit row is read and written whole by every request,
-so above 512 flows it needs 1,024-deep blocks, which give 18 bits a port,
-and the table doubles from 17 to 34 EBR, beside one for the summary table.
-The active key table (three rows a flow) grows from 15 to 20 EBR. The due
+The flow table's 602-bit row is kept as a 318-bit head and a 284-bit
+tail, each written whole, so above 512 flows they need 1,024-deep blocks,
+which give 18 bits a port, and the two double from 17 to 34 EBR, beside
+one for the summary table. The active key table (three rows a flow) takes
+14 EBR as three tables at 512 flows and 20 as one table at 560. The due
 order takes 6 EBR at both sizes, two 256-deep FIFOs a link at 512 flows
 and two 512-deep ones at 560. The flow
 context section below has the per-table arithmetic. The 560-flow figures are from out-of-context
