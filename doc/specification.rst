@@ -134,7 +134,10 @@ Each engine slot is placed in a fence of its own from its own run, so the
 shell cannot move toward it, and its ports are registers on both sides of
 the fence. Inside ``engine_slot`` every input goes straight into a
 flip-flop and every output comes from one. In the shell, ``slot_boundary``
-does the same for each slot, and it turns the slot's credit handshakes into
+does the same for each slot, except that the job comes straight from the
+key unit's job register, which holds a job for the cycle after its take
+while ``slot_boundary`` delays the valid (an assertion checks the hold).
+It turns the slot's credit handshakes into
 the valid and ready pairs that the flow context, the SRAM unit and the
 egress crossbar expect. The only path across a fence is thus a wire from
 one flip-flop to another, which ``make slot-boundary`` checks on the

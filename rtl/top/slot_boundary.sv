@@ -1,6 +1,7 @@
 // Shell side of one engine slot's ports. Every signal to or from the slot
-// is a register here, as it is inside the slot, so the only path across the
-// slot's fence is a wire between two flip-flops. The flow context sees a
+// is a register here or, for the job, the key unit's job register, as it is
+// inside the slot, so the only path across the slot's fence is a wire
+// between two flip-flops. The flow context sees a
 // job handshake whose ready is the slot's one job credit. Read requests
 // and ring writes wait in queues here, and each entry the SRAM port or the
 // crossbar takes returns a credit to the slot.
@@ -70,10 +71,23 @@ module slot_boundary
       credit_held    <= job_ready && !job_valid;
       slot_job_valid <= job_valid && job_ready;
     end
-
-    // the sender holds the job until it is taken, so no enable is needed
-    slot_job <= job;
   end
+
+  // The key unit's job register holds a job for the cycle after its take,
+  // so it serves as this side's register and the valid alone is delayed.
+  assign slot_job = job;
+
+`ifndef SYNTHESIS
+  job_t job_at_take;
+  logic taken;
+
+  always_ff @(posedge clk) begin
+    taken <= job_valid && job_ready;
+    job_at_take <= job;
+    if (!rst && taken && job != job_at_take)
+      $error("slot_boundary: job changed in the cycle after its take");
+  end
+`endif
 
   // read requests and responses
   logic                 req_valid;

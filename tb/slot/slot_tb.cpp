@@ -195,6 +195,7 @@ class Bench {
   std::array<int, kLinks> alloc_{};
 
   std::array<JobPtr, kEngines> presented_;
+  std::array<bool, kEngines> taken_last_{};
   std::map<Job*, JobPtr> live_;                          // chunks that may still be written
   std::array<std::deque<JobPtr>, kEngines> outstanding_;
   std::array<std::deque<Fetch>, kEngines> fetches_;
@@ -439,10 +440,13 @@ void Bench::drive_inputs() {
 
   // A job is presented until taken. During a reset and in the cycle after
   // it every slot gets one, so that a job waits through every reset cycle
-  // and is there in the first cycle after it.
+  // and is there in the first cycle after it. As from the key unit, a job
+  // stays on the port for the cycle after its take, so none follows then.
   for (int e = 0; e < kEngines; e++) {
     bool want = dispatched_ < cfg_.jobs || cfg_.edges;
-    if (!presented_[e] && want && (rst_ || rst_last_ || !rng_.chance(cfg_.job_gap))) {
+    bool held = taken_last_[e];
+    taken_last_[e] = false;
+    if (!presented_[e] && want && !held && (rst_ || rst_last_ || !rng_.chance(cfg_.job_gap))) {
       presented_[e] = make_job(e);
       if (presented_[e]) dispatched_++;
     }
@@ -524,6 +528,7 @@ void Bench::observe() {
     if (!(get(t.job_valid, e, 1) && get(t.job_ready, e, 1))) continue;
     JobPtr job = presented_[e];
     presented_[e].reset();
+    taken_last_[e] = true;
     if (rst_) {
       // already reported; the job is lost with the reset
       release(*job);
