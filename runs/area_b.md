@@ -213,6 +213,16 @@ SKU A's share SKU B needs about 930 tiles less, some 7,400 flip-flops, or
 fewer set/reset groups with the flip-flops, which agrees with the 6,252
 flip-flops counted above from the legaliser's side.
 
+The changes of the next section and the shell's job register (commit
+b2fdb11, where `slot_boundary` passes the key unit's job register to the
+slot) bring the count down:
+
+| Netlist | SKU A tiles | SKU B tiles |
+|---|---|---|
+| 8aeed2b | 8,177 (78.2 %) | 9,106 (87.1 %) |
+| 3da0c7e, flow context | 7,790 (74.5 %) | 8,719 (83.4 %) |
+| b2fdb11, shell job register | not counted | 8,643 (82.7 %) |
+
 ## Flow context
 
 The flow context (`flow_ctrl` with the key unit, register file and
