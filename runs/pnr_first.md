@@ -776,3 +776,64 @@ Some groups were left alone:
 
 The device was not placed again, so none of these fixes has a routed
 whole-device figure yet.
+
+### Path fixes (693c9f6) and flow context area (3da0c7e), anchored, seeds 1 and 2
+
+The path fixes above (commit 693c9f6) and then the flow context's area
+changes with them (3da0c7e, the record of SKU B's area, "Flow context")
+were placed and routed as before: SKU A, `FENCES=0 ANCHOR=1`, pin
+registers, seeds 1 and 2, `--timing-allow-fail`, four runs side by side
+with tests and other runs on the machine.
+
+| | 8aeed2b seed 1 | 8aeed2b seed 2 | 693c9f6 seed 1 | 693c9f6 seed 2 | 3da0c7e seed 1 | 3da0c7e seed 2 |
+|---|---|---|---|---|---|---|
+| core_clk | 103.76 | 103.40 | 122.06 | 109.31 | 119.79 | 80.04 |
+| io_clk | 156.99 | 159.95 | 143.31 | 147.10 | 154.82 | 156.01 |
+| sram_cap_clk | 330.91 | 330.91 | 330.91 | 330.91 | 330.91 | 330.25 |
+| RGMII_RXC[0..2] | 183.86 to 202.84 | 167.25 to 175.04 | 196.31 to 222.57 | 187.37 to 200.88 | 169.58 to 188.08 | 156.42 to 202.14 |
+| QSPI_SCLK | 163.00 | 154.01 | 161.94 | 169.64 | 158.98 | 155.28 |
+| logic cells / flip-flops | 64,875 / 61,639 | same | 64,953 / 61,450 | same | 64,478 / 58,600 | same |
+| router1 | 6,589 s | 6,344 s | 6,982 s | 6,306 s | 5,695 s | 4,314 s |
+
+All in MHz. Every clock but core_clk is met on all six runs, `make
+io-check` passes 34 of 34 on each, and the crossing check finds 457 arcs
+(453 on 8aeed2b), none outside its bound. The link parser's fetch is
+not the critical path of any of the four new runs. These runs wrote no
+SDF, so only nextpnr's critical path of each was read and the failing
+endpoints were not counted. The path fixes gained 18 and 6 MHz
+on the two seeds; seed 1 of 693c9f6 is the second-best core_clk of the
+project after 125.39 MHz on the working tree of 66138f3.
+
+What now limits each run is a register placed far from the logic it
+feeds, not a logic depth:
+
+```
+693c9f6 seed 1: g_slot[0].u_slot.job_in[44] (73,21) -> issue_inner carry chain (9,86), 6.10 ns of routing
+693c9f6 seed 2: g_link[2].u_link.u_core_rst copy (33,52) -> (79,27) -> parser state set/reset (20,62), 8.11 ns of routing
+3da0c7e seed 1: g_slot[2].u_slot.job_in[56] (59,23) -> (59,47) -> issue_last (113,72), 7.23 ns of routing
+3da0c7e seed 2: g_slot[2].u_slot.u_unit_q pop (107,74) -> distributed RAM (41,21) -> pack_out (108,84), 11.74 ns of routing
+```
+
+The slots' `job_in` is the slot's own port register, and without fences
+nothing keeps it near its slot: its one input net comes from the key unit
+in the flow context, so the placer leaves it there, 60 to 70 rows from the
+issue logic. Seed 2 of 3da0c7e left one distributed RAM tile of slot 2's
+unit queue 66 columns and 53 rows from the rest of the slot, where the
+legaliser found a free tile. Both are placement faults of the unfenced
+flow at this fill; the fences are meant to prevent them (the fenced flow
+is blocked by the shell's area, DR-42). A rule that would take the
+`job_in` path off the critical list without fences, two cycles from
+`job_in` to the issue registers because a job waits there at least that
+long, needs a proof or an assertion of that wait and was not tried.
+
+### SKU B on 8aeed2b, 3da0c7e and b2fdb11, anchored, no time limit
+
+The static placer's strict legaliser gives up by itself after eight
+iterations per cell (nextpnr `placer_static.cc`, "Unable to find legal
+placement"), so SKU B was left to run without a limit this time:
+
+| Netlist | Flip-flop tiles (`scripts/tile_demand.py`) | Seeds | Strict legalisation |
+|---|---|---|---|
+| 8aeed2b | 9,106 (87.1 %) | 1, 2 | 82,219 cells, not ended after 94 minutes, stopped to free the machine |
+| 3da0c7e | 8,719 (83.4 %) | 1, 2 | 78,971 cells; seed 2 stopped after 95 minutes for the machine's load, seed 1 below |
+| b2fdb11 | 8,643 (82.7 %) | 1 | 78,405 cells, below |
