@@ -87,30 +87,30 @@ are outside CI.
 ## Status
 
 Each figure names the commit or run that made it. The figures below are
-from commit 8aeed2b unless a line names another.
+from commit b2fdb11 unless a line names another.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
-| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 64 of 64 suites pass (32 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | 8aeed2b; `make tb-long` (the race suites on seeds 2 to 9): 160 of 160 on 8aeed2b |
-| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 101 cycles (`rate_aes256_64` on SKU B) | 8aeed2b, `runs/work_conservation.md` runs 6 to 11 |
-| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 8aeed2b, the same figures on the RTL of 4c4123a, `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
+| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 64 of 64 suites pass (32 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | b2fdb11; `make tb-long` (the race suites on seeds 2 to 9): 160 of 160 on b2fdb11 |
+| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 101 cycles (`rate_aes256_64` on SKU B) | b2fdb11, `runs/work_conservation.md` runs 6 to 11 |
+| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | b2fdb11 (every figure the same as on 8aeed2b and on the path fixes of 693c9f6), `doc/testbench.rst` ("Last run", 8aeed2b), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
-| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met: io_clk 142.05 MHz, sram_cap_clk 330.91 MHz, receive clocks 176.96 to 182.02 MHz, QSPI_SCLK 147.56 MHz; core_clk 112.66 MHz fails (Open 1); 64,868 logic cells, 61,550 flip-flops, 129 EBR; 453 crossing arcs within their bounds. The bitstream packs with ecppack (not committed) | 4c4123a's netlist with the flow of cd9116a, seed 1, `runs/pnr_first.md`, `placement_A.png` |
-| External interfaces against routed delays | `make io-check`: 34 of 34 checks pass: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
-| Units out of context | link unit 208.86 to 231.75 MHz on core_clk (three seeds, 66138f3); ChaCha20-Poly1305 core 225.53 MHz (seed 1) and 223.31 MHz in a fence of rows 28 to 58, two rows more than slot 3 (the target now takes the fence from `flow/regions.py`, not run since); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); SRAM unit 221.39 and 221.39 MHz on seeds 1 and 3 (the misses are in Open 5) | `runs/ooc_link.md`, `runs/ooc_chacha.md` run 45, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `runs/ooc_sram.md` run 14 |
+| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on all six runs of 8aeed2b, 693c9f6 and 3da0c7e (seeds 1 and 2): io_clk 143.31 to 159.95 MHz, sram_cap_clk 330.25 to 330.91 MHz, receive clocks 156.42 to 222.57 MHz, QSPI_SCLK 154.01 to 169.64 MHz; core_clk at best 122.06 MHz (693c9f6 seed 1) fails (Open 1); 457 crossing arcs within their bounds. 4c4123a seed 1 packed with ecppack (not committed) | `runs/pnr_first.md`, "Path fixes (693c9f6) and flow context area (3da0c7e)"; `placement_A.png` is 4c4123a seed 1 |
+| External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
+| Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 225.53 MHz (seed 1) and 223.31 MHz in a fence of rows 28 to 58, two rows more than slot 3 (the target now takes the fence from `flow/regions.py`, not run since); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); SRAM unit 221.39 and 221.39 MHz on seeds 1 and 3 (the misses are in Open 5) | `runs/ooc_link.md`, `runs/ooc_chacha.md` run 45, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `runs/ooc_sram.md` run 14 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
-| Line coverage | 98.0 % of RTL lines (3,868 of 3,947) over `make tb-top` (64 of 64 suites) against the 90 % target | `make tb-cover` on 8aeed2b |
-| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 8aeed2b |
+| Line coverage | 98.1 % of RTL lines (3,911 of 3,985) over `make tb-top` (64 of 64 suites) against the 90 % target | `make tb-cover` on b2fdb11 |
+| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on b2fdb11 |
 | Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the engine netlists of 78bbf51 | 8aeed2b; engines `runs/ooc_chacha.md`, `runs/ooc_aes_gcm.md` |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51 |
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7 |
 | Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness), no error; all 13 broken rules caught | `make model` and `make model-mutants` on the model of 4d1ffbf, `runs/model_*.md` |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 410 s (tb-top-ci 235 s, the pack check of both SKUs beside it), on a machine that ran eight place-and-route jobs and a netlist build at the same time, against the 20-minute aim | 57cdd86 |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 384 s, on a machine that ran nine place-and-route jobs and a netlist simulation build at the same time, against the 20-minute aim | d1ca232 (the RTL of b2fdb11) |
 
 ### Open
 
@@ -138,8 +138,14 @@ Each of these is a known issue, with its reason.
    routed on seeds 1 and 2 with core_clk at 103.76 and 103.40 MHz and
    every other clock met, both led by the link parser's `fetch` into the
    enables of its offset counter, 8.88 ns of routing between cells that
-   the placer put 75 columns apart. No run has
-   been made without `--timing-allow-fail`. The registered ring ready of
+   the placer put 75 columns apart. With that path and five more groups
+   cut (693c9f6) seeds 1 and 2 reached 122.06 and 109.31 MHz, and with the
+   flow context's area changes as well (3da0c7e) 119.79 and 80.04 MHz.
+   Those four runs are limited by cells placed far from their logic: an
+   AES-GCM slot's port register `job_in` left by the key unit, 60 to 70
+   rows from the issue logic it feeds, and on 3da0c7e seed 2 one
+   distributed RAM tile of a slot queue 66 columns from its slot. No run
+   has been made without `--timing-allow-fail`. The registered ring ready of
    c92740a was taken out again, because the crossbar's handshake must
    allow a ring that refuses a write.
 2. **The fenced, locked flow does not finish.** The shell is placed with
@@ -214,9 +220,9 @@ Each of these is a known issue, with its reason.
    registers router1 took 6,562 to 6,941 s against 3,764 to 4,094 s
    before; whether they or the netlist of 4c4123a cost the time is not
    settled.
-8. **Verification limits:** the netlist smoke test, line coverage and the
-   four-state run are from 8aeed2b, but `make engine-gate` was last run on
-   the engine netlists of 78bbf51. The flow-pipeline Murphi model has one engine class,
+8. **Verification limits:** line coverage and the four-state run are
+   from b2fdb11 and the netlist smoke test from 8aeed2b, but `make
+   engine-gate` was last run on the engine netlists of 78bbf51. The flow-pipeline Murphi model has one engine class,
    no holding queue, no egress room and no due order (so the two due
    orders and the rotation of 4c4123a are not in it), and its full budgets are checked
    for safety alone, liveness only with two spans and two dispatches
