@@ -98,7 +98,7 @@ from commit b2fdb11 unless a line names another.
 | Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | b2fdb11 (every figure the same as on 8aeed2b and on the path fixes of 693c9f6), `doc/testbench.rst` ("Last run", 8aeed2b), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
-| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on all six runs of 8aeed2b, 693c9f6 and 3da0c7e (seeds 1 and 2): io_clk 143.31 to 159.95 MHz, sram_cap_clk 330.25 to 330.91 MHz, receive clocks 156.42 to 222.57 MHz, QSPI_SCLK 154.01 to 169.64 MHz; core_clk at best 122.06 MHz (693c9f6 seed 1) fails (Open 1); 457 crossing arcs within their bounds. 4c4123a seed 1 packed with ecppack (not committed) | `runs/pnr_first.md`, "Path fixes (693c9f6) and flow context area (3da0c7e)"; `placement_A.png` is 4c4123a seed 1 |
+| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of b2fdb11 (core_clk 112.46 to 121.42 MHz, io_clk 163.45 to 171.76 MHz, 453 crossing arcs within their bounds, `make io-check` 34 of 34 each) and on the six runs of 8aeed2b, 693c9f6 and 3da0c7e (seeds 1 and 2): io_clk 143.31 to 159.95 MHz, sram_cap_clk 330.25 to 330.91 MHz, receive clocks 156.42 to 222.57 MHz, QSPI_SCLK 154.01 to 169.64 MHz; core_clk at best 122.06 MHz (693c9f6 seed 1) fails (Open 1); 457 crossing arcs within their bounds. 4c4123a seed 1 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit b2fdb11, anchored, seeds 1 to 4" and "Path fixes (693c9f6) and flow context area (3da0c7e)"; `placement_A.png` is b2fdb11 seed 1 |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
 | Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 225.53 MHz (seed 1) and 223.31 MHz in a fence of rows 28 to 58, two rows more than slot 3 (the target now takes the fence from `flow/regions.py`, not run since); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); SRAM unit 221.39 and 221.39 MHz on seeds 1 and 3 (the misses are in Open 5) | `runs/ooc_link.md`, `runs/ooc_chacha.md` run 45, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `runs/ooc_sram.md` run 14 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
@@ -144,8 +144,12 @@ Each of these is a known issue, with its reason.
    Those four runs are limited by cells placed far from their logic: an
    AES-GCM slot's port register `job_in` left by the key unit, 60 to 70
    rows from the issue logic it feeds, and on 3da0c7e seed 2 one
-   distributed RAM tile of a slot queue 66 columns from its slot. No run
-   has been made without `--timing-allow-fail`. The registered ring ready of
+   distributed RAM tile of a slot queue 66 columns from its slot. The
+   tree of b2fdb11 reached 114.26, 121.42, 112.46 and 114.55 MHz on seeds
+   1 to 4 with every other clock met on all four, limited by the
+   scheduler's due pick (six LUT levels) on seeds 1 and 2 and by stranded
+   cells on seeds 3 and 4. No run has been made without
+   `--timing-allow-fail`. The registered ring ready of
    c92740a was taken out again, because the crossbar's handshake must
    allow a ring that refuses a write.
 2. **The fenced, locked flow does not finish.** The shell is placed with
@@ -184,7 +188,10 @@ Each of these is a known issue, with its reason.
    (`scripts/tile_demand.py`, printed by `make unit-stats`).
    The flow context's area changes take 459 logic cells and
    2,850 flip-flops out of each SKU, to 72,132 and 66,119 in SKU B
-   (`runs/area_b.md`, "Flow context").
+   (`runs/area_b.md`, "Flow context"), and dropping the shell's job
+   register 612 more flip-flops (b2fdb11, 82.7 % of the tiles). Left
+   without a time limit, the legaliser had not finished SKU B after 3 h
+   30 min (3da0c7e) and 2 h 45 min (b2fdb11) when this was written.
 4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
    31 runs pass. On seeds 2 and 3, 60 of 62 pass on 8aeed2b: SKU B's
    `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two

@@ -835,5 +835,34 @@ placement"), so SKU B was left to run without a limit this time:
 | Netlist | Flip-flop tiles (`scripts/tile_demand.py`) | Seeds | Strict legalisation |
 |---|---|---|---|
 | 8aeed2b | 9,106 (87.1 %) | 1, 2 | 82,219 cells, not ended after 94 minutes, stopped to free the machine |
-| 3da0c7e | 8,719 (83.4 %) | 1, 2 | 78,971 cells; seed 2 stopped after 95 minutes for the machine's load, seed 1 below |
-| b2fdb11 | 8,643 (82.7 %) | 1 | 78,405 cells, below |
+| 3da0c7e | 8,719 (83.4 %) | 1, 2 | 78,971 cells; seed 2 stopped after 95 minutes for the machine's load; seed 1 not ended after 3 h 30 min, still running at the landing |
+| b2fdb11 | 8,643 (82.7 %) | 1 | 78,405 cells, not ended after 2 h 45 min, still running at the landing |
+
+Neither the placer's own limit nor a placement was reached, so SKU B still
+has no placement on any of these netlists.
+
+### Commit b2fdb11, anchored, seeds 1 to 4
+
+The tree of this round (the path fixes, the flow context's area and the
+shell's job register) on four seeds, SKU A, as above:
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 114.26 | 121.42 | 112.46 | 114.55 |
+| io_clk | 169.09 | 168.49 | 163.45 | 171.76 |
+| sram_cap_clk | 330.91 | 330.91 | 330.91 | 330.91 |
+| RGMII_RXC[0..2] | 170.85 to 196.46 | 177.24 to 202.43 | 174.58 to 202.76 | 166.83 to 184.33 |
+| QSPI_SCLK | 175.75 | 170.33 | 168.46 | 179.05 |
+| router1 | 4,474 s | 5,225 s | 5,579 s | 5,502 s |
+
+All in MHz; 64,524 logic cells, 57,988 flip-flops and 128 EBR. Every
+clock but core_clk is met on all four seeds, `make io-check` passes 34 of
+34 on each and the crossing check finds 453 arcs, none outside its bound.
+The spread of core_clk over four seeds is 9 MHz, against up to 31 MHz
+before. Seeds 1 and 2 end in the scheduler's due pick (`due_busy` and
+`head_due` into `due_link` and `due_valid`, six LUTs with 1.65 and 1.84 ns
+of logic), the group that the path fixes left alone because a registered
+ready would move the pick by a cycle. Seed 3 ends in slot 2's unit queue
+again, a distributed RAM tile away from its slot (8.14 ns of routing), and
+seed 4 in link 2's reset copy into its parser (7.69 ns of routing).
+`runs/placement_A.png` now shows seed 1.
