@@ -63,7 +63,8 @@ Every interface inside the core runs on ``core_clk`` with a valid and ready
 pair unless stated. A transfer happens in a cycle where both are high. A
 sender never withdraws or changes a valid transfer before it is taken. The
 types are in ``tlsr_pkg``. Resets are synchronous and active high inside
-the core.
+the core, except for the SRAM unit's core-side reset flip-flop, which
+``xrst_core`` sets at once (see "Resets").
 
 Engine job
 ~~~~~~~~~~
@@ -766,7 +767,7 @@ domain they reach and released two edges of that domain's clock later.
      - flow state, keys, scheduler, engines and registers are cleared; all three links count as lost and restart with a new epoch; STATUS bit 0 and IRQ_N (IRQ_ENABLE resets to 0x3)
    * - ``io_clk``
      - RESET_CTRL bit 1
-     - SRAM controller, transmitters and every core–io crossing (both sides) are reset, and so are the engine slots, whose reads would otherwise never return; all three links count as lost; STATUS bit 1 and IRQ_N; SRAM contents stay but every flow is idle
+     - SRAM controller, transmitters and every core–io crossing (both sides) are reset, and so are the engine slots, whose reads would otherwise never return; the key unit's SRAM reads are sent again after the reset; all three links count as lost; STATUS bit 1 and IRQ_N; SRAM contents stay but every flow is idle
    * - ``rx_clk[i]``
      - RESET_CTRL bit 4 + i, or a lost receive clock
      - link i counts as lost: its receive FIFO is reset on both sides, its flows go idle and release their rings, its egress ring is emptied and its epoch moves on; no other link, flow, engine or SRAM port sees it
@@ -776,7 +777,12 @@ domain they reach and released two edges of that domain's clock later.
 
 No port accepts a transfer while the logic behind it is in reset. Every
 ready output is low during its unit's reset, and every asynchronous FIFO
-and handshake pair is reset on both sides together.
+and handshake pair is reset on both sides together. A reset rises just
+after a clock edge, so a ready that comes from a flip-flop sampling the
+reset stays high for the whole cycle in which the reset arrives. The SRAM
+unit, whose key port serves a unit that an ``io_clk`` reset does not
+reach, therefore sets its core-side reset flip-flop asynchronously. What
+each reset does at its ports is in the SRAM unit's "Crossings and reset".
 
 The synchronizers in ``clock_reset`` make one reset per domain. The link
 units, the engine slots and the egress crossbar take registered copies of
@@ -824,12 +830,20 @@ placer can put each copy beside its loads.
      - ``core_clk``
      - ``core_rst``
      - update pipeline and queues, key unit, scheduler
+   * - ``core_side_rst`` in the SRAM unit, set at once by its source
+     - ``core_clk``
+     - ``xrst_core``
+     - port arbiter, core sides of both SRAM queues, response routing
+   * - ``u_keep_rst`` in the SRAM unit
+     - ``core_clk``
+     - ``core_rst``
+     - log of the key reads kept for an ``io_clk`` reset
 
 A copy follows its source one cycle of its own clock later. Requests last
 1 µs, so both sides of every crossing are still in reset together, and a
 copy in the domain of its source needs no further synchronizer. The SRAM
-unit, the register file and the lost-clock monitors use the domain resets
-directly. The register file keeps ``core_rst`` because it must see the
+controller, the register file and the lost-clock monitors use the domain
+resets directly. The register file keeps ``core_rst`` because it must see the
 clock unit's end-of-reset pulse, which sets the reset status bit, in the
 cycle that the pulse is high.
 
@@ -901,12 +915,12 @@ Clock-domain crossings
      - ``io_clk``
      - SRAM requests
      - async FIFO, Gray pointers
-     - ``xrst_core`` and ``xrst_io``
+     - ``core_side_rst`` (set by ``xrst_core``) and ``xrst_io``
    * - ``io_clk``
      - ``core_clk``
      - SRAM read data, parity errors
      - async FIFO, Gray pointers
-     - ``xrst_core`` and ``xrst_io``
+     - ``core_side_rst`` (set by ``xrst_core``) and ``xrst_io``
    * - ``io_clk``
      - ``sram_cap_clk``
      - write data and output enables into the DQ cells, whose IOLOGIC has one clock

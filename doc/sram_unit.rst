@@ -36,7 +36,9 @@ SRAMs see them in the order they were granted. A read granted after a
 write to the same address therefore returns the written data. Reads on a
 port return in that port's request order with no backpressure. A span
 port only writes, and its ``write`` bit is ignored. Slot reads enable all
-eight lanes. A key-area request carries its own ``write`` and ``be``.
+eight lanes. A key-area request carries its own ``write`` and ``be``, and
+a key read is answered even across a reset of ``io_clk`` alone (see
+"Crossings and reset").
 For arbitration the key-area port counts as a writer, reads included
 (see below).
 
@@ -131,17 +133,73 @@ issues a read only while the reads in flight plus the return queue's level
 are below 14 of its 16 entries. The core side empties the return queue
 faster than it fills, so this limit is a guard and not a throttle.
 
-Both queues and the controller reset on ``xrst_core`` and ``xrst_io``,
-which a reset of either domain raises on both sides at once. Requests in
-the queue and reads in flight are lost, which is why the slots reset with
-``io_clk`` as well. A write that was granted but not yet issued is lost. A
-write whose address has reached the SRAM still completes, because the write
-stages and the DQ cells take no reset, so the part never stores a floating
-bus (with bad parity) in a reset. Those stages settle to idle within four
-``io_clk`` cycles, because the command register is reset. The tristate
-registers are preset at configuration, so the DQ pins float until the
-first write. ``cap_rst`` is not used. Every ``ready`` of the unit is low
-while ``xrst_core`` is high.
+A reset of either domain raises ``xrst_core`` and ``xrst_io`` at once.
+The controller and the io sides of both queues reset on ``xrst_io``. The
+arbiter, the core sides of both queues and the response routing reset on
+``core_side_rst``, a flip-flop beside the arbiter that ``xrst_core`` sets
+asynchronously and that follows it down a cycle later. The reset rises
+between two clock edges, and a flip-flop that only sampled it would leave
+every ready high for the rest of that cycle, so a request could be taken
+into a queue that is already being reset. Every ``ready`` of the unit is
+therefore low from the moment ``xrst_core`` rises until a cycle after it
+falls, and the first request after a reset is taken two cycles after
+``xrst_core`` falls. Nothing else in the unit takes ``xrst_core``, so the
+reset net reaches no enable. ``io_rst`` and ``cap_rst`` are not used.
+
+Requests in the queue, reads in flight and answers in the return queue are
+lost. An answer already in the port register when the reset rises is
+still delivered in that cycle. A write whose address has reached the SRAM
+still completes, because the write stages and the DQ cells take no reset,
+so the part never stores a floating bus (with bad parity) in a reset.
+Those stages settle to idle within four ``io_clk`` cycles, because the
+command register is reset. The tristate registers are preset at
+configuration, so the DQ pins float until the first write.
+
+The slots reset with ``xrst_core`` and forget their reads, and a reset of
+either domain takes all three links down, which drops every span. The key
+unit, however, is reset only with ``core_clk``. A key read lost in an
+``io_clk`` reset would leave it waiting for good, with every later install
+and switch behind it. So the unit logs every key read it takes,
+with its address and lanes, and keeps it until the answer has gone out.
+When an ``io_clk`` reset ends, the reads still unanswered are sent again,
+oldest first and ahead of any new key request, and the key port is not
+ready until they have gone. A replay can be taken every third cycle, so a
+six-word entry read is sent again within about 20 cycles of the reset's
+end. The log is cleared by a copy of ``core_rst``, in step with the key
+unit. It holds 16 reads, and the key unit has at most six out, the words
+of one pending entry. In simulation a seventeenth is reported as an error.
+
+A replayed read returns what the SRAM holds when it is carried out. It
+misses a key write lost in the same reset, for example the last words of
+a pending entry written just before it. That is harmless, because the
+loss of all three links drops every pending entry (flow context,
+"Boundaries and keys"), and a switch that commits before the release walk
+reaches its flow only leaves a key that the processor replaces with the
+key in force before RESUME.
+
+.. list-table:: Requests taken before a reset and not yet carried out
+   :header-rows: 1
+
+   * - Port
+     - ``core_clk`` reset, alone or with ``io_clk``
+     - ``io_clk`` reset alone
+   * - ``span[0..2]``
+     - Lost. The link units are reset and every flow is cleared.
+     - Lost. All three links are lost, and their flows drop their rings.
+   * - ``rd_addr[0..4]``
+     - Lost with the answer. The slot is reset.
+     - Lost with the answer. The slot is reset.
+   * - ``key_req``, read
+     - Lost. The key unit is reset.
+     - Sent again after the reset and answered in the port's order.
+   * - ``key_req``, write
+     - Lost. The flow context is reset.
+     - Lost unless its address has reached the SRAM. The pending entry is dropped with the links.
+
+``make sram-test`` places a request on each kind of port in the first
+reset cycle of each domain, and cuts a six-word key entry read at seven
+points between its first take and its last answer with an ``io_clk``
+reset (``runs/resets.md``, "SRAM ports in the first reset cycle").
 
 Controller timing
 ^^^^^^^^^^^^^^^^^

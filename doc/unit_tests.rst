@@ -152,10 +152,13 @@ A run goes through these phases:
 4. Rate: every port requests in every cycle for 44 µs, and requests taken are counted over the middle 40 µs (6,250 ``core_clk`` cycles).
 5. Resets in mid-traffic, core and io in turn, the first two 1 µs long and the others 20 to 300 ns, with every port requesting through the reset and its first cycle after.
 6. Random traffic, then a drain of 400 cycles.
+7. Directed resets with no other traffic. For each domain the reset rises 1 ns into the first cycle in which a span, slot or key port shows ready, and a six-word key entry read is cut by an ``io_clk`` reset 0, 1, 2, 4, 8, 16 and 30 cycles after its first take.
 
-Requests in the queue are lost in a reset, so the bench forgets reads in
-flight when ``xrst_core`` rises and stops checking the lanes of writes
-taken in the 64 cycles before it until they are written again.
+Span and slot requests in the queue are lost in a reset, so the bench
+forgets those reads in flight when ``xrst_core`` rises and stops checking
+the lanes of writes taken in the 64 cycles before it until they are
+written again. Key reads must be answered across a reset of ``io_clk``
+alone, because the unit sends them again.
 
 .. list-table:: SRAM unit checks
    :header-rows: 1
@@ -175,7 +178,7 @@ taken in the 64 cycles before it until they are written again.
    * - sustained rate
      - requests taken with every port busy come to less than 90 M double words per second (specification, "Rates and sizes")
    * - every read answered
-     - a read is still outstanding after the drain
+     - a read is still outstanding after the drain, or a key read taken before a reset of ``io_clk`` alone is never answered
    * - no DQ contention
      - either SRAM model counts a contention on its DQ bus
 

@@ -18,11 +18,14 @@ ooc-sram: ooc-sram-unit ooc-egress-xbar ooc-slot-aes ooc-slot-chacha
 
 # read_slang does not know the I/O primitives of the ECP5 cell library, so
 # their port lists are taken from the installed Yosys as empty modules, which
-# synth_ecp5 then replaces with its own cells.
+# synth_ecp5 then replaces with its own cells. TRELLIS_FF (placed by
+# reset_copy) is declared with its parameters, which the installed file has
+# on lines of their own.
 $(SRAM_OOC)/ecp5_io_cells.v: $(ECP5_CELLS)/cells_io.vh $(ECP5_CELLS)/cells_ff.vh mk/sram.mk
 	@mkdir -p $(@D)
 	grep -hE '^module (BB|OB|OFS1P3BX|IFS1P3DX) *\(' $(ECP5_CELLS)/cells_io.vh $(ECP5_CELLS)/cells_ff.vh \
 	  | sed -E 's/^(module [A-Z0-9]+ *\([^;]*;).*/\1 endmodule/' > $@
+	echo 'module TRELLIS_FF #(parameter GSR = "ENABLED", CEMUX = "1", CLKMUX = "CLK", LSRMUX = "LSR", SRMODE = "LSR_OVER_CE", REGSET = "RESET", LSRMODE = "LSR") (input CLK, LSR, CE, DI, M, output Q); endmodule' >> $@
 
 # The DQ cells must sit on their pins to be packed, so the SRAM pins keep
 # their sites from the pin plan. The unit's other ports are not pins.

@@ -3,19 +3,19 @@
 // crosses to the io_clk controller, so every request reaches the SRAMs in
 // the order it was granted. The arbiter serves one direction for up to
 // RUN_MAX grants while the other waits, to keep write-to-read turnarounds
-// rare. Read data crosses back and goes to the port that asked for it.
+// rare. Read data crosses back and goes to the port that asked for it. Key
+// reads are kept until answered and sent again after a reset of io_clk
+// alone, because the key unit is not reset with it.
 module sram_unit
   import tlsr_pkg::*;
 #(
   parameter int RUN_MAX = 8
 ) (
   // Both sides of every crossing reset together on xrst_core and xrst_io,
-  // which also cover a reset of either domain alone, so the plain domain
-  // resets are not used.
+  // which also cover a reset of either domain alone. core_rst only clears
+  // the log of key reads, together with the key unit.
   input  logic core_clk,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic core_rst,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic io_clk,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic io_rst,
@@ -72,8 +72,24 @@ module sram_unit
   localparam int REQ_W     = $bits(sram_req_t) + 3;
   localparam int RET_W     = 64 + 3 + 1;
 
+  // key reads kept until answered
+  // A reset of io_clk alone empties both queues and the controller, but the
+  // key unit is reset only with core_clk and would wait for its answers for
+  // good. So every key read taken is kept here until its answer is out.
+  // When the reset ends, the unanswered ones are sent again, oldest first
+  // and ahead of any new key request, and answer as the SRAM reads then.
+  // The pointers follow the key unit's own reset, a copy of core_rst.
+  localparam int KEEP_LOG2 = 4;
+
+  logic                   keep_rst, replay, key_new, key_read_new, key_read_sent;
+  logic [DW_ADDR_W+8-1:0] keep [1 << KEEP_LOG2];
+  logic [DW_ADDR_W+8-1:0] replay_entry;
+  logic [KEEP_LOG2:0]     keep_tail, keep_head, keep_next;
+
+  reset_copy u_keep_rst (.clk(core_clk), .rst_in(core_rst), .rst_out(keep_rst));
+
   // port requests
-  logic      [PORTS-1:0] port_valid, port_write;
+  logic      [PORTS-1:0] port_valid, port_write, used_grant;
   sram_req_t [PORTS-1:0] port_req;
 
   always_comb begin
@@ -93,19 +109,35 @@ module sram_unit
     // The key area port always joins the writers, reads included. Its reads
     // are rare, and each costs at most one turnaround, while serving it in
     // both directions would put a second pick on the grant's path.
-    port_valid[KEY_PORT] = key_valid;
+    port_valid[KEY_PORT] = replay ? !used_grant[KEY_PORT] : key_valid;
     port_write[KEY_PORT] = 1'b1;
     port_req[KEY_PORT]   = key_req;
+    if (replay) begin
+      port_req[KEY_PORT].write = 1'b0;
+      {port_req[KEY_PORT].addr, port_req[KEY_PORT].be} = replay_entry;
+    end
   end
 
-  // arbiter
-  // Its reset is a registered copy, so that the ready of every port starts
-  // at a flip-flop beside the arbiter. Leaving reset a cycle after the
-  // request FIFO's write side costs nothing, and what it takes in the first
-  // cycle of a reset goes into a FIFO that is already being reset.
-  logic arbiter_rst;
+  // core side reset
+  // The arbiter, the core sides of both queues and the response routing
+  // reset on a flip-flop of their own, set as soon as xrst_core rises and
+  // released a cycle after it. So the ready of every port starts at a
+  // flip-flop and is low from the first reset cycle. A copy that only
+  // sampled xrst_core left the ports ready for the rest of the cycle in
+  // which the reset arrived, and what they took then was lost with the
+  // request queue. Nothing else takes xrst_core, which keeps the net off
+  // the unit's enables.
+  /* verilator lint_off PROCASSINIT */
+  logic core_side_rst = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
-  reset_copy u_arbiter_rst (.clk(core_clk), .rst_in(xrst_core), .rst_out(arbiter_rst));
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge core_clk or posedge xrst_core)
+    if (xrst_core) core_side_rst <= 1'b1;
+    else           core_side_rst <= 1'b0;
+  /* verilator lint_on SYNCASYNCNET */
+
+  // arbiter
 
   // The grant for the next cycle is decided from this cycle's requests and
   // registered. A port that is not taken keeps its request, so a registered
@@ -117,16 +149,16 @@ module sram_unit
   logic                 dir_write, grant_write, next_write, run_full;
   logic [3:0]           run;
   logic [REQ_W-1:0]     stage;
-  logic [PORTS-1:0]     grant, grant_next, taken, used_grant, open_write, open_read;
+  logic [PORTS-1:0]     grant, grant_next, taken, open_write, open_read;
   logic [PORTS-1:0]     after_write, after_read, pick_write, pick_read;
 
-  assign take  = !arbiter_rst && (!stage_valid || fifo_room);
+  assign take  = !core_side_rst && (!stage_valid || fifo_room);
   assign taken = grant & port_valid & {PORTS{take}};
   assign used  = take && |(grant & port_valid);
 
   assign span_ready = taken[LINKS-1:0];
   assign rd_ready   = taken[LINKS +: ENGINES];
-  assign key_ready  = taken[KEY_PORT];
+  assign key_ready  = taken[KEY_PORT] && !replay;
 
   always_comb
     for (int i = 0; i < PORTS; i++) begin
@@ -178,7 +210,7 @@ module sram_unit
   end
 
   always_ff @(posedge core_clk) begin
-    if (arbiter_rst) begin
+    if (core_side_rst) begin
       grant        <= '0;
       grant_write  <= 1'b0;
       used_grant   <= '0;
@@ -216,13 +248,60 @@ module sram_unit
   always_ff @(posedge core_clk)
     if (take) stage <= grant_entry;
 
+  // key read log
+  // a key read's data lanes are not kept
+  /* verilator lint_off UNUSEDSIGNAL */
+  sram_req_t stage_req;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign stage_req = stage[$bits(sram_req_t)-1:0];
+
+  // Tail counts the key reads taken, head those answered, and next those
+  // sent, which is the tail except while a replay is under way. A key
+  // request is logged from the stage register in the cycle after it was
+  // taken, so the pointers stay off the grant's path. replay and the
+  // replayed entry follow the pointers a cycle later again, so a replay is
+  // not offered in the cycle after one was taken, and the next one waits
+  // until both have moved on.
+  always_ff @(posedge core_clk)
+    key_new <= taken[KEY_PORT] && !replay;
+
+  assign key_read_new  = key_new && !stage_req.write;
+  assign key_read_sent = used_grant[KEY_PORT] && !stage_req.write;
+
+  always_ff @(posedge core_clk)
+    if (key_read_new) keep[keep_tail[KEEP_LOG2-1:0]] <= {stage_req.addr, stage_req.be};
+
+  always_ff @(posedge core_clk) begin
+    if (keep_rst) begin
+      keep_tail <= '0;
+      keep_head <= '0;
+      keep_next <= '0;
+      replay    <= 1'b0;
+    end else begin
+      keep_tail <= keep_tail + (KEEP_LOG2 + 1)'(key_read_new);
+      keep_head <= keep_head + (KEEP_LOG2 + 1)'(key_rsp_valid);
+      if (core_side_rst) keep_next <= keep_head + (KEEP_LOG2 + 1)'(key_rsp_valid);
+      else               keep_next <= keep_next + (KEEP_LOG2 + 1)'(key_read_sent);
+      replay <= keep_next != keep_tail;
+    end
+    replay_entry <= keep[keep_next[KEEP_LOG2-1:0]];
+  end
+
+`ifndef SYNTHESIS
+  // The key unit has at most six reads out, one entry's words.
+  always_ff @(posedge core_clk)
+    if (!keep_rst && key_read_new && keep_tail - keep_head == (KEEP_LOG2 + 1)'(1 << KEEP_LOG2))
+      $error("sram_unit: more than %0d key reads outstanding", 1 << KEEP_LOG2);
+`endif
+
   // request queue, core_clk to io_clk
   logic             head_valid, head_ready;
   logic [REQ_W-1:0] head;
 
   async_fifo #(.WIDTH(REQ_W), .DEPTH_LOG2(REQ_LOG2), .READ_POINTER_STAGE(1'b1)) u_req_fifo (
     .wr_clk   (core_clk),
-    .wr_rst   (xrst_core),
+    .wr_rst   (core_side_rst),
     .wr_valid (stage_valid),
     .wr_ready (fifo_room),
     .wr_data  (stage),
@@ -282,7 +361,7 @@ module sram_unit
     /* verilator lint_on PINCONNECTEMPTY */
     .wr_data  ({ret_perr, ret_tag, ret_data}),
     .rd_clk   (core_clk),
-    .rd_rst   (xrst_core),
+    .rd_rst   (core_side_rst),
     .rd_valid (rsp_valid),
     .rd_ready (1'b1),
     .rd_data  (rsp),
@@ -295,7 +374,7 @@ module sram_unit
   logic             rsp_perr;
 
   always_ff @(posedge core_clk) begin
-    if (xrst_core) begin
+    if (core_side_rst) begin
       rsp_port <= '0;
       rsp_perr <= 1'b0;
     end else begin

@@ -244,6 +244,17 @@ module sram_tb
   logic [7:0]  parity_be = 8'hFF;            // lanes a key-port parity read enables
   bit          fault_unasked = 0, unasked_done = 0, fault_order = 0, order_done = 0;
 
+  // directed requests: one_left requests on port one_port (the unit's port
+  // numbers: spans, then slots, then the key area) at consecutive double
+  // words from one_addr
+  localparam int KEY_PORT = LINKS + ENGINES;
+  int          one_port = -1;
+  int unsigned one_left = 0, one_sent = 0;
+  bit          one_write = 0;
+  logic [DW_ADDR_W-1:0] one_addr = '0;
+  bit          quiet = 0;        // no other traffic, so replayed reads are checked in full
+  int unsigned taken_in_reset = 0;
+
   function automatic logic [DW_ADDR_W-1:0] random_addr();
     if ($urandom_range(99) < hot_share) return hot[$urandom_range(31)];
     return DW_ADDR_W'($urandom_range(int'(PARITY_BASE) - 1));
@@ -268,20 +279,29 @@ module sram_tb
     // transfers of the cycle that ends here
     for (int l = 0; l < LINKS; l++)
       if (span_valid[l] && span_ready[l]) begin
-        if (xrst_core) fail(C_RESET, $sformatf("span port %0d took a write during reset", l));
+        if (xrst_core) begin
+          fail(C_RESET, $sformatf("span port %0d took a write during reset", l));
+          taken_in_reset++;
+        end
         accept_write(span[l]);
         recent.push_back('{cycle, span[l].addr, span[l].be});
         accepted++;
       end
     for (int e = 0; e < ENGINES; e++)
       if (rd_valid[e] && rd_ready[e]) begin
-        if (xrst_core) fail(C_RESET, $sformatf("read port %0d took a read during reset", e));
+        if (xrst_core) begin
+          fail(C_RESET, $sformatf("read port %0d took a read during reset", e));
+          taken_in_reset++;
+        end
         if (fault_unasked && !unasked_done && accepted > 2000 && count[e] == 0) unasked_done = 1;
         else push(e, accept_read(rd_addr[e], 8'hFF));
         accepted++;
       end
     if (key_valid && key_ready) begin
-      if (xrst_core) fail(C_RESET, "key port took a request during reset");
+      if (xrst_core) begin
+        fail(C_RESET, "key port took a request during reset");
+        taken_in_reset++;
+      end
       if (key_req.write) begin
         accept_write(key_req);
         recent.push_back('{cycle, key_req.addr, key_req.be});
@@ -342,9 +362,15 @@ module sram_tb
     if (parity_error && rd_rsp_valid == 0 && !key_rsp_valid)
       fail(C_PARITY, "parity_error without a response");
 
-    // In a core-side reset, reads in flight are lost and recent writes may be.
+    // In a core-side reset, slot reads in flight are lost and recent writes
+    // may be. Key reads are lost only with the key unit, in a core reset.
+    // Across a reset of io_clk alone they are carried out again, and what
+    // they return may have changed meanwhile unless the bench is quiet.
     if (xrst_core) begin
-      for (int p = 0; p < RSP_PORTS; p++) count[p] = 0;
+      for (int p = 0; p < ENGINES; p++) count[p] = 0;
+      if (core_rst) count[KEY] = 0;
+      else if (!quiet)
+        for (int k = 0; k < int'(count[KEY]); k++) pending[KEY][(head[KEY] + k) % DEPTH].mask = '0;
       foreach (recent[i]) begin
         int unsigned a;
         a = int'(recent[i].addr);
@@ -363,26 +389,43 @@ module sram_tb
     // new requests; a request is held until it is taken
     for (int l = 0; l < LINKS; l++)
       if (!span_valid[l] || span_ready[l]) begin
-        span_valid[l] <= raise();
+        logic one;
+        one = one_port == l && one_left != 0;
+        span_valid[l] <= raise() || one;
         // A span port only writes, whatever its write bit says.
-        span[l] <= '{write: 1'($urandom_range(1)), addr: random_addr(), data: {$urandom, $urandom},
-                     be: random_be()};
+        span[l] <= '{write: 1'($urandom_range(1)), addr: one ? one_addr + DW_ADDR_W'(one_sent) : random_addr(),
+                     data: {$urandom, $urandom}, be: one ? 8'hFF : random_be()};
+        if (one) begin
+          one_left <= one_left - 1;
+          one_sent <= one_sent + 1;
+        end
       end
     for (int e = 0; e < ENGINES; e++)
       if (!rd_valid[e] || rd_ready[e]) begin
-        rd_valid[e] <= raise() || parity_port == e;
-        rd_addr[e]  <= parity_port == e ? parity_addr : random_addr();
+        logic one;
+        one = one_port == LINKS + e && one_left != 0;
+        rd_valid[e] <= raise() || parity_port == e || one;
+        rd_addr[e]  <= parity_port == e ? parity_addr : one ? one_addr + DW_ADDR_W'(one_sent) : random_addr();
         if (parity_port == e) parity_port <= -1;
+        if (one) begin
+          one_left <= one_left - 1;
+          one_sent <= one_sent + 1;
+        end
       end
     if (!key_valid || key_ready) begin
-      logic write;
-      write = $urandom_range(1) == 1;
-      key_valid <= raise() || parity_port == KEY;
+      logic write, one;
+      one = one_port == KEY_PORT && one_left != 0;
+      write = one ? one_write : $urandom_range(1) == 1;
+      key_valid <= raise() || parity_port == KEY || one;
       key_req <= '{write: write && parity_port != KEY,
-                   addr: parity_port == KEY ? parity_addr : random_addr(),
+                   addr: parity_port == KEY ? parity_addr : one ? one_addr + DW_ADDR_W'(one_sent) : random_addr(),
                    data: {$urandom, $urandom},
-                   be: parity_port == KEY ? parity_be : random_be()};
+                   be: parity_port == KEY ? parity_be : one ? 8'hFF : random_be()};
       if (parity_port == KEY) parity_port <= -1;
+      if (one) begin
+        one_left <= one_left - 1;
+        one_sent <= one_sent + 1;
+      end
     end
   end
 
@@ -429,7 +472,76 @@ module sram_tb
     flipped_lanes = '0;
   endtask
 
+  function automatic bit port_valid(input int port);
+    if (port < LINKS)           return span_valid[port];
+    if (port < LINKS + ENGINES) return rd_valid[port - LINKS];
+    return key_valid;
+  endfunction
+
+  function automatic bit port_ready(input int port);
+    if (port < LINKS)           return span_ready[port];
+    if (port < LINKS + ENGINES) return rd_ready[port - LINKS];
+    return key_ready;
+  endfunction
+
+  // A reset of one domain placed on a directed request, with no other
+  // traffic. With delay 0 the reset rises 1 ns into the first cycle in
+  // which the port shows ready, so the request meets the first reset cycle.
+  // Otherwise it rises delay cycles after the first of the requests is
+  // taken, while they are in the queue, at the pins or on the way back.
+  // The port holds what it has not sent, so the last reset cycle and the
+  // first cycle after the reset find a request waiting.
+  task automatic directed_reset(input string name, input int port, input bit write, input int requests,
+                                input int delay, input bit core);
+    int unsigned in_reset_before;
+    longint unsigned accepted_before, accepted_at_reset;
+    mode = 0;
+    quiet = 1;
+    repeat (200) @(posedge core_clk);
+    // each case counts only its own losses
+    if (count[KEY] != 0) begin
+      fail(C_DRAIN, $sformatf("key port: %0d read(s) unanswered before case %s", count[KEY], name));
+      count[KEY] = 0;
+    end
+    in_reset_before = taken_in_reset;
+    accepted_before = accepted;
+    #1000;
+    one_addr = DW_ADDR_W'($urandom_range(int'(PARITY_BASE) - 8)) & ~DW_ADDR_W'(7);
+    one_write = write;
+    one_sent = 0;
+    one_left = requests;
+    one_port = port;
+    do begin
+      @(posedge core_clk);
+      #1000;
+    end while (!(port_valid(port) && port_ready(port)));
+    if (delay != 0) begin
+      repeat (delay) @(posedge core_clk);
+      #1000;
+    end
+    accepted_at_reset = accepted;
+    if (core) core_req = 1'b1;
+    else      io_req = 1'b1;
+    #1000000;
+    if (core) core_req = 1'b0;
+    else      io_req = 1'b0;
+    repeat (300) @(posedge core_clk);
+    checked[C_RESET]++;
+    $display("reset case %s, %s: %0d of %0d requests taken, %0d before the reset, %0d in it; %0d key read(s) unanswered",
+             name, core ? "core_clk" : "io_clk", accepted - accepted_before, requests,
+             accepted_at_reset - accepted_before, taken_in_reset - in_reset_before, count[KEY]);
+    if (accepted - accepted_before != longint'(requests))
+      fail(C_RESET, $sformatf("%s: %0d of %0d requests taken", name, accepted - accepted_before, requests));
+    if (!core && count[KEY] != 0)
+      fail(C_DRAIN, $sformatf("%s: key port: %0d read(s) taken before a reset of io_clk alone never answered",
+                              name, count[KEY]));
+    one_port = -1;
+    one_left = 0;
+    quiet = 0;
+  endtask
+
   real rate_floor = 90.0;
+  int  entry_delays [7] = '{0, 1, 2, 4, 8, 16, 30};
   real rate_mps;
   int unsigned sram_before, sram_after;
 
@@ -512,6 +624,21 @@ module sram_tb
     end
     hide_reset = 1'b0;
     repeat (4000) @(posedge core_clk);
+
+    // directed resets: a request of each kind in the first reset cycle of
+    // each domain, then the key area's six-word entry read cut off at each
+    // point of its way by a reset of io_clk alone
+    for (int core = 0; core < 2; core++) begin
+      directed_reset("span write, first cycle", 1, 1'b1, 1, 0, core == 1);
+      directed_reset("slot read, first cycle", LINKS + 2, 1'b0, 1, 0, core == 1);
+      directed_reset("key write, first cycle", KEY_PORT, 1'b1, 1, 0, core == 1);
+      directed_reset("key read, first cycle", KEY_PORT, 1'b0, 1, 0, core == 1);
+    end
+    foreach (entry_delays[i])
+      directed_reset($sformatf("key entry read, %0d cycles", entry_delays[i]), KEY_PORT, 1'b0, 6,
+                     entry_delays[i], 1'b0);
+    mode = 1;
+    repeat (2000) @(posedge core_clk);
 
     // drain
     mode = 0;

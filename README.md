@@ -268,10 +268,16 @@ Each of these is a known issue, with its reason.
     reset and restart into `retx_timer` (a sync clear, −2.882 ns), the
     AES-GCM round constant's set/reset in slot 0, `in_restart` straight
     into the flow context, the key unit's install enables and the
-    crossbar's combinational ring ready are the next paths. When the SRAM
-    unit's io_clk reset is applied alone, a key request that its arbiter
-    takes in the first reset cycle, while the arbiter's own reset copy
-    still lags, is lost, and the key unit may then wait for an answer that
-    never comes (found by reading `rtl/sram/sram_unit.sv`, not tested). The
+    crossbar's combinational ring ready are the next paths. The SRAM
+    unit's ports no longer take a request in the first cycle of a reset,
+    and key reads that an io_clk reset cuts off are sent again, so the key
+    unit no longer waits for an answer that never comes. `make sram-test`
+    places a request there on every kind of port and cuts a key entry read
+    at seven points (`runs/resets.md`, "SRAM ports in the first reset
+    cycle"). `make ooc-sram-unit` had stopped at elaboration since the
+    reset copies came in, because its file list did not declare the
+    `TRELLIS_FF` of `reset_copy`; it now does. The asynchronous set of the
+    unit's core-side reset flip-flop is not timed by nextpnr (recovery and
+    removal), and its source is a core_clk register. The
     parser's `fetched` is still the flip-flop of `in_flight[0]`, so it keeps
     loads on the queue side that can pull the `fetch` LUT on the device.

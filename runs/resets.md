@@ -157,3 +157,92 @@ initial value and in the netlist by `REGSET "SET"`.
 - The parser's fetch enable, now the worst `core_clk` path of both final
   runs, was left as it is. Its logic is two LUT levels, and the time goes
   into wires between registers that the placer put far apart.
+
+## SRAM ports in the first reset cycle
+
+The SRAM unit's arbiter took its reset from a registered copy of
+`xrst_core`. A reset rises between two clock edges, so for the rest of
+that cycle the copy was still low and a port whose grant was up stayed
+ready. What it took went into the stage register, which the copy cleared
+a cycle later, in front of a request queue that was already in reset. The
+slots and the link parsers forget such a request, because they are reset
+too or their links are lost, but the key unit is reset only with
+`core_clk`. A reset of `io_clk` alone also drops every key read already
+in the request queue, the controller or the return queue, so the key
+unit's six-word entry read could lose any of its answers, not only one
+taken in the first cycle. The key unit then waits in its entry read for
+good, and every later install stays busy behind it.
+
+The arbiter, the core sides of both queues and the response routing now
+reset on `core_side_rst`, a flip-flop that `xrst_core` sets at once and
+that falls a cycle after it, so every ready is low from the moment the
+reset rises. The unit also logs each key read it takes (address and
+lanes, 16 entries in distributed RAM) until its answer goes out, and
+after an `io_clk` reset it sends the unanswered ones again before any new
+key request. The log follows a copy of `core_rst`, so a core reset clears
+it together with the key unit. The pointers are updated from the stage
+register a cycle after the take, which keeps them off the grant's path.
+No cycle moves in normal operation: the key port's valid only changes
+during a replay, and the saturated rate is the same on all three seeds.
+
+`make sram-test` now ends with directed cases (`directed_reset` in
+`tb/sram/sram_tb.sv`). With no other traffic, the bench raises the reset
+1 ns into the first cycle in which a span, slot or key port shows ready,
+for each domain, and cuts a six-word key entry read with an `io_clk`
+reset 0, 1, 2, 4, 8, 16 and 30 cycles after its first take. Key reads are
+no longer forgotten in an `io_clk` reset, and the replayed data is checked
+in full. On the RTL of main the same bench fails:
+
+```
+ERROR 259241600 ps: no transfer in reset: key port took a request during reset
+reset case key read, first cycle,   io_clk: 1 of 1 requests taken, 0 before the reset, 1 in it; 1 key read(s) unanswered
+ERROR 266364800 ps: every read answered: key read, first cycle: key port: 1 read(s) taken before a reset of io_clk alone never answered
+reset case key entry read, 8 cycles,   io_clk: 6 of 6 requests taken, 4 before the reset, 1 in it; 5 key read(s) unanswered
+sram-test: 8 passed, 3 failed
+```
+
+and with the change:
+
+```
+reset case key read, first cycle,   io_clk: 1 of 1 requests taken, 0 before the reset, 0 in it; 0 key read(s) unanswered
+reset case key entry read, 8 cycles,   io_clk: 6 of 6 requests taken, 4 before the reset, 0 in it; 0 key read(s) unanswered
+sram-test: 11 passed, 0 failed
+```
+
+| Check | main | this change |
+|---|---|---|
+| `make sram-test` | 8 of 11, every seed fails | 11 of 11 |
+| requests taken in a reset, seed 1 (directed cases) | 8 of 8 first-cycle cases, and 4 in the cut entry reads | 0 |
+| key reads never answered, seed 1 | 1 to 6 in each `io_clk` key case, 17 errors | 0 |
+| rate with every port busy, seeds 1 to 3 | 113.7, 113.3, 113.7 M/s | 113.7, 113.3, 113.7 M/s |
+| `make tb-top`, TB_JOBS=3 | 64 of 64 (README, b2fdb11) | 64 of 64, longest idle stretch 89 cycles |
+| `make tb-fourstate` | PASS, PASS | PASS, PASS |
+| `make lint` | clean | clean |
+
+`make ooc-sram-unit` stops at elaboration on main and on this change,
+because read_slang does not know the `REGSET` parameter of the
+`TRELLIS_FF` in `reset_copy`, which the target's file list does not
+declare. Both trees were therefore placed with the target's recipe and
+the `TRELLIS_FF` declaration of `rtl/common/ecp5_cells.sv` added
+(MHz, 208 on `core_clk`, 167 on `io_clk` and `cap_clk`):
+
+| Seed | main: core_clk, io_clk, cap_clk | this change: core_clk, io_clk, cap_clk |
+|---|---|---|
+| 1 | 209.21, 173.49, 223.91 | 213.40, 189.29, 204.50 |
+| 2 | **200.92**, 190.51, 168.24 | 211.01, 178.99, 233.32 |
+| 3 | 216.92, 196.39, 188.96 | 222.12, 172.24, 204.58 |
+| 4 | 208.64, 186.22, 228.52 | **204.96**, 198.18, 187.55 |
+
+Seed 4 of the change misses by 0.07 ns on the return queue's empty
+compare into `rsp_port`, a path that the change leaves alone. A first
+version that updated the log pointers straight from the grant reached
+192.98 MHz on seed 1 with that path on top. A second set the replay flag
+and entry from the pointers' next values and reached 209.03, 188.39,
+209.51 and 201.53 MHz on seeds 1 to 4, led by those adders. The unit takes 1,030
+logic cells, 1,281 flip-flops and 50 distributed RAM cells on seed 1,
+against 927, 1,234 and 42 on main.
+
+Not run: the top-level suites do not place an `io_clk` reset inside a key
+switch's entry read, so the key unit's wait is shown at the SRAM port only.
+The netlist runs, SKU B on the device and the whole-device place and route
+were not run.
