@@ -1033,6 +1033,21 @@ own, and the netlists are joined per SKU by Yosys ``hierarchy`` and
 ``flatten`` with no optimization across the boundary, so every shell cell
 keeps the same name in both SKUs.
 
+Every netlist goes through ``synth_ecp5 -nowidelut`` with two steps of
+our own. Adders and compares of six bits or fewer are mapped to LUTs
+before the carry mapping, because nextpnr gives every carry chain a
+feed-in cell, and a short chain costs more cells than its LUTs would.
+Between the FF mapping steps, ``flow/fold_resets.ys`` folds every
+synchronous set/reset that no flip-flop drives into the data logic. A
+set/reset from logic makes a control set of its own, and a logic tile's
+eight flip-flops share one, so many small groups leave the legaliser no
+room on a full device (run record "SKU B area: engine slots and slot
+boundary", "Logic cells, carry ends and control sets"). nextpnr reads a
+copy of the linked netlist in which ``scripts/carry_ends.py`` leaves the
+last carry output of each chain unconnected where nothing reads it, since
+the packer adds a feed-out cell behind every connected one. The netlist
+runs use the netlist as Yosys wrote it.
+
 Each engine netlist is placed and routed alone inside every fence it may
 occupy (the AES-GCM netlist in slots 0 to 4, the ChaCha20-Poly1305 netlist
 in slots 3 and 4), against the out-of-context target of 208 MHz. Its block

@@ -605,7 +605,8 @@ Netlist run
 ^^^^^^^^^^^
 
 ``make tb-gate`` runs the ``smoke`` suite on the netlist that ``make synth``
-writes for each SKU (``build/flow/SKU-FLOWS/tlsr.json``). Yosys writes the
+writes for each SKU (``build/flow/SKU-FLOWS/tlsr.json``, the netlist before
+the carry ends are let go for nextpnr). Yosys writes the
 netlist out again with ``write_verilog -noattr``, and ``tb_top.sv`` is built
 around it with ``GATE`` defined. The testbench is the same, apart from
 three points:

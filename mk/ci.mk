@@ -35,7 +35,7 @@ ci-pack:
 # nextpnr 0.11 can print an error and still exit with 0, so the log is
 # searched as well, and the utilization table must be there.
 pack-only: synth
-	nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr.json --lpf flow/pins.lpf --lpf flow/clocks.lpf \
+	nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr_pnr.json --lpf flow/pins.lpf --lpf flow/clocks.lpf \
 	  --pack-only --log $(FLOW_DIR)/pack-only.log -q
 	@if grep -q '^ERROR' $(FLOW_DIR)/pack-only.log; then grep -m 5 '^ERROR' $(FLOW_DIR)/pack-only.log; exit 1; fi
 	@grep -q 'Device utilisation' $(FLOW_DIR)/pack-only.log || { echo "pack-only: no utilisation table in $(FLOW_DIR)/pack-only.log"; exit 1; }

@@ -21,6 +21,12 @@ PNR_ARGS  ?= --timing-allow-fail
 STAGE      = python3 scripts/run_stage.py
 DEVICE     = --85k --package CABGA381 --speed 8
 YOSYS_LIB  = read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v
+# Adders and compares of up to six bits are built from LUTs. As carry chains
+# they cost a feed-in cell more than their width, which outweighs the LUTs.
+# Set/resets from logic are folded into the data (flow/fold_resets.ys).
+SYNTH_ECP5 = synth_ecp5 -top $(1) -nowidelut -run :map_gates; techmap -map +/techmap.v t:\$$alu r:Y_WIDTH<=6 %i; \
+             synth_ecp5 -top $(1) -nowidelut -run map_gates:map_ffs; script flow/fold_resets.ys; \
+             synth_ecp5 -top $(1) -nowidelut -run map_ffs:
 
 .PHONY: synth pnr pack pins-check slot-place slot-place-all check-locks compare-shell FORCE
 
@@ -28,33 +34,39 @@ pins-check:
 	python3 scripts/gen_pins.py --check
 
 # shell, with the engine slot's port list as an empty module
-$(SHELL_DIR)/shell.json: $(SHELL_RTL) rtl/engine/engine_slot.sv rtl/top/ecp5/pll_main.v
+$(SHELL_DIR)/shell.json: $(SHELL_RTL) rtl/engine/engine_slot.sv rtl/top/ecp5/pll_main.v mk/flow.mk flow/fold_resets.ys
 	@mkdir -p $(@D)
 	{ sed -n '/^module engine_slot/,/^);/p' rtl/engine/engine_slot.sv; echo endmodule; } > $(@D)/engine_slot_box.sv
 	$(STAGE) $(@D)/shell.stamp --in $^ --out $@ -- \
 	  yosys -q -l $(@D)/synth.log -p "$(YOSYS_LIB); read_verilog rtl/top/ecp5/pll_main.v; \
 	    read_slang -D SYNTHESIS -G FLOWS=$(FLOWS) --empty-blackboxes $(SHELL_RTL) $(@D)/engine_slot_box.sv --top tlsr_top; \
-	    setparam -unset CLASS t:engine_slot; synth_ecp5 -top tlsr_top -nowidelut -json $@; tee -q -o $(@D)/stat.txt stat"
+	    setparam -unset CLASS t:engine_slot; $(call SYNTH_ECP5,tlsr_top); write_json $@; tee -q -o $(@D)/stat.txt stat"
 
 # engine netlists, one per class
-$(SLOT_DIR)/%.json: $(ENGINE_RTL)
+$(SLOT_DIR)/%.json: $(ENGINE_RTL) mk/flow.mk flow/fold_resets.ys
 	@mkdir -p $(@D)
 	$(STAGE) $(@D)/$*.stamp --in $^ --out $@ -- \
 	  yosys -q -l $(@D)/$*.log -p "$(YOSYS_LIB); \
 	    read_slang -D SYNTHESIS -G CLASS=tlsr_pkg::CLASS_$(if $(filter chacha,$*),CHACHA,AES_GCM) $(ENGINE_RTL) --top engine_slot; \
-	    synth_ecp5 -top engine_slot -nowidelut; rename engine_slot engine_slot_$*; tee -q -o $(@D)/$*_stat.txt stat; \
+	    $(call SYNTH_ECP5,engine_slot); rename engine_slot engine_slot_$*; tee -q -o $(@D)/$*_stat.txt stat; \
 	    select engine_slot_$*; write_json -selected $@"
+
+# nextpnr's copy of a netlist, with unread carry outputs let go
+%_pnr.json: %.json scripts/carry_ends.py
+	$(STAGE) $*_pnr.stamp --in $^ --out $@ -- python3 scripts/carry_ends.py $< $@
 
 # slot n of each SKU
 SLOT_CLASS = $(if $(and $(filter B,$(SKU)),$(filter 3 4,$(1))),chacha,aes)
 
-synth: $(SHELL_DIR)/shell.json $(SLOT_DIR)/aes.json $(if $(filter B,$(SKU)),$(SLOT_DIR)/chacha.json)
+synth: $(SHELL_DIR)/shell.json $(SLOT_DIR)/aes.json $(if $(filter B,$(SKU)),$(SLOT_DIR)/chacha.json) scripts/carry_ends.py
 	@mkdir -p $(FLOW_DIR)
 	$(STAGE) $(FLOW_DIR)/synth.stamp --in $^ --out $(FLOW_DIR)/tlsr.json -- \
 	  yosys -q -l $(FLOW_DIR)/synth.log -p "read_json $(SHELL_DIR)/shell.json; \
 	    $(foreach c,$(sort $(foreach n,0 1 2 3 4,$(call SLOT_CLASS,$(n)))),read_json $(SLOT_DIR)/$(c).json;) \
 	    $(foreach n,0 1 2 3 4,chtype -set engine_slot_$(call SLOT_CLASS,$(n)) tlsr_top/g_slot?$(n)?.u_slot;) \
 	    hierarchy -top tlsr_top; flatten; write_json $(FLOW_DIR)/tlsr.json; tee -q -o $(FLOW_DIR)/synth_stat.txt stat"
+	$(STAGE) $(FLOW_DIR)/tlsr_pnr.stamp --in $(FLOW_DIR)/tlsr.json scripts/carry_ends.py --out $(FLOW_DIR)/tlsr_pnr.json -- \
+	  python3 scripts/carry_ends.py $(FLOW_DIR)/tlsr.json $(FLOW_DIR)/tlsr_pnr.json
 
 # Each engine netlist placed and routed alone in a fence, at the 208 MHz
 # out-of-context target. Slots 0 to 2 hold the same netlist in both SKUs,
@@ -65,10 +77,10 @@ synth: $(SHELL_DIR)/shell.json $(SLOT_DIR)/aes.json $(if $(filter B,$(SKU)),$(SL
 SLOT_PLACER = $(if $(filter chacha,$(1)),heap,static)
 
 define slot_place
-$(SLOT_DIR)/$(1)-slot$(2)/placement.tsv: $(SLOT_DIR)/$(1).json flow/regions.py flow/slot_fence.py flow/post_route.py
+$(SLOT_DIR)/$(1)-slot$(2)/placement.tsv: $(SLOT_DIR)/$(1)_pnr.json flow/regions.py flow/slot_fence.py flow/post_route.py
 	@mkdir -p $$(@D)
 	$(STAGE) $$(@D)/place.stamp --in $$^ --out $$@ $$(@D)/report.json -- \
-	  env TLSR_PNR_DIR=$$(@D) TLSR_OOC_SLOT=$(2) nextpnr-ecp5 $(DEVICE) --json $(SLOT_DIR)/$(1).json \
+	  env TLSR_PNR_DIR=$$(@D) TLSR_OOC_SLOT=$(2) nextpnr-ecp5 $(DEVICE) --json $(SLOT_DIR)/$(1)_pnr.json \
 	    --out-of-context --freq 208 --pre-place flow/slot_fence.py --post-route flow/post_route.py \
 	    --placer $(call SLOT_PLACER,$(1)) --seed 1 --timing-allow-fail --report $$(@D)/report.json --log $$(@D)/pnr.log -q
 endef
@@ -98,7 +110,7 @@ LOCKS      = TLSR_LOCK_SLOTS="$(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT
              $(if $(SHELL_FROM),TLSR_LOCK_SHELL=$(SHELL_FROM))
 FENCED     = $(filter 1,$(FENCES))
 MOVE       = $(if $(and $(FENCED),$(filter B,$(SKU))),--pre-route flow/shell_move.py)
-PNR_IN     = $(FLOW_DIR)/tlsr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/pin_regs.py flow/shell_move.py \
+PNR_IN     = $(FLOW_DIR)/tlsr_pnr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/pin_regs.py flow/shell_move.py \
              flow/post_route.py $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM)) $(if $(ANCHORED),flow/anchor.py)
 
 # B_PLACED=1 takes SKU B's placement as it is, for a SKU B run that placed
@@ -115,7 +127,7 @@ pnr: synth $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM))
 	$(STAGE) $(PNR_DIR)/pnr.stamp --in $(PNR_IN) \
 	  --out $(PNR_DIR)/tlsr.config $(PNR_DIR)/crossings.tsv $(PNR_DIR)/report.json $(PNR_DIR)/placement.tsv -- \
 	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) $(if $(FENCED),$(LOCKS)) \
-	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr.json \
+	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr_pnr.json \
 	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py $(if $(ANCHORED),--pre-place flow/anchor.py) $(if $(filter 1,$(PIN_REGS)),--pre-place flow/pin_regs.py) $(MOVE) \
 	    --placer $(PLACER) --seed $(SEED) $(PNR_ARGS) --textcfg $(PNR_DIR)/tlsr.config --post-route flow/post_route.py \
 	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log -q

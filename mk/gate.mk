@@ -84,7 +84,7 @@ $(GATE_DIR)/core-%/netlist.v: $$(ENGINE_COMMON) $$(AES_RTL) $$(CHACHA_RTL) tb/en
 	  tb/engine/engine_tb_top.sv tb/gate/invert_lut.py mk/gate.mk --out $@ -- sh -c 'yosys -q -l $(@D)/synth.log \
 	  -p "read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
 	    read_slang -D SYNTHESIS $(GATE_CORE_DEFINE_$*) $(ENGINE_COMMON) $(GATE_CORE_RTL_$*) tb/engine/engine_tb_top.sv \
-	    --top engine_tb_top; synth_ecp5 -top engine_tb_top -nowidelut; write_verilog -noattr $@" \
+	    --top engine_tb_top; $(call SYNTH_ECP5,engine_tb_top); write_verilog -noattr $@" \
 	  $(if $(GATE_FAULT),&& python3 tb/gate/invert_lut.py $@ "$(GATE_FAULT)")'
 
 $(GATE_DIR)/core-%/Vengine_tb_top: $(GATE_DIR)/core-%/netlist.v $(GATE_LIB) $$(ENGINE_TB) $$(REF_SRC) mk/gate.mk
