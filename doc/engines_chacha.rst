@@ -15,12 +15,14 @@ The files are ``chacha_engine.sv`` (slots, injector, exit, plaintext path,
 output), ``chacha_rounds.sv`` (round ring), ``poly1305_mac.sv`` (Poly1305
 and its DSP wrapper), ``chacha_fifo.sv`` and ``chacha_ram.sv`` (queues).
 
-Most of the state that waits rather than computes is kept in RAM: the input
-state of every slot in block RAM, and per-slot fields, the Poly1305 keys and
-the ring's block tags in LUT RAM. So are the ring's second copies of rows b
-and d and the rows of a finished block that wait for the exit. Flip-flops
-hold the rest of the round ring, the injector's job, the exit's row
-register and the Poly1305 pipeline.
+Much of the state that waits rather than computes is kept in RAM: the
+input state of every slot in block RAM, and per-slot fields, the Poly1305
+keys and the ring's block tags in LUT RAM. Flip-flops hold the round ring
+with its second copies of rows b and d, the rows of a finished block that
+wait for the exit, the injector's job, the exit's row register and the
+Poly1305 pipeline. The copies and the waiting rows were LUT RAM until
+SKU B ran short of logic cells (run record "SKU B area: engine slots and
+slot boundary", "Logic cells, carry ends and control sets").
 
 Record slots
 ^^^^^^^^^^^^
@@ -74,14 +76,14 @@ Each stage writes two rows of the state and passes the other two. Rows a
 and c are written by the even and odd stages in turn and read two stages on
 by an adder, so both are registered after every stage. Row b, written by
 the odd stages, is read by the next stage at its adder and by the stage
-after that only at the XOR behind its adder. That second copy is read about
-1.5 ns into the cycle, so it is kept in a LUT RAM of two words, written from
-the row register and read a cycle later, with its own address registers
-per 32-bit word. Row d of the even stages is kept the same way, except row
-d of stage 7, to which the exit adds the block counter. A copy that an
-adder reads cannot be kept in LUT RAM at 208 MHz, because the address route
-and the RAM's LUT in front of a 32-bit adder cost 0.6 to 1 ns (runs 36 to
-40 of the run record). Stage 1 takes row b of an injected block from the injector's
+after that only at the XOR behind its adder. That second copy is a register
+loaded from the row register a cycle later. Row d of the even stages is
+copied the same way, except row d of stage 7, to which the exit adds the
+block counter. The copies were LUT RAMs of two words for a while, which
+saved 128 flip-flops each for 192 logic cells, since their XOR read has the
+time of the adder in hand. A copy that an adder reads cannot be kept in
+LUT RAM at 208 MHz, because the address route and the RAM's LUT in front
+of a 32-bit adder cost 0.6 to 1 ns (runs 36 to 40 of the run record). Stage 1 takes row b of an injected block from the injector's
 key, which does not change before the block has left stage 1, because no
 job is taken within two cycles of an injection.
 
@@ -95,7 +97,7 @@ The exit adds one row a cycle to its input row from the context RAM and
 puts the 16 keystream bytes into the keystream queue. The exit adders read
 a single 128-bit row register. It takes row 0 from stage 6 a cycle before
 the block leaves, since row a is final one stage early, and row 1 as the
-block leaves stage 7. Rows 2 and 3 go into two single-word LUT RAMs as the
+block leaves stage 7. Rows 2 and 3 go into two holding registers as the
 block leaves and move into the row register in the next two cycles, except
 word 12, to which the block counter is added on the way in and which waits
 in a register. The row selects are counted from stage 4 and kept once per

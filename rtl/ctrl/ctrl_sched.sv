@@ -104,38 +104,28 @@ module ctrl_sched
   logic [15:0] write_place;
   logic [GROUPS-1:0][3:0] write_data;
 
+  // A reset writes zeros into every flow's bits, a cycle behind the
+  // scheduler's reset, rather than clearing the full bits through their
+  // set/reset. Each flow's four bits then share one clock enable and no
+  // set/reset, so they pack two to a slice. A flow's class and link only
+  // count while it is full.
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++)
-      write_group[g] <= row_valid && int'(row_flow[FLOW_W-1:4]) == g;
+      write_group[g] <= rst || row_valid && int'(row_flow[FLOW_W-1:4]) == g;
     for (int i = 0; i < 16; i++)
-      write_place[i] <= row_flow[3:0] == 4'(i);
+      write_place[i] <= rst || row_flow[3:0] == 4'(i);
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_write
-    ctrl_dup #(.WIDTH(4)) u_data (.clk(clk), .d({row_chacha, row_full, row_link}),
+    ctrl_dup #(.WIDTH(4)) u_data (.clk(clk), .d(rst ? 4'd0 : {row_chacha, row_full, row_link}),
       .q(write_data[g]));
   end
-
-  // The full bits take their own reset copies, one per 128 flows, a cycle
-  // behind the scheduler's, because a row update comes many cycles after a
-  // reset ends. A flow's class and link only count while it is full, so
-  // they have no reset.
-  localparam int RESET_COPIES = 4;
-  logic [RESET_COPIES-1:0] full_rst;
-
-  reset_copy #(.COPIES(RESET_COPIES)) u_full_rst (.clk(clk), .rst_in(rst), .rst_out(full_rst));
-
-  always_ff @(posedge clk)
-    for (int f = 0; f < FLOWS; f++)
-      if (full_rst[f * RESET_COPIES / FLOWS])
-        full[f] <= 1'b0;
-      else if (write_group[f / 16] && write_place[f % 16])
-        full[f] <= write_data[f / 16][2];
 
   always_ff @(posedge clk)
     for (int f = 0; f < FLOWS; f++)
       if (write_group[f / 16] && write_place[f % 16]) begin
-        chacha[f] <= write_data[f / 16][3];
+        full[f]      <= write_data[f / 16][2];
+        chacha[f]    <= write_data[f / 16][3];
         link_bit1[f] <= write_data[f / 16][1];
         link_bit0[f] <= write_data[f / 16][0];
       end

@@ -251,13 +251,13 @@ module chacha_engine
 
   // Exit: add the input state a row at a time and queue the beats. Each
   // row is added from one register, which takes row 0 from stage 6 a cycle
-  // before the block leaves, row 1 as it leaves, and rows 2 and 3 from LUT
-  // RAM after that. Blocks leave at least INJECT_GAP cycles apart, so one
+  // before the block leaves, row 1 as it leaves, and rows 2 and 3 from
+  // holding registers after that. Blocks leave at least INJECT_GAP cycles apart, so one
   // such set is enough. The counter word is added on the way in and kept in
   // a register, since its place in the context row holds zero.
   logic [3:0][31:0]  exit_next;
-  (* ram_style = "distributed" *) logic [3:0][31:0] exit_wait_c [1];
-  (* ram_style = "distributed" *) logic [2:0][31:0] exit_wait_d [1];
+  logic [3:0][31:0]  exit_wait_c;
+  logic [2:0][31:0]  exit_wait_d;
   logic [31:0]       exit_word_12;
   logic [2:0]        exit_beats;
   logic [2:0]        exit_row;
@@ -293,8 +293,8 @@ module chacha_engine
 
   always_ff @(posedge clk) begin
     if (done_valid) begin
-      exit_wait_c[0] <= done_state[11:8];
-      exit_wait_d[0] <= done_state[15:13];
+      exit_wait_c    <= done_state[11:8];
+      exit_wait_d    <= done_state[15:13];
       exit_word_12   <= done_state[12] + 32'(done_tag.counter);
       exit_beats     <= done_tag.beats;
     end
@@ -315,8 +315,8 @@ module chacha_engine
       exit_three[j] <= exit_second;
       if (exit_zero[j])       exit_next[j] <= ahead_row[j];
       else if (exit_one[j])   exit_next[j] <= done_state[4 + j];
-      else if (exit_three[j]) exit_next[j] <= (j == 0) ? exit_word_12 : exit_wait_d[0][j - 1];
-      else                    exit_next[j] <= exit_wait_c[0][j];
+      else if (exit_three[j]) exit_next[j] <= (j == 0) ? exit_word_12 : exit_wait_d[j - 1];
+      else                    exit_next[j] <= exit_wait_c[j];
     end
   end
 

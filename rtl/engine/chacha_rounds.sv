@@ -53,10 +53,9 @@ module chacha_rounds #(
 
   // Ring registers. Row b is written by the odd stages and row d by the
   // even ones. The next stage reads the new row at its adder, and the stage
-  // after that reads a copy of it, only at the XOR behind its adder. That
-  // copy is kept in LUT RAM, since its read has the time of the adder in
-  // hand. Rows a and c are read at an adder two stages on, so they stay in
-  // registers, and so does row d of stage 7, which the exit adds to.
+  // after that reads a copy of it, only at the XOR behind its adder. The
+  // copies are registers. In LUT RAM they took 1,344 logic cells a core
+  // for 896 flip-flops, and SKU B is short of logic cells, not flip-flops.
   typedef logic [3:0][31:0] row_t;
 
   row_t       row_a [8], row_b [8], row_c [8], row_d [8];
@@ -67,12 +66,9 @@ module chacha_rounds #(
 
   // b_copy[k] is row b of stage 2k - 1 and d_copy[k] row d of stage 2k,
   // both a cycle later
-  for (genvar k = 0; k < 4; k++) begin : g_copy_b
-    chacha_copy u_copy (.clk, .rst, .in (row_b[(2*k + 7) % 8]), .out (b_copy[k]));
-  end
-
-  for (genvar k = 0; k < 3; k++) begin : g_copy_d
-    chacha_copy u_copy (.clk, .rst, .in (row_d[2*k]), .out (d_copy[k]));
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) b_copy[k] <= row_b[(2*k + 7) % 8];
+    for (int k = 0; k < 3; k++) d_copy[k] <= row_d[2*k];
   end
 
   // Stage inputs. Row b of a block injected into stage 0 is the key, which
@@ -148,36 +144,6 @@ module chacha_rounds #(
   always_ff @(posedge clk) begin
     if (rst) stage_valid <= '0;
     else     stage_valid <= {stage_valid[6:0], inject || (stage_valid[7] && !done_valid)};
-  end
-
-endmodule
-
-// One-cycle copy of a 128-bit row in LUT RAM. Each 32-bit word is written
-// at one address and read at the other, and the two address registers are
-// kept apart per word so that no register drives the whole row.
-module chacha_copy (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic [127:0] in,
-  output logic [127:0] out
-);
-
-  for (genvar w = 0; w < 4; w++) begin : g_word
-    (* keep *) logic write_address, read_address;
-    (* ram_style = "distributed" *) logic [31:0] word [2];
-
-    always_ff @(posedge clk) begin
-      word[write_address] <= in[32*w +: 32];
-      if (rst) begin
-        write_address <= 1'b0;
-        read_address  <= 1'b1;
-      end else begin
-        write_address <= !write_address;
-        read_address  <= !read_address;
-      end
-    end
-
-    assign out[32*w +: 32] = word[read_address];
   end
 
 endmodule
