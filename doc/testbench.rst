@@ -843,7 +843,12 @@ of the 31 runs pass 60 of 62 times. SKU B's ``rate_chacha_full`` fails
 seed 2 with 97.4 and 97.6 % on links 0 and 2 (DR-41), and SKU A's
 ``rate_random`` fails seed 2 with 98.0 % on link 1 (runs 27 and 28 of
 ``runs/rate_1byte.md``). On 8aeed2b seeds 2 and 3 give the same 60 of 62
-and the same two misses, with the same figures.
+and the same two misses, with the same figures. On commit aaea482 (the
+SRAM unit's reset fix, the ChaCha20-Poly1305 ring copies in registers and
+the scheduler's full bits) ``make tb-rate`` on seed 1 again passes 31 of 31
+with every figure of the table to the digit, ``make tb-top`` 64 of 64 with
+the same longest idle stretch, and ``make tb-cover`` 98.1 % of lines (3,923
+of 4,001).
 
 .. list-table:: ``make tb-rate`` on commit 8aeed2b, 2026-12-26
    :header-rows: 1

@@ -87,30 +87,30 @@ are outside CI.
 ## Status
 
 Each figure names the commit or run that made it. The figures below are
-from commit b2fdb11 unless a line names another.
+from commit aaea482 unless a line names another.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
-| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 64 of 64 suites pass (32 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | b2fdb11; `make tb-long` (the race suites on seeds 2 to 9): 160 of 160 on b2fdb11 |
-| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 101 cycles (`rate_aes256_64` on SKU B) | b2fdb11, `runs/work_conservation.md` runs 6 to 11 |
-| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | b2fdb11 (every figure the same as on 8aeed2b and on the path fixes of 693c9f6), `doc/testbench.rst` ("Last run", 8aeed2b), `runs/rate_1byte.md` runs 24 to 28 |
+| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 64 of 64 suites pass (32 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | aaea482; `make tb-long` (the race suites on seeds 2 to 9): 160 of 160 on aaea482 |
+| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 101 cycles (`rate_aes256_64` on SKU B) | aaea482, `runs/work_conservation.md` runs 6 to 11 |
+| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | aaea482 (every figure the same as on 8aeed2b, 693c9f6 and b2fdb11), `doc/testbench.rst` ("Last run", 8aeed2b), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
-| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of b2fdb11 (core_clk 112.46 to 121.42 MHz, io_clk 163.45 to 171.76 MHz, 453 crossing arcs within their bounds, `make io-check` 34 of 34 each) and on the six runs of 8aeed2b, 693c9f6 and 3da0c7e (seeds 1 and 2): io_clk 143.31 to 159.95 MHz, sram_cap_clk 330.25 to 330.91 MHz, receive clocks 156.42 to 222.57 MHz, QSPI_SCLK 154.01 to 169.64 MHz; core_clk at best 122.06 MHz (693c9f6 seed 1) fails (Open 1); 457 crossing arcs within their bounds. 4c4123a seed 1 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit b2fdb11, anchored, seeds 1 to 4" and "Path fixes (693c9f6) and flow context area (3da0c7e)"; `placement_A.png` is b2fdb11 seed 1 |
+| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of aaea482: core_clk 117.61, 125.75, 124.84 and 116.70 MHz (fails, Open 1), io_clk 152.11 to 163.83 MHz, sram_cap_clk 325.10 to 330.91 MHz, receive clocks 193.05 to 220.02 MHz, QSPI_SCLK 172.27 to 190.11 MHz, 457 crossing arcs within their bounds and `make io-check` 34 of 34 on each; b2fdb11 gave 112.46 to 121.42 MHz on the same seeds. 4c4123a seed 1 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit aaea482, both SKUs, anchored, seeds 1 to 4"; `placement_A.png` is aaea482 seed 1 |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
-| Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 225.53 MHz (seed 1) and 223.31 MHz in a fence of rows 28 to 58, two rows more than slot 3 (the target now takes the fence from `flow/regions.py`, not run since); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); SRAM unit 221.39 and 221.39 MHz on seeds 1 and 3 (the misses are in Open 5) | `runs/ooc_link.md`, `runs/ooc_chacha.md` run 45, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `runs/ooc_sram.md` run 14 |
+| Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482, ring copies in registers); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); the SRAM unit's misses are in Open 5 | `runs/ooc_link.md`, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
-| Line coverage | 98.1 % of RTL lines (3,911 of 3,985) over `make tb-top` (64 of 64 suites) against the 90 % target | `make tb-cover` on b2fdb11 |
-| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on b2fdb11 |
-| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the engine netlists | b2fdb11 |
+| Line coverage | 98.1 % of RTL lines (3,923 of 4,001) over `make tb-top` (64 of 64 suites) against the 90 % target | `make tb-cover` on aaea482 |
+| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on aaea482 |
+| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the engine netlists, all synthesized with the folded set/resets and small adders in LUTs | aaea482 |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
-| Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51 |
-| SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7 |
+| Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51, the same on aaea482 |
+| SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7, the same on 1e4d958 with the reset fix |
 | Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness), no error; all 13 broken rules caught | `make model` and `make model-mutants` on the model of 4d1ffbf, `runs/model_*.md` |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 384 s, on a machine that ran nine place-and-route jobs and a netlist simulation build at the same time, against the 20-minute aim | d1ca232 (the RTL of b2fdb11) |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 405 s, on a machine that ran eight place-and-route jobs and a netlist simulation build at the same time, against the 20-minute aim | aaea482 |
 
 ### Open
 
@@ -148,8 +148,16 @@ Each of these is a known issue, with its reason.
    tree of b2fdb11 reached 114.26, 121.42, 112.46 and 114.55 MHz on seeds
    1 to 4 with every other clock met on all four, limited by the
    scheduler's due pick (six LUT levels) on seeds 1 and 2 and by stranded
-   cells on seeds 3 and 4. No run has been made without
-   `--timing-allow-fail`. The registered ring ready of
+   cells on seeds 3 and 4. With the synthesis of aaea482 (set/resets from
+   logic folded into the data, small adders in LUTs, unread carry ends let
+   go) SKU A reached 117.61, 125.75, 124.84 and 116.70 MHz on the same
+   seeds (125.75 MHz is the best so far), with 364 to 504 failing
+   endpoints. All four end in link 1's `restart_parse` into the parser's
+   `left_one`, `acc_be` and `gathered` (−1.55 to −2.17 ns): the parser's
+   clear `rst || restart` is a set/reset from logic, which the folding
+   now puts in front of the compares as data. A single registered clear
+   for the parser is the next step and was not tried. No run has been
+   made without `--timing-allow-fail`. The registered ring ready of
    c92740a was taken out again, because the crossbar's handshake must
    allow a ring that refuses a write.
 2. **The fenced, locked flow does not finish.** The shell is placed with
@@ -166,32 +174,20 @@ Each of these is a known issue, with its reason.
    the shell and three AES-GCM engines need 89.5 % of the logic sites
    outside slots 3 and 4 (DR-42, `runs/pnr_locked.md`). The fences were
    left as they are; the fenced flow waits for a smaller netlist.
-3. **SKU B does not place.** SKU B packs to 71,572 logic cells (86 %)
-   and 68,700 flip-flops (82 %) on 30560d4. The static placer's spreading
-   stops with 10 % overlap and its strict legalisation did not end within
-   95 to 105 minutes on 835a80b, 78bbf51 and 7ae5fa8, anchored or not;
-   HeAP, also with no legalisation timeout, stalls in its first analytical
-   iteration, and the annealing placer's random initial placement slowed
-   to about 50 cells a minute at 108,000 of 143,384 cells
-   (`runs/pnr_first.md`). The count by candidate (`runs/area_b.md`) finds
-   the 2,048 distributed RAMs worth 12,288 logic cells and the flow context
-   at 17,953 flip-flops. Putting the ChaCha20-Poly1305 ring's copies back
-   in registers gives 68,774 logic cells and 70,252 flip-flops, which did
-   not legalise in 65 minutes either and cost the core its fenced timing,
-   so it is not in the tree; only the shorter `job_next` (64 flip-flops a
-   slot) is. About 4,800 logic cells and 6,300 flip-flops must come out
-   together, most of them from the flow context's pipeline rows (about
-   4,100 flip-flops), its second copy of the result registers (790) and
-   the shell's job register (612). The flip-flops decide: a tile's eight
-   share one clock and one set/reset net, so SKU B's need at least 9,106
-   of the device's 10,455 logic tiles (87 %) against SKU A's 8,177 (78 %)
-   (`scripts/tile_demand.py`, printed by `make unit-stats`).
-   The flow context's area changes take 459 logic cells and
-   2,850 flip-flops out of each SKU, to 72,132 and 66,119 in SKU B
-   (`runs/area_b.md`, "Flow context"), and dropping the shell's job
-   register 612 more flip-flops (b2fdb11, 82.7 % of the tiles). Left
-   without a time limit, the legaliser had not finished SKU B after 3 h
-   30 min (3da0c7e) and 2 h 45 min (b2fdb11) when this was written.
+3. **SKU B routes slowly.** SKU B places again since aaea482, on all
+   four seeds, for the first time since the smaller netlist of 1794759.
+   Its legaliser had stalled for hours on every netlist since 30560d4.
+   Probes on the netlist of b2fdb11 showed that it finishes only where
+   both nextpnr's logic cells and the tiles that the flip-flops need are
+   at or below about 82.5 % of the device (`runs/area_b.md`, "Logic cells,
+   carry ends and control sets"). aaea482 gets there with 68,581 logic
+   cells (82.0 %, from 72,240), 67,489 flip-flops and a tile demand of
+   82.4 % (from 82.7 %, with 178 clock and set/reset groups instead of
+   454): unread carry ends let go, small adders in LUTs, set/resets from
+   logic folded into the data, and the ChaCha20-Poly1305 ring copies in
+   registers. The placer estimates core_clk at 66.60 to 81.84 MHz on
+   seeds 1 to 4, and router1 still had 43,000 to 72,000 of about 340,000
+   arcs left after 5,200 to 5,900 s when this was written.
 4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
    31 runs pass. On seeds 2 and 3, 60 of 62 pass on 8aeed2b: SKU B's
    `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two
@@ -208,14 +204,23 @@ Each of these is a known issue, with its reason.
    netlist. The engines do
    not close in their fences: ChaCha20-Poly1305 180.05 and 184.88 MHz in
    slots 3 and 4, the AES-GCM netlist does not legalise in slot 0, and the
-   ChaCha20-Poly1305 core misses on seed 2 (205.09 MHz). The SRAM unit
-   misses on seeds 2 (205.30 MHz on core_clk) and 4 (158.18 MHz on the
-   capture clock's half cycle). The 560-flow build takes 62 EBR against a
-   budget of 40 and has not been placed.
-6. **Budgets:** about 51,000 LUTs in the requirements against about
-   62,700 LUT equivalents in SKU B on 78bbf51; the flow context is about
-   1,900 LUT4 over its 14,500, the ChaCha20-Poly1305 slot 9,021 and the
-   AES-GCM slot 5,873 LUT equivalents against 4,800 (`make unit-stats`).
+   ChaCha20-Poly1305 core misses on seed 2 (205.09 MHz); on aaea482 it
+   reaches 233.37 MHz alone and 207.81 MHz in the slot 3 fence (seed 1),
+   0.01 ns short. The SRAM unit with the reset fix reached 213.40, 211.01,
+   222.12 and 204.96 MHz on core_clk on seeds 1 to 4 with the stock
+   synthesis, and 185.08 MHz (seed 1) with the folded set/resets of
+   aaea482, where the arbiter's run count and its clears became seven LUT
+   levels from `used_grant` to `run_full`; io_clk and the capture clock
+   pass on that run (178.57 and 168.92 MHz). The 560-flow build takes 62
+   EBR against a budget of 40 and has not been placed.
+6. **Budgets:** about 51,000 LUTs in the requirements against 64,077
+   LUT equivalents in SKU B and 59,973 in SKU A on aaea482 (62,700 in SKU
+   B on 78bbf51); the flow context is 16,941 against its 14,500, the
+   ChaCha20-Poly1305 slot 7,921 and the AES-GCM slot 5,869 against 4,800
+   (`make unit-stats`). Folding the set/resets from logic into the data
+   added about 1,700 LUT4 to SKU B, which the carry cells it saves in
+   nextpnr's count do not show: nextpnr's logic cells fell from 72,240 to
+   68,581.
    The two due orders per link of DR-40 add 440 LUT4, 308 flip-flops and
    3 EBR to the flow context synthesized alone (13,929 LUT4 and 40 EBR,
    its budget), and SKU B then takes 133 EBR against about 130.

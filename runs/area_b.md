@@ -343,3 +343,82 @@ rate runs and other seeds; `make model`; the 560-flow build beyond a
 synthesis of the unit alone (with `scripts/ooc.sh`'s Yosys command), which
 takes 62 EBR as before, 13,766 LUT4 and 16,247 flip-flops. The shell's
 `slot_job` (612 flip-flops in `slot_boundary`) is unchanged.
+
+## Logic cells, carry ends and control sets
+
+The legaliser stall of SKU B was probed on the netlist of b2fdb11 before
+any change, by editing the linked netlist and running only nextpnr's
+placement (`--no-route`, the anchored flow's pre-place scripts, static
+placer, seed 1). Each variant was stopped once it had spent several
+minutes in strict legalisation, where SKU A finishes within seconds. The
+edits do not keep the function. They only ask which count decides.
+
+| Variant of the b2fdb11 netlist | Logic cells | Flip-flops | Tile demand | Strict legalisation |
+|---|---|---|---|---|
+| SKU A as synthesized | 64,524 (77.1 %) | 57,988 (69.3 %) | 73.8 % | within seconds |
+| SKU B as synthesized | 72,240 (86.4 %) | 65,318 (78.1 %) | 82.7 % | not finished, stopped after 7 min |
+| SKU B, the 3,462 flip-flops with a set/reset from logic freed of it | 72,240 | 65,318 | 80.9 % | not finished in 7 min |
+| SKU B, ring copies and exit waits deleted (560 DPR16X4) | 68,880 (82.4 %) | 65,318 | 82.7 % | within seconds |
+| the same as 2,240 flip-flops | 68,880 | 67,558 (80.8 %) | 85.3 % | not finished in 14 min |
+| SKU B, unread carry ends let go | 70,926 (84.8 %) | 65,318 | 82.7 % | not finished in 10 min |
+| carry ends and deleted copies | 67,566 (80.8 %) | 65,318 | 82.7 % | 2.5 min |
+| carry ends, copies as flip-flops | 67,566 | 67,558 | 85.3 % | not finished in 10 min |
+| the same, full bits without set/reset | 67,566 | 67,558 | 84.1 % | not finished in 7 min |
+| the same, set/resets from logic freed | 67,566 | 67,558 | 82.3 % | 30 s |
+| carry ends, exit waits as flip-flops, full bits | 70,254 (84.0 %) | 65,766 | 82.0 % | not finished in 7 min |
+
+So both counts decide. The legaliser finished wherever the logic cells and
+the tile demand of the flip-flops were both at or below about 82.5 % of the
+device, and stalled wherever either was at 84 % or more.
+
+### Where the logic cells went
+
+nextpnr's ECP5 packer gives every carry chain a feed-in CCU2C when its
+carry input is a net, constant or not, and a feed-out CCU2C when its last
+carry output is connected, read or not (`split_carry_chain` in the public
+packer source, read, not pinned to 0.11). Yosys ties the first carry input
+of each `$alu` to a constant and connects its last carry output to a wire.
+SKU B had 788 chains, so 3,164 of its 72,240 logic cells were feed cells,
+and 657 of the chain ends fed nothing. Three changes take cells out:
+
+- `scripts/carry_ends.py` writes nextpnr's copy of each netlist
+  (`tlsr_pnr.json`) with those unread carry outputs unconnected. Yosys
+  refuses an output bit of `x` when it reads a netlist back, so the
+  netlist simulations keep `tlsr.json`.
+- Adders and compares of six bits or fewer are built from LUTs
+  (`techmap` of `$alu` with `Y_WIDTH<=6` before the carry mapping). The
+  queue levels and small counters were chains of two or three CCU2C and
+  two feed cells. Four bits changed nothing, eight no more than six.
+- The round ring's seven row copies and the exit's two waiting rows in
+  each ChaCha20-Poly1305 core are flip-flops again. In LUT RAM they were
+  1,680 logic cells a core for 1,120 flip-flops.
+
+An area-oriented ABC script (`&if -a`) and a second `&mfs` took fewer
+than 100 LUT4 out of the shell, so they were left.
+
+### Control sets
+
+`flow/fold_resets.ys` runs between Yosys's FF mapping steps and folds
+every synchronous set/reset that no flip-flop drives into the data logic.
+Those set/resets came from clears written as `if (condition) q <= 0`. In
+SKU B they made 324 control sets, 277 of them of eight flip-flops or
+fewer, and each of those takes a tile to itself. The reset copies keep
+the set/reset input. The selection was checked on a small module first
+(a clear from a register kept, two from logic folded). The scheduler's
+full bits now take a reset by writing zeros through the enables that
+their class and link bits already use, so a flow's four bits share one
+enable and no set/reset, and 128 tiles of single-flip-flop slices go.
+
+| Synthesized, `make synth` | b2fdb11 | Carry ends and small adders | And folded set/resets (this change) |
+|---|---|---|---|
+| SKU B logic cells (nextpnr's count) | 72,240 (86.4 %) | 66,873 (80.0 %) | 68,581 (82.0 %) |
+| SKU B flip-flops | 65,318 | 67,489 | 67,489 |
+| SKU B clock and set/reset groups, tile demand | 454, 82.7 % | 451, 84.0 % | 178, 82.4 % |
+| SKU A logic cells (Yosys count with feed cells) | 64,524 (77.1 %) | 62,961 (75.3 %) | 64,501 (77.1 %) |
+| SKU A tile demand | 73.8 % | 72.6 % | 71.0 % |
+
+Both columns of this round were placed (SKU B, seed 1). With the folded
+set/resets the strict legalisation finished within 2.5 minutes. SKU B had
+not placed since the smaller netlist of 1794759 (below). Without them it had not finished after
+10 minutes, when it was stopped, as the probe predicted for a tile demand
+of 84 %.

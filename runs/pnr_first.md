@@ -866,3 +866,40 @@ ready would move the pick by a cycle. Seed 3 ends in slot 2's unit queue
 again, a distributed RAM tile away from its slot (8.14 ns of routing), and
 seed 4 in link 2's reset copy into its parser (7.69 ns of routing).
 `runs/placement_A.png` now shows seed 1.
+
+### Commit aaea482, both SKUs, anchored, seeds 1 to 4
+
+The synthesis of this round (small adders in LUTs, set/resets from logic
+folded into the data, unread carry ends let go for nextpnr), the
+ChaCha20-Poly1305 ring copies in registers, the scheduler's full bits and
+the SRAM unit's reset fix, run as before (`make pnr FENCES=0 ANCHOR=1`,
+static placer, `--timing-allow-fail`, `--sdf` added) on four seeds of each
+SKU side by side. Why SKU B now places is in the SKU B area record, "Logic
+cells, carry ends and control sets".
+
+SKU A:
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 117.61 | 125.75 | 124.84 | 116.70 |
+| io_clk | 160.57 | 152.11 | 163.83 | 157.85 |
+| sram_cap_clk | 325.10 | 330.25 | 330.91 | 330.25 |
+| RGMII_RXC[0..2] | 196.89 to 214.87 | 196.70 to 206.36 | 193.05 to 220.02 | 197.28 to 213.72 |
+| QSPI_SCLK | 178.99 | 190.11 | 180.64 | 172.27 |
+| failing core_clk endpoints at 6.4 ns, worst slack | 396, −2.103 ns | 504, −1.552 ns | 378, −1.610 ns | 364, −2.169 ns |
+| placement, router1 | 846 s, 4,769 s | 999 s, 4,549 s | 832 s, 4,070 s | 819 s, 4,289 s |
+
+All in MHz; 64,513 logic cells, 58,031 flip-flops and 128 EBR. Every
+clock but core_clk is met on all four, `make io-check` passes 34 of 34 on
+each and the crossing check finds 457 arcs, none outside its bound. Seed 2
+gives the best core_clk of any run so far (125.75 MHz), and the four seeds
+average 121.2 MHz against 115.7 MHz on b2fdb11. The failing endpoints
+(`scripts/path_stats.py`) fall to 364 to 504. All four seeds end in the
+same group: link 1's `restart_parse` into the parser's `left_one`,
+`acc_be` and `gathered` (−1.55 to −2.17 ns). The parser's clear is
+`rst || restart`, a set/reset from logic, which the folding now puts in
+front of the compare of `left_one` as data. A single registered clear for
+the parser would keep it on the set/reset input. Next come the scheduler's
+`parked_flow` into `park_hit` and `due_busy` into `due_flow` (−1.36 to
+−1.84 ns) and slot 0's `job_in` into `fetch_in` (−1.41 ns on seed 3).
+`runs/placement_A.png` now shows seed 1.

@@ -246,3 +246,11 @@ Not run: the top-level suites do not place an `io_clk` reset inside a key
 switch's entry read, so the key unit's wait is shown at the SRAM port only.
 The netlist runs, SKU B on the device and the whole-device place and route
 were not run.
+
+Since then `mk/sram.mk` declares `TRELLIS_FF` itself, so `make
+ooc-sram-unit` runs again. With the synthesis of aaea482, which folds
+set/resets from logic into the data, seed 1 gives 185.08 MHz on core_clk
+(fail), 178.57 MHz on io_clk and 168.92 MHz on cap_clk. The worst path
+runs from `used_grant` through `after_write`, `after_read` and the run
+count to `run_full`, seven LUTs, where the arbiter's clears had been
+set/reset inputs. Seeds 2 to 4 were not run with that synthesis.
