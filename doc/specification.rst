@@ -63,8 +63,9 @@ Every interface inside the core runs on ``core_clk`` with a valid and ready
 pair unless stated. A transfer happens in a cycle where both are high. A
 sender never withdraws or changes a valid transfer before it is taken. The
 types are in ``tlsr_pkg``. Resets are synchronous and active high inside
-the core, except for the SRAM unit's core-side reset flip-flop, which
-``xrst_core`` sets at once (see "Resets").
+the core, except for the SRAM unit's core-side reset flip-flop and the job
+hold flip-flop of each slot boundary, which ``xrst_core`` sets at once (see
+"Resets").
 
 Engine job
 ~~~~~~~~~~
@@ -781,7 +782,13 @@ and handshake pair is reset on both sides together. A reset rises just
 after a clock edge, so a ready that comes from a flip-flop sampling the
 reset stays high for the whole cycle in which the reset arrives. The SRAM
 unit, whose key port serves a unit that an ``io_clk`` reset does not
-reach, therefore sets its core-side reset flip-flop asynchronously. What
+reach, therefore sets its core-side reset flip-flop asynchronously. Each
+slot boundary does the same for its job port alone, because the key unit
+that offers the jobs is not reset with ``io_clk`` either. The other ports
+of the link units, the slot boundaries and the egress crossbar follow a
+reset copy and can still take a transfer in the first cycle of a reset,
+but the logic on both sides of each of them is then reset too, or its
+link counts as lost, so what they take is dropped with the rest. What
 each reset does at its ports is in the SRAM unit's "Crossings and reset".
 
 The synchronizers in ``clock_reset`` make one reset per domain. The link
@@ -834,6 +841,10 @@ placer can put each copy beside its loads.
      - ``core_clk``
      - ``xrst_core``
      - port arbiter, core sides of both SRAM queues, response routing
+   * - ``job_hold`` in each slot boundary, set at once by its source
+     - ``core_clk``
+     - ``xrst_core``
+     - ``job_ready`` only
    * - ``u_keep_rst`` in the SRAM unit
      - ``core_clk``
      - ``core_rst``
@@ -859,8 +870,8 @@ A slot is two registers behind ``xrst_core``: its port registers in the
 shell take ``u_pool_rst``, and the slot registers that once more inside its
 fence. So in the first two cycles of a reset the slot still sends what its
 state before the reset asked for, and ``slot_boundary`` drops everything
-the slot sends in those cycles. It lowers ``job_ready`` from the first
-cycle. When the reset ends, the slot stays in reset one cycle longer than
+the slot sends in those cycles. It lowers ``job_ready`` as soon as
+``xrst_core`` rises. When the reset ends, the slot stays in reset one cycle longer than
 its port registers, and a job offered then waits for the slot's first
 credit, as it would for a busy slot.
 

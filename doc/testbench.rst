@@ -564,6 +564,8 @@ its settings.
      - length of each pipeline stall that a suite asks for (3,000 cycles in ``result_full``)
    * - ``+result_depth=N``
      - judge the result queues as if they held N entries, only to see ``result_full`` fail
+   * - ``+io_reset_at_prep=N``, ``+io_reset_delay=D``
+     - raise a 1 µs ``io_clk`` reset request D ``core_clk`` cycles after a slot takes the Nth prep job, and print the preps and the reset; the key unit then waits for good for a prep lost in the slot, a known fault
    * - ``+verbose=1``
      - log steps, restarts, installs, engine epochs, go-backs and dropped frames
 

@@ -75,10 +75,15 @@ them.
    * - ``reset_steady``
      - 3,000
      - resets as in ``reset``, records of at most 256 bytes, 90 % job gaps and ``ring_ready`` always high, so that most resets find idle slots (seeds 1, 2 and 3)
+   * - ``reset_take``
+     - 1,500
+     - as ``reset_steady`` with resets every 200 to 600 cycles and half the AES jobs preps, and each reset rises in a cycle where a ready slot is offered a job
 
-While ``rst`` is high the read and ring models hold their ready low, as
-the SRAM port does in the same reset, and every job, read and chunk in
-flight is dropped from the scoreboard. Each slot is offered a job in every
+The bench drives ``domain_rst`` as ``xrst_core`` and ``rst`` a cycle later,
+as the shell's reset copy gives it. The read model holds its ready low
+from the first cycle of ``domain_rst``, as the SRAM port does, and the
+ring model while ``rst`` is high. Every job, read and chunk in flight is
+dropped from the scoreboard in a reset. Each slot is offered a job in every
 reset cycle and in the first cycle after the reset, and that job must be
 taken after the reset and sealed like any other. The bench reports how many cycles the slots took
 to become ready.
@@ -105,7 +110,7 @@ to become ready.
    * - handshake
      - ``rd_valid`` or ``ring_valid`` drops, or its payload changes, before it is taken
    * - reset
-     - ``job_ready`` or a crossbar ``eg_ready`` is high while ``rst`` is, or a valid output is still high in the second reset cycle
+     - ``job_ready`` is high while ``domain_rst`` or ``rst`` is, a crossbar ``eg_ready`` is high while ``rst`` is, or a valid output is still high in the second reset cycle
    * - completion
      - a job has no result 200,000 cycles after the last one, or the scenario ends with jobs left
 
@@ -260,6 +265,14 @@ M/s on those seeds.
 After every reset each slot was ready again by the second cycle after it
 ended.
 
+With ``domain_rst`` and the ``reset_take`` scenario, ``slot-test`` passes
+44 of 44. ``reset_take`` with seed 1 ran 24 resets on SKU A and 22 on
+SKU B, each rising where a ready slot was offered a job, and no job was
+taken in the first cycle of a reset. In these runs each slot was ready
+again at most four cycles after ``rst`` fell, on the RTL before
+``job_hold`` as well (run record "Reset registers per region", "Link and slot ports in the first
+reset cycle").
+
 The SRAM unit took 119.0 M double-word requests per second with every
 port busy on seed 1 and 118.1 and 118.0 M/s on seeds 2 and 3, against
 the 90 M/s that is needed, and SRAM 0 saw the same number of accesses to
@@ -280,6 +293,9 @@ failed these checks, each on a real fault:
    * - result timing
      - SKU B ``mixed``, seed 1, cycle 204: slot 4, link 2, length 1, ``dst`` 396, result with 7 of 27 bytes unwritten
      - the slot gave its result once the crossbar had taken its last write, but the crossbar held that write in its output register while ``ring_ready`` was low
+   * - reset
+     - SKU A ``reset_take``, seed 1, cycle 1,004: slot 2 ready in the first cycle of ``domain_rst``, 34 jobs taken so and lost in the run, 16 of them preps
+     - ``job_ready`` followed the reset copy, a cycle behind ``xrst_core``
    * - reset
      - SKU A ``reset_steady``, seed 1, cycle 3,780: slot 2 ready in the first cycle of a 21-cycle reset
      - ``job_ready`` came from flops that the reset clears only at the end of that cycle

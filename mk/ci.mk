@@ -21,7 +21,8 @@ faults:
 # netlist, with the pin and clock constraints. Placement and routing take
 # 40 minutes to two hours per SKU, so they are left to make pack and make
 # fullsize. The shell and the engine classes are synthesized side by side
-# first, because both SKUs link the same shell netlist.
+# first, because both SKUs link the same shell netlist. The slot boundary
+# check reads the same netlists.
 ci-pack:
 	$(MAKE) -j3 $(SHELL_DIR)/shell.json $(SLOT_DIR)/aes.json $(SLOT_DIR)/chacha.json
 	$(MAKE) synth SKU=A > $(BUILD)/ci-synth-A.log 2>&1 & a=$$!; \
@@ -31,6 +32,7 @@ ci-pack:
 	$(MAKE) pack-only SKU=A & a=$$!; $(MAKE) pack-only SKU=B & b=$$!; \
 	wait $$a; ra=$$?; wait $$b; rb=$$?; test $$ra -eq 0 -a $$rb -eq 0
 	$(MAKE) unit-stats SKU=A && $(MAKE) unit-stats SKU=B
+	$(MAKE) slot-boundary
 
 # nextpnr 0.11 can print an error and still exit with 0, so the log is
 # searched as well, and the utilization table must be there.

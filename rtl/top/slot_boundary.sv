@@ -9,6 +9,7 @@ module slot_boundary
   import tlsr_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 domain_rst,
   input  logic                 rst,
 
   // shell side
@@ -50,15 +51,32 @@ module slot_boundary
 
   // The slot registers rst once more, so what it sends in the first two
   // cycles of a reset still comes from before it. Those cycles are dropped.
-  logic rst_last, quiet;
+  // quiet is rst or its last value, taken from a flip-flop of its own
+  // (rst follows domain_rst by a cycle), so that the registers it clears
+  // keep it on their set/reset input and each slot port meets a flip-flop.
+  logic quiet;
 
-  always_ff @(posedge clk) rst_last <= rst;
-  assign quiet = rst || rst_last;
+  reset_copy u_quiet (.clk(clk), .rst_in(domain_rst || rst), .rst_out(quiet));
 
   // jobs, one credit at a time
+  //
+  // The job credit is held off from the moment the domain reset rises,
+  // because rst follows it a cycle later and the key unit, which a reset of
+  // io_clk does not reach, would lose a job taken in that cycle. Nothing
+  // else here takes domain_rst.
   logic credit_seen, credit_held;
 
-  assign job_ready = (credit_seen || credit_held) && !rst;
+  /* verilator lint_off PROCASSINIT */
+  logic job_hold = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge domain_rst)
+    if (domain_rst) job_hold <= 1'b1;
+    else            job_hold <= 1'b0;
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign job_ready = (credit_seen || credit_held) && !job_hold;
 
   always_ff @(posedge clk) begin
     if (quiet) credit_seen <= 1'b0;

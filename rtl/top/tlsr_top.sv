@@ -316,6 +316,7 @@ module tlsr_top
   for (genvar e = 0; e < ENGINES; e++) begin : g_edge
     slot_boundary u_edge (
       .clk             (core_clk),
+      .domain_rst      (xrst_core),
       .rst             (edge_rst[e]),
       .job_valid       (job_valid[e]),
       .job_ready       (job_ready[e]),

@@ -141,6 +141,7 @@ struct Config {
   int only_link = -1;
   int max_length = 4096;
   int reset_every = 0;         // mean cycles between resets, 0 for none
+  bool reset_at_take = false;  // a reset starts only where a slot would take a job
   bool edges = false;          // every edge length at every src and dst alignment
 };
 
@@ -186,6 +187,7 @@ class Bench {
   std::unique_ptr<Vslot_tb_top> top_;
   uint64_t cycle_ = 0, next_id_ = 1;
   int errors_ = 0, dispatched_ = 0, completed_ = 0, abandoned_ = 0, resets_ = 0;
+  int first_taken_ = 0, first_preps_ = 0;
 
   std::map<std::string, int> error_kinds_;
   std::map<int, Bytes> flows_;
@@ -204,8 +206,8 @@ class Bench {
   std::array<std::deque<EdgeCase>, 2> edge_todo_;
   std::array<std::deque<EdgeCase>, kEngines> edge_retry_;
 
-  // reset sequence
-  bool rst_ = true, rst_last_ = true;
+  // reset sequence: domain_ is the domain reset, rst_ its copy a cycle later
+  bool domain_ = true, rst_ = true, rst_last_ = true;
   int rst_left_ = 4;
   uint64_t next_reset_ = 1000;
   bool first_after_reset_ = false;
@@ -277,6 +279,16 @@ void Bench::configure() {
     c.job_gap = 0.9;
     c.ring_stall = 0.0;
     c.max_length = 256;
+  } else if (scenario_ == "reset_take") {
+    // Every reset rises in a cycle where some slot is ready and offered a
+    // job, and half the jobs on AES slots are preps.
+    c.jobs = 1500;
+    c.reset_every = 300;
+    c.reset_at_take = true;
+    c.job_gap = 0.9;
+    c.ring_stall = 0.0;
+    c.max_length = 256;
+    c.prep = 0.5;
   } else if (scenario_ == "ready") {
     // ring and read ports always ready, as link_egress and a quiet SRAM give
     c.jobs = 500;
@@ -422,20 +434,29 @@ void Bench::drive_job(int e, const Job* j) {
 void Bench::drive_inputs() {
   Vslot_tb_top& t = *top_;
 
-  // reset sequence
+  // reset sequence. The bench raises the domain reset, and the slot and its
+  // port registers get rst a cycle later, as from the shell's reset copies.
+  auto at_take = [&] {
+    if (!cfg_.reset_at_take) return true;
+    for (int e = 0; e < kEngines; e++)
+      if (presented_[e] && !taken_last_[e] && get(t.job_ready, e, 1)) return true;
+    return false;
+  };
+  rst_ = domain_;
   if (rst_left_ > 0) {
-    rst_ = true;
-  } else if (cfg_.reset_every && cycle_ >= next_reset_ && dispatched_ < cfg_.jobs) {
-    rst_ = true;
+    domain_ = true;
+  } else if (cfg_.reset_every && cycle_ >= next_reset_ && dispatched_ < cfg_.jobs && at_take()) {
+    domain_ = true;
     int pick = rng_.range(0, 3);
     rst_left_ = pick == 0 ? 1 : pick == 1 ? 2 : rng_.range(3, 40);
     if (trace_) std::printf("cycle %" PRIu64 ": reset for %d cycles\n", cycle_, rst_left_);
     next_reset_ = cycle_ + rst_left_ + rng_.range(200, 2 * cfg_.reset_every);
     resets_++;
   } else {
-    rst_ = false;
+    domain_ = false;
   }
-  if (rst_) rst_left_--;
+  if (domain_) rst_left_--;
+  t.domain_rst = domain_;
   t.rst = rst_;
 
   // A job is presented until taken. During a reset and in the cycle after
@@ -446,17 +467,18 @@ void Bench::drive_inputs() {
     bool want = dispatched_ < cfg_.jobs || cfg_.edges;
     bool held = taken_last_[e];
     taken_last_[e] = false;
-    if (!presented_[e] && want && !held && (rst_ || rst_last_ || !rng_.chance(cfg_.job_gap))) {
+    if (!presented_[e] && want && !held && (domain_ || rst_ || rst_last_ || !rng_.chance(cfg_.job_gap))) {
       presented_[e] = make_job(e);
       if (presented_[e]) dispatched_++;
     }
     drive_job(e, presented_[e].get());
   }
 
-  // read ports, held off while the SRAM port is in reset too
+  // read ports, held off from the first cycle of the domain reset, as the
+  // SRAM port is
   for (int e = 0; e < kEngines; e++) {
-    put(t.rd_ready, e, 1, !rst_ && !rng_.chance(cfg_.rd_stall));
-    bool answer = !rst_ && !reads_[e].empty() && reads_[e].front().due <= cycle_;
+    put(t.rd_ready, e, 1, !domain_ && !rst_ && !rng_.chance(cfg_.rd_stall));
+    bool answer = !domain_ && !rst_ && !reads_[e].empty() && reads_[e].front().due <= cycle_;
     put(t.rd_rsp_valid, e, 1, answer);
     if (answer) {
       uint32_t addr = reads_[e].front().addr;
@@ -500,6 +522,7 @@ void Bench::observe() {
     bool job_ready = get(t.job_ready, e, 1);
     if (fault_ == "reset_ready" && rst_ && !fault_done_) job_ready = fault_done_ = true;
     if (rst_ && job_ready) error("slot %d: job_ready high during reset", e);
+    if (domain_ && !rst_ && job_ready) error("slot %d: job_ready high in the first cycle of a reset", e);
     if (rst_ && get(t.eg_ready, e, 1)) error("slot %d: eg_ready high during reset", e);
     if (rst_ && rst_last_) {
       if (get(t.rd_valid, e, 1)) error("slot %d: rd_valid high in a second reset cycle", e);
@@ -529,8 +552,15 @@ void Bench::observe() {
     JobPtr job = presented_[e];
     presented_[e].reset();
     taken_last_[e] = true;
-    if (rst_) {
+    if (rst_ || domain_) {
       // already reported; the job is lost with the reset
+      if (!rst_) {
+        first_taken_++;
+        first_preps_ += job->prep;
+        if (trace_)
+          std::printf("cycle %" PRIu64 ": slot %d takes job %" PRIu64 " prep %d in the first cycle of a reset\n",
+                      cycle_, e, job->id, job->prep);
+      }
       release(*job);
       continue;
     }
@@ -766,6 +796,8 @@ int Bench::run() {
               "%d jobs most in a slot, %" PRIu64 " cycles\n",
               scenario_.c_str(), TB_SKU ? 'B' : 'A', dispatched_, preps_, completed_, abandoned_,
               resets_, bytes_sealed_, ring_writes_, wraps_, contended_, max_outstanding_, cycle_);
+  std::printf("scenario %s, SKU %c: %d jobs taken in the first cycle of a reset and lost, %d of them preps\n",
+              scenario_.c_str(), TB_SKU ? 'B' : 'A', first_taken_, first_preps_);
   std::printf("scenario %s, SKU %c: slots became ready at most %d cycle(s) after a reset ended\n",
               scenario_.c_str(), TB_SKU ? 'B' : 'A', worst_after_reset_);
   for (auto& [kind, count] : error_kinds_) {

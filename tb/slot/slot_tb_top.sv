@@ -5,6 +5,7 @@ module slot_tb_top
   parameter int SKU = 1
 ) (
   input  logic                             clk,
+  input  logic                             domain_rst,   // the net that rst copies, a cycle ahead
   input  logic                             rst,
 
   // jobs, one set of fields per slot
@@ -109,6 +110,7 @@ module slot_tb_top
 
     slot_boundary u_edge (
       .clk             (clk),
+      .domain_rst      (domain_rst),
       .rst             (rst),
       .job_valid       (job_valid[e]),
       .job_ready       (job_ready[e]),

@@ -342,6 +342,39 @@ module tb_top #(
     end
   end
 
+  // A 1 us io_clk reset request, as RESET_CTRL bit 1 gives after its
+  // stretch, raised a set number of core_clk cycles after a slot takes the
+  // given prep job (+io_reset_at_prep=N, +io_reset_delay=D), with the preps
+  // and the reset edges that follow printed
+  initial begin
+    int at_prep, preps, delay;
+    delay = 0;
+    void'($value$plusargs("io_reset_delay=%d", delay));
+    if ($value$plusargs("io_reset_at_prep=%d", at_prep)) begin
+      preps = 0;
+      while (preps < at_prep) begin
+        @(posedge u_dut.core_clk);
+        for (int e = 0; e < 5; e++)
+          if (u_dut.job_valid[e] && u_dut.job_ready[e] && u_dut.job[e].prep) begin
+            preps++;
+            $display("%0t: slot %0d takes prep %0d of flow %0d", $time, e, preps, u_dut.job[e].flow);
+          end
+      end
+      repeat (delay) @(posedge u_dut.core_clk);
+      $display("%0t: io_clk reset request rises", $time);
+      force u_dut.u_clock_reset.soft_active = 5'b00010;
+      #1000000;
+      release u_dut.u_clock_reset.soft_active;
+      @(posedge u_dut.core_clk iff !u_dut.xrst_core);
+      $display("%0t: xrst_core low again", $time);
+    end
+  end
+
+  always @(posedge u_dut.core_clk)
+    for (int e = 0; e < 5; e++)
+      if (u_dut.res_valid[e] && u_dut.res[e].prep && $test$plusargs("io_reset_at_prep"))
+        $display("%0t: slot %0d returns a prep result of flow %0d", $time, e, u_dut.res[e].flow);
+
   // Deepest result queues, their sum, and results that met a full queue.
   // +result_depth=N judges the queues as if they held N entries, only to
   // see the check fail.

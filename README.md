@@ -97,7 +97,7 @@ from commit aaea482 unless a line names another.
 | Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 101 cycles (`rate_aes256_64` on SKU B) | aaea482, `runs/work_conservation.md` runs 6 to 11 |
 | Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | aaea482 (every figure the same as on 8aeed2b, 693c9f6 and b2fdb11), `doc/testbench.rst` ("Last run", 8aeed2b), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
-| Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails) | d92849f, `runs/slot_boundary.md` |
+| Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since this commit | this commit, `runs/slot_boundary.md` |
 | SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of aaea482: core_clk 117.61, 125.75, 124.84 and 116.70 MHz (fails, Open 1), io_clk 152.11 to 163.83 MHz, sram_cap_clk 325.10 to 330.91 MHz, receive clocks 193.05 to 220.02 MHz, QSPI_SCLK 172.27 to 190.11 MHz, 457 crossing arcs within their bounds and `make io-check` 34 of 34 on each; b2fdb11 gave 112.46 to 121.42 MHz on the same seeds. 4c4123a seed 1 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit aaea482, both SKUs, anchored, seeds 1 to 4"; `placement_A.png` is aaea482 seed 1 |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
 | Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482, ring copies in registers); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); the SRAM unit's misses are in Open 5 | `runs/ooc_link.md`, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
@@ -286,3 +286,17 @@ Each of these is a known issue, with its reason.
     removal), and its source is a core_clk register. The
     parser's `fetched` is still the flip-flop of `in_flight[0]`, so it keeps
     loads on the queue side that can pull the `fetch` LUT on the device.
+    A slot boundary's `job_ready` could take a job in the first cycle of an
+    `xrst_core` reset, and under an `io_clk` reset alone a prep job taken
+    then left the key unit waiting for good; it is now held off by a
+    flip-flop that `xrst_core` sets at once (`make slot-test`, scenario
+    `reset_take`, fails on the old boundary; `runs/resets.md`, "Link and
+    slot ports in the first reset cycle"). Still open: a prep job already
+    inside a slot is lost in any `io_clk` reset, and INSTALL then stays
+    busy for good. `+io_reset_at_prep=1 +io_reset_delay=10` on `smoke`
+    shows it on both SKUs and is not part of `make tb-top`; a fix needs
+    the key unit to ask again, which `ack_result` cannot yet tell apart
+    from a late first answer. The asynchronous sets of the SRAM unit's
+    core-side reset and of each boundary's `job_hold` are not timed by
+    nextpnr. The boundary changes came after the device runs of aaea482
+    and were synthesized only for `make slot-boundary`.

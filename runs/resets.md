@@ -254,3 +254,120 @@ set/resets from logic into the data, seed 1 gives 185.08 MHz on core_clk
 runs from `used_grant` through `after_write`, `after_read` and the run
 count to `run_full`, seven LUTs, where the arbiter's clears had been
 set/reset inputs. Seeds 2 to 4 were not run with that synthesis.
+
+## Link and slot ports in the first reset cycle
+
+The link units, the slot boundaries and the egress crossbar reset from
+registered copies of the domain resets, so each of their readies still
+follows the state from before a reset for the cycle in which it rises, as
+the SRAM arbiter's did. We read every port of `link_unit` (with its MAC,
+framing, parser, egress bookkeeping and transmitter) and of
+`slot_boundary` that has a ready or takes a valid, together with the far
+side of each: the flow context's event registers and key unit, the SRAM
+unit, the crossbar and `clock_reset`. The question for each port was
+whether it can take a transfer in the first cycle of a reset of
+`core_clk` alone, of `io_clk` alone or of one receive clock, and if so
+whether what it takes outlives the reset.
+
+Three facts of `clock_reset` decide most rows. `core_rst`, `xrst_core`
+and `xrst_io` rise just after a `core_clk` edge, before the next one, and a reset of `io_clk` raises both
+`xrst_core` and `xrst_io`. `link_down[i]` is a `core_clk` flip-flop, so a
+receive-clock reset reaches the core side on an edge, and the link's two
+copies of it (`rxq_rst`, `framing_down`) follow together a cycle later
+while `rx_rst` is set at once. A reset of `io_clk` reaches the links
+only as a loss. `link_down` rises some cycles after `xrst_core`, through
+the oscillator domain, and falls after it, so every link is in restart
+when the crossings come out of reset.
+
+| Port | First cycle of a `core_clk` reset | `io_clk` reset | `rx_clk[i]` reset | Outcome |
+|---|---|---|---|---|
+| RGMII receive into the MAC, receive FIFO write side | no, `rx_rst` is set at once | no | no | nothing taken |
+| receive FIFO read side into the skid buffer (`fifo_ready`) | yes, two cycles (`link_down` then its copy) | no (later, as a loss) | yes, one cycle | harmless, the bytes reach the framing of a link that restarts, and the peer sends them again |
+| skid buffer into the framing (`in_ready`) | yes | no | yes, the framing takes `link_down` from a copy in the same cycle | harmless, as above |
+| events, parser to flow context (`ev_ready`) | yes, both sides follow copies of `core_rst` | no reset here | no reset here | harmless, the flow context clears its table after the reset |
+| span grants, flow context to parser (no ready) | yes, both sides on copies | no | no | harmless, both reset |
+| span writes, parser to SRAM unit (`span_ready`) | no, `core_side_rst` | no | SRAM not reset | nothing taken in a reset |
+| ring writes, crossbar to egress (`ring_ready`) | yes, both on copies | yes, egress not reset | no, the epoch filter applies | harmless, the ring is emptied by the reset or by the restart that the loss brings |
+| reservations and results into the egress (no ready) | yes, both on copies | egress not reset, and the slot boundary passes only results finished before the reset | no | harmless |
+| descriptor FIFO write side (`desc_ready`) | yes, egress on its own copy | yes, egress not reset | no | harmless, a descriptor taken then is lost like those already queued, `tx_waiting` holds issue and `restart_enter` clears the send state |
+| descriptor FIFO read side into the transmitter | yes, first `io_clk` cycle, both on copies | yes, the same | no | harmless, the frame is cut and the link restarts |
+| started count and snapshot handshake | yes, both sides on copies | yes | no | harmless, both sides reset |
+| slot boundary job port (`job_ready`) | yes, key unit on a copy too | **yes, key unit not reset** | no | **lost**: a record job goes with its lost link, but a prep job leaves the key unit in `K_PREP_WAIT` for good |
+| slot boundary reads to SRAM (`rd_ready`) | no, `core_side_rst` | no | no | nothing taken |
+| slot boundary ring writes to crossbar (`eg_ready`) | yes, queue and crossbar on copies | yes | no | harmless, the write goes to a ring that is emptied |
+| slot outputs into the boundary | yes, first cycle | yes | no | harmless, queued into registers that the next cycle clears |
+
+Only the job port loses something that outlives a reset. A prep job
+taken in the first cycle of an `io_clk` reset goes into the slot's reset,
+and no prep result comes back. INSTALL then stays busy, and so does every
+later install, including the reinstalls of every flow after the restart.
+
+### Test and fix
+
+`slot-test` now drives `domain_rst` as `xrst_core` and `rst` a cycle
+later, as the shell's copy gives it, and checks `job_ready` from the first
+cycle of `domain_rst`. A new scenario, `reset_take`, raises every reset in
+a cycle where a ready slot is offered a job, half of them preps on AES
+slots. On the RTL of main the bench fails on both SKUs:
+
+```
+ERROR cycle 1004: slot 2: job_ready high in the first cycle of a reset
+scenario reset_take, SKU A: 34 jobs taken in the first cycle of a reset and lost, 16 of them preps
+scenario reset_take, SKU A: FAIL (34 errors)
+scenario reset_take, SKU B: 26 jobs taken in the first cycle of a reset and lost, 6 of them preps
+scenario reset, SKU A: FAIL (1 errors)
+scenario reset_steady, SKU A: FAIL (4 errors)
+```
+
+Each slot boundary now holds `job_ready` low from a flip-flop that
+`xrst_core` sets at once and that falls a cycle after it (`job_hold`),
+the pattern of the SRAM unit's `core_side_rst`. It has no other load, so
+the reset net stays out of every enable. A job offered then waits in the
+key unit's job register and is taken after the reset, like a job for a
+busy slot. With the change:
+
+```
+scenario reset_take, SKU A: 0 jobs taken in the first cycle of a reset and lost, 0 of them preps
+scenario reset_take, SKU A: PASS (0 errors)
+scenario reset_take, SKU B: PASS (0 errors)
+slot-test: 44 passed, 0 failed
+```
+
+| Check | main | this change |
+|---|---|---|
+| `slot-test` `reset_take`, seed 1 | FAIL on A and B | PASS on A and B |
+| jobs taken in the first cycle of a reset, seed 1 (A, B) | 34 (16 preps), 26 (6 preps) | 0, 0 |
+| `slot-test` `reset`, `reset_steady` | 1 and 4 errors on A, 4 on B `reset_steady` | PASS |
+| `slot-test` | 42 of 42 with the old bench (README) | 44 of 44 |
+| `make tb-top`, TB_JOBS=3 | 64 of 64 (README) | 64 of 64, with and without the bench's reset hook |
+| `make lint` | clean | clean |
+
+### Still open
+
+A prep job already inside a slot is lost in an `io_clk` reset too, and
+the key unit waits for its result just the same. This is not a first-cycle
+case and the fix is not small. The key unit would have to ask for the
+prep again after the reset, but a result of the first prep can still sit
+in the result queues behind the release walks that the loss starts, and
+`ack_result` does not tell two preps of one tag apart. The top-level bench
+shows it with `+io_reset_at_prep=1 +io_reset_delay=10`, which raises a
+1 µs `io_clk` reset request ten cycles after a slot takes the first prep.
+`smoke` then fails the same way on both SKUs, SKU A here:
+
+```
+25302400: slot 0 takes prep 1 of flow 0
+25366400: io_clk reset request rises
+26384000: xrst_core low again
+[  1105.640 us] ERROR: install of flow 0: INSTALL_STATUS still busy after 2001 reads
+[  5000.100 us] ERROR: time limit of 5000 us reached in step 'flows running'
+suite smoke, SKU A: FAIL, 11 errors
+```
+
+In a run where the forced request did not reach the clock unit, the same
+prep returned at 25.61 µs and `smoke` passed. The run is not part of
+`tb-top`.
+
+`make tb-fourstate` passes on both SKUs with the change. Not run: the
+netlist runs, `make slot-boundary` and synthesis of the changed shell, and
+place and route. The async set of
+`job_hold` is not timed by nextpnr, as for `core_side_rst`.

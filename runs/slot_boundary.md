@@ -145,3 +145,30 @@ SKU A's `rate_aes256_1` has no late byte on either tree (worst wait 220.8
   flow with the new slots.
 - `make tb-rate` on more than one seed, which would separate the hand-over
   from the spread between runs.
+
+## The folded set/resets
+
+The synthesis of db4da06 folds every set/reset that no flip-flop drives
+into the data logic. The boundary cleared its port registers on `quiet =
+rst || rst_last`, a LUT, so that clear went in front of the registers as
+data, and `make slot-boundary` on the netlists of aaea482 found 20 of 100
+ports unregistered, the `eg_valid`, `job_credit`, `rd_valid` and
+`res_valid` inputs of every boundary, each into a LUT:
+
+```
+shell  g_slot[0].u_slot         res_valid         1 of    1 bits, first: loads g_edge[0].u_edge.slot_res_valid_LUT4_C (LUT4.C)
+slot_boundary: 20 of 100 slot ports not registered (20 on the shell side, 0 on the engine side)
+```
+
+The check was not run between the synthesis change and the device runs of
+aaea482, which therefore have those LUTs. `quiet` now comes from a
+`reset_copy` of `domain_rst || rst` (rst follows `domain_rst`, which is
+`xrst_core`, by a cycle, so the flip-flop holds the same value a cycle
+early), and the clear stays on the set/reset input:
+
+```
+slot_boundary: 0 of 100 slot ports not registered (0 on the shell side, 0 on the engine side)
+```
+
+`make slot-test` passes 44 of 44 and `make lint` is clean on that RTL. The
+check now runs in the CI's pack stage, after the synthesis it reads.
