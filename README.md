@@ -99,6 +99,7 @@ from commit aaea482 unless a line names another.
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since this commit | this commit, `runs/slot_boundary.md` |
 | SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of aaea482: core_clk 117.61, 125.75, 124.84 and 116.70 MHz (fails, Open 1), io_clk 152.11 to 163.83 MHz, sram_cap_clk 325.10 to 330.91 MHz, receive clocks 193.05 to 220.02 MHz, QSPI_SCLK 172.27 to 190.11 MHz, 457 crossing arcs within their bounds and `make io-check` 34 of 34 on each; b2fdb11 gave 112.46 to 121.42 MHz on the same seeds. 4c4123a seed 1 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit aaea482, both SKUs, anchored, seeds 1 to 4"; `placement_A.png` is aaea482 seed 1 |
+| SKU B placed and routed without regions, block RAMs anchored per unit | aaea482 seed 2: every clock but core_clk met (core_clk 101.19 MHz fails, Open 1; io_clk 156.69 MHz, sram_cap_clk 321.54 MHz, receive clocks 195.62 to 210.26 MHz, QSPI_SCLK 173.73 MHz), `make io-check` 34 of 34, 457 crossing arcs within their bounds; seeds 1, 3 and 4 placed, routing unfinished (Open 3) | `runs/pnr_first.md`, "Commit aaea482, both SKUs, anchored, seeds 1 to 4"; `placement_B.png` is aaea482 seed 1 |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
 | Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482, ring copies in registers); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); the SRAM unit's misses are in Open 5 | `runs/ooc_link.md`, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
@@ -156,8 +157,10 @@ Each of these is a known issue, with its reason.
    `left_one`, `acc_be` and `gathered` (−1.55 to −2.17 ns): the parser's
    clear `rst || restart` is a set/reset from logic, which the folding
    now puts in front of the compares as data. A single registered clear
-   for the parser is the next step and was not tried. No run has been
-   made without `--timing-allow-fail`. The registered ring ready of
+   for the parser is the next step and was not tried. SKU B routed on
+   seed 2 of aaea482 with core_clk at 101.19 MHz, led by a distributed
+   RAM tile of slot 2's unit queue placed about 50 rows from its slot.
+   No run has been made without `--timing-allow-fail`. The registered ring ready of
    c92740a was taken out again, because the crossbar's handshake must
    allow a ring that refuses a write.
 2. **The fenced, locked flow does not finish.** The shell is placed with
@@ -185,9 +188,11 @@ Each of these is a known issue, with its reason.
    82.4 % (from 82.7 %, with 178 clock and set/reset groups instead of
    454): unread carry ends let go, small adders in LUTs, set/resets from
    logic folded into the data, and the ChaCha20-Poly1305 ring copies in
-   registers. The placer estimates core_clk at 66.60 to 81.84 MHz on
-   seeds 1 to 4, and router1 still had 43,000 to 72,000 of about 340,000
-   arcs left after 5,200 to 5,900 s when this was written.
+   registers. Seed 2 routed in 11,199 s with core_clk at 101.19 MHz and
+   every other clock met; seeds 1, 3 and 4 still had 5,184, 35,175 and
+   9,375 of about 338,200 arcs left after 10,700 to 12,200 s of router1
+   when this was written (`runs/pnr_first.md`, "Commit aaea482, both
+   SKUs, anchored, seeds 1 to 4").
 4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
    31 runs pass. On seeds 2 and 3, 60 of 62 pass on 8aeed2b: SKU B's
    `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two

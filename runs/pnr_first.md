@@ -903,3 +903,26 @@ the parser would keep it on the set/reset input. Next come the scheduler's
 `parked_flow` into `park_hit` and `due_busy` into `due_flow` (−1.36 to
 −1.84 ns) and slot 0's `job_in` into `fetch_in` (−1.41 ns on seed 3).
 `runs/placement_A.png` now shows seed 1.
+
+SKU B, the same commands:
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| placement | 1,798 s | 1,719 s | 1,235 s | 1,525 s |
+| placer's core_clk estimate | 81.84 | 68.61 | 69.77 | 66.60 |
+| router1 | 5,184 arcs left after 12,159 s | finished in 11,199 s | 35,175 left after 11,670 s | 9,375 left after 10,745 s |
+
+Of about 338,200 arcs. Seed 2 routed with core_clk at 101.19 MHz, io_clk
+156.69, sram_cap_clk 321.54, RGMII_RXC[0..2] 195.62 to 210.26 and
+QSPI_SCLK 173.73 MHz, so every clock but core_clk is met; `make io-check`
+passes 34 of 34 and the crossing check finds 457 arcs, none outside its
+bound. 68,581 logic cells, 67,489 flip-flops, 132 EBR and 32 MULT18X18D.
+Its worst path is slot 2's unit queue again: a distributed RAM tile
+placed at (87,26) between the valid register at (123,77) and its load at
+(115,86), 9.13 of 9.88 ns in routing. The other three seeds were still in
+router1 when this was written, slower than SKU A's hour and a quarter
+because the device is fuller (the router's queue fell by about 7,000 arcs
+in each quarter hour near the end). `runs/placement_B.png` shows seed 1,
+drawn from a placement-only run of the same netlist and seed
+(`--no-route --write`, `scripts/placed_tsv.py`), whose placement log is
+the same as the routed run's line for line.
