@@ -111,7 +111,7 @@ from commit aaea482 unless a line names another.
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7, the same on 1e4d958 with the reset fix |
 | Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness), no error; all 13 broken rules caught | `make model` and `make model-mutants` on the model of 4d1ffbf, `runs/model_*.md` |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 405 s, on a machine that ran eight place-and-route jobs and a netlist simulation build at the same time, against the 20-minute aim | aaea482 |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 394 s (405 s on aaea482), the pack stage now with `make slot-boundary`, on a machine that ran four place-and-route jobs and a four-state run at the same time, against the 20-minute aim | 89e1ea2 |
 
 ### Open
 
@@ -158,8 +158,10 @@ Each of these is a known issue, with its reason.
    clear `rst || restart` is a set/reset from logic, which the folding
    now puts in front of the compares as data. A single registered clear
    for the parser is the next step and was not tried. SKU B routed on
-   seed 2 of aaea482 with core_clk at 101.19 MHz, led by a distributed
-   RAM tile of slot 2's unit queue placed about 50 rows from its slot.
+   seed 2 of aaea482 with core_clk at 101.19 MHz and 1,626 failing
+   endpoints, led by a distributed RAM tile of slot 2's unit queue placed
+   about 50 rows from its slot; most failing endpoints lie inside the
+   ChaCha20-Poly1305 slots 3 and 4 (389 and 204).
    No run has been made without `--timing-allow-fail`. The registered ring ready of
    c92740a was taken out again, because the crossbar's handshake must
    allow a ring that refuses a write.
