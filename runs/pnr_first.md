@@ -919,7 +919,10 @@ passes 34 of 34 and the crossing check finds 457 arcs, none outside its
 bound. 68,581 logic cells, 67,489 flip-flops, 132 EBR and 32 MULT18X18D.
 Its worst path is slot 2's unit queue again: a distributed RAM tile
 placed at (87,26) between the valid register at (123,77) and its load at
-(115,86), 9.13 of 9.88 ns in routing. The other three seeds were still in
+(115,86), 9.13 of 9.88 ns in routing. `scripts/path_stats.py` counts
+1,626 failing core_clk endpoints (worst −3.482 ns), 389 and 204 of them
+inside the ChaCha20-Poly1305 slots 3 and 4, 139 in slot 2 and 138 in the
+scheduler. The other three seeds were still in
 router1 when this was written, slower than SKU A's hour and a quarter
 because the device is fuller (the router's queue fell by about 7,000 arcs
 in each quarter hour near the end). `runs/placement_B.png` shows seed 1,
