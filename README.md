@@ -104,7 +104,7 @@ from commit aaea482 unless a line names another.
 | Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482, ring copies in registers); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); the SRAM unit's misses are in Open 5 | `runs/ooc_link.md`, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
 | Line coverage | 98.1 % of RTL lines (3,923 of 4,001) over `make tb-top` (64 of 64 suites) against the 90 % target | `make tb-cover` on aaea482 |
-| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on aaea482 |
+| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on aaea482 and on 89e1ea2 (the slot boundary change) |
 | Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the engine netlists, all synthesized with the folded set/resets and small adders in LUTs | aaea482 |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51, the same on aaea482 |
