@@ -550,6 +550,17 @@ source, and the two sides of each crossing still overlap in reset because
 a reset lasts 1 µs. The receive MAC keeps ``rx_rst`` itself, because its
 clock may be stopped when the reset starts.
 
+The state that a restart clears together with the reset (the parser's
+offsets, queue and byte enables, the egress offsets, timers and room, the
+framing's overhead history) takes one register for both, ``u_restart_clear``,
+whose input is ``core_rst`` or the framing's restart entry. It is set in
+the same cycle as the reset copy or ``restart_enter`` would be, so the
+behaviour is unchanged, and the clear stays on the flip-flops' set/reset
+input. An OR of the two registers there was logic, which synthesis moves
+into the data, and on commit aaea482 it ended the worst ``core_clk`` path
+of all four SKU A seeds (full-device run record, "Commit aaea482, both
+SKUs, anchored, seeds 1 to 4").
+
 .. list-table:: Reset registers of the link unit
    :header-rows: 1
 
@@ -557,10 +568,14 @@ clock may be stopped when the reset starts.
      - Clock
      - Copy of
      - Resets
-   * - ``u_core_rst`` (3 copies)
+   * - ``u_core_rst`` (4 copies)
      - ``core_clk``
      - ``core_rst``
-     - ``link_framing``, ``link_parser``, ``link_egress``
+     - ``link_framing``, ``link_parser``, ``link_egress``, and ``ring_ready`` toward the egress crossbar
+   * - ``u_restart_clear`` (3 copies)
+     - ``core_clk``
+     - ``core_rst`` or the restart entry
+     - the state that a restart clears as a reset does, in ``link_framing``, ``link_parser`` and ``link_egress``
    * - ``u_rxq_rst`` (2 copies)
      - ``core_clk``
      - ``link_down``

@@ -16,6 +16,7 @@ module link_egress
   input  logic [EPOCH_W-1:0]        epoch,
   input  logic                      in_restart,
   input  logic                      restart_enter,
+  input  logic                      clear,      // rst || restart_enter, from one flip-flop
   input  logic [31:0]               peer_ack,
   input  logic [31:0]               peer_window,
   input  logic [15:0]               rx_ack,      // low bits of our ack
@@ -32,7 +33,6 @@ module link_egress
 
   // ring writes and results
   input  logic                      ring_valid,
-  output logic                      ring_ready,
   input  ering_wr_t                 ring,
   input  logic [ENGINES-1:0]        res_valid,
   input  result_t [ENGINES-1:0]     res,
@@ -60,9 +60,7 @@ module link_egress
   logic             sweeping;
   logic [9:0]       sweep_addr;
 
-  // ring writes of the current epoch only
-  assign ring_ready = !rst;
-
+  // ring writes of the current epoch only, always taken outside the reset
   always_ff @(posedge clk) begin
     mem_we   <= ring_valid && !rst && ring.epoch == epoch && ring.link == 2'(LINK);
     mem_addr <= ring.addr;
@@ -92,7 +90,7 @@ module link_egress
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
-      res_keep[e]  <= !rst && !restart_enter && res_valid[e] && res[e].link == 2'(LINK) &&
+      res_keep[e]  <= !clear && res_valid[e] && res[e].link == 2'(LINK) &&
                       !res[e].prep && res[e].epoch == epoch;
       res_block[e] <= res[e].dst[RING_W-1:4];
       res_bytes[e] <= res[e].bytes[12:0];
@@ -239,7 +237,7 @@ module link_egress
   end
 
   always_ff @(posedge clk) begin
-    if (rst || restart_enter) begin
+    if (clear) begin
       advance    <= A_READ;
       suspect    <= 1'b0;
       clear_req  <= 1'b0;
@@ -388,7 +386,7 @@ module link_egress
   always_ff @(posedge clk) issue_go <= !rst && issue_any;
 
   always_ff @(posedge clk) begin
-    if (rst || restart_enter) begin
+    if (clear) begin
       alloc        <= '0;
       done         <= '0;
       snd_una      <= '0;
@@ -473,7 +471,7 @@ module link_egress
     if (ack_advance) ack_amount <= ack_gain_q;
     free_hold   <= in_restart || sweeping;
 
-    if (rst || restart_enter) begin
+    if (clear) begin
       room       <= 15'(RING_BYTES);
       credit     <= '0;
       credit_any <= 1'b0;

@@ -31,6 +31,8 @@ module link_framing
 
   output logic                restart_enter,
   output logic                restart_parse,
+  output logic                enter_next,
+  input  logic                restart_clear,
   output logic                in_restart,
   output logic [3:0]          epoch,
   output logic                echo_valid,
@@ -214,6 +216,7 @@ module link_framing
   // apart, because the parser can sit far from the framing and the restart
   // gates the enables of its whole write register.
   ctrl_dup u_restart_parse (.clk(clk), .d(!rst && enter), .q(restart_parse));
+  assign enter_next = !rst && enter;
 
   // restart state, offsets and peer state
   always_ff @(posedge clk) begin
@@ -329,7 +332,7 @@ module link_framing
     message_seen <= message;
     block_bit    <= parse_offset[BLOCK_LOG2];
     block_end    <= parse_offset[BLOCK_LOG2] != block_bit && !restart_settle;
-    if (rst || restart_enter) begin
+    if (restart_clear) begin
       block_overhead <= '0;
       newest         <= '0;
       filled         <= '0;
@@ -350,7 +353,7 @@ module link_framing
   always_ff @(posedge clk) begin
     lag     <= commit[BUF_LOG2:BLOCK_LOG2-1] - parse_offset[BUF_LOG2:BLOCK_LOG2-1];
     lagging <= lag > (BUF_LOG2-BLOCK_LOG2+2)'(allowance[BUF_LOG2-1:BLOCK_LOG2]);
-    if (rst || restart_enter || withhold || lagging) tight_left <= '1;
+    if (restart_clear || withhold || lagging)         tight_left <= '1;
     else if (tight_left != '0)                       tight_left <= tight_left - 1'b1;
     tight <= tight_left != '0;
   end
@@ -391,7 +394,7 @@ module link_framing
   always_ff @(posedge clk) begin
     restart_settle <= restart_enter;
     edge_next      <= parse_offset + 32'(allowance);
-    if (rst || enter || restart_enter || restart_settle)
+    if (restart_clear || enter || restart_settle)
       window <= '0;
     else if (!withhold && !edge_ahead[BUF_LOG2+1])
       window <= edge_next;

@@ -11,6 +11,7 @@ module link_parser
   input  logic                clk,
   input  logic                rst,
   input  logic                restart,
+  input  logic                clear,      // rst || restart, from one flip-flop
 
   // stream buffer
   input  logic [BUF_LOG2:0]   commit,   // low bits of the commit offset
@@ -83,7 +84,7 @@ module link_parser
   assign refill = (!byte_valid || take) && head != tail;
 
   always_ff @(posedge clk) begin
-    if (rst || restart) begin
+    if (clear) begin
       offset    <= '0;
       offset_next <= (BUF_LOG2 + 1)'(1);
       byte_valid <= 1'b0;
@@ -209,12 +210,8 @@ module link_parser
       state       <= S_TYPE;
       ev_valid    <= 1'b0;
       wr_valid    <= 1'b0;
-      gathered    <= 1'b0;
       await_grant <= 1'b0;
       span_taken  <= 1'b0;
-      proto_error <= 1'b0;
-      acc_be      <= '0;
-      end_pending <= 1'b0;
     end else begin
       // The take of a SPAN sets await_grant through a register, because
       // ev_ready comes from the flow context with its reset in it. Its
@@ -337,13 +334,15 @@ module link_parser
 
       // Nothing new is offered in the cycle of a restart, and the state it
       // reached is dropped.
-      if (restart) begin
-        state       <= S_FLUSH;
-        proto_error <= 1'b0;
-        acc_be      <= '0;
-        gathered    <= 1'b0;
-        end_pending <= 1'b0;
-      end
+      if (restart) state <= S_FLUSH;
+    end
+
+    // cleared by the reset and the restart alike
+    if (clear) begin
+      proto_error <= 1'b0;
+      acc_be      <= '0;
+      gathered    <= 1'b0;
+      end_pending <= 1'b0;
     end
   end
 

@@ -75,8 +75,11 @@ module link_unit
   logic framing_rst, parser_rst, egress_rst, rxq_rst, txq_core_rst, txq_io_rst, tx_mac_rst;
   logic framing_down;
 
-  reset_copy #(.COPIES(3)) u_core_rst (
-    .clk(core_clk), .rst_in(core_rst), .rst_out({framing_rst, parser_rst, egress_rst}));
+  // The ring's ready has a copy of its own, which can sit by the crossbar.
+  logic ring_rst;
+
+  reset_copy #(.COPIES(4)) u_core_rst (
+    .clk(core_clk), .rst_in(core_rst), .rst_out({framing_rst, parser_rst, egress_rst, ring_rst}));
   reset_copy #(.COPIES(2)) u_rxq_rst (
     .clk(core_clk), .rst_in(link_down), .rst_out({framing_down, rxq_rst}));
   reset_copy u_txq_core_rst (.clk(core_clk), .rst_in(xrst_core), .rst_out(txq_core_rst));
@@ -169,6 +172,15 @@ module link_unit
   logic                restart_enter, restart_parse, in_restart, echo_valid;
   logic [3:0]          echo;
 
+  // Each unit's restart clear is one flip-flop that stands for its reset
+  // copy or'ed with restart_enter, so that it stays on the set/reset input
+  // instead of going into the data of every register it clears.
+  logic enter_next, framing_clear, parser_clear, egress_clear;
+
+  reset_copy #(.COPIES(3)) u_restart_clear (
+    .clk(core_clk), .rst_in(core_rst || enter_next),
+    .rst_out({framing_clear, parser_clear, egress_clear}));
+
   link_framing #(.BUF_LOG2(BUF_LOG2)) u_framing (
     .clk           (core_clk),
     .rst           (framing_rst),
@@ -185,6 +197,8 @@ module link_unit
     .window        (window),
     .restart_enter (restart_enter),
     .restart_parse (restart_parse),
+    .enter_next    (enter_next),
+    .restart_clear (framing_clear),
     .in_restart    (in_restart),
     .epoch         (epoch),
     .echo_valid    (echo_valid),
@@ -202,6 +216,7 @@ module link_unit
     .clk         (core_clk),
     .rst         (parser_rst),
     .restart     (restart_parse),
+    .clear       (parser_clear),
     .commit      (commit[BUF_LOG2:0]),
     .offset      (parse_offset),
     .buf_rd_addr (buf_rd_addr),
@@ -232,6 +247,7 @@ module link_unit
     .epoch          (epoch),
     .in_restart     (in_restart),
     .restart_enter  (restart_enter),
+    .clear          (egress_clear),
     .peer_ack       (peer_ack),
     .peer_window    (peer_window),
     .rx_ack         (commit[15:0]),
@@ -244,7 +260,6 @@ module link_unit
     .resv_valid     (resv_valid),
     .resv_bytes     (resv_bytes),
     .ring_valid     (ring_valid),
-    .ring_ready     (ring_ready),
     .ring           (ring),
     .res_valid      (res_valid),
     .res            (res),
@@ -258,6 +273,8 @@ module link_unit
     .cnt_tx_frames  (cnt_tx_frames),
     .cnt_tx_gobacks (cnt_tx_gobacks)
   );
+
+  assign ring_ready = !ring_rst;
 
   // frame descriptors to io_clk
   async_fifo #(.WIDTH($bits(tx_desc_t)), .DEPTH_LOG2(1)) u_tx_fifo (
