@@ -558,8 +558,8 @@ the same cycle as the reset copy or ``restart_enter`` would be, so the
 behaviour is unchanged, and the clear stays on the flip-flops' set/reset
 input. An OR of the two registers there was logic, which synthesis moves
 into the data, and on commit aaea482 it ended the worst ``core_clk`` path
-of all four SKU A seeds (full-device run record, "Commit aaea482, both
-SKUs, anchored, seeds 1 to 4").
+of all four SKU A seeds ("First full-device place and route, both SKUs",
+section "Commit aaea482, both SKUs, anchored, seeds 1 to 4").
 
 .. list-table:: Reset registers of the link unit
    :header-rows: 1

@@ -778,13 +778,20 @@ domain they reach and released two edges of that domain's clock later.
 
 No port accepts a transfer while the logic behind it is in reset. Every
 ready output is low during its unit's reset, and every asynchronous FIFO
-and handshake pair is reset on both sides together. A reset rises just
-after a clock edge, so a ready that comes from a flip-flop sampling the
-reset stays high for the whole cycle in which the reset arrives. The SRAM
-unit, whose key port serves a unit that an ``io_clk`` reset does not
-reach, therefore sets its core-side reset flip-flop asynchronously. Each
-slot boundary does the same for its job port alone, because the key unit
-that offers the jobs is not reset with ``io_clk`` either. The other ports
+and handshake pair is reset on both sides together. A reset asserts as
+soon as its request does, at an edge of the oscillator, so a ready that
+comes from a flip-flop sampling the reset stays high for the rest of the
+cycle in which the reset arrives. The SRAM unit, whose key port serves a
+unit that an ``io_clk`` reset does not reach, therefore sets its core-side
+reset flip-flop asynchronously. Each slot boundary does the same for its
+job port alone, because the key unit that offers the jobs is not reset
+with ``io_clk`` either. The set can come anywhere in a ``core_clk`` cycle,
+and the ready it closes can then reach the key unit's flip-flops and the
+port's own on different sides of the next edge. That window is not
+bounded. Asserting the pool reset in step with ``core_clk`` instead broke
+the SRAM unit's crossings, whose two sides then entered reset a few cycles
+apart ("Reset registers per region", section "The pool reset asserted in
+step with core_clk: tried, not kept"). The other ports
 of the link units, the slot boundaries and the egress crossbar follow a
 reset copy and can still take a transfer in the first cycle of a reset,
 but the logic on both sides of each of them is then reset too, or its

@@ -371,3 +371,41 @@ prep returned at 25.61 µs and `smoke` passed. The run is not part of
 netlist runs, `make slot-boundary` and synthesis of the changed shell, and
 place and route. The async set of
 `job_hold` is not timed by nextpnr, as for `core_side_rst`.
+
+## The pool reset asserted in step with core_clk: tried, not kept
+
+The SRAM unit's `core_side_rst` and each slot boundary's `job_hold` are
+flip-flops with an asynchronous set from `xrst_core`, so the ready of
+every port that they close falls part-way through the cycle in which the
+reset arrives. Those readies reach the key unit and the flow context,
+which an `io_clk` reset does not reset, and nextpnr times neither the set
+nor the path from it. We tried to make both registers synchronous: the
+pool reset came from a register of the request in the oscillator domain
+and a synchronizer of three flip-flops in `core_clk`, whose second stage
+gave `xrst_core_next`, and both registers took `xrst_core_next ||
+xrst_core`. In cycles that gives the same register values as the
+asynchronous set, counted from the edge at which `xrst_core` rises.
+
+`make slot-test` passed 44 of 44 with it. `make sram-test` failed on all
+three seeds, with 6, 6 and 8 errors of one kind:
+
+```
+reset case slot read, first cycle,   io_clk: 1 of 1 requests taken, 0 before the reset, 0 in it; 0 key read(s) unanswered
+ERROR 245635200 ps: no unasked response: response on port 4, which has no read outstanding
+reset case key entry read, 2 cycles,   io_clk: 6 of 6 requests taken, 1 before the reset, 0 in it; 0 key read(s) unanswered
+ERROR 283593600 ps: no unasked response: response on port 3, which has no read outstanding
+```
+
+The crossing FIFOs of the SRAM unit need both sides to enter reset
+together. `xrst_io` still asserts at once, and `xrst_core` now followed two
+to three `core_clk` cycles and up to one oscillator cycle later, so the
+core side read the write pointer's jump to zero as new entries. Moving
+`xrst_io` to a synchronizer of its own would still leave the two sides a
+cycle or two apart. The change was reverted.
+
+What stays open: when an `io_clk` reset arrives while a job or a key read
+is offered, the falling ready can reach the key unit's flip-flops and the
+boundary's or SRAM unit's flip-flops on different sides of the next edge,
+so the two sides may disagree on whether the transfer happened. The
+window is the spread of the routed delays from the set to those
+flip-flops, and nothing bounds it now.
