@@ -441,7 +441,10 @@ from stage 6. A pick or a parked record of one of these flows waits, and
 every other flow of the lane may go at once. The picks are compared with
 the tracked flows three cycles before they are checked, which is safe
 because a flow that starts to be tracked since then was dispatched on the
-same link, and that link still settles. A due head whose flow is in a
+same link, and that link still settles. A parked record is compared with
+them two cycles before it is checked, on the same argument, and the due
+pick is worked out a cycle ahead from the heads' next values, apart from
+the links' settling, and registered one-hot. A due head whose flow is in a
 full dispatch before stage 12 waits too, so two requests of one flow
 never meet in the holding queue. After a due dispatch nothing cools, and
 a full pick that went stale is refused in the pipeline.

@@ -174,7 +174,7 @@ module ctrl_sched
   localparam int HALVES = 2;
   localparam int ORDERS = LINKS * HALVES;
 
-  logic [ORDERS-1:0] head_valid, pop, push, head_due, age_due, head_chacha;
+  logic [ORDERS-1:0] head_valid, pop, push, head_due, due_next, age_due, head_chacha;
   logic [ORDERS-1:0][FLOW_W-1:0] head_flow;
   logic [ORDERS-1:0][ENTRY_W-1:0] head;
   logic [ORDERS-1:0][TIME_W-1:0] head_age;
@@ -206,14 +206,16 @@ module ctrl_sched
     // turns due a cycle late. A new head is judged only once its own age has
     // gone through.
     logic [1:0] held_for;
+    assign due_next[o] = head_valid[o] && held_for == 2'b11 && due_ok[L] &&
+                         (age_due[o] || unsent_low[L]);
+
     always_ff @(posedge clk) begin
       held_for <= {held_for[0], head_valid[o] && !pop[o]};
       head_chacha[o] <= head[o][ENTRY_W-1];
       head_flow[o] <= head[o][FLOW_W+TIME_W-1 -: FLOW_W];
       head_age[o] <= now - head[o][TIME_W-1:0];
       age_due[o] <= head_age[o] >= TIME_W'(t_flush);
-      head_due[o] <= head_valid[o] && !pop[o] && held_for == 2'b11 && due_ok[L] &&
-                     (age_due[o] || unsent_low[L]);
+      head_due[o] <= due_next[o] && !pop[o];
     end
   end
 
@@ -227,7 +229,6 @@ module ctrl_sched
   logic [ORDERS-1:0][CLASSES-1:0][FLOW_W-1:0] due_flight;
   logic [LINKS-1:0][CLASSES-1:0][FLOW_W-1:0] full_flight;
   logic [LINKS-1:0] settle;
-  logic [ORDERS-1:0] cool_done;
   logic [ORDERS-1:0][2:0] cool;
 
   // The full bitmap shows a full dispatch's outcome FULL_LAG cycles after
@@ -243,31 +244,26 @@ module ctrl_sched
   logic [LINKS-1:0][CLASSES-1:0][HISTORY-1:0][4:0] recent_cool;
   logic [LINKS-1:0][CLASSES-1:0][HISTORY-1:0] recent_hot;
 
-  function automatic logic cooling(input logic [FLOW_W-1:0] flow, input logic [1:0] link,
-                                   input logic class_bit);
-    logic hit;
-    hit = full_busy[link][class_bit] && flow == full_flight[link][class_bit];
-    for (int h = 0; h < HALVES; h++)
-      hit = hit || (due_busy[HALVES * link + h][class_bit] &&
-                    flow == due_flight[HALVES * link + h][class_bit]);
-    for (int h = 0; h < HISTORY; h++)
-      hit = hit || (recent_hot[link][class_bit][h] && flow == recent_flow[link][class_bit][h]);
-    return hit;
-  endfunction
-
   // Earliest due head whose lane has no due dispatch in flight. A head
   // whose flow is in a full dispatch still in the pipeline waits for it, so
-  // it never stalls the holding queue. The ages are ordered pairwise a cycle
-  // ahead, and so is that compare with the lane's flows. A flow that enters
-  // a full dispatch meanwhile does so on the head's own link, which then
-  // settles for longer than that.
+  // it never stalls the holding queue.
+  //
+  // All but the links' settling is judged a cycle ahead (quiet), from the
+  // values that the head's bits take next, so the pick is one select over
+  // registers. A lane that a due dispatch takes is not in quiet until a
+  // cycle later, which its link's settling covers, because that starts on
+  // the same edge and lasts longer.
   logic [ORDERS-1:0][ORDERS-1:0] older;
-  logic [ORDERS-1:0] in_pipe;
+  logic [ORDERS-1:0] in_pipe, quiet, quiet_next, due_one;
   logic due_valid, due_chacha;
   logic [1:0] due_link;
   logic [2:0] due_order;
   logic [FLOW_W-1:0] due_flow;
 
+  // The compare with the lane's flows is made two cycles before the pick,
+  // against a cooling count one higher. A flow that enters a full dispatch
+  // meanwhile does so on the head's own link, which then settles for longer
+  // than that.
   always_ff @(posedge clk)
     for (int o = 0; o < ORDERS; o++) begin
       logic class_bit, hit;
@@ -277,40 +273,60 @@ module ctrl_sched
       class_bit = head_chacha[o];
       flow = head_flow[o];
       hit = (full_busy[l][class_bit] && flow == full_flight[l][class_bit]) ||
-            (recent_cool[l][class_bit][0] > FULL_LAG && flow == recent_flow[l][class_bit][0]);
+            (recent_cool[l][class_bit][0] > FULL_LAG + 5'd1 &&
+             flow == recent_flow[l][class_bit][0]);
       in_pipe[o] <= hit;
     end
 
+  // A pop always starts the head's cooling, so due_next can leave it out.
+  always_comb
+    for (int o = 0; o < ORDERS; o++) begin
+      logic ended, cooled, free;
+      ended = done_valid && done_due && done_link == 2'(o / HALVES) &&
+              done_flow[0] == 1'(o % HALVES);
+      cooled = cool[o] <= 3'd1 && !(ended && (done_leave || !done_commit));
+      free = !due_busy[o][head_chacha[o]] || (ended && done_chacha == head_chacha[o]);
+      quiet_next[o] = due_next[o] && cooled && free && !in_pipe[o];
+    end
+
   // Each pair of heads is compared once, and a tie goes to the lower order.
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     for (int o = 0; o < ORDERS; o++)
       for (int m = o + 1; m < ORDERS; m++) begin
         older[o][m] <= head_age[o] >= head_age[m];
         older[m][o] <= head_age[o] < head_age[m];
       end
+    if (rst)
+      quiet <= '0;
+    else
+      quiet <= quiet_next;
+  end
 
+  // The choice is registered one-hot, and the head's flow and class are
+  // read through it in the cycle after. The head cannot move in between,
+  // because a quiet head was not popped in the cycle before.
   always_ff @(posedge clk) begin
     logic [ORDERS-1:0] ready, best;
     for (int o = 0; o < ORDERS; o++)
-      ready[o] = head_due[o] && !due_busy[o][head_chacha[o]] && cool_done[o] && !in_pipe[o] &&
-                 !settle[o / HALVES];
+      ready[o] = quiet[o] && !settle[o / HALVES];
     for (int o = 0; o < ORDERS; o++) begin
       best[o] = ready[o];
       for (int m = 0; m < ORDERS; m++)
         if (m != o && ready[m] && !older[o][m]) best[o] = 1'b0;
     end
     due_valid <= |ready;
-    due_link <= '0;
-    due_order <= '0;
-    due_flow <= '0;
-    due_chacha <= 1'b0;
-    for (int o = 0; o < ORDERS; o++)
-      if (best[o]) begin
-        due_link <= 2'(o / HALVES);
-        due_order <= 3'(o);
-        due_flow <= head[o][FLOW_W+TIME_W-1 -: FLOW_W];
-        due_chacha <= head_chacha[o];
-      end
+    due_one <= best;
+    due_link <= {best[5] || best[4], best[3] || best[2]};
+    due_order <= {best[5] || best[4], best[3] || best[2], best[5] || best[3] || best[1]};
+  end
+
+  always_comb begin
+    due_flow = '0;
+    due_chacha = 1'b0;
+    for (int o = 0; o < ORDERS; o++) begin
+      due_flow |= due_one[o] ? head_flow[o] : '0;
+      due_chacha |= due_one[o] && head_chacha[o];
+    end
   end
 
   // A class is saturated while its dispatches have lately found no free
@@ -500,33 +516,62 @@ module ctrl_sched
   // the due heads, and goes before a new pick because it is older.
   logic [LINKS-1:0][CLASSES-1:0] parked;
   logic [LINKS-1:0][CLASSES-1:0][FLOW_W-1:0] parked_flow;
-  logic [LINKS-1:0][CLASSES-1:0] park_hit;
+  logic [LINKS-1:0][CLASSES-1:0] park_stop;
   logic park_any, park_chacha;
   logic [1:0] park_link;
 
-  // A pick that is being parked counts as cooling until it has been
-  // compared.
+  // The parked flow is compared with each flow of its lane first, and the
+  // hits are gathered a cycle later, so park_stop is two cycles old. A flow
+  // that starts to be tracked in between was dispatched on the same link,
+  // which still settles. A pick that is being parked counts as cooling
+  // until its own compare is through. park_stop also holds the lane while
+  // its class holds its full picks, from the inputs of hold_full.
+  logic [LINKS-1:0][CLASSES-1:0][TRACKED-1:0] park_match;
+  logic [CLASSES-1:0] skip_last;
+  logic [CLASSES-1:0][1:0] skip_link;
+
   always_ff @(posedge clk)
     for (int l = 0; l < LINKS; l++)
-      for (int c = 0; c < CLASSES; c++)
-        park_hit[l][c] <= (pick_skip[c] && pick_link[c] == 2'(l)) ||
-                          cooling(parked_flow[l][c], 2'(l), 1'(c));
+      for (int c = 0; c < CLASSES; c++) begin
+        logic [TRACKED-1:0][FLOW_W-1:0] flows;
+        logic [TRACKED-1:0] live;
+        flows = {recent_flow[l][c], due_flight[HALVES * l + 1][c], due_flight[HALVES * l][c],
+                 full_flight[l][c]};
+        live = {recent_hot[l][c], due_busy[HALVES * l + 1][c], due_busy[HALVES * l][c],
+                full_busy[l][c]};
+        for (int e = 0; e < TRACKED; e++)
+          park_match[l][c][e] <= live[e] && flows[e] == parked_flow[l][c];
+      end
 
   always_ff @(posedge clk) begin
-    logic found;
-    found = 1'b0;
-    park_any <= 1'b0;
-    park_link <= '0;
-    park_chacha <= 1'b0;
+    skip_last <= pick_skip;
+    skip_link <= pick_link;
     for (int l = 0; l < LINKS; l++)
       for (int c = 0; c < CLASSES; c++)
-        if (!rst && !found && parked[l][c] && !full_busy[l][c] && !settle[l] &&
-            !park_hit[l][c] && !hold_full[c]) begin
-          found = 1'b1;
-          park_any <= 1'b1;
-          park_link <= 2'(l);
-          park_chacha <= 1'(c);
-        end
+        park_stop[l][c] <= (pick_skip[c] && pick_link[c] == 2'(l)) ||
+                           (skip_last[c] && skip_link[c] == 2'(l)) || park_match[l][c] != 0 ||
+                           (saturated[c] != 0 && due_waiting[c]);
+  end
+
+  // The first free lane, link 0 and AES-GCM first. The reset enters on the
+  // set/reset input of park_any alone, and the lane is only read with it.
+  always_ff @(posedge clk) begin
+    logic [LINKS*CLASSES-1:0] free;
+    for (int l = 0; l < LINKS; l++)
+      for (int c = 0; c < CLASSES; c++)
+        free[CLASSES * l + c] = parked[l][c] && !full_busy[l][c] && !settle[l] &&
+                                !park_stop[l][c];
+    if (rst)
+      park_any <= 1'b0;
+    else
+      park_any <= free != 0;
+    park_link <= '0;
+    park_chacha <= 1'b0;
+    for (int i = LINKS * CLASSES - 1; i >= 0; i--)
+      if (free[i]) begin
+        park_link <= 2'(i / CLASSES);
+        park_chacha <= 1'(i % CLASSES);
+      end
   end
 
   always_ff @(posedge clk) begin
@@ -558,11 +603,20 @@ module ctrl_sched
     end
   end
 
-  // The byte quantum of a turn is counted a cycle after the outcome.
+  // The byte quantum of a turn is counted a cycle after the outcome, as
+  // the bytes left in the turn less one (turn_rest). The difference is taken
+  // both for the flow in its turn and for a new one, so the compare of the
+  // flows only selects, and a negative difference ends the turn. A new
+  // flow's difference is negative exactly when done_bytes is 4,096 or more.
+  localparam logic [13:0] TURN_LAST = 14'(TURN_BYTES - 1);
+
   logic turn_valid, turn_commit, turn_refused, turn_chacha;
   logic [FLOW_W-1:0] turn_done_flow;
+  logic [FW-1:0] turn_after;
   logic [CLASSES-1:0][FLOW_W-1:0] turn_flow;
-  logic [CLASSES-1:0][13:0] turn_bytes, turn_sum;
+  logic [CLASSES-1:0][13:0] turn_rest, rest_same;
+  logic [CLASSES-1:0] turn_same, turn_over;
+  logic [13:0] rest_new;
 
   always_ff @(posedge clk) begin
     turn_valid <= !rst && done_valid && !done_due;
@@ -570,9 +624,15 @@ module ctrl_sched
     turn_commit <= done_commit;
     turn_refused <= !done_commit && !done_egress;
     turn_done_flow <= done_flow;
-    for (int c = 0; c < CLASSES; c++)
-      turn_sum[c] <= (done_flow == turn_flow[c]) ? turn_bytes[c] + 14'(done_bytes) :
-                                                   14'(done_bytes);
+    turn_after <= FW'(done_flow) + 1'b1;
+    for (int c = 0; c < CLASSES; c++) begin
+      logic [13:0] rest;
+      rest = turn_rest[c] - 14'(done_bytes);
+      turn_same[c] <= done_flow == turn_flow[c];
+      rest_same[c] <= rest;
+      turn_over[c] <= done_flow == turn_flow[c] ? rest[13] : 14'(done_bytes) > TURN_LAST;
+    end
+    rest_new <= TURN_LAST - 14'(done_bytes);
   end
 
   always_ff @(posedge clk) begin
@@ -582,21 +642,18 @@ module ctrl_sched
       settle <= '0;
       disp_valid <= 1'b0;
       cool <= '0;
-      cool_done <= '1;
       recent_cool <= '0;
       recent_hot <= '0;
       parked <= '0;
       pointer <= '0;
-      turn_bytes <= '0;
+      turn_rest <= {CLASSES{TURN_LAST}};
       turn_flow <= '0;
       need <= '0;
       need_due <= '0;
       prefer_chacha <= 1'b0;
     end else begin
-      for (int o = 0; o < ORDERS; o++) begin
+      for (int o = 0; o < ORDERS; o++)
         if (cool[o] != 0) cool[o] <= cool[o] - 1'b1;
-        cool_done[o] <= cool[o] <= 3'd1;
-      end
       for (int l = 0; l < LINKS; l++) begin
         for (int c = 0; c < CLASSES; c++)
           for (int h = 0; h < HISTORY; h++)
@@ -670,10 +727,8 @@ module ctrl_sched
         if (done_due)
           due_busy[{done_link, done_flow[0]}][done_chacha] <= 1'b0;
         // A due flow that stays at the head may go again at once.
-        if (done_due && (done_leave || !done_commit)) begin
+        if (done_due && (done_leave || !done_commit))
           cool[{done_link, done_flow[0]}] <= 3'd4;
-          cool_done[{done_link, done_flow[0]}] <= 1'b0;
-        end
         if (done_commit) need[done_link] <= '0;
         else if (done_egress) need[done_link] <= done_bytes;
         if (done_due && done_commit) need_due[done_link] <= '0;
@@ -689,15 +744,15 @@ module ctrl_sched
       if (turn_valid) begin
         if (turn_commit) begin
           turn_flow[turn_chacha] <= turn_done_flow;
-          if (turn_sum[turn_chacha] >= 14'(TURN_BYTES)) begin
-            turn_bytes[turn_chacha] <= '0;
-            pointer[turn_chacha] <= FW'(turn_done_flow) + 1'b1;
+          if (turn_over[turn_chacha]) begin
+            turn_rest[turn_chacha] <= TURN_LAST;
+            pointer[turn_chacha] <= turn_after;
           end else begin
-            turn_bytes[turn_chacha] <= turn_sum[turn_chacha];
+            turn_rest[turn_chacha] <= turn_same[turn_chacha] ? rest_same[turn_chacha] : rest_new;
             pointer[turn_chacha] <= FW'(turn_done_flow);
           end
         end else if (turn_refused) begin
-          pointer[turn_chacha] <= FW'(turn_done_flow) + 1'b1;
+          pointer[turn_chacha] <= turn_after;
         end
       end
     end

@@ -305,5 +305,11 @@ Each of these is a known issue, with its reason.
     the key unit to ask again, which `ack_result` cannot yet tell apart
     from a late first answer. The asynchronous sets of the SRAM unit's
     core-side reset and of each boundary's `job_hold` are not timed by
-    nextpnr. The boundary changes came after the device runs of aaea482
-    and were synthesized only for `make slot-boundary`.
+    nextpnr, and because `xrst_core` asserts at an oscillator edge, the
+    ready they close can reach the key unit's flip-flops and the port's
+    own on different sides of a `core_clk` edge, so the two may disagree on
+    whether a transfer happened; that window is not bounded. Asserting the
+    pool reset in step with `core_clk` (its register a cycle ahead) failed
+    `make sram-test` on all three seeds, because the crossings' two sides
+    then entered reset cycles apart, and was reverted (`runs/resets.md`,
+    "The pool reset asserted in step with core_clk: tried, not kept").

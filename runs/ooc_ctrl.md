@@ -94,6 +94,10 @@ frequency" line. Out of context, only register-to-register paths are timed.
 | 31 | A, 512 | 18,126 | 18,052 | 37 | 147.08 MHz | 181.42 MHz |
 | 31, seed 2 | A, 512 | 18,126 | 18,052 | 37 | 152.60 MHz | 168.95 MHz |
 | 31 | B, 560 | 18,301 | 18,426 | 62 | 129.75 MHz | 172.62 MHz |
+| 33, 1696410 | A, 512 | 18,106 | 15,506 | 39 | 151.54 MHz | 183.05 MHz |
+| 33, 1696410, seed 2 | A, 512 | 18,106 | 15,506 | 39 | 145.35 MHz | 202.80 MHz |
+| 33 | A, 512 | 18,070 | 15,569 | 39 | 166.89 MHz | 167.87 MHz |
+| 33, seed 2 | A, 512 | 18,070 | 15,569 | 39 | 170.01 MHz | 152.65 MHz |
 
 The unit's budget is the sum of its rows in the unit table of the
 requirements: 3,500 LUTs for the flow context, key install, register bus
@@ -984,6 +988,129 @@ In nextpnr's count the unit takes 17,997 LUT4, 15,510 flip-flops and 39
 EBR, against 18,291, 18,360 and 40 on 346b573. `make tb-top` passed 64 of 64 with the longest idle stretch
 at 89 cycles.
 
+## Run 33
+
+With the link parser's clear set aside, the anchored SKU A runs of
+aaea482 (four seeds) end in four cones of the scheduler, 1.2 to 1.8 ns
+short of 6.4 ns: the parked picks' compare into `park_hit`, the due pick
+from `cool_done`, `due_busy` and `in_pipe` into `due_flow`, the turn's
+flow compare and 14-bit sum from `st_req` into `turn_sum`, and the reset
+copy `u_rst` into `park_any`, where the folding had put the reset in
+front of the data. In the synthesized netlist of 1696410 the first three
+are seven, seven and six LUT levels deep and the last five. We cut them in
+`ctrl_sched` alone:
+
+- Due pick. Everything but the links' settling is judged a cycle ahead
+  into `quiet`, from the values that the head's due bit, its lane and its
+  cooling take next, with the stage 12 outcome looked at for that. The
+  pick is then the pairwise age order over `quiet`, `older` and `settle`,
+  registered one-hot (`due_one`), and the head's flow and class are read
+  through it a cycle later. The head cannot move in between, because a
+  quiet head was not popped in the cycle before. `in_pipe` is compared a
+  cycle earlier against a cooling count one higher.
+- Turn quantum. The turn keeps the bytes it has left, less one
+  (`turn_rest`). The difference with the chunk's bytes is registered both
+  for the flow in its turn and for a new one, and the end of the turn
+  beside them, so the flow compare only selects.
+- Parked picks. Each parked flow is compared with each flow of its lane
+  into `park_match`, and the hits are gathered a cycle later into
+  `park_stop`, together with the hold of a saturated class. A flow that
+  starts to be tracked in between was dispatched on the same link, which
+  still settles, and a pick that is being parked counts as cooling for
+  both cycles. A parked pick whose own flow stops cooling goes a cycle
+  later than before.
+- Reset. `park_any` takes the reset on its set/reset input, and
+  `park_link` and `park_chacha` take none, since they are read only with
+  `park_any`. In the netlist the set/reset of `park_any` is now copy 2 of
+  `u_rst` itself, which before reached it through its data LUTs.
+
+The due pick and the turn are the same as before cycle for cycle. The old
+and new `ctrl_sched`, the new one with the old parked picks, ran side by
+side in Verilator on nine runs of 400,000 cycles (three seeds, three
+`disp_ready` rates, resets every 40,000 cycles) with a stand-in for the
+pipeline, 9,825 to 12,446 dispatches each, with no difference at the
+dispatch port. A changed `in_pipe` count, cooling bound or new-flow
+difference each failed it. With the new parked picks the stand-in takes
+0.1 to 1.2 % fewer dispatches on the same runs, which are far busier with
+parked picks than the testbench.
+
+A first version registered the age order masked by the next `quiet` of
+the other heads, which put the stage 12 decode five LUTs in front of that
+register, and picked the flow through a priority chain of multiplexers. It
+gave 150.67 and 159.41 MHz with 674 and 318 failing endpoints, so the
+choice became one-hot and the mask went.
+
+```
+ERROR: Max frequency for clock  'core_clk': 166.89 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 170.01 MHz (FAIL at 208.03 MHz)   (seed 2)
+ERROR: Max frequency for clock  'core_clk': 151.54 MHz (FAIL at 208.03 MHz)   (1696410)
+ERROR: Max frequency for clock  'core_clk': 145.35 MHz (FAIL at 208.03 MHz)   (1696410, seed 2)
+```
+
+The 1696410 lines are the same commands on the unchanged RTL, whose worst
+paths run from `head_due` into `due_chacha` (seed 1) and from `settle`
+into `due_flow` (seed 2). The worst paths now lie outside the scheduler:
+`frd_done` into the register file's `acc_rdata` (seed 1, 5.99 ns) and
+`fill4` into `span_grant5` (seed 2, 5.88 ns). Both seeds were run with
+`--sdf` added and counted with `scripts/path_stats.py --period 4.8`, the
+QSPI slave left out. The scheduler columns count the endpoints of each
+cone (seed 1, seed 2), and the levels are the deepest LUT path into each
+cone's registers in the synthesized netlist:
+
+| At 4.8 ns | 1696410 | Run 33 |
+|---|---|---|
+| failing endpoints, seed 1 | 535, −177.4 ns | 566, −184.3 ns |
+| failing endpoints, seed 2 | 466, −173.6 ns | 232, −66.1 ns |
+| in `ctrl_sched` | 177, 184 | 90, 64 |
+| parked picks | 6, 6; 7 levels | 2, 1; 5 levels (`park_match`), 4 (`park_stop`) |
+| due pick | 14, 14; 7 levels | 5, 0; 4 levels (`quiet`), 5 (`due_order`) |
+| turn quantum | 14, 0; 6 levels | 0, 0; 4 levels |
+| `park_any`, `park_link`, `park_chacha` | 0, 0; 5 levels | 0, 0; 4 levels |
+
+`abc9` stretches every cone towards the unit's deepest, which is seven
+levels on both (the result offer's `load_select` and the key unit's
+`row_step`), so `park_match` and `due_order` stay one level over the four
+they need, and `pointer` grew from four levels to five, without a failing
+endpoint. The remaining scheduler endpoints are mostly stage 6's outcome
+(`st_req`) into the enables of `recent_cool`, `recent_hot` and
+`recent_flow`, and stage 12's pop into the due FIFOs' read pointers, which
+were not changed. On seed 1 the key unit has 194 failing endpoints against
+112, although it did not change.
+
+The unit takes 36 LUTs fewer and 63 flip-flops more (logic, carry and RAM
+LUTs in nextpnr's count). `make tb-top` passed 64 of 64, the longest idle
+stretch again 89 cycles (`dispatch_epoch` on SKU B). The 31 rate runs
+were made on seed 1, on this RTL and on 1696410 from a clean export, and
+all pass on both with no late byte. Nine runs differ, in the new
+stream per link (% of 120.6 MB/s), the worst wait to sealing and the
+longest idle stretch of an engine class or a link's due heads:
+
+| Run | SKU | 1696410 | Run 33 |
+|---|---|---|---|
+| `rate_aes128_64` | A | 99.8, 99.5, 99.8; 38.3 µs; 79 cycles | 99.8, 99.6, 99.8; 38.2 µs; 70 cycles |
+| `rate_aes256_1` | A | 101.2, 99.8, 99.8; 48.9 µs; 23 cycles | 101.2, 99.8, 99.8; 51.1 µs; 23 cycles |
+| `rate_mixed_64` | A | 99.8, 99.6, 99.8; 38.3 µs; 69 cycles | 99.8, 99.6, 99.8; 38.2 µs; 61 cycles |
+| `rate_random` | A | 100.5, 100.0, 100.2; 43.8 µs; 41 cycles | 100.5, 100.0, 100.3; 42.6 µs; 47 cycles |
+| `rate_aes128_64` | B | 101.2, 99.5, 99.7; 40.6 µs; 71 cycles | 101.2, 99.5, 99.7; 40.6 µs; 74 cycles |
+| `rate_aes256_64` | B | 99.8, 99.8, 99.8; 41.2 µs; 101 cycles | 99.8, 99.8, 99.8; 39.2 µs; 69 cycles |
+| `rate_chacha_64` | B | 99.8, 99.5, 99.8; 63.5 µs; 57 cycles | 99.8, 99.5, 99.8; 84.7 µs; 58 cycles |
+| `rate_mixed_64` | B | 99.8, 99.8, 99.8; 39.9 µs; 65 cycles | 99.8, 99.8, 99.8; 41.1 µs; 77 cycles |
+| `rate_random` | B | 98.7, 100.4, 99.8; 58.4 µs; 47 cycles | 98.7, 100.4, 99.8; 58.4 µs; 51 cycles |
+
+The other 22, `rate_chacha_1` and both `rate_fairness` among them, gave
+the same figures to the digit. No link loses more than the rounding, and
+the longest idle stretch of the rate runs falls from 101 to 93 cycles. The
+worst wait of `rate_chacha_64` on SKU B rises from 63.5 to 84.7 µs, under
+the 100 µs bound. Only the parked picks changed, so that is where the
+order of its records moved. Small changes of order have moved this wait
+as far before (81.0 µs on seed 3 with the two due orders per link of
+DR-40, 43.3 µs without).
+
+Not run: the 560-flow build, the full device with these changes, `make
+tb-long`, the rate runs on other seeds and `make model`. The pipeline
+model leaves the scheduler's choice free within the lane rules, which the
+change keeps, and does not model parked picks or the turn quantum.
+
 ## Where it stands
 
 `core_clk` reaches 161.00 to 165.26 MHz out of context on the RTL of run
@@ -1016,6 +1143,12 @@ The scheduler's pick path that was worst on the full device (`group_pick`
 to `pick_ok`) now looks the link up in registered steps and checks the busy
 bit from a registered link. The full device has not been rebuilt with this
 RTL.
+
+Run 33 takes the scheduler's due pick, parked picks, turn quantum and
+`park_any` out of the worst paths at 512 flows: 166.89 and 170.01 MHz on
+seeds 1 and 2, against 151.54 and 145.35 MHz for 1696410, now led by the
+register file's read (`frd_done` into `acc_rdata`) and stage 4's span
+grant. Neither the full device nor the 560-flow build has been run with it.
 
 The unit takes 15,381 LUTs at 512 flows (run 24), still 881 over its
 budget of 14,500, and 15,427 flip-flops, 2,563 fewer than run 12. Run 28
