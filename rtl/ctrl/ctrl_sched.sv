@@ -436,18 +436,25 @@ module ctrl_sched
     ctrl_dup #(.WIDTH(FW)) u_copy (.clk(clk), .d(full_pick), .q(place_copy[l]));
   end
 
+  // tracked flows of each lane
+  logic [LINKS-1:0][CLASSES-1:0][TRACKED-1:0][FLOW_W-1:0] lane_flows;
+  logic [LINKS-1:0][CLASSES-1:0][TRACKED-1:0] lane_live;
+
+  always_comb
+    for (int l = 0; l < LINKS; l++)
+      for (int c = 0; c < CLASSES; c++) begin
+        lane_flows[l][c] = {recent_flow[l][c], due_flight[HALVES * l + 1][c],
+                            due_flight[HALVES * l][c], full_flight[l][c]};
+        lane_live[l][c] = {recent_hot[l][c], due_busy[HALVES * l + 1][c], due_busy[HALVES * l][c],
+                           full_busy[l][c]};
+      end
+
   always_ff @(posedge clk)
     for (int l = 0; l < LINKS; l++)
       for (int c = 0; c < CLASSES; c++) begin
-        logic [TRACKED-1:0][FLOW_W-1:0] flows;
-        logic [TRACKED-1:0] live;
-        flows = {recent_flow[l][c], due_flight[HALVES * l + 1][c], due_flight[HALVES * l][c],
-                 full_flight[l][c]};
-        live = {recent_hot[l][c], due_busy[HALVES * l + 1][c], due_busy[HALVES * l][c],
-                full_busy[l][c]};
         for (int e = 0; e < TRACKED; e++) begin
-          block_low[l][c][e] <= live[e] && flows[e][4:0] == place_copy[l][4:0];
-          block_high[l][c][e] <= FLOW_W'(place_copy[l]) >> 5 == flows[e] >> 5;
+          block_low[l][c][e] <= lane_live[l][c][e] && lane_flows[l][c][e][4:0] == place_copy[l][4:0];
+          block_high[l][c][e] <= FLOW_W'(place_copy[l]) >> 5 == lane_flows[l][c][e] >> 5;
         end
       end
 
@@ -532,16 +539,9 @@ module ctrl_sched
 
   always_ff @(posedge clk)
     for (int l = 0; l < LINKS; l++)
-      for (int c = 0; c < CLASSES; c++) begin
-        logic [TRACKED-1:0][FLOW_W-1:0] flows;
-        logic [TRACKED-1:0] live;
-        flows = {recent_flow[l][c], due_flight[HALVES * l + 1][c], due_flight[HALVES * l][c],
-                 full_flight[l][c]};
-        live = {recent_hot[l][c], due_busy[HALVES * l + 1][c], due_busy[HALVES * l][c],
-                full_busy[l][c]};
+      for (int c = 0; c < CLASSES; c++)
         for (int e = 0; e < TRACKED; e++)
-          park_match[l][c][e] <= live[e] && flows[e] == parked_flow[l][c];
-      end
+          park_match[l][c][e] <= lane_live[l][c][e] && lane_flows[l][c][e] == parked_flow[l][c];
 
   always_ff @(posedge clk) begin
     skip_last <= pick_skip;
