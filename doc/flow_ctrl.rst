@@ -265,7 +265,10 @@ more than the ten jobs a ChaCha20-Poly1305 slot can hold. With eight
 entries, a long stall of the pipeline lost results on SKU B (see the
 testbench document, "Pipeline stalls").
 The arrival time of the oldest byte of each job queues beside it and is
-carried with the result, and stage 4 judges the record late. Every result
+carried with the result, and stage 4 judges the record late. A job that a
+reset of the slots cuts never returns a result, so each arrival queue is
+emptied as ``slots_rst`` falls, when every result from before the reset
+has been queued and no new job has been taken yet. Every result
 is queued, and stage 4 compares its epoch with its link's current epoch.
 A result of the current epoch releases its bytes from ``level`` whether
 the flow is running or halted, and a SPAN_END of a halted flow still adds
@@ -327,6 +330,26 @@ tag equals the row's, so an H that belongs to an earlier install is
 dropped. The install or switch is finished only when its prep result has
 come back, and INSTALL stays busy until then, so an install tag can never
 wrap onto a preparation that is still in an engine.
+
+A reset of ``io_clk`` alone resets the slots but not the key unit, so a
+prep inside a slot can be lost while its install waits. The key unit sees
+the slots' reset on ``slots_rst``, a copy of ``xrst_core``. If that reset
+comes after its job register has handed the prep to a slot, the key unit
+asks for the prep again once ``slots_rst`` has fallen, with the request's
+flag set. Stage 5 then bumps the tag and sets ``key_wait``, as for an
+install, and the new job carries the new tag. The wait ends only on a
+result that clears ``key_wait``, so only on one with the row's tag.
+
+The first result may also have left its slot in the reset's first cycle
+and still wait in its queue. If it reaches stage 5 while the slots are in
+reset, it ends the wait and nothing is asked again. If it arrives after
+the key unit has left to ask again but before the second request, it
+writes the same H and clears ``key_wait``, which the second request sets
+again. If it comes after the second request, its tag is old and it is
+dropped. A prep that the slot boundary held in the job register during
+the reset is taken after it and is not asked for again. In every case one
+prep is in flight when H is captured, because every result from before a
+reset has arrived long before the reset, which lasts 1 µs, ends.
 
 Key rows are never written while a job of the same flow waits in the job
 queue or reads its rows. The test is registered, which is safe because no

@@ -436,7 +436,9 @@ Register map
 An install is done when INSTALL_STATUS reads not busy. STATUS bit 9 is set
 then too. A write to INSTALL while busy is ignored. INSTALL stays busy while
 the flow's key preparation is in an engine, so an install tag can never
-wrap onto a preparation still under way. The processor installs the
+wrap onto a preparation still under way. An install under way when an
+`io_clk` reset comes still completes after it, and the key is prepared
+again if the reset cut its preparation. The processor installs the
 pending key of an update only once FLOW_STATUS shows the flow running, and
 after a restart only once it has left restart itself. An install that
 answers ACTIVE for a key update means the flow went idle on a link loss in

@@ -768,7 +768,7 @@ domain they reach and released two edges of that domain's clock later.
      - flow state, keys, scheduler, engines and registers are cleared; all three links count as lost and restart with a new epoch; STATUS bit 0 and IRQ_N (IRQ_ENABLE resets to 0x3)
    * - ``io_clk``
      - RESET_CTRL bit 1
-     - SRAM controller, transmitters and every core–io crossing (both sides) are reset, and so are the engine slots, whose reads would otherwise never return; the key unit's SRAM reads are sent again after the reset; all three links count as lost; STATUS bit 1 and IRQ_N; SRAM contents stay but every flow is idle
+     - SRAM controller, transmitters and every core–io crossing (both sides) are reset, and so are the engine slots, whose reads would otherwise never return; the key unit's SRAM reads are sent again after the reset, and so is a prep job that a slot had taken; all three links count as lost; STATUS bit 1 and IRQ_N; SRAM contents stay but every flow is idle
    * - ``rx_clk[i]``
      - RESET_CTRL bit 4 + i, or a lost receive clock
      - link i counts as lost: its receive FIFO is reset on both sides, its flows go idle and release their rings, its egress ring is emptied and its epoch moves on; no other link, flow, engine or SRAM port sees it
@@ -797,6 +797,17 @@ reset copy and can still take a transfer in the first cycle of a reset,
 but the logic on both sides of each of them is then reset too, or its
 link counts as lost, so what they take is dropped with the rest. What
 each reset does at its ports is in the SRAM unit's "Crossings and reset".
+
+A job that a slot has already taken is lost when the slots are reset. A
+record job goes with its link, whose loss releases the flow's ring bytes
+and empties the egress ring that its chunk was reserved in. A prep job
+would leave its install waiting for good, so the key unit watches its own
+copy of ``xrst_core`` and asks again, once the reset has ended, for a prep
+that a slot took before it. The second prep carries the next install tag,
+and a result of the first that still waits in its queue is dropped like H
+of an earlier install (see "Boundaries and keys" of the flow context). The
+flow context's arrival queues are emptied as the reset ends, so no later
+result takes the arrival time of a lost job.
 
 The synchronizers in ``clock_reset`` make one reset per domain. The link
 units, the engine slots and the egress crossbar take registered copies of
@@ -832,10 +843,10 @@ placer can put each copy beside its loads.
      - ``io_clk``
      - ``io_rst`` or ``xrst_io``
      - transmit MAC, snapshot acknowledge
-   * - ``u_pool_rst`` in ``tlsr_top``, 6 copies
+   * - ``u_pool_rst`` in ``tlsr_top``, 12 copies
      - ``core_clk``
      - ``xrst_core``
-     - each engine slot with its port registers, and the egress crossbar
+     - each engine slot, the port registers of each slot, the egress crossbar, and the flow context's ``slots_rst`` (the key unit's prep retry and the arrival queues)
    * - ``u_rst`` in each engine slot, 3 copies
      - ``core_clk``
      - the slot's ``rst``

@@ -211,8 +211,8 @@ bound that the specification derives from the pipeline depths (see
 
 What is eligible cannot be seen at the pins, so this check reads the flow
 context through hierarchical references. These, and those of the pipeline
-stall and of ``release_walk``, are the only ones into the design below
-``tlsr_top``:
+stall, of ``release_walk`` and of the prep and arrival checks, are the only
+ones into the design below ``tlsr_top``:
 
 .. list-table:: Signals read below tlsr_top
    :header-rows: 1
@@ -233,6 +233,12 @@ stall and of ``release_walk``, are the only ones into the design below
      - results taken during a link release walk, for ``release_walk``
    * - ``u_flow_ctrl.st_valid``, ``st_req``, ``running5``, ``e_result``
      - the epoch verdict on each record result in stages 4 and 5, for ``release_walk``
+   * - ``u_flow_ctrl.u_key.state``, ``u_flow_ctrl.u_key.flow``
+     - the key unit's wait for a prep result, which must not end while a prep job is in a slot
+   * - ``u_flow_ctrl.job_arrival``, ``u_flow_ctrl.g_result[e].entry``
+     - the arrival time of each job at its take and of each result as it enters its queue
+   * - ``u_flow_ctrl.e_key_clear``, ``g_slot[e].u_slot.prep_done``, ``u_flow_ctrl.rq_valid``
+     - for ``reset_io_prep``: stage 5's verdict on each prep result, the cycle a slot finishes H, and the result queues, forced empty to hold a result back
 
 A full record counts when its flow's chunk fits ``eg_free`` of its link.
 The testbench takes the flow's largest chunk from its own settings: the
@@ -241,8 +247,10 @@ the content type. A due head counts only while it stays the same flow,
 because a head that can no longer be cut is popped by its first dispatch.
 The class of a flow is the suite of the key the model installed. Each rise
 of ``flows_down`` adds ``2 x FLOWS`` cycles in which nothing is counted,
-since a link release walk goes ahead of every dispatch, and a core or io
-reset does the same. A pipeline stall made by the testbench holds the
+since a link release walk goes ahead of every dispatch. A core or io reset
+holds the pause at ``2 x FLOWS`` cycles and as much again for each link
+that it has taken down, because it takes all three and their walks run one
+after another. A pipeline stall made by the testbench holds the
 pause at ``2 x FLOWS`` cycles until the stall ends. Every suite prints the
 longest stretch it saw for each class and for each link's due heads.
 
@@ -338,6 +346,10 @@ AES-256-GCM on SKU A, and over all three on SKU B.
      - 9
      - 12,000 bytes each
      - RESET_CTRL of one domain 30 µs into the traffic; an ID read (core and io) or a frame start (receive domain) in the first cycle after the reset ends; STATUS shows the reset, IRQ_N is asserted for core and io and released when STATUS is cleared; the link restarts (all three for core and io, no other link for a receive domain) and every flow resumes
+   * - ``reset_io_prep``
+     - 9
+     - 12,000 bytes each
+     - six ``io_clk`` resets, each at the first prep job taken after the last reset ends: 1, 10 and 40 cycles after the take (an AES-128 prep takes about 48), in the cycle the slot finishes H, in the cycle its result leaves the slot, and once more so with every result queue held until the key unit's next prep is taken; then a seventh 10 cycles after a record job of 256 bytes or more enters a slot. Every install ends, every link restarts at least once and every flow resumes; the first four preps are lost in their slots and the next two results pass the boundary; LATE_BYTES stays 0. The case is in ``tests/cases/reset_io_prep.txt``
    * - ``rxc``
      - 9
      - 12,000 bytes each
@@ -420,7 +432,11 @@ times the model restarted each link and by how much LOSSES grew on each
 Every suite also fails when a record job carries the link's new epoch for a
 flow that has had no RESUME since its link's epoch moved, which is the
 rule of the flow-state pipeline in the specification. Only
-``dispatch_epoch`` aims at it.
+``dispatch_epoch`` aims at it. Two more checks run in every suite. A
+result must enter its queue with the arrival time of its own job, where
+the jobs still in a slot when ``xrst_core`` falls are taken as lost. And
+the key unit must not end its wait for a prep result while a prep job is
+in a slot. ``reset_io_prep`` aims at both.
 
 The reset suites find the end of each reset from ``core_rst``, ``io_rst``
 and ``rx_rst`` of ``tlsr_top``. Besides these and the signals of the work
@@ -504,7 +520,7 @@ Running it
    * - ``make tb-rate``
      - the rate runs, two at a time (the ``rate_chacha`` runs on SKU B only)
    * - ``make tb-long``
-     - the race-prone directed suites (``stale_job``, ``dispatch_epoch``, ``restart_leave``, ``oneway``, ``loss_keyswitch``, ``install_tag``, ``result_queue``, ``update_lands_idle``, ``partials``, ``keyupdate_twice``) on seeds 2 to 9, both SKUs, about four minutes
+     - the race-prone directed suites (``stale_job``, ``dispatch_epoch``, ``restart_leave``, ``oneway``, ``loss_keyswitch``, ``install_tag``, ``result_queue``, ``reset_io_prep``, ``update_lands_idle``, ``partials``, ``keyupdate_twice``) on seeds 2 to 9, both SKUs, about four minutes
    * - ``make tb-self``
      - the model's own checks below
    * - ``make tb-gate``
@@ -565,7 +581,7 @@ its settings.
    * - ``+result_depth=N``
      - judge the result queues as if they held N entries, only to see ``result_full`` fail
    * - ``+io_reset_at_prep=N``, ``+io_reset_delay=D``
-     - raise a 1 µs ``io_clk`` reset request D ``core_clk`` cycles after a slot takes the Nth prep job, and print the preps and the reset; the key unit then waits for good for a prep lost in the slot, a known fault
+     - raise a 1 µs ``io_clk`` reset request D ``core_clk`` cycles after a slot takes the Nth prep job, and print the preps, their results and the reset, as ``reset_io_prep`` does for each of its resets
    * - ``+verbose=1``
      - log steps, restarts, installs, engine epochs, go-backs and dropped frames
 

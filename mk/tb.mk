@@ -9,7 +9,7 @@ TB_CPP      = tb/top/tb_proc.cpp tb/top/tb_suite.cpp tb/top/tb_dpi.cpp ref/tlsr_
 TB_HEADERS  = tb/top/tb_proc.h tb/top/tb_suite.h ref/tlsr_ref.h
 TB_JOBS    ?= 4
 TB_ARGS    ?=
-TB_SUITES  ?= smoke flows512 short stalls errors drift reset_core reset_io reset_rx0 reset_rx1 reset_rx2 rxc keyswitch \
+TB_SUITES  ?= smoke flows512 short stalls errors drift reset_core reset_io reset_io_prep reset_rx0 reset_rx1 reset_rx2 rxc keyswitch \
               keyupdate_closed keyupdate_twice loss_keyswitch partials window_hang oneway restart_leave \
               stale_job update_lands_idle install_tag result_queue dispatch_epoch limit_resend span_pairs switch_late \
               release_walk result_full dr15 resume_running
@@ -17,7 +17,7 @@ TB_SKUS    ?= A B
 TB_RATES   ?= rate_aes128_1 rate_aes128_64 rate_aes128_full rate_aes256_1 rate_aes256_64 rate_aes256_full \
               B:rate_chacha_1 B:rate_chacha_64 B:rate_chacha_full rate_mixed_1 rate_mixed_64 rate_mixed_full \
               rate_random rate_rxc_stop rate_light rate_fairness rate_keyupdate
-TB_RACES    = stale_job dispatch_epoch restart_leave oneway loss_keyswitch install_tag result_queue \
+TB_RACES    = stale_job dispatch_epoch restart_leave oneway loss_keyswitch install_tag result_queue reset_io_prep \
               update_lands_idle partials keyupdate_twice
 TB_LONG    ?= $(foreach seed,2 3 4 5 6 7 8 9,$(addsuffix /$(seed),$(TB_RACES)))
 TB_VFLAGS   = --binary --timing -j $(TB_JOBS) --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \

@@ -12,6 +12,7 @@ module ctrl_key
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic slots_rst,      // the engine slots are in reset, a copy of xrst_core
   input  logic chacha_present,
 
   // installs from the register file
@@ -296,6 +297,7 @@ module ctrl_key
   logic [95:0] iv;
   logic [3:0] tag;
   logic switching;
+  logic again;
   logic row_step;
   logic [2:0] word_sent, word_got;
   install_code_e code;
@@ -328,10 +330,31 @@ module ctrl_key
     case (state)
       K_INSTALL: req.kind = REQ_INSTALL;
       K_READY:   req.kind = REQ_READY;
-      K_PREP:    req.kind = REQ_PREP;
+      K_PREP: begin
+        req.kind = REQ_PREP;
+        req.flag = again;
+      end
       default:   req.kind = REQ_COMMIT;
     endcase
   end
+
+  // A reset of io_clk resets the slots but not this unit, so a prep job
+  // that a slot took before the reset may never come back. Its result has
+  // then either reached the flow context in the reset's first cycles or been
+  // lost, so once the slots are out of reset we ask again, and the pipeline
+  // bumps the tag and drops the first result if it is still queued. A prep
+  // held in the job register by the boundary is taken after the reset and
+  // asked for once only.
+  logic prep_taken, prep_cut;
+
+  always_ff @(posedge clk)
+    if (rst || state == K_PREP) begin
+      prep_taken <= 1'b0;
+      prep_cut <= 1'b0;
+    end else begin
+      if (job_taken && job_q.prep) prep_taken <= 1'b1;
+      if (slots_rst && prep_taken) prep_cut <= 1'b1;
+    end
 
   always_comb begin
     kt_we = 1'b0;
@@ -406,9 +429,12 @@ module ctrl_key
         K_PREP_ACK:
           if (ack_prep) state <= ack_ok ? K_PREP_WAIT : K_PREP;
 
+        // only the result with the flow's current tag ends the wait
         K_PREP_WAIT:
-          if (ack_result)
+          if (ack_result && ack_ok)
             state <= switching ? K_IDLE : K_DONE;
+          else if (prep_cut && !slots_rst)
+            state <= K_PREP;
 
         K_READY:
           if (req_ready) state <= K_READY_ACK;
@@ -469,8 +495,13 @@ module ctrl_key
           word_sent <= '0;
         end
 
-      K_KEY_ROWS:
+      K_KEY_ROWS: begin
         if (!hkey_we && rows_safe) row_step <= 1'b1;
+        again <= 1'b0;
+      end
+
+      K_PREP_WAIT:
+        again <= 1'b1;
 
       K_ENTRY_WRITE:
         if (key_ready && key_valid) word_sent <= word_sent + 1'b1;

@@ -44,6 +44,7 @@ module flow_ctrl
 
   // engines
   input  engine_class_e [ENGINES-1:0] engine_class,
+  input  logic                  slots_rst,
   output logic    [ENGINES-1:0] job_valid,
   input  logic    [ENGINES-1:0] job_ready,
   output job_t    [ENGINES-1:0] job,
@@ -210,6 +211,18 @@ module flow_ctrl
   always_ff @(posedge clk)
     arrival_in <= job_arrival;
 
+  // A job that a slot reset cuts leaves its arrival behind, and every later
+  // result of that engine would take the arrival of the job before it. By
+  // the end of the reset each result from before it has been queued, and no
+  // job is taken until a few cycles after it, so the arrival queues are
+  // emptied at that point.
+  logic slots_rst_q, slots_up;
+
+  always_ff @(posedge clk)
+    slots_rst_q <= slots_rst;
+
+  assign slots_up = slots_rst_q && !slots_rst;
+
   always_ff @(posedge clk) begin
     res_in_valid <= rst ? '0 : res_valid;
     for (int e = 0; e < ENGINES; e++)
@@ -250,7 +263,8 @@ module flow_ctrl
         rq_valid[e] <= 1'b0;
       end else begin
         if (arrival_we) arrival_wr <= arrival_wr + 1'b1;
-        if (res_in_valid[e]) arrival_rd <= arrival_rd + 1'b1;
+        if (slots_up) arrival_rd <= arrival_wr;
+        else if (res_in_valid[e]) arrival_rd <= arrival_rd + 1'b1;
         if (res_in_valid[e]) queue_wr <= queue_wr + 1'b1;
         if (rq_take[e]) queue_rd <= queue_rd + 1'b1;
         queue_count <= count_next;
@@ -881,6 +895,7 @@ module flow_ctrl
   logic release_hit5, prep_clear5, span_grant5, span_halt5, bound_new5, bound_idle5;
   logic window_hit5, switch_add5, switch_halt5, resume_hit5, commit_hit5, tag_hit5;
   logic live5, resume_halt5, install_wait5, defer5;
+  logic [3:0] prep_tag5;
   logic [BOUND_MAX-1:0] merge_at5, new_at5, tail5;
   logic merge5, used5;
   logic [LEN_W-1:0] limit5;
@@ -967,6 +982,7 @@ module flow_ctrl
     release_hit5 <= row4.state != FLOW_UNUSED && here;
     prep_clear5 <= row4.tag == st_req[4].tag && row4.key_wait;
     tag_hit5 <= row4.tag == st_req[4].tag;
+    prep_tag5 <= row4.tag + 4'(st_req[4].flag);
     epoch_hit5 <= st_req[4].tag == link_epoch[st_req[4].link];
     staged_zero5 <= row4.staged == 0;
     defer5 <= $signed({10'b0, row4.staged}) > slack4;
@@ -1024,7 +1040,7 @@ module flow_ctrl
   // and copied so that no select drives more than a few dozen cells, and
   // stage 7 only merges the values under their selects.
   typedef struct packed {
-    logic init, release_running, active, active_unused, pending, resume, clear, wipe;
+    logic init, release_running, active, active_unused, pending, resume, clear, wipe, again;
     logic result, result_less, result_late, key_clear, send, send_first, split;
     logic halt, grant, grant_type, window, switch_add, limit, commit;
     logic dispatch, dispatch_old, split_clear, pop, pop_type, bound, bound_count;
@@ -1032,7 +1048,7 @@ module flow_ctrl
   } row_event_t;
 
   logic e_init, e_release, e_active, e_pending, e_resume, e_clear, e_result, e_key_clear;
-  logic e_send, e_halt, e_grant, e_window, e_switch, e_limit, e_commit, e_prep;
+  logic e_send, e_halt, e_grant, e_window, e_switch, e_limit, e_commit, e_prep, e_again;
   logic e_try, e_dispatch, e_pop, e_bound;
   row_event_t event5;
 
@@ -1082,6 +1098,7 @@ module flow_ctrl
     e_limit = kind5[REQ_LIMIT] && used5;
     e_commit = kind5[REQ_COMMIT] && commit_hit5;
     e_prep = kind5[REQ_PREP] && engine_found5;
+    e_again = e_prep && req5.flag;
     e_try = kind5[REQ_DISPATCH] && running5 && cuts5 && (req5.flag || full5) && engine_found5;
     e_dispatch = e_try && egress_ok5;
     e_pop = e_commit || e_dispatch && closes5 && !row5.bounds[0].key_switch;
@@ -1095,6 +1112,7 @@ module flow_ctrl
     v.resume = e_resume;
     v.clear = e_clear;
     v.wipe = e_init || e_clear;
+    v.again = e_again;
     v.result = e_result;
     v.result_less = e_result && level_over5;
     v.result_late = e_result && late5;
@@ -1153,7 +1171,7 @@ module flow_ctrl
     jh5.length = prep ? '0 : len5;
     jh5.flow = req5.flow;
     jh5.link = prep ? row5.link : req5.link;
-    jh5.epoch = prep ? row5.tag : row5.epoch;
+    jh5.epoch = prep ? prep_tag5 : row5.epoch;
     jh5.src = prep ? '0 : row5.head;
     jh5.dst = prep ? '0 : eg_alloc[req5.link];
     jh5.arrival = prep ? '0 : row5.t_old;
@@ -1210,7 +1228,7 @@ module flow_ctrl
     ack6_prep <= kind5[REQ_PREP];
     ack6_ready <= kind5[REQ_READY];
     ack6_result <= kind5[REQ_RESULT] && req5.flag;
-    ack6_ok <= e_commit || e_prep || kind5[REQ_INSTALL] && !install_wait5;
+    ack6_ok <= e_commit || e_prep || e_key_clear || kind5[REQ_INSTALL] && !install_wait5;
     ack6_tag <= (e_active || e_commit) ? o.tag + 1'b1 : o.tag;
     if (kind5[REQ_INSTALL] && o.state == FLOW_RUNNING)
       ack6_code <= o.pend_used ? INST_PENDING_BUSY : INST_PENDING;
@@ -1363,6 +1381,8 @@ module flow_ctrl
     if (v.active || v.commit) begin
       n.suite = suite_e'(r.ctype[1:0]);
       n.gen = r.ctype[2];
+    end
+    if (v.active || v.commit || v.again) begin
       n.tag = o.tag + 1'b1;
       n.key_wait = 1'b1;
     end
@@ -1784,6 +1804,7 @@ module flow_ctrl
     .clk           (clk),
     .chacha_present(|chacha_engines),
     .rst           (rst_key),
+    .slots_rst     (slots_rst),
     .inst_valid    (inst_valid),
     .inst_ready    (inst_ready),
     .inst          (inst),

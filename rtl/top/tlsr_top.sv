@@ -237,6 +237,8 @@ module tlsr_top
   logic [LINKS-1:0] flows_down;
   assign flows_down = link_down | ~link_up;
 
+  logic ctrl_slots_rst;
+
   flow_ctrl #(.FLOWS(FLOWS)) u_flow_ctrl (
     .core_clk       (core_clk),
     .core_rst       (core_rst),
@@ -262,6 +264,7 @@ module tlsr_top
     .resv_valid     (resv_valid),
     .resv_bytes     (resv_bytes),
     .engine_class   (slot_class),
+    .slots_rst      (ctrl_slots_rst),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job            (job),
@@ -290,14 +293,16 @@ module tlsr_top
   // and the port registers' copy beside the flow context. The slot registers
   // the reset once more inside its fence. Slots are reset with io_clk too,
   // because their SRAM reads in flight are lost when the SRAM crossing
-  // resets.
+  // resets. The flow context gets a copy as well, because a reset of io_clk
+  // alone does not reach its key unit, which must ask again for a prep job
+  // lost in a slot.
   logic [ENGINES-1:0] slot_rst, edge_rst;
   logic xbar_rst;
 
-  reset_copy #(.COPIES(2 * ENGINES + 1)) u_pool_rst (
+  reset_copy #(.COPIES(2 * ENGINES + 2)) u_pool_rst (
     .clk     (core_clk),
     .rst_in  (xrst_core),
-    .rst_out ({xbar_rst, edge_rst, slot_rst})
+    .rst_out ({ctrl_slots_rst, xbar_rst, edge_rst, slot_rst})
   );
 
   logic [ENGINES-1:0] eg_valid, eg_ready;

@@ -123,6 +123,27 @@ void tb_walk_judge(int flow, int link, int walk_link, int stale, int running, in
   world->walk_judge(flow, link, walk_link, stale != 0, running != 0, applied != 0);
 }
 
+void tb_slots_reset(long long now) {
+  world->run_pending(now);
+  world->slots_reset();
+}
+
+// A frame that a reset cuts is not an error.
+void tb_io_reset_rises(long long now) {
+  world->run_pending(now);
+  world->grace_until = now + 30 * tb::kUs;
+}
+
+void tb_io_reset_placed(int count, long long now) {
+  world->run_pending(now);
+  world->io_resets_placed = count;
+}
+
+void tb_fail(const char* what, long long now) {
+  world->run_pending(now);
+  world->error("%s", what);
+}
+
 void tb_reset_ended(int domain, long long now) {
   world->run_pending(now);
   script->reset_ended(domain);

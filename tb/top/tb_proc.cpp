@@ -687,11 +687,21 @@ void World::on_link_up(int link) {
     if (f.used && f.link == link && f.state == Flow::State::Installing) install_in_force(f.id);
 }
 
+// An install in force that an earlier restart queued and that has not
+// started yet gives way to this one. Otherwise the two would land one after
+// the other, and the second on a flow that had already resumed.
 void World::install_in_force(int flow) {
+  for (size_t i = qspi_in_flight ? 1 : 0; i < qspi.size(); i++)
+    if (qspi[i].kind == QspiKind::Install && qspi[i].in_force && qspi[i].flow == flow &&
+        qspi[i].phase == 0) {
+      qspi.erase(qspi.begin() + long(i));
+      break;
+    }
   install(flow, flows[size_t(flow)].gen, 0, [this, flow](int code) {
     Flow& g = flows[size_t(flow)];
     if (code == 0 && g.state == Flow::State::Installing) g.state = Flow::State::Ready;
   });
+  qspi.back().in_force = true;
 }
 
 // A key update is installed only once FLOW_STATUS shows the flow running.
@@ -1040,6 +1050,15 @@ void World::result(int slot, int flow, bool prep, int epoch) {
   Flow& f = flows[size_t(flow)];
   if (f.preps_out > 0 && --f.preps_out == 0) f.prep_out_since = -1;
   f.prep_returned_ps = now;
+}
+
+// A prep that a slot held when its reset ended will never come back.
+void World::slots_reset() {
+  for (Flow& f : flows) {
+    preps_lost += f.preps_out;
+    f.preps_out = 0;
+    f.prep_out_since = -1;
+  }
 }
 
 void World::stall_changed(bool on) {

@@ -184,6 +184,7 @@ struct QspiOp {
   // install
   int flow = -1, gen = 0, expect = 0, link = 0, suite = 0;
   bool update = false;         // ACTIVE is allowed when the link restarted meanwhile
+  bool in_force = false;       // the key in force, installed again after a restart
   uint64_t restarts_before = 0;
   int64_t started_ps = -1;
   tlsr::Key key{};
@@ -368,7 +369,10 @@ class World {
   void results(int count);
   void result(int slot, int flow, bool prep, int epoch);
   void epoch_moved(int link, int epoch);
+  void slots_reset();
   uint64_t jobs = 0, preps = 0, stale_jobs = 0, multi_results = 0, worst_results = 0;
+  int preps_lost = 0;          // prep jobs still in a slot when its reset ended
+  int io_resets_placed = 0;    // io_clk resets that tb_top placed at a job
   int64_t epoch_moved_ps[kLinks] = {-1, -1, -1};
   int epoch_moves[kLinks] = {};
   int engine_epoch[kLinks] = {};

@@ -476,6 +476,10 @@ void Script::build() {
       if (f.used && f.state != Flow::State::Running) return false;
     return true;
   });
+  // tb_top cuts six preps of these installs and of the installs after
+  // each restart, one io_clk reset each, and a record job once the traffic
+  // runs
+  if (suite == "reset_io_prep") s.add("preps cut", [&w] { return w.io_resets_placed == 6; });
   s.add("losses before", [&s, &w] {
     for (int l = 0; l < kLinks; l++)
       w.qspi_read(0x11C + 0x40 * uint32_t(l), 1,
@@ -493,7 +497,7 @@ void Script::build() {
     return true;
   });
 
-  if (suite.rfind("reset_", 0) == 0) {
+  if (suite.rfind("reset_", 0) == 0 && suite != "reset_io_prep") {
     std::string domain = suite.substr(6);
     int bit = domain == "core" ? 0 : domain == "io" ? 1 : 4 + (domain.back() - '0');
     int index = bit < 2 ? bit : 2 + (bit - 4);
@@ -1252,6 +1256,11 @@ void Script::build() {
         if (suite == "reset_core" || suite == "reset_io") want = 1;
         if (suite == "reset_rx" + std::to_string(l)) want = 1;
         if (suite == "rxc") want = l == 0 ? 0 : 1;
+        // a reset can come while the links still restart after the last
+        if (suite == "reset_io_prep") {
+          if (!w.links[size_t(l)].restarts) w.error("link %d: no restart after the resets", l);
+          continue;
+        }
         if (w.links[size_t(l)].restarts != want)
           w.error("link %d: %llu restarts, expected %llu", l,
                   (unsigned long long)w.links[size_t(l)].restarts, (unsigned long long)want);
@@ -1455,6 +1464,19 @@ void Script::build() {
         w.error("link 0: LATE_BYTES %u, its flows' FLOW_LATE sum to %u", s.link_regs[0][5], sum);
       for (int l = 1; l < kLinks; l++)
         if (s.link_regs[l][5]) w.error("link %d: LATE_BYTES %u with no traffic", l, s.link_regs[l][5]);
+    }
+    if (suite == "reset_io_prep") {
+      std::printf("reset_io_prep: %d io_clk resets placed at a job, %d prep jobs lost in a slot, "
+                  "restarts %llu %llu %llu\n", w.io_resets_placed, w.preps_lost,
+                  (unsigned long long)w.links[0].restarts, (unsigned long long)w.links[1].restarts,
+                  (unsigned long long)w.links[2].restarts);
+      if (w.io_resets_placed != 7)
+        w.error("%d of 7 io_clk resets placed", w.io_resets_placed);
+      if (w.preps_lost < 4)
+        w.error("only %d prep jobs were lost in a slot, so the case was not reached", w.preps_lost);
+      for (int l = 0; l < kLinks; l++)
+        if (s.link_regs[l][5])
+          w.error("link %d: LATE_BYTES %u, but no byte waited long", l, s.link_regs[l][5]);
     }
     if (suite == "keyswitch") {
       if (w.flows[0].gen != 1 || w.flows[1].gen != 1 || w.flows[2].gen != 0)

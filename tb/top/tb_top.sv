@@ -45,6 +45,10 @@ module tb_top #(
   import "DPI-C" function void tb_walk_judge(input int flow, input int link, input int walk_link,
                                              input int stale, input int running,
                                              input int applied, input longint now);
+  import "DPI-C" function void tb_slots_reset(input longint now);
+  import "DPI-C" function void tb_io_reset_rises(input longint now);
+  import "DPI-C" function void tb_io_reset_placed(input int count, input longint now);
+  import "DPI-C" function void tb_fail(input string what, input longint now);
 
   logic        osc;
   logic        reset_n;
@@ -235,7 +239,9 @@ module tb_top #(
   // Work conservation. Eligible records are read from the scheduler through
   // hierarchical references, the only ones below tlsr_top's own nets. A
   // release walk goes ahead of every dispatch, so each rise of flows_down
-  // and every reset pause the check for two walks' worth of cycles.
+  // and every reset pause the check for two walks' worth of cycles. A core
+  // or io reset also takes every link down within it, and the links' walks
+  // follow one another, so it adds two walks' worth for each of them.
   int idle_bound = 128;
   logic stall_request = 0, stalled = 0;
   int flow_class [FLOWS];
@@ -286,7 +292,7 @@ module tb_top #(
 
     down_last <= u_dut.flows_down;
     if (u_dut.core_rst || u_dut.io_rst)
-      pause = 2 * FLOWS + idle_bound;
+      pause = 2 * FLOWS * (1 + $countones(u_dut.flows_down)) + idle_bound;
     else if ((u_dut.flows_down & ~down_last) != 0)
       pause = pause + 2 * FLOWS;
     else if (stalled)
@@ -342,38 +348,219 @@ module tb_top #(
     end
   end
 
-  // A 1 us io_clk reset request, as RESET_CTRL bit 1 gives after its
-  // stretch, raised a set number of core_clk cycles after a slot takes the
-  // given prep job (+io_reset_at_prep=N, +io_reset_delay=D), with the preps
-  // and the reset edges that follow printed
-  initial begin
-    int at_prep, preps, delay;
-    delay = 0;
-    void'($value$plusargs("io_reset_delay=%d", delay));
-    if ($value$plusargs("io_reset_at_prep=%d", at_prep)) begin
-      preps = 0;
-      while (preps < at_prep) begin
-        @(posedge u_dut.core_clk);
-        for (int e = 0; e < 5; e++)
-          if (u_dut.job_valid[e] && u_dut.job_ready[e] && u_dut.job[e].prep) begin
-            preps++;
-            $display("%0t: slot %0d takes prep %0d of flow %0d", $time, e, preps, u_dut.job[e].flow);
-          end
-      end
-      repeat (delay) @(posedge u_dut.core_clk);
-      $display("%0t: io_clk reset request rises", $time);
-      force u_dut.u_clock_reset.soft_active = 5'b00010;
-      #1000000;
-      release u_dut.u_clock_reset.soft_active;
-      @(posedge u_dut.core_clk iff !u_dut.xrst_core);
-      $display("%0t: xrst_core low again", $time);
+  // Key preparations in the slots: taken at the boundary and not yet back.
+  // Those still out when xrst_core falls were lost in the reset. The key
+  // unit must never end its wait for a prep result while one is out.
+  int preps_in_slots;
+  logic [3:0] key_state_last = '0;
+  logic key_waits = 0;
+
+  always @(posedge u_dut.core_clk) begin
+    for (int e = 0; e < 5; e++) begin
+      if (u_dut.job_valid[e] && u_dut.job_ready[e] && u_dut.job[e].prep) preps_in_slots++;
+      if (u_dut.res_valid[e] && u_dut.res[e].prep && preps_in_slots > 0) preps_in_slots--;
+    end
+    if (4'(u_dut.u_flow_ctrl.u_key.state) != key_state_last) begin
+      string name;
+      name = u_dut.u_flow_ctrl.u_key.state.name();
+      if (key_waits && name != "K_PREP" && preps_in_slots != 0)
+        tb_fail($sformatf("the key unit ended its wait for flow %0d with %0d prep job(s) in the slots",
+                          u_dut.u_flow_ctrl.u_key.flow, preps_in_slots), $time);
+      key_waits = name == "K_PREP_WAIT";
+      key_state_last = 4'(u_dut.u_flow_ctrl.u_key.state);
     end
   end
 
-  always @(posedge u_dut.core_clk)
+  // Every result must carry the arrival of its own job. Jobs still in a
+  // slot when xrst_core falls were lost in the reset and expect nothing.
+  for (genvar e = 0; e < 5; e++) begin : g_arrival
+    logic [ctrl_pkg::TIME_W-1:0] expected [$];
+
+    always @(posedge u_dut.core_clk) begin
+      if (u_dut.job_valid[e] && u_dut.job_ready[e])
+        expected.push_back(u_dut.u_flow_ctrl.job_arrival);
+      if (u_dut.u_flow_ctrl.res_in_valid[e]) begin
+        if (expected.size() == 0)
+          tb_fail($sformatf("slot %0d: a result with no job", e), $time);
+        else if (expected.pop_front() != u_dut.u_flow_ctrl.g_result[e].entry.arrival)
+          tb_fail($sformatf("slot %0d: a result of flow %0d carries the arrival of another job", e,
+                            u_dut.u_flow_ctrl.g_result[e].entry.flow), $time);
+      end
+    end
+
+    always @(negedge u_dut.xrst_core) expected.delete();
+  end
+
+  always @(negedge u_dut.xrst_core) begin
+    if (preps_in_slots != 0)
+      $display("%0t: %0d prep job(s) lost in the reset", $time, preps_in_slots);
+    preps_in_slots = 0;
+    tb_slots_reset($time);
+  end
+
+  // io_clk resets that cut key preparations. A forced 1 us request, as
+  // RESET_CTRL bit 1 gives after its stretch, rises 1 ns after a core_clk
+  // edge. +io_reset_at_prep=N raises one D cycles after a slot takes the
+  // Nth prep job (+io_reset_delay=D). Suite reset_io_prep cuts six preps,
+  // each the first one taken after the last reset has ended: 1, 10 and 40
+  // cycles after the take, in the cycle the slot finishes H (its result is
+  // dropped at the boundary), in the cycle the result leaves the slot (it
+  // passes and waits in its queue), and in that cycle again with every
+  // result queue held until the key unit's next prep is taken. A seventh
+  // reset then cuts a record job of 256 bytes or more once the traffic runs.
+  logic [4:0] prep_done_now, prep_out_now;
+
+  for (genvar e = 0; e < 5; e++) begin : g_prep_probe
+    assign prep_done_now[e] = u_dut.g_slot[e].u_slot.prep_done;
+    assign prep_out_now[e] = u_dut.slot_res_valid[e] && u_dut.slot_res[e].prep;
+  end
+
+  int prep_slot, prep_flow, prep_count;
+  logic prep_passed, prep_watch = 0;
+  logic record_taken;
+  bit prep_trace;
+
+  initial prep_trace = $test$plusargs("io_reset_at_prep") || $test$plusargs("suite=reset_io_prep");
+
+  always_comb begin
+    record_taken = 0;
     for (int e = 0; e < 5; e++)
-      if (u_dut.res_valid[e] && u_dut.res[e].prep && $test$plusargs("io_reset_at_prep"))
-        $display("%0t: slot %0d returns a prep result of flow %0d", $time, e, u_dut.res[e].flow);
+      if (u_dut.job_valid[e] && u_dut.job_ready[e] && !u_dut.job[e].prep && u_dut.job[e].length >= 256)
+        record_taken = 1;
+  end
+
+  always @(posedge u_dut.core_clk)
+    for (int e = 0; e < 5; e++) begin
+      if (u_dut.job_valid[e] && u_dut.job_ready[e] && u_dut.job[e].prep) begin
+        prep_count++;
+        prep_slot = e;
+        prep_flow = int'(u_dut.job[e].flow);
+        if (prep_trace)
+          $display("%0t: slot %0d takes prep %0d of flow %0d", $time, e, prep_count, prep_flow);
+      end
+      if (u_dut.res_valid[e] && u_dut.res[e].prep) begin
+        if (prep_watch && e == prep_slot) prep_passed = 1;
+        if (prep_trace)
+          $display("%0t: slot %0d returns a prep result of flow %0d", $time, e, u_dut.res[e].flow);
+      end
+    end
+
+  // prep results as stage 5 takes or drops them
+  always @(posedge u_dut.core_clk) begin
+    string verdict;
+    if (u_dut.u_flow_ctrl.st_valid[5] && u_dut.u_flow_ctrl.st_req[5].kind == ctrl_pkg::REQ_RESULT &&
+        u_dut.u_flow_ctrl.st_req[5].flag && prep_trace) begin
+      verdict = u_dut.u_flow_ctrl.e_key_clear ? "writes H" : "is dropped";
+      $display("%0t: prep result of flow %0d with tag %0d %s", $time, u_dut.u_flow_ctrl.st_req[5].flow,
+               u_dut.u_flow_ctrl.st_req[5].tag, verdict);
+    end
+  end
+
+  always @(negedge u_dut.u_flow_ctrl.release_busy)
+    if (prep_trace) $display("%0t: release walk of link %0d done", $time, u_dut.u_flow_ctrl.release_link);
+
+  task automatic io_reset_request();
+    #1000;
+    $display("%0t: io_clk reset request rises", $time);
+    tb_io_reset_rises($time);
+    force u_dut.u_clock_reset.soft_active = 5'b00010;
+    #1000000;
+    release u_dut.u_clock_reset.soft_active;
+    @(posedge u_dut.core_clk iff !u_dut.xrst_core);
+    $display("%0t: xrst_core low again", $time);
+  endtask
+
+  task automatic next_prep();
+    int seen;
+    seen = prep_count;
+    @(posedge u_dut.core_clk iff prep_count != seen);
+    prep_passed = 0;
+    prep_watch = 1;
+  endtask
+
+  // waits for a probe of the slot in the cycle after an edge
+  task automatic wait_probe(input logic out);
+    forever begin
+      @(posedge u_dut.core_clk);
+      #1000;
+      if (out ? prep_out_now[prep_slot] : prep_done_now[prep_slot]) break;
+    end
+  endtask
+
+  initial begin
+    int at_prep, delay;
+    delay = 0;
+    void'($value$plusargs("io_reset_delay=%d", delay));
+    if ($value$plusargs("io_reset_at_prep=%d", at_prep)) begin
+      wait (prep_count >= at_prep);
+      repeat (delay) @(posedge u_dut.core_clk);
+      io_reset_request();
+    end
+  end
+
+  initial begin
+    string suite;
+    if ($value$plusargs("suite=%s", suite) && suite == "reset_io_prep") begin
+      for (int cut = 0; cut < 6; cut++) begin
+        int flow, seen;
+        string outcome;
+        next_prep();
+        flow = prep_flow;
+        case (cut)
+          0: repeat (1) @(posedge u_dut.core_clk);
+          1: repeat (10) @(posedge u_dut.core_clk);
+          2: repeat (40) @(posedge u_dut.core_clk);
+          3: wait_probe(0);
+          default: wait_probe(1);
+        endcase
+        // The hold starts with the reset, before the result reaches its
+        // queue, and ends once the key unit's next prep is taken.
+        if (cut == 5) begin
+          seen = prep_count;
+          fork
+            begin
+              force u_dut.u_flow_ctrl.rq_valid = '0;
+              fork
+                wait (prep_count != seen);
+                #5000000;
+              join_any
+              disable fork;
+              @(posedge u_dut.core_clk);
+              #1000;
+              release u_dut.u_flow_ctrl.rq_valid;
+              if (prep_count == seen)
+                tb_fail("reset_io_prep: no second prep was taken while the first result was held", $time);
+              else
+                $display("%0t: result queues released, the prep of flow %0d asked again", $time, flow);
+            end
+          join_none
+        end
+        io_reset_request();
+        prep_watch = 0;
+        outcome = prep_passed ? "passed the boundary" : "lost";
+        $display("%0t: reset_io_prep cut %0d: prep of flow %0d in slot %0d, result %s", $time, cut,
+                 flow, prep_slot, outcome);
+        if (cut == 3 && prep_passed)
+          tb_fail("reset_io_prep: the result cut in the slot passed the boundary", $time);
+        if (cut >= 4 && !prep_passed)
+          tb_fail("reset_io_prep: the result leaving the slot did not pass the boundary", $time);
+        tb_io_reset_placed(cut + 1, $time);
+      end
+
+      // a record job in a slot, cut 10 cycles after its take
+      @(posedge u_dut.core_clk iff record_taken);
+      repeat (10) @(posedge u_dut.core_clk);
+      begin
+        int held;
+        held = 0;
+        for (int e = 0; e < 5; e++) held += outstanding[e];
+        io_reset_request();
+        $display("%0t: reset_io_prep cut 6: %0d record job(s) in the slots", $time, held);
+        if (held == 0) tb_fail("reset_io_prep: no record job was in a slot at the reset", $time);
+      end
+      tb_io_reset_placed(7, $time);
+    end
+  end
 
   // Deepest result queues, their sum, and results that met a full queue.
   // +result_depth=N judges the queues as if they held N entries, only to

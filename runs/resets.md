@@ -409,3 +409,123 @@ boundary's or SRAM unit's flip-flops on different sides of the next edge,
 so the two sides may disagree on whether the transfer happened. The
 window is the spread of the routed delays from the set to those
 flip-flops, and nothing bounds it now.
+
+## Key preparations cut in a slot
+
+This closes what "Still open" above left. A reset of `io_clk` alone raises
+`xrst_core`, which resets the engine slots but not the flow context. A prep
+job that a slot had already taken was dropped with the slot's state, and
+the key unit waited in `K_PREP_WAIT` for its result for good. INSTALL
+stayed busy, and since the key unit runs one install or switch at a time,
+so did every later install of every flow. Asking again alone would not
+do. A result that left its slot in the reset's first cycle still reaches
+its result queue, `ack_result` ended the wait on any prep result, and H is
+taken from the engine of the last prep sent, so two preps of one install
+in flight could end the wait early and write a wrong H.
+
+The flow context now gets its own copy of `xrst_core` from `u_pool_rst`
+(`slots_rst`). The key unit notes when its job register hands the prep to
+a slot, and notes a cut when `slots_rst` is high after that. A prep that
+`job_hold` kept in the job register is taken after the reset and is not
+marked. In `K_PREP_WAIT` a cut prep is asked for again once `slots_rst`
+has fallen, with the request's flag set. Stage 5 then bumps the flow's
+tag and sets `key_wait`, as an install does, and the job carries the new
+tag. The wait ends only on a result that clears `key_wait` (`ack_ok` now
+comes with the result strobe), so a first result that is still queued
+meets the old tag and is dropped. Every result from before the reset has
+reached the flow context a few cycles after it rises, and the second prep
+starts after it ends, so H is never captured with two preps in flight.
+
+| First prep at the reset | Outcome |
+|---|---|
+| in the key unit's queue or job register | held by `job_hold`, taken after the reset, asked once |
+| in the slot, or its result dropped at the boundary | lost, asked again under tag + 1 |
+| result passed in the reset's first cycle, in stage 5 before `slots_rst` falls | ends the wait, nothing asked again |
+| the same, in stage 5 after the second request | dropped for its old tag, the second prep ends the wait |
+
+A record job cut the same way needs no answer. All three links are lost,
+and the release walks zero each flow's `level` and staged bytes, so
+nothing waits for its result, and its chunk goes with the egress ring that
+the restart empties. One thing did slip. Every job taken leaves its
+arrival time in its engine's arrival queue, and a cut job never pops it,
+so each later result of that engine took the arrival of an older job, and
+a lost prep's arrival of zero can make a record count as late. The arrival queues are now emptied
+when `slots_rst` falls, when every result from before the reset has been
+queued and no job has been taken yet.
+
+The new suite `reset_io_prep` raises seven `io_clk` resets: at the first
+prep 1, 10 and 40 cycles after its take, in the cycle the slot finishes
+H, in the cycle the result leaves the slot, the same again with the result
+queues held until the next prep is taken, and at a record job in traffic
+(`tests/cases/reset_io_prep.txt`). Every suite now also checks that each
+result carries its own job's arrival and that the key unit never ends its
+wait while a prep is in a slot. On the RTL of 1696410 (SKU B the same):
+
+```
+26332800: reset_io_prep cut 0: prep of flow 0 in slot 0, result lost
+[  1105.640 us] ERROR: install of flow 0: INSTALL_STATUS still busy after 2001 reads
+[  5000.100 us] ERROR: time limit of 5000 us reached in step 'flows running'
+suite reset_io_prep, SKU A: FAIL, 6 errors
+```
+
+With the change, SKU A (SKU B the same):
+
+```
+40169600: reset_io_prep cut 4: prep of flow 0 in slot 0, result passed the boundary
+46908800: reset_io_prep cut 5: prep of flow 0 in slot 0, result passed the boundary
+48970600: result queues released, the prep of flow 0 asked again
+49091200: prep result of flow 0 with tag 6 is dropped
+49347200: prep result of flow 0 with tag 7 writes H
+103427200: reset_io_prep cut 6: 1 record job(s) in the slots
+reset_io_prep: 7 io_clk resets placed at a job, 4 prep jobs lost in a slot, restarts 4 4 4
+suite reset_io_prep, SKU A: PASS, 0 errors
+```
+
+With the prep retry but without emptying the arrival queues, the same
+suite fails on SKU A with 84 errors, the first 40 printed all of this kind,
+and LATE_BYTES of 0, 721 and 1,995 on links 0 to 2:
+
+```
+[   100.368 us] ERROR: slot 0: a result of flow 1 carries the arrival of another job
+[   160.227 us] ERROR: slot 1: a result of flow 0 carries the arrival of another job
+```
+
+| Check | 1696410 | this change |
+|---|---|---|
+| `reset_io_prep`, A and B | FAIL, INSTALL busy after the first cut | PASS |
+| `smoke +io_reset_at_prep=1 +io_reset_delay=10`, A and B | FAIL, INSTALL busy | PASS |
+| `make tb-top`, TB_JOBS=3 | 64 of 64 (README, 89e1ea2) | 66 of 66, longest idle stretch 89 cycles |
+| `make tb-long`, TB_JOBS=3 | 160 of 160 (8aeed2b) | 176 of 176 with `reset_io_prep` on seeds 2 to 9, longest idle stretch 107 cycles |
+| `make tb-self` | not run | 29 of 29 |
+| `make tb-fourstate` | PASS, PASS (89e1ea2) | PASS, PASS |
+| `make lint`, `make lint-ctrl` | not run | clean |
+
+The first `make tb-long` with the new suite passed 173 of 176. SKU A
+seeds 3 and 9 and SKU B seed 8 failed the work-conservation check about
+9 µs after the seventh reset:
+
+```
+[   110.390 us] ERROR: link 1: due flow 4 waited 129 cycles while an engine of its class could take it
+```
+
+The seventh reset comes while due flows wait. A core or io reset takes
+all three links down, and their release walks ran one after the other
+until 103.7, 107.1 and 110.4 µs (SKU A, seed 3), while the
+bench paused its check for `2 x FLOWS` cycles after the reset alone and
+ignored the rises of `flows_down` inside it. The pause after such a reset
+is now `2 x FLOWS` cycles and as much again for each link it has taken
+down. With that the three seeds pass and `make tb-long` passes 176 of 176.
+
+The processor model gained one rule for this suite. An install of the key
+in force that an earlier restart queued and that has not started yet gives
+way to the one of the next restart, because two resets now come while the
+installs are queued, and the second install then landed on a resumed flow
+and answered PENDING.
+
+Not run: synthesis, `make ooc-ctrl` and place and route of the changed
+flow context (a 4-bit add of the tag in stage 4, one term more in `ack_ok`
+and a select on the five arrival read pointers), the netlist runs, `make
+tb-rate`, `make tb-cover` and `make model`. `make slot-test` was left out
+too, because neither the slot nor its boundary changed. The flow-pipeline
+Murphi model has no reset of the slots, so the retry is checked by the
+bench alone.
