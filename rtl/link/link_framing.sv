@@ -308,7 +308,7 @@ module link_framing
   // a block of 16-byte spans, which stands for every block not yet seen
   localparam logic [11:0] FIRST_OVERHEAD = 12'(20 * 23);
 
-  logic              message_seen, block_bit, block_end, restart_settle;
+  logic              message_seen, message_late, block_bit, block_end, restart_settle;
   logic [11:0]       block_overhead;
   logic [11:0]       history [BLOCKS];
   logic [3:0]        newest, walk;
@@ -329,7 +329,10 @@ module link_framing
     if (block_end) history[newest] <= block_overhead;
 
   always_ff @(posedge clk) begin
+    // The message strobe comes from the flow context's ready, so it is
+    // registered twice and the second register can sit by the count.
     message_seen <= message;
+    message_late <= message_seen;
     block_bit    <= parse_offset[BLOCK_LOG2];
     block_end    <= parse_offset[BLOCK_LOG2] != block_bit && !restart_settle;
     if (restart_clear) begin
@@ -337,10 +340,10 @@ module link_framing
       newest         <= '0;
       filled         <= '0;
     end else if (block_end) begin
-      block_overhead <= message_seen ? 12'd20 : 12'd0;
+      block_overhead <= message_late ? 12'd20 : 12'd0;
       newest         <= newest + 1'b1;
       if (!filled[4]) filled <= filled + 1'b1;
-    end else if (message_seen && !block_overhead[11]) begin
+    end else if (message_late && !block_overhead[11]) begin
       block_overhead <= block_overhead + 12'd20;
     end
   end
