@@ -188,13 +188,16 @@ module link_parser
   // gathered, and a finished double word moves to the output register in
   // the next cycle. Bytes wait while a finished double word cannot move, so
   // taking a byte never depends on the SRAM port's ready.
-  logic                 last_byte, last_next, flush, data_take, deposit, gathered, move;
+  logic                 last_byte, last_next, flush, data_take, deposit, gathered, vacate, move;
   logic [DW_ADDR_W-1:0] gathered_addr;
 
   assign last_next = remaining == 13'd2;
   assign data_take = state[I_DATA] && byte_valid && !(gathered && wr_valid);
   assign deposit   = data_take && span_ok;
-  assign move      = gathered && !wr_valid && !restart;
+  // The gather register is vacated without looking at the restart, whose
+  // clear covers it, so the restart stays out of the byte enables' data.
+  assign vacate    = gathered && !wr_valid;
+  assign move      = vacate && !restart;
 
   assign take = (state[I_TYPE] || state[I_FIELDS]) && byte_valid || data_take;
 
@@ -222,15 +225,13 @@ module link_parser
       span_taken  <= ev_valid && ev_ready && ev.kind == EV_SPAN_BEGIN;
       await_grant <= (await_grant || span_taken) && !grant_valid;
       if (wr_ready) wr_valid <= 1'b0;
-      if (move) begin
-        wr_valid <= 1'b1;
-        gathered <= 1'b0;
-      end
+      if (move)   wr_valid <= 1'b1;
+      if (vacate) gathered <= 1'b0;
       // A lane may load a byte that is not yet valid, or one of a dropped
       // span. Its byte enable stays clear until a byte is taken there, so
       // the data enable leaves out both checks to stay short.
       for (int k = 0; k < 8; k++) begin
-        if (move) acc_be[k] <= 1'b0;
+        if (vacate) acc_be[k] <= 1'b0;
         if (deposit && ring_addr[2:0] == 3'(k)) acc_be[k] <= 1'b1;
         if (state[I_DATA] && !(gathered && wr_valid) && ring_addr[2:0] == 3'(k))
           acc_data[8*k +: 8] <= byte_in;
