@@ -929,3 +929,63 @@ in each quarter hour near the end). `runs/placement_B.png` shows seed 1,
 drawn from a placement-only run of the same netlist and seed
 (`--no-route --write`, `scripts/placed_tsv.py`), whose placement log is
 the same as the routed run's line for line.
+
+### Commit 08585bb, SKU A, anchored, seeds 1 to 4
+
+The link unit's restart clears now come from one register each, whose
+input is the reset or the restart entry (link unit, "Status and
+resets"), and the ring ready has its own reset copy. Everything else is
+as on aaea482 with the slot boundary of 89e1ea2. The same commands as
+before (`make pnr FENCES=0 ANCHOR=1`, static placer,
+`--timing-allow-fail`, `--sdf`), four seeds side by side on a machine that
+also ran four SKU B seeds, one 560-flow run and two out-of-context runs.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 130.98 | 118.08 | 129.82 | 130.62 |
+| io_clk | 153.82 | 151.52 | 158.53 | 154.51 |
+| sram_cap_clk | 330.91 | 330.91 | 330.25 | 330.91 |
+| RGMII_RXC[0..2] | 183.45 to 201.13 | 198.26 to 218.87 | 205.13 to 215.94 | 189.79 to 214.09 |
+| QSPI_SCLK | 168.41 | 172.56 | 188.08 | 192.53 |
+| failing core_clk endpoints at 6.4 ns, worst slack | 152, −1.235 ns | 245, −2.069 ns | 217, −1.303 ns | 155, −1.256 ns |
+| placement, router1 | 866 s, 4,531 s | 1,078 s, 4,538 s | 846 s, 3,882 s | 1,066 s, 4,352 s |
+
+All in MHz; 63,970 logic cells, 58,043 flip-flops and 128 EBR. Every
+clock but core_clk is met on all four, `make io-check` passes 34 of 34 on
+each and the crossing check finds 457 arcs, none outside its bound.
+Three seeds reach 129.82 to 130.98 MHz, the best figures so far, and the
+four average 127.4 MHz against 121.2 MHz on aaea482. The failing endpoints
+fall from 364 to 504 to 152 to 245. The parser's clear is gone from the
+lists; what leads now:
+
+- seed 1: the scheduler's due pick (`head_due` into `due_flow`, −1.235 ns),
+  which commit 3c14318 changes;
+- seed 2: stage request 507 into the key unit's queue, a distributed RAM
+  placed away from it (−2.069 ns);
+- seed 3: link 1's `message_seen` into the block overhead count's enable
+  (−1.303 ns), given a register of its own in 126610a;
+- seed 4: link 2's `restart_parse` into the parser's byte enables through
+  `move` (−1.256 ns), taken out in 9849a03.
+
+Seed 1 packed with ecppack (not committed).
+
+### 560 flows, SKU A, commit 08585bb, seed 1
+
+The first place and route of the 560-flow build (`FLOWS=560`, the same
+commands, seed 1). `flow/anchor.py` found sites for 129 of its 151 block
+RAMs and left 22 of the flow context's to the placer.
+
+| | seed 1 |
+|---|---|
+| core_clk | 132.22 MHz |
+| io_clk, sram_cap_clk | 161.19, 330.91 MHz |
+| RGMII_RXC[0..2], QSPI_SCLK | 207.17 to 216.26, 170.01 MHz |
+| failing core_clk endpoints at 6.4 ns, worst slack | 110, −1.163 ns |
+| placement, router1 | 956 s, 4,454 s |
+
+64,406 logic cells, 58,780 flip-flops and 151 EBR (128 at 512 flows).
+Every clock but core_clk is met, `make io-check` passes 34 of 34 and the
+crossing check finds 457 arcs, none outside its bound. The worst path is
+stage 4's egress room into stage 5's `egress_ok` (−1.163 ns), and 49 of
+the 110 failing endpoints are the scheduler's due pick, which 3c14318
+changes. SKU B at 560 flows was not run.
