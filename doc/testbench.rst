@@ -864,11 +864,20 @@ seed 2 with 97.4 and 97.6 % on links 0 and 2 (DR-41), and SKU A's
 and the same two misses, with the same figures. On commit aaea482 (the
 SRAM unit's reset fix, the ChaCha20-Poly1305 ring copies in registers and
 the scheduler's full bits) ``make tb-rate`` on seed 1 again passes 31 of 31
-with every figure of the table to the digit, ``make tb-top`` 64 of 64 with
-the same longest idle stretch, and ``make tb-cover`` 98.1 % of lines (3,923
-of 4,001).
+with every figure of the 8aeed2b table to the digit, ``make tb-top`` 64 of
+64 with the same longest idle stretch, and ``make tb-cover`` 98.1 % of
+lines (3,923 of 4,001).
 
-.. list-table:: ``make tb-rate`` on commit 8aeed2b, 2026-12-26
+The table below is ``make tb-rate`` on seed 1 of commit 9849a03 (2026-12-27,
+about 15:10 to 15:20 UTC, two at a time beside place-and-route runs),
+which adds the scheduler's registered picks of 3c14318 and the retried
+preparations of 93d8eef: 31 of 31 runs pass. Against 8aeed2b, 36 of the
+256 figures moved, most in the busy shares and the lowest ``eg_free``. The
+worst wait of SKU B's ``rate_chacha_64`` rose from 63.5 to 84.7 µs, under
+the 100 µs bound, and the longest idle stretch of the rate runs fell from
+101 to 93 cycles. ``make tb-top`` passes 66 of 66 on that commit.
+
+.. list-table:: ``make tb-rate`` on commit 9849a03, 2026-12-27
    :header-rows: 1
 
    * - SKU
@@ -892,12 +901,12 @@ of 4,001).
    * - A
      - ``rate_aes128_64``
      - pass
-     - 99.8, 99.5, 99.8
+     - 99.8, 99.6, 99.8
      - 0, 0, 0
-     - 38.3
+     - 38.2
      - 6, 1, 3
-     - 64.7, 64.7, 64.9, 64.2, 64.4
-     - 79
+     - 64.8, 65.0, 65.1, 65.1, 65.1
+     - 70
    * - A
      - ``rate_aes128_full``
      - pass
@@ -912,8 +921,8 @@ of 4,001).
      - pass
      - 101.2, 99.8, 99.8
      - 0, 0, 0
-     - 48.9
-     - 5,672, 6,950, 6,948
+     - 51.1
+     - 5,807, 6,949, 6,948
      - 96.1, 96.1, 96.1, 96.1, 96.1
      - 23
    * - A
@@ -922,8 +931,8 @@ of 4,001).
      - 99.8, 100.5, 99.8
      - 0, 0, 0
      - 38.1
-     - 9, 3, 4
-     - 66.0, 65.7, 66.0, 65.9, 65.9
+     - 9, 0, 2
+     - 66.0, 65.8, 66.1, 66.3, 65.9
      - 87
    * - A
      - ``rate_aes256_full``
@@ -948,10 +957,10 @@ of 4,001).
      - pass
      - 99.8, 99.6, 99.8
      - 0, 0, 0
-     - 38.3
-     - 1, 1, 3
-     - 66.0, 66.1, 66.0, 66.2, 66.3
-     - 69
+     - 38.2
+     - 0, 1, 3
+     - 65.5, 65.8, 65.7, 65.6, 65.4
+     - 61
    * - A
      - ``rate_mixed_full``
      - pass
@@ -964,12 +973,12 @@ of 4,001).
    * - A
      - ``rate_random``
      - pass
-     - 100.5, 100.0, 100.2
+     - 100.5, 100.0, 100.3
      - 0, 0, 0
-     - 43.8
-     - 2,583, 3,155, 3,552
-     - 51.8, 58.8, 57.9, 56.7, 58.0
-     - 41
+     - 42.6
+     - 2,195, 2,614, 2,421
+     - 59.5, 55.7, 55.9, 59.1, 55.9
+     - 47
    * - A
      - ``rate_rxc_stop``
      - pass
@@ -986,7 +995,7 @@ of 4,001).
      - 0, 0, 0
      - 65.0
      - 2,655, 818, 1,760
-     - 62.0, 57.5, 57.9, 56.4, 53.6
+     - 62.1, 57.4, 57.9, 56.3, 53.6
      - 53
    * - A
      - ``rate_fairness``
@@ -1022,8 +1031,8 @@ of 4,001).
      - 0, 0, 0
      - 40.6
      - 0, 3, 3
-     - 79.4, 79.3, 79.5, 0.0, 0.0
-     - 71
+     - 79.5, 79.4, 79.4, 0.0, 0.0
+     - 74
    * - B
      - ``rate_aes128_full``
      - pass
@@ -1047,10 +1056,10 @@ of 4,001).
      - pass
      - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 41.2
-     - 4, 0, 3
-     - 79.3, 79.1, 79.2, 0.0, 0.0
-     - 101
+     - 39.2
+     - 4, 3, 8
+     - 78.9, 79.0, 79.0, 0.0, 0.0
+     - 69
    * - B
      - ``rate_aes256_full``
      - pass
@@ -1074,10 +1083,10 @@ of 4,001).
      - pass
      - 99.8, 99.5, 99.8
      - 0, 0, 0
-     - 63.5
-     - 14, 18, 499
-     - 0.0, 0.0, 0.0, 83.4, 83.4
-     - 57
+     - 84.7
+     - 1, 82, 24
+     - 0.0, 0.0, 0.0, 84.2, 84.2
+     - 58
    * - B
      - ``rate_chacha_full``
      - pass
@@ -1101,10 +1110,10 @@ of 4,001).
      - pass
      - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 39.9
+     - 41.1
      - 3, 3, 1
-     - 67.5, 59.2, 48.1, 51.8, 28.5
-     - 65
+     - 66.1, 57.5, 46.3, 52.6, 29.7
+     - 77
    * - B
      - ``rate_mixed_full``
      - pass
@@ -1120,9 +1129,9 @@ of 4,001).
      - 98.7, 100.4, 99.8
      - 0, 0, 0
      - 58.4
-     - 2,056, 3,727, 3,643
-     - 57.9, 54.6, 49.3, 48.7, 29.8
-     - 47
+     - 2,056, 3,667, 3,643
+     - 58.9, 53.3, 49.6, 48.6, 29.9
+     - 51
    * - B
      - ``rate_rxc_stop``
      - pass
@@ -1147,8 +1156,8 @@ of 4,001).
      - 99.5, 100.3, 98.6
      - 0, 0, 0
      - 77.9
-     - 84, 2, 61
-     - 79.4, 75.2, 74.2, 43.0, 17.6
+     - 68, 583, 139
+     - 78.2, 76.9, 71.0, 42.9, 18.8
      - 67
    * - B
      - ``rate_keyupdate``

@@ -204,10 +204,12 @@ Each of these is a known issue, with its reason.
    points. Three narrower cuts each failed another run (`runs/rate_1byte.md`
    runs 27 and 28).
 5. **Units below 208 MHz out of context.** The flow context reaches
-   142.98 and 147.02 MHz on seeds 1 and 2 with the area changes, where
-   both seeds end in the scheduler and the failing endpoints at 4.8 ns
-   are about half those of 346b573 (`runs/ooc_ctrl.md` run 32; 147.08 and
-   152.60 MHz in run 31), and the seed moves it by up to 20 MHz on one
+   166.89 and 170.01 MHz on seeds 1 and 2 with the scheduler's due pick,
+   turn count and parked picks registered a cycle ahead (3c14318,
+   `runs/ooc_ctrl.md` run 33; 151.54 and 145.35 MHz on the same commands
+   before). Its worst paths are now the register file read into the
+   install copy and stage 4's span grant, with 232 to 566 failing
+   endpoints at 4.8 ns, and the seed moves it by up to 20 MHz on one
    netlist. The engines do
    not close in their fences: ChaCha20-Poly1305 180.05 and 184.88 MHz in
    slots 3 and 4, the AES-GCM netlist does not legalise in slot 0, and the
@@ -219,7 +221,10 @@ Each of these is a known issue, with its reason.
    aaea482, where the arbiter's run count and its clears became seven LUT
    levels from `used_grant` to `run_full`; io_clk and the capture clock
    pass on that run (178.57 and 168.92 MHz). The 560-flow build takes 62
-   EBR against a budget of 40 and has not been placed.
+   EBR in the flow context against a budget of 40 (151 in SKU A); it was
+   placed and routed once, SKU A seed 1 on 08585bb (core_clk 132.22 MHz,
+   every other clock met, `runs/pnr_first.md`, "560 flows, SKU A, commit
+   08585bb, seed 1"), and SKU B at 560 flows has not been run.
 6. **Budgets:** about 51,000 LUTs in the requirements against 64,077
    LUT equivalents in SKU B and 59,973 in SKU A on aaea482 (62,700 in SKU
    B on 78bbf51); the flow context is 16,941 against its 14,500, the
@@ -298,12 +303,20 @@ Each of these is a known issue, with its reason.
     then left the key unit waiting for good; it is now held off by a
     flip-flop that `xrst_core` sets at once (`make slot-test`, scenario
     `reset_take`, fails on the old boundary; `runs/resets.md`, "Link and
-    slot ports in the first reset cycle"). Still open: a prep job already
-    inside a slot is lost in any `io_clk` reset, and INSTALL then stays
-    busy for good. `+io_reset_at_prep=1 +io_reset_delay=10` on `smoke`
-    shows it on both SKUs and is not part of `make tb-top`; a fix needs
-    the key unit to ask again, which `ack_result` cannot yet tell apart
-    from a late first answer. The asynchronous sets of the SRAM unit's
+    slot ports in the first reset cycle"). A prep job already inside a
+    slot was lost in any `io_clk` reset, and INSTALL then stayed busy for
+    good; since 93d8eef the key unit asks again once the slots leave
+    reset, the retried prep carries the flow's next tag so a first result
+    still queued is dropped, and the arrival queues, which a cut job left
+    one entry off, are emptied at that point. The new suite
+    `reset_io_prep` places seven resets around a prep and fails on the
+    old RTL on both SKUs (`runs/resets.md`, "Key preparations cut in a
+    slot"). For it the work-conservation check now pauses after a core or
+    io reset for 2 × FLOWS cycles plus 2 × FLOWS for each link the reset
+    took down, because the release walks of three links then run back to
+    back (`tb-long` failed 3 of 176 with the old pause); this loosens that
+    check after resets only. The Murphi pipeline model has no slot reset,
+    so the retry is checked by the testbench alone. The asynchronous sets of the SRAM unit's
     core-side reset and of each boundary's `job_hold` are not timed by
     nextpnr, and because `xrst_core` asserts at an oscillator edge, the
     ready they close can reach the key unit's flip-flops and the port's
