@@ -356,20 +356,18 @@ module ctrl_key
       if (slots_rst && prep_taken) prep_cut <= 1'b1;
     end
 
+  // The address and data follow hkey_we and row_step alone, and only the
+  // write enable waits for the sequencer's state and rows_safe, so those do
+  // not reach the 176 data registers.
   always_comb begin
-    kt_we = 1'b0;
-    kt_waddr = key_row(flow, 0);
-    kt_wdata = key[255:80];
+    kt_we = hkey_we || state == K_KEY_ROWS && rows_safe;
     if (hkey_we) begin
-      kt_we = 1'b1;
       kt_waddr = key_row(hkey_flow, 2);
       kt_wdata = {hkey_q, 48'h0};
-    end else if (state == K_KEY_ROWS && rows_safe) begin
-      kt_we = 1'b1;
+    end else begin
       kt_waddr = key_row(flow, row_step ? 1 : 0);
       kt_wdata = row_step ? {key[79:0], iv} : key[255:80];
     end
-
   end
 
   always_comb begin
@@ -465,8 +463,40 @@ module ctrl_key
     end
   end
 
+  // The key and IV of a switch are written a cycle after their entry word
+  // arrives, from a registered copy of the word and a one-hot place, and
+  // those of an install a cycle after its take, on inst_ready, because inst
+  // holds still until the install is done. So neither the sequencer's state
+  // nor inst_valid reaches their 352 enables. They are first read in
+  // K_KEY_ROWS or K_ENTRY_WRITE, several cycles later.
+  localparam int SUITE_BYTE = 44;
+
+  logic [ENTRY_WORDS-1:0] entry_at;
+  logic [63:0] entry_word;
+
+  always_ff @(posedge clk) begin
+    entry_word <= key_rsp_data;
+    for (int w = 0; w < ENTRY_WORDS; w++)
+      entry_at[w] <= state == K_ENTRY_READ && key_rsp_valid && word_got == 3'(w);
+  end
+
   // fields of the install or switch under way
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    if (inst_ready) begin
+      key <= inst.key;
+      iv <= inst.iv;
+    end
+
+    // each byte of the entry has its own place, chosen by the word
+    for (int w = 0; w < ENTRY_WORDS; w++)
+      if (entry_at[w])
+        for (int b = 0; b < 8; b++) begin
+          int index;
+          index = 8 * w + b;
+          if (index < 32) key[8 * (31 - index % 32) +: 8] <= entry_word[8*b +: 8];
+          else if (index < SUITE_BYTE) iv[8 * (11 - (index + 4) % 12) +: 8] <= entry_word[8*b +: 8];
+        end
+
     case (state)
       K_IDLE: begin
         switching <= 1'b0;
@@ -475,8 +505,6 @@ module ctrl_key
           link <= inst.link;
           suite <= inst.suite;
           gen <= inst.gen;
-          key <= inst.key;
-          iv <= inst.iv;
           // a valid install gets its code from the pipeline's answer
           code <= 32'(inst.flow) >= FLOWS ? INST_BAD_FLOW : INST_SUITE_UNSUPPORTED;
         end else if (switch_valid) begin
@@ -510,19 +538,10 @@ module ctrl_key
         if (key_ready && key_valid) word_sent <= word_sent + 1'b1;
         if (key_rsp_valid) begin
           word_got <= word_got + 1'b1;
-          // each byte of the entry has its own place, chosen by the word
-          for (int w = 0; w < ENTRY_WORDS; w++)
-            if (word_got == 3'(w))
-              for (int b = 0; b < 8; b++) begin
-                int index;
-                index = 8 * w + b;
-                if (index < 32) key[8 * (31 - index % 32) +: 8] <= key_rsp_data[8*b +: 8];
-                else if (index < 44) iv[8 * (11 - (index + 4) % 12) +: 8] <= key_rsp_data[8*b +: 8];
-                else if (index == 44) begin
-                  suite <= suite_e'(key_rsp_data[8*b +: 2]);
-                  gen <= key_rsp_data[8*b + 4];
-                end
-              end
+          if (word_got == 3'(SUITE_BYTE / 8)) begin
+            suite <= suite_e'(key_rsp_data[8 * (SUITE_BYTE % 8) +: 2]);
+            gen <= key_rsp_data[8 * (SUITE_BYTE % 8) + 4];
+          end
         end
       end
 
@@ -534,5 +553,6 @@ module ctrl_key
 
       default: ;
     endcase
+  end
 
 endmodule

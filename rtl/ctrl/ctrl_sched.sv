@@ -49,9 +49,7 @@ module ctrl_sched
   output logic [1:0]        disp_link,
   output logic              disp_due,
   output logic              disp_chacha,
-  input  logic              early_valid,      // a full dispatch's outcome at stage 6
-  input  logic [1:0]        early_link,
-  input  logic              early_chacha,
+  input  logic [LINKS-1:0][1:0] early_lane,  // a full dispatch's outcome at stage 6, by lane
   input  logic              refuse_valid,     // a dispatch with a record found no engine
   input  logic              refuse_chacha,
   input  logic              done_valid,
@@ -596,11 +594,13 @@ module ctrl_sched
       if (pick_skip[c] && !parked[pick_link[c]][c])
         parked_flow[pick_link[c]][c] <= FLOW_W'(pick[c]);
 
-    if (early_valid) begin
-      for (int h = HISTORY - 1; h > 0; h--)
-        recent_flow[early_link][early_chacha][h] <= recent_flow[early_link][early_chacha][h-1];
-      recent_flow[early_link][early_chacha][0] <= full_flight[early_link][early_chacha];
-    end
+    for (int l = 0; l < LINKS; l++)
+      for (int c = 0; c < CLASSES; c++)
+        if (early_lane[l][c]) begin
+          for (int h = HISTORY - 1; h > 0; h--)
+            recent_flow[l][c][h] <= recent_flow[l][c][h-1];
+          recent_flow[l][c][0] <= full_flight[l][c];
+        end
   end
 
   // The byte quantum of a turn is counted a cycle after the outcome, as
@@ -608,9 +608,11 @@ module ctrl_sched
   // both for the flow in its turn and for a new one, so the compare of the
   // flows only selects, and a negative difference ends the turn. A new
   // flow's difference is negative exactly when done_bytes is 4,096 or more.
+  // The outcome is registered one-hot by class, committed or refused, so
+  // no class select sits in front of the pointers' enables.
   localparam logic [13:0] TURN_LAST = 14'(TURN_BYTES - 1);
 
-  logic turn_valid, turn_commit, turn_refused, turn_chacha;
+  logic [CLASSES-1:0] turn_commit, turn_refused;
   logic [FLOW_W-1:0] turn_done_flow;
   logic [FW-1:0] turn_after;
   logic [CLASSES-1:0][FLOW_W-1:0] turn_flow;
@@ -619,10 +621,11 @@ module ctrl_sched
   logic [13:0] rest_new;
 
   always_ff @(posedge clk) begin
-    turn_valid <= !rst && done_valid && !done_due;
-    turn_chacha <= done_chacha;
-    turn_commit <= done_commit;
-    turn_refused <= !done_commit && !done_egress;
+    for (int c = 0; c < CLASSES; c++) begin
+      turn_commit[c] <= !rst && done_valid && !done_due && done_chacha == 1'(c) && done_commit;
+      turn_refused[c] <= !rst && done_valid && !done_due && done_chacha == 1'(c) && !done_commit &&
+                         !done_egress;
+    end
     turn_done_flow <= done_flow;
     turn_after <= FW'(done_flow) + 1'b1;
     for (int c = 0; c < CLASSES; c++) begin
@@ -711,15 +714,17 @@ module ctrl_sched
       // known, and its flow starts cooling. The older flows move down
       // without their count, which only lengthens their cooling by a cycle. A due one frees it at stage 12,
       // once the due order knows whether its flow leaves.
-      if (early_valid) begin
-        full_busy[early_link][early_chacha] <= 1'b0;
-        for (int h = HISTORY - 1; h > 0; h--) begin
-          recent_cool[early_link][early_chacha][h] <= recent_cool[early_link][early_chacha][h-1];
-          recent_hot[early_link][early_chacha][h] <= recent_hot[early_link][early_chacha][h-1];
-        end
-        recent_cool[early_link][early_chacha][0] <= FULL_COOL;
-        recent_hot[early_link][early_chacha][0] <= 1'b1;
-      end
+      for (int l = 0; l < LINKS; l++)
+        for (int c = 0; c < CLASSES; c++)
+          if (early_lane[l][c]) begin
+            full_busy[l][c] <= 1'b0;
+            for (int h = HISTORY - 1; h > 0; h--) begin
+              recent_cool[l][c][h] <= recent_cool[l][c][h-1];
+              recent_hot[l][c][h] <= recent_hot[l][c][h-1];
+            end
+            recent_cool[l][c][0] <= FULL_COOL;
+            recent_hot[l][c][0] <= 1'b1;
+          end
 
       // After a due dispatch, the order's head lags the FIFO by up to four
       // cycles once popped.
@@ -741,20 +746,19 @@ module ctrl_sched
         if (pick_skip[c])
           pointer[c] <= FW'(pick[c]) + 1'b1;
 
-      if (turn_valid) begin
-        if (turn_commit) begin
-          turn_flow[turn_chacha] <= turn_done_flow;
-          if (turn_over[turn_chacha]) begin
-            turn_rest[turn_chacha] <= TURN_LAST;
-            pointer[turn_chacha] <= turn_after;
+      for (int c = 0; c < CLASSES; c++)
+        if (turn_commit[c]) begin
+          turn_flow[c] <= turn_done_flow;
+          if (turn_over[c]) begin
+            turn_rest[c] <= TURN_LAST;
+            pointer[c] <= turn_after;
           end else begin
-            turn_rest[turn_chacha] <= turn_same[turn_chacha] ? rest_same[turn_chacha] : rest_new;
-            pointer[turn_chacha] <= FW'(turn_done_flow);
+            turn_rest[c] <= turn_same[c] ? rest_same[c] : rest_new;
+            pointer[c] <= FW'(turn_done_flow);
           end
-        end else if (turn_refused) begin
-          pointer[turn_chacha] <= turn_after;
+        end else if (turn_refused[c]) begin
+          pointer[c] <= turn_after;
         end
-      end
     end
   end
 

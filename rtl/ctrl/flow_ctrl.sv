@@ -444,12 +444,16 @@ module flow_ctrl
   logic [1:0] load_select;
   logic select_any, hold_room, grant_any;
   logic [1:0] hold_count;
+  logic room_one, room_two;
+
+  // The room in the holding queue is registered for both outcomes of the
+  // last grant, and select_any is a register of its own, so the grant
+  // starts from one gate of registers.
+  assign hold_room = select_any ? room_one : room_two;
 
   // The offer registers reload from a copy of their two select bits. With
   // the same bits, synthesis shares the reload with the grant logic and
   // places it beside the wide offer registers, far from the grant.
-  assign select_any = |select;
-  assign hold_room = 3'(hold_count) + 3'(select_any) <= 3'(HOLD_DEPTH - 1);
   assign res_load = !res_offer_valid || load_select[0];
   assign ev_load = !ev_offer_valid || load_select[1];
 
@@ -495,8 +499,10 @@ module flow_ctrl
                            offer[SRC_DISPATCH]);
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     select <= rst ? '0 : grant_next;
+    select_any <= !rst && grant_any;
+  end
 
   assign init_take = select[SRC_WALK] && init_busy;
   assign release_take = select[SRC_WALK] && !init_busy;
@@ -675,6 +681,8 @@ module flow_ctrl
     if (rst) begin
       pre_valid <= 1'b0;
       hold_count <= '0;
+      room_one <= 1'b1;
+      room_two <= 1'b1;
       head_at <= SLOTS'(1);
       write_at <= SLOTS'(1);
       take_at <= '0;
@@ -683,6 +691,8 @@ module flow_ctrl
     end else begin
       if (promote) pre_valid <= hold_count != 0;
       hold_count <= count + 2'(select_any);
+      room_one <= 3'(count) + 3'(select_any) <= 3'(HOLD_DEPTH - 2);
+      room_two <= 3'(count) + 3'(select_any) <= 3'(HOLD_DEPTH - 1);
       if (pre_move) head_at <= {head_at[SLOTS-2:0], head_at[SLOTS-1]};
       write_at <= write_next;
       take_at <= write_next;
@@ -772,6 +782,8 @@ module flow_ctrl
   cut_a_t cut4;
   logic bound4, win_gt4, idle_span4;
   logic [BOUND_MAX-1:0] tail4;
+  // the span's type change, which chooses the ring limit of stage 3
+  logic type_change3;
 
   // A flow number beyond FLOWS reads some other row. Stage 5 answers its
   // span with a refusal and ignores everything else, so the row is not
@@ -795,6 +807,7 @@ module flow_ctrl
   always_ff @(posedge clk) begin
     row3 <= row2;
     known3 <= known2;
+    type_change3 <= row2.spanned && st_req[2].ctype != row2.last_ctype;
     pre3 <= cut_pre(row_join(row2, '0));
     if (st_req[2].kind == REQ_DISPATCH && st_req[2].flag && unsent_low[st_req[2].link] &&
         row2.rec_max > LEN_W'(SHORT_CUT))
@@ -847,6 +860,8 @@ module flow_ctrl
 `endif
   logic [RING_W+2:0] span_limit4, switch_limit4;
   logic span_bounds_ok4, switch_bounds_ok4;
+  // the link and state compares of stage 4, registered from the stage 3 row
+  logic here4, running_here4, away4;
   logic [TIME_W-1:0] age4;
   logic [ENGINES-1:0] ready_class4;
 
@@ -862,13 +877,14 @@ module flow_ctrl
     row4 <= row3;
     known4 <= known3;
     cut4 <= cut3;
-    bound4 <= row3.spanned && st_req[3].ctype != row3.last_ctype;
+    bound4 <= type_change3;
     fill4 <= (RING_W+3)'(row3.level) + (RING_W+3)'(st_req[3].length);
-    // both limits are worked out beside the type compare that chooses one
-    span_limit4 <= (row3.spanned && st_req[3].ctype != row3.last_ctype) ?
-                   ring_limit(row3.charges + 4'd1) : ring_limit(row3.charges);
-    span_bounds_ok4 <= (row3.spanned && st_req[3].ctype != row3.last_ctype) ?
-                       row3.charges < 4'(BOUND_MAX) : row3.charges <= 4'(BOUND_MAX);
+    // both limits are chosen by the type compare, registered in stage 2
+    span_limit4 <= type_change3 ? ring_limit(row3.charges + 4'd1) : ring_limit(row3.charges);
+    here4 <= row3.link == st_req[3].link;
+    running_here4 <= row3.state == FLOW_RUNNING && row3.link == st_req[3].link;
+    away4 <= (row3.state == FLOW_RUNNING || row3.state == FLOW_IDLE) && row3.link != st_req[3].link;
+    span_bounds_ok4 <= type_change3 ? row3.charges < 4'(BOUND_MAX) : row3.charges <= 4'(BOUND_MAX);
     switch_limit4 <= ring_limit(row3.charges + 4'd1);
     switch_bounds_ok4 <= row3.charges < 4'(BOUND_MAX);
     win_gt4 <= serial_gt(st_req[3].value, row3.win_edge);
@@ -945,12 +961,13 @@ module flow_ctrl
     logic [RING_W:0] length;
     logic [ENGINES-1:0] chosen_engine;
     logic room_ok, switch_ok, found, here, engine_user;
+    logic [RING_W+3:0] room_diff, switch_diff;
     req_kind_e kind;
 
     b = cut_b(cut4);
     length = (RING_W+1)'(st_req[4].length);
     kind = st_req[4].kind;
-    here = row4.link == st_req[4].link;
+    here = here4;
     row5_head <= row4;
     known5 <= known4;
     len5 <= b.len;
@@ -970,13 +987,17 @@ module flow_ctrl
     // come from the three numbers whose minimum is the length, in parallel.
     cuts5 <= cut4.usable && cut4.has_window && cut4.rec_max != 0 && cut4.has_avail;
     empties5 <= {2'b0, cut4.wbytes} >= cut4.staged && cut4.max_in_staged && cut4.avail_all;
-    running5 <= row4.state == FLOW_RUNNING && here;
+    running5 <= running_here4;
     live5 <= (row4.state == FLOW_RUNNING || row4.state == FLOW_HALTED) && here;
 
     // Ring room: level + length + 2,048 per boundary, new one included. The
-    // charges only set the limit the sum is compared with.
-    room_ok = span_bounds_ok4 && fill4 <= span_limit4;
-    switch_ok = switch_bounds_ok4 && (RING_W+3)'(row4.level) <= switch_limit4;
+    // charges only set the limit the sum is compared with. Each compare is
+    // the sign of a difference, so that synthesis keeps it on a carry chain.
+    // Written as a compare, it became six levels of LUTs.
+    room_diff = {1'b0, span_limit4} - {1'b0, fill4};
+    switch_diff = {1'b0, switch_limit4} - (RING_W+4)'(row4.level);
+    room_ok = span_bounds_ok4 && !room_diff[RING_W+3];
+    switch_ok = switch_bounds_ok4 && !switch_diff[RING_W+3];
 
     // conditions of the update, one flag each
     release_hit5 <= row4.state != FLOW_UNUSED && here;
@@ -986,9 +1007,8 @@ module flow_ctrl
     epoch_hit5 <= st_req[4].tag == link_epoch[st_req[4].link];
     staged_zero5 <= row4.staged == 0;
     defer5 <= $signed({10'b0, row4.staged}) > slack4;
-    span_halt5 <= known4 && (row4.state == FLOW_RUNNING || row4.state == FLOW_IDLE) &&
-                  (!here || (row4.state == FLOW_RUNNING && !room_ok));
-    span_grant5 <= known4 && row4.state == FLOW_RUNNING && here && room_ok;
+    span_halt5 <= known4 && (away4 || running_here4 && !room_ok);
+    span_grant5 <= known4 && running_here4 && room_ok;
     bound_new5 <= bound4 && !idle_span4;
     bound_idle5 <= bound4 && idle_span4;
     for (int i = 0; i < BOUND_MAX; i++) begin
@@ -996,13 +1016,13 @@ module flow_ctrl
       new_at5[i] <= merge_at4 == 0 && tail4[i];
     end
     window_hit5 <= row4.state != FLOW_UNUSED && win_gt4;
-    switch_add5 <= row4.state == FLOW_RUNNING && here && switch_ok;
-    switch_halt5 <= row4.state == FLOW_RUNNING && here && !switch_ok;
+    switch_add5 <= running_here4 && switch_ok;
+    switch_halt5 <= running_here4 && !switch_ok;
     // A running flow takes RESUME only once drained; otherwise it halts.
     // A halted flow's install waits until none of its records is in an engine.
     resume_hit5 <= (row4.state == FLOW_IDLE || row4.state == FLOW_RUNNING && row4.level == 0) &&
                    here;
-    resume_halt5 <= row4.state == FLOW_RUNNING && row4.level != 0 && here;
+    resume_halt5 <= running_here4 && row4.level != 0;
     install_wait5 <= row4.state == FLOW_HALTED && row4.level != row4.staged;
     commit_hit5 <= row4.state == FLOW_RUNNING && b.at_bound && row4.bounds[0].key_switch &&
                    row4.bounds[0].gen == st_req[4].ctype[2] && row4.pend_used &&
@@ -1177,6 +1197,9 @@ module flow_ctrl
     jh5.arrival = prep ? '0 : row5.t_old;
   end
   logic done6_valid, done6_commit, done6_egress, refuse6;
+  // A full dispatch's outcome is decoded to its scheduler lane here, so
+  // the stage 6 request does not reach the enables of the lane's history.
+  logic [LINKS-1:0][1:0] early6;
   logic [1:0] rotate;
   logic [12:0] done6_bytes;
   logic [LEN_W-1:0] len6, limit6;
@@ -1240,6 +1263,10 @@ module flow_ctrl
     jh6_length <= jh5.length;
 
     done6_valid <= kind5[REQ_DISPATCH];
+    for (int l = 0; l < LINKS; l++)
+      for (int c = 0; c < 2; c++)
+        early6[l][c] <= kind5[REQ_DISPATCH] && !req5.flag && req5.link == 2'(l) &&
+                        req5.tag[0] == 1'(c);
     refuse6 <= kind5[REQ_DISPATCH] && running5 && cuts5 && (req5.flag || full5) && !engine_found5;
     if (kind5[REQ_DISPATCH]) begin
       done6_egress <= e_try && !egress_ok5;
@@ -1869,9 +1896,7 @@ module flow_ctrl
     .disp_link    (disp_link),
     .disp_due     (disp_due),
     .disp_chacha  (disp_chacha),
-    .early_valid  (done6_valid && !st_req[6].flag),
-    .early_link   (st_req[6].link),
-    .early_chacha (st_req[6].tag[0]),
+    .early_lane   (early6),
     .refuse_valid (refuse6),
     .refuse_chacha(st_req[6].tag[0]),
     .rotate       (rotate),

@@ -168,7 +168,6 @@ module reg_file
   logic [31:0] global_value, link_value, key_value;
   logic [LINKS-1:0][31:0] link_regs;
   logic [31:0] global_low, global_high;
-  logic        global_hit, link_hit, key_hit;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -186,9 +185,6 @@ module reg_file
       global_low   <= '0;
       global_high  <= '0;
       key_value    <= '0;
-      global_hit   <= 1'b0;
-      link_hit     <= 1'b0;
-      key_hit      <= 1'b0;
     end else begin
       acc_done    <= 1'b0;
       frd_valid   <= 1'b0;
@@ -205,10 +201,7 @@ module reg_file
         read_stage1 <= 1'b1;
       end
 
-      // group mux
-      global_hit <= is_global;
-      link_hit   <= is_link;
-      key_hit    <= is_key;
+      // group mux, zero outside the group, so the answer is an OR
       global_low <= ({32{word_hot[0]}} & ID_VALUE)
                   | ({32{word_hot[1]}} & VERSION_VALUE)
                   | ({32{word_hot[2]}} & sku)
@@ -220,7 +213,7 @@ module reg_file
       global_high <= ({32{word_hot[0]}} & {16'd0, cut_low})
                    | ({32{word_hot[1]}} & {16'd0, ack_interval})
                    | ({32{word_hot[2]}} & {16'd0, retx_timeout});
-      global_value <= global_reg[3] ? global_high : global_low;
+      global_value <= is_global ? (global_reg[3] ? global_high : global_low) : '0;
       for (int l = 0; l < LINKS; l++)
         link_regs[l] <= ({32{word_hot[0]}} & {20'd0, link_status[l][7:4], 4'd0, link_status[l][3:0]})
                       | ({32{word_hot[1]}} & cnt_rx_frames[l])
@@ -230,23 +223,25 @@ module reg_file
                       | ({32{word_hot[5]}} & cnt_late[l])
                       | ({32{word_hot[6]}} & cnt_halts[l])
                       | ({32{word_hot[7]}} & losses[l]);
-      link_value <= link_regs[link_sel];
+      link_value <= is_link ? link_regs[link_sel] : '0;
       // key and IV registers read back as zero so keys never leave the chip
       case (key_reg)
-        4'd12:   key_value <= install_word;
-        4'd13:   key_value <= {install_busy, 27'd0, install_result};
+        4'd12:   key_value <= is_key ? install_word : '0;
+        4'd13:   key_value <= is_key ? {install_busy, 27'd0, install_result} : '0;
         default: key_value <= '0;
       endcase
 
-      // answer
+      // A flow read copies frd_data in every cycle of its wait, so that
+      // frd_done, which comes from the far end of the pipeline, drives only
+      // acc_done and flow_wait. The slave takes acc_rdata with acc_done.
       if (read_stage2) begin
         acc_done  <= 1'b1;
-        acc_rdata <= global_hit ? global_value : link_hit ? link_value : key_hit ? key_value : 32'd0;
+        acc_rdata <= global_value | link_value | key_value;
       end
+      if (flow_wait) acc_rdata <= frd_data;
       if (flow_wait && frd_done) begin
         flow_wait <= 1'b0;
         acc_done  <= 1'b1;
-        acc_rdata <= frd_data;
       end
     end
   end

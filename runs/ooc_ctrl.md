@@ -98,6 +98,14 @@ frequency" line. Out of context, only register-to-register paths are timed.
 | 33, 1696410, seed 2 | A, 512 | 18,106 | 15,506 | 39 | 145.35 MHz | 202.80 MHz |
 | 33 | A, 512 | 18,070 | 15,569 | 39 | 166.89 MHz | 167.87 MHz |
 | 33, seed 2 | A, 512 | 18,070 | 15,569 | 39 | 170.01 MHz | 152.65 MHz |
+| 34, 93d8eef | A, 512 | 18,531 | 15,578 | 39 | 166.31 MHz | 181.13 MHz |
+| 34, 93d8eef, seed 2 | A, 512 | 18,531 | 15,578 | 39 | 163.13 MHz | 178.99 MHz |
+| 34, 93d8eef, seed 3 | A, 512 | 18,531 | 15,578 | 39 | 168.24 MHz | 178.89 MHz |
+| 34, 93d8eef, seed 4 | A, 512 | 18,531 | 15,578 | 39 | 166.22 MHz | 174.28 MHz |
+| 34 | A, 512 | 18,203 | 15,658 | 39 | 166.42 MHz | 174.89 MHz |
+| 34, seed 2 | A, 512 | 18,203 | 15,658 | 39 | 169.89 MHz | 181.85 MHz |
+| 34, seed 3 | A, 512 | 18,203 | 15,658 | 39 | 157.63 MHz | 185.25 MHz |
+| 34, seed 4 | A, 512 | 18,203 | 15,658 | 39 | 171.56 MHz | 189.11 MHz |
 
 The unit's budget is the sum of its rows in the unit table of the
 requirements: 3,500 LUTs for the flow context, key install, register bus
@@ -1111,6 +1119,158 @@ tb-long`, the rate runs on other seeds and `make model`. The pipeline
 model leaves the scheduler's choice free within the lane rules, which the
 change keeps, and does not model parked picks or the turn quantum.
 
+## Run 34
+
+Run 33 named what was left after the scheduler: the register file's
+answer, stage 4's span grant, the key unit, stage 6's outcome into the
+scheduler's lane history, stage 12's pop into the due FIFOs and the
+source grant. We measured the tree of 93d8eef first (run 33 with the
+lanes' flows gathered once and the key unit's prep retry), both seeds with `--sdf` and counted with
+`scripts/path_stats.py --period 4.8`, the QSPI slave left out. It gave
+166.31 and 163.13 MHz with 409 and 400 failing endpoints. Ranked by the
+register they end in, the largest groups on the two seeds were the cut of
+stages 3 and 9 (99 and 76), the lane history `recent_cool`,
+`recent_flow`, `recent_hot` and `full_busy` from `st_req` (28 and 60),
+the key table's write registers `kt_wdata_q` from `rows_safe` (21 and
+44), the full pick's group flags (44 and 38), the result offer and queue
+counts (28 and 37), the holding queue's flow numbers (36 and 34) and the
+register file's `acc_rdata` from `frd_done` (10 and 27).
+
+We changed the cones below, each the same as before cycle for cycle at
+the unit's ports while a valid is asserted:
+
+- Lane history. Stage 5 decodes a full dispatch's outcome into one bit
+  per lane (`early6`), so the lane's `full_busy`, `recent_cool`,
+  `recent_hot` and `recent_flow` are enabled by a register of their own
+  rather than by `st_req[6]`'s link and class.
+- Register file. A flow read copies `frd_data` into `acc_rdata` in every
+  cycle of its wait, and `frd_done` drives only `acc_done` and
+  `flow_wait`. The slave takes `acc_rdata` with `acc_done`, so it sees
+  the same word. The global, link and key values are zero outside their
+  group, and the answer is their OR.
+- Key unit. The key table's address and data follow `hkey_we` and
+  `row_step` alone, and only the write enable waits for the sequencer and
+  `rows_safe`. An install's key and IV are loaded on `inst_ready`, a
+  cycle after the take, and a switch's entry words a cycle after they
+  arrive, from a registered word and a one-hot place. Both are first read
+  several cycles later. The key and IV enables are now one level from
+  registers, where `inst_valid` from the register file reached them
+  through three (219 failing endpoints on one trial seed, see below).
+- Span and switch room. The type compare that chooses the ring limit is
+  registered in stage 2 (`type_change3`), the link and state compares of
+  stage 4 in stage 3 (`here4`, `running_here4`, `away4`), and the ring
+  room compares are the sign of a difference. Written as compares, synthesis
+  had mapped them to a ripple of six LUTs after `fill4`.
+- Turn quantum. The outcome is registered one-hot per class, committed or
+  refused, so no class select sits in front of the pointers' enables.
+- Source grant. The holding queue's room is registered for both outcomes
+  of the last grant (`room_one`, `room_two`) beside a register of its own
+  for `select_any`.
+
+The old and new `ctrl_sched` ran side by side in Verilator, as in run 33
+but with random inputs at every port (the outcome strobes decoded for the
+new one as stage 5 does), on six seeds of 400,000 cycles at 512 flows and
+three at 560, with resets every 40,000 cycles, 34,387 to 34,889
+dispatches each and no difference at any output. A lane bit of the wrong
+class, a turn outcome that also needed `!done_egress` and a cooling count
+one short each failed it within 621 cycles. The register file, the key
+unit and the stage 3 and 4 flags were checked by the testbench and the
+rate runs below.
+
+```
+ERROR: Max frequency for clock  'core_clk': 166.42 MHz (FAIL at 208.03 MHz)
+ERROR: Max frequency for clock  'core_clk': 169.89 MHz (FAIL at 208.03 MHz)   (seed 2)
+ERROR: Max frequency for clock  'core_clk': 166.31 MHz (FAIL at 208.03 MHz)   (93d8eef)
+ERROR: Max frequency for clock  'core_clk': 163.13 MHz (FAIL at 208.03 MHz)   (93d8eef, seed 2)
+```
+
+| At 4.8 ns | 93d8eef, seed 1 | Run 34, seed 1 | 93d8eef, seed 2 | Run 34, seed 2 |
+|---|---|---|---|---|
+| worst path | `cut4` to `split_passed5`, 6.01 ns | `pre3` to `cut4`, 6.01 ns | `frd_done` to `acc_rdata`, 6.13 ns | `row8` to `pre9`, 5.89 ns |
+| failing endpoints, total negative slack | 409, −131.1 ns | 263, −94.3 ns | 400, −130.0 ns | 147, −34.9 ns |
+| lane history | 28 | 1 | 60 | 0 |
+| `acc_rdata` | 10 | 0 | 27 | 0 |
+| key table write, key and IV | 21 | 0 | 46 | 0 |
+| span and switch room | 8 | 0 | 7 | 0 |
+| turn quantum | 2 | 0 | 8 | 0 |
+| source grant | 8 | 3 | 10 | 4 |
+| cut, stages 3, 4 and 9 to 11 (not changed) | 99 | 92 | 76 | 64 |
+| holding queue (not changed) | 36 | 16 | 34 | 19 |
+| result offer and queues (not changed) | 28 | 39 | 37 | 22 |
+| full pick (not changed) | 44 | 30 | 38 | 5 |
+
+Because the seed moves the figure this much, seeds 3 and 4 were run as
+well, on both trees:
+
+| At 4.8 ns | 93d8eef, seed 3 | Run 34, seed 3 | 93d8eef, seed 4 | Run 34, seed 4 |
+|---|---|---|---|---|
+| `core_clk` | 168.24 MHz | 157.63 MHz | 166.22 MHz | 171.56 MHz |
+| worst path | `pre9` to `cut10`, 5.94 ns | `walk_last` to `load_select`, 6.34 ns | `hazard` to `hold_flow`, 6.02 ns | `res_offer_valid` to `load_select`, 5.83 ns |
+| failing endpoints, total negative slack | 474, −129.8 ns | 303, −101.9 ns | 312, −103.2 ns | 198, −52.1 ns |
+| in the changed cones | 199 (124 of them the key and IV) | 9 | 41 | 10 |
+
+Over the four seeds the failing endpoints fall from 1,595 to 911 and the
+total negative slack from −494.1 to −283.2 ns, while `core_clk` averages
+165.98 MHz before and 166.38 MHz after. The changed cones keep 9 and 10
+endpoints, all but three of them in the source grant.
+
+The deepest LUT path into each changed cone in the synthesized netlist:
+
+| Cone | 93d8eef | Run 34 |
+|---|---|---|
+| `recent_cool` (enable and data) | 5 | 2 |
+| `acc_rdata` | 6 | 4 |
+| `kt_wdata_q`, `kt_waddr_q` | 4, 3 | 2, 1 |
+| `key`, `iv` enables | 3 (from `inst_valid`) | 1 |
+| `span_grant5`, `switch_add5`, `span_limit4` | 6, 6, 7 | 2, 2, 3 (a carry chain counted as one) |
+| `pointer`, `turn_rest` | 5, 4 | 3, 1 |
+| `select`, `load_select`, `flow_select` | 7, 7, 7 | 6, 7, 7 |
+
+The source grant stays at six and seven levels, as deep as the cut, the
+unit's deepest cone, which fits what run 33 saw of `abc9` stretching
+cones towards the deepest. `full_busy` stays at five, since the dispatch
+choice sets it too. `type_change3` is five levels from the head table's
+output register and does not fail. The worst paths of seeds 1 and 2 are
+in the cut, which did not change, and those of seeds 3 and 4 in the
+source grant. What is left is the cut (stages 3 and 9), the source grant,
+the holding queue's flow numbers, the result queues' read into
+`res_offer`, and the full pick.
+
+Tried and not kept, each on both seeds:
+
+- The pop decoded per due FIFO in stage 11 beside `leave12`: the decode
+  was placed by the FIFOs and `rotate` from the scheduler crossed the
+  device twice (`rotate` into `pop`, −1.91 ns, 148.94 MHz on seed 2).
+- A registered "memory holds an entry" flag in `ctrl_fifo`, so that the
+  pop only met one gate: with a second read pointer for its compare the
+  pointers' enables doubled their load (about 100 failing endpoints from
+  `done12_valid` on seed 1), and with the compare after an increment it
+  became the worst path on both seeds (−1.64 and −1.56 ns).
+- The full pick's choice between the flags after the pointer and all
+  flags moved from stage 2 to stage 3: stage 3 grew to seven levels
+  (`flags3`).
+
+Between those trials one netlist moved by up to 20 MHz with the seed,
+and groups of up to 219 endpoints came and went in cones that had not
+been changed at the time (`inst_valid` into the key and IV enables, the
+settings' write enables in the register file), which is why the table
+counts endpoints by group.
+
+The unit takes 328 LUTs fewer and 80 flip-flops more in nextpnr's count.
+
+`make lint` and `make lint-ctrl` pass. `make tb-top` passed 66 of 66,
+the longest idle stretch again 89 cycles (`dispatch_epoch` on SKU B), and
+each suite's log (scoreboard, link counters and registers, worst waits,
+lowest `eg_free`, engine busy shares and idle stretches) is the same line
+for line as on 93d8eef from a clean export. All 31 rate runs pass on seed
+1, and each of their figures (new stream and late bytes per link, worst
+wait, lowest `eg_free`, busy share of each engine and longest idle
+stretch) is the same to the digit as on 93d8eef.
+
+Not run: the 560-flow build, the full device with these changes, `make
+tb-long`, the rate runs on other seeds, `make model` and the netlist,
+four-state and coverage runs.
+
 ## Where it stands
 
 `core_clk` reaches 161.00 to 165.26 MHz out of context on the RTL of run
@@ -1149,6 +1309,18 @@ Run 33 takes the scheduler's due pick, parked picks, turn quantum and
 seeds 1 and 2, against 151.54 and 145.35 MHz for 1696410, now led by the
 register file's read (`frd_done` into `acc_rdata`) and stage 4's span
 grant. Neither the full device nor the 560-flow build has been run with it.
+
+Run 34 takes the lane history, the register file's answer, the key unit's
+writes, the ring room of stage 4 and the turn quantum out of the failing
+endpoints: 166.42, 169.89, 157.63 and 171.56 MHz on seeds 1 to 4 with
+911 failing endpoints at 4.8 ns in all, against 166.31, 163.13, 168.24
+and 166.22 MHz with 1,595 on 93d8eef. The worst paths are now the cut of
+stages 3 and 9 (seeds 1 and 2), which did not change and is the largest
+group left (56 to 92 endpoints a seed), and the source grant into
+`load_select` (seeds 3 and 4), which is still seven levels deep in the
+netlist, as deep as the cut. The holding queue's flow numbers, the result
+queues' read into `res_offer` and the full pick follow. Splitting the cut's compares over one
+more stage, as planned above, would change the pipeline's timing.
 
 The unit takes 15,381 LUTs at 512 flows (run 24), still 881 over its
 budget of 14,500, and 15,427 flip-flops, 2,563 fewer than run 12. Run 28
