@@ -989,3 +989,40 @@ crossing check finds 457 arcs, none outside its bound. The worst path is
 stage 4's egress room into stage 5's `egress_ok` (−1.163 ns), and 49 of
 the 110 failing endpoints are the scheduler's due pick, which 3c14318
 changes. SKU B at 560 flows was not run.
+
+### Commit 126610a, SKU A, anchored, seeds 1 to 4
+
+On top of 08585bb: the scheduler's registered picks (3c14318 and
+05dd275, flow context run 33), the retried key preparations (93d8eef) and
+the framing's second message register (126610a). The same commands, four
+seeds side by side.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 124.29 | 131.73 | 131.34 | 130.43 |
+| io_clk | 153.23 | 163.08 | 154.82 | 164.74 |
+| sram_cap_clk | 330.91 | 330.91 | 326.16 | 330.91 |
+| RGMII_RXC[0..2] | 198.45 to 212.90 | 171.82 to 207.38 | 192.42 to 206.91 | 210.13 to 218.39 |
+| QSPI_SCLK | 161.11 | 162.00 | 160.49 | 167.17 |
+| failing core_clk endpoints at 6.4 ns, worst slack | 163, −1.646 ns | 123, −1.191 ns | 166, −1.214 ns | 142, −1.267 ns |
+| placement, router1 | 513 s, 2,593 s | 597 s, 2,733 s | 761 s, 3,378 s | 553 s, 2,815 s |
+
+All in MHz; 64,042 logic cells, 58,119 flip-flops and 128 EBR. Every
+clock but core_clk is met on all four, `make io-check` passes 34 of 34 on
+each and the crossing check finds 457 arcs, none outside its bound. Seed
+2 gives 131.73 MHz, the best figure so far; the four average 129.4 MHz
+against 127.4 MHz on 08585bb, with 123 to 166 failing endpoints. The
+due pick and the parked compare have left the lists. What leads:
+
+- seeds 1 and 3: link 2's parser `fetched` into `room` (−1.646 and
+  −1.214 ns). `fetched` is still the same flip-flop as `in_flight[0]`
+  (synthesis merges the two), and its loads on the fetch side pull it
+  away from the queue's room count;
+- seeds 2 and 4: result queue 0's read pointer into `res_offer`
+  (−1.191 and −1.267 ns), and on seed 4 the key unit's `job_engine` into
+  the job register's valid and `prep_taken` (−1.098 ns);
+- on seed 1 the scheduler's new turn count (`turn_chacha` into the
+  enables of `turn_rest`, −1.600 ns), which commit 04c9a46 changes again.
+
+Router1 took 2,593 to 3,378 s against 3,882 to 4,538 s on 08585bb, with
+fewer runs beside it.
