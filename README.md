@@ -86,16 +86,17 @@ are outside CI.
 
 ## Status
 
-Each figure names the commit or run that made it. The figures below are
-from commit aaea482 unless a line names another.
+Each figure names the commit or run that made it. The RTL of the last
+commit with an RTL change is 04c9a46; device runs were made on 08585bb,
+126610a and 04c9a46, and each line names its commit.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
-| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 64 of 64 suites pass (32 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | aaea482; `make tb-long` (the race suites on seeds 2 to 9): 160 of 160 on aaea482 |
+| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 66 of 66 suites pass (33 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, an `io_clk` reset placed at seven points around a key preparation (`reset_io_prep`), RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | 04c9a46; `make tb-long` (the race suites on seeds 2 to 9): 176 of 176 on 93d8eef |
 | Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 101 cycles (`rate_aes256_64` on SKU B) | aaea482, `runs/work_conservation.md` runs 6 to 11 |
-| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | aaea482 (every figure the same as on 8aeed2b, 693c9f6 and b2fdb11), `doc/testbench.rst` ("Last run", 8aeed2b), `runs/rate_1byte.md` runs 24 to 28 |
+| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 9849a03 (36 of 256 figures moved against 8aeed2b, SKU B `rate_chacha_64` worst wait 84.7 µs, was 63.5), and 04c9a46 with every figure the same as on 93d8eef (`runs/ooc_ctrl.md` run 34); `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since this commit | this commit, `runs/slot_boundary.md` |
 | SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of aaea482: core_clk 117.61, 125.75, 124.84 and 116.70 MHz (fails, Open 1), io_clk 152.11 to 163.83 MHz, sram_cap_clk 325.10 to 330.91 MHz, receive clocks 193.05 to 220.02 MHz, QSPI_SCLK 172.27 to 190.11 MHz, 457 crossing arcs within their bounds and `make io-check` 34 of 34 on each; b2fdb11 gave 112.46 to 121.42 MHz on the same seeds. 4c4123a seed 1 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit aaea482, both SKUs, anchored, seeds 1 to 4"; `placement_A.png` is aaea482 seed 1 |

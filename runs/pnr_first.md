@@ -1026,3 +1026,74 @@ due pick and the parked compare have left the lists. What leads:
 
 Router1 took 2,593 to 3,378 s against 3,882 to 4,538 s on 08585bb, with
 fewer runs beside it.
+
+### Commit 04c9a46, SKU A, anchored, seeds 1 to 4
+
+On top of 126610a: the parser's gather register vacated without the
+restart term (9849a03) and the flow context's changes of its run 34 (lane
+history from a registered outcome, the register file read, the key
+table's address and data, the span and switch room compares, the turn
+outcome and the source grant's room). The same commands, four seeds side
+by side.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 131.73 | 137.08 | 133.14 | 136.24 |
+| io_clk | 151.47 | 159.18 | 167.06 | 156.35 |
+| sram_cap_clk | 330.91 | 326.37 | 330.91 | 330.91 |
+| RGMII_RXC[0..2] | 189.07 to 218.15 | 187.02 to 218.77 | 186.92 to 208.33 | 202.27 to 210.35 |
+| QSPI_SCLK | 186.60 | 179.15 | 167.14 | 172.24 |
+| failing core_clk endpoints at 6.4 ns, worst slack | 216, −1.191 ns | 87, −0.895 ns | 203, −1.111 ns | 146, −0.940 ns |
+| placement, router1 | 443 s, 2,435 s | 351 s, 2,135 s | 407 s, 2,198 s | 480 s, 2,417 s |
+
+All in MHz; 63,752 logic cells, 58,135 flip-flops and 128 EBR. Every
+clock but core_clk is met on all four, `make io-check` passes 34 of 34 on
+each and the crossing check finds 457 arcs, none outside its bound. All
+four seeds are above every earlier run: they average 134.5 MHz against
+129.4 MHz on 126610a and 121.2 MHz on aaea482, and seed 2 reaches
+137.08 MHz with 87 failing endpoints. The flow context has mostly left
+the lists. What leads now are the link units:
+
+- the parser's `length_bad` and `flow_bad` into the enables of the event
+  register `ev` and of `span_flow` (seeds 1, 3 and 4, −0.74 to −1.11 ns);
+- the framing's walk, `sum` into `fitting` (seed 4, −0.940 ns);
+- slot 2's `unit_popped` into `has_credit` (seed 2, −0.895 ns) and link
+  2's `free_hold` into the scheduler's `link_ok` (−0.798 ns);
+- stage request 507 into `early6` in the flow context (seed 1,
+  −1.191 ns).
+
+Seed 2 packed with ecppack (not committed). `runs/placement_A.png` now
+shows seed 2.
+
+### SKU B on commit 08585bb, anchored, seeds 1 to 4
+
+The same commands as for SKU A, started beside the SKU A runs of 08585bb.
+All four seeds placed (placer's core_clk estimates 70.69 to 76.41 MHz).
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 111.61 | see below | 101.38 | 112.31 |
+| io_clk | 155.09 | | 155.67 | 152.09 |
+| sram_cap_clk | 321.96 | | 321.75 | 321.96 |
+| RGMII_RXC[0..2] | 186.81 to 190.62 | | 185.12 to 196.39 | 183.05 to 211.77 |
+| QSPI_SCLK | 153.42 | | 164.91 | 146.93 |
+| failing core_clk endpoints at 6.4 ns, worst slack | 1,499, −2.560 ns | | 928, −3.464 ns | 1,296, −2.504 ns |
+| placement, router1 | 964 s, 11,420 s | 1,375 s, more than 11,400 s | 1,248 s, 10,362 s | 1,255 s, 10,822 s |
+
+All in MHz; 68,038 logic cells, 67,501 flip-flops, 132 EBR and 32
+MULT18X18D. Every clock but core_clk is met on seeds 1, 3 and 4,
+`make io-check` passes 34 of 34 on each and the crossing check finds 457
+arcs, none outside its bound. Seeds 1 and 4 give 111.61 and 112.31 MHz,
+the best SKU B figures so far (101.19 MHz on aaea482 seed 2). Seed 2 still
+had about 5,000 arcs to route after 11,400 s of router1 when this was
+written. Router1 again takes about three hours, two and a half times
+SKU A's, and most of the failing endpoints are inside the engine slots:
+
+- seeds 1 and 4: slot 4's reset copy `u_rst` into the enables of the
+  ChaCha20-Poly1305 slot's `job_next` (−2.560 and −2.504 ns), with 365
+  and 336 failing endpoints in slot 4 and 226 and 393 in slot 3;
+- seed 3: slot 2's unit queue again, a distributed RAM whose read reaches
+  `half` through 3.46 ns of negative slack, as on aaea482.
+
+Seed 4 packed with ecppack (not committed). `runs/placement_B.png` now
+shows seed 4.
