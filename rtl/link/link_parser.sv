@@ -76,6 +76,15 @@ module link_parser
   logic room;
 
   assign fetch       = has_data && room;
+
+  // The first fetch stage is the same signal as fetched, but a cell of its
+  // own, because synthesis would merge the two and fetched's loads on the
+  // buffer side then pull the queue's room count away from the queue.
+  logic       in_flight_first;
+  logic [1:0] in_flight_late;
+
+  ctrl_dup u_in_flight (.clk(clk), .d(fetch && !clear), .q(in_flight_first));
+  assign in_flight = {in_flight_late, in_flight_first};
   // The byte being parsed sits in its own register, refilled from the
   // queue, so the decode starts from a flip-flop.
   logic refill;
@@ -93,7 +102,7 @@ module link_parser
       left_none <= 1'b1;
       left_one  <= 1'b0;
       fetched   <= 1'b0;
-      in_flight <= '0;
+      in_flight_late <= '0;
       room      <= 1'b1;
     end else begin
       if (fetch) offset <= offset + 1'b1;
@@ -101,7 +110,7 @@ module link_parser
       left_none <= commit == offset[BUF_LOG2:0];
       left_one  <= commit == offset_next;
       fetched   <= fetch;
-      in_flight    <= {in_flight[1:0], fetch};
+      in_flight_late <= in_flight[1:0];
       room         <= 4'(level + 4'(in_flight[0]) + 4'(in_flight[1]) + 4'(in_flight[2])) < 4'd7;
       if (in_flight[2]) begin
         tail <= tail + 1'b1;
@@ -282,12 +291,11 @@ module link_parser
 
         // Only a SPAN waits for its event to be taken, because its grant
         // must come before any further event.
-        state[I_DECODE]:
-          if (f_bad) begin
-            state       <= S_HALT;
-            proto_error <= 1'b1;
-          end else if (!ev_valid && !end_pending) begin
-            ev_valid    <= !restart;
+        // The event and span registers load without the field checks,
+        // which keeps them out of the wide enable. A bad message halts
+        // with ev_valid low, so what they took is never used.
+        state[I_DECODE]: begin
+          if (!ev_valid && !end_pending) begin
             ev.kind     <= f_kind;
             ev.flow     <= f_flow;
             ev.ctype    <= {last_four[7:1] & {7{!kinds[3]}}, last_four[0]};
@@ -296,8 +304,15 @@ module link_parser
             ev.seq      <= {msg[3], msg[4], msg[5], msg[6], msg[7], msg[8], msg[9], msg[10]};
             span_flow   <= f_flow;
             span_length <= f_span_length[12:0];
+          end
+          if (f_bad) begin
+            state       <= S_HALT;
+            proto_error <= 1'b1;
+          end else if (!ev_valid && !end_pending) begin
+            ev_valid    <= !restart;
             state       <= kinds[0] ? S_EVENT : S_TYPE;
           end
+        end
 
         state[I_EVENT]:
           if (ev_ready) state <= S_GRANT;
