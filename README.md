@@ -86,27 +86,27 @@ are outside CI.
 
 ## Status
 
-Each figure names the commit or run that made it. The RTL of the last
-commit with an RTL change is 04c9a46; device runs were made on 08585bb,
-126610a and 04c9a46, and each line names its commit.
+Each figure names the commit or run that made it. The last RTL change
+is a53d964; device runs were made on 08585bb, 126610a, 04c9a46 and
+a53d964, and each line names its commit.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
 | Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 66 of 66 suites pass (33 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, an `io_clk` reset placed at seven points around a key preparation (`reset_io_prep`), RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | 04c9a46; `make tb-long` (the race suites on seeds 2 to 9): 176 of 176 on 93d8eef |
-| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 101 cycles (`rate_aes256_64` on SKU B) | aaea482, `runs/work_conservation.md` runs 6 to 11 |
+| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 93 cycles on 9849a03 (101 on 8aeed2b) | 04c9a46 and a53d964 (`make tb-top`), `runs/work_conservation.md` runs 6 to 11 |
 | Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 9849a03 (36 of 256 figures moved against 8aeed2b, SKU B `rate_chacha_64` worst wait 84.7 µs, was 63.5), and 04c9a46 with every figure the same as on 93d8eef (`runs/ooc_ctrl.md` run 34); `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
-| Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since this commit | this commit, `runs/slot_boundary.md` |
-| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of aaea482: core_clk 117.61, 125.75, 124.84 and 116.70 MHz (fails, Open 1), io_clk 152.11 to 163.83 MHz, sram_cap_clk 325.10 to 330.91 MHz, receive clocks 193.05 to 220.02 MHz, QSPI_SCLK 172.27 to 190.11 MHz, 457 crossing arcs within their bounds and `make io-check` 34 of 34 on each; b2fdb11 gave 112.46 to 121.42 MHz on the same seeds. 4c4123a seed 1 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit aaea482, both SKUs, anchored, seeds 1 to 4"; `placement_A.png` is aaea482 seed 1 |
-| SKU B placed and routed without regions, block RAMs anchored per unit | aaea482 seed 2: every clock but core_clk met (core_clk 101.19 MHz fails, Open 1; io_clk 156.69 MHz, sram_cap_clk 321.54 MHz, receive clocks 195.62 to 210.26 MHz, QSPI_SCLK 173.73 MHz), `make io-check` 34 of 34, 457 crossing arcs within their bounds; seeds 1, 3 and 4 placed, routing unfinished (Open 3) | `runs/pnr_first.md`, "Commit aaea482, both SKUs, anchored, seeds 1 to 4"; `placement_B.png` is aaea482 seed 1 |
+| Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since 89e1ea2; 0 of 100 again on 08585bb, 126610a, 04c9a46 and a53d964 | 89e1ea2 and later, `runs/slot_boundary.md` |
+| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of 04c9a46: core_clk 131.73, 137.08, 133.14 and 136.24 MHz (fails, Open 1; 117.61 to 125.75 MHz on aaea482), io_clk 151.47 to 167.06 MHz, sram_cap_clk 326.37 to 330.91 MHz, receive clocks 186.92 to 218.77 MHz, QSPI_SCLK 167.14 to 186.60 MHz, 457 crossing arcs within their bounds and `make io-check` 34 of 34 on each; the same holds on every seed of 08585bb and 126610a. 560 flows: 08585bb seed 1 meets every clock but core_clk (132.22 MHz) with 151 EBR. 04c9a46 seed 2 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit 04c9a46, SKU A, anchored, seeds 1 to 4" and the sections before it; `placement_A.png` is 04c9a46 seed 2 |
+| SKU B placed and routed without regions, block RAMs anchored per unit | 08585bb seeds 1, 3 and 4: every clock but core_clk met (core_clk 111.61, 101.38 and 112.31 MHz fail, Open 1; io_clk 152.09 to 155.67 MHz, sram_cap_clk 321.75 to 321.96 MHz, receive clocks 183.05 to 211.77 MHz, QSPI_SCLK 146.93 to 164.91 MHz), `make io-check` 34 of 34 and 457 crossing arcs within their bounds on each; seed 2 had not finished routing (Open 3). Seed 4 packed with ecppack (not committed) | `runs/pnr_first.md`, "SKU B on commit 08585bb, anchored, seeds 1 to 4"; `placement_B.png` is 08585bb seed 4 |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
 | Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482, ring copies in registers); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); the SRAM unit's misses are in Open 5 | `runs/ooc_link.md`, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
-| Line coverage | 98.1 % of RTL lines (3,923 of 4,001) over `make tb-top` (64 of 64 suites) against the 90 % target | `make tb-cover` on aaea482 |
-| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on aaea482 and on 89e1ea2 (the slot boundary change) |
-| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the engine netlists, all synthesized with the folded set/resets and small adders in LUTs | aaea482 |
+| Line coverage | 98.1 % of RTL lines (3,967 of 4,045) over `make tb-top` (66 of 66 suites) against the 90 % target | `make tb-cover` on 04c9a46 |
+| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 04c9a46 |
+| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact (04c9a46); `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the engine netlists, all synthesized with the folded set/resets and small adders in LUTs (aaea482; the engines have not changed since) | 04c9a46, aaea482 |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51, the same on aaea482 |
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7, the same on 1e4d958 with the reset fix |
@@ -122,50 +122,31 @@ Each of these is a known issue, with its reason.
    left it unmet: without regions (99.96 to 120.92 MHz over eight runs
    from 1dc1254 to f73b3a7), the fenced flow with the shell locked (never
    finished routing, item 2), and each unit's block RAMs anchored
-   (`runs/pnr_first.md`). With the anchors SKU A reached 116.66 MHz on
-   78bbf51, and 110.77 and 111.84 MHz on seeds 1 and 2 of 7ae5fa8, where
-   the scheduler's reset group of 78bbf51 was gone and single registers
-   far from their loads took its place (`res_in_valid` into the 128 H
-   enables, the register file into the key unit, the event holding
-   registers' reset). Cut at their cause (66138f3), the same seed reached
-   125.39 MHz with 476 failing endpoints against 1,844, the best figure so
-   far, limited by the domain reset into the register file's KEY words;
-   with that group cut too it placed worse, 107.74 MHz, limited by link
-   2's egress reset and restart into `retx_timer`, a sync clear. The
-   netlist of 4c4123a with the SRAM pin registers met every other clock
-   at 112.66 MHz on seed 1. Seeds move core_clk by up to 31 MHz on one
-   netlist, and a seed can strand a lone flip-flop whose set/reset is a
-   LUT of its own far from its logic (`tx_mac.raw_valid` on f73b3a7 seed
-   2 and on 4c4123a seed 2, io_clk 97.65 and 93.46 MHz). The RTL of 8aeed2b
-   routed on seeds 1 and 2 with core_clk at 103.76 and 103.40 MHz and
-   every other clock met, both led by the link parser's `fetch` into the
-   enables of its offset counter, 8.88 ns of routing between cells that
-   the placer put 75 columns apart. With that path and five more groups
-   cut (693c9f6) seeds 1 and 2 reached 122.06 and 109.31 MHz, and with the
-   flow context's area changes as well (3da0c7e) 119.79 and 80.04 MHz.
-   Those four runs are limited by cells placed far from their logic: an
-   AES-GCM slot's port register `job_in` left by the key unit, 60 to 70
-   rows from the issue logic it feeds, and on 3da0c7e seed 2 one
-   distributed RAM tile of a slot queue 66 columns from its slot. The
-   tree of b2fdb11 reached 114.26, 121.42, 112.46 and 114.55 MHz on seeds
-   1 to 4 with every other clock met on all four, limited by the
-   scheduler's due pick (six LUT levels) on seeds 1 and 2 and by stranded
-   cells on seeds 3 and 4. With the synthesis of aaea482 (set/resets from
-   logic folded into the data, small adders in LUTs, unread carry ends let
-   go) SKU A reached 117.61, 125.75, 124.84 and 116.70 MHz on the same
-   seeds (125.75 MHz is the best so far), with 364 to 504 failing
-   endpoints. All four end in link 1's `restart_parse` into the parser's
-   `left_one`, `acc_be` and `gathered` (−1.55 to −2.17 ns): the parser's
-   clear `rst || restart` is a set/reset from logic, which the folding
-   now puts in front of the compares as data. A single registered clear
-   for the parser is the next step and was not tried. SKU B routed on
-   seed 2 of aaea482 with core_clk at 101.19 MHz and 1,626 failing
-   endpoints, led by a distributed RAM tile of slot 2's unit queue placed
-   about 50 rows from its slot; most failing endpoints lie inside the
-   ChaCha20-Poly1305 slots 3 and 4 (389 and 204).
-   No run has been made without `--timing-allow-fail`. The registered ring ready of
-   c92740a was taken out again, because the crossbar's handshake must
-   allow a ring that refuses a write.
+   (`runs/pnr_first.md`). Since then each round of the anchored flow has
+   been read for its worst paths and those cut at their cause. The best
+   SKU A figure went from 125.39 MHz (66138f3) and 125.75 MHz (aaea482,
+   with set/resets from logic folded into the data) to 130.98 MHz on
+   08585bb, where each link unit's restart clear became one register,
+   131.73 MHz on 126610a, with the scheduler's picks registered a cycle
+   ahead, and 137.08 MHz on 04c9a46 (seed 2), with the flow context's
+   next cones (`runs/ooc_ctrl.md` runs 33 and 34). The four seeds of
+   04c9a46 give 131.73, 137.08, 133.14 and 136.24 MHz with 87 to 216
+   failing endpoints (504 to 364 on aaea482), every other clock met on
+   all four. The flow context has mostly left the lists; what leads now
+   are the link parser's field checks into the enables of its event
+   register (−0.74 to −1.11 ns), cut in a53d964 together with the merged
+   `fetched` and `in_flight[0]`, the framing's walk (`sum` into
+   `fitting`), slot 2's `unit_popped` into `has_credit` and stage request
+   507 into `early6`. Seeds still move core_clk by up to 7 MHz on one
+   netlist (up to 31 MHz before). SKU B is further away: 111.61, 101.38
+   and 112.31 MHz on seeds 1, 3 and 4 of 08585bb (101.19 MHz on aaea482),
+   with 928 to 1,499 failing endpoints, most inside the engine slots:
+   slot 4's reset copy into the enables of the ChaCha20-Poly1305 slot's
+   `job_next` (−2.56 ns) and slot 2's unit queue, a distributed RAM whose
+   tile is placed away from the slot (−3.46 ns). No run has been made
+   without `--timing-allow-fail`. The registered ring ready of c92740a was
+   taken out again, because the crossbar's handshake must allow a ring
+   that refuses a write.
 2. **The fenced, locked flow does not finish.** The shell is placed with
    the slots open and moved out of slots 3 and 4, and the engines are
    locked (checked by `make check-locks`), but neither SKU routed within
@@ -191,11 +172,13 @@ Each of these is a known issue, with its reason.
    82.4 % (from 82.7 %, with 178 clock and set/reset groups instead of
    454): unread carry ends let go, small adders in LUTs, set/resets from
    logic folded into the data, and the ChaCha20-Poly1305 ring copies in
-   registers. Seed 2 routed in 11,199 s with core_clk at 101.19 MHz and
-   every other clock met; seeds 1, 3 and 4 still had 5,184, 35,175 and
-   9,375 of about 338,200 arcs left after 10,700 to 12,200 s of router1
-   when this was written (`runs/pnr_first.md`, "Commit aaea482, both
-   SKUs, anchored, seeds 1 to 4").
+   registers. Router1 still takes about three hours: on 08585bb seeds 1,
+   3 and 4 routed in 10,362 to 11,420 s and seed 2 had about 5,000 of some
+   338,000 arcs left after 11,400 s (`runs/pnr_first.md`, "SKU B on commit
+   08585bb, anchored, seeds 1 to 4"), against 2,100 to 2,500 s for SKU A
+   on 04c9a46. The netlist of 04c9a46 needs 82.6 % of the tiles for its
+   flip-flops (195 clock and set/reset groups), at the legaliser's limit;
+   SKU B of 126610a, with the same demand, placed on seeds 1 and 2.
 4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
    31 runs pass. On seeds 2 and 3, 60 of 62 pass on 8aeed2b: SKU B's
    `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two
@@ -226,9 +209,9 @@ Each of these is a known issue, with its reason.
    placed and routed once, SKU A seed 1 on 08585bb (core_clk 132.22 MHz,
    every other clock met, `runs/pnr_first.md`, "560 flows, SKU A, commit
    08585bb, seed 1"), and SKU B at 560 flows has not been run.
-6. **Budgets:** about 51,000 LUTs in the requirements against 64,077
-   LUT equivalents in SKU B and 59,973 in SKU A on aaea482 (62,700 in SKU
-   B on 78bbf51); the flow context is 16,941 against its 14,500, the
+6. **Budgets:** about 51,000 LUTs in the requirements against 63,604
+   LUT equivalents in SKU B and 59,500 in SKU A on 126610a (64,077 and
+   59,973 on aaea482); the flow context is 17,026 against its 14,500, the
    ChaCha20-Poly1305 slot 7,921 and the AES-GCM slot 5,869 against 4,800
    (`make unit-stats`). Folding the set/resets from logic into the data
    added about 1,700 LUT4 to SKU B, which the carry cells it saves in
@@ -245,8 +228,11 @@ Each of these is a known issue, with its reason.
    registers router1 took 6,562 to 6,941 s against 3,764 to 4,094 s
    before; whether they or the netlist of 4c4123a cost the time is not
    settled.
-8. **Verification limits:** the netlist runs, line coverage and the
-   four-state run are from b2fdb11. The flow-pipeline Murphi model has one engine class,
+8. **Verification limits:** the netlist smoke test, line coverage, the
+   four-state run and `make tb-long` are from 04c9a46; a53d964 changed
+   the link parser after them and has `make tb-top` 66 of 66 only. The
+   flow-pipeline Murphi model has no slot reset, so the retried key
+   preparations are checked by the testbench alone. The flow-pipeline Murphi model has one engine class,
    no holding queue, no egress room and no due order (so the two due
    orders and the rotation of 4c4123a are not in it), and its full budgets are checked
    for safety alone, liveness only with two spans and two dispatches
@@ -316,8 +302,7 @@ Each of these is a known issue, with its reason.
     io reset for 2 × FLOWS cycles plus 2 × FLOWS for each link the reset
     took down, because the release walks of three links then run back to
     back (`tb-long` failed 3 of 176 with the old pause); this loosens that
-    check after resets only. The Murphi pipeline model has no slot reset,
-    so the retry is checked by the testbench alone. The asynchronous sets of the SRAM unit's
+    check after resets only. The asynchronous sets of the SRAM unit's
     core-side reset and of each boundary's `job_hold` are not timed by
     nextpnr, and because `xrst_core` asserts at an oscillator edge, the
     ready they close can reach the key unit's flip-flops and the port's
