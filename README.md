@@ -112,7 +112,7 @@ a53d964, and each line names its commit.
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7, the same on 1e4d958 with the reset fix |
 | Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness), no error; all 13 broken rules caught | `make model` and `make model-mutants` on the model of 4d1ffbf, `runs/model_*.md` |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 394 s (405 s on aaea482), the pack stage now with `make slot-boundary`, on a machine that ran four place-and-route jobs and a four-state run at the same time, against the 20-minute aim | 89e1ea2 |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 244 s, the pack stage with `make slot-boundary`, on a machine that ran seven place-and-route jobs at the same time, against the 20-minute aim (394 s on 89e1ea2) | a53d964 |
 
 ### Open
 
