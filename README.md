@@ -99,8 +99,8 @@ a53d964, and each line names its commit.
 | Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 9849a03 (36 of 256 figures moved against 8aeed2b, SKU B `rate_chacha_64` worst wait 84.7 µs, was 63.5), and 04c9a46 with every figure the same as on 93d8eef (`runs/ooc_ctrl.md` run 34); `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since 89e1ea2; 0 of 100 again on 08585bb, 126610a, 04c9a46 and a53d964 | 89e1ea2 and later, `runs/slot_boundary.md` |
-| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of 04c9a46: core_clk 131.73, 137.08, 133.14 and 136.24 MHz (fails, Open 1; 117.61 to 125.75 MHz on aaea482), io_clk 151.47 to 167.06 MHz, sram_cap_clk 326.37 to 330.91 MHz, receive clocks 186.92 to 218.77 MHz, QSPI_SCLK 167.14 to 186.60 MHz, 457 crossing arcs within their bounds and `make io-check` 34 of 34 on each; the same holds on every seed of 08585bb and 126610a. 560 flows: 08585bb seed 1 meets every clock but core_clk (132.22 MHz) with 151 EBR. 04c9a46 seed 2 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit 04c9a46, SKU A, anchored, seeds 1 to 4" and the sections before it; `placement_A.png` is 04c9a46 seed 2 |
-| SKU B placed and routed without regions, block RAMs anchored per unit | 08585bb seeds 1, 3 and 4: every clock but core_clk met (core_clk 111.61, 101.38 and 112.31 MHz fail, Open 1; io_clk 152.09 to 155.67 MHz, sram_cap_clk 321.75 to 321.96 MHz, receive clocks 183.05 to 211.77 MHz, QSPI_SCLK 146.93 to 164.91 MHz), `make io-check` 34 of 34 and 457 crossing arcs within their bounds on each; seed 2 had not finished routing (Open 3). Seed 4 packed with ecppack (not committed) | `runs/pnr_first.md`, "SKU B on commit 08585bb, anchored, seeds 1 to 4"; `placement_B.png` is 08585bb seed 4 |
+| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of 04c9a46: core_clk 131.73, 137.08, 133.14 and 136.24 MHz (fails, Open 1; 117.61 to 125.75 MHz on aaea482), io_clk 151.47 to 167.06 MHz, sram_cap_clk 326.37 to 330.91 MHz, receive clocks 186.92 to 218.77 MHz, QSPI_SCLK 167.14 to 186.60 MHz, 457 crossing arcs within their bounds and `make io-check` 34 of 34 on each; the same holds on every seed of 08585bb, 126610a and a53d964 (a53d964: 136.07, 115.66, 131.11 and 121.17 MHz). 560 flows: 08585bb seed 1 meets every clock but core_clk (132.22 MHz) with 151 EBR. 04c9a46 seed 2 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit 04c9a46, SKU A, anchored, seeds 1 to 4" and the sections before it; `placement_A.png` is 04c9a46 seed 2 |
+| SKU B placed and routed without regions, block RAMs anchored per unit | 08585bb seeds 1, 3 and 4: every clock but core_clk met (core_clk 111.61, 101.38 and 112.31 MHz fail, Open 1; io_clk 152.09 to 155.67 MHz, sram_cap_clk 321.75 to 321.96 MHz, receive clocks 183.05 to 211.77 MHz, QSPI_SCLK 146.93 to 164.91 MHz), `make io-check` 34 of 34 and 457 crossing arcs within their bounds on each; seed 2 had not finished routing (Open 3). 126610a seed 1: core_clk 118.96 MHz, every other clock met, io-check 34 of 34, 457 crossing arcs within their bounds. 08585bb seed 4 packed with ecppack (not committed) | `runs/pnr_first.md`, "SKU B on commit 08585bb, anchored, seeds 1 to 4" and "SKU B on commit 126610a, anchored, seeds 1 and 2"; `placement_B.png` is 08585bb seed 4 |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
 | Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482, ring copies in registers); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); the SRAM unit's misses are in Open 5 | `runs/ooc_link.md`, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
@@ -134,13 +134,18 @@ Each of these is a known issue, with its reason.
    failing endpoints (504 to 364 on aaea482), every other clock met on
    all four. The flow context has mostly left the lists; what leads now
    are the link parser's field checks into the enables of its event
-   register (−0.74 to −1.11 ns), cut in a53d964 together with the merged
-   `fetched` and `in_flight[0]`, the framing's walk (`sum` into
+   register (−0.74 to −1.11 ns), the framing's walk (`sum` into
    `fitting`), slot 2's `unit_popped` into `has_credit` and stage request
-   507 into `early6`. Seeds still move core_clk by up to 7 MHz on one
-   netlist (up to 31 MHz before). SKU B is further away: 111.61, 101.38
-   and 112.31 MHz on seeds 1, 3 and 4 of 08585bb (101.19 MHz on aaea482),
-   with 928 to 1,499 failing endpoints, most inside the engine slots:
+   507 into `early6`. a53d964 cut the field checks out of the event
+   enables and gave the parser's first fetch stage a cell of its own;
+   its seeds give 136.07, 115.66, 131.11 and 121.17 MHz, with 81 failing
+   endpoints on seeds 1 and 3, but seeds 2 and 4 end in stage request 114
+   into `early6` (−2.25 and −1.85 ns) and the parser's room count still
+   leads seeds 1 and 3. Seeds move core_clk by up to 20 MHz on one
+   netlist. SKU B is further away: 111.61, 101.38 and 112.31 MHz on seeds
+   1, 3 and 4 of 08585bb and 118.96 MHz on seed 1 of 126610a (101.19 MHz
+   on aaea482),
+   with 773 to 1,499 failing endpoints, most inside the engine slots:
    slot 4's reset copy into the enables of the ChaCha20-Poly1305 slot's
    `job_next` (−2.56 ns) and slot 2's unit queue, a distributed RAM whose
    tile is placed away from the slot (−3.46 ns). No run has been made

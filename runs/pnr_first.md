@@ -1097,3 +1097,46 @@ SKU A's, and most of the failing endpoints are inside the engine slots:
 
 Seed 4 packed with ecppack (not committed). `runs/placement_B.png` now
 shows seed 4.
+
+### Commit a53d964, SKU A, anchored, seeds 1 to 4
+
+On top of 04c9a46: the parser's event and span registers load in the
+decode step without the field checks, and its first fetch stage is a
+cell of its own instead of the merged `fetched`. The same commands.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 136.07 | 115.66 | 131.11 | 121.17 |
+| io_clk | 151.72 | 149.30 | 150.47 | 155.30 |
+| sram_cap_clk | 330.91 | 330.91 | 327.23 | 330.91 |
+| RGMII_RXC[0..2] | 203.96 to 218.87 | 213.58 to 216.59 | 194.21 to 217.96 | 178.76 to 207.56 |
+| QSPI_SCLK | 161.32 | 173.01 | 159.03 | 170.04 |
+| failing core_clk endpoints at 6.4 ns, worst slack | 81, −0.949 ns | 242, −2.246 ns | 81, −1.227 ns | 108, −1.853 ns |
+| placement, router1 | 453 s, 2,934 s | 408 s, 1,938 s | 339 s, 2,045 s | 535 s, 2,199 s |
+
+All in MHz; 63,780 logic cells and 58,138 flip-flops. Every clock but
+core_clk is met on all four, `make io-check` passes 34 of 34 on each and
+the crossing check finds 457 arcs, none outside its bound. The parser's
+field checks have left the lists, and seeds 1 and 3 have the fewest
+failing endpoints of any run (81). But the four seeds average 126.0 MHz
+against 134.5 MHz on 04c9a46: seeds 2 and 4 end in stage request 114
+into the flow context's `early6` (−2.246 and −1.853 ns), a path that
+04c9a46 had at −1.191 ns on one seed. Splitting `in_flight[0]` from
+`fetched` did not help: its new cell still leads seeds 1 and 3 into
+`room` (−0.949 and −1.227 ns), so the room count needs another form. The
+change is kept, because it is the same cycle for cycle and removes a
+group, but the best figure stays 04c9a46's 137.08 MHz.
+
+### SKU B on commit 126610a, anchored, seeds 1 and 2
+
+Started beside the SKU A runs of 126610a. Seed 1 routed in 9,642 s of
+router1 (placement 687 s): core_clk 118.96 MHz, the best SKU B figure so
+far, io_clk 149.32, sram_cap_clk 321.54, RGMII_RXC[0..2] 185.80 to
+203.29 and QSPI_SCLK 137.63 MHz, so every other clock is met; `make
+io-check` passes 34 of 34 and the crossing check finds 457 arcs, none
+outside its bound. 68,110 logic cells, 67,577 flip-flops. 773 failing
+endpoints, 231 of them in slot 4, which again leads: its reset copy
+`u_rst` into the enables of `job_next` and into `push_record` (−2.006
+ns). Seed 2 had about 8,000 arcs left after 9,800 s when this was
+written; seed 2 of 08585bb had about 3,600 left after 12,900 s and was
+stopped at the end of the session.
