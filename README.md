@@ -288,8 +288,8 @@ Each of these is a known issue, with its reason.
     `TRELLIS_FF` of `reset_copy`; it now does. The asynchronous set of the
     unit's core-side reset flip-flop is not timed by nextpnr (recovery and
     removal), and its source is a core_clk register. The
-    parser's `fetched` is still the flip-flop of `in_flight[0]`, so it keeps
-    loads on the queue side that can pull the `fetch` LUT on the device.
+    parser's first fetch stage is a cell apart from `fetched` since
+    a53d964, and its room count still leads two SKU A seeds there.
     A slot boundary's `job_ready` could take a job in the first cycle of an
     `xrst_core` reset, and under an `io_clk` reset alone a prep job taken
     then left the key unit waiting for good; it is now held off by a
