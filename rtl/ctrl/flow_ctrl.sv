@@ -921,6 +921,14 @@ module flow_ctrl
   logic [ENGINES-1:0] engine_ready_mask, claimed, claim6, claim5;
   logic [2:0] engine_start;
   logic [ENGINES-1:0][ENGINES-1:0] ahead;
+  // A dispatch's link decoded a stage early, and the link field copied
+  // apart for the key unit's job and for the per-link answers, because the
+  // one register of req5.link fed all three across the flow context.
+  logic [LINKS-1:0] dispatch_at5;
+  logic [LINKS-1:0][1:0] early5;
+  logic [1:0] link5_job, link5_answer;
+
+  ctrl_dup #(.WIDTH(4)) u_link5 (.clk(clk), .d({2{st_req[4].link}}), .q({link5_job, link5_answer}));
 
   // The rotation's start as the engines that come before each one, from
   // the start on, so that the choice is a few gates and no carry chain on
@@ -982,6 +990,13 @@ module flow_ctrl
       kind5 <= 16'(1) << REQ_READ;
     else
       kind5 <= 16'(1) << kind;
+
+    for (int l = 0; l < LINKS; l++) begin
+      dispatch_at5[l] <= st_valid[4] && known4 && kind == REQ_DISPATCH && st_req[4].link == 2'(l);
+      for (int c = 0; c < 2; c++)
+        early5[l][c] <= st_valid[4] && known4 && kind == REQ_DISPATCH && st_req[4].link == 2'(l) &&
+                        !st_req[4].flag && st_req[4].tag[0] == 1'(c);
+    end
 
     // Whether a record can be cut, and whether it takes every staged byte,
     // come from the three numbers whose minimum is the length, in parallel.
@@ -1190,10 +1205,10 @@ module flow_ctrl
     jh5.ctype = prep ? '0 : row5.ctype;
     jh5.length = prep ? '0 : len5;
     jh5.flow = req5.flow;
-    jh5.link = prep ? row5.link : req5.link;
+    jh5.link = prep ? row5.link : link5_job;
     jh5.epoch = prep ? prep_tag5 : row5.epoch;
     jh5.src = prep ? '0 : row5.head;
-    jh5.dst = prep ? '0 : eg_alloc[req5.link];
+    jh5.dst = prep ? '0 : eg_alloc[link5_job];
     jh5.arrival = prep ? '0 : row5.t_old;
   end
   logic done6_valid, done6_commit, done6_egress, refuse6;
@@ -1227,7 +1242,7 @@ module flow_ctrl
     charges_pop6 <= charges_pop5;
     win_next6 <= win_next5;
     now6 <= now;
-    epoch6 <= link_epoch[req5.link];
+    epoch6 <= link_epoch[link5_answer];
 
     grant_valid <= '0;
     resv_valid <= '0;
@@ -1238,12 +1253,12 @@ module flow_ctrl
     claim6 <= (e_prep || e_dispatch) ? chosen5 : '0;
 
     if (kind5[REQ_SPAN_BEGIN]) begin
-      grant_valid[req5.link] <= 1'b1;
-      grant[req5.link].offset <= o.wr_off;
-      grant[req5.link].ok <= e_grant;
+      grant_valid[link5_answer] <= 1'b1;
+      grant[link5_answer].offset <= o.wr_off;
+      grant[link5_answer].ok <= e_grant;
     end
-    if (e_halt) halt6[req5.link] <= 1'b1;
-    if (e_result && late5) late6[req5.link] <= 32'(req5.length);
+    if (e_halt) halt6[link5_answer] <= 1'b1;
+    if (e_result && late5) late6[link5_answer] <= 32'(req5.length);
 
     // answers to the key unit
     ack6_install <= kind5[REQ_INSTALL];
@@ -1263,19 +1278,17 @@ module flow_ctrl
     jh6_length <= jh5.length;
 
     done6_valid <= kind5[REQ_DISPATCH];
-    for (int l = 0; l < LINKS; l++)
-      for (int c = 0; c < 2; c++)
-        early6[l][c] <= kind5[REQ_DISPATCH] && !req5.flag && req5.link == 2'(l) &&
-                        req5.tag[0] == 1'(c);
+    early6 <= early5;
     refuse6 <= kind5[REQ_DISPATCH] && running5 && cuts5 && (req5.flag || full5) && !engine_found5;
     if (kind5[REQ_DISPATCH]) begin
       done6_egress <= e_try && !egress_ok5;
       done6_bytes <= chunk;
       done6_commit <= e_dispatch;
-      resv_bytes[req5.link] <= chunk;
     end
+    for (int l = 0; l < LINKS; l++)
+      if (dispatch_at5[l]) resv_bytes[l] <= chunk;
     if (e_dispatch) begin
-      resv_valid[req5.link] <= 1'b1;
+      resv_valid[link5_answer] <= 1'b1;
       engine_start <= (engine5 == 3'(ENGINES - 1)) ? 3'd0 : engine5 + 1'b1;
     end
     if (rst) engine_start <= '0;

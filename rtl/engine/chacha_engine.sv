@@ -10,6 +10,8 @@ module chacha_engine
 (
   input  logic         clk,
   input  logic         rst,
+  // a copy of rst with the same timing, for the job and plaintext ports
+  input  logic         rst_port,
 
   input  logic         job_valid,
   output logic         job_ready,
@@ -86,8 +88,8 @@ module chacha_engine
 
   assign in_flight_next = in_flight + (SLOT_W+1)'(job_take) - (SLOT_W+1)'(slot_released);
   assign ready_next = !job_take && !inject_valid && !context_write && in_flight != (SLOT_W+1)'(SLOTS);
-  assign job_ready  = !rst && job_ready_reg;
-  assign job_take   = job_valid && job_ready_reg && !rst;
+  assign job_ready  = !rst_port && job_ready_reg;
+  assign job_take   = job_valid && job_ready_reg && !rst_port;
 
   // Block 0 leaves two beats (r and s), a data block up to four. The beats
   // of the next block are kept ready in block_beats.
@@ -387,7 +389,7 @@ module chacha_engine
   // nothing but pt_take ends a data beat's wait.
   logic pt_open;
 
-  assign pt_ready = pt_open && !rst;
+  assign pt_ready = pt_open && !rst_port;
 
   // Pushes into the ciphertext queue are registered first, the space check
   // is a register too and the count leaves out two entries, so the check
@@ -409,7 +411,7 @@ module chacha_engine
       pt_open <= read_state[2] && ks_valid && !ct_valid && ct_space && !pt_take;
     end
   end
-  assign pt_take  = pt_valid && pt_open && !rst;
+  assign pt_take  = pt_valid && pt_open && !rst_port;
   assign key_write_r = read_state[0] && ks_valid && !adm_valid;
   assign key_write_s = read_state[1] && ks_valid;
   assign ks_pop      = key_write_r || key_write_s || pt_take;

@@ -16,7 +16,8 @@ module egress_xbar
   input  ering_wr_t [ENGINES-1:0]  eg,
 
   output logic      [LINKS-1:0]    ring_valid,
-  input  logic      [LINKS-1:0]    ring_ready,
+  // ready copies per link, one for each slot and one for the grant
+  input  logic      [LINKS-1:0][ENGINES:0] ring_ready,
   output ering_wr_t [LINKS-1:0]    ring
 );
 
@@ -26,7 +27,7 @@ module egress_xbar
     logic [ENGINES-1:0] request, grant, grant_next, last, after_last;
 
     assign ring_valid[l] = !rst && |(grant & eg_valid);
-    assign taken[l]      = grant & eg_valid & {ENGINES{ring_ready[l] && !rst}};
+    assign taken[l]      = grant & eg_valid & ring_ready[l][ENGINES-1:0] & {ENGINES{!rst}};
 
     always_comb
       for (int e = 0; e < ENGINES; e++) request[e] = eg_valid[e] && !grant[e] && eg[e].link == 2'(l);
@@ -64,7 +65,7 @@ module egress_xbar
         grant <= '0;
         last  <= '0;
       end else begin
-        if (!ring_valid[l] || ring_ready[l]) grant <= grant_next;
+        if (!ring_valid[l] || ring_ready[l][ENGINES]) grant <= grant_next;
         if (grant != 0) last <= grant;
       end
     end

@@ -220,9 +220,13 @@ module engine_slot
       logic [LEN_W-1:0] length;
     } next_t;
 
-    logic  next_valid;
+    logic  next_valid, rst_port;
     next_t job_next;
     job_t  core_job;
+
+    // The core's job and plaintext ports take their reset from a copy of
+    // their own, because the core's reset net is too wide for the take.
+    reset_copy u_port_rst (.clk, .rst_in(rst), .rst_out(rst_port));
 
     always_comb begin
       core_job        = '0;
@@ -244,7 +248,7 @@ module engine_slot
     end
 
     chacha_engine u_core (
-      .clk, .rst (rst_core),
+      .clk, .rst (rst_core), .rst_port,
       .job_valid (core_job_valid),
       .job_ready (core_job_ready),
       .job       (core_job),

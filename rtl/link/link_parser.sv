@@ -70,16 +70,17 @@ module link_parser
 
   assign has_data    = !(left_none || (left_one && fetched));
   assign buf_rd_addr = offset[BUF_LOG2-1:0];
-  // Room for bytes queued or on their way, a cycle old, so one more may
-  // have been fetched meanwhile. It is kept as a flag, so that fetch sees
-  // no adder of the queue, which is placed toward the flow context.
+  // Room for bytes queued or on their way, a cycle old. It is kept as a
+  // flag, so that fetch sees no adder of the queue, which is placed toward
+  // the flow context. The count leaves out the first fetch stage, which is
+  // placed by the buffer, so up to three bytes more may be on their way and
+  // the flag drops at six of the queue's eight entries.
   logic room;
 
   assign fetch       = has_data && room;
 
   // The first fetch stage is the same signal as fetched, but a cell of its
-  // own, because synthesis would merge the two and fetched's loads on the
-  // buffer side then pull the queue's room count away from the queue.
+  // own, because synthesis would merge the two.
   logic       in_flight_first;
   logic [1:0] in_flight_late;
 
@@ -111,7 +112,7 @@ module link_parser
       left_one  <= commit == offset_next;
       fetched   <= fetch;
       in_flight_late <= in_flight[1:0];
-      room         <= 4'(level + 4'(in_flight[0]) + 4'(in_flight[1]) + 4'(in_flight[2])) < 4'd7;
+      room         <= 4'(level + 4'(in_flight[1]) + 4'(in_flight[2])) < 4'd6;
       if (in_flight[2]) begin
         tail <= tail + 1'b1;
       end
@@ -128,6 +129,12 @@ module link_parser
     fetched_small <= buf_rd_data[7:3] == 5'd0;
     if (refill) {byte_nop, byte_bad, byte_need, byte_kind, byte_in} <= queue[head[2:0]];
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!clear && in_flight[2] && level == 4'd8 && !refill)
+      $error("link_parser: byte queue overflow");
+`endif
 
   always_ff @(posedge clk)
     if (in_flight[2])

@@ -49,7 +49,7 @@ module link_unit
   input  logic [12:0]             resv_bytes,
 
   input  logic                    ring_valid,
-  output logic                    ring_ready,
+  output logic [ENGINES:0]        ring_ready,
   input  ering_wr_t               ring,
 
   input  logic [ENGINES-1:0]      res_valid,
@@ -75,11 +75,13 @@ module link_unit
   logic framing_rst, parser_rst, egress_rst, rxq_rst, txq_core_rst, txq_io_rst, tx_mac_rst;
   logic framing_down;
 
-  // The ring's ready has a copy of its own, which can sit by the crossbar.
-  logic ring_rst;
+  // The ring's ready has a copy for each slot's crossbar input and one
+  // for the crossbar's grant, so that each can sit by its load.
+  logic [ENGINES:0] ring_rst;
 
-  reset_copy #(.COPIES(4)) u_core_rst (
-    .clk(core_clk), .rst_in(core_rst), .rst_out({framing_rst, parser_rst, egress_rst, ring_rst}));
+  reset_copy #(.COPIES(3)) u_core_rst (
+    .clk(core_clk), .rst_in(core_rst), .rst_out({framing_rst, parser_rst, egress_rst}));
+  reset_copy #(.COPIES(ENGINES + 1)) u_ring_rst (.clk(core_clk), .rst_in(core_rst), .rst_out(ring_rst));
   reset_copy #(.COPIES(2)) u_rxq_rst (
     .clk(core_clk), .rst_in(link_down), .rst_out({framing_down, rxq_rst}));
   reset_copy u_txq_core_rst (.clk(core_clk), .rst_in(xrst_core), .rst_out(txq_core_rst));
@@ -274,7 +276,7 @@ module link_unit
     .cnt_tx_gobacks (cnt_tx_gobacks)
   );
 
-  assign ring_ready = !ring_rst;
+  assign ring_ready = ~ring_rst;
 
   // frame descriptors to io_clk
   async_fifo #(.WIDTH($bits(tx_desc_t)), .DEPTH_LOG2(1)) u_tx_fifo (

@@ -121,9 +121,14 @@ module clock_reset #(
 
     logic [$clog2(LOST_CYCLES + 1)-1:0]   gap;
     logic [$clog2(STEADY_CYCLES + 1)-1:0] steady;
+    logic                                 monitor_rst;
+
+    // The counters take a copy of the core reset a cycle later, beside
+    // them, so that core_rst's wide net is not in their data.
+    reset_copy u_monitor_rst (.clk(core_clk), .rst_in(core_rst), .rst_out(monitor_rst));
 
     always_ff @(posedge core_clk) begin
-      if (core_rst) begin
+      if (monitor_rst) begin
         gap     <= '0;
         steady  <= '0;
         lost[l] <= 1'b1;

@@ -73,7 +73,8 @@ module tlsr_top
   sram_req_t   [LINKS-1:0] span_wr;
   ering_wr_t   [LINKS-1:0] ring_wr;
   logic [LINKS-1:0] ev_valid, ev_ready, grant_valid, span_valid, span_ready;
-  logic [LINKS-1:0] ring_valid, ring_ready, resv_valid, withhold, link_up;
+  logic [LINKS-1:0] ring_valid, resv_valid, withhold, link_up;
+  logic [LINKS-1:0][ENGINES:0] ring_ready;
   logic [LINKS-1:0][13:0] eg_alloc;
   logic [LINKS-1:0][14:0] eg_free, eg_unsent;
   logic [LINKS-1:0][12:0] resv_bytes;

@@ -64,6 +64,9 @@ module engine_tb_top
 `endif
     .clk       (clk),
     .rst       (rst),
+`ifdef TB_CHACHA
+    .rst_port  (rst),
+`endif
     .job_valid (job_valid),
     .job_ready (job_ready),
     .job       (job),

@@ -160,6 +160,12 @@ module slot_tb_top
     );
   end
 
+  logic [LINKS-1:0][ENGINES:0] ring_ready_copies;
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_ready
+    assign ring_ready_copies[l] = {(ENGINES + 1){ring_ready[l]}};
+  end
+
   egress_xbar u_egress_xbar (
     .clk        (clk),
     .rst        (rst),
@@ -167,7 +173,7 @@ module slot_tb_top
     .eg_ready   (eg_ready),
     .eg         (eg),
     .ring_valid (ring_valid),
-    .ring_ready (ring_ready),
+    .ring_ready (ring_ready_copies),
     .ring       (ring)
   );
 

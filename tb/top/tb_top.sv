@@ -199,7 +199,7 @@ module tb_top #(
   // write of an old epoch is dropped by the link, so it is left out here.
   always @(posedge u_dut.core_clk)
     for (int l = 0; l < 3; l++)
-      if (u_dut.ring_valid[l] && u_dut.ring_ready[l] && u_dut.ring_wr[l].epoch == u_dut.link_epoch[l])
+      if (u_dut.ring_valid[l] && u_dut.ring_ready[l][0] && u_dut.ring_wr[l].epoch == u_dut.link_epoch[l])
         tb_ring_write(l, int'(u_dut.ring_wr[l].addr), int'(u_dut.ring_wr[l].be), $time);
 
   // Jobs, results and link epochs, for the stale-job and key preparation
