@@ -70,22 +70,24 @@ module link_parser
 
   assign has_data    = !(left_none || (left_one && fetched));
   assign buf_rd_addr = offset[BUF_LOG2-1:0];
-  // Room for bytes queued or on their way, a cycle old. It is kept as a
-  // flag, so that fetch sees no adder of the queue, which is placed toward
-  // the flow context. The count leaves out the first fetch stage, which is
-  // placed by the buffer, so up to three bytes more may be on their way and
-  // the flag drops at six of the queue's eight entries.
-  logic room;
+  // Room for bytes queued or on their way, a cycle old, so one more may
+  // have been fetched meanwhile. Fetch sees no adder of the queue, which is
+  // placed toward the flow context. The first fetch stage sits by the
+  // buffer, so the count is taken without it for both of its values and
+  // the flag is picked by a copy of that stage a cycle later.
+  logic room, room_fetched, room_idle;
 
   assign fetch       = has_data && room;
 
   // The first fetch stage is the same signal as fetched, but a cell of its
   // own, because synthesis would merge the two.
-  logic       in_flight_first;
+  logic       in_flight_first, in_flight_echo;
   logic [1:0] in_flight_late;
 
   ctrl_dup u_in_flight (.clk(clk), .d(fetch && !clear), .q(in_flight_first));
+  ctrl_dup u_in_flight_echo (.clk(clk), .d(in_flight_first && !clear), .q(in_flight_echo));
   assign in_flight = {in_flight_late, in_flight_first};
+  assign room      = in_flight_echo ? room_fetched : room_idle;
   // The byte being parsed sits in its own register, refilled from the
   // queue, so the decode starts from a flip-flop.
   logic refill;
@@ -104,7 +106,8 @@ module link_parser
       left_one  <= 1'b0;
       fetched   <= 1'b0;
       in_flight_late <= '0;
-      room      <= 1'b1;
+      room_fetched <= 1'b1;
+      room_idle    <= 1'b1;
     end else begin
       if (fetch) offset <= offset + 1'b1;
       if (fetch) offset_next <= offset_next + 1'b1;
@@ -112,7 +115,8 @@ module link_parser
       left_one  <= commit == offset_next;
       fetched   <= fetch;
       in_flight_late <= in_flight[1:0];
-      room         <= 4'(level + 4'(in_flight[1]) + 4'(in_flight[2])) < 4'd6;
+      room_fetched <= 4'(level + 4'(in_flight[1]) + 4'(in_flight[2])) < 4'd6;
+      room_idle    <= 4'(level + 4'(in_flight[1]) + 4'(in_flight[2])) < 4'd7;
       if (in_flight[2]) begin
         tail <= tail + 1'b1;
       end
