@@ -511,3 +511,35 @@ context, and the 560-flow build, the netlist run, `make tb-fourstate`,
 `make tb-cover` and `make ci` were not run. The pipeline model was not run
 again after the dispatch's patience, and the bound of 128 cycles remains an
 estimate (specification, "Record policy and the flush bound").
+
+## Run 12: a shallower parser queue exceeds the bound
+
+Commit d2e12d1 took the link parser's first fetch stage out of its room
+count and lowered the room flag from seven entries to six to keep the
+queue's eight entries safe. Every suite of `make tb-top` passed, but
+`make tb-rate` failed SKU A `rate_fairness` on seed 1:
+
+```
+[  1854.806 us] ERROR: link 0: due flow 252 waited 129 cycles while an engine of its class could take it
+[  1854.806 us] ERROR: link 1: due flow 232 waited 129 cycles while an engine of its class could take it
+work conservation: link 0 due, longest idle stretch 134 cycles
+```
+
+The same suite passed with the parser of ee343c3 and everything else of
+d2e12d1 (the clock monitors' reset copy was put back in a second probe,
+which still failed), so the parser's queue depth alone moved the due
+flows' timing by enough to cross 128 cycles. The parser of 448d181 keeps
+the old count cycle for cycle (eight suites' logs identical to those of
+the old parser), and `make tb-rate` passes 31 of 31 again with a longest
+due stretch of 99 cycles.
+
+| Build | `rate_fairness` SKU A | Longest due stretch |
+|---|---|---|
+| d2e12d1 (room flag at six) | fails, 2 errors | 134 cycles |
+| d2e12d1 with the parser of ee343c3 | passes | under 128 |
+| 448d181 | passes | 99 cycles over all rate runs |
+
+The failure is not a fault of the parser. It shows that the bound of 128
+cycles has less margin than the estimate of 104 cycles suggests when the
+spans arrive a cycle later, and it is listed in the README's known issues.
+Only seed 1 was run, and the cause inside the scheduler was not traced.
