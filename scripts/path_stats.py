@@ -2,6 +2,7 @@
 """Setup paths of a routed nextpnr run, counted by unit, from its SDF.
 
 usage: path_stats.py SDF [--clocks TSV] [--clock NAME] [--period NS] [--top N] [--skip REGEX]
+                    [--trace REGEX] [--placement TSV] [--hold]
 
 nextpnr reports one critical path per clock. This reads the SDF that
 nextpnr writes with --sdf (maximum delays), propagates arrival times from
@@ -11,7 +12,16 @@ of its start and end point. With --clocks (the clocks.tsv that
 flow/post_route.py writes) only paths that start and end on the clock
 named by --clock are counted; without it every cell is taken to run on
 one clock. --skip drops endpoints whose cell name matches (synchronizers,
-for example).
+for example). --trace prints the worst path into each of the first --top
+failing endpoints whose pin matches, pin by pin, with the cell sites from
+the placement.tsv of flow/post_route.py when --placement names it.
+
+--hold checks hold instead: the earliest arrival at each data pin, from the
+minimum delays, against the pin's hold time, for paths that start and end
+on exactly the clock named by --clock. nextpnr's SDF gives the global
+clock network no delay, so both edges are taken as ideal and a path
+launched on the falling edge is checked as if launched on the rising one,
+which can only understate its slack.
 """
 import argparse
 import collections
@@ -53,6 +63,12 @@ def worst(triple):
     return float(value.split(":")[-1]) / 1000.0
 
 
+def best(triple):
+    """'(a:b:c)' parsed as ['a:b:c'] -> a in ns"""
+    value = triple[0] if triple else "0:0:0"
+    return float(value.split(":")[0]) / 1000.0
+
+
 def unit_of(cell):
     """the first two levels of the hierarchy, without flip-flop suffixes"""
     name = cell.split("$")[0]
@@ -75,13 +91,18 @@ def main():
     parser.add_argument("--skip", default=r"_sync|sync_|\.sync|cdc|_meta|gray")
     parser.add_argument("--clocks")
     parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--trace")
+    parser.add_argument("--placement")
+    parser.add_argument("--hold", action="store_true")
     args = parser.parse_args()
 
     root = parse(args.sdf)
     interconnect = collections.defaultdict(list)
     iopath = collections.defaultdict(list)
     clock_out = {}
+    clock_early = {}
     setup = {}
+    hold = {}
     cell_type = {}
     for item in root:
         if not isinstance(item, list) or not item or item[0] != "CELL":
@@ -94,22 +115,26 @@ def main():
             for entry in block[1:]:
                 if entry[0] == "INTERCONNECT":
                     src, dst = unescape(entry[1]), unescape(entry[2])
-                    interconnect[src].append((dst, worst(entry[3])))
+                    interconnect[src].append((dst, worst(entry[3]), best(entry[3])))
                 elif entry[0] == "IOPATH":
                     src, dst = entry[1], entry[2]
                     if isinstance(src, list):
                         src = src[1]
                     delay = worst(entry[3])
+                    early = best(entry[3])
                     if src in ("CLK", "WCK", "CLKA", "CLKB", "CLKR", "CLKW"):
                         key = f"{instance}/{dst}"
                         clock_out[key] = max(clock_out.get(key, 0.0), delay)
+                        clock_early[key] = min(clock_early.get(key, early), early)
                     else:
-                        iopath[f"{instance}/{src}"].append((f"{instance}/{dst}", delay))
+                        iopath[f"{instance}/{src}"].append((f"{instance}/{dst}", delay, early))
         for check in fields.get("TIMINGCHECK", [])[1:]:
             if check[0] in ("SETUPHOLD", "SETUP"):
                 pin = check[1][1] if isinstance(check[1], list) else check[1]
                 key = f"{instance}/{pin}"
                 setup[key] = max(setup.get(key, 0.0), worst(check[3]))
+                if check[0] == "SETUPHOLD" and len(check) > 4:
+                    hold[key] = max(hold.get(key, 0.0), worst(check[4]))
     if not interconnect or not clock_out:
         sys.exit("path_stats: no interconnect or no clocked outputs in the SDF")
 
@@ -117,15 +142,20 @@ def main():
     successors = collections.defaultdict(list)
     indegree = collections.Counter()
     for src, arcs in list(interconnect.items()) + list(iopath.items()):
-        for dst, delay in arcs:
-            successors[src].append((dst, delay))
+        for dst, delay, early in arcs:
+            successors[src].append((dst, delay, early))
             indegree[dst] += 1
     arrival = {}
     origin = {}
+    previous = {}
+    soonest = {}
+    soonest_origin = {}
     ready = collections.deque()
     for pin, delay in clock_out.items():
         arrival[pin] = delay
         origin[pin] = pin.rsplit("/", 1)[0]
+        soonest[pin] = clock_early[pin]
+        soonest_origin[pin] = origin[pin]
     nodes = set(successors) | set(indegree)
     for pin in nodes:
         if indegree[pin] == 0:
@@ -134,12 +164,17 @@ def main():
     while ready:
         pin = ready.popleft()
         seen += 1
-        for dst, delay in successors.get(pin, ()):
+        for dst, delay, early in successors.get(pin, ()):
             if pin in arrival:
                 value = arrival[pin] + delay
                 if value > arrival.get(dst, -1.0):
                     arrival[dst] = value
                     origin[dst] = origin[pin]
+                    previous[dst] = pin
+                value = soonest[pin] + early
+                if dst not in soonest or value < soonest[dst]:
+                    soonest[dst] = value
+                    soonest_origin[dst] = soonest_origin[pin]
             indegree[dst] -= 1
             if indegree[dst] == 0:
                 ready.append(dst)
@@ -160,6 +195,32 @@ def main():
     # map and count as on the clock
     def on_clock(cell):
         return clock_of is None or cell not in clock_of or args.clock in clock_of[cell]
+
+    if args.hold:
+        if clock_of is None:
+            sys.exit("path_stats: --hold needs --clocks")
+
+        def exactly_on(cell):
+            net = clock_of.get(cell)
+            return net == f"$glbnet${args.clock}" or (net or "").startswith(f"$glbnet${args.clock}$")
+
+        checked, short = 0, []
+        for pin, required in hold.items():
+            cell = pin.rsplit("/", 1)[0]
+            if pin not in soonest or not (exactly_on(cell) and exactly_on(soonest_origin[pin])):
+                continue
+            checked += 1
+            slack = soonest[pin] - required
+            short.append((slack, soonest_origin[pin], pin))
+        if not checked:
+            sys.exit(f"path_stats: no hold check on a path of {args.clock}")
+        short.sort()
+        failing = [entry for entry in short if entry[0] < 0]
+        print(f"hold on {args.clock}: {checked} endpoints checked, {len(failing)} failing, "
+              f"worst hold slack {short[0][0]:.3f} ns")
+        for slack, start, end in short[:args.top]:
+            print(f"{slack:8.3f}  {start} -> {end}")
+        return
 
     skip = re.compile(args.skip) if args.skip else None
     failing = []
@@ -191,6 +252,29 @@ def main():
     print(f"\nworst {args.top} endpoints:")
     for slack, start, end in failing[:args.top]:
         print(f"{slack:8.3f}  {start} -> {end}")
+
+    if args.trace:
+        site = {}
+        if args.placement:
+            with open(args.placement) as handle:
+                for line in handle:
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) >= 4:
+                        site[fields[0]] = f"({fields[2]},{fields[3]})"
+        pattern = re.compile(args.trace)
+        traced = [entry for entry in failing if pattern.search(entry[2])][:args.top]
+        if not traced:
+            sys.exit(f"path_stats: no failing endpoint matches {args.trace}")
+        for slack, start, end in traced:
+            print(f"\npath into {end}, slack {slack:.3f} ns:")
+            chain = [end]
+            while chain[-1] in previous:
+                chain.append(previous[chain[-1]])
+            before = 0.0
+            for pin in reversed(chain):
+                cell = pin.rsplit("/", 1)[0]
+                print(f"  {arrival[pin]:7.3f} {arrival[pin] - before:+7.3f}  {site.get(cell, ''):>10}  {pin}")
+                before = arrival[pin]
 
 
 if __name__ == "__main__":
