@@ -41,6 +41,14 @@ are taken. It comes from a register, so a job is taken at the earliest in
 the cycle after the core could take it. ``prep`` jobs are not expected and
 are sealed like record jobs.
 
+The job and plaintext ports are gated by ``rst_port``, a copy of the core's
+reset with the same timing, so neither takes a transfer in a reset cycle.
+The core's own reset drives 223 cell inputs (199 flip-flop set/resets), and
+as the gate of the take it was the start of the worst SKU B path (slot 4's
+reset copy into the enables of ``job_next``, −2.01 ns on 126610a seed 1).
+The slot makes the copy (``u_port_rst``) and the engine testbench drives
+both inputs from one reset.
+
 The keystream queue, the ciphertext queue and the context RAM are 512-word
 block RAMs with their output registers on. Yosys maps memories without the
 output register, and the 4.1 ns clock to output that leaves cannot close at

@@ -568,10 +568,14 @@ section "Commit aaea482, both SKUs, anchored, seeds 1 to 4").
      - Clock
      - Copy of
      - Resets
-   * - ``u_core_rst`` (4 copies)
+   * - ``u_core_rst`` (3 copies)
      - ``core_clk``
      - ``core_rst``
-     - ``link_framing``, ``link_parser``, ``link_egress``, and ``ring_ready`` toward the egress crossbar
+     - ``link_framing``, ``link_parser``, ``link_egress``
+   * - ``u_ring_rst`` (6 copies)
+     - ``core_clk``
+     - ``core_rst``
+     - ``ring_ready`` toward the egress crossbar, one copy for each slot's input and one for the grant, so that each sits by its load
    * - ``u_restart_clear`` (3 copies)
      - ``core_clk``
      - ``core_rst`` or the restart entry

@@ -871,8 +871,10 @@ placer can put each copy beside its loads.
 A copy follows its source one cycle of its own clock later. Requests last
 1 µs, so both sides of every crossing are still in reset together, and a
 copy in the domain of its source needs no further synchronizer. The SRAM
-controller, the register file and the lost-clock monitors use the domain
-resets directly. The register file keeps ``core_rst`` because it must see the
+controller and the register file use the domain resets directly. The
+lost-clock monitors' counters take a copy of ``core_rst`` each
+(``u_monitor_rst``), while their ``link_down`` flags keep ``core_rst``, so
+a link is down from the first cycle of a core reset. The register file keeps ``core_rst`` because it must see the
 clock unit's end-of-reset pulse, which sets the reset status bit, in the
 cycle that the pulse is high.
 
