@@ -370,13 +370,32 @@ module ctrl_key
     end
   end
 
+  // The entry's address and word are picked without arithmetic on
+  // word_sent, which synthesis had turned into carry chains in front of the
+  // key slice. The key area's low bits are zero, so the flow and word are
+  // ORed in.
+  if (KEY_AREA_DW[FLOW_W+2:0] != '0) begin : g_key_area
+    $error("ctrl_key: KEY_AREA_DW must leave the flow and word bits zero");
+  end
+
   always_comb begin
+    logic [7:0][7:0] part;
+
+    case (word_sent)
+      3'd0:    part = entry[47:40];
+      3'd1:    part = entry[39:32];
+      3'd2:    part = entry[31:24];
+      3'd3:    part = entry[23:16];
+      3'd4:    part = entry[15:8];
+      default: part = entry[7:0];
+    endcase
+
     key_valid = (state == K_ENTRY_WRITE || state == K_ENTRY_READ) && word_sent != 3'(ENTRY_WORDS);
     key_req.write = state == K_ENTRY_WRITE;
-    key_req.addr = KEY_AREA_DW + DW_ADDR_W'({flow, 3'(word_sent)});
+    key_req.addr = KEY_AREA_DW | DW_ADDR_W'({flow, 3'(word_sent)});
     key_req.be = 8'hFF;
     for (int b = 0; b < 8; b++)
-      key_req.data[8*b +: 8] = entry[47 - (8 * int'(word_sent) + b)];
+      key_req.data[8*b +: 8] = part[7 - b];
   end
 
   // The sequencer's state is reset, but the fields it loads are not,

@@ -147,12 +147,14 @@ module engine_slot
   chunk_t chunk_head, chunk_in;
   logic [4:0] jobs_held;
 
+  // job_in can sit far from the queues, so both sums are formed straight
+  // from its length and the tail only selects.
   logic [3:0]      first_tail;
-  logic [DW_W-1:0] job_count;
+  logic [DW_W-1:0] job_words, job_count;
 
   assign first_tail = 4'(job_in.src[2:0]) + 4'(job_in.length[2:0]);
-  assign job_count  = DW_W'(job_in.length[LEN_W-1:3])
-                    + (first_tail == 0 ? DW_W'(0) : first_tail > 8 ? DW_W'(2) : DW_W'(1));
+  assign job_words  = DW_W'(job_in.length[LEN_W-1:3]);
+  assign job_count  = first_tail == 0 ? job_words : first_tail > 8 ? job_words + DW_W'(2) : job_words + DW_W'(1);
 
   always_ff @(posedge clk) begin
     if (rst_fetch) begin

@@ -428,6 +428,9 @@ module link_egress
     end
   end
 
+  // The go-back count lags a cycle, so that goback_act stays by snd_nxt.
+  logic goback_counted;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_valid     <= 1'b0;
@@ -437,6 +440,7 @@ module link_egress
       window_sent    <= '0;
       cnt_tx_frames  <= '0;
       cnt_tx_gobacks <= '0;
+      goback_counted <= 1'b0;
     end else begin
       desc_valid <= 1'b0;
       if (ack_timer != 16'hFFFF) ack_timer <= ack_timer + 1'b1;
@@ -453,7 +457,8 @@ module link_egress
         cnt_tx_frames <= cnt_tx_frames + 1'b1;
       end
 
-      if (goback_act) cnt_tx_gobacks <= cnt_tx_gobacks + 1'b1;
+      goback_counted <= goback_act;
+      if (goback_counted) cnt_tx_gobacks <= cnt_tx_gobacks + 1'b1;
     end
   end
 
