@@ -44,7 +44,7 @@ row names the commit it was measured on.
      - serious
      - A mid-traffic reset of ``core_clk`` alone zeroes our offsets while the processor keeps its own, so both sides drop each other's frames for good. FIFO halves reset apart read stale entries.
      - Both sides of every FIFO and handshake reset together. The link restarts by handshake. A ``core_clk`` or ``io_clk`` reset counts as a loss of all three links. The SRAM unit's ports are not ready from the moment a reset rises, and the key reads that an ``io_clk`` reset cuts off are sent again, because the key unit is not reset with ``io_clk``. For the same reason a prep job that the reset cuts in a slot is asked for again under the next install tag.
-     - Suites ``reset_core``, ``reset_io``, ``reset_io_prep``, ``reset_rx0`` to ``reset_rx2``. A QSPI read across the end of a core reset is in the ``reg_file`` testbench. ``make sram-test`` takes a request on each kind of SRAM port in the first reset cycle of each domain and cuts a key entry read with an ``io_clk`` reset at seven points.
+     - Suites ``reset_core``, ``reset_io``, ``reset_io_prep``, ``reset_rx0`` to ``reset_rx2``. Models ``slot_reset`` and ``slot_reset_hold`` for the prep retry. A QSPI read across the end of a core reset is in the ``reg_file`` testbench. ``make sram-test`` takes a request on each kind of SRAM port in the first reset cycle of each domain and cuts a key entry read with an ``io_clk`` reset at seven points.
    * - DR-5
      - serious
      - 64 flows with closed windows each start a key update and hold all 64 shared pending slots. Flow 65 finds none and misses the flush bound.

@@ -351,6 +351,18 @@ the reset is taken after it and is not asked for again. In every case one
 prep is in flight when H is captured, because every result from before a
 reset has arrived long before the reset, which lasts 1 µs, ends.
 
+A first result that arrives after the second request needs a stall that
+the pipeline does not make by itself.
+The key unit's request comes after the results and the release walk, and
+the reset that cuts the prep also takes every link down, so the second
+request is granted only after the three walks, long after the first result
+has passed. The tag check covers it all the same, as when the testbench
+holds the result queues. A prep held in the job register must not be asked
+for again, because H is read from the engine of the last prep sent
+(``prep_engine``), and with two preps out the first result's H would be
+taken from the second one's engine. The flow-pipeline model checks these
+cases (see "Protocol models").
+
 Key rows are never written while a job of the same flow waits in the job
 queue or reads its rows. The test is registered, which is safe because no
 new job of the flow can be cut while its key is being written.

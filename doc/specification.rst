@@ -1352,7 +1352,10 @@ results are described in ``model/README.rst``. The rules they settled are
 written into this document and the interface. Their counterexamples are
 rows DR-18 to DR-23 and DR-34 of the design review, and the pipeline
 model's lost result set the rule for the size of the result queues (see
-"Flow-state pipeline").
+"Flow-state pipeline"). The pipeline model also follows a new flow's key
+preparation through an ``io_clk`` reset of the slots, with the key unit's
+retry, its tag and the emptied arrival queues, and it found no fault in
+them.
 
 Units
 -----

@@ -239,6 +239,8 @@ ones into the design below ``tlsr_top``:
      - the arrival time of each job at its take and of each result as it enters its queue
    * - ``u_flow_ctrl.e_key_clear``, ``g_slot[e].u_slot.prep_done``, ``u_flow_ctrl.rq_valid``
      - for ``reset_io_prep``: stage 5's verdict on each prep result, the cycle a slot finishes H, and the result queues, forced empty to hold a result back
+   * - ``u_flow_ctrl.jh6_valid``, ``jh6_prep``, ``jh6_flow``
+     - for ``reset_io_prep``: the cycle after stage 5 sends a prep job to the key unit
 
 A full record counts when its flow's chunk fits ``eg_free`` of its link.
 The testbench takes the flow's largest chunk from its own settings: the
@@ -349,7 +351,7 @@ AES-256-GCM on SKU A, and over all three on SKU B.
    * - ``reset_io_prep``
      - 9
      - 12,000 bytes each
-     - six ``io_clk`` resets, each at the first prep job taken after the last reset ends: 1, 10 and 40 cycles after the take (an AES-128 prep takes about 48), in the cycle the slot finishes H, in the cycle its result leaves the slot, and once more so with every result queue held until the key unit's next prep is taken; then a seventh 10 cycles after a record job of 256 bytes or more enters a slot. Every install ends, every link restarts at least once and every flow resumes; the first four preps are lost in their slots and the next two results pass the boundary; LATE_BYTES stays 0. The case is in ``tests/cases/reset_io_prep.txt``
+     - six ``io_clk`` resets, each at the first prep job taken after the last reset ends: 1, 10 and 40 cycles after the take (an AES-128 prep takes about 48), in the cycle the slot finishes H, in the cycle its result leaves the slot, and once more so with every result queue held until the key unit's next prep is taken; a seventh in the cycle after stage 5 sends a prep job, which must be taken once after the reset and not asked for again; then an eighth 10 cycles after a record job of 256 bytes or more enters a slot. Every install ends, every link restarts at least once and every flow resumes; the first four preps are lost in their slots and the next two results pass the boundary; LATE_BYTES stays 0. The case is in ``tests/cases/reset_io_prep.txt``
    * - ``rxc``
      - 9
      - 12,000 bytes each
@@ -1845,8 +1847,11 @@ to ``keyupdate_twice``, ``model_repeat_epoch`` to ``oneway``,
 ``model_release_stalls_results`` to ``result_full`` and ``release_walk``,
 ``model_restart_leave`` to ``restart_leave``, ``model_result_queue`` to
 ``result_queue``, ``model_stale_job`` to ``stale_job``,
-``model_stall_on_write`` to ``span_pairs`` and
-``model_update_lands_idle`` to ``update_lands_idle``. The suites follow
+``model_stall_on_write`` to ``span_pairs``,
+``model_update_lands_idle`` to ``update_lands_idle``, and
+``model_prep_lost``, ``model_prep_held``, ``model_stale_prep`` and
+``model_arrival_reset`` to the cuts of ``reset_io_prep`` (the first four,
+the seventh, the sixth and the arrival check of every suite). The suites follow
 the cases' sequences where the pins allow it. Where a case asks for an
 exact cycle (two results in one cycle, a dispatch behind the releases) the
 suite makes it likely with load and repeated losses and reports how often

@@ -17,6 +17,9 @@ const
   WINDOWS: 1;       -- window updates still to come, each to WMAX
   DISPATCHES: 3;    -- scheduler requests still to come
   RESTARTS: 1;      -- RESUMEs the processor may send to a running flow
+  NEW_FLOWS: 0;     -- flows that start unused and get an AES-GCM key, with its prep, before RESUME
+  RESETS: 0;        -- io_clk resets, each a reset of the slots and a loss of the link
+  HOLD_RESULTS: false;  -- the testbench may hold the result queues over a reset, as in reset_io_prep
 
   -- Rule switches, as fixed. Each run record names the one it flipped.
   STALL_ON_WRITE: true;        -- stall a read while the flow is in the write stage
@@ -25,6 +28,11 @@ const
   INSTALL_WAITS: true;         -- an install of a halted flow waits for its jobs
   LATE_DISPATCH_FIRST: true;   -- a dispatch that has waited PATIENCE goes ahead of the events
   CLAIM_PAST_LONG_TAKE: true;  -- a claim lasts a cycle past the take unless both jobs are short
+  RETRY_CUT_PREP: true;        -- the key unit asks again for a prep that a slot reset cut
+  RETRY_NEXT_TAG: true;        -- the retried prep bumps the tag and carries the new one
+  CHECK_PREP_TAG: true;        -- a prep result clears key_wait only with the row's tag
+  CUT_AFTER_TAKE: true;        -- a prep counts as cut only once a slot has taken it
+  EMPTY_ARRIVALS: true;        -- the arrival queues are emptied as the slots leave reset
 
 type
   Flow: 0..NF-1;
@@ -34,10 +42,13 @@ type
   Epoch: 0..NE-1;
   Engine: 0..NENG-1;
   Wait: 0..PATIENCE;
+  PrepId: 0..RESETS;              -- preps of one install, the first and one retry per reset
+  Answer: 0..RESETS + 1;          -- H captured from a prep of the install, or RESETS + 1 for another's
 
   -- sources in priority order
-  Kind: enum { RELEASE, RESULT, SPAN_END, SPAN_BEGIN, WINDOW, RESUME, INSTALL, DISPATCH };
+  Kind: enum { RELEASE, RESULT, SPAN_END, SPAN_BEGIN, WINDOW, RESUME, INSTALL, PREP, DISPATCH };
   Grant: enum { GRANT_OTHER, GRANT_RELEASE, GRANT_RESULT };
+  KeyState: enum { KEY_IDLE, KEY_INSTALL, KEY_PREP, KEY_PREP_ACK, KEY_PREP_WAIT };
 
   Row: record
     running: boolean;
@@ -49,6 +60,8 @@ type
     edge: Win;
     pos: Win;
     seq: Seq;
+    tag: Epoch;         -- install tag
+    key_wait: boolean;  -- H not written yet
   end;
 
   Req: record
@@ -57,11 +70,14 @@ type
     flow: Flow;
     len: Bytes;         -- SPAN_BEGIN, SPAN_END, RESULT
     edge: Win;          -- WINDOW
-    epoch: Epoch;       -- RESULT; RESUME: the link epoch, taken on entry
+    epoch: Epoch;       -- RESULT: epoch, or tag of a prep; RESUME: the link epoch; PREP: the job's tag
     current: boolean;   -- RESULT of the link's present epoch, judged on entry
     due: boolean;       -- DISPATCH: due, or else full
-    commit: boolean;    -- DISPATCH: cuts a record and has claimed an engine
-    engine: Engine;     -- DISPATCH: the engine it claimed
+    commit: boolean;    -- DISPATCH, PREP: has claimed an engine; INSTALL: taken; RESULT of a prep: clears key_wait
+    engine: Engine;     -- DISPATCH, PREP: the engine it claimed
+    prep: boolean;      -- RESULT of a prep
+    again: boolean;     -- PREP asked again after a slot reset
+    id: PrepId;         -- RESULT of a prep: which prep of the install
   end;
 
   Stage: record
@@ -78,6 +94,17 @@ type
     old: boolean;       -- cut from a flow's life before the last loss
     long_claim: boolean;  -- the claim ends a cycle after the take
     age: 0..1;
+    prep: boolean;
+    id: PrepId;
+  end;
+
+  -- what the arrival queue keeps of a job, enough to tell its result apart
+  Arrival: record
+    prep: boolean;
+    flow: Flow;
+    epoch: Epoch;
+    len: Bytes;
+    id: PrepId;
   end;
 
 var
@@ -105,17 +132,35 @@ var
   engines: array [Engine] of Job;
   last_short: array [Engine] of boolean;  -- the engine's last job was short
   ring_wrong: boolean;              -- a stale job landed in the new egress ring
+  arrivals: array [Engine] of array [0..RESETS] of Arrival;
+  arrival_count: array [Engine] of 0..RESETS + 1;
+
+  slots_rst: boolean;
+  slots_rst_seen: boolean;          -- slots_rst as the last clock saw it
+  installed: array [Flow] of boolean;  -- INSTALL has read not busy for the flow's key
+
+  key_state: KeyState;
+  key_flow: Flow;
+  key_again: boolean;
+  prep_taken: boolean;
+  prep_cut: boolean;
+  preps_sent: 0..RESETS + 1;        -- prep jobs of this install, the last one in force
+  prep_engine: Engine;              -- H is read from this engine's result
+  hkey: Answer;                     -- the last H captured
+  results_held: boolean;
+  hold_used: boolean;
 
   spans_left: 0..SPANS;
   windows_left: 0..WINDOWS;
   dispatches_left: 0..DISPATCHES;
   restarts_left: 0..RESTARTS;
+  resets_left: 0..RESETS;
 
 -- whether a dispatch finds a record in the row: a due one any bytes that
 -- fit the window, a full one REC_MAX bytes
 function cuts(r: Req; row: Row): boolean;
 begin
-  if !row.running | row.staged = 0 | row.pos + 1 + OVH > row.edge then return false; endif;
+  if !row.running | row.key_wait | row.staged = 0 | row.pos + 1 + OVH > row.edge then return false; endif;
   return r.due | (row.staged >= REC_MAX & row.pos + REC_MAX + OVH <= row.edge);
 end;
 
@@ -130,7 +175,9 @@ begin
     out.granted := 0;
     out.inflight := 0;
   case RESULT:
-    if r.current then
+    if r.prep then
+      if r.commit then out.key_wait := false; endif;
+    elsif r.current then
       if out.inflight < r.len then error "result releases ring bytes no job read"; endif;
       out.inflight := out.inflight - r.len;
     endif;
@@ -166,12 +213,23 @@ begin
       out.seq := 0;
     endif;
   case INSTALL:
-    -- a halted flow becomes idle, once none of its jobs is out
-    if out.halted & (!INSTALL_WAITS | out.inflight = 0) then
-      out.halted := false;
-      out.staged := 0;
-      out.granted := 0;
-      out.inflight := 0;
+    -- A halted flow becomes idle, once none of its jobs is out. An unused
+    -- flow takes the key and waits for its H.
+    if out.halted then
+      if !INSTALL_WAITS | out.inflight = 0 then
+        out.halted := false;
+        out.staged := 0;
+        out.granted := 0;
+        out.inflight := 0;
+      endif;
+    elsif !out.running then
+      out.tag := (out.tag + 1) % NE;
+      out.key_wait := true;
+    endif;
+  case PREP:
+    if r.commit & r.again then
+      if RETRY_NEXT_TAG then out.tag := (out.tag + 1) % NE; endif;
+      out.key_wait := true;
     endif;
   case DISPATCH:
     -- a stale pick, or one refused for want of an engine, changes nothing
@@ -194,7 +252,8 @@ end;
 -- short, and otherwise a cycle later.
 function claimed(e: Engine): boolean;
 begin
-  if md.req.valid & md.req.kind = DISPATCH & md.req.commit & md.req.engine = e then
+  if md.req.valid & (md.req.kind = DISPATCH | md.req.kind = PREP) & md.req.commit
+     & md.req.engine = e then
     return true;
   endif;
   for i: 0..NENG-1 do
@@ -217,17 +276,77 @@ begin
        | (due & wr.req.valid & wr.req.kind = DISPATCH & wr.req.due);
 end;
 
+function arrival_of(j: Job): Arrival;
+var a: Arrival;
+begin
+  a.prep := j.prep;
+  a.flow := j.flow;
+  a.epoch := j.epoch;
+  a.len := j.len;
+  a.id := j.id;
+  return a;
+end;
+
+-- a prep job waits in the key unit or is in an engine
+function prep_job_out(): boolean;
+begin
+  for i: 0..NENG-1 do
+    if i < job_count & jobs[i].prep then return true; endif;
+  endfor;
+  for e: Engine do
+    if engines[e].valid & engines[e].prep then return true; endif;
+  endfor;
+  return false;
+end;
+
+function prep_result(r: Req): boolean;
+begin
+  return r.valid & r.kind = RESULT & r.prep;
+end;
+
+-- a prep job or a prep result that could still end the key unit's wait
+function prep_out(): boolean;
+begin
+  if prep_job_out() | prep_result(rd) | prep_result(md.req) | prep_result(wr.req) then
+    return true;
+  endif;
+  for e: Engine do
+    for i: 0..RQ-1 do
+      if i < result_count[e] & results[e][i].prep then return true; endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+procedure raise_key_request(kind: Kind);
+begin
+  if install_req.valid then error "key unit request raised over another"; endif;
+  install_req.valid := true;
+  install_req.kind := kind;
+  install_req.flow := key_flow;
+  install_req.again := key_again;
+end;
+
 -- The write stage writes its row at the clock edge, and a read presented in
 -- the same cycle sees the old row, as in the EBR. The read stage enters
 -- only when its flow is in neither later stage.
 procedure clock();
 var free: boolean; read_row: Row; blocked: boolean; ready: array [Engine] of boolean;
     found: boolean; len: Bytes; passed: boolean; late: boolean; result_first: boolean;
-    walk_first: boolean; queue: Engine;
+    walk_first: boolean; queue: Engine; answer: Req; key_was: KeyState; taken: boolean;
+    committed: boolean; engine: Engine;
 begin
-  -- engines as the modify stage sees them, with ready bits a cycle old
+  -- the key unit sees the answer of the request in the write stage
+  answer := wr.req;
+  key_was := key_state;
+  taken := false;
+  committed := false;
+
+  -- Engines as the modify stage sees them, with ready bits a cycle old. The
+  -- bits fall a cycle after the slots' reset rises.
   for e: Engine do
-    ready[e] := (!engines[e].valid | engines[e].age = 0) & !claimed(e);
+    ready[e] := (!engines[e].valid | engines[e].age = 0) & !claimed(e)
+                & !(slots_rst & slots_rst_seen);
   endfor;
 
   if rd.valid then read_row := table[rd.flow]; endif;
@@ -241,9 +360,16 @@ begin
     if engines[e].valid then engines[e].age := 1; endif;
   endfor;
 
-  -- the key unit offers its oldest job, which waits until its engine is empty
-  if job_count > 0 & !engines[jobs[0].engine].valid then
-    engines[jobs[0].engine] := jobs[0];
+  -- The key unit offers its oldest job, which waits until its engine is
+  -- empty. The slot boundary holds it while the slots are in reset.
+  if job_count > 0 & !slots_rst & !engines[jobs[0].engine].valid then
+    engine := jobs[0].engine;
+    if arrival_count[engine] > RESETS then error "arrival queue overflow"; endif;
+    arrivals[engine][arrival_count[engine]] := arrival_of(jobs[0]);
+    arrival_count[engine] := arrival_count[engine] + 1;
+    taken := jobs[0].prep;
+    if taken then results_held := false; endif;
+    engines[engine] := jobs[0];
     for i: 0..NENG-2 do jobs[i] := jobs[i + 1]; endfor;
     undefine jobs[NENG - 1];
     jobs[NENG - 1].valid := false;
@@ -256,8 +382,8 @@ begin
     wr.req := md.req;
     wr.row := apply(md.req, md.row);
 
-    -- a committed dispatch passes its job to the key unit
-    if md.req.kind = DISPATCH & md.req.commit then
+    -- a committed dispatch or prep passes its job to the key unit
+    if (md.req.kind = DISPATCH | md.req.kind = PREP) & md.req.commit then
       for i: 0..NENG-1 do
         if i < job_count & jobs[i].engine = md.req.engine then
           error "two jobs on their way to one engine";
@@ -268,13 +394,32 @@ begin
       jobs[job_count].flow := md.req.flow;
       jobs[job_count].engine := md.req.engine;
       jobs[job_count].len := len;
-      jobs[job_count].epoch := JOB_EPOCH_FROM_ROW ? md.row.epoch : link_epoch;
       jobs[job_count].old := md.row.epoch != link_epoch;
       jobs[job_count].long_claim := CLAIM_PAST_LONG_TAKE
                                     & !(len <= SHORT_JOB & last_short[md.req.engine]);
       jobs[job_count].age := 0;
+      if md.req.kind = PREP then
+        jobs[job_count].epoch := md.req.epoch;
+        jobs[job_count].old := false;
+        jobs[job_count].prep := true;
+        jobs[job_count].id := preps_sent;
+        prep_engine := md.req.engine;
+        preps_sent := preps_sent + 1;
+        committed := true;
+      else
+        jobs[job_count].epoch := JOB_EPOCH_FROM_ROW ? md.row.epoch : link_epoch;
+        jobs[job_count].prep := false;
+        jobs[job_count].id := 0;
+      endif;
       job_count := job_count + 1;
       last_short[md.req.engine] := len <= SHORT_JOB;
+    endif;
+
+    -- H is written from the last one captured as the prep result clears key_wait
+    if prep_result(md.req) & md.req.commit then
+      if key_state = KEY_IDLE then error "prep result applied while no install waits"; endif;
+      if md.req.id + 1 != preps_sent then error "prep result applied for a prep no longer in force"; endif;
+      if hkey != md.req.id then error "H written from another prep's answer"; endif;
     endif;
   endif;
 
@@ -285,11 +430,21 @@ begin
     md.req := rd;
     if rd.kind = RESULT then md.req.current := rd.epoch = link_epoch; endif;
     if rd.kind = RESUME then md.req.epoch := link_epoch; endif;
+    if rd.kind = INSTALL then
+      md.req.commit := !(read_row.halted & INSTALL_WAITS & read_row.inflight > 0);
+    endif;
+    if prep_result(rd) then
+      md.req.commit := read_row.key_wait & (read_row.tag = rd.epoch | !CHECK_PREP_TAG);
+    endif;
+    if rd.kind = PREP then
+      md.req.epoch := (rd.again & RETRY_NEXT_TAG) ? (read_row.tag + 1) % NE : read_row.tag;
+    endif;
 
-    -- a dispatch that finds a record claims the first free engine, or is refused
-    if rd.kind = DISPATCH then
+    -- A dispatch that finds a record, or a prep, claims the first free
+    -- engine. Without one it is refused.
+    if rd.kind = DISPATCH | rd.kind = PREP then
       md.req.commit := false;
-      if cuts(rd, read_row) then
+      if rd.kind = PREP | cuts(rd, read_row) then
         found := false;
         for e: Engine do
           if !found & ready[e] then
@@ -317,7 +472,7 @@ begin
     -- The result queues are offered lowest engine first. A release walk
     -- lets a waiting result in after each step, and a result is taken at
     -- most every second cycle. A dispatch that has waited
-    -- PATIENCE cycles goes ahead of the link events and the install.
+    -- PATIENCE cycles goes ahead of the link events and the key unit.
     result_first := false;
     for e: Engine do
       if !result_first & result_count[e] > 0 then
@@ -325,7 +480,7 @@ begin
         queue := e;
       endif;
     endfor;
-    result_first := result_first & last_grant != GRANT_RESULT;
+    result_first := result_first & last_grant != GRANT_RESULT & !results_held;
     walk_first := release_next > 0 & !(last_grant = GRANT_RELEASE & result_first);
     late := LATE_DISPATCH_FIRST & slot.valid & slot_wait = PATIENCE;
     last_grant := GRANT_OTHER;
@@ -372,6 +527,7 @@ begin
       rd := install_req;
       undefine install_req;
       install_req.valid := false;
+      if rd.kind = PREP then key_state := KEY_PREP_ACK; endif;
       passed := true;
     elsif slot.valid then
       rd := slot;
@@ -391,20 +547,76 @@ begin
   else
     undefine slot_wait;
   endif;
+
+  -- A prep counts as cut when the slots' reset comes after a slot took it.
+  -- Both marks clear while the key unit asks for a prep.
+  if key_was = KEY_PREP then
+    prep_taken := false;
+    prep_cut := false;
+  else
+    if RETRY_CUT_PREP & slots_rst & prep_taken then prep_cut := true; endif;
+    if (CUT_AFTER_TAKE & taken) | (!CUT_AFTER_TAKE & committed) then prep_taken := true; endif;
+  endif;
+
+  -- the key unit acts on its answers
+  switch key_was
+  case KEY_INSTALL:
+    if answer.valid & answer.kind = INSTALL & answer.flow = key_flow then
+      if answer.commit then
+        key_state := KEY_PREP;
+        key_again := false;
+        preps_sent := 0;
+        raise_key_request(PREP);
+      else
+        raise_key_request(INSTALL);
+      endif;
+    endif;
+  case KEY_PREP_ACK:
+    if answer.valid & answer.kind = PREP then
+      if answer.commit then
+        key_state := KEY_PREP_WAIT;
+      else
+        key_state := KEY_PREP;
+        raise_key_request(PREP);
+      endif;
+    endif;
+  case KEY_PREP_WAIT:
+    if prep_result(answer) & answer.commit then
+      if prep_job_out() then error "install ends while a prep job is out"; endif;
+      installed[key_flow] := true;
+      key_state := KEY_IDLE;
+      -- nothing reads these before the next install sets them and its prep clears the marks
+      undefine key_flow;
+      undefine key_again;
+      undefine preps_sent;
+      prep_taken := false;
+      prep_cut := false;
+    elsif prep_cut & !slots_rst then
+      key_state := KEY_PREP;
+      key_again := true;
+      raise_key_request(PREP);
+    endif;
+  else
+  endswitch;
+
+  slots_rst_seen := slots_rst;
 end;
 
 startstate
 begin
   for f: Flow do
-    table[f].running := true;
+    table[f].running := f >= NEW_FLOWS;
     table[f].halted := false;
     table[f].epoch := 0;
     table[f].staged := 0;
     table[f].granted := 0;
     table[f].inflight := 0;
-    table[f].edge := EDGE0;
+    table[f].edge := f >= NEW_FLOWS ? EDGE0 : 0;
     table[f].pos := 0;
     table[f].seq := 0;
+    table[f].tag := 0;
+    table[f].key_wait := false;
+    installed[f] := f >= NEW_FLOWS;
   endfor;
   golden := table;
   undefine rd;
@@ -441,9 +653,24 @@ begin
     last_short[e] := true;
   endfor;
   ring_wrong := false;
+  undefine arrivals;
+  for e: Engine do arrival_count[e] := 0; endfor;
+  slots_rst := false;
+  slots_rst_seen := false;
+  key_state := KEY_IDLE;
+  undefine key_flow;
+  undefine key_again;
+  prep_taken := false;
+  prep_cut := false;
+  undefine preps_sent;
+  prep_engine := 0;
+  hkey := RESETS + 1;
+  results_held := false;
+  hold_used := false;
   spans_left := SPANS;
   windows_left := WINDOWS;
   dispatches_left := DISPATCHES;
+  resets_left := RESETS;
 end;
 
 rule "clock"
@@ -502,7 +729,7 @@ ruleset f: Flow do
 
   rule "parser sends RESUME"
     lost & release_next = 0 & !resume_req.valid & !golden[f].running & !golden[f].halted
-    & !(rd.valid & rd.flow = f) & !(md.req.valid & md.req.flow = f)
+    & installed[f] & !(rd.valid & rd.flow = f) & !(md.req.valid & md.req.flow = f)
   ==>
   begin
     resume_req.valid := true;
@@ -523,7 +750,7 @@ ruleset f: Flow do
 
   -- the processor installs a halted flow again, and asks again while refused
   rule "processor installs a halted flow"
-    !install_req.valid & golden[f].halted
+    !install_req.valid & key_state = KEY_IDLE & golden[f].halted
     & !(rd.valid & rd.flow = f) & !(md.req.valid & md.req.flow = f)
   ==>
   begin
@@ -532,9 +759,23 @@ ruleset f: Flow do
     install_req.flow := f;
   end;
 
+  -- The first key of a new flow. INSTALL is busy until the key unit has
+  -- written H, and the processor resumes the flow only after that.
+  rule "processor installs a new flow"
+    !installed[f] & key_state = KEY_IDLE & !install_req.valid
+    & !(rd.valid & rd.kind = INSTALL) & !(md.req.valid & md.req.kind = INSTALL)
+    & !(wr.req.valid & wr.req.kind = INSTALL)
+  ==>
+  begin
+    key_state := KEY_INSTALL;
+    key_flow := f;
+    key_again := false;
+    raise_key_request(INSTALL);
+  end;
+
   rule "processor resumes an installed flow"
     !lost & !resume_req.valid & !golden[f].running & !golden[f].halted
-    & !(rd.valid & rd.flow = f) & !(md.req.valid & md.req.flow = f)
+    & installed[f] & !(rd.valid & rd.flow = f) & !(md.req.valid & md.req.flow = f)
   ==>
   begin
     resume_req.valid := true;
@@ -552,6 +793,50 @@ begin
   release_next := NF;
 end;
 
+-- A reset of io_clk resets the slots, whose jobs are lost, and takes the
+-- link down. Jobs in the key unit wait, and results already queued stay.
+rule "io_clk reset"
+  resets_left > 0 & !slots_rst & release_next = 0
+==>
+begin
+  resets_left := resets_left - 1;
+  slots_rst := true;
+  lost := true;
+  link_epoch := (link_epoch + 1) % NE;
+  release_next := NF;
+  for e: Engine do
+    undefine engines[e];
+    engines[e].valid := false;
+  endfor;
+end;
+
+-- The reset lasts at least a cycle, as the key unit and the arrival queues
+-- see it. Every result from before it has been queued by then.
+rule "slots leave reset"
+  slots_rst & slots_rst_seen
+==>
+begin
+  slots_rst := false;
+  if EMPTY_ARRIVALS then
+    undefine arrivals;
+    for e: Engine do arrival_count[e] := 0; endfor;
+  endif;
+end;
+
+-- As in the sixth cut of suite reset_io_prep, a prep result that passed the
+-- boundary waits in its queue until the key unit's next prep job is taken.
+-- The RTL has no such stall, so only slot_reset_hold uses it.
+rule "testbench holds the result queues"
+  HOLD_RESULTS & !hold_used & slots_rst
+  & exists e: Engine do exists i: 0..RQ-1 do
+      i < result_count[e] & results[e][i].prep
+    endexists endexists
+==>
+begin
+  results_held := true;
+  hold_used := true;
+end;
+
 ruleset e: Engine do
   rule "engine finishes"
     engines[e].valid & engines[e].age = 1
@@ -560,14 +845,37 @@ ruleset e: Engine do
     if result_count[e] = RQ then error "result lost, results have no ready"; endif;
     -- the egress assembler keeps a chunk only from the current epoch
     if engines[e].epoch = link_epoch & engines[e].old then ring_wrong := true; endif;
+
+    -- the result takes the arrival at the head of its engine's queue
+    if arrival_count[e] = 0 then error "result with no arrival queued"; endif;
+    if arrivals[e][0] != arrival_of(engines[e]) then
+      error "result carries the arrival of another job";
+    endif;
+    for i: 0..RESETS do
+      if i < RESETS then arrivals[e][i] := arrivals[e][i + 1]; endif;
+    endfor;
+    undefine arrivals[e][RESETS];
+    arrival_count[e] := arrival_count[e] - 1;
+
     results[e][result_count[e]].valid := true;
     results[e][result_count[e]].kind := RESULT;
     results[e][result_count[e]].flow := engines[e].flow;
     results[e][result_count[e]].len := engines[e].len;
     results[e][result_count[e]].epoch := engines[e].epoch;
+    results[e][result_count[e]].prep := engines[e].prep;
+    results[e][result_count[e]].id := engines[e].id;
     result_count[e] := result_count[e] + 1;
+
+    -- H is captured from the engine of the last prep sent
+    if engines[e].prep then
+      if key_state = KEY_IDLE then error "prep result while no install waits"; endif;
+      hkey := prep_engine = e ? engines[e].id : RESETS + 1;
+    endif;
     undefine engines[e];
     engines[e].valid := false;
+    if results[e][result_count[e] - 1].prep & prep_job_out() then
+      error "H captured with two preps out";
+    endif;
   end;
 endruleset;
 
@@ -583,8 +891,13 @@ invariant "drained pipeline matches the one-at-a-time rows"
   (rd.valid | md.req.valid | wr.req.valid)
   | (forall f: Flow do table[f] = golden[f] endforall);
 
+-- With the slots out of reset and nothing marked to ask again, some prep
+-- job or prep result must still be on its way.
+invariant "INSTALL waits for a prep that is lost"
+  !(key_state = KEY_PREP_WAIT & !slots_rst & !prep_cut & !prep_out());
+
 liveness "pipeline drains"
   !rd.valid & !md.req.valid & !wr.req.valid
   & !span_pending.valid & !window_req.valid & !slot.valid & !resume_req.valid
-  & !install_req.valid & job_count = 0
+  & !install_req.valid & job_count = 0 & key_state = KEY_IDLE
   & forall e: Engine do !engines[e].valid & result_count[e] = 0 endforall;

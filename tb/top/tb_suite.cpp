@@ -476,10 +476,10 @@ void Script::build() {
       if (f.used && f.state != Flow::State::Running) return false;
     return true;
   });
-  // tb_top cuts six preps of these installs and of the installs after
+  // tb_top cuts seven preps of these installs and of the installs after
   // each restart, one io_clk reset each, and a record job once the traffic
   // runs
-  if (suite == "reset_io_prep") s.add("preps cut", [&w] { return w.io_resets_placed == 6; });
+  if (suite == "reset_io_prep") s.add("preps cut", [&w] { return w.io_resets_placed == 7; });
   s.add("losses before", [&s, &w] {
     for (int l = 0; l < kLinks; l++)
       w.qspi_read(0x11C + 0x40 * uint32_t(l), 1,
@@ -1470,8 +1470,8 @@ void Script::build() {
                   "restarts %llu %llu %llu\n", w.io_resets_placed, w.preps_lost,
                   (unsigned long long)w.links[0].restarts, (unsigned long long)w.links[1].restarts,
                   (unsigned long long)w.links[2].restarts);
-      if (w.io_resets_placed != 7)
-        w.error("%d of 7 io_clk resets placed", w.io_resets_placed);
+      if (w.io_resets_placed != 8)
+        w.error("%d of 8 io_clk resets placed", w.io_resets_placed);
       if (w.preps_lost < 4)
         w.error("only %d prep jobs were lost in a slot, so the case was not reached", w.preps_lost);
       for (int l = 0; l < kLinks; l++)

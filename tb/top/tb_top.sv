@@ -407,7 +407,9 @@ module tb_top #(
   // dropped at the boundary), in the cycle the result leaves the slot (it
   // passes and waits in its queue), and in that cycle again with every
   // result queue held until the key unit's next prep is taken. A seventh
-  // reset then cuts a record job of 256 bytes or more once the traffic runs.
+  // comes in the cycle after stage 5 sends a prep job, which then waits in
+  // the key unit over the reset. An eighth cuts a record job of 256 bytes
+  // or more once the traffic runs.
   logic [4:0] prep_done_now, prep_out_now;
 
   for (genvar e = 0; e < 5; e++) begin : g_prep_probe
@@ -547,6 +549,33 @@ module tb_top #(
         tb_io_reset_placed(cut + 1, $time);
       end
 
+      // A prep held in the key unit over the reset is taken after it and
+      // must not be asked for again. It is the first prep of an install, so
+      // the retry of the last cut has ended first.
+      begin
+        int flow, seen;
+        string next;
+        do @(posedge u_dut.core_clk); while (u_dut.u_flow_ctrl.u_key.state.name() != "K_IDLE");
+        @(posedge u_dut.core_clk iff u_dut.u_flow_ctrl.jh6_valid && u_dut.u_flow_ctrl.jh6_prep);
+        flow = int'(u_dut.u_flow_ctrl.jh6_flow);
+        seen = prep_count;
+        io_reset_request();
+        $display("%0t: reset_io_prep cut 6: prep of flow %0d held in the key unit, %0d taken before the reset",
+                 $time, flow, prep_count - seen);
+        if (prep_count != seen)
+          tb_fail("reset_io_prep: the prep was taken before the reset could hold it", $time);
+        do @(posedge u_dut.core_clk); while (u_dut.u_flow_ctrl.u_key.state.name() == "K_PREP_WAIT" ||
+                                              u_dut.u_flow_ctrl.u_key.state.name() == "K_PREP_ACK");
+        next = u_dut.u_flow_ctrl.u_key.state.name();
+        if (next == "K_PREP")
+          tb_fail("reset_io_prep: the key unit asked again for a prep held over the reset", $time);
+        else if (prep_count != seen + 1)
+          tb_fail($sformatf("reset_io_prep: %0d prep jobs taken for the held prep", prep_count - seen), $time);
+        else
+          $display("%0t: held prep of flow %0d taken once, the key unit goes to %s", $time, flow, next);
+      end
+      tb_io_reset_placed(7, $time);
+
       // a record job in a slot, cut 10 cycles after its take
       @(posedge u_dut.core_clk iff record_taken);
       repeat (10) @(posedge u_dut.core_clk);
@@ -555,10 +584,10 @@ module tb_top #(
         held = 0;
         for (int e = 0; e < 5; e++) held += outstanding[e];
         io_reset_request();
-        $display("%0t: reset_io_prep cut 6: %0d record job(s) in the slots", $time, held);
+        $display("%0t: reset_io_prep cut 7: %0d record job(s) in the slots", $time, held);
         if (held == 0) tb_fail("reset_io_prep: no record job was in a slot at the reset", $time);
       end
-      tb_io_reset_placed(7, $time);
+      tb_io_reset_placed(8, $time);
     end
   end
 

@@ -94,7 +94,7 @@ a53d964, and each line names its commit.
 
 | What | Figure | Run |
 |---|---|---|
-| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 66 of 66 suites pass (33 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, an `io_clk` reset placed at seven points around a key preparation (`reset_io_prep`), RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | 04c9a46; `make tb-long` (the race suites on seeds 2 to 9): 176 of 176 on 93d8eef |
+| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 66 of 66 suites pass (33 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, an `io_clk` reset placed at eight points around key preparations and a record job (`reset_io_prep`, 66 of 66 again on d2e12d1 with the cut at a held prep), RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | 04c9a46; `make tb-long` (the race suites on seeds 2 to 9): 176 of 176 on 93d8eef |
 | Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 93 cycles on 9849a03 (101 on 8aeed2b) | 04c9a46 and a53d964 (`make tb-top`), `runs/work_conservation.md` runs 6 to 11 |
 | Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 9849a03 (36 of 256 figures moved against 8aeed2b, SKU B `rate_chacha_64` worst wait 84.7 µs, was 63.5), and 04c9a46 with every figure the same as on 93d8eef (`runs/ooc_ctrl.md` run 34); `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
@@ -110,7 +110,7 @@ a53d964, and each line names its commit.
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51, the same on aaea482 |
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7, the same on 1e4d958 with the reset fix |
-| Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness), no error; all 13 broken rules caught | `make model` and `make model-mutants` on the model of 4d1ffbf, `runs/model_*.md` |
+| Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness); `slot_reset` 5.0 M and `slot_reset_hold` 0.4 M (liveness), a new flow's key preparation through an io_clk reset of the slots; no error; all 18 broken rules caught | `make model` and `make model-mutants` on d2e12d1 with the slot reset, `runs/model_flow_pipeline.md`, "Slot reset and the retried key preparation" |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
 | CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 244 s, the pack stage with `make slot-boundary`, on a machine that ran seven place-and-route jobs at the same time, against the 20-minute aim (394 s on 89e1ea2) | a53d964 |
 
@@ -236,8 +236,11 @@ Each of these is a known issue, with its reason.
 8. **Verification limits:** the netlist smoke test, line coverage, the
    four-state run and `make tb-long` are from 04c9a46; a53d964 changed
    the link parser after them and has `make tb-top` 66 of 66 only. The
-   flow-pipeline Murphi model has no slot reset, so the retried key
-   preparations are checked by the testbench alone. The flow-pipeline Murphi model has one engine class,
+   flow-pipeline Murphi model follows one install through one io_clk
+   reset of the slots. There the first prep result always reaches the
+   pipeline before the retried prep, so the retry's tag and the tag check
+   fail when flipped only in `slot_reset_hold`, which holds the result
+   queues as `reset_io_prep` forces them. The flow-pipeline Murphi model has one engine class,
    no holding queue, no egress room and no due order (so the two due
    orders and the rotation of 4c4123a are not in it), and its full budgets are checked
    for safety alone, liveness only with two spans and two dispatches
@@ -271,9 +274,8 @@ Each of these is a known issue, with its reason.
     below `CUT_LOW`, and a deferred flow's full records go only by the round
     robin while its class is saturated. A release walk can go ahead of a
     waiting result after every cycle without a grant, which the slots'
-    16-entry result queues absorb. The `pipeline_drain` model run is
-    derived from the model by `sed` and would silently check the full
-    budgets if its constants were renamed. On the device, link 2's egress
+    16-entry result queues absorb. The derived pipeline model runs now
+    fail when a constant they set is not found. On the device, link 2's egress
     reset and restart into `retx_timer` (a sync clear, −2.882 ns), the
     AES-GCM round constant's set/reset in slot 0, `in_restart` straight
     into the flow context, the key unit's install enables and the
@@ -301,7 +303,7 @@ Each of these is a known issue, with its reason.
     reset, the retried prep carries the flow's next tag so a first result
     still queued is dropped, and the arrival queues, which a cut job left
     one entry off, are emptied at that point. The new suite
-    `reset_io_prep` places seven resets around a prep and fails on the
+    `reset_io_prep` places resets around preps and fails on the
     old RTL on both SKUs (`runs/resets.md`, "Key preparations cut in a
     slot"). For it the work-conservation check now pauses after a core or
     io reset for 2 × FLOWS cycles plus 2 × FLOWS for each link the reset

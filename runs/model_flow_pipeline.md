@@ -185,3 +185,170 @@ within the lane rules, so it says nothing about work conservation or the
 128-cycle bound of the specification. The RTL was not changed, and no new
 suite was written for `model_release_stalls_results`, whose sequence
 `result_full` and `release_walk` cover with load rather than exactly.
+
+## Slot reset and the retried key preparation
+
+Started from commit d2e12d1. The model had no reset of the slots, so the
+key unit's retry of a prep that an `io_clk` reset cuts in a slot (93d8eef)
+was checked by `reset_io_prep` alone. The pipeline model now also has the
+install of a new flow with its prep, an `io_clk` reset that empties the
+engines and takes the link down, the key unit's taken and cut marks and
+its retry, the tag that the retry bumps, the tag check on prep results,
+H captured from the engine of the last prep sent, and an arrival queue per
+engine that is emptied as the slots leave reset (`model/README.rst`,
+"Slot reset and key preparations"). Two runs are derived from the
+committed file, whose own budgets leave the new flow and the reset out, so
+`pipeline` and `pipeline_drain` explore the same states as before.
+
+### Getting the stale result to meet the retry
+
+The first size had one span and one dispatch on flow 1 and flow 0 being
+installed (370,870 states, 1 s). The retry, the held prep and the arrival
+queues failed when flipped, but `RETRY_NEXT_TAG` and `CHECK_PREP_TAG`
+passed. Larger sizes did not change that:
+
+| Flow 1 | States | Time (3 threads) | `CHECK_PREP_TAG` false |
+|---|---|---|---|
+| 1 span, 1 dispatch, edge 2 | 370,870 | 1 s | passes |
+| 2 spans, 2 dispatches, one window update | 34,798,943 | 129 s | passes |
+| 2 spans, 2 dispatches, edge 4 | 4,980,740 | 15 s | passes |
+| 3 spans, 3 dispatches, edge 6 | 27,221,309 | 128 s | passes |
+
+Runs with one invariant added that the model should break showed what is
+reached. The key unit asks again while the first result still waits in
+its queue (10,854 states), the first result clears `key_wait` after the
+key unit has decided to ask again (201,562), and three results wait at the
+reset with the prep's last in grant order (4,467,710). The first result in
+the modify stage after the retried prep's commit is never reached
+(4,980,740 states, all of them). The reset is also a link loss, and the
+key unit's request comes after the release walk and the results. After a
+result the walk takes the next grant, and a result of flow 1 that follows
+a walk step of flow 1 waits at the read stage, which gives the grant back
+to the results. So the first result always reaches the pipeline ahead of
+the retried prep. In the RTL the three walks of 512 flows keep the key
+unit's request out for longer still, and only the testbench's forced hold
+of the result queues (cut 5 of `reset_io_prep`) makes the other order.
+
+`slot_reset_hold` therefore adds that hold as an event of the testbench:
+while the slots are in reset and a prep result waits in a queue, the
+queues may be held until a slot takes the key unit's next prep job. With
+it both tag switches fail. `slot_reset` keeps the RTL's stalls alone.
+
+### Results
+
+`make model` on three threads, on d2e12d1 with the model files of this
+change (Rumur 2025.02.02, five-minute limit each, 12 min 38 s in all):
+
+```
+one_flow         8604566 states, 44621775 rules fired in 136s.
+two_flows       27501821 states, 132015043 rules fired in 120s.
+pipeline        54947145 states, 132147000 rules fired in 205s.
+pipeline_drain   6735694 states, 14809005 rules fired in 133s.
+slot_reset       4980740 states, 9496898 rules fired in 100s.
+slot_reset_hold   414552 states, 747706 rules fired in 7s.
+```
+
+| Check | Before (30560d4, four threads) | Now (three threads) |
+|---|---|---|
+| `one_flow` | 8,604,566 states, 183 s | 8,604,566 states, 136 s |
+| `two_flows` | 27,501,821 states, 118 s | 27,501,821 states, 120 s |
+| `pipeline` | 54,947,145 states, 164 s, safety | 54,947,145 states, 205 s, safety |
+| `pipeline_drain` | 6,735,694 states, 138 s, liveness | 6,735,694 states, 133 s, liveness |
+| `slot_reset` | none | 4,980,740 states, 100 s, liveness |
+| `slot_reset_hold` | none | 414,552 states, 7 s, liveness |
+
+The state counts of the four old runs did not move, which shows that the
+new fields stay fixed when the new flow and the reset are off. `pipeline`
+took 205 s on three threads against 164 s on four, and is the run closest
+to the limit.
+
+### Rules broken on purpose
+
+`make model-mutants` on one thread (11 min 53 s in all) caught all 18
+switches, the 13 of before and these five. The state counts are those of
+the single-threaded runs.
+
+| Switch flipped | Run | Error | States |
+|---|---|---|---|
+| `RETRY_CUT_PREP` false (no retry, the RTL before 93d8eef) | `slot_reset` | `INSTALL waits for a prep that is lost` | 38,541 |
+| `CUT_AFTER_TAKE` false (a prep counts as cut once its job is sent) | `slot_reset` | `H captured with two preps out` | 180,230 |
+| `EMPTY_ARRIVALS` false (arrival queues kept over the reset) | `slot_reset` | `result carries the arrival of another job` | 310,903 |
+| `RETRY_NEXT_TAG` false (the retry keeps the old tag) | `slot_reset_hold` | `prep result applied for a prep no longer in force` | 176,885 |
+| `CHECK_PREP_TAG` false (a prep result clears `key_wait` with any tag) | `slot_reset_hold` | `prep result applied for a prep no longer in force` | 176,885 |
+
+Without the retry, a slot took the prep of flow 0, the reset emptied the
+slot, and the key unit stayed in its wait with nothing out. With the
+invariant taken out, the liveness property catches the same fault on its
+own (4,491,899 states, 128 s on two threads). With a prep counted as cut
+when its job is sent, the reset came while the job waited in the key
+unit, a slot took it after the reset and the key unit asked again as well.
+The second prep went to engine 1, so the first result's H was read from
+the wrong engine. With the arrival queues kept, engine 0 took a record job
+of flow 1 that had waited in the key unit over the reset, and its result
+took the entry of the prep that the reset had cut. With
+either tag switch off, the held first result reached the modify stage
+after the retried prep, met the same tag with `key_wait` set and cleared
+it for a prep no longer in force.
+
+Each counterexample is a test input: `tests/cases/model_prep_lost.txt`,
+`model_prep_held.txt`, `model_arrival_reset.txt` and
+`model_stale_prep.txt`. The first, third and fourth are what cuts 0 to 5
+of `reset_io_prep` and the arrival check of every suite already do. The
+held prep was not in the suite, whose cuts all came after a take, so the
+suite has a seventh cut now: a reset in the cycle after stage 5 sends the
+prep job of an install, after the key unit's last wait has ended. The
+testbench fails if a slot took the job before the reset, if the key unit
+asks again, or if more than one prep job is taken for it. On SKU A (SKU B
+the same):
+
+```
+56739200: reset_io_prep cut 6: prep of flow 0 held in the key unit, 0 taken before the reset
+56771200: slot 0 takes prep 8 of flow 0
+57155200: prep result of flow 0 with tag 8 writes H
+57168000: held prep of flow 0 taken once, the key unit goes to K_DONE
+reset_io_prep: 8 io_clk resets placed at a job, 4 prep jobs lost in a slot, restarts 5 5 5
+suite reset_io_prep, SKU A: PASS, 0 errors
+```
+
+A first version waited only for the next prep job to be sent, and on seed
+1 that was the retry of the sixth cut, held with the result queues still
+forced. It passed too, but the cut now waits for the key unit to be idle.
+
+| Check | d2e12d1 | this change |
+|---|---|---|
+| `make tb-top`, TB_JOBS=2 | 66 of 66 | 66 of 66 |
+| `reset_io_prep` on seeds 2 to 9, both SKUs | in `tb-long` | 16 of 16, the held cut reached on each |
+
+### Further runs
+
+Two single runs that are not `make model` targets, on three threads:
+
+- `slot_reset` with two resets, safety alone: 21,965,054 states in 71 s,
+  no error.
+- `slot_reset_hold` with two resets: `result lost, results have no
+  ready`. The hold kept the first result in its queue of two entries, a
+  record result joined it and the second retry's result came third. That
+  is the hold of the testbench against the model's queues of two, not a
+  stall the RTL has. With queues of three it passed, 2,587,875 states in
+  52 s with liveness.
+
+### Not run or not modelled
+
+The RTL was not changed, and no fault was found in it. The retried prep
+meets the first result in the modify stage only in `slot_reset_hold`,
+whose hold the RTL does not make, so the tag rules are checked only
+against a stall that the testbench forces. Each make target has one
+install and one reset, and the tags wrap at 4. The install of a halted
+flow still ends with its answer and sends no prep, a ChaCha20-Poly1305
+key and its ready step are left out, and after a loss the processor does
+not install its keys again before RESUME. The key rows and the done step,
+the slot boundary's quiet cycles and the few cycles between the slots'
+reset and the link loss are not modelled, and the reset may last a single
+clock (`model/README.rst`, "What the models leave out"). `make tb-self`,
+the netlist runs and coverage were not run with the new cut.
+
+The testbench's held cut was then run on an RTL in which the key unit
+marks every prep in flight as cut, taken or not (`prep_cut` set on
+`slots_rst` alone in `ctrl_key`). `reset_io_prep` fails on both SKUs
+with `the key unit asked again for a prep held over the reset`, and
+passes on both with the RTL of 377b2cb.

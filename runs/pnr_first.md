@@ -1140,3 +1140,48 @@ endpoints, 231 of them in slot 4, which again leads: its reset copy
 ns). Seed 2 had about 8,000 arcs left after 9,800 s when this was
 written; seed 2 of 08585bb had about 3,600 left after 12,900 s and was
 stopped at the end of the session.
+
+### Commit d2e12d1, SKU A, anchored, seeds 1 to 4
+
+On top of a53d964: the flow context decodes a dispatch's link in stage 4
+and keeps two copies of the link field (one for the key unit's job, one
+for the per-link answers), each slot input of the crossbar and its grant
+take their own copy of the ring's ready, the ChaCha20-Poly1305 core's
+ports their own reset copy, the clock monitors a reset copy, and the
+parser's room count leaves out the first fetch stage (the last change was
+replaced by 448d181, work conservation run 12). The same commands.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 134.17 | 134.03 | 130.96 | 139.41 |
+| io_clk | 150.40 | 146.07 | 151.70 | 147.32 |
+| sram_cap_clk | 330.91 | 330.91 | 330.91 | 330.91 |
+| RGMII_RXC[0..2] | 196.16 to 213.31 | 174.22 to 217.77 | 198.73 to 210.35 | 192.49 to 206.19 |
+| QSPI_SCLK | 179.73 | 166.81 | 181.55 | 174.61 |
+| failing core_clk endpoints at 6.4 ns, worst slack, total | 118, −1.053, −31.1 ns | 122, −1.061, −49.0 ns | 73, −1.236, −22.2 ns | 79, −0.773, −20.2 ns |
+| placement, router1 | 361 s, 2,452 s | 598 s, 2,260 s | 494 s, 2,399 s | 445 s, 2,589 s |
+
+All in MHz; 63,769 logic cells and 58,169 flip-flops. Seed 4 gives
+139.41 MHz, the best core_clk of the project (137.08 MHz on 04c9a46), and
+the four seeds average 134.6 MHz (126.0 on a53d964, 134.5 on 04c9a46).
+Every other clock is met on all four, `make io-check` passes 34 of 34 on
+each, the crossing check finds 457 arcs, none outside its bound, and
+`make hold-check` finds no hold failure on any clock (worst 0.317 ns on
+core_clk, an AES-GCM state register into its S-box block RAM's address).
+Stage request 114 into `early6` has left the lists. What leads now, by
+`path_stats.py --trace`:
+
+- the AES-GCM slots' `job_in` into `fetch_in` (−0.54 to −0.70 ns): `job_in`
+  sits by the shell's port register, 48 rows from the slot, and the job
+  count's carry chain follows the route;
+- link 2's egress `ack_ok` and `issue_go` into `snd_nxt` (−0.98 ns),
+  through a `goback_act` LUT placed 30 columns away beside the go-back
+  counter;
+- the framing's `restart_parse` into parser state (−0.85 ns), with link 1's
+  parser placed at (23,66), 74 columns and 58 rows from its framing;
+- the key unit's `word_sent` into the key slice's entry RAM (−0.79 ns)
+  through a carry chain that the byte select's index arithmetic became;
+- result queue 0's read pointer into `res_offer` (−1.02 ns), a chain of
+  five queue outputs.
+
+377b2cb takes on the first, second and fourth.
