@@ -50,10 +50,10 @@ the transmitter.
      - to the ``ddr_out`` cells, registered
    * - ``ev_valid``, ``ev_ready``, ``ev``, ``grant_valid``, ``grant``
      - ``core_clk``
-     - events to the flow context through a two-entry slice in ``tlsr_top``, and span grants back
+     - events to the flow context and span grants back
    * - ``wr_valid``, ``wr_ready``, ``wr``
      - ``core_clk``
-     - span writes to the SRAM port through a two-entry slice in ``tlsr_top``
+     - span writes to the SRAM port
    * - ``eg_alloc``, ``eg_free``, ``eg_unsent``, ``resv_valid``, ``resv_bytes``
      - ``core_clk``
      - egress reservation by the scheduler
@@ -334,9 +334,7 @@ runs), a 1-byte span takes 23 to 33 cycles while bytes are waiting: 9 of
 the parser's own (type byte, five field bytes, decode, event and data
 byte) and 14 to 24 waiting for the grant, which passes the flow context's
 event register, offer register, arbitration, holding queue and stages 0
-to 6. That is 4.7 to 6.8 M spans/s. The event slice between each link
-and the flow context adds a cycle to the wait, so a span now takes 24 to
-34 cycles, or 4.6 to 6.5 M spans/s. One link sends at most 4.47 M 1-byte
+to 6. That is 4.7 to 6.8 M spans/s. One link sends at most 4.47 M 1-byte
 records/s, so the parser keeps up with the egress but not with the 17.9 M
 spans/s that a full ingress link could carry. That rate would need several
 SPAN_BEGIN events in flight, which the event rule of the flow context does

@@ -843,22 +843,6 @@ placer can put each copy beside its loads.
      - ``io_clk``
      - ``io_rst`` or ``xrst_io``
      - transmit MAC, snapshot acknowledge
-   * - ``u_ring_rst`` in each link unit, 6 copies
-     - ``core_clk``
-     - ``core_rst``
-     - ``ring_ready`` for each slot's crossbar input and for the crossbar's grant
-   * - ``u_ev_slice_rst`` in ``tlsr_top``, 3 copies
-     - ``core_clk``
-     - ``core_rst``
-     - the event slice and the span write slice of each link
-   * - ``u_port_rst`` in each ChaCha20-Poly1305 slot
-     - ``core_clk``
-     - the slot's ``rst``
-     - the core's job and plaintext port gates
-   * - ``u_monitor_rst`` in each lost-clock monitor
-     - ``core_clk``
-     - ``core_rst``
-     - the monitor's gap and steady counts and its lost flag
    * - ``u_pool_rst`` in ``tlsr_top``, 12 copies
      - ``core_clk``
      - ``xrst_core``

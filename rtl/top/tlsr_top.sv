@@ -69,10 +69,6 @@ module tlsr_top
 
   // links
   event_t      [LINKS-1:0] ev;
-  logic   [LINKS-1:0] link_ev_valid, link_ev_ready, ev_slice_rst;
-  event_t [LINKS-1:0] link_ev;
-  logic        [LINKS-1:0] link_span_valid, link_span_ready;
-  sram_req_t   [LINKS-1:0] link_span_wr;
   span_grant_t [LINKS-1:0] grant;
   sram_req_t   [LINKS-1:0] span_wr;
   ering_wr_t   [LINKS-1:0] ring_wr;
@@ -137,14 +133,14 @@ module tlsr_top
       .ack_interval   (ack_interval),
       .retx_timeout   (retx_timeout),
       .withhold       (withhold[l]),
-      .ev_valid       (link_ev_valid[l]),
-      .ev_ready       (link_ev_ready[l]),
-      .ev             (link_ev[l]),
+      .ev_valid       (ev_valid[l]),
+      .ev_ready       (ev_ready[l]),
+      .ev             (ev[l]),
       .grant_valid    (grant_valid[l]),
       .grant          (grant[l]),
-      .wr_valid       (link_span_valid[l]),
-      .wr_ready       (link_span_ready[l]),
-      .wr             (link_span_wr[l]),
+      .wr_valid       (span_valid[l]),
+      .wr_ready       (span_ready[l]),
+      .wr             (span_wr[l]),
       .eg_alloc       (eg_alloc[l]),
       .eg_free        (eg_free[l]),
       .eg_unsent      (eg_unsent[l]),
@@ -323,36 +319,6 @@ module tlsr_top
 
   // The port registers are shell cells, so they sit outside the g_slot
   // names, which the floorplan and the shell comparison take for engines.
-  // Event and span write slices between the links and the flow context
-  // and SRAM unit, so that a link's parser can sit by its buffer. The
-  // event slice adds a cycle to each span's wait for its grant.
-
-  reset_copy #(.COPIES(LINKS)) u_ev_slice_rst (.clk(core_clk), .rst_in(core_rst), .rst_out(ev_slice_rst));
-
-  for (genvar l = 0; l < LINKS; l++) begin : g_ev_slice
-    reg_slice #(.WIDTH($bits(event_t))) u_slice (
-      .clk       (core_clk),
-      .rst       (ev_slice_rst[l]),
-      .in_valid  (link_ev_valid[l]),
-      .in_ready  (link_ev_ready[l]),
-      .in_data   (link_ev[l]),
-      .out_valid (ev_valid[l]),
-      .out_ready (ev_ready[l]),
-      .out_data  (ev[l])
-    );
-
-    reg_slice #(.WIDTH($bits(sram_req_t))) u_span_slice (
-      .clk       (core_clk),
-      .rst       (ev_slice_rst[l]),
-      .in_valid  (link_span_valid[l]),
-      .in_ready  (link_span_ready[l]),
-      .in_data   (link_span_wr[l]),
-      .out_valid (span_valid[l]),
-      .out_ready (span_ready[l]),
-      .out_data  (span_wr[l])
-    );
-  end
-
   for (genvar e = 0; e < ENGINES; e++) begin : g_edge
     slot_boundary u_edge (
       .clk             (core_clk),
