@@ -3,8 +3,8 @@
 # inputs, so it is the same in both SKUs
 
 # rtl/common/ecp5_cells.sv declares DP16KD for read_slang and is empty otherwise
-CTRL_RTL   := rtl/common/tlsr_pkg.sv rtl/common/ecp5_cells.sv rtl/common/cdc_sync.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/ctrl_ram.sv \
-              rtl/ctrl/ctrl_dup.sv rtl/ctrl/ctrl_fifo.sv rtl/ctrl/ctrl_pick.sv rtl/ctrl/ctrl_key.sv rtl/ctrl/ctrl_sched.sv \
+CTRL_RTL   := rtl/common/tlsr_pkg.sv rtl/common/ecp5_cells.sv rtl/common/cdc_sync.sv rtl/common/ctrl_dup.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/ctrl_ram.sv \
+              rtl/ctrl/ctrl_fifo.sv rtl/ctrl/ctrl_pick.sv rtl/ctrl/ctrl_key.sv rtl/ctrl/ctrl_sched.sv \
               rtl/ctrl/qspi_slave.sv rtl/ctrl/reg_file.sv rtl/ctrl/flow_ctrl.sv
 CTRL_FLOWS ?= 512
 SEED       ?= 1

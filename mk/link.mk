@@ -3,7 +3,7 @@
 LINK_DIR := $(BUILD)/link
 # ecp5_cells.sv declares DP16KD for read_slang
 LINK_RTL := rtl/common/tlsr_pkg.sv rtl/common/cdc_sync.sv rtl/common/async_fifo.sv \
-            rtl/common/ecp5_cells.sv rtl/ctrl/ctrl_dup.sv $(sort $(wildcard rtl/link/*.sv))
+            rtl/common/ecp5_cells.sv rtl/common/ctrl_dup.sv $(sort $(wildcard rtl/link/*.sv))
 LINK_SEED ?= 1
 
 .PHONY: ooc-link link-force

@@ -6,7 +6,7 @@ ECP5_CELLS    = $(shell yosys-config --datdir)/ecp5
 
 SRAM_UNIT_RTL = rtl/common/tlsr_pkg.sv rtl/common/cdc_sync.sv rtl/common/async_fifo.sv \
                 rtl/top/ecp5/sram_io.sv rtl/sram/sram_ctrl.sv rtl/sram/sram_unit.sv
-SLOT_RTL      = rtl/common/tlsr_pkg.sv rtl/common/ecp5_cells.sv rtl/common/cdc_sync.sv rtl/common/slot_fifo.sv \
+SLOT_RTL      = rtl/common/tlsr_pkg.sv rtl/common/ecp5_cells.sv rtl/common/cdc_sync.sv rtl/common/ctrl_dup.sv rtl/common/slot_fifo.sv \
                 rtl/engine/engine_slot.sv
 SLOT_AES_RTL  = $(SLOT_RTL) $(sort $(wildcard rtl/engine/aes_*.sv)) rtl/engine/ghash_mul.sv
 SLOT_CHA_RTL  = $(SLOT_RTL) $(sort $(wildcard rtl/engine/chacha_*.sv)) rtl/engine/poly1305_mac.sv

@@ -6,7 +6,7 @@ UNITTB_COMMON          = rtl/common/tlsr_pkg.sv rtl/common/cdc_sync.sv rtl/commo
 UNITTB_JOBS           ?= 4
 UNITTB_BUILD_JOBS     ?= 2
 
-UNITTB_SLOT_RTL        = $(UNITTB_COMMON) rtl/common/slot_fifo.sv $(sort $(wildcard rtl/engine/*.sv)) rtl/top/slot_boundary.sv
+UNITTB_SLOT_RTL        = $(UNITTB_COMMON) rtl/common/ctrl_dup.sv rtl/common/slot_fifo.sv $(sort $(wildcard rtl/engine/*.sv)) rtl/top/slot_boundary.sv
 UNITTB_SLOT_TB         = tb/slot/slot_tb_top.sv tb/slot/slot_tb.cpp ref/tlsr_ref.cpp ref/tlsr_ref.h
 UNITTB_SLOT_SKUS      ?= A B
 UNITTB_SLOT_SCENARIOS ?= ready mixed edges wrap onelink stalls reset reset_steady reset_steady@2 reset_steady@3 reset_take
