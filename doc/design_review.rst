@@ -235,3 +235,8 @@ row names the commit it was measured on.
      - The shell and three AES-GCM engines need 51,969 of the 58,056 logic cell sites outside slots 3 and 4 (89.5 %), since the shell may not enter those slots. On the netlists of 8aeed2b the AES-GCM engine did not legalise in slot 0's fence (8,000 sites), and with slots 0 to 2 grown to rows 59 to 95 the engines legalised (217.39 to 229.25 MHz alone) but SKU B's shell did not finish legalising around them. Counted by tiles of one clock and set/reset net, the shell's flip-flops are short of about 2,194 slices with the larger fences and 26 with the old ones.
      - None in the floorplan: the fences stay as they are and the shell or the engines must shrink first (README, SKU B's area). ``scripts/tile_demand.py`` gives the tiles that a netlist's flip-flops need.
      - ``runs/pnr_locked.md``, "Larger fences for slots 0 to 2": the seven engine runs and the SKU B locked run stopped in strict legalisation after 35 minutes.
+   * - DR-43
+     - serious
+     - The rule that places an engine alone in its fence asks for ``chacha_pnr.json``, and make took the engine netlist rule (``$(SLOT_DIR)/%.json``, stem ``chacha_pnr``) over the carry-end rule (``%_pnr.json``) because its stem is shorter. That rule sets the class from the stem, so it synthesized an AES-GCM slot under the ChaCha20-Poly1305 name, and ``make slot-place`` would have placed AES-GCM engines in slots 3 and 4 of SKU B. ``make -n build/flow/slot/chacha_pnr.json`` showed ``CLASS_AES_GCM`` on commit 8483c69.
+     - The engine netlist rule names its two targets (a static pattern rule), and the fence rule checks the netlist's class before placing it (``scripts/slot_class.py``, a ChaCha20-Poly1305 slot holds the Poly1305 multipliers and an AES-GCM slot none). The fence run of ``runs/ooc_chacha.md`` run 45 names ChaCha20-Poly1305 paths, so it placed the right netlist; the locked SKU B runs of ``runs/pnr_locked.md`` were not checked again.
+     - ``make -n build/flow/slot/chacha_pnr.json`` builds it from ``chacha.json`` by ``carry_ends.py``. ``slot_class.py`` passes on ``chacha.json`` (16 MULT18X18D) and fails on ``aes.json`` given as ``chacha``.

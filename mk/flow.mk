@@ -43,7 +43,7 @@ $(SHELL_DIR)/shell.json: $(SHELL_RTL) rtl/engine/engine_slot.sv rtl/top/ecp5/pll
 	    setparam -unset CLASS t:engine_slot; $(call SYNTH_ECP5,tlsr_top); write_json $@; tee -q -o $(@D)/stat.txt stat"
 
 # engine netlists, one per class
-$(SLOT_DIR)/%.json: $(ENGINE_RTL) mk/flow.mk flow/fold_resets.ys
+$(SLOT_DIR)/aes.json $(SLOT_DIR)/chacha.json: $(SLOT_DIR)/%.json: $(ENGINE_RTL) mk/flow.mk flow/fold_resets.ys
 	@mkdir -p $(@D)
 	$(STAGE) $(@D)/$*.stamp --in $^ --out $@ -- \
 	  yosys -q -l $(@D)/$*.log -p "$(YOSYS_LIB); \
@@ -77,8 +77,10 @@ synth: $(SHELL_DIR)/shell.json $(SLOT_DIR)/aes.json $(if $(filter B,$(SKU)),$(SL
 SLOT_PLACER = $(if $(filter chacha,$(1)),heap,static)
 
 define slot_place
-$(SLOT_DIR)/$(1)-slot$(2)/placement.tsv: $(SLOT_DIR)/$(1)_pnr.json flow/regions.py flow/slot_fence.py flow/post_route.py
+$(SLOT_DIR)/$(1)-slot$(2)/placement.tsv: $(SLOT_DIR)/$(1)_pnr.json flow/regions.py flow/slot_fence.py flow/post_route.py \
+    scripts/slot_class.py
 	@mkdir -p $$(@D)
+	python3 scripts/slot_class.py $(SLOT_DIR)/$(1)_pnr.json $(1)
 	$(STAGE) $$(@D)/place.stamp --in $$^ --out $$@ $$(@D)/report.json -- \
 	  env TLSR_PNR_DIR=$$(@D) TLSR_OOC_SLOT=$(2) nextpnr-ecp5 $(DEVICE) --json $(SLOT_DIR)/$(1)_pnr.json \
 	    --out-of-context --freq 208 --pre-place flow/slot_fence.py --post-route flow/post_route.py \

@@ -533,3 +533,244 @@ path of the ring (slot 4).
 - Seeds other than 1 in the fences. The netlist simulation
   (`make engine-gate`) passes its 10 tests on the run 45 core, with Yosys's
   model of `TRELLIS_DPR16X4`.
+
+# Key copies and the output register out of the engine slot, runs 47 to 58
+
+The engine netlist (slot shell and core, `engine_slot` with `CLASS_CHACHA`)
+had 10,866 flip-flops against 4,685 LUT4 on d2e12d1 (`make unit-stats
+SKU=B`), and SKU B needed 82.7 % of the device's logic tiles for its
+flip-flops (`scripts/tile_demand.py`). Runs 48 to 57 take flip-flops out
+of the engine slot with the rates and the 208 MHz target held, and run 58
+was taken out again. Every run is
+`make ooc-chacha SEED=n` with `CHACHA_BUILD` set to a directory of its own,
+on seeds 1 to 4, each without and with `CHACHA_FENCE=1`, two runs side by
+side. Run 47 is d2e12d1 placed again for comparison.
+
+## Where the flip-flops were
+
+Counted by register name in the netlist of `make synth SKU=B`
+(`build/flow/slot/chacha.json`). The round ring keeps its 4,096 bits of
+state, and the slot's port register `job_in` stays, because the slot
+boundary rule needs it.
+
+| Part | d2e12d1 | Final |
+|---|---|---|
+| Round ring | 4,144 | 4,144 |
+| Poly1305 | 2,689 | 2,567 |
+| Injector and context write | 796 | 743 |
+| Exit | 530 | 543 |
+| Plaintext path | 214 | 219 |
+| Output | 144 | 8 |
+| Queues and record counts | 69 | 69 |
+| Slot, `job_in` | 482 | 482 |
+| Slot, `job_next` | 365 | none |
+| Slot, fetch, aligner, writer and result | 1,433 | 1,358 |
+| Total | 10,866 | 10,133 |
+
+By submodule, from the hierarchical cell names of the same netlists:
+
+| Submodule | Flip-flops | LUT4 | CCU2C | `TRELLIS_DPR16X4` |
+|---|---|---|---|---|
+| `chacha_rounds` | 4,144 / 4,145 | 1,037 / 1,041 | 464 / 448 | 4 / 4 |
+| `poly1305_mac` | 2,689 / 2,567 | 1,045 / 1,085 | 559 / 559 | 78 / 78 |
+| `chacha_fifo` (both) | 62 / 62 | 16 / 16 | 10 / 10 | 0 / 0 |
+| `chacha_engine`, the rest | 1,692 / 1,520 | 1,430 / 1,291 | 262 / 284 | 8 / 11 |
+| `engine_slot` | 2,279 / 1,839 | 1,157 / 1,250 | 48 / 48 | 48 / 48 |
+
+The key and nonce of a job sat in three registers at once: `job_in`, the
+slot's `job_next` and the core's `inject_key` and `inject_nonce`, with a
+fourth copy in the context block RAM. Each output beat was registered in
+the core's `out_data` and again in the slot's `held_data`. The tag pass kept
+s in a register of its own beside the tag, and the slot registered its
+align and chunk queue entries (`align_in`, `chunk_in`) from `job_in`, which
+does not change in the cycle after a take anyway.
+
+## Changes
+
+**Output beat (run 48).** The core drives its beat from the ciphertext
+queue's output register, the tag register and the header table, selected by
+the one-hot output state, and the slot's holding register is the only
+register on the way. The takes of the three states are decoded apart, so
+`out_slot` does not wait for the header's condition. The first version had
+one take for all three, and run 50 ended on it. 138 flip-flops fewer, LUT4
+4,679 against 4,685.
+
+**Jobs straight into the context RAM (runs 49 to 56).** The core takes a
+job whenever fewer than nine records are inside and the context of the last
+one is written. It writes the key and nonce rows from its job port in the
+three cycles after the take, so the slot passes `job_in` to the core and
+`job_next` goes. The injector reads the key halves and the nonce back from
+the context RAM in the cycles that the exit leaves free, and XORs the nonce
+into row a as it lands, so `inject_nonce` goes as well. The engine testbench
+holds the job fields for three cycles after the take, and the slot fails
+its simulation with `$error` when a job arrives in those cycles, which its
+two registers each way rule out.
+
+The first version had eight records and left the 1-byte rate at 21.13
+cycles (20.80 before). A trace of the rate run showed eight records in the
+core all the time and about 11 cycles from a take to the job's first
+block, against about 5 before, so eight records no longer covered a
+record's time in the core. Sixteen records gave 20.00 but let a slot hold
+18 jobs (`make slot-test`, "jobs most in a slot") against the 16 entries
+of its result queue. Nine records give 20.00 with the nonce taken straight
+into row d, 21.99 without it, and eight give 21.27. Slot numbers go to 16
+so that they still wrap on a power of two, and the tables are 16 words deep
+anyway.
+
+The runs in between cut paths that the change made or lengthened. Run 49
+decided each read from the ring's exit flag and the capture decode in the
+same cycle and failed on all eight placements. From run 50 the exit flag
+is registered from stage 3 and each read is decided a cycle ahead.
+Runs 51 to 56 took the counters' adders off their control flags
+(`ks_reserved`, `loadable`), registered the loaded job's length, read the
+block counter and beats with the slot three cycles ahead, so the exit's
+counter add no longer starts at the tag table, and formed `any_in_flight`
+without the count's adder. `make slot-test` then failed `reset_steady@2`
+and `reset_take` on SKU B with wrong ciphertext after a one-cycle reset,
+because the capture flags were not reset and a read in flight before the
+reset started the injector on a stale key. They are reset now, and both
+scenarios pass.
+
+**Tag and s in one register (run 57).** The tag pass loads s into the tag
+register and shifts each 32-bit sum in at the top as its word of s leaves
+at the bottom. 128 flip-flops fewer for 33 LUT4 more, since the top word
+now has a multiplexer.
+
+**Slot queue entries from `job_in` (no core run).** `align_in` and
+`chunk_in` are formed from `job_in` as the queues are written, which saves
+74 flip-flops in every engine slot, AES-GCM ones included, for 9 LUT4 in
+the ChaCha20-Poly1305 slot and 12 in the AES-GCM slot. A first version
+formed `fetch_in` the same way, 110 flip-flops in all, but its double-word
+count then ran from `job_in` through the adder into the fetch queue's write
+port, 5.40 ns and 185.25 MHz in the slot 4 fence, so `fetch_in` stays a
+register. The core's netlist does not change, apart from source line
+attributes of comments, so run 57 stands for it.
+
+## Runs
+
+| Run | Change before the run | Seeds 1 / 2 / 3 / 4 | Seeds 1 / 2 / 3 / 4, slot 3 fence | Worst path of the failing runs |
+|---|---|---|---|---|
+| 47 | d2e12d1 placed again | 209.12 / 201.13 / 210.79 / 214.92 | 223.91 / 217.01 / 215.94 / 227.12 | `inject`, block beats into `ks_reserved` (seed 2) |
+| 48 | output beat from the queue register, the tag register and the header table | 216.50 / 224.11 / 194.82 / 213.72 | 217.86 / 171.17 / 221.34 / 213.90 | `inject` into `ks_reserved` (seed 3); `job_take` into `context_step` (seed 2, fence) |
+| 49 | jobs into the context RAM, injector reloads the key, 16 records | 206.91 / 184.54 / 204.75 / 200.52 | 198.53 / 193.84 / 206.70 / 198.93 | capture decode into `loadable`; `done_early`, read decision, context address enables |
+| 50 | reads decided a cycle ahead, exit flag registered from stage 3 | 199.84 / 179.99 / 212.72 / 204.16 | 211.33 / 215.89 / 205.63 / 219.06 | `any_in_flight`, output take, `out_slot`; tag table into the counter add; `job_take` into `any_in_flight` |
+| 51 | output takes per state, counter and beats from the early tag, `any_in_flight` without the adder | 220.70 / 220.36 / 222.32 / 216.83 | 205.51 / 203.17 / 218.63 / 175.47 | `ks_popped` and `inject` into `ks_reserved` |
+| 52 | `ks_reserved` steps from a register | 220.07 / 222.67 / 217.44 / 222.97 | 196.27 / 216.40 / 217.11 / 222.12 | `load_slot`, length table, length adders into `data_beats` |
+| 53 | loaded length registered | 226.30 / 218.58 / 225.43 / 224.77 | 203.79 / 217.25 / 226.50 / 220.17 | keystream queue valid, `ks_pop` into the step |
+| 54 | step from `ks_popped` | 218.63 / 224.72 / 207.73 / 220.65 | 227.74 / 222.12 / 216.73 / 204.79 | context RAM output, 2.49 ns, exit adder; `slot_released` into `in_flight` |
+| 55 | nonce straight into row d, nine records, capture flags reset | 220.60 / 214.68 / 201.78 / stopped | 223.41 / 216.64 / stopped / stopped | capture decode into `loadable` (seed 3) |
+| 56 | `loadable` counts from flops of its own | 204.33 / 225.58 / 209.21 / 206.27 | 205.51 / 214.00 / 229.94 / 226.91 | DSP product, 2.67 ns, column pair adder; column window; ring stage 7 into stage 0 |
+| 57 | tag and s in one register (final core) | 212.59 / 226.55 / 212.22 / 216.92 | 225.07 / 218.44 / 209.07 / 221.68 | none |
+| 58 | `in_flight` counts each take a cycle late (taken out again) | 224.32 / 225.23 / 204.62 / 222.82 | 229.46 / 194.55 / 223.46 / 222.27 | `pt_open`, `pt_ready`, `pt_take` into `ks_popped` and the enables of `ct_slot` |
+
+All figures are MHz. Run 55 was stopped when `loadable` showed up on seed
+3. Run 58 went after the engine netlist's worst path in the slot 4 fence
+(below), the take into the record count. Two of its eight runs missed on
+the plaintext handshake, which it does not touch, against none for run 57,
+so it was taken out again (patch kept apart). The worst paths of run 56
+are the Poly1305 and ring paths that earlier runs of this record name as
+their limits, and run 57 changes only the tag pass, so the difference
+between the two is the placement.
+
+```
+Run 57, seed 3, slot 3 fence, 209.07 MHz
+Info:   clk-to-q  0.40  0.40 Source pt_open_TRELLIS_FF_Q.Q
+Info:    routing  1.26  1.66 Net pt_open (61,51) -> (46,47)
+Info:      logic  0.18  1.84 Source pt_take_LUT4_Z.F
+Info:    routing  0.78  2.62 Net ct_space_LUT4_C_Z[3] (46,47) -> (50,47)
+Info:      logic  0.18  2.80 Source ct_push_TRELLIS_FF_Q_DI_LUT4_Z.F
+Info:    routing  0.98  3.78 Net ct_push_TRELLIS_FF_Q_DI[1] (50,47) -> (61,47)
+Info:      logic  0.18  3.96 Source ct_push_TRELLIS_FF_Q_DI_LUT4_D.F
+Info:    routing  0.82  4.78 Net ct_push_TRELLIS_FF_Q_DI_LUT4_D_Z[1] (61,47) -> (61,41)
+Info:      setup  0.00  4.78 Source ct_slot_TRELLIS_FF_Q_3.CE
+```
+
+That is the plaintext handshake into the enables of the ciphertext block's
+slot, which run 34 named on seed 2 and which this change did not touch.
+
+## Engine netlist in its fences
+
+`make build/flow/slot/chacha-slot3/placement.tsv` and the slot 4 target
+(`flow/slot_fence.py`, HeAP, seed 1) place the whole engine netlist. As
+the targets stand they place the AES-GCM netlist there: make takes
+`build/flow/slot/chacha_pnr.json` for the engine netlist rule
+`$(SLOT_DIR)/%.json` with the stem `chacha_pnr`, which is shorter than the
+stem of `%_pnr.json`, and so synthesizes an AES-GCM slot under that name
+(6,136 flip-flops, 10 EBR, no MULT18X18D). For the runs below the file was
+made with `scripts/carry_ends.py` from `chacha.json`, as the `%_pnr.json`
+rule would. `mk/flow.mk` is not changed here.
+
+| Netlist | Logic cells / flip-flops (nextpnr) | Slot 3 | Slot 4 | Worst paths |
+|---|---|---|---|---|
+| d2e12d1 | 8,403 / 10,866 | 204.21 MHz | 184.84 MHz | `job_in`, double-word count into `fetch_in` (slot 3); `next_valid`, `job_take`, `accept`, 2.92 ns into the enables of `job_next` (slot 4) |
+| first version of the slot queue change | 8,432 / 10,097 | 203.79 MHz | 185.25 MHz | Poly1305 sum stage (slot 3); double-word count into the fetch queue's write port (slot 4) |
+| final | 8,435 / 10,133 | 197.63 MHz | 196.46 MHz | context RAM output, 2.72 ns, exit adder (slot 3); `accept`, the core's take into `in_flight` (slot 4) |
+| run 58 core | 8,433 / 10,134 | 198.14 MHz | 199.52 MHz | context RAM output, 2.76 and 3.42 ns, exit adder |
+
+Neither netlist closes in its fences. The block RAMs are bound to their
+sites by the fence script, and in the final netlist the exit adders end up
+2.7 to 3.4 ns of routing from the context RAM. Its output now also feeds
+the injector's key registers, which may pull the two apart, but that was
+not looked into.
+
+## Before and after
+
+| Figure | d2e12d1 | Final |
+|---|---|---|
+| Engine netlist flip-flops / LUT4 / CCU2C / `TRELLIS_DPR16X4` | 10,866 / 4,685 / 1,343 / 138 | 10,133 / 4,683 / 1,349 / 141 |
+| Engine netlist LUT equivalents (`make unit-stats`) | 7,923 | 7,945 |
+| AES-GCM engine netlist flip-flops / LUT equivalents | 6,136 / 5,869 | 6,062 / 5,881 |
+| SKU B flip-flops, clock and set/reset groups | 67,777, 195 | 66,089, 190 |
+| SKU B tiles for the flip-flops (`tile_demand.py`) | 8,645, 82.7 % | 8,430, 80.6 % |
+| Core alone, flip-flops / `TRELLIS_COMB` (nextpnr) | 8,581 / 7,057 | 8,290 / 7,084 |
+| `make engine-rate`, 1 byte / 4,096 bytes | 20.80 / 13.08 cycles | 20.00 / 13.08 cycles |
+| `make engine-test` | 13 of 13, 10 of 10 | 13 of 13, 10 of 10 |
+| `make engine-gate` (ChaCha20-Poly1305, AES-GCM) | not run here, 10 of 10 and 13 of 13 on aaea482 | 10 of 10, 13 of 13 |
+| `make slot-test` | 44 of 44 | 44 of 44 |
+| Runs at or above 208 MHz | 7 of 8 | 8 of 8 |
+
+`make slot-test` on SKU B, seed 1, cycles to the last result and the most
+jobs held by one slot:
+
+| Scenario | d2e12d1 | Final |
+|---|---|---|
+| `ready` | 46,559, 11 | 39,739, 11 |
+| `mixed` | 47,877, 12 | 44,012, 11 |
+| `edges` | 247,325, 12 | 252,169, 11 |
+| `wrap` | 36,107, 11 | 30,609, 12 |
+| `onelink` | 27,937, 12 | 26,848, 12 |
+| `stalls` | 31,513, 12 | 29,643, 12 |
+
+`edges`, which runs every edge length (1 to 17, 4,095 and 4,096 bytes) at
+every alignment, takes 2 % longer, and its cause was not looked into. The
+others finish sooner, since the core takes each job as it arrives.
+
+## Not met and not run
+
+- Logic cells did not come down. The engine netlist has 22 LUT equivalents
+  more than before (the tag register's multiplexer, the counters of the
+  load, a second read port on the length table). nextpnr packs it to 32
+  logic cells more (8,435), and the core alone to 27 more. The flip-flops
+  fell by 733 per ChaCha20-Poly1305 slot and 74 per AES-GCM slot.
+- The port rule of the core (job fields held for three cycles after the
+  take) rests on the registers between the slot and the key unit. It is
+  checked in simulation only, by the slot's `$error` in every slot-test
+  and top-level run.
+- The engine netlist misses 208 MHz in both fences (197.63 and 196.46
+  MHz), as it did before (204.21 and 184.84 MHz), and those placements
+  needed a `chacha_pnr.json` made by hand (see above).
+- Not run: `make tb-top`, `tb-rate`, `tb-long`, `tb-gate`, `tb-cover`,
+  `tb-fourstate`, `make ci` and any whole-device placement. SKU B's rate
+  runs were last made with the core of d2e12d1.
+
+## Not kept
+
+The four steps were applied to 8483c69 and run through the top-level
+testbench. `make tb-top` passed 66 of 66, but `make tb-rate` failed SKU B
+`rate_chacha_full`: link 0 kept 97.9 % of the stream against the bar of
+98 %, with both ChaCha20-Poly1305 engines busy 97.6 and 97.8 % and no late
+byte (links 1 and 2 at 98.8 and 99.3 %). The run passes on 8483c69 itself.
+It is the case of DR-41, two engines carrying three links of full records
+near their rate, which already fails on seed 2. The change was left out
+of the tree, so the figures of this record are of an RTL that is not in
+it, and the slot keeps `job_next` and both key copies.
