@@ -983,6 +983,17 @@ Every crossing arc is listed after routing by the post-route script in
 through logic or whose routed delay exceeds the smaller of the two clock
 periods, which bounds the skew between bits of a Gray pointer.
 
+nextpnr reports setup alone. Hold is checked from the SDF that it writes:
+``make hold-check`` takes the earliest arrival at every data pin from the
+minimum delays and compares it with the pin's hold time, for the paths
+that start and end on one clock, once for each clock with paths of its
+own. The SDF gives the global clock network no delay, so the clocks are
+ideal in this check. ``io_clk_90`` clocks only the three transmit clock
+output registers, which have no path that starts on the same clock, so it
+is left out. The routed runs of d2e12d1 and 377b2cb have no hold failure,
+with 0.263 ns on core_clk the least margin ("First full-device place and
+route, both SKUs").
+
 Floorplan
 ---------
 

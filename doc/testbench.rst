@@ -877,7 +877,11 @@ preparations of 93d8eef: 31 of 31 runs pass. Against 8aeed2b, 36 of the
 256 figures moved, most in the busy shares and the lowest ``eg_free``. The
 worst wait of SKU B's ``rate_chacha_64`` rose from 63.5 to 84.7 µs, under
 the 100 µs bound, and the longest idle stretch of the rate runs fell from
-101 to 93 cycles. ``make tb-top`` passes 66 of 66 on that commit.
+101 to 93 cycles. ``make tb-top`` passes 66 of 66 on that commit. On
+commit 7c2f185 (2026-12-27, about 22:00 UTC), with the path changes of
+d2e12d1, 448d181 and 377b2cb, ``make tb-rate`` gives every figure of the
+table to the digit (``scripts/rate_table.py`` on its logs writes the same
+table).
 
 .. list-table:: ``make tb-rate`` on commit 9849a03, 2026-12-27
    :header-rows: 1

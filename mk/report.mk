@@ -14,7 +14,7 @@ io-check:
 
 # Hold of every clock with paths of its own, from the SDF of one run (after
 # make pnr with --sdf). io_clk_90 clocks only the transmit clock's output
-# registers, which io_clk feeds.
+# registers, and no path starts on it.
 HOLD_CLOCKS = core_clk io_clk sram_cap_clk RGMII_RXC[0] RGMII_RXC[1] RGMII_RXC[2] QSPI_SCLK OSC_25M
 
 .PHONY: hold-check

@@ -87,32 +87,35 @@ are outside CI.
 ## Status
 
 Each figure names the commit or run that made it. The last RTL change
-is a53d964; device runs were made on 08585bb, 126610a, 04c9a46 and
-a53d964, and each line names its commit.
+is 377b2cb (8483c69 only moved `ctrl_dup` to `rtl/common`); device runs
+were made on d2e12d1 (both SKUs), 377b2cb (SKU A, and SKU A at 560
+flows), 448d181 (SKU B at 560 flows) and 9d35439 (SKU A, reverted), and
+each line names its commit.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
-| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 66 of 66 suites pass (33 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, an `io_clk` reset placed at eight points around key preparations and a record job (`reset_io_prep`, 66 of 66 again on d2e12d1 with the cut at a held prep), RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | 04c9a46; `make tb-long` (the race suites on seeds 2 to 9): 176 of 176 on 93d8eef |
-| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`release_walk`, `dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 93 cycles on 9849a03 (101 on 8aeed2b) | 04c9a46 and a53d964 (`make tb-top`), `runs/work_conservation.md` runs 6 to 11 |
-| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 9849a03 (36 of 256 figures moved against 8aeed2b, SKU B `rate_chacha_64` worst wait 84.7 µs, was 63.5), and 04c9a46 with every figure the same as on 93d8eef (`runs/ooc_ctrl.md` run 34); `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
+| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 66 of 66 suites pass (33 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, an `io_clk` reset placed at eight points around key preparations and a record job (`reset_io_prep`, with a cut at a prep held in the key unit that fails when a held prep is retried), RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | 7c2f185; `make tb-long` (the race suites on seeds 2 to 9): 176 of 176 on 7c2f185 |
+| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 99 cycles on 448d181 (101 on 8aeed2b). A parser queue one entry shallower let a due flow wait 134 cycles in SKU A `rate_fairness` (Open 12) | 7c2f185 (`make tb-top`), `runs/work_conservation.md` runs 6 to 12 |
+| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 7c2f185 with every figure of the 9849a03 table to the digit (SKU B `rate_chacha_64` worst wait 84.7 µs), and 448d181; `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since 89e1ea2; 0 of 100 again on 08585bb, 126610a, 04c9a46 and a53d964 | 89e1ea2 and later, `runs/slot_boundary.md` |
-| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of 04c9a46: core_clk 131.73, 137.08, 133.14 and 136.24 MHz (fails, Open 1; 117.61 to 125.75 MHz on aaea482), io_clk 151.47 to 167.06 MHz, sram_cap_clk 326.37 to 330.91 MHz, receive clocks 186.92 to 218.77 MHz, QSPI_SCLK 167.14 to 186.60 MHz, 457 crossing arcs within their bounds and `make io-check` 34 of 34 on each; the same holds on every seed of 08585bb, 126610a and a53d964 (a53d964: 136.07, 115.66, 131.11 and 121.17 MHz). 560 flows: 08585bb seed 1 meets every clock but core_clk (132.22 MHz) with 151 EBR. 04c9a46 seed 2 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit 04c9a46, SKU A, anchored, seeds 1 to 4" and the sections before it; `placement_A.png` is 04c9a46 seed 2 |
-| SKU B placed and routed without regions, block RAMs anchored per unit | 08585bb seeds 1, 3 and 4: every clock but core_clk met (core_clk 111.61, 101.38 and 112.31 MHz fail, Open 1; io_clk 152.09 to 155.67 MHz, sram_cap_clk 321.75 to 321.96 MHz, receive clocks 183.05 to 211.77 MHz, QSPI_SCLK 146.93 to 164.91 MHz), `make io-check` 34 of 34 and 457 crossing arcs within their bounds on each; seed 2 had not finished routing (Open 3). 126610a seed 1: core_clk 118.96 MHz, every other clock met, io-check 34 of 34, 457 crossing arcs within their bounds. 08585bb seed 4 packed with ecppack (not committed) | `runs/pnr_first.md`, "SKU B on commit 08585bb, anchored, seeds 1 to 4" and "SKU B on commit 126610a, anchored, seeds 1 and 2"; `placement_B.png` is 08585bb seed 4 |
+| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of d2e12d1: core_clk 134.17, 134.03, 130.96 and 139.41 MHz (fails, Open 1; the best figure of the project, 137.08 MHz on 04c9a46 before), io_clk 146.07 to 151.70 MHz, sram_cap_clk 330.91 MHz, receive clocks 174.22 to 217.77 MHz, QSPI_SCLK 166.81 to 181.55 MHz, 457 crossing arcs within their bounds, `make io-check` 34 of 34 and `make hold-check` with no hold failure on any clock (worst 0.317 ns) on each. 377b2cb seeds 1 to 4: 124.60, 130.92, 128.63 and 136.44 MHz with the same checks passing. 560 flows on 377b2cb seed 1: every clock but core_clk (133.82 MHz) met, 151 EBR, hold met (132.22 MHz on 08585bb). d2e12d1 seed 4 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit d2e12d1, SKU A, anchored, seeds 1 to 4", "Commit 377b2cb, SKU A, anchored, seeds 1 to 4, and 560 flows" and the sections before them; `placement_A.png` is d2e12d1 seed 4 |
+| SKU B placed and routed without regions, block RAMs anchored per unit | d2e12d1 seeds 1 to 3: every clock but core_clk met (core_clk 130.68, 133.60 and 119.85 MHz fail, Open 1; 118.96 MHz on 126610a and 101.38 to 112.31 MHz on 08585bb before), io_clk 146.71 to 159.13 MHz, sram_cap_clk 321.54 to 321.96 MHz, receive clocks 188.29 to 226.91 MHz, QSPI_SCLK 149.97 to 172.83 MHz, `make io-check` 34 of 34, 457 crossing arcs within their bounds and no hold failure on each; seed 4 had not finished routing (Open 3). d2e12d1 seed 2 packed with ecppack (not committed) | `runs/pnr_first.md`, "SKU B on commit d2e12d1, anchored, seeds 1 to 4" and the SKU B sections before it; `placement_B.png` is d2e12d1 seed 2 |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
 | Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482, ring copies in registers); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); the SRAM unit's misses are in Open 5 | `runs/ooc_link.md`, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
-| Line coverage | 98.1 % of RTL lines (3,967 of 4,045) over `make tb-top` (66 of 66 suites) against the 90 % target | `make tb-cover` on 04c9a46 |
-| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 04c9a46 |
-| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact (04c9a46); `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the engine netlists, all synthesized with the folded set/resets and small adders in LUTs (aaea482; the engines have not changed since) | 04c9a46, aaea482 |
+| Line coverage | 98.1 % of RTL lines (3,988 of 4,066) over `make tb-top` (66 of 66 suites) against the 90 % target | `make tb-cover` on 7c2f185 |
+| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 7c2f185 |
+| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the core netlists, all synthesized with the folded set/resets and small adders in LUTs | 7c2f185 |
+| Hold | `make hold-check`: no hold failure on any clock of any routed run of this round, from the SDF's minimum delays with ideal clocks (worst 0.317 ns on SKU A, 0.263 ns on SKU B, core_clk); the check fails on an SDF with one hold time raised to 3 ns | d2e12d1 and 377b2cb, both SKUs, `runs/pnr_first.md` |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
-| Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51, the same on aaea482 |
+| Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51, the same on aaea482 and 7c2f185 |
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7, the same on 1e4d958 with the reset fix |
 | Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness); `slot_reset` 5.0 M and `slot_reset_hold` 0.4 M (liveness), a new flow's key preparation through an io_clk reset of the slots; no error; all 18 broken rules caught | `make model` and `make model-mutants` on d2e12d1 with the slot reset, `runs/model_flow_pipeline.md`, "Slot reset and the retried key preparation" |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 244 s, the pack stage with `make slot-boundary`, on a machine that ran seven place-and-route jobs at the same time, against the 20-minute aim (394 s on 89e1ea2) | a53d964 |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 393 s, the pack stage with `make slot-boundary`, on a machine that ran ten place-and-route jobs and two netlist simulations at the same time, against the 20-minute aim (244 s on a53d964) | 7c2f185 |
 
 ### Open
 
@@ -124,34 +127,42 @@ Each of these is a known issue, with its reason.
    finished routing, item 2), and each unit's block RAMs anchored
    (`runs/pnr_first.md`). Since then each round of the anchored flow has
    been read for its worst paths and those cut at their cause. The best
-   SKU A figure went from 125.39 MHz (66138f3) and 125.75 MHz (aaea482,
-   with set/resets from logic folded into the data) to 130.98 MHz on
-   08585bb, where each link unit's restart clear became one register,
-   131.73 MHz on 126610a, with the scheduler's picks registered a cycle
-   ahead, and 137.08 MHz on 04c9a46 (seed 2), with the flow context's
-   next cones (`runs/ooc_ctrl.md` runs 33 and 34). The four seeds of
-   04c9a46 give 131.73, 137.08, 133.14 and 136.24 MHz with 87 to 216
-   failing endpoints (504 to 364 on aaea482), every other clock met on
-   all four. The flow context has mostly left the lists; what leads now
-   are the link parser's field checks into the enables of its event
-   register (−0.74 to −1.11 ns), the framing's walk (`sum` into
-   `fitting`), slot 2's `unit_popped` into `has_credit` and stage request
-   507 into `early6`. a53d964 cut the field checks out of the event
-   enables and gave the parser's first fetch stage a cell of its own;
-   its seeds give 136.07, 115.66, 131.11 and 121.17 MHz, with 81 failing
-   endpoints on seeds 1 and 3, but seeds 2 and 4 end in stage request 114
-   into `early6` (−2.25 and −1.85 ns) and the parser's room count still
-   leads seeds 1 and 3. Seeds move core_clk by up to 20 MHz on one
-   netlist. SKU B is further away: 111.61, 101.38 and 112.31 MHz on seeds
-   1, 3 and 4 of 08585bb and 118.96 MHz on seed 1 of 126610a (101.19 MHz
-   on aaea482),
-   with 773 to 1,499 failing endpoints, most inside the engine slots:
-   slot 4's reset copy into the enables of the ChaCha20-Poly1305 slot's
-   `job_next` (−2.56 ns) and slot 2's unit queue, a distributed RAM whose
-   tile is placed away from the slot (−3.46 ns). No run has been made
-   without `--timing-allow-fail`. The registered ring ready of c92740a was
-   taken out again, because the crossbar's handshake must allow a ring
-   that refuses a write.
+   SKU A figure went from 125.75 MHz (aaea482) to 137.08 MHz (04c9a46) and
+   139.41 MHz on d2e12d1 (seed 4; seeds 1 to 4 give 134.17, 134.03, 130.96
+   and 139.41 MHz with 73 to 122 failing endpoints), where a dispatch's
+   link is decoded a stage early and the ring's ready and the ChaCha20-
+   Poly1305 ports have reset copies of their own. SKU B went from 118.96
+   MHz (126610a) to 130.68, 133.60 and 119.85 MHz on seeds 1 to 3 of
+   d2e12d1 (seed 4 still had about 3,000 arcs to route after 13,200 s of router1 when this was written). 377b2cb cut the next three paths, but its
+   seeds gave 124.60 to 136.44 MHz, and the seed moves core_clk by up to
+   15 MHz on one netlist, more than any single change. The paths that
+   lead now are long routes between units placed far apart more than
+   deep logic: each link parser's queue sits 60 to 100 columns from its
+   buffer, so the room flag into the fetch enables crosses the device
+   (−0.93 to −1.63 ns), an AES-GCM slot's `job_in` waits by the shell's
+   port register, 48 rows from its slot, and the result queues' read into
+   `res_offer`, the scheduler's full pick and the ChaCha20-Poly1305 slot's
+   `job_next` enables follow. Slices on the parser's event and write ports
+   did not move the parsers and were reverted (`runs/pnr_first.md`,
+   "Event and span write slices (9d35439)"). No run has been made without
+   `--timing-allow-fail`.
+
+   A lower engine clock does not help, because the shell is shared: SKU B's
+   two ChaCha20-Poly1305 engines need 13.08 cycles per Poly1305 block
+   against 13.8 available at 156.25 MHz for full records on three links,
+   so core_clk may not fall below 148 MHz, and 1-byte records (20.80
+   cycles against 23.3) and SKU B's AES-256-GCM ones (30.00 against 35.0)
+   set 140 and 134 MHz (specification, "Rates and sizes"). SKU A alone
+   would allow about 80 MHz on its engines, but the parser takes one byte
+   a cycle and needs about 122 MHz of core_clk for the link's stream and
+   header bytes. Out of context the engines come near 208 MHz (the
+   AES-GCM slot 222.57 MHz unfenced, the ChaCha20-Poly1305 core 215.94 to
+   227.12 MHz in the slot 3 fence and its whole slot 204.21 and 184.84 MHz
+   in slots 3 and 4 on d2e12d1, `runs/ooc_chacha.md` run 47 and "Engine
+   netlist in its fences"), and the
+   shell misses by more on the device, so a shell clock below the engine
+   clock, with crossings at every slot port, is the remaining route. It
+   has not been designed or reviewed.
 2. **The fenced, locked flow does not finish.** The shell is placed with
    the slots open and moved out of slots 3 and 4, and the engines are
    locked (checked by `make check-locks`), but neither SKU routed within
@@ -165,7 +176,16 @@ Each of these is a known issue, with its reason.
    did not legalise around the locked engines, and a review showed that
    the shell and three AES-GCM engines need 89.5 % of the logic sites
    outside slots 3 and 4 (DR-42, `runs/pnr_locked.md`). The fences were
-   left as they are; the fenced flow waits for a smaller netlist.
+   left as they are; the fenced flow waits for a smaller netlist. A
+   ChaCha20-Poly1305 slot with 733 fewer flip-flops (SKU B tile demand
+   80.6 %) was built and passed its unit tests, but cost SKU B
+   `rate_chacha_full` (97.9 %) and was not kept (`runs/ooc_chacha.md`,
+   "Key copies and the output register out of the engine slot"). The rule
+   that built `chacha_pnr.json` for the fence placements could synthesize
+   an AES-GCM slot under that name (DR-43); it now names its targets and
+   the fence rule checks the netlist's class. The fence run of
+   `runs/ooc_chacha.md` run 45 placed the right netlist; the locked SKU B
+   runs were not checked again.
 3. **SKU B routes slowly.** SKU B places again since aaea482, on all
    four seeds, for the first time since the smaller netlist of 1794759.
    Its legaliser had stalled for hours on every netlist since 30560d4.
@@ -183,7 +203,11 @@ Each of these is a known issue, with its reason.
    08585bb, anchored, seeds 1 to 4"), against 2,100 to 2,500 s for SKU A
    on 04c9a46. The netlist of 04c9a46 needs 82.6 % of the tiles for its
    flip-flops (195 clock and set/reset groups), at the legaliser's limit;
-   SKU B of 126610a, with the same demand, placed on seeds 1 and 2.
+   SKU B of 126610a, with the same demand, placed on seeds 1 and 2, and
+   d2e12d1 (82.7 %) on all four, routing in 7,972 to 11,010 s on seeds 1
+   to 3 (seed 4 unfinished after 13,200 s). At 560 flows SKU B needs
+   83.5 % (448d181) and placed on seed 1, but had about 22,000 arcs left
+   after 11,000 s of router1.
 4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
    31 runs pass. On seeds 2 and 3, 60 of 62 pass on 8aeed2b: SKU B's
    `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two
@@ -200,24 +224,27 @@ Each of these is a known issue, with its reason.
    install copy and stage 4's span grant, with 232 to 566 failing
    endpoints at 4.8 ns, and the seed moves it by up to 20 MHz on one
    netlist. The engines do
-   not close in their fences: ChaCha20-Poly1305 180.05 and 184.88 MHz in
-   slots 3 and 4, the AES-GCM netlist does not legalise in slot 0, and the
-   ChaCha20-Poly1305 core misses on seed 2 (205.09 MHz); on aaea482 it
-   reaches 233.37 MHz alone and 207.81 MHz in the slot 3 fence (seed 1),
-   0.01 ns short. The SRAM unit with the reset fix reached 213.40, 211.01,
+   not close in their fences: the ChaCha20-Poly1305 slot reaches 204.21
+   and 184.84 MHz in slots 3 and 4 on d2e12d1 (180.05 and 184.88 MHz on
+   the RTL of its run 45), the AES-GCM netlist does not legalise in slot
+   0, and the ChaCha20-Poly1305 core alone misses on seed 2 of d2e12d1
+   (201.13 MHz unfenced) while it passes in the slot 3 fence on seeds 1
+   to 4 (215.94 to 227.12 MHz, `runs/ooc_chacha.md` run 47). The SRAM unit with the reset fix reached 213.40, 211.01,
    222.12 and 204.96 MHz on core_clk on seeds 1 to 4 with the stock
    synthesis, and 185.08 MHz (seed 1) with the folded set/resets of
    aaea482, where the arbiter's run count and its clears became seven LUT
    levels from `used_grant` to `run_full`; io_clk and the capture clock
    pass on that run (178.57 and 168.92 MHz). The 560-flow build takes 62
    EBR in the flow context against a budget of 40 (151 in SKU A); it was
-   placed and routed once, SKU A seed 1 on 08585bb (core_clk 132.22 MHz,
-   every other clock met, `runs/pnr_first.md`, "560 flows, SKU A, commit
-   08585bb, seed 1"), and SKU B at 560 flows has not been run.
-6. **Budgets:** about 51,000 LUTs in the requirements against 63,604
-   LUT equivalents in SKU B and 59,500 in SKU A on 126610a (64,077 and
-   59,973 on aaea482); the flow context is 17,026 against its 14,500, the
-   ChaCha20-Poly1305 slot 7,921 and the AES-GCM slot 5,869 against 4,800
+   placed and routed on SKU A seed 1 of 08585bb (core_clk 132.22 MHz) and
+   of 377b2cb (133.82 MHz), every other clock met on both
+   (`runs/pnr_first.md`), and SKU B at 560 flows (448d181 seed 1, 155
+   EBR) placed but had not finished routing after 11,000 s.
+6. **Budgets:** about 51,000 LUTs in the requirements against 63,331
+   LUT equivalents in SKU B and 59,223 in SKU A on d2e12d1 (63,604 and
+   59,500 on 126610a); the flow context is 16,771 against its 14,500, the
+   ChaCha20-Poly1305 slot 7,923 and the AES-GCM slot 5,869 against 4,800,
+   and SKU B takes 132 EBR against about 130 (155 at 560 flows, SKU A 151)
    (`make unit-stats`). Folding the set/resets from logic into the data
    added about 1,700 LUT4 to SKU B, which the carry cells it saves in
    nextpnr's count do not show: nextpnr's logic cells fell from 72,240 to
@@ -233,20 +260,22 @@ Each of these is a known issue, with its reason.
    registers router1 took 6,562 to 6,941 s against 3,764 to 4,094 s
    before; whether they or the netlist of 4c4123a cost the time is not
    settled.
-8. **Verification limits:** the netlist smoke test, line coverage, the
-   four-state run and `make tb-long` are from 04c9a46; a53d964 changed
-   the link parser after them and has `make tb-top` 66 of 66 only. The
-   flow-pipeline Murphi model follows one install through one io_clk
-   reset of the slots. There the first prep result always reaches the
-   pipeline before the retried prep, so the retry's tag and the tag check
-   fail when flipped only in `slot_reset_hold`, which holds the result
-   queues as `reset_io_prep` forces them. The flow-pipeline Murphi model has one engine class,
-   no holding queue, no egress room and no due order (so the two due
-   orders and the rotation of 4c4123a are not in it), and its full budgets are checked
-   for safety alone, liveness only with two spans and two dispatches
-   (`model/README.rst`). The work-conservation bound of 128 cycles is worked out
-   as 104 cycles for full records and 91 for due heads in the
-   specification, which is an estimate rather than a proof.
+8. **Verification limits:** `make tb-top`, `tb-rate`, `tb-long`,
+   `tb-cover`, `tb-fourstate`, `tb-gate` (smoke on both SKUs' netlists)
+   and `engine-gate` ran on the last RTL (7c2f185). The flow-pipeline Murphi model follows
+   one install through one io_clk reset of the slots. There the first
+   prep result always reaches the pipeline before the retried prep, so the
+   retry's tag and the tag check fail when flipped only in
+   `slot_reset_hold`, which holds the result queues as `reset_io_prep`
+   forces them. The model has one engine class, no holding queue, no
+   egress room and no due order (so the two due orders and the rotation
+   of 4c4123a are not in it), and its full budgets are checked for safety
+   alone, liveness only with two spans and two dispatches
+   (`model/README.rst`). The work-conservation bound of 128 cycles is
+   worked out as 104 cycles for full records and 91 for due heads in the
+   specification, which is an estimate rather than a proof, and a parser
+   queue one entry shallower once made a due flow wait 134 cycles (item
+   12). `make hold-check` takes the clocks as ideal, as nextpnr's SDF does.
    `result_full` reaches full queues only through a testbench-forced
    stall.
 9. **Assumed figures:** the processor's reaction time, the RGMII and QSPI
@@ -319,3 +348,15 @@ Each of these is a known issue, with its reason.
     `make sram-test` on all three seeds, because the crossings' two sides
     then entered reset cycles apart, and was reverted (`runs/resets.md`,
     "The pool reset asserted in step with core_clk: tried, not kept").
+13. **Found in the last round and left alone:** SKU B's ChaCha20-Poly1305
+    rate runs are sensitive to event timing. One more cycle on each
+    link's events (9d35439) made `rate_chacha_64` seal 272 bytes late with
+    a wait of 159.1 µs and `rate_chacha_full` fall to 97.7 %, while the
+    same slices with the grant also registered passed all 31 runs, and a
+    ChaCha20-Poly1305 slot that takes each job as it arrives (20.00
+    cycles per 1-byte record instead of 20.80) dropped `rate_chacha_full`
+    to 97.9 %. A parser queue one entry shallower let a due flow wait 134
+    cycles in SKU A `rate_fairness` (`runs/work_conservation.md` run 12).
+    The causes inside the scheduler were not traced. On the device each
+    link parser sits 30 to 100 columns from its framing on every seed, and
+    what pulls it there was not found.

@@ -1185,3 +1185,93 @@ Stage request 114 into `early6` has left the lists. What leads now, by
   five queue outputs.
 
 377b2cb takes on the first, second and fourth.
+
+### Commit 377b2cb, SKU A, anchored, seeds 1 to 4, and 560 flows
+
+On top of d2e12d1 and 448d181 (the parser's room flag picked by a copy of
+its first fetch stage, cycle for cycle the same as before d2e12d1): the
+AES-GCM slot forms both job counts from `job_in` and lets the first tail
+select, the egress counts a go-back a cycle late, and the key unit picks
+its entry word and address without arithmetic on `word_sent`.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 124.60 | 130.92 | 128.63 | 136.44 |
+| io_clk | 150.42 | 144.26 | 148.72 | 144.76 |
+| sram_cap_clk | 328.95 | 330.25 | 327.01 | 330.91 |
+| RGMII_RXC[0..2] | 185.60 to 217.06 | 192.23 to 200.60 | 202.18 to 226.55 | 193.35 to 204.46 |
+| QSPI_SCLK | 185.32 | 183.28 | 168.55 | 188.64 |
+| failing core_clk endpoints at 6.4 ns, worst slack, total | 185, −1.626, −115.9 ns | 203, −1.238, −65.4 ns | 156, −1.374, −46.3 ns | 131, −0.929, −37.1 ns |
+| placement, router1 | 572 s, 2,781 s | 543 s, 3,007 s | 487 s, 2,618 s | 487 s, 2,582 s |
+
+All in MHz. Every other clock is met on all four, `make io-check` passes
+34 of 34 on each, 457 crossing arcs are within their bounds, and `make
+hold-check` passes on every clock of each run. The average falls to
+130.1 MHz (134.6 on d2e12d1). The job count, `snd_nxt` and key slice
+paths have left the lists. The parser's room is back in them in a new
+form: the flag is now picked by `in_flight_echo` in front of `fetch`, and
+with link 2's queue at (22,51) and its buffer at (122,23) the route alone
+is 5.5 ns (`room_idle` into `offset`, −1.63 ns on seed 1). Slot 4's
+`fetching` into `fetch_dw` follows (−0.91 to −1.37 ns), through an
+`issue` LUT placed 50 columns from the fetch registers. The parser's
+halves are a placement problem more than a logic one: its queue follows
+the event and write ports toward the flow context's holding registers
+and the SRAM unit, and its buffer stays with the link.
+
+560 flows, seed 1 of the same commit: core_clk 133.82 MHz, io_clk 157.58,
+sram_cap_clk 321.96, RGMII_RXC[0..2] 203.46 to 222.12 and QSPI_SCLK 169.09
+MHz, so every other clock is met; io-check 34 of 34, 457 crossing arcs
+within their bounds, hold met on every clock. 151 EBR (129 bound by the
+anchors, 22 left to the placer), 64,218 logic cells and 58,916
+flip-flops; placement 501 s, router1 2,353 s.
+
+### SKU B on commit d2e12d1, anchored, seeds 1 to 4
+
+Started with the SKU A runs of d2e12d1. The first SKU B runs with the flow
+context cones of 04c9a46, the parser changes of a53d964 and d2e12d1's
+reset copies (the ChaCha20-Poly1305 ports and the ring's ready).
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 130.68 | 133.60 | 119.85 | unfinished |
+| io_clk | 146.71 | 154.87 | 159.13 |  |
+| sram_cap_clk | 321.54 | 321.75 | 321.96 |  |
+| RGMII_RXC[0..2] | 204.79 to 214.27 | 188.29 to 226.91 | 194.21 to 209.34 |  |
+| QSPI_SCLK | 156.59 | 149.97 | 172.83 |  |
+| failing core_clk endpoints at 6.4 ns, worst slack, total | 235, −1.252, −58.3 ns | 308, −1.085, −99.6 ns | 362, −1.944, −106.8 ns |  |
+| placement, router1 | 643 s, 11,010 s | 625 s, 7,972 s | 723 s, 10,598 s | 526 s, over 13,200 s |
+
+All in MHz; 67,841 logic cells and 67,629 flip-flops. On every finished
+seed every other clock is met, `make io-check` passes 34 of 34, 457
+crossing arcs are within their bounds and `make hold-check` finds no hold
+failure (worst 0.263 ns on core_clk, seed 2). Seed 2's 133.60 MHz is the
+best SKU B figure (118.96 MHz on 126610a, 101.38 to 112.31 on 08585bb),
+and the failing endpoints fall from 773 to 235 to 362. Slot 4's reset copy
+into `job_next` has left the lists. What leads now:
+
+- the AES-GCM slots' `job_in` into `fetch_in` (−1.09 ns on seed 2), which
+  377b2cb takes on;
+- the ChaCha20-Poly1305 slot's `next_valid` into the 370 enables of
+  `job_next` (−0.89 ns, slot 3), and the core's `inject` loop (−1.13 to
+  −1.18 ns on seeds 1 and 3);
+- the scheduler's full pick (`low_mask0` into `after1`, −1.00 ns) and
+  `link_ok` into the open flags;
+- result queue 0's read pointer into `res_offer` (−1.25 ns, seed 1) and
+  `eg_room4` into `egress_ok5` (−1.94 ns, seed 3).
+
+Router1 still takes two to three hours.
+
+### Event and span write slices (9d35439), SKU A, seeds 1 to 4: tried, not kept
+
+9d35439 put a two-entry slice on each link's events to the flow context
+and on its span writes to the SRAM unit, so that the parser's ports to
+them could stretch and the parser sit by its buffer. The four seeds gave
+134.57, 130.92, 122.88 and 133.10 MHz (130.4 on average, 130.1 on 377b2cb
+and 134.6 on d2e12d1), every other clock met. The parsers did not move:
+on seed 1 their cells sit at (32,49), (39,53) and (43,49), 30 to 70
+columns and 40 rows from their framings, and link 2's room flag into the
+fetch enables still leads three seeds (−1.03 to −1.74 ns). What pulls the
+parsers there was not found. The slices also cost SKU B's rate runs:
+with them `make tb-rate` had `rate_chacha_64` seal 272 bytes late with a
+wait of 159.1 µs and `rate_chacha_full` fall to 97.7 % on link 0, so
+b424d8b reverted them.
