@@ -100,7 +100,7 @@ each line names its commit.
 | Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 99 cycles on 448d181 (101 on 8aeed2b). A parser queue one entry shallower let a due flow wait 134 cycles in SKU A `rate_fairness` (Open 12) | 7c2f185 (`make tb-top`), `runs/work_conservation.md` runs 6 to 12 |
 | Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 7c2f185 with every figure of the 9849a03 table to the digit (SKU B `rate_chacha_64` worst wait 84.7 µs), and 448d181; `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
-| Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since 89e1ea2; 0 of 100 again on 08585bb, 126610a, 04c9a46 and a53d964 | 89e1ea2 and later, `runs/slot_boundary.md` |
+| Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since 89e1ea2; 0 of 100 again on 08585bb, 126610a, 04c9a46, a53d964, d2e12d1 and 9d35439, and in CI on 7c2f185 | 89e1ea2 and later, `runs/slot_boundary.md` |
 | SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of d2e12d1: core_clk 134.17, 134.03, 130.96 and 139.41 MHz (fails, Open 1; the best figure of the project, 137.08 MHz on 04c9a46 before), io_clk 146.07 to 151.70 MHz, sram_cap_clk 330.91 MHz, receive clocks 174.22 to 217.77 MHz, QSPI_SCLK 166.81 to 181.55 MHz, 457 crossing arcs within their bounds, `make io-check` 34 of 34 and `make hold-check` with no hold failure on any clock (worst 0.317 ns) on each. 377b2cb seeds 1 to 4: 124.60, 130.92, 128.63 and 136.44 MHz with the same checks passing. 560 flows on 377b2cb seed 1: every clock but core_clk (133.82 MHz) met, 151 EBR, hold met (132.22 MHz on 08585bb). d2e12d1 seed 4 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit d2e12d1, SKU A, anchored, seeds 1 to 4", "Commit 377b2cb, SKU A, anchored, seeds 1 to 4, and 560 flows" and the sections before them; `placement_A.png` is d2e12d1 seed 4 |
 | SKU B placed and routed without regions, block RAMs anchored per unit | d2e12d1 seeds 1 to 3: every clock but core_clk met (core_clk 130.68, 133.60 and 119.85 MHz fail, Open 1; 118.96 MHz on 126610a and 101.38 to 112.31 MHz on 08585bb before), io_clk 146.71 to 159.13 MHz, sram_cap_clk 321.54 to 321.96 MHz, receive clocks 188.29 to 226.91 MHz, QSPI_SCLK 149.97 to 172.83 MHz, `make io-check` 34 of 34, 457 crossing arcs within their bounds and no hold failure on each; seed 4 had not finished routing (Open 3). d2e12d1 seed 2 packed with ecppack (not committed) | `runs/pnr_first.md`, "SKU B on commit d2e12d1, anchored, seeds 1 to 4" and the SKU B sections before it; `placement_B.png` is d2e12d1 seed 2 |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
@@ -115,7 +115,7 @@ each line names its commit.
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7, the same on 1e4d958 with the reset fix |
 | Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness); `slot_reset` 5.0 M and `slot_reset_hold` 0.4 M (liveness), a new flow's key preparation through an io_clk reset of the slots; no error; all 18 broken rules caught | `make model` and `make model-mutants` on d2e12d1 with the slot reset, `runs/model_flow_pipeline.md`, "Slot reset and the retried key preparation" |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 393 s, the pack stage with `make slot-boundary`, on a machine that ran ten place-and-route jobs and two netlist simulations at the same time, against the 20-minute aim (244 s on a53d964) | 7c2f185 |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 393 s, the pack stage with `make slot-boundary`, on a machine that ran two place-and-route jobs and the netlist simulations at the same time, against the 20-minute aim (244 s on a53d964) | 7c2f185 |
 
 ### Open
 
