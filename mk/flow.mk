@@ -107,13 +107,17 @@ PLACER    ?= static
 ANCHOR    ?= 0
 ANCHORED   = $(filter 1,$(ANCHOR))
 PIN_REGS  ?= 1
-PNR_DIR    = $(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence)$(if $(filter-out static,$(PLACER)),-$(PLACER))$(if $(ANCHORED),-anchor)$(if $(filter 0,$(PIN_REGS)),-nopin)
+# PARSER_REGIONS=1 keeps each link's parser beside its framing (flow/parser_regions.py)
+PARSER_REGIONS ?= 0
+PARSER_BOXED    = $(filter 1,$(PARSER_REGIONS))
+PNR_DIR    = $(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence)$(if $(filter-out static,$(PLACER)),-$(PLACER))$(if $(ANCHORED),-anchor)$(if $(filter 0,$(PIN_REGS)),-nopin)$(if $(PARSER_BOXED),-parsers)
 LOCKS      = TLSR_LOCK_SLOTS="$(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)" \
              $(if $(SHELL_FROM),TLSR_LOCK_SHELL=$(SHELL_FROM))
 FENCED     = $(filter 1,$(FENCES))
 MOVE       = $(if $(and $(FENCED),$(filter B,$(SKU))),--pre-route flow/shell_move.py)
 PNR_IN     = $(FLOW_DIR)/tlsr_pnr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/pin_regs.py flow/shell_move.py \
-             flow/post_route.py $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM)) $(if $(ANCHORED),flow/anchor.py)
+             flow/post_route.py $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM)) $(if $(ANCHORED),flow/anchor.py) \
+             $(if $(PARSER_BOXED),flow/parser_regions.py)
 
 # B_PLACED=1 takes SKU B's placement as it is, for a SKU B run that placed
 # and routed but missed timing without --timing-allow-fail, so left no stamp.
@@ -130,7 +134,8 @@ pnr: synth $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM))
 	  --out $(PNR_DIR)/tlsr.config $(PNR_DIR)/crossings.tsv $(PNR_DIR)/report.json $(PNR_DIR)/placement.tsv -- \
 	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) $(if $(FENCED),$(LOCKS)) \
 	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr_pnr.json \
-	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py $(if $(ANCHORED),--pre-place flow/anchor.py) $(if $(filter 1,$(PIN_REGS)),--pre-place flow/pin_regs.py) $(MOVE) \
+	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py $(if $(ANCHORED),--pre-place flow/anchor.py) $(if $(filter 1,$(PIN_REGS)),--pre-place flow/pin_regs.py) \
+	    $(if $(PARSER_BOXED),--pre-place flow/parser_regions.py) $(MOVE) \
 	    --placer $(PLACER) --seed $(SEED) $(PNR_ARGS) --textcfg $(PNR_DIR)/tlsr.config --post-route flow/post_route.py \
 	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log -q
 	@$(call LOG_ERRORS,$(PNR_DIR)/pnr.log)
