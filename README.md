@@ -101,7 +101,7 @@ each line names its commit.
 | Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 7c2f185 with every figure of the 9849a03 table to the digit (SKU B `rate_chacha_64` worst wait 84.7 µs), and 448d181; `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since 89e1ea2; 0 of 100 again on 08585bb, 126610a, 04c9a46, a53d964, d2e12d1 and 9d35439, and in CI on 7c2f185 | 89e1ea2 and later, `runs/slot_boundary.md` |
-| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of d2e12d1: core_clk 134.17, 134.03, 130.96 and 139.41 MHz (fails, Open 1; the best figure of the project, 137.08 MHz on 04c9a46 before), io_clk 146.07 to 151.70 MHz, sram_cap_clk 330.91 MHz, receive clocks 174.22 to 217.77 MHz, QSPI_SCLK 166.81 to 181.55 MHz, 457 crossing arcs within their bounds, `make io-check` 34 of 34 and `make hold-check` with no hold failure on any clock (worst 0.317 ns) on each. 377b2cb seeds 1 to 4: 124.60, 130.92, 128.63 and 136.44 MHz with the same checks passing. 560 flows on 377b2cb seed 1: every clock but core_clk (133.82 MHz) met, 151 EBR, hold met (132.22 MHz on 08585bb). d2e12d1 seed 4 packed with ecppack (not committed) | `runs/pnr_first.md`, "Commit d2e12d1, SKU A, anchored, seeds 1 to 4", "Commit 377b2cb, SKU A, anchored, seeds 1 to 4, and 560 flows" and the sections before them; `placement_A.png` is d2e12d1 seed 4 |
+| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of d2e12d1: core_clk 134.17, 134.03, 130.96 and 139.41 MHz (fails, Open 1; the best figure of the project, 137.08 MHz on 04c9a46 before), io_clk 146.07 to 151.70 MHz, sram_cap_clk 330.91 MHz, receive clocks 174.22 to 217.77 MHz, QSPI_SCLK 166.81 to 181.55 MHz, 457 crossing arcs within their bounds, `make io-check` 34 of 34 and `make hold-check` with no hold failure on any clock (worst 0.317 ns) on each. 377b2cb seeds 1 to 4: 124.60, 130.92, 128.63 and 136.44 MHz with the same checks passing. 560 flows on 377b2cb seed 1: every clock but core_clk (133.82 MHz) met, 151 EBR, hold met (132.22 MHz on 08585bb). d2e12d1 seed 4 packed with ecppack (not committed). With the parsers boxed beside their framings (`PARSER_REGIONS=1`, 482298e), seeds 1 to 4: core_clk 148.52, 146.69, 137.14 and 139.53 MHz (the best figures), every other clock, io-check, crossings and hold met on each | `runs/pnr_first.md`, "Commit d2e12d1, SKU A, anchored, seeds 1 to 4", "Commit 377b2cb, SKU A, anchored, seeds 1 to 4, and 560 flows", "Parsers in boxes beside their framings" and the sections before them; `placement_A.png` is d2e12d1 seed 4 |
 | SKU B placed and routed without regions, block RAMs anchored per unit | d2e12d1 seeds 1 to 3: every clock but core_clk met (core_clk 130.68, 133.60 and 119.85 MHz fail, Open 1; 118.96 MHz on 126610a and 101.38 to 112.31 MHz on 08585bb before), io_clk 146.71 to 159.13 MHz, sram_cap_clk 321.54 to 321.96 MHz, receive clocks 188.29 to 226.91 MHz, QSPI_SCLK 149.97 to 172.83 MHz, `make io-check` 34 of 34, 457 crossing arcs within their bounds and no hold failure on each; seed 4 had not finished routing (Open 3). d2e12d1 seed 2 packed with ecppack (not committed) | `runs/pnr_first.md`, "SKU B on commit d2e12d1, anchored, seeds 1 to 4" and the SKU B sections before it; `placement_B.png` is d2e12d1 seed 2 |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
 | Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482, ring copies in registers); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); the SRAM unit's misses are in Open 5 | `runs/ooc_link.md`, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
@@ -144,8 +144,14 @@ Each of these is a known issue, with its reason.
    `res_offer`, the scheduler's full pick and the ChaCha20-Poly1305 slot's
    `job_next` enables follow. Slices on the parser's event and write ports
    did not move the parsers and were reverted (`runs/pnr_first.md`,
-   "Event and span write slices (9d35439)"). No run has been made without
-   `--timing-allow-fail`.
+   "Event and span write slices (9d35439)"). Keeping each parser in a box
+   beside its framing (`PARSER_REGIONS=1`, off by default) removed those
+   paths: on 482298e SKU A seeds 1 to 4 reached 148.52, 146.69, 137.14
+   and 139.53 MHz with 16 to 46 failing endpoints, nearly all inside the
+   flow context (`runs/pnr_first.md`, "Parsers in boxes beside their
+   framings"). SKU B was not run with them, and the boxes still need their
+   review rows before they become the default. No run has been
+   made without `--timing-allow-fail`.
 
    A lower engine clock does not help, because the shell is shared: SKU B's
    two ChaCha20-Poly1305 engines need 13.08 cycles per Poly1305 block

@@ -1275,3 +1275,34 @@ parsers there was not found. The slices also cost SKU B's rate runs:
 with them `make tb-rate` had `rate_chacha_64` seal 272 bytes late with a
 wait of 159.1 µs and `rate_chacha_full` fall to 97.7 % on link 0, so
 b424d8b reverted them.
+
+### Parsers in boxes beside their framings (PARSER_REGIONS=1), SKU A, commit 482298e
+
+The same netlist as 377b2cb (the RTL has not changed since), with
+`flow/parser_regions.py` constraining each link's parser (945 to 1,148
+cells) to a box of rows 2 to 30 beside its framing and block RAMs (link 0
+columns 40 to 66, link 1 68 to 96, link 2 97 to 124). The static placer
+legalised with the boxes in the usual time.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 148.52 | 146.69 | 137.14 | 139.53 |
+| io_clk | 137.31 | 127.65 | 148.17 | 131.29 |
+| sram_cap_clk | 330.91 | 330.91 | 325.95 | 330.91 |
+| RGMII_RXC[0..2] | 193.27 to 210.75 | 217.34 to 223.46 | 207.77 to 219.20 | 185.67 to 203.71 |
+| QSPI_SCLK | 167.59 | 176.77 | 181.65 | 193.57 |
+| failing core_clk endpoints at 6.4 ns, worst slack, total | 27, −0.333, −5.5 ns | 38, −0.417, −5.2 ns | 46, −0.892, −8.5 ns | 16, −0.767, −3.7 ns |
+| placement, router1 | 536 s, 2,561 s | 785 s, 2,540 s | 625 s, 2,526 s | 859 s, 2,572 s |
+
+All in MHz. Seed 1's 148.52 MHz is the best core_clk of the project by
+9 MHz, the four seeds average 143.0 MHz (134.6 on d2e12d1), and they have
+16 to 46 failing endpoints (73 to 122 on d2e12d1). Every other clock is
+met on all four (io_clk has the least margin, 127.65 MHz on seed 2), `make io-check` passes 34 of
+34, 457 crossing arcs are within their bounds and `make hold-check` finds
+no hold failure. The parser's room flag and the framing's restart have
+left the lists; what is left is inside the flow context: the scheduler's
+`link_ok` into the open flags (−0.33 ns), the key unit's `job_q_valid`
+loop (−0.33 and −0.89 ns) and the result queues into `res_offer` (−0.32
+and −0.65 ns). The boxes
+are a floorplan change, so they stay off by default until the review rows
+for their sizes are written, and SKU B has not been run with them.
