@@ -2,11 +2,13 @@
 # framing and block RAMs on the top edge (PARSER_REGIONS=1). Without it the
 # static placer put every parser 30 to 100 columns from its framing, toward
 # the flow context's event registers, and the parser's room flag crossed
-# the device into its fetch enables.
+# the device into its fetch enables. The boxes end at row 29, the shell's
+# last row above slots 3 and 4 (flow/regions.py), so that they hold in the
+# fenced flow as well.
 BOXES = {
-    0: (40, 2, 66, 30),
-    1: (68, 2, 96, 30),
-    2: (97, 2, 124, 30),
+    0: (40, 2, 66, 29),
+    1: (68, 2, 96, 29),
+    2: (97, 2, 124, 29),
 }
 
 counts = {}

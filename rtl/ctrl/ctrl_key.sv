@@ -91,8 +91,12 @@ module ctrl_key
   logic [2:0] job_engine;
   logic [TIME_W-1:0] job_q_arrival;
 
+  // job_valid is registered one-hot beside job_q_valid, and the take is an
+  // AND-OR of it with the boundaries' registered ready bits.
+  logic [ENGINES-1:0] job_valid_q;
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_job
-    assign job_valid[e] = job_q_valid && job_engine == 3'(e);
+    assign job_valid[e] = job_valid_q[e];
     assign job[e] = job_q;
   end
   assign job_arrival = job_q_arrival;
@@ -202,16 +206,27 @@ module ctrl_key
 `endif
 
   assign asm_head = queue[asm_index];
-  assign job_taken = job_q_valid && job_ready[job_engine];
+  assign job_taken = |(job_valid_q & job_ready);
+
+`ifndef SYNTHESIS
+  // the one-hot valid follows the job register and its engine
+  always_ff @(posedge clk)
+    if (!rst && job_valid_q != (job_q_valid ? ENGINES'(1) << job_engine : ENGINES'(0)))
+      $error("ctrl_key: job valid %b for engine %0d, job register valid %b",
+             job_valid_q, job_engine, job_q_valid);
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
       asm_busy <= 1'b0;
       asm_step <= '0;
       job_q_valid <= 1'b0;
+      job_valid_q <= '0;
     end else begin
-      if (job_taken)
+      if (job_taken) begin
         job_q_valid <= 1'b0;
+        job_valid_q <= '0;
+      end
 
       // The next job is loaded while the assembly is idle, whether or not
       // it is there, so the load does not wait for the queue's state.
@@ -228,6 +243,8 @@ module ctrl_key
         if (asm_step == 3'd4 && !job_q_valid) begin
           asm_busy <= 1'b0;
           job_q_valid <= 1'b1;
+          for (int e = 0; e < ENGINES; e++)
+            job_valid_q[e] <= asm_head.engine == 3'(e);
           job_engine <= asm_head.engine;
           job_q_arrival <= asm_head.arrival;
           job_q.prep <= asm_head.prep;

@@ -157,14 +157,26 @@ module ctrl_sched
   // Egress room the last refused record wanted. A due head waits only for
   // the room of a refused due record, so a small due chunk never waits
   // behind a full record that does not fit yet.
+  // link_ok has a copy for every OPEN_SPAN groups of the full pick, so that
+  // each copy and its lane gate sit beside the groups they open.
+  localparam int OPEN_COPIES = 8;
+  localparam int OPEN_SPAN = (GROUPS + OPEN_COPIES - 1) / OPEN_COPIES;
+
   logic [LINKS-1:0][12:0] need, need_due;
-  logic [LINKS-1:0] link_ok, due_ok;
+  logic [LINKS-1:0] link_fits, due_ok;
+  logic [OPEN_COPIES-1:0][LINKS-1:0] link_ok;
+
+  always_comb
+    for (int l = 0; l < LINKS; l++)
+      link_fits[l] = {2'b0, need[l]} <= eg_free[l];
+
+  for (genvar c = 0; c < OPEN_COPIES; c++) begin : g_link_ok
+    ctrl_dup #(.WIDTH(LINKS)) u_link_ok (.clk(clk), .d(link_fits), .q(link_ok[c]));
+  end
 
   always_ff @(posedge clk)
-    for (int l = 0; l < LINKS; l++) begin
-      link_ok[l] <= {2'b0, need[l]} <= eg_free[l];
+    for (int l = 0; l < LINKS; l++)
       due_ok[l] <= {2'b0, need_due[l]} <= eg_free[l];
-    end
 
   // Due orders, two per link, split by the lowest bit of the flow number.
   // Each has its own due dispatch in flight, so a link keeps two of its
@@ -362,7 +374,7 @@ module ctrl_sched
   // reads its vector and pointer in stages an even number of cycles apart,
   // so every pick is made from one class's vector and pointer alone.
   logic phase;
-  logic [LINKS-1:0] open_now;
+  logic [OPEN_COPIES-1:0][LINKS-1:0] open_now;
   logic [GROUPS-1:0][LINKS-1:0] link_open;
   logic [FLOWS-1:0] full_request;
   logic [FW-1:0] full_pick;
@@ -374,11 +386,12 @@ module ctrl_sched
 
   // lanes of the class that the vector holds two cycles on
   always_comb
-    for (int l = 0; l < LINKS; l++)
-      open_now[l] = link_ok[l] && !full_busy[l][phase] && !hold_full[phase];
+    for (int c = 0; c < OPEN_COPIES; c++)
+      for (int l = 0; l < LINKS; l++)
+        open_now[c][l] = link_ok[c][l] && !full_busy[l][phase] && !hold_full[phase];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_open
-    ctrl_dup #(.WIDTH(LINKS)) u_open (.clk(clk), .d(open_now), .q(link_open[g]));
+    ctrl_dup #(.WIDTH(LINKS)) u_open (.clk(clk), .d(open_now[g / OPEN_SPAN]), .q(link_open[g]));
   end
 
   always_ff @(posedge clk)

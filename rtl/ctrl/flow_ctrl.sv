@@ -200,7 +200,7 @@ module flow_ctrl
 
   logic [ENGINES-1:0] job_taken;
   logic [TIME_W-1:0] job_arrival;
-  logic [ENGINES-1:0] rq_valid, rq_take, res_in_valid, res_in_prep;
+  logic [ENGINES-1:0] rq_valid, rq_valid_next, rq_take, res_in_valid, res_in_prep;
   result_entry_t [ENGINES-1:0] rq_head;
   result_t [ENGINES-1:0] res_in;
 
@@ -238,6 +238,9 @@ module flow_ctrl
     logic [$clog2(RESULT_DEPTH)-1:0] queue_wr, queue_rd;
     logic [$clog2(RESULT_DEPTH):0] queue_count, count_next;
     result_entry_t entry;
+    logic valid_next;
+
+    assign rq_valid_next[e] = valid_next;
 
     always_comb begin
       entry.prep = res_in[e].prep;
@@ -248,6 +251,9 @@ module flow_ctrl
       entry.length = res_in[e].length;
       count_next = queue_count + ($clog2(RESULT_DEPTH)+1)'(res_in_valid[e])
                                - ($clog2(RESULT_DEPTH)+1)'(rq_take[e]);
+      // the same as count_next != 0, without waiting for the sum
+      valid_next = !rst && (res_in_valid[e] || queue_count > ($clog2(RESULT_DEPTH)+1)'(1) ||
+                            (queue_count == ($clog2(RESULT_DEPTH)+1)'(1) && !rq_take[e]));
     end
 
     always_ff @(posedge clk) begin
@@ -268,9 +274,7 @@ module flow_ctrl
         if (res_in_valid[e]) queue_wr <= queue_wr + 1'b1;
         if (rq_take[e]) queue_rd <= queue_rd + 1'b1;
         queue_count <= count_next;
-        // the same as count_next != 0, without waiting for the sum
-        rq_valid[e] <= res_in_valid[e] || queue_count > ($clog2(RESULT_DEPTH)+1)'(1) ||
-                       (queue_count == ($clog2(RESULT_DEPTH)+1)'(1) && !rq_take[e]);
+        rq_valid[e] <= valid_next;
       end
     end
 
@@ -361,14 +365,26 @@ module flow_ctrl
   logic [ENGINES-1:0] res_pick;
   logic [LINKS-1:0] ev_pick;
 
-  always_comb begin
+  // The lowest engine with a result is picked. The pick is registered
+  // one-hot from the queues' next valid bits, so that the offer's data
+  // multiplexer after the queues' reads is a plain AND-OR.
+  function automatic logic [ENGINES-1:0] lowest(input logic [ENGINES-1:0] v);
     logic seen;
     seen = 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
-      res_pick[e] = rq_valid[e] && !seen;
-      seen = seen || rq_valid[e];
+      lowest[e] = v[e] && !seen;
+      seen = seen || v[e];
     end
-  end
+  endfunction
+
+  always_ff @(posedge clk)
+    res_pick <= lowest(rq_valid_next);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && res_pick != lowest(rq_valid))
+      $error("flow_ctrl: result pick %b for valid bits %b", res_pick, rq_valid);
+`endif
 
   always_ff @(posedge clk) begin
     logic [LINKS-1:0] waiting, pick;
@@ -925,6 +941,8 @@ module flow_ctrl
   // apart for the key unit's job and for the per-link answers, because the
   // one register of req5.link fed all three across the flow context.
   logic [LINKS-1:0] dispatch_at5;
+  // a late result's link, with every stage 4 condition of it but the row's
+  logic [LINKS-1:0] late_at5;
   logic [LINKS-1:0][1:0] early5;
   logic [1:0] link5_job, link5_answer;
 
@@ -993,6 +1011,8 @@ module flow_ctrl
 
     for (int l = 0; l < LINKS; l++) begin
       dispatch_at5[l] <= st_valid[4] && known4 && kind == REQ_DISPATCH && st_req[4].link == 2'(l);
+      late_at5[l] <= st_valid[4] && known4 && kind == REQ_RESULT && !st_req[4].flag &&
+                     st_req[4].link == 2'(l) && age4 > TIME_W'(LATE_AGE);
       for (int c = 0; c < 2; c++)
         early5[l][c] <= st_valid[4] && known4 && kind == REQ_DISPATCH && st_req[4].link == 2'(l) &&
                         !st_req[4].flag && st_req[4].tag[0] == 1'(c);
@@ -1183,6 +1203,14 @@ module flow_ctrl
   row_event_t event6;
   logic known6, empties6, defer6;
   logic [LINKS-1:0] halt6;
+`ifndef SYNTHESIS
+  // late_at5 is the stage 5 late result's link but for the row's conditions
+  always_ff @(posedge clk)
+    for (int l = 0; l < LINKS; l++)
+      if (!rst && late_at5[l] != (kind5[REQ_RESULT] && !req5.flag && late5 && link5_answer == 2'(l)))
+        $error("flow_ctrl: late result flag %b of link %0d", late_at5[l], l);
+`endif
+
   logic [LINKS-1:0][31:0] late6;
   logic ack6_install, ack6_commit, ack6_prep, ack6_ready, ack6_result, ack6_ok, hkey6_we;
   logic [3:0] ack6_tag;
@@ -1258,7 +1286,8 @@ module flow_ctrl
       grant[link5_answer].ok <= e_grant;
     end
     if (e_halt) halt6[link5_answer] <= 1'b1;
-    if (e_result && late5) late6[link5_answer] <= 32'(req5.length);
+    for (int l = 0; l < LINKS; l++)
+      if (late_at5[l] && live5 && epoch_hit5) late6[l] <= 32'(req5.length);
 
     // answers to the key unit
     ack6_install <= kind5[REQ_INSTALL];

@@ -243,10 +243,32 @@ module engine_slot
     assign core_take      = next_valid && core_job_ready;
     assign grant          = !job_granted && !job_pending;
 
+    // job_next loads whenever it is free or being taken, job or not,
+    // because its contents count only while next_valid is set. Each quarter
+    // has its own copy of next_valid for its enable, to keep the enable
+    // net of 370 flip-flops off the take.
+    localparam int NEXT_W = $bits(next_t);
+
+    logic [3:0]        next_held;
+    logic [NEXT_W-1:0] next_in, next_q;
+
+    ctrl_dup #(.WIDTH(4)) u_next_valid (.clk, .d({4{!rst_fetch && (accept || (next_valid && !core_take))}}),
+                                        .q(next_held));
+
     always_ff @(posedge clk) begin
       if (rst_fetch) next_valid <= 1'b0;
       else           next_valid <= accept || (next_valid && !core_take);
-      if (accept) job_next <= '{key: job_in.key, nonce: job_in.iv ^ {32'b0, job_in.seq}, length: job_in.length};
+    end
+
+    assign next_in  = {job_in.key, job_in.iv ^ {32'b0, job_in.seq}, job_in.length};
+    assign job_next = next_q;
+
+    for (genvar q = 0; q < 4; q++) begin : g_next
+      localparam int LOW  = q * NEXT_W / 4;
+      localparam int HIGH = (q + 1) * NEXT_W / 4 - 1;
+
+      always_ff @(posedge clk)
+        if (!next_held[q] || core_job_ready) next_q[HIGH:LOW] <= next_in[HIGH:LOW];
     end
 
     chacha_engine u_core (

@@ -464,8 +464,11 @@ module link_egress
 
   // Reservation view. The free count moves by one addition a cycle: a
   // reservation is taken off at once, and acknowledged bytes collect as
-  // credit that is added back in a cycle without a reservation.
-  logic [14:0]    room, credit, ack_amount;
+  // credit that is added back in a cycle without a reservation. eg_free is
+  // a register loaded with the next room and hold, so it has the value of
+  // `free_hold ? 0 : room` in every cycle and the scheduler's compare on the
+  // far side of the device starts at a flip-flop.
+  logic [14:0]    room, room_next, credit, ack_amount;
   logic [OFF_W:0] unsent;
 
   assign unsent = {1'b0, done_rel} - {1'b0, max_rel};
@@ -476,14 +479,13 @@ module link_egress
     if (ack_advance) ack_amount <= ack_gain_q;
     free_hold   <= in_restart || sweeping;
 
+    room    <= room_next;
+    eg_free <= (in_restart || sweeping) ? 15'd0 : room_next;
+
     if (clear) begin
-      room       <= 15'(RING_BYTES);
       credit     <= '0;
       credit_any <= 1'b0;
     end else begin
-      if (resv_valid && !free_hold) room <= room - 15'(resv_bytes);
-      else if (credit_any)          room <= room + credit;
-
       if (ack_pending) begin
         credit     <= (resv_valid ? credit : 15'd0) + ack_amount;
         credit_any <= 1'b1;
@@ -496,7 +498,11 @@ module link_egress
     eg_unsent <= unsent[OFF_W] ? 15'd0 : unsent[OFF_W-1:0];
   end
 
-  assign eg_free = free_hold ? 15'd0 : room;
+  always_comb
+    if (clear)                         room_next = 15'(RING_BYTES);
+    else if (resv_valid && !free_hold) room_next = room - 15'(resv_bytes);
+    else if (credit_any)               room_next = room + credit;
+    else                               room_next = room;
 
   assign eg_alloc = alloc[RING_W-1:0];
 

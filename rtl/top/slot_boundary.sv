@@ -63,33 +63,24 @@ module slot_boundary
   // The job credit is held off from the moment the domain reset rises,
   // because rst follows it a cycle later and the key unit, which a reset of
   // io_clk does not reach, would lose a job taken in that cycle. Nothing
-  // else here takes domain_rst.
-  logic credit_seen, credit_held;
-
+  // else here takes domain_rst. job_ready is one flip-flop, loaded with the
+  // slot's credit or with a credit that no job has used yet, so that the key
+  // unit's take on the far side starts at a register.
   /* verilator lint_off PROCASSINIT */
-  logic job_hold = 1'b1;
+  logic ready_q = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk or posedge domain_rst)
-    if (domain_rst) job_hold <= 1'b1;
-    else            job_hold <= 1'b0;
+    if (domain_rst) ready_q <= 1'b0;
+    else            ready_q <= (!quiet && slot_job_credit) || (!rst && ready_q && !job_valid);
   /* verilator lint_on SYNCASYNCNET */
 
-  assign job_ready = (credit_seen || credit_held) && !job_hold;
+  assign job_ready = ready_q;
 
-  always_ff @(posedge clk) begin
-    if (quiet) credit_seen <= 1'b0;
-    else       credit_seen <= slot_job_credit;
-
-    if (rst) begin
-      credit_held    <= 1'b0;
-      slot_job_valid <= 1'b0;
-    end else begin
-      credit_held    <= job_ready && !job_valid;
-      slot_job_valid <= job_valid && job_ready;
-    end
-  end
+  always_ff @(posedge clk)
+    if (rst) slot_job_valid <= 1'b0;
+    else     slot_job_valid <= job_valid && job_ready;
 
   // The key unit's job register holds a job for the cycle after its take,
   // so it serves as this side's register and the valid alone is delayed.

@@ -521,7 +521,9 @@ module tb_top #(
           seen = prep_count;
           fork
             begin
+              // the registered pick follows the valid bits, so both are held
               force u_dut.u_flow_ctrl.rq_valid = '0;
+              force u_dut.u_flow_ctrl.res_pick = '0;
               fork
                 wait (prep_count != seen);
                 #5000000;
@@ -530,6 +532,7 @@ module tb_top #(
               @(posedge u_dut.core_clk);
               #1000;
               release u_dut.u_flow_ctrl.rq_valid;
+              release u_dut.u_flow_ctrl.res_pick;
               if (prep_count == seen)
                 tb_fail("reset_io_prep: no second prep was taken while the first result was held", $time);
               else
