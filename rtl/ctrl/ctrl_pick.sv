@@ -56,7 +56,13 @@ module ctrl_pick #(
   // so every mask bit is two small compares with constants.
   logic [GROUPS-1:0] group_after0, group_at0;
   logic [IW-1:0] pointer_q;
-  logic [15:0] low_mask0;
+  logic [BLOCKS-1:0][15:0] low_mask0;
+
+  // one copy of the low mask per block of groups
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_low_mask
+    ctrl_dup #(.WIDTH(16)) u_low_mask (.clk(clk), .d(~((16'd1 << pointer_q[3:0]) - 16'd1)),
+                                       .q(low_mask0[b]));
+  end
 
   always_ff @(posedge clk) begin
     pointer_q <= pointer;
@@ -65,7 +71,6 @@ module ctrl_pick #(
                          (int'(pointer_q[IW-1:7]) == g / 8 && int'(pointer_q[6:4]) < g % 8);
       group_at0[g] <= int'(pointer_q[IW-1:4]) == g;
     end
-    low_mask0 <= ~((16'd1 << pointer_q[3:0]) - 16'd1);
   end
 
   // stage 1: group flags
@@ -77,10 +82,10 @@ module ctrl_pick #(
       logic [15:0] bits;
       bits = vector[16*g +: 16];
       all1[g] <= |bits;
-      after1[g] <= group_after0[g] ? |bits : group_at0[g] && |(bits & low_mask0);
+      after1[g] <= group_after0[g] ? |bits : group_at0[g] && |(bits & low_mask0[g / 8]);
     end
     at1 <= group_at0;
-    low_mask1 <= low_mask0;
+    low_mask1 <= low_mask0[0];
   end
 
   // Stage 2: block flags. Whether any group is at or after the pointer is

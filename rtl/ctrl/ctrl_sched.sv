@@ -157,26 +157,14 @@ module ctrl_sched
   // Egress room the last refused record wanted. A due head waits only for
   // the room of a refused due record, so a small due chunk never waits
   // behind a full record that does not fit yet.
-  // link_ok has a copy for every OPEN_SPAN groups of the full pick, so that
-  // each copy and its lane gate sit beside the groups they open.
-  localparam int OPEN_COPIES = 8;
-  localparam int OPEN_SPAN = (GROUPS + OPEN_COPIES - 1) / OPEN_COPIES;
-
   logic [LINKS-1:0][12:0] need, need_due;
-  logic [LINKS-1:0] link_fits, due_ok;
-  logic [OPEN_COPIES-1:0][LINKS-1:0] link_ok;
-
-  always_comb
-    for (int l = 0; l < LINKS; l++)
-      link_fits[l] = {2'b0, need[l]} <= eg_free[l];
-
-  for (genvar c = 0; c < OPEN_COPIES; c++) begin : g_link_ok
-    ctrl_dup #(.WIDTH(LINKS)) u_link_ok (.clk(clk), .d(link_fits), .q(link_ok[c]));
-  end
+  logic [LINKS-1:0] link_ok, due_ok;
 
   always_ff @(posedge clk)
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < LINKS; l++) begin
+      link_ok[l] <= {2'b0, need[l]} <= eg_free[l];
       due_ok[l] <= {2'b0, need_due[l]} <= eg_free[l];
+    end
 
   // Due orders, two per link, split by the lowest bit of the flow number.
   // Each has its own due dispatch in flight, so a link keeps two of its
@@ -384,11 +372,22 @@ module ctrl_sched
   always_ff @(posedge clk)
     phase <= !rst && !phase;
 
+  // The lane gate is worked out once for every OPEN_SPAN groups of the full
+  // pick, beside them. Each gate reads its own copy of the phase, so that
+  // synthesis keeps the gates apart.
+  localparam int OPEN_COPIES = 8;
+  localparam int OPEN_SPAN = (GROUPS + OPEN_COPIES - 1) / OPEN_COPIES;
+
+  logic [OPEN_COPIES-1:0] phase_copy;
+
+  ctrl_dup #(.WIDTH(OPEN_COPIES)) u_phase (.clk(clk), .d({OPEN_COPIES{!rst && !phase}}),
+                                           .q(phase_copy));
+
   // lanes of the class that the vector holds two cycles on
   always_comb
     for (int c = 0; c < OPEN_COPIES; c++)
       for (int l = 0; l < LINKS; l++)
-        open_now[c][l] = link_ok[c][l] && !full_busy[l][phase] && !hold_full[phase];
+        open_now[c][l] = link_ok[l] && !full_busy[l][phase_copy[c]] && !hold_full[phase_copy[c]];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_open
     ctrl_dup #(.WIDTH(LINKS)) u_open (.clk(clk), .d(open_now[g / OPEN_SPAN]), .q(link_open[g]));
