@@ -361,7 +361,15 @@ module ctrl_sched
   // to one class in even cycles and to the other in odd ones, and ctrl_pick
   // reads its vector and pointer in stages an even number of cycles apart,
   // so every pick is made from one class's vector and pointer alone.
+  //
+  // The lane gate is worked out once for every OPEN_SPAN groups of the full
+  // pick, beside them. Each gate reads its own copy of the phase, so that
+  // synthesis keeps the gates apart.
+  localparam int OPEN_COPIES = 8;
+  localparam int OPEN_SPAN = (GROUPS + OPEN_COPIES - 1) / OPEN_COPIES;
+
   logic phase;
+  logic [OPEN_COPIES-1:0] phase_copy;
   logic [OPEN_COPIES-1:0][LINKS-1:0] open_now;
   logic [GROUPS-1:0][LINKS-1:0] link_open;
   logic [FLOWS-1:0] full_request;
@@ -371,14 +379,6 @@ module ctrl_sched
 
   always_ff @(posedge clk)
     phase <= !rst && !phase;
-
-  // The lane gate is worked out once for every OPEN_SPAN groups of the full
-  // pick, beside them. Each gate reads its own copy of the phase, so that
-  // synthesis keeps the gates apart.
-  localparam int OPEN_COPIES = 8;
-  localparam int OPEN_SPAN = (GROUPS + OPEN_COPIES - 1) / OPEN_COPIES;
-
-  logic [OPEN_COPIES-1:0] phase_copy;
 
   ctrl_dup #(.WIDTH(OPEN_COPIES)) u_phase (.clk(clk), .d({OPEN_COPIES{!rst && !phase}}),
                                            .q(phase_copy));

@@ -785,8 +785,21 @@ module engine_slot
   logic [1:0]         res_link;
   logic [EPOCH_W-1:0] res_epoch;
   logic [RING_W-1:0]  res_dst;
-  logic [LEN_W+5:0]   res_bytes;
+  logic [LEN_W+5:0]   res_bytes, head_bytes;
   logic [LEN_W-1:0]   res_length;
+
+  // The head's byte count is summed a cycle ahead. The head stays the same
+  // from W_START until its pop, and the copy below starts at the earliest a
+  // cycle after W_START.
+  always_ff @(posedge clk)
+    head_bytes <= (LEN_W+6)'(chunk_head.length) + (chunk_head.prep ? (LEN_W+6)'(0) : (LEN_W+6)'(26));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst_write && (wstate == W_CLOSE || wstate == W_PREP) && !res_pending &&
+        head_bytes != (LEN_W+6)'(chunk_head.length) + (chunk_head.prep ? (LEN_W+6)'(0) : (LEN_W+6)'(26)))
+      $error("engine_slot: head byte count %0d is not the head's", head_bytes);
+`endif
 
   always_ff @(posedge clk) begin
     if (rst_write) begin
@@ -806,7 +819,7 @@ module engine_slot
       res_link   <= chunk_head.link;
       res_epoch  <= chunk_head.epoch;
       res_dst    <= chunk_head.dst;
-      res_bytes  <= (LEN_W+6)'(chunk_head.length) + (chunk_head.prep ? (LEN_W+6)'(0) : (LEN_W+6)'(26));
+      res_bytes  <= head_bytes;
       res_length <= chunk_head.length;
     end
   end
