@@ -92,7 +92,7 @@ module ctrl_key
   logic [TIME_W-1:0] job_q_arrival;
 
   // job_valid is registered one-hot beside job_q_valid, and the take is an
-  // AND-OR of it with the boundaries' registered ready bits.
+  // AND-OR of it with the boundaries' ready bits.
   logic [ENGINES-1:0] job_valid_q;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_job

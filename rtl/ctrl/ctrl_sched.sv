@@ -262,18 +262,18 @@ module ctrl_sched
   // against a cooling count one higher. A flow that enters a full dispatch
   // meanwhile does so on the head's own link, which then settles for longer
   // than that.
+  // Both classes are compared and the head's class picks one at the end.
   always_ff @(posedge clk)
     for (int o = 0; o < ORDERS; o++) begin
-      logic class_bit, hit;
+      logic [CLASSES-1:0] hit;
       logic [FLOW_W-1:0] flow;
       int l;
       l = o / HALVES;
-      class_bit = head_chacha[o];
       flow = head_flow[o];
-      hit = (full_busy[l][class_bit] && flow == full_flight[l][class_bit]) ||
-            (recent_cool[l][class_bit][0] > FULL_LAG + 5'd1 &&
-             flow == recent_flow[l][class_bit][0]);
-      in_pipe[o] <= hit;
+      for (int c = 0; c < CLASSES; c++)
+        hit[c] = (full_busy[l][c] && flow == full_flight[l][c]) ||
+                 (recent_cool[l][c][0] > FULL_LAG + 5'd1 && flow == recent_flow[l][c][0]);
+      in_pipe[o] <= hit[head_chacha[o]];
     end
 
   // A pop always starts the head's cooling, so due_next can leave it out.

@@ -200,7 +200,8 @@ module flow_ctrl
 
   logic [ENGINES-1:0] job_taken;
   logic [TIME_W-1:0] job_arrival;
-  logic [ENGINES-1:0] rq_valid, rq_valid_next, rq_take, res_in_valid, res_in_prep;
+  logic [ENGINES-1:0] rq_valid, rq_valid_taken, rq_valid_kept, rq_take, res_in_valid, res_in_prep;
+  logic [ENGINES-1:0] res_pick;
   result_entry_t [ENGINES-1:0] rq_head;
   result_t [ENGINES-1:0] res_in;
 
@@ -240,7 +241,10 @@ module flow_ctrl
     result_entry_t entry;
     logic valid_next;
 
-    assign rq_valid_next[e] = valid_next;
+    // the next valid bit if the offer reloads and if it does not
+    assign rq_valid_taken[e] = !rst && (res_in_valid[e] || queue_count > ($clog2(RESULT_DEPTH)+1)'(1) ||
+                                        (queue_count == ($clog2(RESULT_DEPTH)+1)'(1) && !res_pick[e]));
+    assign rq_valid_kept[e] = !rst && (res_in_valid[e] || queue_count != 0);
 
     always_comb begin
       entry.prep = res_in[e].prep;
@@ -362,7 +366,6 @@ module flow_ctrl
   logic res_offer_valid, ev_offer_valid, res_load, ev_load;
   req_t res_offer, ev_offer;
   logic [63:0] ev_offer_seq;
-  logic [ENGINES-1:0] res_pick;
   logic [LINKS-1:0] ev_pick;
 
   // The lowest engine with a result is picked. The pick is registered
@@ -378,7 +381,7 @@ module flow_ctrl
   endfunction
 
   always_ff @(posedge clk)
-    res_pick <= lowest(rq_valid_next);
+    res_pick <= res_load ? lowest(rq_valid_taken) : lowest(rq_valid_kept);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)

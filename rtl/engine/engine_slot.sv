@@ -785,20 +785,24 @@ module engine_slot
   logic [1:0]         res_link;
   logic [EPOCH_W-1:0] res_epoch;
   logic [RING_W-1:0]  res_dst;
-  logic [LEN_W+5:0]   res_bytes, head_bytes;
-  logic [LEN_W-1:0]   res_length;
+  logic [LEN_W+5:0]   res_bytes;
+  logic [LEN_W-1:0]   res_length, head_length;
+  logic               head_prep;
 
-  // The head's byte count is summed a cycle ahead. The head stays the same
-  // from W_START until its pop, and the copy below starts at the earliest a
-  // cycle after W_START.
-  always_ff @(posedge clk)
-    head_bytes <= (LEN_W+6)'(chunk_head.length) + (chunk_head.prep ? (LEN_W+6)'(0) : (LEN_W+6)'(26));
+  // The head's length is registered every cycle and summed behind the
+  // register, which keeps the adder off the queue's read. The head stays the
+  // same from W_START until its pop, and the copy below starts at the
+  // earliest a cycle after W_START.
+  always_ff @(posedge clk) begin
+    head_length <= chunk_head.length;
+    head_prep   <= chunk_head.prep;
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst_write && (wstate == W_CLOSE || wstate == W_PREP) && !res_pending &&
-        head_bytes != (LEN_W+6)'(chunk_head.length) + (chunk_head.prep ? (LEN_W+6)'(0) : (LEN_W+6)'(26)))
-      $error("engine_slot: head byte count %0d is not the head's", head_bytes);
+        (head_length != chunk_head.length || head_prep != chunk_head.prep))
+      $error("engine_slot: registered head length %0d is not the head's", head_length);
 `endif
 
   always_ff @(posedge clk) begin
@@ -819,7 +823,7 @@ module engine_slot
       res_link   <= chunk_head.link;
       res_epoch  <= chunk_head.epoch;
       res_dst    <= chunk_head.dst;
-      res_bytes  <= head_bytes;
+      res_bytes  <= (LEN_W+6)'(head_length) + (head_prep ? (LEN_W+6)'(0) : (LEN_W+6)'(26));
       res_length <= chunk_head.length;
     end
   end

@@ -317,7 +317,8 @@ module link_framing
   logic [11:0]       walk_overhead;
   logic [13:0]       scaled;
   logic              walk_first, scaled_first, sum_first;
-  logic [17:0]       sum, limit;
+  logic [17:0]       limit;
+  logic [19:0]       gap;
   logic [4:0]        fitting;
   logic [BUF_LOG2-1:0] allowance;
 
@@ -363,26 +364,44 @@ module link_framing
 
   // Walk, newest block first. The sum leaves out the 512 bytes of each
   // block, which the limit takes off instead, so each stage has one adder.
+  // The sum is kept only inside gap, the limit less the sum less one, so a
+  // block fits by gap's sign and not by a compare. The sum stays below 2^18
+  // over 16 blocks, and the limit counts only while it is not negative.
   always_ff @(posedge clk) begin
     walk          <= walk + 1'b1;
     walk_overhead <= 5'(walk) < filled ? history[walk_address] : FIRST_OVERHEAD;
     walk_first    <= walk == '0;
     scaled        <= (14'(walk_overhead) << 1) + (tight ? 14'(walk_overhead) : 14'd0);
     scaled_first  <= walk_first;
-    sum           <= (scaled_first ? '0 : sum) + 18'(scaled);
     limit         <= (scaled_first ? 18'(STREAM_BUDGET) : limit) - 18'(1 << BLOCK_LOG2);
+    gap           <= (scaled_first ? 20'(STREAM_BUDGET - (1 << BLOCK_LOG2) - 1) : gap - 20'(1 << BLOCK_LOG2))
+                     - 20'(scaled);
     sum_first     <= scaled_first;
     if (sum_first) begin
       allowance <= BUF_LOG2'(fitting) << BLOCK_LOG2;
       fitting   <= '0;
     end
-    if (!limit[17] && sum < limit && (sum_first || fitting != 5'(BLOCKS - 1)))
+    if (!limit[17] && !gap[19] && (sum_first || fitting != 5'(BLOCKS - 1)))
       fitting <= (sum_first ? '0 : fitting) + 1'b1;
     if (rst) begin
       walk      <= '0;
       allowance <= BUF_LOG2'(1 << BLOCK_LOG2);
     end
   end
+
+`ifndef SYNTHESIS
+  // the sum that gap stands for
+  logic [17:0] sum;
+  logic        sum_known;
+
+  always_ff @(posedge clk) begin
+    sum <= (scaled_first ? '0 : sum) + 18'(scaled);
+    if (rst)               sum_known <= 1'b0;
+    else if (scaled_first) sum_known <= 1'b1;
+    if (sum_known && !limit[17] && (sum < limit) == gap[19])
+      $error("link_framing: gap %0d against limit %0d and sum %0d", $signed(gap), limit, sum);
+  end
+`endif
 
   // Advertised edge. It is held at zero for three cycles from the entry,
   // until the parser has restarted at offset zero and edge_next follows.

@@ -63,24 +63,33 @@ module slot_boundary
   // The job credit is held off from the moment the domain reset rises,
   // because rst follows it a cycle later and the key unit, which a reset of
   // io_clk does not reach, would lose a job taken in that cycle. Nothing
-  // else here takes domain_rst. job_ready is one flip-flop, loaded with the
-  // slot's credit or with a credit that no job has used yet, so that the key
-  // unit's take on the far side starts at a register.
+  // else here takes domain_rst.
+  logic credit_seen, credit_held;
+
   /* verilator lint_off PROCASSINIT */
-  logic ready_q = 1'b0;
+  logic job_hold = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk or posedge domain_rst)
-    if (domain_rst) ready_q <= 1'b0;
-    else            ready_q <= (!quiet && slot_job_credit) || (!rst && ready_q && !job_valid);
+    if (domain_rst) job_hold <= 1'b1;
+    else            job_hold <= 1'b0;
   /* verilator lint_on SYNCASYNCNET */
 
-  assign job_ready = ready_q;
+  assign job_ready = (credit_seen || credit_held) && !job_hold;
 
-  always_ff @(posedge clk)
-    if (rst) slot_job_valid <= 1'b0;
-    else     slot_job_valid <= job_valid && job_ready;
+  always_ff @(posedge clk) begin
+    if (quiet) credit_seen <= 1'b0;
+    else       credit_seen <= slot_job_credit;
+
+    if (rst) begin
+      credit_held    <= 1'b0;
+      slot_job_valid <= 1'b0;
+    end else begin
+      credit_held    <= job_ready && !job_valid;
+      slot_job_valid <= job_valid && job_ready;
+    end
+  end
 
   // The key unit's job register holds a job for the cycle after its take,
   // so it serves as this side's register and the valid alone is delayed.
@@ -171,7 +180,7 @@ module port_queue #(
   output logic [WIDTH-1:0] data
 );
 
-  logic             stored, load;
+  logic             stored, load, valid_next;
   logic [WIDTH-1:0] stored_data;
 
   assign load = stored && (!valid || pop);
@@ -185,11 +194,28 @@ module port_queue #(
     .data      (stored_data)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst)       valid <= 1'b0;
-    else if (load) valid <= 1'b1;
-    else if (pop)  valid <= 1'b0;
-    if (load) data <= stored_data;
+  always_comb
+    if (rst)       valid_next = 1'b0;
+    else if (load) valid_next = 1'b1;
+    else if (pop)  valid_next = 1'b0;
+    else           valid_next = valid;
+
+  always_ff @(posedge clk)
+    valid <= valid_next;
+
+  // A wide head loads in parts, each enabled from its own copy of valid.
+  localparam int PARTS = WIDTH > 32 ? 4 : 1;
+
+  logic [PARTS-1:0] valid_copy;
+
+  ctrl_dup #(.WIDTH(PARTS)) u_valid (.clk, .d({PARTS{valid_next}}), .q(valid_copy));
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    localparam int LOW  = p * WIDTH / PARTS;
+    localparam int HIGH = (p + 1) * WIDTH / PARTS - 1;
+
+    always_ff @(posedge clk)
+      if (stored && (!valid_copy[p] || pop)) data[HIGH:LOW] <= stored_data[HIGH:LOW];
   end
 
 endmodule
