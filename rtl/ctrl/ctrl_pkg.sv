@@ -430,12 +430,14 @@ package ctrl_pkg;
     else
       b.len = LEN_W'(a.avail);
 
+    // bound_closes and split_in_max hold only below rec_max, so the top
+    // bits of to_bound and to_split are zero where their compares count
     max_fits = a.rec_max <= a.wbytes && a.max_in_avail;
-    closes = a.bound_closes && a.to_bound <= {2'b0, a.wbytes};
+    closes = a.bound_closes && a.to_bound[LEN_W-1:0] <= a.wbytes;
     b.closes = closes;
     b.full = a.usable && (max_fits || closes);
     b.at_bound = a.bounded && a.to_bound == 0;
-    b.split_passed = a.to_split <= {2'b0, a.wbytes} && a.split_in_max && a.split_in_avail;
+    b.split_passed = a.to_split[LEN_W-1:0] <= a.wbytes && a.split_in_max && a.split_in_avail;
 
     // sealable = min(spare, to_switch, staged), from three parallel compares
     spare_first = a.spare <= a.to_switch && a.spare <= a.staged;

@@ -982,6 +982,16 @@ module flow_ctrl
     claimed <= rst ? '0 : (claimed | claim6) & ~(job_taken & short_job | taken_q & ~short_job);
   end
 
+`ifndef SYNTHESIS
+  // the short compares of stage 4 need these top bits clear
+  always_ff @(posedge clk)
+    if (!rst && st_valid[4] &&
+        (cut4.bound_closes && cut4.to_bound[RING_W:LEN_W] != 0 ||
+         cut4.split_in_max && cut4.to_split[RING_W:LEN_W] != 0 ||
+         cut4.max_in_staged && cut4.staged[RING_W:LEN_W] != 0))
+      $error("flow_ctrl: stage 4 distance beyond rec_max with its flag set");
+`endif
+
   always_ff @(posedge clk) begin
     // sealable bytes are only needed after the update
     /* verilator lint_off UNUSEDSIGNAL */
@@ -1024,7 +1034,8 @@ module flow_ctrl
     // Whether a record can be cut, and whether it takes every staged byte,
     // come from the three numbers whose minimum is the length, in parallel.
     cuts5 <= cut4.usable && cut4.has_window && cut4.rec_max != 0 && cut4.has_avail;
-    empties5 <= {2'b0, cut4.wbytes} >= cut4.staged && cut4.max_in_staged && cut4.avail_all;
+    // max_in_staged holds only for staged below rec_max
+    empties5 <= cut4.wbytes >= cut4.staged[LEN_W-1:0] && cut4.max_in_staged && cut4.avail_all;
     running5 <= running_here4;
     live5 <= (row4.state == FLOW_RUNNING || row4.state == FLOW_HALTED) && here;
 
