@@ -240,3 +240,8 @@ row names the commit it was measured on.
      - The rule that places an engine alone in its fence asks for ``chacha_pnr.json``, and make took the engine netlist rule (``$(SLOT_DIR)/%.json``, stem ``chacha_pnr``) over the carry-end rule (``%_pnr.json``) because its stem is shorter. That rule sets the class from the stem, so it synthesized an AES-GCM slot under the ChaCha20-Poly1305 name, and ``make slot-place`` would have placed AES-GCM engines in slots 3 and 4 of SKU B. ``make -n build/flow/slot/chacha_pnr.json`` showed ``CLASS_AES_GCM`` on commit 8483c69.
      - The engine netlist rule names its two targets (a static pattern rule), and the fence rule checks the netlist's class before placing it (``scripts/slot_class.py``, a ChaCha20-Poly1305 slot holds the Poly1305 multipliers and an AES-GCM slot none). The fence run of ``runs/ooc_chacha.md`` run 45 names ChaCha20-Poly1305 paths, so it placed the right netlist; the locked SKU B runs of ``runs/pnr_locked.md`` were not checked again.
      - ``make -n build/flow/slot/chacha_pnr.json`` builds it from ``chacha.json`` by ``carry_ends.py``. ``slot_class.py`` passes on ``chacha.json`` (16 MULT18X18D) and fails on ``aes.json`` given as ``chacha``.
+   * - DR-44
+     - moderate
+     - Without a region the static placer put each link's parser 30 to 100 columns from its framing and block RAMs, toward the flow context's event registers and the SRAM arbiter, on every SKU A seed from 04c9a46 to d2e12d1. The parser's room flag then crossed the device into its fetch enables (−0.93 to −1.63 ns on d2e12d1), and slices on the parser's event and span ports did not move it (9d35439, reverted).
+     - Each parser is kept in a box beside its framing (``PARSER_REGIONS=1``, the default): rows 2 to 29, columns 40 to 66, 68 to 96 and 97 to 124 for links 0 to 2. The boxes lie in the shell region above slots 3 and 4, so they also hold in the fenced flow. They bind only the parser's cells (990 to 1,138 on 6308032), and the framing, rings and MACs share the 756 to 812 tiles of a box.
+     - ``runs/pnr_first.md``, "Parsers in boxes beside their framings" and "Flow context and slot port paths": SKU A on 482298e seeds 1 to 4 at 148.52, 146.69, 137.14 and 139.53 MHz against 124.60 to 136.44 MHz without them on the same netlist (377b2cb), and on b1676b7 at 141.84 to 148.68 MHz, with no parser path among the failing endpoints and every other clock, io-check, crossings and hold met. SKU B with the boxes, 6308032 seed 4 ("SKU B with the parser boxes"): legalised, and no parser endpoint among its 589 failing ones (core_clk 106.96 MHz, led by a slot queue RAM placed 58 rows from its slot and the ``link_ok`` copies of that commit).

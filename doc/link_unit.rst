@@ -405,7 +405,8 @@ the offset of a descriptor need 32-bit arithmetic.
 
 ``eg_free`` is ``16384 - (alloc - snd_una)`` and ``eg_unsent`` is ``done -
 snd_max`` when positive, the latter two cycles behind. ``eg_free`` is kept
-with one addition a cycle. A reservation is taken off by the next cycle,
+with one addition a cycle, in a register loaded with the next count, so the
+scheduler's compare on the far side of the device starts at a flip-flop. A reservation is taken off by the next cycle,
 as the scheduler expects, and acknowledged bytes come back as credit in
 the first cycle without a reservation, so the count errs low for a few
 cycles. ``eg_free`` reads zero while in restart and while the completion

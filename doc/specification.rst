@@ -1185,6 +1185,38 @@ one piece and the route took half the time, but core_clk stayed at
 the unfenced flow, and the fenced flow above is still the plan for the
 shell comparison.
 
+The anchors did not hold the link parsers, which have no block RAM of
+their own. On every SKU A seed up to d2e12d1 the placer put each parser 30
+to 100 columns from its framing, pulled toward the flow context's event
+registers and the SRAM arbiter, and the parser's room flag crossed the
+device into its fetch enables. ``PARSER_REGIONS=1`` (the default since
+DR-44) keeps each parser in a box beside its framing and its link's block
+RAMs (``flow/parser_regions.py``). Only the parser's cells are bound, and
+the framing, rings and MACs share the box.
+
+.. list-table:: Parser boxes
+   :header-rows: 1
+
+   * - Link
+     - Columns
+     - Rows
+     - Parser cells in nextpnr (SKU A, 6308032)
+   * - 0
+     - 40 to 66
+     - 2 to 29
+     - 1,102
+   * - 1
+     - 68 to 96
+     - 2 to 29
+     - 990
+   * - 2
+     - 97 to 124
+     - 2 to 29
+     - 1,138
+
+The boxes end at row 29, the shell's last row above slots 3 and 4, so they
+also hold in the fenced flow.
+
 I/O timing
 ----------
 

@@ -107,8 +107,9 @@ PLACER    ?= static
 ANCHOR    ?= 0
 ANCHORED   = $(filter 1,$(ANCHOR))
 PIN_REGS  ?= 1
-# PARSER_REGIONS=1 keeps each link's parser beside its framing (flow/parser_regions.py)
-PARSER_REGIONS ?= 0
+# each link's parser in a box beside its framing (flow/parser_regions.py),
+# PARSER_REGIONS=0 leaves it to the placer
+PARSER_REGIONS ?= 1
 PARSER_BOXED    = $(filter 1,$(PARSER_REGIONS))
 PNR_DIR    = $(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence)$(if $(filter-out static,$(PLACER)),-$(PLACER))$(if $(ANCHORED),-anchor)$(if $(filter 0,$(PIN_REGS)),-nopin)$(if $(PARSER_BOXED),-parsers)
 LOCKS      = TLSR_LOCK_SLOTS="$(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)" \

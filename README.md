@@ -66,7 +66,8 @@ compare-shell` checks that the shell is placed alike in both SKUs.
 `FENCES=0` places the whole netlist without regions, and `ANCHOR=1` then
 binds each unit's block RAMs to sites chosen for it (`flow/anchor.py`).
 Every flow binds the SRAM data pins' fabric registers beside their pads
-(`flow/pin_regs.py`).
+(`flow/pin_regs.py`) and keeps each link's parser in a box beside its
+framing (`flow/parser_regions.py`, `PARSER_REGIONS=0` leaves it out).
 `PLACER=heap` picks nextpnr's HeAP placer. `scripts/path_stats.py` counts
 the failing endpoints of a routed run by unit, from the SDF that nextpnr
 writes with `--sdf` and the clock map of `flow/post_route.py`.
@@ -87,29 +88,30 @@ are outside CI.
 ## Status
 
 Each figure names the commit or run that made it. The last RTL change
-is 377b2cb (8483c69 only moved `ctrl_dup` to `rtl/common`); device runs
-were made on d2e12d1 (both SKUs), 377b2cb (SKU A, and SKU A at 560
-flows), 448d181 (SKU B at 560 flows) and 9d35439 (SKU A, reverted), and
-each line names its commit.
+is 0a57404; every RTL change since 51e975b keeps the design cycle for
+cycle the same (the logs of `make tb-top`, `tb-rate`, `tb-long` and
+`slot-test` are identical to 51e975b's). Device runs of this round were
+made on 6308032, b1676b7 and 1d9da54 (SKU A) and 6308032 and b1676b7 (SKU
+B), all with the parser boxes, and each line names its commit.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
-| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 66 of 66 suites pass (33 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, an `io_clk` reset placed at eight points around key preparations and a record job (`reset_io_prep`, with a cut at a prep held in the key unit that fails when a held prep is retried), RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | 7c2f185; `make tb-long` (the race suites on seeds 2 to 9): 176 of 176 on 7c2f185 |
-| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 99 cycles on 448d181 (101 on 8aeed2b). A parser queue one entry shallower let a due flow wait 134 cycles in SKU A `rate_fairness` (Open 12) | 7c2f185 (`make tb-top`), `runs/work_conservation.md` runs 6 to 12 |
-| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 7c2f185 with every figure of the 9849a03 table to the digit (SKU B `rate_chacha_64` worst wait 84.7 µs), and 448d181; `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
+| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 66 of 66 suites pass (33 per SKU), none listed as known failures, including a reset of each clock domain alone in mid-traffic, an `io_clk` reset placed at eight points around key preparations and a record job (`reset_io_prep`, with a cut at a prep held in the key unit that fails when a held prep is retried), RXC stops of 1.9, 2.1 and 50 µs, frame errors with go-back, drifting clocks and the review cases that have suites; every record of every suite is checked | 0a57404, logs identical to 51e975b's (7c2f185's RTL); `make tb-long` (the race suites on seeds 2 to 9): 176 of 176 on 0a57404, logs identical |
+| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles (`dispatch_epoch` on SKU B); seen to fail with `+break_dispatch_us`; the rate runs reach 99 cycles on 448d181 (101 on 8aeed2b). A parser queue one entry shallower let a due flow wait 134 cycles in SKU A `rate_fairness` (Open 12) | 0a57404 (`make tb-top`), `runs/work_conservation.md` runs 6 to 12 |
+| Line rate and flush bound at full load, both SKUs | `make tb-rate`: 31 of 31 runs pass on seed 1. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link with no late byte and worst waits under 100 µs. SKU B's `rate_chacha_1` now passes with 99.1, 100.5 and 99.3 % and 77.5 µs (was 124.5 µs with 30 late bytes): a saturated class holds its full picks while a due head is due, and a due flow rejoins the back of its order after each record | 0a57404 and 7c2f185 with every figure of the 9849a03 table to the digit (SKU B `rate_chacha_64` worst wait 84.7 µs), and 448d181; `doc/testbench.rst` ("Last run"), `runs/rate_1byte.md` runs 24 to 28 |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
-| Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since 89e1ea2; 0 of 100 again on 08585bb, 126610a, 04c9a46, a53d964, d2e12d1 and 9d35439, and in CI on 7c2f185 | 89e1ea2 and later, `runs/slot_boundary.md` |
-| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads | every clock but core_clk met on seeds 1 to 4 of d2e12d1: core_clk 134.17, 134.03, 130.96 and 139.41 MHz (fails, Open 1; the best figure of the project, 137.08 MHz on 04c9a46 before), io_clk 146.07 to 151.70 MHz, sram_cap_clk 330.91 MHz, receive clocks 174.22 to 217.77 MHz, QSPI_SCLK 166.81 to 181.55 MHz, 457 crossing arcs within their bounds, `make io-check` 34 of 34 and `make hold-check` with no hold failure on any clock (worst 0.317 ns) on each. 377b2cb seeds 1 to 4: 124.60, 130.92, 128.63 and 136.44 MHz with the same checks passing. 560 flows on 377b2cb seed 1: every clock but core_clk (133.82 MHz) met, 151 EBR, hold met (132.22 MHz on 08585bb). d2e12d1 seed 4 packed with ecppack (not committed). With the parsers boxed beside their framings (`PARSER_REGIONS=1`, 482298e), seeds 1 to 4: core_clk 148.52, 146.69, 137.14 and 139.53 MHz (the best figures), every other clock, io-check, crossings and hold met on each | `runs/pnr_first.md`, "Commit d2e12d1, SKU A, anchored, seeds 1 to 4", "Commit 377b2cb, SKU A, anchored, seeds 1 to 4, and 560 flows", "Parsers in boxes beside their framings" and the sections before them; `placement_A.png` is d2e12d1 seed 4 |
+| Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since 89e1ea2; 0 of 100 again on 08585bb, 126610a, 04c9a46, a53d964, d2e12d1 and 9d35439, and in CI on 7c2f185. The single `job_ready` register of 6308032, kept through b1676b7, put a LUT between `slot_job_credit` and its flip-flop: the check, run after b1676b7's device runs on a tree with the same boundary, gave 5 of 100, and 1d9da54 went back to the credit flip-flops (0 of 100 on 0a57404) | 89e1ea2 and later, `runs/slot_boundary.md`, `runs/pnr_first.md` "Flow context and slot port paths" |
+| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads, parsers boxed beside their framings | every clock but core_clk met on seeds 1 to 4 of 1d9da54: core_clk 141.08, 147.28, 135.54 and 146.56 MHz with 8, 4, 13 and 16 failing endpoints (fails, Open 1), io_clk 132.29 to 140.17 MHz, sram_cap_clk 326.37 to 346.74 MHz, receive clocks 180.60 to 229.62 MHz, QSPI_SCLK 169.00 to 178.51 MHz, 457 crossing arcs within their bounds, `make io-check` 34 of 34 and `make hold-check` with no hold failure on any clock (worst 0.317 ns) on each. b1676b7 seeds 1 to 4: 146.76, 141.84, 148.68 (the best figure of the project) and 143.29 MHz with the same checks passing; 482298e: 148.52, 146.69, 137.14 and 139.53 MHz; d2e12d1 without the boxes: 134.17 to 139.41 MHz. 560 flows on 377b2cb seed 1: every clock but core_clk (133.82 MHz) met, 151 EBR, hold met. 1d9da54 seed 2 packed with ecppack (not committed) | `runs/pnr_first.md`, "Next cuts, SKU A, commit 1d9da54", "Flow context and slot port paths", "Parsers in boxes beside their framings" and the sections before them; `placement_A.png` is 1d9da54 seed 2 |
 | SKU B placed and routed without regions, block RAMs anchored per unit | d2e12d1 seeds 1 to 3: every clock but core_clk met (core_clk 130.68, 133.60 and 119.85 MHz fail, Open 1; 118.96 MHz on 126610a and 101.38 to 112.31 MHz on 08585bb before), io_clk 146.71 to 159.13 MHz, sram_cap_clk 321.54 to 321.96 MHz, receive clocks 188.29 to 226.91 MHz, QSPI_SCLK 149.97 to 172.83 MHz, `make io-check` 34 of 34, 457 crossing arcs within their bounds and no hold failure on each; seed 4 had not finished routing (Open 3). d2e12d1 seed 2 packed with ecppack (not committed) | `runs/pnr_first.md`, "SKU B on commit d2e12d1, anchored, seeds 1 to 4" and the SKU B sections before it; `placement_B.png` is d2e12d1 seed 2 |
 | External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
 | Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482, ring copies in registers); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); the SRAM unit's misses are in Open 5 | `runs/ooc_link.md`, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
-| Line coverage | 98.1 % of RTL lines (3,988 of 4,066) over `make tb-top` (66 of 66 suites) against the 90 % target | `make tb-cover` on 7c2f185 |
-| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 7c2f185 |
-| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the core netlists, all synthesized with the folded set/resets and small adders in LUTs | 7c2f185 |
-| Hold | `make hold-check`: no hold failure on any clock of any routed run of this round, from the SDF's minimum delays with ideal clocks (worst 0.317 ns on SKU A, 0.263 ns on SKU B, core_clk); the check fails on an SDF with one hold time raised to 3 ns | d2e12d1 and 377b2cb, both SKUs, `runs/pnr_first.md` |
+| Line coverage | 98.1 % of RTL lines (4,024 of 4,102) over `make tb-top` (66 of 66 suites) against the 90 % target | `make tb-cover` on 1d9da54 (3,988 of 4,066 on 7c2f185) |
+| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 6308032 and 1d9da54 |
+| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the core netlists, all synthesized with the folded set/resets and small adders in LUTs | tb-gate on b1676b7 and 1d9da54, engine-gate on 7c2f185 (the cores have not changed since) |
+| Hold | `make hold-check`: no hold failure on any clock of any routed run, from the SDF's minimum delays with ideal clocks (worst 0.317 ns on SKU A, 0.263 ns on SKU B, core_clk); the check fails on an SDF with one hold time raised to 3 ns | SKU A 6308032, b1676b7 and 1d9da54; d2e12d1 and 377b2cb, both SKUs; `runs/pnr_first.md` |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51, the same on aaea482 and 7c2f185 |
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7, the same on 1e4d958 with the reset fix |
@@ -135,23 +137,23 @@ Each of these is a known issue, with its reason.
    MHz (126610a) to 130.68, 133.60 and 119.85 MHz on seeds 1 to 3 of
    d2e12d1 (seed 4 still had about 3,000 arcs to route after 13,200 s of router1 when this was written). 377b2cb cut the next three paths, but its
    seeds gave 124.60 to 136.44 MHz, and the seed moves core_clk by up to
-   15 MHz on one netlist, more than any single change. The paths that
-   lead now are long routes between units placed far apart more than
-   deep logic: each link parser's queue sits 60 to 100 columns from its
-   buffer, so the room flag into the fetch enables crosses the device
-   (−0.93 to −1.63 ns), an AES-GCM slot's `job_in` waits by the shell's
-   port register, 48 rows from its slot, and the result queues' read into
-   `res_offer`, the scheduler's full pick and the ChaCha20-Poly1305 slot's
-   `job_next` enables follow. Slices on the parser's event and write ports
-   did not move the parsers and were reverted (`runs/pnr_first.md`,
-   "Event and span write slices (9d35439)"). Keeping each parser in a box
-   beside its framing (`PARSER_REGIONS=1`, off by default) removed those
-   paths: on 482298e SKU A seeds 1 to 4 reached 148.52, 146.69, 137.14
-   and 139.53 MHz with 16 to 46 failing endpoints, nearly all inside the
-   flow context (`runs/pnr_first.md`, "Parsers in boxes beside their
-   framings"). SKU B was not run with them, and the boxes still need their
-   review rows before they become the default. No run has been
-   made without `--timing-allow-fail`.
+   15 MHz on one netlist, more than any single change. Keeping each parser
+   in a box beside its framing (DR-44, `PARSER_REGIONS=1`, now the
+   default) removed the parser's room flag, which had crossed the device
+   on every seed, and took 482298e to 137.14 to 148.52 MHz. This round cut
+   the flow context's and slot ports' paths that followed, each change
+   cycle for cycle the same as before: b1676b7 reached 141.84 to 148.68
+   MHz and 1d9da54 135.54 to 147.28 MHz with only 4 to 16 failing
+   endpoints (`runs/pnr_first.md`, "Flow context and slot port paths" and
+   "Next cuts"). What is left is a handful of unrelated paths per seed,
+   each from −0.3 to −1.0 ns: stage 4's boundary compare into `full5` on
+   three seeds of 1d9da54 (cut in 0a57404, not yet placed), `eg_free`
+   across the device into the scheduler's `link_ok`, stage 3's cut into
+   the egress copy, the head's flow into `in_pipe`, the SRAM arbiter's
+   `prefer_write` and the key unit's claim loop. A first try at `link_ok`
+   (eight copies in 6308032) moved the long wire in front of the copies,
+   and its seeds fell to 119.90 to 136.69 MHz; it was undone in 2d1512f. No run has been made
+   without `--timing-allow-fail`.
 
    A lower engine clock does not help, because the shell is shared: SKU B's
    two ChaCha20-Poly1305 engines need 13.08 cycles per Poly1305 block
@@ -213,7 +215,17 @@ Each of these is a known issue, with its reason.
    d2e12d1 (82.7 %) on all four, routing in 7,972 to 11,010 s on seeds 1
    to 3 (seed 4 unfinished after 13,200 s). At 560 flows SKU B needs
    83.5 % (448d181) and placed on seed 1, but had about 22,000 arcs left
-   after 11,000 s of router1.
+   after 11,000 s of router1. With the parser boxes SKU B legalised on all
+   four seeds tried (6308032, 82.8 %), and seeds 1 and 4 of 6308032 routed
+   in 15,017 and 14,680 s: core_clk 113.17 and 106.96 MHz, every other
+   clock, io-check, crossings and hold met, no parser endpoint failing.
+   Both are led by slot 2's unit queue, one of whose distributed RAMs the
+   legaliser put 50 to 58 rows above its slot (−2.44 and −2.95 ns), and by
+   the `link_ok` copies of 6308032. Nothing binds a slot's distributed
+   RAMs to its slot in the unfenced flow; that is the next step for SKU B.
+   SKU B on b1676b7 (seeds 1 and 2) had about 37,000 arcs left after
+   10,300 s of router1 at the landing (`runs/pnr_first.md`, "SKU B with
+   the parser boxes").
 4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
    31 runs pass. On seeds 2 and 3, 60 of 62 pass on 8aeed2b: SKU B's
    `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two
@@ -229,7 +241,10 @@ Each of these is a known issue, with its reason.
    before). Its worst paths are now the register file read into the
    install copy and stage 4's span grant, with 232 to 566 failing
    endpoints at 4.8 ns, and the seed moves it by up to 20 MHz on one
-   netlist. The engines do
+   netlist. On seed 1 it reached 176.30 MHz on b1676b7, led by stage 4's
+   boundary compare, and 168.89 MHz on 0a57404, where that compare is 13
+   bits and the source grant into `load_select` (seven LUT levels) leads
+   again (`runs/ooc_ctrl.md` runs 35 and 36). The engines do
    not close in their fences: the ChaCha20-Poly1305 slot reaches 204.21
    and 184.84 MHz in slots 3 and 4 on d2e12d1 (180.05 and 184.88 MHz on
    the RTL of its run 45), the AES-GCM netlist does not legalise in slot
@@ -266,9 +281,12 @@ Each of these is a known issue, with its reason.
    registers router1 took 6,562 to 6,941 s against 3,764 to 4,094 s
    before; whether they or the netlist of 4c4123a cost the time is not
    settled.
-8. **Verification limits:** `make tb-top`, `tb-rate`, `tb-long`,
-   `tb-cover`, `tb-fourstate`, `tb-gate` (smoke on both SKUs' netlists)
-   and `engine-gate` ran on the last RTL (7c2f185). The flow-pipeline Murphi model follows
+8. **Verification limits:** `make tb-top`, `tb-rate`, `tb-long` and
+   `slot-test` ran on the last RTL (0a57404), with logs identical to
+   51e975b's; `tb-cover`, `tb-fourstate` and `tb-gate` (smoke on both
+   SKUs' netlists) ran on 1d9da54, and 0a57404 changes only three compares
+   of stage 4; `engine-gate` ran on 7c2f185, and the cipher cores have not
+   changed since. The flow-pipeline Murphi model follows
    one install through one io_clk reset of the slots. There the first
    prep result always reaches the pipeline before the retried prep, so the
    retry's tag and the tag check fail when flipped only in
@@ -364,5 +382,20 @@ Each of these is a known issue, with its reason.
     to 97.9 %. A parser queue one entry shallower let a due flow wait 134
     cycles in SKU A `rate_fairness` (`runs/work_conservation.md` run 12).
     The causes inside the scheduler were not traced. On the device each
-    link parser sits 30 to 100 columns from its framing on every seed, and
-    what pulls it there was not found.
+    link parser sat 30 to 100 columns from its framing on every seed
+    without its box, and what pulls it there was not found (the boxes of
+    DR-44 hold it now).
+14. **Found in this round and left alone:** the timing cuts of 6308032 to
+    0a57404 each add an assertion that the new register or copy equals
+    what it stands for (the key unit's one-hot job valid, the registered
+    result pick, the late result flag of stage 4, the slot's registered
+    head length, the framing's gap, stage 4's short compares); each was
+    seen to fail once on a planted bug (the last only in `window_hang`,
+    the one suite that stages more than 8 KB for a flow). `reset_io_prep`
+    now forces the result pick as well as the valid bits, because the pick
+    is a register of its own. The SKU B runs of this round ran on 6308032
+    and b1676b7, which carry the `link_ok` copies and the boundary LUTs of
+    those commits. `eg_free` into `link_ok` still crosses the device in
+    one cycle, and a register on it would delay the scheduler's view of
+    the egress room, which the eight-cycle rule of stage 3 does not allow
+    without a new proof.

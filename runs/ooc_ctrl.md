@@ -1271,6 +1271,25 @@ Not run: the 560-flow build, the full device with these changes, `make
 tb-long`, the rate runs on other seeds, `make model` and the netlist,
 four-state and coverage runs.
 
+## Run 35
+
+`make ooc-ctrl` on b1676b7 (seed 1, 512 flows), after the flow context's
+device paths of this round were cut cycle for cycle (registered one-hot
+job valid and result pick, a late result's link flagged in stage 4, the
+scheduler's lane gate beside its groups): 176.30 MHz on core_clk against
+166.89 MHz for run 33, still short of 208 MHz. The critical path is stage
+4's boundary compare, `to_bound` against `wbytes` into `closes5` and
+`full5`: a 15-bit carry chain and then five LUTs for its top bits, 5.67
+ns. The top bits are zero wherever the compare counts (`bound_closes`
+holds only below `rec_max`), so 0a57404 compares the low 13 bits.
+
+Run 36, the same on 0a57404 (seed 1): 168.89 MHz. The stage 4 compare has
+left the critical path, which is now the source grant again, from
+`walk_last` through `res_offer_valid`, `grant_next` and the holding
+queue's room into `load_select`, seven LUT levels and 5.92 ns, as in run
+34. The two runs differ by 7 MHz on one seed, within the seed spread this
+unit has shown (run 34); other seeds were not run.
+
 ## Where it stands
 
 `core_clk` reaches 161.00 to 165.26 MHz out of context on the RTL of run

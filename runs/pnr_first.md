@@ -1306,3 +1306,121 @@ loop (−0.33 and −0.89 ns) and the result queues into `res_offer` (−0.32
 and −0.65 ns). The boxes
 are a floorplan change, so they stay off by default until the review rows
 for their sizes are written, and SKU B has not been run with them.
+
+### Flow context and slot port paths, SKU A, commits 6308032 and b1676b7
+
+The failing endpoints of 482298e were cut at their cause, each change
+cycle for cycle the same as before (`make tb-top` 66 of 66, `make tb-rate`
+31 of 31, `make tb-long` 176 of 176 and `make slot-test` 44 of 44 with
+logs identical to 51e975b's, four-state both SKUs on 6308032). The egress
+loads `eg_free` as a register; the key unit keeps a one-hot job valid
+beside its job register and takes a job by an AND-OR with the boundaries'
+ready bits; the result pick is registered one-hot; a late result's link is
+flagged in stage 4; the ChaCha20-Poly1305 slot's `job_next` loads in
+quarters from copies of `next_valid`. The parser boxes end at row 29 from
+here on, inside the shell region. Every run is anchored with the boxes,
+`--timing-allow-fail`.
+
+6308032 also gave `link_ok` eight copies, one for each four groups of the
+full pick. That moved the long wire in front of the copies: the compare of
+`need` with `eg_free` now fed registers all over the scheduler, and every
+seed failed on it (−0.92 to −1.94 ns). b1676b7 (with 2d1512f) keeps one
+`link_ok` beside its compare and works out the lane gate eight times, each
+from its own copy of the phase, beside the groups it opens. It also gives
+the full pick's low mask a copy per block and sums the slots' result
+bytes a cycle ahead.
+
+| | 6308032 s1 | s2 | s3 | s4 | b1676b7 s1 | s2 | s3 | s4 |
+|---|---|---|---|---|---|---|---|---|
+| core_clk | 136.69 | 119.90 | 132.45 | 122.87 | 146.76 | 141.84 | 148.68 | 143.29 |
+| io_clk | 130.84 | 133.78 | 136.99 | 132.07 | 137.27 | 131.22 | 132.94 | 138.48 |
+| RGMII_RXC lowest | 207.81 | 177.94 | 204.46 | 167.87 | 192.09 | 197.55 | 207.51 | 196.23 |
+| QSPI_SCLK | 171.14 | 189.18 | 183.86 | 170.18 | 185.12 | 184.88 | 176.24 | 173.34 |
+| failing endpoints, worst slack | 31, −0.916 | 78, −1.940 | 22, −1.150 | 37, −1.739 | 60, −0.414 | 30, −0.650 | 15, −0.326 | 15, −0.579 |
+| placement, router1 (s) | 677, 2,678 | 561, 2,482 | 527, 2,437 | 542, 2,053 | 666, 3,410 | 711, 3,699 | 826, 3,507 | 823, 3,201 |
+
+In MHz. sram_cap_clk is 330.25 to 330.91 MHz, `make io-check` passes 34 of
+34, 457 crossing arcs are within their bounds and `make hold-check` finds
+no hold failure (worst 0.317 ns) on all eight. On b1676b7 the key unit's
+take, the result offer and the late flags are gone from the lists, and 15
+to 60 endpoints fail, spread over a dozen places: the slots' chunk queue
+read into the byte sum (−0.36 ns), `eg_room4` into `egress_ok5` (−0.41),
+`eg_free` into `link_ok` (−0.65), a port queue's valid into the enables of
+its 90-bit head (−0.34), the result pick's reload (−0.58), the framing's
+walk sum into `fitting` (−0.27), the scheduler's head class into
+`in_pipe` (−0.30), stage 8 into stage 9 of the flow context (−0.50) and
+the SRAM request queue's ready into the port queues (−0.26). Router1 took
+a third longer than on 482298e while the machine also ran SKU B.
+
+`make slot-boundary` was not run before these runs. Run after them on a
+tree with the same slot boundary, it failed 5 of 100 ports: the single
+`job_ready` register of 6308032, kept through b1676b7, put a LUT between
+`slot_job_credit` and its flip-flop. The runs above carry those LUTs; 1d9da54 goes back to the
+credit flip-flops of 51e975b.
+
+### Next cuts, SKU A, commit 1d9da54
+
+1d9da54 takes the next paths of b1676b7, again cycle for cycle the same
+(`make tb-top` 66 of 66 and `make slot-test` 44 of 44 with logs identical
+to 51e975b's, `make slot-boundary` 0 of 100): the slot boundary's
+`job_ready` is back on its credit flip-flops, a port queue loads its
+90-bit head in four parts from copies of its valid, the result pick
+chooses between its two next values by the offer's reload, the
+in-pipeline check compares both classes before the head's class picks
+one, the slots register the chunk head's length and add behind it, and
+the framing keeps its walk sum only as the gap to its limit, so a block
+fits by a sign bit.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 141.08 | 147.28 | 135.54 | 146.56 |
+| io_clk | 140.17 | 138.60 | 139.96 | 132.29 |
+| sram_cap_clk | 326.37 | 328.30 | 328.73 | 346.74 |
+| RGMII_RXC[0..2] | 204.58 to 229.62 | 200.64 to 205.34 | 195.69 to 222.77 | 180.60 to 196.00 |
+| QSPI_SCLK | 176.83 | 178.51 | 169.00 | 169.15 |
+| failing core_clk endpoints, worst slack, total | 8, −0.688, −1.2 ns | 4, −0.390, −0.9 ns | 13, −0.978, −3.4 ns | 16, −0.423, −1.8 ns |
+| placement, router1 (s) | 575, 3,124 | 619, 3,562 | 504, 3,233 | 533, 3,296 |
+
+In MHz. `make io-check` 34 of 34, 457 crossing arcs in bound and no hold
+failure (worst 0.317 ns) on all four. These are the fewest failing
+endpoints of any run (4 to 16), but one new path leads three seeds:
+stage 4's `to_bound <= wbytes` into `full5` (−0.42 to −0.98 ns), a 15-bit
+compare whose top bits went through five LUTs behind the carry chain.
+The rest are `eg_free` into `link_ok` (−0.39), stage 3's cut into the
+egress copy (−0.49), the head's flow into `in_pipe` (−0.33), the SRAM
+arbiter's `prefer_write` (−0.28) and the key unit's claim loop (−0.27).
+Seed 2 was packed with ecppack (not committed), and `placement_A.png`
+shows it.
+
+0a57404 makes the three stage 4 compares 13 bits wide, which is exact
+because each holds only below `rec_max` (asserted in the flow context).
+Its four SKU A seeds were placed and still routing at the landing (about
+140,000 to 210,000 arcs left after 750 to 1,240 s of router1).
+
+### SKU B with the parser boxes, commits 6308032 and b1676b7
+
+SKU B was placed with the parser boxes for the first time, on 6308032
+(seeds 1 and 4; seeds 2 and 3 were stopped to make room for b1676b7) and
+b1676b7 (seeds 1 and 2). The netlist of 6308032 needs 82.8 % of the tiles
+for its flip-flops (195 clock and set/reset groups); all four runs
+legalised, in 924 to 1,430 s.
+
+Seed 4 of 6308032 routed in 14,680 s of router1: core_clk 106.96 MHz with
+589 failing endpoints (worst −2.949 ns), io_clk 146.82 MHz, sram_cap_clk
+321.96 MHz, receive clocks 168.41 to 207.73 MHz, QSPI_SCLK 171.26 MHz,
+`make io-check` 34 of 34, 457 crossing arcs in bound, no hold failure. No
+parser endpoint fails. The worst paths are slot 2's unit queue, one of
+whose distributed RAMs the legaliser put at (96,19), 58 rows above its
+slot, so its read crosses the device twice (−2.95 ns, 148 endpoints), the
+`link_ok` copies of 6308032 (−2.15 ns, undone in 2d1512f), the full
+pick's low mask (−1.56 ns, copied per block in 2d1512f), the SRAM
+arbiter's `prefer_write` (−1.46 ns) and the framing's walk sum into
+`fitting` (−1.00 ns, a sign bit since 1d9da54). A stranded slot queue RAM
+was seen on SKU B before (08585bb seed 2, −3.46 ns); nothing binds those
+RAMs to their slot in the unfenced flow.
+
+Seeds 1 and 2 of b1676b7, which has neither the `link_ok` copies nor the
+low mask problem but still the boundary LUTs and the unboxed slot RAMs,
+legalised in 1,430 and 1,289 s and had about 35,000 and 36,000 arcs left
+after 10,700 and 10,900 s of router1 at the landing.
+
