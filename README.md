@@ -117,7 +117,7 @@ B), all with the parser boxes, and each line names its commit.
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7, the same on 1e4d958 with the reset fix |
 | Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness); `slot_reset` 5.0 M and `slot_reset_hold` 0.4 M (liveness), a new flow's key preparation through an io_clk reset of the slots; no error; all 18 broken rules caught | `make model` and `make model-mutants` on d2e12d1 with the slot reset, `runs/model_flow_pipeline.md`, "Slot reset and the retried key preparation" |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 368 s, the pack stage with `make slot-boundary`, on a machine that ran six place-and-route jobs at the same time, against the 20-minute aim (393 s on 7c2f185, 244 s on a53d964) | 482298e |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 462 s, the pack stage with `make slot-boundary`, on a machine that ran eight place-and-route jobs at the same time, against the 20-minute aim (368 s on 482298e, 393 s on 7c2f185) | f7d61eb; later commits change documents only |
 
 ### Open
 
