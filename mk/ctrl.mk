@@ -33,3 +33,13 @@ ooc-ctrl: $(CTRL_OOC)/clocks.py
 	  --out $(CTRL_OOC)/report.json -- \
 	  env SEED=$(SEED) NEXTPNR_ARGS="--pre-pack $(CTRL_OOC)/clocks.py$(if $(filter 1,$(CTRL_DETAIL)), --detailed-timing-report)" \
 	  bash scripts/ooc.sh flow_ctrl 208 $(CTRL_OOC) -G FLOWS=$(CTRL_FLOWS) $(CTRL_RTL)
+
+# cut_mid's short room compares against the compares over 32 bits, proven
+# for every room (tests/cases/room_compares_eq.sv); ROOM_PKG lets the check
+# be run on a changed copy of the package
+ROOM_PKG ?= rtl/ctrl/ctrl_pkg.sv
+.PHONY: room-proof
+room-proof:
+	yosys -q -p "read_slang rtl/common/tlsr_pkg.sv $(ROOM_PKG) tests/cases/room_compares_eq.sv --top room_compares_eq; \
+	  proc; flatten; opt_clean; sat -prove ok 1 -verify -show-inputs"
+	@echo "room-proof: cut_mid room compares equal the 32-bit compares for every room"

@@ -356,6 +356,21 @@ package ctrl_pkg;
     return p;
   endfunction
 
+  // window room that the compares of cut_mid test, and the bits each needs
+  localparam int RECORD_ROOM   = REC_MAX + OVERHEAD;
+  localparam int RING_ROOM     = 2 ** (RING_W + 1) - 1 + OVERHEAD;
+  localparam int NONE_W        = $clog2(OVERHEAD + 1);
+  localparam int RECORD_ROOM_W = $clog2(RECORD_ROOM + 1);
+  localparam int RING_ROOM_W   = $clog2(RING_ROOM + 1);
+
+  // cut_mid's room compares as they read over all 32 bits: {none,
+  // over_record when not none, over_ring when not none}
+  function automatic logic [2:0] room_compares_ref(input logic [31:0] room);
+    logic none;
+    none = room[31] || room <= 32'(OVERHEAD);
+    return {none, !none && room >= 32'(RECORD_ROOM), !none && room >= 32'(RING_ROOM)};
+  endfunction
+
   function automatic cut_a_t cut_mid(input flow_row_t row, input cut_p_t p);
     cut_a_t a;
     logic [RING_W:0] low;
@@ -382,12 +397,19 @@ package ctrl_pkg;
                      p.to_bound <= {2'b0, p.rec_max};
 
     // The room is compared with constants beside a short subtraction of its
-    // low bits, so only one carry chain lies on the path.
+    // low bits, so only one carry chain lies on the path. Each compare takes
+    // only the bits its constant needs, beside a zero test of the bits above
+    // (31 down to the constant's width): a compare over all 32 bits was one
+    // carry chain of 16 cells ahead of three LUTs. over_record and over_ring
+    // leave out bit 31, which none covers. room_compares_ref states the
+    // compares over 32 bits and the flow context checks the two in
+    // simulation.
     low = p.room[RING_W:0] - (RING_W+1)'(OVERHEAD);
-    none = p.room[31] || p.room <= 32'(OVERHEAD);
+    none = p.room[31] || (p.room[30:NONE_W] == '0 && p.room[NONE_W-1:0] <= NONE_W'(OVERHEAD));
     a.has_window = !none;
-    over_record = p.room >= 32'(REC_MAX + OVERHEAD);
-    over_ring = p.room >= 32'(2 ** (RING_W + 1) - 1 + OVERHEAD);
+    over_record = p.room[30:RECORD_ROOM_W] != '0 ||
+                  p.room[RECORD_ROOM_W-1:0] >= RECORD_ROOM_W'(RECORD_ROOM);
+    over_ring = p.room[30:RING_ROOM_W] != '0 || p.room[RING_ROOM_W-1:0] >= RING_ROOM_W'(RING_ROOM);
     if (none)
       a.wbytes = '0;
     else if (over_record)

@@ -262,18 +262,17 @@ module ctrl_sched
   // against a cooling count one higher. A flow that enters a full dispatch
   // meanwhile does so on the head's own link, which then settles for longer
   // than that.
-  // Both classes are compared and the head's class picks one at the end.
+  // The head's class selects the lane's registers before the compare, so
+  // each bit's select and compare share one LUT. Comparing both classes and
+  // picking one at the end put six LUTs behind head_flow.
   always_ff @(posedge clk)
     for (int o = 0; o < ORDERS; o++) begin
-      logic [CLASSES-1:0] hit;
-      logic [FLOW_W-1:0] flow;
       int l;
+      logic c;
       l = o / HALVES;
-      flow = head_flow[o];
-      for (int c = 0; c < CLASSES; c++)
-        hit[c] = (full_busy[l][c] && flow == full_flight[l][c]) ||
-                 (recent_cool[l][c][0] > FULL_LAG + 5'd1 && flow == recent_flow[l][c][0]);
-      in_pipe[o] <= hit[head_chacha[o]];
+      c = head_chacha[o];
+      in_pipe[o] <= (full_busy[l][c] && head_flow[o] == full_flight[l][c]) ||
+                    (recent_cool[l][c][0] > FULL_LAG + 5'd1 && head_flow[o] == recent_flow[l][c][0]);
     end
 
   // A pop always starts the head's cooling, so due_next can leave it out.

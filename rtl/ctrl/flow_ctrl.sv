@@ -1698,6 +1698,27 @@ module flow_ctrl
   logic [LEN_W-1:0] max_less9;
   logic [3:0] shift10, shift11, shift12;
 
+`ifndef SYNTHESIS
+  // cut_mid's short room compares give what the compares over 32 bits give,
+  // in stage 3 and in the resume path's stage 9
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic room_cut_ok(input cut_p_t p, input cut_a_t a);
+    logic [2:0] r;
+    logic [RING_W:0] low;
+    r = room_compares_ref(p.room);
+    low = p.room[RING_W:0] - (RING_W+1)'(OVERHEAD);
+    return a.has_window == !r[2] &&
+           a.wbytes == (r[2] ? '0 : r[1] ? LEN_W'(REC_MAX) : LEN_W'(low)) &&
+           a.spare == (r[2] ? '0 : r[0] ? '1 : low);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    if (!rst && (!room_cut_ok(pre3, cut3) || !room_cut_ok(pre9, cut_mid(row9, pre9))))
+      $error("flow_ctrl: cut_mid room compares differ from the 32-bit compares (room %0h, %0h)",
+             pre3.room, pre9.room);
+`endif
+
   always_ff @(posedge clk) begin
     logic [RING_W-1:0] stop_dist;
 
