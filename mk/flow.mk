@@ -111,18 +111,20 @@ PIN_REGS  ?= 1
 # PARSER_REGIONS=0 leaves it to the placer
 PARSER_REGIONS ?= 1
 PARSER_BOXED    = $(filter 1,$(PARSER_REGIONS))
-# SLOT_RAMS=1 keeps each slot's distributed RAMs in a box around its block
-# RAMs in the unfenced flow (flow/slot_rams.py); the fences already hold them
-SLOT_RAMS ?= 0
-RAMS_BOXED = $(and $(filter 1,$(SLOT_RAMS)),$(filter 0,$(FENCES)))
-PNR_DIR    = $(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence)$(if $(filter-out static,$(PLACER)),-$(PLACER))$(if $(ANCHORED),-anchor)$(if $(filter 0,$(PIN_REGS)),-nopin)$(if $(PARSER_BOXED),-parsers)$(if $(RAMS_BOXED),-rams)
+# SLOT_BOX=ports keeps the slot side of each slot port in a box around the
+# slot's block RAMs in the unfenced flow (flow/slot_box.py); rams or both
+# box the slots' distributed RAMs as well, which the static legaliser did
+# not finish. The fences already hold both.
+SLOT_BOX  ?= 0
+BOX_KIND   = $(if $(filter 0,$(FENCES)),$(filter ports rams both,$(SLOT_BOX)))
+PNR_DIR    = $(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence)$(if $(filter-out static,$(PLACER)),-$(PLACER))$(if $(ANCHORED),-anchor)$(if $(filter 0,$(PIN_REGS)),-nopin)$(if $(PARSER_BOXED),-parsers)$(if $(BOX_KIND),-box$(BOX_KIND))
 LOCKS      = TLSR_LOCK_SLOTS="$(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)" \
              $(if $(SHELL_FROM),TLSR_LOCK_SHELL=$(SHELL_FROM))
 FENCED     = $(filter 1,$(FENCES))
 MOVE       = $(if $(and $(FENCED),$(filter B,$(SKU))),--pre-route flow/shell_move.py)
 PNR_IN     = $(FLOW_DIR)/tlsr_pnr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/pin_regs.py flow/shell_move.py \
              flow/post_route.py $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM)) $(if $(ANCHORED),flow/anchor.py) \
-             $(if $(PARSER_BOXED),flow/parser_regions.py) $(if $(RAMS_BOXED),flow/slot_rams.py)
+             $(if $(PARSER_BOXED),flow/parser_regions.py) $(if $(BOX_KIND),flow/slot_box.py)
 
 # B_PLACED=1 takes SKU B's placement as it is, for a SKU B run that placed
 # and routed but missed timing without --timing-allow-fail, so left no stamp.
@@ -137,10 +139,10 @@ pnr: synth $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM))
 	@mkdir -p $(PNR_DIR)
 	$(STAGE) $(PNR_DIR)/pnr.stamp --in $(PNR_IN) \
 	  --out $(PNR_DIR)/tlsr.config $(PNR_DIR)/crossings.tsv $(PNR_DIR)/report.json $(PNR_DIR)/placement.tsv -- \
-	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) $(if $(FENCED),$(LOCKS)) \
+	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) $(if $(BOX_KIND),TLSR_SLOT_BOX=$(BOX_KIND)) $(if $(FENCED),$(LOCKS)) \
 	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr_pnr.json \
 	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py $(if $(ANCHORED),--pre-place flow/anchor.py) $(if $(filter 1,$(PIN_REGS)),--pre-place flow/pin_regs.py) \
-	    $(if $(PARSER_BOXED),--pre-place flow/parser_regions.py) $(if $(RAMS_BOXED),--pre-place flow/slot_rams.py) $(MOVE) \
+	    $(if $(PARSER_BOXED),--pre-place flow/parser_regions.py) $(if $(BOX_KIND),--pre-place flow/slot_box.py) $(MOVE) \
 	    --placer $(PLACER) --seed $(SEED) $(PNR_ARGS) --textcfg $(PNR_DIR)/tlsr.config --post-route flow/post_route.py \
 	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log -q
 	@$(call LOG_ERRORS,$(PNR_DIR)/pnr.log)

@@ -241,10 +241,13 @@ module flow_ctrl
     result_entry_t entry;
     logic valid_next;
 
-    // the next valid bit if the offer reloads and if it does not
-    assign rq_valid_taken[e] = !rst && (res_in_valid[e] || queue_count > ($clog2(RESULT_DEPTH)+1)'(1) ||
-                                        (queue_count == ($clog2(RESULT_DEPTH)+1)'(1) && !res_pick[e]));
-    assign rq_valid_kept[e] = !rst && (res_in_valid[e] || queue_count != 0);
+    // The next valid bit if the offer reloads and if it does not. The
+    // count's compares come from flip-flops loaded beside it, so each bit
+    // is one LUT of registers, and the reset is applied to the pick.
+    logic count_many, count_one, count_any;
+
+    assign rq_valid_taken[e] = res_in_valid[e] || count_many || (count_one && !res_pick[e]);
+    assign rq_valid_kept[e] = res_in_valid[e] || count_any;
 
     always_comb begin
       entry.prep = res_in[e].prep;
@@ -270,6 +273,7 @@ module flow_ctrl
         queue_wr <= '0;
         queue_rd <= '0;
         queue_count <= '0;
+        {count_many, count_one, count_any} <= '0;
         rq_valid[e] <= 1'b0;
       end else begin
         if (arrival_we) arrival_wr <= arrival_wr + 1'b1;
@@ -278,6 +282,9 @@ module flow_ctrl
         if (res_in_valid[e]) queue_wr <= queue_wr + 1'b1;
         if (rq_take[e]) queue_rd <= queue_rd + 1'b1;
         queue_count <= count_next;
+        count_many <= count_next > ($clog2(RESULT_DEPTH)+1)'(1);
+        count_one <= count_next == ($clog2(RESULT_DEPTH)+1)'(1);
+        count_any <= count_next != 0;
         rq_valid[e] <= valid_next;
       end
     end
@@ -285,6 +292,13 @@ module flow_ctrl
     assign rq_head[e] = queue[queue_rd];
 
 `ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (!rst && (count_many != (queue_count > ($clog2(RESULT_DEPTH)+1)'(1)) ||
+                   count_one != (queue_count == ($clog2(RESULT_DEPTH)+1)'(1)) ||
+                   count_any != (queue_count != 0)))
+        $error("flow_ctrl: result queue %0d count flags %b%b%b for count %0d", e,
+               count_many, count_one, count_any, queue_count);
+
     // result queue overflow
     always_ff @(posedge clk)
       if (!rst && res_in_valid[e] && !rq_take[e] && 32'(queue_count) >= RESULT_DEPTH)
@@ -381,7 +395,7 @@ module flow_ctrl
   endfunction
 
   always_ff @(posedge clk)
-    res_pick <= res_load ? lowest(rq_valid_taken) : lowest(rq_valid_kept);
+    res_pick <= rst ? '0 : res_load ? lowest(rq_valid_taken) : lowest(rq_valid_kept);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)

@@ -192,6 +192,12 @@ module sram_unit
   logic       any_write, any_read, prefer_write, dir_write_next;
   logic [3:0] run_next;
 
+  // used_any is used_grant != 0 and run_near is run >= RUN_MAX - 1, each
+  // a flip-flop of its own, so that the next preference is two LUTs of
+  // registers: the OR over nine ports and the count's compare had put seven
+  // LUTs between used_grant and prefer_write.
+  logic       used_any, run_near, full_next;
+
   assign any_write  = open_write != 0;
   assign any_read   = open_read != 0;
   assign next_write = any_write && (!any_read || prefer_write);
@@ -202,12 +208,16 @@ module sram_unit
   always_comb begin
     dir_write_next = dir_write;
     run_next       = run;
-    if (used_grant != 0) begin
+    if (used_any) begin
       dir_write_next = used_write;
       if (used_write != dir_write) run_next = 4'd1;
       else if (!run_full)          run_next = run + 1'b1;
     end
   end
+
+  // run_next >= RUN_MAX from the flags: a full run stays full, a run that
+  // turns is 1 long, and one more grant reaches RUN_MAX from RUN_MAX - 1.
+  assign full_next = !used_any ? run_full : (used_write != dir_write) ? 1'(RUN_MAX <= 1) : run_near;
 
   always_ff @(posedge core_clk) begin
     if (core_side_rst) begin
@@ -219,6 +229,8 @@ module sram_unit
       dir_write    <= 1'b1;
       prefer_write <= 1'b1;
       run          <= '0;
+      used_any     <= 1'b0;
+      run_near     <= 1'(RUN_MAX <= 1);
       after_write  <= '0;
       after_read   <= '0;
     end else begin
@@ -229,8 +241,10 @@ module sram_unit
       used_write   <= grant_write;
       dir_write    <= dir_write_next;
       run          <= run_next;
-      prefer_write <= dir_write_next ^ (run_next >= 4'(RUN_MAX));
-      if (used_grant != 0) begin
+      used_any     <= used;
+      run_near     <= run_next >= 4'(RUN_MAX - 1);
+      prefer_write <= dir_write_next ^ full_next;
+      if (used_any) begin
         if (used_write) after_write <= ports_after(used_grant);
         else            after_read  <= ports_after(used_grant);
       end
@@ -289,6 +303,13 @@ module sram_unit
   end
 
 `ifndef SYNTHESIS
+  // the arbiter's flags against what they stand for
+  always_ff @(posedge core_clk)
+    if (!core_side_rst && (used_any != (used_grant != 0) || run_near != (run >= 4'(RUN_MAX - 1)) ||
+                           full_next != (run_next >= 4'(RUN_MAX))))
+      $error("sram_unit: arbiter flags used_any %b run_near %b full_next %b for run %0d",
+             used_any, run_near, full_next, run);
+
   // The key unit has at most six reads out, one entry's words.
   always_ff @(posedge core_clk)
     if (!keep_rst && key_read_new && keep_tail - keep_head == (KEEP_LOG2 + 1)'(1 << KEEP_LOG2))
