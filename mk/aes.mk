@@ -16,6 +16,6 @@ ooc-aes:
 	done; exit $$status
 
 ooc-aes-seed%:
-	python3 scripts/run_stage.py $(AES_OOC_DIR)/seed$*/ooc.stamp --in $(AES_OOC_RTL) scripts/ooc.sh mk/aes.mk \
+	python3 scripts/run_stage.py $(AES_OOC_DIR)/seed$*/ooc.stamp --in $(AES_OOC_RTL) scripts/ooc.sh flow/compares.v flow/fold_resets.ys mk/aes.mk \
 	  --out $(AES_OOC_DIR)/seed$*/pnr.log $(AES_OOC_DIR)/seed$*/stat.txt -- \
 	  env SEED=$* scripts/ooc.sh aes_gcm_engine $(AES_OOC_MHZ) $(AES_OOC_DIR)/seed$* $(AES_OOC_RTL)

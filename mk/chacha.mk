@@ -24,7 +24,7 @@ $(CHACHA_BUILD)/fence.py: mk/chacha.mk flow/regions.py
 
 ooc-chacha: $(CHACHA_BUILD)/fence.py
 	@mkdir -p $(CHACHA_OOC)
-	python3 scripts/run_stage.py $(CHACHA_OOC)/ooc.stamp --in $(CHACHA_RTL) $(CHACHA_CELLS) scripts/ooc.sh \
+	python3 scripts/run_stage.py $(CHACHA_OOC)/ooc.stamp --in $(CHACHA_RTL) $(CHACHA_CELLS) scripts/ooc.sh flow/compares.v flow/fold_resets.ys \
 	  $(CHACHA_BUILD)/fence.py --out $(CHACHA_OOC)/report.json -- \
 	  env SEED=$(SEED) NEXTPNR_ARGS="$(CHACHA_PNR)" bash scripts/ooc.sh chacha_engine 208 $(CHACHA_OOC) \
 	  $(CHACHA_RTL) $(CHACHA_CELLS)

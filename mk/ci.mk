@@ -43,7 +43,7 @@ pack-only: synth
 	@grep -q 'Device utilisation' $(FLOW_DIR)/pack-only.log || { echo "pack-only: no utilisation table in $(FLOW_DIR)/pack-only.log"; exit 1; }
 	@sed -n '/Device utilisation/,/^$$/p' $(FLOW_DIR)/pack-only.log | grep -E 'TRELLIS_(COMB|FF|IO)|DP16KD|MULT18X18D|EHXPLLL' | sed 's/^Info: */SKU $(SKU): /'
 
-CI_TESTS := lint room-proof pins-check constraints-check ref-test engine-test slot-test sram-test tb-top-ci
+CI_TESTS := lint room-proof compare-proof pins-check constraints-check ref-test engine-test slot-test sram-test tb-top-ci
 
 # Top-level suites that fail are listed with their reason in
 # tests/known_failures.txt; any other failure, or a listed one that passes,

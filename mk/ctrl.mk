@@ -29,7 +29,7 @@ $(CTRL_OOC)/clocks.py: mk/ctrl.mk
 CTRL_DETAIL ?= 0
 
 ooc-ctrl: $(CTRL_OOC)/clocks.py
-	python3 scripts/run_stage.py $(CTRL_OOC)/ooc.stamp --in $(CTRL_RTL) scripts/ooc.sh $(CTRL_OOC)/clocks.py \
+	python3 scripts/run_stage.py $(CTRL_OOC)/ooc.stamp --in $(CTRL_RTL) scripts/ooc.sh flow/compares.v flow/fold_resets.ys $(CTRL_OOC)/clocks.py \
 	  --out $(CTRL_OOC)/report.json -- \
 	  env SEED=$(SEED) NEXTPNR_ARGS="--pre-pack $(CTRL_OOC)/clocks.py$(if $(filter 1,$(CTRL_DETAIL)), --detailed-timing-report)" \
 	  bash scripts/ooc.sh flow_ctrl 208 $(CTRL_OOC) -G FLOWS=$(CTRL_FLOWS) $(CTRL_RTL)
@@ -43,3 +43,13 @@ room-proof:
 	yosys -q -p "read_slang rtl/common/tlsr_pkg.sv $(ROOM_PKG) tests/cases/room_compares_eq.sv --top room_compares_eq; \
 	  proc; flatten; opt_clean; sat -prove ok 1 -verify -show-inputs"
 	@echo "room-proof: cut_mid room compares equal the 32-bit compares for every room"
+
+# flow/compares.v against Yosys's own compares (tests/cases/compares_eq.sv)
+COMPARES_MAP ?= flow/compares.v
+.PHONY: compare-proof
+compare-proof:
+	yosys -q -p "read_slang tests/cases/compares_eq.sv --top compares_eq; proc; \
+	  select -assert-min 10 t:\$$le t:\$$gt; rename compares_eq gold; copy gold gate; \
+	  techmap -map $(COMPARES_MAP) gate/t:\$$le gate/t:\$$gt; select -assert-none gate/t:\$$le gate/t:\$$gt; \
+	  miter -equiv -flatten -make_assert gold gate miter; sat -verify -prove-asserts -show-inputs miter"
+	@echo "compare-proof: flow/compares.v keeps every compare of tests/cases/compares_eq.sv"

@@ -24,7 +24,10 @@ YOSYS_LIB  = read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 # Adders and compares of up to six bits are built from LUTs. As carry chains
 # they cost a feed-in cell more than their width, which outweighs the LUTs.
 # Set/resets from logic are folded into the data (flow/fold_resets.ys).
-SYNTH_ECP5 = synth_ecp5 -top $(1) -nowidelut -run :map_gates; techmap -map +/techmap.v t:\$$alu r:Y_WIDTH<=6 %i; \
+# a <= b and a > b are built as !(b < a) and b < a, from the carry alone
+# (flow/compares.v).
+SYNTH_ECP5 = proc; techmap -map flow/compares.v t:\$$le t:\$$gt; \
+             synth_ecp5 -top $(1) -nowidelut -run :map_gates; techmap -map +/techmap.v t:\$$alu r:Y_WIDTH<=6 %i; \
              synth_ecp5 -top $(1) -nowidelut -run map_gates:map_ffs; script flow/fold_resets.ys; \
              synth_ecp5 -top $(1) -nowidelut -run map_ffs:
 
@@ -34,7 +37,7 @@ pins-check:
 	python3 scripts/gen_pins.py --check
 
 # shell, with the engine slot's port list as an empty module
-$(SHELL_DIR)/shell.json: $(SHELL_RTL) rtl/engine/engine_slot.sv rtl/top/ecp5/pll_main.v mk/flow.mk flow/fold_resets.ys
+$(SHELL_DIR)/shell.json: $(SHELL_RTL) rtl/engine/engine_slot.sv rtl/top/ecp5/pll_main.v mk/flow.mk flow/fold_resets.ys flow/compares.v
 	@mkdir -p $(@D)
 	{ sed -n '/^module engine_slot/,/^);/p' rtl/engine/engine_slot.sv; echo endmodule; } > $(@D)/engine_slot_box.sv
 	$(STAGE) $(@D)/shell.stamp --in $^ --out $@ -- \
@@ -43,7 +46,7 @@ $(SHELL_DIR)/shell.json: $(SHELL_RTL) rtl/engine/engine_slot.sv rtl/top/ecp5/pll
 	    setparam -unset CLASS t:engine_slot; $(call SYNTH_ECP5,tlsr_top); write_json $@; tee -q -o $(@D)/stat.txt stat"
 
 # engine netlists, one per class
-$(SLOT_DIR)/aes.json $(SLOT_DIR)/chacha.json: $(SLOT_DIR)/%.json: $(ENGINE_RTL) mk/flow.mk flow/fold_resets.ys
+$(SLOT_DIR)/aes.json $(SLOT_DIR)/chacha.json: $(SLOT_DIR)/%.json: $(ENGINE_RTL) mk/flow.mk flow/fold_resets.ys flow/compares.v
 	@mkdir -p $(@D)
 	$(STAGE) $(@D)/$*.stamp --in $^ --out $@ -- \
 	  yosys -q -l $(@D)/$*.log -p "$(YOSYS_LIB); \

@@ -78,10 +78,10 @@ GATE_CORE_RTL_aes    = $(filter-out $(ENGINE_COMMON),$(AES_RTL))
 GATE_CORE_DEFINE_chacha = -D TB_CHACHA
 
 $(GATE_DIR)/core-%/netlist.v: $$(ENGINE_COMMON) $$(AES_RTL) $$(CHACHA_RTL) tb/engine/engine_tb_top.sv \
-    tb/gate/invert_lut.py mk/gate.mk
+    tb/gate/invert_lut.py mk/gate.mk mk/flow.mk flow/fold_resets.ys flow/compares.v
 	@mkdir -p $(@D)
 	python3 scripts/run_stage.py $(@D)/netlist.stamp --in $(ENGINE_COMMON) $(GATE_CORE_RTL_$*) \
-	  tb/engine/engine_tb_top.sv tb/gate/invert_lut.py mk/gate.mk --out $@ -- sh -c 'yosys -q -l $(@D)/synth.log \
+	  tb/engine/engine_tb_top.sv tb/gate/invert_lut.py mk/gate.mk mk/flow.mk flow/fold_resets.ys flow/compares.v --out $@ -- sh -c 'yosys -q -l $(@D)/synth.log \
 	  -p "read_verilog -lib +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
 	    read_slang -D SYNTHESIS $(GATE_CORE_DEFINE_$*) $(ENGINE_COMMON) $(GATE_CORE_RTL_$*) tb/engine/engine_tb_top.sv \
 	    --top engine_tb_top; $(call SYNTH_ECP5,engine_tb_top); write_verilog -noattr $@" \

@@ -12,7 +12,7 @@ LINK_SEED ?= 1
 # file alone does not start a new run.
 $(LINK_DIR)/ooc.sig: link-force
 	@mkdir -p $(@D)
-	@sha256sum $(LINK_RTL) scripts/ooc.sh mk/link.mk | sed 's/$$/ seed $(LINK_SEED)/' > $@.new
+	@sha256sum $(LINK_RTL) scripts/ooc.sh flow/compares.v flow/fold_resets.ys mk/link.mk | sed 's/$$/ seed $(LINK_SEED)/' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # The unit has no pins out of context, so the LPF may leave its ports

@@ -40,19 +40,19 @@ $(SRAM_OOC)/sram_unit.lpf: flow/pins.lpf mk/sram.mk
 SRAM_UNIT_DIR = $(SRAM_OOC)/sram_unit$(if $(filter-out 1,$(SEED)),_seed$(SEED))
 
 ooc-sram-unit: $(SRAM_OOC)/ecp5_io_cells.v $(SRAM_OOC)/sram_unit.lpf
-	$(SRAM_STAGE) $(SRAM_UNIT_DIR).stamp --in $(SRAM_UNIT_RTL) $^ scripts/ooc.sh mk/sram.mk -- \
+	$(SRAM_STAGE) $(SRAM_UNIT_DIR).stamp --in $(SRAM_UNIT_RTL) $^ scripts/ooc.sh flow/compares.v flow/fold_resets.ys mk/sram.mk -- \
 	  env SEED=$(SEED) LPF=$(SRAM_OOC)/sram_unit.lpf NEXTPNR_ARGS=--lpf-allow-unconstrained \
 	  scripts/ooc.sh sram_unit 208 $(SRAM_UNIT_DIR) -v $(ECP5_CELLS)/cells_bb.v \
 	  --empty-blackboxes $(SRAM_OOC)/ecp5_io_cells.v $(SRAM_UNIT_RTL)
 
 ooc-egress-xbar:
-	$(SRAM_STAGE) $(SRAM_OOC)/egress_xbar.stamp --in $(XBAR_RTL) scripts/ooc.sh mk/sram.mk -- \
+	$(SRAM_STAGE) $(SRAM_OOC)/egress_xbar.stamp --in $(XBAR_RTL) scripts/ooc.sh flow/compares.v flow/fold_resets.ys mk/sram.mk -- \
 	  scripts/ooc.sh egress_xbar 208 $(SRAM_OOC)/egress_xbar $(XBAR_RTL)
 
 ooc-slot-aes:
-	$(SRAM_STAGE) $(SRAM_OOC)/slot_aes.stamp --in $(SLOT_AES_RTL) scripts/ooc.sh mk/sram.mk -- \
+	$(SRAM_STAGE) $(SRAM_OOC)/slot_aes.stamp --in $(SLOT_AES_RTL) scripts/ooc.sh flow/compares.v flow/fold_resets.ys mk/sram.mk -- \
 	  scripts/ooc.sh engine_slot 208 $(SRAM_OOC)/slot_aes $(SLOT_AES_RTL)
 
 ooc-slot-chacha:
-	$(SRAM_STAGE) $(SRAM_OOC)/slot_chacha.stamp --in $(SLOT_CHA_RTL) scripts/ooc.sh mk/sram.mk -- \
+	$(SRAM_STAGE) $(SRAM_OOC)/slot_chacha.stamp --in $(SLOT_CHA_RTL) scripts/ooc.sh flow/compares.v flow/fold_resets.ys mk/sram.mk -- \
 	  scripts/ooc.sh engine_slot 208 $(SRAM_OOC)/slot_chacha -G CLASS=CLASS_CHACHA $(SLOT_CHA_RTL)

@@ -78,6 +78,6 @@ ooc-slot:
 	done; exit $$status
 
 ooc-slot-seed%:
-	python3 scripts/run_stage.py $(SLOT_OOC_DIR)/seed$*/ooc.stamp --in $(SLOT_AES_RTL) scripts/ooc.sh mk/unittb.mk \
+	python3 scripts/run_stage.py $(SLOT_OOC_DIR)/seed$*/ooc.stamp --in $(SLOT_AES_RTL) scripts/ooc.sh flow/compares.v flow/fold_resets.ys mk/unittb.mk \
 	  --out $(SLOT_OOC_DIR)/seed$*/pnr.log $(SLOT_OOC_DIR)/seed$*/stat.txt -- \
 	  env SEED=$* scripts/ooc.sh engine_slot 208 $(SLOT_OOC_DIR)/seed$* $(SLOT_AES_RTL)
