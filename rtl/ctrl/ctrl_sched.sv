@@ -361,16 +361,21 @@ module ctrl_sched
   // reads its vector and pointer in stages an even number of cycles apart,
   // so every pick is made from one class's vector and pointer alone.
   //
-  // The lane gate is worked out once for every OPEN_SPAN groups of the full
-  // pick, beside them. Each gate reads its own copy of the phase, so that
-  // synthesis keeps the gates apart.
+  // The lane gate's terms are copied into registers beside each group of
+  // the full pick and the gate is formed there, a cycle after the terms, as
+  // a register of the gate would have been. The groups spread over rows 25
+  // to 88 of the device, and a gate formed centrally crossed it behind two
+  // LUTs (link_ok into group 29, -0.31 ns on SKU A 0a57404 seed 2); now
+  // only wires cross it. Each group reads its own copy of the phase.
   localparam int OPEN_COPIES = 8;
   localparam int OPEN_SPAN = (GROUPS + OPEN_COPIES - 1) / OPEN_COPIES;
 
   logic phase;
   logic [OPEN_COPIES-1:0] phase_copy;
-  logic [OPEN_COPIES-1:0][LINKS-1:0] open_now;
-  logic [GROUPS-1:0][LINKS-1:0] link_open;
+  logic [GROUPS-1:0][LINKS-1:0] link_open, ok_near;
+  logic [GROUPS-1:0][LINKS-1:0][CLASSES-1:0] busy_near;
+  logic [GROUPS-1:0][CLASSES-1:0] hold_near;
+  logic [GROUPS-1:0] phase_near;
   logic [FLOWS-1:0] full_request;
   logic [FW-1:0] full_pick;
   logic [CLASSES-1:0][FW-1:0] pointer;
@@ -383,14 +388,29 @@ module ctrl_sched
                                            .q(phase_copy));
 
   // lanes of the class that the vector holds two cycles on
-  always_comb
-    for (int c = 0; c < OPEN_COPIES; c++)
-      for (int l = 0; l < LINKS; l++)
-        open_now[c][l] = link_ok[l] && !full_busy[l][phase_copy[c]] && !hold_full[phase_copy[c]];
-
   for (genvar g = 0; g < GROUPS; g++) begin : g_open
-    ctrl_dup #(.WIDTH(LINKS)) u_open (.clk(clk), .d(open_now[g / OPEN_SPAN]), .q(link_open[g]));
+    ctrl_dup #(.WIDTH(LINKS * (CLASSES + 1) + CLASSES + 1)) u_open (.clk(clk),
+      .d({link_ok, full_busy, hold_full, phase_copy[g / OPEN_SPAN]}),
+      .q({ok_near[g], busy_near[g], hold_near[g], phase_near[g]}));
+
+    always_comb
+      for (int l = 0; l < LINKS; l++)
+        link_open[g][l] = ok_near[g][l] && !busy_near[g][l][phase_near[g]] && !hold_near[g][phase_near[g]];
   end
+
+`ifndef SYNTHESIS
+  // the gate as a register of the gate formed centrally would hold it
+  logic [LINKS-1:0] open_central [GROUPS];
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int l = 0; l < LINKS; l++)
+        open_central[g][l] <= link_ok[l] && !full_busy[l][phase_copy[g / OPEN_SPAN]] &&
+                              !hold_full[phase_copy[g / OPEN_SPAN]];
+      if (!rst && $past(!rst) && link_open[g] != open_central[g])
+        $error("ctrl_sched: lane gate of group %0d is %b, formed centrally %b", g, link_open[g], open_central[g]);
+    end
+`endif
 
   always_ff @(posedge clk)
     for (int f = 0; f < FLOWS; f++)

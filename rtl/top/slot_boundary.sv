@@ -76,7 +76,9 @@ module slot_boundary
     else            job_hold <= 1'b0;
   /* verilator lint_on SYNCASYNCNET */
 
-  assign job_ready = (credit_seen || credit_held) && !job_hold;
+  logic ready_here;
+
+  assign ready_here = (credit_seen || credit_held) && !job_hold;
 
   always_ff @(posedge clk) begin
     if (quiet) credit_seen <= 1'b0;
@@ -86,10 +88,51 @@ module slot_boundary
       credit_held    <= 1'b0;
       slot_job_valid <= 1'b0;
     end else begin
-      credit_held    <= job_ready && !job_valid;
-      slot_job_valid <= job_valid && job_ready;
+      credit_held    <= ready_here && !job_valid;
+      slot_job_valid <= job_valid && ready_here;
     end
   end
+
+  // The key unit's take reads job_ready from copies of the three flip-flops
+  // behind it, which the placer can put beside the key unit while the ones
+  // above stay beside the slot and its job valid: from the slot's edge the
+  // ready crossed the device into the take (-0.22 ns on SKU A 0a57404 seed
+  // 2, slot 4). The credit and hold copies are placed cells, so synthesis
+  // keeps them apart from their twins; the hold's copy takes domain_rst as
+  // its data as well, which is 0 whenever its asynchronous set lets go.
+  logic credit_seen_key, credit_held_key, job_hold_key;
+
+`ifdef SYNTHESIS
+  TRELLIS_FF #(.REGSET("RESET"), .SRMODE("LSR_OVER_CE")) u_credit_key (.CLK(clk), .LSR(quiet),
+    .DI(slot_job_credit), .Q(credit_seen_key));
+  TRELLIS_FF #(.REGSET("SET"), .SRMODE("ASYNC")) u_hold_key (.CLK(clk), .LSR(domain_rst),
+    .DI(domain_rst), .Q(job_hold_key));
+`else
+  always_ff @(posedge clk)
+    credit_seen_key <= quiet ? 1'b0 : slot_job_credit;
+
+  /* verilator lint_off PROCASSINIT */
+  initial job_hold_key = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge domain_rst)
+    if (domain_rst) job_hold_key <= 1'b1;
+    else            job_hold_key <= domain_rst;
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
+  assign job_ready = (credit_seen_key || credit_held_key) && !job_hold_key;
+
+  always_ff @(posedge clk)
+    if (rst) credit_held_key <= 1'b0;
+    else     credit_held_key <= job_ready && !job_valid;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (job_ready != ready_here)
+      $error("slot_boundary: the key unit's job_ready %b differs from the edge's %b", job_ready, ready_here);
+`endif
 
   // The key unit's job register holds a job for the cycle after its take,
   // so it serves as this side's register and the valid alone is delayed.

@@ -1395,7 +1395,8 @@ shows it.
 0a57404 makes the three stage 4 compares 13 bits wide, which is exact
 because each holds only below `rec_max` (asserted in the flow context).
 Its four SKU A seeds were placed and still routing at the landing (about
-140,000 to 210,000 arcs left after 750 to 1,240 s of router1).
+140,000 to 210,000 arcs left after 750 to 1,240 s of router1). They were made again
+in the next round ("Commit 0a57404, SKU A, anchored, parser boxes, seeds 1 to 4").
 
 ### SKU B with the parser boxes, commits 6308032 and b1676b7
 
@@ -1424,3 +1425,45 @@ low mask problem but still the boundary LUTs and the unboxed slot RAMs,
 legalised in 1,430 and 1,289 s and had about 35,000 and 36,000 arcs left
 after 10,700 and 10,900 s of router1 at the landing.
 
+
+### Commit 0a57404, SKU A, anchored, parser boxes, seeds 1 to 4
+
+The four runs that were still routing at the end of the last round were
+made again from the same netlist (`make pnr SKU=A SEED=n FENCES=0 ANCHOR=1
+PARSER_REGIONS=1 PNR_ARGS="--timing-allow-fail --sdf ..."`), with up to
+twelve other nextpnr runs on the machine.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 150.49 | 148.99 | 151.08 | 139.24 |
+| io_clk | 126.37 | 136.28 | 125.66 | 130.26 |
+| sram_cap_clk | 346.74 | 330.03 | 346.74 | 346.74 |
+| RGMII_RXC[0..2] | 208.90 to 226.45 | 197.16 to 209.91 | 189.50 to 208.38 | 200.24 to 220.85 |
+| QSPI_SCLK | 175.72 | 187.62 | 176.99 | 178.09 |
+| failing core_clk endpoints, worst slack, total | 7, −0.245, −0.6 ns | 13, −0.312, −2.3 ns | 12, −0.219, −1.5 ns | 8, −0.782, −1.8 ns |
+| router1 (s) | 4,760 | 4,604 | 4,345 | 4,314 |
+
+In MHz. `make io-check` 34 of 34, 457 crossing arcs in bound and `make
+hold-check` with no failure (worst 0.317 ns on core_clk) on all four.
+Seeds 1 and 3 are the best core_clk figures of the project, and stage 4's
+compare into `full5` no longer appears. What is left, by seed:
+
+- the head's flow into `in_pipe` (−0.11, −0.27, −0.11, −0.78 ns; cut in
+  7411973);
+- the SRAM arbiter's `used_grant` into `prefer_write` and `run_full`
+  (seeds 3 and 4, −0.18 and −0.29 ns; cut in bc3b4a1);
+- `link_ok` into the lane gates of groups 24 to 29 of the full pick (seeds
+  2 to 4, −0.13 to −0.31 ns): the gate of group 29 sits at (7,85), and the
+  wire from `link_ok` at (46,25) takes 4.78 ns before two LUTs;
+- `eg_free` into `link_ok` (seed 3, −0.22 ns), a `<=` compare;
+- slot 4's `job_hold` into the key unit's take and the other edges' job
+  valid (seed 2, −0.22 ns), 3.59 ns of wire from the edge at (110,27);
+- slot 3's job valid into the enables of its 620 job flip-flops (seed 1,
+  −0.25 ns);
+- `frd_pending` into `hold_flow` (seed 3, −0.16 ns).
+
+io_clk came within 0.04 ns of its 8 ns period on seed 3: the io_clk reset
+flip-flop beside link 0 at (24,4) reaches the SRAM controller's
+`credit_ok` at (118,32) through 5.34 ns of wire, because the controller
+folds its reset into the data. It has not been changed (see the README's
+known issues).
