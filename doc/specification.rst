@@ -1075,8 +1075,14 @@ own, and the netlists are joined per SKU by Yosys ``hierarchy`` and
 ``flatten`` with no optimization across the boundary, so every shell cell
 keeps the same name in both SKUs.
 
-Every netlist goes through ``synth_ecp5 -nowidelut`` with two steps of
-our own. Adders and compares of six bits or fewer are mapped to LUTs
+Every netlist goes through ``synth_ecp5 -nowidelut`` with three steps of
+our own. Before it, ``flow/compares.v`` rewrites every ``a <= b`` as
+``!(b < a)`` and every ``a > b`` as ``b < a``: Yosys builds ``<`` and
+``>=`` from the carry out of one subtraction, but ``<=`` and ``>`` also
+test the difference for zero, a tree of three LUT levels behind the chain
+(16 LUTs against one for a 15-bit compare). ``make compare-proof`` proves
+the rewrite on compares of widths 1 to 32, signed and unsigned. Adders and
+compares of six bits or fewer are mapped to LUTs
 before the carry mapping, because nextpnr gives every carry chain a
 feed-in cell, and a short chain costs more cells than its LUTs would.
 Between the FF mapping steps, ``flow/fold_resets.ys`` folds every

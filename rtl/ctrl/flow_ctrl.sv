@@ -346,9 +346,20 @@ module flow_ctrl
   end
 
   // per-flow register reads
-  logic frd_pending;
+  logic frd_pending, frd_hold;
   logic [FLOW_W-1:0] frd_pending_flow;
   logic [1:0] frd_pending_index;
+
+  // The holding queue's move reads a copy of frd_pending of its own, since
+  // the one that also steers the stage 0 request sat 2.16 ns of wire from
+  // the queue (-0.16 ns on SKU A 0a57404 seed 3).
+  ctrl_dup #(.WIDTH(1)) u_frd_hold (.clk(clk), .d(!rst && frd_valid), .q(frd_hold));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (frd_hold != frd_pending)
+      $error("flow_ctrl: frd_hold %b differs from frd_pending %b", frd_hold, frd_pending);
+`endif
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -645,7 +656,7 @@ module flow_ctrl
   logic [STAGES-1:0] hazard_hit;
   logic head_clear;
 
-  assign head_clear = hazard == 0 && !frd_pending;
+  assign head_clear = hazard == 0 && !frd_hold;
   assign pre_move = pre_valid && head_clear;
   assign promote = !pre_valid || head_clear;
 

@@ -57,7 +57,15 @@ module sram_ctrl
   logic                 credit_ok, turnaround;
   logic [LEVEL_W-1:0]   inflight;
 
+  // The registers below take req_go, the take without the reset, in their
+  // branch out of reset, where the two are equal. With the reset in it,
+  // the io_clk reset flip-flop, which sits beside link 0, reached the read
+  // count through 5.34 ns of wire and three LUTs (io_clk 0.04 ns from its
+  // period on SKU A 0a57404 seed 3).
+  logic req_go;
+
   assign turnaround = !req.write && cmd_valid && cmd_write;
+  assign req_go     = req_valid && !turnaround && (req.write || credit_ok);
   assign req_ready  = !rst && !turnaround && (req.write || credit_ok);
 
   always_ff @(posedge io_clk) begin
@@ -65,7 +73,7 @@ module sram_ctrl
       cmd_valid <= 1'b0;
       cmd_write <= 1'b0;
     end else begin
-      cmd_valid <= req_valid && req_ready;
+      cmd_valid <= req_go;
       cmd_write <= req.write;
     end
     cmd_addr <= req.addr;
@@ -82,7 +90,7 @@ module sram_ctrl
       inflight  <= '0;
       credit_ok <= 1'b0;
     end else begin
-      inflight  <= inflight + LEVEL_W'(req_valid && req_ready && !req.write) - LEVEL_W'(ret_valid);
+      inflight  <= inflight + LEVEL_W'(req_go && !req.write) - LEVEL_W'(ret_valid);
       credit_ok <= (inflight + ret_level) < LEVEL_W'(RET_DEPTH - 2);
     end
   end
