@@ -241,12 +241,14 @@ module flow_ctrl
     result_entry_t entry;
     logic valid_next;
 
-    // The next valid bit if the offer reloads and if it does not. The
-    // count's compares come from flip-flops loaded beside it, so each bit
-    // is one LUT of registers, and the reset is applied to the pick.
-    logic count_many, count_one, count_any;
+    // The next valid bit if the offer reloads and if it does not, from
+    // registers: count_any is the count's != 0 (loaded as rq_valid is, and
+    // apart from it because the testbench forces rq_valid), and count_many
+    // its > 1, which steps from count_any and the count's > 2 rather than
+    // from the next count, so that neither waits for the take's sum.
+    logic count_many, count_any;
 
-    assign rq_valid_taken[e] = res_in_valid[e] || count_many || (count_one && !res_pick[e]);
+    assign rq_valid_taken[e] = res_in_valid[e] || count_many || (count_any && !res_pick[e]);
     assign rq_valid_kept[e] = res_in_valid[e] || count_any;
 
     always_comb begin
@@ -273,7 +275,8 @@ module flow_ctrl
         queue_wr <= '0;
         queue_rd <= '0;
         queue_count <= '0;
-        {count_many, count_one, count_any} <= '0;
+        count_many <= 1'b0;
+        count_any <= 1'b0;
         rq_valid[e] <= 1'b0;
       end else begin
         if (arrival_we) arrival_wr <= arrival_wr + 1'b1;
@@ -282,9 +285,9 @@ module flow_ctrl
         if (res_in_valid[e]) queue_wr <= queue_wr + 1'b1;
         if (rq_take[e]) queue_rd <= queue_rd + 1'b1;
         queue_count <= count_next;
-        count_many <= count_next > ($clog2(RESULT_DEPTH)+1)'(1);
-        count_one <= count_next == ($clog2(RESULT_DEPTH)+1)'(1);
-        count_any <= count_next != 0;
+        count_any <= valid_next;
+        if (res_in_valid[e] && !rq_take[e])      count_many <= count_any;
+        else if (!res_in_valid[e] && rq_take[e]) count_many <= queue_count > ($clog2(RESULT_DEPTH)+1)'(2);
         rq_valid[e] <= valid_next;
       end
     end
@@ -294,10 +297,9 @@ module flow_ctrl
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
       if (!rst && (count_many != (queue_count > ($clog2(RESULT_DEPTH)+1)'(1)) ||
-                   count_one != (queue_count == ($clog2(RESULT_DEPTH)+1)'(1)) ||
                    count_any != (queue_count != 0)))
-        $error("flow_ctrl: result queue %0d count flags %b%b%b for count %0d", e,
-               count_many, count_one, count_any, queue_count);
+        $error("flow_ctrl: result queue %0d count flags %b%b for count %0d", e,
+               count_many, count_any, queue_count);
 
     // result queue overflow
     always_ff @(posedge clk)
