@@ -1467,3 +1467,35 @@ flip-flop beside link 0 at (24,4) reaches the SRAM controller's
 `credit_ok` at (118,32) through 5.34 ns of wire, because the controller
 folds its reset into the data. It has not been changed (see the README's
 known issues).
+
+
+### Commits 7411973 to 2dc0f6b, SKU A, anchored, parser boxes
+
+Same flow as above (`FENCES=0 ANCHOR=1 PARSER_REGIONS=1`,
+`--timing-allow-fail --sdf`), on the machine that was replaced before the
+next round. The figures were read from each run's report.json and
+path_stats.py at the time; the logs, SDFs and reports went with the
+machine, so io-check and hold-check were not run on these.
+
+| Commit | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| 5a59f8b, core_clk | 146.11 | 149.86 | 139.00 | 151.98 |
+| 5a59f8b, failing endpoints, worst slack | 4, −0.44 | 4, −0.27 | 9, −0.79 | 6, −0.18 |
+| 2dc0f6b, core_clk | not finished | 142.59 | 152.25 | 152.16 |
+
+In MHz and ns. 7411973 seed 6 with the slot ports boxed (`SLOT_BOX=ports`)
+gave core_clk 143.00 MHz with 19 failing endpoints (stage 5's request
+kind into `claim6`, −0.59 ns, and slot 4's `job_hold` into the key unit,
+−0.46 ns) and io_clk 150.20 MHz. Boxing the slots' distributed RAMs as well
+(`SLOT_BOX=rams` and `both`) kept the static legaliser in its strict pass
+for more than 50 minutes on both SKUs; those runs were stopped.
+
+On 5a59f8b the worst paths were the eg_q valid into link 0's egress ring
+write enable (−0.79 ns), `load_select` into the result queues' count flags
+(three seeds, −0.13 to −0.23 ns, taken out in b3cd39c), link 2's egress
+credit into `eg_free`, the result offer into `flow_select`, slot 0's
+`job_in` into `fetch_in`, edge 4's `credit_seen` into the key unit's job
+valid (copied in 2dc0f6b), the framing walk into `walk_overhead` and the
+key unit's `word_sent` into its slice RAM's write data. 2dc0f6b seed 3 is
+the best core_clk figure of the project so far; its paths were not read
+before the machine was replaced.
