@@ -548,7 +548,8 @@ each of them first, once for every region it resets and once for every
 side of a crossing, and these copies (``reset_copy``) are the resets in
 the table below. Every copy is one cycle of its own clock behind its
 source, and the two sides of each crossing still overlap in reset because
-a reset lasts 1 µs. The receive MAC keeps ``rx_rst`` itself, because its
+every reset lasts at least six cycles of each clock (specification,
+"Resets"). The receive MAC keeps ``rx_rst`` itself, because its
 clock may be stopped when the reset starts.
 
 The state that a restart clears together with the reset (the parser's

@@ -72,12 +72,13 @@ Engine job
 
 The scheduler sends ``job_t`` to a slot. A record job names the flow's ring
 offset ``src`` of the first content byte, the content length (1 to
-4,096), the content type, the sequence number, the key material and the
-egress ring offset ``dst`` of the chunk. The slot reads ``length`` bytes
-from the ring (wrapping at 16 KiB), appends the content type and seals the
-result. The chunk it writes is ``length + 26`` bytes long: the 4-byte chunk
-header, the 5-byte record header, the ciphertext of ``length + 1`` bytes and
-the tag. A prep job (``prep`` set) only computes H = AES_K(0^128) and
+4,096), the content type, the sequence number, the key material (byte 0
+in the most significant bits of ``key`` and ``iv``) and the egress ring
+offset ``dst`` of the chunk. The slot reads ``length`` bytes from the ring
+(wrapping at 16 KiB), appends the content type and seals the result. The
+chunk it writes is ``length + 26`` bytes long: the 4-byte chunk header,
+the 5-byte record header, the ciphertext of ``length + 1`` bytes and the
+tag. A prep job (``prep`` set) only computes H = AES_K(0^128) and
 returns it. ChaCha slots never receive prep jobs.
 
 When the chunk's last byte is written, or when H is ready, the slot returns
@@ -405,8 +406,10 @@ lanes 4 to 7 in the right. A write only enables the byte lanes it carries.
      - static IV
    * - 44
      - bits 1:0 suite, bit 4 generation, bit 7 valid
-   * - 45 to 63
+   * - 45 to 47
      - zero
+   * - 48 to 63
+     - not written
 
 A flow's ring offset for stream byte ``n`` of the flow is ``n mod 16384``,
 counted from the flow's last RESUME.
@@ -750,9 +753,16 @@ because a full device takes that much back in routing.
 Resets
 ------
 
-Reset requests come from RESET_N, from PLL lock and from RESET_CTRL. They
-are stretched to 1 µs in the oscillator domain, asserted at once in every
-domain they reach and released two edges of that domain's clock later.
+Reset requests come from RESET_N, from PLL lock and from RESET_CTRL. A
+RESET_CTRL request is stretched to 1 µs in the oscillator domain. RESET_N
+low and a loss of PLL lock reset every domain for as long as they last, and
+their request ends two oscillator edges after they do, so a RESET_N pulse
+of 40 ns resets everything in the table below. Every request is asserted
+at once in every domain it reaches and released two edges of that domain's
+clock later. After RESET_N rises, ``core_clk`` therefore leaves reset 46 to
+93 ns later and ``io_clk`` 48 to 96 ns later, whatever the pulse length.
+The links then stay down for the 10 µs that the lost-clock monitors take
+to see their clocks run, as after a core reset.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
@@ -765,7 +775,7 @@ domain they reach and released two edges of that domain's clock later.
      - everything below at once
    * - ``core_clk``
      - RESET_CTRL bit 0
-     - flow state, keys, scheduler, engines and registers are cleared; all three links count as lost and restart with a new epoch; STATUS bit 0 and IRQ_N (IRQ_ENABLE resets to 0x3)
+     - flow state, keys, scheduler, engines and registers are cleared; all three links count as lost and restart with a new epoch; STATUS bit 0 and IRQ_N (IRQ_ENABLE resets to 0x3). A register write during the reset is ignored, and what a read returns is free.
    * - ``io_clk``
      - RESET_CTRL bit 1
      - SRAM controller, transmitters and every core–io crossing (both sides) are reset, and so are the engine slots, whose reads would otherwise never return; the key unit's SRAM reads are sent again after the reset, and so is a prep job that a slot had taken; all three links count as lost; STATUS bit 1 and IRQ_N; SRAM contents stay but every flow is idle
@@ -868,9 +878,12 @@ placer can put each copy beside its loads.
      - ``core_rst``
      - log of the key reads kept for an ``io_clk`` reset
 
-A copy follows its source one cycle of its own clock later. Requests last
-1 µs, so both sides of every crossing are still in reset together, and a
-copy in the domain of its source needs no further synchronizer. The SRAM
+A copy follows its source one cycle of its own clock later. A RESET_CTRL
+request lasts 1 µs, and after a RESET_N pulse of any length every domain
+is still in reset for 40 ns and one cycle of its own clock after the pin
+rises, at least six cycles of ``io_clk`` and seven of ``core_clk``. Both
+sides of every crossing are therefore still in reset together, and a copy
+in the domain of its source needs no further synchronizer. The SRAM
 controller and the register file use the domain resets directly. The
 lost-clock monitors' counters take a copy of ``core_rst`` each
 (``u_monitor_rst``), while their ``link_down`` flags keep ``core_rst``, so
@@ -899,7 +912,8 @@ A monitor on ``core_clk`` declares a link lost when its receive clock has
 not toggled for 2 µs (313 cycles). The toggle flop in the receive domain has
 no reset, so the monitor sees the clock return while that domain is held
 in reset. The link comes back when the clock has run without a gap of 16
-cycles for 10 µs.
+cycles for 10 µs. A frame that a receive clock stop shorter than the loss
+time interrupts may be taken or dropped.
 
 Clock-domain crossings
 ----------------------
