@@ -89,7 +89,7 @@ row names the commit it was measured on.
      - serious
      - The restart handshake deadlocks when only one direction of a link is lost, and a plain flag cannot tell a late copy of a restart from a new one.
      - Restart frames carry the sender's epoch and echo the peer's.
-     - Model ``one_flow``, and its mutant that takes a repeated epoch as new. Suites ``rxc`` and ``oneway`` (only the processor's receive side lost, then a late restart copy), both passing on both SKUs in ``make tb-top`` since commit 2a0799a, where LOSSES counts only receive-clock losses.
+     - Model ``one_flow``, and its mutant that takes a repeated epoch as new. Suites ``rxc`` and ``oneway`` (only the processor's receive side lost, then a late restart copy), both passing on both SKUs in ``make tb-top`` since commit 2a0799a. LOSSES counts receive clock losses and the loss that each core, io or receive-domain reset declares. It does not count a restart that the processor starts, so it does not grow in ``oneway``.
    * - DR-14
      - serious
      - A 4,096-byte AES-256 record needs 23 µs, and a restarted link reserves again after about 15 µs, so a job started before the loss writes into the new egress ring. A stale key preparation can overwrite H of a newly installed key.

@@ -13,7 +13,7 @@ Pins
 
 The pin table is generated from the Trellis I/O database by
 ``scripts/gen_pins.py`` and lives in ``doc/pins.rst`` and
-``flow/tlsr.lpf``. Every port of ``tlsr_top`` has a site and an I/O standard
+``flow/pins.lpf``. Every port of ``tlsr_top`` has a site and an I/O standard
 there.
 
 .. include:: pins.rst
@@ -92,11 +92,13 @@ An ack above the current send offset moves the send offset up to it.
      - window
      - offset up to which the peer may send (exclusive)
 
-A receiver drops a frame with a bad FCS, a short frame, a frame of another
-EtherType, and a frame whose offset is not the next offset it expects. The
-ack and window fields of a frame with a good FCS are taken even when its
-payload is dropped, as long as the frame is not a restart frame of an
-epoch that the receiver has not accepted. Ack and window never move back.
+A receiver drops a frame with a bad FCS, a frame shorter than 64 or longer
+than 1,518 bytes (destination address to FCS), a frame of another
+EtherType, a frame during which RX_ER is asserted, and a frame whose offset
+is not the next offset it expects. RX_ER outside a frame is ignored. The
+ack and window fields of a frame that passes the FCS, EtherType and length
+checks are taken even when its payload is dropped, as long as the frame is
+not a restart frame of an epoch that the receiver has not accepted. Ack and window never move back.
 
 A sender keeps every byte until it is acknowledged. When no acknowledgement
 has advanced for ``RETX_TIMEOUT`` while bytes are outstanding, it goes back
@@ -157,7 +159,7 @@ protocol error in ``LINK_STATUS``. The link then needs a restart.
    * - 0x02
      - WINDOW
      - flow (2), window edge (4)
-     - raise the flow's window edge
+     - raise the flow's window edge (an edge at or below the flow's edge changes nothing)
    * - 0x03
      - LIMIT
      - flow (2), record size limit (2, 64 to 16,385)
@@ -172,6 +174,12 @@ protocol error in ``LINK_STATUS``. The link then needs a restart.
      - return an idle flow to service
 
 The flow number is 10 bits in a 16-bit field whose upper bits are zero.
+WINDOW and LIMIT act on any installed flow (idle, running or halted),
+whichever link carries them. KEY_SWITCH acts only on a flow running on the
+receiving link, and RESUME only on an idle or running flow bound to it.
+Any other of these messages changes nothing, and so does every message for
+an unused flow or for a flow at or above the flow count in ENGINE_CLASS.
+SPAN is covered under ring room below.
 
 A flow's **window position** counts the bytes of TLS records (5-byte header,
 content, inner type and 16-byte tag, so content plus 22) that the flow has
@@ -182,8 +190,9 @@ A flow's **ring room** is the processor's own count of what it may still
 send for the flow: 16,384 bytes, less the span bytes sent and not yet
 returned in a record, less 2,048 for each boundary sent and not yet
 passed. A boundary is a SPAN whose content type differs from the previous
-SPAN of the flow, and every KEY_SWITCH. A boundary is passed when a record
-ending at it has been received. The processor must never send a SPAN or
+SPAN of the flow, and every KEY_SWITCH. The first SPAN after a RESUME is no
+boundary. A boundary is passed when a record ending at it has been
+received. The processor must never send a SPAN or
 KEY_SWITCH that takes the ring room below zero. A KEY_SWITCH that would
 take it below zero halts the flow and counts in LINK_HALTS, as an
 overflowing SPAN does. A SPAN for an idle flow of the receiving link is
@@ -224,12 +233,15 @@ Flow binding and resume
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A flow is bound to one link by its key install. It is **idle** after its
-first install, after a link loss or restart and after a core reset, and it
-is **running** after RESUME. RESUME sets the next sequence number and the
-window position and window edge (both to the given position) and marks the
-ring empty. ``record_max`` is kept across a restart and RESUME. A LIMIT sent
-just before a restart is lost with the stream, so the processor sends LIMIT
-again after every RESUME, before the flow's next SPAN.
+first install and after a link loss or restart, and it is **running** after
+RESUME. A core reset leaves every flow unused. RESUME sets the next
+sequence number and the window position and window edge (both to the given
+position) and marks the ring empty. After a link loss or restart, RESUME
+alone keeps the key in force. ``record_max`` is set to 4,096 by the install
+of an unused flow and is then kept across restarts, RESUME and later
+installs until a LIMIT changes it. A LIMIT sent just before a restart is
+lost with the stream, so the processor sends LIMIT again after every
+RESUME, before the flow's next SPAN.
 
 A running flow is started again with a new RESUME once it has drained,
 which the processor knows when every span byte it sent for the flow has
@@ -265,7 +277,11 @@ Order of meeting requests
    * - Requests that meet
      - Outcome
    * - KEY_SWITCH before the install of its generation has landed
-     - The flow's stream stops at the switch. Bytes before it are sealed under the old key. The flow resumes when the install lands.
+     - The flow's stream stops at the switch. Bytes before it are sealed under the old key. The flow resumes once the install has answered PENDING, so records after the switch come back only after INSTALL_STATUS reads not busy.
+   * - RESUME for a drained flow while a KEY_SWITCH waits for its install
+     - The switch is dropped. The install answers PENDING all the same, and its entry stays in use until a KEY_SWITCH of its generation takes it or the link is lost.
+   * - Install of a key update
+     - It must name the flow's link and suite.
    * - Install of a generation when the pending entry still holds an untaken one
      - Refused with status PENDING_BUSY. Read ``FLOW_STATUS`` for when the entry is free.
    * - Install to an idle flow
@@ -322,7 +338,8 @@ Addresses are byte addresses of 32-bit registers and must be multiples of
 4. Further words in one transaction go to the next addresses. A write
 takes effect when its last nibble is clocked in. CS_N must stay high for at
 least two SCLK periods, or 40 ns, between transactions. A read of an
-undefined address returns zero, and a write to one is ignored.
+undefined address returns zero, and a write to one is ignored. A command
+other than 0x38 and 0xEB is ignored until CS_N rises.
 
 Register map
 ------------
@@ -383,6 +400,10 @@ Register map
      - WO
      - writing 1 resets one clock domain alone for 1 µs: bit 0 `core_clk`, bit 1 `io_clk`, bits 4 to 6 receive domain of link i
 
+T_FLUSH to RETX_TIMEOUT are 16 bits. Bits 31:16 read as zero and are
+ignored on write. ACK_INTERVAL and RETX_TIMEOUT must not be zero. RESET_CTRL
+ignores every bit other than 0, 1 and 4 to 6.
+
 .. list-table:: Link registers, at 0x000100 + 0x40 * link
    :header-rows: 1
 
@@ -412,26 +433,34 @@ Register map
      - flows halted by an overflow, a wrong link or a refused RESUME
    * - 0x1C
      - LOSSES
-     - receive clock losses
+     - link losses: receive clock losses and the loss that every reset of `core_clk`, `io_clk` or the link's receive domain declares, so it reads 1 after power-up and after a core reset, and an `io_clk` reset adds one on every link not already lost. A restart that the processor starts is not counted.
 
 .. list-table:: Key install, at 0x001000
    :header-rows: 1
 
    * - Address
      - Name
+     - Access
      - Contents
    * - 0x001000 to 0x00101C
      - KEY0 to KEY7
+     - WO
      - key bytes 0 to 31, byte 0 in bits 31:24 of KEY0; AES-128 uses KEY0 to KEY3
    * - 0x001020 to 0x001028
      - IV0 to IV2
-     - static IV bytes 0 to 11
+     - WO
+     - static IV bytes 0 to 11, byte 0 in bits 31:24 of IV0
    * - 0x001030
      - INSTALL
-     - write starts an install: bits 9:0 flow, bits 13:12 link, bits 17:16 suite, bit 20 generation
+     - RW
+     - write starts an install: bits 9:0 flow, bits 13:12 link, bits 17:16 suite (0 AES-128-GCM, 1 AES-256-GCM, 2 ChaCha20-Poly1305), bit 20 generation. Suite 3 is refused with SUITE_UNSUPPORTED, and link 3 must not be written.
    * - 0x001034
      - INSTALL_STATUS
+     - RO
      - bit 31 busy, bits 3:0 result: 0 ACTIVE, 1 PENDING, 2 SUITE_UNSUPPORTED, 3 PENDING_BUSY, 4 BAD_FLOW
+
+KEY0 to IV2 read as zero. INSTALL reads back the last write that started
+an install.
 
 An install is done when INSTALL_STATUS reads not busy. STATUS bit 9 is set
 then too. A write to INSTALL while busy is ignored. INSTALL stays busy while
@@ -442,8 +471,11 @@ again if the reset cut its preparation. The processor installs the
 pending key of an update only once FLOW_STATUS shows the flow running, and
 after a restart only once it has left restart itself. An install that
 answers ACTIVE for a key update means the flow went idle on a link loss in
-between, and the processor installs the key in force again before RESUME,
-as after any restart.
+between, and the processor installs the key in force again before RESUME.
+INSTALL_STATUS answers PENDING once the six double words of the pending
+entry are queued for the SRAM. They can reach the SRAM after that, but
+always before the flow's KEY_SWITCH reads the entry back, because the SRAM
+unit serves its requests in the order it takes them.
 
 .. list-table:: Flow registers, at 0x010000 + 0x10 * flow
    :header-rows: 1
@@ -453,7 +485,7 @@ as after any restart.
      - Contents
    * - 0x0
      - FLOW_STATUS
-     - bits 1:0 state (0 unused, 1 idle, 2 running, 3 halted), bit 4 pending entry in use, bit 5 active generation, bits 9:8 link, bits 13:12 suite
+     - bits 1:0 state (0 unused, 1 idle, 2 running, 3 halted), bit 4 pending entry in use, bit 5 active generation, bits 9:8 link, bits 13:12 suite as INSTALL
    * - 0x4
      - FLOW_RECORDS
      - records sealed
