@@ -75,10 +75,10 @@ An ack above the current send offset moves the send offset up to it.
      - bit 0 RESTART, bit 1 ECHO_VALID, other bits zero
    * - 1
      - epoch
-     - the sender's restart epoch
+     - the sender's restart epoch, compared as a whole byte (ours counts from 0 to 15)
    * - 2
      - echo
-     - the last restart epoch the sender accepted from its peer, valid when ECHO_VALID is set
+     - the last restart epoch the sender accepted from its peer, all eight bits, valid when ECHO_VALID is set
    * - 3
      - pad
      - number of padding bytes at the end of the payload (0 to 30)

@@ -151,7 +151,11 @@ charges add up to less than ``STREAM_BUDGET`` (12,288), at most 15, and
 the allowance is 512 bytes per block counted. Blocks not seen since the
 last restart are charged as blocks of 16-byte spans, so a link starts
 with 3,072 bytes (the restart sets the tight charge) and opens to 7,680 as
-large spans arrive. A start from 1-byte blocks, 1,024 bytes, held back the
+large spans arrive. The restart also sets the allowance to 3,072 at once,
+and the next two walks are not taken because they may still read blocks or
+the charge from before the clear. Every epoch therefore advertises 3,072
+bytes past its ack first, whatever the allowance was before (for example
+7,680 after a run of 4,096-byte spans). A start from 1-byte blocks, 1,024 bytes, held back the
 RESUME of suite resume_running behind the record it was meant to meet
 (run 13 in the run record of the 1-byte rate runs).
 
@@ -222,7 +226,7 @@ sits in ``link_framing``.
    * - ``in_restart``
      - set on entry, cleared on a frame that echoes our epoch
    * - ``echo``, ``echo_valid``
-     - the last peer epoch we accepted, and whether there is one since configuration
+     - the last peer epoch we accepted (8 bits), and whether there is one since configuration
 
 We enter restart when the core side leaves reset, on the rising edge of
 ``link_down``, and when a good restart frame brings a new peer epoch while
@@ -232,9 +236,14 @@ flushes the parser and empties the egress ring. While ``link_down`` is
 high we stay in restart and keep sending restart frames every
 ``ack_interval``.
 
-A good restart frame with an epoch other than ``echo`` is accepted. A frame
-of any kind with ECHO_VALID and an echo equal to our epoch ends the
-restart. That frame is used for nothing else: its payload, ack and window
+Our epoch counts in four bits and goes out as header byte 1 with the
+upper bits zero. The processor's epoch is a whole byte, and it is kept,
+compared and echoed as one (epoch 210 is echoed as 210, and 16 after 0 is
+a new epoch). The two compares are registered from the header in the
+cycle after it is complete, beside the offset compare, so the verdict
+reads flip-flops. A good restart frame with an epoch other than ``echo``
+is accepted. A frame of any kind with ECHO_VALID and an echo equal to our
+epoch (upper four bits zero) ends the restart. That frame is used for nothing else: its payload, ack and window
 are dropped, and the peer sends them again. Ordinary frames whose epoch is
 not the accepted peer epoch are dropped whole, ack and window included,
 because their offsets belong to the peer's previous stream. The ack and

@@ -21,7 +21,7 @@ package link_defs;
   // receive state shown in every frame we send
   typedef struct packed {
     logic        echo_valid;
-    logic [3:0]  echo;
+    logic [7:0]  echo;
     logic [31:0] ack;
     logic [31:0] window;
   } tx_snap_t;

@@ -36,7 +36,7 @@ module link_framing
   output logic                in_restart,
   output logic [3:0]          epoch,
   output logic                echo_valid,
-  output logic [3:0]          echo,
+  output logic [7:0]          echo,
   output logic [31:0]         peer_ack,
   output logic [31:0]         peer_window,
 
@@ -73,14 +73,13 @@ module link_framing
   assign entry_end  = in_valid && in_ready && in_data[9];
 
   // header fields
-  logic [7:0]  f_flags, f_pad;
-  logic [3:0]  f_epoch, f_echo;
+  logic [7:0]  f_flags, f_epoch, f_echo, f_pad;
   logic [31:0] f_offset, f_ack, f_window;
   logic        f_restart, f_echo_valid;
 
   assign f_flags      = hdr[127:120];
-  assign f_epoch      = hdr[115:112];
-  assign f_echo       = hdr[107:104];
+  assign f_epoch      = hdr[119:112];
+  assign f_echo       = hdr[111:104];
   assign f_pad        = hdr[103:96];
   assign f_offset     = hdr[95:64];
   assign f_ack        = hdr[63:32];
@@ -92,11 +91,16 @@ module link_framing
   // offset. The header pause and the payload register leave two cycles from
   // the last header byte to the first write, so the offset is compared a
   // byte at a time in the first and the results are joined in the second.
+  // The peer's epoch and echo are whole bytes. Their compares are registered
+  // in the first cycle as well, and the frame verdict reads them from there.
   logic       write_ok, hdr_ordinary, offset_match, restart_ok;
+  logic       epoch_same, echo_mine;
   logic [3:0] offset_equal;
 
   always_ff @(posedge clk) begin
-    hdr_ordinary <= !f_restart && echo_valid && f_epoch == echo;
+    epoch_same   <= f_epoch == echo;
+    echo_mine    <= f_echo == 8'(epoch_count);
+    hdr_ordinary <= !f_restart && echo_valid && epoch_same;
     for (int k = 0; k < 4; k++) offset_equal[k] <= f_offset[8*k +: 8] == commit[8*k +: 8];
     offset_match <= &offset_equal;
     restart_ok   <= !in_restart;
@@ -183,11 +187,11 @@ module link_framing
   always_ff @(posedge clk) begin
     if (finish == COMPARE) begin
       logic nw;
-      nw  = end_good && f_restart && (!echo_valid || f_epoch != echo);
+      nw  = end_good && f_restart && (!echo_valid || !epoch_same);
       new_epoch      <= nw;
       enter_frame    <= nw && !in_restart;
-      leave          <= end_good && in_restart && f_echo_valid && f_echo == epoch_count;
-      epoch_ok       <= nw || (echo_valid && f_epoch == echo);
+      leave          <= end_good && in_restart && f_echo_valid && echo_mine;
+      epoch_ok       <= nw || (echo_valid && epoch_same);
       accept         <= end_good && write_ok && !overflow && 11'(f_pad) <= plen;
       stream_len     <= plen - 11'(f_pad);
       ack_later      <= later(f_ack, peer_ack);
@@ -307,6 +311,9 @@ module link_framing
   localparam int BLOCKS     = 16;
   // a block of 16-byte spans, which stands for every block not yet seen
   localparam logic [11:0] FIRST_OVERHEAD = 12'(20 * 23);
+  // blocks that a walk over unseen blocks at the tight (threefold) charge
+  // counts, six or 3,072 bytes
+  localparam int RESTART_BLOCKS = (STREAM_BUDGET - 1) / ((1 << BLOCK_LOG2) + 3 * int'(FIRST_OVERHEAD));
 
   logic              message_seen, message_late, block_bit, block_end, restart_settle;
   logic [11:0]       block_overhead;
@@ -320,6 +327,7 @@ module link_framing
   logic [17:0]       limit;
   logic [19:0]       gap;
   logic [4:0]        fitting;
+  logic [1:0]        stale_walks;
   logic [BUF_LOG2-1:0] allowance;
 
   // The history is a distributed RAM and is not cleared. After a restart,
@@ -378,15 +386,21 @@ module link_framing
                      - 20'(scaled);
     sum_first     <= scaled_first;
     if (sum_first) begin
-      allowance <= BUF_LOG2'(fitting) << BLOCK_LOG2;
-      fitting   <= '0;
+      if (stale_walks != '0) stale_walks <= stale_walks - 1'b1;
+      else                   allowance <= BUF_LOG2'(fitting) << BLOCK_LOG2;
+      fitting <= '0;
     end
     if (!limit[17] && !gap[19] && (sum_first || fitting != 5'(BLOCKS - 1)))
       fitting <= (sum_first ? '0 : fitting) + 1'b1;
-    if (rst) begin
-      walk      <= '0;
-      allowance <= BUF_LOG2'(1 << BLOCK_LOG2);
+
+    // A restart sets the allowance to its starting value at once. The walk
+    // ending next and the one after may still hold blocks or a charge from
+    // before the clear, so neither is taken.
+    if (restart_clear) begin
+      allowance   <= BUF_LOG2'(RESTART_BLOCKS << BLOCK_LOG2);
+      stale_walks <= 2'd2;
     end
+    if (rst) walk <= '0;
   end
 
 `ifndef SYNTHESIS

@@ -139,7 +139,7 @@ module link_tx_mac
     case (header_index)
       4'd0:    header_byte <= {6'd0, snap_q.echo_valid, next_restart};
       4'd1:    header_byte <= {4'd0, next_epoch};
-      4'd2:    header_byte <= {4'd0, snap_q.echo};
+      4'd2:    header_byte <= snap_q.echo;
       4'd3:    header_byte <= next_pad;
       4'd4:    header_byte <= next_offset[31:24];
       4'd5:    header_byte <= next_offset[23:16];

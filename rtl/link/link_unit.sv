@@ -172,7 +172,7 @@ module link_unit
   logic [7:0]          buf_rd_data;
   logic [31:0]         parse_offset, commit, window, peer_ack, peer_window;
   logic                restart_enter, restart_parse, in_restart, echo_valid;
-  logic [3:0]          echo;
+  logic [7:0]          echo;
 
   // Each unit's restart clear is one flip-flop that stands for its reset
   // copy or'ed with restart_enter, so that it stays on the set/reset input
