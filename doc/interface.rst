@@ -98,7 +98,13 @@ ack and window fields of a frame with a good FCS are taken even when its
 payload is dropped, as long as the frame is not a restart frame of an
 epoch that the receiver has not accepted. Ack and window never move back.
 
-A sender keeps every byte until it is acknowledged. When no acknowledgement
+Every frame carries the fields of one epoch of its sender. A frame that
+was decided before its sender entered restart is sent with the ack, window
+and echo of that older epoch, or not at all.
+
+A sender keeps every byte until it is acknowledged, and a frame never
+carries other bytes than the stream's under its offset, even when an ack
+that covers it arrives after the frame was decided. When no acknowledgement
 has advanced for ``RETX_TIMEOUT`` while bytes are outstanding, it goes back
 to the oldest unacknowledged byte and sends again from there. When it has
 nothing to send, it sends a frame without payload at least every
@@ -111,9 +117,10 @@ A restart brings both streams of a link back to offset zero. A side
 enters restart when its framing leaves reset, when it declares a link
 loss, and when it accepts a new restart epoch from its peer while not in
 restart itself. On entry it increments its own epoch, sets its send and
-receive offsets to zero and sends restart frames (RESTART set, no payload,
-its epoch, and the peer's last accepted epoch as echo) every
-``ACK_INTERVAL``.
+receive offsets to zero and sends restart frames (RESTART set, offset 0,
+no payload, its epoch, and the peer's last accepted epoch as echo) every
+``ACK_INTERVAL``. Our first window after every restart lies 3,072 bytes
+past the ack.
 
 A restart frame whose epoch differs from the last accepted peer epoch
 is a new restart. The receiver accepts that epoch, zeroes its receive
@@ -400,7 +407,7 @@ Register map
      - frames dropped for FCS, length or offset
    * - 0x0C
      - TX_FRAMES
-     - frames sent
+     - frames sent, and frames decided before a restart entry that the entry overtook
    * - 0x10
      - TX_GOBACKS
      - go-backs after a timeout

@@ -476,6 +476,13 @@ cycle and issued in the next. Every compare on these paths is written as a
 subtraction whose sign comes straight from the carry chain.
 ``cnt_tx_frames`` counts descriptors issued.
 
+A descriptor takes its restart flag, epoch and length from the state in
+the cycle it is issued, and so does its offset, which is zero whenever the
+restart flag is set. The registered ``nxt_full`` sees ``in_restart`` a
+cycle late, so the choice sits in front of the descriptor register, where
+a frame decided just before an entry and issued in its first cycle goes
+out as a restart frame at offset 0.
+
 ``link_tx_mac`` sends the preamble and SFD, destination 02:00:00:00:01:0L,
 source 02:00:00:00:00:0L, EtherType 0x88B5, the link header, the stream
 bytes read from the ring, zero padding up to the 46-byte minimum payload,
@@ -484,7 +491,22 @@ snapshot of ``link_framing``'s state that crosses by a request and
 acknowledge handshake and is refreshed every few cycles, so they are less
 than 100 ns old when the frame starts. The header is read from that
 snapshot and from the descriptor a byte at a time, so neither changes
-until the header has gone out. The header's byte 3 carries the
+until the header has gone out.
+
+The snapshot also carries our epoch, which moves in the same cycle as the
+ack, window and echo that an entry clears. A frame starts only when the
+snapshot's epoch equals the descriptor's, so every frame carries the
+fields of one epoch. A descriptor issued before an entry and not yet
+started goes out whole in its old epoch if it starts before the first
+snapshot of the new one arrives. Otherwise it finds a newer snapshot and
+is dropped, counts as started, and the restart frame follows. The first descriptor after an entry may arrive
+before the first snapshot of its epoch and then waits for it, which takes
+a handshake. The two epochs are at most a few entries apart, so the sign
+of their 4-bit difference tells which is older. Both verdicts are
+registered, and count only after a cycle in which neither the snapshot nor
+the next descriptor was loaded, so a frame can start one ``io_clk`` cycle
+later than it would otherwise. No snapshot is taken in the cycle a frame
+starts. The header's byte 3 carries the
 number of pad bytes (0 to 30), because our stream of chunks has no NOP
 that padding could stand for. The ring read takes two cycles, so the
 address runs two bytes ahead of the sequencer, and the CRC stage runs a
@@ -513,7 +535,7 @@ Crossings
      - 3-bit Gray count, ``cdc_sync``
      - ``u_tx_mac_rst``, ``u_txq_core_rst``
    * - ``core_clk``, ``io_clk``
-     - ack, window, echo (69 bits)
+     - epoch, ack, window, echo (77 bits)
      - request and acknowledge toggles, each through ``cdc_sync``; data held while the request is open
      - ``u_txq_core_rst``, ``u_tx_mac_rst``
    * - ``core_clk``, ``io_clk``

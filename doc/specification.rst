@@ -934,7 +934,7 @@ Clock-domain crossings
      - copies of ``xrst_core`` and ``xrst_io``
    * - ``core_clk``
      - ``io_clk``
-     - ack, window and echo fields of each link header
+     - our epoch and the ack, window and echo fields of each link header
      - request and acknowledge handshake, data held stable
      - copies of ``xrst_core`` and ``xrst_io``
    * - ``core_clk``

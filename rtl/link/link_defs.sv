@@ -18,8 +18,9 @@ package link_defs;
     logic [10:0] length;
   } tx_desc_t;
 
-  // receive state shown in every frame we send
+  // receive state shown in every frame we send, with the epoch it belongs to
   typedef struct packed {
+    logic [3:0]  epoch;
     logic        echo_valid;
     logic [7:0]  echo;
     logic [31:0] ack;

@@ -319,8 +319,7 @@ module link_egress
     nxt_rel     <= snd_nxt - snd_una[OFF_W-1:0];
     max_rel     <= snd_max - snd_una[OFF_W-1:0];
     window_dist <= peer_window - snd_una;
-    // a restart frame goes out at offset zero
-    nxt_full    <= in_restart ? 32'h0 : snd_una + 32'(nxt_rel);
+    nxt_full    <= snd_una + 32'(nxt_rel);
     gap         <= max_rel - nxt_rel;
 
     // done, clipped by the peer's window
@@ -445,11 +444,14 @@ module link_egress
       desc_valid <= 1'b0;
       if (ack_timer != 16'hFFFF) ack_timer <= ack_timer + 1'b1;
 
+      // A restart frame goes out at offset zero. nxt_full is a cycle behind
+      // in_restart, so the choice is made here, where a frame issued in the
+      // first cycle of a restart takes it from in_restart as its flag does.
       if (issue_go) begin
         desc_valid    <= 1'b1;
         desc.restart  <= in_restart;
         desc.epoch    <= epoch;
-        desc.offset   <= nxt_full;
+        desc.offset   <= in_restart ? 32'h0 : nxt_full;
         desc.length   <= in_restart || !issue_data ? 11'd0 : send_len;
         ack_timer     <= '0;
         ack_sent      <= rx_ack;

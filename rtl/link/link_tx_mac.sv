@@ -2,7 +2,8 @@
 // the core and sends preamble, Ethernet header, link header, the stream
 // bytes from the egress ring, padding and FCS, then the 12-byte gap. The
 // ack, window and echo fields come from the latest snapshot of the core's
-// receive state, taken over a request and acknowledge handshake.
+// receive state, taken over a request and acknowledge handshake, and a
+// frame starts only with a snapshot of its own epoch.
 module link_tx_mac
   import link_defs::*;
 #(
@@ -34,19 +35,23 @@ module link_tx_mac
 
 
   // Snapshot. It is held while a link header is going out, because the
-  // header is read from it byte by byte.
-  logic     req_sync, header_phase;
+  // header is read from it byte by byte, and in the cycle a frame starts.
+  logic     req_sync, header_phase, snap_load, snap_valid, next_take;
   tx_snap_t snap_q;
 
   cdc_sync u_req_sync (.clk(clk), .rst(rst), .d(snap_req), .q(req_sync));
 
+  assign snap_load = req_sync != snap_ack && !header_phase && !next_take;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      snap_ack <= 1'b0;
-      snap_q   <= '0;
-    end else if (req_sync != snap_ack && !header_phase) begin
-      snap_q   <= snap;
-      snap_ack <= req_sync;
+      snap_ack   <= 1'b0;
+      snap_q     <= '0;
+      snap_valid <= 1'b0;
+    end else if (snap_load) begin
+      snap_q     <= snap;
+      snap_ack   <= req_sync;
+      snap_valid <= 1'b1;
     end
   end
 
@@ -86,7 +91,7 @@ module link_tx_mac
   // link header of the frame on the wire, so it is not refilled until that
   // header has gone out.
   tx_desc_t    raw;
-  logic        raw_valid, next_valid, next_take, next_restart;
+  logic        raw_valid, next_valid, next_load, next_drop, next_restart;
   logic [3:0]  next_epoch;
   logic [31:0] next_offset;
   logic [7:0]  next_pad;
@@ -94,13 +99,33 @@ module link_tx_mac
   logic        next_payload_any;
 
   assign desc_ready = !raw_valid && !rst;
-  assign next_take  = state == IDLE && next_valid;
+  assign next_load  = raw_valid && !next_valid && !header_phase;
 
+  // Frame start. A descriptor that an entry into restart overtook is
+  // dropped, and one issued after an entry waits for the first snapshot of
+  // its epoch. The two epochs lie within a few entries of each other, so
+  // the sign of their 4-bit difference tells which is older. Both verdicts
+  // are registered, and hold only after a cycle in which neither the
+  // snapshot nor the descriptor was loaded.
+  logic [3:0] epoch_lead;
+  logic       start_ready, drop_ready;
+
+  assign epoch_lead = snap_q.epoch - next_epoch;
+
+  always_ff @(posedge clk) begin
+    start_ready <= snap_valid && !snap_load && !next_load && epoch_lead == 4'd0;
+    drop_ready  <= snap_valid && !snap_load && !next_load && epoch_lead != 4'd0 && !epoch_lead[3];
+  end
+
+  assign next_take = state == IDLE && next_valid && start_ready;
+  assign next_drop = state == IDLE && next_valid && drop_ready;
+
+  // a dropped descriptor counts as started, so the core can issue the next
   logic [2:0] started_count;
 
   always_ff @(posedge clk) begin
-    if (rst)            started_count <= '0;
-    else if (next_take) started_count <= started_count + 1'b1;
+    if (rst)                         started_count <= '0;
+    else if (next_take || next_drop) started_count <= started_count + 1'b1;
   end
 
   always_ff @(posedge clk) started <= started_count ^ (started_count >> 1);
@@ -114,14 +139,14 @@ module link_tx_mac
       next_valid <= 1'b0;
     end else begin
       raw_valid  <= raw_valid ? next_valid || header_phase : desc_valid;
-      next_valid <= next_valid ? !next_take : raw_valid && !header_phase;
+      next_valid <= next_valid ? !(next_take || next_drop) : raw_valid && !header_phase;
     end
   end
 
   // descriptor fields, loaded behind the valid flags without a reset
   always_ff @(posedge clk) begin
     if (desc_valid && desc_ready) raw <= desc;
-    if (raw_valid && !next_valid && !header_phase) begin
+    if (next_load) begin
       logic [4:0] pad;
       pad = raw.length < 11'(PAD_TO) ? 5'(11'(PAD_TO) - raw.length) : 5'd0;
       next_restart      <= raw.restart;
@@ -188,7 +213,7 @@ module link_tx_mac
     end else begin
       case (state)
         IDLE:
-          if (next_valid) begin
+          if (next_take) begin
             pos          <= '0;
             header_phase <= 1'b1;
             state        <= BODY;
@@ -222,7 +247,7 @@ module link_tx_mac
   // Frame fields and byte phase. They follow the state without a reset of
   // their own, so the reset stays out of the ring address enables.
   always_ff @(posedge clk) begin
-    if (state == IDLE && next_valid) begin
+    if (next_take) begin
       payload_last <= next_payload_last;
       payload_any  <= next_payload_any;
       body_last    <= next_body_last;

@@ -316,8 +316,10 @@ module link_unit
     tx_waiting <= txq_core_rst || (tx_issued + 3'(desc_valid && desc_ready)) != tx_started_bin;
   end
 
-  // receive state to io_clk: a new snapshot is offered as soon as the last
-  // one has been acknowledged
+  // Receive state to io_clk. A new snapshot is offered as soon as the last
+  // one has been acknowledged. It carries our epoch, which changes in the
+  // same cycle as the fields that a restart clears, so the transmitter can
+  // pair every descriptor with a snapshot of its own epoch.
   logic     snap_req, snap_ack, snap_ack_core;
   tx_snap_t snap;
 
@@ -328,7 +330,7 @@ module link_unit
     if (txq_core_rst)                  snap_req <= 1'b0;
     else if (snap_ack_core == snap_req) snap_req <= !snap_req;
     if (snap_ack_core == snap_req)
-      snap <= '{echo_valid: echo_valid, echo: echo, ack: commit, window: window};
+      snap <= '{epoch: epoch, echo_valid: echo_valid, echo: echo, ack: commit, window: window};
   end
 
   // ring and transmitter
