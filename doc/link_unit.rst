@@ -390,7 +390,7 @@ Egress ring and reservation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Our stream byte ``n`` lives at ring offset ``n mod 16384``, and a restart
-starts both at zero. ``link_egress`` keeps five stream offsets. Only
+starts both at zero. ``link_egress`` keeps six stream offsets. Only
 ``snd_una`` is held in full (32 bits). The others lie within one ring
 ahead of it, so we keep their low 15 bits, and the frame decisions work
 on their distances from ``snd_una``. Only the peer's ack and window and
@@ -410,16 +410,38 @@ the offset of a descriptor need 32-bit arithmetic.
    * - ``snd_max``
      - end of what was ever sent
    * - ``snd_una``
-     - the peer's ack, oldest byte still held
+     - the peer's ack
+   * - ``freed``
+     - oldest byte still held in the ring, at or below ``snd_una``
 
-``eg_free`` is ``16384 - (alloc - snd_una)`` and ``eg_unsent`` is ``done -
+``eg_free`` is ``16384 - (alloc - freed)`` and ``eg_unsent`` is ``done -
 snd_max`` when positive, the latter two cycles behind. ``eg_free`` is kept
 with one addition a cycle, in a register loaded with the next count, so the
-scheduler's compare on the far side of the device starts at a flip-flop. A reservation is taken off by the next cycle,
-as the scheduler expects, and acknowledged bytes come back as credit in
-the first cycle without a reservation, so the count errs low for a few
-cycles. ``eg_free`` reads zero while in restart and while the completion
-table is cleared, so no reservation lands in a ring that is being emptied.
+scheduler's compare on the far side of the device starts at a flip-flop. A
+reservation is taken off by the next cycle, as the scheduler expects, and
+released bytes come back as credit in the first cycle without a
+reservation, so the count errs low for a few cycles. ``eg_free`` reads zero
+while in restart and while the completion table is cleared, so no
+reservation lands in a ring that is being emptied.
+
+An ack does not free its bytes at once, because a frame issued before it
+may still have to read them. After a go-back, for example, the second
+go-back frame can be decided from ``snd_una`` while an ack that covers it
+arrives. If its bytes were freed, the scheduler could place new chunks
+there before the transmitter reads the frame, and the frame would carry
+them under the old offset. So the egress keeps two guards, the first byte
+of the descriptor that waits to start and that of the frame on the wire,
+each set only for a frame with stream bytes. A descriptor is issued only
+when every earlier one has started, and the frame on the wire has read its
+last byte when the next one starts, so these two are all the frames that
+can still read the ring. The waiting guard moves to the wire when the
+started count catches up with the issued count. ``freed`` moves up to the
+lowest of ``snd_una`` and the live guards, once every four cycles. The
+guards and ``snd_una`` are read together in the first of the four cycles,
+and a guard set later starts at ``snd_nxt``, which is never below that
+``snd_una``. The wire guard is only dropped when the next frame starts,
+which happens within ``ack_interval`` at most, so at the end of a burst up
+to 1,484 bytes come back that much later.
 
 Ring writes are taken every cycle (``ring_ready`` is high out of reset) and
 are dropped unless their epoch is the current one. Results are taken from
@@ -545,9 +567,8 @@ Crossings
 
 The ring needs no synchronizer of its own. A byte is read only after its
 chunk was written, completed and named in a descriptor that then crossed
-the FIFO. A byte may be overwritten while a late retransmission still
-reads it, but only after the peer has acknowledged it, so the peer drops
-that frame by its offset whatever it carries.
+the FIFO, and it is freed for new chunks only once no issued frame can
+read it (see "Egress ring and reservation").
 
 Status and resets
 ^^^^^^^^^^^^^^^^^

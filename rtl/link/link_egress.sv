@@ -285,7 +285,6 @@ module link_egress
   logic [OFF_W-1:0] done_rel, nxt_rel, max_rel, window_rel, limit_rel, gap;
   logic [31:0]      window_dist, ack_dist, ack_copy, ack_judged, ack_take, nxt_full;
   logic [OFF_W:0]   avail;
-  logic [OFF_W-1:0] ack_gain, ack_gain_q;
   logic             retx_clear, issue_go, goback_act, settle_load;
   logic [10:0]      send_len;
   logic [2:0]       settle;
@@ -346,8 +345,6 @@ module link_egress
     ack_copy      <= peer_ack;
     ack_judged    <= ack_copy;
     ack_take      <= ack_judged;
-    ack_gain      <= ack_dist[OFF_W-1:0];
-    ack_gain_q    <= ack_gain;
     ack_ahead     <= !ack_dist[31] && ack_dist != 32'h0;
     ack_high_zero <= ack_dist[31:OFF_W] == '0;
     ack_below_max <= !max_diff[OFF_W];
@@ -464,21 +461,89 @@ module link_egress
     end
   end
 
-  // Reservation view. The free count moves by one addition a cycle: a
-  // reservation is taken off at once, and acknowledged bytes collect as
-  // credit that is added back in a cycle without a reservation. eg_free is
-  // a register loaded with the next room and hold, so it has the value of
-  // `free_hold ? 0 : room` in every cycle and the scheduler's compare on the
-  // far side of the device starts at a flip-flop.
-  logic [14:0]    room, room_next, credit, ack_amount;
-  logic [OFF_W:0] unsent;
-
-  assign unsent = {1'b0, done_rel} - {1'b0, max_rel};
-  logic        ack_pending, credit_any;
+  // Guards on the ring bytes that the transmitter may still read. A
+  // descriptor is issued only when every earlier one has started, and the
+  // frame on the wire has read its last byte once the next one starts, so
+  // the waiting descriptor and the frame before it are all there is to guard.
+  logic             wait_open, wait_guard, wire_guard;
+  logic [OFF_W-1:0] wait_start, wire_start;
 
   always_ff @(posedge clk) begin
-    ack_pending <= ack_advance;
-    if (ack_advance) ack_amount <= ack_gain_q;
+    if (clear) begin
+      wait_open  <= 1'b0;
+      wait_guard <= 1'b0;
+      wire_guard <= 1'b0;
+    end else if (issue_go) begin
+      wait_open  <= 1'b1;
+      wait_guard <= !in_restart && issue_data;
+      wait_start <= snd_nxt;
+    end else if (wait_open && !desc_valid && !tx_waiting) begin
+      wait_open  <= 1'b0;
+      wait_guard <= 1'b0;
+      wire_guard <= wait_guard;
+      wire_start <= wait_start;
+    end
+  end
+
+  // Ring release. Acknowledged bytes go back to the room only up to the
+  // first byte of a guarded frame, because a go-back frame can still be
+  // waiting to read bytes that a newer ack covers. freed moves once in four
+  // cycles. snd_una and both guards are read together in the cycle after it
+  // moves, since a guard that passes from waiting to the wire must be seen
+  // once. A guard set later starts at or above that snd_una, so it never
+  // lies below the release being worked out.
+  logic [OFF_W-1:0] freed, una_gain, wire_gain, wait_gain, first_gain, free_gain;
+  logic             wire_held, wait_held;
+  logic [1:0]       release_step;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [OFF_W:0]   wire_diff, wait_diff;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign wire_diff = {1'b0, wire_gain} - {1'b0, una_gain};
+  assign wait_diff = {1'b0, wait_gain} - {1'b0, first_gain};
+
+  always_ff @(posedge clk) begin
+    if (release_step == 2'd0) begin
+      una_gain  <= snd_una[OFF_W-1:0] - freed;
+      wire_gain <= wire_start - freed;
+      wait_gain <= wait_start - freed;
+      wire_held <= wire_guard;
+      wait_held <= wait_guard;
+    end
+    first_gain <= wire_held && wire_diff[OFF_W] ? wire_gain : una_gain;
+    free_gain  <= wait_held && wait_diff[OFF_W] ? wait_gain : first_gain;
+  end
+
+  // reservation view
+  logic [14:0]    room, room_next, credit, ack_amount;
+  logic [OFF_W:0] unsent;
+  logic           ack_pending, credit_any;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      freed        <= '0;
+      release_step <= '0;
+      ack_pending  <= 1'b0;
+    end else begin
+      release_step <= release_step + 1'b1;
+      ack_pending  <= release_step == 2'd3 && free_gain != '0;
+      if (release_step == 2'd3) begin
+        freed      <= freed + free_gain;
+        ack_amount <= free_gain;
+      end
+    end
+  end
+
+  // The free count moves by one addition a cycle: a reservation is taken
+  // off at once, and released bytes collect as credit that is added back in
+  // a cycle without a reservation. eg_free is a register loaded with the
+  // next room and hold, so it has the value of `free_hold ? 0 : room` in
+  // every cycle and the scheduler's compare on the far side of the device
+  // starts at a flip-flop.
+  assign unsent = {1'b0, done_rel} - {1'b0, max_rel};
+
+  always_ff @(posedge clk) begin
     free_hold   <= in_restart || sweeping;
 
     room    <= room_next;
