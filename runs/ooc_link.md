@@ -8,8 +8,11 @@ fails whenever a clock misses its figure. Out-of-context timing covers
 register-to-register paths only, and the crossings between the three clocks
 are not timed here.
 
-All three clocks meet their figures on placer seeds 1 to 3 with the
-write register and `link_down` copy of run 62, `core_clk` at 208.86 to
+On the tree of run 64 `core_clk` meets 208 MHz on seeds 1 and 3 and
+misses on seed 2 (202.76 MHz), and run 63 (b3cd39c) missed on all three
+seeds in the frame end of `link_framing`. All three clocks met their
+figures on placer seeds 1 to 3 with the write register and `link_down`
+copy of run 62, `core_clk` at 208.86 to
 231.75 MHz, and with the window allowance of runs 59 and 60 at 215.33 to
 223.21 MHz,
 and on seeds 1 to 6 with the netlist of runs 55 and 56 before it,
@@ -83,6 +86,19 @@ directory that synthesizes once for three seeds.
 | 60 | 1, 2, 3 | blocks not seen since a restart charged as 16-byte blocks instead of 1-byte ones | 215.33, 216.08, 223.21 | 203.46, 202.96, 188.57 | 207.56, 217.30, 210.35 |
 | 61 | 1, 2, 3 | none, main at 30560d4 for comparison with run 62 | 214.04, 213.22, 213.49 | 216.08, 233.21, 197.75 | 228.36, 219.30, 219.39 |
 | 62 | 1, 2, 3 | parser's write register loaded without the reset and the restart, framing's `link_down` from a copy | 208.86, 221.58, 231.75 | 206.27, 219.68, 219.97 | 205.76, 222.07, 236.41 |
+| 63 | 1, 2, 3 | none, main at b3cd39c for comparison with run 64 | 204.33, 196.23, 204.37 | 210.70, 215.24, 206.87 | 198.18, 210.57, 213.77 |
+| 64 | 1, 2, 3 | peer epoch and echo as bytes, allowance set by the restart, snapshot epoch checked at frame start, restart offset chosen at issue, ring freed below the guarded frames | 209.60, 202.76, 209.86 | 194.44, 214.32, 188.54 | 212.81, 197.08, 196.97 |
+
+Run 63 is the tree before the link mends of run 64. Its `core_clk` misses
+208 MHz on all three seeds, and the worst path of each ends at `wr_ptr`
+in `link_framing`, behind the commit point's adder (4.89 ns on seed 1,
+from `finish`). Run 64 misses on seed 2 only (4.93 ns), from `wr_ptr`
+through the same adder back into it, logic that the mends do not touch. The new compares (the peer's
+epoch and echo, the snapshot's epoch against the descriptor's, the ring
+release) are each registered a cycle ahead and do not appear among the
+worst paths. The `io_clk` paths of seeds 1 and 3 are the ring byte into
+`stage_byte`, as before, and pass. Run 64 uses 2,951 flip-flops and 3,649
+LUTs on seed 1 against 2,819 and 3,467 in run 63.
 
 Runs 57 to 59 size the advertised window by the egress stream that recent
 messages became (the link unit's "Window" section, and the run record of
