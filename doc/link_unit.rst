@@ -141,23 +141,24 @@ spans, far more than the flush bound allows.
 
 The framing charges every 512-byte block of the parser's offset its bytes
 plus 40 for each message whose event the flow context took in that block
-(any event but SPAN_END). A message can cost a record of its own (a SPAN
-at a boundary, or a WINDOW or RESUME that releases staged bytes), and a
+(any event but SPAN_END). A message can cost a record of its own (a SPAN at
+a boundary, or a WINDOW or RESUME that releases staged bytes), and a
 record's overhead exceeds a SPAN header by 20 bytes. The charge is twice
-that because with 20 the 1-byte runs still waited up to 170 µs (runs 10
-to 12 in the run record of the 1-byte rate runs). The charges of the last 16 blocks are kept in a distributed RAM.
-Every 16 cycles a walk from the newest block counts the blocks whose
-charges add up to less than ``STREAM_BUDGET`` (12,288), at most 15, and
-the allowance is 512 bytes per block counted. Blocks not seen since the
-last restart are charged as blocks of 16-byte spans, so a link starts
-with 3,072 bytes (the restart sets the tight charge) and opens to 7,680 as
-large spans arrive. The restart also sets the allowance to 3,072 at once,
-and the next two walks are not taken because they may still read blocks or
-the charge from before the clear. Every epoch therefore advertises 3,072
-bytes past its ack first, whatever the allowance was before (for example
-7,680 after a run of 4,096-byte spans). A start from 1-byte blocks, 1,024 bytes, held back the
-RESUME of suite resume_running behind the record it was meant to meet
-(run 13 in the run record of the 1-byte rate runs).
+that because with 20 the 1-byte runs still waited up to 170 µs (runs 10 to
+12 in the run record of the 1-byte rate runs). The charges of the last 16
+blocks are kept in a distributed RAM. Every 16 cycles a walk from the
+newest block counts the blocks whose charges add up to less than
+``STREAM_BUDGET`` (12,288), at most 15, and the allowance is 512 bytes per
+block counted. Blocks not seen since the last restart are charged as blocks
+of 16-byte spans, so a link starts with 3,072 bytes (the restart sets the
+tight charge) and opens to 7,680 as large spans arrive. The restart also
+sets the allowance to 3,072 at once, and the next two walks are not taken
+because they may still read blocks or the charge from before the clear.
+Every epoch therefore advertises 3,072 bytes past its ack first, whatever
+the allowance was before (for example 7,680 after a run of 4,096-byte
+spans). A start from 1-byte blocks, 1,024 bytes, held back the RESUME of
+suite resume_running behind the record it was meant to meet (run 13 in the
+run record of the 1-byte rate runs).
 
 The charge per message rises to 60 (the tight charge) while ``withhold``
 is high or the parser lags its commit point by more than half the
@@ -236,19 +237,19 @@ flushes the parser and empties the egress ring. While ``link_down`` is
 high we stay in restart and keep sending restart frames every
 ``ack_interval``.
 
-Our epoch counts in four bits and goes out as header byte 1 with the
-upper bits zero. The processor's epoch is a whole byte, and it is kept,
-compared and echoed as one (epoch 210 is echoed as 210, and 16 after 0 is
-a new epoch). The two compares are registered from the header in the
-cycle after it is complete, beside the offset compare, so the verdict
-reads flip-flops. A good restart frame with an epoch other than ``echo``
-is accepted. A frame of any kind with ECHO_VALID and an echo equal to our
-epoch (upper four bits zero) ends the restart. That frame is used for nothing else: its payload, ack and window
-are dropped, and the peer sends them again. Ordinary frames whose epoch is
-not the accepted peer epoch are dropped whole, ack and window included,
-because their offsets belong to the peer's previous stream. The ack and
-window of every other good frame are taken if they are later than what we
-hold.
+Our epoch counts in four bits and goes out as header byte 1 with the upper
+bits zero. The processor's epoch is a whole byte, and it is kept, compared
+and echoed as one (epoch 210 is echoed as 210, and 16 after 0 is a new
+epoch). The two compares are registered from the header in the cycle after
+it is complete, beside the offset compare, so the verdict reads flip-flops.
+A good restart frame with an epoch other than ``echo`` is accepted. A frame
+of any kind with ECHO_VALID and an echo equal to our epoch (upper four bits
+zero) ends the restart. That frame is used for nothing else: its payload,
+ack and window are dropped, and the peer sends them again. Ordinary frames
+whose epoch is not the accepted peer epoch are dropped whole, ack and
+window included, because their offsets belong to the peer's previous
+stream. The ack and window of every other good frame are taken if they are
+later than what we hold.
 
 Case K of the development testbench covers the case that made the
 interface drop the wait for a new peer epoch. The processor restarts and
@@ -512,27 +513,27 @@ the FCS and 12 idle bytes. The ack, window and echo fields come from a
 snapshot of ``link_framing``'s state that crosses by a request and
 acknowledge handshake and is refreshed every few cycles, so they are less
 than 100 ns old when the frame starts. The header is read from that
-snapshot and from the descriptor a byte at a time, so neither changes
-until the header has gone out.
+snapshot and from the descriptor a byte at a time, so neither changes until
+the header has gone out. The header's byte 3 carries the number of pad
+bytes (0 to 30), because our stream of chunks has no NOP that padding could
+stand for. The ring read takes two cycles, so the address runs two bytes
+ahead of the sequencer, and the CRC stage runs a byte behind it so that the
+FCS follows the last body byte without a gap.
 
 The snapshot also carries our epoch, which moves in the same cycle as the
 ack, window and echo that an entry clears. A frame starts only when the
-snapshot's epoch equals the descriptor's, so every frame carries the
-fields of one epoch. A descriptor issued before an entry and not yet
-started goes out whole in its old epoch if it starts before the first
-snapshot of the new one arrives. Otherwise it finds a newer snapshot and
-is dropped, counts as started, and the restart frame follows. The first descriptor after an entry may arrive
-before the first snapshot of its epoch and then waits for it, which takes
-a handshake. The two epochs are at most a few entries apart, so the sign
-of their 4-bit difference tells which is older. Both verdicts are
-registered, and count only after a cycle in which neither the snapshot nor
-the next descriptor was loaded, so a frame can start one ``io_clk`` cycle
-later than it would otherwise. No snapshot is taken in the cycle a frame
-starts. The header's byte 3 carries the
-number of pad bytes (0 to 30), because our stream of chunks has no NOP
-that padding could stand for. The ring read takes two cycles, so the
-address runs two bytes ahead of the sequencer, and the CRC stage runs a
-byte behind it so that the FCS follows the last body byte without a gap.
+snapshot's epoch equals the descriptor's, so every frame carries the fields
+of one epoch. A descriptor issued before an entry and not yet started goes
+out whole in its old epoch if it starts before the first snapshot of the
+new one arrives. Otherwise it finds a newer snapshot and is dropped, counts
+as started, and the restart frame follows. The first descriptor after an
+entry may arrive before the first snapshot of its epoch and then waits for
+it, which takes a handshake. The two epochs are at most a few entries
+apart, so the sign of their 4-bit difference tells which is older. Both
+verdicts are registered, and count only after a cycle in which neither the
+snapshot nor the next descriptor was loaded, so a frame can start one
+``io_clk`` cycle later than it would otherwise. No snapshot is taken in the
+cycle a frame starts.
 
 Crossings
 ^^^^^^^^^
