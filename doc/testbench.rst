@@ -90,7 +90,17 @@ of at least 12 bytes before it and zero in the reserved flag bits. Header
 byte 3 is the padding count. It may only appear in a minimum-size payload,
 and a restart frame, which has no payload, must carry it. Acks must not
 pass the highest offset we ever sent, and stream bytes must not pass the
-window we gave. While
+window we gave.
+
+Every good frame must carry the fields of one epoch. A restart frame has
+offset 0 and no stream. The ordinary frames of one engine epoch all carry
+the same echo, because the engine accepts a new epoch of ours only by
+entering restart, and their ack and window never move back. An echo must
+be an epoch that we have sent. A frame that starts below our receive
+offset is dropped as the interface says, but the bytes it repeats must
+equal those we took the first time. The model keeps the last 32 KB of the
+engine's stream for that compare. These checks are not excused around
+resets. While
 a reset is being tested, bad frames within 30 µs of the reset request (70
 µs for the 50 µs clock stop) are counted but not failed, because a reset
 may cut a frame.

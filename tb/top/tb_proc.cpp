@@ -61,6 +61,11 @@ int Link::drive(int64_t now, uint8_t& data, bool& dv, bool& er) {
     return 0;
   }
 
+  if (restart_at_ps_ >= 0 && now >= restart_at_ps_) {
+    restart_at_ps_ = -1;
+    restart_now(now, restart_epoch_);
+  }
+
   const Settings& s = world_.settings;
   double ppm = s.ppm[index_];
   if (s.ppm_sweep > 0) {
@@ -131,9 +136,11 @@ void Link::put_frame(const uint8_t* header, const uint8_t* stream, size_t length
 
 bool Link::build_frame(int64_t now) {
   const Settings& s = world_.settings;
+  if (quiet_) return false;
   uint8_t header[kLinkHeader] = {};
   header[1] = epoch_;
   header[2] = peer_epoch_;
+  epoch_sent_[epoch_] = true;
   if (peer_accepted_) header[0] |= 2;
 
   if (restart_copy_ && !in_restart_) {
@@ -170,7 +177,8 @@ bool Link::build_frame(int64_t now) {
   generate();
   uint32_t buffered = snd_una_ + uint32_t(txbuf_.size()) - snd_nxt_;
   uint32_t window = serial_lt(snd_nxt_, peer_window_) ? peer_window_ - snd_nxt_ : 0;
-  uint32_t length = std::min<uint32_t>({buffered, window, uint32_t(kStreamPerFrame)});
+  uint32_t length = std::min<uint32_t>({buffered, window, frame_cap_});
+  if (ack_now_) length = 0;
   if (buffered > 0 && window == 0) {
     if (shut_since_ < 0) shut_since_ = now;
     worst_shut_ps = std::max(worst_shut_ps, now - shut_since_);
@@ -178,16 +186,18 @@ bool Link::build_frame(int64_t now) {
     shut_since_ = -1;
   }
 
-  uint32_t our_window = rcv_nxt_ + s.our_window;
-  bool ack_due = (rcv_nxt_ != ack_sent_ && now - rcv_moved_ps_ >= s.ack_delay_ps) ||
+  uint32_t ack = ack_frozen_ ? frozen_ack_ : rcv_nxt_;
+  uint32_t our_window = ack + s.our_window;
+  bool ack_due = ack_now_ || (ack != ack_sent_ && now - rcv_moved_ps_ >= s.ack_delay_ps) ||
                  now - last_frame_ps_ >= s.ack_interval_ps ||
                  (our_window - window_sent_ >= s.our_window / 2);
   if (length == 0 && !ack_due) return false;
+  ack_now_ = false;
 
   if (length > 0 && snd_una_ == snd_nxt_) last_ack_move_ = now;
   for (int i = 0; i < 4; i++) {
     header[4 + i] = uint8_t(snd_nxt_ >> (24 - 8 * i));
-    header[8 + i] = uint8_t(rcv_nxt_ >> (24 - 8 * i));
+    header[8 + i] = uint8_t(ack >> (24 - 8 * i));
     header[12 + i] = uint8_t(our_window >> (24 - 8 * i));
   }
   std::vector<uint8_t> stream(length);
@@ -205,7 +215,7 @@ bool Link::build_frame(int64_t now) {
       }
     stamps_.pop_front();
   }
-  ack_sent_ = rcv_nxt_;
+  ack_sent_ = ack;
   if (serial_lt(window_sent_, our_window)) window_sent_ = our_window;
   put_frame(header, stream.data(), length, false);
   return frame_on_wire_;
@@ -227,6 +237,12 @@ void Link::enter_restart(int64_t now, const char* why) {
   next_restart_ps_ = now;
   restarts++;
   world_.on_link_restart(index_);
+}
+
+void Link::restart_now(int64_t now, int epoch) {
+  quiet_ = false;
+  if (epoch >= 0) epoch_ = uint8_t(epoch - 1);
+  enter_restart(now, "processor restart");
 }
 
 void Link::leave_restart(int64_t now) {
@@ -257,9 +273,16 @@ void Link::sample(int64_t now, uint8_t data, bool dv, bool er) {
       rx_in_frame_ = true;
       rx_frame_.clear();
       rx_error_ = false;
+      rx_start_ps_ = now;
     }
     rx_frame_.push_back(data);
     if (er) rx_error_ = true;
+
+    // preamble, SFD, MAC header and link header up to the offset
+    if (rx_frame_.size() == 30 && on_header) {
+      auto hook = on_header;
+      hook(rx_start_ps_, get32(rx_frame_.data() + 26), rx_frame_[22] & 1);
+    }
     return;
   }
   if (rx_in_frame_) {
@@ -304,6 +327,24 @@ void Link::receive_frame(int64_t now) {
   size_t payload_length = length - 14 - 4;
   const uint8_t* h = payload;
   int pad = h[3];
+
+  EngineFrame header;
+  header.start_ps = rx_start_ps_;
+  header.wire_bytes = f.size();
+  header.restart = h[0] & 1;
+  header.echo_valid = h[0] & 2;
+  header.epoch = h[1];
+  header.echo = h[2];
+  header.offset = get32(h + 4);
+  header.ack = get32(h + 8);
+  header.window = get32(h + 12);
+  header.stream = payload_length - kLinkHeader - std::min<size_t>(size_t(pad), 30);
+  check_fields(header);
+  if (on_frame) {
+    auto hook = on_frame;
+    hook(header);
+  }
+
   if (now < rx_block_until_) {
     rx_blocked++;
     return;
@@ -370,15 +411,76 @@ void Link::receive_frame(int64_t now) {
   if (offset != rcv_nxt_) {
     world_.note("link %d: frame at offset %u dropped, expected %u", index_, offset, rcv_nxt_);
     rx_drops++;
+
+    // Bytes we already hold must come again as they were.
+    uint32_t behind = rcv_nxt_ - offset;
+    if (serial_lt(offset, rcv_nxt_) && behind <= uint32_t(kRingBytes)) {
+      repeats++;
+      size_t overlap = std::min<size_t>(stream_length, behind);
+      for (size_t i = 0; i < overlap; i++) {
+        uint8_t first = rx_history_[(offset + i) % rx_history_.size()];
+        uint8_t again = payload[kLinkHeader + i];
+        if (again != first) {
+          world_.error("link %d: frame at offset %u, below our receive offset %u, carries %02x "
+                       "at stream byte %u, which came first as %02x", index_, offset, rcv_nxt_,
+                       again, offset + uint32_t(i), first);
+          break;
+        }
+      }
+      repeat_bytes += overlap;
+    }
     return;
   }
   if (serial_lt(window_sent_, offset + uint32_t(stream_length)))
     world_.error("link %d: engine sent up to %u, past our window %u", index_,
                  offset + uint32_t(stream_length), window_sent_);
+  for (size_t i = 0; i < stream_length; i++)
+    rx_history_[(offset + i) % rx_history_.size()] = payload[kLinkHeader + i];
   rcv_nxt_ += uint32_t(stream_length);
   rcv_moved_ps_ = now;
   if (measure_from > 0 && now >= measure_from && now < measure_until) rx_stream += stream_length;
   receive_stream(offset, payload + kLinkHeader, stream_length);
+}
+
+// Every frame carries the fields of one epoch. A restart frame has offset 0
+// and no stream, and the ordinary frames of one engine epoch keep their echo
+// while their ack and window never move back.
+void Link::check_fields(const EngineFrame& e) {
+  if (e.echo_valid) last_echo_ = e.echo;
+  if (e.restart && (e.offset != 0 || e.stream != 0))
+    world_.error("link %d: restart frame of epoch %d at offset %u with %zu stream bytes", index_,
+                 e.epoch, e.offset, e.stream);
+  if (e.echo_valid && !epoch_sent_[e.echo] && !echo_reported_[e.echo]) {
+    echo_reported_[e.echo] = true;
+    world_.error("link %d: engine echoes epoch %d, which we never sent (ours is %d)", index_,
+                 e.echo, epoch_);
+  }
+
+  if (e.epoch != fields_epoch_) {
+    fields_epoch_ = e.epoch;
+    fields_seen_ = false;
+  }
+  if (e.restart) return;
+  if (!fields_seen_) {
+    fields_seen_ = true;
+    fields_echo_valid_ = e.echo_valid;
+    fields_echo_ = e.echo;
+    top_ack_ = e.ack;
+    top_window_ = e.window;
+    return;
+  }
+  if (e.echo_valid != fields_echo_valid_ || e.echo != fields_echo_)
+    world_.error("link %d: ordinary frame of engine epoch %d echoes %s%d, the earlier ones of "
+                 "that epoch %s%d", index_, e.epoch, e.echo_valid ? "" : "invalid ", e.echo,
+                 fields_echo_valid_ ? "" : "invalid ", fields_echo_);
+  if (serial_lt(e.ack, top_ack_))
+    world_.error("link %d: ack moved back from %u to %u within engine epoch %d", index_, top_ack_,
+                 e.ack, e.epoch);
+  if (serial_lt(e.window, top_window_))
+    world_.error("link %d: window moved back from %u to %u within engine epoch %d", index_,
+                 top_window_, e.window, e.epoch);
+  if (serial_lt(top_ack_, e.ack)) top_ack_ = e.ack;
+  if (serial_lt(top_window_, e.window)) top_window_ = e.window;
 }
 
 void Link::receive_stream(uint32_t offset, const uint8_t* data, size_t length) {
@@ -539,13 +641,15 @@ bool Link::generate_for(Flow& f) {
   if (fresh && rng_.chance(s.ctype_change)) ctype = ctype == 0x17 ? 0x16 : 0x17;
   bool boundary = f.last_ctype >= 0 && ctype != f.last_ctype;
   int limit = room - (boundary ? kBoundaryCharge : 0);
+  int fixed = s.link_span[index_];
   int length = s.big_spans ? int(std::min<uint64_t>(f.span_left, 4096))
                : heavy     ? rng_.range(1024, 4096)
+               : fixed     ? fixed
                            : rng_.range(s.span_min, s.span_max);
   length = int(std::min<uint64_t>({uint64_t(length), 4096, f.budget}));
   int whole = length;
   if (length > limit) length = limit;
-  int least = heavy ? 1024 : s.big_spans ? std::min(whole, 1024) : s.span_min;
+  int least = heavy ? 1024 : s.big_spans ? std::min(whole, 1024) : fixed ? fixed : s.span_min;
   if (length < 1 || (length < least && uint64_t(length) < f.budget)) return false;
   if (s.big_spans) {
     f.span_left -= uint64_t(length);

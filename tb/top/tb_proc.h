@@ -77,6 +77,7 @@ struct Settings {
   int cut_low = -1;            // CUT_LOW written before the traffic starts, -1 keeps the default
   std::string fault;           // a planted fault of the testbench's own checks
   int stall_cycles = 0;        // core cycles the flow-state pipeline takes nothing, at each stall
+  int link_span[kLinks] = {};  // every span of the link's flows has this size, 0 for span_min to span_max
   int verbose = 0;
 };
 
@@ -174,6 +175,16 @@ struct Flow {
   int records_out = 0;         // record jobs in engines
 };
 
+// Header of one good engine frame
+struct EngineFrame {
+  int64_t start_ps = 0;
+  size_t wire_bytes = 0;       // preamble to FCS
+  bool restart = false, echo_valid = false;
+  uint8_t epoch = 0, echo = 0;
+  uint32_t offset = 0, ack = 0, window = 0;
+  size_t stream = 0;
+};
+
 enum class QspiKind { Write, Read, Install };
 
 struct QspiOp {
@@ -226,12 +237,45 @@ class Link {
   bool in_restart() const { return in_restart_; }
   bool up() const { return !in_restart_ && peer_accepted_; }
   uint8_t peer_epoch() const { return peer_epoch_; }
+  uint8_t epoch() const { return epoch_; }
+  uint8_t last_echo() const { return last_echo_; }
+  uint32_t received() const { return rcv_nxt_; }
+
+  // A restart of our own, now or at a set time, with the given epoch (-1
+  // takes the next one). A planned restart sends its first frame at once,
+  // so the suite keeps the link quiet before it.
+  void restart_now(int64_t now, int epoch);
+  void restart_at(int64_t when, int epoch) {
+    restart_at_ps_ = when;
+    restart_epoch_ = epoch;
+  }
+  void set_quiet(bool on) { quiet_ = on; }
+  bool wire_idle() const { return !frame_on_wire_ && gap_left_ == 0; }
+
+  // Our ack stays where it is and our frames carry at most `cap` stream
+  // bytes, until release_ack sends the ack at once in a frame of its own.
+  void freeze_ack(uint32_t cap) {
+    ack_frozen_ = true;
+    frozen_ack_ = ack_sent_;
+    frame_cap_ = cap;
+  }
+  void release_ack() {
+    ack_frozen_ = false;
+    frame_cap_ = kStreamPerFrame;
+    ack_now_ = true;
+  }
+  bool ack_frozen() const { return ack_frozen_; }
+
+  // suite hooks: an engine frame's offset is in, and a good engine frame ended
+  std::function<void(int64_t start_ps, uint32_t offset, bool restart)> on_header;
+  std::function<void(const EngineFrame&)> on_frame;
 
   // figures
   uint64_t rx_frames = 0, rx_drops = 0, rx_injected = 0, rx_injected_data = 0, tx_frames = 0,
            tx_injected = 0, tx_bad_fcs = 0,
            gobacks = 0, restarts = 0, chunks = 0, tx_busy = 0, rx_busy = 0, rx_cycles = 0,
-           tx_cycles = 0, rx_stream = 0, peer_epochs = 0, ups = 0, rx_blocked = 0;
+           tx_cycles = 0, rx_stream = 0, peer_epochs = 0, ups = 0, rx_blocked = 0,
+           repeats = 0, repeat_bytes = 0;   // engine frames below our receive offset, compared
   int64_t worst_shut_ps = 0;   // longest time with stream queued and no window
   int64_t worst_seal_ps = 0;   // worst wait of a byte of this link to sealing
   uint64_t heavy_bytes = 0, light_bytes = 0;   // chunk bytes received in the window
@@ -260,6 +304,10 @@ class Link {
   int64_t last_ack_move_ = 0;
   int64_t last_frame_ps_ = -1;
   int64_t next_restart_ps_ = 0;
+  bool quiet_ = false;
+  bool ack_frozen_ = false, ack_now_ = false;
+  uint32_t frozen_ack_ = 0;
+  uint32_t frame_cap_ = kStreamPerFrame;
 
   // restart handshake
   bool in_restart_ = true;
@@ -269,9 +317,20 @@ class Link {
   int64_t rx_block_until_ = -1;
   bool restart_copy_ = false;
   uint8_t copy_header_[3] = {};
+  int64_t restart_at_ps_ = -1;
+  int restart_epoch_ = -1;
+  bool epoch_sent_[256] = {};
+  bool echo_reported_[256] = {};
+
+  // fields of the engine's ordinary frames in its current epoch
+  int fields_epoch_ = -1;
+  bool fields_seen_ = false, fields_echo_valid_ = false;
+  uint8_t fields_echo_ = 0, last_echo_ = 0;
+  uint32_t top_ack_ = 0, top_window_ = 0;
 
   // receive framing
   std::vector<uint8_t> rx_frame_;
+  int64_t rx_start_ps_ = 0;
   bool rx_in_frame_ = false, rx_error_ = false;
   int rx_gap_ = 100;
   uint32_t rcv_nxt_ = 0;
@@ -279,6 +338,7 @@ class Link {
   uint32_t ack_sent_ = 0;
   int64_t rcv_moved_ps_ = 0;
   std::vector<uint8_t> chunk_;
+  std::vector<uint8_t> rx_history_ = std::vector<uint8_t>(32768);   // engine stream by offset
   std::vector<int64_t> ring_written_ = std::vector<int64_t>(kRingBytes, -1);
   int64_t chunk_sealed_ = -1;
 
@@ -302,6 +362,7 @@ class Link {
   bool generate_for(Flow& flow);
   void message(const std::vector<uint8_t>& bytes);
   void receive_frame(int64_t now);
+  void check_fields(const EngineFrame& frame);
   void receive_stream(uint32_t offset, const uint8_t* data, size_t length);
 };
 
