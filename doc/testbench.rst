@@ -371,6 +371,11 @@ AES-256-GCM on SKU A, and over all three on SKU B.
      - 12,000 bytes each
      - flow 0 sends KEY_SWITCH before its install; flow 1 gets an install that answers PENDING and a second one that answers PENDING_BUSY, and FLOW_STATUS shows the pending entry; flow 2 switches twice in a row
 
+The model can also restart on its own at a chosen epoch, at once or at a
+set time, keep its link quiet, and hold its ack where it is while spans go
+on in short frames. Suites see each engine frame as its offset arrives and
+again when it has ended.
+
 The directed suites below each work one case of the design review or of
 the protocol models through the pins. Unless a row says otherwise they use
 9 flows of 12,000 bytes, and each also checks, after the traffic, how many
@@ -440,6 +445,18 @@ times the model restarted each link and by how much LOSSES grew on each
    * - ``resume_running``
      - 9 AES-256-GCM flows in spans of 512 to 4,096 bytes. When a record job of flow 0 of 512 bytes or more enters an engine, flow 0 gets RESUME at new numbers. It is installed again once it reads halted, and started at new numbers 150 µs after the install answers. Flow 1 gets RESUME at new numbers once all its bytes are back.
      - The rule of the interface's "Flow binding and resume": flow 0 reads halted within 200 µs and LINK_HALTS of link 0 grows by 1, its records cut before the RESUME come back under the old numbers ahead of the new ones, every byte is sealed once, and INSTALL reads not busy only when no record of flow 0 is in an engine. Flow 1's next record carries its new sequence number.
+   * - ``peer_epoch``
+     - Link 2 drains, and we restart it at epoch 0 and then at epoch 16, both while it is idle. We then restart link 1 at epoch 210 under traffic.
+     - Each handshake completes within 200 µs and the flows resume. The engine's epoch moves once for our epoch 16, so it is taken as new and not as a repeat of 0, and its echo carries our whole epoch byte. Link 1 restarts once and link 2 twice, and LOSSES does not grow.
+   * - ``restart_fields``
+     - 9 flows in spans of 1,024 to 4,096 bytes keep the links sending full frames. The receive domain of link 1 is reset (RESET_CTRL bit 5), RXC 2 stops for 2.1 µs, and we restart link 0 eleven times. Before each of these restarts the spans of link 0 wait 40 µs behind shut windows, so that a backlog keeps its frames full, and our side goes quiet. At the start of the next engine frame our restart frame is timed to end 52 to 92 ns before the frame after it would start, taking the current frame as a full one followed by the 12-byte gap.
+     - The frame checks above at every restart entry with a data frame decided and waiting. Link 0 restarts exactly 11 times and links 1 and 2 once each, so no stale echo may add a handshake. At least 6 of the 11 restarts must come behind a full frame, or the case was not reached.
+   * - ``goback_ack``
+     - 9 flows in spans of 1,024 to 4,096 bytes. Three times, 60 µs apart, our ack stays put on all three links for 150 µs while spans go on in frames of at most 256 bytes, so the egress rings fill and the engine goes back more than once. When the next engine frame then starts below our receive offset, our ack goes out alone and reaches the engine early in that frame, about one frame before the next one.
+     - Every repeated byte equals the one first received. All 9 acks are released at a go-back frame, and no link restarts.
+   * - ``restart_window``
+     - Two flows on link 0 send 4,096-byte spans and two on link 1 send 64-byte spans, 16,384 bytes each. Once the links drain, we restart both links ourselves. After a second round of the same traffic the receive domains of both links are reset (RESET_CTRL bits 4 and 5).
+     - Before each restart the window lies at least 6,144 bytes past the ack. Until the flows have resumed and 20 µs more have passed, no restart or ordinary frame of the new engine epoch advertises more than 3,072 bytes past its ack. Only RESUME, LIMIT and WINDOW are sent in that time, so the ack stays within the first 512-byte block. Each link restarts twice.
 
 Every suite also fails when a record job carries the link's new epoch for a
 flow that has had no RESUME since its link's epoch moved, which is the

@@ -44,6 +44,12 @@ struct Script::Impl {
   std::map<int, int> slot_records, busy_of;
   explicit Impl(World& world) : w(world) {}
 
+  // restart and go-back suites
+  int aimed = 0, aimed_full = 0, releases = 0;
+  int window_epoch[kLinks] = {-1, -1, -1};   // engine epoch before the restart, -1 when not checking
+  uint32_t lead[kLinks] = {}, lead_after[kLinks] = {};
+  int frames_after[kLinks] = {};
+
   // Second update of a flow in a row: PENDING_BUSY is expected while the
   // first switch cannot have been taken, and we open the window after two.
   void second_update(int id, int gen) {
@@ -135,11 +141,7 @@ struct Script::Impl {
       wait_up(link);
       // The next loss must not come while keys of this one are still being
       // installed again, or the model would install into resumed flows.
-      add("flows resumed", [this, link] {
-        for (const Flow& f : w.flows)
-          if (f.used && f.link == link && f.state != Flow::State::Running) return false;
-        return true;
-      });
+      wait_resumed(link);
     }
   }
 
@@ -176,6 +178,42 @@ struct Script::Impl {
       const Link& l = w.links[size_t(link)];
       return l.ups > ups_before[link] && l.up();
     });
+  }
+
+  // as wait_up, but a link still down after the limit fails the suite
+  void wait_up_within(int link, int64_t limit) {
+    add("link up in time", [this, link, limit] {
+      const Link& l = w.links[size_t(link)];
+      if (l.ups > ups_before[link] && l.up()) return true;
+      if (w.now - step_start < limit) return false;
+      w.error("link %d: not up %.0f us after its restart, we are %s with epoch %d, the engine "
+              "echoes %d", link, double(limit) / kUs, l.in_restart() ? "in restart" : "up",
+              l.epoch(), l.last_echo());
+      give_up = true;
+      return true;
+    });
+  }
+
+  // with a limit, flows still idle after it fail the suite
+  void wait_resumed(int link, int64_t limit = 0) {
+    add("flows resumed", [this, link, limit] {
+      bool resumed = true;
+      for (const Flow& f : w.flows)
+        if (f.used && f.link == link && f.state != Flow::State::Running) resumed = false;
+      if (resumed) return true;
+      if (!limit || w.now - step_start < limit) return false;
+      w.error("link %d: flows not running %.0f us after the link came up", link,
+              double(limit) / kUs);
+      give_up = true;
+      return true;
+    });
+  }
+
+  // every byte of the link's flows sent, acknowledged and back in a record
+  bool link_drained(int link) const {
+    for (const Flow& f : w.flows)
+      if (f.used && f.link == link && !f.bytes.empty()) return false;
+    return link_sent(link);
   }
 
   // every used flow of the link has all its bytes sent and acknowledged
@@ -309,7 +347,7 @@ Settings Script::settings_for(const std::string& suite, int sku, int flow_count,
     s.bytes_per_flow = 4000;
     s.span_max = 200;
   } else if (suite == "loss_keyswitch" || suite == "oneway" || suite == "restart_leave" ||
-             suite == "update_lands_idle") {
+             suite == "update_lands_idle" || suite == "peer_epoch") {
     s.flows = 9;
     s.bytes_per_flow = 12000;
   } else if (suite == "release_walk") {
@@ -344,6 +382,20 @@ Settings Script::settings_for(const std::string& suite, int sku, int flow_count,
     s.span_min = 512;
     s.span_max = 4096;
     s.ctype_change = 0;
+  } else if (suite == "restart_fields" || suite == "goback_ack") {
+    // full frames back to back on every link until the suite stops the spans
+    s.flows = 9;
+    s.bytes_per_flow = 1ull << 40;
+    s.span_min = 1024;
+    s.span_max = 4096;
+    s.ctype_change = 0;
+  } else if (suite == "restart_window") {
+    // 4,096-byte spans on link 0 and 64-byte spans on link 1, two flows each
+    s.flows = 6;
+    s.bytes_per_flow = 16384;
+    s.ctype_change = 0;
+    s.link_span[0] = 4096;
+    s.link_span[1] = 64;
   } else if (suite == "dr15") {
     // flows 0, 3, 6 and 9 stage 16,384 bytes each on link 0, flow 12 sends
     // one byte once their windows open
@@ -1100,6 +1152,245 @@ void Script::build() {
     });
   }
 
+  if (suite == "peer_epoch") {
+    // On link 2 our epochs 0 and then 16, which differ only above bit 3,
+    // and then 210 on link 1 under traffic. Link 2 restarts idle, so that no
+    // frame decided before the entry can add a handshake and move the epoch
+    // that the engine holds. Link 2 is not failed at once, so that a link 2
+    // that stays down still leaves the case of link 1 to be seen.
+    s.add("link 2 drained", [&s] { return s.link_drained(2); });
+    s.wait(15 * kUs);
+    s.mark_links();
+    s.add("restart link 2 at epoch 0", [&w] {
+      w.links[2].restart_now(w.now, 0);
+      return true;
+    });
+    s.wait_up_within(2, 200 * kUs);
+    s.wait_resumed(2, 300 * kUs);
+    s.wait(20 * kUs);
+    s.mark_links();
+    s.add("restart link 2 at epoch 16", [&w] {
+      w.links[2].restart_now(w.now, 16);
+      return true;
+    });
+    s.add("link 2 up at epoch 16", [&s, &w] {
+      const Link& l = w.links[2];
+      bool up = l.ups > s.ups_before[2] && l.up();
+      if (!up && w.now - s.step_start < 200 * kUs) return false;
+      int moves = w.epoch_moves[2] - s.epoch_moves_before[2];
+      if (!up)
+        w.error("link 2: not up 200 us after our restart at epoch 16 that followed epoch 0, "
+                "the engine echoes %d and its epoch moved %d times", l.last_echo(), moves);
+      else if (moves != 1)
+        w.error("link 2: engine epoch moved %d times after our restart at epoch 16, expected "
+                "once", moves);
+      return true;
+    });
+    s.mark_links();
+    s.add("restart link 1 at epoch 210", [&w] {
+      w.links[1].restart_now(w.now, 210);
+      return true;
+    });
+    s.wait_up_within(1, 200 * kUs);
+    s.add("link 2 up", [&s, &w] {
+      if (w.links[2].up()) return true;
+      s.give_up = true;
+      return true;
+    });
+    s.wait_resumed(1, 300 * kUs);
+    s.wait_resumed(2, 300 * kUs);
+  }
+
+  if (suite == "restart_fields") {
+    // Each restart entry comes while link 0 sends full frames back to back,
+    // so a data frame is decided and waiting: a receive reset of link 1, a
+    // loss of RXC 2, and eleven restarts of ours on link 0.
+    s.wait(40 * kUs);
+    s.mark_links();
+    s.add("reset receive domain 1", [&s, &w] {
+      s.reset_ends[3] = 0;
+      w.grace_until = w.now + 30 * kUs;
+      w.qspi_write(0x2C, {1u << 5});
+      return true;
+    });
+    s.add("reset over", [&s] { return s.reset_ends[3] > 0; });
+    s.wait_up_within(1, 200 * kUs);
+    s.wait_resumed(1, 300 * kUs);
+    s.wait(20 * kUs);
+    s.mark_links();
+    s.add("stop RXC 2", [&w] {
+      w.grace_until = w.now + 40 * kUs;
+      w.links[2].stop_clock(w.now, 2100 * kNs);
+      return true;
+    });
+    s.wait_up_within(2, 200 * kUs);
+    s.wait_resumed(2, 300 * kUs);
+
+    // Our restart frame is placed to end `lead` ns before the engine's next
+    // frame would start, taking the frame under way as a full one with the
+    // 12-byte gap after it. Our frames start on byte times of 8 ns, so the
+    // leads step by half of that around the 64 to 80 ns where entry meets
+    // a descriptor issue, the likeliest first.
+    for (int lead_ns : {68, 72, 64, 76, 60, 80, 56, 84, 52, 88, 92}) {
+      int64_t lead = lead_ns * kNs;
+      s.wait(20 * kUs);
+
+      // 40 us of spans staged behind shut windows keep link 0 sending full
+      // frames after the windows open, also once we fall quiet
+      s.add("shut windows of link 0", [&w] {
+        for (Flow& f : w.flows)
+          if (f.used && f.link == 0) {
+            f.window_capped = true;
+            f.window_cap = f.edge;
+          }
+        return true;
+      });
+      s.wait(40 * kUs);
+      s.add("open windows of link 0", [&w] {
+        for (Flow& f : w.flows) f.window_capped = false;
+        return true;
+      });
+      s.wait(5 * kUs);
+      s.mark_links();
+      s.add("link 0 quiet", [&w] {
+        w.links[0].set_quiet(true);
+        return true;
+      });
+      s.add("aim restart", [&s, &w, lead] {
+        if (!w.links[0].wire_idle()) return false;
+        w.links[0].on_header = [&s, &w, lead](int64_t start, uint32_t, bool restart) {
+          Link& l = w.links[0];
+          if (restart) return;
+          l.on_header = nullptr;
+          int64_t next = start + int64_t(8 + 14 + 16 + kStreamPerFrame + 4 + kGap) * 8 * kNs;
+          int64_t ours = int64_t(8 + 14 + kMinPayload + 4) * 8 * kNs;
+          l.restart_at(next - lead - ours, -1);
+          s.aimed++;
+          l.on_frame = [&s, &w](const EngineFrame& e) {
+            if (e.wire_bytes == size_t(8 + 14 + 16 + kStreamPerFrame + 4)) s.aimed_full++;
+            w.links[0].on_frame = nullptr;
+          };
+        };
+        return true;
+      });
+      s.wait_up_within(0, 200 * kUs);
+      s.wait_resumed(0, 300 * kUs);
+    }
+    s.add("stop spans", [&w] {
+      for (Flow& f : w.flows) f.budget = 0;
+      return true;
+    });
+  }
+
+  if (suite == "goback_ack") {
+    // Three times, our acks stay put on every link for 150 us, three go-backs'
+    // worth, while spans go on in frames of 256 bytes so that the egress
+    // rings fill. The ack then goes out alone as the engine starts a frame
+    // below it, and reaches the engine early in that frame.
+    for (int k = 0; k < 3; k++) {
+      s.wait(60 * kUs);
+      s.add("freeze acks", [&s, &w] {
+        for (Link& l : w.links) l.freeze_ack(256);
+        s.mark = w.now;
+        return true;
+      });
+      s.wait(150 * kUs);
+      s.add("release at a go-back", [&s, &w] {
+        for (int index = 0; index < kLinks; index++)
+          w.links[size_t(index)].on_header = [&s, &w, index](int64_t, uint32_t offset, bool restart) {
+            Link& l = w.links[size_t(index)];
+            if (restart || !serial_lt(offset, l.received())) return;
+            l.on_header = nullptr;
+            w.note("link %d: go-back frame at %u, our ack %u goes out", index, offset, l.received());
+            l.release_ack();
+            s.releases++;
+          };
+        return true;
+      });
+      s.add("acks released", [&s, &w, k] {
+        bool frozen = false;
+        for (const Link& l : w.links) frozen |= l.ack_frozen();
+        if (!frozen) return true;
+        if (w.now - s.step_start < 200 * kUs) return false;
+        w.error("round %d: no go-back on some link 200 us after 150 us without acks", k);
+        s.give_up = true;
+        return true;
+      });
+    }
+    s.add("stop spans", [&w] {
+      for (Flow& f : w.flows) f.budget = 0;
+      return true;
+    });
+  }
+
+  if (suite == "restart_window") {
+    // Our window lead (window less ack) is recorded from every ordinary
+    // frame, and after a restart the frames of the new engine epoch must
+    // not lead by more than the starting 3,072 bytes. The flows send nothing
+    // after the restart but RESUME, LIMIT and WINDOW, so the ack stays
+    // within the first 512-byte block.
+    s.add("watch windows", [&s, &w] {
+      for (int index = 0; index < 2; index++)
+        w.links[size_t(index)].on_frame = [&s, &w, index](const EngineFrame& e) {
+          if (!e.restart) s.lead[index] = e.window - e.ack;
+          if (s.window_epoch[index] < 0 || e.epoch == s.window_epoch[index]) return;
+          s.frames_after[index]++;
+          s.lead_after[index] = std::max(s.lead_after[index], e.window - e.ack);
+          if (e.window - e.ack > 3072)
+            w.error("link %d: %s frame of the new engine epoch %d advertises %u bytes past ack %u, "
+                    "above the starting 3,072", index, e.restart ? "restart" : "ordinary", e.epoch,
+                    e.window - e.ack, e.ack);
+        };
+      return true;
+    });
+    for (int round = 0; round < 2; round++) {
+      s.add("links 0 and 1 drained", [&s] { return s.link_drained(0) && s.link_drained(1); });
+      s.wait(15 * kUs);
+      s.mark_links();
+      s.add(round ? "receive resets" : "processor restarts", [&s, &w, round] {
+        for (int index = 0; index < 2; index++) {
+          std::printf("restart_window: round %d, link %d leads %u bytes before the restart\n",
+                      round, index, s.lead[index]);
+          if (s.lead[index] < 6144)
+            w.error("link %d: window only %u bytes past the ack before the restart, so the case "
+                    "was not reached", index, s.lead[index]);
+          s.window_epoch[index] = w.links[size_t(index)].peer_epoch();
+          s.frames_after[index] = 0;
+          s.lead_after[index] = 0;
+        }
+        w.grace_until = w.now + 40 * kUs;
+        if (round) {
+          s.reset_ends[2] = s.reset_ends[3] = 0;
+          w.qspi_write(0x2C, {1u << 4});
+          w.qspi_write(0x2C, {1u << 5});
+        } else {
+          w.links[0].restart_now(w.now, -1);
+          w.links[1].restart_now(w.now, -1);
+        }
+        return true;
+      });
+      for (int index = 0; index < 2; index++) {
+        s.wait_up_within(index, 200 * kUs);
+        s.wait_resumed(index, 300 * kUs);
+      }
+      s.wait(20 * kUs);
+      s.add("windows after the restart", [&s, &w, round] {
+        for (int index = 0; index < 2; index++) {
+          std::printf("restart_window: round %d, link %d, %d frames of the new epoch, most %u "
+                      "bytes past the ack\n", round, index, s.frames_after[index],
+                      s.lead_after[index]);
+          if (!s.frames_after[index])
+            w.error("link %d: no frame of the new engine epoch was seen", index);
+          s.window_epoch[index] = -1;
+        }
+        if (round == 0)
+          for (Flow& f : w.flows)
+            if (f.used && f.link < 2) f.budget += 16384;
+        return true;
+      });
+    }
+  }
+
   if (suite == "release_walk") s.three_losses(1, 80 * kUs);
   if (suite == "result_full") {
     // Every flow stages its bytes behind a shut window and the windows open
@@ -1343,7 +1634,8 @@ void Script::build() {
         {"result_queue", {0, 0, 0, 0, 0, 0}},      {"span_pairs", {0, 0, 0, 0, 0, 0}},
         {"switch_late", {0, 0, 0, 0, 0, 0}},       {"release_walk", {0, 3, 0, 0, 3, 0}},
         {"result_full", {0, 0, 0, 0, 0, 0}},       {"dr15", {0, 0, 0, 0, 0, 0}},
-        {"rate_rxc_stop", {1, 0, 0, 1, 0, 0}},     {"resume_running", {0, 0, 0, 0, 0, 0}}};
+        {"rate_rxc_stop", {1, 0, 0, 1, 0, 0}},     {"resume_running", {0, 0, 0, 0, 0, 0}},
+        {"peer_epoch", {0, 1, 2, 0, 0, 0}},        {"goback_ack", {0, 0, 0, 0, 0, 0}}};
     auto want = expected.find(suite);
     if (want != expected.end()) {
       for (int l = 0; l < kLinks; l++) {
@@ -1356,6 +1648,34 @@ void Script::build() {
           w.error("link %d: LOSSES grew by %u, expected %d", l, losses,
                   want->second[size_t(3 + l)]);
       }
+    }
+    // restarts alone, because a receive reset may or may not count a loss
+    static const std::map<std::string, std::array<int, 3>> restarts_only = {
+        {"restart_fields", {11, 1, 1}}, {"restart_window", {2, 2, 0}}};
+    auto only = restarts_only.find(suite);
+    if (only != restarts_only.end())
+      for (int l = 0; l < kLinks; l++)
+        if (w.links[size_t(l)].restarts != uint64_t(only->second[size_t(l)]))
+          w.error("link %d: %llu restarts, expected %d", l,
+                  (unsigned long long)w.links[size_t(l)].restarts, only->second[size_t(l)]);
+    if (suite == "restart_fields") {
+      std::printf("restart_fields: %d restarts aimed at a frame start, %d of them behind a full "
+                  "frame\n", s.aimed, s.aimed_full);
+      if (s.aimed_full < 6)
+        w.error("only %d of the aimed restarts followed a full frame, so the case was not reached",
+                s.aimed_full);
+    }
+    if (suite == "goback_ack") {
+      uint64_t repeats = 0, bytes = 0;
+      for (const Link& l : w.links) {
+        repeats += l.repeats;
+        bytes += l.repeat_bytes;
+      }
+      std::printf("goback_ack: %d acks released at a go-back frame, %llu frames below our "
+                  "receive offset with %llu bytes compared\n", s.releases,
+                  (unsigned long long)repeats, (unsigned long long)bytes);
+      if (s.releases != 3 * kLinks)
+        w.error("%d of %d acks released at a go-back frame", s.releases, 3 * kLinks);
     }
     if (suite == "loss_keyswitch") {
       std::printf("loss_keyswitch: %llu records sealed again, %llu key switches sent again\n",
