@@ -449,8 +449,8 @@ times the model restarted each link and by how much LOSSES grew on each
      - Link 2 drains, and we restart it at epoch 0 and then at epoch 16, both while it is idle. We then restart link 1 at epoch 210 under traffic.
      - Each handshake completes within 200 µs and the flows resume. The engine's epoch moves once for our epoch 16, so it is taken as new and not as a repeat of 0, and its echo carries our whole epoch byte. Link 1 restarts once and link 2 twice, and LOSSES does not grow.
    * - ``restart_fields``
-     - 9 flows in spans of 1,024 to 4,096 bytes keep the links sending full frames. The receive domain of link 1 is reset (RESET_CTRL bit 5), RXC 2 stops for 2.1 µs, and we restart link 0 eleven times. Before each of these restarts the spans of link 0 wait 40 µs behind shut windows, so that a backlog keeps its frames full, and our side goes quiet. At the start of the next engine frame our restart frame is timed to end 52 to 92 ns before the frame after it would start, taking the current frame as a full one followed by the 12-byte gap.
-     - The frame checks above at every restart entry with a data frame decided and waiting. Link 0 restarts exactly 11 times and links 1 and 2 once each, so no stale echo may add a handshake. At least 6 of the 11 restarts must come behind a full frame, or the case was not reached.
+     - 9 flows in spans of 1,024 to 4,096 bytes keep the links sending full frames. The receive domain of link 1 is reset (RESET_CTRL bit 5), RXC 2 stops for 2.1 µs, and we restart link 0 eleven times. Before each of these restarts the spans of link 0 wait 40 µs behind shut windows, so that a backlog keeps its frames full, and our side goes quiet. At the start of the next engine frame our restart frame is timed to end 52 to 92 ns before the frame after it would start, taking the current frame as a full one followed by the 12-byte gap. A frame that ends short before our restart has gone out cancels it, and the next frame is taken.
+     - The frame checks above at every restart entry with a data frame decided and waiting. Link 0 restarts exactly 11 times and links 1 and 2 once each, so no stale echo may add a handshake. At least 8 of the 11 restarts must come behind a full frame, or the case was not reached.
    * - ``goback_ack``
      - 9 flows in spans of 1,024 to 4,096 bytes. Three times, 60 µs apart, our ack stays put on all three links for 150 µs while spans go on in frames of at most 256 bytes, so the egress rings fill and the engine goes back more than once. When the next engine frame then starts below our receive offset, our ack goes out alone and reaches the engine early in that frame, about one frame before the next one.
      - Every repeated byte equals the one first received. All 9 acks are released at a go-back frame, and no link restarts.

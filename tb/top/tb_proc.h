@@ -249,6 +249,7 @@ class Link {
     restart_at_ps_ = when;
     restart_epoch_ = epoch;
   }
+  bool restart_planned() const { return restart_at_ps_ >= 0; }
   void set_quiet(bool on) { quiet_ = on; }
   bool wire_idle() const { return !frame_on_wire_ && gap_left_ == 0; }
 

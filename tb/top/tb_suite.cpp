@@ -46,6 +46,29 @@ struct Script::Impl {
 
   // restart and go-back suites
   int aimed = 0, aimed_full = 0, releases = 0;
+
+  // our restart of link 0 timed from the start of the engine's next frame
+  void aim(int64_t lead) {
+    w.links[0].on_header = [this, lead](int64_t start, uint32_t, bool restart) {
+      Link& l = w.links[0];
+      if (restart) return;
+      l.on_header = nullptr;
+      int64_t next = start + int64_t(8 + 14 + 16 + kStreamPerFrame + 4 + kGap) * 8 * kNs;
+      int64_t ours = int64_t(8 + 14 + kMinPayload + 4) * 8 * kNs;
+      l.restart_at(next - lead - ours, -1);
+      l.on_frame = [this, lead](const EngineFrame& e) {
+        Link& m = w.links[0];
+        m.on_frame = nullptr;
+        if (m.restart_planned()) {
+          m.restart_at(-1, -1);
+          aim(lead);
+          return;
+        }
+        aimed++;
+        if (e.wire_bytes == size_t(8 + 14 + 16 + kStreamPerFrame + 4)) aimed_full++;
+      };
+    };
+  }
   int window_epoch[kLinks] = {-1, -1, -1};   // engine epoch before the restart, -1 when not checking
   uint32_t lead[kLinks] = {}, lead_after[kLinks] = {};
   int frames_after[kLinks] = {};
@@ -1228,9 +1251,11 @@ void Script::build() {
 
     // Our restart frame is placed to end `lead` ns before the engine's next
     // frame would start, taking the frame under way as a full one with the
-    // 12-byte gap after it. Our frames start on byte times of 8 ns, so the
-    // leads step by half of that around the 64 to 80 ns where entry meets
-    // a descriptor issue, the likeliest first.
+    // 12-byte gap after it. A frame that ends short before our restart has
+    // gone out cancels it, and the next frame is taken instead. Our frames
+    // start on byte times of 8 ns, so the leads step by half of that around
+    // the 64 to 80 ns where entry meets a descriptor issue, the likeliest
+    // first.
     for (int lead_ns : {68, 72, 64, 76, 60, 80, 56, 84, 52, 88, 92}) {
       int64_t lead = lead_ns * kNs;
       s.wait(20 * kUs);
@@ -1258,19 +1283,7 @@ void Script::build() {
       });
       s.add("aim restart", [&s, &w, lead] {
         if (!w.links[0].wire_idle()) return false;
-        w.links[0].on_header = [&s, &w, lead](int64_t start, uint32_t, bool restart) {
-          Link& l = w.links[0];
-          if (restart) return;
-          l.on_header = nullptr;
-          int64_t next = start + int64_t(8 + 14 + 16 + kStreamPerFrame + 4 + kGap) * 8 * kNs;
-          int64_t ours = int64_t(8 + 14 + kMinPayload + 4) * 8 * kNs;
-          l.restart_at(next - lead - ours, -1);
-          s.aimed++;
-          l.on_frame = [&s, &w](const EngineFrame& e) {
-            if (e.wire_bytes == size_t(8 + 14 + 16 + kStreamPerFrame + 4)) s.aimed_full++;
-            w.links[0].on_frame = nullptr;
-          };
-        };
+        s.aim(lead);
         return true;
       });
       s.wait_up_within(0, 200 * kUs);
@@ -1661,7 +1674,7 @@ void Script::build() {
     if (suite == "restart_fields") {
       std::printf("restart_fields: %d restarts aimed at a frame start, %d of them behind a full "
                   "frame\n", s.aimed, s.aimed_full);
-      if (s.aimed_full < 6)
+      if (s.aimed_full < 8)
         w.error("only %d of the aimed restarts followed a full frame, so the case was not reached",
                 s.aimed_full);
     }
