@@ -399,15 +399,3 @@ Each of these is a known issue, with its reason.
     one cycle, and a register on it would delay the scheduler's view of
     the egress room, which the eight-cycle rule of stage 3 does not allow
     without a new proof.
-15. **Link faults that the top-level suites now show.** The processor
-    model checks every engine frame for the fields of one epoch and every
-    repeated stream byte against its first copy, and four directed suites
-    aim at the link's restart, go-back and window cases. On b3cd39c's RTL
-    `make tb-top` passes 44 of 74 suites. The 30 misses are listed in
-    `tests/known_failures.txt`. A data frame decided before a restart
-    entry goes out in the old epoch with ack 0, the new window and, after
-    a restart of ours, our new epoch as its echo (11 older suites per SKU
-    and `restart_fields`). The peer's epoch and echo are kept in four bits
-    (`peer_epoch`). A go-back frame issued before our ack arrived carries
-    bytes of newer chunks (`goback_ack`). The first frames after a restart
-    advertise the previous epoch's 7,680-byte window (`restart_window`).
