@@ -141,19 +141,24 @@ spans, far more than the flush bound allows.
 
 The framing charges every 512-byte block of the parser's offset its bytes
 plus 40 for each message whose event the flow context took in that block
-(any event but SPAN_END). A message can cost a record of its own (a SPAN
-at a boundary, or a WINDOW or RESUME that releases staged bytes), and a
+(any event but SPAN_END). A message can cost a record of its own (a SPAN at
+a boundary, or a WINDOW or RESUME that releases staged bytes), and a
 record's overhead exceeds a SPAN header by 20 bytes. The charge is twice
-that because with 20 the 1-byte runs still waited up to 170 µs (runs 10
-to 12 in the run record of the 1-byte rate runs). The charges of the last 16 blocks are kept in a distributed RAM.
-Every 16 cycles a walk from the newest block counts the blocks whose
-charges add up to less than ``STREAM_BUDGET`` (12,288), at most 15, and
-the allowance is 512 bytes per block counted. Blocks not seen since the
-last restart are charged as blocks of 16-byte spans, so a link starts
-with 3,072 bytes (the restart sets the tight charge) and opens to 7,680 as
-large spans arrive. A start from 1-byte blocks, 1,024 bytes, held back the
-RESUME of suite resume_running behind the record it was meant to meet
-(run 13 in the run record of the 1-byte rate runs).
+that because with 20 the 1-byte runs still waited up to 170 µs (runs 10 to
+12 in the run record of the 1-byte rate runs). The charges of the last 16
+blocks are kept in a distributed RAM. Every 16 cycles a walk from the
+newest block counts the blocks whose charges add up to less than
+``STREAM_BUDGET`` (12,288), at most 15, and the allowance is 512 bytes per
+block counted. Blocks not seen since the last restart are charged as blocks
+of 16-byte spans, so a link starts with 3,072 bytes (the restart sets the
+tight charge) and opens to 7,680 as large spans arrive. The restart also
+sets the allowance to 3,072 at once, and the next two walks are not taken
+because they may still read blocks or the charge from before the clear.
+Every epoch therefore advertises 3,072 bytes past its ack first, whatever
+the allowance was before (for example 7,680 after a run of 4,096-byte
+spans). A start from 1-byte blocks, 1,024 bytes, held back the RESUME of
+suite resume_running behind the record it was meant to meet (run 13 in the
+run record of the 1-byte rate runs).
 
 The charge per message rises to 60 (the tight charge) while ``withhold``
 is high or the parser lags its commit point by more than half the
@@ -222,7 +227,7 @@ sits in ``link_framing``.
    * - ``in_restart``
      - set on entry, cleared on a frame that echoes our epoch
    * - ``echo``, ``echo_valid``
-     - the last peer epoch we accepted, and whether there is one since configuration
+     - the last peer epoch we accepted (8 bits), and whether there is one since configuration
 
 We enter restart when the core side leaves reset, on the rising edge of
 ``link_down``, and when a good restart frame brings a new peer epoch while
@@ -232,14 +237,19 @@ flushes the parser and empties the egress ring. While ``link_down`` is
 high we stay in restart and keep sending restart frames every
 ``ack_interval``.
 
+Our epoch counts in four bits and goes out as header byte 1 with the upper
+bits zero. The processor's epoch is a whole byte, and it is kept, compared
+and echoed as one (epoch 210 is echoed as 210, and 16 after 0 is a new
+epoch). The two compares are registered from the header in the cycle after
+it is complete, beside the offset compare, so the verdict reads flip-flops.
 A good restart frame with an epoch other than ``echo`` is accepted. A frame
-of any kind with ECHO_VALID and an echo equal to our epoch ends the
-restart. That frame is used for nothing else: its payload, ack and window
-are dropped, and the peer sends them again. Ordinary frames whose epoch is
-not the accepted peer epoch are dropped whole, ack and window included,
-because their offsets belong to the peer's previous stream. The ack and
-window of every other good frame are taken if they are later than what we
-hold.
+of any kind with ECHO_VALID and an echo equal to our epoch (upper four bits
+zero) ends the restart. That frame is used for nothing else: its payload,
+ack and window are dropped, and the peer sends them again. Ordinary frames
+whose epoch is not the accepted peer epoch are dropped whole, ack and
+window included, because their offsets belong to the peer's previous
+stream. The ack and window of every other good frame are taken if they are
+later than what we hold.
 
 Case K of the development testbench covers the case that made the
 interface drop the wait for a new peer epoch. The processor restarts and
@@ -381,7 +391,7 @@ Egress ring and reservation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Our stream byte ``n`` lives at ring offset ``n mod 16384``, and a restart
-starts both at zero. ``link_egress`` keeps five stream offsets. Only
+starts both at zero. ``link_egress`` keeps six stream offsets. Only
 ``snd_una`` is held in full (32 bits). The others lie within one ring
 ahead of it, so we keep their low 15 bits, and the frame decisions work
 on their distances from ``snd_una``. Only the peer's ack and window and
@@ -401,16 +411,38 @@ the offset of a descriptor need 32-bit arithmetic.
    * - ``snd_max``
      - end of what was ever sent
    * - ``snd_una``
-     - the peer's ack, oldest byte still held
+     - the peer's ack
+   * - ``freed``
+     - oldest byte still held in the ring, at or below ``snd_una``
 
-``eg_free`` is ``16384 - (alloc - snd_una)`` and ``eg_unsent`` is ``done -
+``eg_free`` is ``16384 - (alloc - freed)`` and ``eg_unsent`` is ``done -
 snd_max`` when positive, the latter two cycles behind. ``eg_free`` is kept
 with one addition a cycle, in a register loaded with the next count, so the
-scheduler's compare on the far side of the device starts at a flip-flop. A reservation is taken off by the next cycle,
-as the scheduler expects, and acknowledged bytes come back as credit in
-the first cycle without a reservation, so the count errs low for a few
-cycles. ``eg_free`` reads zero while in restart and while the completion
-table is cleared, so no reservation lands in a ring that is being emptied.
+scheduler's compare on the far side of the device starts at a flip-flop. A
+reservation is taken off by the next cycle, as the scheduler expects, and
+released bytes come back as credit in the first cycle without a
+reservation, so the count errs low for a few cycles. ``eg_free`` reads zero
+while in restart and while the completion table is cleared, so no
+reservation lands in a ring that is being emptied.
+
+An ack does not free its bytes at once, because a frame issued before it
+may still have to read them. After a go-back, for example, the second
+go-back frame can be decided from ``snd_una`` while an ack that covers it
+arrives. If its bytes were freed, the scheduler could place new chunks
+there before the transmitter reads the frame, and the frame would carry
+them under the old offset. So the egress keeps two guards, the first byte
+of the descriptor that waits to start and that of the frame on the wire,
+each set only for a frame with stream bytes. A descriptor is issued only
+when every earlier one has started, and the frame on the wire has read its
+last byte when the next one starts, so these two are all the frames that
+can still read the ring. The waiting guard moves to the wire when the
+started count catches up with the issued count. ``freed`` moves up to the
+lowest of ``snd_una`` and the live guards, once every four cycles. The
+guards and ``snd_una`` are read together in the first of the four cycles,
+and a guard set later starts at ``snd_nxt``, which is never below that
+``snd_una``. The wire guard is only dropped when the next frame starts,
+which happens within ``ack_interval`` at most, so at the end of a burst up
+to 1,484 bytes come back that much later.
 
 Ring writes are taken every cycle (``ring_ready`` is high out of reset) and
 are dropped unless their epoch is the current one. Results are taken from
@@ -467,6 +499,13 @@ cycle and issued in the next. Every compare on these paths is written as a
 subtraction whose sign comes straight from the carry chain.
 ``cnt_tx_frames`` counts descriptors issued.
 
+A descriptor takes its restart flag, epoch and length from the state in
+the cycle it is issued, and so does its offset, which is zero whenever the
+restart flag is set. The registered ``nxt_full`` sees ``in_restart`` a
+cycle late, so the choice sits in front of the descriptor register, where
+a frame decided just before an entry and issued in its first cycle goes
+out as a restart frame at offset 0.
+
 ``link_tx_mac`` sends the preamble and SFD, destination 02:00:00:00:01:0L,
 source 02:00:00:00:00:0L, EtherType 0x88B5, the link header, the stream
 bytes read from the ring, zero padding up to the 46-byte minimum payload,
@@ -474,12 +513,27 @@ the FCS and 12 idle bytes. The ack, window and echo fields come from a
 snapshot of ``link_framing``'s state that crosses by a request and
 acknowledge handshake and is refreshed every few cycles, so they are less
 than 100 ns old when the frame starts. The header is read from that
-snapshot and from the descriptor a byte at a time, so neither changes
-until the header has gone out. The header's byte 3 carries the
-number of pad bytes (0 to 30), because our stream of chunks has no NOP
-that padding could stand for. The ring read takes two cycles, so the
-address runs two bytes ahead of the sequencer, and the CRC stage runs a
-byte behind it so that the FCS follows the last body byte without a gap.
+snapshot and from the descriptor a byte at a time, so neither changes until
+the header has gone out. The header's byte 3 carries the number of pad
+bytes (0 to 30), because our stream of chunks has no NOP that padding could
+stand for. The ring read takes two cycles, so the address runs two bytes
+ahead of the sequencer, and the CRC stage runs a byte behind it so that the
+FCS follows the last body byte without a gap.
+
+The snapshot also carries our epoch, which moves in the same cycle as the
+ack, window and echo that an entry clears. A frame starts only when the
+snapshot's epoch equals the descriptor's, so every frame carries the fields
+of one epoch. A descriptor issued before an entry and not yet started goes
+out whole in its old epoch if it starts before the first snapshot of the
+new one arrives. Otherwise it finds a newer snapshot and is dropped, counts
+as started, and the restart frame follows. The first descriptor after an
+entry may arrive before the first snapshot of its epoch and then waits for
+it, which takes a handshake. The two epochs are at most a few entries
+apart, so the sign of their 4-bit difference tells which is older. Both
+verdicts are registered, and count only after a cycle in which neither the
+snapshot nor the next descriptor was loaded, so a frame can start one
+``io_clk`` cycle later than it would otherwise. No snapshot is taken in the
+cycle a frame starts.
 
 Crossings
 ^^^^^^^^^
@@ -504,7 +558,7 @@ Crossings
      - 3-bit Gray count, ``cdc_sync``
      - ``u_tx_mac_rst``, ``u_txq_core_rst``
    * - ``core_clk``, ``io_clk``
-     - ack, window, echo (69 bits)
+     - epoch, ack, window, echo (77 bits)
      - request and acknowledge toggles, each through ``cdc_sync``; data held while the request is open
      - ``u_txq_core_rst``, ``u_tx_mac_rst``
    * - ``core_clk``, ``io_clk``
@@ -514,9 +568,8 @@ Crossings
 
 The ring needs no synchronizer of its own. A byte is read only after its
 chunk was written, completed and named in a descriptor that then crossed
-the FIFO. A byte may be overwritten while a late retransmission still
-reads it, but only after the peer has acknowledged it, so the peer drops
-that frame by its offset whatever it carries.
+the FIFO, and it is freed for new chunks only once no issued frame can
+read it (see "Egress ring and reservation").
 
 Status and resets
 ^^^^^^^^^^^^^^^^^
