@@ -178,6 +178,7 @@ module link_framing
   logic        new_epoch, leave, enter_frame, epoch_ok, accept;
   logic        ack_later, ack_nonzero, window_later, window_nonzero;
   logic        take_ack, take_window, count_frame;
+  logic        frame_counted, drop_counted;
   logic [10:0] stream_len;
   logic        enter;
   logic [31:0] commit_next;
@@ -239,10 +240,18 @@ module link_framing
       restart_enter <= 1'b0;
       cnt_rx_frames <= '0;
       cnt_rx_drops  <= '0;
+      frame_counted <= 1'b0;
+      drop_counted  <= 1'b0;
     end else begin
       start         <= 1'b0;
       down_seen     <= link_down;
       restart_enter <= enter;
+
+      // frame counters a cycle after the update, off the finish decode
+      frame_counted <= 1'b0;
+      drop_counted  <= 1'b0;
+      if (frame_counted) cnt_rx_frames <= cnt_rx_frames + 1'b1;
+      if (drop_counted)  cnt_rx_drops  <= cnt_rx_drops + 1'b1;
 
       if (buf_we) wr_ptr <= wr_ptr + 1'b1;
 
@@ -269,8 +278,8 @@ module link_framing
             wr_ptr <= commit[BUF_LOG2:0];
           end
 
-          if (count_frame) cnt_rx_frames <= cnt_rx_frames + 1'b1;
-          else             cnt_rx_drops  <= cnt_rx_drops + 1'b1;
+          frame_counted <= count_frame;
+          drop_counted  <= !count_frame;
 
           if (take_ack)    peer_ack    <= f_ack;
           if (take_window) peer_window <= f_window;
