@@ -455,7 +455,7 @@ times the model restarted each link and by how much LOSSES grew on each
      - 9 flows in spans of 1,024 to 4,096 bytes. Three times, 60 µs apart, our ack stays put on all three links for 150 µs while spans go on in frames of at most 256 bytes, so the egress rings fill and the engine goes back more than once. When the next engine frame then starts below our receive offset, our ack goes out alone and reaches the engine early in that frame, about one frame before the next one.
      - Every repeated byte equals the one first received. All 9 acks are released at a go-back frame, and no link restarts.
    * - ``restart_window``
-     - Two flows on link 0 send 4,096-byte spans and two on link 1 send 64-byte spans, 16,384 bytes each. Once the links drain, we restart both links ourselves. After a second round of the same traffic the receive domains of both links are reset (RESET_CTRL bits 4 and 5).
+     - Two flows on link 0 send 4,096-byte spans and two on link 1 send 64-byte spans, 16,384 bytes each. Once the links drain, we restart link 0 and then link 1, each once the other's flows have resumed. After a second round of the same traffic the receive domains of the two links are reset in the same way (RESET_CTRL bits 4 and 5).
      - Before each restart the window lies at least 6,144 bytes past the ack. Until the flows have resumed and 20 µs more have passed, no restart or ordinary frame of the new engine epoch advertises more than 3,072 bytes past its ack. Only RESUME, LIMIT and WINDOW are sent in that time, so the ack stays within the first 512-byte block. Each link restarts twice.
 
 Every suite also fails when a record job carries the link's new epoch for a

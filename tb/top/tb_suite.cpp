@@ -1359,9 +1359,12 @@ void Script::build() {
     for (int round = 0; round < 2; round++) {
       s.add("links 0 and 1 drained", [&s] { return s.link_drained(0) && s.link_drained(1); });
       s.wait(15 * kUs);
-      s.mark_links();
-      s.add(round ? "receive resets" : "processor restarts", [&s, &w, round] {
-        for (int index = 0; index < 2; index++) {
+
+      // The links restart one after the other, because a release walk
+      // queued behind another link's lets an early install answer PENDING.
+      for (int index = 0; index < 2; index++) {
+        s.mark_links();
+        s.add(round ? "receive reset" : "processor restart", [&s, &w, round, index] {
           std::printf("restart_window: round %d, link %d leads %u bytes before the restart\n",
                       round, index, s.lead[index]);
           if (s.lead[index] < 6144)
@@ -1370,19 +1373,13 @@ void Script::build() {
           s.window_epoch[index] = w.links[size_t(index)].peer_epoch();
           s.frames_after[index] = 0;
           s.lead_after[index] = 0;
-        }
-        w.grace_until = w.now + 40 * kUs;
-        if (round) {
-          s.reset_ends[2] = s.reset_ends[3] = 0;
-          w.qspi_write(0x2C, {1u << 4});
-          w.qspi_write(0x2C, {1u << 5});
-        } else {
-          w.links[0].restart_now(w.now, -1);
-          w.links[1].restart_now(w.now, -1);
-        }
-        return true;
-      });
-      for (int index = 0; index < 2; index++) {
+          w.grace_until = w.now + 40 * kUs;
+          if (round)
+            w.qspi_write(0x2C, {1u << (4 + index)});
+          else
+            w.links[size_t(index)].restart_now(w.now, -1);
+          return true;
+        });
         s.wait_up_within(index, 200 * kUs);
         s.wait_resumed(index, 300 * kUs);
       }

@@ -411,3 +411,9 @@ Each of these is a known issue, with its reason.
     (`peer_epoch`). A go-back frame issued before our ack arrived carries
     bytes of newer chunks (`goback_ack`). The first frames after a restart
     advertise the previous epoch's 7,680-byte window (`restart_window`).
+    One more race was seen and has no suite yet. When two links restart
+    together and we leave restart within a microsecond, the install of
+    the key in force for a flow of the second link can answer PENDING,
+    because that link's release walk waits behind the first link's
+    (`restart_window` on seed 2 before it restarted the links one after
+    the other).
