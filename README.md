@@ -399,3 +399,9 @@ Each of these is a known issue, with its reason.
     one cycle, and a register on it would delay the scheduler's view of
     the egress room, which the eight-cycle rule of stage 3 does not allow
     without a new proof.
+15. **A race seen once and without a suite.** When two links restart
+    together and we leave restart within a microsecond, the install of
+    the key in force for a flow of the second link answered PENDING,
+    because that link's release walk waits behind the first link's
+    (`restart_window` on seed 2 before it restarted the links one after
+    the other).
