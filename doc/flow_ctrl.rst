@@ -33,7 +33,7 @@ needs a second port.
      - the active slot is being written or its H prepared; install tag
    * - ``epoch``
      - 4
-     - the link epoch at the flow's last RESUME, carried by each of its jobs
+     - the link epoch in which the flow's last RESUME was received, carried by each of its jobs
    * - ``head``, ``wr_off``
      - 14, 14
      - ring offset of the first unsent byte, and of the next granted byte
@@ -63,9 +63,9 @@ needs a second port.
      - FLOW_RECORDS, FLOW_BYTES, FLOW_LATE
 
 That is 602 bits. The row is kept in two tables with the same address and
-write port. The head table (318 bits in 9 blocks) holds every field that
-stages 2 to 4 read, and it is read in stage 0. The tail table (284 bits in
-8 blocks) holds ``epoch``, ``ctype``, ``seq``, the type of each boundary,
+write port. The head table (322 bits in 9 blocks) holds every field that
+stages 2 to 4 read, ``epoch`` included, and it is read in stage 0. The
+tail table (280 bits in 8 blocks) holds ``ctype``, ``seq``, the type of each boundary,
 ``t_old``, ``t_new`` and the three counters, which only the job and the
 update need. It is read in stage 3, so those fields do not ride through
 stages 3 and 4, and in stage 5 they come straight from the block's output
@@ -120,9 +120,9 @@ row records.
      - Shape at 560 flows
      - EBR at 560
    * - Flow table, head and tail
-     - 512 x 318, 512 x 284
+     - 512 x 322, 512 x 280
      - 9 + 8 (512 x 36)
-     - 1,024 x 318, 1,024 x 284
+     - 1,024 x 322, 1,024 x 280
      - 18 + 16 (1K x 18)
    * - Summary table
      - 512 x 17
@@ -194,7 +194,7 @@ never read while a newer value is on its way back. The stages are:
    * - 2
      - ring distances, window room, key switch scan (first half of the cut)
    * - 3
-     - staged bytes before the boundary, window bytes, bytes before a waiting key switch, the compares that need only the first half of the cut, the compares of the request with the row, the egress room of the request's link, and the ready engines of the flow's class; read the tail table
+     - staged bytes before the boundary, window bytes, bytes before a waiting key switch, the compares that need only the first half of the cut, the compares of the request with the row, the epoch compares (see "Restarts and epochs"), the egress room of the request's link, and the ready engines of the flow's class; read the tail table
    * - 4
      - record length and the compares built on it (full, closes the segment, fits the egress ring), ring room, engine search, one flag per update condition
    * - 5
@@ -260,6 +260,14 @@ after stage 5, where the counters arrive from the tail table, eight cycles
 in all, even when a request is stalled. A read may see a row that a request
 in flight is about to replace.
 
+After a reset the clear walks the rows in flow order, one a cycle, and
+until it has written a row the table still holds that row from before the
+reset. A read is therefore judged when it is asked: if its flow is not
+below ``cleared_rows``, the count of rows the clear has written, the read
+carries a flag and stage 5 answers zero. A row that the clear writes
+between the judgement and the read is zero anyway, so every per-flow
+register reads as cleared from the first access after the reset.
+
 Results have no ready, so each engine has its own queue of 16 results,
 more than the ten jobs a ChaCha20-Poly1305 slot can hold. With eight
 entries, a long stall of the pipeline lost results on SKU B (see the
@@ -269,14 +277,14 @@ carried with the result, and stage 4 judges the record late. A job that a
 reset of the slots cuts never returns a result, so each arrival queue is
 emptied as ``slots_rst`` falls, when every result from before the reset
 has been queued and no new job has been taken yet. Every result
-is queued, and stage 4 compares its epoch with its link's current epoch.
+is queued, and stage 3 compares its epoch with its link's current epoch.
 A result of the current epoch releases its bytes from ``level`` whether
 the flow is running or halted, and a SPAN_END of a halted flow still adds
 its bytes to ``staged``, so ``level - staged`` is always the bytes of the
 flow's records in engines. A
 record result whose epoch is stale changes nothing in the update, because its
-record was dropped at the egress ring. The compare is made this late on
-purpose. A result can be queued just before a loss and reach the pipeline
+record was dropped at the egress ring. The compare is made in the pipeline
+on purpose, not as the result is queued. A result can be queued just before a loss and reach the pipeline
 after its flow has been released and resumed in the new epoch, and if it
 were kept it would free ring bytes that belong to the new epoch's spans.
 
@@ -379,16 +387,16 @@ new job of the flow can be cut while its key is being written.
    * - ChaCha20-Poly1305 on SKU A
      - SUITE_UNSUPPORTED
      - none
-   * - flow unused, idle or halted
+   * - flow unused, idle or halted, or running in an epoch that its link has left
      - ACTIVE
      - flow idle on the given link, key rows written, then H prepared (AES)
    * - flow halted with a record in an engine
      - none yet
      - refused in stage 5 and asked again by the key unit until ``level`` equals ``staged``, then as above
-   * - flow running, pending entry free
+   * - flow running in its link's current epoch, pending entry free
      - PENDING
      - entry written at 0xF00000 + 64 x flow, pending bit set
-   * - flow running, pending entry in use
+   * - flow running in its link's current epoch, pending entry in use
      - PENDING_BUSY
      - none
 
@@ -397,8 +405,8 @@ waits. It goes ahead of every other source but the reset clear, except that
 a waiting result is let in after each step. Each row of the lost link drops
 its ring, staged bytes, boundaries and pending entry, and a running flow
 becomes idle. A halted flow stays halted, as the interface requires a new
-install before it produces again. Results of the old epoch still pass
-through the pipeline and change nothing.
+install before it produces again. Results and link events of the old
+epoch still pass through the pipeline and change nothing.
 
 RESUME takes an idle flow, and a running flow whose ``level`` is zero, and
 restarts its ring at offset zero. A running flow with bytes granted,
@@ -407,6 +415,56 @@ install then waits for ``level`` to come down to ``staged``, the bytes
 that can no longer be cut, so no engine still reads the ring when the new
 start writes it from offset zero, and no result of the old numbers can
 take bytes from the new start's ``level``.
+
+Restarts and epochs
+^^^^^^^^^^^^^^^^^^^
+
+Every entry to restart moves the link's epoch (``link_epoch``), and a few
+cycles after ``link_down`` rises the release walk starts over the rows.
+Until the walk reaches a row, the row still shows the flow as it was
+before the restart. The walks of several links run one after another, so
+after an ``io_clk`` reset a row of link 2 can wait for up to about
+3 x 2 x ``FLOWS`` cycles (19.7 µs at 512 flows), and link 2 may have left
+restart meanwhile. Events also reach the pipeline late: the parser finishes
+an event that it offered before the entry, and an event that was taken
+waits while the walks go first. Three rules keep the two epochs apart.
+
+#. Each link event carries the epoch in which the parser read its message,
+   in the request's ``tag``. Stage 3 compares it with the link's current
+   epoch, as it does the epoch of a result, and an event of an ended epoch
+   changes nothing. A SPAN_BEGIN is refused without a halt, and SPAN_END,
+   WINDOW, LIMIT, KEY_SWITCH and RESUME are dropped.
+#. A row counts as running only while its ``epoch`` is the current epoch
+   of its link (``running_now4``, also compared in stage 3). A dispatch of
+   a row whose link has restarted is refused like a stale pick, an install
+   answers as for an idle flow, and a switch commit changes no key.
+#. The events of a link wait in their holding register while its release
+   is pending or under way, so an event of the new epoch never meets a row
+   that the walk has not reached. Without this, a RESUME of the new epoch
+   that slipped in between two walks would be undone by the walk of its link.
+
+The dropped events are what the interface calls lost with the stream
+("Restart handshake"). Take a frame that ends with RESUME, LIMIT and
+WINDOW for an idle flow C and is followed at once by a restart frame. If
+the RESUME reaches stage 3 before the entry, it runs C, and the walk later
+idles C again. If it reaches stage 3 after the entry, it is dropped. Either
+way C is idle after the restart, its install answers ACTIVE, and the
+processor sends RESUME and LIMIT again. A SPAN_BEGIN that is dropped holds
+nothing, because the parser drops its bytes and sends no SPAN_END. A span
+granted before the entry whose SPAN_END is dropped has its bytes in
+``level``, and the walk clears them with the rest of the ring. Without the
+drop, that SPAN_END would add its bytes to ``staged`` of a halted flow
+after the walk, and ``level`` would never again equal ``staged``.
+
+A dispatch that passes its compare in stage 3 reserves egress room three
+cycles later. If the link enters restart in one of those cycles, the
+egress clears its reservations in the entry cycle and holds new ones off
+from the next cycle until it leaves restart, so the reservation is
+dropped, as are the job's ring writes and its result, which carry the old
+epoch. A job of an old epoch therefore never holds a reservation of a new
+one. Prep jobs reserve nothing. The epochs are four bits, so an event or a
+row would be taken for current after exactly 16 entries to restart before
+the walk reaches it, which takes microseconds for each entry.
 
 Scheduler
 ^^^^^^^^^
@@ -579,10 +637,8 @@ a link (9 at least), against the 35 that line rate needs. In
 
 Each committed dispatch reserves ``length + 26`` bytes on its link in the
 same cycle, takes ``dst`` from ``eg_alloc`` and the epoch from the row, and
-passes the job to the key unit's job queue. The row's epoch is the link
-epoch at the flow's last RESUME, so a dispatch that reads the row after a
-loss but before the flow's release carries the old epoch and its chunk is
-dropped at the egress ring. The key unit reads the three key rows of one
+passes the job to the key unit's job queue. A dispatch commits only while
+the row's epoch is its link's current one (see "Restarts and epochs"). The key unit reads the three key rows of one
 job at a time (six cycles) and offers the job to the chosen engine.
 
 Stage 4 chooses the engine among the free engines of the flow's class, in

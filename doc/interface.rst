@@ -132,6 +132,18 @@ The processor must follow the same rules. Every entry to restart, for any
 cause, starts a new link epoch, and every flow of the link is idle after a
 restart until the processor sends RESUME for it.
 
+A message belongs to the epoch in which we received it. A message of an
+ended epoch that we have not yet applied when the link enters restart is
+dropped, whatever its type. It changes no flow and counts nothing, and a
+SPAN among them is refused without a halt. So a RESUME, WINDOW, LIMIT or
+KEY_SWITCH sent shortly before a restart may or may not have been applied,
+and the processor cannot tell which. Either way the flow is idle after the
+restart (a flow that was halted before it stays halted), and the processor
+installs its key, sends RESUME and then LIMIT, as after any restart.
+Messages of the new epoch are applied only after the link's flows have
+been released. After an ``io_clk`` reset the three links are released one
+after another, which takes up to about 20 µs.
+
 Ingress messages
 ~~~~~~~~~~~~~~~~
 
@@ -270,6 +282,10 @@ Order of meeting requests
      - Refused with status PENDING_BUSY. Read ``FLOW_STATUS`` for when the entry is free.
    * - Install to an idle flow
      - Goes to the active slot at once, sequence set by the next RESUME.
+   * - Install to a flow that was running when its link entered restart
+     - Answers ACTIVE, as for an idle flow, also before the flow's release has been applied.
+   * - Message received before a restart and not yet applied when it starts
+     - Dropped. A SPAN is refused without a halt (see "Restart handshake").
    * - WINDOW and a dispatch for the same flow in one cycle
      - The dispatch uses the old edge. The new edge is seen by the next decision.
    * - WINDOW that opens a flow with more staged bytes than its link can send within the flush bound
@@ -463,3 +479,6 @@ as after any restart.
    * - 0xC
      - FLOW_LATE
      - bytes of this flow sealed more than 100 µs after arrival
+
+After a ``core_clk`` reset every flow register reads 0, from the first
+access after the reset until the flow is installed.

@@ -375,7 +375,9 @@ The window then closes as the buffer fills.
 A restart flushes the parser, but an event or a write already offered is
 held until it is taken, and a grant still owed for an earlier SPAN_BEGIN
 is taken and ignored. A span cut by a restart gets no SPAN_END. The flow
-context releases the link's flows at the same time.
+context releases the link's flows at the same time. Every event carries
+``epoch``, our epoch in the cycle its message was decoded, and the flow
+context drops an event whose epoch has ended by the time it is applied.
 
 Egress ring and reservation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -352,7 +352,8 @@ then pass a dispatch that has waited 8 cycles. A link-release walk, which
 takes one flow a cycle, lets a waiting result in after each step, so
 results are never held back long enough to overflow their queue. A per-flow register
 read bypasses the queue and writes nothing. It answers in 8 cycles and may
-see a row one update old. A request for a flow that is in the modify or
+see a row one update old. During the clear after a ``core_clk`` reset it
+answers zero for a row that the clear has not yet written. A request for a flow that is in the modify or
 write stage stalls at the read stage until that write is done. There is no
 bypass, so a row is never read while a newer value is in flight.
 
@@ -369,10 +370,16 @@ engine finished, took the job that the dispatch had claimed and finished
 again, and the other engine finished too (case
 ``model_release_stalls_results``). A
 result's epoch is compared with the link's once, when it enters the modify
-stage. A job takes the link epoch stored in its flow's row at RESUME, not
-the link's current one, so a dispatch that reads a row after a loss but
-before its flow's release cannot land in the restarted link's ring.
-These rules come from the flow-pipeline model (see "Protocol models").
+stage, and so is the epoch of a link event, which is the epoch in which its
+message was read. An event of an ended epoch changes nothing. A row takes
+the epoch of its RESUME's message, and it counts as running only while
+that is its link's current epoch, so a dispatch of a row whose link has
+restarted is refused even before the release walk reaches the row, and an
+install to it answers as for an idle flow. The events of a link wait while
+its release is pending or under way. A job takes the epoch stored in its
+flow's row, not the link's current one. These rules come from the
+flow-pipeline model (see "Protocol models") and are laid out in the flow
+context's "Restarts and epochs".
 
 SRAM word and ring layout
 -------------------------

@@ -231,8 +231,8 @@ ones into the design below ``tlsr_top``:
      - forced low during a pipeline stall (see "Pipeline stalls")
    * - ``u_flow_ctrl.select``, ``res_offer``, ``release_busy``, ``release_link``, ``walk_flow``
      - results taken during a link release walk, for ``release_walk``
-   * - ``u_flow_ctrl.st_valid``, ``st_req``, ``running5``, ``e_result``
-     - the epoch verdict on each record result in stages 4 and 5, for ``release_walk``
+   * - ``u_flow_ctrl.st_valid``, ``st_req``, ``row5``, ``e_result``
+     - the epoch verdict on each record result in stages 3 to 5, for ``release_walk``
    * - ``u_flow_ctrl.u_key.state``, ``u_flow_ctrl.u_key.flow``
      - the key unit's wait for a prep result, which must not end while a prep job is in a slot
    * - ``u_flow_ctrl.job_arrival``, ``u_flow_ctrl.g_result[e].entry``

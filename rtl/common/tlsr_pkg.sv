@@ -111,6 +111,7 @@ package tlsr_pkg;
     logic [15:0]          length;      // SPAN_BEGIN and SPAN_END, or LIMIT value
     logic [31:0]          value;       // WINDOW edge, RESUME window position
     logic [63:0]          seq;         // RESUME next sequence number
+    logic [EPOCH_W-1:0]   epoch;       // link epoch in which the message was read
   } event_t;
 
   typedef struct packed {

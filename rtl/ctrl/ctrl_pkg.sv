@@ -60,7 +60,8 @@ package ctrl_pkg;
   } flow_row_t;
 
   // The row is kept in two tables. The fields that stages 2 to 4 read are
-  // in the head table, read in stage 0. The rest, which only the job and
+  // in the head table, read in stage 0, the epoch among them because stage
+  // 3 compares it with the link's. The rest, which only the job and
   // the update need, are in the tail table, read in stage 3, so they do not
   // ride through the first stages.
   typedef struct packed {
@@ -79,6 +80,7 @@ package ctrl_pkg;
     logic                       pend_gen;
     logic                       key_wait;
     logic [3:0]                 tag;
+    logic [EPOCH_W-1:0]         epoch;
     logic [RING_W-1:0]          head;
     logic [RING_W-1:0]          wr_off;
     logic [RING_W:0]            staged;
@@ -97,7 +99,6 @@ package ctrl_pkg;
   } flow_head_t;
 
   typedef struct packed {
-    logic [EPOCH_W-1:0]           epoch;
     logic [7:0]                   ctype;
     logic [63:0]                  seq;
     logic [BOUND_MAX-1:0][7:0]    bound_ctype;
@@ -120,6 +121,7 @@ package ctrl_pkg;
     h.pend_gen = row.pend_gen;
     h.key_wait = row.key_wait;
     h.tag = row.tag;
+    h.epoch = row.epoch;
     h.head = row.head;
     h.wr_off = row.wr_off;
     h.staged = row.staged;
@@ -145,7 +147,6 @@ package ctrl_pkg;
 
   function automatic flow_tail_t row_tail(input flow_row_t row);
     flow_tail_t t;
-    t.epoch = row.epoch;
     t.ctype = row.ctype;
     t.seq = row.seq;
     for (int i = 0; i < BOUND_MAX; i++) t.bound_ctype[i] = row.bounds[i].ctype;
@@ -168,7 +169,7 @@ package ctrl_pkg;
     row.pend_gen = h.pend_gen;
     row.key_wait = h.key_wait;
     row.tag = h.tag;
-    row.epoch = t.epoch;
+    row.epoch = h.epoch;
     row.head = h.head;
     row.wr_off = h.wr_off;
     row.staged = h.staged;
@@ -232,8 +233,8 @@ package ctrl_pkg;
     logic [7:0]         ctype;     // span type, key generation, frd index, suite
     logic [15:0]        length;    // span or record length, limit, dispatch mode
     logic [31:0]        value;     // window edge or position, result arrival time
-    logic [3:0]         tag;       // result epoch or install tag
-    logic               flag;      // result: prep; dispatch: due
+    logic [3:0]         tag;       // result or link event epoch, or install tag
+    logic               flag;      // result: prep; dispatch: due; read: row not yet cleared
   } req_t;
 
   // record job before its key material is read

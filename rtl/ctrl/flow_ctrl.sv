@@ -155,6 +155,12 @@ module flow_ctrl
                                               REQ_KEY_SWITCH, REQ_LIMIT, REQ_RESUME};
   logic [LINKS-1:0] held_valid, held_take;
   event_t [LINKS-1:0] held;
+  // A link's events wait while its release is pending or under way, so
+  // that no event of a new epoch meets a row that the release has not yet
+  // reached. held_open is held_valid with that wait applied, registered from
+  // the next values so that the event pick sees no more inputs than before.
+  // It opens a cycle after the release ends.
+  logic [LINKS-1:0] held_open, release_pending, down_seen;
   logic [LINKS-1:0][2:0] held_rank;
   req_kind_e [LINKS-1:0] held_kind;
 
@@ -162,12 +168,17 @@ module flow_ctrl
 
   always_ff @(posedge clk)
     for (int l = 0; l < LINKS; l++) begin
+      logic valid_next;
       if (rst)
-        held_valid[l] <= 1'b0;
+        valid_next = 1'b0;
       else if (ev_valid[l] && ev_ready[l])
-        held_valid[l] <= ev[l].kind <= EV_RESUME;   // other codes are never sent
+        valid_next = ev[l].kind <= EV_RESUME;   // other codes are never sent
       else if (held_take[l])
-        held_valid[l] <= 1'b0;
+        valid_next = 1'b0;
+      else
+        valid_next = held_valid[l];
+      held_valid[l] <= valid_next;
+      held_open[l] <= valid_next && !release_pending[l] && !(link_down[l] && !down_seen[l]);
 
       // The event loads without the reset, which holds back ev_ready and
       // held_valid alone, so that the reset stays off the 400 enables here.
@@ -312,8 +323,6 @@ module flow_ctrl
   logic init_busy, release_busy, release_take, init_take, walk_last;
   logic [FLOW_W-1:0] walk_flow;
   logic [1:0] release_link;
-  logic [LINKS-1:0] release_pending, down_seen;
-
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -348,7 +357,7 @@ module flow_ctrl
   end
 
   // per-flow register reads
-  logic frd_pending, frd_hold;
+  logic frd_pending, frd_hold, frd_pending_stale;
   logic [FLOW_W-1:0] frd_pending_flow;
   logic [1:0] frd_pending_index;
 
@@ -418,7 +427,7 @@ module flow_ctrl
 
   always_ff @(posedge clk) begin
     logic [LINKS-1:0] waiting, pick;
-    waiting = held_valid & ~held_take;
+    waiting = held_open & ~held_take;
     for (int l = 0; l < LINKS; l++) begin
       pick[l] = waiting[l];
       for (int m = 0; m < LINKS; m++)
@@ -460,6 +469,7 @@ module flow_ctrl
           r.ctype = r.ctype | held[l].ctype;
           r.length = r.length | held[l].length;
           r.value = r.value | held[l].value;
+          r.tag = r.tag | held[l].epoch;
           seq = seq | held[l].seq;
         end
       ev_offer <= r;
@@ -632,6 +642,7 @@ module flow_ctrl
     read_req.kind = REQ_READ;
     read_req.flow = frd_pending_flow;
     read_req.ctype = {6'b0, frd_pending_index};
+    read_req.flag = frd_pending_stale;
   end
 
   // Holding queue. The requests sit in a ring of four slots, the head and
@@ -907,7 +918,12 @@ module flow_ctrl
   logic [RING_W+2:0] span_limit4, switch_limit4;
   logic span_bounds_ok4, switch_bounds_ok4;
   // the link and state compares of stage 4, registered from the stage 3 row
-  logic here4, running_here4, away4;
+  logic here4, running_here4;
+  // Epoch compares, made a stage ahead of their use. A link event or a
+  // result acts only in the epoch it belongs to, and a row counts as
+  // running only in the epoch of its RESUME, because after a restart the
+  // link's release walk can still be on its way to the row.
+  logic tag_hit4, running_now4, event_here4, event_running4, event_away4;
   logic [TIME_W-1:0] age4;
   logic [ENGINES-1:0] ready_class4;
 
@@ -917,6 +933,9 @@ module flow_ctrl
   logic [BOUND_MAX-1:0] merge_at4;
 
   always_ff @(posedge clk) begin
+    logic tag_hit;
+    tag_hit = st_req[3].tag == link_epoch[st_req[3].link];
+
     for (int i = 0; i < BOUND_MAX; i++)
       merge_at4[i] <= int'(row3.nbound) == i + 1 && row3.bounds[i].pos == row3.wr_off &&
                       row3.bounds[i].key_switch && !row3.bounds[i].ctype_change;
@@ -929,7 +948,12 @@ module flow_ctrl
     span_limit4 <= type_change3 ? ring_limit(row3.charges + 4'd1) : ring_limit(row3.charges);
     here4 <= row3.link == st_req[3].link;
     running_here4 <= row3.state == FLOW_RUNNING && row3.link == st_req[3].link;
-    away4 <= (row3.state == FLOW_RUNNING || row3.state == FLOW_IDLE) && row3.link != st_req[3].link;
+    running_now4 <= row3.state == FLOW_RUNNING && row3.epoch == link_epoch[row3.link];
+    tag_hit4 <= tag_hit;
+    event_here4 <= row3.link == st_req[3].link && tag_hit;
+    event_running4 <= row3.state == FLOW_RUNNING && row3.link == st_req[3].link && tag_hit;
+    event_away4 <= (row3.state == FLOW_RUNNING || row3.state == FLOW_IDLE) &&
+                   row3.link != st_req[3].link && tag_hit;
     span_bounds_ok4 <= type_change3 ? row3.charges < 4'(BOUND_MAX) : row3.charges <= 4'(BOUND_MAX);
     switch_limit4 <= ring_limit(row3.charges + 4'd1);
     switch_bounds_ok4 <= row3.charges < 4'(BOUND_MAX);
@@ -953,7 +977,7 @@ module flow_ctrl
   logic known5;
   logic [LEN_W-1:0] len5;
   logic full5, closes5, split_passed5, egress_ok5, engine_found5;
-  logic running5, cuts5, empties5, late5, level_over5, staged_zero5, epoch_hit5;
+  logic running5, running_now5, cuts5, empties5, late5, level_over5, staged_zero5;
   logic release_hit5, prep_clear5, span_grant5, span_halt5, bound_new5, bound_idle5;
   logic window_hit5, switch_add5, switch_halt5, resume_hit5, commit_hit5, tag_hit5;
   logic live5, resume_halt5, install_wait5, defer5;
@@ -1063,8 +1087,9 @@ module flow_ctrl
     cuts5 <= cut4.usable && cut4.has_window && cut4.rec_max != 0 && cut4.has_avail;
     // max_in_staged holds only for staged below rec_max
     empties5 <= cut4.wbytes >= cut4.staged[LEN_W-1:0] && cut4.max_in_staged && cut4.avail_all;
-    running5 <= running_here4;
-    live5 <= (row4.state == FLOW_RUNNING || row4.state == FLOW_HALTED) && here;
+    running5 <= running_here4 && running_now4;
+    running_now5 <= running_now4;
+    live5 <= (row4.state == FLOW_RUNNING || row4.state == FLOW_HALTED) && here && tag_hit4;
 
     // Ring room: level + length + 2,048 per boundary, new one included. The
     // charges only set the limit the sum is compared with. Each compare is
@@ -1080,27 +1105,26 @@ module flow_ctrl
     prep_clear5 <= row4.tag == st_req[4].tag && row4.key_wait;
     tag_hit5 <= row4.tag == st_req[4].tag;
     prep_tag5 <= row4.tag + 4'(st_req[4].flag);
-    epoch_hit5 <= st_req[4].tag == link_epoch[st_req[4].link];
     staged_zero5 <= row4.staged == 0;
     defer5 <= $signed({10'b0, row4.staged}) > slack4;
-    span_halt5 <= known4 && (away4 || running_here4 && !room_ok);
-    span_grant5 <= known4 && running_here4 && room_ok;
+    span_halt5 <= known4 && (event_away4 || event_running4 && !room_ok);
+    span_grant5 <= known4 && event_running4 && room_ok;
     bound_new5 <= bound4 && !idle_span4;
     bound_idle5 <= bound4 && idle_span4;
     for (int i = 0; i < BOUND_MAX; i++) begin
       merge_at5[i] <= i + 1 < BOUND_MAX && merge_at4[i];
       new_at5[i] <= merge_at4 == 0 && tail4[i];
     end
-    window_hit5 <= row4.state != FLOW_UNUSED && win_gt4;
-    switch_add5 <= running_here4 && switch_ok;
-    switch_halt5 <= running_here4 && !switch_ok;
+    window_hit5 <= row4.state != FLOW_UNUSED && win_gt4 && tag_hit4;
+    switch_add5 <= event_running4 && switch_ok;
+    switch_halt5 <= event_running4 && !switch_ok;
     // A running flow takes RESUME only once drained; otherwise it halts.
     // A halted flow's install waits until none of its records is in an engine.
     resume_hit5 <= (row4.state == FLOW_IDLE || row4.state == FLOW_RUNNING && row4.level == 0) &&
-                   here;
-    resume_halt5 <= running_here4 && row4.level != 0;
+                   event_here4;
+    resume_halt5 <= event_running4 && row4.level != 0;
     install_wait5 <= row4.state == FLOW_HALTED && row4.level != row4.staged;
-    commit_hit5 <= row4.state == FLOW_RUNNING && b.at_bound && row4.bounds[0].key_switch &&
+    commit_hit5 <= running_now4 && b.at_bound && row4.bounds[0].key_switch &&
                    row4.bounds[0].gen == st_req[4].ctype[2] && row4.pend_used &&
                    row4.pend_gen == st_req[4].ctype[2];
     if (st_req[4].length < 16'd2) limit5 <= LEN_W'(1);
@@ -1127,7 +1151,7 @@ module flow_ctrl
 
     merge5 <= |merge_at4;
     tail5 <= tail4;
-    used5 <= row4.state != FLOW_UNUSED;
+    used5 <= row4.state != FLOW_UNUSED && tag_hit4;
   end
 
   // Stage 5 decides. It answers the sources and commits dispatches, and it
@@ -1172,6 +1196,7 @@ module flow_ctrl
       2'd2: frd_data <= row5.bytes;
       default: frd_data <= row5.late;
     endcase
+    if (st_req[5].flag) frd_data <= '0;
   end
 
   always_comb begin
@@ -1179,11 +1204,11 @@ module flow_ctrl
 
     e_init = kind5[REQ_INIT];
     e_release = kind5[REQ_RELEASE] && release_hit5;
-    e_active = kind5[REQ_INSTALL] && row5.state != FLOW_RUNNING && !install_wait5;
-    e_pending = kind5[REQ_INSTALL] && row5.state == FLOW_RUNNING && !row5.pend_used;
+    e_active = kind5[REQ_INSTALL] && !running_now5 && !install_wait5;
+    e_pending = kind5[REQ_INSTALL] && running_now5 && !row5.pend_used;
     e_resume = kind5[REQ_RESUME] && resume_hit5;
     e_clear = e_release || e_resume || e_active;
-    e_result = kind5[REQ_RESULT] && !req5.flag && live5 && epoch_hit5;
+    e_result = kind5[REQ_RESULT] && !req5.flag && live5;
     e_key_clear = kind5[REQ_RESULT] && req5.flag && prep_clear5 || kind5[REQ_READY] && tag_hit5;
     e_send = kind5[REQ_SPAN_END] && live5;
     e_halt = kind5[REQ_SPAN_BEGIN] && span_halt5 || kind5[REQ_KEY_SWITCH] && switch_halt5 ||
@@ -1290,7 +1315,6 @@ module flow_ctrl
   logic [3:0] charges_pop6;
   logic [31:0] win_next6;
   logic [TIME_W-1:0] now6;
-  logic [EPOCH_W-1:0] epoch6;
 
   always_ff @(posedge clk) begin
     /* verilator lint_off UNUSEDSIGNAL */
@@ -1311,7 +1335,6 @@ module flow_ctrl
     charges_pop6 <= charges_pop5;
     win_next6 <= win_next5;
     now6 <= now;
-    epoch6 <= link_epoch[link5_answer];
 
     grant_valid <= '0;
     resv_valid <= '0;
@@ -1328,7 +1351,7 @@ module flow_ctrl
     end
     if (e_halt) halt6[link5_answer] <= 1'b1;
     for (int l = 0; l < LINKS; l++)
-      if (late_at5[l] && live5 && epoch_hit5) late6[l] <= 32'(req5.length);
+      if (late_at5[l] && live5) late6[l] <= 32'(req5.length);
 
     // answers to the key unit
     ack6_install <= kind5[REQ_INSTALL];
@@ -1338,7 +1361,7 @@ module flow_ctrl
     ack6_result <= kind5[REQ_RESULT] && req5.flag;
     ack6_ok <= e_commit || e_prep || e_key_clear || kind5[REQ_INSTALL] && !install_wait5;
     ack6_tag <= (e_active || e_commit) ? o.tag + 1'b1 : o.tag;
-    if (kind5[REQ_INSTALL] && o.state == FLOW_RUNNING)
+    if (kind5[REQ_INSTALL] && running_now5)
       ack6_code <= o.pend_used ? INST_PENDING_BUSY : INST_PENDING;
     else
       ack6_code <= INST_ACTIVE;
@@ -1502,7 +1525,7 @@ module flow_ctrl
       n.pend_gen = r.ctype[2];
     end
     if (v.key_clear) n.key_wait = 1'b0;
-    if (v.resume) n.epoch = epoch6;
+    if (v.resume) n.epoch = r.tag;
 
     if (v.clear) n.spanned = 1'b0;
     if (v.grant) begin
@@ -1694,6 +1717,25 @@ module flow_ctrl
   assign row_waddr = FW'(st_req[8].flow);
   assign head_wdata = row_head(row8);
   assign tail_wdata = row_tail(row8);
+
+  // Rows that the clear after reset has written, which it does in flow
+  // order. A register read is judged as it is asked, and one of a row the
+  // clear has not written yet answers zero, because the table still holds
+  // the row from before the reset. A row the clear writes between the
+  // judgement and the read is zero anyway.
+  logic [FW:0] cleared_rows;
+  logic rows_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cleared_rows <= '0;
+      rows_clear <= 1'b0;
+    end else if (row_we && st_req[8].kind == REQ_INIT) begin
+      cleared_rows <= cleared_rows + 1'b1;
+      rows_clear <= 32'(cleared_rows) == FLOWS - 1;
+    end
+    if (frd_valid) frd_pending_stale <= !rows_clear && 32'(frd_flow) >= 32'(cleared_rows);
+  end
 
   // stages 8 to 11: summaries of the new row
   flow_row_t row9, row10;

@@ -3,6 +3,8 @@
 // bytes to the flow's ingress ring as double words. A restart drops what
 // is buffered, but a transfer already offered to the flow context or the
 // SRAM port is finished first and a grant that is still owed is taken.
+// Every event carries the epoch it was read in, so the flow context can
+// drop one that it takes after the restart.
 module link_parser
   import tlsr_pkg::*;
 #(
@@ -12,6 +14,7 @@ module link_parser
   input  logic                rst,
   input  logic                restart,
   input  logic                clear,      // rst || restart, from one flip-flop
+  input  logic [EPOCH_W-1:0]  epoch,
 
   // stream buffer
   input  logic [BUF_LOG2:0]   commit,   // low bits of the commit offset
@@ -270,6 +273,7 @@ module link_parser
         ev.kind     <= EV_SPAN_END;
         ev.flow     <= span_flow;
         ev.length   <= 16'(span_length);
+        ev.epoch    <= epoch;
         end_pending <= 1'b0;
       end
 
@@ -313,6 +317,7 @@ module link_parser
             ev.length   <= f_span_length;
             ev.value    <= last_four;
             ev.seq      <= {msg[3], msg[4], msg[5], msg[6], msg[7], msg[8], msg[9], msg[10]};
+            ev.epoch    <= epoch;
             span_flow   <= f_flow;
             span_length <= f_span_length[12:0];
           end

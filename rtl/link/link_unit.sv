@@ -219,6 +219,7 @@ module link_unit
     .rst         (parser_rst),
     .restart     (restart_parse),
     .clear       (parser_clear),
+    .epoch       (epoch),
     .commit      (commit[BUF_LOG2:0]),
     .offset      (parse_offset),
     .buf_rd_addr (buf_rd_addr),

@@ -669,14 +669,17 @@ module tb_top #(
 
   // Results taken during a link release walk, and stage 5's verdict on each
   // record result. The epoch is compared with link_epoch as it stood when
-  // the result was in stage 4, where the pipeline makes its own compare.
+  // the result was in stage 3, where the pipeline makes its own compare,
+  // and the row counts as running when it shows the flow running on the
+  // result's link, whatever its epoch.
   logic walk_select_last = 0;
-  logic judge_valid = 0, judge_stale, judge_walk;
+  logic judge_valid = 0, judge_stale, judge_walk, stale3;
   int judge_flow, judge_link, judge_walk_link;
 
   always @(posedge u_dut.core_clk) begin
-    ctrl_pkg::req_t offer, stage4;
+    ctrl_pkg::req_t offer, stage3, stage4;
     offer = u_dut.u_flow_ctrl.res_offer;
+    stage3 = u_dut.u_flow_ctrl.st_req[3];
     stage4 = u_dut.u_flow_ctrl.st_req[4];
 
     if (u_dut.u_flow_ctrl.select[1] && u_dut.u_flow_ctrl.release_busy && !offer.flag)
@@ -686,9 +689,12 @@ module tb_top #(
 
     if (judge_valid && judge_walk)
       tb_walk_judge(judge_flow, judge_link, judge_walk_link, int'(judge_stale),
-                    int'(u_dut.u_flow_ctrl.running5), int'(u_dut.u_flow_ctrl.e_result), $time);
+                    int'(u_dut.u_flow_ctrl.row5.state == ctrl_pkg::FLOW_RUNNING &&
+                         u_dut.u_flow_ctrl.row5.link == u_dut.u_flow_ctrl.st_req[5].link),
+                    int'(u_dut.u_flow_ctrl.e_result), $time);
     judge_valid <= u_dut.u_flow_ctrl.st_valid[4] && stage4.kind == ctrl_pkg::REQ_RESULT && !stage4.flag;
-    judge_stale <= stage4.link > 2 || stage4.tag != u_dut.link_epoch[stage4.link];
+    stale3 <= stage3.link > 2 || stage3.tag != u_dut.link_epoch[stage3.link];
+    judge_stale <= stale3;
     judge_walk <= u_dut.u_flow_ctrl.release_busy;
     judge_flow <= int'(stage4.flow);
     judge_link <= int'(stage4.link);
