@@ -157,7 +157,11 @@ A read that follows a write to the same address returns the new data.
 
 Both delays must stay below the 8 ns period. The memory powers up with
 random bytes of good parity, so a design that reads words it never wrote
-gets garbage, and the model counts such reads. While the model drives DQ
+gets garbage, and the model counts such reads. With
+``+sram_random_parity``, or when the testbench calls its ``power_up(1)``
+task as ``sram_parity`` does, the parity bits are random too, as in a real
+part, so a read that checks a lane nobody wrote reports a parity error
+about half the time. While the model drives DQ
 it compares the bus with its own value on both clock edges and fails on a
 difference. A second driver of the same value goes unseen in Verilator,
 which has no unknown state, so contention is only fully checked in a
@@ -427,9 +431,35 @@ times the model restarted each link and by how much LOSSES grew on each
    * - ``dr15``
      - Flows 0, 3, 6 and 9 of link 0 stage 16,384 bytes each behind shut windows, which open in one step. 3 µs later flow 12 sends one byte.
      - The byte of flow 12 is sealed within 100 µs and its FLOW_LATE stays 0. FLOW_LATE of each staged flow is at least what the model saw sealed more than 102 µs after arrival (the engine stamps a byte at its span end, a little after our frame), and LATE_BYTES of link 0 is the sum of its flows' FLOW_LATE.
+   * - ``restart_events``
+     - Flows 0 and 3 of link 0 run with spans of 1 to 40 bytes, and flow 6 is installed. Once link 0 has drained, one frame carries two spans of flows 0 and 3 that fill its first N bytes, then an event for flow 6, and our restart frame with a new epoch follows at once. The event is RESUME, LIMIT and WINDOW of the idle flow 6 for N from 24 to 80 in steps of 2, then WINDOW, LIMIT, KEY_SWITCH (after a pending install) and a 20-byte SPAN of the running flow 6 for N from 24 to 64 in steps of 4. Each position is one restart.
+     - The rule of the interface's "Restart handshake": flow 6 reads idle right after the handshake and 10 µs later, and the install of its key in force answers ACTIVE. The suite stops at the first position that fails and names it.
+   * - ``io_reset_repeat``
+     - 15 flows with spans of 256 to 4,096 bytes, sent as fast as the windows allow. Twenty ``io_clk`` resets (RESET_CTRL bit 1), each 0 to 20 µs after every link has sealed again. At each reset links 0 and 1 hold our restart frames back for 8 to 25 µs, while link 2 answers at once.
+     - After every reset each link comes up and returns a record within 400 µs.
+   * - ``core_reset_rows``
+     - Flow 492 is installed and left idle beside 3 flows of 3,000 bytes. 20 µs later RESET_CTRL bit 0 resets ``core_clk``.
+     - From the end of the reset, FLOW_STATUS of flow 492 is read 20 times at 0.5 µs intervals, ahead of every other access, and reads 0 every time.
+   * - ``sram_parity``
+     - One flow, with the SRAM models powered up with random parity bits. 20 spans of 1 to 100 bytes, each sent once the one before has come back sealed.
+     - STATUS bit 8 (SRAM parity error) stays clear.
    * - ``resume_running``
      - 9 AES-256-GCM flows in spans of 512 to 4,096 bytes. When a record job of flow 0 of 512 bytes or more enters an engine, flow 0 gets RESUME at new numbers. It is installed again once it reads halted, and started at new numbers 150 µs after the install answers. Flow 1 gets RESUME at new numbers once all its bytes are back.
      - The rule of the interface's "Flow binding and resume": flow 0 reads halted within 200 µs and LINK_HALTS of link 0 grows by 1, its records cut before the RESUME come back under the old numbers ahead of the new ones, every byte is sealed once, and INSTALL reads not busy only when no record of flow 0 is in an engine. Flow 1's next record carries its new sequence number.
+
+In ``restart_events`` the event must reach the flow context within a
+cycle or two of the restart entry. The parser takes a few hundred
+nanoseconds a span, so the frame waits until link 0 has drained, or the
+event would still be in the stream buffer when the restart drops it. Two
+bytes more before the event offer it about one core cycle later, which
+is why RESUME goes in steps of two. The suite restarts link 0 more than
+a hundred times, so our epochs go back to 1 after 15 there, and the
+width of the epoch byte is left to other suites. In ``io_reset_repeat``
+the release walks of the three links run one after another, so link 2
+leaves restart while the walk has not yet reached its flows, and any
+dispatch of an old-epoch row then meets the new egress ring. In
+``sram_parity`` every record ends beside lanes that nothing has written
+since power-up, because each span is sealed alone.
 
 Every suite also fails when a record job carries the link's new epoch for a
 flow that has had no RESUME since its link's epoch moved, which is the
@@ -578,6 +608,8 @@ its settings.
      - hold the flow context's dispatch slot shut for 5 µs from T, only to see the work conservation check fail
    * - ``+tb_fault=NAME``
      - a planted fault in one of the testbench's own checks, only to see it fail: ``late`` adds to the late bytes that ``dr15`` expects, ``rxc`` checks the stopped link of ``rate_rxc_stop`` like the others, ``walk_epoch`` inverts the testbench's epoch verdict in ``release_walk``
+   * - ``+random_parity=0|1``
+     - power the SRAM models up with random parity bits (1) or good ones (0), whatever the suite asks for
    * - ``+stall_cycles=N``
      - length of each pipeline stall that a suite asks for (3,000 cycles in ``result_full``)
    * - ``+result_depth=N``

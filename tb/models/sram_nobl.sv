@@ -34,15 +34,25 @@ module sram_nobl #(
   assign dq = drive_en ? drive_value : 36'bz;
 
   // Real parts power up with random contents. We fill every word with
-  // random bytes of good parity, so a design that reads what it never wrote
-  // sees garbage rather than convenient zeros.
-  function automatic logic [35:0] random_word();
+  // random bytes, so a design that reads what it never wrote sees garbage
+  // rather than convenient zeros. The parity bits are good unless
+  // +sram_random_parity is given or a testbench calls power_up(1), because
+  // a read of a lane the design never wrote then reports a parity error.
+  function automatic logic [35:0] random_word(input bit any_parity);
     logic [31:0] data;
     logic [3:0] parity;
     data = $urandom;
-    for (int i = 0; i < 4; i++) parity[i] = ~^data[8*i +: 8];
+    if (any_parity)
+      parity = 4'($urandom);
+    else
+      for (int i = 0; i < 4; i++) parity[i] = ~^data[8*i +: 8];
     return {parity, data};
   endfunction
+
+  task automatic power_up(input bit any_parity);
+    for (int i = 0; i < 2**21; i++) mem[i] = random_word(any_parity);
+    if (any_parity) $display("%s: powers up with random parity bits", NAME);
+  endtask
 
   initial begin
     tco_ps = TCO_PS;
@@ -54,7 +64,7 @@ module sram_nobl #(
     // Icarus seeds only from a variable
     seed = seed * 2 + INDEX;
     void'($urandom(seed));
-    for (int i = 0; i < 2**21; i++) mem[i] = random_word();
+    power_up($test$plusargs("sram_random_parity"));
     stage1 = '0;
     stage2 = '0;
     drive_en = 0;

@@ -52,6 +52,7 @@ void tb_init(int sku, int flow_count) {
   s.t_flush = int(number("t_flush", s.t_flush));
   s.fault = plusarg("tb_fault", "");
   s.stall_cycles = int(number("stall_cycles", s.stall_cycles));
+  s.sram_random_parity = number("random_parity", s.sram_random_parity) != 0;
   std::printf("suite %s, SKU %c, %d flows of %d, seed %llu\n", suite.c_str(), sku ? 'B' : 'A',
               s.flows, flow_count, (unsigned long long)seed);
   world = new tb::World(s);
@@ -103,6 +104,8 @@ int tb_poll(long long now) {
 }
 
 int tb_stall_cycles() { return world->settings.stall_cycles; }
+
+int tb_sram_random_parity() { return world->settings.sram_random_parity ? 1 : 0; }
 
 void tb_stall(int on, long long now) {
   world->run_pending(now);

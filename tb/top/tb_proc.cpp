@@ -148,7 +148,7 @@ bool Link::build_frame(int64_t now) {
   }
 
   if (in_restart_) {
-    if (now < next_restart_ps_) return false;
+    if (now < next_restart_ps_ || now < restart_hold_until_) return false;
     next_restart_ps_ = now + s.ack_interval_ps;
     header[0] |= 1;
     for (int i = 0; i < 3; i++) copy_header_[i] = header[i];
@@ -167,7 +167,14 @@ bool Link::build_frame(int64_t now) {
     gobacks++;
   }
 
-  generate();
+  if (inject_.empty()) {
+    generate();
+  } else if (snd_una_ + uint32_t(txbuf_.size()) == snd_nxt_ &&
+             serial_le(snd_nxt_ + uint32_t(inject_.size()), peer_window_)) {
+    message(inject_);
+    inject_.clear();
+    restart_after_frame_ = true;
+  }
   uint32_t buffered = snd_una_ + uint32_t(txbuf_.size()) - snd_nxt_;
   uint32_t window = serial_lt(snd_nxt_, peer_window_) ? peer_window_ - snd_nxt_ : 0;
   uint32_t length = std::min<uint32_t>({buffered, window, uint32_t(kStreamPerFrame)});
@@ -208,13 +215,17 @@ bool Link::build_frame(int64_t now) {
   ack_sent_ = rcv_nxt_;
   if (serial_lt(window_sent_, our_window)) window_sent_ = our_window;
   put_frame(header, stream.data(), length, false);
+  if (restart_after_frame_ && length > 0) {
+    restart_after_frame_ = false;
+    enter_restart(now, "right after a frame");
+  }
   return frame_on_wire_;
 }
 
 void Link::enter_restart(int64_t now, const char* why) {
   world_.note("link %d: restart (%s)", index_, why);
   in_restart_ = true;
-  epoch_++;
+  epoch_ = uint8_t(epoch_ + 1 == world_.settings.epoch_wrap ? 1 : epoch_ + 1);
   shut_since_ = -1;
   snd_una_ = snd_nxt_ = snd_max_ = 0;
   txbuf_.clear();
@@ -438,6 +449,7 @@ bool Link::generate_for(Flow& f) {
   std::vector<uint8_t> m;
 
   if (f.state == Flow::State::Ready) {
+    if (f.held) return false;
     m = {0x05};
     put16(m, f.id);
     put32(m, uint32_t(f.seq >> 32));
@@ -684,7 +696,8 @@ void World::on_link_restart(int link) {
 // engine has then taken our epoch and its flows are idle.
 void World::on_link_up(int link) {
   for (Flow& f : flows)
-    if (f.used && f.link == link && f.state == Flow::State::Installing) install_in_force(f.id);
+    if (f.used && f.link == link && f.state == Flow::State::Installing && !f.held)
+      install_in_force(f.id);
 }
 
 // An install in force that an earlier restart queued and that has not

@@ -77,6 +77,8 @@ struct Settings {
   int cut_low = -1;            // CUT_LOW written before the traffic starts, -1 keeps the default
   std::string fault;           // a planted fault of the testbench's own checks
   int stall_cycles = 0;        // core cycles the flow-state pipeline takes nothing, at each stall
+  bool sram_random_parity = false;   // SRAM models power up with random parity bits too
+  int epoch_wrap = 0;          // our epoch goes back to 1 when it reaches this, 0 for never
   int verbose = 0;
 };
 
@@ -165,6 +167,7 @@ struct Flow {
   bool resume_boundary = true; // count a boundary at the first span after RESUME
   int64_t resume_sent_ps = -1;
   int ctype = 0x17;
+  bool held = false;           // no RESUME, and no install after a restart, until cleared
 
   // key preparations seen at the engine pins
   uint64_t preps = 0;
@@ -223,6 +226,12 @@ class Link {
   void send_message(const std::vector<uint8_t>& bytes) { message(bytes); }
   bool all_acked() const { return snd_una_ == snd_max_ && txbuf_.empty(); }
   void start_frame_now() { gap_left_ = 0; }
+  // These stream bytes go out as a frame of their own, once everything
+  // before them has been sent, and we restart right after that frame.
+  void send_then_restart(std::vector<uint8_t> bytes) { inject_ = std::move(bytes); }
+  bool injecting() const { return !inject_.empty(); }
+  // no restart frame of ours goes out before this time
+  void hold_restart(int64_t until) { restart_hold_until_ = until; }
   bool in_restart() const { return in_restart_; }
   bool up() const { return !in_restart_ && peer_accepted_; }
   uint8_t peer_epoch() const { return peer_epoch_; }
@@ -269,6 +278,9 @@ class Link {
   int64_t rx_block_until_ = -1;
   bool restart_copy_ = false;
   uint8_t copy_header_[3] = {};
+  std::vector<uint8_t> inject_;
+  bool restart_after_frame_ = false;
+  int64_t restart_hold_until_ = -1;
 
   // receive framing
   std::vector<uint8_t> rx_frame_;

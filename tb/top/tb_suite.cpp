@@ -178,6 +178,207 @@ struct Script::Impl {
     });
   }
 
+  // Processor restart right after a frame with an event for flow C: two
+  // spans of flows A and B fill the first bytes of the frame, so the event
+  // starts that many bytes in.
+  enum Event { EV_RESUME, EV_WINDOW, EV_LIMIT, EV_SWITCH, EV_SPAN };
+  static const char* event_name(int kind) {
+    static const char* names[] = {"RESUME", "WINDOW", "LIMIT", "KEY_SWITCH", "SPAN"};
+    return names[kind];
+  }
+  int pending_code = -1;
+
+  // a span of the flow's current content type, booked like one the model made
+  std::vector<uint8_t> filler_span(int id, int length) {
+    Flow& f = w.flows[size_t(id)];
+    std::vector<uint8_t> m = {0x01, uint8_t(id >> 8), uint8_t(id), uint8_t(length >> 8),
+                              uint8_t(length), uint8_t(f.ctype)};
+    Run r;
+    r.value = uint8_t(f.ctype);
+    r.start = f.generated;
+    r.length = uint64_t(length);
+    for (int i = 0; i < length; i++) {
+      uint8_t b = uint8_t(w.rng.next() >> 24);
+      m.push_back(b);
+      f.bytes.push_back(b);
+    }
+    f.runs.push_back(r);
+    f.resend_run = f.runs.size();
+    f.generated += uint64_t(length);
+    f.last_ctype = f.ctype;
+    return m;
+  }
+
+  std::vector<uint8_t> event_bytes(int kind, int id) {
+    Flow& f = w.flows[size_t(id)];
+    std::vector<uint8_t> m;
+    auto put = [&m](uint64_t x, int bytes) {
+      for (int i = bytes - 1; i >= 0; i--) m.push_back(uint8_t(x >> (8 * i)));
+    };
+    switch (kind) {
+      case EV_WINDOW: {
+        uint32_t edge = f.edge + 4096;
+        m = {0x02};
+        put(uint64_t(id), 2);
+        put(edge, 4);
+        f.edge = edge;
+        break;
+      }
+      case EV_LIMIT:
+        // the LIMIT in force again, since the model cannot tell whether
+        // records before the restart were cut under it
+        m = {0x03};
+        put(uint64_t(id), 2);
+        put(uint64_t(f.limit), 2);
+        break;
+      case EV_SWITCH: {
+        int gen = 1 - f.gen;
+        m = {0x04};
+        put(uint64_t(id), 2);
+        m.push_back(uint8_t(gen));
+        f.boundaries.push_back({f.generated, f.seen_records, true});
+        Run r;
+        r.key_switch = true;
+        r.value = uint8_t(gen);
+        r.start = f.generated;
+        f.runs.push_back(r);
+        f.resend_run = f.runs.size();
+        break;
+      }
+      case EV_SPAN:
+        m = filler_span(id, 20);
+        break;
+      default:
+        m = {0x05};
+        put(uint64_t(id), 2);
+        put(f.seq, 8);
+        put(f.position, 4);
+        m.insert(m.end(), {0x03, uint8_t(id >> 8), uint8_t(id), uint8_t(f.limit >> 8),
+                           uint8_t(f.limit)});
+        m.push_back(0x02);
+        put(uint64_t(id), 2);
+        put(uint64_t(f.position + w.settings.flow_window), 4);
+        break;
+    }
+    return m;
+  }
+
+  // one restart of link 0 behind an event for flow 6 at the given position
+  void restart_after_event(int kind, int at) {
+    const int a = 0, b = 3, c = 6;
+    if (kind == EV_SWITCH) {
+      add("pending key", [this, c] {
+        const Flow& f = w.flows[size_t(c)];
+        if (f.state != Flow::State::Running || f.install_at_switch >= 0) return false;
+        for (const Run& r : f.runs)
+          if (r.key_switch) return false;
+        pending_code = -1;
+        w.install_update(c, 1 - w.flows[size_t(c)].gen, 1,
+                         [this](int code) { pending_code = code; });
+        return true;
+      });
+      add("pending key installed", [this] { return pending_code >= 0; });
+    }
+    add("event frame", [this, kind, at, a, b, c] {
+      // The parser takes a few hundred nanoseconds a span, so link 0 must
+      // have drained, or the event would still wait in the stream buffer
+      // when the restart drops it.
+      const Link& link = w.links[0];
+      if (!link.up() || link.injecting() || !link.all_acked()) return false;
+      for (int id : {a, b, c}) {
+        const Flow& f = w.flows[size_t(id)];
+        if (f.held && kind == EV_RESUME) continue;
+        if (f.budget || !f.bytes.empty()) return false;
+      }
+      for (int id : {a, b})
+        if (w.flows[size_t(id)].state != Flow::State::Running) return false;
+      Flow& f = w.flows[size_t(c)];
+      if (kind == EV_RESUME ? f.state != Flow::State::Ready : f.state != Flow::State::Running)
+        return false;
+      std::vector<uint8_t> frame = filler_span(a, at / 2 - 6);
+      std::vector<uint8_t> second = filler_span(b, at - at / 2 - 6);
+      frame.insert(frame.end(), second.begin(), second.end());
+      std::vector<uint8_t> event = event_bytes(kind, c);
+      frame.insert(frame.end(), event.begin(), event.end());
+      f.held = true;
+      restarts_before[0] = link.restarts;
+      ups_before[0] = link.ups;
+      w.grace_until = w.now + 40 * kUs;
+      w.links[0].send_then_restart(frame);
+      return true;
+    });
+    wait_up(0);
+    auto idle_check = [this, kind, at, c](const char* when) {
+      QspiOp op;
+      op.kind = QspiKind::Read;
+      op.address = 0x10000 + 0x10 * uint32_t(c);
+      op.done = [this, kind, at, c, when](const std::vector<uint32_t>& v) {
+        if ((v[0] & 3) != 1)
+          w.error("flow %d: FLOW_STATUS %08x %s, expected idle (%s %d bytes into the frame "
+                  "before the restart)", c, v[0], when, event_name(kind), at);
+      };
+      w.qspi_urgent(op);
+    };
+    add("idle after the handshake", [this, idle_check] {
+      idle_check("right after the handshake");
+      return true;
+    });
+    wait(10 * kUs);
+    add("still idle", [this, idle_check, c] {
+      idle_check("10 us after the handshake");
+      // the key in force must answer ACTIVE on an idle flow
+      w.install_in_force(c);
+      return true;
+    });
+    add("key in force installed", [this, c] {
+      return w.flows[size_t(c)].state == Flow::State::Ready || w.errors > 0;
+    });
+    add("next", [this, kind, at, a, b, c] {
+      if (w.errors) {
+        std::printf("restart_events: %s %d bytes into its frame fails\n", event_name(kind), at);
+        give_up = true;
+        return true;
+      }
+      if (kind != EV_RESUME) w.flows[size_t(c)].held = false;
+      for (int id : {a, b, c}) w.flows[size_t(id)].budget += 300;
+      return true;
+    });
+    wait(10 * kUs);
+  }
+
+  // FLOW_STATUS of an installed idle flow, read back to back from the end
+  // of a core reset
+  static constexpr int kRowFlow = 492;
+  static constexpr int kRowReads = 20;
+  bool rows_armed = false;
+  int64_t reset_end_ps = -1;
+  std::vector<std::pair<int64_t, uint32_t>> row_reads;
+
+  void read_row(int k) {
+    QspiOp op;
+    op.kind = QspiKind::Read;
+    op.address = 0x10000 + 0x10 * uint32_t(kRowFlow);
+    op.done = [this, k](const std::vector<uint32_t>& v) {
+      int64_t after = w.now - reset_end_ps;
+      row_reads.push_back({after, v[0]});
+      if (v[0] != 0)
+        w.error("flow %d: FLOW_STATUS reads %08x %.2f us after the core reset ended, expected 0",
+                kRowFlow, v[0], double(after) / kUs);
+      if (k + 1 == kRowReads) return;
+      int64_t next = reset_end_ps + int64_t(k + 1) * 500 * kNs;
+      if (next <= w.now)
+        read_row(k + 1);
+      else
+        w.later(next - w.now, [this, k] { read_row(k + 1); });
+    };
+    w.qspi_urgent(op);
+  }
+
+  // io_clk resets under load
+  int64_t pause_until = -1;
+  uint64_t chunks_at_up[kLinks] = {};
+  bool seen_up[kLinks] = {};
+
   // every used flow of the link has all its bytes sent and acknowledged
   bool link_sent(int link) const {
     for (const Flow& f : w.flows)
@@ -209,6 +410,12 @@ void Script::reset_ended(int domain) {
     w.qspi_urgent(op);
   }
   if (domain >= 2) w.links[size_t(domain - 2)].start_frame_now();
+  // goes ahead of the ID read
+  if (domain == 0 && s.rows_armed) {
+    s.rows_armed = false;
+    s.reset_end_ps = w.now;
+    s.read_row(0);
+  }
 }
 
 Settings Script::settings_for(const std::string& suite, int sku, int flow_count, uint64_t seed) {
@@ -344,6 +551,32 @@ Settings Script::settings_for(const std::string& suite, int sku, int flow_count,
     s.span_min = 512;
     s.span_max = 4096;
     s.ctype_change = 0;
+  } else if (suite == "restart_events") {
+    s.flows = 9;
+    s.bytes_per_flow = 3000;
+    s.span_min = 1;
+    s.span_max = 40;
+    s.ctype_change = 0;
+    s.time_limit_ps = 8000 * kUs;
+    // The sweep restarts link 0 more than a hundred times, so our epochs
+    // stay below 16 and the suite does not test the width of the epoch too.
+    s.epoch_wrap = 16;
+  } else if (suite == "io_reset_repeat") {
+    s.flows = 15;
+    s.bytes_per_flow = 1ull << 40;
+    s.span_min = 256;
+    s.span_max = 4096;
+    s.ctype_change = 0;
+    s.time_limit_ps = 8000 * kUs;
+  } else if (suite == "core_reset_rows") {
+    s.flows = 3;
+    s.bytes_per_flow = 3000;
+    s.span_max = 200;
+  } else if (suite == "sram_parity") {
+    s.flows = 1;
+    s.bytes_per_flow = 0;
+    s.span_min = s.span_max = 100;
+    s.sram_random_parity = true;
   } else if (suite == "dr15") {
     // flows 0, 3, 6 and 9 stage 16,384 bytes each on link 0, flow 12 sends
     // one byte once their windows open
@@ -463,6 +696,7 @@ void Script::build() {
         f.resume_boundary = false;
       }
       if (suite == "rate_random" && f.used) f.limit = w.rng.range(64, 16385);
+      if (suite == "restart_events" && f.id == 6) f.held = true;
     }
 
     for (int l = 0; l < kLinks; l++) {
@@ -471,9 +705,17 @@ void Script::build() {
     }
     return true;
   });
+  // flow 6 of restart_events is installed but stays idle
+  if (suite == "restart_events")
+    s.add("flow 6 installed", [&w] {
+      if (!w.links[0].up()) return false;
+      w.install_in_force(6);
+      return true;
+    });
   s.add("flows running", [&w] {
     for (const Flow& f : w.flows)
-      if (f.used && f.state != Flow::State::Running) return false;
+      if (f.used && f.state != Flow::State::Running && !(f.held && f.state == Flow::State::Ready))
+        return false;
     return true;
   });
   // tb_top cuts seven preps of these installs and of the installs after
@@ -1100,6 +1342,138 @@ void Script::build() {
     });
   }
 
+  if (suite == "restart_events") {
+    // Two bytes more before the RESUME offer it about one core cycle later
+    // against the restart entry, and the window where it fails is a cycle
+    // or two wide, so RESUME goes in steps of two bytes. The other events
+    // go in steps of four over a shorter range.
+    s.wait(20 * kUs);
+    for (int kind = Impl::EV_RESUME; kind <= Impl::EV_SPAN; kind++) {
+      int step = kind == Impl::EV_RESUME ? 2 : 4;
+      int last = kind == Impl::EV_RESUME ? 80 : 64;
+      for (int at = 24; at <= last; at += step) s.restart_after_event(kind, at);
+      s.add("event done", [&w, kind, step, last] {
+        std::printf("restart_events: %s at 24 to %d bytes into its frame in steps of %d, flow 6 "
+                    "idle after each restart and its key in force ACTIVE\n",
+                    Impl::event_name(kind), last, step);
+        if (kind == Impl::EV_RESUME) w.flows[6].held = false;
+        return true;
+      });
+    }
+  }
+
+  if (suite == "io_reset_repeat") {
+    // Links 0 and 1 hold their restart frames back, so that link 2 leaves
+    // restart while the release walks, which run one link after another,
+    // have not yet reached its flows.
+    const int resets = 20;
+    s.wait(40 * kUs);
+    for (int k = 0; k < resets; k++) {
+      s.add("pause", [&s, &w] {
+        if (s.pause_until < 0) s.pause_until = w.now + w.rng.range(0, 20) * kUs;
+        if (w.now < s.pause_until) return false;
+        s.pause_until = -1;
+        return true;
+      });
+      s.add("io reset", [&s, &w] {
+        for (int l = 0; l < kLinks; l++) {
+          s.ups_before[l] = w.links[size_t(l)].ups;
+          s.seen_up[l] = false;
+        }
+        w.grace_until = w.now + 40 * kUs;
+        QspiOp op;
+        op.kind = QspiKind::Write;
+        op.address = 0x2C;
+        op.words = {2};
+        w.qspi_urgent(op);
+        int64_t hold = w.now + w.rng.range(8, 25) * kUs;
+        w.links[0].hold_restart(hold);
+        w.links[1].hold_restart(hold);
+        s.mark = w.now;
+        return true;
+      });
+      s.add("links seal again", [&s, &w, k] {
+        bool all = true;
+        for (int l = 0; l < kLinks; l++) {
+          const Link& link = w.links[size_t(l)];
+          if (!s.seen_up[l] && link.ups > s.ups_before[l] && link.up()) {
+            s.seen_up[l] = true;
+            s.chunks_at_up[l] = link.chunks;
+          }
+          if (!s.seen_up[l] || link.chunks == s.chunks_at_up[l]) all = false;
+        }
+        if (all) return true;
+        if (w.now - s.mark < 400 * kUs) return false;
+        for (int l = 0; l < kLinks; l++)
+          if (!s.seen_up[l] || w.links[size_t(l)].chunks == s.chunks_at_up[l])
+            w.error("io_clk reset %d: link %d %s and returned no record within 400 us", k + 1, l,
+                    s.seen_up[l] ? "came up" : "did not come up");
+        s.give_up = true;
+        return true;
+      });
+    }
+    s.add("stop traffic", [&w, resets] {
+      std::printf("io_reset_repeat: every link sealed again after each of %d io_clk resets\n",
+                  resets);
+      for (Flow& f : w.flows) f.budget = 0;
+      return true;
+    });
+  }
+
+  if (suite == "sram_parity") {
+    // Each span is sealed alone before the next is sent, so every record
+    // ends beside lanes that nothing has written since power-up.
+    for (int k = 0; k < 20; k++) {
+      s.add("span", [&w] {
+        w.flows[0].budget = uint64_t(w.rng.range(1, 100));
+        return true;
+      });
+      s.add("span sealed", [&w] {
+        const Flow& f = w.flows[0];
+        return f.budget == 0 && f.bytes.empty();
+      });
+    }
+  }
+
+  if (suite == "core_reset_rows") {
+    s.add("install flow 492", [&w] {
+      const int id = Impl::kRowFlow;
+      QspiOp op;
+      op.kind = QspiKind::Install;
+      op.flow = id;
+      op.link = w.flows[size_t(id)].link;
+      op.expect = 0;
+      op.key = w.make_key(id, 1, w.pick_suite(id));
+      w.qspi.push_back(op);
+      return true;
+    });
+    s.add("flow 492 installed", [&w] { return w.qspi.empty(); });
+    s.add("flow 492 idle", [&w] {
+      w.qspi_read(0x10000 + 0x10 * uint32_t(Impl::kRowFlow), 1, [&w](const std::vector<uint32_t>& v) {
+        if ((v[0] & 3) != 1)
+          w.error("flow %d: FLOW_STATUS %08x after its install, expected idle", Impl::kRowFlow, v[0]);
+      });
+      return true;
+    });
+    s.wait(20 * kUs);
+    s.add("core reset", [&s, &w] {
+      s.rows_armed = true;
+      w.grace_until = w.now + 30 * kUs;
+      w.qspi_write(0x2C, {1});
+      return true;
+    });
+    s.add("rows read", [&s] { return s.row_reads.size() == size_t(Impl::kRowReads); });
+    s.add("rows reported", [&s, &w] {
+      int nonzero = 0;
+      for (auto& [after, value] : s.row_reads) nonzero += value != 0;
+      std::printf("core_reset_rows: %d reads of FLOW_STATUS of flow %d from %.2f to %.2f us after "
+                  "the core reset ended, %d not zero\n", Impl::kRowReads, Impl::kRowFlow,
+                  double(s.row_reads.front().first) / kUs, double(s.row_reads.back().first) / kUs,
+                  nonzero);
+      return true;
+    });
+  }
+
   if (suite == "release_walk") s.three_losses(1, 80 * kUs);
   if (suite == "result_full") {
     // Every flow stages its bytes behind a shut window and the windows open
@@ -1206,6 +1580,17 @@ void Script::build() {
   if (suite == "result_queue" || suite == "span_pairs" || suite == "keyupdate_twice")
     s.check_flow_counters();
   if (suite == "release_walk") s.check_flow_counters(5);
+  if (suite == "sram_parity") {
+    s.add("STATUS", [&w] {
+      w.qspi_read(0x10, 1, [&w](const std::vector<uint32_t>& v) {
+        std::printf("sram_parity: STATUS %08x\n", v[0]);
+        if (v[0] & 0x100)
+          w.error("STATUS %08x reports an SRAM parity error, but no stored byte was corrupted", v[0]);
+      });
+      return true;
+    });
+    s.add("STATUS read", [&w] { return w.qspi.empty(); });
+  }
   if (suite == "result_full") s.check_flow_counters();
   if (suite == "dr15") {
     s.add("FLOW_LATE", [&s, &w] {
@@ -1343,7 +1728,8 @@ void Script::build() {
         {"result_queue", {0, 0, 0, 0, 0, 0}},      {"span_pairs", {0, 0, 0, 0, 0, 0}},
         {"switch_late", {0, 0, 0, 0, 0, 0}},       {"release_walk", {0, 3, 0, 0, 3, 0}},
         {"result_full", {0, 0, 0, 0, 0, 0}},       {"dr15", {0, 0, 0, 0, 0, 0}},
-        {"rate_rxc_stop", {1, 0, 0, 1, 0, 0}},     {"resume_running", {0, 0, 0, 0, 0, 0}}};
+        {"rate_rxc_stop", {1, 0, 0, 1, 0, 0}},     {"resume_running", {0, 0, 0, 0, 0, 0}},
+        {"sram_parity", {0, 0, 0, 0, 0, 0}}};
     auto want = expected.find(suite);
     if (want != expected.end()) {
       for (int l = 0; l < kLinks; l++) {

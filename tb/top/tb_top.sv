@@ -49,6 +49,7 @@ module tb_top #(
   import "DPI-C" function void tb_io_reset_rises(input longint now);
   import "DPI-C" function void tb_io_reset_placed(input int count, input longint now);
   import "DPI-C" function void tb_fail(input string what, input longint now);
+  import "DPI-C" function int tb_sram_random_parity();
 
   logic        osc;
   logic        reset_n;
@@ -135,6 +136,16 @@ module tb_top #(
     reset_n = 0;
     tb_init(SKU, FLOWS);
     #1000000 reset_n = 1;
+  end
+
+  // The models fill their memories at time 0, so a suite's own power-up
+  // contents go in a step later.
+  initial begin
+    #1;
+    if (tb_sram_random_parity() != 0) begin
+      u_sram0.power_up(1);
+      u_sram1.power_up(1);
+    end
   end
 
   // Processor side of each link. Data changes a quarter period before each
