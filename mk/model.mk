@@ -90,6 +90,7 @@ MODEL_MUTANTS := \
   flow_pipeline:LATE_DISPATCH_FIRST:true:false \
   flow_pipeline:CLAIM_PAST_LONG_TAKE:true:false \
   flow_pipeline:RQ:2:1 \
+  flow_pipeline:DROP_STALE_EVENTS:true:false \
   slot_reset:RETRY_CUT_PREP:true:false \
   slot_reset:CUT_AFTER_TAKE:true:false \
   slot_reset:EMPTY_ARRIVALS:true:false \

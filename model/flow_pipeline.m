@@ -33,6 +33,7 @@ const
   CHECK_PREP_TAG: true;        -- a prep result clears key_wait only with the row's tag
   CUT_AFTER_TAKE: true;        -- a prep counts as cut only once a slot has taken it
   EMPTY_ARRIVALS: true;        -- the arrival queues are emptied as the slots leave reset
+  DROP_STALE_EVENTS: true;     -- a link event of an ended epoch changes nothing
 
 type
   Flow: 0..NF-1;
@@ -70,8 +71,8 @@ type
     flow: Flow;
     len: Bytes;         -- SPAN_BEGIN, SPAN_END, RESULT
     edge: Win;          -- WINDOW
-    epoch: Epoch;       -- RESULT: epoch, or tag of a prep; RESUME: the link epoch; PREP: the job's tag
-    current: boolean;   -- RESULT of the link's present epoch, judged on entry
+    epoch: Epoch;       -- RESULT: epoch, or tag of a prep; link event: epoch it was sent in; PREP: the job's tag
+    current: boolean;   -- RESULT or link event of the link's present epoch, judged on entry
     due: boolean;       -- DISPATCH: due, or else full
     commit: boolean;    -- DISPATCH, PREP: has claimed an engine; INSTALL: taken; RESULT of a prep: clears key_wait
     engine: Engine;     -- DISPATCH, PREP: the engine it claimed
@@ -160,7 +161,10 @@ var
 -- fit the window, a full one REC_MAX bytes
 function cuts(r: Req; row: Row): boolean;
 begin
-  if !row.running | row.key_wait | row.staged = 0 | row.pos + 1 + OVH > row.edge then return false; endif;
+  if !row.running | row.epoch != link_epoch | row.key_wait | row.staged = 0
+     | row.pos + 1 + OVH > row.edge then
+    return false;
+  endif;
   return r.due | (row.staged >= REC_MAX & row.pos + REC_MAX + OVH <= row.edge);
 end;
 
@@ -168,6 +172,9 @@ function apply(r: Req; row: Row): Row;
 var n: Bytes; out: Row;
 begin
   out := row;
+  if r.kind = SPAN_BEGIN | r.kind = SPAN_END | r.kind = WINDOW | r.kind = RESUME then
+    if DROP_STALE_EVENTS & !r.current then return out; endif;
+  endif;
   switch r.kind
   case RELEASE:
     out.running := false;
@@ -381,6 +388,11 @@ begin
   if md.req.valid then
     wr.req := md.req;
     wr.row := apply(md.req, md.row);
+    if md.req.kind = SPAN_BEGIN | md.req.kind = SPAN_END | md.req.kind = WINDOW
+       | md.req.kind = RESUME then
+      undefine wr.req.epoch;
+      undefine wr.req.current;
+    endif;
 
     -- a committed dispatch or prep passes its job to the key unit
     if (md.req.kind = DISPATCH | md.req.kind = PREP) & md.req.commit then
@@ -428,8 +440,14 @@ begin
   free := !rd.valid;
   if rd.valid & !blocked then
     md.req := rd;
-    if rd.kind = RESULT then md.req.current := rd.epoch = link_epoch; endif;
-    if rd.kind = RESUME then md.req.epoch := link_epoch; endif;
+    if rd.kind = RESULT | rd.kind = SPAN_BEGIN | rd.kind = SPAN_END | rd.kind = WINDOW
+       | rd.kind = RESUME then
+      md.req.current := rd.epoch = link_epoch;
+    endif;
+    -- only RESUME keeps an event's epoch past the judgement, for its row
+    if rd.kind = SPAN_BEGIN | rd.kind = SPAN_END | rd.kind = WINDOW then
+      undefine md.req.epoch;
+    endif;
     if rd.kind = INSTALL then
       md.req.commit := !(read_row.halted & INSTALL_WAITS & read_row.inflight > 0);
     endif;
@@ -694,6 +712,7 @@ ruleset f: Flow do
     span_pending.kind := SPAN_BEGIN;
     span_pending.flow := f;
     span_pending.len := 1;
+    span_pending.epoch := link_epoch;
     spans_left := spans_left - 1;
   end;
 
@@ -704,6 +723,7 @@ ruleset f: Flow do
     window_req.valid := true;
     window_req.kind := WINDOW;
     window_req.flow := f;
+    window_req.epoch := link_epoch;
     window_req.edge := WMAX - (windows_left - 1) * 2;
     windows_left := windows_left - 1;
   end;
@@ -735,6 +755,7 @@ ruleset f: Flow do
     resume_req.valid := true;
     resume_req.kind := RESUME;
     resume_req.flow := f;
+    resume_req.epoch := link_epoch;
   end;
 
   -- a new start of a running flow, whether or not it has drained
@@ -745,6 +766,7 @@ ruleset f: Flow do
     resume_req.valid := true;
     resume_req.kind := RESUME;
     resume_req.flow := f;
+    resume_req.epoch := link_epoch;
     restarts_left := restarts_left - 1;
   end;
 
@@ -781,6 +803,7 @@ ruleset f: Flow do
     resume_req.valid := true;
     resume_req.kind := RESUME;
     resume_req.flow := f;
+    resume_req.epoch := link_epoch;
   end;
 endruleset;
 
@@ -881,6 +904,14 @@ endruleset;
 
 invariant "no stale job lands in the egress ring of the restarted link"
   !ring_wrong;
+
+-- Once the release has passed a flow, it runs only under a RESUME sent in
+-- the link's present epoch.
+invariant "a flow runs after its release only in the new epoch"
+  forall f: Flow do
+    (golden[f].running & release_next = 0 & !(rd.valid & rd.kind = RELEASE & rd.flow = f))
+    -> golden[f].epoch = link_epoch
+  endforall;
 
 invariant "ring bytes are never over-committed"
   forall f: Flow do
