@@ -49,6 +49,7 @@ module tb_top #(
   import "DPI-C" function void tb_io_reset_rises(input longint now);
   import "DPI-C" function void tb_io_reset_placed(input int count, input longint now);
   import "DPI-C" function void tb_fail(input string what, input longint now);
+  import "DPI-C" function int tb_sram_random_parity();
 
   logic        osc;
   logic        reset_n;
@@ -135,6 +136,16 @@ module tb_top #(
     reset_n = 0;
     tb_init(SKU, FLOWS);
     #1000000 reset_n = 1;
+  end
+
+  // The models fill their memories at time 0, so a suite's own power-up
+  // contents go in a step later.
+  initial begin
+    #1;
+    if (tb_sram_random_parity() != 0) begin
+      u_sram0.power_up(1);
+      u_sram1.power_up(1);
+    end
   end
 
   // Processor side of each link. Data changes a quarter period before each
@@ -669,14 +680,17 @@ module tb_top #(
 
   // Results taken during a link release walk, and stage 5's verdict on each
   // record result. The epoch is compared with link_epoch as it stood when
-  // the result was in stage 4, where the pipeline makes its own compare.
+  // the result was in stage 3, where the pipeline makes its own compare,
+  // and the row counts as running when it shows the flow running on the
+  // result's link, whatever its epoch.
   logic walk_select_last = 0;
-  logic judge_valid = 0, judge_stale, judge_walk;
+  logic judge_valid = 0, judge_stale, judge_walk, stale3;
   int judge_flow, judge_link, judge_walk_link;
 
   always @(posedge u_dut.core_clk) begin
-    ctrl_pkg::req_t offer, stage4;
+    ctrl_pkg::req_t offer, stage3, stage4;
     offer = u_dut.u_flow_ctrl.res_offer;
+    stage3 = u_dut.u_flow_ctrl.st_req[3];
     stage4 = u_dut.u_flow_ctrl.st_req[4];
 
     if (u_dut.u_flow_ctrl.select[1] && u_dut.u_flow_ctrl.release_busy && !offer.flag)
@@ -686,9 +700,12 @@ module tb_top #(
 
     if (judge_valid && judge_walk)
       tb_walk_judge(judge_flow, judge_link, judge_walk_link, int'(judge_stale),
-                    int'(u_dut.u_flow_ctrl.running5), int'(u_dut.u_flow_ctrl.e_result), $time);
+                    int'(u_dut.u_flow_ctrl.row5.state == ctrl_pkg::FLOW_RUNNING &&
+                         u_dut.u_flow_ctrl.row5.link == u_dut.u_flow_ctrl.st_req[5].link),
+                    int'(u_dut.u_flow_ctrl.e_result), $time);
     judge_valid <= u_dut.u_flow_ctrl.st_valid[4] && stage4.kind == ctrl_pkg::REQ_RESULT && !stage4.flag;
-    judge_stale <= stage4.link > 2 || stage4.tag != u_dut.link_epoch[stage4.link];
+    stale3 <= stage3.link > 2 || stage3.tag != u_dut.link_epoch[stage3.link];
+    judge_stale <= stale3;
     judge_walk <= u_dut.u_flow_ctrl.release_busy;
     judge_flow <= int'(stage4.flow);
     judge_link <= int'(stage4.link);
