@@ -157,9 +157,9 @@ synthesized netlists.
    * - ``job_credit``
      - out
      - one-cycle pulse, the slot can take one more job
-   * - ``rd_valid``, ``rd_addr[20:0]``
+   * - ``rd_valid``, ``rd_addr[20:0]``, ``rd_be[7:0]``
      - out
-     - SRAM double-word read request, one cycle per request
+     - SRAM double-word read request with the lanes that hold the record, one cycle per request
    * - ``rd_credit``
      - in
      - one-cycle pulse, a request has left the shell's queue for the SRAM unit
@@ -383,6 +383,9 @@ its parity. Both SRAMs see the same address in every access, so the pair
 forms one memory of 2M double words (16 MiB). Byte ``b`` lives in double
 word ``b >> 3``, lane ``b & 7``; lanes 0 to 3 are in the left SRAM and
 lanes 4 to 7 in the right. A write only enables the byte lanes it carries.
+A read checks parity only on the lanes it enables, and every read port
+enables only lanes that were written since power-up, because the parts
+power up with random contents and parity (SRAM unit, "Ports and order").
 
 .. list-table:: SRAM map
    :header-rows: 1

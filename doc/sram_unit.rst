@@ -35,8 +35,10 @@ All requests, reads and writes alike, enter one in-order queue, so the
 SRAMs see them in the order they were granted. A read granted after a
 write to the same address therefore returns the written data. Reads on a
 port return in that port's request order with no backpressure. A span
-port only writes, and its ``write`` bit is ignored. Slot reads enable all
-eight lanes. A key-area request carries its own ``write`` and ``be``, and
+port only writes, and its ``write`` bit is ignored. A slot read carries
+the lanes it needs in ``rd_be``, which are the lanes of its record (see
+"Plaintext fetch" of the engine slot). A key-area request carries its own
+``write`` and ``be``, and
 a key read is answered even across a reset of ``io_clk`` alone (see
 "Crossings and reset").
 For arbitration the key-area port counts as a writer, reads included
@@ -53,9 +55,9 @@ For arbitration the key-area port counts as a writer, reads included
      - link parser of link 0 to 2
      - write
      - none
-   * - ``rd_addr[0..4]``
+   * - ``rd_addr[0..4]``, ``rd_be[0..4]``
      - engine slot 0 to 4
-     - read, all lanes
+     - read, lanes from ``rd_be``
      - ``rd_rsp_valid[i]``, ``rd_rsp_data[i]``
    * - ``key_req``
      - flow context
@@ -92,7 +94,18 @@ Every double word holds lane ``i`` of the ``sram_req_t`` in byte ``i mod 4``
 of SRAM ``i / 4``, with its odd parity in ``DQ[32 + i mod 4]``. A write
 drives ``BW_N`` low for its enabled lanes only. A read checks parity on the
 lanes it enabled, and a read with one or more bad lanes gives exactly one
-``parity_error`` pulse on ``core_clk``, together with its data.
+``parity_error`` pulse on ``core_clk``, together with its data. The other
+lanes are returned but not checked.
+
+Every port must therefore enable only lanes that were written since power-up,
+because the parts come up with random contents and random parity. A slot
+read enables the record's lanes of its first and last double word and every
+lane of the words between. The key unit reads only the six words of a
+pending entry, each written in full with all lanes before the entry can be
+read. Span ports only write. For example, a 5-byte record at ``src``
+16,381 reads double word 2,047 with ``rd_be`` = 0xE0 and double word 0 with
+``rd_be`` = 0x03, and lanes 0 to 4 of the first word and 2 to 7 of the
+second may hold power-up contents.
 
 Crossings and reset
 ^^^^^^^^^^^^^^^^^^^
@@ -175,7 +188,8 @@ a pending entry written just before it. That is harmless, because the
 loss of all three links drops every pending entry (flow context,
 "Boundaries and keys"), and a switch that commits before the release walk
 reaches its flow only leaves a key that the processor replaces with the
-key in force before RESUME.
+key in force before RESUME. Such a switch can also read power-up contents
+in the lost words and raise STATUS bit 8.
 
 .. list-table:: Requests taken before a reset and not yet carried out
    :header-rows: 1
@@ -478,7 +492,7 @@ are 16 bytes wide.
      - Entry
      - Written by, read by
    * - fetch
-     - flow, first double word, double-word count, ``f``, keep
+     - flow, first double word, double-word count, ``f``, last lane, keep
      - job accept, read issuer (record jobs only)
    * - align
      - ``a``, ``a`` = 0, ``a`` = 1, ``t``, content type, tail read
@@ -499,7 +513,12 @@ Plaintext fetch
 We write a record's length as ``8a + t`` and its first byte lane as
 ``f = src mod 8``. The record covers ``c = a + ceil((f + t) / 8)`` double
 words from double word ``src / 8`` of the flow's ring, wrapping at 2,048.
-The issuer asks for them in order at ``{flow, index}``. It holds 16
+The issuer asks for them in order at ``{flow, index}``. Each read enables
+lanes ``f`` to 7 in the first word, lanes 0 to ``(f + t - 1) mod 8`` in the
+last word, both in a one-word record, and all lanes in between. The lanes
+are registered with the address, from the first and last lane that the
+fetch entry carries, so the SRAM arbiter picks them from flip-flops as it
+does the address. It holds 16
 credits, and a read gives its credit back only when its data has left the
 unit queue, so a response always finds room. Every read also pushes a tag,
 which the aligner takes when the data returns.

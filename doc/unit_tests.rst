@@ -107,6 +107,8 @@ to become ready.
      - the returned H differs from ``ghash_key`` of the key, or a prep job reads or writes anything
    * - read order
      - a read leaves the double words of the job being fetched, or goes back within a job
+   * - read lanes
+     - a read's ``rd_be`` differs from the lanes of the record in that double word
    * - handshake
      - ``rd_valid`` or ``ring_valid`` drops, or its payload changes, before it is taken
    * - reset
@@ -122,7 +124,8 @@ the cipher core.
 The planted faults run on the ``ready`` scenario: a flipped bit in one
 ring write (``data``), a changed epoch (``epoch``), a changed link field
 (``link``), a moved write address (``addr``), a moved read address
-(``rd_addr``), a flipped bit in one read response (``rsp_data``), a
+(``rd_addr``), a flipped lane enable of one read (``rd_be``), a flipped
+bit in one read response (``rsp_data``), a
 flipped bit of H (``hkey``), a dropped result (``result``), one ring
 write left out of the scoreboard (``early``) and a ``job_ready`` seen
 high in reset (``reset_ready``). A read request seen
@@ -144,7 +147,7 @@ The span, read and key ports raise requests at random and hold each until
 it is taken. Addresses cover the whole 16 MiB map except the top 256
 double words, and half of them come from a set of 32 hot addresses so
 that reads often follow writes to the same word. Span and key requests
-use random byte enables, and span requests carry a random ``write`` bit,
+use random byte enables, and so do slot reads. Span requests carry a random ``write`` bit,
 which the unit must ignore. The reference memory applies each request in
 the order the ports took it. Lanes never written through the unit are
 expected to hold the model's power-up contents.
@@ -153,7 +156,7 @@ A run goes through these phases:
 
 1. PLL lock and power-up reset (3 µs).
 2. Random traffic, each free port raising a request in 40 % of cycles (12,000 ``core_clk`` cycles).
-3. Parity: ten reads of reserved double words with one stored parity bit flipped in the model, on both SRAMs, four lanes and every read port. Two of them are key-port reads that enable the flipped lane alone, or every lane but that one, which must give no error.
+3. Parity: twelve reads of reserved double words with one stored parity bit flipped in the model, on both SRAMs, four lanes and every read port. Two key-port reads and two slot reads enable the flipped lane alone, or every lane but that one, which must give no error.
 4. Rate: every port requests in every cycle for 44 µs, and requests taken are counted over the middle 40 µs (6,250 ``core_clk`` cycles).
 5. Resets in mid-traffic, core and io in turn, the first two 1 µs long and the others 20 to 300 ns, with every port requesting through the reset and its first cycle after.
 6. Random traffic, then a drain of 400 cycles.
@@ -177,7 +180,7 @@ alone, because the unit sends them again.
    * - no unasked response
      - a response arrives on a port with no read outstanding
    * - parity
-     - ``parity_error`` is not high exactly with the response of a read that enables a flipped lane, is high with any other, or fewer than the ten test reads are answered
+     - ``parity_error`` is not high exactly with the response of a read that enables a flipped lane, is high with any other, or fewer than the twelve test reads are answered
    * - no transfer in reset
      - a ready is high, or a request is taken, while ``xrst_core`` is high
    * - sustained rate

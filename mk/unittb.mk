@@ -10,7 +10,7 @@ UNITTB_SLOT_RTL        = $(UNITTB_COMMON) rtl/common/ctrl_dup.sv rtl/common/slot
 UNITTB_SLOT_TB         = tb/slot/slot_tb_top.sv tb/slot/slot_tb.cpp ref/tlsr_ref.cpp ref/tlsr_ref.h
 UNITTB_SLOT_SKUS      ?= A B
 UNITTB_SLOT_SCENARIOS ?= ready mixed edges wrap onelink stalls reset reset_steady reset_steady@2 reset_steady@3 reset_take
-UNITTB_SLOT_FAULTS    ?= data epoch addr link rd_addr rsp_data hkey result early reset_ready hold:mixed
+UNITTB_SLOT_FAULTS    ?= data epoch addr link rd_addr rd_be rsp_data hkey result early reset_ready hold:mixed
 
 .PHONY: slot-test sram-test unittb-always slot-boundary ooc-slot
 

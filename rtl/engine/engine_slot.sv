@@ -25,6 +25,7 @@ module engine_slot
   output logic                 rd_valid,
   input  logic                 rd_credit,
   output logic [DW_ADDR_W-1:0] rd_addr,
+  output logic [7:0]           rd_be,
   input  logic                 rd_rsp_valid,
   input  logic [63:0]          rd_rsp_data,
 
@@ -55,6 +56,14 @@ module engine_slot
     for (int j = 0; j < 8; j++) bytes_below[j] = 4'(j) < count;
   endfunction
 
+  function automatic logic [7:0] lanes_from(input logic [2:0] lane);
+    for (int j = 0; j < 8; j++) lanes_from[j] = 3'(j) >= lane;
+  endfunction
+
+  function automatic logic [7:0] lanes_to(input logic [2:0] lane);
+    for (int j = 0; j < 8; j++) lanes_to[j] = 3'(j) <= lane;
+  endfunction
+
   function automatic logic [7:0] byte_at(input logic [2:0] index);
     for (int j = 0; j < 8; j++) byte_at[j] = 3'(j) == index;
   endfunction
@@ -73,12 +82,14 @@ module engine_slot
   // c = a + ceil((f + t) / 8) double words. The aligner makes one unit for
   // each word after the first and, when keep is set, one more from the last
   // word alone. Unit a holds the last t bytes and the content type, and it
-  // comes from the words only when f + t is not zero.
+  // comes from the words only when f + t is not zero. The record's last
+  // byte sits in lane (f + t - 1) mod 8 of its last word.
   typedef struct packed {
     logic [FLOW_W-1:0]  flow;
     logic [RING_DW-1:0] dw;
     logic [DW_W-1:0]    count;
     logic [2:0]         first;
+    logic [2:0]         last;
     logic               keep;
   } fetch_t;
 
@@ -168,7 +179,8 @@ module engine_slot
       push_job    <= accept;
       push_record <= accept && !job_in.prep;
     end
-    fetch_in <= {job_in.flow, job_in.src[RING_W-1:3], job_count, job_in.src[2:0], first_tail <= 8};
+    fetch_in <= {job_in.flow, job_in.src[RING_W-1:3], job_count, job_in.src[2:0], 3'(first_tail - 4'd1),
+                 first_tail <= 8};
     align_in <= {job_in.length[LEN_W-1:3], job_in.length[LEN_W-1:3] == 0, job_in.length[LEN_W-1:3] == 1,
                  job_in.length[2:0], job_in.ctype, first_tail != 0};
     chunk_in <= {job_in.prep, job_in.flow, job_in.link, job_in.epoch, job_in.dst,
@@ -319,6 +331,11 @@ module engine_slot
   // pop, so the packer's step does not reach the credit adder. A read also
   // takes a credit of the shell's request queue, which comes back when the
   // SRAM port has taken the request.
+  //
+  // A read enables only the lanes that hold the record, because the SRAM
+  // controller checks parity on the enabled lanes. The bytes of a first or
+  // last word outside the record may never have been written, and their
+  // power-up parity would be reported as an error.
   typedef struct packed {
     logic [2:0] first;
     logic       start;
@@ -327,7 +344,7 @@ module engine_slot
   } tag_t;
 
   logic               fetching, fetch_start, fetch_stop, fetch_keep, issue;
-  logic [2:0]         fetch_first;
+  logic [2:0]         fetch_first, fetch_last;
   logic [FLOW_W-1:0]  fetch_flow;
   logic [RING_DW-1:0] fetch_dw;
   logic [DW_W-1:0]    fetch_left;
@@ -356,7 +373,10 @@ module engine_slot
       rd_credits     <= rd_credits_next;
       rd_has_credit  <= rd_credits_next != 0;
     end
-    if (issue) rd_addr <= {fetch_flow, fetch_dw};
+    if (issue) begin
+      rd_addr <= {fetch_flow, fetch_dw};
+      rd_be   <= (fetch_start ? lanes_from(fetch_first) : 8'hFF) & (fetch_stop ? lanes_to(fetch_last) : 8'hFF);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -371,6 +391,7 @@ module engine_slot
         fetch_dw    <= fetch_head.dw;
         fetch_left  <= fetch_head.count;
         fetch_first <= fetch_head.first;
+        fetch_last  <= fetch_head.last;
         fetch_keep  <= fetch_head.keep;
         fetch_start <= 1'b1;
         fetching    <= 1'b1;

@@ -37,6 +37,7 @@ module sram_unit
   input  logic [ENGINES-1:0]                rd_valid,
   output logic [ENGINES-1:0]                rd_ready,
   input  logic [ENGINES-1:0][DW_ADDR_W-1:0] rd_addr,
+  input  logic [ENGINES-1:0][7:0]           rd_be,
   output logic [ENGINES-1:0]                rd_rsp_valid,
   output logic [ENGINES-1:0][63:0]          rd_rsp_data,
 
@@ -104,7 +105,7 @@ module sram_unit
       port_write[LINKS+i] = 1'b0;
       port_req[LINKS+i]       = '0;
       port_req[LINKS+i].addr  = rd_addr[i];
-      port_req[LINKS+i].be    = 8'hFF;
+      port_req[LINKS+i].be    = rd_be[i];
     end
     // The key area port always joins the writers, reads included. Its reads
     // are rare, and each costs at most one turnaround, while serving it in

@@ -20,6 +20,7 @@ module slot_boundary
   output logic                 rd_valid,
   input  logic                 rd_ready,
   output logic [DW_ADDR_W-1:0] rd_addr,
+  output logic [7:0]           rd_be,
   input  logic                 rd_rsp_valid,
   input  logic [63:0]          rd_rsp_data,
 
@@ -38,6 +39,7 @@ module slot_boundary
   input  logic                 slot_rd_valid,
   output logic                 slot_rd_credit,
   input  logic [DW_ADDR_W-1:0] slot_rd_addr,
+  input  logic [7:0]           slot_rd_be,
   output logic                 slot_rsp_valid,
   output logic [63:0]          slot_rsp_data,
 
@@ -153,11 +155,13 @@ module slot_boundary
   // read requests and responses
   logic                 req_valid;
   logic [DW_ADDR_W-1:0] req_addr;
+  logic [7:0]           req_be;
 
   always_ff @(posedge clk) begin
     if (quiet) req_valid <= 1'b0;
     else       req_valid <= slot_rd_valid;
     req_addr <= slot_rd_addr;
+    req_be   <= slot_rd_be;
 
     if (rst) begin
       slot_rd_credit <= 1'b0;
@@ -169,13 +173,13 @@ module slot_boundary
     slot_rsp_data <= rd_rsp_data;
   end
 
-  port_queue #(.WIDTH(DW_ADDR_W)) u_rd_q (
+  port_queue #(.WIDTH(DW_ADDR_W + 8)) u_rd_q (
     .clk, .rst,
     .push      (req_valid),
-    .push_data (req_addr),
+    .push_data ({req_be, req_addr}),
     .pop       (rd_valid && rd_ready),
     .valid     (rd_valid),
-    .data      (rd_addr)
+    .data      ({rd_be, rd_addr})
   );
 
   // ring writes

@@ -164,6 +164,7 @@ module tlsr_top
   // SRAM
   logic [ENGINES-1:0] rd_valid, rd_ready, rd_rsp_valid;
   logic [ENGINES-1:0][DW_ADDR_W-1:0] rd_addr;
+  logic [ENGINES-1:0][7:0] rd_be;
   logic [ENGINES-1:0][63:0] rd_rsp_data;
   logic key_valid, key_ready, key_rsp_valid, parity_error;
   logic key_out_valid, key_out_ready, key_slice_rst;
@@ -202,6 +203,7 @@ module tlsr_top
     .rd_valid     (rd_valid),
     .rd_ready     (rd_ready),
     .rd_addr      (rd_addr),
+    .rd_be        (rd_be),
     .rd_rsp_valid (rd_rsp_valid),
     .rd_rsp_data  (rd_rsp_data),
     .key_valid    (key_out_valid),
@@ -312,6 +314,7 @@ module tlsr_top
   logic [ENGINES-1:0] slot_job_valid, slot_job_credit, slot_rd_valid, slot_rd_credit;
   logic [ENGINES-1:0] slot_rsp_valid, slot_eg_valid, slot_eg_credit, slot_res_valid;
   logic [ENGINES-1:0][DW_ADDR_W-1:0] slot_rd_addr;
+  logic [ENGINES-1:0][7:0] slot_rd_be;
   logic [ENGINES-1:0][63:0] slot_rsp_data;
   job_t [ENGINES-1:0] slot_job;
   ering_wr_t [ENGINES-1:0] slot_eg;
@@ -330,6 +333,7 @@ module tlsr_top
       .rd_valid        (rd_valid[e]),
       .rd_ready        (rd_ready[e]),
       .rd_addr         (rd_addr[e]),
+      .rd_be           (rd_be[e]),
       .rd_rsp_valid    (rd_rsp_valid[e]),
       .rd_rsp_data     (rd_rsp_data[e]),
       .eg_valid        (eg_valid[e]),
@@ -343,6 +347,7 @@ module tlsr_top
       .slot_rd_valid   (slot_rd_valid[e]),
       .slot_rd_credit  (slot_rd_credit[e]),
       .slot_rd_addr    (slot_rd_addr[e]),
+      .slot_rd_be      (slot_rd_be[e]),
       .slot_rsp_valid  (slot_rsp_valid[e]),
       .slot_rsp_data   (slot_rsp_data[e]),
       .slot_eg_valid   (slot_eg_valid[e]),
@@ -365,6 +370,7 @@ module tlsr_top
       .rd_valid     (slot_rd_valid[e]),
       .rd_credit    (slot_rd_credit[e]),
       .rd_addr      (slot_rd_addr[e]),
+      .rd_be        (slot_rd_be[e]),
       .rd_rsp_valid (slot_rsp_valid[e]),
       .rd_rsp_data  (slot_rsp_data[e]),
       .eg_valid     (slot_eg_valid[e]),

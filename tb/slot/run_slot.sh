@@ -33,7 +33,8 @@ run_one() {
       data|rsp_data) pattern='byte [0-9]+ is [0-9a-f]{2}, expected' ;;
       epoch)         pattern='written with epoch' ;;
       addr)          pattern='outside every chunk in flight|is [0-9a-f]{2}, expected|with epoch' ;;
-      rd_addr)       pattern='read of double word' ;;
+      rd_addr)       pattern='read of double word [0-9a-f]+(,| with)' ;;
+      rd_be)         pattern='enables lanes' ;;
       hkey)          pattern='prep returned a wrong H' ;;
       result)        pattern='result prep|result link|result with no job|did not finish' ;;
       reset_ready)   pattern='job_ready high during reset' ;;

@@ -586,6 +586,8 @@ void Bench::observe() {
     bool valid = get(t.rd_valid, e, 1);
     uint32_t addr = get(t.rd_addr, kAddrW * e, kAddrW);
     if (fault_ == "rd_addr" && valid && get(t.rd_ready, e, 1) && ++fault_reads_ == 25) addr ^= 0x40;
+    uint32_t be = get(t.rd_be, 8 * e, 8);
+    if (fault_ == "rd_be" && valid && get(t.rd_ready, e, 1) && ++fault_reads_ == 30) be ^= 0x01;
     if (fault_ == "hold" && rd_held_[e] && !fault_done_) valid = false, fault_done_ = true;
     if (rd_held_[e] && !rst_ && !rst_last_ && (!valid || addr != rd_held_addr_[e]))
       error("slot %d: read request withdrawn or changed before it was taken", e);
@@ -598,6 +600,14 @@ void Bench::observe() {
       Fetch& f = fetches_[e].front();
       int index = (static_cast<int>(addr & 0x7FF) - f.first_dw + 2048) % 2048;
       if (static_cast<int>(addr >> 11) == f.job->flow && index >= f.next && index < f.count) {
+        // only the lanes that hold the record, because parity is checked on every lane read
+        int first_lane = f.job->src & 7, last_lane = (f.job->src + f.job->length - 1) & 7;
+        uint32_t expected = 0xFF;
+        if (index == 0) expected &= (0xFFu << first_lane) & 0xFF;
+        if (index == f.count - 1) expected &= 0xFFu >> (7 - last_lane);
+        if (be != expected)
+          error("slot %d: read of double word %06x enables lanes %02x, the record holds %02x",
+                e, addr, be, expected);
         f.next = index + 1;
         placed = true;
         if (f.next == f.count) fetches_[e].pop_front();

@@ -29,6 +29,7 @@ module slot_tb_top
   output logic [ENGINES-1:0]                rd_valid,
   input  logic [ENGINES-1:0]                rd_ready,
   output logic [ENGINES-1:0][DW_ADDR_W-1:0] rd_addr,
+  output logic [ENGINES-1:0][7:0]          rd_be,
   input  logic [ENGINES-1:0]                rd_rsp_valid,
   input  logic [ENGINES-1:0][63:0]          rd_rsp_data,
 
@@ -103,6 +104,7 @@ module slot_tb_top
     logic                 slot_job_valid, slot_job_credit, slot_rd_valid, slot_rd_credit;
     logic                 slot_rsp_valid, slot_eg_valid, slot_eg_credit, slot_res_valid;
     logic [DW_ADDR_W-1:0] slot_rd_addr;
+    logic [7:0]           slot_rd_be;
     logic [63:0]          slot_rsp_data;
     job_t                 slot_job;
     ering_wr_t            slot_eg;
@@ -118,6 +120,7 @@ module slot_tb_top
       .rd_valid        (rd_valid[e]),
       .rd_ready        (rd_ready[e]),
       .rd_addr         (rd_addr[e]),
+      .rd_be           (rd_be[e]),
       .rd_rsp_valid    (rd_rsp_valid[e]),
       .rd_rsp_data     (rd_rsp_data[e]),
       .eg_valid        (eg_valid[e]),
@@ -131,6 +134,7 @@ module slot_tb_top
       .slot_rd_valid   (slot_rd_valid),
       .slot_rd_credit  (slot_rd_credit),
       .slot_rd_addr    (slot_rd_addr),
+      .slot_rd_be      (slot_rd_be),
       .slot_rsp_valid  (slot_rsp_valid),
       .slot_rsp_data   (slot_rsp_data),
       .slot_eg_valid   (slot_eg_valid),
@@ -149,6 +153,7 @@ module slot_tb_top
       .rd_valid     (slot_rd_valid),
       .rd_credit    (slot_rd_credit),
       .rd_addr      (slot_rd_addr),
+      .rd_be        (slot_rd_be),
       .rd_rsp_valid (slot_rsp_valid),
       .rd_rsp_data  (slot_rsp_data),
       .eg_valid     (slot_eg_valid),

@@ -54,6 +54,7 @@ module sram_tb
   sram_req_t [LINKS-1:0]                span = '0;
   logic      [ENGINES-1:0]              rd_valid = '0, rd_ready, rd_rsp_valid;
   logic      [ENGINES-1:0][DW_ADDR_W-1:0] rd_addr = '0;
+  logic      [ENGINES-1:0][7:0]         rd_be = '0;
   logic      [ENGINES-1:0][63:0]        rd_rsp_data;
   logic                                 key_valid = 1'b0, key_ready, key_rsp_valid, parity_error;
   sram_req_t                            key_req = '0;
@@ -83,6 +84,7 @@ module sram_tb
     .rd_valid     (rd_valid),
     .rd_ready     (rd_ready),
     .rd_addr      (rd_addr),
+    .rd_be        (rd_be),
     .rd_rsp_valid (rd_rsp_valid),
     .rd_rsp_data  (rd_rsp_data),
     .key_valid    (key_valid),
@@ -241,7 +243,7 @@ module sram_tb
   int unsigned parity_reads = 0;
   logic [DW_ADDR_W-1:0] flipped_addr = '0;   // word of the parity test and its flipped lanes
   logic [7:0]  flipped_lanes = '0;
-  logic [7:0]  parity_be = 8'hFF;            // lanes a key-port parity read enables
+  logic [7:0]  parity_be = 8'hFF;            // lanes the parity read enables
   bit          fault_unasked = 0, unasked_done = 0, fault_order = 0, order_done = 0;
 
   // directed requests: one_left requests on port one_port (the unit's port
@@ -294,7 +296,7 @@ module sram_tb
           taken_in_reset++;
         end
         if (fault_unasked && !unasked_done && accepted > 2000 && count[e] == 0) unasked_done = 1;
-        else push(e, accept_read(rd_addr[e], 8'hFF));
+        else push(e, accept_read(rd_addr[e], rd_be[e]));
         accepted++;
       end
     if (key_valid && key_ready) begin
@@ -406,6 +408,7 @@ module sram_tb
         one = one_port == LINKS + e && one_left != 0;
         rd_valid[e] <= raise() || parity_port == e || one;
         rd_addr[e]  <= parity_port == e ? parity_addr : one ? one_addr + DW_ADDR_W'(one_sent) : random_addr();
+        rd_be[e]    <= parity_port == e ? parity_be : one ? 8'hFF : random_be();
         if (parity_port == e) parity_port <= -1;
         if (one) begin
           one_left <= one_left - 1;
@@ -444,7 +447,7 @@ module sram_tb
 
   // Flip one stored parity bit of a reserved double word, read it back on
   // a port, and expect one parity_error pulse with the response when the
-  // read enables the flipped lane. be applies to the key port only.
+  // read enables the flipped lane.
   task automatic parity_test(input int port, input int side, input int lane, input logic [7:0] be,
                              input bit plant);
     logic [DW_ADDR_W-1:0] addr;
@@ -583,11 +586,14 @@ module sram_tb
     end
     repeat (10000) @(posedge core_clk);
 
-    // parity: each SRAM, several lanes, slot and key ports, and two key
-    // reads that enable the flipped lane alone or every lane but it
+    // parity: each SRAM, several lanes, slot and key ports, and reads on
+    // both kinds of port that enable the flipped lane alone or every lane
+    // but it
     for (int i = 0; i < 8; i++) parity_test(i % RSP_PORTS, i % 2, i % 4, 8'hFF, fault != "noparity");
     parity_test(KEY, 1, 2, 8'h40, fault != "noparity");
     parity_test(KEY, 0, 1, 8'hFD, fault != "noparity");
+    parity_test(3, 0, 3, 8'h08, fault != "noparity");
+    parity_test(0, 1, 0, 8'hEF, fault != "noparity");
 
     // every port busy; the window skips the first and last 2 us
     chance = 100;
@@ -650,7 +656,7 @@ module sram_tb
         fail(C_DRAIN, $sformatf("port %0d: %0d reads never answered", p, count[p]));
     checked[C_UNASKED]++;
     checked[C_ORDER]++;
-    if (parity_reads != 10) fail(C_PARITY, $sformatf("%0d of 10 parity test reads answered", parity_reads));
+    if (parity_reads != 12) fail(C_PARITY, $sformatf("%0d of 12 parity test reads answered", parity_reads));
 
     $display("read latency from the cycle a read is taken to its response: %0d to %0d core_clk cycles",
              latency_min, latency_max);
