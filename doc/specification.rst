@@ -904,6 +904,23 @@ no reset, so the monitor sees the clock return while that domain is held
 in reset. The link comes back when the clock has run without a gap of 16
 cycles for 10 µs.
 
+RESET_CTRL requests cross to the oscillator domain as one toggle per bit
+(``soft_toggle``), because bit 0 resets the domain that raised it. The
+toggles have no reset and come out of configuration at zero. A toggle takes
+the register file's request bit only while ``core_rst`` is low. The
+register file clears its request bits at the first ``core_clk`` edge of
+its reset, so before then they are unknown in a four-state simulation,
+and a toggle that took one would stay unknown. ``link_down`` would then
+become unknown as soon as a receive clock is found steady, and the
+framing, parser, transmitter and SRAM ports of that link would follow. A
+request bit that is set in the cycle in which a core reset arrives is
+dropped, like the rest of the register file. The other flip-flops of
+``clock_reset`` without a reset are the synchronizer stages,
+``soft_toggle_seen``, ``req_osc``, and each monitor's receive toggle
+(zero from configuration) and ``toggle_seen``. Each of them takes data
+that is known within three edges of its clock after power-up, long before
+``core_rst`` ends.
+
 Clock-domain crossings
 ----------------------
 

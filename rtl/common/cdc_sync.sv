@@ -30,7 +30,11 @@ module reset_sync (
   output logic rst_out
 );
 
-  (* async_reg = "true" *) logic [1:0] stage;
+  // Asserted from configuration, as the set flip-flops come up on the
+  // device, so the reset is known before its first clock edge.
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [1:0] stage = 2'b11;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) stage <= 2'b11;

@@ -47,12 +47,15 @@ module clock_reset #(
 
   // RESET_CTRL requests cross by toggles that have no reset, because bit 0
   // resets the very domain that raised it. Configuration clears them.
+  // soft_reset is ignored while core_rst is asserted, because the register
+  // file clears it only at the first core_clk edge of its reset, and a toggle
+  // that took it before then would never be known in a four-state run.
   /* verilator lint_off PROCASSINIT */
   logic [4:0] soft_toggle = '0;
   /* verilator lint_on PROCASSINIT */
   logic [4:0] soft_toggle_osc, soft_toggle_seen;
 
-  always_ff @(posedge core_clk) soft_toggle <= soft_toggle ^ soft_reset;
+  always_ff @(posedge core_clk) soft_toggle <= soft_toggle ^ (soft_reset & {5{!core_rst}});
 
   cdc_sync #(.WIDTH(5)) u_soft_sync (
     .clk(osc_25m), .rst(1'b0), .d(soft_toggle), .q(soft_toggle_osc));
