@@ -776,8 +776,10 @@ Four-state run
 ``make tb-fourstate`` runs ``tb/fourstate/tb_fourstate.sv`` in Icarus
 (``iverilog -g2012``). It releases RESET_N after 1 µs, keeps the three
 receive clocks running with the links idle, reads ID over QSPI 3 µs after
-the core and io resets end, and runs on until 2 µs after the receive-domain
-resets end (about 14 µs in all, 40 µs at most). From the end of each
+the core and io resets end, and runs on until 10 µs after the receive-domain
+resets end (about 22 µs in all, 40 µs at most). The links leave their lost
+state in that time, so ``link_down`` and what it releases are checked too.
+From the end of each
 domain's reset it fails on any X or Z on that domain's control outputs:
 
 * RGMII_TX_CTL (receive-domain resets), RGMII_TXC, IRQ_N and the QSPI

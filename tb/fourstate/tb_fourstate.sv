@@ -187,8 +187,11 @@ module tb_fourstate;
       end
     end
 
+    // A link's lost flag falls about 0.3 us after its receive domain leaves
+    // reset, and everything that link_down releases must stay known, so the
+    // run goes on for 10 us.
     while (!rx_out && $time < limit_ps) #100000;
-    #2000000;
+    #10000000;
     if (!(core_out && io_out && rx_out)) begin
       $display("FAIL %0t ps: resets still held (core %b, io %b, receive %b)", $time,
                u_dut.core_rst, u_dut.io_rst, u_dut.rx_rst);
