@@ -158,9 +158,9 @@ synthesized netlists.
    * - ``job_credit``
      - out
      - one-cycle pulse, the slot can take one more job
-   * - ``rd_valid``, ``rd_addr[20:0]``
+   * - ``rd_valid``, ``rd_addr[20:0]``, ``rd_be[7:0]``
      - out
-     - SRAM double-word read request, one cycle per request
+     - SRAM double-word read request with the lanes that hold the record, one cycle per request
    * - ``rd_credit``
      - in
      - one-cycle pulse, a request has left the shell's queue for the SRAM unit
@@ -391,6 +391,9 @@ its parity. Both SRAMs see the same address in every access, so the pair
 forms one memory of 2M double words (16 MiB). Byte ``b`` lives in double
 word ``b >> 3``, lane ``b & 7``; lanes 0 to 3 are in the left SRAM and
 lanes 4 to 7 in the right. A write only enables the byte lanes it carries.
+A read checks parity only on the lanes it enables, and every read port
+enables only lanes that were written since power-up, because the parts
+power up with random contents and parity (SRAM unit, "Ports and order").
 
 .. list-table:: SRAM map
    :header-rows: 1
@@ -921,6 +924,23 @@ no reset, so the monitor sees the clock return while that domain is held
 in reset. The link comes back when the clock has run without a gap of 16
 cycles for 10 µs. A frame that a receive clock stop shorter than the loss
 time interrupts may be taken or dropped.
+
+RESET_CTRL requests cross to the oscillator domain as one toggle per bit
+(``soft_toggle``), because bit 0 resets the domain that raised it. The
+toggles have no reset and come out of configuration at zero. A toggle takes
+the register file's request bit only while ``core_rst`` is low. The
+register file clears its request bits at the first ``core_clk`` edge of
+its reset, so before then they are unknown in a four-state simulation,
+and a toggle that took one would stay unknown. ``link_down`` would then
+become unknown as soon as a receive clock is found steady, and the
+framing, parser, transmitter and SRAM ports of that link would follow. A
+request bit that is set in the cycle in which a core reset arrives is
+dropped, like the rest of the register file. The other flip-flops of
+``clock_reset`` without a reset are the synchronizer stages,
+``soft_toggle_seen``, ``req_osc``, and each monitor's receive toggle
+(zero from configuration) and ``toggle_seen``. Each of them takes data
+that is known within three edges of its clock after power-up, long before
+``core_rst`` ends.
 
 Clock-domain crossings
 ----------------------
