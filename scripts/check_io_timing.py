@@ -5,6 +5,7 @@ import csv
 import json
 import math
 import os
+import re
 import shutil
 import sys
 
@@ -18,6 +19,11 @@ ASSUMED = {
     "pll_skew": 0.2,
     "qspi_master_setup": 2.0,
     "qspi_board": 0.5,
+    # the QSPI master's own limits, as the interface states them
+    "qspi_master_tco_max": 4.0,
+    "qspi_master_tco_min": 0.0,
+    "qspi_cs_setup": 10.0,
+    "qspi_cs_hold": 10.0,
     "sram_tco": 2.6,
     "sram_tdoh": 1.0,
     "sram_tclz": 1.0,
@@ -90,13 +96,32 @@ class Run:
             for line in lines:
                 if "role" in line:
                     self.rows.setdefault((line["port"], line["role"]), []).append(line)
-        report = os.path.join(folder, "report.json")
-        self.paths = []
-        if os.path.exists(report):
-            with open(report) as handle:
-                self.paths = json.load(handle).get("critical_paths", [])
-        else:
-            self.missing.append(f"{report} does not exist")
+        self._paths = None
+        self._sdf = None
+
+    @property
+    def paths(self):
+        if self._paths is None:
+            report = os.path.join(self.folder, "report.json")
+            self._paths = []
+            if os.path.exists(report):
+                with open(report) as handle:
+                    self._paths = json.load(handle).get("critical_paths", [])
+            else:
+                self.missing.append(f"{report} does not exist")
+        return self._paths
+
+    @property
+    def sdf(self):
+        if self._sdf is None:
+            path = os.path.join(self.folder, "tlsr.sdf")
+            if not os.path.exists(path):
+                self.missing.append(f"{path} does not exist (place and route with SDF=1)")
+                self._sdf = False
+            else:
+                self._sdf = Timing(path, os.path.join(self.folder, "clocks.tsv"))
+                self.missing.extend(self._sdf.problems)
+        return self._sdf
 
     # the arc of one pin, with the cell type and clock it must have
     def arc(self, port, role, cell_type, clock=None, io_type=None):
@@ -151,6 +176,94 @@ class Run:
         return min(delays)
 
 
+INTERCONNECT = re.compile(r"\(INTERCONNECT (\S+) (\S+) \((-?\d+):-?\d+:(-?\d+)\)")
+IOPATH = re.compile(r"\(IOPATH (\S+) (\S+) \((-?\d+):-?\d+:(-?\d+)\)")
+SETUPHOLD = re.compile(r"\(SETUPHOLD \((?:pos|neg)edge (\S+)\) \((pos|neg)edge (\S+)\) "
+                       r"\(-?\d+:-?\d+:(-?\d+)\) \(-?\d+:-?\d+:(-?\d+)\)\)")
+INSTANCE = re.compile(r"\(INSTANCE ?([^)]*)\)")
+CLOCK_PINS = {"CLK", "CLKI", "CLKO", "WCK", "CLKA", "CLKB", "ECLK", "SCLK"}
+
+
+class Timing:
+    """Routed delays of a run from the SDF that nextpnr writes, for the
+    paths from an input pad through logic to the flip-flops it reaches."""
+
+    def __init__(self, path, clocks):
+        self.problems = []
+        self.arcs = {}
+        self.cell_arcs = {}
+        self.checks = {}
+        instance = ""
+        with open(path) as handle:
+            for line in handle:
+                if "INTERCONNECT" in line:
+                    match = INTERCONNECT.search(line)
+                    if match:
+                        # no input pad reaches a flip-flop output or a clock buffer
+                        source = match.group(1).replace("\\", "")
+                        if not source.endswith(("/Q", "/CLKO")):
+                            self.arcs.setdefault(source, []).append(
+                                (match.group(2).replace("\\", ""), int(match.group(3)) / 1000,
+                                 int(match.group(4)) / 1000))
+                        continue
+                elif "INSTANCE" in line:
+                    match = INSTANCE.search(line)
+                    if match:
+                        instance = match.group(1).replace("\\", "")
+                        continue
+                elif "IOPATH" in line:
+                    match = IOPATH.search(line)
+                    if match and match.group(1) not in CLOCK_PINS:
+                        self.cell_arcs.setdefault(f"{instance}/{match.group(1)}", []).append(
+                            (f"{instance}/{match.group(2)}", int(match.group(3)) / 1000, int(match.group(4)) / 1000))
+                    if match or "edge" in line:
+                        continue
+                elif "SETUPHOLD" in line:
+                    match = SETUPHOLD.search(line)
+                    if match:
+                        key = f"{instance}/{match.group(1)}"
+                        setup, hold = int(match.group(4)) / 1000, int(match.group(5)) / 1000
+                        edge = "rise" if match.group(2) == "pos" else "fall"
+                        old = self.checks.get(key, (edge, 0.0, 0.0))
+                        self.checks[key] = (edge, max(old[1], setup), max(old[2], hold))
+                        continue
+                if "(INTERCONNECT" in line or "(IOPATH" in line or "(SETUPHOLD" in line:
+                    self.problems.append(f"{path}: line not understood: {line.strip()[:120]}")
+        if not self.arcs or not self.checks:
+            self.problems.append(f"{path}: no interconnect or no timing checks")
+        self.clock_of = {}
+        if not os.path.exists(clocks):
+            self.problems.append(f"{clocks} does not exist")
+        else:
+            with open(clocks) as handle:
+                for line in handle:
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) == 2:
+                        self.clock_of[fields[0]] = fields[1]
+
+    def cone(self, source):
+        """Latest and earliest arrival after source at every clocked pin it
+        reaches through logic, as {pin: (latest, earliest)}."""
+        latest, earliest = {source: 0.0}, {source: 0.0}
+        work, ends = [source], {}
+        while work:
+            pin = work.pop()
+            if pin in self.checks and pin != source:
+                ends[pin] = (latest[pin], earliest[pin])
+                continue
+            for sink, low, high in self.arcs.get(pin, []) + self.cell_arcs.get(pin, []):
+                changed = False
+                if latest[pin] + high > latest.get(sink, -1.0):
+                    latest[sink] = latest[pin] + high
+                    changed = True
+                if earliest[pin] + low < earliest.get(sink, math.inf):
+                    earliest[sink] = earliest[pin] + low
+                    changed = True
+                if changed:
+                    work.append(sink)
+        return ends
+
+
 def clocked_by(source, clock):
     return source in (clock, clock + "$TRELLIS_IO_IN") or source.endswith("." + clock)
 
@@ -166,6 +279,7 @@ def main():
     parser.add_argument("--trellis", help="Trellis cells.json of speed grade 8")
     parser.add_argument("--markdown", action="store_true", help="print the table in Markdown")
     parser.add_argument("--only", default="", help="check only the interfaces whose name starts with this")
+    parser.add_argument("--output", help="write the table to this file as well")
     args = parser.parse_args()
 
     cell = Figures(trellis_cells(args.trellis))
@@ -330,24 +444,89 @@ def main():
             result("QSPI", f"falling edge to pad, {what}", window, insertion + launch[1] + worst + buffer[1],
                    "A, routed, Trellis")
 
+    # QSPI input, sampled on the rising edge of SCLK
+    if sclk and run.sdf:
+        timing = run.sdf
+        pin_delay = float(sclk["route_ns"])
+        early_clock = pad_in25[0] + pin_delay
+        late_clock = max(ASSUMED["clock_insertion"], pad_in25[1] + pin_delay)
+        board = ASSUMED["qspi_board"]
+        edges = {line["cell"]: line["clock_edge"] for lines in run.rows.values() for line in lines
+                 if line["clock_edge"]}
+
+        # Worst endpoint of each check over every pin that the pad reaches.
+        # Flip-flops packed into the pin's IOLOGIC take their edge from
+        # io.tsv, because nextpnr's SDF gives them the rising edge always.
+        def endpoints(port):
+            ends = timing.cone(f"{port}$tr_io/O")
+            if not ends:
+                run.missing.append(f"{port}: no clocked pin reached in the SDF")
+            found = []
+            for pin, (latest, earliest) in sorted(ends.items()):
+                cell = pin.rsplit("/", 1)[0]
+                edge, setup, hold = timing.checks[pin]
+                edge = edges.get(cell, edge)
+                clock = timing.clock_of.get(cell, "")
+                if not clocked_by(clock.replace("$glbnet$", ""), "QSPI_SCLK"):
+                    run.missing.append(f"{port} reaches {pin}, clocked by {clock or 'nothing'}, not QSPI_SCLK")
+                    continue
+                found.append((pin, edge, latest, earliest, setup, hold))
+            return found
+
+        def worst(interface, check, rows, sources):
+            if rows:
+                row = min(rows, key=lambda item: item[0] - item[1])
+                result(interface, check, row[0], row[1], sources)
+
+        setup_rows, hold_rows = [], []
+        for bit in range(4):
+            for pin, edge, latest, earliest, setup, hold in endpoints(f"QSPI_IO[{bit}]"):
+                if edge != "rise":
+                    run.missing.append(f"QSPI_IO[{bit}] reaches {pin} on the falling edge")
+                    continue
+                setup_rows.append((QSPI_HALF - board - ASSUMED["qspi_master_tco_max"] + early_clock,
+                                   pad_in25[1] + latest + setup))
+                hold_rows.append((QSPI_HALF + ASSUMED["qspi_master_tco_min"] - board - late_clock + pad_in25[0] + earliest,
+                                  hold))
+        worst("QSPI", "input setup at the rising edge", setup_rows, "A, SDF, Trellis")
+        worst("QSPI", "input hold at the rising edge", hold_rows, "A, SDF, Trellis")
+
+        # CS_N releases the reset of the SCLK flip-flops before the first
+        # rising edge, and of the falling-edge ones half a period before
+        # their first edge. Only the rising-edge ones count for the hold,
+        # because a falling-edge flip-flop is reset again at once.
+        setup_rows, hold_rows = [], []
+        for pin, edge, latest, earliest, setup, hold in endpoints("QSPI_CS_N"):
+            first = ASSUMED["qspi_cs_setup"] + (QSPI_HALF if edge == "fall" else 0.0)
+            setup_rows.append((first - board + early_clock, pad_in25[1] + latest + setup))
+            if edge == "rise":
+                hold_rows.append((ASSUMED["qspi_cs_hold"] - board - late_clock + pad_in25[0] + earliest, hold))
+        worst("QSPI", "CS_N set-up to the first edge", setup_rows, "A, SDF, Trellis")
+        worst("QSPI", "CS_N hold after the last rising edge", hold_rows, "A, SDF, Trellis")
+
     # table
     over = [line for line in results if line[4] < 0]
+    lines = []
     if args.markdown:
-        print("| Interface | Check | Available | Needed | Margin | Figures |")
-        print("|---|---|---|---|---|---|")
+        lines.append("| Interface | Check | Available | Needed | Margin | Figures |")
+        lines.append("|---|---|---|---|---|---|")
         for interface, check, available, needed, margin, sources in results:
-            print(f"| {interface} | {check} | {available:.3f} | {needed:.3f} | {margin:.3f} | {sources} |")
+            lines.append(f"| {interface} | {check} | {available:.3f} | {needed:.3f} | {margin:.3f} | {sources} |")
     else:
         for interface, check, available, needed, margin, sources in results:
             flag = "OVER" if margin < 0 else "ok"
-            print(f"{flag:4} {interface:14} {check:46} {available:8.3f} {needed:8.3f} {margin:8.3f}")
+            lines.append(f"{flag:4} {interface:14} {check:46} {available:8.3f} {needed:8.3f} {margin:8.3f}")
     for line in run.missing[:20]:
-        print(f"check_io_timing: missing: {line}")
+        lines.append(f"check_io_timing: missing: {line}")
     if len(run.missing) > 20:
-        print(f"check_io_timing: and {len(run.missing) - 20} more missing")
+        lines.append(f"check_io_timing: and {len(run.missing) - 20} more missing")
     for line in over:
-        print(f"check_io_timing: over budget: {line[0]}, {line[1]}, margin {line[4]:.3f} ns")
-    print(f"check_io_timing: {len(results)} checks, {len(over)} over budget, {len(run.missing)} figures missing")
+        lines.append(f"check_io_timing: over budget: {line[0]}, {line[1]}, margin {line[4]:.3f} ns")
+    lines.append(f"check_io_timing: {len(results)} checks, {len(over)} over budget, {len(run.missing)} figures missing")
+    print("\n".join(lines))
+    if args.output:
+        with open(args.output, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
     sys.exit(1 if over or run.missing else 0)
 
 
