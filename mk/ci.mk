@@ -4,7 +4,7 @@ RTL_SIM_MODELS = tb/models/io_cells_sim.sv $(wildcard tb/models/sram_io_sim.sv)
 RTL_SIM = $(RTL_PKG) $(filter-out $(RTL_PKG) rtl/top/ecp5/%,$(sort $(wildcard rtl/*/*.sv))) $(RTL_SIM_MODELS)
 LINT_FLAGS := --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --timing --timescale 1ps/1ps
 
-.PHONY: lint constraints-check faults ci ci-pack pack-only fullsize tb-top-ci
+.PHONY: lint constraints-check faults ci ci-pack pack-only fullsize tb-top-ci gate-test
 
 lint:
 	verilator $(LINT_FLAGS) -GSKU=0 --top-module tlsr_top $(RTL_SIM)
@@ -43,7 +43,12 @@ pack-only: synth
 	@grep -q 'Device utilisation' $(FLOW_DIR)/pack-only.log || { echo "pack-only: no utilisation table in $(FLOW_DIR)/pack-only.log"; exit 1; }
 	@sed -n '/Device utilisation/,/^$$/p' $(FLOW_DIR)/pack-only.log | grep -E 'TRELLIS_(COMB|FF|IO)|DP16KD|MULT18X18D|EHXPLLL' | sed 's/^Info: */SKU $(SKU): /'
 
-CI_TESTS := lint room-proof compare-proof pins-check constraints-check ref-test engine-test slot-test sram-test tb-top-ci
+CI_TESTS := lint room-proof compare-proof pins-check constraints-check gate-test ref-test engine-test slot-test sram-test tb-top-ci
+
+# The release gate and the QSPI input checks on small run files, each
+# planted fault seen to fail
+gate-test:
+	python3 scripts/release_gate_test.py
 
 # Top-level suites that fail are listed with their reason in
 # tests/known_failures.txt; any other failure, or a listed one that passes,
@@ -75,19 +80,24 @@ ci:
 # others, with timing failure not allowed. The engines are placed once,
 # then the seeds run side by side, one nextpnr run each at a time: SKU B
 # placed and routed, SKU A placed and routed with the shell locked from
-# SKU B, and the shell comparison. A seed that misses timing still runs to
-# the end, so that all four are reported.
+# SKU B, and the shell comparison. Every run writes its SDF and gets the
+# hold and I/O checks. A step that fails does not stop its seed, so that
+# all four are reported, and scripts/report_runs.py judges the release
+# from the records that each step leaves in its run folder.
 FULL_SEEDS ?= 1 2 3 4
 fullsize:
 	$(MAKE) synth SKU=A && $(MAKE) synth SKU=B
 	$(MAKE) -j4 slot-place-all
 	for seed in $(FULL_SEEDS); do \
-	  { $(MAKE) pack SKU=B SEED=$$seed PNR_ARGS=; b=$$?; \
-	    $(MAKE) pack SKU=A SEED=$$seed PNR_ARGS= B_PLACED=1; a=$$?; \
-	    $(MAKE) compare-shell SEED=$$seed; c=$$?; \
-	    echo "fullsize: seed $$seed: pack B $$b, pack A $$a, compare-shell $$c"; \
-	    test $$c -eq 0; } > $(BUILD)/full-$$seed.log 2>&1 & \
-	done; \
-	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
-	grep -h '^fullsize:' $(foreach seed,$(FULL_SEEDS),$(BUILD)/full-$(seed).log); \
-	python3 scripts/report_runs.py $(BUILD)/flow --release $(FULL_SEEDS) && test $$failed -eq 0
+	  { for sku in B A; do \
+	      $(MAKE) pack SKU=$$sku SEED=$$seed PNR_ARGS= SDF=1 $$(test $$sku = A && echo B_PLACED=1); pack=$$?; \
+	      $(MAKE) hold-check SKU=$$sku SEED=$$seed; hold=$$?; \
+	      $(MAKE) io-check SKU=$$sku SEED=$$seed; io=$$?; \
+	      echo "fullsize: seed $$seed: SKU $$sku: pack $$pack, hold-check $$hold, io-check $$io"; \
+	    done; \
+	    $(MAKE) compare-shell SEED=$$seed; echo "fullsize: seed $$seed: compare-shell $$?"; \
+	  } > $(BUILD)/full-$$seed.log 2>&1 & \
+	done; wait
+	grep -h '^fullsize:' $(foreach seed,$(FULL_SEEDS),$(BUILD)/full-$(seed).log)
+	python3 scripts/report_runs.py --release --flows $(FLOWS) --seeds $(FULL_SEEDS) \
+	  --runs $(foreach seed,$(FULL_SEEDS),$(foreach sku,A B,$(BUILD)/flow/$(sku)-$(FLOWS)/seed$(seed)$(RUN_SUFFIX)))

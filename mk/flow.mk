@@ -98,12 +98,6 @@ SLOT_ALL    = $(foreach n,0 1 2 3 4,$(SLOT_DIR)/aes-slot$(n)/placement.tsv) \
 slot-place: $(SLOT_PLACED)
 slot-place-all: $(SLOT_ALL)
 
-# The shell is placed once, in SKU B's run, and locked in SKU A. SKU B's run
-# places the shell with the engines locked and then moves it out of slots 3
-# and 4 before routing (flow/shell_move.py); SKU A locks every shell cell
-# where SKU B has it.
-B_DIR      = $(BUILD)/flow/B-$(FLOWS)/seed$(SEED)
-SHELL_FROM = $(if $(filter A,$(SKU)),$(B_DIR)/placement.tsv)
 PLACER    ?= static
 # ANCHOR=1 binds each unit's block RAMs to sites chosen for it (flow/anchor.py),
 # and PIN_REGS=0 leaves the SRAM data pins' registers to the placer
@@ -120,7 +114,19 @@ PARSER_BOXED    = $(filter 1,$(PARSER_REGIONS))
 # not finish. The fences already hold both.
 SLOT_BOX  ?= 0
 BOX_KIND   = $(if $(filter 0,$(FENCES)),$(filter ports rams both,$(SLOT_BOX)))
-PNR_DIR    = $(FLOW_DIR)/seed$(SEED)$(if $(filter 0,$(FENCES)),-nofence)$(if $(filter-out static,$(PLACER)),-$(PLACER))$(if $(ANCHORED),-anchor)$(if $(filter 0,$(PIN_REGS)),-nopin)$(if $(PARSER_BOXED),-parsers)$(if $(BOX_KIND),-box$(BOX_KIND))
+RUN_SUFFIX = $(if $(filter 0,$(FENCES)),-nofence)$(if $(filter-out static,$(PLACER)),-$(PLACER))$(if $(ANCHORED),-anchor)$(if $(filter 0,$(PIN_REGS)),-nopin)$(if $(PARSER_BOXED),-parsers)$(if $(BOX_KIND),-box$(BOX_KIND))
+RUN_NAME   = seed$(SEED)$(RUN_SUFFIX)
+PNR_DIR    = $(FLOW_DIR)/$(RUN_NAME)
+# SDF=1 has nextpnr write the SDF that make hold-check and make io-check read
+SDF_OUT    = $(if $(filter 1,$(SDF)),$(PNR_DIR)/tlsr.sdf)
+
+# The shell is placed once, in SKU B's run, and locked in SKU A. SKU B's run
+# places the shell with the engines locked and then moves it out of slots 3
+# and 4 before routing (flow/shell_move.py); SKU A locks every shell cell
+# where SKU B has it.
+A_DIR      = $(BUILD)/flow/A-$(FLOWS)/$(RUN_NAME)
+B_DIR      = $(BUILD)/flow/B-$(FLOWS)/$(RUN_NAME)
+SHELL_FROM = $(if $(filter A,$(SKU)),$(B_DIR)/placement.tsv)
 LOCKS      = TLSR_LOCK_SLOTS="$(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)" \
              $(if $(SHELL_FROM),TLSR_LOCK_SHELL=$(SHELL_FROM))
 FENCED     = $(filter 1,$(FENCES))
@@ -141,20 +147,22 @@ LOG_ERRORS = if grep -q '^ERROR' $(1); then grep -m 5 '^ERROR' $(1); exit 1; fi
 pnr: synth $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM))
 	@mkdir -p $(PNR_DIR)
 	$(STAGE) $(PNR_DIR)/pnr.stamp --in $(PNR_IN) \
-	  --out $(PNR_DIR)/tlsr.config $(PNR_DIR)/crossings.tsv $(PNR_DIR)/report.json $(PNR_DIR)/placement.tsv -- \
+	  --out $(PNR_DIR)/tlsr.config $(PNR_DIR)/crossings.tsv $(PNR_DIR)/report.json $(PNR_DIR)/placement.tsv \
+	    $(PNR_DIR)/io.tsv $(PNR_DIR)/clocks.tsv $(PNR_DIR)/freed.txt $(PNR_DIR)/pnr.log $(SDF_OUT) -- \
 	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) $(if $(BOX_KIND),TLSR_SLOT_BOX=$(BOX_KIND)) $(if $(FENCED),$(LOCKS)) \
 	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr_pnr.json \
 	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py $(if $(ANCHORED),--pre-place flow/anchor.py) $(if $(filter 1,$(PIN_REGS)),--pre-place flow/pin_regs.py) \
 	    $(if $(PARSER_BOXED),--pre-place flow/parser_regions.py) $(if $(BOX_KIND),--pre-place flow/slot_box.py) $(MOVE) \
-	    --placer $(PLACER) --seed $(SEED) $(PNR_ARGS) --textcfg $(PNR_DIR)/tlsr.config --post-route flow/post_route.py \
+	    --placer $(PLACER) --seed $(SEED) $(PNR_ARGS) $(if $(SDF_OUT),--sdf $(SDF_OUT)) --textcfg $(PNR_DIR)/tlsr.config --post-route flow/post_route.py \
 	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log -q
 	@$(call LOG_ERRORS,$(PNR_DIR)/pnr.log)
 	$(if $(FENCED),$(MAKE) check-locks)
 
 # every engine cell where its own run put it, except those the lock freed
 check-locks:
-	python3 scripts/check_locks.py $(PNR_DIR)/placement.tsv --freed $(PNR_DIR)/freed.txt \
-	  $(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)
+	$(STAGE) $(PNR_DIR)/locks.stamp --in $(PNR_DIR)/placement.tsv $(PNR_DIR)/freed.txt $(SLOT_PLACED) scripts/check_locks.py -- \
+	  python3 scripts/check_locks.py $(PNR_DIR)/placement.tsv --freed $(PNR_DIR)/freed.txt \
+	    $(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT_CLASS,$(n))-slot$(n)/placement.tsv)
 
 pack: pnr
 	$(STAGE) $(PNR_DIR)/pack.stamp --in $(PNR_DIR)/tlsr.config --out $(PNR_DIR)/tlsr.bit -- \
@@ -162,4 +170,5 @@ pack: pnr
 
 # hand-off check that the shell is placed alike in both SKUs
 compare-shell:
-	python3 scripts/compare_shell.py $(BUILD)/flow/A-$(FLOWS)/seed$(SEED)/placement.tsv $(B_DIR)/placement.tsv
+	$(STAGE) $(A_DIR)/compare.stamp --in $(A_DIR)/placement.tsv $(B_DIR)/placement.tsv scripts/compare_shell.py -- \
+	  python3 scripts/compare_shell.py $(A_DIR)/placement.tsv $(B_DIR)/placement.tsv

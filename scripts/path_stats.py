@@ -18,7 +18,9 @@ the placement.tsv of flow/post_route.py when --placement names it.
 
 --hold checks hold instead: the earliest arrival at each data pin, from the
 minimum delays, against the pin's hold time, for paths that start and end
-on exactly the clock named by --clock. nextpnr's SDF gives the global
+on exactly the clock named by --clock. --clock may be given more than once
+there, --output writes the result to a file as well, and the exit status
+is non-zero when any endpoint fails. nextpnr's SDF gives the global
 clock network no delay, so both edges are taken as ideal and a path
 launched on the falling edge is checked as if launched on the rising one,
 which can only understate its slack.
@@ -90,11 +92,16 @@ def main():
     parser.add_argument("--top", type=int, default=25)
     parser.add_argument("--skip", default=r"_sync|sync_|\.sync|cdc|_meta|gray")
     parser.add_argument("--clocks")
-    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--clock", action="append")
+    parser.add_argument("--output")
     parser.add_argument("--trace")
     parser.add_argument("--placement")
     parser.add_argument("--hold", action="store_true")
     args = parser.parse_args()
+    clocks = args.clock or ["core_clk"]
+    if not args.hold and len(clocks) > 1:
+        sys.exit("path_stats: more than one --clock only with --hold")
+    args.clock = clocks[0]
 
     root = parse(args.sdf)
     interconnect = collections.defaultdict(list)
@@ -188,8 +195,9 @@ def main():
             for line in handle:
                 cell, net = line.rstrip("\n").split("\t")
                 clock_of[cell] = net
-        if not any(args.clock in net for net in clock_of.values()):
-            sys.exit(f"path_stats: no cell on a clock named {args.clock} in {args.clocks}")
+        for clock in clocks:
+            if not any(clock in net for net in clock_of.values()):
+                sys.exit(f"path_stats: no cell on a clock named {clock} in {args.clocks}")
 
     # cells split by the SDF writer (carry and RAM halves) are not in the
     # map and count as on the clock
@@ -199,28 +207,36 @@ def main():
     if args.hold:
         if clock_of is None:
             sys.exit("path_stats: --hold needs --clocks")
+        lines, failed = [], False
+        for clock in clocks:
+            def exactly_on(cell):
+                net = clock_of.get(cell)
+                return net == f"$glbnet${clock}" or (net or "").startswith(f"$glbnet${clock}$")
 
-        def exactly_on(cell):
-            net = clock_of.get(cell)
-            return net == f"$glbnet${args.clock}" or (net or "").startswith(f"$glbnet${args.clock}$")
-
-        checked, short = 0, []
-        for pin, required in hold.items():
-            cell = pin.rsplit("/", 1)[0]
-            if pin not in soonest or not (exactly_on(cell) and exactly_on(soonest_origin[pin])):
+            checked, short = 0, []
+            for pin, required in hold.items():
+                cell = pin.rsplit("/", 1)[0]
+                if pin not in soonest or not (exactly_on(cell) and exactly_on(soonest_origin[pin])):
+                    continue
+                checked += 1
+                slack = soonest[pin] - required
+                short.append((slack, soonest_origin[pin], pin))
+            if not checked:
+                lines.append(f"hold on {clock}: no hold check on a path of this clock")
+                failed = True
                 continue
-            checked += 1
-            slack = soonest[pin] - required
-            short.append((slack, soonest_origin[pin], pin))
-        if not checked:
-            sys.exit(f"path_stats: no hold check on a path of {args.clock}")
-        short.sort()
-        failing = [entry for entry in short if entry[0] < 0]
-        print(f"hold on {args.clock}: {checked} endpoints checked, {len(failing)} failing, "
-              f"worst hold slack {short[0][0]:.3f} ns")
-        for slack, start, end in short[:args.top]:
-            print(f"{slack:8.3f}  {start} -> {end}")
-        return
+            short.sort()
+            failing = [entry for entry in short if entry[0] < 0]
+            failed |= bool(failing)
+            lines.append(f"hold on {clock}: {checked} endpoints checked, {len(failing)} failing, "
+                         f"worst hold slack {short[0][0]:.3f} ns")
+            for slack, start, end in short[:args.top]:
+                lines.append(f"{slack:8.3f}  {start} -> {end}")
+        print("\n".join(lines))
+        if args.output:
+            with open(args.output, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+        sys.exit(1 if failed else 0)
 
     skip = re.compile(args.skip) if args.skip else None
     failing = []
