@@ -111,7 +111,7 @@ class Build:
         return target
 
     def run(self, sku, seed, flows=512, name=None, sdf=True, fault="", place_exit=0, pack_exit=0,
-            allow_fail=False, hold=True, fences="1"):
+            allow_fail=False, hold=True, fences="1", shell_from=None):
         name = name or f"seed{seed}-parsers"
         folder = os.path.join(self.flow, f"{sku}-{flows}", name)
         os.makedirs(folder, exist_ok=True)
@@ -125,8 +125,11 @@ class Build:
         if allow_fail:
             command.append("--timing-allow-fail")
         command += ["--exit", str(place_exit), "--fault", fault]
-        status, _ = call(STAGE + [os.path.join(folder, "pnr.stamp"), "--in", self.netlist(sku, flows),
-                                  "--out"] + outputs + ["--"] + command)
+        inputs = [self.netlist(sku, flows)]
+        if shell_from:
+            inputs.append(os.path.join(self.flow, f"B-{flows}", f"seed{seed}-parsers", "placement.tsv"))
+        status, _ = call(STAGE + [os.path.join(folder, "pnr.stamp"), "--in"] + inputs
+                         + ["--out"] + outputs + ["--"] + command)
         if status == 0:
             call(STAGE + [os.path.join(folder, "pack.stamp"), "--in", os.path.join(folder, "tlsr.config"),
                           "--out", os.path.join(folder, "tlsr.bit"), "--", sys.executable, SELF, "pack",
@@ -200,6 +203,9 @@ RELEASE_CASES = [
     ("hold check not run", {("A", "2"): {"hold": False}}, None, "make hold-check: not run"),
     ("failed I/O check", {("A", "1"): {"fault": "cs_n"}}, None, "make io-check: failed"),
     ("shell placed differently", {("A", "2"): {"fault": "shell"}}, None, "seed 2: shell comparison failed"),
+    ("SKU B misses timing on seed 2, SKU A locked from its placement",
+     {("B", "2"): {"place_exit": 1}, ("A", "2"): {"shell_from": True}}, None,
+     "seed 2: fresh reports 1 of SKU A, 1 of SKU B, FAILED"),
     ("SKU B missing on seed 2", {}, drop_sku, "0 of SKU B"),
     ("SKU B of seed 2 at 560 flows", {}, other_flows, "not a run at 512 flows"),
     ("two SKU A runs on seed 1", {}, duplicate, "2 of SKU A"),

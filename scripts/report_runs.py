@@ -142,7 +142,7 @@ class Records:
                 self.hashes[path] = None
         return self.hashes[path]
 
-    def stale(self, record, depth=0):
+    def stale(self, record):
         """What keeps a record's results from standing for the present
         inputs, following the inputs back through their own records."""
         key = record["path"]
@@ -164,9 +164,11 @@ class Records:
             elif path in self.producer and self.producer[path] != key:
                 upstream = self.load(self.producer[path])
                 if upstream is not None:
-                    if upstream.get("exit") != 0:
+                    # A SKU B run that missed timing still hands its
+                    # placement to SKU A, and fails its own seed.
+                    if upstream.get("exit") != 0 and os.path.basename(self.producer[path]) != "pnr.stamp.json":
                         problems.append(f"{path} comes from a run that failed ({self.producer[path]})")
-                    problems.extend(self.stale(upstream, depth + 1))
+                    problems.extend(self.stale(upstream))
         self.fresh_memo[key] = problems
         return problems
 
@@ -263,6 +265,10 @@ def release(flows, seeds, runs):
         if run_flows != str(flows):
             print(f"{label}: not a run at {flows} flows")
             stray = True
+            continue
+        if seed is None:
+            for line in problems:
+                print(f"{label}: {line}")
             continue
         if seed not in seeds or sku not in ("A", "B"):
             print(f"{label}: SKU {sku or '?'} seed {seed or '?'} is not a run of this release")
