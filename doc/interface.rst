@@ -320,9 +320,39 @@ CS_N rises.
 
 Addresses are byte addresses of 32-bit registers and must be multiples of
 4. Further words in one transaction go to the next addresses. A write
-takes effect when its last nibble is clocked in. CS_N must stay high for at
-least two SCLK periods, or 40 ns, between transactions. A read of an
-undefined address returns zero, and a write to one is ignored.
+takes effect when its last nibble is clocked in. A read of an undefined
+address returns zero, and a write to one is ignored.
+
+The master must keep the limits below at our pins. CS_N going high resets
+the port's SCLK-side state at once, and going low releases it, so the
+set-up and hold of CS_N are measured to the first and from the last rising
+edge of SCLK. The specification ("I/O timing") derives what these limits
+leave for our side.
+
+.. list-table:: QSPI timing the master must keep
+   :header-rows: 1
+
+   * - Parameter
+     - Min
+     - Max
+   * - SCLK frequency
+     -
+     - 50 MHz
+   * - IO valid after the master's falling SCLK edge (clock to output)
+     - 0 ns
+     - 4.0 ns
+   * - CS_N low to the first rising SCLK edge
+     - 10 ns
+     -
+   * - last rising SCLK edge to CS_N high
+     - 10 ns
+     -
+   * - CS_N high between transactions
+     - two SCLK periods (40 ns at 50 MHz)
+     -
+   * - set-up of the master's own input register, for read data
+     -
+     - 2.0 ns
 
 Register map
 ------------

@@ -1231,7 +1231,8 @@ confirmed against the board and the parts before release. The I/O cells'
 own delays are the speed grade 8 figures of the Project Trellis timing
 database (``PIO`` buffers, ``IOLOGIC`` registers and ``SLOGICB``, smallest
 and largest corner). The routed delays come from the I/O report that the
-post-route script writes for every run (``io.tsv``). nextpnr-ecp5 has no
+post-route script writes for every run (``io.tsv``), and for the QSPI
+inputs from the SDF that nextpnr writes with ``--sdf``. nextpnr-ecp5 has no
 delay for the I/O buffers or from an ODDRX1F to its pad, and it gives the
 primary clock network none either (0.000 ns from every DCCA to every load),
 so the insertion delay of an input clock stays assumed.
@@ -1260,6 +1261,15 @@ on SKU A"). The routed pin figures are the same as on every earlier run.
    * - flip-flop clock to output, LUT
      - 0.395, 0.180 (largest)
      - Trellis
+   * - flip-flop set-up and hold at M or DI
+     - 0 and 0.232
+     - Trellis
+   * - recovery of an asynchronous reset at LSR, taken as the LSR set-up
+     - 0.287
+     - A, Trellis
+   * - skew between SCLK and an IO or CS_N line on the board
+     - ±0.5
+     - A
    * - pad to IDDRX1F or input register, ODDRX1F to pad, tristate register to pad
      - 0.050, 0.100, 0.050 on every RGMII and SRAM pin
      - routed
@@ -1334,6 +1344,75 @@ away, because the pins lie 96 columns apart on the top edge. It turns on a
 whole SCLK period before the first nibble, so it has 27.5 ns and needs
 10.774 ns (0.395, 5.259, 0.180 and the enable buffer's 1.940 after the
 insertion).
+
+QSPI input. The master changes IO after its falling edge of SCLK and we
+sample on the next rising edge, half a period (10 ns at 50 MHz) later at
+the pins. SCLK reaches our flip-flops no sooner than 1.869 ns after its pin
+(the input buffer's 0.826 and the routed 1.043 to the DCCA), which helps
+the set-up. So the time that the master's clock to output, the board skew
+and our own path share is 10 + 1.869 = 11.869 ns. Our path is the input
+buffer (0.876), the routing and LUTs from the pad to each flip-flop that
+the pin reaches, and that flip-flop's set-up (0 at M and DI). The inputs
+land in fabric flip-flops, some behind a LUT of the decode, and io.tsv
+names only the first cell after each pad, so the check follows every path
+in the SDF from the pad to the flip-flops it reaches. Put the other way,
+the master may take 11.869 − 0.5 − 0.876 − p ns, where p is the slowest
+routed path, and the interface allows it 4.0 ns, which leaves 7.369 ns for
+p plus the buffer. Hold is never close: new data arrive half a period after
+our edge, and even with the latest insertion (3.0, A) and a master that
+changes IO at its falling edge, the check finds more than 9 ns to spare.
+
+The routed design does not meet the set-up. On SKU A, b3cd39c, seed 1
+(without regions, anchored, with the parser boxes) the port's flip-flops
+sit at columns 22 to 31, beside QSPI_IO[2] and [3] at column 20, while
+QSPI_IO[0] and [1] enter at column 116. The slowest path, QSPI_IO[1]
+through one LUT to bit 26 of ``shift``, takes 7.159 ns, so our side needs
+0.876 + 7.159 = 8.035 ns of the 7.369, and the master would have to reach
+valid data within 11.869 − 0.5 − 8.035 = 3.334 ns of its falling edge.
+Seed 2 gives 7.079 ns and 3.414 ns. ``make io-check`` fails on this until
+the inputs are registered at the pads or the master is known to be faster.
+
+CS_N. CS_N high resets every SCLK-side flip-flop of the port at once (bit
+counters, command, address, shift register and the output registers), and
+its release must reach them before the first rising edge of SCLK. The
+Trellis database gives the LSR input a set-up time but no recovery time,
+so we take the set-up as the recovery of the asynchronous reset (A).
+The interface asks the master for 10 ns from CS_N low to the first rising
+edge, so with the board skew the release has 10 − 0.5 + 1.869 = 11.369 ns
+to reach a rising-edge flip-flop, and half a period more for a
+falling-edge one. On seed 1 the longest CS_N route is 5.977 ns, so it needs
+0.876 + 5.977 + 0.287 = 7.140 ns, a margin of 4.229 ns. At the end of a
+transaction CS_N must not rise before the last rising edge has reached the
+rising-edge flip-flops, or the last nibble of a write would be lost. The
+interface asks for 10 ns after that edge, and with the latest insertion
+the shortest route (4.620 ns to a rising-edge flip-flop on seed 1) leaves
+10 − 0.5 − 3.0 + 0.826 + 4.620 = 11.946 ns against an LSR hold of 0. The
+falling-edge output registers are left out of that hold, because CS_N
+resets them again at once.
+
+.. list-table:: QSPI input margins, SKU A, b3cd39c, seed 1, in ns
+   :header-rows: 1
+
+   * - Check
+     - Available
+     - Needed
+     - Margin
+   * - IO set-up at the rising edge
+     - 7.369
+     - 8.035
+     - **−0.666**
+   * - IO hold at the rising edge
+     - 9.670
+     - 0.231
+     - 9.439
+   * - CS_N set-up to the first edge
+     - 11.369
+     - 7.140
+     - 4.229
+   * - CS_N hold after the last rising edge
+     - 11.946
+     - 0
+     - 11.946
 
 Processor reaction time r (A): at most 20 µs from receiving our frame to
 sending its first span frame. The pacing loop above covers r up to 22 µs.

@@ -43,7 +43,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It lints both SKUs, checks the pin plan against the Trellis database and the
-clock constraints against the clock plan, runs the reference model's
+clock constraints against the clock plan, runs the release gate and the
+QSPI input checks on small run files with planted faults (`make
+gate-test`), runs the reference model's
 known-answer tests, the cipher-core, engine-slot and SRAM-unit testbenches and
 the short top-level suites on both SKUs, synthesizes both SKUs and runs
 nextpnr's packer on each whole netlist with the pin and clock constraints
@@ -53,6 +55,23 @@ with their reason in `tests/known_failures.txt`; CI fails on any other
 failure and on a listed suite that passes. `build/` may be a link to a
 folder outside the checkout, and every stage is redone when the content of
 its inputs changes.
+
+A release is `make fullsize` from a clean checkout. It places and routes
+both SKUs on seeds 1 to 4 without `--timing-allow-fail`, each run writing
+its SDF (`SDF=1`), and runs `make pack`, `make hold-check` and `make
+io-check` on every run and `make compare-shell` on every seed. Each stage
+goes through `scripts/run_stage.py`, which leaves a record beside its stamp
+with the hash of every input and output and the exit status, also of a
+failed run. `scripts/report_runs.py --release` then judges the release
+from those records alone. It wants exactly one fresh run of each SKU at the
+release's flow count on every seed, where fresh means that the recorded
+run wrote the report, SDF and log that are there now, and that its inputs,
+followed back through the records down to the RTL, have not changed. A
+seed passes when both runs meet every clock and crossing bound with
+nextpnr's exit status 0, no `ERROR` line in the log and no allow-fail
+option, and their bitstream, hold, I/O, lock (fenced runs) and shell
+checks passed on those very files. The release passes when seed 1 and at
+least one other seed pass.
 
 Synthesis is partitioned: the shell is synthesized once for both SKUs with
 the engine slot as a black box, each engine class once, and the two are
@@ -72,18 +91,17 @@ framing (`flow/parser_regions.py`, `PARSER_REGIONS=0` leaves it out).
 the failing endpoints of a routed run by unit, from the SDF that nextpnr
 writes with `--sdf` and the clock map of `flow/post_route.py`.
 
-Other targets: `make synth|pnr|pack SKU=A|B SEED=n FLOWS=512|560 FENCES=0|1`,
-`make slot-place`, `make check-locks`, `make compare-shell`, `make
-slot-boundary` (every slot port registered on both sides), `make
-unit-stats` (cells by unit beside the requirements' estimates), `make
-io-check` (external interfaces against the routed I/O delays), `make
-engine-rate`, `make tb-long`, `make tb-rate`, `make tb-gate` and `make
-engine-gate` (netlist runs), `make tb-fourstate` (Icarus), `make tb-cover`
-(line coverage), `make model` (Murphi), `make fullsize` (the engines placed
-once, then both SKUs on four seeds side by side without
-`--timing-allow-fail`) and the out-of-context targets `make ooc-aes`,
-`ooc-chacha`, `ooc-link`, `ooc-sram`, `ooc-ctrl`, `ooc-slot`. All of these
-are outside CI.
+Other targets: `make synth|pnr|pack SKU=A|B SEED=n FLOWS=512|560
+FENCES=0|1 SDF=1`, `make slot-place`, `make check-locks`, `make
+compare-shell`, `make slot-boundary` (every slot port registered on both
+sides), `make unit-stats` (cells by unit beside the requirements'
+estimates), `make io-check` (external interfaces against the routed I/O
+delays and the SDF), `make engine-rate`, `make tb-long`, `make tb-rate`,
+`make tb-gate` and `make engine-gate` (netlist runs), `make tb-fourstate`
+(Icarus), `make tb-cover` (line coverage), `make model` (Murphi), `make
+fullsize` (the release, above) and the out-of-context targets `make
+ooc-aes`, `ooc-chacha`, `ooc-link`, `ooc-sram`, `ooc-ctrl`, `ooc-slot`.
+All of these are outside CI.
 
 ## Status
 
@@ -105,7 +123,7 @@ B), all with the parser boxes, and each line names its commit.
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 100 slot ports unregistered (64 of 100 on 590db67, which it fails; 20 of 100 on db4da06 to aaea482, where folding the boundary's `rst || rst_last` clear put a LUT behind four valid inputs of each boundary, now a flip-flop of its own); part of the CI's pack stage since 89e1ea2; 0 of 100 again on 08585bb, 126610a, 04c9a46, a53d964, d2e12d1 and 9d35439, and in CI on 7c2f185. The single `job_ready` register of 6308032, kept through b1676b7, put a LUT between `slot_job_credit` and its flip-flop: the check, run after b1676b7's device runs on a tree with the same boundary, gave 5 of 100, and 1d9da54 went back to the credit flip-flops (0 of 100 on 0a57404) | 89e1ea2 and later, `runs/slot_boundary.md`, `runs/pnr_first.md` "Flow context and slot port paths" |
 | SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads, parsers boxed beside their framings | every clock but core_clk met on seeds 1 to 4 of 1d9da54: core_clk 141.08, 147.28, 135.54 and 146.56 MHz with 8, 4, 13 and 16 failing endpoints (fails, Open 1), io_clk 132.29 to 140.17 MHz, sram_cap_clk 326.37 to 346.74 MHz, receive clocks 180.60 to 229.62 MHz, QSPI_SCLK 169.00 to 178.51 MHz, 457 crossing arcs within their bounds, `make io-check` 34 of 34 and `make hold-check` with no hold failure on any clock (worst 0.317 ns) on each. b1676b7 seeds 1 to 4: 146.76, 141.84, 148.68 (the best figure of the project) and 143.29 MHz with the same checks passing; 482298e: 148.52, 146.69, 137.14 and 139.53 MHz; d2e12d1 without the boxes: 134.17 to 139.41 MHz. 560 flows on 377b2cb seed 1: every clock but core_clk (133.82 MHz) met, 151 EBR, hold met. 1d9da54 seed 2 packed with ecppack (not committed) | `runs/pnr_first.md`, "Next cuts, SKU A, commit 1d9da54", "Flow context and slot port paths", "Parsers in boxes beside their framings" and the sections before them; `placement_A.png` is 1d9da54 seed 2 |
 | SKU B placed and routed without regions, block RAMs anchored per unit | d2e12d1 seeds 1 to 3: every clock but core_clk met (core_clk 130.68, 133.60 and 119.85 MHz fail, Open 1; 118.96 MHz on 126610a and 101.38 to 112.31 MHz on 08585bb before), io_clk 146.71 to 159.13 MHz, sram_cap_clk 321.54 to 321.96 MHz, receive clocks 188.29 to 226.91 MHz, QSPI_SCLK 149.97 to 172.83 MHz, `make io-check` 34 of 34, 457 crossing arcs within their bounds and no hold failure on each; seed 4 had not finished routing (Open 3). d2e12d1 seed 2 packed with ecppack (not committed) | `runs/pnr_first.md`, "SKU B on commit d2e12d1, anchored, seeds 1 to 4" and the SKU B sections before it; `placement_B.png` is d2e12d1 seed 2 |
-| External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, QSPI data and enable | 4c4123a with the pin registers, seeds 1 and 2, `runs/pnr_first.md`, `runs/io_timing.md` |
+| External interfaces against routed delays | `make io-check`: 34 of 34 checks pass on every routed run since 4c4123a: RGMII receive 0.580 ns setup and hold through a centred DELAYG, RGMII transmit, SRAM with the DQ register to `rd_hold` at 1.511 of 4.000 ns (−0.274 ns before the pin registers), `rd_hold` to io_clk and io_clk to the DQ cells, and the QSPI outputs (data and enable after SCLK's falling edge, against the master's 2.0 ns set-up). Those runs did not check the QSPI inputs. Since b3cd39c the check also reads the SDF for them: the IO hold at the rising edge and the CS_N set-up to the first and hold after the last rising edge pass (CS_N set-up margin 4.229 ns), and the IO set-up misses (Open 16), so 37 of 38 checks pass | 4c4123a with the pin registers, seeds 1 and 2; SKU A b3cd39c seeds 1 and 2 for the QSPI inputs; `runs/pnr_first.md`, `runs/io_timing.md` |
 | Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482, ring copies in registers); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); the SRAM unit's misses are in Open 5 | `runs/ooc_link.md`, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
 | Line coverage | 98.1 % of RTL lines (4,024 of 4,102) over `make tb-top` (66 of 66 suites) against the 90 % target | `make tb-cover` on 1d9da54 (3,988 of 4,066 on 7c2f185) |
@@ -117,7 +135,7 @@ B), all with the parser boxes, and each line names its commit.
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7, the same on 1e4d958 with the reset fix |
 | Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness); `slot_reset` 5.0 M and `slot_reset_hold` 0.4 M (liveness), a new flow's key preparation through an io_clk reset of the slots; no error; all 18 broken rules caught | `make model` and `make model-mutants` on d2e12d1 with the slot reset, `runs/model_flow_pipeline.md`, "Slot reset and the retried key preparation" |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 462 s, the pack stage with `make slot-boundary`, on a machine that ran eight place-and-route jobs at the same time, against the 20-minute aim (368 s on 482298e, 393 s on 7c2f185) | f7d61eb; later commits change documents only |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 462 s, the pack stage with `make slot-boundary`, on a machine that ran eight place-and-route jobs at the same time, against the 20-minute aim (368 s on 482298e, 393 s on 7c2f185). `make gate-test` has since joined the list (22 cases, 63 to 90 s beside four place-and-route jobs) | f7d61eb; gate-test and ci-pack on the release gate's commits |
 
 ### Open
 
@@ -303,10 +321,12 @@ Each of these is a known issue, with its reason.
    `result_full` reaches full queues only through a testbench-forced
    stall.
 9. **Assumed figures:** the processor's reaction time, the RGMII and QSPI
-   timing of the processor, the data sheet's centred-input setup and hold
-   (0.52 ns), the SRAM part's timing, board delays and the clock insertion
-   of RXC and SCLK are assumed and marked (A) in the specification's "I/O
-   timing".
+   timing of the processor (for QSPI the limits that the interface asks of
+   the master), the data sheet's centred-input setup and hold (0.52 ns),
+   the SRAM part's timing, board delays, the clock insertion of RXC and
+   SCLK, and the LSR set-up that stands in for the recovery time of CS_N's
+   asynchronous reset are assumed and marked (A) in the specification's
+   "I/O timing".
 10. **Smaller points:** the link window's charges (40 and 60 bytes a
     message, a 12,288-byte budget) were set from runs, not derived, and a
     processor that switches from large spans to 1-byte spans can still send
@@ -399,3 +419,32 @@ Each of these is a known issue, with its reason.
     one cycle, and a register on it would delay the scheduler's view of
     the egress room, which the eight-cycle rule of stage 3 does not allow
     without a new proof.
+15. **Release gate not yet run end to end.** The gate of `make fullsize`
+    and `scripts/report_runs.py --release` has been checked only by `make
+    gate-test`, which uses stand-ins for nextpnr and ecppack, and by a dry
+    run of the recipe (`make -n fullsize`). Every run in `runs/` was made
+    before the stage records, so none of them can be judged by the gate
+    and a release needs all of its runs again. The records tie a report to
+    the content of its inputs down to the RTL, but not to the versions of
+    Yosys, nextpnr or the Trellis database. Until this round `make
+    compare-shell` and SKU A's shell lock read `seedN` folders that the
+    runs had stopped writing when the parser boxes became the default, so
+    the fenced flow with the default settings could not have locked SKU A's
+    shell; they now use the run's own folder, which has not been run
+    either. The QSPI input checks need the SDF, so `make io-check` fails
+    on a run made without `SDF=1`. nextpnr does not time CS_N into the
+    asynchronous resets of the QSPI port, so the placer does not weigh
+    those routes, and only `make io-check` bounds them.
+16. **QSPI input set-up is not met.** The interface allows the master 4.0
+    ns from its falling SCLK edge to valid IO, and on SKU A b3cd39c `make
+    io-check` misses the set-up at our rising-edge flip-flops by 0.666 ns
+    (seed 1) and 0.586 ns (seed 2). QSPI_IO[0] and [1] enter at column
+    116, and the port's fabric flip-flops sit at columns 22 to 31 beside
+    QSPI_IO[2] and [3], so the slowest input takes 7.159 ns through one LUT
+    to `shift` (specification, "I/O timing"). With this placement a master
+    would need to be valid within 3.334 ns. Registering the four inputs in
+    their pins' IOLOGIC, as the outputs already are, and decoding them a
+    clock later would remove the long routes, and keeping the port's
+    flip-flops in a box midway between the pins would shorten them. Both
+    are RTL or constraint work that has not been done. SKU B has not been
+    checked for the QSPI inputs.

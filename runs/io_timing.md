@@ -254,3 +254,71 @@ margin rests on the data sheet figure, which is assumed until it is
 checked against the current data sheet. SKU B was not placed. The netlist
 run (`make tb-gate`) and the four-state run were not repeated. The DELAYG
 model of the netlist run was only compiled.
+
+## QSPI inputs on SKU A, b3cd39c
+
+Until now the check covered only our QSPI outputs. The inputs go into
+fabric flip-flops on the rising edge of SCLK, some behind a LUT of the
+decode, so `io.tsv` (first cell after each pad) cannot time them. The
+check now follows every path from the QSPI_IO and QSPI_CS_N pads through
+logic in the SDF that nextpnr writes with `--sdf`, and checks the IO set-up
+and hold at the rising edge and CS_N's release before the first edge and
+its hold after the last rising edge, against the master's limits in the
+interface (clock to output 0 to 4.0 ns, CS_N 10 ns before the first and
+after the last rising edge). The derivation is in the specification, "I/O
+timing".
+
+We first ran it on a place and route of the QSPI slave alone with the
+project's pins (a small top of our own around `qspi_slave.sv`, 4 s of
+nextpnr), which passed all six QSPI checks, and cut that run down to the
+fixture `tests/cases/io_qspi`. Then on the two SKU A runs of b3cd39c made
+with `--sdf` (unfenced, anchored, parser boxes, `--timing-allow-fail`):
+
+```
+python3 scripts/check_io_timing.py build-q/flow/A-512/seed1-nofence-anchor-parsers
+OVER QSPI           input setup at the rising edge                    7.369    8.035   -0.666
+ok   QSPI           input hold at the rising edge                     9.670    0.231    9.439
+ok   QSPI           CS_N set-up to the first edge                    11.369    7.140    4.229
+ok   QSPI           CS_N hold after the last rising edge             11.946    0.000   11.946
+check_io_timing: 38 checks, 1 over budget, 0 figures missing
+```
+
+Reading the SDF (124 MB) takes about 11 s and 230 MB. Every other check
+gives the figures of the earlier runs.
+
+| Check | Seed 1 | Seed 2 |
+|---|---|---|
+| IO set-up, our path of 7.369 | 8.035, **−0.666** | 7.955, **−0.586** |
+| slowest input | QSPI_IO[1] to `shift[26]`, 7.159 | QSPI_IO[0] to `shift[31]`, 7.079 |
+| IO hold | 9.439 | 9.342 |
+| CS_N set-up, margin | 4.229 (route 5.977) | 3.802 |
+| CS_N hold, margin | 11.946 | 11.931 |
+| clock to output a master could have | 3.334 | 3.414 |
+
+The miss comes from the pin plan and the placement. QSPI_IO[0] and [1]
+(A17, B18) enter at column 116, QSPI_IO[2] and [3] at column 20, and the
+placer put the port's flip-flops at columns 22 to 31, rows 31 to 38, so
+the first two inputs cross most of the device through a LUT. The inputs
+from column 20 take 3.9 to 4.2 ns. Registering the inputs in their pins'
+IOLOGIC, or a box for the port midway, would be the fix. Neither was done
+here, so the check fails on these runs.
+
+To see the new checks fail on bad input, we spoiled copies of seed 1's
+files and of the fixture:
+
+| Input | Result |
+|---|---|
+| seed 1 as it is | input set-up over budget, −0.666 ns, exit 1 |
+| seed 1, CS_N to one `shift` flip-flop routed 12 ns | `CS_N set-up to the first edge, margin -1.794 ns`, exit 1 |
+| fixture as it is | 6 checks, 0 over budget, exit 0 |
+| fixture, QSPI_IO[2] routed 8 ns | `input setup at the rising edge, margin -1.771 ns`, exit 1 |
+| fixture, an input flip-flop on core_clk | `reaches ... clocked by $glbnet$core_clk, not QSPI_SCLK`, exit 1 |
+| fixture, an input flip-flop on the falling edge | `reaches ... on the falling edge`, exit 1 |
+| fixture without its SDF | `tlsr.sdf does not exist`, exit 1 |
+
+The fixture rows run in `make gate-test`. `make hold-check` with all
+eight clocks in one pass over seed 2's SDF found no failure (worst 0.317
+ns on core_clk, 42 s). Not checked: SKU B (its runs of b3cd39c were still
+routing), the recovery time of the LSR, which the database lacks and for
+which we take its set-up (assumed), and any corner other than the SDF's
+largest and smallest figures.
