@@ -217,11 +217,9 @@ def release_run(records, run):
         reported = False
 
     # the run itself
-    for flag in ("--timing-allow-fail", "--ignore-loops", "--ignore-rel-clk", "--no-tmdriv"):
-        if flag in command:
-            problems.append(f"placed and routed with {flag}")
-    if any(item.startswith("--allow-unconstrained") or "allow-fail" in item for item in command):
-        problems.append("placed and routed with an allow option")
+    for item in command:
+        if item.startswith("--") and ("allow" in item or item in ("--ignore-loops", "--ignore-rel-clk", "--no-tmdriv")):
+            problems.append(f"placed and routed with {item}")
     if record.get("exit") != 0:
         problems.append(f"nextpnr exited with {record.get('exit')}")
     if os.path.exists(log):
@@ -233,19 +231,19 @@ def release_run(records, run):
         problems.append("no pnr.log")
 
     # the stages after it
-    checks = [("pack.stamp.json", "bitstream (make pack)", config),
-              ("hold.stamp.json", "make hold-check", sdf),
-              ("io.stamp.json", "make io-check", sdf),
-              ("io.stamp.json", "make io-check", os.path.join(run, "io.tsv"))]
+    checks = [("pack.stamp.json", "bitstream (make pack)", [config]),
+              ("hold.stamp.json", "make hold-check", [sdf]),
+              ("io.stamp.json", "make io-check", [sdf, os.path.join(run, "io.tsv"), report])]
     if "TLSR_FENCES=1" in command:
-        checks.append(("locks.stamp.json", "make check-locks", os.path.join(run, "placement.tsv")))
+        checks.append(("locks.stamp.json", "make check-locks", [os.path.join(run, "placement.tsv")]))
     for stamp, what, needs in checks:
         after = records.load(os.path.join(run, stamp))
         if after is None:
             problems.append(f"{what}: not run")
             continue
-        if needs not in after["inputs"]:
-            problems.append(f"{what}: not run on {os.path.basename(needs)} of this run")
+        absent = [os.path.basename(path) for path in needs if path not in after["inputs"]]
+        if absent:
+            problems.append(f"{what}: not run on {', '.join(absent)} of this run")
         elif after.get("exit") != 0:
             problems.append(f"{what}: failed (exit {after.get('exit')})")
         else:
