@@ -135,7 +135,7 @@ B), all with the parser boxes, and each line names its commit.
 | SRAM bandwidth | 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed), with the read hold register | `make sram-test` on f73b3a7, the same on 1e4d958 with the reset fix |
 | Link protocol and flow pipeline models | Murphi: `one_flow` 8.6 M states, `two_flows` 27.5 M; `pipeline` with the lanes, refusals, claims and the dispatch's patience of 78bbf51 54.9 M (safety) and `pipeline_drain` 6.7 M (liveness); `slot_reset` 5.0 M and `slot_reset_hold` 0.4 M (liveness), a new flow's key preparation through an io_clk reset of the slots; no error; all 18 broken rules caught | `make model` and `make model-mutants` on d2e12d1 with the slot reset, `runs/model_flow_pipeline.md`, "Slot reset and the retried key preparation" |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 462 s, the pack stage with `make slot-boundary`, on a machine that ran eight place-and-route jobs at the same time, against the 20-minute aim (368 s on 482298e, 393 s on 7c2f185). `make gate-test` has since joined the list (22 cases, 63 to 90 s beside four place-and-route jobs) | f7d61eb; gate-test and ci-pack on the release gate's commits |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: all ten stages pass in 462 s, the pack stage with `make slot-boundary`, on a machine that ran eight place-and-route jobs at the same time, against the 20-minute aim (368 s on 482298e, 393 s on 7c2f185). `make gate-test` has since joined the list. `make ci` with it, from the release gate's worktree (not a fresh one) beside four place-and-route jobs: 13 of 13 stages pass in 905 s, `tb-top-ci` 66 of 66 suites in 663 s with `TB_JOBS=2`, `gate-test` 22 of 22 cases in 24 s | f7d61eb; bfb4f7c for the run with `gate-test` |
 
 ### Open
 
