@@ -226,14 +226,24 @@ Each of these is a known issue, with its reason.
    SKU B on b1676b7 (seeds 1 and 2) had about 37,000 arcs left after
    10,300 s of router1 at the landing (`runs/pnr_first.md`, "SKU B with
    the parser boxes").
-4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all
-   31 runs pass. On seeds 2 and 3, 60 of 62 pass on 8aeed2b: SKU B's
-   `rate_chacha_full` falls to 97.4 and 97.6 % on seed 2, where two
-   ChaCha20-Poly1305 engines carry three links of full records at 95 % of
-   their rate and the short cut below `CUT_LOW` adds records (DR-41), and
-   SKU A's `rate_random` to 98.0 % on seed 2, below the bar by under 0.05
-   points. Three narrower cuts each failed another run (`runs/rate_1byte.md`
-   runs 27 and 28).
+4. **Rate runs on other seeds.** `make tb-rate` runs seed 1, where all 31
+   runs pass. SKU B's `rate_chacha_full` misses the bar of 98 % on seeds 2,
+   4 and 8 of b3cd39c (seeds 1 to 8 were run). The worst figure is 97.4 %
+   on link 0 of seed 2, and seeds 4 and 8 give 97.8 % on link 1 and just
+   under 98.0 % on link 0. In this suite the processor's direction is full
+   and every span is cut as soon as it is staged, so the records average
+   about 570 bytes and the egress has only about 3.5 % more stream than its
+   line rate. A run whose measured window starts with the egress rings
+   empty then sends many short and empty frames for the first few hundred
+   microseconds, while the ChaCha20-Poly1305 engines wait for ingress. The
+   short cut below `CUT_LOW` (DR-41) splits about a quarter of the records
+   and adds to the miss. Three attempts each failed two or three of seeds 1
+   to 4 and were not kept: the frame length decided at the end of the frame
+   before, no empty frame for a new ack while a chunk is sealed, and a
+   `CUT_LOW` of 1,536 bytes (`runs/rate_chacha_full.md`). SKU A's
+   `rate_random` falls to 98.0 % on seed 2 of 8aeed2b, below the bar by
+   under 0.05 points, and three narrower cuts each failed another run
+   (`runs/rate_1byte.md` runs 27 and 28).
 5. **Units below 208 MHz out of context.** The flow context reaches
    166.89 and 170.01 MHz on seeds 1 and 2 with the scheduler's due pick,
    turn count and parked picks registered a cycle ahead (3c14318,
