@@ -131,7 +131,7 @@ LOCKS      = TLSR_LOCK_SLOTS="$(foreach n,0 1 2 3 4,$(n)=$(SLOT_DIR)/$(call SLOT
              $(if $(SHELL_FROM),TLSR_LOCK_SHELL=$(SHELL_FROM))
 FENCED     = $(filter 1,$(FENCES))
 MOVE       = $(if $(and $(FENCED),$(filter B,$(SKU))),--pre-route flow/shell_move.py)
-PNR_IN     = $(FLOW_DIR)/tlsr_pnr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/pin_regs.py flow/shell_move.py \
+PNR_IN     = $(FLOW_DIR)/tlsr_pnr.json flow/pins.lpf flow/clocks.lpf flow/regions.py flow/floorplan.py flow/pin_regs.py flow/qspi_region.py flow/shell_move.py \
              flow/post_route.py $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM)) $(if $(ANCHORED),flow/anchor.py) \
              $(if $(PARSER_BOXED),flow/parser_regions.py) $(if $(BOX_KIND),flow/slot_box.py)
 
@@ -151,7 +151,7 @@ pnr: synth $(if $(FENCED),$(SLOT_PLACED) $(SHELL_FROM))
 	    $(PNR_DIR)/io.tsv $(PNR_DIR)/clocks.tsv $(PNR_DIR)/freed.txt $(PNR_DIR)/pnr.log $(SDF_OUT) -- \
 	  env TLSR_PNR_DIR=$(PNR_DIR) TLSR_FENCES=$(FENCES) $(if $(BOX_KIND),TLSR_SLOT_BOX=$(BOX_KIND)) $(if $(FENCED),$(LOCKS)) \
 	  nextpnr-ecp5 $(DEVICE) --json $(FLOW_DIR)/tlsr_pnr.json \
-	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py $(if $(ANCHORED),--pre-place flow/anchor.py) $(if $(filter 1,$(PIN_REGS)),--pre-place flow/pin_regs.py) \
+	    --lpf flow/pins.lpf --lpf flow/clocks.lpf --pre-place flow/floorplan.py $(if $(ANCHORED),--pre-place flow/anchor.py) $(if $(filter 1,$(PIN_REGS)),--pre-place flow/pin_regs.py) --pre-place flow/qspi_region.py \
 	    $(if $(PARSER_BOXED),--pre-place flow/parser_regions.py) $(if $(BOX_KIND),--pre-place flow/slot_box.py) $(MOVE) \
 	    --placer $(PLACER) --seed $(SEED) $(PNR_ARGS) $(if $(SDF_OUT),--sdf $(SDF_OUT)) --textcfg $(PNR_DIR)/tlsr.config --post-route flow/post_route.py \
 	    --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log -q
