@@ -774,16 +774,28 @@ Four-state run
 ^^^^^^^^^^^^^^
 
 ``make tb-fourstate`` runs ``tb/fourstate/tb_fourstate.sv`` in Icarus
-(``iverilog -g2012``). It releases RESET_N after 1 µs, keeps the three
-receive clocks running with the links idle, reads ID over QSPI 3 µs after
-the core and io resets end, and runs on until 2 µs after the receive-domain
-resets end (about 14 µs in all, 40 µs at most). From the end of each
-domain's reset it fails on any X or Z on that domain's control outputs:
+(``iverilog -g2012``). It releases RESET_N after 1 µs with the three
+receive clocks running, as on the board, and reads ID over QSPI 3 µs after
+the core and io resets end. Links 1 and 2 stay idle. On link 0 the
+testbench plays the processor. Once the receive domains are out of reset it
+answers the engine's first restart frame with one of its own (epoch 1,
+echoing the engine's epoch). When an engine frame echoes epoch 1, it
+installs an AES-128-GCM key for flow 0 and sends one frame with RESUME,
+LIMIT, WINDOW and three 100-byte spans of flow 0. The run ends 2 µs after
+326 stream bytes have come back, or at the time limit (40 µs). From the
+end of each domain's reset it fails on any X or Z on that domain's control
+outputs:
 
-* RGMII_TX_CTL (receive-domain resets), RGMII_TXC, IRQ_N and the QSPI
-  output enable ``qspi_io_oe`` (core and io resets),
+* RGMII_TX_CTL and RGMII_TXD (receive-domain resets), RGMII_TXC, IRQ_N and
+  the QSPI output enable ``qspi_io_oe`` (core and io resets),
 * SRAM_CLK, CE_N, WE_N and BW_N of both SRAMs and the 72 DQ tristate
-  registers (io reset), and the SRAM address while CE_N is low.
+  registers (io reset), and the SRAM address whenever CE_N is not high.
+
+It also fails when the handshake does not complete or no stream byte comes
+back. This run replaces the earlier one, which tied RX_CTL and RXD low and
+stopped 2 µs after the receive-domain resets ended. Up to that point both
+drive the pins alike, and the new run checks more outputs for longer, so it
+is strictly stronger.
 
 The read must return 0x544C5352 with no unknown nibble. A reset counts as
 ended on a fall that follows a rise, because the reset outputs read 0 for
@@ -833,6 +845,15 @@ run passes on both SKUs. Commit 1b514fe gives them those values, and
      - 2.07, 2.08, 12.10 µs
      - 0x544C5352
      - pass, no unknown control output
+
+On commit b3cd39c the run fails on both SKUs. RGMII_TXD of link 0 is
+unknown from 12.36 µs, a quarter of a microsecond after the receive-domain
+resets end and before our first frame, and SRAM CE_N, WE_N, BW_N, A and the
+DQ enables from 15.44 µs. The engine's restart frame cannot be read, so the
+handshake never completes. The earlier run did not check RGMII_TXD and
+ended at 14.14 µs, which is why it passed. The processor part of the run
+(handshake, install and spans) has not yet been seen to work, because no
+RTL without these unknowns is available to run it on.
 
 Line coverage
 ^^^^^^^^^^^^^
