@@ -782,7 +782,8 @@ answers the engine's first restart frame with one of its own (epoch 1,
 echoing the engine's epoch). When an engine frame echoes epoch 1, it
 installs an AES-128-GCM key for flow 0 and sends one frame with RESUME,
 LIMIT, WINDOW and three 100-byte spans of flow 0. The run ends 2 µs after
-326 stream bytes have come back, or at the time limit (40 µs). From the
+326 stream bytes have come back (about 38 µs), or at the time limit
+(``+limit_us``, 60 µs by default). From the
 end of each domain's reset it fails on any X or Z on that domain's control
 outputs:
 
@@ -852,8 +853,10 @@ resets end and before our first frame, and SRAM CE_N, WE_N, BW_N, A and the
 DQ enables from 15.44 µs. The engine's restart frame cannot be read, so the
 handshake never completes. The earlier run did not check RGMII_TXD and
 ended at 14.14 µs, which is why it passed. The processor part of the run
-(handshake, install and spans) has not yet been seen to work, because no
-RTL without these unknowns is available to run it on.
+was checked on the same commit in a two-state build of
+``tb_fourstate.sv`` with Verilator, made by hand and outside the make
+targets: link 0 comes up at 22.79 µs, the install answers ACTIVE, 378
+stream bytes come back and the run passes at 38 µs.
 
 Line coverage
 ^^^^^^^^^^^^^

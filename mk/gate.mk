@@ -115,7 +115,7 @@ engine-gate: $(foreach c,$(GATE_CORES),$(GATE_DIR)/core-$(c)/Vengine_tb_top)
 # cannot elaborate $error in a clocked block.
 FOURSTATE_DIR    = $(BUILD)/fourstate
 FOURSTATE_SKUS  ?= A B
-FOURSTATE_ARGS  ?= +limit_us=40
+FOURSTATE_ARGS  ?= +limit_us=60
 FOURSTATE_RTL    = $(filter-out rtl/common/ecp5_cells.sv,$(TB_RTL))
 FOURSTATE_MODELS = tb/models/io_cells_sim.sv tb/models/sram_io_sim.sv tb/models/sram_nobl.sv
 

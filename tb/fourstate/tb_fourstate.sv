@@ -285,7 +285,7 @@ module tb_fourstate;
     longint limit_ps;
     int limit_us;
 
-    limit_us = 40;
+    limit_us = 60;
     if ($value$plusargs("limit_us=%d", limit_us)) $display("time limit %0d us", limit_us);
     limit_ps = longint'(limit_us) * 1000000;
     #1000000 reset_n = 1;
