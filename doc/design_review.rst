@@ -245,3 +245,58 @@ row names the commit it was measured on.
      - Without a region the static placer put each link's parser 30 to 100 columns from its framing and block RAMs, toward the flow context's event registers and the SRAM arbiter, on every SKU A seed from 04c9a46 to d2e12d1. The parser's room flag then crossed the device into its fetch enables (−0.93 to −1.63 ns on d2e12d1), and slices on the parser's event and span ports did not move it (9d35439, reverted).
      - Each parser is kept in a box beside its framing (``PARSER_REGIONS=1``, the default): rows 2 to 29, columns 40 to 66, 68 to 96 and 97 to 124 for links 0 to 2. The boxes lie in the shell region above slots 3 and 4, so they also hold in the fenced flow. They bind only the parser's cells (990 to 1,138 on 6308032), and the framing, rings and MACs share the 756 to 812 tiles of a box.
      - ``runs/pnr_first.md``, "Parsers in boxes beside their framings" and "Flow context and slot port paths": SKU A on 482298e seeds 1 to 4 at 148.52, 146.69, 137.14 and 139.53 MHz against 124.60 to 136.44 MHz without them on the same netlist (377b2cb), and on b1676b7 at 141.84 to 148.68 MHz, with no parser path among the failing endpoints and every other clock, io-check, crossings and hold met. SKU B with the boxes, 6308032 seed 4 ("SKU B with the parser boxes"): legalised, and no parser endpoint among its 589 failing ones (core_clk 106.96 MHz, led by a slot queue RAM placed 58 rows from its slot and the ``link_ok`` copies of that commit).
+   * - DR-45
+     - serious
+     - A processor restart epoch of 16 or more (210, or 16 after 0) was echoed as its low four bits, so the processor stayed in restart and a new epoch that differed only above bit 3 was taken as a repeat. The link stayed down.
+     - The peer's epoch and echo are kept, compared and sent as whole bytes (``link_framing``, ``link_defs``, ``link_tx_mac``). Our own epoch stays four bits.
+     - ``peer_epoch``: fails on b3cd39c on both SKUs (echo 2 for 210, link 2 never up after 16), passes on decd586.
+   * - DR-46
+     - serious
+     - A RESUME offered by the parser or taken by the flow context before its link's restart entry was applied after the release walk had idled the link's flows, so the flow read running after the restart and an install of its key in force answered PENDING. WINDOW, LIMIT, KEY_SWITCH and SPAN of the old epoch could act the same way.
+     - Every link event carries the link epoch it was parsed in, and one of an ended epoch changes nothing (a SPAN is refused without a halt). A link's events wait while its release walk is pending or running.
+     - ``restart_events`` (RESUME 24 to 80 bytes into the frame before a processor restart, the other events 24 to 64): fails on b3cd39c at 50 bytes on both SKUs, passes on decd586. Murphi ``pipeline`` with the rule ``DROP_STALE_EVENTS`` flipped is caught by its new invariant.
+   * - DR-47
+     - serious
+     - After an ``io_clk`` reset the release walks of the three links run one after another, and a dispatch for a flow of a link that had already left restart reserved egress room in the new epoch with a job of the old one. The egress dropped the job's writes, the chunk never completed and the link sent nothing again (about one reset in a hundred).
+     - A row counts as running only while its epoch is its link's current one, for dispatch, install and switch commit. The egress clears reservations in the cycle of the restart entry and takes none until it leaves restart, which covers the three cycles between the check and the reservation.
+     - ``io_reset_repeat`` (20 io_clk resets, link 2 answered at once while links 0 and 1 wait): fails on b3cd39c at reset 6 (SKU A) and 2 (SKU B), passes on decd586.
+   * - DR-48
+     - moderate
+     - The transmitter took ack, window and echo from the latest snapshot when it sent a frame decided a frame earlier, so the frame decided before a restart entry went out with the old offset and payload but ack 0, the new window and the new echo. A restart frame issued in the first cycle of a restart carried the old offset.
+     - The snapshot carries our epoch and a frame starts only when it matches the descriptor's. The restart offset is chosen in the descriptor register.
+     - ``restart_fields`` and the processor model's frame checks in every suite (one epoch's fields per frame, restart frames at offset 0): 22 older suites and ``restart_fields`` fail on b3cd39c, all pass on decd586.
+   * - DR-49
+     - moderate
+     - Acknowledged bytes were credited back to the ring's free room at once while an issued go-back descriptor still covered them, so a go-back frame could go out below the new ack with bytes of newer chunks.
+     - The free room is credited from ``freed``, the lowest of ``snd_una`` and the offsets of the descriptor waiting to start and the frame on the wire.
+     - ``goback_ack``: fails on b3cd39c (offset 1132 carries 16, first sent as 00), passes on decd586.
+   * - DR-50
+     - moderate
+     - The window allowance was not cleared by a restart, so the first frames of a new epoch advertised 7,680 (or 6,144) bytes past ack 0.
+     - A restart sets the allowance to 3,072 bytes, and the two walks after it are skipped.
+     - ``restart_window``: fails on b3cd39c (7,680 past ack 0), passes on decd586.
+   * - DR-51
+     - moderate
+     - Every engine slot read enabled all eight lanes, so parity was checked on lanes outside the record holding power-up contents, and STATUS bit 8 reported a parity error that did not happen.
+     - Slot reads carry byte enables for the lanes of their record (``rd_be``, registered in the slot and carried through the boundary).
+     - ``sram_parity`` with the SRAM model powering up with random parity: STATUS 0x373 on b3cd39c, bit 8 clear on decd586. ``make slot-test`` checks every read's ``rd_be`` and catches its planted fault.
+   * - DR-52
+     - moderate
+     - A per-flow register read during the clearing walk after a core reset returned the row from before the reset for rows the walk had not reached.
+     - Such a read answers 0.
+     - ``core_reset_rows``: reads 0x001 (A) and 0x2001 (B) up to 3.25 µs after the reset on b3cd39c, 0 on decd586.
+   * - DR-53
+     - moderate
+     - In a four-state run with the receive clocks running, ``soft_toggle`` took an unknown ``soft_reset`` at the first ``core_clk`` edge and the link and SRAM control outputs became unknown once a lost-clock monitor released.
+     - ``soft_toggle`` ignores ``soft_reset`` during ``core_rst``, and the reset synchronizers start asserted, as the device's set flip-flops do.
+     - ``make tb-fourstate`` with the receive clocks running: TXD unknown from 12.36 µs and SRAM controls from 15.44 µs on b3cd39c, passes on both SKUs after the fix.
+   * - DR-54
+     - moderate
+     - The QSPI inputs had no timing budget. On SKU A b3cd39c the input set-up missed by 0.666 and 0.586 ns against a master allowed 4.0 ns clock to output, because the port's shift registers sat beside QSPI_IO[2] and [3] at column 20 and QSPI_IO[0] and [1] enter at column 116.
+     - The interface states the master's limits, the specification's "I/O timing" derives our side, ``make io-check`` checks IO set-up and hold and CS_N set-up and hold from the SDF, and the port's SCLK-side flip-flops are kept in a box midway between the pads (``flow/qspi_region.py``).
+     - ``make io-check`` on each routed run; ``make gate-test`` shows the new checks failing on spoiled copies of its fixture.
+   * - DR-55
+     - moderate
+     - ``make fullsize`` printed the exit status of ``make pack`` and failed a seed on the shell comparison alone, no release run wrote an SDF or ran the hold and I/O checks, and ``report_runs.py --release`` passed a seed with any two run folders and any report found there.
+     - Every stage leaves a record of its inputs, outputs and exit status, every release run gets the pack, hold and I/O checks, and the gate needs exactly one fresh run of each SKU at the release's flow count on every seed.
+     - ``make gate-test``: 22 cases, each planted fault (error line, failed nextpnr or ecppack, allow-fail, missing SDF, failed or missing hold check, failed I/O check, missing or extra SKU, edited report, changed source) fails the gate.

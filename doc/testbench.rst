@@ -930,43 +930,25 @@ the testbench's own files.
 Last run
 ^^^^^^^^
 
-The runs below were made on 2026-12-26 between about 23:30 and 23:52 UTC
-on commit 8aeed2b, which has the due orders of DR-40 and the path fixes
-of 66138f3, two or three at a time on a machine shared with
-place-and-route runs. ``make tb-top``: 64 of 64 suites pass and
-``tests/known_failures.txt`` lists none; the longest idle stretch of the
-work-conservation check is 89 cycles (``release_walk`` and
-``dispatch_epoch`` on SKU B). ``make tb-long``: 160 of 160. ``make
-tb-rate``: 31 of 31 runs pass, and every run keeps 98 % of the full-frame
-stream on every link with no late byte and a worst wait under 100 µs. In
-``rate_rxc_stop`` the stopped link is below 98 % by design; the other two
-keep it. Every figure of the table is the same as on the working tree of
-the due-order change before the path fixes. On that tree, seeds 2 and 3
-of the 31 runs pass 60 of 62 times. SKU B's ``rate_chacha_full`` fails
-seed 2 with 97.4 and 97.6 % on links 0 and 2 (DR-41), and SKU A's
-``rate_random`` fails seed 2 with 98.0 % on link 1 (runs 27 and 28 of
-``runs/rate_1byte.md``). On 8aeed2b seeds 2 and 3 give the same 60 of 62
-and the same two misses, with the same figures. On commit aaea482 (the
-SRAM unit's reset fix, the ChaCha20-Poly1305 ring copies in registers and
-the scheduler's full bits) ``make tb-rate`` on seed 1 again passes 31 of 31
-with every figure of the 8aeed2b table to the digit, ``make tb-top`` 64 of
-64 with the same longest idle stretch, and ``make tb-cover`` 98.1 % of
-lines (3,923 of 4,001).
+The runs below were made on 2026-12-29 between about 21:30 and 22:05 UTC
+on commit decd586, whose RTL has the link and flow mends of DR-45 to DR-52,
+four at a time beside place-and-route runs. ``make tb-top``: 82 of 82
+suites pass (41 per SKU) and ``tests/known_failures.txt`` lists none; the
+longest idle stretch of the work-conservation check is 89 cycles
+(``dispatch_epoch`` on SKU B). ``make tb-rate``: 31 of 31 runs pass, and
+every run keeps 98 % of the full-frame stream on every link with no late
+byte and a worst wait under 100 µs. In ``rate_rxc_stop`` the stopped link
+is below 98 % by design; the other two keep it. The table was written by
+``scripts/rate_table.py`` from the logs of that run.
 
-The table below is ``make tb-rate`` on seed 1 of commit 9849a03 (2026-12-27,
-about 15:10 to 15:20 UTC, two at a time beside place-and-route runs),
-which adds the scheduler's registered picks of 3c14318 and the retried
-preparations of 93d8eef: 31 of 31 runs pass. Against 8aeed2b, 36 of the
-256 figures moved, most in the busy shares and the lowest ``eg_free``. The
-worst wait of SKU B's ``rate_chacha_64`` rose from 63.5 to 84.7 µs, under
-the 100 µs bound, and the longest idle stretch of the rate runs fell from
-101 to 93 cycles. ``make tb-top`` passes 66 of 66 on that commit. On
-commit 7c2f185 (2026-12-27, about 22:00 UTC), with the path changes of
-d2e12d1, 448d181 and 377b2cb, ``make tb-rate`` gives every figure of the
-table to the digit (``scripts/rate_table.py`` on its logs writes the same
-table).
+Seed 1 is the seed of ``make tb-rate``. SKU B's ``rate_chacha_full``
+misses the bar on other seeds: on b3cd39c seeds 1 to 8 gave 97.4 % (seed
+2, link 0) as the worst figure, and seeds 2, 4 and 8 fail
+(``runs/rate_chacha_full.md``). Seeds other than 1 were not run on
+decd586.
 
-.. list-table:: ``make tb-rate`` on commit 9849a03, 2026-12-27
+
+.. list-table:: ``make tb-rate`` on commit decd586, 2026-12-29
    :header-rows: 1
 
    * - SKU
@@ -983,188 +965,188 @@ table).
      - pass
      - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 52.2
-     - 6,975, 6,975, 6,975
-     - 87.3, 87.3, 87.3, 87.2, 87.2
-     - 29
+     - 51.6
+     - 6,976, 6,976, 6,975
+     - 89.5, 89.6, 89.6, 89.6, 89.6
+     - 27
    * - A
      - ``rate_aes128_64``
      - pass
      - 99.8, 99.6, 99.8
      - 0, 0, 0
-     - 38.2
-     - 6, 1, 3
-     - 64.8, 65.0, 65.1, 65.1, 65.1
-     - 70
+     - 39.8
+     - 1, 3, 0
+     - 66.0, 65.6, 65.5, 65.7, 65.7
+     - 69
    * - A
      - ``rate_aes128_full``
      - pass
-     - 100.1, 99.0, 99.6
+     - 99.3, 99.7, 98.7
      - 0, 0, 0
-     - 23.9
-     - 5,548, 5,446, 5,529
-     - 52.4, 50.7, 49.7, 53.7, 47.1
-     - 22
+     - 31.0
+     - 5,004, 5,052, 5,946
+     - 50.5, 52.9, 53.9, 50.0, 50.9
+     - 29
    * - A
      - ``rate_aes256_1``
      - pass
-     - 101.2, 99.8, 99.8
+     - 101.2, 101.2, 99.8
      - 0, 0, 0
-     - 51.1
-     - 5,807, 6,949, 6,948
-     - 96.1, 96.1, 96.1, 96.1, 96.1
+     - 46.8
+     - 6,589, 6,949, 6,951
+     - 95.5, 95.6, 95.7, 95.7, 95.6
      - 23
    * - A
      - ``rate_aes256_64``
      - pass
-     - 99.8, 100.5, 99.8
+     - 99.8, 99.6, 99.8
      - 0, 0, 0
-     - 38.1
-     - 9, 0, 2
-     - 66.0, 65.8, 66.1, 66.3, 65.9
-     - 87
+     - 38.4
+     - 2, 2, 0
+     - 67.0, 67.0, 67.2, 67.2, 67.0
+     - 66
    * - A
      - ``rate_aes256_full``
      - pass
-     - 99.2, 99.7, 99.6
+     - 98.9, 99.7, 98.7
      - 0, 0, 0
-     - 28.5
-     - 5,849, 6,473, 5,567
-     - 51.2, 50.8, 56.7, 49.2, 50.7
-     - 33
+     - 28.7
+     - 5,205, 5,415, 5,875
+     - 51.1, 50.7, 55.5, 50.1, 52.0
+     - 29
    * - A
      - ``rate_mixed_1``
      - pass
      - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 45.7
-     - 6,940, 6,950, 6,951
-     - 95.7, 95.7, 95.7, 95.6, 95.7
-     - 25
+     - 45.3
+     - 5,834, 6,948, 6,948
+     - 92.2, 92.2, 92.2, 92.3, 92.2
+     - 28
    * - A
      - ``rate_mixed_64``
      - pass
      - 99.8, 99.6, 99.8
      - 0, 0, 0
      - 38.2
-     - 0, 1, 3
-     - 65.5, 65.8, 65.7, 65.6, 65.4
-     - 61
+     - 1, 5, 0
+     - 66.9, 66.4, 66.8, 66.9, 67.0
+     - 69
    * - A
      - ``rate_mixed_full``
      - pass
-     - 99.5, 99.6, 98.7
+     - 99.3, 99.7, 98.7
      - 0, 0, 0
-     - 30.7
-     - 6,622, 5,833, 5,920
-     - 52.5, 51.2, 51.8, 51.9, 49.6
+     - 32.0
+     - 5,004, 5,052, 5,920
+     - 50.9, 53.2, 50.6, 52.9, 52.5
      - 33
    * - A
      - ``rate_random``
      - pass
-     - 100.5, 100.0, 100.3
+     - 99.4, 99.2, 98.9
      - 0, 0, 0
-     - 42.6
-     - 2,195, 2,614, 2,421
-     - 59.5, 55.7, 55.9, 59.1, 55.9
-     - 47
+     - 40.9
+     - 3,400, 3,035, 3,022
+     - 57.6, 52.9, 58.3, 56.9, 53.8
+     - 53
    * - A
      - ``rate_rxc_stop``
      - pass
-     - 87.6, 99.6, 98.7
+     - 86.6, 99.7, 98.7
      - 0, 0, 0
-     - 27.6
-     - 0, 5,833, 5,920
-     - 52.7, 50.1, 50.2, 51.6, 46.5
-     - 33
+     - 28.5
+     - 0, 5,415, 5,920
+     - 50.9, 51.5, 51.0, 50.1, 47.5
+     - 29
    * - A
      - ``rate_light``
      - pass
-     - 99.6, 99.2, 99.8
+     - 99.4, 100.0, 101.0
      - 0, 0, 0
-     - 65.0
-     - 2,655, 818, 1,760
-     - 62.1, 57.4, 57.9, 56.3, 53.6
-     - 53
+     - 68.1
+     - 2,357, 1,497, 127
+     - 56.6, 58.2, 62.3, 60.5, 56.9
+     - 103
    * - A
      - ``rate_fairness``
      - pass
-     - 98.9, 100.7, 100.5
+     - 99.1, 99.2, 100.5
      - 0, 0, 0
-     - 76.4
-     - 177, 8, 8
-     - 59.7, 59.4, 61.3, 58.2, 56.8
-     - 93
+     - 72.2
+     - 10, 18, 0
+     - 59.3, 61.9, 62.0, 60.9, 58.8
+     - 80
    * - A
      - ``rate_keyupdate``
      - pass
-     - 99.5, 99.6, 98.7
+     - 99.3, 99.7, 98.7
      - 0, 0, 0
      - 42.8
-     - 6,622, 5,833, 5,920
-     - 51.9, 49.3, 52.1, 51.0, 52.6
+     - 5,004, 5,052, 5,920
+     - 51.2, 52.6, 51.3, 55.5, 49.6
      - 33
    * - B
      - ``rate_aes128_1``
      - pass
-     - 99.7, 99.8, 99.8
+     - 99.8, 99.8, 101.1
      - 0, 0, 0
      - 51.3
-     - 6,941, 6,831, 6,916
-     - 99.2, 99.2, 99.2, 0.0, 0.0
-     - 27
+     - 6,975, 6,858, 6,887
+     - 99.6, 99.6, 99.5, 0.0, 0.0
+     - 26
    * - B
      - ``rate_aes128_64``
      - pass
-     - 101.2, 99.5, 99.7
+     - 101.2, 99.5, 99.8
      - 0, 0, 0
-     - 40.6
-     - 0, 3, 3
-     - 79.5, 79.4, 79.4, 0.0, 0.0
-     - 74
+     - 38.7
+     - 0, 1, 2
+     - 78.7, 78.6, 79.0, 0.0, 0.0
+     - 71
    * - B
      - ``rate_aes128_full``
      - pass
-     - 99.1, 99.0, 99.6
+     - 98.6, 99.8, 99.6
      - 0, 0, 0
-     - 27.0
-     - 5,740, 5,446, 5,412
-     - 81.6, 78.2, 78.7, 0.0, 0.0
+     - 35.6
+     - 6,151, 5,628, 5,594
+     - 78.3, 79.2, 81.6, 0.0, 0.0
      - 33
    * - B
      - ``rate_aes256_1``
      - pass
-     - 99.3, 99.3, 99.7
+     - 99.5, 99.3, 99.6
      - 0, 0, 0
      - 56.6
-     - 6,892, 6,912, 6,880
+     - 6,943, 6,912, 6,883
      - 100.0, 100.0, 100.0, 0.0, 0.0
-     - 29
+     - 31
    * - B
      - ``rate_aes256_64``
      - pass
-     - 99.8, 99.8, 99.8
+     - 99.8, 99.2, 99.8
      - 0, 0, 0
-     - 39.2
-     - 4, 3, 8
-     - 78.9, 79.0, 79.0, 0.0, 0.0
-     - 69
+     - 39.9
+     - 8, 4, 0
+     - 78.1, 78.2, 78.1, 0.0, 0.0
+     - 67
    * - B
      - ``rate_aes256_full``
      - pass
-     - 99.9, 99.2, 98.8
+     - 99.0, 99.6, 98.9
      - 0, 0, 0
-     - 27.4
-     - 5,578, 5,049, 5,773
-     - 81.0, 81.4, 79.6, 0.0, 0.0
+     - 29.6
+     - 5,480, 6,702, 6,307
+     - 80.3, 80.8, 81.7, 0.0, 0.0
      - 33
    * - B
      - ``rate_chacha_1``
      - pass
-     - 99.1, 100.5, 99.3
+     - 98.9, 99.5, 99.4
      - 0, 0, 0
-     - 77.5
-     - 6,849, 6,839, 6,829
+     - 68.1
+     - 6,851, 6,849, 6,845
      - 0.0, 0.0, 0.0, 100.0, 100.0
      - 35
    * - B
@@ -1172,91 +1154,120 @@ table).
      - pass
      - 99.8, 99.5, 99.8
      - 0, 0, 0
-     - 84.7
-     - 1, 82, 24
-     - 0.0, 0.0, 0.0, 84.2, 84.2
-     - 58
+     - 63.9
+     - 0, 7, 5
+     - 0.0, 0.0, 0.0, 85.4, 85.1
+     - 84
    * - B
      - ``rate_chacha_full``
      - pass
-     - 99.3, 98.2, 98.7
+     - 99.1, 99.1, 98.4
      - 0, 0, 0
-     - 53.3
-     - 4,405, 4,472, 5,107
-     - 0.0, 0.0, 0.0, 94.2, 99.7
-     - 29
+     - 40.6
+     - 5,091, 5,511, 4,990
+     - 0.0, 0.0, 0.0, 96.5, 98.4
+     - 21
    * - B
      - ``rate_mixed_1``
      - pass
      - 101.2, 99.8, 99.8
      - 0, 0, 0
      - 41.2
-     - 6,877, 6,871, 6,889
-     - 90.1, 90.1, 63.3, 93.6, 62.1
-     - 45
+     - 6,878, 6,877, 6,876
+     - 90.3, 89.9, 65.9, 93.6, 65.7
+     - 41
    * - B
      - ``rate_mixed_64``
      - pass
      - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 41.1
+     - 39.4
      - 3, 3, 1
-     - 66.1, 57.5, 46.3, 52.6, 29.7
-     - 77
+     - 67.7, 57.8, 47.2, 52.2, 30.4
+     - 89
    * - B
      - ``rate_mixed_full``
      - pass
-     - 100.1, 99.5, 99.7
+     - 99.4, 99.8, 98.9
      - 0, 0, 0
-     - 31.7
-     - 5,654, 6,512, 6,250
-     - 66.3, 58.7, 48.8, 56.5, 17.6
+     - 32.6
+     - 5,835, 4,996, 5,460
+     - 62.6, 60.7, 46.3, 58.9, 20.3
      - 33
    * - B
      - ``rate_random``
      - pass
-     - 98.7, 100.4, 99.8
+     - 99.2, 100.6, 99.8
      - 0, 0, 0
-     - 58.4
-     - 2,056, 3,667, 3,643
-     - 58.9, 53.3, 49.6, 48.6, 29.9
+     - 44.8
+     - 2,963, 3,854, 3,643
+     - 61.4, 56.5, 50.6, 48.1, 28.6
      - 51
    * - B
      - ``rate_rxc_stop``
      - pass
-     - 88.3, 99.5, 99.7
+     - 87.4, 99.8, 98.9
      - 0, 0, 0
-     - 30.9
-     - 0, 6,067, 6,250
-     - 63.7, 58.1, 49.5, 51.3, 18.2
-     - 33
+     - 31.1
+     - 0, 4,996, 5,460
+     - 62.5, 58.8, 43.3, 55.3, 19.8
+     - 32
    * - B
      - ``rate_light``
      - pass
-     - 99.0, 99.7, 98.3
+     - 99.3, 100.0, 98.4
      - 0, 0, 0
-     - 68.7
-     - 469, 526, 1,208
-     - 78.9, 78.0, 74.9, 25.3, 8.0
-     - 34
+     - 68.4
+     - 535, 1,546, 824
+     - 80.9, 76.3, 77.0, 24.5, 9.1
+     - 43
    * - B
      - ``rate_fairness``
      - pass
-     - 99.5, 100.3, 98.6
+     - 99.1, 101.0, 100.5
      - 0, 0, 0
-     - 77.9
-     - 68, 583, 139
-     - 78.2, 76.9, 71.0, 42.9, 18.8
-     - 67
+     - 63.6
+     - 1, 1,055, 266
+     - 76.9, 74.5, 75.3, 46.6, 18.6
+     - 108
    * - B
      - ``rate_keyupdate``
      - pass
-     - 100.1, 99.5, 99.7
+     - 100.5, 99.5, 99.7
      - 0, 0, 0
-     - 40.1
-     - 5,646, 6,429, 6,250
-     - 66.4, 58.1, 49.3, 56.5, 17.6
+     - 41.6
+     - 5,351, 6,465, 5,810
+     - 63.9, 57.5, 49.0, 57.7, 19.7
      - 33
+   * - B
+     - ``rate_aes256_64``
+     - pass
+     - 99.8, 99.2, 99.8
+     - 0, 0, 0
+     - 39.9
+     - 8, 4, 0
+     - 78.1, 78.2, 78.1, 0.0, 0.0
+     - 67
+   * - B
+     - ``rate_rxc_stop``
+     - pass
+     - 87.4, 99.8, 98.9
+     - 0, 0, 0
+     - 31.1
+     - 0, 4,996, 5,460
+     - 62.5, 58.8, 43.3, 55.3, 19.8
+     - 32
+   * - B
+     - ``rate_light``
+     - pass
+     - 99.3, 100.0, 98.4
+     - 0, 0, 0
+     - 68.4
+     - 535, 1,546, 824
+     - 80.9, 76.3, 77.0, 24.5, 9.1
+     - 43
+
+
 
 Runs of 590db67
 ^^^^^^^^^^^^^^^

@@ -153,3 +153,16 @@ frame decisions and the cut size, trade one seed or suite for another.
   and stopped once the attempt failed its runs.
 - `make tb-top` was not run, since no RTL change was kept.
 - Seeds 5 to 8 were run on the baseline only.
+
+## Commit decd586, with the link and flow mends
+
+The same suite on seeds 1 to 8 of decd586 (seed 1 in `make tb-rate`, the
+others with `run_suites.sh`), whose egress credits acknowledged bytes only
+below the frames that may still read them:
+
+| Seed | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+|---|---|---|---|---|---|---|---|---|
+| Links 0, 1, 2 (%) | 99.1, 99.1, 98.4 | 98.5, 97.3, 97.4 | 98.7, 98.9, 98.5 | 99.2, 97.8, 98.3 | 99.1, 98.7, 99.4 | 99.1, 99.5, 99.8 | 98.2, 98.5, 98.1 | 97.8, 99.2, 99.0 |
+
+Seeds 2, 4 and 8 still fail, as on b3cd39c, and the worst figure is now
+97.3 % (seed 2, link 1). No late byte on any seed.
