@@ -923,7 +923,7 @@ module flow_ctrl
   // result acts only in the epoch it belongs to, and a row counts as
   // running only in the epoch of its RESUME, because after a restart the
   // link's release walk can still be on its way to the row.
-  logic tag_hit4, running_now4, event_here4, event_running4, event_away4;
+  logic tag_hit4, epoch_now4, running_now4, event_here4, event_running4, event_away4;
   logic [TIME_W-1:0] age4;
   logic [ENGINES-1:0] ready_class4;
 
@@ -948,6 +948,7 @@ module flow_ctrl
     span_limit4 <= type_change3 ? ring_limit(row3.charges + 4'd1) : ring_limit(row3.charges);
     here4 <= row3.link == st_req[3].link;
     running_here4 <= row3.state == FLOW_RUNNING && row3.link == st_req[3].link;
+    epoch_now4 <= row3.epoch == link_epoch[row3.link];
     running_now4 <= row3.state == FLOW_RUNNING && row3.epoch == link_epoch[row3.link];
     tag_hit4 <= tag_hit;
     event_here4 <= row3.link == st_req[3].link && tag_hit;
@@ -977,7 +978,7 @@ module flow_ctrl
   logic known5;
   logic [LEN_W-1:0] len5;
   logic full5, closes5, split_passed5, egress_ok5, engine_found5;
-  logic running5, running_now5, cuts5, empties5, late5, level_over5, staged_zero5;
+  logic epoch_now5, running5, running_now5, cuts5, empties5, late5, level_over5, staged_zero5;
   logic release_hit5, prep_clear5, span_grant5, span_halt5, bound_new5, bound_idle5;
   logic window_hit5, switch_add5, switch_halt5, resume_hit5, commit_hit5, tag_hit5;
   logic live5, resume_halt5, install_wait5, defer5;
@@ -1089,6 +1090,7 @@ module flow_ctrl
     empties5 <= cut4.wbytes >= cut4.staged[LEN_W-1:0] && cut4.max_in_staged && cut4.avail_all;
     running5 <= running_here4 && running_now4;
     running_now5 <= running_now4;
+    epoch_now5 <= epoch_now4;
     live5 <= (row4.state == FLOW_RUNNING || row4.state == FLOW_HALTED) && here && tag_hit4;
 
     // Ring room: level + length + 2,048 per boundary, new one included. The
@@ -1186,12 +1188,20 @@ module flow_ctrl
   assign req5 = st_req[5];
   assign row5 = row_join(row5_head, tail_rdata);
 
-  // per-flow register answer, eight cycles after frd_valid
+  // Per-flow register answer, eight cycles after frd_valid. A row of an
+  // epoch that its link has left reads as its release walk leaves it: a
+  // running flow idle and the pending entry free. The walk changes no other
+  // field that a register shows, so the answer is the same before the walk
+  // reaches the row and after.
+  flow_state_e state_shown5;
+
+  assign state_shown5 = row5.state == FLOW_RUNNING && !epoch_now5 ? FLOW_IDLE : row5.state;
+
   always_ff @(posedge clk) begin
     frd_done <= st_valid[5] && st_req[5].kind == REQ_READ;
     case (st_req[5].ctype[1:0])
       2'd0: frd_data <= {18'b0, row5.suite, 2'b0, row5.link, 2'b0, row5.gen,
-                         row5.pend_used, 2'b0, row5.state};
+                         row5.pend_used && epoch_now5, 2'b0, state_shown5};
       2'd1: frd_data <= row5.records;
       2'd2: frd_data <= row5.bytes;
       default: frd_data <= row5.late;

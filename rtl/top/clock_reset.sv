@@ -1,8 +1,8 @@
 // Clocks, per-domain resets and the lost-clock monitors. The PLL makes
 // core_clk, io_clk, io_clk_90 and sram_cap_clk from the 25 MHz oscillator.
-// Reset requests (pin, PLL lock, RESET_CTRL) are stretched in the
-// oscillator domain, then asserted at once and released in step with each
-// domain's clock. A link whose receive clock has not toggled for 2 us is
+// Reset requests are gathered in the oscillator domain: the pin and PLL
+// lock through a synchronizer, each RESET_CTRL request stretched to 1 us.
+// They are asserted at once and released in step with each domain's clock. A link whose receive clock has not toggled for 2 us is
 // down until the clock has run steadily for 10 us.
 module clock_reset #(
   parameter int LOST_CYCLES   = 313,    // 2 us of core_clk
