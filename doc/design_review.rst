@@ -288,8 +288,8 @@ row names the commit it was measured on.
    * - DR-53
      - moderate
      - In a four-state run with the receive clocks running, ``soft_toggle`` took an unknown ``soft_reset`` at the first ``core_clk`` edge and the link and SRAM control outputs became unknown once a lost-clock monitor released.
-     - ``soft_toggle`` ignores ``soft_reset`` during ``core_rst``, and the reset synchronizers start asserted, as the device's set flip-flops do.
-     - ``make tb-fourstate`` with the receive clocks running: TXD unknown from 12.36 µs and SRAM controls from 15.44 µs on b3cd39c, passes on both SKUs after the fix.
+     - ``soft_toggle`` ignores ``soft_reset`` during ``core_rst``, and the reset synchronizers start asserted, as the device's set flip-flops do. The testbench's stand-in for the DDR input cell is a continuous delay, because an ``always @(pad)`` never woke for a pin held at one level from time 0 and left the receive registers unknown.
+     - ``make tb-fourstate`` with the receive clocks running: TXD unknown from 12.36 µs and SRAM controls from 15.44 µs on b3cd39c. With the RTL change alone (decd586) the run that plays the processor on link 0 still showed unknown outputs, from the stand-in. With both changes it passes on both SKUs.
    * - DR-54
      - moderate
      - The QSPI inputs had no timing budget. On SKU A b3cd39c the input set-up missed by 0.666 and 0.586 ns against a master allowed 4.0 ns clock to output, because the port's shift registers sat beside QSPI_IO[2] and [3] at column 20 and QSPI_IO[0] and [1] enter at column 116.

@@ -15,7 +15,9 @@ module ddr_in #(
 
   logic [WIDTH-1:0] delayed, rise, fall;
 
-  always @(pad) delayed <= #(DELAY_PS) pad;
+  // Continuous, because an always @(pad) never wakes for a pin that holds
+  // one level from time 0, and the registers would stay unknown.
+  assign #(DELAY_PS) delayed = pad;
 
   always @(posedge clk) rise <= delayed;
   always @(negedge clk) fall <= delayed;
