@@ -1264,6 +1264,11 @@ the framing, rings and MACs share the box.
 The boxes end at row 29, the shell's last row above slots 3 and 4, so they
 also hold in the fenced flow.
 
+The QSPI port's SCLK-side flip-flops have a box of their own, columns 60
+to 76 and rows 2 to 10, midway between its two pairs of data pins (see
+"I/O timing"). ``flow/qspi_region.py`` fails the run when fewer than 120
+flip-flops land in it, so a renamed register cannot leave the box empty.
+
 I/O timing
 ----------
 
@@ -1403,15 +1408,16 @@ p plus the buffer. Hold is never close: new data arrive half a period after
 our edge, and even with the latest insertion (3.0, A) and a master that
 changes IO at its falling edge, the check finds more than 9 ns to spare.
 
-The routed design does not meet the set-up. On SKU A, b3cd39c, seed 1
-(without regions, anchored, with the parser boxes) the port's flip-flops
-sit at columns 22 to 31, beside QSPI_IO[2] and [3] at column 20, while
-QSPI_IO[0] and [1] enter at column 116. The slowest path, QSPI_IO[1]
-through one LUT to bit 26 of ``shift``, takes 7.159 ns, so our side needs
-0.876 + 7.159 = 8.035 ns of the 7.369, and the master would have to reach
-valid data within 11.869 − 0.5 − 8.035 = 3.334 ns of its falling edge.
-Seed 2 gives 7.079 ns and 3.414 ns. ``make io-check`` fails on this until
-the inputs are registered at the pads or the master is known to be faster.
+The port's pins lie far apart: QSPI_IO[0] and [1] enter at column 116,
+QSPI_IO[2] and [3] and SCLK at column 20. Left to itself the placer put
+the port's flip-flops beside one pair, and the other pair's inputs crossed
+most of the device through a LUT (8.035 ns of our side on SKU A, b3cd39c,
+seed 1, 0.666 ns over). So the 149 flip-flops of the SCLK side are kept in
+a box midway, columns 60 to 76 and rows 2 to 10 (``flow/qspi_region.py``).
+On SKU A, decd586, seed 1 the slowest input then takes 4.712 ns of the
+7.369, and a master may take up to 11.869 − 0.5 − 4.712 = 6.657 ns from its
+falling edge to valid data. The other three seeds of that commit give 4.896
+to 5.311 ns.
 
 CS_N. CS_N high resets every SCLK-side flip-flop of the port at once (bit
 counters, command, address, shift register and the output registers), and
@@ -1421,17 +1427,17 @@ so we take the set-up as the recovery of the asynchronous reset (A).
 The interface asks the master for 10 ns from CS_N low to the first rising
 edge, so with the board skew the release has 10 − 0.5 + 1.869 = 11.369 ns
 to reach a rising-edge flip-flop, and half a period more for a
-falling-edge one. On seed 1 the longest CS_N route is 5.977 ns, so it needs
-0.876 + 5.977 + 0.287 = 7.140 ns, a margin of 4.229 ns. At the end of a
+falling-edge one. On seed 1 the longest CS_N route is 3.026 ns, so it needs
+0.876 + 3.026 + 0.287 = 4.189 ns, a margin of 7.180 ns. At the end of a
 transaction CS_N must not rise before the last rising edge has reached the
 rising-edge flip-flops, or the last nibble of a write would be lost. The
 interface asks for 10 ns after that edge, and with the latest insertion
-the shortest route (4.620 ns to a rising-edge flip-flop on seed 1) leaves
-10 − 0.5 − 3.0 + 0.826 + 4.620 = 11.946 ns against an LSR hold of 0. The
+the shortest route (2.352 ns to a rising-edge flip-flop on seed 1) leaves
+10 − 0.5 − 3.0 + 0.826 + 2.352 = 9.678 ns against an LSR hold of 0. The
 falling-edge output registers are left out of that hold, because CS_N
 resets them again at once.
 
-.. list-table:: QSPI input margins, SKU A, b3cd39c, seed 1, in ns
+.. list-table:: QSPI input margins, SKU A, decd586, seed 1, in ns
    :header-rows: 1
 
    * - Check
@@ -1440,20 +1446,20 @@ resets them again at once.
      - Margin
    * - IO set-up at the rising edge
      - 7.369
-     - 8.035
-     - **−0.666**
+     - 4.712
+     - 2.657
    * - IO hold at the rising edge
-     - 9.670
+     - 9.364
      - 0.231
-     - 9.439
+     - 9.133
    * - CS_N set-up to the first edge
      - 11.369
-     - 7.140
-     - 4.229
+     - 4.189
+     - 7.180
    * - CS_N hold after the last rising edge
-     - 11.946
+     - 9.678
      - 0
-     - 11.946
+     - 9.678
 
 Processor reaction time r (A): at most 20 µs from receiving our frame to
 sending its first span frame. The pacing loop above covers r up to 22 µs.

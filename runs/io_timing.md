@@ -322,3 +322,27 @@ ns on core_clk, 42 s). Not checked: SKU B (its runs of b3cd39c were still
 routing), the recovery time of the LSR, which the database lacks and for
 which we take its set-up (assumed), and any corner other than the SDF's
 largest and smallest figures.
+
+## QSPI inputs with the port boxed, SKU A decd586, and SKU B b3cd39c
+
+decd586 keeps the 149 flip-flops of the port's SCLK side in a box at
+columns 60 to 76, rows 2 to 10 (`flow/qspi_region.py`), midway between
+QSPI_IO[0..1] at column 116 and QSPI_IO[2..3] at column 20. The four SKU A
+runs of decd586 (`make pnr SKU=A SEED=n FENCES=0 ANCHOR=1 PARSER_REGIONS=1
+SDF=1`) pass all 38 checks:
+
+| Check | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| IO set-up, our path, margin | 4.712, 2.657 | 4.896, 2.473 | 5.311, 2.183 | 5.212, 2.157 |
+| IO hold, margin | 9.133 | 9.130 | 9.130 | 9.138 |
+| CS_N set-up, our path, margin | 4.189, 7.180 | 4.321, 7.048 | 4.414, 7.080 | 4.799, 6.570 |
+| CS_N hold, margin | 9.678 | 9.664 | 9.662 | 9.700 |
+
+In ns. The slowest input path fell from 8.035 ns (b3cd39c seed 1) to 4.712
+to 5.311 ns, so a master now needs to be valid within 6.157 to 6.657 ns of
+its falling edge against the interface's 4.0 ns. SKU B seed 1 of b3cd39c
+(slot ports boxed, without the QSPI box) also passes all 38, because its
+placer happened to put the port near the middle. `make hold-check` on all
+five runs found no hold failure (worst 0.359 ns on every clock but
+sram_cap_clk, 0.563 ns there). Not checked: the LSR recovery time
+(assumed as before) and corners other than the SDF's.

@@ -1499,3 +1499,46 @@ valid (copied in 2dc0f6b), the framing walk into `walk_overhead` and the
 key unit's `word_sent` into its slice RAM's write data. 2dc0f6b seed 3 is
 the best core_clk figure of the project so far; its paths were not read
 before the machine was replaced.
+
+
+### Commits b3cd39c and decd586, both SKUs, with the link and flow mends
+
+SKU A of b3cd39c (the result-queue count flags) ran on seeds 1 and 2, SKU B
+of b3cd39c on seed 1 with the slot ports boxed (`SLOT_BOX=ports`) and on
+seed 2 without, and SKU A of decd586 (the link and flow mends, the reset
+and parity mends and the QSPI box) on seeds 1 to 4. All are unfenced,
+anchored, with the parser boxes, `--timing-allow-fail` and the SDF written.
+
+| Run | core_clk | failing, worst, total | io_clk | RXC 0..2 | QSPI_SCLK | router1 (s) |
+|---|---|---|---|---|---|---|
+| A b3cd39c seed 1 | 149.95 | 5, −0.269 | 131.46 | 186.15 to 209.38 | 163.03 | 5,395 |
+| A b3cd39c seed 2 | 147.36 | 6, −0.386 | 127.80 | 187.76 to 208.12 | 173.37 | 5,186 |
+| B b3cd39c seed 1, ports boxed | 113.74 | 501, −2.392, −283.9 | 127.50 | 189.07 to 193.72 | 169.69 | 20,808 |
+| A decd586 seed 1 | 143.93 | 61, −0.548, −13.6 | 139.57 | 193.42 to 202.35 | 184.23 | 4,185 |
+| A decd586 seed 2 | 142.45 | 87, −0.620, −19.0 | 139.31 | 204.46 to 210.70 | 187.72 | 3,662 |
+| A decd586 seed 3 | 140.11 | 72, −0.737, −21.9 | 134.63 | 182.45 to 203.21 | 183.89 | 3,849 |
+| A decd586 seed 4 | 139.31 | 83, −0.778, −24.3 | 140.23 | 180.93 to 198.45 | 192.27 | 3,950 |
+
+In MHz and ns, from `scripts/report_runs.py` and `scripts/path_stats.py
+--clock core_clk --period 6.4`. sram_cap_clk met on all (321.54 to 346.26
+MHz). Crossing arcs: 457 on b3cd39c and 481 on decd586, none outside its
+bound. `make hold-check`: no failure on any of them (worst 0.359 ns). `make
+io-check`: 38 of 38 on the decd586 runs and on SKU B seed 1; 37 of 38 on
+SKU A b3cd39c, where the QSPI input set-up missed (`runs/io_timing.md`). SKU
+B seed 2 without the box had about 24,000 arcs left after 11,600 s of
+router1 and was stopped with the session.
+
+On b3cd39c the failing SKU A paths were the framing's frame and drop
+counters of link 2 (−0.27, cut in f180ac3), the key unit's `word_sent` into
+its slice RAM's write data, slot 0's `eg_has_credit`, stage 3's cut into
+the egress copy and a row field into `pre9`. On decd586 a new group leads
+on all four seeds: the flow context's reset copy 2 into the data inputs of
+the scheduler's write registers (`u_flow_ctrl.u_rst.g_copy[2]` to
+`u_sched.g_write[16..23].u_data`, 39 to 49 endpoints, −0.55 to −0.78 ns).
+The scheduler is the same in both commits, so the placement moved, and
+why was not traced. Then come stage 3's cut
+into the egress copy (−0.33 to −0.74 ns) and, on seed 2, link 0's egress
+crossbar into edge 4 (38 endpoints, −0.49 ns). SKU B seed 1 is led by
+slot 3's ChaCha20-Poly1305 `inject` loop (−2.39 ns), edge 4's `job_hold`
+into the other edges' read queues and the SRAM request queue (−1.3 to
+−1.7 ns) and the key unit's slice RAM (−1.54 ns), 501 endpoints in all.
