@@ -294,9 +294,14 @@ row names the commit it was measured on.
      - moderate
      - The QSPI inputs had no timing budget. On SKU A b3cd39c the input set-up missed by 0.666 and 0.586 ns against a master allowed 4.0 ns clock to output, because the port's shift registers sat beside QSPI_IO[2] and [3] at column 20 and QSPI_IO[0] and [1] enter at column 116.
      - The interface states the master's limits, the specification's "I/O timing" derives our side, ``make io-check`` checks IO set-up and hold and CS_N set-up and hold from the SDF, and the port's SCLK-side flip-flops are kept in a box midway between the pads (``flow/qspi_region.py``).
-     - ``make io-check`` on each routed run; ``make gate-test`` shows the new checks failing on spoiled copies of its fixture.
+     - ``make io-check`` on each routed run: with the box, 38 of 38 on SKU A decd586 seeds 1 to 4 (input set-up margin 2.157 to 2.657 ns); ``make gate-test`` shows the new checks failing on spoiled copies of its fixture.
    * - DR-55
      - moderate
      - ``make fullsize`` printed the exit status of ``make pack`` and failed a seed on the shell comparison alone, no release run wrote an SDF or ran the hold and I/O checks, and ``report_runs.py --release`` passed a seed with any two run folders and any report found there.
      - Every stage leaves a record of its inputs, outputs and exit status, every release run gets the pack, hold and I/O checks, and the gate needs exactly one fresh run of each SKU at the release's flow count on every seed.
      - ``make gate-test``: 22 cases, each planted fault (error line, failed nextpnr or ecppack, allow-fail, missing SDF, failed or missing hold check, failed I/O check, missing or extra SKU, edited report, changed source) fails the gate.
+   * - DR-56
+     - moderate
+     - FLOW_STATUS of a flow on a restarted link read as before the restart until the link's release walk reached its row, so after several links restarted together a flow read running without a RESUME of the new epoch, and a key update installed on that reading answered ACTIVE and sealed the new stream under the update's key.
+     - A per-flow register read answers as the walk leaves the row: a running row whose epoch its link has left reads idle, and bit 4 reads clear for any row of an ended epoch (flow context, "Restarts and epochs").
+     - {{DR56_TEST}}

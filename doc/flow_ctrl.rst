@@ -427,7 +427,7 @@ after an ``io_clk`` reset a row of link 2 can wait for up to about
 3 x 2 x ``FLOWS`` cycles (19.7 µs at 512 flows), and link 2 may have left
 restart meanwhile. Events also reach the pipeline late: the parser finishes
 an event that it offered before the entry, and an event that was taken
-waits while the walks go first. Three rules keep the two epochs apart.
+waits while the walks go first. Four rules keep the two epochs apart.
 
 #. Each link event carries the epoch in which the parser read its message,
    in the request's ``tag``. Stage 3 compares it with the link's current
@@ -442,6 +442,13 @@ waits while the walks go first. Three rules keep the two epochs apart.
    is pending or under way, so an event of the new epoch never meets a row
    that the walk has not reached. Without this, a RESUME of the new epoch
    that slipped in between two walks would be undone by the walk of its link.
+#. A per-flow register read shows a row as its walk will leave it. A
+   running row whose epoch its link has left reads idle, and the pending
+   entry reads free for any row of an ended epoch (``epoch_now4``). The walk
+   changes no other field that a register shows, so FLOW_STATUS reads the
+   same before the walk reaches the row and after, and a processor that
+   waits for running after its RESUME installs a key update only once that
+   RESUME has been applied.
 
 The dropped events are what the interface calls lost with the stream
 ("Restart handshake"). Take a frame that ends with RESUME, LIMIT and

@@ -939,13 +939,15 @@ longest idle stretch of the work-conservation check is 89 cycles
 every run keeps 98 % of the full-frame stream on every link with no late
 byte and a worst wait under 100 µs. In ``rate_rxc_stop`` the stopped link
 is below 98 % by design; the other two keep it. The table was written by
-``scripts/rate_table.py`` from the logs of that run.
+``scripts/rate_table.py`` from the logs of that run. On 2026-12-30 the
+same 113 runs on commit ce7e6c4, whose RTL changes only the FLOW_STATUS
+answer for rows of an ended epoch, gave logs that match decd586's line for
+line but for Verilator's closing lines, and ``make tb-long`` passed 176 of
+176.
 
 Seed 1 is the seed of ``make tb-rate``. SKU B's ``rate_chacha_full``
-misses the bar on other seeds: on b3cd39c seeds 1 to 8 gave 97.4 % (seed
-2, link 0) as the worst figure, and seeds 2, 4 and 8 fail
-(``runs/rate_chacha_full.md``). Seeds other than 1 were not run on
-decd586.
+misses the bar on other seeds: on decd586 seeds 2, 4 and 8 fail, and the
+worst figure is 97.3 % (seed 2, link 1, ``runs/rate_chacha_full.md``).
 
 
 .. list-table:: ``make tb-rate`` on commit decd586, 2026-12-29

@@ -85,8 +85,10 @@ compare-shell` checks that the shell is placed alike in both SKUs.
 `FENCES=0` places the whole netlist without regions, and `ANCHOR=1` then
 binds each unit's block RAMs to sites chosen for it (`flow/anchor.py`).
 Every flow binds the SRAM data pins' fabric registers beside their pads
-(`flow/pin_regs.py`) and keeps each link's parser in a box beside its
-framing (`flow/parser_regions.py`, `PARSER_REGIONS=0` leaves it out).
+(`flow/pin_regs.py`), keeps each link's parser in a box beside its
+framing (`flow/parser_regions.py`, `PARSER_REGIONS=0` leaves it out) and
+keeps the QSPI port's SCLK-side flip-flops in a box midway between its
+pins (`flow/qspi_region.py`).
 `PLACER=heap` picks nextpnr's HeAP placer. `scripts/path_stats.py` counts
 the failing endpoints of a routed run by unit, from the SDF that nextpnr
 writes with `--sdf` and the clock map of `flow/post_route.py`.
