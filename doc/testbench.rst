@@ -820,10 +820,21 @@ outputs:
   registers (io reset), and the SRAM address whenever CE_N is not high.
 
 It also fails when the handshake does not complete or no stream byte comes
-back. This run replaces the earlier one, which tied RX_CTL and RXD low and
-stopped 2 µs after the receive-domain resets ended. Up to that point both
-drive the pins alike, and the new run checks more outputs for longer, so it
-is strictly stronger.
+back, when either SRAM model has counted an error of its own (unknown
+address, WE_N or BW_N while CE_N is low, unknown write data on an enabled
+lane, or DQ contention), and on any ``ERROR`` line in its log. This run
+replaces the earlier one, which tied RX_CTL and RXD low and stopped 2 µs
+after the receive-domain resets ended. Up to that point both drive the pins
+alike, and the new run checks more outputs for longer, so it is strictly
+stronger.
+
+Before the two runs, ``tb/fourstate/tb_sram_model.sv`` drives one SRAM
+model alone in Icarus and must see exactly the model errors it plants.
+Writes, reads and a deselect cycle with known pins must give none (a read
+ignores BW_N, and a deselect ignores every other pin). An unknown address
+bit, WE_N, BW_N bit, write data bit or a floating parity bit must give one
+each. So a model check that flags known pins, or misses an unknown one,
+fails the target on its own.
 
 The read must return 0x544C5352 with no unknown nibble. A reset counts as
 ended on a fall that follows a rise, because the reset outputs read 0 for

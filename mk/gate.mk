@@ -133,11 +133,26 @@ $(FOURSTATE_DIR)/%/tb.vvp: $(FOURSTATE_DIR)/%/tlsr_top.v $(FOURSTATE_MODELS) tb/
 	iverilog -g2012 -o $@ -s tb_fourstate $< $(shell yosys-config --datdir)/simlib.v $(FOURSTATE_MODELS) \
 	  tb/fourstate/tb_fourstate.sv > $(@D)/iverilog.log 2>&1 || { cat $(@D)/iverilog.log; exit 1; }
 
-tb-fourstate: $(foreach s,$(FOURSTATE_SKUS),$(FOURSTATE_DIR)/$(s)/tb.vvp)
-	@failed=0; for sku in $(FOURSTATE_SKUS); do \
+# The SRAM model's own checks, on known pins and on planted unknowns
+$(FOURSTATE_DIR)/model.vvp: tb/models/sram_nobl.sv tb/fourstate/tb_sram_model.sv
+	@mkdir -p $(@D)
+	iverilog -g2012 -o $@ -s tb_sram_model $^ > $(@D)/model-iverilog.log 2>&1 || { cat $(@D)/model-iverilog.log; exit 1; }
+
+# A run passes on the testbench's PASS line and no ERROR line in its log.
+tb-fourstate: $(FOURSTATE_DIR)/model.vvp $(foreach s,$(FOURSTATE_SKUS),$(FOURSTATE_DIR)/$(s)/tb.vvp)
+	@failed=0; \
+	timeout 600 vvp -n $(FOURSTATE_DIR)/model.vvp > $(FOURSTATE_DIR)/model.log 2>&1; \
+	if grep -q '^tb_sram_model: PASS' $(FOURSTATE_DIR)/model.log; then echo "PASS model sram_checks"; \
+	else echo "FAIL model sram_checks, see $(FOURSTATE_DIR)/model.log"; grep -m 8 FAIL $(FOURSTATE_DIR)/model.log; failed=1; fi; \
+	for sku in $(FOURSTATE_SKUS); do \
 	  timeout 3600 vvp -n $(FOURSTATE_DIR)/$$sku/tb.vvp $(FOURSTATE_ARGS) > $(FOURSTATE_DIR)/$$sku/run.log 2>&1; \
-	  if grep -q '^tb_fourstate: PASS' $(FOURSTATE_DIR)/$$sku/run.log; then echo "PASS $$sku fourstate"; \
-	  else echo "FAIL $$sku fourstate, see $(FOURSTATE_DIR)/$$sku/run.log"; grep -m 8 FAIL $(FOURSTATE_DIR)/$$sku/run.log; failed=1; fi; \
+	  model_errors=$$(grep -c '^ERROR' $(FOURSTATE_DIR)/$$sku/run.log); \
+	  if grep -q '^tb_fourstate: PASS' $(FOURSTATE_DIR)/$$sku/run.log && test $$model_errors -eq 0; then \
+	    echo "PASS $$sku fourstate"; \
+	  else \
+	    echo "FAIL $$sku fourstate, $$model_errors ERROR lines, see $(FOURSTATE_DIR)/$$sku/run.log"; \
+	    grep -m 8 -E '^(FAIL|ERROR)' $(FOURSTATE_DIR)/$$sku/run.log; failed=1; \
+	  fi; \
 	done; exit $$failed
 
 # Line coverage of the top-level suites, per RTL file

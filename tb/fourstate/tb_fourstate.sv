@@ -366,6 +366,11 @@ module tb_fourstate;
                u_dut.core_rst, u_dut.io_rst, u_dut.rx_rst);
       errors++;
     end
+    if (u_sram0.errors + u_sram1.errors != 0) begin
+      $display("FAIL %0t ps: the SRAM models reported %0d errors (sram0 %0d, sram1 %0d)", $time,
+               u_sram0.errors + u_sram1.errors, u_sram0.errors, u_sram1.errors);
+      errors++;
+    end
     for (int i = 0; i < CONTROLS; i++)
       if (unknowns[i] != 0) $display("%s: %0d failed checks", names[i], unknowns[i]);
     $display("tb_fourstate: %s, %0d failed checks", errors ? "FAIL" : "PASS", errors);

@@ -29,7 +29,7 @@ module sram_nobl #(
   logic [35:0] drive_value;
   logic        drive_en;
   int          tco_ps, toh_ps, seed;
-  int unsigned reads, writes, unwritten_reads, contentions;
+  int unsigned reads, writes, unwritten_reads, contentions, errors;
 
   assign dq = drive_en ? drive_value : 36'bz;
 
@@ -76,6 +76,7 @@ module sram_nobl #(
   task automatic check_bus(string edge_name);
     if (drive_en && dq !== drive_value) begin
       contentions++;
+      errors++;
       $error("%s: DQ contention at %s edge, t=%0t: driving %h, bus %h",
              NAME, edge_name, $time, drive_value, dq);
     end
@@ -103,9 +104,11 @@ module sram_nobl #(
       word = mem[stage2.addr];
       for (int i = 0; i < 4; i++) begin
         if (lanes[i]) begin
-          if ($isunknown(bus[8*i +: 8]) || $isunknown(bus[32+i]))
+          if ($isunknown(bus[8*i +: 8]) || $isunknown(bus[32+i])) begin
+            errors++;
             $error("%s: unknown write data on lane %0d, address %h, t=%0t",
                    NAME, i, stage2.addr, $time);
+          end
           word[8*i +: 8] = bus[8*i +: 8];
           word[32+i] = bus[32+i];
         end
@@ -127,8 +130,10 @@ module sram_nobl #(
     sampled.write = !we_n;
     sampled.bw_n  = bw_n;
     sampled.addr  = a;
-    if (sampled.valid && $isunknown({we_n, a, sampled.write ? bw_n : 4'h0}))
+    if (sampled.valid && $isunknown({we_n, a, sampled.write ? bw_n : 4'h0})) begin
+      errors++;
       $error("%s: unknown control or address, t=%0t", NAME, $time);
+    end
     stage2 = stage1;
     stage1 = sampled;
 
