@@ -834,7 +834,10 @@ Writes, reads and a deselect cycle with known pins must give none (a read
 ignores BW_N, and a deselect ignores every other pin). An unknown address
 bit, WE_N, BW_N bit, write data bit or a floating parity bit must give one
 each. So a model check that flags known pins, or misses an unknown one,
-fails the target on its own.
+fails the target on its own. The model finds unknown pins by the XOR of
+their bits (``^bits === 1'bx``), because ``$isunknown`` in Icarus 13 can
+return 1 for a bit-select, part-select or concatenation whose bits are all
+known. Checks written for Icarus should do the same.
 
 The read must return 0x544C5352 with no unknown nibble. A reset counts as
 ended on a fall that follows a rise, because the reset outputs read 0 for

@@ -366,6 +366,8 @@ module tb_fourstate;
                u_dut.core_rst, u_dut.io_rst, u_dut.rx_rst);
       errors++;
     end
+    u_sram0.report();
+    u_sram1.report();
     if (u_sram0.errors + u_sram1.errors != 0) begin
       $display("FAIL %0t ps: the SRAM models reported %0d errors (sram0 %0d, sram1 %0d)", $time,
                u_sram0.errors + u_sram1.errors, u_sram0.errors, u_sram1.errors);

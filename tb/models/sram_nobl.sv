@@ -84,6 +84,10 @@ module sram_nobl #(
 
   always @(negedge clk) check_bus("falling");
 
+  // Unknown pins are found by the XOR of the bits, which is X exactly when
+  // one of them is X or Z. Icarus 13 can return 1 from $isunknown of a
+  // bit-select, part-select or concatenation whose bits are all known.
+  //
   // The model updates its state in order within each edge, so blocking
   // assignments are intended here. Both delays come from plusargs and are
   // never zero in use.
@@ -104,7 +108,7 @@ module sram_nobl #(
       word = mem[stage2.addr];
       for (int i = 0; i < 4; i++) begin
         if (lanes[i]) begin
-          if ($isunknown(bus[8*i +: 8]) || $isunknown(bus[32+i])) begin
+          if (^{bus[32+i], bus[8*i +: 8]} === 1'bx) begin
             errors++;
             $error("%s: unknown write data on lane %0d, address %h, t=%0t",
                    NAME, i, stage2.addr, $time);
@@ -130,7 +134,7 @@ module sram_nobl #(
     sampled.write = !we_n;
     sampled.bw_n  = bw_n;
     sampled.addr  = a;
-    if (sampled.valid && $isunknown({we_n, a, sampled.write ? bw_n : 4'h0})) begin
+    if (sampled.valid && ^{we_n, a, sampled.write ? bw_n : 4'h0} === 1'bx) begin
       errors++;
       $error("%s: unknown control or address, t=%0t", NAME, $time);
     end
