@@ -127,7 +127,7 @@ B), all with the parser boxes, and each line names its commit.
 | Units out of context | link unit 215.61 and 223.51 MHz on core_clk (seeds 1 and 2, 693c9f6); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482, ring copies in registers); AES-GCM core 243.66 and 247.04 MHz; AES-GCM slot 224.22 MHz (seed 1); the SRAM unit's misses are in Open 5 | `runs/ooc_link.md`, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
 | Line coverage | 98.1 % of RTL lines (4,024 of 4,102) over `make tb-top` (66 of 66 suites) against the 90 % target | `make tb-cover` on 1d9da54 (3,988 of 4,066 on 7c2f185) |
-| Four-state run | no unknown control output at the pins after reset, either SKU | `make tb-fourstate` on 6308032 and 1d9da54 |
+| Four-state run | no unknown control output at the pins after reset and no error from either SRAM model, either SKU; the model's own check passes 9 of 9 cases (known pins and planted unknowns) | `make tb-fourstate` on bb75984, `runs/fourstate_sram.md` |
 | Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the core netlists, all synthesized with the folded set/resets and small adders in LUTs | tb-gate on b1676b7 and 1d9da54, engine-gate on 7c2f185 (the cores have not changed since) |
 | Hold | `make hold-check`: no hold failure on any clock of any routed run, from the SDF's minimum delays with ideal clocks (worst 0.317 ns on SKU A, 0.263 ns on SKU B, core_clk); the check fails on an SDF with one hold time raised to 3 ns | SKU A 6308032, b1676b7 and 1d9da54; d2e12d1 and 377b2cb, both SKUs; `runs/pnr_first.md` |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
@@ -311,10 +311,10 @@ Each of these is a known issue, with its reason.
    settled.
 8. **Verification limits:** `make tb-top`, `tb-rate`, `tb-long` and
    `slot-test` ran on the last RTL (0a57404), with logs identical to
-   51e975b's; `tb-cover`, `tb-fourstate` and `tb-gate` (smoke on both
-   SKUs' netlists) ran on 1d9da54, and 0a57404 changes only three compares
-   of stage 4; `engine-gate` ran on 7c2f185, and the cipher cores have not
-   changed since. The flow-pipeline Murphi model follows
+   51e975b's; `tb-cover` and `tb-gate` (smoke on both SKUs' netlists) ran
+   on 1d9da54, and 0a57404 changes only three compares of stage 4;
+   `tb-fourstate` ran on bb75984; `engine-gate` ran on 7c2f185, and the
+   cipher cores have not changed since. The flow-pipeline Murphi model follows
    one install through one io_clk reset of the slots. There the first
    prep result always reaches the pipeline before the retried prep, so the
    retry's tag and the tag check fail when flipped only in
