@@ -120,6 +120,13 @@ The model gives each install the result it expects and fails on any other.
 It takes a key into the scoreboard only when the answer is ACTIVE or
 PENDING.
 
+Register accesses go in the order the model queues them, except that a
+suite can put a read or write at the front (a FLOW_STATUS read right after
+a restart, for example). Such an access also goes ahead of the
+INSTALL_STATUS reads of an install under way. A new install never does,
+because a write to INSTALL while busy is ignored and the model would take
+the earlier install's answer for its own.
+
 A key update is installed only after a read of FLOW_STATUS shows the flow
 running, and the read is repeated every 5 µs until it does. If a link
 loss falls between the read and the install, the install answers ACTIVE.
@@ -244,7 +251,7 @@ ones into the design below ``tlsr_top``:
    * - ``u_flow_ctrl.hold_room``
      - forced low during a pipeline stall (see "Pipeline stalls")
    * - ``u_flow_ctrl.select``, ``res_offer``, ``release_busy``, ``release_link``, ``walk_flow``
-     - results taken during a link release walk, for ``release_walk``
+     - results taken during a link release walk, for ``release_walk``, and the start and end of each walk, for ``status_restart``
    * - ``u_flow_ctrl.st_valid``, ``st_req``, ``row5``, ``e_result``
      - the epoch verdict on each record result in stages 3 to 5, for ``release_walk``
    * - ``u_flow_ctrl.u_key.state``, ``u_flow_ctrl.u_key.flow``
@@ -324,7 +331,7 @@ waits until all flows run, sends its traffic and waits until everything
 has come back. It then reads the link registers and fails on a halted flow
 or on LINK_STATUS other than clock present and up with the current epoch in
 bits 11:8 and every undefined bit zero. Flow ``f`` is bound to link
-``f mod 3``. Suites alternate the suite of ``f / 3`` over AES-128-GCM and
+``f mod 3`` unless a suite's row says otherwise. Suites alternate the suite of ``f / 3`` over AES-128-GCM and
 AES-256-GCM on SKU A, and over all three on SKU B.
 
 .. list-table:: Short suites
@@ -473,6 +480,9 @@ times the model restarted each link and by how much LOSSES grew on each
    * - ``restart_window``
      - Two flows on link 0 send 4,096-byte spans and two on link 1 send 64-byte spans, 16,384 bytes each. Once the links drain, we restart link 0 and then link 1, each once the other's flows have resumed. After a second round of the same traffic the receive domains of the two links are reset in the same way (RESET_CTRL bits 4 and 5).
      - Before each restart the window lies at least 6,144 bytes past the ack. Until the flows have resumed and 20 µs more have passed, no restart or ordinary frame of the new engine epoch advertises more than 3,072 bytes past its ack. Only RESUME, LIMIT and WINDOW are sent in that time, so the ack stays within the first 512-byte block. Each link restarts twice.
+   * - ``status_restart``
+     - Flows 0 and 1 run on links 0 and 1, and flows 200 to 203 are installed on link 2. ACK_INTERVAL is 160 cycles. Once every link has drained, flow 202 takes a key update that it never switches to, and we restart links 0, 1 and 2 together. As soon as link 2 is up, flow 200 gets RESUME alone (no install), LIMIT, WINDOW and a 109-byte span. We then read FLOW_STATUS of flows 201 to 203, read FLOW_STATUS of flow 200 until it shows running and install a key update of the other generation for it. The other flows of the restarted links are installed and resumed only after that. A second round does the same with links 1 and 2 only.
+     - The rules of the interface's "Restart handshake" and "Flow binding and resume", and of its key install. Flows 201 to 203 read idle on link 2 with bit 4 clear, every read of flow 200 before it runs reads idle with bit 4 clear, and its key update answers PENDING. Every record after the RESUME, the one of the 109-byte span first, is sealed under the key in force, and the flow then switches to the update. The reads of flows 201 to 203 must come before the release walk of link 2 starts, and the first read of flow 200 before it ends, or the case was not reached. Links 0, 1 and 2 restart once, twice and twice.
 
 In ``restart_events`` the event must reach the flow context within a
 cycle or two of the restart entry. The parser takes a few hundred
@@ -487,6 +497,22 @@ leaves restart while the walk has not yet reached its flows, and any
 dispatch of an old-epoch row then meets the new egress ring. In
 ``sram_parity`` every record ends beside lanes that nothing has written
 since power-up, because each span is sealed alone.
+
+The case of ``status_restart`` lasts only while the rows of link 2 show the
+state of before the restart, which at 512 flows ends a few microseconds
+after link 2 is up, when its release walk reaches them. So the other
+flows of the restarted links wait with their installs and the register
+port is free when link 2 comes up, and the reads go ahead of the queue.
+Our restart of link 2 goes 100 ns after the others, because entries in
+the same few cycles fall in either order with the phases of the receive
+clocks, and the release of link 2 must queue behind theirs. The RESUME
+goes in the frame after our first ordinary frame, since the engine
+leaves restart on that frame and drops its payload. When the update
+answers ACTIVE, the model takes it as the key in force once the record
+of the 109-byte span is back, so the second round is judged on its own.
+The suite finds the start and end of each release walk from
+``release_busy`` and ``release_link``. With ``+tb_fault=status_late``
+the reads wait 5 µs and both rounds fail as not reached.
 
 Every suite also fails when a record job carries the link's new epoch for a
 flow that has had no RESUME since its link's epoch moved, which is the
@@ -634,7 +660,7 @@ its settings.
    * - ``+break_dispatch_us=T``
      - hold the flow context's dispatch slot shut for 5 µs from T, only to see the work conservation check fail
    * - ``+tb_fault=NAME``
-     - a planted fault in one of the testbench's own checks, only to see it fail: ``late`` adds to the late bytes that ``dr15`` expects, ``rxc`` checks the stopped link of ``rate_rxc_stop`` like the others, ``walk_epoch`` inverts the testbench's epoch verdict in ``release_walk``
+     - a planted fault in one of the testbench's own checks, only to see it fail: ``late`` adds to the late bytes that ``dr15`` expects, ``rxc`` checks the stopped link of ``rate_rxc_stop`` like the others, ``walk_epoch`` inverts the testbench's epoch verdict in ``release_walk``, ``status_late`` holds the reads of ``status_restart`` back by 5 µs
    * - ``+random_parity=0|1``
      - power the SRAM models up with random parity bits (1) or good ones (0), whatever the suite asks for
    * - ``+stall_cycles=N``

@@ -13,7 +13,7 @@ TB_SUITES  ?= smoke flows512 short stalls errors drift reset_core reset_io reset
               keyupdate_closed keyupdate_twice loss_keyswitch partials window_hang oneway restart_leave \
               stale_job update_lands_idle install_tag result_queue dispatch_epoch limit_resend span_pairs switch_late \
               release_walk result_full dr15 resume_running peer_epoch restart_fields goback_ack \
-              restart_window restart_events io_reset_repeat core_reset_rows sram_parity
+              restart_window restart_events io_reset_repeat core_reset_rows sram_parity status_restart
 TB_SKUS    ?= A B
 TB_RATES   ?= rate_aes128_1 rate_aes128_64 rate_aes128_full rate_aes256_1 rate_aes256_64 rate_aes256_full \
               B:rate_chacha_1 B:rate_chacha_64 B:rate_chacha_full rate_mixed_1 rate_mixed_64 rate_mixed_full \

@@ -126,6 +126,11 @@ void tb_walk_judge(int flow, int link, int walk_link, int stale, int running, in
   world->walk_judge(flow, link, walk_link, stale != 0, running != 0, applied != 0);
 }
 
+void tb_walk_edge(int link, int start, long long now) {
+  world->run_pending(now);
+  world->walk_edge(link, start != 0);
+}
+
 void tb_slots_reset(long long now) {
   world->run_pending(now);
   world->slots_reset();
@@ -190,6 +195,8 @@ void tb_link_down(int link, int level, long long now) {
 int tb_flow_class(int flow) { return world->flow_class(flow); }
 
 int tb_chunk_bound(int flow) { return world->chunk_bound(flow); }
+
+int tb_flow_link(int flow) { return world->flows[size_t(flow)].link; }
 
 void tb_idle(int kind, int index, int flow, int cycles, long long now) {
   world->run_pending(now);

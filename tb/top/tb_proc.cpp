@@ -260,6 +260,8 @@ void Link::leave_restart(int64_t now) {
   world_.note("link %d: up, epoch %d, peer epoch %d", index_, epoch_, peer_epoch_);
   in_restart_ = false;
   ups++;
+  up_ps = now;
+  tx_frames_at_up = tx_frames;
   last_ack_move_ = now;
   last_frame_ps_ = -kUs * 1000;
   world_.on_link_up(index_);
@@ -755,8 +757,8 @@ tlsr::Key World::make_key(int flow, int serial, tlsr::Suite suite) {
 
 // Install a key through the register port. The scoreboard takes the key
 // only when the engine answers ACTIVE or PENDING.
-void World::install(int flow, int gen, int expect, std::function<void(int)> done, bool new_key,
-                    bool front) {
+QspiOp& World::install(int flow, int gen, int expect, std::function<void(int)> done,
+                       bool new_key, bool front) {
   Flow& f = flows[size_t(flow)];
   QspiOp op;
   op.kind = QspiKind::Install;
@@ -773,10 +775,17 @@ void World::install(int flow, int gen, int expect, std::function<void(int)> done
     op.key = make_key(flow, ++f.key_serial, suite);
   }
   op.install_done = std::move(done);
-  if (front)
-    qspi.push_front(op);
-  else
+  if (!front) {
     qspi.push_back(op);
+    return qspi.back();
+  }
+  // An install whose words have gone out polls until it is done. A write
+  // to INSTALL in between would be ignored, and we would take the earlier
+  // install's answer for ours.
+  auto at = qspi.begin();
+  if (at != qspi.end() && (qspi_in_flight || (at->kind == QspiKind::Install && at->phase == 1)))
+    ++at;
+  return *qspi.insert(at, op);
 }
 
 void World::on_link_restart(int link) {
@@ -837,8 +846,7 @@ void World::install_update(int flow, int gen, int expect, std::function<void(int
       });
       return;
     }
-    install(flow, gen, expect, done, new_key, true);
-    QspiOp& update = qspi.front();
+    QspiOp& update = install(flow, gen, expect, done, new_key, true);
     update.update = true;
     update.restarts_before = links[size_t(flows[size_t(flow)].link)].restarts;
   };
@@ -874,6 +882,7 @@ void World::qspi_read(uint32_t address, int count,
 }
 
 void World::qspi_urgent(QspiOp op) {
+  op.urgent = true;
   qspi.insert(qspi.begin() + (qspi_in_flight ? 1 : 0), std::move(op));
 }
 
@@ -913,12 +922,21 @@ void World::qspi_finished(const std::vector<uint32_t>& read_words) {
   qspi_in_flight = false;
   if (qspi.empty()) return;
   QspiOp& op = qspi.front();
+
+  // urgent operations that came in during the access go ahead of the polls
+  auto let_urgent_pass = [this] {
+    auto end = qspi.begin() + 1;
+    while (end != qspi.end() && end->urgent) ++end;
+    std::rotate(qspi.begin(), qspi.begin() + 1, end);
+  };
+
   if (op.kind == QspiKind::Install) {
     if (op.phase == 0) {
       op.phase = 1;
       Flow& f = flows[size_t(op.flow)];
       f.written[op.gen] = op.key;
       f.written_valid[op.gen] = true;
+      let_urgent_pass();
       return;
     }
     uint32_t status = read_words.empty() ? 0x80000000u : read_words[0];
@@ -926,6 +944,7 @@ void World::qspi_finished(const std::vector<uint32_t>& read_words) {
       if (++op.polls > 2000) {
         error("install of flow %d: INSTALL_STATUS still busy after %d reads", op.flow, op.polls);
       } else {
+        let_urgent_pass();
         return;
       }
     }
@@ -1217,6 +1236,12 @@ void World::walk_judge(int flow, int link, int walk_link, bool stale, bool runni
             "release walk of link %d", flow, link, walk_link);
     c.current++;
   }
+}
+
+void World::walk_edge(int link, bool start) {
+  if (link < 0 || link >= kLinks) return;
+  note("link %d: release walk %s", link, start ? "starts" : "ends");
+  (start ? walk_start_ps : walk_end_ps)[link] = now;
 }
 
 void World::link_down_changed(int link, int level) {

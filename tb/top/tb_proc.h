@@ -80,6 +80,7 @@ struct Settings {
   int link_span[kLinks] = {};  // every span of the link's flows has this size, 0 for span_min to span_max
   bool sram_random_parity = false;   // SRAM models power up with random parity bits too
   int epoch_wrap = 0;          // our epoch goes back to 1 when it reaches this, 0 for never
+  int ack_interval_cycles = 0; // ACK_INTERVAL written at the start, 0 keeps the default
   int verbose = 0;
 };
 
@@ -206,6 +207,7 @@ struct QspiOp {
   std::function<void(int)> install_done;
   int phase = 0;
   int polls = 0;
+  bool urgent = false;         // goes ahead of an install that polls
 };
 
 class World;
@@ -286,6 +288,9 @@ class Link {
            gobacks = 0, restarts = 0, chunks = 0, tx_busy = 0, rx_busy = 0, rx_cycles = 0,
            tx_cycles = 0, rx_stream = 0, peer_epochs = 0, ups = 0, rx_blocked = 0,
            repeats = 0, repeat_bytes = 0;   // engine frames below our receive offset, compared
+  // when we last left restart, and our frames sent by then
+  int64_t up_ps = -1;
+  uint64_t tx_frames_at_up = 0;
   int64_t worst_shut_ps = 0;   // longest time with stream queued and no window
   int64_t worst_seal_ps = 0;   // worst wait of a byte of this link to sealing
   uint64_t heavy_bytes = 0, light_bytes = 0;   // chunk bytes received in the window
@@ -409,8 +414,8 @@ class World {
   // keys
   tlsr::Key make_key(int flow, int serial, tlsr::Suite suite);
   tlsr::Suite pick_suite(int flow) const;
-  void install(int flow, int gen, int expect, std::function<void(int)> done = nullptr,
-               bool new_key = false, bool front = false);
+  QspiOp& install(int flow, int gen, int expect, std::function<void(int)> done = nullptr,
+                  bool new_key = false, bool front = false);
   void install_update(int flow, int gen, int expect, std::function<void(int)> done = nullptr,
                       bool new_key = true, bool urgent = false);
   void install_in_force(int flow);
@@ -479,6 +484,8 @@ class World {
   // stage 5 judges their epoch
   void walk_take(int flow, int link, int walk_link, int walk_flow, bool between_steps);
   void walk_judge(int flow, int link, int walk_link, bool stale, bool running, bool applied);
+  void walk_edge(int link, bool start);
+  int64_t walk_start_ps[kLinks] = {-1, -1, -1}, walk_end_ps[kLinks] = {-1, -1, -1};
   struct WalkCounts {
     int own_between = 0, own_ahead = 0, other_between = 0;
     int stale_running = 0, stale_idle = 0, current = 0;

@@ -435,6 +435,252 @@ struct Script::Impl {
     w.qspi_urgent(op);
   }
 
+  // Processor restart of several links at once, with four drained flows
+  // running on link 2. Once link 2 is up, the first of them gets RESUME
+  // alone and a span, and the other three get nothing.
+  static constexpr int kStatusFirst = 200;
+  int idle_reads = 0, status_reads = 0, update_code = -1, update_gen = 0;
+  bool status_pending = false;
+  int64_t restart_ps = -1, resume_ps = -1, running_ps = -1;
+  int64_t idle_read_ps = -1, first_read_ps = -1;
+  uint64_t records_before = 0;
+
+  void status_case(std::vector<int> restarted) {
+    std::string name = "restart of links";
+    for (size_t k = 0; k < restarted.size(); k++)
+      name += std::string(k == 0 ? " " : k + 1 == restarted.size() ? " and " : ", ") +
+              std::to_string(restarted[k]);
+
+    add("links drained", [this] {
+      for (int l = 0; l < kLinks; l++)
+        if (!link_drained(l)) return false;
+      return true;
+    });
+    wait(15 * kUs);
+
+    // an untaken update on flow 202 sets its bit 4
+    add("pending key of flow 202", [this] {
+      const int id = kStatusFirst + 2;
+      pending_code = -1;
+      w.install_update(id, 1 - w.flows[size_t(id)].gen, 1,
+                       [this](int code) { pending_code = code; });
+      return true;
+    });
+    add("pending key installed", [this] { return pending_code >= 0; });
+    add("bit 4 of flow 202", [this, name] {
+      const int id = kStatusFirst + 2;
+      w.qspi_read(0x10000 + 0x10 * uint32_t(id), 1,
+                  [this, name, id](const std::vector<uint32_t>& v) {
+                    if (!(v[0] & 0x10))
+                      w.error("%s: flow %d reads FLOW_STATUS %08x before the restart, without "
+                              "its pending entry, so the case was not reached", name.c_str(),
+                              id, v[0]);
+                  });
+      return true;
+    });
+    add("bit 4 read", [this] { return w.qspi.empty(); });
+
+    mark_links();
+    // Every flow of the restarted links waits, so that no install keeps
+    // the register port busy when link 2 comes up.
+    add("processor restart", [this, restarted] {
+      for (int l : restarted)
+        for (Flow& f : w.flows)
+          if (f.used && f.link == l) f.held = true;
+      records_before = w.flows[kStatusFirst].records;
+      idle_reads = status_reads = 0;
+      update_code = -1;
+      resume_ps = running_ps = idle_read_ps = first_read_ps = -1;
+      restart_ps = w.now;
+      w.grace_until = w.now + 60 * kUs;
+
+      // Link 2 goes 100 ns after the others. Entries in the same few
+      // cycles otherwise fall in either order with the receive clocks'
+      // phases, and link 2's release must queue behind the others.
+      for (int l : restarted)
+        if (l == 2)
+          w.links[2].restart_at(w.now + 100 * kNs, -1);
+        else
+          w.links[size_t(l)].restart_now(w.now, -1);
+      return true;
+    });
+    wait_up_within(2, 200 * kUs);
+
+    // The engine leaves restart on our first ordinary frame and drops its
+    // payload, so the RESUME goes in the frame after it.
+    add("RESUME alone", [this] {
+      Link& link = w.links[2];
+      if (link.tx_frames == link.tx_frames_at_up) return false;
+      const int id = kStatusFirst;
+      Flow& f = w.flows[size_t(id)];
+      uint32_t edge = f.position + w.settings.flow_window;
+      std::vector<uint8_t> m;
+      auto put = [&m](uint64_t x, int bytes) {
+        for (int i = bytes - 1; i >= 0; i--) m.push_back(uint8_t(x >> (8 * i)));
+      };
+      m.push_back(0x05);
+      put(uint64_t(id), 2);
+      put(f.seq, 8);
+      put(f.position, 4);
+      m.push_back(0x03);
+      put(uint64_t(id), 2);
+      put(uint64_t(f.limit), 2);
+      m.push_back(0x02);
+      put(uint64_t(id), 2);
+      put(edge, 4);
+      f.state = Flow::State::Running;
+      f.held = false;
+      f.edge = edge;
+      f.seen_position = f.position;
+      f.resend_run = 0;
+      f.resend_offset = 0;
+      if (f.resume_boundary) f.boundaries.push_back({f.returned, f.seen_records});
+      std::vector<uint8_t> span = filler_span(id, 109);
+      m.insert(m.end(), span.begin(), span.end());
+      link.send_message(m);
+      f.resume_sent_ps = w.now;
+      resume_ps = w.now;
+      return true;
+    });
+
+    add("FLOW_STATUS of the idle flows", [this, name] {
+      if (w.settings.fault == "status_late" && w.now - step_start < 5 * kUs) return false;
+
+      // each urgent read goes to the front, so 201 is queued last
+      for (int id = kStatusFirst + 3; id > kStatusFirst; id--) {
+        QspiOp op;
+        op.kind = QspiKind::Read;
+        op.address = 0x10000 + 0x10 * uint32_t(id);
+        op.done = [this, name, id](const std::vector<uint32_t>& v) {
+          if (++idle_reads == 3) idle_read_ps = w.now;
+          double after = double(w.now - w.links[2].up_ps) / kUs;
+          std::printf("status_restart: %s, flow %d reads %08x %.2f us after we left restart on "
+                      "link 2\n", name.c_str(), id, v[0], after);
+          if ((v[0] & 3) != 1 || (v[0] & 0x10) || (v[0] >> 8 & 3) != 2)
+            w.error("%s: flow %d reads FLOW_STATUS %08x %.2f us after we left restart on link 2, "
+                    "expected idle on link 2 with bit 4 clear, as it has had no RESUME since",
+                    name.c_str(), id, v[0], after);
+        };
+        w.qspi_urgent(op);
+      }
+      return true;
+    });
+    add("idle flows read", [this] { return idle_reads == 3; });
+
+    // poll flow 200, then install its update
+    add("flow 200 running", [this, name] {
+      if (running_ps >= 0) return true;
+      if (w.now - resume_ps > 200 * kUs) {
+        w.error("%s: flow %d does not read running 200 us after its RESUME", name.c_str(),
+                kStatusFirst);
+        give_up = true;
+        return true;
+      }
+      if (status_pending) return false;
+      status_pending = true;
+      QspiOp op;
+      op.kind = QspiKind::Read;
+      op.address = 0x10000 + 0x10 * uint32_t(kStatusFirst);
+      op.done = [this, name](const std::vector<uint32_t>& v) {
+        status_pending = false;
+        if (++status_reads == 1) first_read_ps = w.now;
+        double after = double(w.now - resume_ps) / kUs;
+        if ((v[0] & 3) != 2) {
+          if ((v[0] & 3) != 1 || (v[0] & 0x10))
+            w.error("%s: flow %d reads FLOW_STATUS %08x %.2f us after its RESUME, expected idle "
+                    "with bit 4 clear until the RESUME is applied", name.c_str(), kStatusFirst,
+                    v[0], after);
+          return;
+        }
+        running_ps = w.now;
+        update_gen = 1 - w.flows[kStatusFirst].gen;
+        QspiOp& update = w.install(kStatusFirst, update_gen, -1, [this, name](int code) {
+          update_code = code;
+          if (code != 1)
+            w.error("%s: key update of flow %d, installed once it read running, answered %d, "
+                    "expected PENDING", name.c_str(), kStatusFirst, code);
+        }, true, true);
+        update.update = true;
+        update.restarts_before = w.links[2].restarts;
+      };
+      w.qspi_urgent(op);
+      return false;
+    });
+    add("update answered", [this, name] {
+      if (update_code < 0) return false;
+      std::printf("status_restart: %s, link 2 up %.2f us after our restart, flow %d read running "
+                  "%.2f us after its RESUME (%d reads), its key update answered %d\n", name.c_str(),
+                  double(w.links[2].up_ps - restart_ps) / kUs, kStatusFirst,
+                  double(running_ps - resume_ps) / kUs, status_reads, update_code);
+      return true;
+    });
+
+    add("109-byte span back", [this, name] {
+      const Flow& f = w.flows[kStatusFirst];
+      if (f.bytes.empty() && f.records > records_before) return true;
+      if (w.now - resume_ps < 300 * kUs) return false;
+      w.error("%s: the 109-byte span of flow %d has not come back 300 us after its RESUME",
+              name.c_str(), kStatusFirst);
+      give_up = true;
+      return true;
+    });
+
+    // The reads tell something only while the rows of link 2 still show
+    // the state of before the restart, and the RESUME waits for the release.
+    add("case reached", [this, name] {
+      int64_t start = w.walk_start_ps[2], end = w.walk_end_ps[2], up = w.links[2].up_ps;
+      std::printf("status_restart: %s, release walk of link 2 from %.2f to %.2f us after we left "
+                  "restart\n", name.c_str(), double(start - up) / kUs, double(end - up) / kUs);
+      if (start < restart_ps || end < start)
+        w.error("%s: no release walk of link 2 was seen after the restart", name.c_str());
+      else if (start < idle_read_ps || end < first_read_ps)
+        w.error("%s: the release walk of link 2 ran from %.2f to %.2f us after we left restart, "
+                "ahead of the reads of flows 201 to 203 (done at %.2f us) or the first read of "
+                "flow %d (%.2f us), so the case was not reached", name.c_str(),
+                double(start - up) / kUs, double(end - up) / kUs,
+                double(idle_read_ps - up) / kUs, kStatusFirst, double(first_read_ps - up) / kUs);
+      return true;
+    });
+
+    // After an ACTIVE answer the engine seals under the update, and the
+    // model follows it so that the next case is judged on its own.
+    add("more under the key in force", [this] {
+      Flow& f = w.flows[kStatusFirst];
+      if (update_code == 0) {
+        f.gen = update_gen;
+        f.active = f.keys[update_gen];
+        f.active_valid = true;
+      } else {
+        f.budget = 1500;
+      }
+      return true;
+    });
+    add("bytes sent", [this] { return w.flows[kStatusFirst].budget == 0; });
+    add("switch to the update", [this] {
+      Flow& f = w.flows[kStatusFirst];
+      if (update_code == 1) {
+        f.switch_request = update_gen;
+        f.budget = 1500;
+      }
+      return true;
+    });
+
+    add("resume the other flows", [this] {
+      for (Flow& f : w.flows)
+        if (f.held) {
+          f.held = false;
+          w.install_in_force(f.id);
+        }
+      return true;
+    });
+    for (int l : restarted) wait_resumed(l, 300 * kUs);
+    add("more traffic", [this] {
+      for (Flow& f : w.flows)
+        if (f.used) f.budget += 2000;
+      return true;
+    });
+  }
+
   // io_clk resets under load
   int64_t pause_until = -1;
   uint64_t chunks_at_up[kLinks] = {};
@@ -636,6 +882,13 @@ Settings Script::settings_for(const std::string& suite, int sku, int flow_count,
     // The sweep restarts link 0 more than a hundred times, so our epochs
     // stay below 16 and the suite does not test the width of the epoch too.
     s.epoch_wrap = 16;
+  } else if (suite == "status_restart") {
+    // flows 0 and 1 here, and flows 200 to 203 on link 2 from the install step
+    s.flows = 2;
+    s.bytes_per_flow = 3000;
+    s.span_max = 200;
+    s.ctype_change = 0;
+    s.ack_interval_cycles = 160;
   } else if (suite == "io_reset_repeat") {
     s.flows = 15;
     s.bytes_per_flow = 1ull << 40;
@@ -743,6 +996,13 @@ void Script::build() {
     });
   }
 
+  if (cfg.ack_interval_cycles) {
+    s.add("ACK_INTERVAL", [&w] {
+      w.qspi_write(0x24, {uint32_t(w.settings.ack_interval_cycles)});
+      return true;
+    });
+  }
+
   if (cfg.retx_cycles) {
     s.add("RETX_TIMEOUT", [&w] {
       w.qspi_write(0x28, {uint32_t(w.settings.retx_cycles)});
@@ -753,6 +1013,11 @@ void Script::build() {
   // keys and resume for every flow in use
   s.add("install", [&w, suite] {
     for (int i = 0; i < w.settings.flows; i++) w.use_flow(i);
+    if (suite == "status_restart")
+      for (int id = Impl::kStatusFirst; id < Impl::kStatusFirst + 4; id++) {
+        w.flows[size_t(id)].link = 2;
+        w.use_flow(id);
+      }
 
     // closed windows, set before RESUME
     for (Flow& f : w.flows) {
@@ -1663,6 +1928,11 @@ void Script::build() {
     }
   }
 
+  if (suite == "status_restart") {
+    s.status_case({0, 1, 2});
+    s.status_case({1, 2});
+  }
+
   if (suite == "io_reset_repeat") {
     // Links 0 and 1 hold their restart frames back, so that link 2 leaves
     // restart while the release walks, which run one link after another,
@@ -2031,7 +2301,7 @@ void Script::build() {
         {"result_full", {0, 0, 0, 0, 0, 0}},       {"dr15", {0, 0, 0, 0, 0, 0}},
         {"rate_rxc_stop", {1, 0, 0, 1, 0, 0}},     {"resume_running", {0, 0, 0, 0, 0, 0}},
         {"peer_epoch", {0, 1, 2, 0, 0, 0}},        {"goback_ack", {0, 0, 0, 0, 0, 0}},
-        {"sram_parity", {0, 0, 0, 0, 0, 0}}};
+        {"sram_parity", {0, 0, 0, 0, 0, 0}},       {"status_restart", {1, 2, 2, 0, 0, 0}}};
     auto want = expected.find(suite);
     if (want != expected.end()) {
       for (int l = 0; l < kLinks; l++) {

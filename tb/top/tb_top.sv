@@ -29,6 +29,7 @@ module tb_top #(
   import "DPI-C" function void tb_link_down(input int link, input int level, input longint now);
   import "DPI-C" function int tb_flow_class(input int flow);
   import "DPI-C" function int tb_chunk_bound(input int flow);
+  import "DPI-C" function int tb_flow_link(input int flow);
   import "DPI-C" function void tb_idle(input int kind, input int index, input int flow,
                                        input int cycles, input longint now);
   import "DPI-C" function void tb_engine_busy(input int slot, input longint busy,
@@ -45,6 +46,7 @@ module tb_top #(
   import "DPI-C" function void tb_walk_judge(input int flow, input int link, input int walk_link,
                                              input int stale, input int running,
                                              input int applied, input longint now);
+  import "DPI-C" function void tb_walk_edge(input int link, input int start, input longint now);
   import "DPI-C" function void tb_slots_reset(input longint now);
   import "DPI-C" function void tb_io_reset_rises(input longint now);
   import "DPI-C" function void tb_io_reset_placed(input int count, input longint now);
@@ -257,6 +259,7 @@ module tb_top #(
   logic stall_request = 0, stalled = 0;
   int flow_class [FLOWS];
   int chunk_bound [FLOWS];
+  int flow_link [FLOWS];
   int idle_full [2], idle_due [6], idle_worst [5], pause;
   int due_flow_last [6];
   logic [2:0] down_last;
@@ -269,6 +272,7 @@ module tb_top #(
     for (int f = 0; f < FLOWS; f++) begin
       flow_class[f] = -1;
       chunk_bound[f] = 4122;
+      flow_link[f] = f % 3;
     end
     for (int i = 0; i < 5; i++) idle_worst[i] = 0;
     forever begin
@@ -276,6 +280,7 @@ module tb_top #(
       for (int f = 0; f < FLOWS; f++) begin
         flow_class[f] = tb_flow_class(f);
         chunk_bound[f] = tb_chunk_bound(f);
+        flow_link[f] = tb_flow_link(f);
       end
     end
   end
@@ -296,7 +301,7 @@ module tb_top #(
     end
     for (int f = 0; f < FLOWS; f++)
       if (u_dut.u_flow_ctrl.u_sched.full[f] && flow_class[f] >= 0 &&
-          int'(u_dut.eg_free[f % 3]) >= chunk_bound[f]) begin
+          int'(u_dut.eg_free[flow_link[f]]) >= chunk_bound[f]) begin
         full_hit[flow_class[f]] = 1'b1;
         full_flow[flow_class[f]] = f;
       end
@@ -683,15 +688,27 @@ module tb_top #(
   // the result was in stage 3, where the pipeline makes its own compare,
   // and the row counts as running when it shows the flow running on the
   // result's link, whatever its epoch.
-  logic walk_select_last = 0;
+  logic walk_select_last = 0, walk_busy_last = 0;
   logic judge_valid = 0, judge_stale, judge_walk, stale3;
-  int judge_flow, judge_link, judge_walk_link;
+  int judge_flow, judge_link, judge_walk_link, walk_link_last = 0;
 
   always @(posedge u_dut.core_clk) begin
     ctrl_pkg::req_t offer, stage3, stage4;
+    logic walk_busy;
+    int walk_link;
     offer = u_dut.u_flow_ctrl.res_offer;
     stage3 = u_dut.u_flow_ctrl.st_req[3];
     stage4 = u_dut.u_flow_ctrl.st_req[4];
+
+    // start and end of each link's walk, also when the next follows at once
+    walk_busy = u_dut.u_flow_ctrl.release_busy;
+    walk_link = int'(u_dut.u_flow_ctrl.release_link);
+    if (walk_busy_last && (!walk_busy || walk_link != walk_link_last))
+      tb_walk_edge(walk_link_last, 0, $time);
+    if (walk_busy && (!walk_busy_last || walk_link != walk_link_last))
+      tb_walk_edge(walk_link, 1, $time);
+    walk_busy_last <= walk_busy;
+    walk_link_last <= walk_link;
 
     if (u_dut.u_flow_ctrl.select[1] && u_dut.u_flow_ctrl.release_busy && !offer.flag)
       tb_walk_take(int'(offer.flow), int'(offer.link), int'(u_dut.u_flow_ctrl.release_link),
