@@ -967,6 +967,16 @@ byte and a worst wait under 100 µs. In ``rate_rxc_stop`` the stopped link
 is below 98 % by design; the other two keep it. The table was written by
 ``scripts/rate_table.py`` from the logs of that run.
 
+``make tb-top`` was run again on commit 7132f40, whose RTL is that of
+ce7e6c4 and which adds ``status_restart`` and the register queue order
+described under "Register port master", two suites at a time beside
+place-and-route runs. 84 of 84 suites pass (42 per SKU), none is listed
+as a known failure, and the longest idle stretch is again 89 cycles
+(``dispatch_epoch`` on SKU B). ``status_restart`` also passes on seeds 2
+to 5 on both SKUs and on SKU B built with 560 flows (seeds 1 to 5), and
+``make tb-self`` passes 29 of 29. ``make tb-rate`` and ``make tb-long``
+were not run on that commit.
+
 Seed 1 is the seed of ``make tb-rate``. SKU B's ``rate_chacha_full``
 misses the bar on other seeds: on b3cd39c seeds 1 to 8 gave 97.4 % (seed
 2, link 0) as the worst figure, and seeds 2, 4 and 8 fail
