@@ -304,4 +304,4 @@ row names the commit it was measured on.
      - moderate
      - FLOW_STATUS of a flow on a restarted link read as before the restart until the link's release walk reached its row, so after several links restarted together a flow read running without a RESUME of the new epoch, and a key update installed on that reading answered ACTIVE and sealed the new stream under the update's key.
      - A per-flow register read answers as the walk leaves the row: a running row whose epoch its link has left reads idle, and bit 4 reads clear for any row of an ended epoch (flow context, "Restarts and epochs").
-     - {{DR56_TEST}}
+     - ``status_restart`` (links 0, 1 and 2 restarted together, then links 1 and 2): on the RTL before the mend flows 201 to 203 read 0x1202 and 0x1212 and flow 200's key update answers ACTIVE, on both SKUs and on SKU B at 560 flows, seeds 1 to 5; after the mend all pass, and ``+tb_fault=status_late`` shows the suite failing when the case is not reached.
