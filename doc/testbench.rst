@@ -992,8 +992,12 @@ place-and-route runs. 84 of 84 suites pass (42 per SKU), none is listed
 as a known failure, and the longest idle stretch is again 89 cycles
 (``dispatch_epoch`` on SKU B). ``status_restart`` also passes on seeds 2
 to 5 on both SKUs and on SKU B built with 560 flows (seeds 1 to 5), and
-``make tb-self`` passes 29 of 29. ``make tb-rate`` and ``make tb-long``
-were not run on that commit.
+``make tb-self`` passes 29 of 29. On the merged commit d22c5b2 ``make
+tb-top`` passes 84 of 84, ``make tb-rate`` 31 of 31 with the figures of
+the table below to the digit, and ``make tb-long`` 176 of 176. Of the 113
+logs that decd586 also has, 111 match line for line but for Verilator's
+closing lines; ``restart_events`` differs on both SKUs, because the new
+queue order moves its register accesses, and passes.
 
 Seed 1 is the seed of ``make tb-rate``. SKU B's ``rate_chacha_full``
 misses the bar on other seeds: on decd586 seeds 2, 4 and 8 fail, and the

@@ -1542,3 +1542,35 @@ crossbar into edge 4 (38 endpoints, −0.49 ns). SKU B seed 1 is led by
 slot 3's ChaCha20-Poly1305 `inject` loop (−2.39 ns), edge 4's `job_hold`
 into the other edges' read queues and the SRAM request queue (−1.3 to
 −1.7 ns) and the key unit's slice RAM (−1.54 ns), 501 endpoints in all.
+
+
+### Final RTL, SKU A, commit ddadd92, seeds 1 to 4
+
+ddadd92 adds the FLOW_STATUS answer of DR-56 to decd586. Same flow
+(`make pnr SKU=A SEED=n FENCES=0 ANCHOR=1 PARSER_REGIONS=1 SDF=1`, with
+`--timing-allow-fail`), beside three SKU B runs and the testbench runs.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 143.45 | **159.97** | 142.21 | 141.48 |
+| failing core_clk endpoints at 6.4 ns, worst, total | 34, −0.571, −5.2 | 0 | 63, −0.632, −17.0 | 55, −0.668, −16.5 |
+| io_clk | 134.57 | 138.43 | 128.11 | 137.74 |
+| sram_cap_clk | 330.25 | 330.91 | 330.91 | 329.38 |
+| RGMII_RXC[0..2] | 194.86 to 210.61 | 194.44 to 208.99 | 186.57 to 199.96 | 190.73 to 204.00 |
+| QSPI_SCLK | 186.19 | 186.60 | 194.21 | 188.50 |
+| QSPI input set-up margin | 2.253 | 2.256 | 2.255 | 2.069 |
+| router1 (s) | 3,483 | 3,536 | 3,207 | 3,351 |
+
+In MHz and ns. On all four: `make io-check` 38 of 38, `make hold-check`
+no failure on any clock (worst 0.317 ns, core_clk), 481 crossing arcs in
+their bounds, 64,766 LUT4 and 59,339 flip-flops of 83,640, 128 DP16KD.
+
+Seed 2 meets every clock, the first SKU A run of the project to do so. Its
+slowest core_clk path is link 2's framing walk into `walk_overhead` (6.251
+ns, 0.149 ns to spare), and the bitstream packs (`ecppack --compress`, no
+error). On the other seeds the flow context's reset copy into the
+scheduler's write data leads again (18 to 43 endpoints, −0.30 to −0.67
+ns), then the key unit's `word_sent` into its slice RAM's write data
+(−0.11 to −0.57 ns) and a few result-queue and crossbar paths. With one
+seed of four the release's rule (the committed seed and one of three
+others) is not met, and the committed seed 1 misses by 0.571 ns.
