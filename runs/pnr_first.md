@@ -1574,3 +1574,15 @@ ns), then the key unit's `word_sent` into its slice RAM's write data
 (−0.11 to −0.57 ns) and a few result-queue and crossbar paths. With one
 seed of four the release's rule (the committed seed and one of three
 others) is not met, and the committed seed 1 misses by 0.571 ns.
+
+### SKU B on commit ddadd92, and router2 tried once
+
+SKU B of ddadd92 was started on seeds 1 and 2 with the slot ports boxed
+(`SLOT_BOX=ports`, router1) beside the SKU A runs. Because router1 took
+20,808 s on b3cd39c, longer than a working session leaves after
+placement, seed 3 ran the same netlist with `--router router2 --threads
+4` to see whether nextpnr's other router finishes sooner. It placed with
+an estimate of 84.41 MHz on core_clk, and over its first 13 iterations
+(about 70 minutes) the overused wires rose from 43,077 to 64,478 instead
+of falling. It was stopped at iteration 13 so that its four threads went
+back to the other runs; router2 was not tried further.
