@@ -1586,3 +1586,13 @@ an estimate of 84.41 MHz on core_clk, and over its first 13 iterations
 (about 70 minutes) the overused wires rose from 43,077 to 64,478 instead
 of falling. It was stopped at iteration 13 so that its four threads went
 back to the other runs; router2 was not tried further.
+
+Seed 2 was then placed and routed again from the same netlist (the same
+`tlsr_pnr.json`, checked by its hash) with `PNR_ARGS=` (no
+`--timing-allow-fail`). nextpnr gave the same figures, core_clk 159.97 MHz,
+and exited 0, the project's first run without the option. `make pack`,
+`make hold-check` (worst 0.317 ns) and `make io-check` (38 of 38) passed on
+it through their stage records, and `scripts/report_runs.py --release
+--flows 512 --seeds 1 2` over it and seed 1 failed only for what is
+missing: seed 1's allow-fail option and its unrecorded pack and I/O check,
+and on both seeds a SKU B run and the shell comparison.
