@@ -1,7 +1,7 @@
 # Murphi protocol models, run outside CI
 MODEL_OUT := $(BUILD)/model/murphi
 MODEL_RUNS := one_flow two_flows pipeline pipeline_drain slot_reset slot_reset_hold
-MODEL_LIMIT ?= 2400
+MODEL_LIMIT ?= 300
 MODEL_THREADS ?= 4
 
 .PHONY: model model-mutants FORCE
