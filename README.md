@@ -139,7 +139,7 @@ ddadd92 were still routing at the time of writing (Open 3).
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51, the same on aaea482 and 7c2f185; the cores have not changed since |
 | Engine slots and SRAM unit | `make slot-test` 46 of 46; `make sram-test` 11 of 11, with 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed) since f73b3a7; `make tb-self` 29 of 29 | ce7e6c4 (RTL of ddadd92) |
-| Link protocol and flow pipeline models | Murphi, `make model` with its 40-minute limit: `one_flow` 8.6 M states, `two_flows` 27.5 M, `pipeline` 77.2 M (safety) and `pipeline_drain` 9.3 M (liveness) with the epochs of link events, `slot_reset` 5.1 M and `slot_reset_hold` 0.4 M (liveness); no error. `make model-mutants`: all 19 rule switches caught | `make model` and `make model-mutants` on a36a1eb (the models have not changed since f8fff6a), `model/README.rst` |
+| Link protocol and flow pipeline models | Murphi, `make model` with its limit of five minutes per check, on four threads: `one_flow` 8.6 M states (146 s), `two_flows` 27.5 M (99 s), `pipeline` 77.2 M (safety, 231 s) and `pipeline_drain` 9.3 M (liveness, 194 s) with the epochs of link events, `slot_reset` 5.1 M (100 s) and `slot_reset_hold` 0.4 M (8 s, liveness); no error. `make model-mutants`: all 19 rule switches caught within the same limit | `make model` and `make model-mutants` on ace33c9 (the models have not changed since f8fff6a), `model/README.rst` |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
 | CI | `.ci/run` from a fresh worktree with an empty HOME: 13 of 13 stages pass in 512 s against the 20-minute aim, `tb-top-ci` 84 of 84 suites in 308 s, `gate-test` 22 of 22 cases, beside three place-and-route jobs, the model checks and a netlist build | e33fa28 |
 
@@ -285,7 +285,9 @@ Each of these is a known issue, with its reason.
    and `tb-fourstate` on bb75984, all with the RTL of ddadd92. `tb-gate`
    ran on d22c5b2. `engine-gate` ran on 7c2f185, and the cipher cores have
    not changed since. `make model` and `make model-mutants` ran on
-   a36a1eb. The flow-pipeline Murphi model follows one install through one
+   ace33c9, where `pipeline` takes 231 s of its five minutes with free
+   cores. On a machine at a load average of about 20 it took about 19
+   minutes, and the check then fails by its limit. The flow-pipeline Murphi model follows one install through one
    io_clk reset of the slots, has one engine class, no holding queue, no
    egress room and no due order, and its full budgets are checked for
    safety alone, liveness only with two spans and two dispatches

@@ -352,3 +352,35 @@ marks every prep in flight as cut, taken or not (`prep_cut` set on
 `slots_rst` alone in `ctrl_key`). `reset_io_prep` fails on both SKUs
 with `the key unit asked again for a prep held over the reset`, and
 passes on both with the RTL of 377b2cb.
+
+## Five-minute limit again (ace33c9)
+
+With the epochs of link events the pipeline model has 40 % more states
+(run record of restart epochs), and on a machine at a load average of about
+20 `pipeline` and `pipeline_drain` took about 19 minutes each, so
+`MODEL_LIMIT` had been raised to 2,400 s. The requirements ask for a model
+that runs past five minutes to be cut down instead. Run with its own four
+threads while the machine's other cores ran seven place-and-route jobs
+(load average about 7 on 15 cores), every check finishes within 300 s
+without a cut, so ace33c9 sets the limit back to 300 s and the models stay
+as they are. `make model` on ace33c9 (13 min 37 s in all):
+
+```
+one_flow         8604566 states, 44621775 rules fired in 146s.
+two_flows       27501821 states, 132015043 rules fired in 99s.
+pipeline        77167573 states, 173737435 rules fired in 231s.
+pipeline_drain   9341136 states, 19228622 rules fired in 194s.
+slot_reset       5109028 states, 9413034 rules fired in 100s.
+slot_reset_hold   412707 states, 721926 rules fired in 8s.
+```
+
+| Check | a36a1eb, 2,400 s limit, load about 10 | ace33c9, 300 s limit, load about 7 |
+|---|---|---|
+| `pipeline` | 328 s | 231 s |
+| `pipeline_drain` | 283 s | 194 s |
+
+The same two checks run side by side (eight threads in all, beside five
+place-and-route jobs) took 257 s and 246 s. `make model-mutants` with the
+300 s limit caught all 19 switches in 5 min 36 s. `pipeline` keeps about
+70 s of margin, and a loaded machine can still push it past the limit,
+where the check fails.
