@@ -1596,3 +1596,48 @@ it through their stage records, and `scripts/report_runs.py --release
 --flows 512 --seeds 1 2` over it and seed 1 failed only for what is
 missing: seed 1's allow-fail option and its unrecorded pack and I/O check,
 and on both seeds a SKU B run and the shell comparison.
+
+### Final RTL, SKU B, commit ddadd92, seeds 1 to 7
+
+The first two SKU B runs of ddadd92 (seeds 1 and 2, above) were stopped
+unfinished with 940 and 2,252 arcs left after about 16,300 s of router1.
+The same netlist was then placed and routed on seeds 1 to 7 side by side,
+with no other work on the machine but the Murphi runs (`make pnr SKU=B
+SEED=n FENCES=0 ANCHOR=1 PARSER_REGIONS=1 SLOT_BOX=ports SDF=1`, with
+`--timing-allow-fail`). Placement took about 25 minutes. Seeds 6 and 7
+routed first:
+
+| | seed 6 | seed 7 |
+|---|---|---|
+| core_clk | 126.58 | 127.88 |
+| failing core_clk endpoints at 6.4 ns, worst, total | 405, −1.500, −147.6 | 289, −1.420, −68.4 |
+| io_clk | 144.28 | 150.15 |
+| sram_cap_clk | 321.54 | 321.96 |
+| RGMII_RXC[0..2] | 182.55 to 194.17 | 181.09 to 197.55 |
+| QSPI_SCLK | 181.82 | 191.94 |
+| QSPI input set-up margin | 2.113 | 2.111 |
+| router1 (s) | 10,241 | 10,789 |
+
+In MHz and ns. On both: `make io-check` 38 of 38, `make hold-check` no
+failure on any clock (worst 0.317 ns, core_clk), 481 crossing arcs in
+their bounds, 68,886 logic cells and 68,807 flip-flops of 83,640, 132
+DP16KD, 32 MULT18X18D. Both bitstreams pack (`make pack`, ecppack
+exit status 0).
+
+Router1 took about half as long as on b3cd39c (20,808 s) and as the
+stopped runs, which shared the machine with SKU A runs and the testbench
+runs. Both seeds are led by the SRAM unit's request queue: its registered
+`wr_ready_q` drives the write enables of the queue's distributed RAM and
+the edges' request valid (70 and 32 endpoints inside the queue, 150 and
+128 into the five edges, −1.500 and −0.853 ns on seed 6). Seed 7's worst
+path is slot 2's unit queue `valid` into the slot's `half` register
+(−1.420 ns), seed 6's the key unit's job queue into slot 4's `job_in`
+(−1.133 ns) and its `flow` into `rows_safe` (−0.965 ns). The
+ChaCha20-Poly1305 `inject` loop that led b3cd39c is not among the worst
+twelve paths of either seed. core_clk is 126.58 and 127.88 MHz against
+113.74 MHz on b3cd39c seed 1 and the best SKU B figure of 133.60 MHz on
+d2e12d1 seed 2.
+
+Seeds 1 to 5 had 744, 1,525, 407, 1,814 and 992 arcs left after about
+12,200 to 12,500 s of router1 when this was written, falling by a few
+hundred arcs every ten minutes.
