@@ -115,8 +115,7 @@ earlier design. ddadd92 changes only the answer of a per-flow register
 read: on ce7e6c4, before the testbench gained `status_restart`, the 113
 logs of `make tb-top` and `make tb-rate` matched those of decd586 line for
 line. Device runs of the final RTL are SKU A ddadd92 seeds 1 to 4 and SKU B
-ddadd92 seeds 6 and 7, the first two of seven SKU B seeds started together
-to finish routing (Open 3).
+ddadd92 seeds 1 to 7.
 
 ### Met
 
@@ -128,14 +127,14 @@ to finish routing (Open 3).
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 107 slot ports unregistered; the check fails on 590db67 (64 of 100) and on the single `job_ready` register of 6308032 (5 of 100) | decd586 and ddadd92, in CI since 89e1ea2; `runs/slot_boundary.md` |
 | SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads, parsers and the QSPI port boxed | ddadd92 seeds 1 to 4: seed 2 meets every clock (core_clk 159.97 MHz, 0 failing endpoints at 6.4 ns, its bitstream packs). Seeds 1, 3 and 4 miss core_clk only (143.45, 142.21 and 141.48 MHz with 34 to 63 failing endpoints, Open 1). On all four io_clk 128.11 to 138.43 MHz, sram_cap_clk 329.38 to 330.91 MHz, receive clocks 186.57 to 210.61 MHz, QSPI_SCLK 186.19 to 194.21 MHz, 481 crossing arcs within their bounds, `make io-check` 38 of 38 and `make hold-check` with no failure (worst 0.317 ns). decd586 gave 139.31 to 143.93 MHz and b3cd39c 149.95 and 147.36 MHz. Seed 2 placed and routed again from the same netlist without `--timing-allow-fail` gave the same figures with nextpnr's exit status 0; its bitstream packs (`make pack`) and `make hold-check` and `make io-check` pass on it | `runs/pnr_first.md`, "Final RTL, SKU A" and "Commits b3cd39c and decd586"; `placement_A.png` is ddadd92 seed 2 |
-| SKU B placed and routed without regions, block RAMs anchored, slot ports boxed | ddadd92 seeds 6 and 7: every clock but core_clk met (core_clk 126.58 and 127.88 MHz with 405 and 289 failing endpoints, Open 1; the best SKU B figure is 133.60 MHz on d2e12d1 seed 2), io_clk 144.28 and 150.15 MHz, sram_cap_clk 321.54 and 321.96 MHz, receive clocks 181.09 to 197.55 MHz, QSPI_SCLK 181.82 and 191.94 MHz, 481 crossing arcs within their bounds, `make io-check` 38 of 38, `make hold-check` with no failure (worst 0.317 ns), and both bitstreams pack; router1 took 10,241 and 10,789 s | `runs/pnr_first.md`, "Final RTL, SKU B"; `placement_B.png` is ddadd92 seed 7 |
-| External interfaces against routed delays | `make io-check`: 38 of 38 checks pass on SKU A ddadd92 and decd586 (four seeds each), SKU B ddadd92 seeds 6 and 7 and SKU B b3cd39c seed 1. They cover RGMII receive (0.580 ns set-up and hold through a centred DELAYG) and transmit, the SRAM with the DQ register to `rd_hold` and `rd_hold` to io_clk, and the QSPI outputs after SCLK's falling edge and inputs at its rising edge, read from the SDF. With the port's flip-flops boxed midway between its pins the QSPI input set-up keeps 2.069 to 2.657 ns (−0.666 and −0.586 ns on SKU A b3cd39c without the box) and CS_N set-up 6.570 to 7.180 ns | `runs/io_timing.md`, "QSPI inputs with the port boxed"; specification, "I/O timing" |
+| SKU B placed and routed without regions, block RAMs anchored, slot ports boxed | ddadd92 seeds 1 to 7: every clock but core_clk met (core_clk 119.40 to 132.82 MHz with 289 to 418 failing endpoints, Open 1; seeds 6 and 7 126.58 and 127.88 MHz; the best SKU B figure is 133.60 MHz on d2e12d1 seed 2), io_clk 144.28 and 150.15 MHz, sram_cap_clk 321.54 and 321.96 MHz, receive clocks 181.09 to 197.55 MHz, QSPI_SCLK 181.82 and 191.94 MHz, 481 crossing arcs within their bounds, `make io-check` 38 of 38, `make hold-check` with no failure (worst 0.317 ns), on all seven, and the bitstreams of seeds 6 and 7 pack; router1 took 10,241 to 16,517 s | `runs/pnr_first.md`, "Final RTL, SKU B"; `placement_B.png` is ddadd92 seed 7 |
+| External interfaces against routed delays | `make io-check`: 38 of 38 checks pass on SKU A ddadd92 and decd586 (four seeds each), SKU B ddadd92 seeds 1 to 7 and SKU B b3cd39c seed 1. They cover RGMII receive (0.580 ns set-up and hold through a centred DELAYG) and transmit, the SRAM with the DQ register to `rd_hold` and `rd_hold` to io_clk, and the QSPI outputs after SCLK's falling edge and inputs at its rising edge, read from the SDF. With the port's flip-flops boxed midway between its pins the QSPI input set-up keeps 2.069 to 2.657 ns (−0.666 and −0.586 ns on SKU A b3cd39c without the box) and CS_N set-up 6.570 to 7.180 ns | `runs/io_timing.md`, "QSPI inputs with the port boxed"; specification, "I/O timing" |
 | Units out of context | link unit 209.60 and 209.86 MHz on core_clk on seeds 1 and 3 with the link mends (seed 2 misses, Open 5); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482); AES-GCM core 243.66 and 247.04 MHz | `runs/ooc_link.md` run 64, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
 | Line coverage | 98.2 % of RTL lines (4,148 of 4,223) over `make tb-top` (84 of 84 suites) against the 90 % target | `make tb-cover` on d22c5b2 (4,147 of 4,223 on ce7e6c4) |
 | Four-state run | no unknown control output at the pins after reset and no error from either SRAM model, either SKU, with the receive clocks running and the processor played on link 0; the model's own check passes 9 of 9 cases (known pins and planted unknowns) | `make tb-fourstate` on bb75984 (RTL of ddadd92), `runs/fourstate_sram.md` |
 | Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the core netlists | tb-gate on d22c5b2 (RTL of ddadd92), engine-gate on 7c2f185 (the cores have not changed since) |
-| Hold | `make hold-check`: no hold failure on any clock of any routed run, from the SDF's minimum delays with ideal clocks (worst 0.317 ns on core_clk, sram_cap_clk 0.563 ns); the check fails on an SDF with one hold time raised to 3 ns | SKU A ddadd92 and decd586, four seeds each, SKU B ddadd92 seeds 6 and 7 and b3cd39c seed 1; `runs/pnr_first.md` |
+| Hold | `make hold-check`: no hold failure on any clock of any routed run, from the SDF's minimum delays with ideal clocks (worst 0.317 ns on core_clk, sram_cap_clk 0.563 ns); the check fails on an SDF with one hold time raised to 3 ns | SKU A ddadd92 and decd586, four seeds each, SKU B ddadd92 seeds 1 to 7 and b3cd39c seed 1; `runs/pnr_first.md` |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51, the same on aaea482 and 7c2f185; the cores have not changed since |
 | Engine slots and SRAM unit | `make slot-test` 46 of 46; `make sram-test` 11 of 11, with 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed) since f73b3a7; `make tb-self` 29 of 29 | ce7e6c4 (RTL of ddadd92) |
@@ -161,8 +160,8 @@ Each of these is a known issue, with its reason.
    into the egress copy. The final RTL, ddadd92, gave 143.45, 159.97,
    142.21 and 141.48 MHz: seed 2 meets every clock, the first SKU A run to
    do so, but the release needs the committed seed and one of three
-   others. SKU B is further off: ddadd92 gave 126.58 and 127.88 MHz on
-   seeds 6 and 7 (best 133.60 MHz on d2e12d1), led by the SRAM unit's
+   others. SKU B is further off: ddadd92 gave 119.40 to 132.82 MHz on
+   seeds 1 to 7 (best 133.60 MHz on d2e12d1), on seeds 6 and 7 led by the SRAM unit's
    request queue, whose registered ready drives the write enables of its
    distributed RAM and the request valid of the five edges (−1.500 ns),
    then slot 2's unit queue and the key unit's job queue into slot 4. The seed moves
@@ -209,10 +208,9 @@ Each of these is a known issue, with its reason.
    cells and the tiles that its flip-flops need stay at or below about
    82.5 % of the device (`runs/area_b.md`), and router1 takes three to six
    hours: 7,972 to 11,010 s on d2e12d1, 15,017 and 14,680 s on 6308032,
-   20,808 s on b3cd39c seed 1 with the slot ports boxed, and 10,241 and
-   10,789 s on ddadd92 seeds 6 and 7 with no SKU A or testbench runs
-   beside them. Seeds 1 to 5 of the same ddadd92 run had 407 to 1,814
-   arcs left after about 12,400 s of router1 at the time of writing. At
+   20,808 s on b3cd39c seed 1 with the slot ports boxed, and 10,241 to
+   16,517 s on ddadd92 seeds 1 to 7, run side by side with no SKU A or
+   testbench runs beside them. At
    560 flows SKU B (448d181, 83.5 %) placed on seed 1 but had about 22,000
    arcs left after 11,000 s. router2 (`--threads 4`) overused more wires
    with each of its first 13 iterations on ddadd92 and was stopped.

@@ -1638,6 +1638,14 @@ twelve paths of either seed. core_clk is 126.58 and 127.88 MHz against
 113.74 MHz on b3cd39c seed 1 and the best SKU B figure of 133.60 MHz on
 d2e12d1 seed 2.
 
-Seeds 1 to 5 had 744, 1,525, 407, 1,814 and 992 arcs left after about
-12,200 to 12,500 s of router1 when this was written, falling by a few
-hundred arcs every ten minutes.
+Seeds 1 to 5 finished later, with the same checks run on each:
+
+| | seed 1 | seed 2 | seed 3 | seed 4 | seed 5 |
+|---|---|---|---|---|---|
+| core_clk | 132.82 | 121.55 | 119.40 | 130.34 | 130.16 |
+| failing endpoints at 6.4 ns, worst, total | 291, −1.129, −75.1 | 339, −1.827, −130.0 | 396, −1.975, −167.9 | 418, −1.272, −183.4 | 361, −1.283, −94.9 |
+| router1 (s) | 13,710 | 16,517 | 15,864 | 13,124 | 12,553 |
+
+Every other clock met on all five, `make io-check` 38 of 38, `make
+hold-check` no failure (worst 0.317 ns, core_clk), 481 crossing arcs in
+their bounds. `make pack` was run on seeds 6 and 7 only.
