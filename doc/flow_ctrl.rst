@@ -54,7 +54,7 @@ needs a second port.
      - boundary queue, oldest first (position, key switch and generation, type change and new type)
    * - ``t_old``, ``t_new``, ``split``
      - 24, 24, 15
-     - arrival times of the oldest staged bytes and of the bytes from ``split`` on
+     - arrival stamps of the oldest staged bytes and of the bytes from ``split`` on
    * - ``defer``
      - 1
      - a window update released more than the link's slack, so full records wait (see "Record policy arithmetic")
@@ -77,7 +77,7 @@ switch and a type change at the same position share one boundary entry,
 which carries both charges, so a queue of eight entries always suffices.
 
 The three fields that the summaries after the update produce are kept in
-the summary table, 17 bits a flow:
+the summary table, 18 bits a flow:
 
 .. list-table:: Summary word
    :header-rows: 1
@@ -85,9 +85,9 @@ the summary table, 17 bits a flow:
    * - Field
      - Bits
      - Meaning
-   * - ``queued``, ``switch_queued``
-     - 1, 1
-     - the flow has an entry in its link's due order, or in the switch queue
+   * - ``entries``, ``switch_queued``
+     - 3, 1
+     - the flow's entries in its link's due order; the flow has an entry in the switch queue
    * - ``contrib``
      - 15
      - the flow's share of its link's backlog
@@ -107,9 +107,10 @@ the low 48 bits of row 2 are never read. At 560 flows one table
 ``3 * FLOWS`` deep in 2K x 9 mode takes 20 blocks, where three tables would
 take 30, and rows 0 and 1 are copied out as they pass. The due order of a
 link is two FIFOs, one for the even and one for the odd flow numbers, of
-``FLOWS / 2`` entries each (flow, class and push time), and the switch
-queue one FIFO of flow numbers. A flow is in each at most once, which its
-row records.
+512 entries each (flow, class and arrival stamp). An entry stands for a
+segment of the flow's staged bytes (see "Scheduler"). The switch queue is
+one FIFO of flow numbers, in which a flow is at most once, as its summary
+word records.
 
 .. list-table:: EBR per table (DP16KD)
    :header-rows: 1
@@ -125,9 +126,9 @@ row records.
      - 1,024 x 322, 1,024 x 280
      - 18 + 16 (1K x 18)
    * - Summary table
-     - 512 x 17
+     - 512 x 18
      - 1 (1K x 18)
-     - 1,024 x 17
+     - 1,024 x 18
      - 1 (1K x 18)
    * - Active key table
      - 3 x 512 x 176
@@ -135,10 +136,10 @@ row records.
      - 1,680 x 176
      - 20 (2K x 9)
    * - Due order, two FIFOs a link
-     - 6 x 256 x 34
-     - 6
-     - 6 x 512 x 34
-     - 6
+     - 6 x 512 x 35
+     - 6 (512 x 36)
+     - 6 x 512 x 35
+     - 6 (512 x 36)
    * - Switch queue
      - 512 x 10
      - 1 (1K x 18)
@@ -477,14 +478,38 @@ Scheduler
 ^^^^^^^^^
 
 Stage 15 tells the scheduler, for the flow just written, whether it has a
-full record, whether it joins its link's due order and whether its key is
-ChaCha20-Poly1305. Stage 6 tells it when a full dispatch has its outcome,
-which frees the lane, and stage 12 gives the outcome of every dispatch, so
-the dispatch loop does not wait for the backlog share. A flow joins when it can cut at least one byte and is not
-in the order already. It goes into one of its link's two FIFOs by the
-lowest bit of its flow number, and its entry carries the push time and
-the class. Since entries are pushed in time order, each FIFO is sorted,
-and only a head can be due.
+full record, whether an entry of it joins its link's due order and whether
+its key is ChaCha20-Poly1305. Stage 6 tells it when a full dispatch has its
+outcome, which frees the lane, and stage 12 gives the outcome of every
+dispatch, so the dispatch loop does not wait for the backlog share.
+
+An entry of the due order stands for a segment of the flow's staged
+bytes, the bytes up to its next boundary, and carries the arrival stamp of
+the segment and the class. A flow that can cut at least one byte and has
+no entry gets one, and a span or key switch that opens a new segment adds
+an entry for it. So a flow with three type changes staged has four
+entries, each at the place that its segment's arrival gives it among the
+other flows' segments. Entries go into one of the link's two FIFOs by the
+lowest bit of the flow number. A link's spans reach the flow context in
+the order of their stamps, so each FIFO is sorted by arrival and only a
+head can be due. An entry that a SPAN_END pushes carries the span's stamp.
+Any other entry (a segment opened by a SPAN_BEGIN or a key switch, a
+window update, a key that became ready, a flow that still has bytes when
+its last entry leaves) takes the stamp of the link's last SPAN_END, which
+is no later than its own bytes' arrival and keeps the FIFO sorted without
+a compare.
+
+The summary word counts a flow's entries, up to seven. A flow has at most
+one entry that it pushed while it had none, so such entries take at most
+``FLOWS / 2`` places of a FIFO, and the entry of a further segment is
+pushed only while the FIFO holds fewer than 512 less ``FLOWS / 2`` less 16
+entries (the 16 cover the pushes on their way from stage 11). That leaves
+240 such places at 512 flows and 216 at 560. A segment that gets no entry
+is served by its flow's next entry, or by the entry that the flow pushes
+at the back when its last one leaves, so it only loses its place in the
+order. At line rate a link holds at most 467 records of 1-byte spans
+(specification, "Record policy and the flush bound"), about 234 a FIFO,
+and those of its flows that have no other entry take the first places.
 
 Each link has a lane per engine class (SKU A uses only the AES-GCM one),
 and a lane may have a full dispatch and a due dispatch from each of the
@@ -499,8 +524,8 @@ then reach the dispatch slot at least nine cycles apart, and a simulation
 assertion in ``flow_ctrl`` reports any pair less than five stages apart.
 The scheduler picks, in this order:
 
-#. the due head with the oldest push time, among the six FIFOs whose head
-   is due (pushed ``T_FLUSH`` ago or more, or its link's ``eg_unsent`` is
+#. the due head with the oldest stamp, among the six FIFOs whose head
+   is due (stamped ``T_FLUSH`` ago or more, or its link's ``eg_unsent`` is
    below ``CUT_LOW``, the work-conserving cut) and has no due dispatch of
    its FIFO in flight;
 #. a parked full record (below) whose lane has no full dispatch in
@@ -558,9 +583,14 @@ one record. The scheduler does not ask whether an engine is free. The
 pipeline checks every dispatch in stage 4 against the row and a ready
 engine of the flow's class, and refuses it when there is none, which costs
 only its own lane one loop. A stale or refused full pick moves the pointer
-past its flow. When a due dispatch leaves its flow with nothing to send on
-that link, the entry is popped. An entry whose flow closed its window
-meanwhile is popped the same way when it reaches the head. A due head
+past its flow. A due dispatch pops its entry when its record closes the
+segment, or when it leaves the flow with nothing to send on that link. A
+record cut shorter by ``record_max``, the window or ``SHORT_CUT`` keeps the
+entry at the head. A due dispatch always cuts the flow's oldest record, so
+an entry whose segment full records have already sent serves the next
+segment early, or is popped by a dispatch that cuts nothing. An entry
+whose flow closed its window meanwhile is popped the same way when it
+reaches the head. A due head
 waits only for the room of a refused due chunk, so a 27-byte due chunk
 never waits behind a refused 4,122-byte full one.
 
@@ -580,16 +610,19 @@ so a class whose engines are all taken is served differently. Stage 5 tells
 the scheduler of every dispatch that had a record but found no free engine
 of its class, and the class counts as saturated for 63 cycles after each
 such refusal. While it is saturated, its full picks wait as long as one of
-its due heads is due, and stage 11 takes the flow of each committed due
-dispatch of the class out of its FIFO, even when it has more to send. The
-flow then joins the back of the FIFO again with a new push time, so every
-flow gets one record per turn, oldest first. Without this, a refused
-round-robin turn was lost, and a due head stayed until its flow was empty,
-so every span that reached it went ahead of the flows behind
-(specification, "Record policy and the flush bound"). A flow that goes
-round again outside the work-conserving cut waits ``T_FLUSH`` for its next
-turn. The second FIFO of each link is what lets the due orders alone carry
-the class. With one FIFO a link had one due dispatch in flight, and with
+its due heads is due, and stage 11 pops the entry of each committed due
+dispatch of the class, even when its segment has more to send. The
+flow's later segments keep their own places, so the class seals the
+segments of every link in the order they arrived. A flow whose open
+segment still has bytes and which has no other entry joins the back again
+with a new time, so a flow that keeps adding spans of one type cannot hold
+the head. Such a flow waits ``T_FLUSH`` for its next turn outside the
+work-conserving cut. Without the rule a refused round-robin turn was
+lost. One entry a flow, sent to the back after each record, is not enough
+either, because a byte then waits a turn for every record of its own flow
+ahead of it while newer bytes of other flows go first (specification,
+"Record policy and the flush bound"). The second FIFO of each link is what
+lets the due orders alone carry the class. With one FIFO a link had one due dispatch in flight, and with
 more than half of them refused that link kept only 95.1 % of the stream
 (run 25 of the run record of the 1-byte rate runs).
 
@@ -685,26 +718,36 @@ Record policy arithmetic
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 A link carries 120.6 MB/s of stream in full frames. Everything ahead of a
-new byte on a paced link fits in ``E_MAX``, so it leaves within 8,192 /
-120.6 MB/s = 67.9 µs. A byte inside its window is due at most
-``T_FLUSH`` = 25 µs after arrival, and the largest partial record
-(4,095 bytes) seals in 23.1 µs on an AES-256 engine. The worst wait is
-therefore the larger of 25 µs and 67.9 µs plus 23.1 µs, which is 91 µs,
-within the customer's 100 µs. This holds while the engines of a class seal
-a link's records, oldest first, as fast as the link sends them. For 1-byte
-ChaCha20-Poly1305 records on SKU B the order holds only through the
-saturated rule of "Scheduler" (specification, "Record policy and the
-flush bound"). The defaults in cycles are ``T_FLUSH`` =
-3,906, ``E_MAX`` = 8,192 bytes and ``CUT_LOW`` = 3,072 bytes. A byte counts
-as late when its record's result arrives more than 15,625 cycles after the
-byte arrived.
+new byte on a paced link fits in ``E_MAX`` and the window that the
+processor still holds, and the due orders seal it oldest first. A byte
+inside its window is due at most ``T_FLUSH`` = 25 µs after arrival, and
+the largest partial record (4,095 bytes) seals in 23.1 µs on an AES-256
+engine. The specification ("Record policy and the flush bound") works out
+the worst wait from these figures. The defaults in cycles are ``T_FLUSH`` =
+3,906, ``E_MAX`` = 8,192 bytes and ``CUT_LOW`` = 3,072 bytes.
 
-Arrival times are kept for two groups of staged bytes, the oldest span
-(``t_old``) and everything from ``split`` on (``t_new``). When a record
-passes ``split`` the second time becomes the first. A record is judged by
-the arrival time of its oldest byte, so LATE_BYTES and FLOW_LATE can count
-a byte late that was not, but never miss one. Times are 24-bit cycle
-counts, so a byte staged for more than 107 ms is judged modulo that.
+A byte's arrival is the stamp that its link's parser gives the span: the
+core time at which the framing committed the frame that holds the span's
+last byte (see "Message parser" in the link unit section). The due order
+and ``T_FLUSH`` count from that stamp, as do the late counters. A record
+counts as late when its result arrives more than ``LATE_AGE`` = 15,469
+cycles (99 µs) after its stamp. The commit follows the frame's end at the
+pins by about 83 ns (at most 83.2 ns over a run of ``rate_chacha_1``), so
+the remaining microsecond is margin, and a byte sealed more than 100 µs
+after its frame reached the pins counts.
+
+Stamps are kept for two groups of staged bytes, the oldest span (``t_old``)
+and everything from ``split`` on (``t_new``). When a record passes
+``split`` the second time becomes the first. A record is judged by
+``t_old``, which is the stamp of the first span of its group and never
+later than that of any byte in the record. So LATE_BYTES and FLOW_LATE
+count every byte sealed late, and with it the other bytes of its record
+and of records judged by the same stamp, which can have arrived later and
+not be late. A span that the processor splits over several frames is
+stamped by its last frame, so the wait of its earlier bytes before that
+frame is neither bounded nor counted (README, known issues). Times are
+24-bit cycle counts, so a byte staged for more than 107 ms is judged
+modulo that.
 
 A window update that opens a flow beyond ``E_MAX`` worth of bytes cannot
 meet the bound for all of them, so we rank its full records behind every

@@ -312,7 +312,7 @@ Order of meeting requests
    * - WINDOW and a dispatch for the same flow in one cycle
      - The dispatch uses the old edge. The new edge is seen by the next decision.
    * - WINDOW that opens a flow with more staged bytes than its link can send within the flush bound
-     - The flow's full records are sent behind every due byte of the link (specification, "Record policy and the flush bound"). Its bytes that are sealed more than 100 µs after they arrived count in ``LATE_BYTES`` and ``FLOW_LATE``.
+     - The flow's full records are sent behind every due byte of the link (specification, "Record policy and the flush bound"). Its bytes that are sealed late count in ``LATE_BYTES`` and ``FLOW_LATE``.
    * - Register write to a flow that is sealing
      - Installs go to the pending entry. Records in engines are not affected.
    * - SPAN for a flow of another link
@@ -481,7 +481,7 @@ ignores every bit other than 0, 1 and 4 to 6.
      - go-backs after a timeout
    * - 0x14
      - LATE_BYTES
-     - bytes sealed more than 100 µs after arrival
+     - content bytes of records sealed late (below)
    * - 0x18
      - LINK_HALTS
      - flows halted by an overflow, a wrong link or a refused RESUME
@@ -548,7 +548,18 @@ unit serves its requests in the order it takes them.
      - content bytes sealed
    * - 0xC
      - FLOW_LATE
-     - bytes of this flow sealed more than 100 µs after arrival
+     - content bytes of this flow's records sealed late (below)
 
 After a ``core_clk`` reset every flow register reads 0, from the first
 access after the reset until the flow is installed.
+
+A span's bytes arrive when the frame that holds its last byte is
+committed, well under a microsecond after the frame's end at the pins. A
+record is sealed late when its result comes back more than 99 µs after the
+arrival of the oldest span of its group (specification, "Record policy
+arithmetic" in the flow context section), and then all of its content
+bytes count in LATE_BYTES of its link and in FLOW_LATE. So every byte
+sealed more than 100 µs after its frame reached the pins counts, and bytes
+that arrived later in the same record or group can count with it. The
+earlier frames of a span that the processor splits over several frames
+are not counted from their own arrival.

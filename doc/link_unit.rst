@@ -280,6 +280,18 @@ cannot move because ``wr`` is still full. SPAN_END is sent once the last
 write has been accepted, while the parser already reads the next message,
 and that message's event waits for it.
 
+Span events carry an arrival stamp for the flow context's due order and
+late counters. Each time the framing commits a frame, the parser notes the
+new commit offset and the core time, forwarded from the flow context a
+cycle late, in a queue of eight in distributed RAM. The queue's head is the
+frame of the next byte to be taken, and it moves on when the byte at its
+end offset is taken. SPAN_BEGIN carries the stamp of the frame that holds
+the SPAN's type byte, and SPAN_END that of the frame that holds the span's
+last byte. When the queue is full, a new commit extends its last entry,
+which keeps the older time. A stamp can thus be early but never late,
+and an early one only makes a byte look older. The commit comes about
+83 ns after the frame's end at the pins (rate runs).
+
 A span costs its own bytes and six header bytes at one byte a cycle, plus
 the cycles in which the parser waits: one to load the event, then until
 the flow context takes it and answers, then one from the grant to the

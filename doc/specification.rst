@@ -504,17 +504,21 @@ Record policy and the flush bound
 
 A flow has a **full record** when its staged bytes before the next boundary
 reach ``record_max = min(limit - 1, 4096)`` and its window covers that
-record plus 22 bytes. A byte that lies inside the window is **due**
-``T_FLUSH`` after the later of its arrival and the window update that
-covered it. A due flow sends a partial record of all that fits its window
-and record limit. Records are also cut at every boundary (a change of
+record plus 22 bytes. A span's bytes **arrive** when our framing commits
+the frame that holds its last byte, about 83 ns after that frame's end at
+the pins. A byte that lies inside the window is **due** ``T_FLUSH`` after
+the later of its arrival and the window update that covered it. A due
+flow sends a partial record of all that fits its window and record
+limit. Records are also cut at every boundary (a change of
 content type or a KEY_SWITCH). Each link has a lane per engine class, and a
 lane may have a full record and two due records in flight at once. Due
 records go ahead of full ones, earliest due first. Full records are served
 byte-fairly among the flows of a class, so a heavy flow cannot starve the
-others. While the engines of a class are saturated, its full records wait
-as long as one of its due heads is due, and a due flow takes one record
-per turn (see "Scheduler" in the flow context section). The 4,096-byte
+others. A link's due order keeps an entry for each segment of staged bytes
+between boundaries, in the order the segments arrived. While the engines
+of a class are saturated, its full records wait as long as one of its due
+heads is due, so the class seals the segments of every link oldest first
+(see "Scheduler" in the flow context section). The 4,096-byte
 cap keeps three chunks of 4,122 bytes inside a 16 KiB egress ring, which
 covers the acknowledgement loop.
 
@@ -606,33 +610,43 @@ but 1,170 spans and 31.6 KB of stream (262 µs) with 1-byte spans, and the
 record of the 1-byte rate runs). The link unit therefore sizes its window
 by the stream that recent messages became ("Window" in the link unit
 section). Large spans get 7,680 bytes, which covers the pacing loop below,
-and 1-byte spans 1,536 bytes. While the backlog is withheld or the parser
-lags, 1-byte spans get 1,024 bytes, which is 146 spans and 3.9 KB (33 µs)
-of stream on top of ``E_MAX``, so a byte waits at most 67.9 + 33 µs behind
-records of negligible seal time.
+and 1-byte spans 1,536 bytes, or 1,024 bytes while the backlog is withheld
+or the parser lags.
 
-That sum is just over the bound, and in the runs the margin comes from
-``eg_unsent``, which counts in the backlog but is already sealed. The sum
-also assumes that the engines seal a link's records as fast as the link
-sends them, and about oldest first. On SKU A the 1-byte runs wait 45.7
-to 52.2 µs, and on SKU B 51.3 µs with AES-128-GCM, 56.6 µs with
-AES-256-GCM, 77.5 µs with ChaCha20-Poly1305 and 41.2 µs with all three
-suites mixed (run 26 in the run record of the 1-byte rate runs).
+With short spans the window brings far more stream than it costs, so the
+drain at the link's rate no longer bounds the wait, and the bound comes
+from sealing instead. A byte is sealed once its class has sealed every
+older record of every link, because the class seals segments in the order
+they arrived (below) and a link's 16 KiB egress ring holds its whole
+backlog, so sealing never waits for sending. When a link's backlog
+reaches ``E_MAX``, the window already granted brings at most 1,536 bytes
+more, which is 219 spans and 5.9 KB of stream with 1-byte spans. They take
+at least 12.3 µs to arrive, in which the link sends 1.5 KB, so at most
+8,192 + 5,913 - 1,483 = 12.6 KB of stream, 467 records, lies ahead of a
+new byte on each link. The two ChaCha20-Poly1305 engines of SKU B seal
+15.0 M such records a second, so the records of three such links take 3 x
+467 / 15.0 M = 93.4 µs. The byte's own dispatch and seal add about 1 µs,
+which gives 94.4 µs, inside the bound. The three AES-256-GCM engines of
+SKU B seal 15.6 M a second (89.8 µs), and SKU A has five. Spans of 2 to 16
+bytes bring less stream per window byte, and their bound is lower.
+
+The class seals in arrival order because a link's due order keeps an
+entry for every segment of staged bytes between two boundaries, so a flow
+with several segments staged has each of them at its own place among the
+other flows' segments. One entry a flow, sent to the back after each
+record, would serve by flow instead, and a byte would wait a turn of all
+the link's due flows for every record of its own flow ahead of it, while
+newer bytes of other flows went first.
 
 ChaCha20-Poly1305 on SKU B is the tight case. Its two engines take a
 record every 20.8 cycles each, the core's own rate, which is 15.0 M
 records/s against the 13.4 M that three links carry, so the class is
 saturated whenever a burst of spans has built a backlog, and more than
-half of its dispatches then find both engines claimed. Every span changes
-the content type, so every record but a flow's last is full. Shared by
-the round robin of full records, whose refused turns are lost, and by due
-orders whose head flow stays until it is empty, the class sealed records
-in an order far from their age. A byte then waited up to 124.5 µs while
-the three links' backlogs together held about 35 µs of the class's work
-(run 24 of that record). A saturated class therefore holds back its full
-picks while one of its due heads is due, and a due flow goes to the back
-of its order after each record, so every flow gets one record per turn.
-Each link has two due orders, so two of its oldest flows are in the
+half of its dispatches then find both engines claimed. A saturated class
+therefore holds back its full picks while one of its due heads is due, so
+its records go in the order of the due entries, and the round robin of
+full records, whose refused turns are lost, does not reorder them. Each
+link has two due orders, so two of its oldest segments are in the
 pipeline at once, which is what lets the due orders alone carry the
 link's records. A smaller ``E_MAX`` for SKU B is no remedy, because a
 backlog that lasts less than the pacing loop below costs line rate

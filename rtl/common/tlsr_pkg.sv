@@ -10,6 +10,7 @@ package tlsr_pkg;
   localparam int REC_MAX    = 4096;        // largest record content
   localparam int LEN_W      = 13;          // record content length, 0 to 4,096
   localparam int EPOCH_W    = 4;           // link epoch, bumped at every entry to restart
+  localparam int STAMP_W    = 24;          // core_clk cycles, wraps every 107 ms
   localparam int DW_ADDR_W  = 21;          // SRAM double-word address (8 bytes)
   localparam int BOUND_MAX  = 8;           // boundaries a flow may have outstanding
   localparam int BOUND_CHARGE = 2048;      // ring room charged for each boundary
@@ -109,7 +110,7 @@ package tlsr_pkg;
     logic [FLOW_W-1:0]    flow;
     logic [7:0]           ctype;       // SPAN_BEGIN, or generation in bit 0 for KEY_SWITCH
     logic [15:0]          length;      // SPAN_BEGIN and SPAN_END, or LIMIT value
-    logic [31:0]          value;       // WINDOW edge, RESUME window position
+    logic [31:0]          value;       // WINDOW edge, RESUME window position, span stamp
     logic [63:0]          seq;         // RESUME next sequence number
     logic [EPOCH_W-1:0]   epoch;       // link epoch in which the message was read
   } event_t;

@@ -9,7 +9,8 @@ module ctrl_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head
+  output logic [WIDTH-1:0] head,
+  output logic [$clog2(DEPTH):0] used   // entries in the memory, the head register aside
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -20,6 +21,7 @@ module ctrl_fifo #(
   // One read in flight feeds the head register. The pointers carry a wrap
   // bit, so a full memory is not taken for an empty one.
   assign fetch = wr_ptr != rd_ptr && !fetched && (!head_valid || pop);
+  assign used  = wr_ptr - rd_ptr;
 
   // the pointers wrap at a power of two, so the memory is rounded up to one
   ctrl_ram #(.WIDTH(WIDTH), .DEPTH(2 ** AW)) u_mem (

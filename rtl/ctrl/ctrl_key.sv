@@ -283,7 +283,10 @@ module ctrl_key
     .push_data  (switch_push_flow),
     .pop        (switch_pop),
     .head_valid (switch_valid),
-    .head       (switch_flow)
+    .head       (switch_flow),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .used       ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // captured H of the one prep in flight

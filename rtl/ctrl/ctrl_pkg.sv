@@ -2,8 +2,10 @@
 package ctrl_pkg;
   import tlsr_pkg::*;
 
-  localparam int TIME_W    = 24;         // core_clk cycles, wraps every 107 ms
-  localparam int LATE_AGE  = 15625;      // 100 us
+  localparam int TIME_W    = STAMP_W;
+  // A stamp is taken when the frame is committed, well under 1 us after
+  // its end at the pins, so a record counts late 99 us after its stamp.
+  localparam int LATE_AGE  = 15469;
   localparam int OVERHEAD  = 22;         // record bytes beyond the content
   localparam int CHUNK_OVERHEAD = 26;    // egress chunk bytes beyond the content
   localparam int TURN_BYTES = 4096;      // full-record quantum of one scheduler turn
@@ -203,7 +205,7 @@ package ctrl_pkg;
 
   // Kept in a table of their own, written after the summaries of the row
   typedef struct packed {
-    logic                    queued;     // in its link's due order
+    logic [2:0]              entries;    // entries in its link's due order
     logic                    switch_queued;
     logic [RING_W:0]         contrib;    // this flow's share of the link backlog
   } flow_summary_t;

@@ -1,13 +1,14 @@
-// Credit scheduler. The due order of a link is two FIFOs of flows, split by
-// the flow number's lowest bit, each in the order its flows' bytes became
-// sealable; a head is due T_FLUSH after it was pushed, or at once while the
-// link runs low on unsent bytes. Full records are served round robin per
-// engine class from a bitmap, with a byte quantum per turn. Each link has a
-// lane per engine class, which may have a full dispatch and a due dispatch
-// from each FIFO in the flow-state pipeline, so an idle class never waits
-// behind the other class's records. The pipeline checks each dispatch
-// against the row and the engines, so a stale pick only costs its lane a
-// loop, and it decides when a due flow leaves its FIFO.
+// Credit scheduler. The due order of a link is two FIFOs split by the flow
+// number's lowest bit. An entry stands for one segment of a flow's staged
+// bytes and carries the arrival stamp of the segment's first byte, so each
+// FIFO is in arrival order; a head is due T_FLUSH after its stamp, or at
+// once while the link runs low on unsent bytes. Full records are served
+// round robin per engine class from a bitmap, with a byte quantum per turn.
+// Each link has a lane per engine class, which may have a full dispatch and
+// a due dispatch from each FIFO in the flow-state pipeline, so an idle class
+// never waits behind the other class's records. The pipeline checks each
+// dispatch against the row and the engines, so a stale pick only costs its
+// lane a loop, and it decides when an entry leaves its FIFO.
 module ctrl_sched
   import tlsr_pkg::*;
   import ctrl_pkg::*;
@@ -24,7 +25,9 @@ module ctrl_sched
   input  logic [1:0]        upd_link,
   input  logic              upd_chacha,     // the flow's key is ChaCha20-Poly1305
   input  logic              upd_full,
-  input  logic              upd_push,       // the flow joins its link's due order
+  input  logic              upd_push,       // an entry of the flow joins its link's due order
+  input  logic              upd_stamped,    // a SPAN_END with its arrival stamp
+  input  logic [TIME_W-1:0] upd_stamp,
   input  logic [RING_W:0]   upd_contrib,    // the flow's backlog share, new and old
   input  logic [RING_W:0]   upd_old,
 
@@ -36,7 +39,8 @@ module ctrl_sched
   input  logic [LINKS-1:0][14:0]     eg_unsent,
   output logic [LINKS-1:0]           withhold,
   output logic signed [LINKS-1:0][24:0] slack,     // E_MAX less unsent bytes and backlog
-  output logic [1:0]                 rotate,    // per class, a due flow leaves after a record
+  output logic [LINKS-1:0][1:0]      spare_ok,  // per link and flow parity, room for a segment's entry
+  output logic [1:0]                 rotate,    // per class, a due entry leaves after a record
 
   // a dispatch has entered stage 1 of the pipeline
   input  logic              pass_valid,
@@ -75,10 +79,11 @@ module ctrl_sched
   localparam logic [4:0] FULL_LAG = 5'd20;
 
   // row summaries, registered once more on their way in
-  logic              row_valid, row_full, row_push, row_chacha;
+  logic              row_valid, row_full, row_push, row_chacha, row_stamped;
   logic [FLOW_W-1:0] row_flow;
   logic [1:0]        row_link;
   logic [RING_W:0]   row_contrib, row_old;
+  logic [TIME_W-1:0] row_stamp;
 
   always_ff @(posedge clk) begin
     row_valid <= !rst && upd_valid && 32'(upd_flow) < FLOWS;
@@ -87,6 +92,8 @@ module ctrl_sched
     row_full <= upd_full;
     row_chacha <= upd_chacha;
     row_push <= upd_push;
+    row_stamped <= upd_stamped;
+    row_stamp <= upd_stamp;
     row_contrib <= upd_contrib;
     row_old <= upd_old;
   end
@@ -168,9 +175,17 @@ module ctrl_sched
 
   // Due orders, two per link, split by the lowest bit of the flow number.
   // Each has its own due dispatch in flight, so a link keeps two of its
-  // oldest flows in the pipeline at once.
+  // oldest segments in the pipeline at once. A flow has at most one entry
+  // that it pushed with none left, so those take (FLOWS + 1) / 2 places,
+  // and the rest of a block's depth is for the further segments of flows
+  // that have an entry.
   localparam int HALVES = 2;
   localparam int ORDERS = LINKS * HALVES;
+  localparam int FIRSTS = (FLOWS + 1) / 2;
+  localparam int DUE_DEPTH = 2 ** $clog2(FIRSTS + 1);
+  localparam int DUE_AW = $clog2(DUE_DEPTH);
+  // pushes that stage 11 may have decided and not yet made, with margin
+  localparam int SPARE_SLACK = 16;
 
   logic [ORDERS-1:0] head_valid, pop, push, head_due, due_next, age_due, head_chacha;
   logic [ORDERS-1:0][FLOW_W-1:0] head_flow;
@@ -182,23 +197,43 @@ module ctrl_sched
     for (int l = 0; l < LINKS; l++)
       unsent_low[l] <= {1'b0, eg_unsent[l]} < cut_low;
 
+  // A link's spans reach us in the order of their stamps, so the entries
+  // that they push are sorted. Any other entry takes the stamp of the
+  // link's last span, which keeps each FIFO sorted without a compare.
+  logic [LINKS-1:0][TIME_W-1:0] last_stamp;
+  logic [TIME_W-1:0] push_time;
+
+  assign push_time = row_stamped ? row_stamp : last_stamp[row_link];
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LINKS; l++)
+      if (rst)
+        last_stamp[l] <= '0;
+      else if (row_valid && row_stamped && row_link == 2'(l))
+        last_stamp[l] <= row_stamp;
+
   for (genvar o = 0; o < ORDERS; o++) begin : g_due
     localparam int L = o / HALVES;
     localparam logic H = 1'(o % HALVES);
+    logic [DUE_AW:0] used;
 
     assign push[o] = row_valid && row_push && row_link == 2'(L) && row_flow[0] == H;
     assign pop[o] = done_valid && done_leave && done_due && done_link == 2'(L) &&
                     done_flow[0] == H;
 
-    ctrl_fifo #(.WIDTH(ENTRY_W), .DEPTH((FLOWS + 1) / 2)) u_due (
+    ctrl_fifo #(.WIDTH(ENTRY_W), .DEPTH(DUE_DEPTH)) u_due (
       .clk        (clk),
       .rst        (rst),
       .push       (push[o]),
-      .push_data  ({row_chacha, row_flow, now}),
+      .push_data  ({row_chacha, row_flow, push_time}),
       .pop        (pop[o]),
       .head_valid (head_valid[o]),
-      .head       (head[o])
+      .head       (head[o]),
+      .used       (used)
     );
+
+    always_ff @(posedge clk)
+      spare_ok[L][H] <= !rst && 32'(used) < DUE_DEPTH - FIRSTS - SPARE_SLACK;
 
     // The age, the class and the flow are registered first, so a head
     // turns due a cycle late. A new head is judged only once its own age has
@@ -328,11 +363,12 @@ module ctrl_sched
 
   // A class is saturated while its dispatches have lately found no free
   // engine. Its full picks then wait while one of its due heads is due, and
-  // a due flow leaves its FIFO after each record and joins it again at the
-  // back. Its engines then seal the records of every link about oldest
-  // first, which the round robin and a head that stays until it is empty do
-  // not. Any refusal restarts the count, and an idle class ends it within
-  // 63 cycles.
+  // a due entry leaves its FIFO after each record. A flow with later
+  // segments already has their entries in place, and one with none joins
+  // at the back. Its engines then seal the records of every link about
+  // oldest first, which the round robin and a head that stays until its
+  // segment is sent do not. Any refusal restarts the count, and an idle
+  // class ends it within 63 cycles.
   localparam logic [5:0] SATURATED = 6'd63;
 
   logic [CLASSES-1:0][5:0] saturated;

@@ -34,6 +34,7 @@ module flow_ctrl
   input  logic [LINKS-1:0][EPOCH_W-1:0] link_epoch,
   input  logic [LINKS-1:0]              link_up,
   output logic [LINKS-1:0]              withhold,
+  output logic [STAMP_W-1:0]            core_time,
 
   // egress reservation
   input  logic [LINKS-1:0][13:0] eg_alloc,
@@ -93,6 +94,8 @@ module flow_ctrl
   logic [TIME_W-1:0] now;
   always_ff @(posedge clk)
     now <= rst ? '0 : now + 1'b1;
+
+  assign core_time = now;
 
   // link_up adds nothing: a link that is not up sends no events and its
   // flows are released on link_down.
@@ -1316,6 +1319,7 @@ module flow_ctrl
     jh5.arrival = prep ? '0 : row5.t_old;
   end
   logic done6_valid, done6_commit, done6_egress, refuse6;
+  logic segment_end6, segment_new6;
   // A full dispatch's outcome is decoded to its scheduler lane here, so
   // the stage 6 request does not reach the enables of the lane's history.
   logic [LINKS-1:0][1:0] early6;
@@ -1324,7 +1328,6 @@ module flow_ctrl
   logic [LEN_W-1:0] len6, limit6;
   logic [3:0] charges_pop6;
   logic [31:0] win_next6;
-  logic [TIME_W-1:0] now6;
 
   always_ff @(posedge clk) begin
     /* verilator lint_off UNUSEDSIGNAL */
@@ -1344,7 +1347,6 @@ module flow_ctrl
     limit6 <= limit5;
     charges_pop6 <= charges_pop5;
     win_next6 <= win_next5;
-    now6 <= now;
 
     grant_valid <= '0;
     resv_valid <= '0;
@@ -1381,6 +1383,8 @@ module flow_ctrl
     jh6_length <= jh5.length;
 
     done6_valid <= kind5[REQ_DISPATCH];
+    segment_end6 <= e_dispatch && closes5;
+    segment_new6 <= event5.bound_count;
     early6 <= early5;
     refuse6 <= kind5[REQ_DISPATCH] && running5 && cuts5 && (req5.flag || full5) && !engine_found5;
     if (kind5[REQ_DISPATCH]) begin
@@ -1595,7 +1599,6 @@ module flow_ctrl
   logic [RING_W:0] staged_more7, staged_less7, level_less7, level_more7, level_resume7;
   logic [31:0] pos_sum7, records_next7, bytes_next7, late_next7;
   logic [63:0] seq_next7;
-  logic [TIME_W-1:0] now7;
 
   always_ff @(posedge clk) begin
     /* verilator lint_off UNUSEDSIGNAL */
@@ -1608,7 +1611,6 @@ module flow_ctrl
     row7 <= row6;
     narrow7 <= narrow6;
     known7 <= known6;
-    now7 <= now6;
 
     head_sum7 <= o.head + RING_W'(len6);
     wr_next7 <= o.wr_off + RING_W'(length);
@@ -1697,9 +1699,9 @@ module flow_ctrl
                   ({32{seq_low7[0]}} & seq_next7[31:0]);
     n.seq[63:32] = 32'(merge2(seq_high7[2], 64'(o.seq[63:32]), seq_high7[1], 64'(seq7[63:32]))) |
                    ({32{seq_high7[0]}} & seq_next7[63:32]);
-    n.t_old = TIME_W'(merge2(old7[2], 64'(o.t_old), old7[1], 64'(now7))) |
+    n.t_old = TIME_W'(merge2(old7[2], 64'(o.t_old), old7[1], 64'(r.value[TIME_W-1:0]))) |
               ({TIME_W{old7[0]}} & o.t_new);
-    n.t_new = TIME_W'(merge2(new7[1], 64'(o.t_new), new7[0], 64'(now7)));
+    n.t_new = TIME_W'(merge2(new7[1], 64'(o.t_new), new7[0], 64'(r.value[TIME_W-1:0])));
     n.split = RING_W'(merge2(new7[1], 64'(o.split), new7[0], 64'(split_next7)));
     n.records = 32'(merge2(records7[1], 64'(o.records), records7[0], 64'(records_next7)));
     n.bytes = 32'(merge2(bytes7[1], 64'(o.bytes), bytes7[0], 64'(bytes_next7)));
@@ -1759,10 +1761,12 @@ module flow_ctrl
   /* verilator lint_off UNUSEDSIGNAL */
   cut_b_t cut11;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic full12, switch12, push12, leave12, sendable11, chacha12;
+  logic full12, switch12, push12, leave12, sendable11, chacha12, stamped12;
+  logic [TIME_W-1:0] stamp12;
+  logic [LINKS-1:0][1:0] spare_ok;
   logic [1:0] link12;
   flow_summary_t summary12, summary11;
-  logic [11:7] done_valid_at, done_commit_at, done_egress_at;
+  logic [11:7] done_valid_at, done_commit_at, done_egress_at, segment_end_at, segment_new_at;
   logic [11:7][12:0] done_bytes_at;
   logic done12_valid, done12_commit, done12_egress;
   logic [12:0] done12_bytes;
@@ -1836,6 +1840,8 @@ module flow_ctrl
     row11 <= row10;
     known11 <= known10;
     done_valid_at <= {done_valid_at[10:7], done6_valid};
+    segment_end_at <= {segment_end_at[10:7], segment_end6};
+    segment_new_at <= {segment_new_at[10:7], segment_new6};
     done_commit_at <= {done_commit_at[10:7], done6_commit};
     done_egress_at <= {done_egress_at[10:7], done6_egress};
     done_bytes_at <= {done_bytes_at[10:7], done6_bytes};
@@ -1872,25 +1878,36 @@ module flow_ctrl
   end
 
   always_ff @(posedge clk) begin
-    logic sendable, deferred, leave, push, at_switch, switch_push;
+    logic sendable, deferred, leave, first, spare, push, at_switch, switch_push, span;
+    logic [2:0] left;
     sendable = sendable11;
 
-    // A due dispatch takes its flow out of the due order once it has
-    // nothing left to send on that link, or after any record while the
-    // scheduler rotates its class. A flow with sendable bytes and no place
-    // in the order joins its link's order at the back. A deferred flow with
-    // a full record waits outside the order.
+    // Each entry of the due order stands for a segment of the flow. A due
+    // dispatch takes its entry out once its record closes the segment, once
+    // the flow has nothing left to send on that link, or after any record
+    // while the scheduler rotates its class. A flow with
+    // sendable bytes and no entry joins at the back, and a span or key
+    // switch that opens a segment adds an entry for it while the FIFO has
+    // room beyond one entry per flow. A deferred flow with a full record
+    // waits outside the order.
     deferred = row11.defer && cut11.full;
     leave = st_valid[11] && st_req[11].kind == REQ_DISPATCH && st_req[11].flag &&
             (!sendable || deferred || row11.link != st_req[11].link ||
-             done_commit_at[11] && rotate[st_req[11].tag[0]]);
-    push = sendable && !deferred && (!summary11.queued || leave);
+             done_commit_at[11] && (segment_end_at[11] || rotate[st_req[11].tag[0]]));
+    left = summary11.entries - 3'(leave);
+    first = sendable && !deferred && left == 3'd0;
+    spare = segment_new_at[11] && sendable && !deferred && left != 3'd0 && left != 3'd7 &&
+            spare_ok[row11.link][st_req[11].flow[0]];
+    push = first || spare;
+    span = st_req[11].kind == REQ_SPAN_END;
     at_switch = row11.state == FLOW_RUNNING && cut11.at_bound && row11.bounds[0].key_switch &&
                 row11.pend_used && row11.pend_gen == row11.bounds[0].gen;
     switch_push = at_switch && !summary11.switch_queued;
 
     summary12.contrib <= summary11.contrib;
-    summary12.queued <= push || (summary11.queued && !leave);
+    summary12.entries <= left + 3'(push);
+    stamped12 <= span;
+    stamp12 <= st_req[11].value[TIME_W-1:0];
     summary12.switch_queued <= summary11.switch_queued || switch_push;
     link12 <= row11.link;
     chacha12 <= row11.suite == SUITE_CHACHA20;
@@ -1945,7 +1962,9 @@ module flow_ctrl
   logic [LAST:13] sum_valid;
   logic [LAST:13][1:0] sum_link;
   logic [LAST:13] sum_full, sum_push, sum_switch, sum_chacha;
-  logic [LAST:13] sum_queued, sum_switch_queued;
+  logic [LAST:13] sum_switch_queued, sum_stamped;
+  logic [LAST:13][2:0] sum_entries;
+  logic [LAST:13][TIME_W-1:0] sum_stamp;
   logic [LAST:13][RING_W:0] sum_old;
   logic [RING_W:0] contrib15;
 
@@ -1958,7 +1977,9 @@ module flow_ctrl
     sum_chacha <= {sum_chacha[LAST-1:13], chacha12};
     sum_push <= {sum_push[LAST-1:13], push12};
     sum_switch <= {sum_switch[LAST-1:13], switch12};
-    sum_queued <= {sum_queued[LAST-1:13], summary12.queued};
+    sum_entries <= {sum_entries[LAST-1:13], summary12.entries};
+    sum_stamped <= {sum_stamped[LAST-1:13], stamped12};
+    sum_stamp <= {sum_stamp[LAST-1:13], stamp12};
     sum_switch_queued <= {sum_switch_queued[LAST-1:13], summary12.switch_queued};
     sum_old <= {sum_old[LAST-1:13], summary12.contrib};
     contrib15 <= any14 ? base14 + (RING_W+1)'(splits24_14) : '0;
@@ -1969,7 +1990,7 @@ module flow_ctrl
   assign upd_valid = sum_valid[LAST];
   assign summary_we = upd_valid;
 
-  assign summary15 = '{queued: sum_queued[LAST], switch_queued: sum_switch_queued[LAST],
+  assign summary15 = '{entries: sum_entries[LAST], switch_queued: sum_switch_queued[LAST],
                        contrib: contrib15};
 
   // link counters
@@ -2035,6 +2056,8 @@ module flow_ctrl
     .upd_chacha   (sum_chacha[LAST]),
     .upd_full     (sum_full[LAST]),
     .upd_push     (sum_push[LAST]),
+    .upd_stamped  (sum_stamped[LAST]),
+    .upd_stamp    (sum_stamp[LAST]),
     .upd_contrib  (contrib15),
     .upd_old      (sum_old[LAST]),
     .t_flush      (t_flush),
@@ -2055,6 +2078,7 @@ module flow_ctrl
     .early_lane   (early6),
     .refuse_valid (refuse6),
     .refuse_chacha(st_req[6].tag[0]),
+    .spare_ok     (spare_ok),
     .rotate       (rotate),
     .done_valid   (done12_valid),
     .done_flow    (st_req[12].flow),

@@ -4,7 +4,8 @@
 // is buffered, but a transfer already offered to the flow context or the
 // SRAM port is finished first and a grant that is still owed is taken.
 // Every event carries the epoch it was read in, so the flow context can
-// drop one that it takes after the restart.
+// drop one that it takes after the restart. SPAN_END carries the core
+// time at which the frame holding the span's last byte was committed.
 module link_parser
   import tlsr_pkg::*;
 #(
@@ -18,6 +19,7 @@ module link_parser
 
   // stream buffer
   input  logic [BUF_LOG2:0]   commit,   // low bits of the commit offset
+  input  logic [STAMP_W-1:0]  now,
   output logic [31:0]         offset,
   output logic [BUF_LOG2-1:0] buf_rd_addr,
   input  logic [7:0]          buf_rd_data,
@@ -151,6 +153,50 @@ module link_parser
                            fetched_small ? kind_of(fetched_byte[2:0]) : 4'd0,
                            fetched_byte};
 
+  // Frame stamps, one per commit, oldest first. The head is the frame of
+  // the next byte to be taken. A full queue merges a new commit into its
+  // last entry, which keeps the older stamp, so a stamp is never later
+  // than the commit of the byte's own frame.
+  localparam int STAMPS = 8;
+
+  logic [BUF_LOG2:0]  stamp_end [STAMPS];
+  logic [STAMP_W-1:0] stamp_time [STAMPS];
+  logic [3:0]         stamp_head, stamp_tail;   // with a wrap bit
+  logic [BUF_LOG2:0]  commit_seen, taken_next, stamp_past;
+  logic [STAMP_W-1:0] span_stamp;
+  logic               stamp_any, stamp_full, stamp_pop;
+
+  assign stamp_any  = stamp_head != stamp_tail;
+  assign stamp_full = stamp_tail - stamp_head == 4'(STAMPS);
+  assign stamp_past = taken_next - stamp_end[stamp_head[2:0]];
+  assign stamp_pop  = take && stamp_any && !stamp_past[BUF_LOG2];
+
+  // The entries sit in distributed RAM, written at one address a cycle.
+  logic       stamp_push, stamp_merge;
+  logic [2:0] stamp_addr;
+
+  assign stamp_push  = !clear && commit != commit_seen;
+  assign stamp_merge = stamp_full;
+  assign stamp_addr  = stamp_merge ? 3'(stamp_tail - 1'b1) : stamp_tail[2:0];
+
+  always_ff @(posedge clk) begin
+    if (stamp_push) stamp_end[stamp_addr] <= commit;
+    if (stamp_push && !stamp_merge) stamp_time[stamp_addr] <= now;
+  end
+
+  always_ff @(posedge clk) begin
+    commit_seen <= commit;
+    if (clear) begin
+      stamp_head <= '0;
+      stamp_tail <= '0;
+      taken_next <= (BUF_LOG2 + 1)'(1);
+    end else begin
+      if (take) taken_next <= taken_next + 1'b1;
+      if (stamp_pop) stamp_head <= stamp_head + 1'b1;
+      if (stamp_push && !stamp_merge) stamp_tail <= stamp_tail + 1'b1;
+    end
+  end
+
   // Message state, one-hot, because the byte take decodes it in front of
   // the queue's read.
   typedef enum int {
@@ -273,6 +319,7 @@ module link_parser
         ev.kind     <= EV_SPAN_END;
         ev.flow     <= span_flow;
         ev.length   <= 16'(span_length);
+        ev.value    <= 32'(span_stamp);
         ev.epoch    <= epoch;
         end_pending <= 1'b0;
       end
@@ -354,6 +401,7 @@ module link_parser
 
             if (last_byte) begin
               end_pending <= span_ok;
+              span_stamp  <= stamp_any ? stamp_time[stamp_head[2:0]] : now;
               state       <= S_TYPE;
             end
           end

@@ -31,6 +31,7 @@ module link_unit
   input  logic [15:0]             ack_interval,
   input  logic [15:0]             retx_timeout,
   input  logic                    withhold,
+  input  logic [STAMP_W-1:0]      core_time,
 
   output logic                    ev_valid,
   input  logic                    ev_ready,
@@ -214,6 +215,13 @@ module link_unit
   // messages
   logic proto_error;
 
+  // The core time crosses the device, so it is registered here. Stamps are
+  // thus a cycle early, which only makes a byte look older.
+  logic [STAMP_W-1:0] now;
+
+  always_ff @(posedge core_clk)
+    now <= core_time;
+
   link_parser #(.BUF_LOG2(BUF_LOG2)) u_parser (
     .clk         (core_clk),
     .rst         (parser_rst),
@@ -221,6 +229,7 @@ module link_unit
     .clear       (parser_clear),
     .epoch       (epoch),
     .commit      (commit[BUF_LOG2:0]),
+    .now         (now),
     .offset      (parse_offset),
     .buf_rd_addr (buf_rd_addr),
     .buf_rd_data (buf_rd_data),

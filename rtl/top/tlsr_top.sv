@@ -74,6 +74,7 @@ module tlsr_top
   ering_wr_t   [LINKS-1:0] ring_wr;
   logic [LINKS-1:0] ev_valid, ev_ready, grant_valid, span_valid, span_ready;
   logic [LINKS-1:0] ring_valid, resv_valid, withhold, link_up;
+  logic [STAMP_W-1:0] core_time;
   logic [LINKS-1:0][ENGINES:0] ring_ready;
   logic [LINKS-1:0][13:0] eg_alloc;
   logic [LINKS-1:0][14:0] eg_free, eg_unsent;
@@ -133,6 +134,7 @@ module tlsr_top
       .ack_interval   (ack_interval),
       .retx_timeout   (retx_timeout),
       .withhold       (withhold[l]),
+      .core_time      (core_time),
       .ev_valid       (ev_valid[l]),
       .ev_ready       (ev_ready[l]),
       .ev             (ev[l]),
@@ -261,6 +263,7 @@ module tlsr_top
     .link_epoch     (link_epoch),
     .link_up        (link_up),
     .withhold       (withhold),
+    .core_time      (core_time),
     .eg_alloc       (eg_alloc),
     .eg_free        (eg_free),
     .eg_unsent      (eg_unsent),
