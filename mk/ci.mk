@@ -55,7 +55,7 @@ gate-test:
 # fails the check.
 tb-top-ci:
 	-$(MAKE) tb-top
-	python3 scripts/expect_failures.py $(BUILD)/tb/logs/summary.txt tests/known_failures.txt
+	python3 scripts/expect_failures.py $(TB_DIR)/logs/summary.txt tests/known_failures.txt
 
 ci:
 	@mkdir -p $(BUILD)

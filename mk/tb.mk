@@ -1,7 +1,8 @@
 # Top-level testbench: tb-top (short suites, both SKUs), tb-rate (full length),
 # tb-long (race suites on more seeds), tb-self
 
-TB_DIR      = $(BUILD)/tb
+# a testbench built at another flow count keeps its own folder
+TB_DIR      = $(BUILD)/tb$(filter-out 512,$(FLOWS))
 TB_PKG      = rtl/common/tlsr_pkg.sv $(filter-out rtl/common/tlsr_pkg.sv,$(shell grep -l '^package' $(sort $(wildcard rtl/*/*.sv))))
 TB_RTL      = $(TB_PKG) $(filter-out $(TB_PKG) rtl/top/ecp5/%,$(sort $(wildcard rtl/*/*.sv rtl/*/*/*.sv)))
 TB_SV       = $(sort $(wildcard tb/models/*.sv)) tb/top/qspi_master.sv tb/top/tb_top.sv
@@ -17,7 +18,7 @@ TB_SUITES  ?= smoke flows512 short stalls errors drift reset_core reset_io reset
 TB_SKUS    ?= A B
 TB_RATES   ?= rate_aes128_1 rate_aes128_64 rate_aes128_full rate_aes256_1 rate_aes256_64 rate_aes256_full \
               B:rate_chacha_1 B:rate_chacha_64 B:rate_chacha_full rate_mixed_1 rate_mixed_64 rate_mixed_full \
-              rate_random rate_rxc_stop rate_light rate_fairness rate_keyupdate
+              rate_random rate_rxc_stop rate_light rate_fairness rate_keyupdate B:rate_chacha_1_spread/20
 TB_RACES    = stale_job dispatch_epoch restart_leave oneway loss_keyswitch install_tag result_queue reset_io_prep \
               update_lands_idle partials keyupdate_twice
 TB_LONG    ?= $(foreach seed,2 3 4 5 6 7 8 9,$(addsuffix /$(seed),$(TB_RACES)))

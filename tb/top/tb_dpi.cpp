@@ -52,6 +52,9 @@ void tb_init(int sku, int flow_count) {
   s.t_flush = int(number("t_flush", s.t_flush));
   s.fault = plusarg("tb_fault", "");
   s.stall_cycles = int(number("stall_cycles", s.stall_cycles));
+  s.traffic_ps = int64_t(number("traffic_us", double(s.traffic_ps) / tb::kUs) * tb::kUs);
+  std::string ppm = plusarg("ppm", "");
+  if (!ppm.empty()) std::sscanf(ppm.c_str(), "%lf,%lf,%lf", &s.ppm[0], &s.ppm[1], &s.ppm[2]);
   s.sram_random_parity = number("random_parity", s.sram_random_parity) != 0;
   std::printf("suite %s, SKU %c, %d flows of %d, seed %llu\n", suite.c_str(), sku ? 'B' : 'A',
               s.flows, flow_count, (unsigned long long)seed);

@@ -516,6 +516,10 @@ void Link::message(const std::vector<uint8_t>& bytes) {
 
 void Link::generate() {
   if (flows_.empty()) return;
+  if (world_.settings.random_flow) {
+    generate_random();
+    return;
+  }
   for (;;) {
     uint32_t buffered = snd_una_ + uint32_t(txbuf_.size()) - snd_nxt_;
     if (buffered >= uint32_t(2 * kStreamPerFrame)) return;
@@ -527,6 +531,26 @@ void Link::generate() {
       if (buffered >= uint32_t(2 * kStreamPerFrame)) return;
     }
     if (!any) return;
+  }
+}
+
+// Each message goes to a flow drawn at random from those that can send
+// one now, so a flow without ring room is passed over.
+void Link::generate_random() {
+  std::vector<size_t> open;
+  for (;;) {
+    uint32_t buffered = snd_una_ + uint32_t(txbuf_.size()) - snd_nxt_;
+    if (buffered >= uint32_t(2 * kStreamPerFrame)) return;
+    open.resize(flows_.size());
+    for (size_t k = 0; k < open.size(); k++) open[k] = k;
+    bool sent = false;
+    while (!open.empty() && !sent) {
+      size_t pick = rng_.below(uint32_t(open.size()));
+      sent = generate_for(world_.flows[size_t(flows_[open[pick]])]);
+      open[pick] = open.back();
+      open.pop_back();
+    }
+    if (!sent) return;
   }
 }
 
@@ -653,6 +677,7 @@ bool Link::generate_for(Flow& f) {
   int ctype = f.ctype;
   bool fresh = !s.big_spans || f.last_ctype < 0 || f.span_fresh;
   if (fresh && rng_.chance(s.ctype_change)) ctype = ctype == 0x17 ? 0x16 : 0x17;
+  if (s.ctype_spread) ctype = 20 + int(rng_.below(uint32_t(s.ctype_spread)));
   bool boundary = f.last_ctype >= 0 && ctype != f.last_ctype;
   int limit = room - (boundary ? kBoundaryCharge : 0);
   int fixed = s.link_span[index_];
@@ -701,7 +726,7 @@ World::World(const Settings& s) : settings(s), rng(s.seed) {
   flows.resize(size_t(s.flow_count));
   for (int i = 0; i < s.flow_count; i++) {
     flows[size_t(i)].id = i;
-    flows[size_t(i)].link = i % kLinks;
+    flows[size_t(i)].link = i < kLinks * s.link_block ? i / s.link_block : i % kLinks;
   }
   for (int l = 0; l < kLinks; l++) links.emplace_back(*this, l);
 }
@@ -1087,10 +1112,13 @@ void World::check_chunk(int link, const std::vector<uint8_t>& chunk, int64_t sea
         worst_seal_wait_ps = std::max(worst_seal_wait_ps, wait);
         f.worst_seal_ps = std::max(f.worst_seal_ps, wait);
         Link& l = links[size_t(link)];
-        l.worst_seal_ps = std::max(l.worst_seal_ps, wait);
-        // The engine stamps a byte when its span ends, a little after our
-        // frame, so only a byte late by more than that margin must count.
-        if (wait > 102 * kUs) f.late_bytes += take;
+        if (wait > l.worst_seal_ps) {
+          l.worst_seal_ps = wait;
+          l.worst_seal_at_ps = sealed_ps;
+          l.worst_seal_flow = id;
+        }
+        if (wait > kFlushBound) f.late_bytes += take;
+        if (wait > settings.late_margin_ps) f.late_margin_bytes += take;
       }
     }
     r.length -= take;

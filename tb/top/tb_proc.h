@@ -23,6 +23,7 @@ constexpr int kGap = 12;
 constexpr uint16_t kEtherType = 0x88B5;
 constexpr int64_t kNs = 1000;   // time is in picoseconds
 constexpr int64_t kUs = 1000 * kNs;
+constexpr int64_t kFlushBound = 100 * kUs;
 
 inline bool serial_lt(uint32_t a, uint32_t b) { return int32_t(a - b) < 0; }
 inline bool serial_le(uint32_t a, uint32_t b) { return int32_t(a - b) <= 0; }
@@ -81,6 +82,15 @@ struct Settings {
   bool sram_random_parity = false;   // SRAM models power up with random parity bits too
   int epoch_wrap = 0;          // our epoch goes back to 1 when it reaches this, 0 for never
   int ack_interval_cycles = 0; // ACK_INTERVAL written at the start, 0 keeps the default
+  int link_block = 0;          // flows 0 to 3n-1 go to links in blocks of n, 0 for flow mod 3
+  bool random_flow = false;    // each message goes to a flow of the link drawn at random
+  int ctype_spread = 0;        // every span's content type drawn from 20 to 19 + n, 0 for ctype_change
+  int64_t traffic_ps = 1000 * kUs;   // traffic of a rate run after its start
+  // The engine stamps a span when the flow context stages it. A frame's
+  // stream is committed only after its FCS and parsed a byte per core
+  // cycle, so a span at the end of a full frame is stamped at least 9.5 us
+  // after the frame ended at our pins. dr15 judges FLOW_LATE with this margin.
+  int64_t late_margin_ps = 102 * kUs;
   int verbose = 0;
 };
 
@@ -163,7 +173,8 @@ struct Flow {
   bool switch_sent = false;
   int64_t worst_wait_ps = 0;
   int64_t worst_seal_ps = 0;
-  uint64_t late_bytes = 0;     // bytes we saw sealed more than 100 us after arrival
+  uint64_t late_bytes = 0;     // bytes sealed more than kFlushBound after their frame ended
+  uint64_t late_margin_bytes = 0;    // the same past late_margin_ps
   uint64_t span_left = 0;      // rest of a big span not yet sent
   bool span_fresh = false;     // the last big span is complete
   bool resume_boundary = true; // count a boundary at the first span after RESUME
@@ -293,6 +304,8 @@ class Link {
   uint64_t tx_frames_at_up = 0;
   int64_t worst_shut_ps = 0;   // longest time with stream queued and no window
   int64_t worst_seal_ps = 0;   // worst wait of a byte of this link to sealing
+  int64_t worst_seal_at_ps = -1;
+  int worst_seal_flow = -1;
   uint64_t heavy_bytes = 0, light_bytes = 0;   // chunk bytes received in the window
   bool in_window(int64_t t) const { return measure_from > 0 && t >= measure_from && t < measure_until; }
   int64_t measure_from = 0, measure_until = INT64_MAX;
@@ -377,6 +390,7 @@ class Link {
   bool build_frame(int64_t now);
   void put_frame(const uint8_t* header, const uint8_t* stream, size_t length, bool restart);
   void generate();
+  void generate_random();
   bool generate_for(Flow& flow);
   void message(const std::vector<uint8_t>& bytes);
   void receive_frame(int64_t now);

@@ -950,6 +950,16 @@ Settings Script::settings_for(const std::string& suite, int sku, int flow_count,
       s.span_min = 1;
       s.span_max = 16;
     }
+    if (suite == "rate_chacha_1_spread") {
+      // 64 flows a link, 1-byte spans to random flows, four content types
+      s.flows = kLinks * 64;
+      s.link_block = 64;
+      s.random_flow = true;
+      s.span_min = s.span_max = 1;
+      s.ctype_spread = 4;
+      Rng clocks(seed * 7 + 3);
+      for (double& ppm : s.ppm) ppm = clocks.range(-100, 100);
+    }
   }
   s.time_limit_ps = std::max<int64_t>(s.time_limit_ps, 3000 * kUs);
   return s;
@@ -1036,6 +1046,8 @@ void Script::build() {
         f.resume_boundary = false;
       }
       if (suite == "rate_random" && f.used) f.limit = w.rng.range(64, 16385);
+      // ring room counted as the interface asks, first span after RESUME free
+      if (suite == "rate_chacha_1_spread") f.resume_boundary = false;
       if (suite == "restart_events" && f.id == 6) f.held = true;
     }
 
@@ -1375,7 +1387,7 @@ void Script::build() {
                   double(w.worst_seal_wait_ps) / kUs);
       if (most < 2) w.error("no engine was given two of the 4,095-byte partials");
       if (w.seal_times_seen == 0) w.error("no seal time was seen");
-      if (w.worst_seal_wait_ps > 100 * kUs)
+      if (w.worst_seal_wait_ps > kFlushBound)
         w.error("a partial byte waited %.1f us to be sealed, over 100 us",
                 double(w.worst_seal_wait_ps) / kUs);
       return true;
@@ -2134,7 +2146,7 @@ void Script::build() {
       });
       s.wait(600 * kUs);
     } else {
-      s.wait(1000 * kUs);
+      s.wait(cfg.traffic_ps);
     }
     s.add("stop traffic", [&s, &w] {
       for (Flow& f : w.flows) f.budget = 0;
@@ -2168,6 +2180,18 @@ void Script::build() {
       for (int id : {0, 3, 6, 9, 12})
         w.qspi_read(0x1000C + 0x10 * uint32_t(id), 1,
                     [&s, id](const std::vector<uint32_t>& v) { s.flow_late[id] = v[0]; });
+      return true;
+    });
+    s.add("FLOW_LATE read", [&w] { return w.qspi.empty(); });
+  }
+  if (suite == "rate_chacha_1_spread") {
+    s.add("FLOW_LATE", [&s, &w] {
+      for (const Flow& f : w.flows) {
+        if (!f.used) continue;
+        int id = f.id;
+        w.qspi_read(0x1000C + 0x10 * uint32_t(id), 1,
+                    [&s, id](const std::vector<uint32_t>& v) { s.flow_late[id] = v[0]; });
+      }
       return true;
     });
     s.add("FLOW_LATE read", [&w] { return w.qspi.empty(); });
@@ -2282,10 +2306,47 @@ void Script::build() {
                     "on them\n", suite.c_str(), s.updated.size(), double(others) / kUs,
                     double(switched) / kUs);
       }
+      // The engine's counters must hold every byte that we saw sealed past
+      // the bound, counted from the end of its frame at our pins.
+      if (suite == "rate_chacha_1_spread") {
+        std::printf("late: receive clocks at %+.0f, %+.0f and %+.0f ppm\n", w.settings.ppm[0],
+                    w.settings.ppm[1], w.settings.ppm[2]);
+        for (int l = 0; l < kLinks; l++) {
+          uint64_t late = 0, margin = 0, counted = 0;
+          for (const Flow& f : w.flows) {
+            if (!f.used || f.link != l) continue;
+            uint32_t count = s.flow_late[f.id];
+            late += f.late_bytes;
+            margin += f.late_margin_bytes;
+            counted += count;
+            if (count || f.late_bytes)
+              std::printf("late: flow %d FLOW_LATE %u, %llu bytes sealed over 100 us after "
+                          "arrival, %llu over %.0f us, worst wait %.1f us\n", f.id, count,
+                          (unsigned long long)f.late_bytes,
+                          (unsigned long long)f.late_margin_bytes,
+                          double(w.settings.late_margin_ps) / kUs, double(f.worst_seal_ps) / kUs);
+            if (count < f.late_bytes)
+              w.error("flow %d: FLOW_LATE %u misses some of the %llu bytes sealed more than "
+                      "100 us after their frame ended at our pins", f.id, count,
+                      (unsigned long long)f.late_bytes);
+          }
+          const Link& link = w.links[size_t(l)];
+          std::printf("late: link %d LATE_BYTES %u, FLOW_LATE sum %llu, %llu bytes sealed over "
+                      "100 us after arrival, %llu over %.0f us, worst wait %.1f us (flow %d, "
+                      "sealed at %.1f us)\n", l, s.link_regs[l][5], (unsigned long long)counted,
+                      (unsigned long long)late, (unsigned long long)margin,
+                      double(w.settings.late_margin_ps) / kUs, double(link.worst_seal_ps) / kUs,
+                      link.worst_seal_flow, double(link.worst_seal_at_ps) / kUs);
+          if (s.link_regs[l][5] < late)
+            w.error("link %d: LATE_BYTES %u misses some of the %llu bytes sealed more than "
+                    "100 us after their frame ended at our pins", l, s.link_regs[l][5],
+                    (unsigned long long)late);
+        }
+      }
       std::printf("rate: worst byte wait %.1f us to sealing, %.1f us to its return\n",
                   double(w.worst_seal_wait_ps) / kUs, double(w.worst_wait_ps) / kUs);
       if (w.seal_times_seen == 0) w.error("no seal time was seen, so the flush bound is unchecked");
-      if (w.worst_seal_wait_ps > 100 * kUs)
+      if (w.worst_seal_wait_ps > kFlushBound)
         w.error("a byte waited %.1f us to be sealed, over 100 us", double(w.worst_seal_wait_ps) / kUs);
     }
     // restarts and LOSSES of the directed suites
@@ -2434,7 +2495,7 @@ void Script::build() {
       uint64_t late = 0;
       for (auto& [id, count] : s.flow_late) {
         const Flow& f = w.flows[size_t(id)];
-        uint64_t seen = f.late_bytes + (w.settings.fault == "late" ? count + 1 : 0);
+        uint64_t seen = f.late_margin_bytes + (w.settings.fault == "late" ? count + 1 : 0);
         std::printf("dr15: flow %d FLOW_LATE %u, %llu bytes seen late\n", id, count,
                     (unsigned long long)seen);
         sum += count;
