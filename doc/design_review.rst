@@ -14,7 +14,8 @@ runs are ``make model`` and ``make model-mutants``, described in
 ``model/README.rst``. Every suite named below passes on commit 8aeed2b
 (``make tb-top`` 64 of 64, ``make tb-long`` 160 of 160, ``make tb-rate``
 31 of 31), and the model runs pass on the models of 4d1ffbf. A figure in a
-row names the commit it was measured on.
+row names the commit it was measured on. DR-57 is open: its run fails on
+the RTL of ddadd92, and the design has no fix for it yet.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +306,8 @@ row names the commit it was measured on.
      - FLOW_STATUS of a flow on a restarted link read as before the restart until the link's release walk reached its row, so after several links restarted together a flow read running without a RESUME of the new epoch, and a key update installed on that reading answered ACTIVE and sealed the new stream under the update's key.
      - A per-flow register read answers as the walk leaves the row: a running row whose epoch its link has left reads idle, and bit 4 reads clear for any row of an ended epoch (flow context, "Restarts and epochs").
      - ``status_restart`` (links 0, 1 and 2 restarted together, then links 1 and 2): on the RTL before the mend flows 201 to 203 read 0x1202 and 0x1212 and flow 200's key update answers ACTIVE, on both SKUs and on SKU B at 560 flows, seeds 1 to 5; after the mend all pass, and ``+tb_fault=status_late`` shows the suite failing when the case is not reached.
+   * - DR-57
+     - serious
+     - SKU B, 64 ChaCha20-Poly1305 flows on each link with open windows, every SPAN one byte for a random flow of its link with a content type drawn from four. At the start of traffic the window of link 1 stood 2,883 bytes past our acknowledged stream (seed 20), an allowance set while the stream held only RESUME, LIMIT and WINDOW messages, and the processor filled it at once with about 410 spans in two frames. The two engines are saturated from then on, and a byte of flow 105 from the second of those frames is sealed 102.6 µs after that frame ended at our pins. LATE_BYTES and FLOW_LATE stay 0, because the engine stamps a span when it is staged, which for the last span of a full frame is at least 9.5 µs after the pins.
+     - None yet. The window that a link offers before it has seen spans would have to allow for 1-byte spans, and the late counters need a stamp taken when a frame is committed and carried with its spans.
+     - ``rate_chacha_1_spread`` (``make tb-rate``, seed 20): fails on ddadd92 at 512 and 560 flows on the flush bound, on LATE_BYTES of link 1 and on FLOW_LATE of flow 105. Seeds 20 and 63 of 1 to 144 fail (``runs/rate_chacha_1_spread.md``).

@@ -567,6 +567,9 @@ other rate runs use the SKU's own suites:
    * - ``rate_keyupdate``
      - The traffic of ``rate_mixed_full``. Every 150 µs, five times, four flows of each link install a new key and switch to it, 60 flows in all.
      - Every switched flow seals a record under its new key. The run prints the worst wait of the other flows and of the switched ones, to compare with ``rate_mixed_full``.
+   * - ``rate_chacha_1_spread`` (SKU B)
+     - 192 ChaCha20-Poly1305 flows, 64 a link (flows 0 to 63 on link 0, 64 to 127 on link 1, 128 to 191 on link 2), the rest unused. Each SPAN carries one byte for a flow of its link drawn at random, and its content type is drawn from 20 to 23, so about three spans in four change it. A flow is passed over while its ring room is too small, counted as the interface counts it (no boundary at the first span after RESUME). Each receive clock runs at a fixed offset drawn from the seed within ±100 ppm.
+     - LATE_BYTES of each link and FLOW_LATE of each flow, read at the end, are at least the bytes that we saw sealed more than 100 µs after their frame ended at our pins. The run prints, per link, both counters, that count, the count past 102 µs and the worst wait with its flow.
 
 For each link a run reports two figures over the window: the wire busy
 time (bytes in frames plus the 12-byte gap after each, over all byte
@@ -591,6 +594,53 @@ of a link is not zero, when a byte waits more than 100 µs to be sealed,
 or when no seal time was seen at all. Bytes that were pending across a
 restart have no bound and are left out. The work conservation check runs
 as in every suite.
+
+The late counters are judged from our pins, because the interface counts
+a byte as late from its arrival. The engine stamps a span only when the
+flow context stages it. The framing commits a frame's stream after its
+FCS and the parser reads the stream one byte per ``core_clk`` cycle, so
+the last span of a full frame is stamped at least 1,484 x 6.4 ns = 9.5 µs
+after its frame ended at the pins, and later when the parser lags. No
+margin for that is taken off the bound. ``dr15`` still judges FLOW_LATE
+against the bytes sealed more than 102 µs after their frame, so there a
+counter may miss bytes sealed between 100 and 102 µs.
+
+``rate_chacha_1_spread`` runs seed 20 in ``make tb-rate``. Its worst
+wait comes in the first 130 µs of traffic, so a longer run adds nothing
+to it. On seed 20, when the traffic starts, the links' windows stand
+2,560 to 2,910 bytes past our acknowledged stream, an allowance set while
+the stream held only RESUME, LIMIT and WINDOW messages, and the processor
+fills them at once with 360 to 420 one-byte spans a link. From then on
+the two ChaCha20-Poly1305 engines take 15 record jobs a microsecond
+without a break, and the last spans of that first burst wait longest
+(DR-57). On the RTL of ddadd92 seeds 20 and 63 of seeds 1 to 144 miss
+the bound, and the others pass with worst waits from 70.7 to 98.7 µs
+(median 81.2 µs) and at least 98.5 % of the stream on every link. A run
+takes 14 to 25 s with six at a time.
+
+.. list-table:: ``rate_chacha_1_spread`` on the RTL of ddadd92, seeds that fail
+   :header-rows: 1
+
+   * - Seed
+     - Receive clocks (ppm)
+     - Worst wait to sealing
+     - Bytes past 100 µs
+     - LATE_BYTES, FLOW_LATE
+   * - 20
+     - −82, +93, +36
+     - 102.6 µs, flow 105 on link 1
+     - 1
+     - 0, 0
+   * - 63
+     - −54, −26, −16
+     - 102.2 µs, flow 141 on link 2
+     - 1
+     - 0, 0
+
+Seeds 1 to 48 give the same figures at 512 flows as at 560. With the
+clocks at the fixed 60, −45 and 25 ppm of the other runs
+(``+ppm=60,-45,25``) seeds 63 and 66 of 1 to 72 fail instead, with 100.2
+and 101.6 µs.
 
 Running it
 ^^^^^^^^^^
@@ -618,8 +668,9 @@ Running it
      - every short suite on both SKUs with line coverage, and the per-file summary
 
 The two testbench binaries are built in ``build/tb/skuA`` and
-``build/tb/skuB`` and rebuilt from an empty directory when the content of
-any input changes. Verilator does not track our C++ headers, so an
+``build/tb/skuB`` (in ``build/tb560`` with ``FLOWS=560``, so that each
+flow count keeps its own binaries) and rebuilt from an empty directory
+when the content of any input changes. Verilator does not track our C++ headers, so an
 incremental build can link objects made against an older header, and we
 saw exactly that once (a flag written by one object was read at another
 offset by the other). A SKU that does not build fails all its suites.
@@ -669,6 +720,10 @@ its settings.
      - judge the result queues as if they held N entries, only to see ``result_full`` fail
    * - ``+io_reset_at_prep=N``, ``+io_reset_delay=D``
      - raise a 1 µs ``io_clk`` reset request D ``core_clk`` cycles after a slot takes the Nth prep job, and print the preps, their results and the reset, as ``reset_io_prep`` does for each of its resets
+   * - ``+traffic_us=T``
+     - traffic time of a rate run without events of its own, 1,000 µs by default
+   * - ``+ppm=A,B,C``
+     - offsets of the three receive clocks in ppm
    * - ``+verbose=1``
      - log steps, restarts, installs, engine epochs, go-backs and dropped frames
 

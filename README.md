@@ -123,7 +123,7 @@ ddadd92 seeds 1 to 7.
 |---|---|---|
 | Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 84 of 84 suites pass (42 per SKU), none listed as known failures. Besides traffic of every kind, the suites reset each clock domain alone in mid-traffic, place `io_clk` resets around key preparations and repeat them under full load (`io_reset_repeat`), restart links with events in flight (`restart_events`) and with peer epochs above 15 (`peer_epoch`), check the fields of the frames around a restart entry (`restart_fields`), the window after a restart (`restart_window`), go-back under a fresh ack (`goback_ack`), per-flow registers after a core reset (`core_reset_rows`), SRAM parity from random power-up contents (`sram_parity`), RXC stops, frame errors and drifting clocks; every record of every suite is checked | d22c5b2 (RTL of ddadd92); 111 of the 113 logs that decd586 also has are the same line for line, and `restart_events` moved with the testbench's new register order; `make tb-long` (the race suites on seeds 2 to 9): 176 of 176 on ce7e6c4 |
 | Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles in `make tb-top` (`dispatch_epoch` on SKU B) and 108 in `make tb-rate` (`rate_fairness` on SKU B); seen to fail with `+break_dispatch_us` | ce7e6c4, `runs/work_conservation.md` |
-| Line rate and flush bound at full load, both SKUs, seed 1 | `make tb-rate`: 31 of 31 runs pass. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link (lowest 98.4 %, SKU B `rate_light`) with no late byte and a worst wait of 72.2 µs (SKU A `rate_fairness`). Other seeds are Open 4 | ce7e6c4, logs the same as decd586's; `doc/testbench.rst`, "Last run" |
+| Line rate and flush bound at full load, both SKUs, seed 1 | `make tb-rate`: 31 of 31 runs pass. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link (lowest 98.4 %, SKU B `rate_light`) with no late byte and a worst wait of 72.2 µs (SKU A `rate_fairness`). Other seeds are Open 4, and `rate_chacha_1_spread`, added since, fails (Open 17) | ce7e6c4, logs the same as decd586's; `doc/testbench.rst`, "Last run" |
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 107 slot ports unregistered; the check fails on 590db67 (64 of 100) and on the single `job_ready` register of 6308032 (5 of 100) | decd586 and ddadd92, in CI since 89e1ea2; `runs/slot_boundary.md` |
 | SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads, parsers and the QSPI port boxed | ddadd92 seeds 1 to 4: seed 2 meets every clock (core_clk 159.97 MHz, 0 failing endpoints at 6.4 ns, its bitstream packs). Seeds 1, 3 and 4 miss core_clk only (143.45, 142.21 and 141.48 MHz with 34 to 63 failing endpoints, Open 1). On all four io_clk 128.11 to 138.43 MHz, sram_cap_clk 329.38 to 330.91 MHz, receive clocks 186.57 to 210.61 MHz, QSPI_SCLK 186.19 to 194.21 MHz, 481 crossing arcs within their bounds, `make io-check` 38 of 38 and `make hold-check` with no failure (worst 0.317 ns). decd586 gave 139.31 to 143.93 MHz and b3cd39c 149.95 and 147.36 MHz. Seed 2 placed and routed again from the same netlist without `--timing-allow-fail` gave the same figures with nextpnr's exit status 0; its bitstream packs (`make pack`) and `make hold-check` and `make io-check` pass on it | `runs/pnr_first.md`, "Final RTL, SKU A" and "Commits b3cd39c and decd586"; `placement_A.png` is ddadd92 seed 2 |
@@ -474,3 +474,13 @@ Each of these is a known issue, with its reason.
     epoch answers as for an idle flow, so we count that race as mended by
     reasoning; no suite restarts two links and at once installs the key in
     force of one of their flows.
+17. **Flush bound with 1-byte spans spread over many flows.**
+    `rate_chacha_1_spread` (SKU B, seed 20 in `make tb-rate`) fails on the
+    RTL of ddadd92: a byte waits 102.6 µs to be sealed, and neither
+    LATE_BYTES nor FLOW_LATE counts it (DR-57). Seeds 20 and 63 of 1 to
+    144 fail, the same at 512 and 560 flows. At the start of the traffic
+    the window lets in 360 to 420 one-byte spans a link at once. The
+    engine stamps a span when it is staged, at least 9.5 µs after a full
+    frame has ended at the pins, so its counters do not count from
+    arrival as the interface says. No fix has been tried
+    (`runs/rate_chacha_1_spread.md`).
