@@ -14,8 +14,7 @@ runs are ``make model`` and ``make model-mutants``, described in
 ``model/README.rst``. Every suite named below passes on commit 8aeed2b
 (``make tb-top`` 64 of 64, ``make tb-long`` 160 of 160, ``make tb-rate``
 31 of 31), and the model runs pass on the models of 4d1ffbf. A figure in a
-row names the commit it was measured on. DR-57 is open: its run fails on
-the RTL of ddadd92, and the design has no fix for it yet.
+row names the commit it was measured on.
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +307,6 @@ the RTL of ddadd92, and the design has no fix for it yet.
      - ``status_restart`` (links 0, 1 and 2 restarted together, then links 1 and 2): on the RTL before the mend flows 201 to 203 read 0x1202 and 0x1212 and flow 200's key update answers ACTIVE, on both SKUs and on SKU B at 560 flows, seeds 1 to 5; after the mend all pass, and ``+tb_fault=status_late`` shows the suite failing when the case is not reached.
    * - DR-57
      - serious
-     - SKU B, 64 ChaCha20-Poly1305 flows on each link with open windows, every SPAN one byte for a random flow of its link with a content type drawn from four. At the start of traffic the window of link 1 stood 2,883 bytes past our acknowledged stream (seed 20), an allowance set while the stream held only RESUME, LIMIT and WINDOW messages, and the processor filled it at once with about 410 spans in two frames. The two engines are saturated from then on, and a byte of flow 105 from the second of those frames is sealed 102.6 µs after that frame ended at our pins. LATE_BYTES and FLOW_LATE stay 0, because the engine stamps a span when it is staged, which for the last span of a full frame is at least 9.5 µs after the pins.
-     - None yet. The window that a link offers before it has seen spans would have to allow for 1-byte spans, and the late counters need a stamp taken when a frame is committed and carried with its spans.
-     - ``rate_chacha_1_spread`` (``make tb-rate``, seed 20): fails on ddadd92 at 512 and 560 flows on the flush bound, on LATE_BYTES of link 1 and on FLOW_LATE of flow 105. Seeds 20 and 63 of 1 to 144 fail (``runs/rate_chacha_1_spread.md``).
+     - SKU B, 64 ChaCha20-Poly1305 flows on each link with open windows, every SPAN one byte for a random flow of its link with a content type drawn from four. The two engines are saturated, and the due order served one record per flow per turn, so a byte waited a turn for every record of its own flow ahead of it while newer bytes of other flows went first. A byte was sealed 102.6 µs after its frame ended at our pins. LATE_BYTES and FLOW_LATE stayed 0, because a span was stamped when the flow context staged it, up to a frame's parse time after the pins, and the derivation of the bound for 1-byte spans (67.9 + 33 µs at the link's rate) was itself over 100 µs.
+     - The due order keeps an entry per segment of staged bytes, so a saturated class seals the segments of every link in arrival order, and the bound for 1-byte spans is derived from the class's sealing rate (94.4 µs, specification, "Record policy and the flush bound"). The parser stamps each span with the core time at which the frame holding its last byte was committed (about 83 ns after the pins), and the due times and the late counters count from that stamp (99 µs). The earlier frames of a span that the processor splits are not counted from their own arrival (README, known issues).
+     - ``rate_chacha_1_spread`` (``make tb-rate``, seed 20): fails on ddadd92 at 512 and 560 flows on the flush bound, on LATE_BYTES of link 1 and on FLOW_LATE of flow 105, and seeds 20 and 63 of 1 to 144 fail. On 0691f86 every seed of 1 to 144 passes at 560 flows (``runs/rate_chacha_1_spread.md``). ``dr15`` judges FLOW_LATE from the pins with no margin.

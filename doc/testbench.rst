@@ -596,27 +596,24 @@ restart have no bound and are left out. The work conservation check runs
 as in every suite.
 
 The late counters are judged from our pins, because the interface counts
-a byte as late from its arrival. The engine stamps a span only when the
-flow context stages it. The framing commits a frame's stream after its
-FCS and the parser reads the stream one byte per ``core_clk`` cycle, so
-the last span of a full frame is stamped at least 1,484 x 6.4 ns = 9.5 µs
-after its frame ended at the pins, and later when the parser lags. No
-margin for that is taken off the bound. ``dr15`` still judges FLOW_LATE
-against the bytes sealed more than 102 µs after their frame, so there a
-counter may miss bytes sealed between 100 and 102 µs.
+a byte as late from its arrival. A span's stamp is the commit of the frame
+that holds its last byte, which follows that frame's end at the pins by
+about 83 ns, and the testbench takes the same frame as the span's
+arrival. No margin is taken off the bound, and ``dr15`` judges FLOW_LATE
+the same way.
 
 ``rate_chacha_1_spread`` runs seed 20 in ``make tb-rate``. Its worst
 wait comes in the first 130 µs of traffic, so a longer run adds nothing
-to it. On seed 20, when the traffic starts, the links' windows stand
-2,560 to 2,910 bytes past our acknowledged stream, an allowance set while
-the stream held only RESUME, LIMIT and WINDOW messages, and the processor
-fills them at once with 360 to 420 one-byte spans a link. From then on
-the two ChaCha20-Poly1305 engines take 15 record jobs a microsecond
-without a break, and the last spans of that first burst wait longest
-(DR-57). On the RTL of ddadd92 seeds 20 and 63 of seeds 1 to 144 miss
-the bound, and the others pass with worst waits from 70.7 to 98.7 µs
-(median 81.2 µs) and at least 98.5 % of the stream on every link. A run
-takes 14 to 25 s with six at a time.
+to it. When the traffic starts, the links' windows stand 2,560 to 2,910
+bytes past our acknowledged stream, an allowance set while the stream held
+only RESUME, LIMIT and WINDOW messages, and the processor fills them at
+once with 360 to 420 one-byte spans a link. From then on the two
+ChaCha20-Poly1305 engines take 15 record jobs a microsecond without a
+break, and the last spans of that first burst wait longest (DR-57). On
+the RTL of ddadd92 seeds 20 and 63 of seeds 1 to 144 miss the bound, and
+the others pass with worst waits from 70.7 to 98.7 µs (median 81.2 µs)
+and at least 98.5 % of the stream on every link. A run takes 14 to 25 s
+with six at a time.
 
 .. list-table:: ``rate_chacha_1_spread`` on the RTL of ddadd92, seeds that fail
    :header-rows: 1
@@ -1025,41 +1022,27 @@ the testbench's own files.
 Last run
 ^^^^^^^^
 
-The runs below were made on 2026-12-29 between about 21:30 and 22:05 UTC
-on commit decd586, whose RTL has the link and flow mends of DR-45 to DR-52,
-four at a time beside place-and-route runs. ``make tb-top``: 82 of 82
-suites pass (41 per SKU) and ``tests/known_failures.txt`` lists none; the
-longest idle stretch of the work-conservation check is 89 cycles
-(``dispatch_epoch`` on SKU B). ``make tb-rate``: 31 of 31 runs pass, and
-every run keeps 98 % of the full-frame stream on every link with no late
-byte and a worst wait under 100 µs. In ``rate_rxc_stop`` the stopped link
-is below 98 % by design; the other two keep it. The table was written by
-``scripts/rate_table.py`` from the logs of that run. On 2026-12-30 the
-same 113 runs on commit ce7e6c4, whose RTL changes only the FLOW_STATUS
-answer for rows of an ended epoch, gave logs that match decd586's line for
-line but for Verilator's closing lines, and ``make tb-long`` passed 176 of
-176.
-
-``make tb-top`` was run again on commit 7132f40, whose RTL is that of
-ce7e6c4 and which adds ``status_restart`` and the register queue order
-described under "Register port master", two suites at a time beside
-place-and-route runs. 84 of 84 suites pass (42 per SKU), none is listed
-as a known failure, and the longest idle stretch is again 89 cycles
-(``dispatch_epoch`` on SKU B). ``status_restart`` also passes on seeds 2
-to 5 on both SKUs and on SKU B built with 560 flows (seeds 1 to 5), and
-``make tb-self`` passes 29 of 29. On the merged commit d22c5b2 ``make
-tb-top`` passes 84 of 84, ``make tb-rate`` 31 of 31 with the figures of
-the table below to the digit, and ``make tb-long`` 176 of 176. Of the 113
-logs that decd586 also has, 111 match line for line but for Verilator's
-closing lines; ``restart_events`` differs on both SKUs, because the new
-queue order moves its register accesses, and passes.
+The runs below were made on 2026-12-31 between about 08:25 and 08:45 UTC
+on commit e78ef45, whose RTL is that of 0691f86 (the due order by segment
+and the arrival stamps of DR-57), four at a time beside eight
+place-and-route runs. ``make tb-rate``: 32 of 32 runs pass, and every run
+keeps 98 % of the full-frame stream on every link with no late byte and
+a worst wait under 100 µs (lowest 98.4 %, SKU B ``rate_chacha_full``;
+worst wait 74.1 µs, SKU B ``rate_chacha_1``). In ``rate_rxc_stop`` the
+stopped link is below 98 % by design; the other two keep it. The table
+was written by ``scripts/rate_table.py`` from the logs of that run.
+``make tb-top`` with the testbench's late count judged from the pins in
+``dr15`` as well (the working tree of the next commit): 84 of 84 suites
+pass, none is listed as a known failure, and the longest idle stretch of
+the work-conservation check is 108 cycles (``dispatch_epoch`` on SKU B,
+against 89 on ce7e6c4).
 
 Seed 1 is the seed of ``make tb-rate``. SKU B's ``rate_chacha_full``
-misses the bar on other seeds: on decd586 seeds 2, 4 and 8 fail, and the
-worst figure is 97.3 % (seed 2, link 1, ``runs/rate_chacha_full.md``).
+misses the bar on other seeds: on e78ef45 seeds 2, 4 and 8 of 2 to 8
+fail, as on decd586, and the worst figure is 97.5 % (seed 2, link 2),
+against 97.3 % on decd586 (``runs/rate_chacha_full.md``).
 
-
-.. list-table:: ``make tb-rate`` on commit decd586, 2026-12-29
+.. list-table:: ``make tb-rate`` on commit e78ef45, 2026-12-31
    :header-rows: 1
 
    * - SKU
@@ -1076,309 +1059,289 @@ worst figure is 97.3 % (seed 2, link 1, ``runs/rate_chacha_full.md``).
      - pass
      - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 51.6
-     - 6,976, 6,976, 6,975
-     - 89.5, 89.6, 89.6, 89.6, 89.6
-     - 27
+     - 42.0
+     - 6,023, 6,131, 6,850
+     - 73.0, 73.0, 73.0, 72.9, 72.9
+     - 22
    * - A
      - ``rate_aes128_64``
      - pass
      - 99.8, 99.6, 99.8
      - 0, 0, 0
-     - 39.8
-     - 1, 3, 0
-     - 66.0, 65.6, 65.5, 65.7, 65.7
-     - 69
+     - 27.2
+     - 5, 1, 0
+     - 64.5, 64.7, 64.5, 64.0, 64.2
+     - 77
    * - A
      - ``rate_aes128_full``
      - pass
      - 99.3, 99.7, 98.7
      - 0, 0, 0
-     - 31.0
+     - 29.8
      - 5,004, 5,052, 5,946
-     - 50.5, 52.9, 53.9, 50.0, 50.9
-     - 29
+     - 50.2, 52.2, 54.4, 50.3, 50.9
+     - 33
    * - A
      - ``rate_aes256_1``
      - pass
      - 101.2, 101.2, 99.8
      - 0, 0, 0
-     - 46.8
-     - 6,589, 6,949, 6,951
-     - 95.5, 95.6, 95.7, 95.7, 95.6
+     - 40.8
+     - 6,721, 6,817, 6,815
+     - 79.4, 79.4, 79.4, 79.4, 79.4
      - 23
    * - A
      - ``rate_aes256_64``
      - pass
      - 99.8, 99.6, 99.8
      - 0, 0, 0
-     - 38.4
-     - 2, 2, 0
-     - 67.0, 67.0, 67.2, 67.2, 67.0
+     - 27.6
+     - 2, 9, 3
+     - 67.3, 67.6, 67.6, 67.9, 67.4
      - 66
    * - A
      - ``rate_aes256_full``
      - pass
      - 98.9, 99.7, 98.7
      - 0, 0, 0
-     - 28.7
-     - 5,205, 5,415, 5,875
-     - 51.1, 50.7, 55.5, 50.1, 52.0
+     - 28.6
+     - 5,483, 5,420, 5,875
+     - 53.2, 50.4, 53.3, 51.5, 50.8
      - 29
    * - A
      - ``rate_mixed_1``
      - pass
      - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 45.3
-     - 5,834, 6,948, 6,948
-     - 92.2, 92.2, 92.2, 92.3, 92.2
+     - 41.0
+     - 5,969, 6,819, 5,942
+     - 75.5, 75.5, 75.4, 75.5, 75.6
      - 28
    * - A
      - ``rate_mixed_64``
      - pass
      - 99.8, 99.6, 99.8
      - 0, 0, 0
-     - 38.2
-     - 1, 5, 0
-     - 66.9, 66.4, 66.8, 66.9, 67.0
-     - 69
+     - 27.3
+     - 5, 1, 0
+     - 65.8, 65.3, 65.4, 65.7, 65.7
+     - 66
    * - A
      - ``rate_mixed_full``
      - pass
      - 99.3, 99.7, 98.7
      - 0, 0, 0
-     - 32.0
+     - 29.8
      - 5,004, 5,052, 5,920
-     - 50.9, 53.2, 50.6, 52.9, 52.5
+     - 52.2, 51.1, 52.3, 54.3, 49.7
      - 33
    * - A
      - ``rate_random``
      - pass
-     - 99.4, 99.2, 98.9
+     - 99.4, 99.2, 99.6
      - 0, 0, 0
-     - 40.9
-     - 3,400, 3,035, 3,022
-     - 57.6, 52.9, 58.3, 56.9, 53.8
-     - 53
+     - 40.5
+     - 3,478, 3,035, 3,100
+     - 55.5, 59.5, 56.4, 54.2, 54.7
+     - 55
    * - A
      - ``rate_rxc_stop``
      - pass
      - 86.6, 99.7, 98.7
      - 0, 0, 0
-     - 28.5
-     - 0, 5,415, 5,920
-     - 50.9, 51.5, 51.0, 50.1, 47.5
+     - 27.6
+     - 0, 5,420, 5,920
+     - 51.0, 51.1, 51.9, 50.4, 46.2
      - 29
    * - A
      - ``rate_light``
      - pass
      - 99.4, 100.0, 101.0
      - 0, 0, 0
-     - 68.1
-     - 2,357, 1,497, 127
-     - 56.6, 58.2, 62.3, 60.5, 56.9
-     - 103
+     - 48.7
+     - 314, 1,534, 378
+     - 52.1, 58.9, 58.9, 56.6, 57.8
+     - 34
    * - A
      - ``rate_fairness``
      - pass
      - 99.1, 99.2, 100.5
      - 0, 0, 0
-     - 72.2
-     - 10, 18, 0
-     - 59.3, 61.9, 62.0, 60.9, 58.8
-     - 80
+     - 61.1
+     - 4, 175, 6
+     - 58.2, 56.7, 56.4, 54.6, 55.0
+     - 33
    * - A
      - ``rate_keyupdate``
      - pass
      - 99.3, 99.7, 98.7
      - 0, 0, 0
-     - 42.8
+     - 42.7
      - 5,004, 5,052, 5,920
-     - 51.2, 52.6, 51.3, 55.5, 49.6
+     - 51.6, 52.3, 54.6, 53.0, 48.8
      - 33
    * - B
      - ``rate_aes128_1``
      - pass
-     - 99.8, 99.8, 101.1
+     - 99.8, 99.8, 101.0
      - 0, 0, 0
-     - 51.3
-     - 6,975, 6,858, 6,887
-     - 99.6, 99.6, 99.5, 0.0, 0.0
-     - 26
+     - 49.0
+     - 6,819, 6,804, 6,816
+     - 86.8, 86.8, 86.8, 0.0, 0.0
+     - 29
    * - B
      - ``rate_aes128_64``
      - pass
-     - 101.2, 99.5, 99.8
+     - 99.8, 99.2, 99.8
      - 0, 0, 0
-     - 38.7
-     - 0, 1, 2
-     - 78.7, 78.6, 79.0, 0.0, 0.0
-     - 71
+     - 28.1
+     - 2, 0, 13
+     - 80.0, 79.9, 79.9, 0.0, 0.0
+     - 69
    * - B
      - ``rate_aes128_full``
      - pass
      - 98.6, 99.8, 99.6
      - 0, 0, 0
-     - 35.6
+     - 32.4
      - 6,151, 5,628, 5,594
-     - 78.3, 79.2, 81.6, 0.0, 0.0
+     - 80.7, 78.2, 80.4, 0.0, 0.0
      - 33
    * - B
      - ``rate_aes256_1``
      - pass
-     - 99.5, 99.3, 99.6
+     - 99.2, 99.1, 99.4
      - 0, 0, 0
-     - 56.6
-     - 6,943, 6,912, 6,883
-     - 100.0, 100.0, 100.0, 0.0, 0.0
-     - 31
+     - 55.1
+     - 6,840, 6,761, 6,668
+     - 97.8, 97.8, 97.8, 0.0, 0.0
+     - 33
    * - B
      - ``rate_aes256_64``
      - pass
      - 99.8, 99.2, 99.8
      - 0, 0, 0
-     - 39.9
-     - 8, 4, 0
-     - 78.1, 78.2, 78.1, 0.0, 0.0
-     - 67
+     - 39.7
+     - 2, 2, 2
+     - 78.4, 78.5, 78.3, 0.0, 0.0
+     - 70
    * - B
      - ``rate_aes256_full``
      - pass
      - 99.0, 99.6, 98.9
      - 0, 0, 0
-     - 29.6
-     - 5,480, 6,702, 6,307
-     - 80.3, 80.8, 81.7, 0.0, 0.0
+     - 31.0
+     - 5,303, 6,702, 6,307
+     - 81.1, 81.2, 80.4, 0.0, 0.0
      - 33
    * - B
      - ``rate_chacha_1``
      - pass
-     - 98.9, 99.5, 99.4
+     - 99.1, 99.8, 98.8
      - 0, 0, 0
-     - 68.1
-     - 6,851, 6,849, 6,845
-     - 0.0, 0.0, 0.0, 100.0, 100.0
-     - 35
+     - 74.1
+     - 6,647, 6,630, 6,760
+     - 0.0, 0.0, 0.0, 98.9, 99.0
+     - 28
    * - B
      - ``rate_chacha_64``
      - pass
-     - 99.8, 99.5, 99.8
+     - 99.6, 99.5, 99.8
      - 0, 0, 0
-     - 63.9
-     - 0, 7, 5
-     - 0.0, 0.0, 0.0, 85.4, 85.1
-     - 84
+     - 68.3
+     - 48, 6, 13
+     - 0.0, 0.0, 0.0, 85.2, 85.3
+     - 59
    * - B
      - ``rate_chacha_full``
      - pass
-     - 99.1, 99.1, 98.4
+     - 98.7, 99.0, 98.4
      - 0, 0, 0
-     - 40.6
-     - 5,091, 5,511, 4,990
-     - 0.0, 0.0, 0.0, 96.5, 98.4
-     - 21
+     - 40.4
+     - 4,678, 5,420, 4,990
+     - 0.0, 0.0, 0.0, 96.5, 98.0
+     - 26
    * - B
      - ``rate_mixed_1``
      - pass
      - 101.2, 99.8, 99.8
      - 0, 0, 0
      - 41.2
-     - 6,878, 6,877, 6,876
-     - 90.3, 89.9, 65.9, 93.6, 65.7
-     - 41
+     - 6,219, 6,680, 6,705
+     - 74.6, 73.8, 63.5, 77.6, 65.6
+     - 49
    * - B
      - ``rate_mixed_64``
      - pass
      - 99.8, 99.8, 99.8
      - 0, 0, 0
-     - 39.4
-     - 3, 3, 1
-     - 67.7, 57.8, 47.2, 52.2, 30.4
-     - 89
+     - 40.8
+     - 3, 1, 22
+     - 68.4, 59.6, 48.0, 52.2, 26.6
+     - 71
    * - B
      - ``rate_mixed_full``
      - pass
      - 99.4, 99.8, 98.9
      - 0, 0, 0
-     - 32.6
+     - 33.9
      - 5,835, 4,996, 5,460
-     - 62.6, 60.7, 46.3, 58.9, 20.3
+     - 63.4, 61.1, 44.8, 58.5, 19.9
      - 33
    * - B
      - ``rate_random``
      - pass
      - 99.2, 100.6, 99.8
      - 0, 0, 0
-     - 44.8
-     - 2,963, 3,854, 3,643
-     - 61.4, 56.5, 50.6, 48.1, 28.6
+     - 45.4
+     - 2,963, 3,612, 3,643
+     - 60.2, 54.3, 52.8, 50.2, 25.2
      - 51
    * - B
      - ``rate_rxc_stop``
      - pass
-     - 87.4, 99.8, 98.9
+     - 87.9, 99.8, 98.9
      - 0, 0, 0
-     - 31.1
-     - 0, 4,996, 5,460
-     - 62.5, 58.8, 43.3, 55.3, 19.8
-     - 32
+     - 29.5
+     - 0, 5,268, 5,492
+     - 63.5, 58.0, 43.2, 55.8, 19.8
+     - 31
    * - B
      - ``rate_light``
      - pass
-     - 99.3, 100.0, 98.4
+     - 99.2, 98.6, 98.7
      - 0, 0, 0
-     - 68.4
-     - 535, 1,546, 824
-     - 80.9, 76.3, 77.0, 24.5, 9.1
-     - 43
+     - 54.1
+     - 1,517, 310, 1,361
+     - 77.7, 78.2, 74.6, 23.1, 8.9
+     - 41
    * - B
      - ``rate_fairness``
      - pass
-     - 99.1, 101.0, 100.5
+     - 99.0, 101.0, 100.1
      - 0, 0, 0
-     - 63.6
-     - 1, 1,055, 266
-     - 76.9, 74.5, 75.3, 46.6, 18.6
-     - 108
+     - 63.2
+     - 84, 2, 10
+     - 76.4, 72.9, 70.6, 37.1, 17.4
+     - 89
    * - B
      - ``rate_keyupdate``
      - pass
      - 100.5, 99.5, 99.7
      - 0, 0, 0
-     - 41.6
+     - 40.2
      - 5,351, 6,465, 5,810
-     - 63.9, 57.5, 49.0, 57.7, 19.7
+     - 64.8, 57.7, 48.1, 58.4, 19.0
      - 33
    * - B
-     - ``rate_aes256_64``
+     - ``rate_chacha_1_spread-s20``
      - pass
-     - 99.8, 99.2, 99.8
+     - 99.7, 99.5, 99.1
      - 0, 0, 0
-     - 39.9
-     - 8, 4, 0
-     - 78.1, 78.2, 78.1, 0.0, 0.0
-     - 67
-   * - B
-     - ``rate_rxc_stop``
-     - pass
-     - 87.4, 99.8, 98.9
-     - 0, 0, 0
-     - 31.1
-     - 0, 4,996, 5,460
-     - 62.5, 58.8, 43.3, 55.3, 19.8
-     - 32
-   * - B
-     - ``rate_light``
-     - pass
-     - 99.3, 100.0, 98.4
-     - 0, 0, 0
-     - 68.4
-     - 535, 1,546, 824
-     - 80.9, 76.3, 77.0, 24.5, 9.1
-     - 43
-
-
+     - 71.6
+     - 8,412, 8,601, 8,589
+     - 0.0, 0.0, 0.0, 100.0, 100.0
+     - 57
 
 Runs of 590db67
 ^^^^^^^^^^^^^^^

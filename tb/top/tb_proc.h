@@ -86,11 +86,9 @@ struct Settings {
   bool random_flow = false;    // each message goes to a flow of the link drawn at random
   int ctype_spread = 0;        // every span's content type drawn from 20 to 19 + n, 0 for ctype_change
   int64_t traffic_ps = 1000 * kUs;   // traffic of a rate run after its start
-  // The engine stamps a span when the flow context stages it. A frame's
-  // stream is committed only after its FCS and parsed a byte per core
-  // cycle, so a span at the end of a full frame is stamped at least 9.5 us
-  // after the frame ended at our pins. dr15 judges FLOW_LATE with this margin.
-  int64_t late_margin_ps = 102 * kUs;
+  // second count of late bytes, printed beside the strict one; dr15 judges
+  // FLOW_LATE by it
+  int64_t late_margin_ps = 100 * kUs;
   int verbose = 0;
 };
 
