@@ -628,7 +628,15 @@ new byte on each link. The two ChaCha20-Poly1305 engines of SKU B seal
 467 / 15.0 M = 93.4 µs. The byte's own dispatch and seal add about 1 µs,
 which gives 94.4 µs, inside the bound. The three AES-256-GCM engines of
 SKU B seal 15.6 M a second (89.8 µs), and SKU A has five. Spans of 2 to 16
-bytes bring less stream per window byte, and their bound is lower.
+bytes bring less stream per window byte, and their bound is lower. A
+restart opens a window of 3,072 bytes before the link has seen spans, 439
+one-byte spans a link, but then nothing is staged yet, and 3 x 439
+records take 87.8 µs. In the runs of commit 0691f86 the 1-byte runs of
+seed 1 wait at most 42.0 µs on SKU A and 74.1 µs on SKU B
+(``rate_chacha_1``), and ``rate_chacha_1_spread``, 64 flows a link whose
+spans change content type about three times in four, at most 80.2 µs over
+seeds 1 to 144 (the testbench document's "Last run" and the run record of
+that suite).
 
 The class seals in arrival order because a link's due order keeps an
 entry for every segment of staged bytes between two boundaries, so a flow

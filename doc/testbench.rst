@@ -637,7 +637,9 @@ with six at a time.
 Seeds 1 to 48 give the same figures at 512 flows as at 560. With the
 clocks at the fixed 60, −45 and 25 ppm of the other runs
 (``+ppm=60,-45,25``) seeds 63 and 66 of 1 to 72 fail instead, with 100.2
-and 101.6 µs.
+and 101.6 µs. On the RTL of 0691f86 every seed of 1 to 144 passes at 560
+flows, with worst waits from 64.7 to 80.2 µs (median 69.6 µs), at least
+98.6 % of the stream on every link and no late byte.
 
 Running it
 ^^^^^^^^^^
@@ -1035,7 +1037,7 @@ was written by ``scripts/rate_table.py`` from the logs of that run.
 ``dr15`` as well (the working tree of the next commit): 84 of 84 suites
 pass, none is listed as a known failure, and the longest idle stretch of
 the work-conservation check is 108 cycles (``dispatch_epoch`` on SKU B,
-against 89 on ce7e6c4).
+against 89 on ce7e6c4). ``make tb-long`` on f6ec658: 176 of 176.
 
 Seed 1 is the seed of ``make tb-rate``. SKU B's ``rate_chacha_full``
 misses the bar on other seeds: on e78ef45 seeds 2, 4 and 8 of 2 to 8

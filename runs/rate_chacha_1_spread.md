@@ -69,3 +69,30 @@ from the RTL, not measured, and the over-count of LATE_BYTES against the
 bytes we saw late, which the engine can show because it judges a record
 by its oldest byte when the result comes back, did not occur in these
 runs.
+
+## After: due order by segment, stamps at the commit (0691f86)
+
+0691f86 gives every segment of a flow's staged bytes its own entry in
+the link's due order, so a saturated class seals the segments of all
+links in arrival order instead of one record per flow per turn, and it
+stamps each span when the frame holding its last byte is committed. The
+same sweep on f6ec658 (RTL of 0691f86), 560 flows, three at a time beside
+eight place-and-route runs:
+
+| Seeds 1 to 144, 560 flows | ddadd92 | 0691f86 |
+|---|---|---|
+| failing seeds | 20, 63 | none |
+| worst wait to sealing | 102.6 µs (seed 20) | 80.2 µs (seed 63) |
+| median of the seeds' worst waits | 81.2 µs | 69.6 µs |
+| lowest new stream on a link | 98.5 % | 98.6 % |
+| links with LATE_BYTES above 0 | 0 | 0 |
+
+Seed 20 at 512 flows, the run of `make tb-rate`, passes with a worst wait
+of 71.6 µs on e78ef45. With the fixed clocks of the other runs
+(`+ppm=60,-45,25`) the seeds that failed on ddadd92 were not run again.
+
+The stamp's lag behind the pins was measured, not derived from the
+parse time: a monitor (not committed) beside `rate_chacha_1` on SKU B
+compared each link's commit with the end of the frame at the RXC pins,
+and the worst lag over the run was 83.2 ns on every link. A record now
+counts late 99 µs after its stamp.
