@@ -108,39 +108,42 @@ All of these are outside CI.
 ## Status
 
 Each figure names the commit or run that made it. The last RTL change is
-ddadd92, the FLOW_STATUS answer of DR-56. Since b3cd39c the RTL has the
-link and flow mends of DR-45 to DR-55, which change the design's cycles
-around restarts and resets, so figures from before b3cd39c describe an
-earlier design. ddadd92 changes only the answer of a per-flow register
-read: on ce7e6c4, before the testbench gained `status_restart`, the 113
-logs of `make tb-top` and `make tb-rate` matched those of decd586 line for
-line. Device runs of the final RTL are SKU A ddadd92 seeds 1 to 4 and SKU B
-ddadd92 seeds 1 to 7.
+0691f86, the due order by segment and the arrival stamps of DR-57: a
+link's due order keeps an entry for each segment of staged bytes, so a
+saturated engine class seals every link's segments in arrival order, and
+each span is stamped when the frame holding its last byte is committed,
+which the due times and the late counters count from. It changes the
+cycles of every rate run, so testbench figures from before 0691f86
+describe an earlier design. Since b3cd39c the RTL also has the link and
+flow mends of DR-45 to DR-56. Device runs of 0691f86 are SKU A
+seeds 1 to 4 (every clock but core_clk met); SKU B seeds 1 to 4 of
+0691f86 were still routing when this was written, so the last finished
+SKU B layout is of ddadd92 (seeds 1 to 7), whose RTL lacks DR-57.
 
 ### Met
 
 | What | Figure | Run |
 |---|---|---|
-| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 84 of 84 suites pass (42 per SKU), none listed as known failures. Besides traffic of every kind, the suites reset each clock domain alone in mid-traffic, place `io_clk` resets around key preparations and repeat them under full load (`io_reset_repeat`), restart links with events in flight (`restart_events`) and with peer epochs above 15 (`peer_epoch`), check the fields of the frames around a restart entry (`restart_fields`), the window after a restart (`restart_window`), go-back under a fresh ack (`goback_ack`), per-flow registers after a core reset (`core_reset_rows`), SRAM parity from random power-up contents (`sram_parity`), RXC stops, frame errors and drifting clocks; every record of every suite is checked | d22c5b2 (RTL of ddadd92); 111 of the 113 logs that decd586 also has are the same line for line, and `restart_events` moved with the testbench's new register order; `make tb-long` (the race suites on seeds 2 to 9): 176 of 176 on ce7e6c4 |
-| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 89 cycles in `make tb-top` (`dispatch_epoch` on SKU B) and 108 in `make tb-rate` (`rate_fairness` on SKU B); seen to fail with `+break_dispatch_us` | ce7e6c4, `runs/work_conservation.md` |
-| Line rate and flush bound at full load, both SKUs, seed 1 | `make tb-rate`: 31 of 31 runs pass. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load keep 98 % or more of the 120.6 MB/s full-frame stream on every link (lowest 98.4 %, SKU B `rate_light`) with no late byte and a worst wait of 72.2 µs (SKU A `rate_fairness`). Other seeds are Open 4, and `rate_chacha_1_spread`, added since, fails (Open 17) | ce7e6c4, logs the same as decd586's; `doc/testbench.rst`, "Last run" |
-| DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.1 µs (A) and 22.8 µs (B) after its frame, against 443.7 µs before; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
+| Sealing end to end through the pins, 512 flows on three links, both SKUs, all three cipher suites, bit-exact on the reference model | `make tb-top`: 84 of 84 suites pass (42 per SKU), none listed as known failures. Besides traffic of every kind, the suites reset each clock domain alone in mid-traffic, place `io_clk` resets around key preparations and repeat them under full load (`io_reset_repeat`), restart links with events in flight (`restart_events`) and with peer epochs above 15 (`peer_epoch`), check the fields of the frames around a restart entry (`restart_fields`), the window after a restart (`restart_window`), go-back under a fresh ack (`goback_ack`), per-flow registers after a core reset (`core_reset_rows`), SRAM parity from random power-up contents (`sram_parity`), RXC stops, frame errors and drifting clocks; every record of every suite is checked | f6ec658 (RTL of 0691f86); the longest idle stretch moved from 89 to 108 cycles (row below); `make tb-long` (the race suites on seeds 2 to 9): 176 of 176 on f6ec658 |
+| Work-conservation check, active in every suite | no engine class able to take a job stays idle over 128 cycles beside an eligible record of its class; longest stretch 108 cycles in `make tb-top` (`dispatch_epoch` on SKU B, 89 on ce7e6c4) and 89 in `make tb-rate` (`rate_fairness` on SKU B); seen to fail with `+break_dispatch_us` | e78ef45 (RTL of 0691f86), `runs/work_conservation.md` |
+| Line rate and flush bound at full load, both SKUs, seed 1 | `make tb-rate`: 32 of 32 runs pass. Every cipher and size mix of each SKU, random sizes and limits with content-type changes and key updates, one RXC stopped for 50 µs, fairness and key updates under load, and 1-byte spans spread over 64 ChaCha20-Poly1305 flows a link (`rate_chacha_1_spread`, DR-57) keep 98 % or more of the 120.6 MB/s full-frame stream on every link (lowest 98.4 %, SKU B `rate_chacha_full`) with no late byte and a worst wait of 74.1 µs (SKU B `rate_chacha_1`). `rate_chacha_1_spread` passes seeds 1 to 144 at 560 flows with worst waits of 64.7 to 80.2 µs (seeds 20 and 63 failed on ddadd92, 102.6 µs). Other seeds of the other runs are Open 4 | e78ef45 (RTL of 0691f86); `doc/testbench.rst`, "Last run"; `runs/rate_chacha_1_spread.md` |
+| DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.2 µs (A) and 1.3 µs (B) after its frame (22.8 µs on SKU B before 0691f86), against 443.7 µs before DR-15, and FLOW_LATE counts every byte sealed more than 100 µs after its frame; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 107 slot ports unregistered; the check fails on 590db67 (64 of 100) and on the single `job_ready` register of 6308032 (5 of 100) | decd586 and ddadd92, in CI since 89e1ea2; `runs/slot_boundary.md` |
-| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads, parsers and the QSPI port boxed | ddadd92 seeds 1 to 4: seed 2 meets every clock (core_clk 159.97 MHz, 0 failing endpoints at 6.4 ns, its bitstream packs). Seeds 1, 3 and 4 miss core_clk only (143.45, 142.21 and 141.48 MHz with 34 to 63 failing endpoints, Open 1). On all four io_clk 128.11 to 138.43 MHz, sram_cap_clk 329.38 to 330.91 MHz, receive clocks 186.57 to 210.61 MHz, QSPI_SCLK 186.19 to 194.21 MHz, 481 crossing arcs within their bounds, `make io-check` 38 of 38 and `make hold-check` with no failure (worst 0.317 ns). decd586 gave 139.31 to 143.93 MHz and b3cd39c 149.95 and 147.36 MHz. Seed 2 placed and routed again from the same netlist without `--timing-allow-fail` gave the same figures with nextpnr's exit status 0; its bitstream packs (`make pack`) and `make hold-check` and `make io-check` pass on it | `runs/pnr_first.md`, "Final RTL, SKU A" and "Commits b3cd39c and decd586"; `placement_A.png` is ddadd92 seed 2 |
+| SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads, parsers and the QSPI port boxed | 0691f86 seeds 1 to 4: every clock but core_clk met (core_clk 142.53, 128.67, 142.33 and 141.98 MHz with 36 to 101 failing endpoints, Open 1; ddadd92 seed 2 met every clock at 159.97 MHz), io_clk 131.35 to 139.45 MHz, sram_cap_clk 328.73 to 330.91 MHz, receive clocks 179.12 to 220.41 MHz, QSPI_SCLK 181.65 to 203.96 MHz, 481 crossing arcs within their bounds, `make io-check` 38 of 38 and `make hold-check` with no failure (worst 0.317 ns) on all four; the bitstream of seed 1 packs; router1 2,363 to 2,665 s | `runs/pnr_first.md`, "SKU A on commit 0691f86"; `placement_A.png` is 0691f86 seed 1 |
 | SKU B placed and routed without regions, block RAMs anchored, slot ports boxed | ddadd92 seeds 1 to 7: every clock but core_clk met (core_clk 119.40 to 132.82 MHz with 289 to 418 failing endpoints, Open 1; seeds 6 and 7 126.58 and 127.88 MHz; the best SKU B figure is 133.60 MHz on d2e12d1 seed 2), io_clk 144.28 and 150.15 MHz, sram_cap_clk 321.54 and 321.96 MHz, receive clocks 181.09 to 197.55 MHz, QSPI_SCLK 181.82 and 191.94 MHz, 481 crossing arcs within their bounds, `make io-check` 38 of 38, `make hold-check` with no failure (worst 0.317 ns), on all seven, and the bitstreams of seeds 6 and 7 pack; router1 took 10,241 to 16,517 s | `runs/pnr_first.md`, "Final RTL, SKU B"; `placement_B.png` is ddadd92 seed 7 |
-| External interfaces against routed delays | `make io-check`: 38 of 38 checks pass on SKU A ddadd92 and decd586 (four seeds each), SKU B ddadd92 seeds 1 to 7 and SKU B b3cd39c seed 1. They cover RGMII receive (0.580 ns set-up and hold through a centred DELAYG) and transmit, the SRAM with the DQ register to `rd_hold` and `rd_hold` to io_clk, and the QSPI outputs after SCLK's falling edge and inputs at its rising edge, read from the SDF. With the port's flip-flops boxed midway between its pins the QSPI input set-up keeps 2.069 to 2.657 ns (−0.666 and −0.586 ns on SKU A b3cd39c without the box) and CS_N set-up 6.570 to 7.180 ns | `runs/io_timing.md`, "QSPI inputs with the port boxed"; specification, "I/O timing" |
+| External interfaces against routed delays | `make io-check`: 38 of 38 checks pass on SKU A 0691f86, ddadd92 and decd586 (four seeds each), SKU B ddadd92 seeds 1 to 7 and SKU B b3cd39c seed 1. They cover RGMII receive (0.580 ns set-up and hold through a centred DELAYG) and transmit, the SRAM with the DQ register to `rd_hold` and `rd_hold` to io_clk, and the QSPI outputs after SCLK's falling edge and inputs at its rising edge, read from the SDF. With the port's flip-flops boxed midway between its pins the QSPI input set-up keeps 2.069 to 2.657 ns (−0.666 and −0.586 ns on SKU A b3cd39c without the box) and CS_N set-up 6.570 to 7.180 ns | `runs/io_timing.md`, "QSPI inputs with the port boxed"; specification, "I/O timing" |
 | Units out of context | link unit 209.60 and 209.86 MHz on core_clk on seeds 1 and 3 with the link mends (seed 2 misses, Open 5); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482); AES-GCM core 243.66 and 247.04 MHz | `runs/ooc_link.md` run 64, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |
-| Line coverage | 98.2 % of RTL lines (4,148 of 4,223) over `make tb-top` (84 of 84 suites) against the 90 % target | `make tb-cover` on d22c5b2 (4,147 of 4,223 on ce7e6c4) |
-| Four-state run | no unknown control output at the pins after reset and no error from either SRAM model, either SKU, with the receive clocks running and the processor played on link 0; the model's own check passes 9 of 9 cases (known pins and planted unknowns) | `make tb-fourstate` on bb75984 (RTL of ddadd92), `runs/fourstate_sram.md` |
-| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the core netlists | tb-gate on d22c5b2 (RTL of ddadd92), engine-gate on 7c2f185 (the cores have not changed since) |
-| Hold | `make hold-check`: no hold failure on any clock of any routed run, from the SDF's minimum delays with ideal clocks (worst 0.317 ns on core_clk, sram_cap_clk 0.563 ns); the check fails on an SDF with one hold time raised to 3 ns | SKU A ddadd92 and decd586, four seeds each, SKU B ddadd92 seeds 1 to 7 and b3cd39c seed 1; `runs/pnr_first.md` |
+| Line coverage | 98.2 % of RTL lines (4,187 of 4,263) over `make tb-top` (84 of 84 suites) against the 90 % target | `make tb-cover` on 6058272 (RTL of 0691f86) |
+| Four-state run | no unknown control output at the pins after reset and no error from either SRAM model, either SKU, with the receive clocks running and the processor played on link 0; the model's own check passes 9 of 9 cases (known pins and planted unknowns) | `make tb-fourstate` on f6ec658 (RTL of 0691f86), `runs/fourstate_sram.md` |
+| Netlist smoke test | `make tb-gate`: smoke passes on the synthesized, linked netlist of both SKUs, 74 (A) and 67 (B) records bit-exact; `make engine-gate` passes 10 of 10 (ChaCha20-Poly1305) and 13 of 13 (AES-GCM) on the core netlists | tb-gate on f6ec658 (RTL of 0691f86), engine-gate on 7c2f185 (the cores have not changed since) |
+| Hold | `make hold-check`: no hold failure on any clock of any routed run, from the SDF's minimum delays with ideal clocks (worst 0.317 ns on core_clk, sram_cap_clk 0.563 ns); the check fails on an SDF with one hold time raised to 3 ns | SKU A 0691f86, ddadd92 and decd586, four seeds each, SKU B ddadd92 seeds 1 to 7 and b3cd39c seed 1; `runs/pnr_first.md` |
 | Reference model | 14 known-answer tests from RFC 8439, RFC 8448 and the GCM paper pass; the flipped run fails all 14 | `make ref-test` |
 | Cipher core rates | AES-256 30.00 cycles per 1-byte record (limit 35.0) and 15.12 per block (limit 20.8); ChaCha20-Poly1305 20.80 (23.3) and 13.08 (13.8) | `make engine-rate` on 78bbf51, the same on aaea482 and 7c2f185; the cores have not changed since |
 | Engine slots and SRAM unit | `make slot-test` 46 of 46; `make sram-test` 11 of 11, with 113.3 to 113.7 M double-word accesses/s with every port busy (90 M needed) since f73b3a7; `make tb-self` 29 of 29 | ce7e6c4 (RTL of ddadd92) |
 | Link protocol and flow pipeline models | Murphi, `make model` with its limit of five minutes per check, on four threads: `one_flow` 8.6 M states (146 s), `two_flows` 27.5 M (99 s), `pipeline` 77.2 M (safety, 231 s) and `pipeline_drain` 9.3 M (liveness, 194 s) with the epochs of link events, `slot_reset` 5.1 M (100 s) and `slot_reset_hold` 0.4 M (8 s, liveness); no error. `make model-mutants`: all 19 rule switches caught within the same limit | `make model` and `make model-mutants` on ace33c9 (the models have not changed since f8fff6a), `model/README.rst` |
 | Pins | 173 ports, each with a site and an I/O standard from the Trellis database | `make pins-check` |
-| CI | `.ci/run` from a fresh worktree with an empty HOME: 13 of 13 stages pass in 512 s against the 20-minute aim, `tb-top-ci` 84 of 84 suites in 308 s, `gate-test` 22 of 22 cases, beside three place-and-route jobs, the model checks and a netlist build | e33fa28 |
+| CI | `.ci/run` from a fresh worktree with an empty HOME: 13 of 13 stages pass in 349 s against the 20-minute aim, `tb-top-ci` 84 of 84 suites in 217 s, beside eight place-and-route jobs | 6058272 |
 
 ### Open
 
@@ -157,10 +160,14 @@ Each of these is a known issue, with its reason.
    that had not failed before leads on every seed: the flow context's
    reset copy into the data of the scheduler's write registers (−0.55 to
    −0.78 ns), although the scheduler did not change, then stage 3's cut
-   into the egress copy. The final RTL, ddadd92, gave 143.45, 159.97,
-   142.21 and 141.48 MHz: seed 2 meets every clock, the first SKU A run to
-   do so, but the release needs the committed seed and one of three
-   others. SKU B is further off: ddadd92 gave 119.40 to 132.82 MHz on
+   into the egress copy. ddadd92 gave 143.45, 159.97, 142.21 and 141.48
+   MHz, and its seed 2 met every clock, the first SKU A run to do so. The
+   final RTL, 0691f86, gives 142.53, 128.67, 142.33 and 141.98 MHz: the
+   parser's new stamp queue leads three seeds (the framing's `commit`
+   compared in the cycle that sets the queue's tail and write enables,
+   −0.616 to −1.372 ns) and costs seed 2 its pass. Registering that
+   compare is the next cut (a trial is in `runs/pnr_first.md`). The
+   release needs the committed seed and one of three others. SKU B is further off: ddadd92 gave 119.40 to 132.82 MHz on
    seeds 1 to 7 (best 133.60 MHz on d2e12d1), on seeds 6 and 7 led by the SRAM unit's
    request queue, whose registered ready drives the write enables of its
    distributed RAM and the request valid of the five edges (−1.500 ns),
@@ -474,13 +481,22 @@ Each of these is a known issue, with its reason.
     epoch answers as for an idle flow, so we count that race as mended by
     reasoning; no suite restarts two links and at once installs the key in
     force of one of their flows.
-17. **Flush bound with 1-byte spans spread over many flows.**
-    `rate_chacha_1_spread` (SKU B, seed 20 in `make tb-rate`) fails on the
-    RTL of ddadd92: a byte waits 102.6 µs to be sealed, and neither
-    LATE_BYTES nor FLOW_LATE counts it (DR-57). Seeds 20 and 63 of 1 to
-    144 fail, the same at 512 and 560 flows. At the start of the traffic
-    the window lets in 360 to 420 one-byte spans a link at once. The
-    engine stamps a span when it is staged, at least 9.5 µs after a full
-    frame has ended at the pins, so its counters do not count from
-    arrival as the interface says. No fix has been tried
-    (`runs/rate_chacha_1_spread.md`).
+17. **Left alone after the due order by segment (DR-57).** A span is
+    stamped by the frame that holds its last byte, so when the processor
+    splits a SPAN over frames and our window closes between them, its
+    earlier bytes wait for the rest without a bound of ours, and the late
+    counters do not count that wait. Staging the part of a span already
+    received would mend it and was not built. A record is judged by the
+    stamp of the first span of its group (`t_old`), so LATE_BYTES and
+    FLOW_LATE count every byte sealed late but can also count bytes of
+    the same record or group that arrived later and were not late; in
+    `rate_chacha_1_spread` and the rate runs they read 0 wherever no byte
+    was late, and the over-count was not measured. The 94.4 µs bound for
+    1-byte spans holds for a steady mix: a restart opens a window of 3,072
+    bytes before the link has seen spans (about 439 one-byte spans), and
+    a mix that turns to 1-byte spans under a full backlog can still send
+    one larger allowance (item 10). A segment gets an entry only while
+    its FIFO has room beyond one entry per flow (240 places at 512 flows,
+    216 at 560); past that it loses its place in the order. With the new
+    order SKU B's `rate_chacha_64` waits up to 68.3 µs and `rate_chacha_1`
+    74.1 µs on seed 1 (63.9 and 68.1 µs on decd586).

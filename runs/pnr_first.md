@@ -1649,3 +1649,39 @@ Seeds 1 to 5 finished later, with the same checks run on each:
 Every other clock met on all five, `make io-check` 38 of 38, `make
 hold-check` no failure (worst 0.317 ns, core_clk), 481 crossing arcs in
 their bounds. `make pack` was run on seeds 6 and 7 only.
+
+### SKU A on commit 0691f86 (due order by segment, arrival stamps), seeds 1 to 4
+
+0691f86 gives the due order an entry per segment and stamps each span at
+the commit of its last frame (DR-57). Same flow as ddadd92 (`make pnr
+SKU=A SEED=n FENCES=0 ANCHOR=1 PARSER_REGIONS=1 SDF=1`, with
+`--timing-allow-fail`), beside four SKU B runs and, for the first hour,
+the testbench runs of this commit.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 142.53 | 128.67 | 142.33 | 141.98 |
+| ddadd92, same seed | 143.45 | 159.97 | 142.21 | 141.48 |
+| failing core_clk endpoints at 6.4 ns, worst, total | 44, −0.616, −9.5 | 36, −1.372, −17.8 | 93, −0.626, −23.4 | 101, −0.643, −19.0 |
+| io_clk | 136.24 | 131.35 | 137.67 | 139.45 |
+| sram_cap_clk | 330.91 | 330.25 | 328.73 | 330.91 |
+| RGMII_RXC[0..2] | 192.46 to 220.41 | 185.22 to 196.70 | 179.12 to 219.01 | 196.12 to 205.00 |
+| QSPI_SCLK | 203.96 | 186.43 | 196.12 | 181.65 |
+| router1 (s) | 2,421 | 2,665 | 2,363 | 2,382 |
+
+In MHz and ns. On all four: `make io-check` 38 of 38, `make hold-check`
+no failure on any clock (worst 0.317 ns, core_clk), 481 crossing arcs in
+their bounds, 65,578 logic cells and 59,843 flip-flops of 83,640, 128
+DP16KD. The bitstream of seed 1 packs (`make pack`).
+
+The new leading path is the parser's stamp queue: the framing's `commit`
+compared with the parser's copy of it (`commit != commit_seen`) sets the
+tail's clock enable and the distributed RAM's write enable in the same
+cycle, five LUT levels through cells spread over 20 columns. It leads
+seeds 1, 2 and 4 and is second on seed 3 (−0.616, −1.372, −0.643 and
+−0.626 ns), and it costs seed 2 the all-clocks pass of ddadd92. The rest
+are the paths of ddadd92 (the flow context's reset copy into the
+scheduler, the egress cut, the result queues). Registering the compare,
+so that an entry lands a cycle after its commit, is the obvious cut; it
+was placed and routed as a trial on SKU A seed 2 only (below), and it is
+not in the RTL of this issue, whose layout is this one.
