@@ -1685,3 +1685,22 @@ scheduler, the egress cut, the result queues). Registering the compare,
 so that an entry lands a cycle after its commit, is the obvious cut; it
 was placed and routed as a trial on SKU A seed 2 only (below), and it is
 not in the RTL of this issue, whose layout is this one.
+
+#### Trial: the parser's commit compare registered (not kept)
+
+Branch `trial-stamp-reg` (a commit on 645ee5d's parent, not merged)
+registers `commit != commit_seen`, so a new stamp lands a cycle after its
+commit. SKU A seed 2, same flow, beside the SKU B runs:
+
+| SKU A seed 2 | 0691f86 | trial |
+|---|---|---|
+| core_clk | 128.67 MHz, 36 failing, −1.372 ns | 138.41 MHz, 26 failing, −0.825 ns |
+| io_clk | 131.35 MHz | 124.92 MHz (misses 125 by 0.005 ns a cycle) |
+| crossings | 481 in bound | 481 in bound |
+
+The compare's path is gone. The worst core_clk paths are then the flow
+context's `held_open` and stage 9's cut (−0.825, −0.700 ns) and the stamp
+queue's pop, the byte count against the head entry's end into the head
+pointer (−0.524 ns on link 2). io_clk missed by a hair on this one seed,
+so the trial is a lead, not a result; one seed was run and the testbench
+was not run on it.
