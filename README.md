@@ -116,9 +116,9 @@ which the due times and the late counters count from. It changes the
 cycles of every rate run, so testbench figures from before 0691f86
 describe an earlier design. Since b3cd39c the RTL also has the link and
 flow mends of DR-45 to DR-56. Device runs of 0691f86 are SKU A
-seeds 1 to 4 (every clock but core_clk met); SKU B seeds 1 to 4 of
-0691f86 were still routing when this was written, so the last finished
-SKU B layout is of ddadd92 (seeds 1 to 7), whose RTL lacks DR-57.
+seeds 1 to 4 and SKU B seeds 3 and 4 (every clock but core_clk met on
+all six). SKU B seeds 1 and 2 of 0691f86 had about 3,000 arcs left after
+20,000 s of router1 when the session ended.
 
 ### Met
 
@@ -130,7 +130,7 @@ SKU B layout is of ddadd92 (seeds 1 to 7), whose RTL lacks DR-57.
 | DR-15, RESUME of a running flow, full result queues | `dr15`: the 1-byte span sealed 1.2 µs (A) and 1.3 µs (B) after its frame (22.8 µs on SKU B before 0691f86), against 443.7 µs before DR-15, and FLOW_LATE counts every byte sealed more than 100 µs after its frame; `resume_running` and `result_full` (queues of 16, forced 3,000-cycle stalls) pass on both SKUs | 185a930, 4762326, and in every `make tb-top` since |
 | Registered slot boundary (DR-28) | `make slot-boundary`: 0 of 107 slot ports unregistered; the check fails on 590db67 (64 of 100) and on the single `job_ready` register of 6308032 (5 of 100) | decd586 and ddadd92, in CI since 89e1ea2; `runs/slot_boundary.md` |
 | SKU A placed and routed without regions, block RAMs anchored per unit, SRAM pin registers beside their pads, parsers and the QSPI port boxed | 0691f86 seeds 1 to 4: every clock but core_clk met (core_clk 142.53, 128.67, 142.33 and 141.98 MHz with 36 to 101 failing endpoints, Open 1; ddadd92 seed 2 met every clock at 159.97 MHz), io_clk 131.35 to 139.45 MHz, sram_cap_clk 328.73 to 330.91 MHz, receive clocks 179.12 to 220.41 MHz, QSPI_SCLK 181.65 to 203.96 MHz, 481 crossing arcs within their bounds, `make io-check` 38 of 38 and `make hold-check` with no failure (worst 0.317 ns) on all four; the bitstream of seed 1 packs; router1 2,363 to 2,665 s | `runs/pnr_first.md`, "SKU A on commit 0691f86"; `placement_A.png` is 0691f86 seed 1 |
-| SKU B placed and routed without regions, block RAMs anchored, slot ports boxed | ddadd92 seeds 1 to 7: every clock but core_clk met (core_clk 119.40 to 132.82 MHz with 289 to 418 failing endpoints, Open 1; seeds 6 and 7 126.58 and 127.88 MHz; the best SKU B figure is 133.60 MHz on d2e12d1 seed 2), io_clk 144.28 and 150.15 MHz, sram_cap_clk 321.54 and 321.96 MHz, receive clocks 181.09 to 197.55 MHz, QSPI_SCLK 181.82 and 191.94 MHz, 481 crossing arcs within their bounds, `make io-check` 38 of 38, `make hold-check` with no failure (worst 0.317 ns), on all seven, and the bitstreams of seeds 6 and 7 pack; router1 took 10,241 to 16,517 s | `runs/pnr_first.md`, "Final RTL, SKU B"; `placement_B.png` is ddadd92 seed 7 |
+| SKU B placed and routed without regions, block RAMs anchored, slot ports boxed | 0691f86 seeds 3 and 4: every clock but core_clk met (core_clk 128.12 and 120.66 MHz with 476 and 455 failing endpoints, worst −1.405 and −1.888 ns, Open 1; ddadd92 gave 119.40 to 132.82 MHz on seeds 1 to 7), io_clk 147.62 and 138.26 MHz, sram_cap_clk 321.54 and 321.96 MHz, receive clocks 182.18 to 210.93 MHz, QSPI_SCLK 199.72 and 185.19 MHz, 481 crossing arcs within their bounds, `make io-check` 38 of 38 and `make hold-check` with no failure on both; router1 13,577 and 17,802 s beside three other SKU B runs; seeds 1 and 2 unfinished | `runs/pnr_first.md`, "SKU B on commit 0691f86"; `placement_B.png` is 0691f86 seed 3 |
 | External interfaces against routed delays | `make io-check`: 38 of 38 checks pass on SKU A 0691f86, ddadd92 and decd586 (four seeds each), SKU B ddadd92 seeds 1 to 7 and SKU B b3cd39c seed 1. They cover RGMII receive (0.580 ns set-up and hold through a centred DELAYG) and transmit, the SRAM with the DQ register to `rd_hold` and `rd_hold` to io_clk, and the QSPI outputs after SCLK's falling edge and inputs at its rising edge, read from the SDF. With the port's flip-flops boxed midway between its pins the QSPI input set-up keeps 2.069 to 2.657 ns (−0.666 and −0.586 ns on SKU A b3cd39c without the box) and CS_N set-up 6.570 to 7.180 ns | `runs/io_timing.md`, "QSPI inputs with the port boxed"; specification, "I/O timing" |
 | Units out of context | link unit 209.60 and 209.86 MHz on core_clk on seeds 1 and 3 with the link mends (seed 2 misses, Open 5); AES-GCM engine slot 222.57 and 222.52 MHz (693c9f6); AES-GCM engine 216.36 to 229.25 MHz alone in all five fences, with slots 0 to 2 made larger for a trial that was not kept (DR-42); ChaCha20-Poly1305 core 233.37 MHz (seed 1, aaea482); AES-GCM core 243.66 and 247.04 MHz | `runs/ooc_link.md` run 64, `runs/ooc_aes_gcm.md` run 31, `runs/rate_1byte.md` run 17, `make ooc-chacha` on aaea482 |
 | Shell netlist the same in both SKUs | one shell netlist, synthesized once with the engines as black boxes | b4b1748 and later |

@@ -1704,3 +1704,26 @@ queue's pop, the byte count against the head entry's end into the head
 pointer (−0.524 ns on link 2). io_clk missed by a hair on this one seed,
 so the trial is a lead, not a result; one seed was run and the testbench
 was not run on it.
+
+### SKU B on commit 0691f86, seeds 1 to 4
+
+`make pnr SKU=B SEED=n FENCES=0 ANCHOR=1 PARSER_REGIONS=1 SLOT_BOX=ports
+SDF=1` (with `--timing-allow-fail`), four seeds side by side. The netlist
+has a tile demand of 84.7 % (84.1 % on ddadd92) and legalised on all
+four. Seeds 3 and 4 finished:
+
+| | seed 3 | seed 4 |
+|---|---|---|
+| core_clk | 128.12 | 120.66 |
+| failing core_clk endpoints at 6.4 ns, worst, total | 476, −1.405, −181.6 | 455, −1.888, −251.3 |
+| io_clk | 147.62 | 138.26 |
+| sram_cap_clk | 321.54 | 321.96 |
+| RGMII_RXC[0..2] | 186.29 to 191.61 | 182.18 to 210.93 |
+| QSPI_SCLK | 199.72 | 185.19 |
+| router1 (s) | 13,577 | 17,802 |
+
+In MHz and ns. On both: `make io-check` 38 of 38, `make hold-check` no
+failure on any clock, 481 crossing arcs in their bounds. Seeds 1 and 2
+still had about 3,000 arcs to route after 20,000 s when the session ended,
+and were lost with it. No bitstream was packed, and the paths of these two
+runs were not traced.
