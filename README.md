@@ -167,7 +167,8 @@ Each of these is a known issue, with its reason.
    compared in the cycle that sets the queue's tail and write enables,
    −0.616 to −1.372 ns) and costs seed 2 its pass. Registering that
    compare is the next cut (a trial is in `runs/pnr_first.md`). The
-   release needs the committed seed and one of three others. SKU B is further off: ddadd92 gave 119.40 to 132.82 MHz on
+   release needs the committed seed and one of three others. SKU B is further off: 0691f86 gives 128.12 and 120.66 MHz on
+   seeds 3 and 4, and ddadd92 gave 119.40 to 132.82 MHz on
    seeds 1 to 7 (best 133.60 MHz on d2e12d1), on seeds 6 and 7 led by the SRAM unit's
    request queue, whose registered ready drives the write enables of its
    distributed RAM and the request valid of the five edges (−1.500 ns),
